@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, in
+three areas: ordinary operation, limits and mode changes, and budgets. Each
+fault below was shown with a worked case, and the specification was corrected
+for every one. The last column names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The kit's models of ``fakeram_256x128`` and ``fakeram_256x64`` OR a
+       write into the old word: a slot holding 0x155 rewritten with 0x2AA
+       reads 0x3FF, and a written 0 stays unknown from an unknown start.
+       ``fakeram7_64x256`` has no model at all.
+     - high
+     - Own model of each macro type at its pins, with a whole-word write and
+       unknown read data after a cycle without a read.
+     - Every testbench run on RTL with the project's models (images change
+       every line); gate-level simulation at sign-off.
+   * - 2
+     - With zero coverage outside columns 0 to 511, a chrome area across the
+       tap seam renders a reference three kernel columns short and a strong
+       edge context, so columns 0 to 2 and 509 to 511 are flagged, and the
+       coverage latency of columns 509 to 511 differs from the rest.
+     - high
+     - Coverage lines carry a three-pixel apron on each side (518 pixels in
+       the 528-cycle line). The six columns beyond the line buffer are kept
+       in 360 flops. The skew is defined on the real pixel (r+3, c+3).
+     - Testbench run ``edges`` (patterns across both tap edges) and the
+       latency assertion on every pixel.
+   * - 3
+     - With the window gated by the coverage valid of in-tap pixels only,
+       the windows of columns 509 to 511 are never completed, and a schedule
+       that runs on wraps pair 256 onto pair 0.
+     - high
+     - The window shifts on every coverage pixel, apron included, and the
+       line buffer schedule stops after pair 255.
+     - Runs ``edges`` and ``model_case``, every column compared.
+   * - 4
+     - At row 0 the captured line buffer holds the previous frame or unknown
+       data, and at column 0 the neighbour register holds column 511 of the
+       previous line, so a non-zero fraction mixes in the far side of the tap
+       and unknown data spreads through the tracker.
+     - high
+     - At row 0 and column 0 the missing neighbour is replaced by the in-frame
+       pixel through a multiplexer, never by a zero weight; the model states
+       the same rule.
+     - Runs ``edges`` and ``tracker`` with non-zero fractions after reset and
+       between frames; the four-state simulation after reset.
+   * - 5
+     - Back-to-back frames need six apron lines per frame in slots that
+       already carry the previous frame, so the sensor would have to stall.
+     - medium
+     - A frame is one swath; the captured stream pauses at least six line
+       periods between frames, while the coverage stream sends the next upper
+       apron. The kernel is loaded at frame start.
+     - Run ``workload``: two frames at the minimum gap, every word checked.
+   * - 6
+     - A check of the line phase alone passes a captured frame that starts a
+       whole line late and a one-cycle gap in the coverage valid.
+     - medium
+     - Stream control counts lines from ``cov_sof``, expects ``cap_sof`` at a
+       fixed pixel of coverage line 6 and compares the captured valid and
+       markers every cycle. A mismatch sets PAIR_ERROR and blocks results
+       until a correctly paired frame.
+     - Run ``protocol`` (a gap in each stream, a frame a line late,
+       ``cap_sof`` without a coverage frame) and ``reset_compute``
+       (``cov_sof`` in the first cycle after reset).
+   * - 7
+     - A compute reset just after a table commit clears the staging register
+       and the acknowledge; the front end repeats the access and writes the
+       row with zeros, and a zero boundary row never flags a defect.
+     - medium
+     - The staging register has no reset, so a repeated access writes the same
+       row. The specification states that an access interrupted by a compute
+       reset may be performed twice.
+     - Run ``collisions``: ``rst_n`` in the middle of a TABLE write, then the
+       row read back and used in a frame.
+   * - 8
+     - The SRAM supply pins are M4 stripes and the stock grid connects only
+       M1, M2, M5 and M6, so the SRAM load has no supply path.
+     - high
+     - Each macro gets its own grid of M5 straps with M4 to M5 and M5 to M6
+       connections, joined to the M8 and M9 mesh.
+     - Sign-off ``grid`` and ``ir``; the flow's supply check in CI.
+   * - 9
+     - Sizing the die for 54% before the scan swap and repair ends near 56%
+       once the flops become scan flops and hold buffers are added, and
+       timing before the swap is optimistic.
+     - medium
+     - Utilization is measured on the routed, scan-inserted database and the
+       outline is fixed at RTL freeze. Flops are swapped before placement.
+     - The project's floorplan check on the placed database; placed timing
+       with scan flops.
+   * - 10
+     - Latency counted edge to edge (9 and 6) disagreed by one with the stated
+       10 and 7.
+     - low
+     - Latency is counted from the cycle a pixel is on the input pins to the
+       cycle its result word is on the output pins.
+     - The latency assertion on every pixel and the FIGURE lines of
+       ``workload``.
+   * - 11
+     - Five hold buffers per SRAM input were reserved where the SRAM's hold at
+       FF misses by about 23 ps, which two ``BUFx2`` cover.
+     - low
+     - The pin-edge band is sized for about two buffers for each of roughly
+       700 timed inputs, at FF only.
+     - Hold at FF in sign-off; the band in the layout picture.
+   * - 12
+     - The kernel bank was counted at the boundary table's 2 mW while the
+       plan also claimed the specified 0.2 mW.
+     - low
+     - Both table macros are counted at 2 mW, because the sign-off figure is
+       per macro type; static drop only grows with load, so this covers
+       0.2 mW. The kernel bank's clock is gated.
+     - Sign-off ``ir``; the power report of the kernel bank instance.
+   * - 13
+     - Radix-4 recoded coefficients need 18 bits each, 360 bits for twenty,
+       against the 256-bit word.
+     - low
+     - Coefficients are stored in two's complement (240 bits) and may be
+       recoded as they are loaded.
+     - Runs ``edges`` and ``model_case`` with coefficients at -2048 and 2047.

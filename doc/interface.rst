@@ -1,0 +1,188 @@
+Defect comparator slice: interface
+==================================
+
+This is what an integrator sees at the pins and registers of ``ddc_slice``. The
+function behind the result word, the stream rules and the resets are in the
+specification (``doc/plan.rst``).
+
+Ports
+-----
+
+Every port is on the south edge, west to east in the order of the table.
+
+=======================  =====  =====  ===========  ==============================================
+Port                     Dir    Width  Clock        Meaning
+=======================  =====  =====  ===========  ==============================================
+``cov_valid``            in     1      ``clk``      coverage pixel valid
+``cov_sof``              in     1      ``clk``      first pixel of a coverage frame
+``cov_sol``              in     1      ``clk``      first pixel of a coverage line
+``cov_eof``              in     1      ``clk``      last pixel of a coverage frame
+``cov_pixel``            in     10     ``clk``      coverage, unsigned
+``cap_valid``            in     1      ``clk``      captured pixel valid
+``cap_sof``              in     1      ``clk``      first pixel of a captured frame
+``cap_sol``              in     1      ``clk``      first pixel of a captured line
+``cap_eof``              in     1      ``clk``      last pixel of a captured frame
+``cap_transmitted``      in     10     ``clk``      transmitted pixel, unsigned
+``cap_reflected``        in     10     ``clk``      reflected pixel, unsigned
+``clk``                  in     1                   compute clock, 909 ps
+``rst_n``                in     1      async        compute reset, active low
+``res_valid``            out    1      ``clk``      result word valid
+``res_word``             out    72     ``clk``      result word, zero when not valid
+``reg_clk``              in     1                   register-port clock, 10 ns
+``reg_rst_n``            in     1      async        register-port reset, active low
+``reg_req``              in     1      ``reg_clk``  access request, four-phase
+``reg_write``            in     1      ``reg_clk``  1 for a write
+``reg_addr``             in     16     ``reg_clk``  word address
+``reg_wdata``            in     32     ``reg_clk``  write data
+``reg_ack``              out    1      ``reg_clk``  access done, four-phase
+``reg_rdata``            out    32     ``reg_clk``  read data, zero when ``reg_ack`` is low
+``scan_en``              in     1      both         scan shift enable, 0 in function
+``scan_in``              in     16     both         scan chain inputs
+``scan_out``             out    16     both         scan chain outputs
+=======================  =====  =====  ===========  ==============================================
+
+Result word
+-----------
+
+=========  ================================================
+Bits       Field
+=========  ================================================
+71, 70, 69 ``sof``, ``sol``, ``eof`` of the captured pixel
+68         defect flag
+67:62      context
+61:51      transmitted residual, signed
+50:40      reflected residual, signed
+39:30      transmitted reference
+29:20      reflected reference
+19:10      aligned transmitted pixel
+9:0        aligned reflected pixel
+=========  ================================================
+
+Register port protocol
+----------------------
+
+The register port is a four-phase handshake on ``reg_clk``:
+
+1. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+   ``reg_wdata`` valid, and holds all four until it sees ``reg_ack``.
+2. The slice performs the access in the ``clk`` domain and raises ``reg_ack``.
+   For a read, ``reg_rdata`` is valid while ``reg_ack`` is high.
+3. The host lowers ``reg_req``. The slice then lowers ``reg_ack``, after which a
+   new access may start.
+
+Both clocks must run while their resets are asserted, so that every register
+of the crossing is cleared before either reset is released. One access is in
+flight at a time. An access takes about ten ``reg_clk``
+cycles, most of them in the two synchronizers each way. The port does not
+raise ``reg_ack`` while either domain's logic is in reset.
+
+Register map
+------------
+
+Addresses are word addresses. Unlisted addresses read as zero and ignore
+writes. Every register except the staging words is reset by ``rst_n``.
+
+=======  ================  ======  ============  ===================================================
+Address  Name              Access  Reset         Fields
+=======  ================  ======  ============  ===================================================
+0x0000   ID                RO      0x0DDC0001    identification
+0x0001   FOCUS             RW      0             5:0 kernel bank row used at the next frame start
+0x0002   GAIN              RW      0x04000400    11:0 GAIN_T, 27:16 GAIN_R (unsigned, 1024 = 1.0)
+0x0003   OFFSET            RW      0             10:0 OFFSET_T, 26:16 OFFSET_R (two's complement)
+0x0004   FRACTION_INIT     RW      0             4:0 FX_T, 12:8 FY_T, 20:16 FX_R, 28:24 FY_R
+0x0005   FRACTION          RO      0             the fractions in use, same layout
+0x0006   TRACK_STEP        RW      0             2:0 step, 0 turns the tracker off
+0x0007   TRACK_THRESHOLD   RW      0             30:0 threshold
+0x0008   MAG_THRESHOLD_01  RW      0             12:0 threshold 0, 28:16 threshold 1
+0x0009   MAG_THRESHOLD_23  RW      0             12:0 threshold 2, 28:16 threshold 3
+0x000A   MAG_THRESHOLD_45  RW      0             12:0 threshold 4, 28:16 threshold 5
+0x000B   MAG_THRESHOLD_6   RW      0             12:0 threshold 6
+0x000C   STATUS            RW1C    0             see below
+0x0010   STAGE_0 to        RW      not reset     staging words, STAGE_n is row bits 32n+31 to 32n
+ to      STAGE_7
+0x0017
+0x0018   TABLE             RW      0             5:0 row, 8 table (0 kernel bank, 1 boundary),
+                                                 9 direction (1 write the row from the staging
+                                                 words, 0 read the row into them)
+=======  ================  ======  ============  ===================================================
+
+Bits of a register that the table does not name read as zero. A write to
+FRACTION, ID or an unlisted address changes nothing. For a write, ``reg_rdata``
+shows the addressed register's value from before the write.
+
+STATUS
+^^^^^^
+
+====  ===============  ======  ======================================================
+Bit   Name             Access  Set by
+====  ===============  ======  ======================================================
+0     PAIR_ERROR       W1C     a cycle that breaks the pairing rule
+1     TABLE_REFUSED    W1C     a table access while a frame is open
+8     FRAME_OPEN       RO      a coverage frame is open (see Tables and frames)
+9     BLOCKED          RO      results are blocked after a pairing error
+====  ===============  ======  ======================================================
+
+Writing 1 to a sticky bit clears it. If the event that sets a bit happens in
+the cycle of the write, the bit stays set.
+
+Tables and frames
+-----------------
+
+A table row is read or written by a write to TABLE, with the row, the table and
+the direction. A write moves the eight staging words into the row; a read
+fills the staging words from the row, and the host then reads STAGE_0 to
+STAGE_7. The access is acknowledged once the row has been written or the
+staging words filled.
+
+A coverage frame is open from the edge that samples ``cov_sof`` until L_cov
+cycles after the edge that samples ``cov_eof``. While it is open, the kernel
+bank is read once (at its start) and the boundary table every cycle. A write to
+TABLE that is performed while a frame is open is not carried out: the table
+and the staging words are unchanged, TABLE_REFUSED is set and the access is
+acknowledged as usual. The TABLE register itself still takes the written
+value. Writes to the staging words and to every other register are always
+carried out.
+
+Configuration registers may be written at any time. Each pixel uses either the
+old or the new value of each register; which pixel first uses the new value is
+not specified. FOCUS is read when ``cov_sof`` is sampled, and FRACTION_INIT
+when ``cap_sof`` is sampled.
+
+Collisions
+----------
+
+=====================================================  =====================================================
+Case                                                   Outcome
+=====================================================  =====================================================
+Two accesses to one table                              Cannot meet: the port carries one access at a time,
+                                                       in the order the host issues them.
+Table access against the coefficient load              The load happens while the frame is open, so the
+(``cov_sof`` near the access)                          access is either performed before the frame opens
+                                                       (the frame uses the new row, TABLE_REFUSED stays
+                                                       clear) or refused (row unchanged, TABLE_REFUSED
+                                                       set). Which one is free within about 20 ``clk``
+                                                       cycles of the crossing.
+Table access against a frame in progress               Refused, TABLE_REFUSED set.
+Table access just after the frame closes               Performed; the order against the close is free
+                                                       within the crossing's uncertainty, as above.
+``rst_n`` during an access                             The front end holds the request. The access is
+                                                       performed once the compute logic leaves reset, so it
+                                                       may be performed twice. A TABLE write performed twice
+                                                       writes the same row from the same staging words,
+                                                       which are not reset. Configuration written before the
+                                                       reset returns to its reset value.
+``reg_rst_n`` during an access                         ``reg_ack`` drops. The access may or may not have
+                                                       been performed; if the host holds ``reg_req``
+                                                       through the reset it is performed again after it.
+Access in the first cycle after ``rst_n`` ends         Performed after the compute logic leaves reset
+                                                       (third ``clk`` edge), acknowledged normally.
+Access in the first cycle after ``reg_rst_n`` ends     Taken from the third ``reg_clk`` edge, performed and
+                                                       acknowledged normally.
+``cov_sof`` in the first cycle after ``rst_n`` ends    Dropped with the compute logic in reset: the frame is
+                                                       not started and its captured pixels set PAIR_ERROR.
+                                                       A ``cov_sof`` sampled by the third edge or later
+                                                       starts a frame normally.
+Pairing error and a new frame                          Results stay blocked until a correctly paired
+                                                       ``cap_sof``; PAIR_ERROR stays set until cleared.
+Status write against a setting event                   The bit stays set.
+=====================================================  =====================================================

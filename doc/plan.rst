@@ -1,0 +1,414 @@
+Defect comparator slice: specification
+======================================
+
+``ddc_slice`` compares one 512-column sensor tap of a photomask image with a
+reference rendered from the mask database. Every cycle of ``clk`` it takes one
+coverage pixel from the rasterizer and one transmitted and reflected pixel pair
+from the sensor interface, and returns one 72-bit result word to the defect
+merger. It is one flat hard macro in ASAP7, closed at 909 ps (1.1 GHz) at the
+SS corner (0.63 V, 100 C), with hold also closed at FF.
+
+We keep the design flat. The critical loop (south edge, renderer, classifier,
+south edge) crosses the whole die, a partition boundary would add port budgets
+and a second clock tree, and at about 50,000 cells it would save no run time
+that matters. ``ddc_slice`` is the only level.
+
+This document is the specification. Ports, registers and the collision rules
+of the register port are in the interface specification (``doc/interface.rst``),
+and the bit-exact reference model in ``model/`` follows both.
+
+Streams
+-------
+
+Both inputs are valid-only streams with no back-pressure. The markers are
+asserted together with a valid pixel: ``sof`` with the first pixel of a frame,
+``sol`` with the first pixel of every line and ``eof`` with the last pixel of a
+frame. Markers are ignored in a cycle without ``valid``. A frame is one swath.
+
+* A captured line has 512 pixels (columns 0 to 511) and a captured frame has
+  R lines (rows 0 to R-1), with R of 1 or more.
+* The rasterizer renders a three-pixel apron round the tap. A coverage line has
+  518 pixels, for columns -3 to 514, and a coverage frame has R+6 lines, for
+  image rows -3 to R+2. Coverage line k of a frame (k counted from the line with
+  ``cov_sof``) holds image row k-3, and its pixel j (counted from ``cov_sol``)
+  is column j-3.
+* Pixels of a line arrive on consecutive cycles, and lines start every 528
+  cycles. The coverage stream may pause between pixels. The window advances on
+  every valid pixel, so a pause changes no reference, but it breaks the pairing
+  with the captured stream, which is then reported (see Pairing).
+* Between frames the captured stream pauses for at least six line periods, in
+  which the coverage stream sends the next frame's upper apron. Every coverage
+  line, the first line of a frame included, starts at least 528 cycles after
+  the previous coverage line started.
+
+The reference at a tap seam is therefore the same as in the middle of the tap,
+and the window never needs padding.
+
+Latency and skew
+^^^^^^^^^^^^^^^^
+
+A pixel is on the input pins in cycle t when the rising edge of ``clk`` that
+ends cycle t samples it. A latency of L cycles means that the result word is on
+the output pins in cycle t+L, that is, it is launched by the L-th rising edge
+after the one that sampled the input.
+
+========================================  ==========
+Figure                                    Value
+========================================  ==========
+L_cov, coverage pixel (r+3, c+3) to the   10 cycles
+result word of captured pixel (r, c)
+L_cap, captured pixel (r, c) to its       7 cycles
+result word
+D = L_cov - L_cap, the fixed skew         3 cycles
+========================================  ==========
+
+Captured pixel (r, c) must be on ``cap_*`` exactly D cycles after coverage
+pixel (r+3, c+3), the last pixel of its window, was on ``cov_*``. That pixel is
+pixel j = c+6 of coverage line k = r+6. So ``cap_sof`` comes with coverage line
+6, D+6 cycles after that line's ``cov_sol``, and ``cap_eof`` comes D cycles
+after ``cov_eof``. Both latencies are the same for every pixel, because the
+rasterizer and the merger count cycles. The limits are 13 (captured) and 15
+(coverage) cycles.
+
+Function
+--------
+
+All arithmetic is on exact integers. ``>>`` is an arithmetic shift (floor
+division by a power of two), and ``clip(x, lo, hi)`` limits x to the range.
+
+Window
+^^^^^^
+
+The 7x7 coverage window of captured pixel (r, c) holds the coverage pixels
+C(r+i, c+j) for i and j from -3 to 3. Coverage pixels are unsigned 10-bit
+values (0 to 1023, with 1023 for a fully covered pixel).
+
+Reference renderer
+^^^^^^^^^^^^^^^^^^
+
+Each kernel is eightfold symmetric, so the weight of tap (i, j) depends only on
+the unordered pair (max(|i|,|j|), min(|i|,|j|)). The ten groups, in the order
+used by the coefficient word, are:
+
+=====  =========  ======  =====  =========  ======
+Group  (max,min)  Taps    Group  (max,min)  Taps
+=====  =========  ======  =====  =========  ======
+0      (0,0)      1       5      (2,2)      4
+1      (1,0)      4       6      (3,0)      4
+2      (1,1)      4       7      (3,1)      8
+3      (2,0)      4       8      (3,2)      8
+4      (2,1)      8       9      (3,3)      4
+=====  =========  ======  =====  =========  ======
+
+* Group sum G_g is the sum of the coverage pixels of the taps in group g, an
+  unsigned 13-bit value (at most 8 x 1023 = 8184).
+* The coefficients K_T,g and K_R,g are 12-bit two's complement (-2048 to 2047),
+  in units of 1/2048, so that a kernel whose 49 taps sum to 2048 has unit gain.
+* S_X = sum over g of K_X,g x G_g, for each channel X (T for transmitted, R
+  for reflected). S_X is a 28-bit signed value: its magnitude is at most
+  49 x 1023 x 2048, below 2^27.
+* The gain GAIN_X is unsigned 12-bit, with 1024 for unit gain, and the offset
+  OFFSET_X is an 11-bit two's complement count of pixel levels (-1024 to 1023).
+* The reference is
+
+  ``REF_X = clip((S_X * GAIN_X + OFFSET_X * 2^21 + 2^20) >> 21, 0, 1023)``
+
+  so the scaled value is rounded half up once, after the offset is added.
+
+``KERNEL_SIZE`` (5 or 7, planned and built 7) sets how many groups are used:
+7 uses all ten, 5 uses groups 0 to 5 and treats the coefficients of groups 6
+to 9 as zero. The window, the streams and the latencies do not change with it.
+A 9x9 kernel needs a four-pixel apron, a second coverage line buffer and a
+second kernel macro, which this design does not have; the RTL refuses that
+value at elaboration.
+
+Aligner
+^^^^^^^
+
+Each captured channel is shifted by a bilinear interpolation in steps of
+1/32 pixel. Channel X (T or R) has the fractions FX_X and FY_X (0 to 31).
+P(r, c) is the captured pixel of that channel.
+
+* Neighbours: P(r, c-1), P(r-1, c) and P(r-1, c-1). In row 0 the row above is
+  replaced by row r itself, and in column 0 the column to the left is replaced
+  by column c itself (so at row 0, column 0 all four are P(0, 0)). Rows are
+  counted from ``cap_sof`` and columns from ``cap_sol``.
+* Horizontal step, for rows r and r-1:
+  ``H(y) = (32 - FX) * P(y, c) + FX * P(y, c-1)``, at most 32736.
+* Vertical step: ``V = (32 - FY) * H(r) + FY * H(r-1)``, at most 1,047,552.
+* Aligned pixel: ``A_X = (V + 512) >> 10``, 0 to 1023. No clip is needed.
+
+So larger fractions move the sampling point up and to the left.
+
+Residuals
+^^^^^^^^^
+
+``D_X = A_X - REF_X``, an 11-bit two's complement value (-1023 to 1023).
+
+Classifier
+^^^^^^^^^^
+
+The gradient is the 3x3 Sobel operator at the window centre:
+
+* ``GX = [C(r-1,c+1) + 2 C(r,c+1) + C(r+1,c+1)] - [C(r-1,c-1) + 2 C(r,c-1) + C(r+1,c-1)]``
+* ``GY = [C(r+1,c-1) + 2 C(r+1,c) + C(r+1,c+1)] - [C(r-1,c-1) + 2 C(r-1,c) + C(r-1,c+1)]``
+
+Both are 13-bit two's complement values (-4092 to 4092). The magnitude is
+``MAG = |GX| + |GY|`` (0 to 8184). With the seven magnitude thresholds
+MAG_THRESHOLD_0 to 6 (unsigned 13-bit, in any order), the level is the number
+of thresholds with ``MAG >= threshold``, 0 to 7. The octant is a 3-bit value
+with bit 2 set when GX < 0, bit 1 set when GY < 0 and bit 0 set when
+|GY| > |GX|. The context is ``level * 8 + octant``, 0 to 63.
+
+The boundary table row of that context holds eight half-planes. Half-plane h
+(0 to 7) occupies bits 32h+31 to 32h of the 256-bit row: a in bits 32h+7 to
+32h, b in bits 32h+15 to 32h+8 (both 8-bit two's complement) and c in bits
+32h+31 to 32h+16 (16-bit two's complement). The pixel passes half-plane h when
+
+``a * D_T + b * D_R + c >= 0``
+
+and it is a defect when it fails any of the eight. A half-plane with a, b and c
+all zero always passes.
+
+Alignment tracker
+^^^^^^^^^^^^^^^^^
+
+The tracker keeps the fractions that the aligner uses. For each captured line
+it sums, over the pixels of the line whose result word is valid, the products
+of each channel's residual with the gradient:
+
+``SX_X = sum of D_X * GX`` and ``SY_X = sum of D_X * GY``
+
+Each product fits in 23 bits and each sum over 512 pixels in 32 bits, so the
+four sums are exact 32-bit two's complement values. After the pixel in column
+511 of every captured line (valid or not) the tracker updates each fraction F
+with its sum S, the step TRACK_STEP (0 to 7) and the threshold TRACK_THRESHOLD
+(0 to 2^31-1):
+
+* ``S > TRACK_THRESHOLD``: ``F = min(F + TRACK_STEP, 31)``
+* ``S < -TRACK_THRESHOLD``: ``F = max(F - TRACK_STEP, 0)``
+* otherwise F is unchanged,
+
+and clears the sums. The new fractions apply from the first pixel of the next
+line. A positive sum means that the captured image lies ahead of the
+reference along that axis, and a larger fraction moves the sampling point back.
+At the pixel with ``cap_sof`` the four fractions are loaded from
+FRACTION_INIT, so every frame starts from the configured alignment. A step of
+zero turns the tracker off.
+
+Result word
+^^^^^^^^^^^
+
+=========  ================================================
+Bits       Field
+=========  ================================================
+71, 70, 69 ``sof``, ``sol``, ``eof`` of the captured pixel
+68         defect flag
+67:62      context
+61:51      D_T, transmitted residual (signed)
+50:40      D_R, reflected residual (signed)
+39:30      REF_T
+29:20      REF_R
+19:10      A_T, aligned transmitted pixel
+9:0        A_R, aligned reflected pixel
+=========  ================================================
+
+``res_word`` is zero in every cycle in which ``res_valid`` is low.
+
+Pairing
+^^^^^^^
+
+Stream control counts coverage lines from ``cov_sof`` and pixels from
+``cov_sol``. A coverage pixel with k >= 6 and j >= 6 completes the window of
+captured pixel (k-6, j-6). D cycles after such a pixel, the captured stream
+must show a valid pixel with ``sof`` set exactly when k = 6 and j = 6, ``sol``
+set exactly when j = 6 and ``eof`` equal to that coverage pixel's ``cov_eof``.
+In every other cycle ``cap_valid`` must be low. A coverage frame ends with the
+pixel that carries ``cov_eof``.
+
+Each cycle that breaks this rule (a missing or extra captured pixel, a marker
+that differs, a gap in either stream inside the paired area, a captured frame
+that starts a line late, a ``cap_sof`` with no coverage frame) sets the sticky
+status bit PAIR_ERROR and blocks the results. While blocked, ``res_valid`` stays
+low for every pixel. The block is lifted by a captured pixel with ``cap_sof``
+that is correctly paired, whose result and all later ones are valid again. The
+pixel of the cycle that broke the rule has no valid result.
+
+A coverage line of other than 518 pixels in rows -3 to 2 is not detected, and
+the references of that frame are then undefined.
+
+Resets
+------
+
+Each clock domain has its own active-low reset, asserted asynchronously and
+released through a two-flop synchronizer in its own domain. The logic of a
+domain stays in reset for the first two rising edges of its clock after its
+reset pin rises, and works normally from the third.
+
+``rst_n`` (compute domain)
+  Clears the pipeline valid bits, stream control, the pairing state, the
+  tracker, every configuration and status register (to the values in the
+  interface specification) and the register file's side of the register port.
+  Pixels sampled while the compute logic is in reset are dropped, and results in
+  flight are lost: ``res_valid`` is low from the first edge of the reset until
+  the first result of a newly started frame. A frame whose ``cov_sof`` is
+  dropped is not started. The SRAM contents, the 256-bit staging register and
+  the coefficient registers are kept. An access that the register port front
+  end holds is performed once the compute logic leaves reset, so an access that
+  a compute reset interrupts after its table write may be performed twice.
+
+``reg_rst_n`` (register-port domain)
+  Clears the register-port front end only. ``reg_ack`` is low while the front
+  end is in reset. An access in flight may or may not be performed, and it is
+  performed again if the host still holds ``reg_req`` when the reset ends.
+  Pixel processing and the configuration are not disturbed.
+
+Neither port accepts a transfer while the logic behind it is in reset.
+
+Memories
+--------
+
+Every SRAM sits behind a wrapper module, and every macro has a project model at
+its pins with a whole-word write and unknown read data after a cycle without a
+read. The kit's models of ``fakeram_256x128`` and ``fakeram_256x64`` OR a write
+into the old word, and ``fakeram7_64x256`` has none, so they cannot serve.
+
+=====================  ===================  ==========================================  ===========================================
+Memory                 Macro                Word                                        Access
+=====================  ===================  ==========================================  ===========================================
+coverage line buffer   ``fakeram_256x128``  two columns x six lines x 10 bits (120)     one read and one write every two pixels
+captured line buffer   ``fakeram_256x64``   two columns x (T, R) of the previous line   one read and one write every two pixels
+kernel bank            ``fakeram7_64x256``  one focus setting, 20 coefficients (240)    one read at each coverage frame start
+boundary table         ``fakeram7_64x256``  one context, eight half-planes (256)        one read each valid pixel
+=====================  ===================  ==========================================  ===========================================
+
+* The coverage line buffer keeps columns -3 to 508 (pairs 0 to 255). The six
+  columns 509 to 514 are kept in 360 flops beside it, and the buffer schedule
+  stops after pair 255.
+* The kernel bank word holds K_T,g in bits 12g+11 to 12g and K_R,g in bits
+  120+12g+11 to 120+12g, for g from 0 to 9. Bits 255 to 240 are stored and
+  read back but not used. The coefficients are loaded into registers once per
+  frame, from the row that FOCUS selects when ``cov_sof`` is sampled.
+* The line buffers are never visible to the register port. Both tables are
+  written and read by the register port through the staging register, and only
+  while no frame is open (see the interface specification).
+
+Pipeline
+--------
+
+Edges are counted from the edge that samples a coverage pixel on the pins.
+Every stage advances every cycle, so the latency is fixed. Register banks are
+clock gated by the valid bit that travels with their data, through
+``ddc_clock_gate`` cells, which is operand isolation as in "Datapath Synthesis
+for Standard-Cell Design", section 5.1.
+
+====  ==============================================  =====================================
+Edge  Coverage path                                   Captured path (edge - D)
+====  ==============================================  =====================================
+1     input register                                  
+2     window column (line buffer read ahead)          
+3     pre-add to group sums; Sobel                    
+4     partial products, upper compressor levels;      input register
+      context
+5     compression, carry-propagate add (S);           neighbourhood registers
+      boundary table read
+6     gain product in carry-save                      horizontal interpolation
+7     gain add, offset, round and clip (REF)          vertical interpolation and rounding (A)
+8     residual, half-plane partial products           
+9     half-plane sums and sign; tracker sums          
+10    result register                                 
+====  ==============================================  =====================================
+
+So L_cov = 10 and L_cap = 7. Every arithmetic stage of the coverage path must
+use at least 70% of the period after routing, so stages are merged rather than
+added. Up to five transport registers may still be added if placement needs
+them, within the limits of 15 and 13 cycles; L_cov and L_cap are fixed at the
+first placed timing and do not change after RTL freeze.
+
+The tracker's last sum of a line is complete about L_cap cycles after the last
+captured pixel, and the new fractions reach the aligner's weight registers
+within the 16 cycles of blanking, before the next line's first pixel reaches
+the horizontal interpolation.
+
+Clocks and modes
+----------------
+
+=========  =========  ================================  =====================  ============================================
+Clock      Port       Period                            Uncertainty            Domain
+=========  =========  ================================  =====================  ============================================
+``clk``    ``clk``    909 ps (``func``), 10 ns (shift)  setup 27 ps, hold 8    pixel logic, the four SRAMs, register file
+``reg_clk``  ``reg_clk``  10 ns                         setup 300 ps, hold 8   register-port front end
+=========  =========  ================================  =====================  ============================================
+
+The two clocks are asynchronous. ``func`` runs both clocks at speed with
+``scan_en`` at 0, and ``shift`` runs both at 10 ns with ``scan_en`` at 1. The
+constraints are ``constraints/func.sdc`` and ``constraints/shift.sdc``.
+Crossings use a four-phase request and acknowledge with two-flop synchronizers
+in each direction, with address, data and read data held while their qualifier
+is asserted. Each crossing path is bounded by one ``clk`` period with
+``set_max_delay -ignore_clock_latency`` and released for hold.
+
+Port budgets, from the mean clock arrival at the registers:
+
+===================  ==============  ==============
+Interface            Input delay     Output delay
+===================  ==============  ==============
+coverage             364 ps
+captured             410 ps
+result                               455 ps
+register port        4 ns            4 ns
+scan                 20% of period   20% of period
+===================  ==============  ==============
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF.
+
+Floorplan
+---------
+
+All ports are on the south (long) edge, west to east: coverage, captured,
+``clk`` and ``rst_n``, result, register port, scan. The die is a 2:1 rectangle,
+with its utilization (standard cells, taps and macros over the core, fill and
+decap excluded) at 54% on the routed, scan-inserted database.
+
+The first estimate was 8,000 um2 of cells and 5,218 um2 of macros
+(1,404 + 702 + 2 x 1,556), so 13,218 / 0.54 = 24,500 um2, about
+222 x 111 um. The outline is fixed at RTL freeze from the first full pass.
+
+* The coverage line buffer sits at the west edge, flush with the north edge,
+  pins facing east into the window and renderer.
+* The renderer fills the west half of the centre, with the kernel bank on the
+  north edge above it, pins facing the coefficient registers.
+* The classifier and tracker fill the east half, with the boundary table on the
+  north edge above the classifier, pins facing the 16 multipliers.
+* The captured line buffer and the aligner lie between the captured pins and
+  the classifier, south of the centre, leaving a channel along the south edge
+  for the pins.
+* The result packer sits at the result pins, the register port in the
+  south-east corner.
+* Every macro has a halo and a lower-density band along its pin edge for the
+  hold buffers that the SRAM inputs need at FF (about two ``BUFx2`` for each of
+  roughly 700 timed inputs).
+
+The SRAM pins are all on one vertical edge (M4), so macros are only mirrored,
+never rotated.
+
+Power grid: the stock M1 and M2 rails and M5 and M6 straps, joined to an M8 and
+M9 mesh that the chip feeds. The SRAM supply pins are M4 stripes, so each macro
+gets its own grid of M5 straps with M4 to M5 and M5 to M6 vias. Signals route
+on M7 and below. Static IR drop stays within 3% on VDD and VSS with 2 mW for
+each line buffer and for both table macros. Both tables are the same macro and
+are counted at 2 mW, so the limit covers the kernel bank's real 0.2 mW.
+
+Clock: ``clk`` enters at the middle of the south edge. The SRAM clock pins are
+kept off the macro tree and hung on the register tree.
+
+Test
+----
+
+Sixteen scan chains. Chains 0 to 14 hold the ``clk`` domain, balanced within
+one flop, and chain 15 the ``reg_clk`` domain, so no chain crosses a domain and
+no lockup latch is needed. Flops are swapped to scan flops after the floorplan
+and stitched by location after global placement. The reset synchronizer flops
+are not scanned. ``scan_en`` also drives the test enable of every clock gate.
+
+SLVT cells are at most 35% of all cells.
