@@ -1,0 +1,27 @@
+// Simulation model of the fakeram_256x128 macro at its pins.
+module fakeram_256x128 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [127:0] wd_in,
+  output logic [127:0] rd_out
+);
+
+  logic [127:0] memory [256];
+
+  // Read data is defined only after a read cycle, so a write or idle cycle
+  // leaves X on rd_out. An unknown enable also spoils the addressed word.
+  always_ff @(posedge clk) begin
+    if (ce_in === 1'b1 && we_in === 1'b0)
+      rd_out <= memory[addr_in];
+    else
+      rd_out <= 'x;
+
+    if (ce_in === 1'b1 && we_in === 1'b1)
+      memory[addr_in] <= wd_in;
+    else if (ce_in !== 1'b0 && we_in !== 1'b0)
+      memory[addr_in] <= 'x;
+  end
+
+endmodule

@@ -1,0 +1,589 @@
+// Unit bench of the register path from the host port to the kernel bank and a boundary table.
+`timescale 1ps / 1ps
+
+module ddc_register_path_tb;
+
+  // ADDRESSES
+  localparam logic [15:0] ID               = 16'h0000;
+  localparam logic [15:0] FOCUS            = 16'h0001;
+  localparam logic [15:0] GAIN             = 16'h0002;
+  localparam logic [15:0] OFFSET           = 16'h0003;
+  localparam logic [15:0] FRACTION_INIT    = 16'h0004;
+  localparam logic [15:0] FRACTION         = 16'h0005;
+  localparam logic [15:0] TRACK_STEP       = 16'h0006;
+  localparam logic [15:0] TRACK_THRESHOLD  = 16'h0007;
+  localparam logic [15:0] MAG_THRESHOLD_01 = 16'h0008;
+  localparam logic [15:0] MAG_THRESHOLD_23 = 16'h0009;
+  localparam logic [15:0] MAG_THRESHOLD_45 = 16'h000A;
+  localparam logic [15:0] MAG_THRESHOLD_6  = 16'h000B;
+  localparam logic [15:0] STATUS           = 16'h000C;
+  localparam logic [15:0] STAGE_0          = 16'h0010;
+  localparam logic [15:0] TABLE            = 16'h0018;
+
+  localparam int ACCESS_TIMEOUT = 100;  // reg_clk cycles
+
+  // CLOCKS AND RESETS
+  logic clk     = 1'b0;
+  logic reg_clk = 1'b0;
+  logic rst_n     = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic reset_n;
+  logic reg_reset_n;
+
+  logic running = 1'b1;
+
+  // A 909 ps period against 10 ns with an odd phase, so the crossings slip
+  // through every alignment over the run. The clocks stop at the end, so the
+  // run ends without $finish and BENCH PASS stays the last line.
+  initial begin
+    while (running) begin
+      #455 clk = 1'b1;
+      #454 clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #3217;
+    while (running)
+      #5000 reg_clk = ~reg_clk;
+  end
+
+  ddc_reset_synchronizer u_reset_synchronizer (.clk(clk), .async_reset_n(rst_n), .reset_n(reset_n));
+  ddc_reset_synchronizer u_reg_reset_synchronizer (.clk(reg_clk), .async_reset_n(reg_rst_n), .reset_n(reg_reset_n));
+
+  // DEVICES
+  logic         reg_req = 1'b0;
+  logic         reg_write = 1'b0;
+  logic [15:0]  reg_addr = '0;
+  logic [31:0]  reg_wdata = '0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+
+  logic         access_request;
+  logic         access_write;
+  logic [15:0]  access_address;
+  logic [31:0]  access_write_data;
+  logic         access_done;
+  logic [31:0]  access_read_data;
+
+  logic [5:0]   focus;
+  logic [11:0]  gain_t;
+  logic [11:0]  gain_r;
+  logic [10:0]  offset_t;
+  logic [10:0]  offset_r;
+  logic [4:0]   fraction_init_x_t;
+  logic [4:0]   fraction_init_y_t;
+  logic [4:0]   fraction_init_x_r;
+  logic [4:0]   fraction_init_y_r;
+  logic [2:0]   track_step;
+  logic [30:0]  track_threshold;
+  logic [90:0]  magnitude_thresholds;
+
+  logic         pair_error_event = 1'b0;
+  logic         blocked = 1'b0;
+  logic         frame_open = 1'b0;
+  logic         frame_start_s1 = 1'b0;
+  logic [4:0]   fraction_x_t = 5'd3;
+  logic [4:0]   fraction_y_t = 5'd17;
+  logic [4:0]   fraction_x_r = 5'd31;
+  logic [4:0]   fraction_y_r = 5'd8;
+
+  logic         table_request;
+  logic         table_select;
+  logic         table_write;
+  logic [5:0]   table_row;
+  logic [255:0] table_write_data;
+  logic [255:0] kernel_read_data;
+  logic [255:0] boundary_read_data;
+  logic [239:0] coefficients;
+
+  ddc_register_port u_port (
+    .reg_clk, .reg_reset_n, .reg_req, .reg_write, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata,
+    .access_request, .access_write, .access_address, .access_write_data, .access_done, .access_read_data
+  );
+
+  ddc_register_file u_file (
+    .clk, .reset_n, .scan_en(1'b0),
+    .access_request, .access_write, .access_address, .access_write_data, .access_done, .access_read_data,
+    .focus, .gain_t, .gain_r, .offset_t, .offset_r,
+    .fraction_init_x_t, .fraction_init_y_t, .fraction_init_x_r, .fraction_init_y_r,
+    .track_step, .track_threshold, .magnitude_thresholds,
+    .pair_error_event, .blocked, .frame_open, .fraction_x_t, .fraction_y_t, .fraction_x_r, .fraction_y_r,
+    .table_request, .table_select, .table_write, .table_row, .table_write_data,
+    .kernel_read_data, .boundary_read_data
+  );
+
+  ddc_kernel_bank u_kernel (
+    .clk, .reset_n, .scan_en(1'b0), .frame_start_s1, .focus,
+    .table_request, .table_select, .table_write, .table_row, .table_write_data,
+    .kernel_read_data, .coefficients
+  );
+
+  // Boundary side as the classifier drives it outside a frame.
+  ddc_sram_64x256 u_boundary (
+    .clk          (clk),
+    .chip_enable  (table_request && table_select),
+    .write_enable (table_write),
+    .address      (table_row),
+    .write_data   (table_write_data),
+    .read_data    (boundary_read_data)
+  );
+
+  // CHECKS
+  int errors = 0;
+
+  task automatic expect_wide(input string what, input logic [255:0] actual, input logic [255:0] expected);
+    if (actual !== expected) begin
+      errors++;
+      $error("%s: got %h, expected %h", what, actual, expected);
+    end
+  endtask
+
+  task automatic expect_word(input string what, input logic [31:0] actual, input logic [31:0] expected);
+    if (actual !== expected) begin
+      errors++;
+      $error("%s: got %h, expected %h", what, actual, expected);
+    end
+  endtask
+
+  task automatic expect_bit(input string what, input logic actual, input logic expected);
+    if (actual !== expected) begin
+      errors++;
+      $error("%s: got %b, expected %b", what, actual, expected);
+    end
+  endtask
+
+  always @(negedge reg_clk) begin
+    if (!reg_ack && reg_rdata !== '0)
+      expect_word("reg_rdata while reg_ack is low", reg_rdata, '0);
+    if (!reg_reset_n && reg_ack !== 1'b0)
+      expect_bit("reg_ack in register port reset", reg_ack, 1'b0);
+  end
+
+  always @(negedge reg_reset_n) begin
+    #1;
+    expect_bit("reg_ack as register port reset asserts", reg_ack, 1'b0);
+  end
+
+  always @(negedge clk) begin
+    if (u_kernel.table_access && u_kernel.load_read_s3)
+      expect_bit("kernel table access against coefficient load", 1'b1, 1'b0);
+  end
+
+  initial begin
+    repeat (5000) begin
+      #10us;
+      if (!running)
+        break;
+    end
+    if (running)
+      $fatal(1, "bench timed out");
+  end
+
+  // HOST
+  task automatic host_start(input logic write, input logic [15:0] address, input logic [31:0] data);
+    @(negedge reg_clk);
+    reg_req   = 1'b1;
+    reg_write = write;
+    reg_addr  = address;
+    reg_wdata = data;
+  endtask
+
+  task automatic host_finish(output logic [31:0] data);
+    int cycles;
+    cycles = 0;
+    while (reg_ack !== 1'b1) begin
+      @(negedge reg_clk);
+      cycles++;
+      if (cycles > ACCESS_TIMEOUT)
+        $fatal(1, "no reg_ack for address %h", reg_addr);
+    end
+    data = reg_rdata;
+    reg_req = 1'b0;
+    cycles = 0;
+    while (reg_ack !== 1'b0) begin
+      @(negedge reg_clk);
+      cycles++;
+      if (cycles > ACCESS_TIMEOUT)
+        $fatal(1, "reg_ack stuck for address %h", reg_addr);
+    end
+  endtask
+
+  task automatic host_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    host_start(1'b1, address, data);
+    host_finish(unused);
+  endtask
+
+  task automatic host_read(input logic [15:0] address, output logic [31:0] data);
+    host_start(1'b0, address, '0);
+    host_finish(data);
+  endtask
+
+  task automatic expect_read(input string what, input logic [15:0] address, input logic [31:0] expected);
+    logic [31:0] data;
+    host_read(address, data);
+    expect_word(what, data, expected);
+  endtask
+
+  // TABLES
+  function automatic logic [255:0] row_pattern(input int seed);
+    logic [255:0] row;
+    for (int word = 0; word < 8; word++)
+      row[32*word +: 32] = (seed * 8 + word + 1) * 32'h9E37_79B1 ^ 32'h5A0F_C3A5;
+    return row;
+  endfunction
+
+  function automatic logic [31:0] table_command(input logic direction, input logic select, input logic [5:0] row);
+    return {22'b0, direction, select, 2'b0, row};
+  endfunction
+
+  task automatic write_staging(input logic [255:0] row);
+    for (int word = 0; word < 8; word++)
+      host_write(STAGE_0 + 16'(word), row[32*word +: 32]);
+  endtask
+
+  task automatic expect_staging(input string what, input logic [255:0] row);
+    logic [255:0] staged;
+    for (int word = 0; word < 8; word++)
+      host_read(STAGE_0 + 16'(word), staged[32*word +: 32]);
+    expect_wide(what, staged, row);
+  endtask
+
+  task automatic write_row(input logic select, input logic [5:0] row, input logic [255:0] value);
+    write_staging(value);
+    host_write(TABLE, table_command(1'b1, select, row));
+  endtask
+
+  task automatic expect_row(input string what, input logic select, input logic [5:0] row, input logic [255:0] value);
+    host_write(TABLE, table_command(1'b0, select, row));
+    expect_staging(what, value);
+  endtask
+
+  // COMPUTE SIDE
+  task automatic start_frame();
+    @(negedge clk);
+    frame_start_s1 = 1'b1;
+    @(negedge clk);
+    frame_start_s1 = 1'b0;
+    frame_open = 1'b1;
+  endtask
+
+  task automatic wait_clk(input int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic wait_reg_clk(input int cycles);
+    repeat (cycles) @(negedge reg_clk);
+  endtask
+
+  // TESTS
+  logic [31:0]  data;
+  logic [255:0] old_row;
+  logic [255:0] new_row;
+  logic [239:0] loaded;
+  int           performed;
+  int           refused;
+
+  initial begin
+    // Both clocks run in reset first, because the synchronous resets clear
+    // nothing before their clock's first edge.
+    wait_reg_clk(3);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_reg_clk(2);
+
+    // First access in the cycle after reg_rst_n ends, taken from the third edge
+    expect_bit("reg_ack in reset", reg_ack, 1'b0);
+    reg_rst_n = 1'b1;
+    reg_req   = 1'b1;
+    reg_write = 1'b0;
+    reg_addr  = ID;
+    wait_reg_clk(2);
+    expect_bit("request before the third reg_clk edge", access_request, 1'b0);
+    wait_reg_clk(1);
+    expect_bit("request at the third reg_clk edge", access_request, 1'b1);
+    host_finish(data);
+    expect_word("ID after reset", data, 32'h0DDC_0001);
+
+    // Reset values
+    expect_read("ID",               ID,               32'h0DDC_0001);
+    expect_read("FOCUS",            FOCUS,            32'h0000_0000);
+    expect_read("GAIN",             GAIN,             32'h0400_0400);
+    expect_read("OFFSET",           OFFSET,           32'h0000_0000);
+    expect_read("FRACTION_INIT",    FRACTION_INIT,    32'h0000_0000);
+    expect_read("FRACTION",         FRACTION,         32'h081F_1103);
+    expect_read("TRACK_STEP",       TRACK_STEP,       32'h0000_0000);
+    expect_read("TRACK_THRESHOLD",  TRACK_THRESHOLD,  32'h0000_0000);
+    expect_read("MAG_THRESHOLD_01", MAG_THRESHOLD_01, 32'h0000_0000);
+    expect_read("MAG_THRESHOLD_23", MAG_THRESHOLD_23, 32'h0000_0000);
+    expect_read("MAG_THRESHOLD_45", MAG_THRESHOLD_45, 32'h0000_0000);
+    expect_read("MAG_THRESHOLD_6",  MAG_THRESHOLD_6,  32'h0000_0000);
+    expect_read("STATUS",           STATUS,           32'h0000_0000);
+    expect_read("TABLE",            TABLE,            32'h0000_0000);
+    expect_wide("reset outputs",
+                 256'({focus, gain_t, gain_r, offset_t, offset_r, fraction_init_x_t, fraction_init_y_t,
+                  fraction_init_x_r, fraction_init_y_r, track_step, track_threshold, magnitude_thresholds}),
+                 256'({6'd0, 12'd1024, 12'd1024, 22'd0, 20'd0, 3'd0, 31'd0, 91'd0}));
+
+    // Read and write, all ones and then a pattern
+    host_write(FOCUS,            32'hFFFF_FFFF);
+    host_write(GAIN,             32'hFFFF_FFFF);
+    host_write(OFFSET,           32'hFFFF_FFFF);
+    host_write(FRACTION_INIT,    32'hFFFF_FFFF);
+    host_write(TRACK_STEP,       32'hFFFF_FFFF);
+    host_write(TRACK_THRESHOLD,  32'hFFFF_FFFF);
+    host_write(MAG_THRESHOLD_01, 32'hFFFF_FFFF);
+    host_write(MAG_THRESHOLD_23, 32'hFFFF_FFFF);
+    host_write(MAG_THRESHOLD_45, 32'hFFFF_FFFF);
+    host_write(MAG_THRESHOLD_6,  32'hFFFF_FFFF);
+    expect_read("FOCUS ones",            FOCUS,            32'h0000_003F);
+    expect_read("GAIN ones",             GAIN,             32'h0FFF_0FFF);
+    expect_read("OFFSET ones",           OFFSET,           32'h07FF_07FF);
+    expect_read("FRACTION_INIT ones",    FRACTION_INIT,    32'h1F1F_1F1F);
+    expect_read("TRACK_STEP ones",       TRACK_STEP,       32'h0000_0007);
+    expect_read("TRACK_THRESHOLD ones",  TRACK_THRESHOLD,  32'h7FFF_FFFF);
+    expect_read("MAG_THRESHOLD_01 ones", MAG_THRESHOLD_01, 32'h1FFF_1FFF);
+    expect_read("MAG_THRESHOLD_23 ones", MAG_THRESHOLD_23, 32'h1FFF_1FFF);
+    expect_read("MAG_THRESHOLD_45 ones", MAG_THRESHOLD_45, 32'h1FFF_1FFF);
+    expect_read("MAG_THRESHOLD_6 ones",  MAG_THRESHOLD_6,  32'h0000_1FFF);
+
+    host_write(FOCUS,            32'hC3A5_9625);
+    host_write(GAIN,             32'h5ABC_A123);
+    host_write(OFFSET,           32'hF405_0BFE);
+    host_write(FRACTION_INIT,    32'h0B15_E301);
+    host_write(TRACK_STEP,       32'hFFFF_FFFD);
+    host_write(TRACK_THRESHOLD,  32'h8123_4567);
+    host_write(MAG_THRESHOLD_01, 32'hE001_5FFE);
+    host_write(MAG_THRESHOLD_23, 32'h1234_5678);
+    host_write(MAG_THRESHOLD_45, 32'hABCD_EF01);
+    host_write(MAG_THRESHOLD_6,  32'h8765_4321);
+    expect_read("FOCUS pattern",            FOCUS,            32'h0000_0025);
+    expect_read("GAIN pattern",             GAIN,             32'h0ABC_0123);
+    expect_read("OFFSET pattern",           OFFSET,           32'h0405_03FE);
+    expect_read("FRACTION_INIT pattern",    FRACTION_INIT,    32'h0B15_0301);
+    expect_read("TRACK_STEP pattern",       TRACK_STEP,       32'h0000_0005);
+    expect_read("TRACK_THRESHOLD pattern",  TRACK_THRESHOLD,  32'h0123_4567);
+    expect_read("MAG_THRESHOLD_01 pattern", MAG_THRESHOLD_01, 32'h0001_1FFE);
+    expect_read("MAG_THRESHOLD_23 pattern", MAG_THRESHOLD_23, 32'h1234_1678);
+    expect_read("MAG_THRESHOLD_45 pattern", MAG_THRESHOLD_45, 32'h0BCD_0F01);
+    expect_read("MAG_THRESHOLD_6 pattern",  MAG_THRESHOLD_6,  32'h0000_0321);
+    expect_wide("configuration outputs",
+                 256'({focus, gain_t, gain_r, offset_t, offset_r, fraction_init_x_t, fraction_init_y_t,
+                  fraction_init_x_r, fraction_init_y_r, track_step, track_threshold}),
+                 256'({6'h25, 12'h123, 12'hABC, 11'h3FE, 11'h405, 5'h01, 5'h03, 5'h15, 5'h0B, 3'd5, 31'h0123_4567}));
+    expect_wide("magnitude thresholds", 256'(magnitude_thresholds),
+                 256'({13'h0321, 13'h0BCD, 13'h0F01, 13'h1234, 13'h1678, 13'h0001, 13'h1FFE}));
+
+    // Read-only and unlisted addresses
+    host_write(ID,       32'h1234_5678);
+    host_write(FRACTION, 32'hFFFF_FFFF);
+    host_write(16'h000D, 32'hFFFF_FFFF);
+    host_write(16'h0019, 32'hFFFF_FFFF);
+    host_write(16'h0101, 32'hFFFF_FFFF);
+    host_write(16'h8018, 32'hFFFF_FFFF);
+    expect_read("ID after write",       ID,       32'h0DDC_0001);
+    expect_read("FRACTION after write", FRACTION, 32'h081F_1103);
+    expect_read("unlisted 0x000D", 16'h000D, '0);
+    expect_read("unlisted 0x000F", 16'h000F, '0);
+    expect_read("unlisted 0x0019", 16'h0019, '0);
+    expect_read("unlisted 0x0101", 16'h0101, '0);
+    expect_read("unlisted 0x8001", 16'h8001, '0);
+    expect_read("unlisted 0xFFFF", 16'hFFFF, '0);
+    expect_read("FOCUS after unlisted writes", FOCUS, 32'h0000_0025);
+    expect_read("TABLE after unlisted writes", TABLE, '0);
+    wait_clk(1);
+    fraction_y_r = 5'd30;
+    expect_read("FRACTION live", FRACTION, 32'h1E1F_1103);
+
+    // STATUS, sticky and live bits
+    wait_clk(1);
+    pair_error_event = 1'b1;
+    wait_clk(1);
+    pair_error_event = 1'b0;
+    blocked = 1'b1;
+    expect_read("STATUS after pairing error", STATUS, 32'h0000_0201);
+    host_write(STATUS, 32'hFFFF_FCFE);
+    expect_read("STATUS after writing zeros to the sticky bit", STATUS, 32'h0000_0201);
+    wait_clk(1);
+    pair_error_event = 1'b1;
+    host_write(STATUS, 32'h0000_0001);
+    wait_clk(1);
+    pair_error_event = 1'b0;
+    expect_read("STATUS after a clear against the event", STATUS, 32'h0000_0201);
+    host_write(STATUS, 32'h0000_0001);
+    expect_read("STATUS after clear", STATUS, 32'h0000_0200);
+    wait_clk(1);
+    blocked = 1'b0;
+    frame_open = 1'b1;
+    expect_read("STATUS with a frame open", STATUS, 32'h0000_0100);
+    wait_clk(1);
+    frame_open = 1'b0;
+    expect_read("STATUS idle", STATUS, 32'h0000_0000);
+
+    // Staging words and table rows
+    write_staging(row_pattern(1));
+    expect_staging("staging words", row_pattern(1));
+    host_write(TABLE, table_command(1'b1, 1'b0, 6'd21));
+    expect_read("TABLE after a kernel write", TABLE, 32'h0000_0215);
+    write_row(1'b1, 6'd21, row_pattern(2));
+    write_row(1'b0, 6'd63, row_pattern(3));
+    write_row(1'b1, 6'd0, row_pattern(4));
+    write_staging(row_pattern(5));
+    expect_row("kernel row 21", 1'b0, 6'd21, row_pattern(1));
+    expect_read("TABLE after a kernel read", TABLE, 32'h0000_0015);
+    expect_row("boundary row 21", 1'b1, 6'd21, row_pattern(2));
+    expect_read("TABLE after a boundary read", TABLE, 32'h0000_0115);
+    expect_row("kernel row 63", 1'b0, 6'd63, row_pattern(3));
+    expect_row("boundary row 0", 1'b1, 6'd0, row_pattern(4));
+    expect_read("STATUS after table accesses", STATUS, '0);
+
+    // Refusal while a frame is open
+    write_staging(row_pattern(6));
+    wait_clk(1);
+    frame_open = 1'b1;
+    host_write(TABLE, table_command(1'b1, 1'b0, 6'd21));
+    expect_read("STATUS after a refused write", STATUS, 32'h0000_0102);
+    host_write(TABLE, table_command(1'b0, 1'b1, 6'd21));
+    expect_staging("staging after a refused read", row_pattern(6));
+    wait_clk(1);
+    frame_open = 1'b0;
+    expect_row("kernel row 21 after a refused write", 1'b0, 6'd21, row_pattern(1));
+    expect_read("STATUS kept after the frame", STATUS, 32'h0000_0002);
+    host_write(STATUS, 32'h0000_0002);
+    expect_read("STATUS after clearing the refusal", STATUS, '0);
+
+    // Coefficient load at frame start
+    write_row(1'b0, 6'd40, row_pattern(7));
+    write_row(1'b0, 6'd41, row_pattern(8));
+    host_write(FOCUS, 32'd40);
+    start_frame();
+    wait_clk(6);
+    frame_open = 1'b0;
+    expect_wide("coefficients of row 40", {16'b0, coefficients}, {16'b0, row_pattern(7)[239:0]});
+    host_write(FOCUS, 32'd41);
+    start_frame();
+    wait_clk(6);
+    frame_open = 1'b0;
+    expect_wide("coefficients of row 41", {16'b0, coefficients}, {16'b0, row_pattern(8)[239:0]});
+
+    // Table write against the coefficient load, swept across the decision.
+    // The frame start is timed from the first flop of the request
+    // synchronizer, so delay 1 puts the decision in the last cycle before
+    // frame_open rises, which is the case closest to the load.
+    performed = 0;
+    refused = 0;
+    for (int delay = 0; delay < 4; delay++) begin
+      old_row = row_pattern(20 + 2 * delay);
+      new_row = row_pattern(21 + 2 * delay);
+      write_row(1'b0, 6'd50, old_row);
+      host_write(FOCUS, 32'd50);
+      write_staging(new_row);
+      fork
+        host_write(TABLE, table_command(1'b1, 1'b0, 6'd50));
+        begin
+          @(posedge u_file.u_request_synchronizer.first_stage);
+          wait_clk(delay);
+          start_frame();
+        end
+      join
+      wait_clk(8);
+      frame_open = 1'b0;
+      host_read(STATUS, data);
+      if (data[1]) begin
+        refused++;
+        expect_wide("coefficients after a refused write", {16'b0, coefficients}, {16'b0, old_row[239:0]});
+        expect_row("row after a refused write", 1'b0, 6'd50, old_row);
+        host_write(STATUS, 32'h0000_0002);
+      end else begin
+        performed++;
+        expect_wide("coefficients after a performed write", {16'b0, coefficients}, {16'b0, new_row[239:0]});
+        expect_row("row after a performed write", 1'b0, 6'd50, new_row);
+      end
+    end
+    if (performed == 0 || refused == 0)
+      expect_bit("sweep reaching both outcomes", 1'b0, 1'b1);
+
+    // Access held across a compute reset, then performed and acknowledged
+    write_staging(row_pattern(9));
+    host_write(FOCUS, 32'd41);
+    loaded = coefficients;
+    wait_clk(1);
+    rst_n = 1'b0;
+    wait_clk(2);
+    host_start(1'b1, GAIN, 32'h0123_0456);
+    repeat (20) begin
+      @(negedge reg_clk);
+      expect_bit("reg_ack in compute reset", reg_ack, 1'b0);
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    host_finish(data);
+    expect_read("GAIN written across a compute reset", GAIN, 32'h0123_0456);
+    expect_read("FOCUS after a compute reset", FOCUS, '0);
+    expect_staging("staging kept through a compute reset", row_pattern(9));
+    expect_wide("coefficients kept through a compute reset", {16'b0, coefficients}, {16'b0, loaded});
+    expect_row("kernel row 41 kept through a compute reset", 1'b0, 6'd41, row_pattern(8));
+
+    // Compute reset in the middle of a table write, which is then done again
+    write_staging(row_pattern(10));
+    fork
+      host_write(TABLE, table_command(1'b1, 1'b1, 6'd33));
+      begin
+        @(posedge table_request);
+        @(negedge clk);
+        rst_n = 1'b0;
+        wait_clk(3);
+        rst_n = 1'b1;
+      end
+    join
+    expect_row("boundary row 33 written across a compute reset", 1'b1, 6'd33, row_pattern(10));
+
+    // Access in the first cycles after rst_n ends
+    for (int delay = 0; delay < 4; delay++) begin
+      wait_clk(1);
+      rst_n = 1'b0;
+      fork
+        host_write(TRACK_STEP, 32'(delay + 1));
+        begin
+          @(posedge access_request);
+          wait_clk(delay);
+          rst_n = 1'b1;
+          wait_clk(2);
+          expect_bit("access done before the third clk edge", access_done, 1'b0);
+        end
+      join
+      expect_read("TRACK_STEP written just after a compute reset", TRACK_STEP, 32'(delay + 1));
+    end
+
+    // reg_rst_n in the middle of an access, host holding reg_req through it
+    host_start(1'b1, TRACK_THRESHOLD, 32'h0765_4321);
+    wait_reg_clk(3);
+    reg_rst_n = 1'b0;
+    wait_reg_clk(3);
+    reg_rst_n = 1'b1;
+    host_finish(data);
+    expect_read("TRACK_THRESHOLD written across a port reset", TRACK_THRESHOLD, 32'h0765_4321);
+
+    // reg_rst_n with the acknowledge up, and a new request in the first cycle after
+    host_start(1'b0, GAIN, '0);
+    while (reg_ack !== 1'b1)
+      @(negedge reg_clk);
+    reg_req = 1'b0;
+    reg_rst_n = 1'b0;
+    wait_reg_clk(2);
+    reg_rst_n = 1'b1;
+    reg_req   = 1'b1;
+    reg_write = 1'b1;
+    reg_addr  = OFFSET;
+    reg_wdata = 32'h0155_0321;
+    host_finish(data);
+    expect_read("OFFSET written just after a port reset", OFFSET, 32'h0155_0321);
+
+    if (errors != 0)
+      $fatal(1, "%0d checks failed", errors);
+    running = 1'b0;
+    $display("BENCH PASS");
+  end
+
+endmodule
