@@ -49,8 +49,8 @@ Latency and skew
 
 A pixel is on the input pins in cycle t when the rising edge of ``clk`` that
 ends cycle t samples it. A latency of L cycles means that the result word is on
-the output pins in cycle t+L, that is, it is launched by the L-th rising edge
-after the one that sampled the input.
+the output pins in cycle t+L, that is, it is launched by edge L of the
+pipeline table below, counting the edge that sampled the input as edge 1.
 
 ========================================  ==========
 Figure                                    Value
@@ -189,7 +189,8 @@ with its sum S, the step TRACK_STEP (0 to 7) and the threshold TRACK_THRESHOLD
 * ``S < -TRACK_THRESHOLD``: ``F = max(F - TRACK_STEP, 0)``
 * otherwise F is unchanged,
 
-and clears the sums. The new fractions apply from the first pixel of the next
+and clears the sums. The sums also restart at every pixel with ``cap_sol``.
+The new fractions apply from the first pixel of the next
 line. A positive sum means that the captured image lies ahead of the
 reference along that axis, and a larger fraction moves the sampling point back.
 At the pixel with ``cap_sof`` the four fractions are loaded from

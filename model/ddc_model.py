@@ -1,0 +1,622 @@
+from dataclasses import dataclass, field
+
+
+# SIZES AND LATENCIES
+
+LINE_PIXELS = 512
+APRON = 3
+COVERAGE_LINE_PIXELS = LINE_PIXELS + 2 * APRON
+LINE_PERIOD = 528
+WINDOW = 2 * APRON + 1
+GROUPS = 10
+TABLE_ROWS = 64
+HALF_PLANES = 8
+
+L_COV = 10
+L_CAP = 7
+SKEW = L_COV - L_CAP
+
+PORTS = ("cov_valid", "cov_sof", "cov_sol", "cov_eof", "cov_pixel",
+         "cap_valid", "cap_sof", "cap_sol", "cap_eof",
+         "cap_transmitted", "cap_reflected")
+
+
+# REGISTER MAP
+
+REG_ID = 0x0000
+REG_FOCUS = 0x0001
+REG_GAIN = 0x0002
+REG_OFFSET = 0x0003
+REG_FRACTION_INIT = 0x0004
+REG_FRACTION = 0x0005
+REG_TRACK_STEP = 0x0006
+REG_TRACK_THRESHOLD = 0x0007
+REG_MAG_THRESHOLD_01 = 0x0008
+REG_MAG_THRESHOLD_23 = 0x0009
+REG_MAG_THRESHOLD_45 = 0x000A
+REG_MAG_THRESHOLD_6 = 0x000B
+REG_STATUS = 0x000C
+REG_STAGE_0 = 0x0010
+REG_TABLE = 0x0018
+
+ID_VALUE = 0x0DDC0001
+STATUS_PAIR_ERROR = 1 << 0
+STATUS_TABLE_REFUSED = 1 << 1
+STATUS_FRAME_OPEN = 1 << 8
+STATUS_BLOCKED = 1 << 9
+
+TABLE_KERNEL = 0
+TABLE_BOUNDARY = 1
+
+
+# INTEGER HELPERS
+
+def clip(x, lo, hi):
+    return lo if x < lo else hi if x > hi else x
+
+
+def to_signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def to_field(value, bits):
+    if not -(1 << (bits - 1)) <= value < (1 << (bits - 1)):
+        raise ValueError(f"{value} does not fit {bits}-bit two's complement")
+    return value & ((1 << bits) - 1)
+
+
+def _check_range(name, value, lo, hi):
+    if not lo <= value <= hi:
+        raise ValueError(f"{name} = {value} is outside {lo} to {hi}")
+
+
+# REFERENCE RENDERER
+
+def group_index(i, j):
+    big, small = max(abs(i), abs(j)), min(abs(i), abs(j))
+    return big * (big + 1) // 2 + small
+
+
+TAP_GROUPS = [[group_index(i, j) for j in range(-APRON, APRON + 1)]
+              for i in range(-APRON, APRON + 1)]
+
+
+def group_sums(window):
+    sums = [0] * GROUPS
+    for row, groups in zip(window, TAP_GROUPS):
+        for pixel, g in zip(row, groups):
+            sums[g] += pixel
+    return sums
+
+
+def active_coefficients(coefficients, kernel_size=7):
+    if kernel_size == 7:
+        return list(coefficients)
+    if kernel_size == 5:
+        return list(coefficients[:6]) + [0] * 4
+    raise ValueError(f"KERNEL_SIZE {kernel_size} is not supported")
+
+
+def convolve(sums, coefficients, kernel_size=7):
+    weights = active_coefficients(coefficients, kernel_size)
+    return sum(k * g for k, g in zip(weights, sums))
+
+
+def reference(s, gain, offset):
+    return clip((s * gain + offset * (1 << 21) + (1 << 20)) >> 21, 0, 1023)
+
+
+# ALIGNER
+
+def neighbours(image, r, c):
+    """Return P(r, c), P(r, c-1), P(r-1, c) and P(r-1, c-1) with the edge rule."""
+    up = r - 1 if r > 0 else r
+    left = c - 1 if c > 0 else c
+    return image[r][c], image[r][left], image[up][c], image[up][left]
+
+
+def interpolate(pixel, left, fraction):
+    return (32 - fraction) * pixel + fraction * left
+
+
+def align(pixel, left, up, up_left, fx, fy):
+    here = interpolate(pixel, left, fx)
+    above = interpolate(up, up_left, fx)
+    return ((32 - fy) * here + fy * above + 512) >> 10
+
+
+# CLASSIFIER
+
+def sobel(window):
+    def at(i, j):
+        return window[APRON + i][APRON + j]
+    gx = (at(-1, 1) + 2 * at(0, 1) + at(1, 1)) - (at(-1, -1) + 2 * at(0, -1) + at(1, -1))
+    gy = (at(1, -1) + 2 * at(1, 0) + at(1, 1)) - (at(-1, -1) + 2 * at(-1, 0) + at(-1, 1))
+    return gx, gy
+
+
+def magnitude(gx, gy):
+    return abs(gx) + abs(gy)
+
+
+def level(mag, thresholds):
+    return sum(1 for threshold in thresholds if mag >= threshold)
+
+
+def octant(gx, gy):
+    return (gx < 0) << 2 | (gy < 0) << 1 | (abs(gy) > abs(gx))
+
+
+def context(lvl, octant_bits):
+    return lvl * 8 + octant_bits
+
+
+def half_plane_passes(a, b, c, d_t, d_r):
+    return a * d_t + b * d_r + c >= 0
+
+
+def is_defect(planes, d_t, d_r):
+    return not all(half_plane_passes(a, b, c, d_t, d_r) for a, b, c in planes)
+
+
+# TABLE ROWS
+
+def pack_kernel_row(k_t, k_r, spare=0):
+    if len(k_t) != GROUPS or len(k_r) != GROUPS:
+        raise ValueError("a kernel row holds ten coefficients per channel")
+    row = 0
+    for g in range(GROUPS):
+        row |= to_field(k_t[g], 12) << (12 * g)
+        row |= to_field(k_r[g], 12) << (120 + 12 * g)
+    _check_range("spare", spare, 0, 0xFFFF)
+    return row | spare << 240
+
+
+def unpack_kernel_row(row):
+    k_t = [to_signed(row >> (12 * g), 12) for g in range(GROUPS)]
+    k_r = [to_signed(row >> (120 + 12 * g), 12) for g in range(GROUPS)]
+    return k_t, k_r
+
+
+def pack_boundary_row(planes):
+    if len(planes) != HALF_PLANES:
+        raise ValueError("a boundary row holds eight half-planes")
+    row = 0
+    for h, (a, b, c) in enumerate(planes):
+        word = to_field(a, 8) | to_field(b, 8) << 8 | to_field(c, 16) << 16
+        row |= word << (32 * h)
+    return row
+
+
+def unpack_boundary_row(row):
+    planes = []
+    for h in range(HALF_PLANES):
+        word = row >> (32 * h)
+        planes.append((to_signed(word, 8), to_signed(word >> 8, 8), to_signed(word >> 16, 16)))
+    return planes
+
+
+def staging_words(row):
+    return [(row >> (32 * n)) & 0xFFFFFFFF for n in range(8)]
+
+
+def table_command(row, table, write):
+    return row | table << 8 | int(write) << 9
+
+
+# RESULT WORD
+
+def pack_result(sof, sol, eof, defect, ctx, d_t, d_r, ref_t, ref_r, a_t, a_r):
+    return (int(sof) << 71 | int(sol) << 70 | int(eof) << 69 | int(defect) << 68
+            | ctx << 62 | to_field(d_t, 11) << 51 | to_field(d_r, 11) << 40
+            | ref_t << 30 | ref_r << 20 | a_t << 10 | a_r)
+
+
+def unpack_result(word):
+    return {
+        "sof": word >> 71 & 1, "sol": word >> 70 & 1, "eof": word >> 69 & 1,
+        "defect": word >> 68 & 1, "context": word >> 62 & 0x3F,
+        "d_t": to_signed(word >> 51, 11), "d_r": to_signed(word >> 40, 11),
+        "ref_t": word >> 30 & 0x3FF, "ref_r": word >> 20 & 0x3FF,
+        "a_t": word >> 10 & 0x3FF, "a_r": word & 0x3FF,
+    }
+
+
+# CONFIGURATION
+
+@dataclass
+class Config:
+    gain_t: int = 1024
+    gain_r: int = 1024
+    offset_t: int = 0
+    offset_r: int = 0
+    fraction_init: tuple = (0, 0, 0, 0)  # FX_T, FY_T, FX_R, FY_R
+    track_step: int = 0
+    track_threshold: int = 0
+    mag_thresholds: tuple = (0,) * 7
+    kernel_row: int = 0  # the kernel bank row that FOCUS selects
+    boundary_rows: list = field(default_factory=lambda: [0] * TABLE_ROWS)
+    focus: int = 0
+    kernel_size: int = 7
+
+    def validate(self):
+        for name in ("gain_t", "gain_r"):
+            _check_range(name, getattr(self, name), 0, 4095)
+        for name in ("offset_t", "offset_r"):
+            _check_range(name, getattr(self, name), -1024, 1023)
+        if len(self.fraction_init) != 4:
+            raise ValueError("fraction_init holds FX_T, FY_T, FX_R and FY_R")
+        for value in self.fraction_init:
+            _check_range("fraction", value, 0, 31)
+        _check_range("track_step", self.track_step, 0, 7)
+        _check_range("track_threshold", self.track_threshold, 0, (1 << 31) - 1)
+        if len(self.mag_thresholds) != 7:
+            raise ValueError("there are seven magnitude thresholds")
+        for value in self.mag_thresholds:
+            _check_range("magnitude threshold", value, 0, 8191)
+        _check_range("kernel_row", self.kernel_row, 0, (1 << 256) - 1)
+        if len(self.boundary_rows) != TABLE_ROWS:
+            raise ValueError("the boundary table has 64 rows")
+        for row in self.boundary_rows:
+            _check_range("boundary row", row, 0, (1 << 256) - 1)
+        _check_range("focus", self.focus, 0, TABLE_ROWS - 1)
+        active_coefficients([0] * GROUPS, self.kernel_size)
+
+    def fraction_word(self, fractions=None):
+        fx_t, fy_t, fx_r, fy_r = self.fraction_init if fractions is None else fractions
+        return fx_t | fy_t << 8 | fx_r << 16 | fy_r << 24
+
+    def registers(self):
+        """Scalar register writes, in address order."""
+        low = [self.mag_thresholds[n] for n in (0, 2, 4, 6)]
+        high = [self.mag_thresholds[n] for n in (1, 3, 5)] + [0]
+        return [
+            (REG_FOCUS, self.focus),
+            (REG_GAIN, self.gain_t | self.gain_r << 16),
+            (REG_OFFSET, to_field(self.offset_t, 11) | to_field(self.offset_r, 11) << 16),
+            (REG_FRACTION_INIT, self.fraction_word()),
+            (REG_TRACK_STEP, self.track_step),
+            (REG_TRACK_THRESHOLD, self.track_threshold),
+            (REG_MAG_THRESHOLD_01, low[0] | high[0] << 16),
+            (REG_MAG_THRESHOLD_23, low[1] | high[1] << 16),
+            (REG_MAG_THRESHOLD_45, low[2] | high[2] << 16),
+            (REG_MAG_THRESHOLD_6, low[3]),
+        ]
+
+
+class _Prepared:
+    def __init__(self, config):
+        config.validate()
+        self.config = config
+        k_t, k_r = unpack_kernel_row(config.kernel_row)
+        self.k_t = active_coefficients(k_t, config.kernel_size)
+        self.k_r = active_coefficients(k_r, config.kernel_size)
+        self.planes = [unpack_boundary_row(row) for row in config.boundary_rows]
+
+
+# PIXEL PIPELINE
+
+@dataclass
+class CoverageTerms:
+    ref_t: int
+    ref_r: int
+    gx: int
+    gy: int
+    context: int
+
+
+def coverage_terms(window, prepared):
+    config = prepared.config
+    sums = group_sums(window)
+    ref_t = reference(convolve(sums, prepared.k_t), config.gain_t, config.offset_t)
+    ref_r = reference(convolve(sums, prepared.k_r), config.gain_r, config.offset_r)
+    gx, gy = sobel(window)
+    lvl = level(magnitude(gx, gy), config.mag_thresholds)
+    return CoverageTerms(ref_t, ref_r, gx, gy, context(lvl, octant(gx, gy)))
+
+
+def pixel_result(terms, a_t, a_r, markers, prepared):
+    """Return the result word and the two residuals of one pixel."""
+    d_t = a_t - terms.ref_t
+    d_r = a_r - terms.ref_r
+    defect = is_defect(prepared.planes[terms.context], d_t, d_r)
+    word = pack_result(*markers, defect, terms.context, d_t, d_r,
+                       terms.ref_t, terms.ref_r, a_t, a_r)
+    return word, d_t, d_r
+
+
+# ALIGNMENT TRACKER
+
+def track_fraction(fraction, total, step, threshold):
+    if total > threshold:
+        return min(fraction + step, 31)
+    if total < -threshold:
+        return max(fraction - step, 0)
+    return fraction
+
+
+class Tracker:
+    def __init__(self, fractions):
+        self.fractions = tuple(fractions)
+        self.sums = [0, 0, 0, 0]  # SX_T, SY_T, SX_R, SY_R
+
+    def load(self, fractions):
+        self.fractions = tuple(fractions)
+
+    def clear(self):
+        self.sums = [0, 0, 0, 0]
+
+    def accumulate(self, d_t, d_r, gx, gy):
+        self.sums[0] += d_t * gx
+        self.sums[1] += d_t * gy
+        self.sums[2] += d_r * gx
+        self.sums[3] += d_r * gy
+
+    def end_of_line(self, step, threshold):
+        self.fractions = tuple(track_fraction(f, s, step, threshold)
+                               for f, s in zip(self.fractions, self.sums))
+        self.clear()
+        return self.fractions
+
+
+# FRAME LEVEL
+
+@dataclass
+class FrameResult:
+    words: list  # R x 512 result words, row by row
+    fractions: list  # fractions after the update at the end of each line
+    sums: list  # SX_T, SY_T, SX_R, SY_R of each line
+
+
+def run_frame(config, coverage, transmitted, reflected):
+    prepared = _Prepared(config)
+    rows = len(transmitted)
+    if rows < 1 or len(reflected) != rows or len(coverage) != rows + 2 * APRON:
+        raise ValueError("a frame has R >= 1 captured lines and R+6 coverage lines")
+    if any(len(line) != COVERAGE_LINE_PIXELS for line in coverage):
+        raise ValueError("a coverage line has 518 pixels")
+    if any(len(line) != LINE_PIXELS for line in transmitted + reflected):
+        raise ValueError("a captured line has 512 pixels")
+
+    tracker = Tracker(config.fraction_init)
+    result = FrameResult([], [], [])
+    for r in range(rows):
+        fx_t, fy_t, fx_r, fy_r = tracker.fractions
+        for c in range(LINE_PIXELS):
+            window = [line[c:c + WINDOW] for line in coverage[r:r + WINDOW]]
+            terms = coverage_terms(window, prepared)
+            a_t = align(*neighbours(transmitted, r, c), fx_t, fy_t)
+            a_r = align(*neighbours(reflected, r, c), fx_r, fy_r)
+            markers = (r == 0 and c == 0, c == 0, r == rows - 1 and c == LINE_PIXELS - 1)
+            word, d_t, d_r = pixel_result(terms, a_t, a_r, markers, prepared)
+            tracker.accumulate(d_t, d_r, terms.gx, terms.gy)
+            result.words.append(word)
+        result.sums.append(tuple(tracker.sums))
+        result.fractions.append(tracker.end_of_line(config.track_step, config.track_threshold))
+    return result
+
+
+# CYCLE LEVEL
+
+@dataclass
+class _Expectation:
+    sof: bool
+    sol: bool
+    eof: bool
+    terms: CoverageTerms  # None when the coverage frame is malformed
+
+
+@dataclass
+class StreamTrace:
+    res_valid: list
+    res_word: list  # None marks a valid word whose contents the specification leaves open
+    pair_error: list  # 1 in the cycle of a captured input that breaks the pairing rule
+    blocked: list  # BLOCKED after the check of that cycle's captured input
+    frame_open: list  # FRAME_OPEN as seen in that cycle
+    fraction_updates: list  # (cycle of the column-511 pixel, new fractions)
+    fractions: tuple  # fractions in use after the last cycle
+
+    def status(self):
+        """STATUS once the stream has ended."""
+        value = STATUS_PAIR_ERROR if any(self.pair_error) else 0
+        if self.blocked and self.blocked[-1]:
+            value |= STATUS_BLOCKED
+        if self.frame_open and self.frame_open[-1]:
+            value |= STATUS_FRAME_OPEN
+        return value
+
+
+PORT_LIMITS = (1, 1, 1, 1, 1023, 1, 1, 1, 1, 1023, 1023)
+
+
+def cycle_fields(cycle):
+    if isinstance(cycle, dict):
+        unknown = set(cycle) - set(PORTS)
+        if unknown:
+            raise ValueError(f"unknown ports {sorted(unknown)}")
+        values = tuple(int(cycle.get(name, 0)) for name in PORTS)
+    elif len(cycle) == len(PORTS):
+        values = tuple(int(value) for value in cycle)
+    else:
+        raise ValueError(f"a cycle tuple holds {len(PORTS)} fields")
+    for name, value, limit in zip(PORTS, values, PORT_LIMITS):
+        _check_range(name, value, 0, limit)
+    return values
+
+
+def run_stream(config, cycles):
+    """Expected pins and status for the given input cycles.
+
+    Index n of every list in the trace is cycle n, so the result of a captured
+    pixel driven in cycle t is found at t + L_CAP.
+    """
+    prepared = _Prepared(config)
+    count = len(cycles)
+    trace = StreamTrace([0] * count, [0] * count, [0] * count, [0] * count, [0] * count,
+                        [], ())
+    expected = {}
+
+    # coverage side
+    in_frame = False
+    k = j = 0
+    lines = []
+    malformed = False
+    open_until = -1
+
+    # captured side
+    current, previous = [], None
+    captured_row = captured_column = 0
+    tracker = Tracker((0, 0, 0, 0))  # FRACTION_INIT is loaded at cap_sof
+    tracker_known = True
+
+    # After reset BLOCKED is clear, but results still wait for a paired cap_sof.
+    synced = False
+    blocked = False
+
+    for n, cycle in enumerate(cycles):
+        (cov_valid, cov_sof, cov_sol, cov_eof, cov_pixel,
+         cap_valid, cap_sof, cap_sol, cap_eof, cap_t, cap_r) = cycle_fields(cycle)
+        trace.frame_open[n] = int(in_frame or n <= open_until)
+
+        # COVERAGE STREAM CONTROL
+        # A coverage line of other than 518 pixels leaves the rest of its frame
+        # undefined, and such results are given as None.
+        if cov_valid:
+            if cov_sof:
+                in_frame, k, j, lines, malformed = True, 0, 0, [[cov_pixel]], False
+            elif in_frame and cov_sol:
+                malformed |= len(lines[-1]) != COVERAGE_LINE_PIXELS
+                k, j = k + 1, 0
+                lines.append([cov_pixel])
+            elif in_frame:
+                j += 1
+                lines[-1].append(cov_pixel)
+                malformed |= j >= COVERAGE_LINE_PIXELS
+
+            if in_frame:
+                if k >= 2 * APRON and j >= 2 * APRON:
+                    terms = None
+                    if not malformed:
+                        window = [line[j - 2 * APRON:j + 1] for line in lines[k - 2 * APRON:]]
+                        terms = coverage_terms(window, prepared)
+                    expected[n + SKEW] = _Expectation(k == 2 * APRON and j == 2 * APRON,
+                                                      j == 2 * APRON, bool(cov_eof), terms)
+                if cov_eof:
+                    in_frame = False
+                    open_until = n + L_COV
+
+        # CAPTURED STREAM CONTROL
+        if cap_valid:
+            if cap_sof:
+                captured_row, captured_column = 0, 0
+                current, previous = [(cap_t, cap_r)], None
+                tracker.load(config.fraction_init)
+                tracker.clear()
+                tracker_known = True
+            elif cap_sol:
+                # Each line sums only its own pixels, also after a line that never reached column 511.
+                captured_row, captured_column = captured_row + 1, 0
+                current, previous = [(cap_t, cap_r)], current
+                tracker.clear()
+            else:
+                captured_column += 1
+                current.append((cap_t, cap_r))
+
+        # PAIRING CHECK
+        wanted = expected.pop(n, None)
+        broken = (wanted is not None) != bool(cap_valid)
+        if cap_valid and not broken:
+            broken = (bool(cap_sof), bool(cap_sol), bool(cap_eof)) != (wanted.sof, wanted.sol, wanted.eof)
+        if broken:
+            trace.pair_error[n] = 1
+            synced, blocked = False, True
+        elif cap_valid and cap_sof:
+            synced, blocked = True, False
+        trace.blocked[n] = int(blocked)
+
+        # RESULT AND TRACKER SUMS
+        if cap_valid and synced and not broken:
+            word = None
+            pixels = _captured_neighbours(current, previous, captured_row, captured_column)
+            if wanted.terms is not None and pixels is not None and tracker_known:
+                fx_t, fy_t, fx_r, fy_r = tracker.fractions
+                a_t = align(*(p[0] for p in pixels), fx_t, fy_t)
+                a_r = align(*(p[1] for p in pixels), fx_r, fy_r)
+                word, d_t, d_r = pixel_result(wanted.terms, a_t, a_r, (cap_sof, cap_sol, cap_eof), prepared)
+                tracker.accumulate(d_t, d_r, wanted.terms.gx, wanted.terms.gy)
+            else:
+                tracker_known = False
+            if n + L_CAP < count:
+                trace.res_valid[n + L_CAP] = 1
+                trace.res_word[n + L_CAP] = word
+
+        if cap_valid and captured_column == LINE_PIXELS - 1:
+            fractions = tracker.end_of_line(config.track_step, config.track_threshold)
+            trace.fraction_updates.append((n, fractions if tracker_known else None))
+
+    trace.fractions = tracker.fractions if tracker_known else None
+    return trace
+
+
+def _captured_neighbours(current, previous, row, column):
+    above = current if row == 0 else previous
+    if above is None or column >= len(above):
+        return None
+    left = column - 1 if column > 0 else column
+    return current[column], current[left], above[column], above[left]
+
+
+# STREAM BUILDER
+
+def frame_cycles(frames, lead=4, tail=L_COV + 6, coverage_pauses=None):
+    """Well-formed input cycles for a sequence of frames.
+
+    frames holds (coverage, transmitted, reflected) per frame. Coverage line k
+    of frame f starts LINE_PERIOD cycles after the previous line, and
+    coverage_pauses[(f, k)] lists the pixels j that are preceded by one idle
+    cycle. Every captured pixel follows its window's last coverage pixel by
+    SKEW cycles.
+    """
+    coverage_pauses = coverage_pauses or {}
+    schedule = []
+    start = lead
+    for f, (coverage, transmitted, reflected) in enumerate(frames):
+        rows = len(transmitted)
+        for k, line in enumerate(coverage):
+            pauses = sorted(coverage_pauses.get((f, k), ()))
+            if len(pauses) > LINE_PERIOD - COVERAGE_LINE_PIXELS:
+                raise ValueError("pauses push a coverage line into the next line period")
+            slot = start + k * LINE_PERIOD
+            for j, pixel in enumerate(line):
+                slot += sum(1 for p in pauses if p == j)
+                schedule.append((slot, "cov", (k == 0 and j == 0, j == 0,
+                                                k == len(coverage) - 1 and j == len(line) - 1, pixel)))
+                if k >= 2 * APRON and j >= 2 * APRON:
+                    r, c = k - 2 * APRON, j - 2 * APRON
+                    schedule.append((slot + SKEW, "cap", (r == 0 and c == 0, c == 0,
+                                                          r == rows - 1 and c == LINE_PIXELS - 1,
+                                                          transmitted[r][c], reflected[r][c])))
+                slot += 1
+        start += len(coverage) * LINE_PERIOD
+
+    end = max(slot for slot, _, _ in schedule) + 1 + tail
+    cycles = [dict.fromkeys(PORTS, 0) for _ in range(end)]
+    for slot, side, values in schedule:
+        cycle = cycles[slot]
+        if side == "cov":
+            if cycle["cov_valid"]:
+                raise ValueError(f"two coverage pixels in cycle {slot}")
+            cycle.update(cov_valid=1, cov_sof=int(values[0]), cov_sol=int(values[1]),
+                         cov_eof=int(values[2]), cov_pixel=values[3])
+        else:
+            cycle.update(cap_valid=1, cap_sof=int(values[0]), cap_sol=int(values[1]),
+                         cap_eof=int(values[2]), cap_transmitted=values[3], cap_reflected=values[4])
+    return cycles
+
+
+def stimulus_word(cycle):
+    (cov_valid, cov_sof, cov_sol, cov_eof, cov_pixel,
+     cap_valid, cap_sof, cap_sol, cap_eof, cap_t, cap_r) = cycle_fields(cycle)
+    return (cov_valid << 37 | cov_sof << 36 | cov_sol << 35 | cov_eof << 34 | cov_pixel << 24
+            | cap_valid << 23 | cap_sof << 22 | cap_sol << 21 | cap_eof << 20 | cap_t << 10 | cap_r)
