@@ -1,0 +1,43 @@
+ASAP7_LIB_DIR := /opt/orfs/flow/platforms/asap7/lib/NLDM
+CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+	$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+MACRO_LIBS := $(addprefix $(ASAP7_LIB_DIR)/,fakeram_256x128.lib fakeram_256x64.lib fakeram7_64x256.lib)
+
+# SYNTHESIS
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_VERSION = $(shell gatesyn --version)
+
+define SYNTHESIZE
+gatesyn $(SYNTH_SCRIPT) $(SYNTH_DIR) $(RTL_LIST) $(FUNC_SDC) 2>&1 | tee $(SYNTH_DIR)/synth.log
+endef
+
+# LAYOUT
+PNR = laypnr -no_init -no_splash -threads 4 -exit
+PNR_VERSION = $(shell laypnr -version)
+export THREADS := 4
+export HOOK_DIR := tools/hooks
+
+# SIMULATION
+SIM = poppy sim
+
+# EQUIVALENCE
+# The scan outputs carry the chains once they are stitched, so they are left
+# out of the reference and of the checked copy of the netlist. The job holds
+# scan_en at 0.
+EQ_REMOVED_OUTPUTS := scan_out
+EQ_JOB := tools/eqcheck.yaml
+EQ_VERSION = $(shell eqcheck --version)
+
+# eqcheck refuses paths through symbolic links and inputs in its working
+# folder, so it runs in the resolved folder with its inputs in in/.
+define CHECK_EQUIVALENCE
+rm -rf $(EQ_RUN)/in $(EQ_RUN)/report.json
+mkdir -p $(EQ_RUN)/in
+gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) \
+	$(addprefix --remove-port ,$(EQ_REMOVED_OUTPUTS)) --findings $(EQ_RUN)/in/reference.findings \
+	-o $(EQ_RUN)/in/reference.v -f $(RTL_LIST) 2>&1 | tee $(EQ_RUN)/reference.log
+python3 tools/drop_outputs.py $(EQ_NETLIST) $(EQ_REMOVED_OUTPUTS) > $(EQ_RUN)/in/netlist.v
+cp -r $(SYNTH_DIR)/stages $(EQ_RUN)/in/stages
+cp $(EQ_JOB) $(EQ_RUN)/job.yaml
+cd "$$(readlink -f $(EQ_RUN))" && eqcheck --config job.yaml
+endef
