@@ -1,0 +1,120 @@
+DESIGN := ddc_slice
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD := build
+RTL_LIST ?= rtl/files.f
+RTL_FILES = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_LIST) | grep -v '^[[:space:]]*[-+]' | xargs)
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+CONSTRAINTS := $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl
+
+SYNTH_DIR ?= $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+
+EQ_NETLIST ?= $(SYNTH_NETLIST)
+EQ_DIR ?= $(BUILD)/eq
+EQ_RUN = $(EQ_DIR)/$(notdir $(patsubst %/,%,$(dir $(EQ_NETLIST))))
+
+LAYOUT_DIR := $(BUILD)/layout
+
+include tools/tools.mk
+
+.PHONY: all synth equiv floorplan place cts route final clean FORCE
+
+all: synth
+
+# CONTENT STAMPS
+# $(call content_stamp,inputs,settings) writes the hashes of the input files
+# and of the settings text to the target, and leaves the file untouched when
+# nothing changed. A rule that depends on such a stamp reruns on a change of
+# content, not of dates. The stamp itself depends on FORCE, and on the rule
+# that makes its inputs as an order-only prerequisite, so that they are up to
+# date before they are hashed.
+define newline
+
+
+endef
+define content_stamp
+@mkdir -p $(@D)
+@{ printf '%s\n' '$(subst ','"'"',$(strip $(subst $(newline), ; ,$2)))' | sha256sum; sha256sum $1; } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+FORCE:
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.stamp: FORCE
+	$(call content_stamp,$(RTL_LIST) $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT),$(SYNTHESIZE) $(SYNTH_VERSION))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
+	$(SYNTHESIZE)
+
+# EQUIVALENCE
+# EQ_NETLIST names the netlist to prove against the RTL, the last synthesis
+# by default.
+equiv: $(EQ_RUN)/equivalent
+
+$(EQ_RUN)/inputs.stamp: FORCE | $(EQ_NETLIST) $(SYNTH_NETLIST)
+	$(call content_stamp,$(EQ_NETLIST) $(RTL_LIST) $(RTL_FILES) $(EQ_JOB),$(CHECK_EQUIVALENCE) $(EQ_VERSION))
+
+$(EQ_RUN)/equivalent: $(EQ_RUN)/inputs.stamp
+	rm -f $@
+	$(CHECK_EQUIVALENCE)
+	touch $@
+
+# LAYOUT
+# Each stage reads the previous stage's database from LAYOUT_DIR and writes
+# its own there. The stage scripts take their paths from the environment.
+# They source each other and the hooks, so every stage hashes all of them.
+export LAYOUT_DIR
+export NETLIST := $(SYNTH_NETLIST)
+export SDC_FILE := $(FUNC_SDC)
+LAYOUT_SCRIPTS = $(wildcard flow/*.tcl scripts/*.tcl $(HOOK_DIR)/*.tcl)
+
+floorplan: $(LAYOUT_DIR)/floorplan.odb
+
+$(LAYOUT_DIR)/floorplan.stamp: FORCE | $(SYNTH_NETLIST)
+	$(call content_stamp,flow/floorplan.tcl $(LAYOUT_SCRIPTS) $(SYNTH_NETLIST) $(CONSTRAINTS),$(PNR) $(PNR_VERSION))
+
+$(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_DIR)/floorplan.stamp
+	$(PNR) flow/floorplan.tcl 2>&1 | tee $(LAYOUT_DIR)/floorplan.log
+
+place: $(LAYOUT_DIR)/place.odb
+
+$(LAYOUT_DIR)/place.stamp: FORCE | $(LAYOUT_DIR)/floorplan.odb
+	$(call content_stamp,flow/place.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/floorplan.odb $(CONSTRAINTS),$(PNR) $(PNR_VERSION))
+
+$(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/place.stamp
+	$(PNR) flow/place.tcl 2>&1 | tee $(LAYOUT_DIR)/place.log
+
+cts: $(LAYOUT_DIR)/cts.odb
+
+$(LAYOUT_DIR)/cts.stamp: FORCE | $(LAYOUT_DIR)/place.odb
+	$(call content_stamp,flow/cts.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/place.odb $(CONSTRAINTS),$(PNR) $(PNR_VERSION))
+
+$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/cts.stamp
+	$(PNR) flow/cts.tcl 2>&1 | tee $(LAYOUT_DIR)/cts.log
+
+route: $(LAYOUT_DIR)/route.odb
+
+$(LAYOUT_DIR)/route.stamp: FORCE | $(LAYOUT_DIR)/cts.odb
+	$(call content_stamp,flow/route.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/cts.odb $(CONSTRAINTS),$(PNR) $(PNR_VERSION))
+
+$(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/route.stamp
+	$(PNR) flow/route.tcl 2>&1 | tee $(LAYOUT_DIR)/route.log
+
+final: $(LAYOUT_DIR)/final.odb
+
+$(LAYOUT_DIR)/final.stamp: FORCE | $(LAYOUT_DIR)/route.odb
+	$(call content_stamp,flow/final.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/route.odb $(CONSTRAINTS),$(PNR) $(PNR_VERSION))
+
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.stamp
+	$(PNR) flow/final.tcl 2>&1 | tee $(LAYOUT_DIR)/final.log
+
+clean:
+	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(LAYOUT_DIR)
