@@ -1,0 +1,113 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+set_thread_count $threads
+
+# DESIGN
+read_db $layout_dir/floorplan.odb
+read_timing_libraries ss
+read_sdc $flow_sdc
+set_layout_rc
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+run_hook place
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# The detailed placer takes a partial blockage for a full one and rejects
+# the taps under it. The hold bands are removed once global placement has
+# thinned them, and the room they kept stays for the hold buffers.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# SCAN STITCH
+source $flow_dir/scan_stitch.tcl
+
+# REPAIR
+# Hold is left to the tree stage, where the fast corner is loaded.
+estimate_parasitics -placement
+
+# The function mode holds scan_en at 0, and a net under case analysis keeps
+# all its loads. The enable is freed for the electrical repair alone, so that
+# it gets its buffer tree.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $place_setup_margin
+
+# DETAILED PLACEMENT
+detailed_placement
+improve_placement
+check_placement -verbose
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# REPORTS
+estimate_parasitics -placement
+set timing_report $layout_dir/place_timing.rpt
+report_worst_slack -max -digits 1 > $timing_report
+report_tns -digits 1 >> $timing_report
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -format summary >> $timing_report
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $timing_report
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_design_area
+
+set cell_area 0
+set macro_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![$master isFiller]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {[[$block getCoreArea] area] / double($dbu) / $dbu}]
+puts [format "placed utilization %.1f%% (cells and taps %.0f um2, macros %.0f um2, core %.0f um2)" \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
+
+# PIN ORDER
+set die [$block getDieArea]
+set pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [$bterm getBBox]
+  if {[$box yMin] == [$die yMin]} {
+    set edge south
+  } elseif {[$box yMax] == [$die yMax]} {
+    set edge north
+  } elseif {[$box xMin] == [$die xMin]} {
+    set edge west
+  } else {
+    set edge east
+  }
+  lappend pins [list [$bterm getName] $edge [expr {[$box xCenter] / double($dbu)}]]
+}
+set channel [open $layout_dir/pin_order.txt w]
+puts $channel "# port edge x_um"
+foreach pin [lsort -real -index 2 $pins] {
+  puts $channel [format "%s %s %.3f" {*}$pin]
+}
+close $channel
+
+write_scan_chains $layout_dir/scan_chains.txt
+
+write_db $layout_dir/place.odb
+write_def $layout_dir/place.def
+
+# CONGESTION
+# A trial global route of the saved placement shows how crowded it is.
+set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
+global_route -allow_congestion -congestion_report_file $layout_dir/place_congestion.rpt

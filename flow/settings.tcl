@@ -1,0 +1,170 @@
+# PATHS
+set repo_dir [file normalize [file join [file dirname [info script]] ..]]
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set platform_dir [setting PLATFORM_DIR /opt/orfs/flow/platforms/asap7]
+set layout_dir [file normalize [setting LAYOUT_DIR $repo_dir/build/layout]]
+set netlist_file [file normalize [setting NETLIST $repo_dir/build/synth/ddc_slice.v]]
+set flow_sdc [file normalize [setting SDC_FILE $repo_dir/constraints/func.sdc]]
+set design_top ddc_slice
+set threads [setting THREADS 8]
+set hook_dir [setting HOOK_DIR ""]
+
+# A tool's own settings for a stage come from HOOK_DIR/STAGE.tcl.
+proc run_hook {stage} {
+  if {$::hook_dir ne "" && [file exists $::hook_dir/$stage.tcl]} {
+    uplevel #0 [list source $::hook_dir/$stage.tcl]
+  }
+}
+
+# LIBRARIES
+set vt_tags {R L SL}                      ;# RVT first, as synthesis orders them
+set lib_dir $platform_dir/lib/NLDM
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_64x256}
+
+proc corner_lib_files {corner} {
+  set files {}
+  foreach vt $::vt_tags {
+    set tag ${vt}VT
+    foreach group {AO OA SIMPLE} {
+      lappend files $::lib_dir/asap7sc7p5t_${group}_${tag}_${corner}_nldm_211120.lib.gz
+    }
+    lappend files $::lib_dir/asap7sc7p5t_INVBUF_${tag}_${corner}_nldm_220122.lib.gz
+    lappend files $::lib_dir/asap7sc7p5t_SEQ_${tag}_${corner}_nldm_220123.lib
+  }
+  # The fakerams have a single view, used at every corner.
+  foreach macro $::macro_masters {
+    lappend files $::lib_dir/$macro.lib
+  }
+  return $files
+}
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt $vt_tags {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_lefs {}
+foreach macro $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$macro.lef
+}
+
+set lef_files [concat [list $tech_lef] $cell_lefs $macro_lefs]
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*}
+set fill_cells {}
+foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+  lappend fill_cells ${cell}_ASAP7_75t_R
+}
+set gds_files {}
+foreach vt $vt_tags {
+  lappend gds_files $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+
+proc read_physical {} {
+  foreach lef $::lef_files {
+    read_lef $lef
+  }
+}
+
+set lib_files(ss) [corner_lib_files SS]
+set lib_files(ff) [corner_lib_files FF]
+
+# Loads SS alone, or SS and FF as two corners.
+proc read_timing_libraries {corners} {
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach lib $::lib_files($corner) {
+        read_liberty -corner $corner $lib
+      }
+    }
+  } else {
+    foreach lib $::lib_files($corners) {
+      read_liberty $lib
+    }
+  }
+}
+
+# RC
+# M8 and M9 carry only the supply mesh. The platform gives them no
+# resistance, which stops the drop analysis, so take the extraction rules'.
+proc set_layout_rc {} {
+  source $::platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
+}
+
+# FLOORPLAN
+# Derived in Floorplan of ddc_slice, section Outline.
+set site_name asap7sc7p5t
+set site_width 0.054
+set row_height 0.270
+set core_margin 1.08
+set core_rows 348
+set core_sites [expr {10 * $core_rows + 40}]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+set placed_utilization_min 0.48
+set placed_utilization_max 0.53
+
+set macro_halo 1.62
+set hold_band_width 5.4
+set hold_band_density 50
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_reach 30
+
+# Macro sites. x is the left edge as a share of the core width, y the lower
+# edge in um above the core, or north for flush with the top of the core.
+# Each line takes the one instance of its master that matches the pattern
+# and that no earlier line took.
+set macro_plan {
+  coverage_line_buffer fakeram_256x128 *        0.0   north MY
+  captured_line_buffer fakeram_256x64  *        0.43  14.04 MY
+  kernel_bank          fakeram7_64x256 *kernel* 0.17  north MY
+  boundary_table       fakeram7_64x256 *        0.68  north R0
+}
+
+# PINS
+set pin_layer M5
+set pin_groups {cov_* cap_* {clk rst_n} res_* reg_* scan_*}
+set pin_corner_keepout 4.0
+set pin_min_pitch 0.192
+
+# POWER
+set supply_top_layer M9
+set strap_pitch_m7 21.6
+set strap_pitch_m8 21.6
+set strap_pitch_m9 21.6
+set strap_width_m7 0.544
+set strap_width_m8 1.6
+set strap_width_m9 1.6
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+set max_signal_layer M7
+set route_layer_adjustment 0.25
+
+# SCAN
+set scan_chain_count 16
+set scan_clock_chains 15
+set scan_main_clock clk
+set scan_test_clock reg_clk
+set scan_enable_max_fanout 80
+set scan_exempt_masters {DFFASRHQNx1_*}
+
+# PLACEMENT
+set place_density 0.62
+set place_setup_margin 0
