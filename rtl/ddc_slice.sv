@@ -1,0 +1,376 @@
+// Die-to-database defect comparator slice for one 512-column sensor tap.
+module ddc_slice #(
+  parameter int KERNEL_SIZE = 7
+) (
+  input  logic        cov_valid,
+  input  logic        cov_sof,
+  input  logic        cov_sol,
+  input  logic        cov_eof,
+  input  logic [9:0]  cov_pixel,
+  input  logic        cap_valid,
+  input  logic        cap_sof,
+  input  logic        cap_sol,
+  input  logic        cap_eof,
+  input  logic [9:0]  cap_transmitted,
+  input  logic [9:0]  cap_reflected,
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic        res_valid,
+  output logic [71:0] res_word,
+  input  logic        reg_clk,
+  input  logic        reg_rst_n,
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [15:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+  input  logic        scan_en,
+  input  logic [15:0] scan_in,
+  output logic [15:0] scan_out
+);
+
+  // A 9x9 kernel would need a four-pixel apron, a second coverage line
+  // buffer and a second kernel macro.
+  if (KERNEL_SIZE != 5 && KERNEL_SIZE != 7) begin : g_kernel_size_check
+    $error("KERNEL_SIZE must be 5 or 7");
+  end
+
+  logic         reset_n;
+  logic         reg_reset_n;
+
+  logic         coverage_valid_s1;
+  logic         coverage_sof_s1;
+  logic [9:0]   coverage_pixel_s1;
+  logic [9:0]   coverage_column_s1;
+  logic         window_valid_s2;
+  logic [489:0] window;
+  logic         frame_open;
+
+  logic         capture_valid_s4;
+  logic [9:0]   capture_transmitted_s4;
+  logic [9:0]   capture_reflected_s4;
+  logic [9:0]   capture_column_s4;
+  logic         capture_first_row_s4;
+  logic         capture_frame_start_s4;
+
+  logic         result_valid_s5;
+  logic         result_valid_s6;
+  logic         result_valid_s7;
+  logic         result_valid_s8;
+  logic         result_valid_s9;
+  logic [2:0]   result_markers_s9;
+  logic         line_start_s8;
+  logic         line_end_s8;
+  logic         pair_error_event;
+  logic         blocked;
+
+  logic [239:0] coefficients;
+  logic [9:0]   reference_t_s7;
+  logic [9:0]   reference_r_s7;
+  logic [9:0]   aligned_t_s7;
+  logic [9:0]   aligned_r_s7;
+
+  logic [5:0]   context_s9;
+  logic         defect_s9;
+  logic [10:0]  residual_t_s9;
+  logic [10:0]  residual_r_s9;
+  logic [10:0]  residual_t_s8;
+  logic [10:0]  residual_r_s8;
+  logic [12:0]  gradient_x_s8;
+  logic [12:0]  gradient_y_s8;
+
+  logic [4:0]   fraction_x_t;
+  logic [4:0]   fraction_y_t;
+  logic [4:0]   fraction_x_r;
+  logic [4:0]   fraction_y_r;
+  logic         fraction_load;
+  logic [4:0]   fraction_next_x_t;
+  logic [4:0]   fraction_next_y_t;
+  logic [4:0]   fraction_next_x_r;
+  logic [4:0]   fraction_next_y_r;
+
+  logic         access_request;
+  logic         access_write;
+  logic [15:0]  access_address;
+  logic [31:0]  access_write_data;
+  logic         access_done;
+  logic [31:0]  access_read_data;
+
+  logic [5:0]   focus;
+  logic [11:0]  gain_t;
+  logic [11:0]  gain_r;
+  logic [10:0]  offset_t;
+  logic [10:0]  offset_r;
+  logic [4:0]   fraction_init_x_t;
+  logic [4:0]   fraction_init_y_t;
+  logic [4:0]   fraction_init_x_r;
+  logic [4:0]   fraction_init_y_r;
+  logic [2:0]   track_step;
+  logic [30:0]  track_threshold;
+  logic [90:0]  magnitude_thresholds;
+
+  logic         table_request;
+  logic         table_select;
+  logic         table_write;
+  logic [5:0]   table_row;
+  logic [255:0] table_write_data;
+  logic [255:0] kernel_read_data;
+  logic [255:0] boundary_read_data;
+
+  // The chains are stitched after placement.
+  assign scan_out = '0;
+
+  // RESETS
+  ddc_reset_synchronizer u_reset_synchronizer (
+    .clk           (clk),
+    .async_reset_n (rst_n),
+    .reset_n       (reset_n)
+  );
+
+  ddc_reset_synchronizer u_reg_reset_synchronizer (
+    .clk           (reg_clk),
+    .async_reset_n (reg_rst_n),
+    .reset_n       (reg_reset_n)
+  );
+
+  // STREAMS
+  ddc_stream_control u_stream_control (
+    .clk                    (clk),
+    .reset_n                (reset_n),
+    .scan_en                (scan_en),
+    .cov_valid              (cov_valid),
+    .cov_sof                (cov_sof),
+    .cov_sol                (cov_sol),
+    .cov_eof                (cov_eof),
+    .cov_pixel              (cov_pixel),
+    .cap_valid              (cap_valid),
+    .cap_sof                (cap_sof),
+    .cap_sol                (cap_sol),
+    .cap_eof                (cap_eof),
+    .cap_transmitted        (cap_transmitted),
+    .cap_reflected          (cap_reflected),
+    .coverage_valid_s1      (coverage_valid_s1),
+    .coverage_sof_s1        (coverage_sof_s1),
+    .coverage_pixel_s1      (coverage_pixel_s1),
+    .coverage_column_s1     (coverage_column_s1),
+    .window_valid_s2        (window_valid_s2),
+    .frame_open             (frame_open),
+    .capture_valid_s4       (capture_valid_s4),
+    .capture_transmitted_s4 (capture_transmitted_s4),
+    .capture_reflected_s4   (capture_reflected_s4),
+    .capture_column_s4      (capture_column_s4),
+    .capture_first_row_s4   (capture_first_row_s4),
+    .capture_frame_start_s4 (capture_frame_start_s4),
+    .result_valid_s5        (result_valid_s5),
+    .result_valid_s6        (result_valid_s6),
+    .result_valid_s7        (result_valid_s7),
+    .result_valid_s8        (result_valid_s8),
+    .result_valid_s9        (result_valid_s9),
+    .result_markers_s9      (result_markers_s9),
+    .line_start_s8          (line_start_s8),
+    .line_end_s8            (line_end_s8),
+    .pair_error_event       (pair_error_event),
+    .blocked                (blocked)
+  );
+
+  // COVERAGE PATH
+  ddc_coverage_window u_coverage_window (
+    .clk                (clk),
+    .reset_n            (reset_n),
+    .scan_en            (scan_en),
+    .coverage_valid_s1  (coverage_valid_s1),
+    .coverage_pixel_s1  (coverage_pixel_s1),
+    .coverage_column_s1 (coverage_column_s1),
+    .window             (window)
+  );
+
+  ddc_kernel_bank u_kernel_bank (
+    .clk              (clk),
+    .reset_n          (reset_n),
+    .scan_en          (scan_en),
+    .frame_start_s1   (coverage_sof_s1),
+    .focus            (focus),
+    .table_request    (table_request),
+    .table_select     (table_select),
+    .table_write      (table_write),
+    .table_row        (table_row),
+    .table_write_data (table_write_data),
+    .kernel_read_data (kernel_read_data),
+    .coefficients     (coefficients)
+  );
+
+  ddc_reference_renderer #(
+    .KERNEL_SIZE (KERNEL_SIZE)
+  ) u_reference_renderer (
+    .clk             (clk),
+    .reset_n         (reset_n),
+    .scan_en         (scan_en),
+    .window_valid    (window_valid_s2),
+    .window          (window),
+    .coefficients    (coefficients),
+    .gain_t          (gain_t),
+    .gain_r          (gain_r),
+    .offset_t        (offset_t),
+    .offset_r        (offset_r),
+    .reference_valid (),
+    .reference_t     (reference_t_s7),
+    .reference_r     (reference_r_s7)
+  );
+
+  ddc_classifier u_classifier (
+    .clk                  (clk),
+    .reset_n              (reset_n),
+    .scan_en              (scan_en),
+    .window_valid         (window_valid_s2),
+    .window               (window),
+    .magnitude_thresholds (magnitude_thresholds),
+    .result_valid_s7      (result_valid_s7),
+    .reference_t          (reference_t_s7),
+    .reference_r          (reference_r_s7),
+    .aligned_t            (aligned_t_s7),
+    .aligned_r            (aligned_r_s7),
+    .table_request        (table_request),
+    .table_select         (table_select),
+    .table_write          (table_write),
+    .table_row            (table_row),
+    .table_write_data     (table_write_data),
+    .boundary_read_data   (boundary_read_data),
+    .context_s9           (context_s9),
+    .defect_s9            (defect_s9),
+    .residual_t_s9        (residual_t_s9),
+    .residual_r_s9        (residual_r_s9),
+    .residual_t_s8        (residual_t_s8),
+    .residual_r_s8        (residual_r_s8),
+    .gradient_x_s8        (gradient_x_s8),
+    .gradient_y_s8        (gradient_y_s8)
+  );
+
+  // CAPTURED PATH
+  ddc_aligner u_aligner (
+    .clk                    (clk),
+    .reset_n                (reset_n),
+    .scan_en                (scan_en),
+    .capture_valid_s4       (capture_valid_s4),
+    .capture_transmitted_s4 (capture_transmitted_s4),
+    .capture_reflected_s4   (capture_reflected_s4),
+    .capture_column_s4      (capture_column_s4),
+    .capture_first_row_s4   (capture_first_row_s4),
+    .result_valid_s5        (result_valid_s5),
+    .result_valid_s6        (result_valid_s6),
+    .fraction_load          (fraction_load),
+    .fraction_next_x_t      (fraction_next_x_t),
+    .fraction_next_y_t      (fraction_next_y_t),
+    .fraction_next_x_r      (fraction_next_x_r),
+    .fraction_next_y_r      (fraction_next_y_r),
+    .aligned_t_s7           (aligned_t_s7),
+    .aligned_r_s7           (aligned_r_s7)
+  );
+
+  ddc_alignment_tracker u_alignment_tracker (
+    .clk               (clk),
+    .reset_n           (reset_n),
+    .scan_en           (scan_en),
+    .frame_start_s4    (capture_frame_start_s4),
+    .fraction_init_x_t (fraction_init_x_t),
+    .fraction_init_y_t (fraction_init_y_t),
+    .fraction_init_x_r (fraction_init_x_r),
+    .fraction_init_y_r (fraction_init_y_r),
+    .track_step        (track_step),
+    .track_threshold   (track_threshold),
+    .result_valid_s8   (result_valid_s8),
+    .line_start_s8     (line_start_s8),
+    .line_end_s8       (line_end_s8),
+    .residual_t_s8     (residual_t_s8),
+    .residual_r_s8     (residual_r_s8),
+    .gradient_x_s8     (gradient_x_s8),
+    .gradient_y_s8     (gradient_y_s8),
+    .fraction_x_t      (fraction_x_t),
+    .fraction_y_t      (fraction_y_t),
+    .fraction_x_r      (fraction_x_r),
+    .fraction_y_r      (fraction_y_r),
+    .fraction_load     (fraction_load),
+    .fraction_next_x_t (fraction_next_x_t),
+    .fraction_next_y_t (fraction_next_y_t),
+    .fraction_next_x_r (fraction_next_x_r),
+    .fraction_next_y_r (fraction_next_y_r)
+  );
+
+  // RESULT
+  ddc_result_packer u_result_packer (
+    .clk               (clk),
+    .reset_n           (reset_n),
+    .scan_en           (scan_en),
+    .result_valid_s7   (result_valid_s7),
+    .result_valid_s8   (result_valid_s8),
+    .result_valid_s9   (result_valid_s9),
+    .result_markers_s9 (result_markers_s9),
+    .reference_t_s7    (reference_t_s7),
+    .reference_r_s7    (reference_r_s7),
+    .aligned_t_s7      (aligned_t_s7),
+    .aligned_r_s7      (aligned_r_s7),
+    .defect_s9         (defect_s9),
+    .context_s9        (context_s9),
+    .residual_t_s9     (residual_t_s9),
+    .residual_r_s9     (residual_r_s9),
+    .res_valid         (res_valid),
+    .res_word          (res_word)
+  );
+
+  // REGISTER PORT
+  ddc_register_port u_register_port (
+    .reg_clk           (reg_clk),
+    .reg_reset_n       (reg_reset_n),
+    .reg_req           (reg_req),
+    .reg_write         (reg_write),
+    .reg_addr          (reg_addr),
+    .reg_wdata         (reg_wdata),
+    .reg_ack           (reg_ack),
+    .reg_rdata         (reg_rdata),
+    .access_request    (access_request),
+    .access_write      (access_write),
+    .access_address    (access_address),
+    .access_write_data (access_write_data),
+    .access_done       (access_done),
+    .access_read_data  (access_read_data)
+  );
+
+  ddc_register_file u_register_file (
+    .clk                  (clk),
+    .reset_n              (reset_n),
+    .scan_en              (scan_en),
+    .access_request       (access_request),
+    .access_write         (access_write),
+    .access_address       (access_address),
+    .access_write_data    (access_write_data),
+    .access_done          (access_done),
+    .access_read_data     (access_read_data),
+    .focus                (focus),
+    .gain_t               (gain_t),
+    .gain_r               (gain_r),
+    .offset_t             (offset_t),
+    .offset_r             (offset_r),
+    .fraction_init_x_t    (fraction_init_x_t),
+    .fraction_init_y_t    (fraction_init_y_t),
+    .fraction_init_x_r    (fraction_init_x_r),
+    .fraction_init_y_r    (fraction_init_y_r),
+    .track_step           (track_step),
+    .track_threshold      (track_threshold),
+    .magnitude_thresholds (magnitude_thresholds),
+    .pair_error_event     (pair_error_event),
+    .blocked              (blocked),
+    .frame_open           (frame_open),
+    .fraction_x_t         (fraction_x_t),
+    .fraction_y_t         (fraction_y_t),
+    .fraction_x_r         (fraction_x_r),
+    .fraction_y_r         (fraction_y_r),
+    .table_request        (table_request),
+    .table_select         (table_select),
+    .table_write          (table_write),
+    .table_row            (table_row),
+    .table_write_data     (table_write_data),
+    .kernel_read_data     (kernel_read_data),
+    .boundary_read_data   (boundary_read_data)
+  );
+
+endmodule
