@@ -83,6 +83,7 @@ $(LAYOUT_DIR)/floorplan.stamp: FORCE | $(SYNTH_NETLIST)
 
 $(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_DIR)/floorplan.stamp
 	$(PNR) flow/floorplan.tcl 2>&1 | tee $(LAYOUT_DIR)/floorplan.log
+	$(call CHECK_LAYOUT_LOG,$(LAYOUT_DIR)/floorplan.log)
 
 place: $(LAYOUT_DIR)/place.odb
 
@@ -91,6 +92,7 @@ $(LAYOUT_DIR)/place.stamp: FORCE | $(LAYOUT_DIR)/floorplan.odb
 
 $(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/place.stamp
 	$(PNR) flow/place.tcl 2>&1 | tee $(LAYOUT_DIR)/place.log
+	$(call CHECK_LAYOUT_LOG,$(LAYOUT_DIR)/place.log)
 
 cts: $(LAYOUT_DIR)/cts.odb
 
@@ -118,3 +120,33 @@ $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.stamp
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(LAYOUT_DIR)
+
+# CHECKS
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+CI_DIR := $(BUILD)/ci
+CI_FUNCTION_CHECKS := lock,design,bench,mutants
+
+.PHONY: ci tools-check model-test function-check floorplan-check early-check
+
+tools-check:
+	@for command in $(TOOL_COMMANDS) signoff python3; do \
+		command -v $$command > /dev/null || { echo "missing command: $$command"; exit 1; }; \
+	done
+
+model-test:
+	python3 -m unittest discover -s model
+	python3 model/make_case.py --check
+
+function-check:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function -j 8
+
+floorplan-check: place
+	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/place.def
+	python3 scripts/check_floorplan.py tests/cases/floorplan_bad/place.def \
+		--expect tests/cases/floorplan_bad/expected_failures.txt
+
+early-check: place
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def --out $(CI_DIR)/early
+
+ci: tools-check model-test function-check floorplan-check early-check
+	$(MAKE) equiv EQ_NETLIST=$(LAYOUT_DIR)/place.v

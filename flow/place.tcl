@@ -49,6 +49,11 @@ global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# Every endpoint must be constrained before the layout goes on.
+if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]} {
+  error "placed design has unconstrained or badly clocked endpoints"
+}
+
 # REPORTS
 estimate_parasitics -placement
 set timing_report $layout_dir/place_timing.rpt
@@ -111,3 +116,13 @@ write_def $layout_dir/place.def
 # A trial global route of the saved placement shows how crowded it is.
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
 global_route -allow_congestion -congestion_report_file $layout_dir/place_congestion.rpt
+
+# NETLIST
+set physical_masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    dict set physical_masters [$master getName] 1
+  }
+}
+write_verilog -remove_cells [dict keys $physical_masters] $layout_dir/place.v
