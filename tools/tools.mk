@@ -41,3 +41,14 @@ cp -r $(SYNTH_DIR)/stages $(EQ_RUN)/in/stages
 cp $(EQ_JOB) $(EQ_RUN)/job.yaml
 cd "$$(readlink -f $(EQ_RUN))" && eqcheck --config job.yaml
 endef
+
+# LAYOUT LOG FAULTS
+# A constraint that names an object the layout tool cannot find is only a
+# warning there, so the logs are searched for it after each stage.
+LAYOUT_LOG_FAULTS := \[WARNING STA-[0-9]+\] .* not found
+define CHECK_LAYOUT_LOG
+! grep -E '$(LAYOUT_LOG_FAULTS)' $1
+endef
+
+# COMMANDS THE FLOW NEEDS
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck verilator
