@@ -49,13 +49,18 @@ module ddc_wallace_sum #(
 
   // CARRY-SAVE LEVELS
 
-  wire [MATRIX_BITS-1:0] level_bits [LEVELS + 1];
-
-  assign level_bits[0] = matrix;
-
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
     localparam logic [8*WIDTH-1:0] HERE = level_heights(level);
     localparam logic [8*WIDTH-1:0] NEXT = level_heights(level + 1);
+
+    wire [first_bit(HERE, WIDTH)-1:0] bits;
+    wire [first_bit(NEXT, WIDTH)-1:0] next_bits;
+
+    if (level == 0) begin : g_first
+      assign bits = matrix;
+    end else begin : g_later
+      assign bits = g_level[level - 1].next_bits;
+    end
 
     for (genvar column = 0; column < WIDTH; column++) begin : g_column
       localparam int HEIGHT = int'(HERE[8 * column +: 8]);
@@ -66,19 +71,19 @@ module ddc_wallace_sum #(
       localparam int CARRY_TO = first_bit(NEXT, column + 1) + ABOVE / 3 + ABOVE % 3;
 
       for (genvar i = 0; i < ADDERS; i++) begin : g_adder
-        wire a = level_bits[level][FROM + 3 * i];
-        wire b = level_bits[level][FROM + 3 * i + 1];
-        wire c = level_bits[level][FROM + 3 * i + 2];
+        wire a = bits[FROM + 3 * i];
+        wire b = bits[FROM + 3 * i + 1];
+        wire c = bits[FROM + 3 * i + 2];
 
-        assign level_bits[level + 1][TO + i] = a ^ b ^ c;
+        assign next_bits[TO + i] = a ^ b ^ c;
 
         if (column + 1 < WIDTH) begin : g_carry
-          assign level_bits[level + 1][CARRY_TO + i] = (a & b) | (a & c) | (b & c);
+          assign next_bits[CARRY_TO + i] = (a & b) | (a & c) | (b & c);
         end
       end
 
       for (genvar i = 3 * ADDERS; i < HEIGHT; i++) begin : g_pass
-        assign level_bits[level + 1][TO + i - 2 * ADDERS] = level_bits[level][FROM + i];
+        assign next_bits[TO + i - 2 * ADDERS] = bits[FROM + i];
       end
     end
   end
@@ -88,7 +93,7 @@ module ddc_wallace_sum #(
   logic [REDUCED_BITS-1:0] reduced_bits;
 
   always_ff @(posedge clock) begin
-    reduced_bits <= level_bits[LEVELS][REDUCED_BITS-1:0];
+    reduced_bits <= g_level[LEVELS - 1].next_bits;
   end
 
   // CARRY-PROPAGATE ADD
