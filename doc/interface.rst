@@ -70,8 +70,10 @@ The register port is a four-phase handshake on ``reg_clk``:
 3. The host lowers ``reg_req``. The slice then lowers ``reg_ack``, after which a
    new access may start.
 
-Both clocks must run while their resets are asserted, so that every register
-of the crossing is cleared before either reset is released. One access is in
+At power-up both resets must be asserted together, with both clocks running,
+and neither may be released before two rising edges of each clock have passed,
+so that every register of the crossing is cleared before either domain starts.
+Later, each reset may be asserted alone. One access is in
 flight at a time. An access takes about ten ``reg_clk``
 cycles, most of them in the two synchronizers each way. The port does not
 raise ``reg_ack`` while either domain's logic is in reset.

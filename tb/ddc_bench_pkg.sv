@@ -1,0 +1,1382 @@
+package ddc_bench_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import ddc_reference_pkg::*;
+  import ddc_register_pkg::*;
+  import ddc_stream_pkg::*;
+  import ddc_frame_pkg::*;
+
+  localparam longint CHECK_FROM   = 3;
+  localparam int     ACCESS_LIMIT = 400;  // reg_clk cycles
+  localparam int     MARGIN       = 8;    // clk cycles around a crossing
+  localparam int     FRACTION_LAG = 24;   // clk cycles
+
+  // Drives the pins, checks the outputs against the model in every cycle and
+  // runs the tests.
+  class ddc_bench;
+
+    // RUN STATE
+    string             test_name = "workload";
+    longint            cycle = 0;              // clk cycle in progress
+    longint            reg_cycle = 0;
+    longint            watchdog_cycles = 400_000;
+    bit                idle_noise = 1'b0;
+    bit                verbose = 1'b0;
+    int                max_errors = 20;
+    bit                finishing = 1'b0;
+    ddc_register_model registers;
+    ddc_stream_model   model;
+
+    virtual ddc_slice_if vif;
+
+    function new(virtual ddc_slice_if vif);
+      this.vif  = vif;
+      registers = new();
+      model     = new(registers);
+    endfunction
+
+    // PIXEL STIMULUS
+    pixel_inputs_t stimulus[longint];
+    longint        schedule_end = 0;
+    longint        reset_from[$];
+    longint        reset_until[$];
+
+    function void merge_pins(longint at, pixel_inputs_t pins);
+      pixel_inputs_t merged;
+      merged = '0;
+      if (stimulus.exists(at)) merged = stimulus[at];
+      if (pins.cov_valid) begin
+        merged.cov_valid = 1'b1;
+        merged.cov_sof   = pins.cov_sof;
+        merged.cov_sol   = pins.cov_sol;
+        merged.cov_eof   = pins.cov_eof;
+        merged.cov_pixel = pins.cov_pixel;
+      end
+      if (pins.cap_valid) begin
+        merged.cap_valid       = 1'b1;
+        merged.cap_sof         = pins.cap_sof;
+        merged.cap_sol         = pins.cap_sol;
+        merged.cap_eof         = pins.cap_eof;
+        merged.cap_transmitted = pins.cap_transmitted;
+        merged.cap_reflected   = pins.cap_reflected;
+      end
+      stimulus[at] = merged;
+    endfunction
+
+    // returns the cycle of the block's first entry
+    function longint schedule_frame(ddc_frame frame, longint start = -1);
+      if (start < 0) start = (schedule_end > cycle + 4) ? schedule_end : cycle + 4;
+      if (start <= cycle) report_error($sformatf("bench: block scheduled at cycle %0d in the past", start));
+      foreach (frame.block[i]) merge_pins(start + i, frame.block[i]);
+      if (start + frame.block.size() > schedule_end) schedule_end = start + frame.block.size();
+      return start;
+    endfunction
+
+    // rst_n low in the cycles from first up to, not including, last
+    function void schedule_compute_reset(longint first, longint last);
+      reset_from.push_back(first);
+      reset_until.push_back(last);
+    endfunction
+
+    function bit reset_scheduled(longint at);
+      foreach (reset_from[i])
+        if (at >= reset_from[i] && at < reset_until[i]) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // OUTPUT CHECK AND DRIVE
+    longint measured_latency_captured = -1;
+    longint measured_latency_coverage = -1;
+    longint results_seen = 0;
+    bit     measuring = 1'b0;
+    longint measured_results = 0;
+    longint measured_pixels = 0;
+
+    function void check_outputs();
+      bit          expected_valid;
+      logic [71:0] expected;
+      int          position;
+      expected_valid = model.expected_word.exists(cycle);
+      expected = '0;
+      position = -1;
+      if (expected_valid) begin
+        expected = model.expected_word[cycle];
+        position = model.expected_position[cycle];
+        model.expected_word.delete(cycle);
+        model.expected_position.delete(cycle);
+      end
+      if (cycle < CHECK_FROM) return;
+      check_case(expected_valid, expected);
+
+      if (vif.res_valid !== expected_valid || vif.res_word !== expected) begin
+        string text;
+        text = $sformatf("run %s cycle %0d: res_valid %b expected %b", test_name, cycle, vif.res_valid,
+                         expected_valid);
+        if (position >= 0)
+          text = {text, $sformatf(", captured pixel (%0d, %0d)", position / 1024, position % 1024)};
+        if (vif.res_word !== expected) begin
+          text = {text, ", fields differ:", differing_fields(vif.res_word, expected)};
+          text = {text, $sformatf("\n  got      %h %s", vif.res_word, describe_word(vif.res_word))};
+          text = {text, $sformatf("\n  expected %h %s", expected, describe_word(expected))};
+        end
+        report_error(text);
+        if (error_count >= max_errors) finish_bench();
+      end
+
+      if (vif.res_valid === 1'b1) begin
+        results_seen++;
+        if (measuring) measured_results++;
+        if (vif.res_word[71] === 1'b1) begin
+          if (cycle - model.captured_sof_cycle > measured_latency_captured)
+            measured_latency_captured = cycle - model.captured_sof_cycle;
+          if (cycle - model.window_start_cycle > measured_latency_coverage)
+            measured_latency_coverage = cycle - model.window_start_cycle;
+        end
+      end
+    endfunction
+
+    function void drive_inputs();
+      pixel_inputs_t pins;
+      pins = '0;
+      if (stimulus.exists(cycle)) begin
+        pins = stimulus[cycle];
+        stimulus.delete(cycle);
+      end
+      // Markers and data are not qualified without valid, so they carry noise.
+      if (idle_noise && !pins.cov_valid) begin
+        pins.cov_sof   = 1'($urandom_range(1));
+        pins.cov_sol   = 1'($urandom_range(1));
+        pins.cov_eof   = 1'($urandom_range(1));
+        pins.cov_pixel = 10'($urandom_range(1023));
+      end
+      if (idle_noise && !pins.cap_valid) begin
+        pins.cap_sof         = 1'($urandom_range(1));
+        pins.cap_sol         = 1'($urandom_range(1));
+        pins.cap_eof         = 1'($urandom_range(1));
+        pins.cap_transmitted = 10'($urandom_range(1023));
+        pins.cap_reflected   = 10'($urandom_range(1023));
+      end
+      vif.cov_valid       = pins.cov_valid;
+      vif.cov_sof         = pins.cov_sof;
+      vif.cov_sol         = pins.cov_sol;
+      vif.cov_eof         = pins.cov_eof;
+      vif.cov_pixel       = pins.cov_pixel;
+      vif.cap_valid       = pins.cap_valid;
+      vif.cap_sof         = pins.cap_sof;
+      vif.cap_sol         = pins.cap_sol;
+      vif.cap_eof         = pins.cap_eof;
+      vif.cap_transmitted = pins.cap_transmitted;
+      vif.cap_reflected   = pins.cap_reflected;
+      vif.rst_n           = !reset_scheduled(cycle);
+    endfunction
+
+    // MODEL
+    longint compute_reset_start = -1;
+
+    function void on_rising_edge();
+      pixel_inputs_t pins;
+      pins = '{vif.cov_valid, vif.cov_sof, vif.cov_sol, vif.cov_eof, vif.cov_pixel, vif.cap_valid,
+               vif.cap_sof, vif.cap_sol, vif.cap_eof, vif.cap_transmitted, vif.cap_reflected};
+      model.step(cycle, vif.rst_n, pins);
+      if (measuring && vif.cap_valid && !model.in_reset()) measured_pixels++;
+      if (!vif.rst_n && compute_reset_start < 0) compute_reset_start = cycle;
+      if (vif.rst_n && !model.in_reset()) compute_reset_start = -1;
+      cycle++;
+      if (cycle > watchdog_cycles && !finishing) begin
+        report_error($sformatf("run %s: watchdog expired at cycle %0d", test_name, cycle));
+        finish_bench();
+      end
+    endfunction
+
+    // REGISTER PORT MONITOR
+    logic previous_ack = 1'b0;
+
+    function void on_register_edge();
+      reg_cycle++;
+      if (reg_cycle > 4) begin
+        if (vif.reg_ack !== 1'b0 && vif.reg_ack !== 1'b1)
+          report_error($sformatf("run %s cycle %0d: reg_ack is %b", test_name, cycle, vif.reg_ack));
+        if (vif.reg_ack === 1'b0 && vif.reg_rdata !== '0)
+          report_error($sformatf("run %s cycle %0d: reg_rdata %h while reg_ack is low", test_name,
+                                 cycle, vif.reg_rdata));
+        if (!vif.reg_rst_n && vif.reg_ack !== 1'b0)
+          report_error($sformatf("run %s cycle %0d: reg_ack high during reg_rst_n", test_name, cycle));
+        // A rising ack may still be crossing when rst_n falls, so only a
+        // compute reset that is older than the ack synchronizer counts.
+        if (previous_ack === 1'b0 && vif.reg_ack === 1'b1 && compute_reset_start >= 0
+            && cycle - compute_reset_start > 40)
+          report_error($sformatf("run %s cycle %0d: reg_ack rose during the compute reset", test_name,
+                                 cycle));
+      end
+      previous_ack = vif.reg_ack;
+    endfunction
+
+    // REGISTER ACCESS
+    int     accesses = 0;
+    longint access_cycles = 0;
+    bit     reset_during_access;     // reg_rst_n seen low while waiting for reg_ack
+    longint last_request_cycle;
+    longint last_acknowledge_cycle;
+
+    task register_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                         output logic [31:0] read_data, output longint request_cycle,
+                         output longint acknowledge_cycle, input bit immediate = 1'b0,
+                         input bit abandon_on_reset = 1'b0, output bit abandoned);
+      int waited;
+      abandoned = 1'b0;
+      read_data = '0;
+      if (!immediate) @(negedge vif.reg_clk);
+      vif.reg_write     = write;
+      vif.reg_addr      = address;
+      vif.reg_wdata     = write ? data : $urandom();
+      vif.reg_req       = 1'b1;
+      request_cycle = cycle;
+      reset_during_access = 1'b0;
+      waited = 0;
+      do begin
+        @(negedge vif.reg_clk);
+        waited++;
+        if (!vif.reg_rst_n) reset_during_access = 1'b1;
+        if (abandon_on_reset && !vif.reg_rst_n) begin
+          abandoned = 1'b1;
+          break;
+        end
+      end while (vif.reg_ack !== 1'b1 && waited < ACCESS_LIMIT);
+      if (!abandoned && vif.reg_ack !== 1'b1) begin
+        report_error($sformatf("run %s cycle %0d: no reg_ack for the access to %h", test_name, cycle,
+                               address));
+        finish_bench();
+      end
+      read_data         = vif.reg_rdata;
+      acknowledge_cycle = cycle;
+      vif.reg_req       = 1'b0;
+      waited = 0;
+      do begin
+        @(negedge vif.reg_clk);
+        waited++;
+      end while (vif.reg_ack !== 1'b0 && waited < ACCESS_LIMIT);
+      if (vif.reg_ack !== 1'b0) begin
+        report_error($sformatf("run %s cycle %0d: reg_ack stays high after the access to %h",
+                               test_name, cycle, address));
+        finish_bench();
+      end
+      vif.reg_write = 1'($urandom_range(1));
+      vif.reg_addr  = 16'($urandom());
+      vif.reg_wdata = $urandom();
+      accesses++;
+      access_cycles += acknowledge_cycle - request_cycle;
+      last_request_cycle     = request_cycle;
+      last_acknowledge_cycle = acknowledge_cycle;
+      if (verbose) $display("cycle %0d: access %b %h %h %h", cycle, write, address, data, read_data);
+    endtask
+
+    task write_register(logic [15:0] address, logic [31:0] data, bit immediate = 1'b0);
+      logic [31:0] unused;
+      longint      request_cycle, acknowledge_cycle;
+      bit          abandoned;
+      if (address == ADDRESS_TABLE) report_error("bench: TABLE is written through table_access");
+      register_access(1'b1, address, data, unused, request_cycle, acknowledge_cycle, immediate, 1'b0,
+                      abandoned);
+      if (affects_pixels(address) && model.open_seen(request_cycle, acknowledge_cycle + 16) > 1)
+        report_error($sformatf("bench: register %h written while a frame is open", address));
+      registers.write(address, data, request_cycle - MARGIN, acknowledge_cycle + MARGIN);
+    endtask
+
+    task read_register(logic [15:0] address, output logic [31:0] data, input bit immediate = 1'b0);
+      longint request_cycle, acknowledge_cycle;
+      bit     abandoned;
+      register_access(1'b0, address, '0, data, request_cycle, acknowledge_cycle, immediate, 1'b0,
+                      abandoned);
+      check_read(address, data, request_cycle, acknowledge_cycle);
+    endtask
+
+    task check_register(logic [15:0] address);
+      logic [31:0] unused;
+      read_register(address, unused);
+    endtask
+
+    function void check_read(logic [15:0] address, logic [31:0] data, longint request_cycle,
+                             longint acknowledge_cycle);
+      logic [31:0] expected;
+      string       text;
+      text = $sformatf("run %s cycle %0d: read of %h gave %h", test_name, cycle, address, data);
+      case (address)
+        ADDRESS_STATUS: check_status(data, request_cycle, acknowledge_cycle);
+        ADDRESS_FRACTION:
+          if (!model.fraction_seen(data, request_cycle - FRACTION_LAG, acknowledge_cycle + 2))
+            report_error({text, $sformatf(", fractions in use were %h", model.fraction_word())});
+        ADDRESS_TABLE:
+          if (data !== registers.word[ADDRESS_TABLE] && data !== registers.table_alternate)
+            report_error({text, $sformatf(", expected %h", registers.word[ADDRESS_TABLE])});
+        default: begin
+          expected = (address < 32) ? registers.word[address] : '0;
+          if (!$isunknown(expected) && data !== expected)
+            report_error({text, $sformatf(", expected %h", expected)});
+          if ($isunknown(expected) && (address < ADDRESS_STAGE_0 || address >= ADDRESS_STAGE_0 + 8))
+            report_error($sformatf("bench: no expected value for %h", address));
+        end
+      endcase
+    endfunction
+
+    function void check_status(logic [31:0] data, longint request_cycle, longint acknowledge_cycle);
+      int    expected_bit[4];
+      int    position[4] = '{STATUS_PAIR_ERROR, STATUS_TABLE_REFUSED, STATUS_FRAME_OPEN, STATUS_BLOCKED};
+      int    seen;
+      string text;
+      expected_bit[0] = registers.pair_error.expected(request_cycle - MARGIN, acknowledge_cycle + MARGIN);
+      expected_bit[1] = registers.table_refused.expected(request_cycle - MARGIN, acknowledge_cycle + MARGIN);
+      seen = model.open_seen(request_cycle - MARGIN, acknowledge_cycle + MARGIN);
+      expected_bit[2] = (seen == 3) ? -1 : seen - 1;
+      seen = model.blocked_seen(request_cycle - MARGIN, acknowledge_cycle + MARGIN);
+      expected_bit[3] = (seen == 3) ? -1 : seen - 1;
+      text = "";
+      for (int i = 0; i < 4; i++)
+        if (expected_bit[i] >= 0 && data[position[i]] !== 1'(expected_bit[i]))
+          text = {text, $sformatf(" bit %0d expected %0d", position[i], expected_bit[i])};
+      if ((data & ~32'h0000_0303) !== '0) text = {text, " unnamed bits set"};
+      if (text != "")
+        report_error($sformatf("run %s cycle %0d: STATUS read %h:%s", test_name, cycle, data, text));
+    endfunction
+
+    // TABLES
+    int table_performed = 0;
+    int table_refused_count = 0;
+    int table_contested = 0;
+
+    // A TABLE write whose access overlaps the opening or closing of a frame may
+    // go either way, and STATUS then tells which. TABLE_REFUSED must be clear
+    // before such an access.
+    task table_access(bit boundary, int row, bit write_row, output bit performed);
+      logic [31:0] command, unused, status;
+      longint      request_cycle, acknowledge_cycle, status_request, status_acknowledge;
+      int          seen;
+      bit          abandoned;
+      command = table_command(boundary, row, write_row);
+      register_access(1'b1, ADDRESS_TABLE, command, unused, request_cycle, acknowledge_cycle, 1'b0,
+                      1'b0, abandoned);
+      seen = model.open_seen(request_cycle - 4, acknowledge_cycle + 4);
+      if (seen == 1) performed = 1'b1;
+      else if (seen == 2) performed = 1'b0;
+      else begin
+        table_contested++;
+        if (registers.table_refused.expected(request_cycle - MARGIN, request_cycle - MARGIN) != 0)
+          report_error("bench: TABLE_REFUSED was not clear before a contested table access");
+        register_access(1'b0, ADDRESS_STATUS, '0, status, status_request, status_acknowledge, 1'b0,
+                        1'b0, abandoned);
+        performed = !status[STATUS_TABLE_REFUSED];
+        if (performed)
+          $display("run %s cycle %0d: table access at a frame boundary carried out", test_name, cycle);
+        else $display("run %s cycle %0d: table access at a frame boundary refused", test_name, cycle);
+        registers.table_write(command, performed, request_cycle - MARGIN, acknowledge_cycle + MARGIN);
+        check_read(ADDRESS_STATUS, status, status_request, status_acknowledge);
+      end
+      if (seen != 3)
+        registers.table_write(command, performed, request_cycle - MARGIN, acknowledge_cycle + MARGIN);
+      if (performed && write_row && !boundary) model.kernel_row_written(row, request_cycle - MARGIN);
+      if (performed) table_performed++;
+      else table_refused_count++;
+    endtask
+
+    task load_staging(logic [255:0] row);
+      for (int i = 0; i < 8; i++)
+        if (registers.word[ADDRESS_STAGE_0 + i] !== row[32 * i +: 32])
+          write_register(ADDRESS_STAGE_0 + 16'(i), row[32 * i +: 32]);
+    endtask
+
+    task write_table_row(bit boundary, int row, logic [255:0] content);
+      bit performed;
+      load_staging(content);
+      table_access(boundary, row, 1'b1, performed);
+      if (!performed) report_error($sformatf("bench: table row %0d write refused with no frame open", row));
+    endtask
+
+    // reads a row into the staging words and checks them
+    task check_table_row(bit boundary, int row);
+      bit performed;
+      table_access(boundary, row, 1'b0, performed);
+      for (int i = 0; i < 8; i++) check_register(ADDRESS_STAGE_0 + 16'(i));
+    endtask
+
+    // KERNELS
+    // A smooth kernel with unit gain, and its negative for the reflected channel.
+    function logic [255:0] smooth_kernel(int sign_r = -1);
+      int weight[GROUPS] = '{560, 180, 80, 40, 20, 10, 8, 4, 2, 2};
+      int negative[GROUPS];
+      foreach (weight[g]) negative[g] = sign_r * weight[g];
+      return kernel_word(weight, negative, 16'($urandom()));
+    endfunction
+
+    function logic [255:0] random_kernel();
+      int coefficient_t[GROUPS], coefficient_r[GROUPS];
+      foreach (coefficient_t[g]) begin
+        coefficient_t[g] = $urandom_range(4095) - 2048;
+        coefficient_r[g] = $urandom_range(4095) - 2048;
+      end
+      return kernel_word(coefficient_t, coefficient_r, 16'($urandom()));
+    endfunction
+
+    // BOUNDARY ROWS
+    // Most half-planes pass ordinary residuals, so the defect flag takes both values.
+    function logic [31:0] random_half_plane();
+      int pick;
+      pick = $urandom_range(99);
+      if (pick < 50) return '0;
+      if (pick < 80) return half_plane($urandom_range(80) - 40, $urandom_range(80) - 40,
+                                       $urandom_range(32767, 8000));
+      if (pick < 95) return half_plane($urandom_range(20) - 10, $urandom_range(20) - 10,
+                                       $urandom_range(6000));
+      return half_plane($urandom_range(255) - 128, $urandom_range(255) - 128,
+                        $urandom_range(65535) - 32768);
+    endfunction
+
+    // Each row changes one staging word, which costs two accesses a row.
+    task load_boundary_rows(int first, int last);
+      logic [255:0] content;
+      content = registers.staging();
+      if ($isunknown(content))
+        for (int h = 0; h < 8; h++) content[32 * h +: 32] = random_half_plane();
+      for (int row = first; row <= last; row++) begin
+        content[32 * (row % 8) +: 32] = random_half_plane();
+        write_table_row(TABLE_BOUNDARY, row, content);
+      end
+    endtask
+
+    // CONFIGURATION
+    // Only registers whose value changes are written.
+    task set_register(logic [15:0] address, logic [31:0] value);
+      if (registers.word[address] !== (value & writable_mask(address))) write_register(address, value);
+    endtask
+
+    task set_thresholds(int threshold[7]);
+      set_register(ADDRESS_MAG_THRESHOLD_01, {3'd0, 13'(threshold[1]), 3'd0, 13'(threshold[0])});
+      set_register(ADDRESS_MAG_THRESHOLD_23, {3'd0, 13'(threshold[3]), 3'd0, 13'(threshold[2])});
+      set_register(ADDRESS_MAG_THRESHOLD_45, {3'd0, 13'(threshold[5]), 3'd0, 13'(threshold[4])});
+      set_register(ADDRESS_MAG_THRESHOLD_6, {19'd0, 13'(threshold[6])});
+    endtask
+
+    task set_gain_offset(int gain_t, int gain_r, int offset_t, int offset_r);
+      set_register(ADDRESS_GAIN, {4'd0, 12'(gain_r), 4'd0, 12'(gain_t)});
+      set_register(ADDRESS_OFFSET, {5'd0, 11'(offset_r), 5'd0, 11'(offset_t)});
+    endtask
+
+    function logic [31:0] fractions(int fx_t, int fy_t, int fx_r, int fy_r);
+      return {3'd0, 5'(fy_r), 3'd0, 5'(fx_r), 3'd0, 5'(fy_t), 3'd0, 5'(fx_t)};
+    endfunction
+
+    task set_tracker(logic [31:0] fraction_init, int step, longint threshold);
+      set_register(ADDRESS_FRACTION_INIT, fraction_init);
+      set_register(ADDRESS_TRACK_STEP, 32'(step));
+      set_register(ADDRESS_TRACK_THRESHOLD, 32'(threshold));
+    endtask
+
+    // SEQUENCING
+    task wait_cycle(longint target);
+      while (cycle < target) @(negedge vif.clk);
+    endtask
+
+    task wait_reg_cycles(int count);
+      repeat (count) @(negedge vif.reg_clk);
+    endtask
+
+    // until every scheduled pixel has gone through and its result is out
+    task wait_idle();
+      wait_cycle(schedule_end + LATENCY_COVERAGE + 4);
+      while (model.expected_word.size() != 0) @(negedge vif.clk);
+    endtask
+
+    task register_reset(int reg_cycles);
+      @(negedge vif.reg_clk);
+      #(1.0) vif.reg_rst_n = 1'b0;
+      wait_reg_cycles(reg_cycles);
+      #(1.0) vif.reg_rst_n = 1'b1;
+    endtask
+
+    function ddc_frame mask_frame(int rows, int noise = 16);
+      ddc_frame frame;
+      frame = new(rows);
+      frame.coverage_mask((rows + 6) * 4);
+      frame.captured_from_coverage(noise, $urandom_range(1), $urandom_range(1));
+      frame.build();
+      return frame;
+    endfunction
+
+    function ddc_frame random_frame(int rows);
+      ddc_frame frame;
+      frame = new(rows);
+      frame.coverage_random();
+      frame.captured_random();
+      frame.build();
+      return frame;
+    endfunction
+
+    // captured pixels on their own: one line with cap_sof and no coverage frame
+    function ddc_frame stray_captured_line();
+      ddc_frame frame;
+      frame = new(1);
+      frame.coverage_random();
+      frame.captured_random();
+      frame.build();
+      frame.remove_coverage();
+      frame.block = frame.block[APRON_LINES * LINE_PERIOD : $];
+      return frame;
+    endfunction
+
+    // the usual start of every run
+    // Both resets are held over at least two edges of each clock at power-up,
+    // as the interface requires, so rst_n is released after reg_rst_n.
+    task common_setup();
+      schedule_compute_reset(0, 40);
+      #(25.0) vif.reg_rst_n = 1'b1;
+      wait_cycle(16);
+      wait_reg_cycles(3);
+    endtask
+
+    // RUN: REGISTERS
+    task run_registers();
+      logic [15:0]   rw_address[10] = '{ADDRESS_FOCUS, ADDRESS_GAIN, ADDRESS_OFFSET,
+                                        ADDRESS_FRACTION_INIT, ADDRESS_TRACK_STEP,
+                                        ADDRESS_TRACK_THRESHOLD, ADDRESS_MAG_THRESHOLD_01,
+                                        ADDRESS_MAG_THRESHOLD_23, ADDRESS_MAG_THRESHOLD_45,
+                                        ADDRESS_MAG_THRESHOLD_6};
+      logic [15:0]   unlisted[9] = '{16'h000D, 16'h000E, 16'h000F, 16'h0019, 16'h001F, 16'h0020,
+                                     16'h0101, 16'h1001, 16'hFFFF};
+      logic [255:0]  row_a, row_b;
+      ddc_frame      frame;
+      pixel_inputs_t pins;
+      bit            performed;
+
+      // reset values
+      for (int a = 0; a < 16'h0010; a++) check_register(16'(a));
+      check_register(ADDRESS_TABLE);
+      foreach (unlisted[i]) check_register(unlisted[i]);
+
+      // read and write
+      foreach (rw_address[i]) begin
+        write_register(rw_address[i], 32'hFFFF_FFFF);
+        check_register(rw_address[i]);
+        write_register(rw_address[i], $urandom());
+        check_register(rw_address[i]);
+      end
+      for (int i = 0; i < 8; i++) begin
+        write_register(ADDRESS_STAGE_0 + 16'(i), $urandom());
+        check_register(ADDRESS_STAGE_0 + 16'(i));
+      end
+
+      // read-only and unlisted addresses ignore writes
+      write_register(ADDRESS_ID, 32'hFFFF_FFFF);
+      write_register(ADDRESS_FRACTION, 32'hFFFF_FFFF);
+      foreach (unlisted[i]) write_register(unlisted[i], 32'hFFFF_FFFF);
+      check_register(ADDRESS_ID);
+      check_register(ADDRESS_FRACTION);
+      check_register(ADDRESS_FOCUS);
+      check_register(ADDRESS_GAIN);
+      check_register(ADDRESS_STAGE_0 + 1);
+      foreach (unlisted[i]) check_register(unlisted[i]);
+
+      // both tables through the staging words
+      for (int t = 0; t < 2; t++) begin
+        int rows[3];
+        rows = '{0, 63, 1};
+        rows[2] = $urandom_range(62, 1);
+        foreach (rows[i]) begin
+          for (int w = 0; w < 8; w++) row_a[32 * w +: 32] = $urandom();
+          row_b = ~row_a;
+          write_table_row(1'(t), rows[i], row_a);
+          write_table_row(1'(t), rows[(i + 1) % 3], row_b);
+          check_table_row(1'(t), rows[i]);
+          check_register(ADDRESS_TABLE);
+        end
+      end
+      // unnamed TABLE bits: this is a boundary row 63 write from the staging words
+      load_staging({8{32'h5A5A_A5A5}});
+      register_table_write_raw(32'hFFFF_FFFF);
+      check_register(ADDRESS_TABLE);
+      check_table_row(TABLE_BOUNDARY, 63);
+
+      // STATUS: a stray captured pixel sets PAIR_ERROR and blocks
+      check_register(ADDRESS_STATUS);
+      void'(schedule_frame(stray_captured_line()));
+      wait_idle();
+      check_register(ADDRESS_STATUS);
+      write_register(ADDRESS_STATUS, 32'hFFFF_FFFC);
+      check_register(ADDRESS_STATUS);
+      write_register(ADDRESS_STATUS, 32'h0000_0001);
+      check_register(ADDRESS_STATUS);
+
+      // A lone cov_sof opens a frame that stays open until cov_eof, and a
+      // table access meanwhile is refused.
+      pins = '0;
+      pins.cov_valid = 1'b1;
+      pins.cov_sof   = 1'b1;
+      pins.cov_sol   = 1'b1;
+      merge_pins(cycle + 4, pins);
+      wait_cycle(cycle + 8);
+      check_register(ADDRESS_STATUS);
+      load_staging(~registers.staging());
+      table_access(TABLE_KERNEL, 0, 1'b1, performed);
+      if (performed) report_error("bench: table access with an open frame was not refused");
+      check_register(ADDRESS_STATUS);
+      table_access(TABLE_BOUNDARY, 63, 1'b0, performed);
+      check_register(ADDRESS_STAGE_0 + 3);
+      check_register(ADDRESS_TABLE);
+      pins.cov_sof = 1'b0;
+      pins.cov_sol = 1'b0;
+      pins.cov_eof = 1'b1;
+      merge_pins(cycle + 4, pins);
+      wait_cycle(cycle + 4 + LATENCY_COVERAGE + 4);
+      check_register(ADDRESS_STATUS);
+      write_register(ADDRESS_STATUS, 32'h0000_0002);
+      check_register(ADDRESS_STATUS);
+      check_table_row(TABLE_KERNEL, 0);
+    endtask
+
+    task register_table_write_raw(logic [31:0] data);
+      logic [31:0] unused;
+      longint      request_cycle, acknowledge_cycle;
+      bit          abandoned;
+      register_access(1'b1, ADDRESS_TABLE, data, unused, request_cycle, acknowledge_cycle, 1'b0, 1'b0,
+                      abandoned);
+      registers.table_write(data, model.open_seen(request_cycle - 4, acknowledge_cycle + 4) == 1,
+                            request_cycle - MARGIN, acknowledge_cycle + MARGIN);
+    endtask
+
+    // RUN: WORKLOAD
+    task run_workload();
+      int       rows = 32;
+      int       threshold[7] = '{400, 1, 2600, 100, 3800, 900, 1600};
+      ddc_frame frame[2];
+      longint   first_start;
+      real      pixels_per_cycle;
+
+      void'($value$plusargs("rows=%d", rows));
+      write_table_row(TABLE_KERNEL, 9, smooth_kernel());
+      set_register(ADDRESS_FOCUS, 9);
+      set_gain_offset(1100, 980, 8, 1023);
+      set_thresholds(threshold);
+      set_tracker(fractions(6, 15, 22, 9), 2, 2_000_000);
+      load_boundary_rows(0, 63);
+
+      foreach (frame[f]) frame[f] = mask_frame(rows, 24);
+      first_start = schedule_frame(frame[0]);
+      void'(schedule_frame(frame[1]));
+      wait_cycle(first_start - 1);
+      measuring = 1'b1;
+      $display("FIGURE frames_start_ns %0d", longint'($realtime));
+      wait_idle();
+      measuring = 1'b0;
+      $display("FIGURE frames_end_ns %0d", longint'($realtime));
+
+      if (measured_pixels != 2 * rows * CAPTURED_WIDTH || model.results != 2 * rows * CAPTURED_WIDTH)
+        report_error($sformatf("run %s: %0d captured pixels and %0d results, expected %0d", test_name,
+                               measured_pixels, model.results, 2 * rows * CAPTURED_WIDTH));
+      pixels_per_cycle = measured_pixels == 0 ? 0.0 : real'(measured_results) / real'(measured_pixels);
+      $display("FIGURE pixels_per_cycle %0.3f", pixels_per_cycle);
+      $display("FIGURE cycles %0d", model.last_result_cycle - first_start + 1);
+      $display("run %s: %0d defects, %0d contexts seen, %0d tracker moves", test_name, model.defects,
+               count_contexts(), model.tracker_moves);
+      check_register(ADDRESS_FRACTION);
+      check_register(ADDRESS_STATUS);
+    endtask
+
+    function int count_contexts();
+      int count;
+      count = 0;
+      foreach (model.context_seen[i]) count += model.context_seen[i];
+      return count;
+    endfunction
+
+    // RUN: EDGES
+    task run_edges();
+      int           level_three[7] = '{0, 0, 0, 8191, 8191, 8191, 8191};
+      int           all_zero[7] = '{0, 0, 0, 0, 0, 0, 0};
+      int           close_to_limits[7] = '{4092, 4093, 8184, 0, 6138, 6139, 8191};
+      int           coefficient_t[GROUPS], coefficient_r[GROUPS];
+      logic [255:0] content;
+      ddc_frame     frame;
+
+      load_boundary_rows(0, 63);
+      // extreme half-planes for the contexts of level three
+      for (int row = 24; row < 32; row++) begin
+        content = '0;
+        content[31:0]   = half_plane(127, -128, -32768);
+        content[63:32]  = (row % 2) ? half_plane(-128, 127, 32767) : half_plane(0, 0, 0);
+        content[95:64]  = (row % 4 == 2) ? half_plane(0, 0, -1) : half_plane(-128, -128, 32767);
+        content[127:96] = half_plane(1, 0, 1023 - 1024 * (row % 3));
+        write_table_row(TABLE_BOUNDARY, row, content);
+      end
+
+      // Largest positive and negative residuals, offsets at both ends, gains of 0
+      set_thresholds(level_three);
+      write_table_row(TABLE_KERNEL, 1, smooth_kernel());
+      set_register(ADDRESS_FOCUS, 1);
+      set_gain_offset(0, 0, -1024, 1023);
+      frame = new(2);
+      frame.coverage_extremes();
+      for (int y = 0; y < 2; y++) frame.captured_row_levels(y, 1023, 1023, 0, 0);
+      frame.build();
+      void'(schedule_frame(frame));
+      wait_idle();
+      set_gain_offset(0, 0, 1023, -1024);
+      frame = new(2);
+      frame.coverage_extremes();
+      for (int y = 0; y < 2; y++) frame.captured_row_levels(y, 0, 0, 1023, 1023);
+      frame.build();
+      void'(schedule_frame(frame));
+      wait_idle();
+
+      // Coefficients at both ends with the largest gain. Strong edges sit on
+      // the tap seams, in the apron columns and rows.
+      foreach (coefficient_t[g]) begin
+        coefficient_t[g] = (g % 2) ? -2048 : 2047;
+        coefficient_r[g] = (g % 3) ? 2047 : -2048;
+      end
+      write_table_row(TABLE_KERNEL, 2, kernel_word(coefficient_t, coefficient_r, 16'hFFFF));
+      set_register(ADDRESS_FOCUS, 2);
+      set_gain_offset(4095, 1, 0, 500);
+      set_thresholds(close_to_limits);
+      frame = new(2);
+      frame.coverage_random();
+      for (int y = -3; y < 5; y++)
+        for (int x = -3; x < CAPTURED_WIDTH + 3; x++)
+          if (x < 0 || x >= CAPTURED_WIDTH || y < 0 || y >= 2 || x == 0 || x == CAPTURED_WIDTH - 1)
+            frame.set_coverage(y, x, ((x + y) % 2) ? 1023 : 0);
+      frame.captured_random();
+      frame.build();
+      void'(schedule_frame(frame));
+      wait_idle();
+
+      foreach (coefficient_t[g]) begin
+        coefficient_t[g] = -2048;
+        coefficient_r[g] = 2047;
+      end
+      write_table_row(TABLE_KERNEL, 2, kernel_word(coefficient_t, coefficient_r));
+      set_gain_offset(4095, 4095, 1023, -1024);
+      set_thresholds(all_zero);
+      frame = new(1);
+      frame.coverage_random();
+      frame.captured_random();
+      frame.build();
+      void'(schedule_frame(frame));
+      wait_idle();
+
+      // non-zero fractions in row 0 and column 0
+      set_register(ADDRESS_FOCUS, 1);
+      set_gain_offset(1024, 1024, 0, 1023);
+      set_tracker(fractions(31, 31, 17, 1), 0, 0);
+      set_thresholds(close_to_limits);
+      frame = new(2);
+      frame.coverage_extremes();
+      frame.captured_random();
+      frame.build();
+      void'(schedule_frame(frame));
+      wait_idle();
+      set_tracker(fractions(1, 30, 31, 0), 0, 0);
+      frame = random_frame(2);
+      void'(schedule_frame(frame));
+      wait_idle();
+
+      // Pauses in the upper apron move no window, so nothing is reported.
+      idle_noise = 1'b1;
+      frame = mask_frame(1);
+      frame.pause_coverage(0, 1);
+      frame.pause_coverage(2, 250);
+      frame.pause_coverage(5, 517);
+      frame.pause_coverage(5, 100);
+      void'(schedule_frame(frame));
+      wait_idle();
+      check_register(ADDRESS_STATUS);
+      $display("run %s: %0d defects, %0d contexts seen", test_name, model.defects, count_contexts());
+    endtask
+
+    // RUN: TRACKER
+    // Coverage ramps make GX positive and GY negative everywhere. Bright
+    // transmitted and dark reflected rows drive FX_T and FY_R up and the other
+    // two down, and the rows after them reverse that.
+    task run_tracker();
+      ddc_frame frame;
+      longint   start;
+      int       rows = 12;
+      int       read_rows[6] = '{0, 2, 4, 6, 9, 11};
+
+      write_table_row(TABLE_KERNEL, 0, smooth_kernel(1));
+      load_boundary_rows(56, 63);
+      set_gain_offset(1024, 1024, 0, 0);
+      set_tracker(fractions(3, 28, 28, 3), 7, 1_000_000);
+
+      frame = new(rows);
+      frame.coverage_ramp(200, 1, -8);
+      for (int y = 0; y < rows; y++)
+        if (y < 6) frame.captured_row_levels(y, 950, 1023, 0, 60);
+        else frame.captured_row_levels(y, 0, 60, 950, 1023);
+      frame.build();
+      start = schedule_frame(frame);
+      read_fractions_during(start, read_rows);
+      wait_idle();
+      check_register(ADDRESS_FRACTION);
+
+      // Sums under a high threshold leave the fractions alone, and a smaller
+      // step moves them from the configured start again.
+      set_tracker(fractions(16, 16, 16, 16), 1, 64'h7FFF_FFFF);
+      frame = new(3);
+      frame.coverage_ramp(300, 1, 4);
+      frame.captured_random();
+      frame.build();
+      start = schedule_frame(frame);
+      read_fractions_during(start, '{0, 1, 2, 2, 2, 2});
+      wait_idle();
+      check_register(ADDRESS_FRACTION);
+
+      set_tracker(fractions(16, 16, 16, 16), 1, 0);
+      frame = new(4);
+      frame.coverage_mask(20);
+      frame.captured_from_coverage(20, 1, 0);
+      frame.build();
+      start = schedule_frame(frame);
+      read_fractions_during(start, '{0, 1, 2, 3, 3, 3});
+      wait_idle();
+      check_register(ADDRESS_FRACTION);
+      $display("run %s: %0d tracker moves", test_name, model.tracker_moves);
+      if (model.tracker_moves < 20) report_error("bench: the tracker hardly moved");
+    endtask
+
+    // a FRACTION read early in each of the given captured rows
+    task read_fractions_during(longint start, int rows[6]);
+      for (int i = 0; i < 6; i++) begin
+        if (i > 0 && rows[i] == rows[i - 1]) continue;
+        wait_cycle(start + (rows[i] + APRON_LINES) * LINE_PERIOD + 40);
+        check_register(ADDRESS_FRACTION);
+      end
+    endtask
+
+    // RUN: PROTOCOL
+    task run_protocol();
+      ddc_frame frame;
+
+      idle_noise = 1'b1;
+      write_table_row(TABLE_KERNEL, 0, smooth_kernel());
+      load_boundary_rows(56, 63);
+      set_tracker(fractions(7, 3, 12, 25), 0, 0);
+      set_gain_offset(1024, 1024, 4, 1023);
+
+      // a pause in the captured stream inside the paired area
+      frame = mask_frame(2);
+      frame.pause_captured(1, 200);
+      void'(schedule_frame(frame));
+      wait_idle();
+      check_register(ADDRESS_STATUS);
+      write_register(ADDRESS_STATUS, 32'h0000_0001);
+      check_register(ADDRESS_STATUS);
+
+      // a correctly paired frame lifts the block
+      void'(schedule_frame(mask_frame(1)));
+      wait_idle();
+      check_register(ADDRESS_STATUS);
+
+      // a pause in the coverage stream inside the paired area
+      frame = mask_frame(2);
+      frame.pause_coverage(7, 300);
+      void'(schedule_frame(frame));
+      // a captured frame one line late, while still blocked
+      frame = mask_frame(1);
+      frame.delay_captured(LINE_PERIOD);
+      void'(schedule_frame(frame));
+      wait_idle();
+      check_register(ADDRESS_STATUS);
+      void'(schedule_frame(mask_frame(1)));
+      wait_idle();
+      check_register(ADDRESS_STATUS);
+
+      // a captured frame one line late, after a clean frame
+      frame = mask_frame(2);
+      frame.delay_captured(LINE_PERIOD);
+      void'(schedule_frame(frame));
+      wait_idle();
+      check_register(ADDRESS_STATUS);
+
+      // cap_sof with no coverage frame
+      write_register(ADDRESS_STATUS, 32'h0000_0001);
+      void'(schedule_frame(mask_frame(1)));
+      void'(schedule_frame(stray_captured_line()));
+      wait_idle();
+      check_register(ADDRESS_STATUS);
+
+      // a marker that differs: cap_sol missing in row 1
+      frame = mask_frame(2);
+      void'(schedule_frame(frame));
+      frame = mask_frame(2);
+      frame.block[frame.captured_offset(1, 0)].cap_sol = 1'b0;
+      void'(schedule_frame(frame));
+      // the correctly paired frame that unblocks; PAIR_ERROR stays until cleared
+      void'(schedule_frame(mask_frame(1)));
+      wait_idle();
+      check_register(ADDRESS_STATUS);
+      write_register(ADDRESS_STATUS, 32'h0000_0001);
+      check_register(ADDRESS_STATUS);
+      $display("run %s: %0d pairing errors, %0d results", test_name, model.pair_errors, model.results);
+    endtask
+
+    // RUN: RESET_COMPUTE
+    task run_reset_compute();
+      ddc_frame frame;
+      longint   start, release_cycle;
+      logic [31:0] data;
+
+      write_table_row(TABLE_KERNEL, 0, smooth_kernel());
+      load_boundary_rows(56, 63);
+      set_gain_offset(900, 1100, 20, 1000);
+      set_tracker(fractions(4, 9, 2, 30), 3, 500_000);
+
+      // rst_n in the middle of captured row 1, and an access in the first
+      // cycle after it ends. The release is placed just after a falling edge
+      // of reg_clk, so that the request is clear of the edge that samples it.
+      frame = mask_frame(3);
+      start = schedule_frame(frame);
+      schedule_compute_reset(start + frame.captured_offset(1, 250), start + 2 * frame.block.size());
+      wait_cycle(start + frame.captured_offset(1, 250) + 5);
+      @(negedge vif.reg_clk);
+      release_cycle = cycle + 2;
+      reset_until[reset_until.size() - 1] = release_cycle;
+      wait_cycle(release_cycle);
+      #(0.1) write_register(ADDRESS_OFFSET, {5'd0, 11'd1023, 5'd0, 11'd2040}, 1'b1);
+      check_register(ADDRESS_OFFSET);
+      check_register(ADDRESS_GAIN);
+      check_register(ADDRESS_FRACTION_INIT);
+      check_register(ADDRESS_TRACK_STEP);
+      check_register(ADDRESS_STATUS);
+      wait_idle();
+      check_register(ADDRESS_STATUS);
+
+      // cov_sof in the first cycle after rst_n ends is dropped, and its captured
+      // pixels set PAIR_ERROR. No frame is open, so a table write goes through.
+      frame = mask_frame(2);
+      start = schedule_frame(frame, cycle + 300);
+      schedule_compute_reset(start - 5, start);
+      wait_cycle(start + 10);
+      check_register(ADDRESS_STATUS);
+      write_table_row(TABLE_KERNEL, 0, smooth_kernel());
+      wait_cycle(start + frame.captured_offset(0, 100));
+      check_register(ADDRESS_STATUS);
+      wait_idle();
+      check_register(ADDRESS_STATUS);
+
+      // a cov_sof sampled by the third edge after rst_n rises starts a frame
+      frame = mask_frame(2);
+      start = schedule_frame(frame, cycle + 300);
+      schedule_compute_reset(start - 7, start - 2);
+      wait_idle();
+      check_register(ADDRESS_STATUS);
+
+      // a reset of a single cycle between back-to-back frames
+      set_tracker(fractions(9, 9, 9, 9), 2, 100_000);
+      frame = mask_frame(1);
+      start = schedule_frame(frame);
+      void'(schedule_frame(mask_frame(1)));
+      schedule_compute_reset(start + frame.captured_offset(0, 511) + 4,
+                             start + frame.captured_offset(0, 511) + 5);
+      wait_idle();
+      check_register(ADDRESS_STATUS);
+      check_register(ADDRESS_FRACTION);
+      read_register(ADDRESS_GAIN, data);
+    endtask
+
+    // RUN: RESET_REGISTER
+    task run_reset_register();
+      ddc_frame    frame;
+      longint      start, request_cycle, acknowledge_cycle;
+      logic [31:0] data, old_word, new_word;
+      bit          abandoned;
+
+      write_table_row(TABLE_KERNEL, 0, smooth_kernel());
+      load_boundary_rows(56, 63);
+      set_gain_offset(1000, 1050, -3, 1015);
+      set_tracker(fractions(12, 3, 25, 16), 1, 300_000);
+      for (int i = 0; i < 8; i++) set_register(ADDRESS_STAGE_0 + 16'(i), $urandom());
+
+      frame = mask_frame(3);
+      start = schedule_frame(frame);
+      void'(schedule_frame(mask_frame(2)));
+      wait_cycle(start + frame.captured_offset(0, 20));
+
+      // reg_rst_n while a write is in flight, the host holding reg_req
+      new_word = $urandom();
+      fork
+        begin
+          register_access(1'b1, ADDRESS_STAGE_0 + 2, new_word, data, request_cycle, acknowledge_cycle,
+                          1'b0, 1'b0, abandoned);
+          registers.write(ADDRESS_STAGE_0 + 2, new_word, request_cycle, acknowledge_cycle);
+        end
+        begin
+          wait_reg_cycles(2);
+          register_reset(4);
+        end
+      join
+      if (!reset_during_access) report_error("bench: reg_rst_n missed the write in flight");
+      check_register(ADDRESS_STAGE_0 + 2);
+
+      // a read in the first cycle after reg_rst_n ends
+      register_reset(3);
+      #(1.0) read_register(ADDRESS_GAIN, data, 1'b1);
+
+      // reg_rst_n on its own during traffic
+      wait_cycle(start + frame.captured_offset(2, 0));
+      register_reset(5);
+      wait_reg_cycles(2);
+
+      // The host gives up a write when reg_rst_n cuts it, so it may or may
+      // not have been carried out.
+      old_word = registers.word[ADDRESS_STAGE_0 + 5];
+      new_word = ~old_word;
+      fork
+        register_access(1'b1, ADDRESS_STAGE_0 + 5, new_word, data, request_cycle, acknowledge_cycle,
+                        1'b0, 1'b1, abandoned);
+        begin
+          wait_reg_cycles(1);
+          register_reset(4);
+        end
+      join
+      if (!abandoned) report_error("bench: the write was not cut by reg_rst_n");
+      wait_reg_cycles(2);
+      register_access(1'b0, ADDRESS_STAGE_0 + 5, '0, data, request_cycle, acknowledge_cycle, 1'b0,
+                      1'b0, abandoned);
+      if (data !== old_word && data !== new_word)
+        report_error($sformatf("run %s: STAGE_5 read %h after a cut write, expected %h or %h", test_name,
+                               data, old_word, new_word));
+      registers.word[ADDRESS_STAGE_0 + 5] = data;
+
+      // the configuration is untouched
+      check_register(ADDRESS_GAIN);
+      check_register(ADDRESS_OFFSET);
+      check_register(ADDRESS_FRACTION_INIT);
+      check_register(ADDRESS_TRACK_THRESHOLD);
+      for (int i = 0; i < 8; i++) check_register(ADDRESS_STAGE_0 + 16'(i));
+      wait_idle();
+      check_register(ADDRESS_STATUS);
+      check_register(ADDRESS_FRACTION);
+    endtask
+
+    // RUN: COLLISIONS
+    task run_collisions();
+      ddc_frame     frame;
+      longint       start, close_cycle;
+      logic [255:0] row_old, row_new, row_other;
+      bit           performed;
+      int           lead[3];
+      pixel_inputs_t pins;
+
+      row_old   = smooth_kernel();
+      row_new   = smooth_kernel(1);
+      row_other = random_kernel();
+      write_table_row(TABLE_KERNEL, 1, row_old);
+      write_table_row(TABLE_KERNEL, 2, row_other);
+      load_boundary_rows(56, 63);
+      set_register(ADDRESS_FOCUS, 1);
+      set_gain_offset(1024, 1024, 0, 1023);
+
+      // table accesses against a frame in progress are refused
+      frame = mask_frame(1);
+      start = schedule_frame(frame);
+      load_staging(row_new);
+      wait_cycle(start + 2 * LINE_PERIOD);
+      table_access(TABLE_KERNEL, 1, 1'b1, performed);
+      table_access(TABLE_KERNEL, 2, 1'b0, performed);
+      table_access(TABLE_BOUNDARY, 60, 1'b1, performed);
+      check_register(ADDRESS_STATUS);
+      check_register(ADDRESS_STAGE_0 + 4);
+      write_register(ADDRESS_STATUS, 32'h0000_0002);
+
+      // just after the frame closes: one access straddling the close, one after it
+      close_cycle = start + frame.block.size() - LINE_PERIOD + COVERAGE_WIDTH - 1 + LATENCY_COVERAGE;
+      wait_cycle(close_cycle - 40);
+      table_access(TABLE_KERNEL, 3, 1'b1, performed);
+      check_register(ADDRESS_STATUS);
+      write_register(ADDRESS_STATUS, 32'h0000_0002);
+      check_table_row(TABLE_KERNEL, 1);
+      frame = mask_frame(1);
+      start = schedule_frame(frame);
+      close_cycle = start + frame.block.size() - LINE_PERIOD + COVERAGE_WIDTH - 1 + LATENCY_COVERAGE;
+      load_staging(row_new);
+      wait_cycle(close_cycle + 5);
+      table_access(TABLE_KERNEL, 3, 1'b1, performed);
+      if (!performed)
+        report_error($sformatf("run %s: table write after the frame closed was refused", test_name));
+      check_register(ADDRESS_STATUS);
+
+      // against the coefficient load at cov_sof, with the request at three
+      // lead times
+      lead = '{access_cycles * 3 / (4 * accesses), access_cycles / (2 * accesses),
+               access_cycles / (5 * accesses)};
+      foreach (lead[i]) begin
+        write_table_row(TABLE_KERNEL, 1, (i % 2) ? row_new : row_old);
+        load_staging((i % 2) ? row_old : row_new);
+        check_register(ADDRESS_STATUS);
+        frame = mask_frame(1);
+        start = schedule_frame(frame, cycle + 400);
+        while (cycle + 12 < start - lead[i]) @(negedge vif.reg_clk);
+        table_access(TABLE_KERNEL, 1, 1'b1, performed);
+        wait_idle();
+        check_table_row(TABLE_KERNEL, 1);
+        write_register(ADDRESS_STATUS, 32'h0000_0002);
+      end
+
+      // rst_n during a TABLE write: the row is written from the staging words,
+      // which the reset keeps, and then read back and used
+      set_register(ADDRESS_GAIN, 32'h0300_0500);
+      load_staging(row_other);
+      fork
+        table_access(TABLE_KERNEL, 4, 1'b1, performed);
+        begin
+          wait_reg_cycles(1);
+          #(5.0) wait_cycle(cycle + 2);
+          schedule_compute_reset(cycle + 1, cycle + 101);
+        end
+      join
+      if (reset_from[reset_from.size() - 1] > last_acknowledge_cycle)
+        report_error("bench: rst_n missed the table write in flight");
+      check_register(ADDRESS_GAIN);
+      check_register(ADDRESS_FOCUS);
+      load_staging(row_new);
+      check_table_row(TABLE_KERNEL, 4);
+      set_register(ADDRESS_FOCUS, 4);
+      set_register(ADDRESS_OFFSET, {5'd0, 11'd1023, 5'd0, 11'd0});
+      void'(schedule_frame(mask_frame(1)));
+      wait_idle();
+
+      // a status write against a setting event: captured pixels with no frame
+      // set PAIR_ERROR in every cycle of the write
+      frame = stray_captured_line();
+      start = schedule_frame(frame);
+      wait_cycle(start + APRON_LINES + SKEW + 100);
+      write_register(ADDRESS_STATUS, 32'h0000_0001);
+      check_register(ADDRESS_STATUS);
+      wait_idle();
+      write_register(ADDRESS_STATUS, 32'h0000_0001);
+      check_register(ADDRESS_STATUS);
+      void'(schedule_frame(mask_frame(1)));
+      wait_idle();
+      check_register(ADDRESS_STATUS);
+      $display("run %s: %0d table accesses carried out, %0d refused, %0d across a frame boundary",
+               test_name, table_performed, table_refused_count, table_contested);
+    endtask
+
+    // RUN: MODEL_CASE
+    // Each case is replayed from its own reset. Only the FOCUS row of the
+    // kernel bank and the boundary rows that valid results use are loaded,
+    // to keep the run short. The bench model runs alongside and must agree
+    // with the case file in every cycle.
+    logic [72:0]  case_expected[longint];
+    int           case_disagreements = 0;
+    logic [255:0] case_config[$];
+    logic [255:0] case_kernel[$];
+    logic [255:0] case_boundary[$];
+    logic [255:0] case_stimulus[$];
+    logic [255:0] case_results[$];
+    logic [255:0] case_final[$];
+    bit           case_context_used[64];
+
+    task run_model_case();
+      replay_case("basic");
+      replay_case("edges");
+      replay_case("pairing");
+    endtask
+
+    function bit read_hex(string path, output logic [255:0] words[$]);
+      int           file;
+      string        line;
+      logic [255:0] value;
+      words.delete();
+      file = $fopen(path, "r");
+      if (file == 0) begin
+        report_error($sformatf("bench: cannot read %s", path));
+        return 1'b0;
+      end
+      while ($fgets(line, file)) begin
+        if (line.len() < 2 || line.substr(0, 1) == "//") continue;
+        if ($sscanf(line, "%h", value) == 1) words.push_back(value);
+      end
+      $fclose(file);
+      return 1'b1;
+    endfunction
+
+    task replay_case(string name);
+      string       directory;
+      int          focus;
+      longint      start, request_cycle, acknowledge_cycle;
+      logic [31:0] data;
+      bit          abandoned, complete;
+      ddc_frame    frame;
+
+      directory = {"tests/cases/", name, "/"};
+      complete = read_hex({directory, "config.hex"}, case_config);
+      complete &= read_hex({directory, "kernel.hex"}, case_kernel);
+      complete &= read_hex({directory, "boundary.hex"}, case_boundary);
+      complete &= read_hex({directory, "stimulus.hex"}, case_stimulus);
+      complete &= read_hex({directory, "expected.hex"}, case_results);
+      complete &= read_hex({directory, "final.hex"}, case_final);
+      if (!complete || case_kernel.size() != 64 || case_boundary.size() != 64 || case_final.size() != 2
+          || case_results.size() != case_stimulus.size() || case_stimulus.size() == 0) begin
+        report_error($sformatf("bench: case %s is missing or incomplete", name));
+        return;
+      end
+
+      // a fresh start for every case
+      schedule_compute_reset(cycle + 4, cycle + 12);
+      wait_cycle(cycle + 20);
+
+      focus = 0;
+      for (int i = 0; i < case_config.size(); i++) begin
+        write_register(case_config[i][47:32], case_config[i][31:0]);
+        if (case_config[i][47:32] == ADDRESS_FOCUS) focus = int'(case_config[i][5:0]);
+      end
+      write_table_row(TABLE_KERNEL, focus, case_kernel[focus]);
+      for (int row = 0; row < 64; row++) case_context_used[row] = 1'b0;
+      for (int i = 0; i < case_results.size(); i++)
+        if (case_results[i][72]) case_context_used[case_results[i][67:62]] = 1'b1;
+      for (int row = 0; row < 64; row++)
+        if (case_context_used[row]) write_table_row(TABLE_BOUNDARY, row, case_boundary[row]);
+
+      frame = new(1);
+      frame.block.delete();
+      for (int i = 0; i < case_stimulus.size(); i++)
+        frame.block.push_back(pixel_inputs_t'(case_stimulus[i][37:0]));
+      start = schedule_frame(frame, cycle + 20);
+      for (int i = 0; i < case_results.size(); i++) case_expected[start + i] = case_results[i][72:0];
+      wait_idle();
+      wait_cycle(start + case_results.size());
+
+      register_access(1'b0, ADDRESS_STATUS, '0, data, request_cycle, acknowledge_cycle, 1'b0, 1'b0,
+                      abandoned);
+      check_read(ADDRESS_STATUS, data, request_cycle, acknowledge_cycle);
+      if (data !== case_final[0][31:0])
+        report_error($sformatf("run %s case %s: STATUS read %h, case expects %h", test_name, name, data,
+                               case_final[0][31:0]));
+      register_access(1'b0, ADDRESS_FRACTION, '0, data, request_cycle, acknowledge_cycle, 1'b0, 1'b0,
+                      abandoned);
+      check_read(ADDRESS_FRACTION, data, request_cycle, acknowledge_cycle);
+      if (data !== case_final[1][31:0])
+        report_error($sformatf("run %s case %s: FRACTION read %h, case expects %h", test_name, name, data,
+                               case_final[1][31:0]));
+      $display("run %s case %s: %0d cycles replayed", test_name, name, case_results.size());
+    endtask
+
+    // The case file must agree with the bench model, which the outputs are
+    // compared with.
+    function void check_case(bit expected_valid, logic [71:0] expected);
+      logic [72:0] from_case;
+      if (!case_expected.exists(cycle)) return;
+      from_case = case_expected[cycle];
+      case_expected.delete(cycle);
+      if (from_case !== {expected_valid, expected}) begin
+        case_disagreements++;
+        report_error($sformatf("run %s cycle %0d: case file and bench model differ\n  case  %b %s\n  model %b %s",
+                               test_name, cycle, from_case[72], describe_word(from_case[71:0]),
+                               expected_valid, describe_word(expected)));
+      end
+    endfunction
+
+    // MODEL SELF-CHECK
+    // Values worked out by hand from the specification, so that a fault in the
+    // reference model shows up before any comparison with the slice.
+    function void check_reference_model();
+      window_t      window;
+      logic [255:0] kernel;
+      int           gx, gy, threshold[7];
+      int           coefficient_t[GROUPS] = '{2047, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+      int           coefficient_r[GROUPS] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, -2048};
+      foreach (window[i, j]) window[i][j] = 1023;
+      kernel = kernel_word(coefficient_t, coefficient_r);
+      expect_value("group (3,2)", group_index(-2, 3), 8);
+      expect_value("group (1,1)", group_index(1, -1), 2);
+      expect_value("K_R,9", kernel_coefficient(kernel, 1, 9), -2048);
+      expect_value("REF full cover", scale_and_clip(kernel_sum(window, kernel, 0, 7), 1024, 0), 1023);
+      expect_value("REF negative", scale_and_clip(kernel_sum(window, kernel, 1, 7), 1024, 0), 0);
+      expect_value("REF 5x5 ignores group 9", scale_and_clip(kernel_sum(window, kernel, 1, 5), 1024, 7), 7);
+      // 100 x 2047 x 1024 / 2^21 = 99.95, which rounds to 100
+      foreach (window[i, j]) window[i][j] = 100;
+      expect_value("REF rounding", scale_and_clip(kernel_sum(window, kernel, 0, 7), 1024, 0), 100);
+      // 100 x 2047 x 3 / 2^21 = 0.293, plus offset -1 gives -0.707, floor of -0.207 is -1, clipped
+      expect_value("REF small", scale_and_clip(kernel_sum(window, kernel, 0, 7), 3, -1), 0);
+      // 2^20 exactly rounds up: 512 x 2048 x 2 = 2^21
+      expect_value("REF half", scale_and_clip(64'd512 * 2048, 1, 0), 1);
+      expect_value("REF just under half", scale_and_clip(64'd512 * 2047, 1, 0), 0);
+      // A = ((32-3)*((32-5)*100 + 5*200) + 3*((32-5)*300 + 5*400) + 512) >> 10
+      //   = (29*3700 + 3*10100 + 512) >> 10 = 138112 >> 10 = 134
+      expect_value("aligner", aligned_pixel(100, 200, 300, 400, 5, 3), 134);
+      expect_value("aligner zero", aligned_pixel(1023, 0, 0, 0, 0, 0), 1023);
+      // (1 * 31713 + 31 * 32736 + 512) >> 10 = 1047041 >> 10 = 1022
+      expect_value("aligner full", aligned_pixel(0, 1023, 1023, 1023, 31, 31), 1022);
+      foreach (window[i, j]) window[i][j] = (j > 3) ? 1023 : 0;
+      sobel(window, gx, gy);
+      expect_value("GX edge", gx, 4092);
+      expect_value("GY edge", gy, 0);
+      threshold = '{0, 4092, 4093, 8191, 100, 200, 300};
+      expect_value("context", context_index(gx, gy, threshold), 5 * 8 + 0);
+      expect_value("context octant", context_index(-5, -6, threshold), 1 * 8 + 7);
+      expect_value("context tie", context_index(6, -6, threshold), 1 * 8 + 2);
+      expect_value("half-plane pass", is_defect({224'd0, half_plane(2, -3, -10)}, 10, 3), 0);
+      expect_value("half-plane fail", is_defect({half_plane(0, 0, -1), 224'd0}, 0, 0), 1);
+      expect_value("half-plane zero", is_defect('0, -1023, 1023), 0);
+      expect_value("half-plane extremes", is_defect({224'd0, half_plane(-128, 127, 32767)}, 1023, -1023), 1);
+      expect_value("tracker up", tracked_fraction(29, 11, 7, 10), 31);
+      expect_value("tracker hold", tracked_fraction(29, -10, 7, 10), 29);
+      expect_value("tracker down", tracked_fraction(5, -11, 7, 10), 0);
+      if (result_word(1, 0, 1, 1, 63, -1023, 1023, 1023, 0, 5, 1023)
+          !== {1'b1, 1'b0, 1'b1, 1'b1, 6'd63, 11'h401, 11'h3FF, 10'h3FF, 10'd0, 10'd5, 10'h3FF})
+        report_error("bench: result word packing");
+    endfunction
+
+    function void expect_value(string name, longint got, longint expected);
+      if (got != expected)
+        report_error($sformatf("bench: reference model %s gave %0d, expected %0d", name, got, expected));
+    endfunction
+
+    // FINISH
+    function void finish_bench();
+      finishing = 1'b1;
+      if (measured_latency_captured >= 0) begin
+        $display("FIGURE latency_captured %0d", measured_latency_captured);
+        $display("FIGURE latency_coverage %0d", measured_latency_coverage);
+      end
+      $display("run %s: %0d cycles, %0d register accesses, %0d results checked", test_name, cycle,
+               accesses, results_seen);
+      if (error_count == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL (%0d errors)", error_count);
+      $finish(0);
+    endfunction
+
+    // MAIN
+    task run();
+      int seed;
+      void'($value$plusargs("test=%s", test_name));
+      verbose = $test$plusargs("verbose");
+      void'($value$plusargs("max_errors=%d", max_errors));
+      if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+      check_reference_model();
+      common_setup();
+      case (test_name)
+        "workload":       run_workload();
+        "registers":      run_registers();
+        "edges":          run_edges();
+        "tracker":        run_tracker();
+        "protocol":       run_protocol();
+        "collisions":     run_collisions();
+        "reset_compute":  run_reset_compute();
+        "reset_register": run_reset_register();
+        "model_case":     run_model_case();
+        default:          report_error($sformatf("bench: unknown run %s", test_name));
+      endcase
+      wait_idle();
+      wait_reg_cycles(4);
+      if (stimulus.size() != 0) report_error("bench: pixels left unsent");
+      finish_bench();
+    endtask
+
+    function void on_falling_edge();
+      check_outputs();
+      drive_inputs();
+    endfunction
+
+  endclass
+
+endpackage

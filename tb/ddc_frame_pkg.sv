@@ -1,0 +1,228 @@
+package ddc_frame_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import ddc_reference_pkg::*;
+  import ddc_stream_pkg::*;
+
+  function automatic int clip_level(int value);
+    return value < 0 ? 0 : (value > 1023 ? 1023 : value);
+  endfunction
+
+  // One frame: the coverage image with its apron, the two captured images,
+  // and the cycle-by-cycle pin values that carry them.
+  class ddc_frame;
+    int rows;
+    int coverage[];      // (rows + 6) lines of 518, image row k - 3 and column j - 3
+    int transmitted[];   // rows lines of 512
+    int reflected[];
+    pixel_inputs_t block[$];
+
+    function new(int rows);
+      this.rows   = rows;
+      coverage    = new[(rows + APRON_LINES) * COVERAGE_WIDTH];
+      transmitted = new[rows * CAPTURED_WIDTH];
+      reflected   = new[rows * CAPTURED_WIDTH];
+    endfunction
+
+    // image coordinates, apron included
+    function void set_coverage(int y, int x, int value);
+      coverage[(y + 3) * COVERAGE_WIDTH + x + 3] = clip_level(value);
+    endfunction
+
+    function int get_coverage(int y, int x);
+      return coverage[(y + 3) * COVERAGE_WIDTH + x + 3];
+    endfunction
+
+    function void set_captured(int y, int x, int value_t, int value_r);
+      transmitted[y * CAPTURED_WIDTH + x] = clip_level(value_t);
+      reflected[y * CAPTURED_WIDTH + x]   = clip_level(value_r);
+    endfunction
+
+    // COVERAGE PATTERNS
+    function void coverage_random(int low = 0, int high = 1023);
+      foreach (coverage[i]) coverage[i] = $urandom_range(high, low);
+    endfunction
+
+    function void coverage_extremes();
+      foreach (coverage[i]) coverage[i] = $urandom_range(1) ? 1023 : 0;
+    endfunction
+
+    function void coverage_ramp(int base, int slope_x, int slope_y);
+      for (int y = -3; y < rows + 3; y++)
+        for (int x = -3; x < CAPTURED_WIDTH + 3; x++)
+          set_coverage(y, x, base + slope_x * x + slope_y * y);
+    endfunction
+
+    // Rectangles with edges on a 1/16 pixel grid, each pixel covered by the
+    // largest overlap, which is close to a rasterized mask.
+    function void coverage_mask(int shapes);
+      int left[], right[], top[], bottom[];
+      int overlap_x, overlap_y, best, covered;
+      left   = new[shapes];
+      right  = new[shapes];
+      top    = new[shapes];
+      bottom = new[shapes];
+      for (int s = 0; s < shapes; s++) begin
+        left[s]   = $urandom_range((CAPTURED_WIDTH + 6) * 16) - 48;
+        right[s]  = left[s] + $urandom_range(40 * 16, 16);
+        top[s]    = $urandom_range((rows + 6) * 16) - 48;
+        bottom[s] = top[s] + $urandom_range(12 * 16, 16);
+      end
+      for (int y = -3; y < rows + 3; y++)
+        for (int x = -3; x < CAPTURED_WIDTH + 3; x++) begin
+          best = 0;
+          for (int s = 0; s < shapes; s++) begin
+            overlap_x = span(x * 16, x * 16 + 16, left[s], right[s]);
+            overlap_y = span(y * 16, y * 16 + 16, top[s], bottom[s]);
+            covered = overlap_x * overlap_y;
+            if (covered > best) best = covered;
+          end
+          set_coverage(y, x, (best * 1023 + 128) / 256);
+        end
+    endfunction
+
+    static function int span(int low, int high, int shape_low, int shape_high);
+      int first, last;
+      first = low > shape_low ? low : shape_low;
+      last  = high < shape_high ? high : shape_high;
+      return last > first ? last - first : 0;
+    endfunction
+
+    // CAPTURED PATTERNS
+    function void captured_random(int low = 0, int high = 1023);
+      for (int y = 0; y < rows; y++)
+        for (int x = 0; x < CAPTURED_WIDTH; x++)
+          set_captured(y, x, $urandom_range(high, low), $urandom_range(high, low));
+    endfunction
+
+    // transmitted follows the coverage and reflected its complement, both
+    // shifted by up to a pixel and with noise
+    function void captured_from_coverage(int noise, int shift_x, int shift_y);
+      int level;
+      for (int y = 0; y < rows; y++)
+        for (int x = 0; x < CAPTURED_WIDTH; x++) begin
+          level = get_coverage(y + shift_y, x + shift_x);
+          set_captured(y, x, level + $urandom_range(2 * noise) - noise,
+                       1023 - level + $urandom_range(2 * noise) - noise);
+        end
+    endfunction
+
+    function void captured_row_levels(int y, int low_t, int high_t, int low_r, int high_r);
+      for (int x = 0; x < CAPTURED_WIDTH; x++)
+        set_captured(y, x, $urandom_range(high_t, low_t), $urandom_range(high_r, low_r));
+    endfunction
+
+    // PIN SEQUENCE
+    // Line k of the coverage frame starts at cycle 528 k of the block, and
+    // captured pixel (r, c) follows coverage pixel (r + 6, c + 6) by SKEW.
+    function void build();
+      pixel_inputs_t pins;
+      int last_line;
+      block.delete();
+      last_line = rows + APRON_LINES - 1;
+      for (int k = 0; k <= last_line; k++)
+        for (int p = 0; p < LINE_PERIOD; p++) begin
+          pins = '0;
+          if (p < COVERAGE_WIDTH) begin
+            pins.cov_valid = 1'b1;
+            pins.cov_sof   = (k == 0 && p == 0);
+            pins.cov_sol   = (p == 0);
+            pins.cov_eof   = (k == last_line && p == COVERAGE_WIDTH - 1);
+            pins.cov_pixel = 10'(coverage[k * COVERAGE_WIDTH + p]);
+          end
+          if (k >= APRON_LINES && p >= APRON_LINES + SKEW && p < APRON_LINES + SKEW + CAPTURED_WIDTH) begin
+            int r, c;
+            r = k - APRON_LINES;
+            c = p - APRON_LINES - SKEW;
+            pins.cap_valid       = 1'b1;
+            pins.cap_sof         = (r == 0 && c == 0);
+            pins.cap_sol         = (c == 0);
+            pins.cap_eof         = (r == rows - 1 && c == CAPTURED_WIDTH - 1);
+            pins.cap_transmitted = 10'(transmitted[r * CAPTURED_WIDTH + c]);
+            pins.cap_reflected   = 10'(reflected[r * CAPTURED_WIDTH + c]);
+          end
+          block.push_back(pins);
+        end
+    endfunction
+
+    function int coverage_offset(int line, int column);
+      return line * LINE_PERIOD + column;
+    endfunction
+
+    function int captured_offset(int row, int column);
+      return (row + APRON_LINES) * LINE_PERIOD + column + APRON_LINES + SKEW;
+    endfunction
+
+    // BROKEN STREAMS
+    // A pause of one cycle at the given pixel, the rest of its line a cycle late.
+    function void pause_coverage(int line, int column);
+      int at, line_end;
+      at = coverage_offset(line, column);
+      line_end = (at / LINE_PERIOD + 1) * LINE_PERIOD;
+      for (int p = line_end - 1; p > at; p--) copy_coverage(p, p - 1);
+      clear_coverage(at);
+    endfunction
+
+    function void pause_captured(int row, int column);
+      int at, line_end;
+      at = captured_offset(row, column);
+      line_end = (at / LINE_PERIOD + 1) * LINE_PERIOD;
+      for (int p = line_end - 1; p > at; p--) copy_captured(p, p - 1);
+      clear_captured(at);
+    endfunction
+
+    // the captured frame later by the given number of cycles
+    function void delay_captured(int cycles);
+      int size;
+      size = block.size();
+      for (int i = 0; i < cycles; i++) block.push_back('0);
+      for (int p = size + cycles - 1; p >= cycles; p--) copy_captured(p, p - cycles);
+      for (int p = 0; p < cycles; p++) clear_captured(p);
+    endfunction
+
+    function void remove_coverage();
+      foreach (block[p]) clear_coverage(p);
+    endfunction
+
+    function void remove_captured();
+      foreach (block[p]) clear_captured(p);
+    endfunction
+
+    function void copy_coverage(int to, int from);
+      block[to].cov_valid = block[from].cov_valid;
+      block[to].cov_sof   = block[from].cov_sof;
+      block[to].cov_sol   = block[from].cov_sol;
+      block[to].cov_eof   = block[from].cov_eof;
+      block[to].cov_pixel = block[from].cov_pixel;
+    endfunction
+
+    function void clear_coverage(int at);
+      block[at].cov_valid = 1'b0;
+      block[at].cov_sof   = 1'b0;
+      block[at].cov_sol   = 1'b0;
+      block[at].cov_eof   = 1'b0;
+      block[at].cov_pixel = '0;
+    endfunction
+
+    function void copy_captured(int to, int from);
+      block[to].cap_valid       = block[from].cap_valid;
+      block[to].cap_sof         = block[from].cap_sof;
+      block[to].cap_sol         = block[from].cap_sol;
+      block[to].cap_eof         = block[from].cap_eof;
+      block[to].cap_transmitted = block[from].cap_transmitted;
+      block[to].cap_reflected   = block[from].cap_reflected;
+    endfunction
+
+    function void clear_captured(int at);
+      block[at].cap_valid       = 1'b0;
+      block[at].cap_sof         = 1'b0;
+      block[at].cap_sol         = 1'b0;
+      block[at].cap_eof         = 1'b0;
+      block[at].cap_transmitted = '0;
+      block[at].cap_reflected   = '0;
+    endfunction
+  endclass
+
+endpackage

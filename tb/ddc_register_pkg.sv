@@ -1,0 +1,241 @@
+package ddc_register_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // REGISTER MAP
+  localparam logic [15:0] ADDRESS_ID               = 16'h0000;
+  localparam logic [15:0] ADDRESS_FOCUS            = 16'h0001;
+  localparam logic [15:0] ADDRESS_GAIN             = 16'h0002;
+  localparam logic [15:0] ADDRESS_OFFSET           = 16'h0003;
+  localparam logic [15:0] ADDRESS_FRACTION_INIT    = 16'h0004;
+  localparam logic [15:0] ADDRESS_FRACTION         = 16'h0005;
+  localparam logic [15:0] ADDRESS_TRACK_STEP       = 16'h0006;
+  localparam logic [15:0] ADDRESS_TRACK_THRESHOLD  = 16'h0007;
+  localparam logic [15:0] ADDRESS_MAG_THRESHOLD_01 = 16'h0008;
+  localparam logic [15:0] ADDRESS_MAG_THRESHOLD_23 = 16'h0009;
+  localparam logic [15:0] ADDRESS_MAG_THRESHOLD_45 = 16'h000A;
+  localparam logic [15:0] ADDRESS_MAG_THRESHOLD_6  = 16'h000B;
+  localparam logic [15:0] ADDRESS_STATUS           = 16'h000C;
+  localparam logic [15:0] ADDRESS_STAGE_0          = 16'h0010;
+  localparam logic [15:0] ADDRESS_TABLE            = 16'h0018;
+
+  localparam logic [31:0] ID_VALUE    = 32'h0DDC_0001;
+  localparam logic [31:0] GAIN_RESET  = 32'h0400_0400;
+
+  localparam int STATUS_PAIR_ERROR    = 0;
+  localparam int STATUS_TABLE_REFUSED = 1;
+  localparam int STATUS_FRAME_OPEN    = 8;
+  localparam int STATUS_BLOCKED       = 9;
+
+  localparam bit TABLE_KERNEL   = 1'b0;
+  localparam bit TABLE_BOUNDARY = 1'b1;
+
+  function automatic logic [31:0] table_command(bit boundary, int row, bit write_row);
+    return {22'd0, write_row, boundary, 2'd0, 6'(row)};
+  endfunction
+
+  // bits that a write can change
+  function automatic logic [31:0] writable_mask(logic [15:0] address);
+    case (address)
+      ADDRESS_FOCUS:            return 32'h0000_003F;
+      ADDRESS_GAIN:             return 32'h0FFF_0FFF;
+      ADDRESS_OFFSET:           return 32'h07FF_07FF;
+      ADDRESS_FRACTION_INIT:    return 32'h1F1F_1F1F;
+      ADDRESS_TRACK_STEP:       return 32'h0000_0007;
+      ADDRESS_TRACK_THRESHOLD:  return 32'h7FFF_FFFF;
+      ADDRESS_MAG_THRESHOLD_01,
+      ADDRESS_MAG_THRESHOLD_23,
+      ADDRESS_MAG_THRESHOLD_45: return 32'h1FFF_1FFF;
+      ADDRESS_MAG_THRESHOLD_6:  return 32'h0000_1FFF;
+      ADDRESS_TABLE:            return 32'h0000_033F;
+      default:
+        if (address >= ADDRESS_STAGE_0 && address < ADDRESS_STAGE_0 + 8) return 32'hFFFF_FFFF;
+        else return 32'h0;
+    endcase
+  endfunction
+
+  // Writes to these change how pixels are processed.
+  function automatic bit affects_pixels(logic [15:0] address);
+    return address inside {ADDRESS_FOCUS, ADDRESS_GAIN, ADDRESS_OFFSET, ADDRESS_FRACTION_INIT,
+                           ADDRESS_TRACK_STEP, ADDRESS_TRACK_THRESHOLD, ADDRESS_MAG_THRESHOLD_01,
+                           ADDRESS_MAG_THRESHOLD_23, ADDRESS_MAG_THRESHOLD_45,
+                           ADDRESS_MAG_THRESHOLD_6};
+  endfunction
+
+  // STICKY STATUS BIT
+  // A record is either a run of events on every cycle from low to high, or a
+  // single event somewhere between low and high (a refused table access,
+  // whose crossing time is unknown).
+  class sticky_history;
+    longint event_low[$];
+    longint event_high[$];
+    bit     event_run[$];
+    longint clear_low = 0;
+    longint clear_high = 0;
+
+    function void set_exact(longint cycle);
+      int last;
+      last = event_low.size() - 1;
+      if (last >= 0 && event_run[last] && event_high[last] + 1 == cycle) begin
+        event_high[last] = cycle;
+        return;
+      end
+      event_low.push_back(cycle);
+      event_high.push_back(cycle);
+      event_run.push_back(1'b1);
+    endfunction
+
+    function void set_somewhere(longint low, longint high);
+      event_low.push_back(low);
+      event_high.push_back(high);
+      event_run.push_back(1'b0);
+    endfunction
+
+    function void clear(longint low, longint high);
+      int i;
+      clear_low  = low;
+      clear_high = high;
+      i = 0;
+      while (i < event_low.size()) begin
+        if (event_high[i] < low) begin
+          event_low.delete(i);
+          event_high.delete(i);
+          event_run.delete(i);
+        end else i++;
+      end
+    endfunction
+
+    function void forget();
+      event_low.delete();
+      event_high.delete();
+      event_run.delete();
+    endfunction
+
+    // 1 or 0 when certain for a read sampled between read_low and read_high, -1 when either
+    function int expected(longint read_low, longint read_high);
+      bit surely_set, surely_clear;
+      longint low, high;
+      surely_set = 1'b0;
+      surely_clear = 1'b1;
+      foreach (event_low[i]) begin
+        if (!(event_high[i] < clear_low || event_low[i] > read_high)) surely_clear = 1'b0;
+        if (event_run[i]) begin
+          low  = event_low[i] > clear_high ? event_low[i] : clear_high;
+          high = event_high[i] < read_low ? event_high[i] : read_low;
+          if (low <= high) surely_set = 1'b1;
+          if (event_low[i] <= clear_low && event_high[i] >= clear_high && event_high[i] <= read_low)
+            surely_set = 1'b1;
+        end else if (event_low[i] >= clear_high && event_high[i] <= read_low) surely_set = 1'b1;
+      end
+      if (surely_set) return 1;
+      if (surely_clear) return 0;
+      return -1;
+    endfunction
+  endclass
+
+  // REGISTER FILE AND TABLES
+  class ddc_register_model;
+    logic [31:0]  word[32];
+    logic [31:0]  table_alternate;     // TABLE read-back allowed after a refused write
+    logic [255:0] kernel_bank[64];
+    logic [255:0] boundary_table[64];
+    sticky_history pair_error;
+    sticky_history table_refused;
+
+    function new();
+      pair_error    = new();
+      table_refused = new();
+      foreach (kernel_bank[i]) kernel_bank[i] = 'x;
+      foreach (boundary_table[i]) boundary_table[i] = 'x;
+      for (int i = 0; i < 8; i++) word[ADDRESS_STAGE_0 + i] = 'x;
+      reset_compute(0);
+    endfunction
+
+    // The staging words and both tables survive a compute reset.
+    function void reset_compute(longint cycle);
+      for (int a = 0; a < 32; a++)
+        if (a < ADDRESS_STAGE_0 || a >= ADDRESS_STAGE_0 + 8) word[a] = '0;
+      word[ADDRESS_ID]   = ID_VALUE;
+      word[ADDRESS_GAIN] = GAIN_RESET;
+      table_alternate    = '0;
+      pair_error.forget();
+      table_refused.forget();
+      pair_error.clear(cycle, cycle);
+      table_refused.clear(cycle, cycle);
+    endfunction
+
+    function void write(logic [15:0] address, logic [31:0] data, longint request_cycle,
+                        longint acknowledge_cycle);
+      if (address == ADDRESS_STATUS) begin
+        if (data[STATUS_PAIR_ERROR]) pair_error.clear(request_cycle, acknowledge_cycle);
+        if (data[STATUS_TABLE_REFUSED]) table_refused.clear(request_cycle, acknowledge_cycle);
+      end else if (address < 32 && writable_mask(address) != 0) begin
+        word[address] = data & writable_mask(address);
+        if (address == ADDRESS_TABLE) table_alternate = word[address];
+      end
+    endfunction
+
+    function logic [255:0] staging();
+      logic [255:0] row;
+      for (int i = 0; i < 8; i++) row[32 * i +: 32] = word[ADDRESS_STAGE_0 + i];
+      return row;
+    endfunction
+
+    function void set_staging(logic [255:0] row);
+      for (int i = 0; i < 8; i++) word[ADDRESS_STAGE_0 + i] = row[32 * i +: 32];
+    endfunction
+
+    // outcome of a TABLE write: 1 carried out, 0 refused
+    function void table_write(logic [31:0] data, bit performed, longint request_cycle,
+                              longint acknowledge_cycle);
+      bit boundary, write_row;
+      int row;
+      row       = int'(data[5:0]);
+      boundary  = data[8];
+      write_row = data[9];
+      if (performed) begin
+        word[ADDRESS_TABLE] = data & writable_mask(ADDRESS_TABLE);
+        table_alternate = word[ADDRESS_TABLE];
+        if (write_row) begin
+          if (boundary) boundary_table[row] = staging();
+          else kernel_bank[row] = staging();
+        end else set_staging(boundary ? boundary_table[row] : kernel_bank[row]);
+      end else begin
+        table_alternate = data & writable_mask(ADDRESS_TABLE);
+        table_refused.set_somewhere(request_cycle, acknowledge_cycle);
+      end
+    endfunction
+
+    // CONFIGURATION FIELDS
+    function int focus();
+      return int'(word[ADDRESS_FOCUS][5:0]);
+    endfunction
+
+    function int gain(int channel);
+      return int'(word[ADDRESS_GAIN][16 * channel +: 12]);
+    endfunction
+
+    function int offset(int channel);
+      return int'($signed(word[ADDRESS_OFFSET][16 * channel +: 11]));
+    endfunction
+
+    function logic [31:0] fraction_init();
+      return word[ADDRESS_FRACTION_INIT];
+    endfunction
+
+    function int track_step();
+      return int'(word[ADDRESS_TRACK_STEP][2:0]);
+    endfunction
+
+    function longint track_threshold();
+      return longint'(word[ADDRESS_TRACK_THRESHOLD][30:0]);
+    endfunction
+
+    function void magnitude_thresholds(output int threshold[7]);
+      for (int t = 0; t < 7; t++)
+        threshold[t] = int'(word[ADDRESS_MAG_THRESHOLD_01 + t / 2][16 * (t % 2) +: 13]);
+    endfunction
+  endclass
+
+endpackage
