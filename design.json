@@ -10,6 +10,7 @@
     "rtl/ddc_carry_save_adder.sv",
     "rtl/ddc_booth_row.sv",
     "rtl/ddc_wallace_sum.sv",
+    "rtl/ddc_product_sum.sv",
     "rtl/ddc_stream_control.sv",
     "rtl/ddc_coverage_window.sv",
     "rtl/ddc_kernel_bank.sv",

@@ -8,8 +8,8 @@ module ddc_booth_row #(
   output logic             negate
 );
 
-  logic          select_one;
-  logic          select_two;
+  logic           select_one;
+  logic           select_two;
   logic [WIDTH:0] magnitude;
 
   // DIGIT DECODE

@@ -20,14 +20,12 @@ module ddc_reference_renderer #(
   // PARAMETERS
 
   localparam int GROUPS = (KERNEL_SIZE == 5) ? 6 : 10;
-  localparam int DIGITS = 6;                             // radix-4 digits of a coefficient
   localparam int GAIN_DIGITS = 7;                        // radix-4 digits of an unsigned gain
   localparam int SUM_WIDTH = 28;
   localparam int PRODUCT_WIDTH = 40;
 
-  // Each Booth row stores its sign as an inverted top bit worth 2^14 (kernel)
-  // or 2^28 (gain) at its digit, so each sum carries one constant bias.
-  localparam logic [SUM_WIDTH-1:0] KERNEL_BIAS = SUM_WIDTH'(-GROUPS * 1365 * (1 << 14));
+  // Each gain Booth row stores its sign as an inverted top bit worth 2^28 at
+  // its digit, and the seven digits are corrected by one bias row.
   localparam logic [PRODUCT_WIDTH-1:0] GAIN_BIAS = PRODUCT_WIDTH'(-(64'sd5461 <<< 28));
 
   // A 9x9 kernel needs a four-pixel apron and a second kernel macro, which
@@ -157,115 +155,29 @@ module ddc_reference_renderer #(
 
   // STAGES 4 AND 5: KERNEL SUM
 
-  // Digit k of every coefficient puts one Booth row on columns 2k to 2k+14 and
-  // one negate bit on column 2k. A bias bit on a column that has rows goes in
-  // at rank 0, where the first full adder absorbs it. The others are added
-  // behind the carry-save register, so that no register bit is constant.
-  function automatic int rows_below(input int column, input int digit);
-    int rows;
-    rows = 0;
-    for (int d = 0; d < digit; d++) begin
-      if (column >= 2 * d && column <= 2 * d + 14) begin
-        rows += GROUPS;
-      end
-    end
-    return rows;
-  endfunction
-
-  function automatic int bias_bit(input int column);
-    return (KERNEL_BIAS[column] && rows_below(column, DIGITS) > 0) ? 1 : 0;
-  endfunction
-
-  function automatic int column_height(input int column);
-    int negate_bits;
-    negate_bits = (column % 2 == 0 && column / 2 < DIGITS) ? GROUPS : 0;
-    return bias_bit(column) + rows_below(column, DIGITS) + negate_bits;
-  endfunction
-
-  function automatic int column_start(input int column);
-    int position;
-    position = 0;
-    for (int c = 0; c < column; c++) begin
-      position += column_height(c);
-    end
-    return position;
-  endfunction
-
-  function automatic logic [8*SUM_WIDTH-1:0] matrix_heights();
-    logic [8*SUM_WIDTH-1:0] heights;
-    for (int c = 0; c < SUM_WIDTH; c++) begin
-      heights[8 * c +: 8] = 8'(column_height(c));
-    end
-    return heights;
-  endfunction
-
-  function automatic logic [SUM_WIDTH-1:0] final_bias();
-    logic [SUM_WIDTH-1:0] bias;
-    bias = KERNEL_BIAS;
-    for (int c = 0; c < SUM_WIDTH; c++) begin
-      if (bias_bit(c) == 1) begin
-        bias[c] = 1'b0;
-      end
-    end
-    return bias;
-  endfunction
-
-  localparam int MATRIX_BITS = column_start(SUM_WIDTH);
-  localparam logic [8*SUM_WIDTH-1:0] MATRIX_HEIGHTS = matrix_heights();
-  localparam logic [SUM_WIDTH-1:0] FINAL_BIAS = final_bias();
-
+  // Five 3:2 levels leave at most nine bits a column at edge 4.
   logic [1:0][SUM_WIDTH-1:0] kernel_sum;
 
   for (genvar channel = 0; channel < 2; channel++) begin : g_kernel
-    wire [MATRIX_BITS-1:0] matrix;
+    logic [GROUPS-1:0][11:0] kernel;
+    logic [GROUPS-1:0][13:0] group_value;
 
-    for (genvar column = 0; column < SUM_WIDTH; column++) begin : g_bias
-      if (bias_bit(column) == 1) begin : g_one
-        localparam int POSITION = column_start(column);
-        assign matrix[POSITION] = 1'b1;
-      end
+    for (genvar g = 0; g < GROUPS; g++) begin : g_operand
+      assign kernel[g] = coefficients[120 * channel + 12 * g +: 12];
+      assign group_value[g] = {1'b0, group_sum_s3[g]};
     end
 
-    for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
-      for (genvar g = 0; g < GROUPS; g++) begin : g_row
-        logic [12:0] coefficient;  // with the zero below its LSB
-        logic [14:0] row;
-        logic        negate;
-
-        assign coefficient = {coefficients[120 * channel + 12 * g +: 12], 1'b0};
-
-        ddc_booth_row #(
-          .WIDTH (14)
-        ) u_booth (
-          .multiplicand ({1'b0, group_sum_s3[g]}),
-          .digit        (coefficient[2 * digit +: 3]),
-          .row          (row),
-          .negate       (negate)
-        );
-
-        for (genvar b = 0; b < 15; b++) begin : g_bit
-          localparam int COLUMN = 2 * digit + b;
-          localparam int POSITION = column_start(COLUMN) + bias_bit(COLUMN) + rows_below(COLUMN, digit) + g;
-          assign matrix[POSITION] = row[b];
-        end
-
-        localparam int NEGATE_POSITION = column_start(2 * digit) + bias_bit(2 * digit)
-                                       + rows_below(2 * digit, DIGITS) + g;
-        assign matrix[NEGATE_POSITION] = negate;
-      end
-    end
-
-    // Five levels reduce the matrix to at most nine bits a column at edge 4.
-    ddc_wallace_sum #(
-      .WIDTH       (SUM_WIDTH),
-      .LEVELS      (5),
-      .HEIGHTS     (MATRIX_HEIGHTS),
-      .MATRIX_BITS (MATRIX_BITS),
-      .BIAS        (FINAL_BIAS)
+    ddc_product_sum #(
+      .PRODUCTS           (GROUPS),
+      .MULTIPLIER_WIDTH   (12),
+      .MULTIPLICAND_WIDTH (14),
+      .WIDTH              (SUM_WIDTH),
+      .LEVELS             (5)
     ) u_kernel_sum (
-      .clock  (clock_s4),
-      .matrix (matrix),
-      .sum    (kernel_sum[channel])
+      .clock         (clock_s4),
+      .multipliers   (kernel),
+      .multiplicands (group_value),
+      .sum           (kernel_sum[channel])
     );
   end
 
