@@ -77,7 +77,12 @@ report_worst_slack -min
 # The SRAM inputs carry 50 ps of library hold at every corner, which the
 # repair sees. The margin on top covers the step to routed wires.
 repair_timing -setup -setup_margin 10
+
+# Scan shift runs at 10 ns, so only its hold can fail. The enable is freed for
+# the hold repair, so that the scan inputs' hold is repaired with the rest.
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement
 

@@ -45,6 +45,13 @@ scheme = "qualified"
 from = ["u_register_port.access_*", "u_register_file.access_read_data*"]
 reason = "address, write data and read data are held while their qualifier is asserted"
 
+# POWER
+# Bumps of the chip's flip-chip array, 43.2 um apart along each rail's M9
+# straps and 48 um between rows, feed the block at these points.
+[power]
+sources.VDD = [["M9", 9.68, 24.0], ["M9", 52.88, 24.0], ["M9", 96.08, 24.0], ["M9", 139.28, 24.0], ["M9", 182.48, 24.0], ["M9", 9.68, 72.0], ["M9", 52.88, 72.0], ["M9", 96.08, 72.0], ["M9", 139.28, 72.0], ["M9", 182.48, 72.0]]
+sources.VSS = [["M9", 28.68, 24.0], ["M9", 71.88, 24.0], ["M9", 115.08, 24.0], ["M9", 158.28, 24.0], ["M9", 28.68, 72.0], ["M9", 71.88, 72.0], ["M9", 115.08, 72.0], ["M9", 158.28, 72.0]]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
