@@ -107,7 +107,7 @@ set site_name asap7sc7p5t
 set site_width 0.054
 set row_height 0.270
 set core_margin 1.08
-set core_rows 348
+set core_rows 356
 set core_sites [expr {10 * $core_rows + 40}]
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
