@@ -301,7 +301,9 @@ Edges are counted from the edge that samples a coverage pixel on the pins.
 Every stage advances every cycle, so the latency is fixed. Register banks are
 clock gated by the valid bit that travels with their data, through
 ``ddc_clock_gate`` cells, which is operand isolation as in "Datapath Synthesis
-for Standard-Cell Design", section 5.1.
+for Standard-Cell Design", section 5.1. The input registers are the exception:
+their enable would come straight from a pin, so they load through an enable on
+the free clock instead.
 
 ====  ==============================================  =====================================
 Edge  Coverage path                                   Captured path (edge - D)

@@ -138,7 +138,6 @@ module ddc_slice #(
   ddc_stream_control u_stream_control (
     .clk                    (clk),
     .reset_n                (reset_n),
-    .scan_en                (scan_en),
     .cov_valid              (cov_valid),
     .cov_sof                (cov_sof),
     .cov_sol                (cov_sol),

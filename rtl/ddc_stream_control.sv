@@ -2,7 +2,6 @@
 module ddc_stream_control (
   input  logic       clk,
   input  logic       reset_n,
-  input  logic       scan_en,
 
   input  logic       cov_valid,
   input  logic       cov_sof,
@@ -50,7 +49,6 @@ module ddc_stream_control (
 
   logic       coverage_eof_s1;
   logic [2:0] coverage_line_s1;  // saturates at 7
-  logic       coverage_clock;
 
   logic       frame_running;
   logic       frame_member;
@@ -73,7 +71,6 @@ module ddc_stream_control (
   logic       capture_sof_s4;
   logic       capture_sol_s4;
   logic       capture_eof_s4;
-  logic       capture_clock;
 
   logic       mismatch;
   logic       accepted;
@@ -103,15 +100,13 @@ module ddc_stream_control (
     end
   end
 
-  ddc_clock_gate u_coverage_gate (
-    .clk       (clk),
-    .enable    (cov_valid),
-    .scan_en   (scan_en),
-    .gated_clk (coverage_clock)
-  );
-
-  always_ff @(posedge coverage_clock) begin
-    coverage_pixel_s1 <= cov_pixel;
+  // The pixel registers load through an enable on the free clock and not
+  // through a clock gate. A gate enabled straight from cov_valid or cap_valid
+  // opens a cycle late in Verilator when the bench moves the pin at the
+  // falling edge, which drops the first pixel after every gap.
+  always_ff @(posedge clk) begin
+    if (cov_valid)
+      coverage_pixel_s1 <= cov_pixel;
   end
 
   // Line k and pixel j of the pixel entering the input register. Only the
@@ -218,16 +213,11 @@ module ddc_stream_control (
     end
   end
 
-  ddc_clock_gate u_capture_gate (
-    .clk       (clk),
-    .enable    (cap_valid),
-    .scan_en   (scan_en),
-    .gated_clk (capture_clock)
-  );
-
-  always_ff @(posedge capture_clock) begin
-    capture_transmitted_s4 <= cap_transmitted;
-    capture_reflected_s4   <= cap_reflected;
+  always_ff @(posedge clk) begin
+    if (cap_valid) begin
+      capture_transmitted_s4 <= cap_transmitted;
+      capture_reflected_s4   <= cap_reflected;
+    end
   end
 
   // captured row and column
