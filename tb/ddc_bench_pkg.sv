@@ -379,10 +379,17 @@ package ddc_bench_pkg;
       else table_refused_count++;
     endtask
 
+    // The staging words are never reset, and a two-state simulator reads the
+    // model's unknown start as zero, so each word is written once before the
+    // bench relies on its value.
+    bit [7:0] staging_written;
+
     task load_staging(logic [255:0] row);
       for (int i = 0; i < 8; i++)
-        if (registers.word[ADDRESS_STAGE_0 + i] !== row[32 * i +: 32])
+        if (!staging_written[i] || registers.word[ADDRESS_STAGE_0 + i] !== row[32 * i +: 32]) begin
           write_register(ADDRESS_STAGE_0 + 16'(i), row[32 * i +: 32]);
+          staging_written[i] = 1'b1;
+        end
     endtask
 
     task write_table_row(bit boundary, int row, logic [255:0] content);
