@@ -10,28 +10,51 @@ module ddc_slice_tb;
   ddc_bench    bench;
   real         period_ns = 0.909;
 
+  // DUT INPUTS
+  // The bench's class writes the interface, and module code copies every
+  // input from it after each driving edge. A simulator that does not
+  // re-evaluate logic after a class writes an interface signal would
+  // otherwise leave a netlist's input gates stale.
+  logic cov_valid_in;
+  logic cov_sof_in;
+  logic cov_sol_in;
+  logic cov_eof_in;
+  logic [9:0] cov_pixel_in;
+  logic cap_valid_in;
+  logic cap_sof_in;
+  logic cap_sol_in;
+  logic cap_eof_in;
+  logic [9:0] cap_transmitted_in;
+  logic [9:0] cap_reflected_in;
+  logic rst_n_in;
+  logic reg_rst_n_in;
+  logic reg_req_in;
+  logic reg_write_in;
+  logic [15:0] reg_addr_in;
+  logic [31:0] reg_wdata_in;
+
   ddc_slice dut (
-    .cov_valid       (pins.cov_valid),
-    .cov_sof         (pins.cov_sof),
-    .cov_sol         (pins.cov_sol),
-    .cov_eof         (pins.cov_eof),
-    .cov_pixel       (pins.cov_pixel),
-    .cap_valid       (pins.cap_valid),
-    .cap_sof         (pins.cap_sof),
-    .cap_sol         (pins.cap_sol),
-    .cap_eof         (pins.cap_eof),
-    .cap_transmitted (pins.cap_transmitted),
-    .cap_reflected   (pins.cap_reflected),
+    .cov_valid       (cov_valid_in),
+    .cov_sof         (cov_sof_in),
+    .cov_sol         (cov_sol_in),
+    .cov_eof         (cov_eof_in),
+    .cov_pixel       (cov_pixel_in),
+    .cap_valid       (cap_valid_in),
+    .cap_sof         (cap_sof_in),
+    .cap_sol         (cap_sol_in),
+    .cap_eof         (cap_eof_in),
+    .cap_transmitted (cap_transmitted_in),
+    .cap_reflected   (cap_reflected_in),
     .clk             (pins.clk),
-    .rst_n           (pins.rst_n),
+    .rst_n           (rst_n_in),
     .res_valid       (pins.res_valid),
     .res_word        (pins.res_word),
     .reg_clk         (pins.reg_clk),
-    .reg_rst_n       (pins.reg_rst_n),
-    .reg_req         (pins.reg_req),
-    .reg_write       (pins.reg_write),
-    .reg_addr        (pins.reg_addr),
-    .reg_wdata       (pins.reg_wdata),
+    .reg_rst_n       (reg_rst_n_in),
+    .reg_req         (reg_req_in),
+    .reg_write       (reg_write_in),
+    .reg_addr        (reg_addr_in),
+    .reg_wdata       (reg_wdata_in),
     .reg_ack         (pins.reg_ack),
     .reg_rdata       (pins.reg_rdata),
     .scan_en         (1'b0),
@@ -59,9 +82,39 @@ module ddc_slice_tb;
 
   // Outputs are sampled and inputs driven at the falling edge, half a period
   // from the edge that samples them.
-  always @(negedge pins.clk) bench.on_falling_edge();
+  always @(negedge pins.clk) begin
+    bench.on_falling_edge();
+    copy_inputs();
+  end
+
   always @(posedge pins.clk) bench.on_rising_edge();
-  always @(negedge pins.reg_clk) bench.on_register_edge();
+
+  always @(negedge pins.reg_clk) begin
+    bench.on_register_edge();
+    copy_inputs();
+  end
+
+  task automatic copy_inputs();
+    cov_valid_in = pins.cov_valid;
+    cov_sof_in = pins.cov_sof;
+    cov_sol_in = pins.cov_sol;
+    cov_eof_in = pins.cov_eof;
+    cov_pixel_in = pins.cov_pixel;
+    cap_valid_in = pins.cap_valid;
+    cap_sof_in = pins.cap_sof;
+    cap_sol_in = pins.cap_sol;
+    cap_eof_in = pins.cap_eof;
+    cap_transmitted_in = pins.cap_transmitted;
+    cap_reflected_in = pins.cap_reflected;
+    rst_n_in = pins.rst_n;
+    reg_rst_n_in = pins.reg_rst_n;
+    reg_req_in = pins.reg_req;
+    reg_write_in = pins.reg_write;
+    reg_addr_in = pins.reg_addr;
+    reg_wdata_in = pins.reg_wdata;
+  endtask
+
+  initial copy_inputs();
 
   initial begin
     bench = new(pins);
