@@ -21,8 +21,9 @@ EQ_RUN = $(EQ_DIR)/$(notdir $(patsubst %/,%,$(dir $(EQ_NETLIST))))
 LAYOUT_DIR := $(BUILD)/layout
 
 include tools/tools.mk
+include tools/checks.mk
 
-.PHONY: all synth equiv floorplan place cts route final clean FORCE
+.PHONY: all synth equiv floorplan place cts route final views picture clean FORCE
 
 all: synth
 
@@ -118,13 +119,30 @@ $(LAYOUT_DIR)/final.stamp: FORCE | $(LAYOUT_DIR)/route.odb
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.stamp
 	$(PNR) flow/final.tcl 2>&1 | tee $(LAYOUT_DIR)/final.log
 
+# HAND-OFF VIEWS AND PICTURE
+# The LEF abstract, the timing model at each corner, the final netlist, SPEF
+# and GDS all come from the final database.
+views: $(LAYOUT_DIR)/$(DESIGN).lef
+
+$(LAYOUT_DIR)/$(DESIGN).lef: $(LAYOUT_DIR)/final.odb
+	$(PNR) flow/views.tcl 2>&1 | tee $(LAYOUT_DIR)/views.log
+
+picture: $(LAYOUT_DIR)/final.png
+
+$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.odb
+	openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(LAYOUT_DIR)/picture.log
+
+# The README's picture is the final layout, reduced.
+doc/layout.png: $(LAYOUT_DIR)/final.png
+	convert $< -resize 700x -colors 128 $@
+
 clean:
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(LAYOUT_DIR)
 
 # CHECKS
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 CI_DIR := $(BUILD)/ci
-CI_FUNCTION_CHECKS := lock,design,bench,mutants
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci tools-check model-test function-check floorplan-check early-check
 
@@ -150,3 +168,48 @@ early-check: place
 
 ci: tools-check model-test function-check floorplan-check early-check
 	$(MAKE) equiv EQ_NETLIST=$(LAYOUT_DIR)/place.v
+
+# OWN SIGN-OFF CHECKS
+# What the sign-off command does not measure: the SLVT share, utilization of
+# the routed database, a shift through every scan chain, unknown control
+# outputs after reset, and the stage-by-stage delay of both latency paths.
+CHECKS_DIR := $(BUILD)/checks
+CHECK_NETLIST ?= $(LAYOUT_DIR)/final.v
+CHECK_DEF ?= $(LAYOUT_DIR)/final.def
+SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
+
+.PHONY: own-checks slvt-check utilization-check scan-shift-check reset-x-check latency-check signoff
+
+own-checks: slvt-check utilization-check scan-shift-check reset-x-check latency-check
+
+slvt-check:
+	python3 scripts/slvt_share.py $(CHECK_NETLIST)
+
+utilization-check:
+	python3 scripts/utilization.py $(CHECK_DEF)
+
+scan-shift-check:
+	rm -rf $(CHECKS_DIR)/scan_shift
+	python3 scripts/gate_sim_files.py $(CHECK_NETLIST) $(CHECKS_DIR)/scan_shift --scan-chains $(SCAN_CHAINS)
+	$(call GATE_SIM,$(CHECKS_DIR)/scan_shift,scripts/scan_shift_tb.sv,scan_shift_tb)
+
+reset-x-check:
+	rm -rf $(CHECKS_DIR)/reset_x
+	python3 scripts/gate_sim_files.py $(CHECK_NETLIST) $(CHECKS_DIR)/reset_x
+	$(call GATE_SIM,$(CHECKS_DIR)/reset_x,scripts/reset_x_tb.sv,reset_x_tb)
+
+latency-check:
+	@mkdir -p $(CHECKS_DIR)
+	LATENCY_ODB=$(LAYOUT_DIR)/final.odb LATENCY_SPEF=$(LAYOUT_DIR)/final.spef LATENCY_SDC=$(FUNC_SDC) \
+		$(LATENCY_TABLE) 2>&1 | tee $(CHECKS_DIR)/latency_table.log
+
+# FULL SIGN-OFF
+# Every result is rebuilt from the checkout, the sign-off command runs in
+# full, and the own checks run whatever its verdict; the target fails if
+# either did.
+signoff: final views picture
+	@mkdir -p $(CHECKS_DIR)
+	rm -f $(CHECKS_DIR)/signoff.failed
+	signoff run $(SIGNOFF_CONFIG) -j 8 || touch $(CHECKS_DIR)/signoff.failed
+	$(MAKE) -k own-checks
+	test ! -e $(CHECKS_DIR)/signoff.failed

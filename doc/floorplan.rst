@@ -32,29 +32,30 @@ The synthesized netlist gives the cell area. The rest is added as follows:
 ========================================  ==============
 Item                                      Area (um2)
 ========================================  ==============
-Synthesized standard cells                3,535
-Scan swap                                 300
-Repair, tree and routing (10%)            384
+Synthesized standard cells                3,821
+Scan swap (4,850 flops)                   354
+Repair, tree and routing (10%)            418
 SRAM hold buffers                         108
-Taps and end caps                         73
+Taps and end caps                         75
 Macros (1,404 + 702 + 2 x 1,556)          5,219
-Routed total                              9,619
-Core at 54%                               17,813
+Routed total                              9,995
+Core at 54%                               18,509
 ========================================  ==============
 
 The rows are 0.27 um high and the sites 0.054 um wide, and the core sits
 1.08 um (20 sites) inside the die on every side. With R rows and 10 R + 40
 sites, the core is 0.54 R + 2.16 by 0.27 R um and the die is exactly twice as
-wide as it is high. The smallest R that holds 17,813 um2 is 348, which gives a
-core of 190.08 x 93.96 um (17,860 um2) and a die of 192.24 x 96.12 um.
+wide as it is high. The smallest R that holds 18,509 um2 is 356, which gives a
+core of 194.40 x 96.12 um (18,686 um2) and a die of 196.56 x 98.28 um.
 ``core_rows`` in the settings is the only number to change when the netlist
 grows.
 
 The specification's first estimate (section Floorplan) of 8,000 um2 of cells
-gave 222 x 111 um. The synthesized netlist (24,152 cells, 4,118 registers)
-has 3,535 um2, so the die is smaller. The first placement came out at 52.3%,
-with 4,125 um2 of cells and taps. The clock tree, hold repair and routing
-should add about 270 um2 more, which ends near 53.8%.
+gave 222 x 111 um. The synthesized netlist (25,502 cells, 4,854 registers)
+has 3,821 um2, so the die is smaller. The first outline, 348 rows for an
+earlier netlist of 3,535 um2, placed this netlist at 54.3% and left one track
+of global-route overflow, so the core was grown to 356 rows. The measured
+utilization of the routed design is in the run records.
 
 Macros
 ------

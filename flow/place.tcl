@@ -33,6 +33,11 @@ source $flow_dir/scan_stitch.tcl
 # Hold is left to the tree stage, where the fast corner is loaded.
 estimate_parasitics -placement
 
+# Every switching port gets its own buffer at the pin, so that the chip sees
+# one known load and drive. scan_en is under case analysis here and is left
+# to the repair below, which builds its tree.
+buffer_ports -inputs -outputs
+
 # The function mode holds scan_en at 0, and a net under case analysis keeps
 # all its loads. The enable is freed for the electrical repair alone, so that
 # it gets its buffer tree.
