@@ -768,6 +768,27 @@ package ddc_bench_pkg;
       void'(schedule_frame(frame));
       wait_idle();
 
+      // Mixed signs at unit gain keep the references off the clip, so a wrong
+      // carry from any sign pattern of the products changes them. The second
+      // frame negates the kernel and counts down from the top offset.
+      coefficient_t = '{1100, 260, -150, -90, 60, -30, 40, -20, 12, -6};
+      coefficient_r = '{-700, 420, 310, -260, 90, 45, -60, 30, -15, 8};
+      write_table_row(TABLE_KERNEL, 3, kernel_word(coefficient_t, coefficient_r, 16'h1234));
+      foreach (coefficient_t[g]) begin
+        coefficient_t[g] = -coefficient_t[g];
+        coefficient_r[g] = -coefficient_r[g];
+      end
+      write_table_row(TABLE_KERNEL, 4, kernel_word(coefficient_t, coefficient_r));
+      set_thresholds(close_to_limits);
+      set_register(ADDRESS_FOCUS, 3);
+      set_gain_offset(1024, 1024, 0, 0);
+      void'(schedule_frame(random_frame(1)));
+      wait_idle();
+      set_register(ADDRESS_FOCUS, 4);
+      set_gain_offset(1024, 1024, 1023, 1023);
+      void'(schedule_frame(random_frame(1)));
+      wait_idle();
+
       // non-zero fractions in row 0 and column 0
       set_register(ADDRESS_FOCUS, 1);
       set_gain_offset(1024, 1024, 0, 1023);
@@ -806,6 +827,8 @@ package ddc_bench_pkg;
       longint   start;
       int       rows = 12;
       int       read_rows[6] = '{0, 2, 4, 6, 9, 11};
+      int       moves;
+      int       residuals[CAPTURED_WIDTH];
 
       write_table_row(TABLE_KERNEL, 0, smooth_kernel(1));
       load_boundary_rows(56, 63);
@@ -824,8 +847,9 @@ package ddc_bench_pkg;
       check_register(ADDRESS_FRACTION);
 
       // Sums under a high threshold leave the fractions alone, and a smaller
-      // step moves them from the configured start again.
-      set_tracker(fractions(16, 16, 16, 16), 1, 64'h7FFF_FFFF);
+      // step moves them from the configured start again. Held fractions of
+      // 16 and more would hide a stuck bit 4, so most start below it.
+      set_tracker(fractions(13, 9, 20, 6), 1, 64'h7FFF_FFFF);
       frame = new(3);
       frame.coverage_ramp(300, 1, 4);
       frame.captured_random();
@@ -844,9 +868,58 @@ package ddc_bench_pkg;
       read_fractions_during(start, '{0, 1, 2, 3, 3, 3});
       wait_idle();
       check_register(ADDRESS_FRACTION);
+
+      // Line sums just inside the threshold. A zero gain makes each reference
+      // its offset and zero fractions make each aligned pixel its captured one,
+      // so the residuals are set exactly: 1 to 31 adding up to 8192 on even
+      // rows and the negatives on odd rows, mirrored in the reflected channel.
+      // Coverage lines rise by 27 every two lines, so GY is 108 everywhere and
+      // every line sum is 884,736 in size, 65,536 short of the threshold.
+      moves = model.tracker_moves;
+      set_gain_offset(0, 0, 500, 300);
+      set_tracker(fractions(0, 0, 0, 0), 5, 950_272);
+      frame = new(4);
+      for (int y = -3; y < 7; y++)
+        for (int x = -3; x < CAPTURED_WIDTH + 3; x++)
+          frame.set_coverage(y, x, 200 + 13 * y + (y + 4) / 2);
+      for (int y = 0; y < 4; y++) begin
+        residual_row(residuals, (y % 2) ? -8192 : 8192);
+        for (int x = 0; x < CAPTURED_WIDTH; x++)
+          frame.set_captured(y, x, 500 + residuals[x], 300 - residuals[x]);
+      end
+      frame.build();
+      start = schedule_frame(frame);
+      read_fractions_during(start, '{0, 1, 2, 3, 3, 3});
+      wait_idle();
+      check_register(ADDRESS_FRACTION);
+      if (model.tracker_moves != moves)
+        report_error("bench: sums inside the threshold moved the tracker");
       $display("run %s: %0d tracker moves", test_name, model.tracker_moves);
       if (model.tracker_moves < 20) report_error("bench: the tracker hardly moved");
     endtask
+
+    // one sign, 1 to 31 in size, adding up to total
+    function void residual_row(output int residual[CAPTURED_WIDTH], input int total);
+      int size[CAPTURED_WIDTH];
+      int sum, target, x;
+      sum = 0;
+      foreach (size[i]) begin
+        size[i] = $urandom_range(31, 1);
+        sum += size[i];
+      end
+      target = (total < 0) ? -total : total;
+      while (sum != target) begin
+        x = $urandom_range(CAPTURED_WIDTH - 1);
+        if (sum < target && size[x] < 31) begin
+          size[x]++;
+          sum++;
+        end else if (sum > target && size[x] > 1) begin
+          size[x]--;
+          sum--;
+        end
+      end
+      foreach (size[i]) residual[i] = (total < 0) ? -size[i] : size[i];
+    endfunction
 
     // a FRACTION read early in each of the given captured rows
     task read_fractions_during(longint start, int rows[6]);
@@ -928,6 +1001,7 @@ package ddc_bench_pkg;
     task run_reset_compute();
       ddc_frame frame;
       longint   start, release_cycle;
+      int       last_stray;
       logic [31:0] data;
 
       write_table_row(TABLE_KERNEL, 0, smooth_kernel());
@@ -986,6 +1060,25 @@ package ddc_bench_pkg;
       check_register(ADDRESS_STATUS);
       check_register(ADDRESS_FRACTION);
       read_register(ADDRESS_GAIN, data);
+
+      // Stray captured pixels after a compute reset, with no cap_sol, run up
+      // to column 1023. That one comes six cycles ahead of a correctly paired
+      // cap_sof, where a line end in its place would reach the tracker with
+      // the FRACTION_INIT load. The frame must still start from FRACTION_INIT.
+      schedule_compute_reset(cycle + 4, cycle + 12);
+      wait_cycle(cycle + 20);
+      set_tracker(fractions(21, 6, 13, 27), 0, 0);
+      frame = mask_frame(2);
+      last_stray = frame.captured_offset(0, 0) - 6;
+      for (int p = last_stray - 1022; p <= last_stray; p++) begin
+        frame.block[p].cap_valid       = 1'b1;
+        frame.block[p].cap_transmitted = 10'($urandom());
+        frame.block[p].cap_reflected   = 10'($urandom());
+      end
+      void'(schedule_frame(frame));
+      wait_idle();
+      check_register(ADDRESS_STATUS);
+      check_register(ADDRESS_FRACTION);
     endtask
 
     // RUN: RESET_REGISTER
