@@ -178,7 +178,7 @@ CHECK_NETLIST ?= $(LAYOUT_DIR)/final.v
 CHECK_DEF ?= $(LAYOUT_DIR)/final.def
 SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
 
-.PHONY: own-checks slvt-check utilization-check scan-shift-check reset-x-check latency-check signoff
+.PHONY: fanout-report own-checks slvt-check utilization-check scan-shift-check reset-x-check latency-check signoff
 
 own-checks: slvt-check utilization-check scan-shift-check reset-x-check latency-check
 
@@ -202,6 +202,12 @@ latency-check:
 	@mkdir -p $(CHECKS_DIR)
 	LATENCY_ODB=$(LAYOUT_DIR)/final.odb LATENCY_SPEF=$(LAYOUT_DIR)/final.spef LATENCY_SDC=$(FUNC_SDC) \
 		$(LATENCY_TABLE) 2>&1 | tee $(CHECKS_DIR)/latency_table.log
+
+# The registers with the most loads and their slack at placement, for the
+# record of register duplication.
+fanout-report: $(LAYOUT_DIR)/place.odb
+	@mkdir -p $(CHECKS_DIR)
+	$(PNR) scripts/high_fanout.tcl 2>&1 | tee $(CHECKS_DIR)/high_fanout.log
 
 # FULL SIGN-OFF
 # Every result is rebuilt from the checkout, the sign-off command runs in
