@@ -1,0 +1,22 @@
+Runs
+====
+
+Every run of the flow that decided something, in order. Setup slack is at SS
+and hold slack at FF, with the constraints' 5% derates. Area is cell and tap
+area without macros, fill and decap. The layout tool's own timing is on
+estimated parasitics before routing and on its own extraction after it; only
+the sign-off runs use the sign-off command's extraction.
+
+=====  ====================  =========  =========  ========  =========  ========  ======  ==========  ====================
+Run    Stage reached         WNS (ps)   TNS (ps)   Hold      Overflow   DRC       Cells   Area (um2)  Record
+                                                   (ps)      (edges)
+=====  ====================  =========  =========  ========  =========  ========  ======  ==========  ====================
+R1     synthesis             +4 (est.)  0          n/a       n/a        n/a       24,152  3,535       ``r01_synthesis``
+R2     placement             +16.6      0          n/a       5 (trial)  n/a       n/a     4,125       ``r02_placement``
+R3     final (routed)        +13.2      0          +9.4      0          0         n/a     n/a         ``r03_first_route``
+R4     sign-off              +29.3      0          +9.6      0          0         25,498  4,631       ``r04_first_signoff``
+=====  ====================  =========  =========  ========  =========  ========  ======  ==========  ====================
+
+R1 to R3 ran on the RTL before the testbench passed (R3 on commit a0e29be with
+the classifier of commit 1d2b790), so their netlists differ from later runs in
+the renderer and classifier. The DRC column of R3 is the router's own count.
