@@ -70,10 +70,10 @@ the other one.
 Memory                 Macro                Size (um)     Orient  Pins   Setting (x share,   Placed lower
                                                                   face   y)                  left (um)
 =====================  ===================  ============  ======  =====  ==================  ================
-coverage line buffer   ``fakeram_256x128``  16.72 x 84.0  MY      east   0.0, north          1.080, 11.040
-kernel bank            ``fakeram7_64x256``  33.25 x 46.8  MY      east   0.17, north         33.372, 48.240
-captured line buffer   ``fakeram_256x64``   16.72 x 42.0  MY      east   0.43, 14.04 um      82.782, 15.120
-boundary table         ``fakeram7_64x256``  33.25 x 46.8  R0      west   0.68, north         130.302, 48.240
+coverage line buffer   ``fakeram_256x128``  16.72 x 84.0  MY      east   0.0, north          1.080, 13.200
+kernel bank            ``fakeram7_64x256``  33.25 x 46.8  MY      east   0.17, north         34.128, 50.400
+captured line buffer   ``fakeram_256x64``   16.72 x 42.0  MY      east   0.43, 14.04 um      84.672, 15.120
+boundary table         ``fakeram7_64x256``  33.25 x 46.8  R0      west   0.68, north         133.272, 50.400
 =====================  ===================  ============  ======  =====  ==================  ================
 
 * The coverage line buffer is flush with the west and north edges of the core,

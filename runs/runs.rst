@@ -15,8 +15,11 @@ R1     synthesis             +4 (est.)  0          n/a       n/a        n/a     
 R2     placement             +16.6      0          n/a       5 (trial)  n/a       n/a     4,125       ``r02_placement``
 R3     final (routed)        +13.2      0          +9.4      0          0         n/a     n/a         ``r03_first_route``
 R4     sign-off              +29.3      0          +9.6      0          0         25,498  4,631       ``r04_first_signoff``
+R5     sign-off (PASS)       +39.0      0          +7.8      0          0         25,498  4,609       ``r05_signoff``
 =====  ====================  =========  =========  ========  =========  ========  ======  ==========  ====================
 
-R1 to R3 ran on the RTL before the testbench passed (R3 on commit a0e29be with
+R4 and R5 are sign-off runs; their slack, area and cell figures are the
+sign-off command's, and ``signoff.csv`` holds the R5 figures as the command's
+``--record`` wrote them. R1 to R3 ran on the RTL before the testbench passed (R3 on commit a0e29be with
 the classifier of commit 1d2b790), so their netlists differ from later runs in
 the renderer and classifier. The DRC column of R3 is the router's own count.
