@@ -144,7 +144,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 CI_DIR := $(BUILD)/ci
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: ci tools-check model-test function-check floorplan-check early-check
+.PHONY: ci tools-check model-test unit-test function-check floorplan-check early-check
 
 tools-check:
 	@for command in $(TOOL_COMMANDS) signoff python3; do \
@@ -154,6 +154,23 @@ tools-check:
 model-test:
 	python3 -m unittest discover -s model
 	python3 model/make_case.py --check
+
+# Unit benches of the arithmetic units and the register path, each built on
+# its own and passed only on its BENCH PASS line.
+UNIT_BENCHES := $(basename $(notdir $(wildcard tests/unit/*_tb.sv)))
+
+unit-test:
+	@for bench in $(UNIT_BENCHES); do \
+		rm -rf $(BUILD)/unit/$$bench; \
+		verilator --binary --timing -j 4 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+			--top-module $$bench -Mdir $(BUILD)/unit/$$bench -o sim -f $(RTL_LIST) tb/models/*.sv \
+			tests/unit/$$bench.sv > $(BUILD)/unit/$$bench.build.log 2>&1 \
+			|| { echo "$$bench: build failed"; exit 1; }; \
+		$(BUILD)/unit/$$bench/sim +verilator+quiet > $(BUILD)/unit/$$bench.log 2>&1; \
+		grep -q '^BENCH PASS' $(BUILD)/unit/$$bench.log && ! grep -q 'BENCH FAIL' $(BUILD)/unit/$$bench.log \
+			|| { echo "$$bench: failed"; exit 1; }; \
+		echo "$$bench: passed"; \
+	done
 
 function-check:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function -j 8
@@ -166,7 +183,7 @@ floorplan-check: place
 early-check: place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def --out $(CI_DIR)/early
 
-ci: tools-check model-test function-check floorplan-check early-check
+ci: tools-check model-test unit-test function-check floorplan-check early-check
 	$(MAKE) equiv EQ_NETLIST=$(LAYOUT_DIR)/place.v
 
 # OWN SIGN-OFF CHECKS

@@ -76,7 +76,7 @@ The test command that CI runs (through `.ci/run`) is
 
     make ci
 
-It runs the model's tests, the sign-off command's function checks (lock,
+It runs the model's tests, the unit benches, the sign-off command's function checks (lock,
 design, bench, coverage, mutants), synthesis, the floorplan and placement, the
 project's floorplan and scan check (and its bad input), the sign-off command's
 early check on the placed design, and equivalence of the placed netlist with
