@@ -66,3 +66,13 @@ path's 8 to 10 and carry only the residual and the packing, so they are short.
 
 Not checked in this run: shift-mode setup is timed at 10 ns only, as the
 specification states, and the SRAM figures rest on typical-only views.
+
+Repeat from a clean checkout (R6)
+---------------------------------
+
+``make signoff`` on a clean clone of commit 20b0ae9, which differs from R5's
+only in documents and the Makefile's checks, rebuilt everything from the RTL
+to GDS in 19 minutes with the sign-off run included. It gave SIGNOFF PASS with
+28 checks passed, record among them (every figure within 2% of
+``signoff.csv``), and the same setup, hold, area and power figures to the
+last digit. The own checks that the target runs after it passed as in R5.

@@ -16,6 +16,7 @@ R2     placement             +16.6      0          n/a       5 (trial)  n/a     
 R3     final (routed)        +13.2      0          +9.4      0          0         n/a     n/a         ``r03_first_route``
 R4     sign-off              +29.3      0          +9.6      0          0         25,498  4,631       ``r04_first_signoff``
 R5     sign-off (PASS)       +39.0      0          +7.8      0          0         25,498  4,609       ``r05_signoff``
+R6     make signoff (PASS)   +39.0      0          +7.8      0          0         25,498  4,609       ``r05_signoff``
 =====  ====================  =========  =========  ========  =========  ========  ======  ==========  ====================
 
 R4 and R5 are sign-off runs; their slack, area and cell figures are the
