@@ -40,7 +40,9 @@ sign-off run (`runs/r05_signoff.rst`), with the own checks on the same layout.
 
 The design is signed off. On run R5 the sign-off command gave SIGNOFF PASS
 (27 checks passed, lock, frozen, antenna, rebuilt, levels, faults and record
-not applicable in that clean clone), and the project's own checks passed:
+not applicable in that clean clone), and `make signoff` repeated it from a
+clean checkout with the same figures (run R6, with the record check passing
+too). The project's own checks passed on both:
 SLVT share, routed utilization, a shift through all sixteen chains, no unknown
 `res_valid` or `reg_ack` after reset, and the latency stage table. The flat
 design is the only level, so its own timing is the flat timing. The RTL is
