@@ -422,5 +422,5 @@ RTL freeze
 The RTL is frozen at commit c7376fb, the last change to ``rtl/``. From there
 L_cov = 10 and L_cap = 7 are final, and any later change to the function goes
 through an ECO with its own patch and sign-off configuration. The first full
-pass puts the routed, scan-inserted design at 53.1% in a die of
+pass puts the routed, scan-inserted design at 53.0% in a die of
 196.56 x 98.28 um (356 rows), which is the outline we propose for the limits.

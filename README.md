@@ -28,7 +28,7 @@ sign-off run (`runs/r05_signoff.rst`), with the own checks on the same layout.
 | Latency, captured pixel to result | at most 13 cycles | 7 cycles, every pixel | met |
 | Latency, coverage to result | at most 15 cycles | 10 cycles, every pixel | met |
 | Arithmetic stages of the coverage path | at least 70% of the period | 89 to 97% (edges 3 to 9) | met |
-| Utilization, routed and scan-inserted | 54% | 53.1% | met |
+| Utilization, routed and scan-inserted | 54% | 53.0% | met |
 | Outline | 2:1, interfaces on the south edge | 196.56 x 98.28 um | met |
 | SLVT cells | at most 35% | 5.1% (1,475 of 28,970 cells) | met |
 | Static IR drop | within 3% on each rail | 2.44% (17.1 mV), 25.3 mW workload power, fed at 10 VDD and 8 VSS bump points | met (estimate) |
