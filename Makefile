@@ -162,6 +162,7 @@ UNIT_BENCHES := $(basename $(notdir $(wildcard tests/unit/*_tb.sv)))
 unit-test:
 	@for bench in $(UNIT_BENCHES); do \
 		rm -rf $(BUILD)/unit/$$bench; \
+		mkdir -p $(BUILD)/unit/$$bench; \
 		verilator --binary --timing -j 4 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
 			--top-module $$bench -Mdir $(BUILD)/unit/$$bench -o sim -f $(RTL_LIST) tb/models/*.sv \
 			tests/unit/$$bench.sv > $(BUILD)/unit/$$bench.build.log 2>&1 \
