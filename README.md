@@ -82,7 +82,7 @@ It runs the model's tests, the unit benches, the sign-off command's function che
 design, bench, coverage, mutants), synthesis, the floorplan and placement, the
 project's floorplan and scan check (and its bad input), the sign-off command's
 early check on the placed design, and equivalence of the placed netlist with
-the RTL. It took 6.5 minutes on 15 cores.
+the RTL. It took 11 minutes on 15 cores.
 
 `make signoff` rebuilds everything from the checkout to GDS and the hand-off
 views, runs the sign-off command in full, and then the project's own checks
