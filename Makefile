@@ -196,7 +196,7 @@ CHECK_NETLIST ?= $(LAYOUT_DIR)/final.v
 CHECK_DEF ?= $(LAYOUT_DIR)/final.def
 SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
 
-.PHONY: fanout-report own-checks slvt-check utilization-check scan-shift-check reset-x-check latency-check signoff
+.PHONY: fanout-report bad-inputs own-checks slvt-check utilization-check scan-shift-check reset-x-check latency-check signoff
 
 own-checks: slvt-check utilization-check scan-shift-check reset-x-check latency-check
 
@@ -221,6 +221,22 @@ latency-check:
 	LATENCY_ODB=$(LAYOUT_DIR)/final.odb LATENCY_SPEF=$(LAYOUT_DIR)/final.spef LATENCY_SDC=$(FUNC_SDC) \
 		$(LATENCY_TABLE) 2>&1 | tee $(CHECKS_DIR)/latency_table.log
 
+# Each own check must fail on a bad input. The two gate-level checks get
+# theirs from the final netlist itself: two scan inputs of chain 3 swapped,
+# and the register-port reset synchronizer cut off from reg_rst_n.
+BAD_DIR := $(CHECKS_DIR)/bad
+
+bad-inputs:
+	@mkdir -p $(BAD_DIR)
+	! python3 scripts/slvt_share.py tests/cases/slvt_share_bad/netlist.v
+	! python3 scripts/utilization.py tests/cases/utilization_bad/final.def
+	python3 scripts/make_bad_netlist.py swap-scan $(CHECK_NETLIST) $(BAD_DIR)/scan_swapped.v --scan-chains $(SCAN_CHAINS)
+	! $(MAKE) scan-shift-check CHECK_NETLIST=$(BAD_DIR)/scan_swapped.v CHECKS_DIR=$(BAD_DIR)
+	python3 scripts/make_bad_netlist.py remove-reset $(CHECK_NETLIST) $(BAD_DIR)/reset_removed.v
+	! $(MAKE) reset-x-check CHECK_NETLIST=$(BAD_DIR)/reset_removed.v CHECKS_DIR=$(BAD_DIR)
+	! $(MAKE) latency-check FUNC_SDC=tests/cases/latency_slow_clock/func.sdc CHECKS_DIR=$(BAD_DIR)
+	@echo "every own check failed on its bad input"
+
 # The registers with the most loads and their slack at placement, for the
 # record of register duplication.
 fanout-report: $(LAYOUT_DIR)/place.odb
@@ -236,4 +252,5 @@ signoff: final views picture
 	rm -f $(CHECKS_DIR)/signoff.failed
 	signoff run $(SIGNOFF_CONFIG) -j 8 || touch $(CHECKS_DIR)/signoff.failed
 	$(MAKE) -k own-checks
+	$(MAKE) bad-inputs
 	test ! -e $(CHECKS_DIR)/signoff.failed
