@@ -19,8 +19,8 @@ Port                     Dir    Width  Clock        Meaning
 ``cov_eof``              in     1      ``clk``      last pixel of a coverage frame
 ``cov_pixel``            in     10     ``clk``      coverage, unsigned
 ``cap_valid``            in     1      ``clk``      captured pixel valid
-``cap_sof``              in     1      ``clk``      first pixel of a captured frame
-``cap_sol``              in     1      ``clk``      first pixel of a captured line
+``cap_sof``              in     1      ``clk``      first pixel of a captured frame (row -1)
+``cap_sol``              in     1      ``clk``      first pixel of a captured line (column -1)
 ``cap_eof``              in     1      ``clk``      last pixel of a captured frame
 ``cap_transmitted``      in     10     ``clk``      transmitted pixel, unsigned
 ``cap_reflected``        in     10     ``clk``      reflected pixel, unsigned
@@ -47,7 +47,7 @@ Result word
 =========  ================================================
 Bits       Field
 =========  ================================================
-71, 70, 69 ``sof``, ``sol``, ``eof`` of the captured pixel
+71, 70, 69 ``sof``, ``sol``, ``eof`` of the result stream
 68         defect flag
 67:62      context
 61:51      transmitted residual, signed
@@ -57,6 +57,10 @@ Bits       Field
 19:10      aligned transmitted pixel
 9:0        aligned reflected pixel
 =========  ================================================
+
+A frame gives R lines of 512 result words. The captured apron (row -1 and
+column -1) gives none, so ``sof`` marks pixel (0, 0), ``sol`` column 0 and
+``eof`` pixel (R-1, 511).
 
 Register port protocol
 ----------------------
@@ -71,8 +75,9 @@ The register port is a four-phase handshake on ``reg_clk``:
    new access may start.
 
 At power-up both resets must be asserted together, with both clocks running,
-and neither may be released before two rising edges of each clock have passed,
-so that every register of the crossing is cleared before either domain starts.
+and neither may be released before two rising edges of each clock have passed.
+The logic of each domain is reset from the second edge of its clock, so every
+register of the crossing is cleared before either domain starts.
 Later, each reset may be asserted alone. One access is in
 flight at a time. An access takes about ten ``reg_clk``
 cycles, most of them in the two synchronizers each way. The port does not
@@ -87,13 +92,14 @@ writes. Every register except the staging words is reset by ``rst_n``.
 =======  ================  ======  ============  ===================================================
 Address  Name              Access  Reset         Fields
 =======  ================  ======  ============  ===================================================
-0x0000   ID                RO      0x0DDC0001    identification
+0x0000   ID                RO      0x0DDC0002    identification
 0x0001   FOCUS             RW      0             5:0 kernel bank row used at the next frame start
 0x0002   GAIN              RW      0x04000400    11:0 GAIN_T, 27:16 GAIN_R (unsigned, 1024 = 1.0)
 0x0003   OFFSET            RW      0             10:0 OFFSET_T, 26:16 OFFSET_R (two's complement)
-0x0004   FRACTION_INIT     RW      0             4:0 FX_T, 12:8 FY_T, 20:16 FX_R, 28:24 FY_R
-0x0005   FRACTION          RO      0             the fractions in use, same layout
-0x0006   TRACK_STEP        RW      0             2:0 step, 0 turns the tracker off
+0x0004   FRACTION_INIT     RW      0x10101010    4:0 FX_T, 12:8 FY_T, 20:16 FX_R, 28:24 FY_R
+0x0005   FRACTION          RO      0x10101010    the fractions in use, same layout
+0x0006   TRACK_STEP        RW      0             3:0 TRACK_STEP_T, 11:8 TRACK_STEP_R (two's
+                                                 complement, 0 turns that channel's tracker off)
 0x0007   TRACK_THRESHOLD   RW      0             30:0 threshold
 0x0008   MAG_THRESHOLD_01  RW      0             12:0 threshold 0, 28:16 threshold 1
 0x0009   MAG_THRESHOLD_23  RW      0             12:0 threshold 2, 28:16 threshold 3
@@ -120,8 +126,9 @@ Bit   Name             Access  Set by
 ====  ===============  ======  ======================================================
 0     PAIR_ERROR       W1C     a cycle that breaks the pairing rule
 1     TABLE_REFUSED    W1C     a table access while a frame is open
+2     LINE_ERROR       W1C     a coverage line error
 8     FRAME_OPEN       RO      a coverage frame is open (see Tables and frames)
-9     BLOCKED          RO      results are blocked after a pairing error
+9     BLOCKED          RO      results are blocked after a pairing or line error
 ====  ===============  ======  ======================================================
 
 Writing 1 to a sticky bit clears it. If the event that sets a bit happens in
@@ -177,14 +184,15 @@ Table access just after the frame closes               Performed; the order agai
                                                        been performed; if the host holds ``reg_req``
                                                        through the reset it is performed again after it.
 Access in the first cycle after ``rst_n`` ends         Performed after the compute logic leaves reset
-                                                       (third ``clk`` edge), acknowledged normally.
-Access in the first cycle after ``reg_rst_n`` ends     Taken from the third ``reg_clk`` edge, performed and
+                                                       (fourth ``clk`` edge), acknowledged normally.
+Access in the first cycle after ``reg_rst_n`` ends     Taken from the fourth ``reg_clk`` edge, performed and
                                                        acknowledged normally.
 ``cov_sof`` in the first cycle after ``rst_n`` ends    Dropped with the compute logic in reset: the frame is
                                                        not started and its captured pixels set PAIR_ERROR.
-                                                       A ``cov_sof`` sampled by the third edge or later
+                                                       A ``cov_sof`` sampled by the fourth edge or later
                                                        starts a frame normally.
-Pairing error and a new frame                          Results stay blocked until a correctly paired
-                                                       ``cap_sof``; PAIR_ERROR stays set until cleared.
+Pairing or line error and a new frame                  Results stay blocked until a correctly paired
+                                                       ``cap_sof`` of a frame without a line error;
+                                                       PAIR_ERROR and LINE_ERROR stay set until cleared.
 Status write against a setting event                   The bit stays set.
 =====================================================  =====================================================

@@ -25,24 +25,33 @@ asserted together with a valid pixel: ``sof`` with the first pixel of a frame,
 ``sol`` with the first pixel of every line and ``eof`` with the last pixel of a
 frame. Markers are ignored in a cycle without ``valid``. A frame is one swath.
 
-* A captured line has 512 pixels (columns 0 to 511) and a captured frame has
-  R lines (rows 0 to R-1), with R of 1 or more.
+* The result stream has R lines (rows 0 to R-1) of 512 words (columns 0 to
+  511) per frame, with R of 1 or more.
+* The sensor interface sends a one-pixel apron to the west and north of the
+  tap, so a captured line has 513 pixels, for columns -1 to 511, and a captured
+  frame has R+1 lines, for rows -1 to R-1. Column -1 is the last column of the
+  neighbouring tap and row -1 the sensor line before the swath. Captured line m
+  of a frame (m counted from the line with ``cap_sof``) is row m-1, and its
+  pixel i (counted from ``cap_sol``) is column i-1. Apron pixels give no result
+  word.
 * The rasterizer renders a three-pixel apron round the tap. A coverage line has
   518 pixels, for columns -3 to 514, and a coverage frame has R+6 lines, for
   image rows -3 to R+2. Coverage line k of a frame (k counted from the line with
   ``cov_sof``) holds image row k-3, and its pixel j (counted from ``cov_sol``)
   is column j-3.
+* Coverage pixel (r, c) is the mask coverage of the square centred half a
+  pixel up and to the left of captured pixel (r, c), that is, at captured
+  position (r-1/2, c-1/2). The nominal fractions of the aligner are therefore
+  16 in both axes (see Aligner).
 * Pixels of a line arrive on consecutive cycles, and lines start every 528
-  cycles. The coverage stream may pause between pixels. The window advances on
-  every valid pixel, so a pause changes no reference, but it breaks the pairing
-  with the captured stream, which is then reported (see Pairing).
-* Between frames the captured stream pauses for at least six line periods, in
+  cycles. A coverage line that breaks this is reported (see Stream checks).
+* Between frames the captured stream pauses for at least five line periods, in
   which the coverage stream sends the next frame's upper apron. Every coverage
   line, the first line of a frame included, starts at least 528 cycles after
   the previous coverage line started.
 
-The reference at a tap seam is therefore the same as in the middle of the tap,
-and the window never needs padding.
+The reference and the aligned pixel at a tap seam are therefore the same as in
+the middle of the tap. Neither the window nor the aligner ever needs padding.
 
 Latency and skew
 ^^^^^^^^^^^^^^^^
@@ -62,11 +71,11 @@ result word
 D = L_cov - L_cap, the fixed skew         3 cycles
 ========================================  ==========
 
-Captured pixel (r, c) must be on ``cap_*`` exactly D cycles after coverage
-pixel (r+3, c+3), the last pixel of its window, was on ``cov_*``. That pixel is
-pixel j = c+6 of coverage line k = r+6. So ``cap_sof`` comes with coverage line
-6, D+6 cycles after that line's ``cov_sol``, and ``cap_eof`` comes D cycles
-after ``cov_eof``. Both latencies are the same for every pixel, because the
+Captured pixel (r, c), apron pixels included, must be on ``cap_*`` exactly D
+cycles after coverage pixel (r+3, c+3), the last pixel of its window, was on
+``cov_*``. That pixel is pixel j = c+6 of coverage line k = r+6. So ``cap_sof``
+(row -1, column -1) comes with coverage line 5, D+5 cycles after that line's
+``cov_sol``, and ``cap_eof`` comes D cycles after ``cov_eof``. Both latencies are the same for every pixel, because the
 rasterizer and the merger count cycles. The limits are 13 (captured) and 15
 (coverage) cycles.
 
@@ -129,16 +138,17 @@ Each captured channel is shifted by a bilinear interpolation in steps of
 1/32 pixel. Channel X (T or R) has the fractions FX_X and FY_X (0 to 31).
 P(r, c) is the captured pixel of that channel.
 
-* Neighbours: P(r, c-1), P(r-1, c) and P(r-1, c-1). In row 0 the row above is
-  replaced by row r itself, and in column 0 the column to the left is replaced
-  by column c itself (so at row 0, column 0 all four are P(0, 0)). Rows are
-  counted from ``cap_sof`` and columns from ``cap_sol``.
+* Neighbours: P(r, c-1), P(r-1, c) and P(r-1, c-1). In row 0 and column 0
+  they come from the captured apron, so every pixel is shifted alike.
 * Horizontal step, for rows r and r-1:
   ``H(y) = (32 - FX) * P(y, c) + FX * P(y, c-1)``, at most 32736.
 * Vertical step: ``V = (32 - FY) * H(r) + FY * H(r-1)``, at most 1,047,552.
 * Aligned pixel: ``A_X = (V + 512) >> 10``, 0 to 1023. No clip is needed.
 
-So larger fractions move the sampling point up and to the left.
+So larger fractions move the sampling point up and to the left, to
+(r - FY/32, c - FX/32). At FX = FY = 16 it is the position of coverage pixel
+(r, c), and the aligner covers displacements from -16/32 to +15/32 pixel about
+it in each axis.
 
 Residuals
 ^^^^^^^^^
@@ -181,21 +191,28 @@ of each channel's residual with the gradient:
 
 Each product fits in 23 bits and each sum over 512 pixels in 32 bits, so the
 four sums are exact 32-bit two's complement values. After the pixel in column
-511 of every captured line (valid or not) the tracker updates each fraction F
-with its sum S, the step TRACK_STEP (0 to 7) and the threshold TRACK_THRESHOLD
-(0 to 2^31-1):
+511 of every captured line (valid or not, row -1 included) the tracker updates
+each fraction F of channel X with its sum S, the channel's step TRACK_STEP_X
+(two's complement, -8 to 7) and the shared threshold TRACK_THRESHOLD (0 to
+2^31-1):
 
-* ``S > TRACK_THRESHOLD``: ``F = min(F + TRACK_STEP, 31)``
-* ``S < -TRACK_THRESHOLD``: ``F = max(F - TRACK_STEP, 0)``
+* ``S > TRACK_THRESHOLD``: ``F = clip(F + TRACK_STEP_X, 0, 31)``
+* ``S < -TRACK_THRESHOLD``: ``F = clip(F - TRACK_STEP_X, 0, 31)``
 * otherwise F is unchanged,
 
 and clears the sums. The sums also restart at every pixel with ``cap_sol``.
-The new fractions apply from the first pixel of the next
-line. A positive sum means that the captured image lies ahead of the
-reference along that axis, and a larger fraction moves the sampling point back.
-At the pixel with ``cap_sof`` the four fractions are loaded from
-FRACTION_INIT, so every frame starts from the configured alignment. A step of
-zero turns the tracker off.
+The new fractions apply from the first pixel of the next line. Row -1 has no
+results, so its sums are zero and it leaves the fractions unchanged.
+
+The sign of a sum depends on the contrast of the channel against coverage. For
+a channel whose reference rises with coverage (reflected light from chrome), a
+positive sum means that the captured image lies ahead of the reference, and a
+positive step moves the sampling point back. Where the reference falls as
+coverage rises (transmitted light), the same displacement gives a negative sum,
+so that channel needs a negative step. Each channel's step is set to the sign
+of its kernel's gain against coverage. At the pixel with ``cap_sof`` the four
+fractions are loaded from FRACTION_INIT, so every frame starts from the
+configured alignment. A step of zero turns the tracker off for that channel.
 
 Result word
 ^^^^^^^^^^^
@@ -203,7 +220,7 @@ Result word
 =========  ================================================
 Bits       Field
 =========  ================================================
-71, 70, 69 ``sof``, ``sol``, ``eof`` of the captured pixel
+71, 70, 69 ``sof``, ``sol``, ``eof`` of the result stream
 68         defect flag
 67:62      context
 61:51      D_T, transmitted residual (signed)
@@ -214,45 +231,79 @@ Bits       Field
 9:0        A_R, aligned reflected pixel
 =========  ================================================
 
-``res_word`` is zero in every cycle in which ``res_valid`` is low.
+``res_word`` is zero in every cycle in which ``res_valid`` is low. The result
+markers belong to the result stream, which has no apron: ``sof`` is set for
+pixel (0, 0), ``sol`` for every pixel of column 0 and ``eof`` for pixel
+(R-1, 511), the pixel that carried ``cap_eof``.
 
-Pairing
-^^^^^^^
+Stream checks
+^^^^^^^^^^^^^
 
 Stream control counts coverage lines from ``cov_sof`` and pixels from
-``cov_sol``. A coverage pixel with k >= 6 and j >= 6 completes the window of
+``cov_sol``, and checks both streams. A coverage frame runs from the pixel
+with ``cov_sof`` to the pixel with ``cov_eof``, and pixels outside a frame are
+ignored.
+
+Coverage lines. Inside a frame every coverage line, apron lines included, must
+be exactly 518 pixels on consecutive cycles, starting with a pixel that carries
+``cov_sol`` (or ``cov_sof`` for the first line). A line error is
+
+* a cycle without ``cov_valid``, or a pixel with ``cov_sol`` or ``cov_sof``,
+  after the first pixel of a line and before its 518th,
+* a pixel after the 518th that carries neither ``cov_sol`` nor ``cov_sof``,
+* ``cov_eof`` on any pixel other than the 518th of its line.
+
+``cov_eof`` closes the frame also on a line error, and ``cov_sof`` starts a new
+frame also inside an open one. A line error in cycle n sets the sticky status
+bit LINE_ERROR, spoils its coverage frame and blocks the results of every
+captured pixel from cycle n+D on.
+
+Pairing. A coverage pixel with k >= 5 and j >= 5 completes the window of
 captured pixel (k-6, j-6). D cycles after such a pixel, the captured stream
-must show a valid pixel with ``sof`` set exactly when k = 6 and j = 6, ``sol``
-set exactly when j = 6 and ``eof`` equal to that coverage pixel's ``cov_eof``.
-In every other cycle ``cap_valid`` must be low. A coverage frame ends with the
-pixel that carries ``cov_eof``.
+must show a valid pixel with ``sof`` set exactly when k = 5 and j = 5, ``sol``
+set exactly when j = 5 and ``eof`` equal to that coverage pixel's ``cov_eof``.
+In every other cycle ``cap_valid`` must be low. Each cycle that breaks this
+rule (a missing or extra captured pixel, a marker that differs, a gap in either
+stream inside the paired area, a captured frame that starts a line late, a
+``cap_sof`` with no coverage frame) sets the sticky status bit PAIR_ERROR and
+blocks the results. The pixel of the cycle that broke the rule has no valid
+result.
 
-Each cycle that breaks this rule (a missing or extra captured pixel, a marker
-that differs, a gap in either stream inside the paired area, a captured frame
-that starts a line late, a ``cap_sof`` with no coverage frame) sets the sticky
-status bit PAIR_ERROR and blocks the results. While blocked, ``res_valid`` stays
-low for every pixel. The block is lifted by a captured pixel with ``cap_sof``
-that is correctly paired, whose result and all later ones are valid again. The
-pixel of the cycle that broke the rule has no valid result.
-
-A coverage line of other than 518 pixels in rows -3 to 2 is not detected, and
-the references of that frame are then undefined.
+While blocked, ``res_valid`` stays low for every pixel. The block is lifted by
+a correctly paired captured pixel with ``cap_sof`` whose coverage frame has had
+no line error up to the coverage pixel it is paired with. The results of that
+frame are valid again from pixel (0, 0). A coverage frame spoiled in its first
+five lines therefore gives no valid result at all, and a later line error
+blocks the rest of its frame.
 
 Resets
 ------
 
-Each clock domain has its own active-low reset, asserted asynchronously and
-released through a two-flop synchronizer in its own domain. The logic of a
-domain stays in reset for the first two rising edges of its clock after its
-reset pin rises, and works normally from the third.
+Each clock domain has its own active-low reset pin. It clears a two-flop
+synchronizer asynchronously and is released through it. The synchronizer's
+output goes through one more flop, whose asynchronous inputs are tied
+inactive, and that flop drives the reset of every other register of the domain. Both edges of the
+domain's reset are then synchronous to its clock and timed like any other
+path. The asynchronous assertion reaches the data input of that one flop only,
+so no two registers can see it at different edges.
+
+Counted in rising edges of the domain's clock:
+
+* The logic works normally at the first edge after the reset pin falls and is
+  in reset from the second. (If the pin falls within the synchronizer's clear
+  to output delay of an edge, that edge also works normally and the reset
+  starts one edge later.)
+* It stays in reset for the first three edges after the pin rises and works
+  normally from the fourth.
 
 ``rst_n`` (compute domain)
   Clears the pipeline valid bits, stream control, the pairing state, the
   tracker, every configuration and status register (to the values in the
   interface specification) and the register file's side of the register port.
-  Pixels sampled while the compute logic is in reset are dropped, and results in
-  flight are lost: ``res_valid`` is low from the first edge of the reset until
-  the first result of a newly started frame. A frame whose ``cov_sof`` is
+  Pixels sampled from the first edge after ``rst_n`` falls up to the third
+  edge after it rises are dropped, and results in flight are lost: ``res_valid``
+  is low from the second edge after ``rst_n`` falls until the first result of a
+  newly started frame. A frame whose ``cov_sof`` is
   dropped is not started. The SRAM contents, the 256-bit staging register and
   the coefficient registers are kept. An access that the register port front
   end holds is performed once the compute logic leaves reset, so an access that
@@ -286,6 +337,8 @@ boundary table         ``fakeram7_64x256``  one context, eight half-planes (256)
 * The coverage line buffer keeps columns -3 to 508 (pairs 0 to 255). The six
   columns 509 to 514 are kept in 360 flops beside it, and the buffer schedule
   stops after pair 255.
+* The captured line buffer keeps columns -1 to 510 of the previous line (pairs
+  0 to 255), and column 511 is kept in 20 flops beside it.
 * The kernel bank word holds K_T,g in bits 12g+11 to 12g and K_R,g in bits
   120+12g+11 to 120+12g, for g from 0 to 9. Bits 255 to 240 are stored and
   read back but not used. The coefficients are loaded into registers once per
@@ -330,8 +383,8 @@ first placed timing and do not change after RTL freeze.
 
 The tracker's last sum of a line is complete about L_cap cycles after the last
 captured pixel, and the new fractions reach the aligner's weight registers
-within the 16 cycles of blanking, before the next line's first pixel reaches
-the horizontal interpolation.
+within the 15 cycles of blanking, before the first pixel of the next line that
+has a result (column 0) reaches the horizontal interpolation.
 
 Clocks and modes
 ----------------
