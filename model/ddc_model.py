@@ -6,8 +6,10 @@ from dataclasses import dataclass, field
 LINE_PIXELS = 512
 APRON = 3
 COVERAGE_LINE_PIXELS = LINE_PIXELS + 2 * APRON
+CAPTURED_LINE_PIXELS = LINE_PIXELS + 1
 LINE_PERIOD = 528
 WINDOW = 2 * APRON + 1
+FIRST_PAIRED = 2 * APRON - 1  # coverage line and pixel that pair with cap_sof
 GROUPS = 10
 TABLE_ROWS = 64
 HALF_PLANES = 8
@@ -39,9 +41,11 @@ REG_STATUS = 0x000C
 REG_STAGE_0 = 0x0010
 REG_TABLE = 0x0018
 
-ID_VALUE = 0x0DDC0001
+ID_VALUE = 0x0DDC0002
+FRACTION_RESET = (16, 16, 16, 16)
 STATUS_PAIR_ERROR = 1 << 0
 STATUS_TABLE_REFUSED = 1 << 1
+STATUS_LINE_ERROR = 1 << 2
 STATUS_FRAME_OPEN = 1 << 8
 STATUS_BLOCKED = 1 << 9
 
@@ -110,10 +114,13 @@ def reference(s, gain, offset):
 # ALIGNER
 
 def neighbours(image, r, c):
-    """Return P(r, c), P(r, c-1), P(r-1, c) and P(r-1, c-1) with the edge rule."""
-    up = r - 1 if r > 0 else r
-    left = c - 1 if c > 0 else c
-    return image[r][c], image[r][left], image[up][c], image[up][left]
+    """Return P(r, c), P(r, c-1), P(r-1, c) and P(r-1, c-1).
+
+    image holds the captured apron, so image[0] is row -1 and the first pixel
+    of every line is column -1.
+    """
+    here, above = image[r + 1], image[r]
+    return here[c + 1], here[c], above[c + 1], above[c]
 
 
 def interpolate(pixel, left, fraction):
@@ -231,8 +238,9 @@ class Config:
     gain_r: int = 1024
     offset_t: int = 0
     offset_r: int = 0
-    fraction_init: tuple = (0, 0, 0, 0)  # FX_T, FY_T, FX_R, FY_R
-    track_step: int = 0
+    fraction_init: tuple = FRACTION_RESET  # FX_T, FY_T, FX_R, FY_R
+    track_step_t: int = 0
+    track_step_r: int = 0
     track_threshold: int = 0
     mag_thresholds: tuple = (0,) * 7
     kernel_row: int = 0  # the kernel bank row that FOCUS selects
@@ -249,7 +257,8 @@ class Config:
             raise ValueError("fraction_init holds FX_T, FY_T, FX_R and FY_R")
         for value in self.fraction_init:
             _check_range("fraction", value, 0, 31)
-        _check_range("track_step", self.track_step, 0, 7)
+        _check_range("track_step_t", self.track_step_t, -8, 7)
+        _check_range("track_step_r", self.track_step_r, -8, 7)
         _check_range("track_threshold", self.track_threshold, 0, (1 << 31) - 1)
         if len(self.mag_thresholds) != 7:
             raise ValueError("there are seven magnitude thresholds")
@@ -276,7 +285,7 @@ class Config:
             (REG_GAIN, self.gain_t | self.gain_r << 16),
             (REG_OFFSET, to_field(self.offset_t, 11) | to_field(self.offset_r, 11) << 16),
             (REG_FRACTION_INIT, self.fraction_word()),
-            (REG_TRACK_STEP, self.track_step),
+            (REG_TRACK_STEP, to_field(self.track_step_t, 4) | to_field(self.track_step_r, 4) << 8),
             (REG_TRACK_THRESHOLD, self.track_threshold),
             (REG_MAG_THRESHOLD_01, low[0] | high[0] << 16),
             (REG_MAG_THRESHOLD_23, low[1] | high[1] << 16),
@@ -330,9 +339,9 @@ def pixel_result(terms, a_t, a_r, markers, prepared):
 
 def track_fraction(fraction, total, step, threshold):
     if total > threshold:
-        return min(fraction + step, 31)
+        return clip(fraction + step, 0, 31)
     if total < -threshold:
-        return max(fraction - step, 0)
+        return clip(fraction - step, 0, 31)
     return fraction
 
 
@@ -353,9 +362,10 @@ class Tracker:
         self.sums[2] += d_r * gx
         self.sums[3] += d_r * gy
 
-    def end_of_line(self, step, threshold):
+    def end_of_line(self, step_t, step_r, threshold):
+        steps = (step_t, step_t, step_r, step_r)
         self.fractions = tuple(track_fraction(f, s, step, threshold)
-                               for f, s in zip(self.fractions, self.sums))
+                               for f, s, step in zip(self.fractions, self.sums, steps))
         self.clear()
         return self.fractions
 
@@ -365,25 +375,30 @@ class Tracker:
 @dataclass
 class FrameResult:
     words: list  # R x 512 result words, row by row
-    fractions: list  # fractions after the update at the end of each line
-    sums: list  # SX_T, SY_T, SX_R, SY_R of each line
+    fractions: list  # fractions after the update at the end of each captured line, row -1 first
+    sums: list  # SX_T, SY_T, SX_R, SY_R of each captured line, row -1 first
 
 
 def run_frame(config, coverage, transmitted, reflected):
+    """Results of one well-formed frame.
+
+    coverage holds R+6 lines of 518 pixels, and each captured channel R+1
+    lines of 513 pixels, apron row and column first.
+    """
     prepared = _Prepared(config)
-    rows = len(transmitted)
-    if rows < 1 or len(reflected) != rows or len(coverage) != rows + 2 * APRON:
-        raise ValueError("a frame has R >= 1 captured lines and R+6 coverage lines")
+    rows = len(transmitted) - 1
+    if rows < 1 or len(reflected) != rows + 1 or len(coverage) != rows + 2 * APRON:
+        raise ValueError("a frame has R+6 coverage lines and R+1 captured lines, with R >= 1")
     if any(len(line) != COVERAGE_LINE_PIXELS for line in coverage):
         raise ValueError("a coverage line has 518 pixels")
-    if any(len(line) != LINE_PIXELS for line in transmitted + reflected):
-        raise ValueError("a captured line has 512 pixels")
+    if any(len(line) != CAPTURED_LINE_PIXELS for line in transmitted + reflected):
+        raise ValueError("a captured line has 513 pixels")
 
     tracker = Tracker(config.fraction_init)
     result = FrameResult([], [], [])
-    for r in range(rows):
+    for r in range(-1, rows):
         fx_t, fy_t, fx_r, fy_r = tracker.fractions
-        for c in range(LINE_PIXELS):
+        for c in range(LINE_PIXELS if r >= 0 else 0):
             window = [line[c:c + WINDOW] for line in coverage[r:r + WINDOW]]
             terms = coverage_terms(window, prepared)
             a_t = align(*neighbours(transmitted, r, c), fx_t, fy_t)
@@ -393,7 +408,8 @@ def run_frame(config, coverage, transmitted, reflected):
             tracker.accumulate(d_t, d_r, terms.gx, terms.gy)
             result.words.append(word)
         result.sums.append(tuple(tracker.sums))
-        result.fractions.append(tracker.end_of_line(config.track_step, config.track_threshold))
+        result.fractions.append(tracker.end_of_line(config.track_step_t, config.track_step_r,
+                                                    config.track_threshold))
     return result
 
 
@@ -404,15 +420,19 @@ class _Expectation:
     sof: bool
     sol: bool
     eof: bool
-    terms: CoverageTerms  # None when the coverage frame is malformed
+    row: int
+    column: int
+    clean: bool  # no line error in the coverage frame up to this pixel
+    terms: CoverageTerms  # None for the apron and after a line error
 
 
 @dataclass
 class StreamTrace:
     res_valid: list
-    res_word: list  # None marks a valid word whose contents the specification leaves open
+    res_word: list
     pair_error: list  # 1 in the cycle of a captured input that breaks the pairing rule
-    blocked: list  # BLOCKED after the check of that cycle's captured input
+    line_error: list  # 1 in the cycle of a coverage line error
+    blocked: list  # BLOCKED after the checks of that cycle's captured input
     frame_open: list  # FRAME_OPEN as seen in that cycle
     fraction_updates: list  # (cycle of the column-511 pixel, new fractions)
     fractions: tuple  # fractions in use after the last cycle
@@ -420,6 +440,8 @@ class StreamTrace:
     def status(self):
         """STATUS once the stream has ended."""
         value = STATUS_PAIR_ERROR if any(self.pair_error) else 0
+        if any(self.line_error):
+            value |= STATUS_LINE_ERROR
         if self.blocked and self.blocked[-1]:
             value |= STATUS_BLOCKED
         if self.frame_open and self.frame_open[-1]:
@@ -453,22 +475,21 @@ def run_stream(config, cycles):
     """
     prepared = _Prepared(config)
     count = len(cycles)
-    trace = StreamTrace([0] * count, [0] * count, [0] * count, [0] * count, [0] * count,
-                        [], ())
+    trace = StreamTrace(*([0] * count for _ in range(6)), [], ())
     expected = {}
+    line_blocks = set()
 
     # coverage side
     in_frame = False
     k = j = 0
     lines = []
-    malformed = False
+    spoiled = False
     open_until = -1
 
     # captured side
     current, previous = [], None
-    captured_row = captured_column = 0
-    tracker = Tracker((0, 0, 0, 0))  # FRACTION_INIT is loaded at cap_sof
-    tracker_known = True
+    captured_column = LINE_PIXELS  # no captured line before the first cap_sof
+    tracker = Tracker(FRACTION_RESET)
 
     # After reset BLOCKED is clear, but results still wait for a paired cap_sof.
     synced = False
@@ -479,51 +500,66 @@ def run_stream(config, cycles):
          cap_valid, cap_sof, cap_sol, cap_eof, cap_t, cap_r) = cycle_fields(cycle)
         trace.frame_open[n] = int(in_frame or n <= open_until)
 
-        # COVERAGE STREAM CONTROL
-        # A coverage line of other than 518 pixels leaves the rest of its frame
-        # undefined, and such results are given as None.
-        if cov_valid:
-            if cov_sof:
-                in_frame, k, j, lines, malformed = True, 0, 0, [[cov_pixel]], False
-            elif in_frame and cov_sol:
-                malformed |= len(lines[-1]) != COVERAGE_LINE_PIXELS
-                k, j = k + 1, 0
-                lines.append([cov_pixel])
-            elif in_frame:
-                j += 1
-                lines[-1].append(cov_pixel)
-                malformed |= j >= COVERAGE_LINE_PIXELS
+        # COVERAGE LINE CHECK
+        # Every idle cycle of a short line is an error of its own. An error in
+        # the cycle of a cov_sof belongs to the frame that it ends.
+        error = False
+        starts_line = cov_valid and (cov_sof or cov_sol)
+        if in_frame:
+            if j + 1 < COVERAGE_LINE_PIXELS:
+                error = not cov_valid or starts_line
+            else:
+                error = cov_valid and not starts_line
+            spoiled |= error
 
-            if in_frame:
-                if k >= 2 * APRON and j >= 2 * APRON:
-                    terms = None
-                    if not malformed:
-                        window = [line[j - 2 * APRON:j + 1] for line in lines[k - 2 * APRON:]]
-                        terms = coverage_terms(window, prepared)
-                    expected[n + SKEW] = _Expectation(k == 2 * APRON and j == 2 * APRON,
-                                                      j == 2 * APRON, bool(cov_eof), terms)
-                if cov_eof:
-                    in_frame = False
-                    open_until = n + L_COV
+        # COVERAGE STREAM CONTROL
+        if cov_valid and cov_sof:
+            in_frame, k, j, lines, spoiled = True, 0, 0, [[cov_pixel]], False
+        elif in_frame and cov_valid and cov_sol:
+            k, j = k + 1, 0
+            lines.append([cov_pixel])
+        elif in_frame and cov_valid:
+            j += 1
+            lines[-1].append(cov_pixel)
+
+        if in_frame and cov_valid:
+            if cov_eof and j != COVERAGE_LINE_PIXELS - 1:
+                error = spoiled = True
+            if k >= FIRST_PAIRED and j >= FIRST_PAIRED:
+                row, column = k - 2 * APRON, j - 2 * APRON
+                terms = None
+                if not spoiled and row >= 0 and column >= 0:
+                    window = [line[column:j + 1] for line in lines[row:]]
+                    terms = coverage_terms(window, prepared)
+                expected[n + SKEW] = _Expectation(k == FIRST_PAIRED and j == FIRST_PAIRED, j == FIRST_PAIRED,
+                                                  bool(cov_eof), row, column, not spoiled, terms)
+            if cov_eof:
+                in_frame = False
+                open_until = n + L_COV
+
+        if error:
+            trace.line_error[n] = 1
+            line_blocks.add(n + SKEW)
 
         # CAPTURED STREAM CONTROL
         if cap_valid:
             if cap_sof:
-                captured_row, captured_column = 0, 0
+                captured_column = -1
                 current, previous = [(cap_t, cap_r)], None
                 tracker.load(config.fraction_init)
                 tracker.clear()
-                tracker_known = True
             elif cap_sol:
                 # Each line sums only its own pixels, also after a line that never reached column 511.
-                captured_row, captured_column = captured_row + 1, 0
+                captured_column = -1
                 current, previous = [(cap_t, cap_r)], current
                 tracker.clear()
             else:
                 captured_column += 1
                 current.append((cap_t, cap_r))
 
-        # PAIRING CHECK
+        # PAIRING CHECK AND BLOCK
+        if n in line_blocks:
+            synced, blocked = False, True
         wanted = expected.pop(n, None)
         broken = (wanted is not None) != bool(cap_valid)
         if cap_valid and not broken:
@@ -531,58 +567,54 @@ def run_stream(config, cycles):
         if broken:
             trace.pair_error[n] = 1
             synced, blocked = False, True
-        elif cap_valid and cap_sof:
+        elif cap_valid and cap_sof and wanted.clean:
             synced, blocked = True, False
         trace.blocked[n] = int(blocked)
 
         # RESULT AND TRACKER SUMS
-        if cap_valid and synced and not broken:
-            word = None
-            pixels = _captured_neighbours(current, previous, captured_row, captured_column)
-            if wanted.terms is not None and pixels is not None and tracker_known:
-                fx_t, fy_t, fx_r, fy_r = tracker.fractions
-                a_t = align(*(p[0] for p in pixels), fx_t, fy_t)
-                a_r = align(*(p[1] for p in pixels), fx_r, fy_r)
-                word, d_t, d_r = pixel_result(wanted.terms, a_t, a_r, (cap_sof, cap_sol, cap_eof), prepared)
-                tracker.accumulate(d_t, d_r, wanted.terms.gx, wanted.terms.gy)
-            else:
-                tracker_known = False
+        if cap_valid and synced and not broken and wanted.row >= 0 and wanted.column >= 0:
+            if wanted.terms is None:
+                raise RuntimeError(f"cycle {n}: a valid result from a spoiled coverage frame")
+            c = wanted.column
+            fx_t, fy_t, fx_r, fy_r = tracker.fractions
+            pixels = current[c + 1], current[c], previous[c + 1], previous[c]
+            a_t = align(*(p[0] for p in pixels), fx_t, fy_t)
+            a_r = align(*(p[1] for p in pixels), fx_r, fy_r)
+            markers = (wanted.row == 0 and c == 0, c == 0, wanted.eof)
+            word, d_t, d_r = pixel_result(wanted.terms, a_t, a_r, markers, prepared)
+            tracker.accumulate(d_t, d_r, wanted.terms.gx, wanted.terms.gy)
             if n + L_CAP < count:
                 trace.res_valid[n + L_CAP] = 1
                 trace.res_word[n + L_CAP] = word
 
         if cap_valid and captured_column == LINE_PIXELS - 1:
-            fractions = tracker.end_of_line(config.track_step, config.track_threshold)
-            trace.fraction_updates.append((n, fractions if tracker_known else None))
+            fractions = tracker.end_of_line(config.track_step_t, config.track_step_r, config.track_threshold)
+            trace.fraction_updates.append((n, fractions))
 
-    trace.fractions = tracker.fractions if tracker_known else None
+    trace.fractions = tracker.fractions
     return trace
-
-
-def _captured_neighbours(current, previous, row, column):
-    above = current if row == 0 else previous
-    if above is None or column >= len(above):
-        return None
-    left = column - 1 if column > 0 else column
-    return current[column], current[left], above[column], above[left]
 
 
 # STREAM BUILDER
 
 def frame_cycles(frames, lead=4, tail=L_COV + 6, coverage_pauses=None):
-    """Well-formed input cycles for a sequence of frames.
+    """Input cycles for a sequence of frames.
 
-    frames holds (coverage, transmitted, reflected) per frame. Coverage line k
-    of frame f starts LINE_PERIOD cycles after the previous line, and
+    frames holds (coverage, transmitted, reflected) per frame, in the layout of
+    run_frame. Coverage line k of frame f starts LINE_PERIOD cycles after the
+    previous line, and the next frame follows the last line directly, so the
+    captured stream pauses for five line periods between frames. Every
+    captured pixel follows its window's last coverage pixel by SKEW cycles.
     coverage_pauses[(f, k)] lists the pixels j that are preceded by one idle
-    cycle. Every captured pixel follows its window's last coverage pixel by
-    SKEW cycles.
+    cycle in both streams, each a line error.
     """
     coverage_pauses = coverage_pauses or {}
     schedule = []
     start = lead
     for f, (coverage, transmitted, reflected) in enumerate(frames):
-        rows = len(transmitted)
+        rows = len(transmitted) - 1
+        if len(coverage) != rows + 2 * APRON or len(reflected) != rows + 1:
+            raise ValueError("a frame has R+6 coverage lines and R+1 captured lines")
         for k, line in enumerate(coverage):
             pauses = sorted(coverage_pauses.get((f, k), ()))
             if len(pauses) > LINE_PERIOD - COVERAGE_LINE_PIXELS:
@@ -590,13 +622,12 @@ def frame_cycles(frames, lead=4, tail=L_COV + 6, coverage_pauses=None):
             slot = start + k * LINE_PERIOD
             for j, pixel in enumerate(line):
                 slot += sum(1 for p in pauses if p == j)
-                schedule.append((slot, "cov", (k == 0 and j == 0, j == 0,
-                                                k == len(coverage) - 1 and j == len(line) - 1, pixel)))
-                if k >= 2 * APRON and j >= 2 * APRON:
-                    r, c = k - 2 * APRON, j - 2 * APRON
-                    schedule.append((slot + SKEW, "cap", (r == 0 and c == 0, c == 0,
-                                                          r == rows - 1 and c == LINE_PIXELS - 1,
-                                                          transmitted[r][c], reflected[r][c])))
+                last = k == len(coverage) - 1 and j == len(line) - 1
+                schedule.append((slot, "cov", (k == 0 and j == 0, j == 0, last, pixel)))
+                if k >= FIRST_PAIRED and j >= FIRST_PAIRED:
+                    m, i = k - FIRST_PAIRED, j - FIRST_PAIRED
+                    schedule.append((slot + SKEW, "cap", (m == 0 and i == 0, i == 0, last,
+                                                          transmitted[m][i], reflected[m][i])))
                 slot += 1
         start += len(coverage) * LINE_PERIOD
 

@@ -1,4 +1,5 @@
 import argparse
+import math
 import random
 import sys
 from dataclasses import dataclass
@@ -52,17 +53,24 @@ def mask_coverage(rng, rows, rectangles, grey=0):
 
 
 def captured_from_reference(rng, config, coverage, noise, defects):
-    """Captured images that follow the rendered reference, with noise and a few defects."""
+    """Captured images that follow the rendered reference, with noise and a few defects.
+
+    The coverage apron is too narrow to render the captured apron, so row -1
+    and column -1 repeat their neighbours in the tap.
+    """
     rows = len(coverage) - 2 * m.APRON
-    blank = [[0] * m.LINE_PIXELS for _ in range(rows)]
+    blank = [[0] * m.CAPTURED_LINE_PIXELS for _ in range(rows + 1)]
     fields = [m.unpack_result(w) for w in m.run_frame(config, coverage, blank, blank).words]
     images = []
     for key in ("ref_t", "ref_r"):
-        flat = [m.clip(f[key] + rng.randint(-noise, noise), 0, 1023) for f in fields]
+        lines = [[f[key] for f in fields[r * m.LINE_PIXELS:(r + 1) * m.LINE_PIXELS]] for r in range(rows)]
+        lines = [[line[0]] + line for line in lines[:1] + lines]
+        flat = [m.clip(value + rng.randint(-noise, noise), 0, 1023) for line in lines for value in line]
         for _ in range(defects):
             spot = rng.randrange(len(flat))
             flat[spot] = m.clip(flat[spot] + rng.choice((-1, 1)) * rng.randrange(150, 500), 0, 1023)
-        images.append([flat[r * m.LINE_PIXELS:(r + 1) * m.LINE_PIXELS] for r in range(rows)])
+        width = m.CAPTURED_LINE_PIXELS
+        images.append([flat[n * width:(n + 1) * width] for n in range(rows + 1)])
     return images[0], images[1]
 
 
@@ -78,6 +86,116 @@ def spread_thresholds(rng, values):
     return tuple(values)
 
 
+# SCENES
+# A scene renders coverage and both captured channels from one mask. Coverage
+# pixel (r, c) covers the unit square centred at (r - 1/2, c - 1/2), and
+# captured pixel (r, c) the unit square centred at (r + dy, c + dx) for a
+# displacement (dx, dy) in 1/32 pixel. A mask is a function that returns the
+# area of the chrome inside an axis-aligned box.
+
+REFLECTED_LEVEL = 0.75  # of full scale, matched by GAIN_R = 1536 below
+UNIT_KERNEL_T = [-1024] + [0] * 9
+UNIT_KERNEL_R = [1024] + [0] * 9
+
+
+def clip_polygon(points, a, b, limit):
+    """Part of a convex polygon where a*x + b*y <= limit."""
+    kept = []
+    for n, (x0, y0) in enumerate(points):
+        x1, y1 = points[(n + 1) % len(points)]
+        side0, side1 = a * x0 + b * y0 - limit, a * x1 + b * y1 - limit
+        if side0 <= 0:
+            kept.append((x0, y0))
+        if (side0 < 0 < side1) or (side1 < 0 < side0):
+            t = side0 / (side0 - side1)
+            kept.append((x0 + t * (x1 - x0), y0 + t * (y1 - y0)))
+    return kept
+
+
+def polygon_area(points):
+    twice = sum(x0 * y1 - x1 * y0 for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]))
+    return abs(twice) / 2
+
+
+def box(x0, y0, x1, y1):
+    return [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
+
+
+def half_plane(a, b, limit):
+    """Chrome where a*x + b*y <= limit."""
+    def area(x0, y0, x1, y1):
+        return polygon_area(clip_polygon(box(x0, y0, x1, y1), a, b, limit))
+    return area
+
+
+def checkerboard(period, direction=(4, 3), origin=(0.3125, 0.1875)):
+    """Chrome on every other square of a checkerboard turned to direction.
+
+    direction (p, q) is an integer vector of length 5, so the square sides
+    lie along lines of constant p*x + q*y and p*y - q*x. The rotation then
+    needs no sine or cosine, and the images are the same on every machine.
+    """
+    p, q = direction
+    if p * p + q * q != 25:
+        raise ValueError("the direction must have length 5")
+    side = 5 * period / 2  # square side in units of p*x + q*y
+
+    def area(x0, y0, x1, y1):
+        x0, x1, y0, y1 = x0 - origin[0], x1 - origin[0], y0 - origin[1], y1 - origin[1]
+        corners = box(x0, y0, x1, y1)
+        us = [p * x + q * y for x, y in corners]
+        vs = [p * y - q * x for x, y in corners]
+        total = 0.0
+        for a in range(math.floor(min(us) / side), math.floor(max(us) / side) + 1):
+            for b in range(math.floor(min(vs) / side), math.floor(max(vs) / side) + 1):
+                if (a + b) % 2:
+                    continue
+                cell = corners
+                for coefficients, limit in (((p, q), (a + 1) * side), ((-p, -q), -a * side),
+                                            ((-q, p), (b + 1) * side), ((q, -p), -b * side)):
+                    cell = clip_polygon(cell, *coefficients, limit)
+                    if not cell:
+                        break
+                else:
+                    total += polygon_area(cell)
+        return total
+    return area
+
+
+def grey_level(area, full=1023):
+    return math.floor(full * min(max(area, 0.0), 1.0) + 0.5)
+
+
+def render_scene(mask, rows, displacement=(0, 0)):
+    """Coverage and captured images of a frame of R rows, in the layout of run_frame."""
+    dx, dy = displacement[0] / 32, displacement[1] / 32
+    coverage = [[grey_level(mask(c - 1, r - 1, c, r)) for c in range(-m.APRON, m.LINE_PIXELS + m.APRON)]
+                for r in range(-m.APRON, rows + m.APRON)]
+    transmitted, reflected = [], []
+    for r in range(-1, rows):
+        y0, y1 = r - 0.5 + dy, r + 0.5 + dy
+        areas = [mask(c - 0.5 + dx, y0, c + 0.5 + dx, y1) for c in range(-1, m.LINE_PIXELS)]
+        transmitted.append([1023 - grey_level(a) for a in areas])
+        reflected.append([grey_level(a, 1023 * REFLECTED_LEVEL) for a in areas])
+    return coverage, transmitted, reflected
+
+
+# The transmitted channel falls as coverage rises, so its step is negative.
+# The threshold holds the fractions within one step of the displacement.
+SCENE_PERIOD = 24
+SCENE_STEPS = (-1, 1)
+SCENE_THRESHOLD = 2_500_000
+SCENE_DISPLACEMENT = (5, -6)
+SCENE_ROWS = 16
+
+
+def scene_config(step_t, step_r, threshold, **settings):
+    """Unit kernels, so that REF_T = 1023 - coverage and REF_R = 3/4 coverage."""
+    return m.Config(gain_t=2048, gain_r=1536, offset_t=1023, offset_r=0,
+                    track_step_t=step_t, track_step_r=step_r, track_threshold=threshold,
+                    kernel_row=m.pack_kernel_row(UNIT_KERNEL_T, UNIT_KERNEL_R), **settings)
+
+
 # CASES
 
 def basic():
@@ -91,7 +209,8 @@ def basic():
             planes[h] = (rng.randint(-16, 16), rng.randint(-16, 16), rng.randint(-200, 4000))
         boundary.append(m.pack_boundary_row(planes))
     config = m.Config(gain_t=1100, gain_r=990, offset_t=-20, offset_r=900,
-                      fraction_init=(6, 11, 3, 20), track_step=1, track_threshold=(1 << 31) - 1,
+                      fraction_init=(6, 11, 3, 20), track_step_t=1, track_step_r=-1,
+                      track_threshold=(1 << 31) - 1,
                       mag_thresholds=spread_thresholds(rng, (60, 250, 600, 1100, 1800, 2800, 4200)),
                       kernel_row=m.pack_kernel_row(k_t, k_r), boundary_rows=boundary, focus=37)
 
@@ -100,8 +219,8 @@ def basic():
         coverage = mask_coverage(rng, rows + 6, 14, grey=40)
         frames.append((coverage, *captured_from_reference(rng, config, coverage, noise=12, defects=6)))
 
-    # Pick the threshold from the first line so that some fractions move and some do not.
-    sums = m.run_frame(config, *frames[0]).sums[0]
+    # Pick the threshold from row 0 so that some fractions move and some do not.
+    sums = m.run_frame(config, *frames[0]).sums[1]
     config.track_threshold = sorted(abs(s) for s in sums)[1]
     return Case(config, random_bank(rng, config.focus, config.kernel_row), m.frame_cycles(frames, lead=6))
 
@@ -124,11 +243,12 @@ def edge_coverage(rng, rows):
 
 
 def edge_captured(rng, rows):
+    """Captured lines of rows -1 to R-1, with alternating columns -1 to 2 and 509 to 511."""
     image = []
-    for r in range(rows):
-        line = [rng.choice((0, 1023, rng.randrange(1024))) for _ in range(m.LINE_PIXELS)]
-        for c in list(range(3)) + list(range(m.LINE_PIXELS - 3, m.LINE_PIXELS)):
-            line[c] = 1023 * ((r + c) % 2) if r % 2 else 1023 * (r == 0)
+    for r in range(-1, rows):
+        line = [rng.choice((0, 1023, rng.randrange(1024))) for _ in range(m.CAPTURED_LINE_PIXELS)]
+        for c in list(range(-1, 3)) + list(range(m.LINE_PIXELS - 3, m.LINE_PIXELS)):
+            line[c + 1] = 1023 * ((r + c) % 2) if r % 2 else 1023 * (r == 0)
         image.append(line)
     return image
 
@@ -147,13 +267,20 @@ def edges():
     ]
     boundary = [m.pack_boundary_row(rng.choice(templates)) for _ in range(m.TABLE_ROWS)]
     config = m.Config(gain_t=4095, gain_r=0, offset_t=-1024, offset_r=1023,
-                      fraction_init=(31, 0, 0, 31), track_step=7, track_threshold=0,
+                      fraction_init=(31, 0, 0, 31), track_step_t=7, track_step_r=-8, track_threshold=0,
                       mag_thresholds=(8191, 0, 4092, 4093, 6138, 1023, 2046),
                       kernel_row=m.pack_kernel_row(k_t, k_r), boundary_rows=boundary, focus=63)
     rows = 4
     frame = (edge_coverage(rng, rows + 6), edge_captured(rng, rows), edge_captured(rng, rows))
-    pauses = {(0, 0): [0], (0, 2): [517] * 10, (0, 4): [3, 200, 201, 511], (0, 5): [1, 2, 3, 4, 5, 6]}
-    cycles = m.frame_cycles([frame], lead=5, coverage_pauses=pauses)
+    lead = 5
+    cycles = m.frame_cycles([frame], lead=lead)
+
+    # Valid coverage pixels before and after the frame lie outside it and are
+    # ignored, whatever markers other than cov_sof they carry.
+    eof = next(n for n, c in enumerate(cycles) if c["cov_eof"])
+    for n in list(range(lead)) + list(range(eof + 1, eof + 7)):
+        cycles[n].update(cov_valid=1, cov_sol=rng.randrange(2), cov_eof=rng.randrange(2),
+                         cov_pixel=rng.randrange(1024))
 
     # Markers and pixels without valid are noise, which the slice must ignore.
     for cycle in cycles:
@@ -166,54 +293,90 @@ def edges():
     return Case(config, random_bank(rng, config.focus, config.kernel_row), cycles)
 
 
+def shift_captured(cycles, first, last):
+    """Delay the captured pins of cycles first to last by one cycle, leaving first idle."""
+    for n in range(last, first - 1, -1):
+        for name in m.PORTS:
+            if name.startswith("cap"):
+                cycles[n + 1][name] = cycles[n][name]
+    cycles[first].update(cap_valid=0, cap_sof=0, cap_sol=0, cap_eof=0)
+
+
 def pairing():
     rng = random.Random(20240303)
     k_t = GAUSSIAN_MEDIUM
     k_r = GAUSSIAN_SHARP
     boundary = [m.pack_boundary_row([(rng.randint(-8, 8), rng.randint(-8, 8), rng.randint(-300, 1500))]
                                     + [(0, 0, 0)] * 7) for _ in range(m.TABLE_ROWS)]
-    config = m.Config(fraction_init=(9, 4, 17, 2), track_step=2, track_threshold=400000,
+    config = m.Config(fraction_init=(9, 4, 17, 2), track_step_t=2, track_step_r=2, track_threshold=400000,
                       mag_thresholds=spread_thresholds(rng, (100, 400, 900, 1600, 2500, 3600, 5000)),
                       kernel_row=m.pack_kernel_row(k_t, k_r), boundary_rows=boundary, focus=2)
     frames = []
     for rows in (1, 2):
         coverage = mask_coverage(rng, rows + 6, 12, grey=30)
         frames.append((coverage, *captured_from_reference(rng, config, coverage, noise=8, defects=3)))
+    cycles = m.frame_cycles(frames, lead=8)
+    row_starts = [n for n, c in enumerate(cycles) if c["cap_sol"]]
 
-    clean = m.frame_cycles(frames, lead=8)
-    paused = m.frame_cycles(frames, lead=8, coverage_pauses={(0, 6): [200]})
-    cycles = [dict(cycle) for cycle in clean]
-
-    # Coverage pauses for one cycle inside the paired area of the first frame.
-    first_frame_end = 8 + 7 * m.LINE_PERIOD
-    for n in range(first_frame_end):
-        for name in m.PORTS:
-            if name.startswith("cov"):
-                cycles[n][name] = paused[n][name]
+    # Captured pixel (0, 200) of the first frame carries a stray cap_sol.
+    cycles[row_starts[1] + 201]["cap_sol"] = 1
 
     # Captured row 1 of the second frame misses column 300 and runs one cycle long.
-    row_start = next(n for n, c in enumerate(clean)
-                     if n > first_frame_end and c["cap_sol"] and not c["cap_sof"])
-    for n in range(row_start + m.LINE_PIXELS - 1, row_start + 299, -1):
-        for name in m.PORTS:
-            if name.startswith("cap"):
-                cycles[n + 1][name] = cycles[n][name]
-    cycles[row_start + 300].update(cap_valid=0, cap_sof=0, cap_sol=0, cap_eof=0)
+    row_start = row_starts[4]
+    shift_captured(cycles, row_start + 301, row_start + m.LINE_PIXELS)
 
     # A captured frame start with no coverage frame behind it.
     cycles[2].update(cap_valid=1, cap_sof=1, cap_sol=1, cap_transmitted=512, cap_reflected=256)
     return Case(config, random_bank(rng, config.focus, config.kernel_row), cycles)
 
 
-CASES = {"basic": basic, "edges": edges, "pairing": pairing}
+def line_errors():
+    rng = random.Random(20240404)
+    boundary = [m.pack_boundary_row([(rng.randint(-8, 8), rng.randint(-8, 8), rng.randint(-300, 1500))]
+                                    + [(0, 0, 0)] * 7) for _ in range(m.TABLE_ROWS)]
+    config = m.Config(gain_t=1000, gain_r=1050, offset_t=10, offset_r=-10,
+                      fraction_init=(12, 20, 16, 16), track_step_t=3, track_step_r=-2, track_threshold=300000,
+                      mag_thresholds=spread_thresholds(rng, (80, 300, 700, 1300, 2100, 3100, 4500)),
+                      kernel_row=m.pack_kernel_row(GAUSSIAN_NARROW, GAUSSIAN_MEDIUM),
+                      boundary_rows=boundary, focus=11)
+    frames = []
+    for rows in (2, 2, 1):
+        coverage = mask_coverage(rng, rows + 6, 12, grey=30)
+        frames.append((coverage, *captured_from_reference(rng, config, coverage, noise=8, defects=3)))
+
+    # The third frame pauses both streams for one cycle in coverage line 6, so
+    # the pairing holds and only the line check sees it.
+    cycles = m.frame_cycles(frames, lead=7, coverage_pauses={(2, 6): [260]})
+    sof = [n for n, c in enumerate(cycles) if c["cov_sof"]]
+
+    # Coverage line 2 of the first frame loses pixel 300.
+    cycles[sof[0] + 2 * m.LINE_PERIOD + 300].update(cov_valid=0)
+
+    # A coverage pixel with cov_sol between the first and second frame lies outside both.
+    cycles[sof[1] - 4].update(cov_valid=1, cov_sol=1, cov_pixel=700)
+    return Case(config, random_bank(rng, config.focus, config.kernel_row), cycles)
+
+
+def scene():
+    """The checkerboard scene displaced by (5/32, -6/32) pixel, tracked from the nominal fractions."""
+    rng = random.Random(20240505)
+    # Residuals of the interpolation blur alone stay below these limits.
+    planes = [(1, 0, 250), (-1, 0, 250), (0, 1, 190), (0, -1, 190)] + [(0, 0, 0)] * 4
+    config = scene_config(SCENE_STEPS[0], SCENE_STEPS[1], SCENE_THRESHOLD,
+                          fraction_init=m.FRACTION_RESET,
+                          mag_thresholds=spread_thresholds(rng, (40, 300, 900, 1600, 2400, 3200, 4000)),
+                          boundary_rows=[m.pack_boundary_row(planes)] * m.TABLE_ROWS, focus=5)
+    frame = render_scene(checkerboard(SCENE_PERIOD), SCENE_ROWS, SCENE_DISPLACEMENT)
+    return Case(config, random_bank(rng, config.focus, config.kernel_row), m.frame_cycles([frame], lead=9))
+
+
+CASES = {"basic": basic, "edges": edges, "pairing": pairing, "lines": line_errors, "scene": scene}
 
 
 # FILES
 
 def render(name, case):
     trace = m.run_stream(case.config, case.cycles)
-    if any(word is None for word in trace.res_word) or trace.fractions is None:
-        raise RuntimeError(f"case {name} leaves results open")
     header = f"// generated by {GENERATOR}: python3 {GENERATOR} {name}"
     fraction = case.config.fraction_word(trace.fractions)
     pins = list(zip(trace.res_valid, trace.res_word))
@@ -230,6 +393,7 @@ def render(name, case):
     contexts = len({r["context"] for r in results})
     summary = (f"{name}: {len(case.cycles)} cycles, {len(results)} results, {defects} defects, "
                f"{contexts} contexts, {sum(trace.pair_error)} pairing errors, "
+               f"{sum(trace.line_error)} line errors, status {trace.status():#x}, "
                f"fractions {[f for _, f in trace.fraction_updates]}")
     return {file: "\n".join([header] + lines) + "\n" for file, lines in files.items()}, summary
 
