@@ -7,8 +7,7 @@ module ddc_aligner (
   input  logic       capture_valid_s4,
   input  logic [9:0] capture_transmitted_s4,
   input  logic [9:0] capture_reflected_s4,
-  input  logic [9:0] capture_column_s4,
-  input  logic       capture_first_row_s4,
+  input  logic [9:0] capture_index_s4,
   input  logic       result_valid_s5,
   input  logic       result_valid_s6,
 
@@ -24,7 +23,7 @@ module ddc_aligner (
 
   logic        in_line;
   logic        even;
-  logic        first_column;
+  logic        last_column;
   logic        buffer_read;
   logic        buffer_write;
   logic        read_pending;
@@ -34,8 +33,7 @@ module ddc_aligner (
   logic [19:0] above_next;     // T and R of the previous line, even pixel of the next pair
   logic [19:0] above_next_odd;
   logic [19:0] above_odd;      // odd pixel of the current pair
-  logic [9:0]  above_t;
-  logic [9:0]  above_r;
+  logic [19:0] above_last;     // column 511 of the previous line
   logic [9:0]  up_t;
   logic [9:0]  up_r;
 
@@ -62,21 +60,23 @@ module ddc_aligner (
 
   logic        above_next_clock;
   logic        above_odd_clock;
+  logic        above_last_clock;
   logic        neighbour_clock;
   logic        horizontal_clock;
   logic        vertical_clock;
 
   // LINE BUFFER SCHEDULE
-  // As in the coverage buffer, an even column reads the next pair of the
-  // previous line and an odd column writes its own pair. Column 510 reads
-  // pair 0 for the next line.
-  assign in_line      = !capture_column_s4[9];
-  assign even         = !capture_column_s4[0];
-  assign first_column = capture_column_s4 == '0;
+  // As in the coverage buffer, an even pixel reads the next pair of the
+  // previous line and an odd pixel writes its own pair. Pixels 0 to 511
+  // (columns -1 to 510) are buffered, and pixel 510 reads pair 0 for the
+  // next line.
+  assign in_line     = !capture_index_s4[9];
+  assign even        = !capture_index_s4[0];
+  assign last_column = capture_index_s4[9];
 
   assign buffer_read  = capture_valid_s4 && in_line && even;
   assign buffer_write = capture_valid_s4 && in_line && !even;
-  assign address      = even ? capture_column_s4[8:1] + 8'd1 : capture_column_s4[8:1];
+  assign address      = even ? capture_index_s4[8:1] + 8'd1 : capture_index_s4[8:1];
   assign write_data   = {24'b0, capture_reflected_s4, capture_transmitted_s4, here_r_s5, here_t_s5};
 
   ddc_sram_256x64 u_line_buffer (
@@ -121,13 +121,28 @@ module ddc_aligner (
     above_odd <= above_next_odd;
   end
 
+  // Column 511 sits beside the buffer, whose last pair is taken by columns
+  // 509 and 510.
+  ddc_clock_gate u_above_last_gate (
+    .clk       (clk),
+    .enable    (capture_valid_s4 && last_column),
+    .scan_en   (scan_en),
+    .gated_clk (above_last_clock)
+  );
+
+  always_ff @(posedge above_last_clock) begin
+    above_last <= {capture_reflected_s4, capture_transmitted_s4};
+  end
+
   // NEIGHBOURHOOD
-  // Row 0 takes the row above from its own row, and column 0 takes the
-  // column to the left from its own column, through the multiplexers below.
-  assign above_t = even ? above_next[9:0]   : above_odd[9:0];
-  assign above_r = even ? above_next[19:10] : above_odd[19:10];
-  assign up_t    = capture_first_row_s4 ? capture_transmitted_s4 : above_t;
-  assign up_r    = capture_first_row_s4 ? capture_reflected_s4   : above_r;
+  always_comb begin
+    if (last_column)
+      {up_r, up_t} = above_last;
+    else if (even)
+      {up_r, up_t} = above_next;
+    else
+      {up_r, up_t} = above_odd;
+  end
 
   ddc_clock_gate u_neighbour_gate (
     .clk       (clk),
@@ -139,12 +154,12 @@ module ddc_aligner (
   always_ff @(posedge neighbour_clock) begin
     here_t_s5    <= capture_transmitted_s4;
     here_r_s5    <= capture_reflected_s4;
-    left_t_s5    <= first_column ? capture_transmitted_s4 : here_t_s5;
-    left_r_s5    <= first_column ? capture_reflected_s4   : here_r_s5;
+    left_t_s5    <= here_t_s5;
+    left_r_s5    <= here_r_s5;
     up_t_s5      <= up_t;
     up_r_s5      <= up_r;
-    up_left_t_s5 <= first_column ? up_t : up_t_s5;
-    up_left_r_s5 <= first_column ? up_r : up_r_s5;
+    up_left_t_s5 <= up_t_s5;
+    up_left_r_s5 <= up_r_s5;
   end
 
   // WEIGHTS
@@ -152,10 +167,10 @@ module ddc_aligner (
   // so the fraction bits drive multiplexer rows and no multiplier is built.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      weight_x_t <= '0;
-      weight_y_t <= '0;
-      weight_x_r <= '0;
-      weight_y_r <= '0;
+      weight_x_t <= 5'd16;
+      weight_y_t <= 5'd16;
+      weight_x_r <= 5'd16;
+      weight_y_r <= 5'd16;
     end else if (fraction_load) begin
       weight_x_t <= fraction_next_x_t;
       weight_y_t <= fraction_next_y_t;

@@ -9,7 +9,8 @@ module ddc_alignment_tracker (
   input  logic [4:0]         fraction_init_y_t,
   input  logic [4:0]         fraction_init_x_r,
   input  logic [4:0]         fraction_init_y_r,
-  input  logic [2:0]         track_step,
+  input  logic signed [3:0]  track_step_t,
+  input  logic signed [3:0]  track_step_r,
   input  logic [30:0]        track_threshold,
 
   input  logic               result_valid_s8,
@@ -56,8 +57,9 @@ module ddc_alignment_tracker (
   logic [4:0]         fraction [SUMS];
   logic [4:0]         fraction_init [SUMS];
   logic [4:0]         fraction_next [SUMS];
-  logic [5:0]         raised [SUMS];
-  logic [5:0]         lowered [SUMS];
+  logic signed [3:0]  step [SUMS];
+  logic signed [6:0]  raised [SUMS];
+  logic signed [6:0]  lowered [SUMS];
   logic               above [SUMS];
   logic               below [SUMS];
   logic               accumulator_clock;
@@ -67,6 +69,11 @@ module ddc_alignment_tracker (
   assign fraction_init[1] = fraction_init_y_t;
   assign fraction_init[2] = fraction_init_x_r;
   assign fraction_init[3] = fraction_init_y_r;
+
+  assign step[0] = track_step_t;
+  assign step[1] = track_step_t;
+  assign step[2] = track_step_r;
+  assign step[3] = track_step_r;
 
   assign residual[0] = residual_t_s8;
   assign residual[1] = residual_t_s8;
@@ -203,11 +210,21 @@ module ddc_alignment_tracker (
 
   // FRACTION UPDATE
   // The new fraction is registered first and committed at the next edge,
-  // well inside the line blanking.
+  // well inside the line blanking. A step of either sign can take the
+  // fraction past either end, so both candidates are clipped at 0 and 31.
+  function automatic logic [4:0] clip_fraction(logic signed [6:0] value);
+    if (value < 0)
+      return 5'd0;
+    else if (value > 7'sd31)
+      return 5'd31;
+    else
+      return value[4:0];
+  endfunction
+
   always_comb begin
     for (int n = 0; n < SUMS; n++) begin
-      raised[n]  = {1'b0, fraction[n]} + {3'b0, track_step};
-      lowered[n] = {1'b0, fraction[n]} - {3'b0, track_step};
+      raised[n]  = $signed({2'b00, fraction[n]}) + $signed({{3{step[n][3]}}, step[n]});
+      lowered[n] = $signed({2'b00, fraction[n]}) - $signed({{3{step[n][3]}}, step[n]});
       above[n]   = $signed({line_total[n][31], line_total[n]}) > $signed({2'b00, track_threshold});
       below[n]   = $signed({line_total[n][31], line_total[n]}) < -$signed({2'b00, track_threshold});
     end
@@ -217,14 +234,14 @@ module ddc_alignment_tracker (
     if (!reset_n) begin
       pending_valid <= 1'b0;
       for (int n = 0; n < SUMS; n++)
-        pending[n] <= '0;
+        pending[n] <= 5'd16;
     end else begin
       pending_valid <= line_end_s10;
       for (int n = 0; n < SUMS; n++) begin
         if (line_end_s10 && above[n])
-          pending[n] <= raised[n][5] ? 5'd31 : raised[n][4:0];
+          pending[n] <= clip_fraction(raised[n]);
         else if (line_end_s10 && below[n])
-          pending[n] <= lowered[n][5] ? 5'd0 : lowered[n][4:0];
+          pending[n] <= clip_fraction(lowered[n]);
         else if (line_end_s10)
           pending[n] <= fraction[n];
       end
@@ -244,7 +261,7 @@ module ddc_alignment_tracker (
   always_ff @(posedge clk) begin
     for (int n = 0; n < SUMS; n++) begin
       if (!reset_n)
-        fraction[n] <= '0;
+        fraction[n] <= 5'd16;
       else if (fraction_load)
         fraction[n] <= fraction_next[n];
     end

@@ -20,11 +20,13 @@ module ddc_register_file (
   output logic [4:0]   fraction_init_y_t,
   output logic [4:0]   fraction_init_x_r,
   output logic [4:0]   fraction_init_y_r,
-  output logic [2:0]   track_step,
+  output logic [3:0]   track_step_t,
+  output logic [3:0]   track_step_r,
   output logic [30:0]  track_threshold,
   output logic [90:0]  magnitude_thresholds,
 
   input  logic         pair_error_event,
+  input  logic         line_error_event,
   input  logic         blocked,
   input  logic         frame_open,
   input  logic [4:0]   fraction_x_t,
@@ -57,7 +59,7 @@ module ddc_register_file (
   localparam logic [12:0] ADDRESS_STAGE_PAGE       = 13'h0002;  // 0x0010 to 0x0017
   localparam logic [15:0] ADDRESS_TABLE            = 16'h0018;
 
-  localparam logic [31:0] ID_VALUE = 32'h0DDC_0001;
+  localparam logic [31:0] ID_VALUE = 32'h0DDC_0002;
 
   logic        request_synced;
   logic        table_finish;
@@ -70,6 +72,7 @@ module ddc_register_file (
 
   logic        pair_error;
   logic        table_refused;
+  logic        line_error;
 
   logic        write_focus;
   logic        write_gain;
@@ -196,10 +199,10 @@ module ddc_register_file (
 
   always_ff @(posedge fraction_init_clock) begin
     if (!reset_n) begin
-      fraction_init_x_t <= '0;
-      fraction_init_y_t <= '0;
-      fraction_init_x_r <= '0;
-      fraction_init_y_r <= '0;
+      fraction_init_x_t <= 5'd16;
+      fraction_init_y_t <= 5'd16;
+      fraction_init_x_r <= 5'd16;
+      fraction_init_y_r <= 5'd16;
     end else begin
       fraction_init_x_t <= access_write_data[4:0];
       fraction_init_y_t <= access_write_data[12:8];
@@ -209,10 +212,13 @@ module ddc_register_file (
   end
 
   always_ff @(posedge track_step_clock) begin
-    if (!reset_n)
-      track_step <= '0;
-    else
-      track_step <= access_write_data[2:0];
+    if (!reset_n) begin
+      track_step_t <= '0;
+      track_step_r <= '0;
+    end else begin
+      track_step_t <= access_write_data[3:0];
+      track_step_r <= access_write_data[11:8];
+    end
   end
 
   always_ff @(posedge track_threshold_clock) begin
@@ -272,9 +278,11 @@ module ddc_register_file (
     if (!reset_n) begin
       pair_error    <= 1'b0;
       table_refused <= 1'b0;
+      line_error    <= 1'b0;
     end else begin
       pair_error    <= pair_error_event || (pair_error && !(write_status && access_write_data[0]));
       table_refused <= (table_command && frame_open) || (table_refused && !(write_status && access_write_data[1]));
+      line_error    <= line_error_event || (line_error && !(write_status && access_write_data[2]));
     end
   end
 
@@ -315,13 +323,13 @@ module ddc_register_file (
                                              3'b0, fraction_init_y_t, 3'b0, fraction_init_x_t};
       ADDRESS_FRACTION:         read_word = {3'b0, fraction_y_r, 3'b0, fraction_x_r,
                                              3'b0, fraction_y_t, 3'b0, fraction_x_t};
-      ADDRESS_TRACK_STEP:       read_word = {29'b0, track_step};
+      ADDRESS_TRACK_STEP:       read_word = {20'b0, track_step_r, 4'b0, track_step_t};
       ADDRESS_TRACK_THRESHOLD:  read_word = {1'b0, track_threshold};
       ADDRESS_MAG_THRESHOLD_01: read_word = {3'b0, mag_threshold_01[25:13], 3'b0, mag_threshold_01[12:0]};
       ADDRESS_MAG_THRESHOLD_23: read_word = {3'b0, mag_threshold_23[25:13], 3'b0, mag_threshold_23[12:0]};
       ADDRESS_MAG_THRESHOLD_45: read_word = {3'b0, mag_threshold_45[25:13], 3'b0, mag_threshold_45[12:0]};
       ADDRESS_MAG_THRESHOLD_6:  read_word = {19'b0, mag_threshold_6};
-      ADDRESS_STATUS:           read_word = {22'b0, blocked, frame_open, 6'b0, table_refused, pair_error};
+      ADDRESS_STATUS:           read_word = {22'b0, blocked, frame_open, 5'b0, line_error, table_refused, pair_error};
       ADDRESS_TABLE:            read_word = {22'b0, table_write, table_select, 2'b0, table_row};
       default:                  read_word = access_address[15:3] == ADDRESS_STAGE_PAGE ? table_write_data[32*access_address[2:0] +: 32] : '0;
     endcase

@@ -50,8 +50,7 @@ module ddc_slice #(
   logic         capture_valid_s4;
   logic [9:0]   capture_transmitted_s4;
   logic [9:0]   capture_reflected_s4;
-  logic [9:0]   capture_column_s4;
-  logic         capture_first_row_s4;
+  logic [9:0]   capture_index_s4;
   logic         capture_frame_start_s4;
 
   logic         result_valid_s5;
@@ -63,6 +62,7 @@ module ddc_slice #(
   logic         line_start_s8;
   logic         line_end_s8;
   logic         pair_error_event;
+  logic         line_error_event;
   logic         blocked;
 
   logic [239:0] coefficients;
@@ -106,7 +106,8 @@ module ddc_slice #(
   logic [4:0]   fraction_init_y_t;
   logic [4:0]   fraction_init_x_r;
   logic [4:0]   fraction_init_y_r;
-  logic [2:0]   track_step;
+  logic [3:0]   track_step_t;
+  logic [3:0]   track_step_r;
   logic [30:0]  track_threshold;
   logic [90:0]  magnitude_thresholds;
 
@@ -158,8 +159,7 @@ module ddc_slice #(
     .capture_valid_s4       (capture_valid_s4),
     .capture_transmitted_s4 (capture_transmitted_s4),
     .capture_reflected_s4   (capture_reflected_s4),
-    .capture_column_s4      (capture_column_s4),
-    .capture_first_row_s4   (capture_first_row_s4),
+    .capture_index_s4       (capture_index_s4),
     .capture_frame_start_s4 (capture_frame_start_s4),
     .result_valid_s5        (result_valid_s5),
     .result_valid_s6        (result_valid_s6),
@@ -170,6 +170,7 @@ module ddc_slice #(
     .line_start_s8          (line_start_s8),
     .line_end_s8            (line_end_s8),
     .pair_error_event       (pair_error_event),
+    .line_error_event       (line_error_event),
     .blocked                (blocked)
   );
 
@@ -253,8 +254,7 @@ module ddc_slice #(
     .capture_valid_s4       (capture_valid_s4),
     .capture_transmitted_s4 (capture_transmitted_s4),
     .capture_reflected_s4   (capture_reflected_s4),
-    .capture_column_s4      (capture_column_s4),
-    .capture_first_row_s4   (capture_first_row_s4),
+    .capture_index_s4       (capture_index_s4),
     .result_valid_s5        (result_valid_s5),
     .result_valid_s6        (result_valid_s6),
     .fraction_load          (fraction_load),
@@ -275,7 +275,8 @@ module ddc_slice #(
     .fraction_init_y_t (fraction_init_y_t),
     .fraction_init_x_r (fraction_init_x_r),
     .fraction_init_y_r (fraction_init_y_r),
-    .track_step        (track_step),
+    .track_step_t      (track_step_t),
+    .track_step_r      (track_step_r),
     .track_threshold   (track_threshold),
     .result_valid_s8   (result_valid_s8),
     .line_start_s8     (line_start_s8),
@@ -353,10 +354,12 @@ module ddc_slice #(
     .fraction_init_y_t    (fraction_init_y_t),
     .fraction_init_x_r    (fraction_init_x_r),
     .fraction_init_y_r    (fraction_init_y_r),
-    .track_step           (track_step),
+    .track_step_t         (track_step_t),
+    .track_step_r         (track_step_r),
     .track_threshold      (track_threshold),
     .magnitude_thresholds (magnitude_thresholds),
     .pair_error_event     (pair_error_event),
+    .line_error_event     (line_error_event),
     .blocked              (blocked),
     .frame_open           (frame_open),
     .fraction_x_t         (fraction_x_t),

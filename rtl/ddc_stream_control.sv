@@ -1,4 +1,4 @@
-// Input registers, frame and line counting, stream pairing and the valid pipeline.
+// Input registers, frame and line counting, stream checks and the valid pipeline.
 module ddc_stream_control (
   input  logic       clk,
   input  logic       reset_n,
@@ -25,8 +25,7 @@ module ddc_stream_control (
   output logic       capture_valid_s4,
   output logic [9:0] capture_transmitted_s4,
   output logic [9:0] capture_reflected_s4,
-  output logic [9:0] capture_column_s4,
-  output logic       capture_first_row_s4,
+  output logic [9:0] capture_index_s4,     // pixel i of the line, column i-1
   output logic       capture_frame_start_s4,
 
   output logic       result_valid_s5,
@@ -39,41 +38,62 @@ module ddc_stream_control (
   output logic       line_end_s8,
 
   output logic       pair_error_event,
+  output logic       line_error_event,
   output logic       blocked
 );
 
   localparam int L_COV = 10;
-  localparam logic [9:0] CENTRE_COLUMN = 10'd6;
-  localparam logic [2:0] CENTRE_LINE = 3'd6;
-  localparam logic [9:0] LAST_COLUMN = 10'd511;
+  localparam logic [9:0] PAIR_COLUMN = 10'd5;     // pixel j of captured column -1
+  localparam logic [2:0] PAIR_LINE = 3'd5;        // line k of captured row -1
+  localparam logic [9:0] LAST_COVERAGE = 10'd517;
+  localparam logic [9:0] FIRST_RESULT = 10'd1;    // pixel i of column 0
+  localparam logic [9:0] LAST_CAPTURE = 10'd512;
 
+  logic       coverage_sol_s1;
   logic       coverage_eof_s1;
-  logic [2:0] coverage_line_s1;  // saturates at 7
+  logic [2:0] coverage_line_s1;     // saturates at 7
+  logic       line_running_s1;      // the line before this cycle has fewer than 518 pixels
 
   logic       frame_running;
   logic       frame_member;
   logic       centre;
+  logic       window_centre;
   logic [3:0] closing_count;
+
+  logic       line_continues;
+  logic       line_error;
+  logic       frame_spoiled;
+  logic       spoiled_now;
 
   logic       expect_valid_s2;
   logic       expect_sof_s2;
   logic       expect_sol_s2;
   logic       expect_eof_s2;
+  logic       expect_spoiled_s2;
+  logic       line_error_s2;
   logic       expect_valid_s3;
   logic       expect_sof_s3;
   logic       expect_sol_s3;
   logic       expect_eof_s3;
+  logic       expect_spoiled_s3;
+  logic       line_error_s3;
   logic       expect_valid_s4;
   logic       expect_sof_s4;
   logic       expect_sol_s4;
   logic       expect_eof_s4;
+  logic       expect_spoiled_s4;
+  logic       line_error_s4;
 
   logic       capture_sof_s4;
   logic       capture_sol_s4;
   logic       capture_eof_s4;
+  logic       capture_apron_row_s4;   // row -1
+  logic       capture_first_row_s4;   // row 0
 
   logic       mismatch;
+  logic       lift;
   logic       accepted;
+  logic       result;
   logic       synced;
 
   logic [2:0] result_markers_s5;
@@ -92,10 +112,12 @@ module ddc_stream_control (
     if (!reset_n) begin
       coverage_valid_s1 <= 1'b0;
       coverage_sof_s1   <= 1'b0;
+      coverage_sol_s1   <= 1'b0;
       coverage_eof_s1   <= 1'b0;
     end else begin
       coverage_valid_s1 <= cov_valid;
       coverage_sof_s1   <= cov_valid && cov_sof;
+      coverage_sol_s1   <= cov_valid && cov_sol;
       coverage_eof_s1   <= cov_valid && cov_eof;
     end
   end
@@ -128,10 +150,21 @@ module ddc_stream_control (
     end
   end
 
+  // The counter still holds the last pixel before this cycle, so this flag
+  // describes the line as it was before the pixel now in the input register.
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      line_running_s1 <= 1'b0;
+    else
+      line_running_s1 <= coverage_column_s1 < LAST_COVERAGE;
+  end
+
   // COVERAGE FRAME
-  assign frame_member = coverage_sof_s1 || frame_running;
-  assign centre = coverage_valid_s1 && frame_member
-               && coverage_line_s1 >= CENTRE_LINE && coverage_column_s1 >= CENTRE_COLUMN;
+  assign frame_member  = coverage_sof_s1 || frame_running;
+  assign centre        = coverage_valid_s1 && frame_member
+                      && coverage_line_s1 >= PAIR_LINE && coverage_column_s1 >= PAIR_COLUMN;
+  assign window_centre = coverage_valid_s1 && frame_member
+                      && coverage_line_s1 > PAIR_LINE && coverage_column_s1 > PAIR_COLUMN;
 
   always_ff @(posedge clk) begin
     if (!reset_n)
@@ -158,44 +191,77 @@ module ddc_stream_control (
     end
   end
 
+  // COVERAGE LINE CHECK
+  // Inside a frame, a cycle must continue the line exactly while the line
+  // has fewer than 518 pixels. cov_eof must fall on pixel 517.
+  assign line_continues = coverage_valid_s1 && !coverage_sof_s1 && !coverage_sol_s1;
+  assign line_error     = (frame_running && (line_running_s1 != line_continues))
+                       || (coverage_eof_s1 && frame_member && coverage_column_s1 != LAST_COVERAGE);
+
+  // An error in the cycle of a cov_sof cuts the old frame short, so it
+  // spoils that frame and not the new one.
+  assign spoiled_now = !coverage_sof_s1 && (frame_spoiled || line_error);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      frame_spoiled <= 1'b0;
+    else
+      frame_spoiled <= spoiled_now;
+  end
+
   // EXPECTED CAPTURED PIXEL
+  // The line error travels with the expectation, so it meets the captured
+  // pixel that is on the pins D cycles after it.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      expect_valid_s2 <= 1'b0;
-      expect_sof_s2   <= 1'b0;
-      expect_sol_s2   <= 1'b0;
-      expect_eof_s2   <= 1'b0;
-      expect_valid_s3 <= 1'b0;
-      expect_sof_s3   <= 1'b0;
-      expect_sol_s3   <= 1'b0;
-      expect_eof_s3   <= 1'b0;
-      expect_valid_s4 <= 1'b0;
-      expect_sof_s4   <= 1'b0;
-      expect_sol_s4   <= 1'b0;
-      expect_eof_s4   <= 1'b0;
+      expect_valid_s2   <= 1'b0;
+      expect_sof_s2     <= 1'b0;
+      expect_sol_s2     <= 1'b0;
+      expect_eof_s2     <= 1'b0;
+      expect_spoiled_s2 <= 1'b0;
+      line_error_s2     <= 1'b0;
+      expect_valid_s3   <= 1'b0;
+      expect_sof_s3     <= 1'b0;
+      expect_sol_s3     <= 1'b0;
+      expect_eof_s3     <= 1'b0;
+      expect_spoiled_s3 <= 1'b0;
+      line_error_s3     <= 1'b0;
+      expect_valid_s4   <= 1'b0;
+      expect_sof_s4     <= 1'b0;
+      expect_sol_s4     <= 1'b0;
+      expect_eof_s4     <= 1'b0;
+      expect_spoiled_s4 <= 1'b0;
+      line_error_s4     <= 1'b0;
     end else begin
-      expect_valid_s2 <= centre;
-      expect_sof_s2   <= centre && coverage_line_s1 == CENTRE_LINE && coverage_column_s1 == CENTRE_COLUMN;
-      expect_sol_s2   <= centre && coverage_column_s1 == CENTRE_COLUMN;
-      expect_eof_s2   <= centre && coverage_eof_s1;
-      expect_valid_s3 <= expect_valid_s2;
-      expect_sof_s3   <= expect_sof_s2;
-      expect_sol_s3   <= expect_sol_s2;
-      expect_eof_s3   <= expect_eof_s2;
-      expect_valid_s4 <= expect_valid_s3;
-      expect_sof_s4   <= expect_sof_s3;
-      expect_sol_s4   <= expect_sol_s3;
-      expect_eof_s4   <= expect_eof_s3;
+      expect_valid_s2   <= centre;
+      expect_sof_s2     <= centre && coverage_line_s1 == PAIR_LINE && coverage_column_s1 == PAIR_COLUMN;
+      expect_sol_s2     <= centre && coverage_column_s1 == PAIR_COLUMN;
+      expect_eof_s2     <= centre && coverage_eof_s1;
+      expect_spoiled_s2 <= spoiled_now;
+      line_error_s2     <= line_error;
+      expect_valid_s3   <= expect_valid_s2;
+      expect_sof_s3     <= expect_sof_s2;
+      expect_sol_s3     <= expect_sol_s2;
+      expect_eof_s3     <= expect_eof_s2;
+      expect_spoiled_s3 <= expect_spoiled_s2;
+      line_error_s3     <= line_error_s2;
+      expect_valid_s4   <= expect_valid_s3;
+      expect_sof_s4     <= expect_sof_s3;
+      expect_sol_s4     <= expect_sol_s3;
+      expect_eof_s4     <= expect_eof_s3;
+      expect_spoiled_s4 <= expect_spoiled_s3;
+      line_error_s4     <= line_error_s3;
     end
   end
 
-  // A separate register from expect_valid_s2 so that it can be copied for
-  // the window consumers without touching the pairing check.
+  // Only windows of rows and columns 0 and up can give a result, so the
+  // apron pixels of the captured stream leave the renderer and classifier
+  // idle.
   always_ff @(posedge clk) begin
     if (!reset_n)
       window_valid_s2 <= 1'b0;
     else
-      window_valid_s2 <= centre;
+      window_valid_s2 <= window_centre;
   end
 
   // CAPTURED INPUT REGISTER
@@ -220,21 +286,25 @@ module ddc_stream_control (
     end
   end
 
-  // captured row and column
+  // captured row and pixel index
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      capture_column_s4    <= '0;
+      capture_index_s4     <= '0;
+      capture_apron_row_s4 <= 1'b0;
       capture_first_row_s4 <= 1'b0;
     end else if (cap_valid) begin
       if (cap_sof || cap_sol)
-        capture_column_s4 <= '0;
-      else if (capture_column_s4 != 10'd1023)
-        capture_column_s4 <= capture_column_s4 + 10'd1;
+        capture_index_s4 <= '0;
+      else if (capture_index_s4 != 10'd1023)
+        capture_index_s4 <= capture_index_s4 + 10'd1;
 
-      if (cap_sof)
-        capture_first_row_s4 <= 1'b1;
-      else if (cap_sol)
+      if (cap_sof) begin
+        capture_apron_row_s4 <= 1'b1;
         capture_first_row_s4 <= 1'b0;
+      end else if (cap_sol) begin
+        capture_apron_row_s4 <= 1'b0;
+        capture_first_row_s4 <= capture_apron_row_s4;
+      end
     end
   end
 
@@ -245,20 +315,24 @@ module ddc_stream_control (
   // or an empty cycle on both sides.
   assign mismatch = {capture_valid_s4, capture_sof_s4, capture_sol_s4, capture_eof_s4}
                  != {expect_valid_s4, expect_sof_s4, expect_sol_s4, expect_eof_s4};
-  assign accepted = capture_valid_s4 && !mismatch && (synced || capture_sof_s4);
+  assign lift     = capture_sof_s4 && !mismatch && !expect_spoiled_s4;
+  assign accepted = capture_valid_s4 && !mismatch && !line_error_s4 && (synced || lift);
+  assign result   = accepted && !capture_apron_row_s4 && capture_index_s4 != '0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       pair_error_event <= 1'b0;
+      line_error_event <= 1'b0;
       synced           <= 1'b0;
       blocked          <= 1'b0;
     end else begin
       pair_error_event <= mismatch;
+      line_error_event <= line_error_s4;
 
-      if (mismatch) begin
+      if (mismatch || line_error_s4) begin
         synced  <= 1'b0;
         blocked <= 1'b1;
-      end else if (capture_sof_s4) begin
+      end else if (lift) begin
         synced  <= 1'b1;
         blocked <= 1'b0;
       end
@@ -279,12 +353,14 @@ module ddc_stream_control (
       result_markers_s8 <= '0;
       result_markers_s9 <= '0;
     end else begin
-      result_valid_s5   <= accepted;
+      result_valid_s5   <= result;
       result_valid_s6   <= result_valid_s5;
       result_valid_s7   <= result_valid_s6;
       result_valid_s8   <= result_valid_s7;
       result_valid_s9   <= result_valid_s8;
-      result_markers_s5 <= accepted ? {capture_sof_s4, capture_sol_s4, capture_eof_s4} : 3'b000;
+      result_markers_s5 <= {result && capture_first_row_s4 && capture_index_s4 == FIRST_RESULT,
+                            result && capture_index_s4 == FIRST_RESULT,
+                            result && capture_eof_s4};
       result_markers_s6 <= result_markers_s5;
       result_markers_s7 <= result_markers_s6;
       result_markers_s8 <= result_markers_s7;
@@ -309,7 +385,7 @@ module ddc_stream_control (
       line_start_s6 <= line_start_s5;
       line_start_s7 <= line_start_s6;
       line_start_s8 <= line_start_s7;
-      line_end_s5   <= capture_valid_s4 && capture_column_s4 == LAST_COLUMN;
+      line_end_s5   <= capture_valid_s4 && capture_index_s4 == LAST_CAPTURE;
       line_end_s6   <= line_end_s5;
       line_end_s7   <= line_end_s6;
       line_end_s8   <= line_end_s7;
