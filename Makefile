@@ -23,7 +23,7 @@ LAYOUT_DIR := $(BUILD)/layout
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: all synth equiv floorplan place cts route final views picture clean FORCE
+.PHONY: all synth equiv floorplan place cts route eco final views picture clean FORCE
 
 all: synth
 
@@ -111,10 +111,20 @@ $(LAYOUT_DIR)/route.stamp: FORCE | $(LAYOUT_DIR)/cts.odb
 $(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/route.stamp
 	$(PNR) flow/route.tcl 2>&1 | tee $(LAYOUT_DIR)/route.log
 
+# The ECO stage repairs the routed database only where its extracted slack
+# misses the margins in the settings, and otherwise passes it on unchanged.
+eco: $(LAYOUT_DIR)/eco.odb
+
+$(LAYOUT_DIR)/eco.stamp: FORCE | $(LAYOUT_DIR)/route.odb
+	$(call content_stamp,flow/eco.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/route.odb $(CONSTRAINTS),$(PNR) $(PNR_VERSION))
+
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco.stamp
+	$(PNR) flow/eco.tcl 2>&1 | tee $(LAYOUT_DIR)/eco.log
+
 final: $(LAYOUT_DIR)/final.odb
 
-$(LAYOUT_DIR)/final.stamp: FORCE | $(LAYOUT_DIR)/route.odb
-	$(call content_stamp,flow/final.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/route.odb $(CONSTRAINTS),$(PNR) $(PNR_VERSION))
+$(LAYOUT_DIR)/final.stamp: FORCE | $(LAYOUT_DIR)/eco.odb
+	$(call content_stamp,flow/final.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/eco.odb $(CONSTRAINTS),$(PNR) $(PNR_VERSION))
 
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.stamp
 	$(PNR) flow/final.tcl 2>&1 | tee $(LAYOUT_DIR)/final.log
@@ -185,20 +195,22 @@ early-check: place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def --out $(CI_DIR)/early
 
 ci: tools-check model-test unit-test function-check floorplan-check early-check
+	$(MAKE) reset-fanout-check CHECK_NETLIST=$(LAYOUT_DIR)/place.v
 	$(MAKE) equiv EQ_NETLIST=$(LAYOUT_DIR)/place.v
 
 # OWN SIGN-OFF CHECKS
 # What the sign-off command does not measure: the SLVT share, utilization of
 # the routed database, a shift through every scan chain, unknown control
-# outputs after reset, and the stage-by-stage delay of both latency paths.
+# outputs after reset, the reach of the asynchronous reset assertion, and the
+# stage-by-stage delay of both latency paths.
 CHECKS_DIR := $(BUILD)/checks
 CHECK_NETLIST ?= $(LAYOUT_DIR)/final.v
 CHECK_DEF ?= $(LAYOUT_DIR)/final.def
 SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
 
-.PHONY: fanout-report bad-inputs own-checks slvt-check utilization-check scan-shift-check reset-x-check latency-check signoff
+.PHONY: fanout-report bad-inputs own-checks slvt-check utilization-check scan-shift-check reset-x-check reset-fanout-check latency-check signoff
 
-own-checks: slvt-check utilization-check scan-shift-check reset-x-check latency-check
+own-checks: slvt-check utilization-check scan-shift-check reset-x-check reset-fanout-check latency-check
 
 slvt-check:
 	python3 scripts/slvt_share.py $(CHECK_NETLIST)
@@ -216,14 +228,18 @@ reset-x-check:
 	python3 scripts/gate_sim_files.py $(CHECK_NETLIST) $(CHECKS_DIR)/reset_x
 	$(call GATE_SIM,$(CHECKS_DIR)/reset_x,scripts/reset_x_tb.sv,reset_x_tb)
 
+reset-fanout-check:
+	python3 scripts/reset_fanout.py $(CHECK_NETLIST) --liberty $(CELL_LIBS) $(MACRO_LIBS)
+
 latency-check:
 	@mkdir -p $(CHECKS_DIR)
 	LATENCY_ODB=$(LAYOUT_DIR)/final.odb LATENCY_SPEF=$(LAYOUT_DIR)/final.spef LATENCY_SDC=$(FUNC_SDC) \
 		$(LATENCY_TABLE) 2>&1 | tee $(CHECKS_DIR)/latency_table.log
 
-# Each own check must fail on a bad input. The two gate-level checks get
-# theirs from the final netlist itself: two scan inputs of chain 3 swapped,
-# and the register-port reset synchronizer cut off from reg_rst_n.
+# Each own check must fail on a bad input. The gate-level checks get theirs
+# from the final netlist itself: two scan inputs of chain 3 swapped, the
+# register-port reset synchronizer cut off from reg_rst_n, and the compute
+# reset taken from the synchronizer without its retiming flop.
 BAD_DIR := $(CHECKS_DIR)/bad
 
 bad-inputs:
@@ -234,6 +250,8 @@ bad-inputs:
 	! $(MAKE) scan-shift-check CHECK_NETLIST=$(BAD_DIR)/scan_swapped.v CHECKS_DIR=$(BAD_DIR)
 	python3 scripts/make_bad_netlist.py remove-reset $(CHECK_NETLIST) $(BAD_DIR)/reset_removed.v
 	! $(MAKE) reset-x-check CHECK_NETLIST=$(BAD_DIR)/reset_removed.v CHECKS_DIR=$(BAD_DIR)
+	python3 scripts/make_bad_netlist.py bypass-retime $(CHECK_NETLIST) $(BAD_DIR)/retime_bypassed.v
+	! $(MAKE) reset-fanout-check CHECK_NETLIST=$(BAD_DIR)/retime_bypassed.v
 	! $(MAKE) latency-check FUNC_SDC=tests/cases/latency_slow_clock/func.sdc CHECKS_DIR=$(BAD_DIR)
 	@echo "every own check failed on its bad input"
 

@@ -3,7 +3,7 @@ source $flow_dir/settings.tcl
 set_thread_count $threads
 
 # DESIGN
-read_db $layout_dir/route.odb
+read_db $layout_dir/eco.odb
 read_timing_libraries {ss ff}
 set ::clock_tree_built 1
 read_sdc $flow_sdc

@@ -168,3 +168,9 @@ set scan_exempt_masters {DFFASRHQNx1_*}
 # PLACEMENT
 set place_density 0.62
 set place_setup_margin 0
+
+# ECO
+# The routed database is repaired only below these extracted slacks, which
+# cover the few ps between the flow's extraction and sign-off's.
+set eco_setup_margin 5
+set eco_hold_margin 3

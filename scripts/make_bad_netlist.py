@@ -31,20 +31,42 @@ def swap_scan_inputs(text, chains_path, chain):
 def remove_register_reset(text):
     # The register-port reset synchronizer never sees reg_rst_n, so its
     # domain is never cleared.
-    count = 0
-    for instance, pin in (("u_reg_reset_synchronizer.u_first", "RESETN"),
-                          ("u_reg_reset_synchronizer.u_second", "SETN")):
-        pattern = re.compile(r"(" + re.escape(instance) + r"\b.*?\." + pin + r"\()([^)]*)(\))", re.S)
-        text, found = pattern.subn(lambda m: m.group(1) + "1'b1" + m.group(3), text, count=1)
-        count += found
-    if count != 2:
+    changed = 0
+    for instance in ("u_reg_reset_synchronizer.u_first", "u_reg_reset_synchronizer.u_second"):
+        found = False
+        for pin in ("SETN", "RESETN"):
+            pattern = re.compile(r"(" + re.escape(instance) + r"\b.*?\." + pin + r"\()([^)]*)(\))", re.S)
+            match = pattern.search(text)
+            if match and match.group(2).strip() != "1'b1":
+                text = pattern.sub(lambda m: m.group(1) + "1'b1" + m.group(3), text, count=1)
+                found = True
+        changed += found
+    if changed != 2:
         sys.exit("register-port reset synchronizer pins not found")
     return text
 
 
+def bypass_reset_retime(text):
+    # The compute domain takes its reset straight from the synchronizer's
+    # second flop, whose output falls with rst_n, as if the retiming flop
+    # were missing.
+    nets = {}
+    for instance in ("u_reset_synchronizer.u_second", "u_reset_synchronizer.u_third"):
+        pattern = re.compile(r"(" + re.escape(instance) + r"\b.*?\.QN\()([^)]*)(\))", re.S)
+        match = pattern.search(text)
+        if not match:
+            sys.exit(f"output of {instance} not found")
+        nets[instance] = (pattern, match.group(2).strip())
+    second_pattern, second_net = nets["u_reset_synchronizer.u_second"]
+    third_pattern, third_net = nets["u_reset_synchronizer.u_third"]
+    text = third_pattern.sub(lambda m: m.group(1) + "reset_retime_bypassed" + m.group(3), text, count=1)
+    text = second_pattern.sub(lambda m: m.group(1) + third_net + m.group(3), text, count=1)
+    return text.replace("  wire ", "  wire reset_retime_bypassed;\n  wire ", 1)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=["swap-scan", "remove-reset"])
+    parser.add_argument("fault", choices=["swap-scan", "remove-reset", "bypass-retime"])
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--scan-chains")
@@ -56,8 +78,10 @@ def main():
         if not arguments.scan_chains:
             sys.exit("swap-scan needs --scan-chains")
         broken = swap_scan_inputs(text, arguments.scan_chains, arguments.chain)
-    else:
+    elif arguments.fault == "remove-reset":
         broken = remove_register_reset(text)
+    else:
+        broken = bypass_reset_retime(text)
     if broken == text:
         sys.exit("the netlist did not change")
     open(arguments.output, "w").write(broken)

@@ -38,8 +38,9 @@ module reset_x_tb;
   );
 
   // MONITOR
-  // Both outputs are cleared at the first rising edge of their domain in
-  // reset, so checking starts once two edges of each clock have passed.
+  // The retiming flop takes the reset at the first rising edge of its domain
+  // and clears both outputs at the second, so checking starts once two edges
+  // of each clock have passed.
   bit armed = 1'b0;
   int samples = 0;
   int unknown = 0;

@@ -33,7 +33,7 @@ model = ["tb/models/fakeram7_64x256.sv"]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
-reason = "asynchronous resets, each released through its own two-flop synchronizer"
+reason = "asynchronous resets, each released through its own two-flop synchronizer and retimed by one more flop"
 
 [[crossing]]
 scheme = "synchroniser"
