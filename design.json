@@ -74,7 +74,9 @@
       "+test=collisions",
       "+test=reset_compute",
       "+test=reset_register",
-      "+test=model_case"
+      "+test=model_case",
+      "+test=seam",
+      "+test=lines"
     ]
   },
   "spec": "doc/plan.rst",

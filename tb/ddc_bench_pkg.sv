@@ -12,6 +12,8 @@ package ddc_bench_pkg;
   localparam int     ACCESS_LIMIT = 400;  // reg_clk cycles
   localparam int     MARGIN       = 8;    // clk cycles around a crossing
   localparam int     FRACTION_LAG = 24;   // clk cycles
+  localparam int     INTERRUPT_CYCLES = 32;  // rst_n offsets swept over a table write
+  localparam real    REGISTER_PERIOD = 10.0;  // ns
 
   // Drives the pins, checks the outputs against the model in every cycle and
   // runs the tests.
@@ -87,12 +89,14 @@ package ddc_bench_pkg;
     endfunction
 
     // OUTPUT CHECK AND DRIVE
-    longint measured_latency_captured = -1;
-    longint measured_latency_coverage = -1;
-    longint results_seen = 0;
-    bit     measuring = 1'b0;
-    longint measured_results = 0;
-    longint measured_pixels = 0;
+    longint      measured_latency_captured = -1;
+    longint      measured_latency_coverage = -1;
+    longint      results_seen = 0;
+    bit          measuring = 1'b0;
+    longint      measured_results = 0;
+    longint      measured_pixels = 0;
+    bit          recording = 1'b0;
+    logic [71:0] recorded_word[int];  // result words by position, row * 1024 + column
 
     function void check_outputs();
       bit          expected_valid;
@@ -125,16 +129,24 @@ package ddc_bench_pkg;
         if (error_count >= max_errors) finish_bench();
       end
 
+      // Every result must come exactly L_cap cycles after its captured pixel
+      // and L_cov after the last pixel of its window.
       if (vif.res_valid === 1'b1) begin
         results_seen++;
         if (measuring) measured_results++;
+        if (!model.result_window.exists(cycle - LATENCY_CAPTURED)
+            || model.result_window[cycle - LATENCY_CAPTURED] != cycle - LATENCY_COVERAGE)
+          report_error($sformatf("run %s cycle %0d: a result with no captured pixel %0d cycles and window %0d cycles before",
+                                 test_name, cycle, LATENCY_CAPTURED, LATENCY_COVERAGE));
         if (vif.res_word[71] === 1'b1) begin
-          if (cycle - model.captured_sof_cycle > measured_latency_captured)
-            measured_latency_captured = cycle - model.captured_sof_cycle;
+          if (cycle - model.first_pixel_cycle > measured_latency_captured)
+            measured_latency_captured = cycle - model.first_pixel_cycle;
           if (cycle - model.window_start_cycle > measured_latency_coverage)
             measured_latency_coverage = cycle - model.window_start_cycle;
         end
+        if (recording && position >= 0) recorded_word[position] = vif.res_word;
       end
+      model.result_window.delete(cycle - LATENCY_CAPTURED);
     endfunction
 
     function void drive_inputs();
@@ -180,7 +192,9 @@ package ddc_bench_pkg;
       pins = '{vif.cov_valid, vif.cov_sof, vif.cov_sol, vif.cov_eof, vif.cov_pixel, vif.cap_valid,
                vif.cap_sof, vif.cap_sol, vif.cap_eof, vif.cap_transmitted, vif.cap_reflected};
       model.step(cycle, vif.rst_n, pins);
-      if (measuring && vif.cap_valid && !model.in_reset()) measured_pixels++;
+      if (measuring && vif.cap_valid && !model.in_reset() && model.captured_row >= 0
+          && model.captured_column >= 0 && model.captured_column < CAPTURED_WIDTH)
+        measured_pixels++;
       if (!vif.rst_n && compute_reset_start < 0) compute_reset_start = cycle;
       if (vif.rst_n && !model.in_reset()) compute_reset_start = -1;
       cycle++;
@@ -191,7 +205,13 @@ package ddc_bench_pkg;
     endfunction
 
     // REGISTER PORT MONITOR
-    logic previous_ack = 1'b0;
+    logic            previous_ack = 1'b0;
+    ddc_reset_timing register_reset_timing = new();
+    bit              register_in_reset = 1'b1;  // at the last rising edge of reg_clk
+
+    function void on_register_rise();
+      register_in_reset = register_reset_timing.rising_edge(vif.reg_rst_n);
+    endfunction
 
     function void on_register_edge();
       reg_cycle++;
@@ -201,8 +221,9 @@ package ddc_bench_pkg;
         if (vif.reg_ack === 1'b0 && vif.reg_rdata !== '0)
           report_error($sformatf("run %s cycle %0d: reg_rdata %h while reg_ack is low", test_name,
                                  cycle, vif.reg_rdata));
-        if (!vif.reg_rst_n && vif.reg_ack !== 1'b0)
-          report_error($sformatf("run %s cycle %0d: reg_ack high during reg_rst_n", test_name, cycle));
+        if (register_in_reset && vif.reg_ack !== 1'b0)
+          report_error($sformatf("run %s cycle %0d: reg_ack high with the register port in reset",
+                                 test_name, cycle));
         // A rising ack may still be crossing when rst_n falls, so only a
         // compute reset that is older than the ack synchronizer counts.
         if (previous_ack === 1'b0 && vif.reg_ack === 1'b1 && compute_reset_start >= 0
@@ -219,12 +240,14 @@ package ddc_bench_pkg;
     bit     reset_during_access;     // reg_rst_n seen low while waiting for reg_ack
     longint last_request_cycle;
     longint last_acknowledge_cycle;
+    int     last_access_periods;     // reg_clk periods from the request to reg_ack
 
     task register_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                          output logic [31:0] read_data, output longint request_cycle,
                          output longint acknowledge_cycle, input bit immediate = 1'b0,
                          input bit abandon_on_reset = 1'b0, output bit abandoned);
-      int waited;
+      int  waited;
+      real request_time;
       abandoned = 1'b0;
       read_data = '0;
       if (!immediate) @(negedge vif.reg_clk);
@@ -233,6 +256,7 @@ package ddc_bench_pkg;
       vif.reg_wdata     = write ? data : $urandom();
       vif.reg_req       = 1'b1;
       request_cycle = cycle;
+      request_time  = $realtime;
       reset_during_access = 1'b0;
       waited = 0;
       do begin
@@ -251,6 +275,7 @@ package ddc_bench_pkg;
       end
       read_data         = vif.reg_rdata;
       acknowledge_cycle = cycle;
+      last_access_periods = $rtoi(($realtime - request_time) / REGISTER_PERIOD + 0.5);
       vif.reg_req       = 1'b0;
       waited = 0;
       do begin
@@ -321,21 +346,23 @@ package ddc_bench_pkg;
     endfunction
 
     function void check_status(logic [31:0] data, longint request_cycle, longint acknowledge_cycle);
-      int    expected_bit[4];
-      int    position[4] = '{STATUS_PAIR_ERROR, STATUS_TABLE_REFUSED, STATUS_FRAME_OPEN, STATUS_BLOCKED};
+      int    expected_bit[5];
+      int    position[5] = '{STATUS_PAIR_ERROR, STATUS_TABLE_REFUSED, STATUS_LINE_ERROR, STATUS_FRAME_OPEN,
+                             STATUS_BLOCKED};
       int    seen;
       string text;
       expected_bit[0] = registers.pair_error.expected(request_cycle - MARGIN, acknowledge_cycle + MARGIN);
       expected_bit[1] = registers.table_refused.expected(request_cycle - MARGIN, acknowledge_cycle + MARGIN);
+      expected_bit[2] = registers.line_error.expected(request_cycle - MARGIN, acknowledge_cycle + MARGIN);
       seen = model.open_seen(request_cycle - MARGIN, acknowledge_cycle + MARGIN);
-      expected_bit[2] = (seen == 3) ? -1 : seen - 1;
-      seen = model.blocked_seen(request_cycle - MARGIN, acknowledge_cycle + MARGIN);
       expected_bit[3] = (seen == 3) ? -1 : seen - 1;
+      seen = model.blocked_seen(request_cycle - MARGIN, acknowledge_cycle + MARGIN);
+      expected_bit[4] = (seen == 3) ? -1 : seen - 1;
       text = "";
-      for (int i = 0; i < 4; i++)
+      for (int i = 0; i < 5; i++)
         if (expected_bit[i] >= 0 && data[position[i]] !== 1'(expected_bit[i]))
           text = {text, $sformatf(" bit %0d expected %0d", position[i], expected_bit[i])};
-      if ((data & ~32'h0000_0303) !== '0) text = {text, " unnamed bits set"};
+      if ((data & ~32'h0000_0307) !== '0) text = {text, " unnamed bits set"};
       if (text != "")
         report_error($sformatf("run %s cycle %0d: STATUS read %h:%s", test_name, cycle, data, text));
     endfunction
@@ -415,6 +442,14 @@ package ddc_bench_pkg;
       return kernel_word(weight, negative, 16'($urandom()));
     endfunction
 
+    // Transmitted light falls and reflected light rises with coverage.
+    function logic [255:0] contrast_kernel();
+      int weight[GROUPS] = '{560, 180, 80, 40, 20, 10, 8, 4, 2, 2};
+      int negative[GROUPS];
+      foreach (weight[g]) negative[g] = -weight[g];
+      return kernel_word(negative, weight, 16'($urandom()));
+    endfunction
+
     function logic [255:0] random_kernel();
       int coefficient_t[GROUPS], coefficient_r[GROUPS];
       foreach (coefficient_t[g]) begin
@@ -472,9 +507,10 @@ package ddc_bench_pkg;
       return {3'd0, 5'(fy_r), 3'd0, 5'(fx_r), 3'd0, 5'(fy_t), 3'd0, 5'(fx_t)};
     endfunction
 
-    task set_tracker(logic [31:0] fraction_init, int step, longint threshold);
+    // steps are two's complement, -8 to 7
+    task set_tracker(logic [31:0] fraction_init, int step_t, int step_r, longint threshold);
       set_register(ADDRESS_FRACTION_INIT, fraction_init);
-      set_register(ADDRESS_TRACK_STEP, 32'(step));
+      set_register(ADDRESS_TRACK_STEP, {20'd0, 4'(step_r), 4'd0, 4'(step_t)});
       set_register(ADDRESS_TRACK_THRESHOLD, 32'(threshold));
     endtask
 
@@ -509,6 +545,17 @@ package ddc_bench_pkg;
       return frame;
     endfunction
 
+    // displacements in 1/32 pixel, per channel
+    function ddc_frame scene_frame(int rows, ddc_scene scene, int dx_t = 0, int dy_t = 0, int dx_r = 0,
+                                   int dy_r = 0);
+      ddc_frame frame;
+      frame = new(rows);
+      frame.coverage_from_scene(scene);
+      frame.captured_from_scene(scene, dx_t, dy_t, dx_r, dy_r);
+      frame.build();
+      return frame;
+    endfunction
+
     function ddc_frame random_frame(int rows);
       ddc_frame frame;
       frame = new(rows);
@@ -526,13 +573,13 @@ package ddc_bench_pkg;
       frame.captured_random();
       frame.build();
       frame.remove_coverage();
-      frame.block = frame.block[APRON_LINES * LINE_PERIOD : $];
+      frame.block = frame.block[PAIRED_FROM * LINE_PERIOD : $];
       return frame;
     endfunction
 
     // the usual start of every run
     // Both resets are held over at least two edges of each clock at power-up,
-    // as the interface requires, so rst_n is released after reg_rst_n.
+    // as the interface requires. rst_n is released after reg_rst_n.
     task common_setup();
       schedule_compute_reset(0, 40);
       #(25.0) vif.reg_rst_n = 1'b1;
@@ -566,6 +613,10 @@ package ddc_bench_pkg;
         write_register(rw_address[i], $urandom());
         check_register(rw_address[i]);
       end
+      write_register(ADDRESS_TRACK_STEP, 32'h0000_0807);
+      check_register(ADDRESS_TRACK_STEP);
+      write_register(ADDRESS_TRACK_STEP, 32'hF7F0_F7F8);
+      check_register(ADDRESS_TRACK_STEP);
       for (int i = 0; i < 8; i++) begin
         write_register(ADDRESS_STAGE_0 + 16'(i), $urandom());
         check_register(ADDRESS_STAGE_0 + 16'(i));
@@ -607,13 +658,14 @@ package ddc_bench_pkg;
       void'(schedule_frame(stray_captured_line()));
       wait_idle();
       check_register(ADDRESS_STATUS);
-      write_register(ADDRESS_STATUS, 32'hFFFF_FFFC);
+      write_register(ADDRESS_STATUS, 32'hFFFF_FFF8);
       check_register(ADDRESS_STATUS);
       write_register(ADDRESS_STATUS, 32'h0000_0001);
       check_register(ADDRESS_STATUS);
 
       // A lone cov_sof opens a frame that stays open until cov_eof, and a
-      // table access meanwhile is refused.
+      // table access meanwhile is refused. The line is cut short, so every
+      // cycle after it is a line error.
       pins = '0;
       pins.cov_valid = 1'b1;
       pins.cov_sof   = 1'b1;
@@ -636,6 +688,8 @@ package ddc_bench_pkg;
       check_register(ADDRESS_STATUS);
       write_register(ADDRESS_STATUS, 32'h0000_0002);
       check_register(ADDRESS_STATUS);
+      write_register(ADDRESS_STATUS, 32'h0000_0004);
+      check_register(ADDRESS_STATUS);
       check_table_row(TABLE_KERNEL, 0);
     endtask
 
@@ -650,6 +704,9 @@ package ddc_bench_pkg;
     endtask
 
     // RUN: WORKLOAD
+    // Two frames back to back, with the captured stream pausing for the
+    // shortest time between them. The figure is results per captured pixel
+    // of the result area, the apron left out.
     task run_workload();
       int       rows = 32;
       int       threshold[7] = '{400, 1, 2600, 100, 3800, 900, 1600};
@@ -662,7 +719,7 @@ package ddc_bench_pkg;
       set_register(ADDRESS_FOCUS, 9);
       set_gain_offset(1100, 980, 8, 1023);
       set_thresholds(threshold);
-      set_tracker(fractions(6, 15, 22, 9), 2, 2_000_000);
+      set_tracker(fractions(6, 15, 22, 9), 2, -2, 2_000_000);
       load_boundary_rows(0, 63);
 
       foreach (frame[f]) frame[f] = mask_frame(rows, 24);
@@ -721,20 +778,20 @@ package ddc_bench_pkg;
       set_gain_offset(0, 0, -1024, 1023);
       frame = new(2);
       frame.coverage_extremes();
-      for (int y = 0; y < 2; y++) frame.captured_row_levels(y, 1023, 1023, 0, 0);
+      for (int y = -1; y < 2; y++) frame.captured_row_levels(y, 1023, 1023, 0, 0);
       frame.build();
       void'(schedule_frame(frame));
       wait_idle();
       set_gain_offset(0, 0, 1023, -1024);
       frame = new(2);
       frame.coverage_extremes();
-      for (int y = 0; y < 2; y++) frame.captured_row_levels(y, 0, 0, 1023, 1023);
+      for (int y = -1; y < 2; y++) frame.captured_row_levels(y, 0, 0, 1023, 1023);
       frame.build();
       void'(schedule_frame(frame));
       wait_idle();
 
       // Coefficients at both ends with the largest gain. Strong edges sit on
-      // the tap seams, in the apron columns and rows.
+      // the tap seams, in the apron columns and rows of both streams.
       foreach (coefficient_t[g]) begin
         coefficient_t[g] = (g % 2) ? -2048 : 2047;
         coefficient_r[g] = (g % 3) ? 2047 : -2048;
@@ -750,6 +807,7 @@ package ddc_bench_pkg;
           if (x < 0 || x >= CAPTURED_WIDTH || y < 0 || y >= 2 || x == 0 || x == CAPTURED_WIDTH - 1)
             frame.set_coverage(y, x, ((x + y) % 2) ? 1023 : 0);
       frame.captured_random();
+      seam_extremes(frame);
       frame.build();
       void'(schedule_frame(frame));
       wait_idle();
@@ -789,113 +847,271 @@ package ddc_bench_pkg;
       void'(schedule_frame(random_frame(1)));
       wait_idle();
 
-      // non-zero fractions in row 0 and column 0
+      // Fractions at the ends of their range in row 0 and column 0, whose
+      // neighbours are the apron pixels, at both ends of the level range.
       set_register(ADDRESS_FOCUS, 1);
       set_gain_offset(1024, 1024, 0, 1023);
-      set_tracker(fractions(31, 31, 17, 1), 0, 0);
+      set_tracker(fractions(31, 31, 17, 1), 0, 0, 0);
       set_thresholds(close_to_limits);
       frame = new(2);
       frame.coverage_extremes();
       frame.captured_random();
+      seam_extremes(frame);
       frame.build();
       void'(schedule_frame(frame));
       wait_idle();
-      set_tracker(fractions(1, 30, 31, 0), 0, 0);
-      frame = random_frame(2);
+      set_tracker(fractions(1, 30, 31, 0), 0, 0, 0);
+      frame = new(2);
+      frame.coverage_random();
+      frame.captured_random();
+      seam_extremes(frame);
+      frame.build();
       void'(schedule_frame(frame));
       wait_idle();
 
-      // Pauses in the upper apron move no window, so nothing is reported.
+      // Markers and data without valid are noise and change nothing.
       idle_noise = 1'b1;
-      frame = mask_frame(1);
-      frame.pause_coverage(0, 1);
-      frame.pause_coverage(2, 250);
-      frame.pause_coverage(5, 517);
-      frame.pause_coverage(5, 100);
-      void'(schedule_frame(frame));
+      set_tracker(fractions(0, 31, 31, 0), 0, 0, 0);
+      void'(schedule_frame(mask_frame(1)));
       wait_idle();
       check_register(ADDRESS_STATUS);
       $display("run %s: %0d defects, %0d contexts seen", test_name, model.defects, count_contexts());
     endtask
 
+    // captured apron and the pixels next to it at 0 and 1023, alternating
+    function void seam_extremes(ddc_frame frame);
+      for (int x = -1; x < CAPTURED_WIDTH; x++)
+        for (int y = -1; y < 1; y++)
+          frame.set_captured(y, x, ((x + y) % 2) ? 1023 : 0, ((x + y) % 2) ? 0 : 1023);
+      for (int y = -1; y < frame.rows; y++)
+        for (int x = -1; x < 1; x++)
+          frame.set_captured(y, x, ((x + y) % 2) ? 0 : 1023, ((x + y) % 2) ? 1023 : 0);
+    endfunction
+
+    // RUN: SEAM
+    // A mask edge in the captured apron, with the fractions at 16 and no
+    // displacement, must give the same words at column 0 (or row 0) as the
+    // same edge in the middle of the tap. The scenes repeat every 256 columns
+    // and every 8 rows, so each pixel is compared with its copy.
+    task run_seam();
+      int       threshold[7] = '{300, 900, 1500, 2500, 3500, 5000, 7000};
+      ddc_scene scene;
+
+      write_table_row(TABLE_KERNEL, 0, contrast_kernel());
+      load_boundary_rows(0, 63);
+      set_gain_offset(1024, 1024, 1023, 0);
+      set_thresholds(threshold);
+      set_tracker(FRACTION_RESET, 0, 0, 0);
+
+      // a vertical edge in captured column -1, 0.75 pixel left of column 0
+      scene = new();
+      scene.weight_across = 1.0;
+      scene.across = '{PROFILE_STRIPES, 256 * SUBPIXEL, -48, 128 * SUBPIXEL};
+      seam_frame(scene, 2, 0, 256);
+
+      // a horizontal edge in captured row -1
+      scene = new();
+      scene.weight_across = 0.0;
+      scene.down = '{PROFILE_STRIPES, 8 * SUBPIXEL, -38, 4 * SUBPIXEL};
+      seam_frame(scene, 9, 8, 0);
+
+      // both, the vertical edge now inside column 0
+      scene = new();
+      scene.across = '{PROFILE_STRIPES, 256 * SUBPIXEL, -13, 96 * SUBPIXEL};
+      scene.down = '{PROFILE_STRIPES, 8 * SUBPIXEL, -81, 3 * SUBPIXEL};
+      seam_frame(scene, 9, 8, 256);
+    endtask
+
+    // Every word but its markers must equal the word rows_apart rows and
+    // columns_apart columns further on.
+    task seam_frame(ddc_scene scene, int rows, int rows_apart, int columns_apart);
+      int compared, here, there, seam_residuals;
+
+      recorded_word.delete();
+      recording = 1'b1;
+      void'(schedule_frame(scene_frame(rows, scene)));
+      wait_idle();
+      recording = 1'b0;
+      if (recorded_word.size() != rows * CAPTURED_WIDTH)
+        report_error($sformatf("run %s: %0d of the %0d results of the frame were valid", test_name,
+                               recorded_word.size(), rows * CAPTURED_WIDTH));
+      compared = 0;
+      seam_residuals = 0;
+      for (int r = 0; r + rows_apart < rows; r++)
+        for (int c = 0; c + columns_apart < CAPTURED_WIDTH; c++) begin
+          here  = r * 1024 + c;
+          there = (r + rows_apart) * 1024 + c + columns_apart;
+          if (!recorded_word.exists(here) || !recorded_word.exists(there)) continue;
+          compared++;
+          if (recorded_word[here][68:0] !== recorded_word[there][68:0]) begin
+            report_error($sformatf({"run %s: pixel (%0d, %0d) and its copy (%0d, %0d) differ:%s",
+                                    "\n  (%0d, %0d) %s\n  (%0d, %0d) %s"}, test_name, r, c,
+                                   r + rows_apart, c + columns_apart,
+                                   differing_fields(recorded_word[here], recorded_word[there]), r, c,
+                                   describe_word(recorded_word[here]), r + rows_apart, c + columns_apart,
+                                   describe_word(recorded_word[there])));
+            if (error_count >= max_errors) finish_bench();
+          end
+          if ((r == 0 || c == 0) && recorded_word[here][61:40] != '0) seam_residuals++;
+        end
+      if (compared == 0) report_error($sformatf("run %s: no pair of words to compare", test_name));
+      if (seam_residuals == 0)
+        report_error($sformatf("run %s: the edge left no residual in row 0 or column 0", test_name));
+      $display("run %s: %0d pairs compared, %0d residuals at the seam", test_name, compared, seam_residuals);
+    endtask
+
     // RUN: TRACKER
-    // Coverage ramps make GX positive and GY negative everywhere. Bright
-    // transmitted and dark reflected rows drive FX_T and FY_R up and the other
-    // two down, and the rows after them reverse that.
+    // Closed loop first: both captured images are taken from the mask that
+    // gives the coverage, each displaced by its own amount, transmitted with
+    // negative and reflected with positive contrast, and each channel's step
+    // has the sign of its contrast. The mask is a grating across the tap and
+    // a slow ramp down the swath, linear almost everywhere, so that each line
+    // sum points to the displacement.
     task run_tracker();
+      int moves;
+      int residuals[CAPTURED_WIDTH];
+      int rows_read[6];
       ddc_frame frame;
       longint   start;
-      int       rows = 12;
-      int       read_rows[6] = '{0, 2, 4, 6, 9, 11};
-      int       moves;
-      int       residuals[CAPTURED_WIDTH];
 
-      write_table_row(TABLE_KERNEL, 0, smooth_kernel(1));
+      write_table_row(TABLE_KERNEL, 0, contrast_kernel());
+      write_table_row(TABLE_KERNEL, 1, smooth_kernel(1));
       load_boundary_rows(56, 63);
+      set_register(ADDRESS_FOCUS, 0);
+      set_gain_offset(1024, 1024, 1023, 0);
+      closed_loop('{5, -6, -7, 9}, -2, 1, 0, 32);
+      closed_loop('{-9, 4, 6, -10}, -1, 2, 30_000, 24);
+
+      // Clipping at 0 and 31. Coverage ramps make GX positive and GY negative
+      // everywhere. Bright transmitted and dark reflected rows drive FX_T and
+      // FY_R up and the other two down, and the rows after them reverse that.
+      // Each fraction reaches both ends, first with steps of 7 (T) and -8
+      // (R), then with the signs swapped.
+      set_register(ADDRESS_FOCUS, 1);
       set_gain_offset(1024, 1024, 0, 0);
-      set_tracker(fractions(3, 28, 28, 3), 7, 1_000_000);
+      clip_frame(fractions(20, 10, 20, 10), 7, -8);
+      clip_frame(fractions(12, 19, 12, 19), -8, 7);
+      for (int negative = 0; negative < 2; negative++)
+        for (int high = 0; high < 2; high++)
+          if (model.clips[negative][high] == 0)
+            report_error($sformatf("bench: no fraction clipped at %0d with a %s step", high ? 31 : 0,
+                                   negative ? "negative" : "positive"));
 
-      frame = new(rows);
-      frame.coverage_ramp(200, 1, -8);
-      for (int y = 0; y < rows; y++)
-        if (y < 6) frame.captured_row_levels(y, 950, 1023, 0, 60);
-        else frame.captured_row_levels(y, 0, 60, 950, 1023);
-      frame.build();
-      start = schedule_frame(frame);
-      read_fractions_during(start, read_rows);
-      wait_idle();
-      check_register(ADDRESS_FRACTION);
-
-      // Sums under a high threshold leave the fractions alone, and a smaller
-      // step moves them from the configured start again. Held fractions of
-      // 16 and more would hide a stuck bit 4, so most start below it.
-      set_tracker(fractions(13, 9, 20, 6), 1, 64'h7FFF_FFFF);
-      frame = new(3);
-      frame.coverage_ramp(300, 1, 4);
-      frame.captured_random();
-      frame.build();
-      start = schedule_frame(frame);
-      read_fractions_during(start, '{0, 1, 2, 2, 2, 2});
-      wait_idle();
-      check_register(ADDRESS_FRACTION);
-
-      set_tracker(fractions(16, 16, 16, 16), 1, 0);
-      frame = new(4);
-      frame.coverage_mask(20);
-      frame.captured_from_coverage(20, 1, 0);
-      frame.build();
-      start = schedule_frame(frame);
-      read_fractions_during(start, '{0, 1, 2, 3, 3, 3});
-      wait_idle();
-      check_register(ADDRESS_FRACTION);
-
-      // Line sums just inside the threshold. A zero gain makes each reference
-      // its offset and zero fractions make each aligned pixel its captured one,
+      // Line sums at the threshold. A zero gain makes each reference its
+      // offset and zero fractions make each aligned pixel its captured one,
       // so the residuals are set exactly: 1 to 31 adding up to 8192 on even
       // rows and the negatives on odd rows, mirrored in the reflected channel.
       // Coverage lines rise by 27 every two lines, so GY is 108 everywhere and
-      // every line sum is 884,736 in size, 65,536 short of the threshold.
-      moves = model.tracker_moves;
+      // every line sum of a Y fraction is 884,736 in size, and GX is 0.
       set_gain_offset(0, 0, 500, 300);
-      set_tracker(fractions(0, 0, 0, 0), 5, 950_272);
+      moves = model.tracker_moves;
+      exact_sum_frame(5, -3, 884_736);
+      if (model.tracker_moves != moves)
+        report_error("bench: sums equal to the threshold moved the tracker");
+      moves = model.tracker_moves;
+      exact_sum_frame(5, -3, 884_735);
+      if (model.tracker_moves == moves)
+        report_error("bench: sums just over the threshold left the tracker alone");
+
+      // A step of 0 turns one channel's tracker off.
+      exact_sum_frame(0, -3, 884_735);
+      foreach (model.line_fractions[i])
+        if (model.line_fractions[i][12:0] !== '0)
+          report_error("bench: the transmitted fractions moved with a step of 0");
+      $display("run %s: %0d tracker moves, clips %0d %0d %0d %0d", test_name, model.tracker_moves,
+               model.clips[0][0], model.clips[0][1], model.clips[1][0], model.clips[1][1]);
+    endtask
+
+    // displacement: dx_t, dy_t, dx_r, dy_r in 1/32 pixel
+    task closed_loop(int displacement[4], int step_t, int step_r, longint threshold, int period);
+      int          rows = 20;
+      int          target[4], step[4], settle[4], field, last_settle;
+      ddc_scene    scene;
+      ddc_frame    frame;
+      longint      start;
+      logic [31:0] data;
+
+      scene = new();
+      scene.across = '{PROFILE_TRIANGLE, period * SUBPIXEL, $urandom_range(period * SUBPIXEL - 1), 1};
+      scene.down   = '{PROFILE_RAMP, 1, -5 * SUBPIXEL, (rows + 8) * SUBPIXEL};
+      frame = scene_frame(rows, scene, displacement[0], displacement[1], displacement[2], displacement[3]);
+      set_tracker(FRACTION_RESET, step_t, step_r, threshold);
+
+      // The lines after which each fraction must stay within one step of its
+      // target, allowing one line more than the straight path.
+      last_settle = 0;
+      for (int f = 0; f < 4; f++) begin
+        target[f] = 16 + displacement[f];
+        step[f]   = (f < 2) ? step_t : step_r;
+        step[f]   = step[f] < 0 ? -step[f] : step[f];
+        settle[f] = ((target[f] > 16 ? target[f] - 16 : 16 - target[f]) + step[f] - 1) / step[f] + 2;
+        if (settle[f] > last_settle) last_settle = settle[f];
+      end
+
+      start = schedule_frame(frame);
+      for (int row = last_settle; row < rows; row += 3) begin
+        wait_cycle(start + frame.captured_offset(row, 40));
+        read_register(ADDRESS_FRACTION, data);
+        for (int f = 0; f < 4; f++) begin
+          field = int'(data[8 * f +: 5]);
+          if (field > target[f] + step[f] || field < target[f] - step[f])
+            report_error($sformatf("run %s: FRACTION field %0d read %0d in row %0d, target %0d step %0d",
+                                   test_name, f, field, row, target[f], step[f]));
+        end
+      end
+      wait_idle();
+
+      // the model's fractions after each line, row -1 first
+      if (model.line_fractions.size() != rows + 1)
+        report_error($sformatf("bench: %0d tracker updates in a frame of %0d rows",
+                               model.line_fractions.size(), rows));
+      foreach (model.line_fractions[i])
+        for (int f = 0; f < 4; f++) begin
+          field = int'(model.line_fractions[i][8 * f +: 5]);
+          if (i >= settle[f] && (field > target[f] + step[f] || field < target[f] - step[f]))
+            report_error($sformatf("run %s: fraction %0d is %0d after row %0d, target %0d step %0d",
+                                   test_name, f, field, i - 1, target[f], step[f]));
+        end
+      $display("run %s: targets %0d %0d %0d %0d, fractions at the end %h", test_name, target[0], target[1],
+               target[2], target[3], model.fraction_word());
+    endtask
+
+    task clip_frame(logic [31:0] fraction_init, int step_t, int step_r);
+      ddc_frame frame;
+      longint   start;
+      frame = new(9);
+      frame.coverage_ramp(200, 1, -8);
+      for (int y = -1; y < 9; y++)
+        if (y < 3) frame.captured_row_levels(y, 950, 1023, 0, 60);
+        else frame.captured_row_levels(y, 0, 60, 950, 1023);
+      frame.build();
+      set_tracker(fraction_init, step_t, step_r, 500_000);
+      start = schedule_frame(frame);
+      read_fractions_during(start, '{1, 2, 3, 5, 7, 8});
+      wait_idle();
+      check_register(ADDRESS_FRACTION);
+    endtask
+
+    task exact_sum_frame(int step_t, int step_r, longint threshold);
+      ddc_frame frame;
+      longint   start;
+      int       residuals[CAPTURED_WIDTH];
       frame = new(4);
       for (int y = -3; y < 7; y++)
         for (int x = -3; x < CAPTURED_WIDTH + 3; x++)
           frame.set_coverage(y, x, 200 + 13 * y + (y + 4) / 2);
+      frame.captured_random();
       for (int y = 0; y < 4; y++) begin
         residual_row(residuals, (y % 2) ? -8192 : 8192);
         for (int x = 0; x < CAPTURED_WIDTH; x++)
           frame.set_captured(y, x, 500 + residuals[x], 300 - residuals[x]);
       end
       frame.build();
+      set_tracker(fractions(0, 0, 0, 0), step_t, step_r, threshold);
       start = schedule_frame(frame);
       read_fractions_during(start, '{0, 1, 2, 3, 3, 3});
       wait_idle();
       check_register(ADDRESS_FRACTION);
-      if (model.tracker_moves != moves)
-        report_error("bench: sums inside the threshold moved the tracker");
-      $display("run %s: %0d tracker moves", test_name, model.tracker_moves);
-      if (model.tracker_moves < 20) report_error("bench: the tracker hardly moved");
     endtask
 
     // one sign, 1 to 31 in size, adding up to total
@@ -937,7 +1153,7 @@ package ddc_bench_pkg;
       idle_noise = 1'b1;
       write_table_row(TABLE_KERNEL, 0, smooth_kernel());
       load_boundary_rows(56, 63);
-      set_tracker(fractions(7, 3, 12, 25), 0, 0);
+      set_tracker(fractions(7, 3, 12, 25), 0, 0, 0);
       set_gain_offset(1024, 1024, 4, 1023);
 
       // a pause in the captured stream inside the paired area
@@ -954,9 +1170,9 @@ package ddc_bench_pkg;
       wait_idle();
       check_register(ADDRESS_STATUS);
 
-      // a pause in the coverage stream inside the paired area
+      // an extra captured pixel in the blanking after row 0
       frame = mask_frame(2);
-      frame.pause_coverage(7, 300);
+      frame.extra_captured(0);
       void'(schedule_frame(frame));
       // a captured frame one line late, while still blocked
       frame = mask_frame(1);
@@ -975,6 +1191,22 @@ package ddc_bench_pkg;
       wait_idle();
       check_register(ADDRESS_STATUS);
 
+      // a captured frame one line early, its cap_sof with coverage line 4
+      write_register(ADDRESS_STATUS, 32'h0000_0001);
+      frame = mask_frame(2);
+      frame.block = frame.block[LINE_PERIOD : $];
+      frame.remove_coverage();
+      begin
+        ddc_frame coverage_only;
+        longint   start;
+        coverage_only = mask_frame(2);
+        coverage_only.remove_captured();
+        start = schedule_frame(coverage_only);
+        void'(schedule_frame(frame, start));
+      end
+      wait_idle();
+      check_register(ADDRESS_STATUS);
+
       // cap_sof with no coverage frame
       write_register(ADDRESS_STATUS, 32'h0000_0001);
       void'(schedule_frame(mask_frame(1)));
@@ -986,7 +1218,7 @@ package ddc_bench_pkg;
       frame = mask_frame(2);
       void'(schedule_frame(frame));
       frame = mask_frame(2);
-      frame.block[frame.captured_offset(1, 0)].cap_sol = 1'b0;
+      frame.block[frame.captured_offset(1, -1)].cap_sol = 1'b0;
       void'(schedule_frame(frame));
       // the correctly paired frame that unblocks; PAIR_ERROR stays until cleared
       void'(schedule_frame(mask_frame(1)));
@@ -995,6 +1227,151 @@ package ddc_bench_pkg;
       write_register(ADDRESS_STATUS, 32'h0000_0001);
       check_register(ADDRESS_STATUS);
       $display("run %s: %0d pairing errors, %0d results", test_name, model.pair_errors, model.results);
+    endtask
+
+    // RUN: LINES
+    // Coverage line errors. Each frame spoiled in its first six lines must give
+    // no valid result, set LINE_ERROR and leave the results blocked until the
+    // next correct frame. Markers without valid are noise throughout.
+    task run_lines();
+      int       lost_column[7] = '{1, 517, 200, 0, 400, 300, 2};
+      int       lost_line[7]   = '{0, 1, 2, 3, 4, 5, 5};
+      ddc_frame frame;
+      longint   start;
+      int       results_before;
+
+      idle_noise = 1'b1;
+      write_table_row(TABLE_KERNEL, 0, smooth_kernel());
+      load_boundary_rows(56, 63);
+      set_gain_offset(1024, 1024, 4, 1023);
+      set_tracker(fractions(9, 20, 14, 17), 1, -1, 200_000);
+
+      void'(schedule_frame(mask_frame(1)));
+      wait_idle();
+      check_register(ADDRESS_STATUS);
+
+      // a lost pixel in each of the lines 0 to 5
+      foreach (lost_line[i]) begin
+        frame = mask_frame(1);
+        frame.lose_coverage(lost_line[i], lost_column[i]);
+        spoiled_frame(frame, $sformatf("a pixel lost in line %0d, column %0d", lost_line[i],
+                                       lost_column[i] - 3));
+        if (i == 2 || i == 5) clean_frame(2);
+      end
+
+      // a line of 519 pixels
+      frame = mask_frame(1);
+      frame.extend_coverage_line(2);
+      spoiled_frame(frame, "a line of 519 pixels");
+
+      // a line of 400 pixels ended by the cov_sol of the next
+      frame = mask_frame(1);
+      frame.shorten_coverage_line(4, 400);
+      spoiled_frame(frame, "a short line");
+      clean_frame(1);
+
+      // cov_eof on pixel 250 of line 3, with the rest of the frame outside it
+      frame = mask_frame(1);
+      frame.move_coverage_eof(3, 250);
+      spoiled_frame(frame, "cov_eof on a wrong pixel");
+      clean_frame(1);
+
+      // A later line error blocks the rest of its frame from its captured
+      // pixel on: a pixel lost in line 8, column 97, pairs with captured
+      // pixel (2, 94).
+      frame = mask_frame(4);
+      frame.lose_coverage(8, 100);
+      results_before = model.results;
+      void'(schedule_frame(frame));
+      wait_idle();
+      if (model.results - results_before != 2 * CAPTURED_WIDTH + 94)
+        report_error($sformatf("run %s: %0d valid results before a line error in row 2, expected %0d",
+                               test_name, model.results - results_before, 2 * CAPTURED_WIDTH + 94));
+      check_register(ADDRESS_STATUS);
+      write_register(ADDRESS_STATUS, 32'h0000_0005);
+      check_register(ADDRESS_STATUS);
+      clean_frame(1);
+
+      // Coverage pixels outside a frame are ignored: a lone pixel, one with
+      // each marker but cov_sof, and a run as long as a line.
+      begin
+        pixel_inputs_t pins;
+        frame = new(1);
+        frame.block.delete();
+        for (int p = 0; p < 1800; p++) begin
+          pins = '0;
+          pins.cov_valid = p inside {10, 100, 200, 300} || (p >= 400 && p < 1000);
+          pins.cov_sol   = p == 100;
+          pins.cov_eof   = p == 200 || p == 999;
+          pins.cov_pixel = 10'($urandom());
+          if (!pins.cov_valid) pins = '0;
+          frame.block.push_back(pins);
+        end
+        start = schedule_frame(frame);
+        wait_cycle(start + 700);
+        check_register(ADDRESS_STATUS);
+        clean_frame(1);
+      end
+
+      // A line error in every cycle of a status write: the bit stays set. The
+      // first line stops after ten pixels and cov_eof comes much later.
+      begin
+        pixel_inputs_t pins;
+        frame = new(1);
+        frame.block.delete();
+        for (int p = 0; p < 4000; p++) begin
+          pins = '0;
+          pins.cov_valid = p < 10 || p == 3000;
+          pins.cov_sof   = p == 0;
+          pins.cov_sol   = p == 0;
+          pins.cov_eof   = p == 3000;
+          pins.cov_pixel = 10'($urandom());
+          frame.block.push_back(pins);
+        end
+        start = schedule_frame(frame);
+        wait_cycle(start + 500);
+        write_register(ADDRESS_STATUS, 32'h0000_0004);
+        check_register(ADDRESS_STATUS);
+        wait_idle();
+        write_register(ADDRESS_STATUS, 32'h0000_0004);
+        check_register(ADDRESS_STATUS);
+        clean_frame(1);
+      end
+      $display("run %s: %0d line errors, %0d pairing errors, %0d results", test_name, model.line_errors,
+               model.pair_errors, model.results);
+    endtask
+
+    // A frame with a line error in its first six lines: no valid result,
+    // LINE_ERROR set and BLOCKED up. Both sticky bits are then cleared, and
+    // the results stay blocked.
+    task spoiled_frame(ddc_frame frame, string what);
+      int     results_before, errors_before;
+      longint seen_before;
+      results_before = model.results;
+      errors_before  = model.line_errors;
+      seen_before    = results_seen;
+      void'(schedule_frame(frame));
+      wait_idle();
+      if (model.line_errors == errors_before)
+        report_error($sformatf("bench: %s gave no line error in the bench model", what));
+      if (model.results != results_before || results_seen != seen_before)
+        report_error($sformatf("run %s: %s, yet %0d results were expected and %0d seen", test_name, what,
+                               model.results - results_before, results_seen - seen_before));
+      check_register(ADDRESS_STATUS);
+      write_register(ADDRESS_STATUS, 32'h0000_0005);
+      check_register(ADDRESS_STATUS);
+    endtask
+
+    // a correct frame, whose results must all be valid
+    task clean_frame(int rows);
+      int results_before;
+      results_before = model.results;
+      void'(schedule_frame(mask_frame(rows)));
+      wait_idle();
+      if (model.results - results_before != rows * CAPTURED_WIDTH)
+        report_error($sformatf("run %s: a correct frame gave %0d results", test_name,
+                               model.results - results_before));
+      check_register(ADDRESS_STATUS);
     endtask
 
     // RUN: RESET_COMPUTE
@@ -1007,7 +1384,7 @@ package ddc_bench_pkg;
       write_table_row(TABLE_KERNEL, 0, smooth_kernel());
       load_boundary_rows(56, 63);
       set_gain_offset(900, 1100, 20, 1000);
-      set_tracker(fractions(4, 9, 2, 30), 3, 500_000);
+      set_tracker(fractions(4, 9, 2, 30), 3, -3, 500_000);
 
       // rst_n in the middle of captured row 1, and an access in the first
       // cycle after it ends. The release is placed just after a falling edge
@@ -1042,15 +1419,23 @@ package ddc_bench_pkg;
       wait_idle();
       check_register(ADDRESS_STATUS);
 
-      // a cov_sof sampled by the third edge after rst_n rises starts a frame
-      frame = mask_frame(2);
+      // A cov_sof sampled by the third edge after rst_n rises is dropped, and
+      // one sampled by the fourth starts a frame.
+      frame = mask_frame(1);
       start = schedule_frame(frame, cycle + 300);
       schedule_compute_reset(start - 7, start - 2);
       wait_idle();
       check_register(ADDRESS_STATUS);
+      write_register(ADDRESS_STATUS, 32'h0000_0001);
+      frame = mask_frame(2);
+      start = schedule_frame(frame, cycle + 300);
+      schedule_compute_reset(start - 7, start - 3);
+      wait_idle();
+      check_register(ADDRESS_STATUS);
 
-      // a reset of a single cycle between back-to-back frames
-      set_tracker(fractions(9, 9, 9, 9), 2, 100_000);
+      // A reset of a single cycle between back-to-back frames. The pixel
+      // sampled by the first edge after rst_n falls is still taken.
+      set_tracker(fractions(9, 9, 9, 9), 2, -2, 100_000);
       frame = mask_frame(1);
       start = schedule_frame(frame);
       void'(schedule_frame(mask_frame(1)));
@@ -1067,9 +1452,9 @@ package ddc_bench_pkg;
       // the FRACTION_INIT load. The frame must still start from FRACTION_INIT.
       schedule_compute_reset(cycle + 4, cycle + 12);
       wait_cycle(cycle + 20);
-      set_tracker(fractions(21, 6, 13, 27), 0, 0);
+      set_tracker(fractions(21, 6, 13, 27), 0, 0, 0);
       frame = mask_frame(2);
-      last_stray = frame.captured_offset(0, 0) - 6;
+      last_stray = frame.captured_offset(-1, -1) - 6;
       for (int p = last_stray - 1022; p <= last_stray; p++) begin
         frame.block[p].cap_valid       = 1'b1;
         frame.block[p].cap_transmitted = 10'($urandom());
@@ -1079,6 +1464,74 @@ package ddc_bench_pkg;
       wait_idle();
       check_register(ADDRESS_STATUS);
       check_register(ADDRESS_FRACTION);
+
+      interrupt_table_writes();
+    endtask
+
+    // A TABLE write cut by rst_n at each cycle of a window that spans the
+    // crossing into the compute domain and the SRAM write. The front end holds
+    // the request, so the access is performed again after the reset. Every
+    // other row of both tables must keep its content, and the addressed row
+    // holds its old or its new content. Each cut addresses a row of its own.
+    task interrupt_table_writes();
+      logic [255:0] content, old_content, staged;
+      logic [255:0] old_row[int];
+      bit           boundary, performed;
+      int           row, key, cut_rows;
+      logic [31:0]  data;
+      longint       request_cycle, acknowledge_cycle;
+      bit           abandoned;
+
+      content = registers.staging();
+      if ($isunknown(content)) content = {8{32'h3C5A_96E1}};
+      for (int t = 0; t < 2; t++)
+        for (row = 0; row < 64; row++) begin
+          content[32 * (row % 8) +: 32] = $urandom();
+          write_table_row(1'(t), row, content);
+        end
+
+      for (int offset = 1; offset <= INTERRUPT_CYCLES; offset++) begin
+        boundary = 1'(offset % 2);
+        row = 16 + offset;
+        old_content = boundary ? registers.boundary_table[row] : registers.kernel_bank[row];
+        content = registers.staging();
+        for (int i = 0; i < 8; i++)
+          if (i == offset % 8 || content[32 * i +: 32] === old_content[32 * i +: 32])
+            content[32 * i +: 32] = ~old_content[32 * i +: 32];
+        load_staging(content);
+        fork
+          table_access(boundary, row, 1'b1, performed);
+          begin
+            @(negedge vif.reg_clk);
+            schedule_compute_reset(cycle + offset, cycle + offset + 4);
+          end
+        join
+        old_row[boundary * 64 + row] = old_content;
+      end
+      wait_cycle(cycle + 20);
+
+      cut_rows = 0;
+      for (int t = 0; t < 2; t++)
+        for (row = 0; row < 64; row++) begin
+          table_access(1'(t), row, 1'b0, performed);
+          for (int i = 0; i < 8; i++) begin
+            register_access(1'b0, ADDRESS_STAGE_0 + 16'(i), '0, data, request_cycle, acknowledge_cycle, 1'b0,
+                            1'b0, abandoned);
+            staged[32 * i +: 32] = data;
+          end
+          key = t * 64 + row;
+          if (old_row.exists(key) && staged === old_row[key] && staged !== registers.staging()) begin
+            if (t) registers.boundary_table[row] = staged;
+            else registers.kernel_bank[row] = staged;
+            registers.set_staging(staged);
+            cut_rows++;
+          end else if (staged !== registers.staging())
+            report_error($sformatf("run %s: %s row %0d reads %h after the cut writes, expected %h%s", test_name,
+                                   t ? "boundary" : "kernel", row, staged, registers.staging(),
+                                   old_row.exists(key) ? $sformatf(" or %h", old_row[key]) : ""));
+        end
+      $display("run %s: %0d cut table writes, %0d of them left the old row", test_name, INTERRUPT_CYCLES,
+               cut_rows);
     endtask
 
     // RUN: RESET_REGISTER
@@ -1091,7 +1544,7 @@ package ddc_bench_pkg;
       write_table_row(TABLE_KERNEL, 0, smooth_kernel());
       load_boundary_rows(56, 63);
       set_gain_offset(1000, 1050, -3, 1015);
-      set_tracker(fractions(12, 3, 25, 16), 1, 300_000);
+      set_tracker(fractions(12, 3, 25, 16), 1, -1, 300_000);
       for (int i = 0; i < 8; i++) set_register(ADDRESS_STAGE_0 + 16'(i), $urandom());
 
       frame = mask_frame(3);
@@ -1115,9 +1568,12 @@ package ddc_bench_pkg;
       if (!reset_during_access) report_error("bench: reg_rst_n missed the write in flight");
       check_register(ADDRESS_STAGE_0 + 2);
 
-      // a read in the first cycle after reg_rst_n ends
-      register_reset(3);
-      #(1.0) read_register(ADDRESS_GAIN, data, 1'b1);
+      // A read in the first cycle after reg_rst_n ends is taken from the
+      // fourth reg_clk edge, three periods later than a read taken at once.
+      // The clocks drift by about 1 ps a period, so a read just before and
+      // one just after give the reference.
+      first_cycle_read(3);
+      first_cycle_read(1);
 
       // reg_rst_n on its own during traffic
       wait_cycle(start + frame.captured_offset(2, 0));
@@ -1154,6 +1610,23 @@ package ddc_bench_pkg;
       wait_idle();
       check_register(ADDRESS_STATUS);
       check_register(ADDRESS_FRACTION);
+    endtask
+
+    task first_cycle_read(int reset_cycles);
+      logic [31:0] data;
+      int          periods_before, periods_after_reset;
+      read_register(ADDRESS_GAIN, data);
+      periods_before = last_access_periods;
+      register_reset(reset_cycles);
+      #(1.0) read_register(ADDRESS_OFFSET, data, 1'b1);
+      periods_after_reset = last_access_periods;
+      read_register(ADDRESS_GAIN, data);
+      if (periods_after_reset != periods_before + 3 && periods_after_reset != last_access_periods + 3)
+        report_error($sformatf("run %s: a read in the first cycle after reg_rst_n took %0d reg_clk periods, against %0d and %0d",
+                               test_name, periods_after_reset, periods_before, last_access_periods));
+      if (verbose)
+        $display("run %s: reads took %0d, %0d and %0d reg_clk periods", test_name, periods_before,
+                 periods_after_reset, last_access_periods);
     endtask
 
     // RUN: COLLISIONS
@@ -1279,6 +1752,8 @@ package ddc_bench_pkg;
       replay_case("basic");
       replay_case("edges");
       replay_case("pairing");
+      replay_case("scene");
+      replay_case("lines");
     endtask
 
     function bit read_hex(string path, output logic [255:0] words[$]);
@@ -1420,7 +1895,11 @@ package ddc_bench_pkg;
       expect_value("half-plane extremes", is_defect({224'd0, half_plane(-128, 127, 32767)}, 1023, -1023), 1);
       expect_value("tracker up", tracked_fraction(29, 11, 7, 10), 31);
       expect_value("tracker hold", tracked_fraction(29, -10, 7, 10), 29);
+      expect_value("tracker hold high", tracked_fraction(29, 10, 7, 10), 29);
       expect_value("tracker down", tracked_fraction(5, -11, 7, 10), 0);
+      expect_value("tracker negative step up", tracked_fraction(3, 11, -8, 10), 0);
+      expect_value("tracker negative step down", tracked_fraction(30, -11, -8, 10), 31);
+      expect_value("tracker negative step", tracked_fraction(16, -11, -3, 10), 19);
       if (result_word(1, 0, 1, 1, 63, -1023, 1023, 1023, 0, 5, 1023)
           !== {1'b1, 1'b0, 1'b1, 1'b1, 6'd63, 11'h401, 11'h3FF, 10'h3FF, 10'd0, 10'd5, 10'h3FF})
         report_error("bench: result word packing");
@@ -1461,6 +1940,8 @@ package ddc_bench_pkg;
         "tracker":        run_tracker();
         "protocol":       run_protocol();
         "collisions":     run_collisions();
+        "seam":           run_seam();
+        "lines":          run_lines();
         "reset_compute":  run_reset_compute();
         "reset_register": run_reset_register();
         "model_case":     run_model_case();

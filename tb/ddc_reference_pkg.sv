@@ -4,10 +4,12 @@ package ddc_reference_pkg;
   timeprecision 1ps;
 
   // STREAM GEOMETRY
-  localparam int CAPTURED_WIDTH   = 512;
-  localparam int COVERAGE_WIDTH   = 518;
+  localparam int CAPTURED_WIDTH   = 512;  // result columns 0 to 511
+  localparam int CAPTURED_LINE    = 513;  // captured columns -1 to 511
+  localparam int COVERAGE_WIDTH   = 518;  // coverage columns -3 to 514
   localparam int LINE_PERIOD      = 528;
-  localparam int APRON_LINES      = 6;
+  localparam int APRON_LINES      = 6;    // coverage lines ahead of captured row 0
+  localparam int PAIRED_FROM      = 5;    // first paired coverage line and pixel
   localparam int SKEW             = 3;
   localparam int LATENCY_CAPTURED = 7;
   localparam int LATENCY_COVERAGE = 10;
@@ -133,9 +135,14 @@ package ddc_reference_pkg;
   endfunction
 
   // TRACKER
+  function automatic int clip_fraction(int value);
+    return value < 0 ? 0 : (value > 31 ? 31 : value);
+  endfunction
+
+  // step is signed, -8 to 7
   function automatic int tracked_fraction(int fraction, longint sum, int step, longint threshold);
-    if (sum > threshold) return (fraction + step > 31) ? 31 : fraction + step;
-    if (sum < -threshold) return (fraction - step < 0) ? 0 : fraction - step;
+    if (sum > threshold) return clip_fraction(fraction + step);
+    if (sum < -threshold) return clip_fraction(fraction - step);
     return fraction;
   endfunction
 

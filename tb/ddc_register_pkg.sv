@@ -20,11 +20,13 @@ package ddc_register_pkg;
   localparam logic [15:0] ADDRESS_STAGE_0          = 16'h0010;
   localparam logic [15:0] ADDRESS_TABLE            = 16'h0018;
 
-  localparam logic [31:0] ID_VALUE    = 32'h0DDC_0001;
-  localparam logic [31:0] GAIN_RESET  = 32'h0400_0400;
+  localparam logic [31:0] ID_VALUE       = 32'h0DDC_0002;
+  localparam logic [31:0] GAIN_RESET     = 32'h0400_0400;
+  localparam logic [31:0] FRACTION_RESET = 32'h1010_1010;
 
   localparam int STATUS_PAIR_ERROR    = 0;
   localparam int STATUS_TABLE_REFUSED = 1;
+  localparam int STATUS_LINE_ERROR    = 2;
   localparam int STATUS_FRAME_OPEN    = 8;
   localparam int STATUS_BLOCKED       = 9;
 
@@ -42,7 +44,7 @@ package ddc_register_pkg;
       ADDRESS_GAIN:             return 32'h0FFF_0FFF;
       ADDRESS_OFFSET:           return 32'h07FF_07FF;
       ADDRESS_FRACTION_INIT:    return 32'h1F1F_1F1F;
-      ADDRESS_TRACK_STEP:       return 32'h0000_0007;
+      ADDRESS_TRACK_STEP:       return 32'h0000_0F0F;
       ADDRESS_TRACK_THRESHOLD:  return 32'h7FFF_FFFF;
       ADDRESS_MAG_THRESHOLD_01,
       ADDRESS_MAG_THRESHOLD_23,
@@ -64,32 +66,43 @@ package ddc_register_pkg;
   endfunction
 
   // STICKY STATUS BIT
-  // A record is either a run of events on every cycle from low to high, or a
-  // single event somewhere between low and high (a refused table access,
-  // whose crossing time is unknown).
-  class sticky_history;
-    longint event_low[$];
-    longint event_high[$];
-    bit     event_run[$];
-    longint clear_low = 0;
-    longint clear_high = 0;
+  // A record is a run of events on every cycle from low to high, a single
+  // event somewhere between low and high (a refused table access, whose
+  // crossing time is unknown), or a run of cycles in which an event may or
+  // may not happen (pairing after a line error, where either is allowed).
+  typedef enum bit [1:0] {EVENT_RUN, EVENT_SOMEWHERE, EVENT_MAYBE} event_kind_t;
 
-    function void set_exact(longint cycle);
+  class sticky_history;
+    longint      event_low[$];
+    longint      event_high[$];
+    event_kind_t event_kind[$];
+    longint      clear_low = 0;
+    longint      clear_high = 0;
+
+    function void add_cycle(longint cycle, event_kind_t kind);
       int last;
       last = event_low.size() - 1;
-      if (last >= 0 && event_run[last] && event_high[last] + 1 == cycle) begin
+      if (last >= 0 && event_kind[last] == kind && event_high[last] + 1 == cycle) begin
         event_high[last] = cycle;
         return;
       end
       event_low.push_back(cycle);
       event_high.push_back(cycle);
-      event_run.push_back(1'b1);
+      event_kind.push_back(kind);
+    endfunction
+
+    function void set_exact(longint cycle);
+      add_cycle(cycle, EVENT_RUN);
+    endfunction
+
+    function void set_maybe(longint cycle);
+      add_cycle(cycle, EVENT_MAYBE);
     endfunction
 
     function void set_somewhere(longint low, longint high);
       event_low.push_back(low);
       event_high.push_back(high);
-      event_run.push_back(1'b0);
+      event_kind.push_back(EVENT_SOMEWHERE);
     endfunction
 
     function void clear(longint low, longint high);
@@ -101,7 +114,7 @@ package ddc_register_pkg;
         if (event_high[i] < low) begin
           event_low.delete(i);
           event_high.delete(i);
-          event_run.delete(i);
+          event_kind.delete(i);
         end else i++;
       end
     endfunction
@@ -109,7 +122,7 @@ package ddc_register_pkg;
     function void forget();
       event_low.delete();
       event_high.delete();
-      event_run.delete();
+      event_kind.delete();
     endfunction
 
     // 1 or 0 when certain for a read sampled between read_low and read_high, -1 when either
@@ -120,13 +133,18 @@ package ddc_register_pkg;
       surely_clear = 1'b1;
       foreach (event_low[i]) begin
         if (!(event_high[i] < clear_low || event_low[i] > read_high)) surely_clear = 1'b0;
-        if (event_run[i]) begin
-          low  = event_low[i] > clear_high ? event_low[i] : clear_high;
-          high = event_high[i] < read_low ? event_high[i] : read_low;
-          if (low <= high) surely_set = 1'b1;
-          if (event_low[i] <= clear_low && event_high[i] >= clear_high && event_high[i] <= read_low)
-            surely_set = 1'b1;
-        end else if (event_low[i] >= clear_high && event_high[i] <= read_low) surely_set = 1'b1;
+        case (event_kind[i])
+          EVENT_RUN: begin
+            low  = event_low[i] > clear_high ? event_low[i] : clear_high;
+            high = event_high[i] < read_low ? event_high[i] : read_low;
+            if (low <= high) surely_set = 1'b1;
+            if (event_low[i] <= clear_low && event_high[i] >= clear_high && event_high[i] <= read_low)
+              surely_set = 1'b1;
+          end
+          EVENT_SOMEWHERE:
+            if (event_low[i] >= clear_high && event_high[i] <= read_low) surely_set = 1'b1;
+          default: ;
+        endcase
       end
       if (surely_set) return 1;
       if (surely_clear) return 0;
@@ -142,10 +160,12 @@ package ddc_register_pkg;
     logic [255:0] boundary_table[64];
     sticky_history pair_error;
     sticky_history table_refused;
+    sticky_history line_error;
 
     function new();
       pair_error    = new();
       table_refused = new();
+      line_error    = new();
       foreach (kernel_bank[i]) kernel_bank[i] = 'x;
       foreach (boundary_table[i]) boundary_table[i] = 'x;
       for (int i = 0; i < 8; i++) word[ADDRESS_STAGE_0 + i] = 'x;
@@ -156,13 +176,16 @@ package ddc_register_pkg;
     function void reset_compute(longint cycle);
       for (int a = 0; a < 32; a++)
         if (a < ADDRESS_STAGE_0 || a >= ADDRESS_STAGE_0 + 8) word[a] = '0;
-      word[ADDRESS_ID]   = ID_VALUE;
-      word[ADDRESS_GAIN] = GAIN_RESET;
-      table_alternate    = '0;
+      word[ADDRESS_ID]            = ID_VALUE;
+      word[ADDRESS_GAIN]          = GAIN_RESET;
+      word[ADDRESS_FRACTION_INIT] = FRACTION_RESET;
+      table_alternate             = '0;
       pair_error.forget();
       table_refused.forget();
+      line_error.forget();
       pair_error.clear(cycle, cycle);
       table_refused.clear(cycle, cycle);
+      line_error.clear(cycle, cycle);
     endfunction
 
     function void write(logic [15:0] address, logic [31:0] data, longint request_cycle,
@@ -170,6 +193,7 @@ package ddc_register_pkg;
       if (address == ADDRESS_STATUS) begin
         if (data[STATUS_PAIR_ERROR]) pair_error.clear(request_cycle, acknowledge_cycle);
         if (data[STATUS_TABLE_REFUSED]) table_refused.clear(request_cycle, acknowledge_cycle);
+        if (data[STATUS_LINE_ERROR]) line_error.clear(request_cycle, acknowledge_cycle);
       end else if (address < 32 && writable_mask(address) != 0) begin
         word[address] = data & writable_mask(address);
         if (address == ADDRESS_TABLE) table_alternate = word[address];
@@ -224,8 +248,11 @@ package ddc_register_pkg;
       return word[ADDRESS_FRACTION_INIT];
     endfunction
 
-    function int track_step();
-      return int'(word[ADDRESS_TRACK_STEP][2:0]);
+    // channel 0 is transmitted, 1 is reflected
+    function int track_step(int channel);
+      logic [3:0] field;
+      field = word[ADDRESS_TRACK_STEP][8 * channel +: 4];
+      return int'($signed(field));
     endfunction
 
     function longint track_threshold();

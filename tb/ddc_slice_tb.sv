@@ -89,6 +89,8 @@ module ddc_slice_tb;
 
   always @(posedge pins.clk) bench.on_rising_edge();
 
+  always @(posedge pins.reg_clk) bench.on_register_rise();
+
   always @(negedge pins.reg_clk) begin
     bench.on_register_edge();
     copy_inputs();

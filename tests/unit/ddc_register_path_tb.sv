@@ -75,11 +75,13 @@ module ddc_register_path_tb;
   logic [4:0]   fraction_init_y_t;
   logic [4:0]   fraction_init_x_r;
   logic [4:0]   fraction_init_y_r;
-  logic [2:0]   track_step;
+  logic [3:0]   track_step_t;
+  logic [3:0]   track_step_r;
   logic [30:0]  track_threshold;
   logic [90:0]  magnitude_thresholds;
 
   logic         pair_error_event = 1'b0;
+  logic         line_error_event = 1'b0;
   logic         blocked = 1'b0;
   logic         frame_open = 1'b0;
   logic         frame_start_s1 = 1'b0;
@@ -107,8 +109,8 @@ module ddc_register_path_tb;
     .access_request, .access_write, .access_address, .access_write_data, .access_done, .access_read_data,
     .focus, .gain_t, .gain_r, .offset_t, .offset_r,
     .fraction_init_x_t, .fraction_init_y_t, .fraction_init_x_r, .fraction_init_y_r,
-    .track_step, .track_threshold, .magnitude_thresholds,
-    .pair_error_event, .blocked, .frame_open, .fraction_x_t, .fraction_y_t, .fraction_x_r, .fraction_y_r,
+    .track_step_t, .track_step_r, .track_threshold, .magnitude_thresholds,
+    .pair_error_event, .line_error_event, .blocked, .frame_open, .fraction_x_t, .fraction_y_t, .fraction_x_r, .fraction_y_r,
     .table_request, .table_select, .table_write, .table_row, .table_write_data,
     .kernel_read_data, .boundary_read_data
   );
@@ -153,16 +155,17 @@ module ddc_register_path_tb;
     end
   endtask
 
+  // The logic of a domain is in reset at an edge that finds its reset low,
+  // and reg_ack must then be low after that edge.
+  logic reg_logic_in_reset = 1'b1;
+
+  always @(posedge reg_clk) reg_logic_in_reset <= !reg_reset_n;
+
   always @(negedge reg_clk) begin
     if (!reg_ack && reg_rdata !== '0)
       expect_word("reg_rdata while reg_ack is low", reg_rdata, '0);
-    if (!reg_reset_n && reg_ack !== 1'b0)
+    if (reg_logic_in_reset && reg_ack !== 1'b0)
       expect_bit("reg_ack in register port reset", reg_ack, 1'b0);
-  end
-
-  always @(negedge reg_reset_n) begin
-    #1;
-    expect_bit("reg_ack as register port reset asserts", reg_ack, 1'b0);
   end
 
   always @(negedge clk) begin
@@ -277,6 +280,41 @@ module ddc_register_path_tb;
     repeat (cycles) @(negedge reg_clk);
   endtask
 
+  // A domain's reset, counted in edges of its clock: it falls at the first
+  // edge after the pin falls, so the logic still works normally at that edge,
+  // and rises at the third edge after the pin rises, so the logic works
+  // normally from the fourth. No pin change reaches it between edges.
+  task automatic check_compute_reset_timing(input int low_cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    #1 expect_bit("reset_n just after rst_n falls", reset_n, 1'b1);
+    @(posedge clk);
+    #1 expect_bit("reset_n after the first edge with rst_n low", reset_n, 1'b0);
+    wait_clk(low_cycles);
+    rst_n = 1'b1;
+    #1 expect_bit("reset_n just after rst_n rises", reset_n, 1'b0);
+    for (int edge_count = 1; edge_count <= 3; edge_count++) begin
+      @(posedge clk);
+      #1 expect_bit($sformatf("reset_n after edge %0d from the release", edge_count), reset_n,
+                    edge_count == 3);
+    end
+  endtask
+
+  task automatic check_register_reset_timing(input int low_cycles);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    #1 expect_bit("reg_reset_n just after reg_rst_n falls", reg_reset_n, 1'b1);
+    @(posedge reg_clk);
+    #1 expect_bit("reg_reset_n after the first edge with reg_rst_n low", reg_reset_n, 1'b0);
+    wait_reg_clk(low_cycles);
+    reg_rst_n = 1'b1;
+    for (int edge_count = 1; edge_count <= 3; edge_count++) begin
+      @(posedge reg_clk);
+      #1 expect_bit($sformatf("reg_reset_n after edge %0d from the release", edge_count), reg_reset_n,
+                    edge_count == 3);
+    end
+  endtask
+
   // TESTS
   logic [31:0]  data;
   logic [255:0] old_row;
@@ -293,25 +331,25 @@ module ddc_register_path_tb;
     rst_n = 1'b1;
     wait_reg_clk(2);
 
-    // First access in the cycle after reg_rst_n ends, taken from the third edge
+    // First access in the cycle after reg_rst_n ends, taken from the fourth edge
     expect_bit("reg_ack in reset", reg_ack, 1'b0);
     reg_rst_n = 1'b1;
     reg_req   = 1'b1;
     reg_write = 1'b0;
     reg_addr  = ID;
-    wait_reg_clk(2);
-    expect_bit("request before the third reg_clk edge", access_request, 1'b0);
+    wait_reg_clk(3);
+    expect_bit("request before the fourth reg_clk edge", access_request, 1'b0);
     wait_reg_clk(1);
-    expect_bit("request at the third reg_clk edge", access_request, 1'b1);
+    expect_bit("request at the fourth reg_clk edge", access_request, 1'b1);
     host_finish(data);
-    expect_word("ID after reset", data, 32'h0DDC_0001);
+    expect_word("ID after reset", data, 32'h0DDC_0002);
 
     // Reset values
-    expect_read("ID",               ID,               32'h0DDC_0001);
+    expect_read("ID",               ID,               32'h0DDC_0002);
     expect_read("FOCUS",            FOCUS,            32'h0000_0000);
     expect_read("GAIN",             GAIN,             32'h0400_0400);
     expect_read("OFFSET",           OFFSET,           32'h0000_0000);
-    expect_read("FRACTION_INIT",    FRACTION_INIT,    32'h0000_0000);
+    expect_read("FRACTION_INIT",    FRACTION_INIT,    32'h1010_1010);
     expect_read("FRACTION",         FRACTION,         32'h081F_1103);
     expect_read("TRACK_STEP",       TRACK_STEP,       32'h0000_0000);
     expect_read("TRACK_THRESHOLD",  TRACK_THRESHOLD,  32'h0000_0000);
@@ -323,8 +361,9 @@ module ddc_register_path_tb;
     expect_read("TABLE",            TABLE,            32'h0000_0000);
     expect_wide("reset outputs",
                  256'({focus, gain_t, gain_r, offset_t, offset_r, fraction_init_x_t, fraction_init_y_t,
-                  fraction_init_x_r, fraction_init_y_r, track_step, track_threshold, magnitude_thresholds}),
-                 256'({6'd0, 12'd1024, 12'd1024, 22'd0, 20'd0, 3'd0, 31'd0, 91'd0}));
+                  fraction_init_x_r, fraction_init_y_r, track_step_t, track_step_r, track_threshold,
+                  magnitude_thresholds}),
+                 256'({6'd0, 12'd1024, 12'd1024, 22'd0, {4{5'd16}}, 8'd0, 31'd0, 91'd0}));
 
     // Read and write, all ones and then a pattern
     host_write(FOCUS,            32'hFFFF_FFFF);
@@ -341,7 +380,7 @@ module ddc_register_path_tb;
     expect_read("GAIN ones",             GAIN,             32'h0FFF_0FFF);
     expect_read("OFFSET ones",           OFFSET,           32'h07FF_07FF);
     expect_read("FRACTION_INIT ones",    FRACTION_INIT,    32'h1F1F_1F1F);
-    expect_read("TRACK_STEP ones",       TRACK_STEP,       32'h0000_0007);
+    expect_read("TRACK_STEP ones",       TRACK_STEP,       32'h0000_0F0F);
     expect_read("TRACK_THRESHOLD ones",  TRACK_THRESHOLD,  32'h7FFF_FFFF);
     expect_read("MAG_THRESHOLD_01 ones", MAG_THRESHOLD_01, 32'h1FFF_1FFF);
     expect_read("MAG_THRESHOLD_23 ones", MAG_THRESHOLD_23, 32'h1FFF_1FFF);
@@ -362,7 +401,7 @@ module ddc_register_path_tb;
     expect_read("GAIN pattern",             GAIN,             32'h0ABC_0123);
     expect_read("OFFSET pattern",           OFFSET,           32'h0405_03FE);
     expect_read("FRACTION_INIT pattern",    FRACTION_INIT,    32'h0B15_0301);
-    expect_read("TRACK_STEP pattern",       TRACK_STEP,       32'h0000_0005);
+    expect_read("TRACK_STEP pattern",       TRACK_STEP,       32'h0000_0F0D);
     expect_read("TRACK_THRESHOLD pattern",  TRACK_THRESHOLD,  32'h0123_4567);
     expect_read("MAG_THRESHOLD_01 pattern", MAG_THRESHOLD_01, 32'h0001_1FFE);
     expect_read("MAG_THRESHOLD_23 pattern", MAG_THRESHOLD_23, 32'h1234_1678);
@@ -370,8 +409,12 @@ module ddc_register_path_tb;
     expect_read("MAG_THRESHOLD_6 pattern",  MAG_THRESHOLD_6,  32'h0000_0321);
     expect_wide("configuration outputs",
                  256'({focus, gain_t, gain_r, offset_t, offset_r, fraction_init_x_t, fraction_init_y_t,
-                  fraction_init_x_r, fraction_init_y_r, track_step, track_threshold}),
-                 256'({6'h25, 12'h123, 12'hABC, 11'h3FE, 11'h405, 5'h01, 5'h03, 5'h15, 5'h0B, 3'd5, 31'h0123_4567}));
+                  fraction_init_x_r, fraction_init_y_r, track_step_t, track_step_r, track_threshold}),
+                 256'({6'h25, 12'h123, 12'hABC, 11'h3FE, 11'h405, 5'h01, 5'h03, 5'h15, 5'h0B, 4'hD, 4'hF,
+                       31'h0123_4567}));
+    host_write(TRACK_STEP, 32'h0000_0807);
+    expect_read("TRACK_STEP -8 and 7", TRACK_STEP, 32'h0000_0807);
+    expect_wide("track steps -8 and 7", 256'({track_step_t, track_step_r}), 256'({4'h7, 4'h8}));
     expect_wide("magnitude thresholds", 256'(magnitude_thresholds),
                  256'({13'h0321, 13'h0BCD, 13'h0F01, 13'h1234, 13'h1678, 13'h0001, 13'h1FFE}));
 
@@ -382,7 +425,7 @@ module ddc_register_path_tb;
     host_write(16'h0019, 32'hFFFF_FFFF);
     host_write(16'h0101, 32'hFFFF_FFFF);
     host_write(16'h8018, 32'hFFFF_FFFF);
-    expect_read("ID after write",       ID,       32'h0DDC_0001);
+    expect_read("ID after write",       ID,       32'h0DDC_0002);
     expect_read("FRACTION after write", FRACTION, 32'h081F_1103);
     expect_read("unlisted 0x000D", 16'h000D, '0);
     expect_read("unlisted 0x000F", 16'h000F, '0);
@@ -413,6 +456,33 @@ module ddc_register_path_tb;
     expect_read("STATUS after a clear against the event", STATUS, 32'h0000_0201);
     host_write(STATUS, 32'h0000_0001);
     expect_read("STATUS after clear", STATUS, 32'h0000_0200);
+
+    // LINE_ERROR, sticky and cleared by its own bit only
+    wait_clk(1);
+    line_error_event = 1'b1;
+    wait_clk(1);
+    line_error_event = 1'b0;
+    expect_read("STATUS after a line error", STATUS, 32'h0000_0204);
+    host_write(STATUS, 32'hFFFF_FCFB);
+    expect_read("STATUS after writing zero to LINE_ERROR", STATUS, 32'h0000_0204);
+    wait_clk(1);
+    line_error_event = 1'b1;
+    host_write(STATUS, 32'h0000_0004);
+    wait_clk(1);
+    line_error_event = 1'b0;
+    expect_read("STATUS after a clear against a line error", STATUS, 32'h0000_0204);
+    host_write(STATUS, 32'h0000_0004);
+    expect_read("STATUS after clearing LINE_ERROR", STATUS, 32'h0000_0200);
+    wait_clk(1);
+    pair_error_event = 1'b1;
+    line_error_event = 1'b1;
+    wait_clk(1);
+    pair_error_event = 1'b0;
+    line_error_event = 1'b0;
+    host_write(STATUS, 32'h0000_0001);
+    expect_read("STATUS with both errors, PAIR_ERROR cleared", STATUS, 32'h0000_0204);
+    host_write(STATUS, 32'h0000_0004);
+    expect_read("STATUS with both errors cleared", STATUS, 32'h0000_0200);
     wait_clk(1);
     blocked = 1'b0;
     frame_open = 1'b1;
@@ -549,8 +619,8 @@ module ddc_register_path_tb;
           @(posedge access_request);
           wait_clk(delay);
           rst_n = 1'b1;
-          wait_clk(2);
-          expect_bit("access done before the third clk edge", access_done, 1'b0);
+          wait_clk(3);
+          expect_bit("access done before the fourth clk edge", access_done, 1'b0);
         end
       join
       expect_read("TRACK_STEP written just after a compute reset", TRACK_STEP, 32'(delay + 1));
@@ -579,6 +649,13 @@ module ddc_register_path_tb;
     reg_wdata = 32'h0155_0321;
     host_finish(data);
     expect_read("OFFSET written just after a port reset", OFFSET, 32'h0155_0321);
+
+    // Reset timing of both domains, with the shortest and a longer reset
+    check_compute_reset_timing(0);
+    check_compute_reset_timing(3);
+    check_register_reset_timing(0);
+    check_register_reset_timing(2);
+    expect_read("GAIN after the reset checks", GAIN, 32'h0400_0400);
 
     if (errors != 0)
       $fatal(1, "%0d checks failed", errors);
