@@ -6,6 +6,11 @@ three areas: ordinary operation, limits and mode changes, and budgets. Each
 fault below was shown with a worked case, and the specification was corrected
 for every one. The last column names the test or run that covers it.
 
+Findings 14 to 18 come from a second review of the plan against the
+requirements, made after the first layout was signed off. Each was first shown
+failing on that design (run R7), then fixed in the specification, the model
+and the RTL, with the latencies unchanged.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 8 30 28
@@ -52,7 +57,7 @@ for every one. The last column names the test or run that covers it.
      - high
      - At row 0 and column 0 the missing neighbour is replaced by the in-frame
        pixel through a multiplexer, never by a zero weight; the model states
-       the same rule.
+       the same rule. Replaced by the captured apron of finding 16.
      - Runs ``edges`` and ``tracker`` with non-zero fractions after reset and
        between frames; the four-state simulation after reset.
    * - 5
@@ -130,3 +135,57 @@ for every one. The last column names the test or run that covers it.
      - Coefficients are stored in two's complement (240 bits) and may be
        recoded as they are loaded.
      - Runs ``edges`` and ``model_case`` with coefficients at -2048 and 2047.
+   * - 14
+     - Chrome blocks transmitted light and reflects, so the two channels have
+       opposite contrast against coverage. One tracker step for both moves
+       them in opposite directions for the same displacement: one converges,
+       the other runs to the end of its range and flags every edge.
+     - high
+     - Each channel has its own signed step (TRACK_STEP_T and TRACK_STEP_R,
+       -8 to 7), set to the sign of its contrast.
+     - Model test of closed-loop tracking with opposite contrasts in both
+       directions; bench run ``tracker``; case ``scene``.
+   * - 15
+     - With 5-bit fractions from 0 the aligner shifts one way only. A drift
+       that needs -2/32 either wraps to 30/32 or stays uncorrected at 0.
+     - high
+     - Coverage pixel (r, c) is rendered at captured position (r-1/2, c-1/2),
+       so the nominal fractions are 16 and the range is -16/32 to +15/32.
+       Updates clip at 0 and 31. FRACTION_INIT resets to 16.
+     - The same tracking tests with displacements of both signs; bench run
+       ``tracker`` for clipping at both ends.
+   * - 16
+     - At column 0 and row 0 the missing neighbour was the pixel itself, so a
+       mask edge on a tap seam was not shifted and left a residual of half the
+       edge step, flagged on every line, while the same edge mid-tap passed.
+     - high
+     - The sensor interface sends a captured apron of column -1 and row -1,
+       which gives no result word. A line is 513 pixels within the 528-cycle
+       period, ``cap_sof`` pairs with coverage line 5, and the captured
+       buffer keeps column 511 in 20 flops.
+     - Model test of an edge on the seam against the same edge mid-tap; bench
+       run ``seam``.
+   * - 17
+     - A coverage line of 517 pixels among the first six lines was not
+       detected, because pairing starts later. The rest of that line was
+       stored one column off, and six result rows were wrong with
+       ``res_valid`` high.
+     - high
+     - Every coverage line is checked for exactly 518 consecutive pixels. A
+       line error sets LINE_ERROR and blocks the results of the rest of its
+       frame, all of it when the error comes before the captured frame.
+     - Model test and bench run ``lines`` (a pixel lost in each of the first
+       six lines, a long line, a short line, a misplaced ``cov_eof``); case
+       ``lines``.
+   * - 18
+     - The reset synchronizer's output fell asynchronously into synchronous
+       reset logic, so a reset just before an edge could reach the address
+       flop of a table write but not its write enable, and write another row.
+       Timing covered only the release.
+     - medium
+     - A third flop, with its asynchronous inputs tied off, retimes each
+       synchronizer's output and drives the domain's reset, so both edges
+       are timed paths.
+     - The own reset reach check on the placed and final netlists (fails on a
+       netlist without the retiming flop); bench reset runs with a table
+       write cut by ``rst_n`` at each cycle around the SRAM write.

@@ -40,6 +40,18 @@ Placement and abutment
 * Signals use M1 to M7 only. M8 and M9 carry the supply mesh and can be
   continued across the abutted row.
 
+Streams
+-------
+
+* The sensor interface must send a one-pixel apron with the captured stream:
+  column -1 (the last column of the neighbouring tap to the west) on every
+  line and row -1 (the sensor line before the swath) at the start of each
+  frame. A captured line is 513 pixels and a frame R+1 lines, and the apron
+  gives no result word. The rasterizer renders its coverage half a pixel up
+  and to the left of the captured grid, so that the nominal fractions are 16.
+* The transmitted and reflected channels have opposite contrast against
+  coverage, so TRACK_STEP_T and TRACK_STEP_R are set with opposite signs.
+
 Power
 -----
 
@@ -58,8 +70,10 @@ Clocks and resets
   south edge, ``clk`` near its middle. The models carry the insertion delay of
   each tree, so the chip balances to the model's clock pins.
 * ``rst_n`` and ``reg_rst_n`` are asynchronous and active low. Both clocks must
-  run while their resets are asserted. The compute logic ignores its inputs for
-  the first two ``clk`` edges after ``rst_n`` rises.
+  run while their resets are asserted. Each reset is synchronized and then
+  retimed by one flop, so the logic is reset from the second edge of its clock
+  after the pin falls, and the compute logic ignores its inputs up to the third
+  ``clk`` edge after ``rst_n`` rises.
 * Port budgets: coverage input 364 ps, captured input 410 ps, result output
   455 ps, register port 4 ns each way, scan 20% of the period, all from the
   mean clock arrival at the registers.
@@ -73,4 +87,4 @@ Test
 * The chains use scan flops with an inverted output, so a chain can invert the
   shifted data. ``scan_chains.txt`` lists each flop in chain order with its
   polarity.
-* The four reset-synchronizer flops are not on a chain.
+* The six reset-synchronizer flops (three in each domain) are not on a chain.

@@ -272,9 +272,11 @@ result.
 While blocked, ``res_valid`` stays low for every pixel. The block is lifted by
 a correctly paired captured pixel with ``cap_sof`` whose coverage frame has had
 no line error up to the coverage pixel it is paired with. The results of that
-frame are valid again from pixel (0, 0). A coverage frame spoiled in its first
-five lines therefore gives no valid result at all, and a later line error
-blocks the rest of its frame.
+frame are valid again from pixel (0, 0). A line error before pixel 6 of
+coverage line 6, the pixel that completes the window of result (0, 0),
+therefore leaves its frame with no valid result, and a later one blocks the
+rest of its frame. From a line error to the next ``cov_sof`` the pairing rule
+is not specified, so PAIR_ERROR may or may not be set in that time.
 
 Resets
 ------
@@ -295,6 +297,10 @@ Counted in rising edges of the domain's clock:
   starts one edge later.)
 * It stays in reset for the first three edges after the pin rises and works
   normally from the fourth.
+
+A reset pin must stay low across at least one rising edge of its clock. A
+shorter pulse is still caught by the synchronizer, but its domain may then be
+in reset for only two edges.
 
 ``rst_n`` (compute domain)
   Clears the pipeline valid bits, stream control, the pairing state, the
@@ -472,8 +478,14 @@ SLVT cells are at most 35% of all cells.
 RTL freeze
 ----------
 
-The RTL is frozen at commit c7376fb, the last change to ``rtl/``. From there
-L_cov = 10 and L_cap = 7 are final, and any later change to the function goes
-through an ECO with its own patch and sign-off configuration. The first full
-pass puts the routed, scan-inserted design at 53.0% in a die of
-196.56 x 98.28 um (356 rows), which is the outline we propose for the limits.
+The RTL was first frozen at commit c7376fb, the last change to ``rtl/``, with
+L_cov = 10 and L_cap = 7. The first full pass put the routed, scan-inserted
+design at 53.0% in a die of 196.56 x 98.28 um (356 rows), which is the outline
+we propose for the limits.
+
+The second review of the plan (design review, findings 14 to 18) changed the
+captured stream, a register and the reset distribution. An ECO on the routed
+database cannot carry a new stream format, so the freeze was lifted for these
+changes alone and set again at commit 72e5d31. L_cov, L_cap and the outline did
+not change. Any later change to the function goes through an ECO with its own
+patch and sign-off configuration.
