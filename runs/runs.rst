@@ -17,10 +17,19 @@ R3     final (routed)        +13.2      0          +9.4      0          0       
 R4     sign-off              +29.3      0          +9.6      0          0         25,498  4,631       ``r04_first_signoff``
 R5     sign-off (PASS)       +39.0      0          +7.8      0          0         25,498  4,609       ``r05_signoff``
 R6     make signoff (PASS)   +39.0      0          +7.8      0          0         25,498  4,609       ``r05_signoff``
+R7     review cases (RTL)    n/a        n/a        n/a       n/a        n/a       n/a     n/a         ``r07_review_cases``
+R8     final (routed)        +26.2      0          +7.7      0          0         n/a     n/a         ``r09_signoff``
+R9     make signoff          +33.4      0          +7.7      0          0         25,595  4,640       ``r09_signoff``
+R10    sign-off, --record    +33.4      0          +7.7      0          0         25,595  4,640       ``r09_signoff``
 =====  ====================  =========  =========  ========  =========  ========  ======  ==========  ====================
 
 R4 and R5 are sign-off runs; their slack, area and cell figures are the
-sign-off command's, and ``signoff.csv`` holds the R5 figures as the command's
-``--record`` wrote them. R1 to R3 ran on the RTL before the testbench passed (R3 on commit a0e29be with
+sign-off command's. ``signoff.csv`` holds the figures that the command's
+``--record`` wrote, from R5 until R10 renewed them. R1 to R3 ran on the RTL before the testbench passed (R3 on commit a0e29be with
 the classifier of commit 1d2b790), so their netlists differ from later runs in
 the renderer and classifier. The DRC column of R3 is the router's own count.
+
+R7 ran the second review's cases on the RTL of R5 before any fix; it has no
+layout. R8 to R10 are the RTL of commit 72e5d31. R8's slack is the layout
+tool's own extraction, R9 and R10 are the sign-off command's, and R9 failed
+only its ``record`` check against the figures of R5.

@@ -5,16 +5,16 @@ ddc_slice,bench_frames_start_ns,7616
 ddc_slice,bench_latency_captured,7
 ddc_slice,bench_latency_coverage,10
 ddc_slice,bench_pixels_per_cycle,1
-ddc_slice,cell_area_um2,4608.93
+ddc_slice,cell_area_um2,4639.71
 ddc_slice,core_area_um2,18685.7
 ddc_slice,die_area_um2,19317.9
-ddc_slice,excepted_endpoints,2216
+ddc_slice,excepted_endpoints,2240
 ddc_slice,exceptions,14
-ddc_slice,hold_slack_ns,0.007796
+ddc_slice,hold_slack_ns,0.00774
 ddc_slice,max_delays_ns,0.909
 ddc_slice,period_ns,0.909
-ddc_slice,power_mw,25.3229
-ddc_slice,setup_slack_ns,0.038955
-ddc_slice,synth_cells,25498
-ddc_slice,timed_endpoints,21162
-ddc_slice,wire_length_um,210648
+ddc_slice,power_mw,25.2253
+ddc_slice,setup_slack_ns,0.033428
+ddc_slice,synth_cells,25595
+ddc_slice,timed_endpoints,21316
+ddc_slice,wire_length_um,208040

@@ -17,44 +17,57 @@ of the centre, all pins on the south edge.
 
 ## Targets and results
 
-Figures are from run R5: the layout built from commit e6bf9a9 and its full
-sign-off run (`runs/r05_signoff.rst`), with the own checks on the same layout.
+Figures are from run R9: `make signoff` on a clean checkout of commit 6e6a7fe
+(RTL of commit 72e5d31), with the own checks on the same layout
+(`runs/r09_signoff.rst`).
 
-| Target | Specification | Measured (R5) | Status |
+| Target | Specification | Measured (R9) | Status |
 |---|---|---|---|
-| Clock at SS, setup | 909 ps, 27 ps uncertainty, 5% OCV | +39.0 ps worst slack, 0 TNS (function mode); shift +160.9 ps | met |
-| Hold at FF | 8 ps uncertainty | +7.8 ps worst slack at FF | met |
-| Throughput | 1 pixel a cycle | 1.000 pixels a cycle (bench) | met |
+| Clock at SS, setup | 909 ps, 27 ps uncertainty, 5% OCV | +33.4 ps worst slack, 0 TNS (function mode); shift +140.4 ps | met |
+| Hold at FF | 8 ps uncertainty | +7.7 ps worst slack at FF | met |
+| Throughput | 1 pixel a cycle | 1.000 result words a cycle over the result area (bench) | met |
 | Latency, captured pixel to result | at most 13 cycles | 7 cycles, every pixel | met |
 | Latency, coverage to result | at most 15 cycles | 10 cycles, every pixel | met |
-| Arithmetic stages of the coverage path | at least 70% of the period | 89 to 97% (edges 3 to 9) | met |
-| Utilization, routed and scan-inserted | 54% | 53.0% | met |
+| Arithmetic stages of the coverage path | at least 70% of the period | 91 to 97% (edges 3 to 9) | met |
+| Utilization, routed and scan-inserted | 54% | 53.2% | met |
 | Outline | 2:1, interfaces on the south edge | 196.56 x 98.28 um | met |
-| SLVT cells | at most 35% | 5.1% (1,475 of 28,970 cells) | met |
-| Static IR drop | within 3% on each rail | 2.44% (17.1 mV), 25.3 mW workload power, fed at 10 VDD and 8 VSS bump points | met (estimate) |
-| Scan | 16 chains, clock gating throughout | 16 chains (15 x 318 or 317 on `clk`, 85 on `reg_clk`), 53 clock gates | met |
-| Size | about 50,000 placed cells | 28,970 placed cells (25,498 synthesized) | open, see below |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 27 checks | met |
+| SLVT cells | at most 35% | 6.3% (1,835 of 29,167 cells) | met |
+| Static IR drop | within 3% on each rail | VSS 2.43% (17.0 mV), VDD 1.50%, 25.2 mW workload power, fed at 10 VDD and 8 VSS bump points | met (estimate) |
+| Scan | 16 chains, clock gating throughout | 16 chains (15 x 321 or 322 on `clk`, 86 on `reg_clk`), 54 clock gates | met |
+| Size | about 50,000 placed cells | 29,167 placed cells (25,595 synthesized) | open, see below |
+| Sign-off command | SIGNOFF PASS | 27 checks passed; `record` failed against the figures of the earlier design | open, see below |
 
 ## Status
 
-The design is signed off. On run R5 the sign-off command gave SIGNOFF PASS
-(27 checks passed, lock, frozen, antenna, rebuilt, levels, faults and record
-not applicable in that clean clone), and `make signoff` repeated it from a
-clean checkout with the same figures (run R6, with the record check passing
-too). The project's own checks passed on both:
-SLVT share, routed utilization, a shift through all sixteen chains, no unknown
-`res_valid` or `reg_ack` after reset, and the latency stage table. The flat
-design is the only level, so its own timing is the flat timing. The RTL is
-frozen at commit c7376fb with L_cov = 10 and L_cap = 7.
+The layout of the current RTL passes every check of the sign-off command but
+one, and every own check. Run R9 (`make signoff` from a clean checkout) gave
+27 checks passed and failed `record`, because `runs/signoff.csv` still held the
+figures of run R5, the design before the second review (excepted endpoints
+2,240 against 2,216). The record has been renewed from this layout (run R10).
+The project's own checks passed on R9: SLVT share, routed utilization, a shift
+through all sixteen chains, no unknown `res_valid` or `reg_ack` after reset,
+the reach of the asynchronous reset assertion, and the latency stage table,
+and each failed on its bad input. The flat design is the only level, so its
+own timing is the flat timing.
+
+A second review of the plan found five faults after the first sign-off (design
+review, findings 14 to 18): one tracker step for two channels of opposite
+contrast, a one-sided fraction range, unshifted pixels at the tap seam,
+undetected short coverage lines before pairing starts, and an untimed reset
+assertion. Each was first shown failing on the signed-off design (run R7), then
+fixed in the specification, the model, the testbench and the RTL. The fixes
+change the captured stream (a one-pixel apron), the TRACK_STEP register, the
+STATUS register (LINE_ERROR) and the reset timing by one edge; the latencies
+and the outline did not change. The RTL is frozen again at commit 72e5d31.
 
 Still open:
 
-- Size: 28,970 placed cells against the planned 50,000 (row `placed_cells`
+- Size: 29,167 placed cells against the planned 50,000 (row `placed_cells`
   in `signoff/pending`).
-- No ECO stage exists yet: the routed database of R5 needed no repair.
 - The outline (196.56 x 98.28 um) is proposed for the specification's limits
   and is not in them yet.
+- The ECO stage (`flow/eco.tcl`) had nothing to repair on R9. Its repair path
+  was run once, on an earlier routed database with a raised hold margin.
 
 The design is about half the planned size. The kernel extent (`KERNEL_SIZE`)
 is the only size parameter; 7 is the planned extent, 5 would drop eight of the
@@ -65,8 +78,16 @@ function, so the count stands (run record R1).
 Known weaknesses, found by probes and tests and not yet changed:
 
 - A column-511 line end exactly six cycles before a `cap_sof` would override
-  the FRACTION_INIT load. Legal streams keep 16 cycles of blanking, so it
-  cannot happen within the specification; no check guards it.
+  the FRACTION_INIT load. Legal streams leave at least five line periods
+  between frames, so it cannot happen within the specification; no check
+  guards it.
+- A coverage line that starts less than 528 cycles after the previous one
+  breaks the stream rules but is not checked.
+- The tracker settles line by line within one step only where the scene is
+  smooth over the kernel. With a sharp-edged mask and a unit kernel, the
+  bilinear blur leaves residuals of up to about 250 at edges, and a prototype
+  of the loop saw FY wander three steps off target. The closed-loop tests use
+  a threshold or a soft grating for this reason.
 - Shift mode is timed by the sign-off command only; the flow repairs hold with
   `scan_en` free but times setup in function mode.
 - Every figure that passes through an SRAM rests on the kit's typical-only
@@ -81,13 +102,15 @@ The test command that CI runs (through `.ci/run`) is
 It runs the model's tests, the unit benches, the sign-off command's function checks (lock,
 design, bench, coverage, mutants), synthesis, the floorplan and placement, the
 project's floorplan and scan check (and its bad input), the sign-off command's
-early check on the placed design, and equivalence of the placed netlist with
-the RTL. It took 11 minutes on 15 cores.
+early check on the placed design, the reach of the reset assertion on the
+placed netlist, and equivalence of the placed netlist with the RTL. It took 12
+minutes on 15 cores.
 
 `make signoff` rebuilds everything from the checkout to GDS and the hand-off
 views, runs the sign-off command in full, and then the project's own checks
 (SLVT share, utilization, a shift through every scan chain, unknown control
-outputs after reset, and the stage table of both latency paths). `make views`
+outputs after reset, the reach of the reset assertion, and the stage table of
+both latency paths), each also on a bad input. `make views`
 writes the hand-off set: GDS, LEF, Liberty at SS and FF, the scan-inserted
 netlist, SPEF, and the pin order file.
 
@@ -107,7 +130,7 @@ standard library.
 | `model/` | the bit-exact reference model and its tests |
 | `tests/` | stream cases from the model, unit benches, bad inputs of the own checks |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, final and view stages |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, final and view stages |
 | `scripts/` | the project's own checks and layout helpers |
 | `tools/` | everything that names the four tools: synthesis script, make includes, versions |
 | `signoff/` | sign-off configuration, the specification's locked limits, open items |
