@@ -1,4 +1,4 @@
-R8 to R10: layout and sign-off after the second review
+R8 to R11: layout and sign-off after the second review
 ======================================================
 
 R8 built commit 517e047 (RTL of commit 72e5d31) from a clean clone with
@@ -66,3 +66,11 @@ utilization 53.2%, all 16 chains shifted, 466 samples with no unknown
 ``res_valid`` or ``reg_ack``, the reset assertion reaching only the 8
 synchronizer inputs (1,246 other register inputs on the netlist without the
 retiming flop), and the stage table.
+
+R11 repeated ``make signoff`` on a clean clone of commit 2158dfa, which holds
+the renewed record: 19 minutes, the same figures, and every own check passed
+and failed on its bad input.
+
+::
+
+   SIGNOFF PASS ddc_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults

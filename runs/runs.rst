@@ -21,6 +21,7 @@ R7     review cases (RTL)    n/a        n/a        n/a       n/a        n/a     
 R8     final (routed)        +26.2      0          +7.7      0          0         n/a     n/a         ``r09_signoff``
 R9     make signoff          +33.4      0          +7.7      0          0         25,595  4,640       ``r09_signoff``
 R10    sign-off, --record    +33.4      0          +7.7      0          0         25,595  4,640       ``r09_signoff``
+R11    make signoff (PASS)   +33.4      0          +7.7      0          0         25,595  4,640       ``r09_signoff``
 =====  ====================  =========  =========  ========  =========  ========  ======  ==========  ====================
 
 R4 and R5 are sign-off runs; their slack, area and cell figures are the
@@ -30,6 +31,6 @@ the classifier of commit 1d2b790), so their netlists differ from later runs in
 the renderer and classifier. The DRC column of R3 is the router's own count.
 
 R7 ran the second review's cases on the RTL of R5 before any fix; it has no
-layout. R8 to R10 are the RTL of commit 72e5d31. R8's slack is the layout
-tool's own extraction, R9 and R10 are the sign-off command's, and R9 failed
+layout. R8 to R11 are the RTL of commit 72e5d31. R8's slack is the layout
+tool's own extraction, R9 to R11 are the sign-off command's, and R9 failed
 only its ``record`` check against the figures of R5.
