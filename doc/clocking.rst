@@ -2,7 +2,7 @@ Clock trees of ddc_slice
 ========================
 
 ``ddc_slice`` has two asynchronous clocks: ``clk`` at 909 ps, which clocks the
-pixel logic, the register file and all four SRAMs, and ``reg_clk`` at 10 ns
+pixel logic, the register file and all six SRAMs, and ``reg_clk`` at 10 ns
 for the register-port front end. Both trees are built in the tree stage
 (``flow/cts.tcl``) from the placed database, with the scan flops already
 stitched. These notes say how the trees are built, what they are held to and
@@ -29,10 +29,10 @@ by their distance from the mean arrival, and the port budgets count from that
 mean (specification, section Clocks and modes). A tree within 30 ps keeps
 every register within 15 ps of the mean, well inside sign-off's band on
 ASAP7, and leaves the rest for routing. The builder asks for about 50 ps to
-keep its own routing reserve, which we do not give it. On the test layout the
-tree's own skew was 10 ps as built, and after routing the arrivals at the
-registers spread over 48 ps at SS, from the earliest early to the latest late
-arrival with the derates.
+keep its own routing reserve, which we do not give it. On the test layout of
+the 7x7 design the tree's own skew was 10 ps as built, and after routing the
+arrivals at the registers spread over 48 ps at SS, from the earliest early to
+the latest late arrival with the derates.
 
 Wire estimate
 -------------
@@ -48,7 +48,7 @@ SRAM clock pins
 
 Left alone, the tree builder gives macros a tree of their own, which clocks
 the SRAMs well ahead of the registers around them. Each read path then loses
-that time, and each of the roughly 700 SRAM inputs needs more hold buffers on
+that time, and each of the roughly 1,140 SRAM inputs needs more hold buffers on
 top of the 50 ps of hold that the macros' Liberty asks at every corner.
 
 We therefore take the SRAM clock pins off the ``clk`` net before the tree is
@@ -59,9 +59,13 @@ them.
 
 We first tried hanging the pins on the register tree after it was built, on
 the nearest leaf net of the ungated tree. Most registers beside the SRAMs sit
-behind clock gates, so the nearest ungated leaf lay 56 to 173 um away, and the
-SRAMs were clocked 120 to 250 ps after the register mean at SS. The buffer
-ahead of the tree puts them within 10 ps of it.
+behind clock gates, so on the 7x7 test layout the nearest ungated leaf lay 56
+to 173 um away, and the SRAMs were clocked 120 to 250 ps after the register
+mean at SS. The buffer ahead of the tree put them within 10 ps of it.
+
+The two kernel macros are clocked through a clock gate each, which opens only
+for a table access or the load at ``cov_sof``. Their buffers sit behind those
+gates, and the builder balances them with the gated registers.
 
 Clock gates
 -----------
@@ -69,7 +73,7 @@ Clock gates
 The register banks are gated by ``ddc_clock_gate`` cells (``ICGx*``). Each
 gate is a sink of the ungated tree and drives a tree of its own, which the
 builder balances against the ungated branches. A gate is therefore reached
-well before its registers (170 ps on the test layout). The tool's own skew
+well before its registers (170 ps on the 7x7 test layout). The tool's own skew
 report counts that as skew, so we read skew from our own measurement, which
 leaves gates out.
 
@@ -84,8 +88,8 @@ Non-default rules
 The builder gives the upper half of the tree's levels its own rule
 (``CTS_NDR_0``), which doubles the spacing on every layer (48 nm on M5, 64 nm
 on M6 and M7). Leaf nets keep the default rule, since they are short and the
-leaf cells sit among the registers. The routed test layout had no violation
-against either rule.
+leaf cells sit among the registers. The routed 7x7 test layout had no
+violation against either rule.
 
 Small clocks
 ------------
@@ -118,8 +122,10 @@ and then each SRAM clock pin's arrival and its distance from the register
 mean. Clock gates and the SRAMs are left out of the register figures. The tree
 stage and the final stage both run it, the final stage on extracted wires.
 
-On the test layout (5,500 registers on ``clk``, 30,000 cells and the four
-SRAMs, at 52% utilization) the final stage read:
+The figures below are from a test layout of the 7x7 design (5,500 registers
+on ``clk``, 30,000 cells and four SRAMs, at 52% utilization). They are
+measured again on the first routed 9x9 layout, which has six SRAMs. The final
+stage read:
 
 =========  ======  ============  ===========  ============  ===========
 Clock      Corner  Early (ps)    Mean (ps)    Late (ps)     SRAM offset

@@ -189,3 +189,80 @@ and the RTL, with the latencies unchanged.
      - The own reset reach check on the placed and final netlists (fails on a
        netlist without the retiming flop); bench reset runs with a table
        write cut by ``rst_n`` at each cycle around the SRAM write.
+
+Change to a 9x9 kernel
+----------------------
+
+The size record (runs R1 and R11) left the design at about half its planned
+cell count, so the kernel was widened to 9x9. Findings K1 to K5 come from the
+review of the plan for that change, and each was fixed in the specification.
+Where a case also applies to the 7x7 design, it was first run there, and the
+last column gives that outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - A coverage line of 520 pixels ends in cycle 519. With L_cov at 10 or
+       more the last word of a frame leaves after the next frame's
+       ``cov_sof``, and at L_cov 11 the last two, (R-1, 510) and (R-1, 511).
+       If that ``cov_sof`` lifted a block set by a pairing error in the last
+       line, those words would leave valid with shifted pixels.
+     - high
+     - Every frame action on the output side is keyed to the frame markers
+       that travel with the valid of the window centre. The block is lifted
+       only by a correctly paired ``cap_sof`` of a frame without a line error.
+     - Bench run ``spoiled_end``: a pairing error, and separately a line error,
+       in the last line of a frame, each followed by a frame at the minimum
+       gap. No word of the spoiled frame may leave valid, and every word of the
+       next must. On the 7x7 design: (to be entered).
+   * - K2
+     - With a frame span of its own for each of the three table macros, a
+       kernel row written during the seven coverage lines before ``cap_sof``
+       would be accepted while the swath renders with the old kernel, and a
+       boundary table commit after ``cap_eof`` would meet the classifier's last
+       reads on the single-port macro.
+     - high
+     - One busy interval for all three table macros, from the edge that
+       samples ``cov_sof`` to the L_cov-th edge after the edge that samples
+       ``cov_eof``. An access at the ``cov_sof`` edge is refused, so the kernel
+       read wins.
+     - Bench run ``table_busy``: a write and read-back of each kernel macro,
+       used by a frame, and table commits in the cycle of ``cov_sof``, during
+       the first seven coverage lines and in the cycle after ``cap_eof``, each
+       refused with TABLE_REFUSED and the frame rendered with the kernel it
+       loaded. On the 7x7 design, with its one kernel macro: (to be entered).
+   * - K3
+     - A sensor interface that restarts after the old pause of five line
+       periods sends ``cap_sof`` two lines before the coverage pixel it pairs
+       with, and the swath is blocked.
+     - medium
+     - The minimum pause of seven line periods is stated as a change to the
+       captured stream, and ID 0x0DDC0003 marks the format.
+     - Bench run ``gaps``: a pause of seven line periods passes with every
+       word checked, and six is a pairing error.
+   * - K4
+     - With one more coverage stage (L_cov 11, D 4), alignment delays copied
+       from the 7x7 design would line the Sobel context and the tracker
+       gradient of (r, c+1) up with the residual of (r, c).
+     - low
+     - The delays are derived from L_cov, L_cap and the classifier depth, one
+       named constant each.
+     - Bench run ``contexts``: a coverage edge whose neighbouring pixels have
+       different contexts, checked word by word against the model.
+   * - K5
+     - The unit estimates added up to about 41,000 cells while the area
+       estimate used about 35,000, so a floorplan sized for the lower figure
+       would route near 58% (15,800 um2 on a core of 27,100 um2).
+     - low
+     - The floorplan estimate is a range, and the first floorplan takes its
+       upper end. The outline is set from the measured routed area at RTL
+       freeze.
+     - The floorplan notes' area table against the first 9x9 synthesis, and
+       the routed utilization at freeze.

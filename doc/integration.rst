@@ -14,7 +14,7 @@ Views
 ==========================  ====================================================
 File                        Contents
 ==========================  ====================================================
-``final.gds``               layout, with the kit cells as instances and the four
+``final.gds``               layout, with the kit cells as instances and the six
                             SRAMs as empty cells named after their macros
 ``ddc_slice.lef``           abstract: outline, pins, obstructions on M1 to M7,
                             supply pins on M9
@@ -37,6 +37,10 @@ Placement and abutment
   ``pin_order.txt`` gives the positions.
 * The west, east and north edges have no pins. Standard cells keep 1.08 um from
   the die edge, so abutted slices need no channel between them.
+* The 9x9 design is larger than the 7x7 design, whose die was 196.56 x
+  98.28 um (run R11). The first 9x9 floorplan sizes the core at about 242 x
+  121 um, and the outline is fixed from the measured routed area at RTL
+  freeze. ``ddc_slice.lef`` gives the outline of the delivered layout.
 * Signals use M1 to M7 only. M8 and M9 carry the supply mesh and can be
   continued across the abutted row.
 
@@ -47,18 +51,51 @@ Streams
   column -1 (the last column of the neighbouring tap to the west) on every
   line and row -1 (the sensor line before the swath) at the start of each
   frame. A captured line is 513 pixels and a frame R+1 lines, and the apron
-  gives no result word. The rasterizer renders its coverage half a pixel up
-  and to the left of the captured grid, so that the nominal fractions are 16.
+  gives no result word.
+* The rasterizer renders a four-pixel apron round the tap for the 9x9 kernel.
+  A coverage line is 520 pixels (columns -4 to 515) and a frame R+8 lines
+  (rows -4 to R+3). The coverage is rendered half a pixel up and to the left of
+  the captured grid, so that the nominal fractions are 16.
+* The captured stream runs D = 4 cycles behind the coverage pixel that
+  completes each window, and ``cap_sof`` comes with coverage line 7. The
+  specification (section Stream checks) gives the pairing rule.
+* The captured stream must pause for at least seven line periods between
+  frames. This is a change from the 7x7 design, which needed five, so a sensor
+  interface built for five line periods must be changed. A pause of six line
+  periods is a pairing error and blocks the swath. ID reads 0x0DDC0003 for
+  this format (0x0DDC0002 on the 7x7 design).
+* After a pairing or line error no further word of that frame is valid, its
+  last words included, which leave after the next frame's ``cov_sof``. The
+  next correctly paired frame without a line error is valid from its first
+  word.
 * The transmitted and reflected channels have opposite contrast against
   coverage, so TRACK_STEP_T and TRACK_STEP_R are set with opposite signs.
+
+Tables
+------
+
+* TABLE selects one of three table macros in bits 9:8: 0 the transmitted
+  kernel, 1 the reflected kernel, 2 the boundary table (3 selects none). Each
+  kernel row holds the fifteen group coefficients of one channel, so a focus
+  setting is written as two rows, one in each kernel macro, at the same row
+  number.
+* All three tables are busy from the edge that samples ``cov_sof`` to 11 edges
+  after the edge that samples ``cov_eof``, and a table access in that time is
+  refused with TABLE_REFUSED. With coverage frames back to back the busy
+  intervals join, so the tables are loaded while the coverage stream pauses
+  between swaths. The interface specification (section Tables and frames)
+  gives the exact rule.
 
 Power
 -----
 
 * VDD and VSS are supply pins on the M9 straps. The chip feeds them from its
   bumps above the macro. The block's static drop, with the specification's SRAM
-  powers (2 mW for each line buffer and for each table macro), is reported by
-  sign-off at the workload's activity.
+  powers (2 mW for each of the six macros), is reported by sign-off at the
+  workload's activity. The 7x7 design measured 2.43% (17.0 mV) on VSS and
+  1.50% on VDD at 25.2 mW (runs R9 to R11), fed at 10 VDD and 8 VSS points.
+  The 9x9 design adds two macros and more cells, and is measured again on its
+  first routed layout.
 * The chip's own grid drop adds to the block's, so the 3% limit is shared. The
   block figure is given with its feed points, so that the chip can budget the
   rest.
@@ -84,6 +121,9 @@ Test
 * Sixteen scan chains, ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 14 hold
   the ``clk`` flops, chain 15 the ``reg_clk`` flops. ``scan_en`` at 1 shifts at
   10 ns on both clocks and opens every clock gate.
+* On the 7x7 design the ``clk`` chains were 321 or 322 flops long and the
+  ``reg_clk`` chain 86 (run R11). The 9x9 design has longer ``clk`` chains,
+  and ``scan_chains.txt`` of the delivered layout gives their lengths.
 * The chains use scan flops with an inverted output, so a chain can invert the
   shifted data. ``scan_chains.txt`` lists each flop in chain order with its
   polarity.

@@ -3,7 +3,7 @@ Defect comparator slice: interface
 
 This is what an integrator sees at the pins and registers of ``ddc_slice``. The
 function behind the result word, the stream rules and the resets are in the
-specification (``doc/plan.rst``).
+specification.
 
 Ports
 -----
@@ -44,23 +44,38 @@ Port                     Dir    Width  Clock        Meaning
 Result word
 -----------
 
-=========  ================================================
-Bits       Field
-=========  ================================================
-71, 70, 69 ``sof``, ``sol``, ``eof`` of the result stream
-68         defect flag
-67:62      context
-61:51      transmitted residual, signed
-50:40      reflected residual, signed
-39:30      transmitted reference
-29:20      reflected reference
-19:10      aligned transmitted pixel
-9:0        aligned reflected pixel
-=========  ================================================
+==========  ================================================
+Bits        Field
+==========  ================================================
+71, 70, 69  ``sof``, ``sol``, ``eof`` of the result stream
+68          defect flag
+67:62       context
+61:51       transmitted residual, signed
+50:40       reflected residual, signed
+39:30       transmitted reference
+29:20       reflected reference
+19:10       aligned transmitted pixel
+9:0         aligned reflected pixel
+==========  ================================================
 
 A frame gives R lines of 512 result words. The captured apron (row -1 and
 column -1) gives none, so ``sof`` marks pixel (0, 0), ``sol`` column 0 and
 ``eof`` pixel (R-1, 511).
+
+Stream format
+-------------
+
+The stream formats and the pairing of the two input streams are in the
+specification (sections Streams, Latency and skew, and Stream checks). Two
+things differ from the 7x7 design:
+
+* A coverage line has 520 pixels, with a four-pixel apron on each side, and a
+  coverage frame has R+8 lines. ``cap_sof`` comes with coverage line 7.
+* The captured stream must pause for at least seven line periods between
+  frames, where the 7x7 design needed five. A pause of six line periods is a
+  pairing error.
+
+ID reads 0x0DDC0003 for this format. The 7x7 design read 0x0DDC0002.
 
 Register port protocol
 ----------------------
@@ -92,8 +107,9 @@ writes. Every register except the staging words is reset by ``rst_n``.
 =======  ================  ======  ============  ===================================================
 Address  Name              Access  Reset         Fields
 =======  ================  ======  ============  ===================================================
-0x0000   ID                RO      0x0DDC0002    identification
-0x0001   FOCUS             RW      0             5:0 kernel bank row used at the next frame start
+0x0000   ID                RO      0x0DDC0003    identification
+0x0001   FOCUS             RW      0             5:0 kernel row (both channels) used at the next
+                                                 frame start
 0x0002   GAIN              RW      0x04000400    11:0 GAIN_T, 27:16 GAIN_R (unsigned, 1024 = 1.0)
 0x0003   OFFSET            RW      0             10:0 OFFSET_T, 26:16 OFFSET_R (two's complement)
 0x0004   FRACTION_INIT     RW      0x10101010    4:0 FX_T, 12:8 FY_T, 20:16 FX_R, 28:24 FY_R
@@ -107,10 +123,11 @@ Address  Name              Access  Reset         Fields
 0x000B   MAG_THRESHOLD_6   RW      0             12:0 threshold 6
 0x000C   STATUS            RW1C    0             see below
 0x0010   STAGE_0 to        RW      not reset     staging words, STAGE_n is row bits 32n+31 to 32n
- to      STAGE_7
+ to      STAGE_7                                 of every table
 0x0017
-0x0018   TABLE             RW      0             5:0 row, 8 table (0 kernel bank, 1 boundary),
-                                                 9 direction (1 write the row from the staging
+0x0018   TABLE             RW      0             5:0 row, 9:8 table (0 transmitted kernel,
+                                                 1 reflected kernel, 2 boundary table, 3 none),
+                                                 10 direction (1 write the row from the staging
                                                  words, 0 read the row into them)
 =======  ================  ======  ============  ===================================================
 
@@ -125,9 +142,10 @@ STATUS
 Bit   Name             Access  Set by
 ====  ===============  ======  ======================================================
 0     PAIR_ERROR       W1C     a cycle that breaks the pairing rule
-1     TABLE_REFUSED    W1C     a table access while a frame is open
+1     TABLE_REFUSED    W1C     a table access in the busy interval
 2     LINE_ERROR       W1C     a coverage line error
-8     FRAME_OPEN       RO      a coverage frame is open (see Tables and frames)
+8     TABLES_BUSY      RO      the tables are in the busy interval (see Tables and
+                               frames)
 9     BLOCKED          RO      results are blocked after a pairing or line error
 ====  ===============  ======  ======================================================
 
@@ -138,19 +156,34 @@ Tables and frames
 -----------------
 
 A table row is read or written by a write to TABLE, with the row, the table and
-the direction. A write moves the eight staging words into the row; a read
-fills the staging words from the row, and the host then reads STAGE_0 to
+the direction. A write moves the eight staging words into the row, and a read
+fills the staging words from the row, after which the host reads STAGE_0 to
 STAGE_7. The access is acknowledged once the row has been written or the
-staging words filled.
+staging words filled. Table 3 selects no table, and a TABLE write with table 3
+outside the busy interval changes nothing and leaves TABLE_REFUSED clear.
 
-A coverage frame is open from the edge that samples ``cov_sof`` until L_cov
-cycles after the edge that samples ``cov_eof``. While it is open, the kernel
-bank is read once (at its start) and the boundary table every cycle. A write to
-TABLE that is performed while a frame is open is not carried out: the table
-and the staging words are unchanged, TABLE_REFUSED is set and the access is
-acknowledged as usual. The TABLE register itself still takes the written
-value. Writes to the staging words and to every other register are always
-carried out.
+The two kernel macros and the boundary table share one busy interval. It runs
+from the edge that samples ``cov_sof``, at which both kernel macros are read at
+row FOCUS, to the L_cov-th edge (the 11th) after the edge that samples
+``cov_eof``, both edges included. In between, the boundary table is read for
+every valid pixel. TABLES_BUSY is set through the interval.
+
+The access edge of a TABLE write is the ``clk`` edge at which its SRAM write
+or read would take place. A TABLE write whose access edge lies in the busy
+interval is refused, whatever its table field. The tables and the staging words
+are then unchanged, TABLE_REFUSED is set and the access is acknowledged as
+usual. The TABLE register itself still takes the written value. Writes to the
+staging words and to every other register are always carried out.
+
+An access at the very edge that samples ``cov_sof`` is refused, so the kernel
+read always wins and a frame is rendered with the kernel row loaded at its own
+``cov_sof``. Accesses during coverage lines 0 to 6 of a frame, before
+``cap_sof``, and in the cycle after ``cap_eof`` lie inside the interval and are
+refused too.
+
+With coverage frames back to back the next ``cov_sof`` is sampled 9 edges after
+``cov_eof``, inside the interval of the frame before. The host can therefore
+reach the tables only while the coverage stream pauses between frames.
 
 Configuration registers may be written at any time. Each pixel uses either the
 old or the new value of each register; which pixel first uses the new value is
@@ -165,15 +198,22 @@ Case                                                   Outcome
 =====================================================  =====================================================
 Two accesses to one table                              Cannot meet: the port carries one access at a time,
                                                        in the order the host issues them.
-Table access against the coefficient load              The load happens while the frame is open, so the
-(``cov_sof`` near the access)                          access is either performed before the frame opens
-                                                       (the frame uses the new row, TABLE_REFUSED stays
-                                                       clear) or refused (row unchanged, TABLE_REFUSED
-                                                       set). Which one is free within about 20 ``clk``
-                                                       cycles of the crossing.
-Table access against a frame in progress               Refused, TABLE_REFUSED set.
-Table access just after the frame closes               Performed; the order against the close is free
-                                                       within the crossing's uncertainty, as above.
+Table access against the coefficient load              Decided by the access edge. An access edge before
+(``cov_sof`` near the access)                          the edge that samples ``cov_sof`` is performed, and
+                                                       a kernel row written so is used by that frame. An
+                                                       access edge at or after it is refused (row
+                                                       unchanged, TABLE_REFUSED set), so the kernel read
+                                                       always wins. Which edge a host access reaches is
+                                                       free within about 20 ``clk`` cycles of the crossing.
+Table access in the busy interval (coverage lines 0    Refused, TABLE_REFUSED set.
+to 6, the rest of the frame, the cycle after
+``cap_eof``)
+TABLE write with table 3                               Outside the busy interval nothing changes and
+                                                       TABLE_REFUSED stays clear. Inside it the write is
+                                                       refused and TABLE_REFUSED set.
+Table access just after the busy interval              Performed. The order against the end of the
+                                                       interval is free within the crossing's uncertainty,
+                                                       as above.
 ``rst_n`` during an access                             The front end holds the request. The access is
                                                        performed once the compute logic leaves reset, so it
                                                        may be performed twice. A TABLE write performed twice
@@ -192,7 +232,10 @@ Access in the first cycle after ``reg_rst_n`` ends     Taken from the fourth ``r
                                                        A ``cov_sof`` sampled by the fourth edge or later
                                                        starts a frame normally.
 Pairing or line error and a new frame                  Results stay blocked until a correctly paired
-                                                       ``cap_sof`` of a frame without a line error;
-                                                       PAIR_ERROR and LINE_ERROR stay set until cleared.
+                                                       ``cap_sof`` of a frame without a line error, and
+                                                       never come free with ``cov_sof``. The last words of
+                                                       the spoiled frame, which leave after the next
+                                                       ``cov_sof``, stay invalid. PAIR_ERROR and LINE_ERROR
+                                                       stay set until cleared.
 Status write against a setting event                   The bit stays set.
 =====================================================  =====================================================

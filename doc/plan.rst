@@ -5,8 +5,9 @@ Defect comparator slice: specification
 reference rendered from the mask database. Every cycle of ``clk`` it takes one
 coverage pixel from the rasterizer and one transmitted and reflected pixel pair
 from the sensor interface, and returns one 72-bit result word to the defect
-merger. It is one flat hard macro in ASAP7, closed at 909 ps (1.1 GHz) at the
-SS corner (0.63 V, 100 C), with hold also closed at FF.
+merger. The reference is rendered with a 9x9 symmetric kernel. It is one flat
+hard macro in ASAP7 that must close at 909 ps (1.1 GHz) at the SS corner
+(0.63 V, 100 C), with hold closed at FF.
 
 We keep the design flat. The critical loop (south edge, renderer, classifier,
 south edge) crosses the whole die, a partition boundary would add port budgets
@@ -14,8 +15,8 @@ and a second clock tree, and at about 50,000 cells it would save no run time
 that matters. ``ddc_slice`` is the only level.
 
 This document is the specification. Ports, registers and the collision rules
-of the register port are in the interface specification (``doc/interface.rst``),
-and the bit-exact reference model in ``model/`` follows both.
+of the register port are in the interface specification, and the bit-exact
+reference model in ``model/`` follows both.
 
 Streams
 -------
@@ -34,21 +35,25 @@ frame. Markers are ignored in a cycle without ``valid``. A frame is one swath.
   of a frame (m counted from the line with ``cap_sof``) is row m-1, and its
   pixel i (counted from ``cap_sol``) is column i-1. Apron pixels give no result
   word.
-* The rasterizer renders a three-pixel apron round the tap. A coverage line has
-  518 pixels, for columns -3 to 514, and a coverage frame has R+6 lines, for
-  image rows -3 to R+2. Coverage line k of a frame (k counted from the line with
-  ``cov_sof``) holds image row k-3, and its pixel j (counted from ``cov_sol``)
-  is column j-3.
+* The rasterizer renders a four-pixel apron round the tap. A coverage line has
+  520 pixels, for columns -4 to 515, and a coverage frame has R+8 lines, for
+  image rows -4 to R+3. Coverage line k of a frame (k counted from the line with
+  ``cov_sof``) holds image row k-4, and its pixel j (counted from ``cov_sol``)
+  is column j-4.
 * Coverage pixel (r, c) is the mask coverage of the square centred half a
   pixel up and to the left of captured pixel (r, c), that is, at captured
   position (r-1/2, c-1/2). The nominal fractions of the aligner are therefore
   16 in both axes (see Aligner).
 * Pixels of a line arrive on consecutive cycles, and lines start every 528
-  cycles. A coverage line that breaks this is reported (see Stream checks).
-* Between frames the captured stream pauses for at least five line periods, in
-  which the coverage stream sends the next frame's upper apron. Every coverage
-  line, the first line of a frame included, starts at least 528 cycles after
-  the previous coverage line started.
+  cycles, so the last pixel of a coverage line is in cycle 519 of its line
+  period. A coverage line that breaks this is reported (see Stream checks).
+* Between frames the captured stream pauses for at least seven line periods,
+  in which the coverage stream sends the first seven lines of the next frame
+  (rows -4 to 2). This is a change to the captured stream, which paused for
+  five line periods in the 7x7 design, and the ID register marks the new
+  format. The pause is derived in Latency and skew.
+* Every coverage line, the first line of a frame included, starts at least 528
+  cycles after the previous coverage line started.
 
 The reference and the aligned pixel at a tap seam are therefore the same as in
 the middle of the tap. Neither the window nor the aligner ever needs padding.
@@ -64,20 +69,30 @@ pipeline table below, counting the edge that sampled the input as edge 1.
 ========================================  ==========
 Figure                                    Value
 ========================================  ==========
-L_cov, coverage pixel (r+3, c+3) to the   10 cycles
+L_cov, coverage pixel (r+4, c+4) to the   11 cycles
 result word of captured pixel (r, c)
 L_cap, captured pixel (r, c) to its       7 cycles
 result word
-D = L_cov - L_cap, the fixed skew         3 cycles
+D = L_cov - L_cap, the fixed skew         4 cycles
 ========================================  ==========
 
+The three figures are fixed at the first placed timing of the 9x9 design and
+do not change after RTL freeze. Both latencies are the same for every pixel,
+because the rasterizer and the merger count cycles. The limits are 13
+(captured) and 15 (coverage) cycles.
+
 Captured pixel (r, c), apron pixels included, must be on ``cap_*`` exactly D
-cycles after coverage pixel (r+3, c+3), the last pixel of its window, was on
-``cov_*``. That pixel is pixel j = c+6 of coverage line k = r+6. So ``cap_sof``
-(row -1, column -1) comes with coverage line 5, D+5 cycles after that line's
-``cov_sol``, and ``cap_eof`` comes D cycles after ``cov_eof``. Both latencies are the same for every pixel, because the
-rasterizer and the merger count cycles. The limits are 13 (captured) and 15
-(coverage) cycles.
+cycles after coverage pixel (r+4, c+4), the last pixel of its window, was on
+``cov_*``. That pixel is pixel j = c+8 of coverage line k = r+8. So ``cap_sof``
+(row -1, column -1) comes with coverage line 7, D+7 cycles after that line's
+``cov_sol``, and ``cap_eof`` comes D cycles after ``cov_eof``.
+
+The pause between captured frames follows from this pairing. With coverage
+frames back to back (the next ``cov_sof`` in the line slot right after the last
+coverage line), the captured line with ``cap_sof`` starts 8 x 528 cycles after
+the start of the captured line with ``cap_eof``. That leaves seven whole line
+periods without a captured pixel, which is the minimum pause. A pause of six
+line periods puts ``cap_sof`` one line early, which is a pairing error.
 
 Function
 --------
@@ -88,34 +103,38 @@ division by a power of two), and ``clip(x, lo, hi)`` limits x to the range.
 Window
 ^^^^^^
 
-The 7x7 coverage window of captured pixel (r, c) holds the coverage pixels
-C(r+i, c+j) for i and j from -3 to 3. Coverage pixels are unsigned 10-bit
+The 9x9 coverage window of captured pixel (r, c) holds the coverage pixels
+C(r+i, c+j) for i and j from -4 to 4. Coverage pixels are unsigned 10-bit
 values (0 to 1023, with 1023 for a fully covered pixel).
 
 Reference renderer
 ^^^^^^^^^^^^^^^^^^
 
 Each kernel is eightfold symmetric, so the weight of tap (i, j) depends only on
-the unordered pair (max(|i|,|j|), min(|i|,|j|)). The ten groups, in the order
-used by the coefficient word, are:
+the unordered pair ``(M, m) = (max(|i|, |j|), min(|i|, |j|))``. Tap (i, j)
+belongs to group g = M(M+1)/2 + m. The fifteen groups, in the order used by the kernel
+row, are:
 
 =====  =========  ======  =====  =========  ======
 Group  (max,min)  Taps    Group  (max,min)  Taps
 =====  =========  ======  =====  =========  ======
-0      (0,0)      1       5      (2,2)      4
-1      (1,0)      4       6      (3,0)      4
-2      (1,1)      4       7      (3,1)      8
-3      (2,0)      4       8      (3,2)      8
-4      (2,1)      8       9      (3,3)      4
+0      (0,0)      1       8      (3,2)      8
+1      (1,0)      4       9      (3,3)      4
+2      (1,1)      4       10     (4,0)      4
+3      (2,0)      4       11     (4,1)      8
+4      (2,1)      8       12     (4,2)      8
+5      (2,2)      4       13     (4,3)      8
+6      (3,0)      4       14     (4,4)      4
+7      (3,1)      8
 =====  =========  ======  =====  =========  ======
 
 * Group sum G_g is the sum of the coverage pixels of the taps in group g, an
   unsigned 13-bit value (at most 8 x 1023 = 8184).
 * The coefficients K_T,g and K_R,g are 12-bit two's complement (-2048 to 2047),
-  in units of 1/2048, so that a kernel whose 49 taps sum to 2048 has unit gain.
-* S_X = sum over g of K_X,g x G_g, for each channel X (T for transmitted, R
-  for reflected). S_X is a 28-bit signed value: its magnitude is at most
-  49 x 1023 x 2048, below 2^27.
+  in units of 1/2048, so that a kernel whose 81 taps sum to 2048 has unit gain.
+* S_X = sum over the fifteen groups of K_X,g x G_g, for each channel X (T for
+  transmitted, R for reflected). S_X is a 29-bit signed value, because its
+  magnitude is at most 81 x 1023 x 2048 = 169,703,424, below 2^28.
 * The gain GAIN_X is unsigned 12-bit, with 1024 for unit gain, and the offset
   OFFSET_X is an 11-bit two's complement count of pixel levels (-1024 to 1023).
 * The reference is
@@ -124,12 +143,9 @@ Group  (max,min)  Taps    Group  (max,min)  Taps
 
   so the scaled value is rounded half up once, after the offset is added.
 
-``KERNEL_SIZE`` (5 or 7, planned and built 7) sets how many groups are used:
-7 uses all ten, 5 uses groups 0 to 5 and treats the coefficients of groups 6
-to 9 as zero. The window, the streams and the latencies do not change with it.
-A 9x9 kernel needs a four-pixel apron, a second coverage line buffer and a
-second kernel macro, which this design does not have; the RTL refuses that
-value at elaboration.
+``KERNEL_SIZE`` stays a parameter of the RTL, and only 9 elaborates. Any other
+value stops elaboration with a message, because the streams, the memories and
+the latencies are built for the 9x9 window.
 
 Aligner
 ^^^^^^^
@@ -168,7 +184,7 @@ Both are 13-bit two's complement values (-4092 to 4092). The magnitude is
 MAG_THRESHOLD_0 to 6 (unsigned 13-bit, in any order), the level is the number
 of thresholds with ``MAG >= threshold``, 0 to 7. The octant is a 3-bit value
 with bit 2 set when GX < 0, bit 1 set when GY < 0 and bit 0 set when
-|GY| > |GX|. The context is ``level * 8 + octant``, 0 to 63.
+``|GY| > |GX|``. The context is ``level * 8 + octant``, 0 to 63.
 
 The boundary table row of that context holds eight half-planes. Half-plane h
 (0 to 7) occupies bits 32h+31 to 32h of the 256-bit row: a in bits 32h+7 to
@@ -217,19 +233,19 @@ configured alignment. A step of zero turns the tracker off for that channel.
 Result word
 ^^^^^^^^^^^
 
-=========  ================================================
-Bits       Field
-=========  ================================================
-71, 70, 69 ``sof``, ``sol``, ``eof`` of the result stream
-68         defect flag
-67:62      context
-61:51      D_T, transmitted residual (signed)
-50:40      D_R, reflected residual (signed)
-39:30      REF_T
-29:20      REF_R
-19:10      A_T, aligned transmitted pixel
-9:0        A_R, aligned reflected pixel
-=========  ================================================
+==========  ================================================
+Bits        Field
+==========  ================================================
+71, 70, 69  ``sof``, ``sol``, ``eof`` of the result stream
+68          defect flag
+67:62       context
+61:51       D_T, transmitted residual (signed)
+50:40       D_R, reflected residual (signed)
+39:30       REF_T
+29:20       REF_R
+19:10       A_T, aligned transmitted pixel
+9:0         A_R, aligned reflected pixel
+==========  ================================================
 
 ``res_word`` is zero in every cycle in which ``res_valid`` is low. The result
 markers belong to the result stream, which has no apron: ``sof`` is set for
@@ -245,23 +261,23 @@ with ``cov_sof`` to the pixel with ``cov_eof``, and pixels outside a frame are
 ignored.
 
 Coverage lines. Inside a frame every coverage line, apron lines included, must
-be exactly 518 pixels on consecutive cycles, starting with a pixel that carries
+be exactly 520 pixels on consecutive cycles, starting with a pixel that carries
 ``cov_sol`` (or ``cov_sof`` for the first line). A line error is
 
 * a cycle without ``cov_valid``, or a pixel with ``cov_sol`` or ``cov_sof``,
-  after the first pixel of a line and before its 518th,
-* a pixel after the 518th that carries neither ``cov_sol`` nor ``cov_sof``,
-* ``cov_eof`` on any pixel other than the 518th of its line.
+  after the first pixel of a line and before its 520th,
+* a pixel after the 520th that carries neither ``cov_sol`` nor ``cov_sof``,
+* ``cov_eof`` on any pixel other than the 520th of its line (j = 519).
 
 ``cov_eof`` closes the frame also on a line error, and ``cov_sof`` starts a new
 frame also inside an open one. A line error in cycle n sets the sticky status
 bit LINE_ERROR, spoils its coverage frame and blocks the results of every
 captured pixel from cycle n+D on.
 
-Pairing. A coverage pixel with k >= 5 and j >= 5 completes the window of
-captured pixel (k-6, j-6). D cycles after such a pixel, the captured stream
-must show a valid pixel with ``sof`` set exactly when k = 5 and j = 5, ``sol``
-set exactly when j = 5 and ``eof`` equal to that coverage pixel's ``cov_eof``.
+Pairing. A coverage pixel with k >= 7 and j >= 7 completes the window of
+captured pixel (k-8, j-8). D cycles after such a pixel, the captured stream
+must show a valid pixel with ``sof`` set exactly when k = 7 and j = 7, ``sol``
+set exactly when j = 7 and ``eof`` equal to that coverage pixel's ``cov_eof``.
 In every other cycle ``cap_valid`` must be low. Each cycle that breaks this
 rule (a missing or extra captured pixel, a marker that differs, a gap in either
 stream inside the paired area, a captured frame that starts a line late, a
@@ -272,11 +288,19 @@ result.
 While blocked, ``res_valid`` stays low for every pixel. The block is lifted by
 a correctly paired captured pixel with ``cap_sof`` whose coverage frame has had
 no line error up to the coverage pixel it is paired with. The results of that
-frame are valid again from pixel (0, 0). A line error before pixel 6 of
-coverage line 6, the pixel that completes the window of result (0, 0),
+frame are valid again from pixel (0, 0). A line error before pixel 8 of
+coverage line 8, the pixel that completes the window of result (0, 0),
 therefore leaves its frame with no valid result, and a later one blocks the
 rest of its frame. From a line error to the next ``cov_sof`` the pairing rule
 is not specified, so PAIR_ERROR may or may not be set in that time.
+
+Every frame action on the output side, the lifting of a block and the BLOCKED
+status bit among them, is keyed to the frame markers that travel down the
+pipeline with the valid of the window centre, never to ``cov_sof`` at the
+input. A coverage line ends in cycle 519, so with L_cov at 11 the last words
+of a frame, (R-1, 510) and (R-1, 511), leave after the next frame's
+``cov_sof``. None of a spoiled frame's words may leave valid, and every word of
+a correct next frame must.
 
 Resets
 ------
@@ -331,27 +355,48 @@ its pins with a whole-word write and unknown read data after a cycle without a
 read. The kit's models of ``fakeram_256x128`` and ``fakeram_256x64`` OR a write
 into the old word, and ``fakeram7_64x256`` has none, so they cannot serve.
 
-=====================  ===================  ==========================================  ===========================================
-Memory                 Macro                Word                                        Access
-=====================  ===================  ==========================================  ===========================================
-coverage line buffer   ``fakeram_256x128``  two columns x six lines x 10 bits (120)     one read and one write every two pixels
-captured line buffer   ``fakeram_256x64``   two columns x (T, R) of the previous line   one read and one write every two pixels
-kernel bank            ``fakeram7_64x256``  one focus setting, 20 coefficients (240)    one read at each coverage frame start
-boundary table         ``fakeram7_64x256``  one context, eight half-planes (256)        one read each valid pixel
-=====================  ===================  ==========================================  ===========================================
+The design has six macros:
 
-* The coverage line buffer keeps columns -3 to 508 (pairs 0 to 255). The six
-  columns 509 to 514 are kept in 360 flops beside it, and the buffer schedule
-  stops after pair 255.
+========================  ===================  =========================================  ===========================================
+Memory                    Macro                Word                                       Access
+========================  ===================  =========================================  ===========================================
+coverage line buffer 0    ``fakeram_256x128``  two columns x lines k-8 to k-5 x 10 bits   one read and one write every two pixels
+                                               (80)
+coverage line buffer 1    ``fakeram_256x128``  two columns x lines k-4 to k-1 x 10 bits   one read and one write every two pixels
+                                               (80)
+captured line buffer      ``fakeram_256x64``   two columns x (T, R) of the previous line  one read and one write every two pixels
+transmitted kernel        ``fakeram7_64x256``  one focus setting, 15 coefficients (180)   one read at each coverage frame start
+reflected kernel          ``fakeram7_64x256``  one focus setting, 15 coefficients (180)   one read at each coverage frame start
+boundary table            ``fakeram7_64x256``  one context, eight half-planes (256)       one read each valid pixel
+========================  ===================  =========================================  ===========================================
+
+* The coverage line buffer is split over two macros of four lines each,
+  ``u_coverage_window.u_line_buffer_0`` for lines k-8 to k-5 and
+  ``u_coverage_window.u_line_buffer_1`` for lines k-4 to k-1, with the current
+  line k arriving on the pins. A word holds two columns of four 10-bit pixels,
+  80 of its 128 bits. The macros keep pixels 0 to 511 (columns -4 to 507) in
+  pairs 0 to 255. Pixels 512 to 519 (columns 508 to 515) are kept in 640 flops
+  beside them (8 columns x 8 lines x 10 bits), and the buffer schedule stops
+  after pair 255. Each macro has one read and one write per word during a
+  line, the read one pair ahead.
 * The captured line buffer keeps columns -1 to 510 of the previous line (pairs
   0 to 255), and column 511 is kept in 20 flops beside it.
-* The kernel bank word holds K_T,g in bits 12g+11 to 12g and K_R,g in bits
-  120+12g+11 to 120+12g, for g from 0 to 9. Bits 255 to 240 are stored and
-  read back but not used. The coefficients are loaded into registers once per
-  frame, from the row that FOCUS selects when ``cov_sof`` is sampled.
-* The line buffers are never visible to the register port. Both tables are
-  written and read by the register port through the staging register, and only
-  while no frame is open (see the interface specification).
+* The kernel bank has one macro per channel, ``u_kernel_bank.u_sram_t``
+  (transmitted) and ``u_kernel_bank.u_sram_r`` (reflected), with one row per
+  focus setting. A row holds K_X,g in bits 12g+11 to 12g for g from 0 to 14.
+  Bits 255 to 180 are stored and read back but not used. Both macros are read
+  once per frame, at the row that FOCUS selects when ``cov_sof`` is sampled,
+  into 360 coefficient registers. On the coefficient bus the transmitted
+  kernel is bits 179 to 0 and the reflected kernel bits 359 to 180, with K_X,g
+  at bit 12g of its half. The kernel macros' clock is gated while they are
+  idle.
+* The line buffers are never visible to the register port. The three table
+  macros are written and read by the register port through the staging
+  register, and STAGE_n holds row bits 32n+31 to 32n for each of them.
+* The three table macros share one busy interval, from the edge that samples
+  ``cov_sof`` to the L_cov-th edge after the edge that samples ``cov_eof``, both
+  included. A table access that would reach its macro inside it is refused
+  (see the interface specification, section Tables and frames).
 
 Pipeline
 --------
@@ -367,25 +412,38 @@ the free clock instead.
 ====  ==============================================  =====================================
 Edge  Coverage path                                   Captured path (edge - D)
 ====  ==============================================  =====================================
-1     input register                                  
-2     window column (line buffer read ahead)          
-3     pre-add to group sums; Sobel                    
-4     partial products, upper compressor levels;      input register
-      context
-5     compression, carry-propagate add (S);           neighbourhood registers
-      boundary table read
-6     gain product in carry-save                      horizontal interpolation
-7     gain add, offset, round and clip (REF)          vertical interpolation and rounding (A)
-8     residual, half-plane partial products           
-9     half-plane sums and sign; tracker sums          
-10    result register                                 
+1     input register
+2     window column (line buffer read ahead)
+3     reference renderer
+4     reference renderer
+5     reference renderer                              input register
+6     reference renderer                              neighbourhood registers
+7     reference renderer                              horizontal interpolation
+8     reference renderer, REF registered              vertical interpolation and rounding (A)
+9     residual, half-plane partial products
+10    half-plane sums and sign; tracker sums
+11    result register
 ====  ==============================================  =====================================
 
-So L_cov = 10 and L_cap = 7. Every arithmetic stage of the coverage path must
-use at least 70% of the period after routing, so stages are merged rather than
-added. Up to five transport registers may still be added if placement needs
-them, within the limits of 15 and 13 cycles; L_cov and L_cap are fixed at the
-first placed timing and do not change after RTL freeze.
+So L_cov = 11, L_cap = 7 and D = 4. The renderer forms the group sums, the
+kernel sum, the gain product and the rounded, clipped REF in edges 3 to 8, one
+stage more than in the 7x7 design. Its kernel sum has one more 3:2 level for
+the 81 taps and is spread over the extra stage, and every arithmetic stage is
+rebalanced around it. The classifier's Sobel gradient, context and boundary
+table read run alongside the renderer, early, and their results are delayed
+until the residual of the same pixel is formed at edge 9.
+
+Every arithmetic stage of the coverage path (edges 3 to 10) must use at least
+70% of the 909 ps period after routing, and must close timing. Stages are
+therefore merged rather than added. The 7x7 design measured 91 to 97% routed,
+with +33.4 ps of setup slack (run R9). Transport registers may still be added
+if the first placement needs them, within the limits of 15 and 13 cycles.
+
+The delays that line the Sobel context and the tracker gradient up with the
+residual of the same pixel are derived in the RTL from L_cov, L_cap and the
+classifier depth, each as one named constant, and never copied as numbers.
+Delays copied from the 7x7 design would pair the context and gradient of
+pixel (r, c+1) with the residual of (r, c).
 
 The tracker's last sum of a line is complete about L_cap cycles after the last
 captured pixel, and the new fractions reach the aligner's weight registers
@@ -395,12 +453,12 @@ has a result (column 0) reaches the horizontal interpolation.
 Clocks and modes
 ----------------
 
-=========  =========  ================================  =====================  ============================================
-Clock      Port       Period                            Uncertainty            Domain
-=========  =========  ================================  =====================  ============================================
-``clk``    ``clk``    909 ps (``func``), 10 ns (shift)  setup 27 ps, hold 8    pixel logic, the four SRAMs, register file
-``reg_clk``  ``reg_clk``  10 ns                         setup 300 ps, hold 8   register-port front end
-=========  =========  ================================  =====================  ============================================
+=============  =============  ================================  =====================  ============================================
+Clock          Port           Period                            Uncertainty            Domain
+=============  =============  ================================  =====================  ============================================
+``clk``        ``clk``        909 ps (``func``), 10 ns (shift)  setup 27 ps, hold 8    pixel logic, the six SRAMs, register file
+``reg_clk``    ``reg_clk``    10 ns                             setup 300 ps, hold 8   register-port front end
+=============  =============  ================================  =====================  ============================================
 
 The two clocks are asynchronous. ``func`` runs both clocks at speed with
 ``scan_en`` at 0, and ``shift`` runs both at 10 ns with ``scan_en`` at 1. The
@@ -427,39 +485,63 @@ Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF.
 Floorplan
 ---------
 
-All ports are on the south (long) edge, west to east: coverage, captured,
-``clk`` and ``rst_n``, result, register port, scan. The die is a 2:1 rectangle,
-with its utilization (standard cells, taps and macros over the core, fill and
-decap excluded) at 54% on the routed, scan-inserted database.
+All ports are on the south (long) edge, west to east in the image bus order:
+coverage, captured, ``clk`` and ``rst_n``, result, register port, scan. The die
+is a 2:1 rectangle, with its utilization (standard cells, taps and macros over
+the core, fill and decap excluded) at 54% on the routed, scan-inserted
+database.
 
-The first estimate was 8,000 um2 of cells and 5,218 um2 of macros
-(1,404 + 702 + 2 x 1,556), so 13,218 / 0.54 = 24,500 um2, about
-222 x 111 um. The outline is fixed at RTL freeze from the first full pass.
+The first area estimate of the 9x9 design is a range, to be corrected at its
+first synthesis. The lower end is the cell count first used for the area, the
+upper end the sum of the units' estimates. The cell area uses 0.148 um2 a
+synthesized cell, as in the 7x7 netlist, and scan flops, repair, hold buffers
+and taps add about a quarter to it.
 
-* The coverage line buffer sits at the west edge, flush with the north edge,
-  pins facing east into the window and renderer.
-* The renderer fills the west half of the centre, with the kernel bank on the
-  north edge above it, pins facing the coefficient registers.
+============================================  ===============  ===============
+Item                                          Low              High
+============================================  ===============  ===============
+Synthesized cells                             35,000           41,000
+Cell area (um2)                               5,200            6,100
+Scan, repair, hold buffers and taps (um2)     1,300            1,500
+Macros, 2 x 1,404 + 702 + 3 x 1,556 (um2)     8,178            8,178
+Routed total (um2)                            14,700           15,800
+Core at 54% (um2)                             27,100           29,300
+Core, 2:1 (um)                                233 x 116        242 x 121
+============================================  ===============  ===============
+
+The first floorplan takes the upper end, and the outline is set from the
+measured routed area at RTL freeze. The 7x7 outline (196.56 x 98.28 um) is
+too small for six macros.
+
+The macros are placed along the data flow:
+
+* The two coverage line buffer macros stand side by side at the west edge,
+  flush with the north edge, pins facing east into the window and renderer.
+* The renderer fills the west half of the centre, with the two kernel macros
+  on the north edge above it, pins facing the coefficient registers.
 * The classifier and tracker fill the east half, with the boundary table on the
   north edge above the classifier, pins facing the 16 multipliers.
-* The captured line buffer and the aligner lie between the captured pins and
-  the classifier, south of the centre, leaving a channel along the south edge
-  for the pins.
+* The captured line buffer stands by the aligner, between the captured pins
+  and the classifier, south of the centre, leaving a channel along the south
+  edge for the pins.
 * The result packer sits at the result pins, the register port in the
   south-east corner.
 * Every macro has a halo and a lower-density band along its pin edge for the
   hold buffers that the SRAM inputs need at FF (about two ``BUFx2`` for each of
-  roughly 700 timed inputs).
+  roughly 1,140 timed inputs).
 
 The SRAM pins are all on one vertical edge (M4), so macros are only mirrored,
 never rotated.
 
 Power grid: the stock M1 and M2 rails and M5 and M6 straps, joined to an M8 and
-M9 mesh that the chip feeds. The SRAM supply pins are M4 stripes, so each macro
-gets its own grid of M5 straps with M4 to M5 and M5 to M6 vias. Signals route
-on M7 and below. Static IR drop stays within 3% on VDD and VSS with 2 mW for
-each line buffer and for both table macros. Both tables are the same macro and
-are counted at 2 mW, so the limit covers the kernel bank's real 0.2 mW.
+M9 mesh that the chip feeds. The SRAM supply pins are M4 stripes, so each of
+the six macros gets its own grid of M5 straps with M4 to M5 and M5 to M6 vias.
+Signals route on M7 and below. Static IR drop stays within 3% on VDD and VSS
+with 2 mW for each line buffer macro and for the boundary table. The kernel
+macros are the same macro type as the boundary table and are counted at 2 mW
+too, because the sign-off figure is per macro type. The drop is checked in
+particular where the two coverage macros stand side by side, the largest SRAM
+load in one place.
 
 Clock: ``clk`` enters at the middle of the south edge. The SRAM clock pins are
 kept off the macro tree and hung on the register tree.
@@ -475,6 +557,20 @@ are not scanned. ``scan_en`` also drives the test enable of every clock gate.
 
 SLVT cells are at most 35% of all cells.
 
+Size
+----
+
+We planned about 50,000 placed cells. The 7x7 design placed 29,167 (run R11,
+25,595 synthesized), because the renderer's products share one pre-add tree and
+are built as Booth rows into one carry-save tree per channel, and the aligner
+needs no multipliers (run record R1). At the 7x7 ratio of placed to
+synthesized cells (1.14), the estimate in Floorplan gives about 40,000 to
+47,000 placed cells for the 9x9 design.
+
+If the 9x9 design is still short of the plan when it is measured, the planned
+size is corrected to the measured count, with its derivation. Nothing is
+padded or cut to reach a count.
+
 RTL freeze
 ----------
 
@@ -489,3 +585,13 @@ database cannot carry a new stream format, so the freeze was lifted for these
 changes alone and set again at commit 72e5d31. L_cov, L_cap and the outline did
 not change. Any later change to the function goes through an ECO with its own
 patch and sign-off configuration.
+
+The freeze at 72e5d31 was lifted for the change to a 9x9 kernel. The size
+record (runs R1 and R11) showed 29,167 placed cells against about 50,000
+planned, and the kernel extent is the sizing parameter. An ECO cannot carry a
+new kernel extent, two more macros and a new coverage stream, so the change
+goes through the RTL. The freeze is set again when the 9x9 design passes its
+first full sign-off run, and the outline is set then from its measured routed
+area.
+
+The freeze is set again at commit (to be entered).
