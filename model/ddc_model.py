@@ -4,17 +4,19 @@ from dataclasses import dataclass, field
 # SIZES AND LATENCIES
 
 LINE_PIXELS = 512
-APRON = 3
+APRON = 4
 COVERAGE_LINE_PIXELS = LINE_PIXELS + 2 * APRON
 CAPTURED_LINE_PIXELS = LINE_PIXELS + 1
 LINE_PERIOD = 528
 WINDOW = 2 * APRON + 1
 FIRST_PAIRED = 2 * APRON - 1  # coverage line and pixel that pair with cap_sof
-GROUPS = 10
+KERNEL_SIZE = WINDOW
+GROUPS = (APRON + 1) * (APRON + 2) // 2
+SUM_BITS = 29
 TABLE_ROWS = 64
 HALF_PLANES = 8
 
-L_COV = 10
+L_COV = 11
 L_CAP = 7
 SKEW = L_COV - L_CAP
 
@@ -41,16 +43,18 @@ REG_STATUS = 0x000C
 REG_STAGE_0 = 0x0010
 REG_TABLE = 0x0018
 
-ID_VALUE = 0x0DDC0002
+ID_VALUE = 0x0DDC0003
 FRACTION_RESET = (16, 16, 16, 16)
 STATUS_PAIR_ERROR = 1 << 0
 STATUS_TABLE_REFUSED = 1 << 1
 STATUS_LINE_ERROR = 1 << 2
-STATUS_FRAME_OPEN = 1 << 8
+STATUS_TABLES_BUSY = 1 << 8
 STATUS_BLOCKED = 1 << 9
 
-TABLE_KERNEL = 0
-TABLE_BOUNDARY = 1
+TABLE_TRANSMITTED = 0
+TABLE_REFLECTED = 1
+TABLE_BOUNDARY = 2
+TABLE_NONE = 3
 
 
 # INTEGER HELPERS
@@ -94,17 +98,18 @@ def group_sums(window):
     return sums
 
 
-def active_coefficients(coefficients, kernel_size=7):
-    if kernel_size == 7:
-        return list(coefficients)
-    if kernel_size == 5:
-        return list(coefficients[:6]) + [0] * 4
-    raise ValueError(f"KERNEL_SIZE {kernel_size} is not supported")
+def check_kernel_size(kernel_size):
+    if kernel_size != KERNEL_SIZE:
+        raise ValueError(f"KERNEL_SIZE {kernel_size} is not supported, only {KERNEL_SIZE}")
 
 
-def convolve(sums, coefficients, kernel_size=7):
-    weights = active_coefficients(coefficients, kernel_size)
-    return sum(k * g for k, g in zip(weights, sums))
+def convolve(sums, coefficients):
+    if len(coefficients) != GROUPS:
+        raise ValueError(f"a kernel has {GROUPS} coefficients")
+    s = sum(k * g for k, g in zip(coefficients, sums))
+    if not -(1 << (SUM_BITS - 1)) <= s < 1 << (SUM_BITS - 1):
+        raise ValueError(f"kernel sum {s} does not fit {SUM_BITS} bits")
+    return s
 
 
 def reference(s, gain, offset):
@@ -169,21 +174,23 @@ def is_defect(planes, d_t, d_r):
 
 # TABLE ROWS
 
-def pack_kernel_row(k_t, k_r, spare=0):
-    if len(k_t) != GROUPS or len(k_r) != GROUPS:
-        raise ValueError("a kernel row holds ten coefficients per channel")
+KERNEL_BITS = 12 * GROUPS
+SPARE_BITS = 256 - KERNEL_BITS
+
+
+def pack_kernel_row(coefficients, spare=0):
+    """Row of one channel's kernel table."""
+    if len(coefficients) != GROUPS:
+        raise ValueError(f"a kernel row holds {GROUPS} coefficients")
     row = 0
-    for g in range(GROUPS):
-        row |= to_field(k_t[g], 12) << (12 * g)
-        row |= to_field(k_r[g], 12) << (120 + 12 * g)
-    _check_range("spare", spare, 0, 0xFFFF)
-    return row | spare << 240
+    for g, k in enumerate(coefficients):
+        row |= to_field(k, 12) << (12 * g)
+    _check_range("spare", spare, 0, (1 << SPARE_BITS) - 1)
+    return row | spare << KERNEL_BITS
 
 
 def unpack_kernel_row(row):
-    k_t = [to_signed(row >> (12 * g), 12) for g in range(GROUPS)]
-    k_r = [to_signed(row >> (120 + 12 * g), 12) for g in range(GROUPS)]
-    return k_t, k_r
+    return [to_signed(row >> (12 * g), 12) for g in range(GROUPS)]
 
 
 def pack_boundary_row(planes):
@@ -209,7 +216,11 @@ def staging_words(row):
 
 
 def table_command(row, table, write):
-    return row | table << 8 | int(write) << 9
+    return row | table << 8 | int(write) << 10
+
+
+def decode_table_command(command):
+    return command & 0x3F, command >> 8 & 3, bool(command >> 10 & 1)
 
 
 # RESULT WORD
@@ -243,10 +254,11 @@ class Config:
     track_step_r: int = 0
     track_threshold: int = 0
     mag_thresholds: tuple = (0,) * 7
-    kernel_row: int = 0  # the kernel bank row that FOCUS selects
+    kernel_row_t: int = 0  # row FOCUS of the transmitted kernel table
+    kernel_row_r: int = 0  # row FOCUS of the reflected kernel table
     boundary_rows: list = field(default_factory=lambda: [0] * TABLE_ROWS)
     focus: int = 0
-    kernel_size: int = 7
+    kernel_size: int = KERNEL_SIZE
 
     def validate(self):
         for name in ("gain_t", "gain_r"):
@@ -264,13 +276,14 @@ class Config:
             raise ValueError("there are seven magnitude thresholds")
         for value in self.mag_thresholds:
             _check_range("magnitude threshold", value, 0, 8191)
-        _check_range("kernel_row", self.kernel_row, 0, (1 << 256) - 1)
+        _check_range("kernel_row_t", self.kernel_row_t, 0, (1 << 256) - 1)
+        _check_range("kernel_row_r", self.kernel_row_r, 0, (1 << 256) - 1)
         if len(self.boundary_rows) != TABLE_ROWS:
             raise ValueError("the boundary table has 64 rows")
         for row in self.boundary_rows:
             _check_range("boundary row", row, 0, (1 << 256) - 1)
         _check_range("focus", self.focus, 0, TABLE_ROWS - 1)
-        active_coefficients([0] * GROUPS, self.kernel_size)
+        check_kernel_size(self.kernel_size)
 
     def fraction_word(self, fractions=None):
         fx_t, fy_t, fx_r, fy_r = self.fraction_init if fractions is None else fractions
@@ -298,9 +311,8 @@ class _Prepared:
     def __init__(self, config):
         config.validate()
         self.config = config
-        k_t, k_r = unpack_kernel_row(config.kernel_row)
-        self.k_t = active_coefficients(k_t, config.kernel_size)
-        self.k_r = active_coefficients(k_r, config.kernel_size)
+        self.k_t = unpack_kernel_row(config.kernel_row_t)
+        self.k_r = unpack_kernel_row(config.kernel_row_r)
         self.planes = [unpack_boundary_row(row) for row in config.boundary_rows]
 
 
@@ -382,15 +394,15 @@ class FrameResult:
 def run_frame(config, coverage, transmitted, reflected):
     """Results of one well-formed frame.
 
-    coverage holds R+6 lines of 518 pixels, and each captured channel R+1
+    coverage holds R+8 lines of 520 pixels, and each captured channel R+1
     lines of 513 pixels, apron row and column first.
     """
     prepared = _Prepared(config)
     rows = len(transmitted) - 1
     if rows < 1 or len(reflected) != rows + 1 or len(coverage) != rows + 2 * APRON:
-        raise ValueError("a frame has R+6 coverage lines and R+1 captured lines, with R >= 1")
+        raise ValueError("a frame has R+8 coverage lines and R+1 captured lines, with R >= 1")
     if any(len(line) != COVERAGE_LINE_PIXELS for line in coverage):
-        raise ValueError("a coverage line has 518 pixels")
+        raise ValueError("a coverage line has 520 pixels")
     if any(len(line) != CAPTURED_LINE_PIXELS for line in transmitted + reflected):
         raise ValueError("a captured line has 513 pixels")
 
@@ -427,26 +439,66 @@ class _Expectation:
 
 
 @dataclass
+class TableAccess:
+    """A TABLE write, placed at the clk edge that would perform its SRAM access.
+
+    Edges are numbered by the cycle that they end. staging, when given, is
+    written to STAGE_0 to STAGE_7 just before the access, as one row.
+    """
+    edge: int
+    command: int
+    staging: int = None
+
+
+@dataclass
 class StreamTrace:
     res_valid: list
     res_word: list
     pair_error: list  # 1 in the cycle of a captured input that breaks the pairing rule
     line_error: list  # 1 in the cycle of a coverage line error
     blocked: list  # BLOCKED after the checks of that cycle's captured input
-    frame_open: list  # FRAME_OPEN as seen in that cycle
+    tables_busy: list  # 1 when the edge that ends the cycle lies in the busy interval
+    table_refused: list  # 1 at the edge of a refused table access
     fraction_updates: list  # (cycle of the column-511 pixel, new fractions)
     fractions: tuple  # fractions in use after the last cycle
+    staging: int = 0  # staging words after the last access, as one row
+    kernel_loads: list = field(default_factory=list)  # (cov_sof cycle, row T, row R)
 
     def status(self):
         """STATUS once the stream has ended."""
         value = STATUS_PAIR_ERROR if any(self.pair_error) else 0
+        if any(self.table_refused):
+            value |= STATUS_TABLE_REFUSED
         if any(self.line_error):
             value |= STATUS_LINE_ERROR
         if self.blocked and self.blocked[-1]:
             value |= STATUS_BLOCKED
-        if self.frame_open and self.frame_open[-1]:
-            value |= STATUS_FRAME_OPEN
+        if self.tables_busy and self.tables_busy[-1]:
+            value |= STATUS_TABLES_BUSY
         return value
+
+
+class Tables:
+    """The three table macros as the register port sees them.
+
+    Rows never written read as None, except row FOCUS of each kernel table
+    and the boundary table, which the configuration gives.
+    """
+
+    def __init__(self, config):
+        self.rows = {TABLE_TRANSMITTED: {config.focus: config.kernel_row_t},
+                     TABLE_REFLECTED: {config.focus: config.kernel_row_r},
+                     TABLE_BOUNDARY: dict(enumerate(config.boundary_rows))}
+        self.staging = 0
+
+    def access(self, command):
+        row, table, write = decode_table_command(command)
+        if table == TABLE_NONE:
+            return
+        if write:
+            self.rows[table][row] = self.staging
+        else:
+            self.staging = self.rows[table].get(row)
 
 
 PORT_LIMITS = (1, 1, 1, 1, 1023, 1, 1, 1, 1, 1023, 1023)
@@ -467,24 +519,28 @@ def cycle_fields(cycle):
     return values
 
 
-def run_stream(config, cycles):
-    """Expected pins and status for the given input cycles.
+def run_stream(config, cycles, accesses=()):
+    """Expected pins and status for the given input cycles and table accesses.
 
     Index n of every list in the trace is cycle n, so the result of a captured
     pixel driven in cycle t is found at t + L_CAP.
     """
     prepared = _Prepared(config)
     count = len(cycles)
-    trace = StreamTrace(*([0] * count for _ in range(6)), [], ())
+    trace = StreamTrace(*([0] * count for _ in range(7)), [], ())
     expected = {}
     line_blocks = set()
+    tables = Tables(config)
+    pending = {}
+    for access in accesses:
+        pending.setdefault(access.edge, []).append(access)
 
     # coverage side
     in_frame = False
     k = j = 0
     lines = []
     spoiled = False
-    open_until = -1
+    busy_until = -1
 
     # captured side
     current, previous = [], None
@@ -498,7 +554,22 @@ def run_stream(config, cycles):
     for n, cycle in enumerate(cycles):
         (cov_valid, cov_sof, cov_sol, cov_eof, cov_pixel,
          cap_valid, cap_sof, cap_sol, cap_eof, cap_t, cap_r) = cycle_fields(cycle)
-        trace.frame_open[n] = int(in_frame or n <= open_until)
+
+        # TABLE ACCESSES
+        # The busy interval starts with the edge that samples cov_sof, so the
+        # kernel load wins against an access at the same edge.
+        busy = in_frame or bool(cov_valid and cov_sof) or n <= busy_until
+        trace.tables_busy[n] = int(busy)
+        for access in pending.pop(n, ()):
+            if access.staging is not None:
+                tables.staging = access.staging
+            if busy:
+                trace.table_refused[n] = 1
+            else:
+                tables.access(access.command)
+                if decode_table_command(access.command)[1] == TABLE_BOUNDARY:
+                    prepared.planes = [unpack_boundary_row(tables.rows[TABLE_BOUNDARY][row])
+                                       for row in range(TABLE_ROWS)]
 
         # COVERAGE LINE CHECK
         # Every idle cycle of a short line is an error of its own. An error in
@@ -515,6 +586,12 @@ def run_stream(config, cycles):
         # COVERAGE STREAM CONTROL
         if cov_valid and cov_sof:
             in_frame, k, j, lines, spoiled = True, 0, 0, [[cov_pixel]], False
+            row_t = tables.rows[TABLE_TRANSMITTED].get(config.focus)
+            row_r = tables.rows[TABLE_REFLECTED].get(config.focus)
+            if row_t is None or row_r is None:
+                raise RuntimeError(f"cycle {n}: kernel row {config.focus} was never written")
+            prepared.k_t, prepared.k_r = unpack_kernel_row(row_t), unpack_kernel_row(row_r)
+            trace.kernel_loads.append((n, row_t, row_r))
         elif in_frame and cov_valid and cov_sol:
             k, j = k + 1, 0
             lines.append([cov_pixel])
@@ -535,7 +612,7 @@ def run_stream(config, cycles):
                                                   bool(cov_eof), row, column, not spoiled, terms)
             if cov_eof:
                 in_frame = False
-                open_until = n + L_COV
+                busy_until = n + L_COV
 
         if error:
             trace.line_error[n] = 1
@@ -558,6 +635,9 @@ def run_stream(config, cycles):
                 current.append((cap_t, cap_r))
 
         # PAIRING CHECK AND BLOCK
+        # Both are keyed to the captured pixel that carries the window centre,
+        # never to cov_sof, because a frame's last results leave after the
+        # next frame's cov_sof.
         if n in line_blocks:
             synced, blocked = False, True
         wanted = expected.pop(n, None)
@@ -591,30 +671,36 @@ def run_stream(config, cycles):
             fractions = tracker.end_of_line(config.track_step_t, config.track_step_r, config.track_threshold)
             trace.fraction_updates.append((n, fractions))
 
+    if pending:
+        raise ValueError(f"table accesses after the last cycle: {sorted(pending)}")
     trace.fractions = tracker.fractions
+    trace.staging = tables.staging
     return trace
 
 
 # STREAM BUILDER
 
-def frame_cycles(frames, lead=4, tail=L_COV + 6, coverage_pauses=None):
+def frame_cycles(frames, lead=4, tail=L_COV + 6, coverage_pauses=None, captured_shifts=None):
     """Input cycles for a sequence of frames.
 
     frames holds (coverage, transmitted, reflected) per frame, in the layout of
     run_frame. Coverage line k of frame f starts LINE_PERIOD cycles after the
     previous line, and the next frame follows the last line directly, so the
-    captured stream pauses for five line periods between frames. Every
+    captured stream pauses for seven line periods between frames. Every
     captured pixel follows its window's last coverage pixel by SKEW cycles.
     coverage_pauses[(f, k)] lists the pixels j that are preceded by one idle
-    cycle in both streams, each a line error.
+    cycle in both streams, each a line error. captured_shifts[f] moves every
+    captured pixel of frame f by that many cycles.
     """
     coverage_pauses = coverage_pauses or {}
+    captured_shifts = captured_shifts or {}
     schedule = []
     start = lead
     for f, (coverage, transmitted, reflected) in enumerate(frames):
         rows = len(transmitted) - 1
         if len(coverage) != rows + 2 * APRON or len(reflected) != rows + 1:
-            raise ValueError("a frame has R+6 coverage lines and R+1 captured lines")
+            raise ValueError("a frame has R+8 coverage lines and R+1 captured lines")
+        shift = captured_shifts.get(f, 0)
         for k, line in enumerate(coverage):
             pauses = sorted(coverage_pauses.get((f, k), ()))
             if len(pauses) > LINE_PERIOD - COVERAGE_LINE_PIXELS:
@@ -626,18 +712,20 @@ def frame_cycles(frames, lead=4, tail=L_COV + 6, coverage_pauses=None):
                 schedule.append((slot, "cov", (k == 0 and j == 0, j == 0, last, pixel)))
                 if k >= FIRST_PAIRED and j >= FIRST_PAIRED:
                     m, i = k - FIRST_PAIRED, j - FIRST_PAIRED
-                    schedule.append((slot + SKEW, "cap", (m == 0 and i == 0, i == 0, last,
-                                                          transmitted[m][i], reflected[m][i])))
+                    schedule.append((slot + SKEW + shift, "cap", (m == 0 and i == 0, i == 0, last,
+                                                                  transmitted[m][i], reflected[m][i])))
                 slot += 1
         start += len(coverage) * LINE_PERIOD
 
+    if min(slot for slot, _, _ in schedule) < 0:
+        raise ValueError("a captured shift moves pixels before the first cycle")
     end = max(slot for slot, _, _ in schedule) + 1 + tail
     cycles = [dict.fromkeys(PORTS, 0) for _ in range(end)]
     for slot, side, values in schedule:
         cycle = cycles[slot]
+        if cycle[side + "_valid"]:
+            raise ValueError(f"two {side} pixels in cycle {slot}")
         if side == "cov":
-            if cycle["cov_valid"]:
-                raise ValueError(f"two coverage pixels in cycle {slot}")
             cycle.update(cov_valid=1, cov_sof=int(values[0]), cov_sol=int(values[1]),
                          cov_eof=int(values[2]), cov_pixel=values[3])
         else:

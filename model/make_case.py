@@ -14,15 +14,16 @@ DEFAULT_OUT = Path(__file__).resolve().parent.parent / "tests" / "cases"
 @dataclass
 class Case:
     config: m.Config
-    kernel_bank: list
+    kernel_tables: tuple  # 64 rows of the transmitted and of the reflected kernel table
     cycles: list
 
 
-# Gaussian kernels by group, sigma 0.9, 1.1 and 1.3 at unit gain and 1.6 at 0.8
-GAUSSIAN_SHARP = [402, 217, 117, 34, 18, 3, 2, 1, 0, 0]
-GAUSSIAN_NARROW = [270, 179, 118, 52, 34, 10, 7, 4, 1, 0]
-GAUSSIAN_MEDIUM = [195, 145, 108, 60, 44, 18, 14, 10, 4, 1]
-GAUSSIAN_WIDE = [107, 88, 73, 49, 40, 23, 19, 15, 8, 3]
+# Gaussian kernels by group, sigma 0.9, 1.1, 1.3 and 2.0 at unit gain and 1.6 at 0.8
+GAUSSIAN_SHARP = [404, 217, 117, 34, 18, 3, 2, 1, 0, 0, 0, 0, 0, 0, 0]
+GAUSSIAN_NARROW = [276, 178, 118, 52, 34, 10, 7, 4, 1, 0, 0, 0, 0, 0, 0]
+GAUSSIAN_MEDIUM = [192, 144, 107, 59, 44, 18, 13, 10, 4, 1, 2, 1, 1, 0, 0]
+GAUSSIAN_WIDE = [103, 85, 70, 47, 39, 22, 18, 15, 8, 3, 5, 4, 2, 1, 0]
+GAUSSIAN_BROAD = [84, 75, 66, 52, 46, 31, 28, 24, 17, 9, 12, 10, 7, 4, 2]
 
 
 # IMAGES
@@ -74,10 +75,18 @@ def captured_from_reference(rng, config, coverage, noise, defects):
     return images[0], images[1]
 
 
-def random_bank(rng, focus, row):
-    bank = [rng.getrandbits(256) for _ in range(m.TABLE_ROWS)]
-    bank[focus] = row
-    return bank
+def kernel_config(k_t, k_r, **settings):
+    return m.Config(kernel_row_t=m.pack_kernel_row(k_t), kernel_row_r=m.pack_kernel_row(k_r), **settings)
+
+
+def random_tables(rng, config):
+    """Both kernel tables, random but for row FOCUS."""
+    tables = []
+    for row in (config.kernel_row_t, config.kernel_row_r):
+        bank = [rng.getrandbits(256) for _ in range(m.TABLE_ROWS)]
+        bank[config.focus] = row
+        tables.append(bank)
+    return tuple(tables)
 
 
 def spread_thresholds(rng, values):
@@ -94,8 +103,8 @@ def spread_thresholds(rng, values):
 # area of the chrome inside an axis-aligned box.
 
 REFLECTED_LEVEL = 0.75  # of full scale, matched by GAIN_R = 1536 below
-UNIT_KERNEL_T = [-1024] + [0] * 9
-UNIT_KERNEL_R = [1024] + [0] * 9
+UNIT_KERNEL_T = [-1024] + [0] * (m.GROUPS - 1)
+UNIT_KERNEL_R = [1024] + [0] * (m.GROUPS - 1)
 
 
 def clip_polygon(points, a, b, limit):
@@ -191,43 +200,56 @@ SCENE_ROWS = 16
 
 def scene_config(step_t, step_r, threshold, **settings):
     """Unit kernels, so that REF_T = 1023 - coverage and REF_R = 3/4 coverage."""
-    return m.Config(gain_t=2048, gain_r=1536, offset_t=1023, offset_r=0,
-                    track_step_t=step_t, track_step_r=step_r, track_threshold=threshold,
-                    kernel_row=m.pack_kernel_row(UNIT_KERNEL_T, UNIT_KERNEL_R), **settings)
+    return kernel_config(UNIT_KERNEL_T, UNIT_KERNEL_R, gain_t=2048, gain_r=1536, offset_t=1023, offset_r=0,
+                         track_step_t=step_t, track_step_r=step_r, track_threshold=threshold, **settings)
 
 
 # CASES
 
-def basic():
-    rng = random.Random(20240101)
-    k_t = GAUSSIAN_NARROW
-    k_r = [-w for w in GAUSSIAN_WIDE]
+def random_boundary(rng, planes=4):
     boundary = []
     for _ in range(m.TABLE_ROWS):
-        planes = [(0, 0, 0)] * m.HALF_PLANES
-        for h in rng.sample(range(m.HALF_PLANES), rng.randrange(4)):
-            planes[h] = (rng.randint(-16, 16), rng.randint(-16, 16), rng.randint(-200, 4000))
-        boundary.append(m.pack_boundary_row(planes))
-    config = m.Config(gain_t=1100, gain_r=990, offset_t=-20, offset_r=900,
-                      fraction_init=(6, 11, 3, 20), track_step_t=1, track_step_r=-1,
-                      track_threshold=(1 << 31) - 1,
-                      mag_thresholds=spread_thresholds(rng, (60, 250, 600, 1100, 1800, 2800, 4200)),
-                      kernel_row=m.pack_kernel_row(k_t, k_r), boundary_rows=boundary, focus=37)
+        row = [(0, 0, 0)] * m.HALF_PLANES
+        for h in rng.sample(range(m.HALF_PLANES), rng.randrange(planes)):
+            row[h] = (rng.randint(-16, 16), rng.randint(-16, 16), rng.randint(-200, 4000))
+        boundary.append(m.pack_boundary_row(row))
+    return boundary
 
+
+def one_plane_boundary(rng):
+    return [m.pack_boundary_row([(rng.randint(-8, 8), rng.randint(-8, 8), rng.randint(-300, 1500))]
+                                + [(0, 0, 0)] * 7) for _ in range(m.TABLE_ROWS)]
+
+
+def mask_frames(rng, config, rows_each, rectangles=12, grey=30, noise=8, defects=3):
     frames = []
-    for rows in (3, 2):
-        coverage = mask_coverage(rng, rows + 6, 14, grey=40)
-        frames.append((coverage, *captured_from_reference(rng, config, coverage, noise=12, defects=6)))
+    for rows in rows_each:
+        coverage = mask_coverage(rng, rows + 2 * m.APRON, rectangles, grey=grey)
+        frames.append((coverage, *captured_from_reference(rng, config, coverage, noise=noise, defects=defects)))
+    return frames
+
+
+def basic():
+    rng = random.Random(20240101)
+    boundary = random_boundary(rng)
+    config = kernel_config(GAUSSIAN_NARROW, [-w for w in GAUSSIAN_WIDE],
+                           gain_t=1100, gain_r=990, offset_t=-20, offset_r=900,
+                           fraction_init=(6, 11, 3, 20), track_step_t=1, track_step_r=-1,
+                           track_threshold=(1 << 31) - 1,
+                           mag_thresholds=spread_thresholds(rng, (60, 250, 600, 1100, 1800, 2800, 4200)),
+                           boundary_rows=boundary, focus=37)
+    frames = mask_frames(rng, config, (3, 2), rectangles=14, grey=40, noise=12, defects=6)
 
     # Pick the threshold from row 0 so that some fractions move and some do not.
     sums = m.run_frame(config, *frames[0]).sums[1]
     config.track_threshold = sorted(abs(s) for s in sums)[1]
-    return Case(config, random_bank(rng, config.focus, config.kernel_row), m.frame_cycles(frames, lead=6))
+    return Case(config, random_tables(rng, config), m.frame_cycles(frames, lead=6))
 
 
 def edge_coverage(rng, rows):
     coverage = mask_coverage(rng, rows, 10)
-    edge_columns = list(range(0, 6)) + list(range(m.COVERAGE_LINE_PIXELS - 6, m.COVERAGE_LINE_PIXELS))
+    band = 2 * m.APRON
+    edge_columns = list(range(0, band)) + list(range(m.COVERAGE_LINE_PIXELS - band, m.COVERAGE_LINE_PIXELS))
     for k, line in enumerate(coverage):
         pattern = k % 4
         for x in edge_columns:
@@ -255,8 +277,8 @@ def edge_captured(rng, rows):
 
 def edges():
     rng = random.Random(20240202)
-    k_t = [2047, -2048, 0, 0, 0, 0, 0, 0, 2047, -2048]
-    k_r = [-2048, 2047] * 5
+    k_t = [2047, -2048] + [0] * 11 + [2047, -2048]
+    k_r = [-2048, 2047] * 7 + [-2048]
     templates = [
         [(0, 0, 0)] * 8,
         [(0, 0, 0)] * 7 + [(0, 0, -1)],
@@ -266,12 +288,12 @@ def edges():
         [(127, 127, 32767)] * 8,
     ]
     boundary = [m.pack_boundary_row(rng.choice(templates)) for _ in range(m.TABLE_ROWS)]
-    config = m.Config(gain_t=4095, gain_r=0, offset_t=-1024, offset_r=1023,
-                      fraction_init=(31, 0, 0, 31), track_step_t=7, track_step_r=-8, track_threshold=0,
-                      mag_thresholds=(8191, 0, 4092, 4093, 6138, 1023, 2046),
-                      kernel_row=m.pack_kernel_row(k_t, k_r), boundary_rows=boundary, focus=63)
+    config = kernel_config(k_t, k_r, gain_t=4095, gain_r=0, offset_t=-1024, offset_r=1023,
+                           fraction_init=(31, 0, 0, 31), track_step_t=7, track_step_r=-8, track_threshold=0,
+                           mag_thresholds=(8191, 0, 4092, 4093, 6138, 1023, 2046),
+                           boundary_rows=boundary, focus=63)
     rows = 4
-    frame = (edge_coverage(rng, rows + 6), edge_captured(rng, rows), edge_captured(rng, rows))
+    frame = (edge_coverage(rng, rows + 2 * m.APRON), edge_captured(rng, rows), edge_captured(rng, rows))
     lead = 5
     cycles = m.frame_cycles([frame], lead=lead)
 
@@ -290,7 +312,7 @@ def edges():
                     cycle[side + marker] = rng.randrange(2)
                 for name in pixels:
                     cycle[name] = rng.randrange(1024)
-    return Case(config, random_bank(rng, config.focus, config.kernel_row), cycles)
+    return Case(config, random_tables(rng, config), cycles)
 
 
 def shift_captured(cycles, first, last):
@@ -304,17 +326,12 @@ def shift_captured(cycles, first, last):
 
 def pairing():
     rng = random.Random(20240303)
-    k_t = GAUSSIAN_MEDIUM
-    k_r = GAUSSIAN_SHARP
-    boundary = [m.pack_boundary_row([(rng.randint(-8, 8), rng.randint(-8, 8), rng.randint(-300, 1500))]
-                                    + [(0, 0, 0)] * 7) for _ in range(m.TABLE_ROWS)]
-    config = m.Config(fraction_init=(9, 4, 17, 2), track_step_t=2, track_step_r=2, track_threshold=400000,
-                      mag_thresholds=spread_thresholds(rng, (100, 400, 900, 1600, 2500, 3600, 5000)),
-                      kernel_row=m.pack_kernel_row(k_t, k_r), boundary_rows=boundary, focus=2)
-    frames = []
-    for rows in (1, 2):
-        coverage = mask_coverage(rng, rows + 6, 12, grey=30)
-        frames.append((coverage, *captured_from_reference(rng, config, coverage, noise=8, defects=3)))
+    boundary = one_plane_boundary(rng)
+    config = kernel_config(GAUSSIAN_MEDIUM, GAUSSIAN_SHARP,
+                           fraction_init=(9, 4, 17, 2), track_step_t=2, track_step_r=2, track_threshold=400000,
+                           mag_thresholds=spread_thresholds(rng, (100, 400, 900, 1600, 2500, 3600, 5000)),
+                           boundary_rows=boundary, focus=2)
+    frames = mask_frames(rng, config, (1, 2))
     cycles = m.frame_cycles(frames, lead=8)
     row_starts = [n for n, c in enumerate(cycles) if c["cap_sol"]]
 
@@ -327,34 +344,32 @@ def pairing():
 
     # A captured frame start with no coverage frame behind it.
     cycles[2].update(cap_valid=1, cap_sof=1, cap_sol=1, cap_transmitted=512, cap_reflected=256)
-    return Case(config, random_bank(rng, config.focus, config.kernel_row), cycles)
+    return Case(config, random_tables(rng, config), cycles)
 
 
 def line_errors():
     rng = random.Random(20240404)
-    boundary = [m.pack_boundary_row([(rng.randint(-8, 8), rng.randint(-8, 8), rng.randint(-300, 1500))]
-                                    + [(0, 0, 0)] * 7) for _ in range(m.TABLE_ROWS)]
-    config = m.Config(gain_t=1000, gain_r=1050, offset_t=10, offset_r=-10,
-                      fraction_init=(12, 20, 16, 16), track_step_t=3, track_step_r=-2, track_threshold=300000,
-                      mag_thresholds=spread_thresholds(rng, (80, 300, 700, 1300, 2100, 3100, 4500)),
-                      kernel_row=m.pack_kernel_row(GAUSSIAN_NARROW, GAUSSIAN_MEDIUM),
-                      boundary_rows=boundary, focus=11)
-    frames = []
-    for rows in (2, 2, 1):
-        coverage = mask_coverage(rng, rows + 6, 12, grey=30)
-        frames.append((coverage, *captured_from_reference(rng, config, coverage, noise=8, defects=3)))
+    boundary = one_plane_boundary(rng)
+    config = kernel_config(GAUSSIAN_NARROW, GAUSSIAN_MEDIUM, gain_t=1000, gain_r=1050, offset_t=10, offset_r=-10,
+                           fraction_init=(12, 20, 16, 16), track_step_t=3, track_step_r=-2, track_threshold=300000,
+                           mag_thresholds=spread_thresholds(rng, (80, 300, 700, 1300, 2100, 3100, 4500)),
+                           boundary_rows=boundary, focus=11)
+    frames = mask_frames(rng, config, (2, 1, 1, 1))
 
-    # The third frame pauses both streams for one cycle in coverage line 6, so
+    # The last frame pauses both streams for one cycle in coverage line 8, so
     # the pairing holds and only the line check sees it.
-    cycles = m.frame_cycles(frames, lead=7, coverage_pauses={(2, 6): [260]})
+    cycles = m.frame_cycles(frames, lead=7, coverage_pauses={(3, 2 * m.APRON): [260]})
     sof = [n for n, c in enumerate(cycles) if c["cov_sof"]]
 
-    # Coverage line 2 of the first frame loses pixel 300.
+    # Coverage line 2 of the first frame loses pixel 300, so it has 519 pixels.
     cycles[sof[0] + 2 * m.LINE_PERIOD + 300].update(cov_valid=0)
 
     # A coverage pixel with cov_sol between the first and second frame lies outside both.
     cycles[sof[1] - 4].update(cov_valid=1, cov_sol=1, cov_pixel=700)
-    return Case(config, random_bank(rng, config.focus, config.kernel_row), cycles)
+
+    # Coverage line 4 of the third frame has 521 pixels.
+    cycles[sof[2] + 4 * m.LINE_PERIOD + m.COVERAGE_LINE_PIXELS].update(cov_valid=1, cov_pixel=333)
+    return Case(config, random_tables(rng, config), cycles)
 
 
 def scene():
@@ -367,10 +382,133 @@ def scene():
                           mag_thresholds=spread_thresholds(rng, (40, 300, 900, 1600, 2400, 3200, 4000)),
                           boundary_rows=[m.pack_boundary_row(planes)] * m.TABLE_ROWS, focus=5)
     frame = render_scene(checkerboard(SCENE_PERIOD), SCENE_ROWS, SCENE_DISPLACEMENT)
-    return Case(config, random_bank(rng, config.focus, config.kernel_row), m.frame_cycles([frame], lead=9))
+    return Case(config, random_tables(rng, config), m.frame_cycles([frame], lead=9))
 
 
-CASES = {"basic": basic, "edges": edges, "pairing": pairing, "lines": line_errors, "scene": scene}
+# Distinct coefficients of both signs, at least 40 apart, so that every group
+# gives its own reference level.
+GROUP_COEFFICIENTS_T = [905, -760, 610, -455, 330, -210, 95, -40, 170, -300, 420, -540, 680, -820, 990]
+GROUP_COEFFICIENTS_R = [-990, 835, -690, 545, -380, 255, -130, 55, -125, 260, -375, 500, -625, 760, -905]
+
+
+def impulse_coverage(rng, rows):
+    """One impulse in every window: impulse columns every 9 pixels, and in the
+    band of impulse column x the impulse rows are every 9 lines from x / 9 mod 9,
+    so the impulse lands on every tap of the window along a line."""
+    coverage = []
+    for k in range(rows + 2 * m.APRON):
+        line = [0] * m.COVERAGE_LINE_PIXELS
+        for x in range(0, m.COVERAGE_LINE_PIXELS, m.WINDOW):
+            if (k - x // m.WINDOW) % m.WINDOW == 0:
+                line[x] = rng.randrange(600, 1024)
+        coverage.append(line)
+    return coverage
+
+
+def groups():
+    rng = random.Random(20240606)
+    config = kernel_config(GROUP_COEFFICIENTS_T, GROUP_COEFFICIENTS_R, gain_t=1024, gain_r=1024,
+                           offset_t=512, offset_r=512, fraction_init=(20, 12, 8, 24),
+                           mag_thresholds=spread_thresholds(rng, (30, 200, 500, 900, 1400, 2000, 2900)),
+                           boundary_rows=random_boundary(rng), focus=21)
+    frames = []
+    for rows in (1, 2):
+        coverage = impulse_coverage(rng, rows)
+        frames.append((coverage, *captured_from_reference(rng, config, coverage, noise=6, defects=4)))
+    return Case(config, random_tables(rng, config), m.frame_cycles(frames, lead=5))
+
+
+def sums():
+    """Every coefficient at 2047 (T) and -2048 (R): the largest kernel sums of both signs."""
+    rng = random.Random(20240707)
+    config = kernel_config([2047] * m.GROUPS, [-2048] * m.GROUPS, gain_t=12, gain_r=12, offset_t=0,
+                           offset_r=1023, fraction_init=(16, 16, 16, 16),
+                           mag_thresholds=spread_thresholds(rng, (10, 100, 400, 900, 1600, 2500, 3600)),
+                           boundary_rows=random_boundary(rng), focus=48)
+    rows = 2
+    coverage = []
+    for k in range(rows + 2 * m.APRON):
+        line = [1023] * 260 + [rng.choice((0, 1023, rng.randrange(1024))) for _ in range(60)]
+        line += [1023 * ((x // 9 + k) % 2) for x in range(m.COVERAGE_LINE_PIXELS - len(line))]
+        coverage.append(line)
+    frame = (coverage, *captured_from_reference(rng, config, coverage, noise=4, defects=2))
+    return Case(config, random_tables(rng, config), m.frame_cycles([frame], lead=4))
+
+
+APRON_PERIOD = 8
+
+
+def apron():
+    """A fine checkerboard across both seams and the first and last rows, rendered
+    with a 9x9 kernel whose outer ring is not zero."""
+    rng = random.Random(20240808)
+    config = kernel_config([-w for w in GAUSSIAN_BROAD], GAUSSIAN_BROAD, gain_t=1024, gain_r=1536,
+                           offset_t=1023, offset_r=0,
+                           mag_thresholds=spread_thresholds(rng, (50, 400, 1000, 1700, 2500, 3300, 4100)),
+                           boundary_rows=random_boundary(rng), focus=0)
+    frame = render_scene(checkerboard(APRON_PERIOD, (3, 4), (0.4375, 0.8125)), 4, (3, -2))
+    return Case(config, random_tables(rng, config), m.frame_cycles([frame], lead=3))
+
+
+def context_boundary():
+    """Each context has its own residual limit, so that a context taken from a
+    neighbouring pixel changes the defect flag."""
+    rows = []
+    for ctx in range(m.TABLE_ROWS):
+        limit = 8 + ctx * 37 % 320
+        rows.append(m.pack_boundary_row([(1, 0, limit), (-1, 0, limit), (0, 1, limit), (0, -1, limit)]
+                                        + [(0, 0, 0)] * 4))
+    return rows
+
+
+def contexts():
+    """Edges at atan(3/4) and closely spaced thresholds, so that neighbouring
+    pixels along an edge fall in different contexts."""
+    config = scene_config(-1, 1, 200_000, fraction_init=(12, 20, 20, 12),
+                          mag_thresholds=(400, 900, 1500, 2100, 2700, 3300, 3900),
+                          boundary_rows=context_boundary(), focus=33)
+    frame = render_scene(checkerboard(18, (4, 3), (0.125, 0.625)), 3, (-7, 4))
+    return Case(config, random_tables(random.Random(20240909), config), m.frame_cycles([frame], lead=6))
+
+
+def gaps():
+    """Two frames at the minimum pause of seven line periods, then a third
+    whose captured frame comes one line early, a pause of six."""
+    rng = random.Random(20241010)
+    config = kernel_config(GAUSSIAN_MEDIUM, [-w for w in GAUSSIAN_NARROW], gain_r=1100, offset_r=1000,
+                           fraction_init=(14, 18, 19, 13), track_step_t=-1, track_step_r=1,
+                           track_threshold=500_000,
+                           mag_thresholds=spread_thresholds(rng, (70, 300, 800, 1400, 2200, 3000, 4000)),
+                           boundary_rows=one_plane_boundary(rng), focus=40)
+    frames = mask_frames(rng, config, (1, 1, 1))
+    cycles = m.frame_cycles(frames, lead=4, captured_shifts={2: -m.LINE_PERIOD})
+    return Case(config, random_tables(rng, config), cycles)
+
+
+def spoiled_end():
+    """Errors in the last line of a frame, each followed by a correct frame at the minimum pause."""
+    rng = random.Random(20241111)
+    config = kernel_config(GAUSSIAN_WIDE, GAUSSIAN_SHARP, gain_t=1300, offset_t=-40,
+                           fraction_init=(10, 10, 22, 22), track_step_t=1, track_step_r=1,
+                           track_threshold=300_000,
+                           mag_thresholds=spread_thresholds(rng, (90, 350, 750, 1250, 2000, 2900, 3900)),
+                           boundary_rows=one_plane_boundary(rng), focus=17)
+    frames = mask_frames(rng, config, (1, 1, 1, 1))
+
+    # The third frame pauses both streams before pixel 5 of its last coverage
+    # line, a line error before the window of result (0, 0) is complete.
+    last_line = 2 * m.APRON
+    cycles = m.frame_cycles(frames, lead=5, coverage_pauses={(2, last_line): [5]})
+
+    # The last captured line of the first frame misses column 0 and runs one cycle long.
+    row_starts = [n for n, c in enumerate(cycles) if c["cap_sol"]]
+    shift_captured(cycles, row_starts[1] + 1, row_starts[1] + m.LINE_PIXELS)
+    return Case(config, random_tables(rng, config), cycles)
+
+
+CASES = {"basic": basic, "edges": edges, "pairing": pairing, "lines": line_errors, "scene": scene,
+         "groups": groups, "sums": sums, "apron": apron, "contexts": contexts, "gaps": gaps,
+         "spoiled_end": spoiled_end}
 
 
 # FILES
@@ -383,7 +521,7 @@ def render(name, case):
     results = [m.unpack_result(word) for valid, word in pins if valid]
     files = {
         "config.hex": [f"{address:04x}{value:08x}" for address, value in case.config.registers()],
-        "kernel.hex": [f"{row:064x}" for row in case.kernel_bank],
+        "kernel.hex": [f"{row:064x}" for table in case.kernel_tables for row in table],
         "boundary.hex": [f"{row:064x}" for row in case.config.boundary_rows],
         "stimulus.hex": [f"{m.stimulus_word(cycle):010x}" for cycle in case.cycles],
         "expected.hex": [f"{valid << 72 | word:019x}" for valid, word in pins],
