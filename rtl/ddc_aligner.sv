@@ -4,12 +4,12 @@ module ddc_aligner (
   input  logic       reset_n,
   input  logic       scan_en,
 
-  input  logic       capture_valid_s4,
-  input  logic [9:0] capture_transmitted_s4,
-  input  logic [9:0] capture_reflected_s4,
-  input  logic [9:0] capture_index_s4,
-  input  logic       result_valid_s5,
+  input  logic       capture_valid_s5,
+  input  logic [9:0] capture_transmitted_s5,
+  input  logic [9:0] capture_reflected_s5,
+  input  logic [9:0] capture_index_s5,
   input  logic       result_valid_s6,
+  input  logic       result_valid_s7,
 
   input  logic       fraction_load,
   input  logic [4:0] fraction_next_x_t,
@@ -17,8 +17,8 @@ module ddc_aligner (
   input  logic [4:0] fraction_next_x_r,
   input  logic [4:0] fraction_next_y_r,
 
-  output logic [9:0] aligned_t_s7,
-  output logic [9:0] aligned_r_s7
+  output logic [9:0] aligned_t_s8,
+  output logic [9:0] aligned_r_s8
 );
 
   logic        in_line;
@@ -37,24 +37,24 @@ module ddc_aligner (
   logic [9:0]  up_t;
   logic [9:0]  up_r;
 
-  logic [9:0]  here_t_s5;
-  logic [9:0]  here_r_s5;
-  logic [9:0]  left_t_s5;
-  logic [9:0]  left_r_s5;
-  logic [9:0]  up_t_s5;
-  logic [9:0]  up_r_s5;
-  logic [9:0]  up_left_t_s5;
-  logic [9:0]  up_left_r_s5;
+  logic [9:0]  here_t_s6;
+  logic [9:0]  here_r_s6;
+  logic [9:0]  left_t_s6;
+  logic [9:0]  left_r_s6;
+  logic [9:0]  up_t_s6;
+  logic [9:0]  up_r_s6;
+  logic [9:0]  up_left_t_s6;
+  logic [9:0]  up_left_r_s6;
 
   logic [4:0]  weight_x_t;       // FX_T, selects of the horizontal rows
   logic [4:0]  weight_y_t;       // FY_T, selects of the vertical rows
   logic [4:0]  weight_x_r;
   logic [4:0]  weight_y_r;
 
-  logic [14:0] horizontal_t_s6;     // H(r)
-  logic [14:0] horizontal_up_t_s6;  // H(r-1)
-  logic [14:0] horizontal_r_s6;
-  logic [14:0] horizontal_up_r_s6;
+  logic [14:0] horizontal_t_s7;     // H(r)
+  logic [14:0] horizontal_up_t_s7;  // H(r-1)
+  logic [14:0] horizontal_r_s7;
+  logic [14:0] horizontal_up_r_s7;
   logic [9:0]  aligned_t;
   logic [9:0]  aligned_r;
 
@@ -70,14 +70,14 @@ module ddc_aligner (
   // previous line and an odd pixel writes its own pair. Pixels 0 to 511
   // (columns -1 to 510) are buffered, and pixel 510 reads pair 0 for the
   // next line.
-  assign in_line     = !capture_index_s4[9];
-  assign even        = !capture_index_s4[0];
-  assign last_column = capture_index_s4[9];
+  assign in_line     = !capture_index_s5[9];
+  assign even        = !capture_index_s5[0];
+  assign last_column = capture_index_s5[9];
 
-  assign buffer_read  = capture_valid_s4 && in_line && even;
-  assign buffer_write = capture_valid_s4 && in_line && !even;
-  assign address      = even ? capture_index_s4[8:1] + 8'd1 : capture_index_s4[8:1];
-  assign write_data   = {24'b0, capture_reflected_s4, capture_transmitted_s4, here_r_s5, here_t_s5};
+  assign buffer_read  = capture_valid_s5 && in_line && even;
+  assign buffer_write = capture_valid_s5 && in_line && !even;
+  assign address      = even ? capture_index_s5[8:1] + 8'd1 : capture_index_s5[8:1];
+  assign write_data   = {24'b0, capture_reflected_s5, capture_transmitted_s5, here_r_s6, here_t_s6};
 
   ddc_sram_256x64 u_line_buffer (
     .clk          (clk),
@@ -125,13 +125,13 @@ module ddc_aligner (
   // 509 and 510.
   ddc_clock_gate u_above_last_gate (
     .clk       (clk),
-    .enable    (capture_valid_s4 && last_column),
+    .enable    (capture_valid_s5 && last_column),
     .scan_en   (scan_en),
     .gated_clk (above_last_clock)
   );
 
   always_ff @(posedge above_last_clock) begin
-    above_last <= {capture_reflected_s4, capture_transmitted_s4};
+    above_last <= {capture_reflected_s5, capture_transmitted_s5};
   end
 
   // NEIGHBOURHOOD
@@ -146,20 +146,20 @@ module ddc_aligner (
 
   ddc_clock_gate u_neighbour_gate (
     .clk       (clk),
-    .enable    (capture_valid_s4),
+    .enable    (capture_valid_s5),
     .scan_en   (scan_en),
     .gated_clk (neighbour_clock)
   );
 
   always_ff @(posedge neighbour_clock) begin
-    here_t_s5    <= capture_transmitted_s4;
-    here_r_s5    <= capture_reflected_s4;
-    left_t_s5    <= here_t_s5;
-    left_r_s5    <= here_r_s5;
-    up_t_s5      <= up_t;
-    up_r_s5      <= up_r;
-    up_left_t_s5 <= up_t_s5;
-    up_left_r_s5 <= up_r_s5;
+    here_t_s6    <= capture_transmitted_s5;
+    here_r_s6    <= capture_reflected_s5;
+    left_t_s6    <= here_t_s6;
+    left_r_s6    <= here_r_s6;
+    up_t_s6      <= up_t;
+    up_r_s6      <= up_r;
+    up_left_t_s6 <= up_t_s6;
+    up_left_r_s6 <= up_r_s6;
   end
 
   // WEIGHTS
@@ -200,32 +200,32 @@ module ddc_aligner (
   // HORIZONTAL INTERPOLATION
   ddc_clock_gate u_horizontal_gate (
     .clk       (clk),
-    .enable    (result_valid_s5),
+    .enable    (result_valid_s6),
     .scan_en   (scan_en),
     .gated_clk (horizontal_clock)
   );
 
   always_ff @(posedge horizontal_clock) begin
-    horizontal_t_s6    <= blend_horizontal(weight_x_t, here_t_s5, left_t_s5);
-    horizontal_up_t_s6 <= blend_horizontal(weight_x_t, up_t_s5, up_left_t_s5);
-    horizontal_r_s6    <= blend_horizontal(weight_x_r, here_r_s5, left_r_s5);
-    horizontal_up_r_s6 <= blend_horizontal(weight_x_r, up_r_s5, up_left_r_s5);
+    horizontal_t_s7    <= blend_horizontal(weight_x_t, here_t_s6, left_t_s6);
+    horizontal_up_t_s7 <= blend_horizontal(weight_x_t, up_t_s6, up_left_t_s6);
+    horizontal_r_s7    <= blend_horizontal(weight_x_r, here_r_s6, left_r_s6);
+    horizontal_up_r_s7 <= blend_horizontal(weight_x_r, up_r_s6, up_left_r_s6);
   end
 
   // VERTICAL INTERPOLATION AND ROUNDING
-  assign aligned_t = blend_vertical(weight_y_t, horizontal_t_s6, horizontal_up_t_s6);
-  assign aligned_r = blend_vertical(weight_y_r, horizontal_r_s6, horizontal_up_r_s6);
+  assign aligned_t = blend_vertical(weight_y_t, horizontal_t_s7, horizontal_up_t_s7);
+  assign aligned_r = blend_vertical(weight_y_r, horizontal_r_s7, horizontal_up_r_s7);
 
   ddc_clock_gate u_vertical_gate (
     .clk       (clk),
-    .enable    (result_valid_s6),
+    .enable    (result_valid_s7),
     .scan_en   (scan_en),
     .gated_clk (vertical_clock)
   );
 
   always_ff @(posedge vertical_clock) begin
-    aligned_t_s7 <= aligned_t;
-    aligned_r_s7 <= aligned_r;
+    aligned_t_s8 <= aligned_t;
+    aligned_r_s8 <= aligned_r;
   end
 
 endmodule

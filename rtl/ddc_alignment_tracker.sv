@@ -4,7 +4,7 @@ module ddc_alignment_tracker (
   input  logic               reset_n,
   input  logic               scan_en,
 
-  input  logic               frame_start_s4,
+  input  logic               frame_start_s5,
   input  logic [4:0]         fraction_init_x_t,
   input  logic [4:0]         fraction_init_y_t,
   input  logic [4:0]         fraction_init_x_r,
@@ -13,13 +13,13 @@ module ddc_alignment_tracker (
   input  logic signed [3:0]  track_step_r,
   input  logic [30:0]        track_threshold,
 
-  input  logic               result_valid_s8,
-  input  logic               line_start_s8,
-  input  logic               line_end_s8,
-  input  logic signed [10:0] residual_t_s8,
-  input  logic signed [10:0] residual_r_s8,
-  input  logic signed [12:0] gradient_x_s8,
-  input  logic signed [12:0] gradient_y_s8,
+  input  logic               result_valid_s9,
+  input  logic               line_start_s9,
+  input  logic               line_end_s9,
+  input  logic signed [10:0] residual_t_s9,
+  input  logic signed [10:0] residual_r_s9,
+  input  logic signed [12:0] gradient_x_s9,
+  input  logic signed [12:0] gradient_y_s9,
 
   output logic [4:0]         fraction_x_t,
   output logic [4:0]         fraction_y_t,
@@ -48,9 +48,9 @@ module ddc_alignment_tracker (
   logic [31:0]        reduced_carry [SUMS];
   logic [31:0]        accumulator_sum [SUMS];    // the line sum in carry-save form
   logic [31:0]        accumulator_carry [SUMS];
-  logic               clear_s8;
-  logic               line_end_s9;
+  logic               clear_s9;
   logic               line_end_s10;
+  logic               line_end_s11;
   logic signed [31:0] line_total [SUMS];
   logic               pending_valid;
   logic [4:0]         pending [SUMS];
@@ -75,18 +75,18 @@ module ddc_alignment_tracker (
   assign step[2] = track_step_r;
   assign step[3] = track_step_r;
 
-  assign residual[0] = residual_t_s8;
-  assign residual[1] = residual_t_s8;
-  assign residual[2] = residual_r_s8;
-  assign residual[3] = residual_r_s8;
-  assign gradient[0] = gradient_x_s8;
-  assign gradient[1] = gradient_y_s8;
-  assign gradient[2] = gradient_x_s8;
-  assign gradient[3] = gradient_y_s8;
+  assign residual[0] = residual_t_s9;
+  assign residual[1] = residual_t_s9;
+  assign residual[2] = residual_r_s9;
+  assign residual[3] = residual_r_s9;
+  assign gradient[0] = gradient_x_s9;
+  assign gradient[1] = gradient_y_s9;
+  assign gradient[2] = gradient_x_s9;
+  assign gradient[3] = gradient_y_s9;
 
   // A line starts from zero at its first pixel, and again at the edge that
   // takes its column-511 total.
-  assign clear_s8 = line_start_s8 || line_end_s9;
+  assign clear_s9 = line_start_s9 || line_end_s10;
 
   // CARRY-SAVE ACCUMULATION
   for (genvar n = 0; n < SUMS; n++) begin : g_sum
@@ -128,8 +128,8 @@ module ddc_alignment_tracker (
         rows[n][DIGITS][2*k] = negate[k];
     end
 
-    assign rows[n][DIGITS+1] = clear_s8 ? '0 : accumulator_sum[n];
-    assign rows[n][DIGITS+2] = clear_s8 ? '0 : accumulator_carry[n];
+    assign rows[n][DIGITS+1] = clear_s9 ? '0 : accumulator_sum[n];
+    assign rows[n][DIGITS+2] = clear_s9 ? '0 : accumulator_carry[n];
 
     // nine rows to two in four levels
     for (genvar i = 0; i < 3; i++) begin : g_level1
@@ -166,14 +166,14 @@ module ddc_alignment_tracker (
   // The reset term keeps the gated bank reachable by the synchronous reset.
   ddc_clock_gate u_accumulator_gate (
     .clk       (clk),
-    .enable    (result_valid_s8 || clear_s8 || !reset_n),
+    .enable    (result_valid_s9 || clear_s9 || !reset_n),
     .scan_en   (scan_en),
     .gated_clk (accumulator_clock)
   );
 
   always_ff @(posedge accumulator_clock) begin
     for (int n = 0; n < SUMS; n++) begin
-      if (!reset_n || !result_valid_s8) begin
+      if (!reset_n || !result_valid_s9) begin
         accumulator_sum[n]   <= '0;
         accumulator_carry[n] <= '0;
       end else begin
@@ -186,17 +186,17 @@ module ddc_alignment_tracker (
   // LINE TOTALS
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      line_end_s9  <= 1'b0;
       line_end_s10 <= 1'b0;
+      line_end_s11 <= 1'b0;
     end else begin
-      line_end_s9  <= line_end_s8;
       line_end_s10 <= line_end_s9;
+      line_end_s11 <= line_end_s10;
     end
   end
 
   ddc_clock_gate u_total_gate (
     .clk       (clk),
-    .enable    (line_end_s9),
+    .enable    (line_end_s10),
     .scan_en   (scan_en),
     .gated_clk (total_clock)
   );
@@ -236,13 +236,13 @@ module ddc_alignment_tracker (
       for (int n = 0; n < SUMS; n++)
         pending[n] <= 5'd16;
     end else begin
-      pending_valid <= line_end_s10;
+      pending_valid <= line_end_s11;
       for (int n = 0; n < SUMS; n++) begin
-        if (line_end_s10 && above[n])
+        if (line_end_s11 && above[n])
           pending[n] <= clip_fraction(raised[n]);
-        else if (line_end_s10 && below[n])
+        else if (line_end_s11 && below[n])
           pending[n] <= clip_fraction(lowered[n]);
-        else if (line_end_s10)
+        else if (line_end_s11)
           pending[n] <= fraction[n];
       end
     end
@@ -251,11 +251,11 @@ module ddc_alignment_tracker (
   // FRACTIONS
   // FRACTION_INIT is loaded at the edge after the cap_sof pixel reaches the
   // input register, so that pixel already uses it.
-  assign fraction_load = frame_start_s4 || pending_valid;
+  assign fraction_load = frame_start_s5 || pending_valid;
 
   always_comb begin
     for (int n = 0; n < SUMS; n++)
-      fraction_next[n] = frame_start_s4 ? fraction_init[n] : pending[n];
+      fraction_next[n] = frame_start_s5 ? fraction_init[n] : pending[n];
   end
 
   always_ff @(posedge clk) begin

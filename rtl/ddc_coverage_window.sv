@@ -1,4 +1,4 @@
-// Coverage line buffer, edge-column store and the 7x7 window registers.
+// Coverage line buffers, edge-column store and the 9x9 window registers.
 module ddc_coverage_window (
   input  logic         clk,
   input  logic         reset_n,
@@ -6,15 +6,17 @@ module ddc_coverage_window (
   input  logic         coverage_valid_s1,
   input  logic [9:0]   coverage_pixel_s1,
   input  logic [9:0]   coverage_column_s1,
-  output logic [489:0] window
+  output logic [809:0] window
 );
 
-  localparam int SIZE = 7;
+  localparam int SIZE = 9;
   localparam int LINES = SIZE - 1;         // lines held for each column
   localparam int COLUMN_BITS = LINES * 10;
-  localparam int EDGE_COLUMNS = 6;         // columns 509 to 514
+  localparam int MACRO_BITS = COLUMN_BITS / 2;
+  localparam int EDGE_COLUMNS = 8;         // columns 508 to 515
 
-  // A stored column holds lines k-6 (bits 9:0) to k-1 (bits 59:50).
+  // A stored column holds lines k-8 (bits 9:0) to k-1 (bits 79:70). Macro 0
+  // keeps its lower half and macro 1 its upper half.
   logic [COLUMN_BITS-1:0]   next_pair_even;
   logic [COLUMN_BITS-1:0]   next_pair_odd;
   logic [COLUMN_BITS-1:0]   current_odd;
@@ -23,7 +25,7 @@ module ddc_coverage_window (
   logic [COLUMN_BITS-1:0]   shifted_column;
   logic [COLUMN_BITS-1:0]   previous_shifted;
   logic [SIZE*10-1:0]       new_column;
-  logic [9:0]               tap [SIZE][SIZE];  // [row i+3][column j+3]
+  logic [9:0]               tap [SIZE][SIZE];  // [row i+4][column j+4]
 
   logic                     in_buffer;
   logic                     in_edge;
@@ -33,20 +35,20 @@ module ddc_coverage_window (
   logic                     buffer_write;
   logic                     read_pending;
   logic [7:0]               address;
-  logic [127:0]             write_data;
-  logic [127:0]             read_data;
+  logic [127:0]             write_data [2];
+  logic [127:0]             read_data [2];
 
   logic                     window_clock;
   logic                     next_pair_clock;
   logic                     current_odd_clock;
 
   // SCHEDULE
-  // Pixels 0 to 511 (columns -3 to 508) live in the SRAM, two to a word. An
+  // Pixels 0 to 511 (columns -4 to 507) live in the SRAMs, two to a word. An
   // even pixel reads the next pair and an odd pixel writes its own pair back,
   // so every SRAM access belongs to one valid pixel. Pixel 510 reads pair 0,
   // which the next line needs first.
   assign in_buffer  = !coverage_column_s1[9];
-  assign in_edge    = coverage_column_s1[9:3] == 7'b1000000 && coverage_column_s1[2:0] < 3'(EDGE_COLUMNS);
+  assign in_edge    = coverage_column_s1[9:3] == 7'b1000000;
   assign even       = !coverage_column_s1[0];
   assign edge_index = coverage_column_s1[2:0];
 
@@ -54,16 +56,31 @@ module ddc_coverage_window (
   assign buffer_write = coverage_valid_s1 && in_buffer && !even;
   assign address      = even ? coverage_column_s1[8:1] + 8'd1 : coverage_column_s1[8:1];
 
-  // Pair layout: even pixel in bits 59:0, odd pixel in bits 119:60.
-  assign write_data = {8'b0, shifted_column, previous_shifted};
+  // LINE BUFFERS
+  // Each macro word holds the even pixel in bits 39:0 and the odd pixel in
+  // bits 79:40.
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    assign write_data[half] = {48'b0,
+                               shifted_column[half*MACRO_BITS +: MACRO_BITS],
+                               previous_shifted[half*MACRO_BITS +: MACRO_BITS]};
+  end
 
-  ddc_sram_256x128 u_line_buffer (
+  ddc_sram_256x128 u_line_buffer_0 (
     .clk          (clk),
     .chip_enable  (buffer_read || buffer_write),
     .write_enable (buffer_write),
     .address      (address),
-    .write_data   (write_data),
-    .read_data    (read_data)
+    .write_data   (write_data[0]),
+    .read_data    (read_data[0])
+  );
+
+  ddc_sram_256x128 u_line_buffer_1 (
+    .clk          (clk),
+    .chip_enable  (buffer_read || buffer_write),
+    .write_enable (buffer_write),
+    .address      (address),
+    .write_data   (write_data[1]),
+    .read_data    (read_data[1])
   );
 
   always_ff @(posedge clk) begin
@@ -85,8 +102,8 @@ module ddc_coverage_window (
   );
 
   always_ff @(posedge next_pair_clock) begin
-    next_pair_even <= read_data[COLUMN_BITS-1:0];
-    next_pair_odd  <= read_data[2*COLUMN_BITS-1:COLUMN_BITS];
+    next_pair_even <= {read_data[1][MACRO_BITS-1:0], read_data[0][MACRO_BITS-1:0]};
+    next_pair_odd  <= {read_data[1][2*MACRO_BITS-1:MACRO_BITS], read_data[0][2*MACRO_BITS-1:MACRO_BITS]};
   end
 
   ddc_clock_gate u_current_odd_gate (
@@ -105,17 +122,10 @@ module ddc_coverage_window (
     if (in_buffer)
       stored_column = even ? next_pair_even : current_odd;
     else
-      case (edge_index)
-        3'd1:    stored_column = edge_column[1];
-        3'd2:    stored_column = edge_column[2];
-        3'd3:    stored_column = edge_column[3];
-        3'd4:    stored_column = edge_column[4];
-        3'd5:    stored_column = edge_column[5];
-        default: stored_column = edge_column[0];
-      endcase
+      stored_column = edge_column[edge_index];
   end
 
-  // Drop line k-6 and add the new pixel as line k.
+  // Drop line k-8 and add the new pixel as line k.
   assign shifted_column = {coverage_pixel_s1, stored_column[COLUMN_BITS-1:10]};
   assign new_column     = {coverage_pixel_s1, stored_column};
 

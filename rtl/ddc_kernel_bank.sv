@@ -1,4 +1,4 @@
-// Kernel bank with its coefficient load at frame start and the table bus access.
+// Kernel bank of both channels with the coefficient load at frame start and the table bus access.
 module ddc_kernel_bank (
   input  logic         clk,
   input  logic         reset_n,
@@ -6,28 +6,35 @@ module ddc_kernel_bank (
   input  logic         frame_start_s1,
   input  logic [5:0]   focus,
   input  logic         table_request,
-  input  logic         table_select,
+  input  logic [1:0]   table_select,
   input  logic         table_write,
   input  logic [5:0]   table_row,
   input  logic [255:0] table_write_data,
-  output logic [255:0] kernel_read_data,
-  output logic [239:0] coefficients
+  output logic [255:0] kernel_read_data_t,
+  output logic [255:0] kernel_read_data_r,
+  output logic [359:0] coefficients
 );
+
+  localparam logic [1:0] SELECT_TRANSMITTED = 2'd0;
+  localparam logic [1:0] SELECT_REFLECTED = 2'd1;
 
   logic       frame_start_s2;
   logic       load_read_s3;      // SRAM read of the focus row, sampled at edge 4
   logic       load_capture_s4;
-  logic       table_access;
-  logic       chip_enable;
+  logic       table_access_t;
+  logic       table_access_r;
+  logic       chip_enable_t;
+  logic       chip_enable_r;
   logic       write_enable;
   logic [5:0] address;
-  logic       sram_clock;
+  logic       sram_clock_t;
+  logic       sram_clock_r;
   logic       coefficient_clock;
 
   // LOAD SEQUENCE
-  // The read is sampled at edge 4, not 3. A table access decided in the last
-  // cycle before frame_open rises reaches the SRAM at edge 3, so an earlier
-  // load would meet it. The first window needs the coefficients lines later.
+  // The read is sampled at edge 4, three edges inside the busy interval, so
+  // no table access can reach either macro at the same edge. The first window
+  // needs the coefficients lines later.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       frame_start_s2  <= 1'b0;
@@ -41,25 +48,48 @@ module ddc_kernel_bank (
   end
 
   // SRAM ACCESS
-  assign table_access = table_request && !table_select;
-  assign chip_enable  = table_access || load_read_s3;
-  assign write_enable = table_access && table_write;
-  assign address      = table_access ? table_row : focus;
+  // The load owns the address and the write enable in its read cycle, so
+  // only the chip enables wait for table_request, which comes from the input
+  // pins late in the cycle. The busy interval keeps table accesses off the
+  // load edge.
+  assign table_access_t = table_request && table_select == SELECT_TRANSMITTED;
+  assign table_access_r = table_request && table_select == SELECT_REFLECTED;
 
-  ddc_clock_gate u_sram_gate (
+  assign chip_enable_t = table_access_t || load_read_s3;
+  assign chip_enable_r = table_access_r || load_read_s3;
+  assign write_enable  = table_write && !load_read_s3;
+  assign address       = load_read_s3 ? focus : table_row;
+
+  ddc_clock_gate u_sram_gate_t (
     .clk       (clk),
-    .enable    (chip_enable),
+    .enable    (chip_enable_t),
     .scan_en   (scan_en),
-    .gated_clk (sram_clock)
+    .gated_clk (sram_clock_t)
   );
 
-  ddc_sram_64x256 u_sram (
-    .clk          (sram_clock),
-    .chip_enable  (chip_enable),
+  ddc_sram_64x256 u_sram_t (
+    .clk          (sram_clock_t),
+    .chip_enable  (chip_enable_t),
     .write_enable (write_enable),
     .address      (address),
     .write_data   (table_write_data),
-    .read_data    (kernel_read_data)
+    .read_data    (kernel_read_data_t)
+  );
+
+  ddc_clock_gate u_sram_gate_r (
+    .clk       (clk),
+    .enable    (chip_enable_r),
+    .scan_en   (scan_en),
+    .gated_clk (sram_clock_r)
+  );
+
+  ddc_sram_64x256 u_sram_r (
+    .clk          (sram_clock_r),
+    .chip_enable  (chip_enable_r),
+    .write_enable (write_enable),
+    .address      (address),
+    .write_data   (table_write_data),
+    .read_data    (kernel_read_data_r)
   );
 
   // COEFFICIENTS
@@ -71,7 +101,7 @@ module ddc_kernel_bank (
   );
 
   always_ff @(posedge coefficient_clock) begin
-    coefficients <= kernel_read_data[239:0];
+    coefficients <= {kernel_read_data_r[179:0], kernel_read_data_t[179:0]};
   end
 
 endmodule

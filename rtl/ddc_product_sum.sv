@@ -1,12 +1,13 @@
-// Sum of signed radix-4 Booth products, cut by a carry-save register.
+// Sum of signed radix-4 Booth products, cut by one or two carry-save registers.
 module ddc_product_sum #(
   parameter int PRODUCTS = 1,
   parameter int MULTIPLIER_WIDTH = 12,    // two's complement, Booth recoded
   parameter int MULTIPLICAND_WIDTH = 14,  // two's complement
   parameter int WIDTH = 28,               // of the sum, two's complement
-  parameter int LEVELS = 5                // 3:2 levels ahead of the register
+  parameter int LEVELS = 5,               // 3:2 levels ahead of the first register
+  parameter int LATER_LEVELS = 0          // 3:2 levels from the first to a second register
 ) (
-  input  logic                                         clock,  // gated clock of the carry-save register
+  input  logic [(LATER_LEVELS > 0 ? 1 : 0):0]          clock,  // gated clocks of the carry-save registers, first in bit 0
   input  logic [PRODUCTS-1:0][MULTIPLIER_WIDTH-1:0]    multipliers,
   input  logic [PRODUCTS-1:0][MULTIPLICAND_WIDTH-1:0]  multiplicands,
   output logic [WIDTH-1:0]                             sum
@@ -23,7 +24,7 @@ module ddc_product_sum #(
   // row also carries +2^(ROW_WIDTH-1) at its digit, removed by one bias. A
   // bias bit on a column that holds two bits or more goes in at rank 0, where
   // the first full adder absorbs it. The others are added behind the
-  // carry-save register, so that no register bit is constant.
+  // last carry-save register, so that no register bit is constant.
   function automatic logic [WIDTH-1:0] row_bias();
     logic [WIDTH-1:0] bias;
     bias = '0;
@@ -135,11 +136,12 @@ module ddc_product_sum #(
   // REDUCTION
 
   ddc_wallace_sum #(
-    .WIDTH       (WIDTH),
-    .LEVELS      (LEVELS),
-    .HEIGHTS     (MATRIX_HEIGHTS),
-    .MATRIX_BITS (MATRIX_BITS),
-    .BIAS        (FINAL_BIAS)
+    .WIDTH        (WIDTH),
+    .LEVELS       (LEVELS),
+    .LATER_LEVELS (LATER_LEVELS),
+    .HEIGHTS      (MATRIX_HEIGHTS),
+    .MATRIX_BITS  (MATRIX_BITS),
+    .BIAS         (FINAL_BIAS)
   ) u_wallace (
     .clock  (clock),
     .matrix (matrix),

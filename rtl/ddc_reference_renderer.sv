@@ -1,13 +1,13 @@
 // Reference renderer: symmetric kernel sum per channel, then gain, offset, rounding and clip.
 module ddc_reference_renderer #(
-  parameter int KERNEL_SIZE = 7
+  parameter int KERNEL_SIZE = 9
 ) (
   input  logic         clk,
   input  logic         reset_n,
   input  logic         scan_en,
   input  logic         window_valid,
-  input  logic [489:0] window,
-  input  logic [239:0] coefficients,
+  input  logic [809:0] window,
+  input  logic [359:0] coefficients,
   input  logic [11:0]  gain_t,
   input  logic [11:0]  gain_r,
   input  logic [10:0]  offset_t,
@@ -19,19 +19,22 @@ module ddc_reference_renderer #(
 
   // PARAMETERS
 
-  localparam int GROUPS = (KERNEL_SIZE == 5) ? 6 : 10;
+  localparam int RADIUS = 4;
+  localparam int SIZE = 2 * RADIUS + 1;
+  localparam int GROUPS = (RADIUS + 1) * (RADIUS + 2) / 2;
+  localparam int SUM_WIDTH = 29;
   localparam int GAIN_DIGITS = 7;                        // radix-4 digits of an unsigned gain
-  localparam int SUM_WIDTH = 28;
-  localparam int PRODUCT_WIDTH = 40;
+  localparam int PRODUCT_WIDTH = 41;
+  localparam int LEVELS_S4 = 3;                          // kernel 3:2 levels ahead of edge 4
+  localparam int LEVELS_S5 = 7;                          // kernel 3:2 levels ahead of edge 5
 
-  // Each gain Booth row stores its sign as an inverted top bit worth 2^28 at
+  // Each gain Booth row stores its sign as an inverted top bit worth 2^29 at
   // its digit, and the seven digits are corrected by one bias row.
-  localparam logic [PRODUCT_WIDTH-1:0] GAIN_BIAS = PRODUCT_WIDTH'(-(64'sd5461 <<< 28));
+  localparam logic [PRODUCT_WIDTH-1:0] GAIN_BIAS = PRODUCT_WIDTH'(-(64'sd5461 <<< SUM_WIDTH));
 
-  // A 9x9 kernel needs a four-pixel apron and a second kernel macro, which
-  // the slice does not have.
-  if (KERNEL_SIZE != 5 && KERNEL_SIZE != 7) begin : g_kernel_size_check
-    $fatal(1, "ddc_reference_renderer: KERNEL_SIZE %0d is not supported, use 5 or 7", KERNEL_SIZE);
+  // The window, the streams and the line buffers are built for a 9x9 kernel.
+  if (KERNEL_SIZE != SIZE) begin : g_kernel_size_check
+    $fatal(1, "ddc_reference_renderer: KERNEL_SIZE %0d is not supported, use 9", KERNEL_SIZE);
   end
 
   function automatic int tap_group(input int row, input int column);
@@ -49,8 +52,8 @@ module ddc_reference_renderer #(
   function automatic int group_width(input int group);
     int taps;
     taps = 0;
-    for (int i = -3; i <= 3; i++) begin
-      for (int j = -3; j <= 3; j++) begin
+    for (int i = -RADIUS; i <= RADIUS; i++) begin
+      for (int j = -RADIUS; j <= RADIUS; j++) begin
         if (tap_group(i, j) == group) begin
           taps++;
         end
@@ -65,6 +68,7 @@ module ddc_reference_renderer #(
   logic valid_s4;
   logic valid_s5;
   logic valid_s6;
+  logic valid_s7;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -72,13 +76,15 @@ module ddc_reference_renderer #(
       valid_s4 <= 1'b0;
       valid_s5 <= 1'b0;
       valid_s6 <= 1'b0;
+      valid_s7 <= 1'b0;
       reference_valid <= 1'b0;
     end else begin
       valid_s3 <= window_valid;
       valid_s4 <= valid_s3;
       valid_s5 <= valid_s4;
       valid_s6 <= valid_s5;
-      reference_valid <= valid_s6;
+      valid_s7 <= valid_s6;
+      reference_valid <= valid_s7;
     end
   end
 
@@ -89,6 +95,7 @@ module ddc_reference_renderer #(
   logic clock_s5;
   logic clock_s6;
   logic clock_s7;
+  logic clock_s8;
 
   ddc_clock_gate u_gate_s3 (
     .clk       (clk),
@@ -125,7 +132,16 @@ module ddc_reference_renderer #(
     .gated_clk (clock_s7)
   );
 
+  ddc_clock_gate u_gate_s8 (
+    .clk       (clk),
+    .enable    (valid_s7),
+    .scan_en   (scan_en),
+    .gated_clk (clock_s8)
+  );
+
   // STAGE 3: GROUP SUMS
+
+  // The pre-add of up to eight 10-bit taps takes all of edge 3.
 
   logic [GROUPS-1:0][12:0] group_sum_s3;
 
@@ -137,10 +153,10 @@ module ddc_reference_renderer #(
 
     always_comb begin
       sum = '0;
-      for (int i = -3; i <= 3; i++) begin
-        for (int j = -3; j <= 3; j++) begin
+      for (int i = -RADIUS; i <= RADIUS; i++) begin
+        for (int j = -RADIUS; j <= RADIUS; j++) begin
           if (tap_group(i, j) == g) begin
-            sum = sum + WIDTH'(window[((i + 3) * 7 + j + 3) * 10 +: 10]);
+            sum = sum + WIDTH'(window[((i + RADIUS) * SIZE + j + RADIUS) * 10 +: 10]);
           end
         end
       end
@@ -153,9 +169,13 @@ module ddc_reference_renderer #(
     assign group_sum_s3[g] = 13'(sum_s3);
   end
 
-  // STAGES 4 AND 5: KERNEL SUM
+  // STAGES 4 TO 6: KERNEL SUM
 
-  // Five 3:2 levels leave at most nine bits a column at edge 4.
+  // Edge 4 holds the Booth rows after three 3:2 levels (at most 29 bits a
+  // column), edge 5 after seven more (at most three), and edge 6 the 29-bit
+  // sum after the last level and the carry-propagate add. A cut one level
+  // earlier would store half as many bits again at edge 4, and one level
+  // later would make edge 4 the longest stage.
   logic [1:0][SUM_WIDTH-1:0] kernel_sum;
 
   for (genvar channel = 0; channel < 2; channel++) begin : g_kernel
@@ -163,7 +183,7 @@ module ddc_reference_renderer #(
     logic [GROUPS-1:0][13:0] group_value;
 
     for (genvar g = 0; g < GROUPS; g++) begin : g_operand
-      assign kernel[g] = coefficients[120 * channel + 12 * g +: 12];
+      assign kernel[g] = coefficients[12 * GROUPS * channel + 12 * g +: 12];
       assign group_value[g] = {1'b0, group_sum_s3[g]};
     end
 
@@ -172,45 +192,53 @@ module ddc_reference_renderer #(
       .MULTIPLIER_WIDTH   (12),
       .MULTIPLICAND_WIDTH (14),
       .WIDTH              (SUM_WIDTH),
-      .LEVELS             (5)
+      .LEVELS             (LEVELS_S4),
+      .LATER_LEVELS       (LEVELS_S5)
     ) u_kernel_sum (
-      .clock         (clock_s4),
+      .clock         ({clock_s5, clock_s4}),
       .multipliers   (kernel),
       .multiplicands (group_value),
       .sum           (kernel_sum[channel])
     );
   end
 
-  logic [1:0][SUM_WIDTH-1:0] kernel_sum_s5;
+  logic [1:0][SUM_WIDTH-1:0] kernel_sum_s6;
 
-  always_ff @(posedge clock_s5) begin
-    kernel_sum_s5 <= kernel_sum;
+  always_ff @(posedge clock_s6) begin
+    kernel_sum_s6 <= kernel_sum;
   end
 
-  // STAGE 6: GAIN PRODUCT
+  // STAGE 7: GAIN PRODUCT AND OFFSET IN CARRY-SAVE
+
+  // Seven gain Booth rows, the bias and the offset go through four 3:2 levels
+  // to one sum and one carry word at edge 7.
 
   logic [1:0][PRODUCT_WIDTH-1:2] product_sum;
-  logic [1:0][PRODUCT_WIDTH-1:2] product_carry;
+  logic [1:0][PRODUCT_WIDTH-1:3] product_carry;
 
   for (genvar channel = 0; channel < 2; channel++) begin : g_gain
-    logic [14:0]                              gain;  // with the zero below its LSB
-    logic [GAIN_DIGITS-1:0][SUM_WIDTH:0]      rows;
-    logic [GAIN_DIGITS-1:0]                   negate;
+    logic [14:0]                               gain;  // with the zero below its LSB
+    logic [10:0]                               offset;
+    logic [GAIN_DIGITS-1:0][SUM_WIDTH:0]       rows;
+    logic [GAIN_DIGITS-1:0]                    negate;
     logic [GAIN_DIGITS-1:0][PRODUCT_WIDTH-1:0] words;
+    logic [PRODUCT_WIDTH-1:0]                  offset_word;
 
     assign gain = {2'b00, (channel == 0) ? gain_t : gain_r, 1'b0};
+    assign offset = (channel == 0) ? offset_t : offset_r;
 
     for (genvar digit = 0; digit < GAIN_DIGITS; digit++) begin : g_row
       ddc_booth_row #(
         .WIDTH (SUM_WIDTH)
       ) u_booth (
-        .multiplicand (kernel_sum_s5[channel]),
+        .multiplicand (kernel_sum_s6[channel]),
         .digit        (gain[2 * digit +: 3]),
         .row          (rows[digit]),
         .negate       (negate[digit])
       );
 
-      // The negate bit of each digit rides in the two empty bits below the next row.
+      // The negate bit of each digit rides in the two empty bits below the
+      // next row. The top digit is never negative.
       if (digit == 0) begin : g_first
         assign words[digit] = PRODUCT_WIDTH'(rows[digit]);
       end else begin : g_next
@@ -219,20 +247,24 @@ module ddc_reference_renderer #(
       end
     end
 
-    // With this pairing carry bits 1:0 are always zero, so sum bits 1:0 can
-    // never produce a carry and neither word stores them.
+    // The offset row carries the rounding half in bit 20.
+    assign offset_word = {{(PRODUCT_WIDTH - 32){offset[10]}}, offset, 1'b1, 20'b0};
+
+    // Nine rows in four 3:2 levels
     logic [PRODUCT_WIDTH-1:0] sum0;
     logic [PRODUCT_WIDTH-1:0] sum1;
     logic [PRODUCT_WIDTH-1:0] sum2;
     logic [PRODUCT_WIDTH-1:0] sum3;
     logic [PRODUCT_WIDTH-1:0] sum4;
     logic [PRODUCT_WIDTH-1:0] sum5;
+    logic [PRODUCT_WIDTH-1:0] sum6;
     logic [PRODUCT_WIDTH:0]   carry0;
     logic [PRODUCT_WIDTH:0]   carry1;
     logic [PRODUCT_WIDTH:0]   carry2;
     logic [PRODUCT_WIDTH:0]   carry3;
     logic [PRODUCT_WIDTH:0]   carry4;
     logic [PRODUCT_WIDTH:0]   carry5;
+    logic [PRODUCT_WIDTH:0]   carry6;
 
     ddc_carry_save_adder #(.WIDTH(PRODUCT_WIDTH)) u_level1_0 (
       .a (words[0]), .b (words[1]), .c (words[3]), .carry_in (1'b0),
@@ -244,52 +276,56 @@ module ddc_reference_renderer #(
       .sum (sum1), .carry (carry1)
     );
 
-    ddc_carry_save_adder #(.WIDTH(PRODUCT_WIDTH)) u_level2_0 (
-      .a (sum0), .b (carry1[PRODUCT_WIDTH-1:0]), .c (words[6]), .carry_in (1'b0),
+    ddc_carry_save_adder #(.WIDTH(PRODUCT_WIDTH)) u_level1_2 (
+      .a (words[6]), .b (GAIN_BIAS), .c (offset_word), .carry_in (1'b0),
       .sum (sum2), .carry (carry2)
     );
 
-    ddc_carry_save_adder #(.WIDTH(PRODUCT_WIDTH)) u_level2_1 (
-      .a (carry0[PRODUCT_WIDTH-1:0]), .b (sum1), .c (GAIN_BIAS), .carry_in (1'b0),
+    ddc_carry_save_adder #(.WIDTH(PRODUCT_WIDTH)) u_level2_0 (
+      .a (sum0), .b (carry1[PRODUCT_WIDTH-1:0]), .c (sum2), .carry_in (1'b0),
       .sum (sum3), .carry (carry3)
     );
 
-    ddc_carry_save_adder #(.WIDTH(PRODUCT_WIDTH)) u_level3 (
-      .a (sum2), .b (carry2[PRODUCT_WIDTH-1:0]), .c (carry3[PRODUCT_WIDTH-1:0]), .carry_in (1'b0),
+    ddc_carry_save_adder #(.WIDTH(PRODUCT_WIDTH)) u_level2_1 (
+      .a (carry0[PRODUCT_WIDTH-1:0]), .b (sum1), .c (carry2[PRODUCT_WIDTH-1:0]), .carry_in (1'b0),
       .sum (sum4), .carry (carry4)
     );
 
-    ddc_carry_save_adder #(.WIDTH(PRODUCT_WIDTH)) u_level4 (
-      .a (sum4), .b (carry4[PRODUCT_WIDTH-1:0]), .c (sum3), .carry_in (1'b0),
+    ddc_carry_save_adder #(.WIDTH(PRODUCT_WIDTH)) u_level3 (
+      .a (sum3), .b (carry3[PRODUCT_WIDTH-1:0]), .c (sum4), .carry_in (1'b0),
       .sum (sum5), .carry (carry5)
     );
 
-    assign product_sum[channel] = sum5[PRODUCT_WIDTH-1:2];
-    assign product_carry[channel] = carry5[PRODUCT_WIDTH-1:2];
+    ddc_carry_save_adder #(.WIDTH(PRODUCT_WIDTH)) u_level4 (
+      .a (sum5), .b (carry5[PRODUCT_WIDTH-1:0]), .c (carry4[PRODUCT_WIDTH-1:0]), .carry_in (1'b0),
+      .sum (sum6), .carry (carry6)
+    );
+
+    // With this pairing carry bits 2:0 are always zero, so sum bits 1:0 can
+    // never produce a carry and neither word stores them.
+    assign product_sum[channel] = sum6[PRODUCT_WIDTH-1:2];
+    assign product_carry[channel] = carry6[PRODUCT_WIDTH-1:3];
   end
 
-  logic [1:0][PRODUCT_WIDTH-1:2] product_sum_s6;
-  logic [1:0][PRODUCT_WIDTH-1:2] product_carry_s6;
+  logic [1:0][PRODUCT_WIDTH-1:2] product_sum_s7;
+  logic [1:0][PRODUCT_WIDTH-1:3] product_carry_s7;
 
-  always_ff @(posedge clock_s6) begin
-    product_sum_s6 <= product_sum;
-    product_carry_s6 <= product_carry;
+  always_ff @(posedge clock_s7) begin
+    product_sum_s7 <= product_sum;
+    product_carry_s7 <= product_carry;
   end
 
-  // STAGE 7: GAIN ADD, OFFSET, ROUND AND CLIP
+  // STAGE 8: GAIN ADD, ROUND AND CLIP
+
+  // One 41-bit add, the shift by 21 and the clip to 0..1023
 
   logic [1:0][9:0] reference;
 
-  // The offset word carries the rounding half in bit 20.
   always_comb begin
     logic [PRODUCT_WIDTH-1:0] total;
-    logic signed [18:0]       quotient;
-    logic [10:0]              offset;
+    logic signed [19:0]       quotient;
     for (int channel = 0; channel < 2; channel++) begin
-      offset = (channel == 0) ? offset_t : offset_r;
-      total = {product_sum_s6[channel], 2'b00}
-            + {product_carry_s6[channel], 2'b00}
-            + {{(PRODUCT_WIDTH - 32){offset[10]}}, offset, 1'b1, 20'b0};
+      total = {product_sum_s7[channel], 2'b00} + {product_carry_s7[channel], 3'b000};
       quotient = total[PRODUCT_WIDTH-1:21];
       if (quotient < 0) begin
         reference[channel] = '0;
@@ -301,7 +337,7 @@ module ddc_reference_renderer #(
     end
   end
 
-  always_ff @(posedge clock_s7) begin
+  always_ff @(posedge clock_s8) begin
     reference_t <= reference[0];
     reference_r <= reference[1];
   end

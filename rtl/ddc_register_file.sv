@@ -28,18 +28,20 @@ module ddc_register_file (
   input  logic         pair_error_event,
   input  logic         line_error_event,
   input  logic         blocked,
-  input  logic         frame_open,
+  input  logic         tables_busy,
+  input  logic         tables_busy_at_edge,
   input  logic [4:0]   fraction_x_t,
   input  logic [4:0]   fraction_y_t,
   input  logic [4:0]   fraction_x_r,
   input  logic [4:0]   fraction_y_r,
 
   output logic         table_request,
-  output logic         table_select,
+  output logic [1:0]   table_select,
   output logic         table_write,
   output logic [5:0]   table_row,
   output logic [255:0] table_write_data,
-  input  logic [255:0] kernel_read_data,
+  input  logic [255:0] kernel_read_data_t,
+  input  logic [255:0] kernel_read_data_r,
   input  logic [255:0] boundary_read_data
 );
 
@@ -59,14 +61,19 @@ module ddc_register_file (
   localparam logic [12:0] ADDRESS_STAGE_PAGE       = 13'h0002;  // 0x0010 to 0x0017
   localparam logic [15:0] ADDRESS_TABLE            = 16'h0018;
 
-  localparam logic [31:0] ID_VALUE = 32'h0DDC_0002;
+  localparam logic [31:0] ID_VALUE = 32'h0DDC_0003;
+
+  localparam logic [1:0] SELECT_TRANSMITTED = 2'd0;
+  localparam logic [1:0] SELECT_REFLECTED   = 2'd1;
+  localparam logic [1:0] SELECT_NONE        = 2'd3;   // 2 is the boundary table
 
   logic        request_synced;
   logic        table_finish;
   logic        begin_access;
   logic        write_access;
   logic        table_command;
-  logic        table_start;
+  logic        table_armed;
+  logic        table_refusal;
   logic        staging_fill;
   logic [31:0] read_word;
 
@@ -114,24 +121,29 @@ module ddc_register_file (
   );
 
   // ACCESS SEQUENCE
-  assign begin_access  = request_synced && !access_done && !table_request && !table_finish;
+  // A TABLE write loads the TABLE register and arms the access, which is
+  // decided in the next cycle, the one before the SRAM edge. It is refused
+  // when that edge lies in the busy interval, which for the edge that samples
+  // cov_sof is only known from the pins in that cycle.
+  assign begin_access  = request_synced && !access_done && !table_armed && !table_finish;
   assign write_access  = begin_access && access_write;
   assign table_command = write_access && access_address == ADDRESS_TABLE;
-  assign table_start   = table_command && !frame_open;
+  assign table_refusal = table_armed && tables_busy_at_edge;
+  assign table_request = table_armed && !tables_busy_at_edge && table_select != SELECT_NONE;
   assign staging_fill  = table_finish && !table_write;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      table_request <= 1'b0;
-      table_finish  <= 1'b0;
-      access_done   <= 1'b0;
+      table_armed  <= 1'b0;
+      table_finish <= 1'b0;
+      access_done  <= 1'b0;
     end else begin
-      table_request <= table_start;
-      table_finish  <= table_request;
+      table_armed  <= table_command;
+      table_finish <= table_request;
 
       if (!request_synced)
         access_done <= 1'b0;
-      else if ((begin_access && !table_start) || table_finish)
+      else if ((begin_access && !table_command) || (table_armed && !table_request) || table_finish)
         access_done <= 1'b1;
     end
   end
@@ -263,12 +275,12 @@ module ddc_register_file (
   always_ff @(posedge table_clock) begin
     if (!reset_n) begin
       table_row    <= '0;
-      table_select <= 1'b0;
+      table_select <= '0;
       table_write  <= 1'b0;
     end else begin
       table_row    <= access_write_data[5:0];
-      table_select <= access_write_data[8];
-      table_write  <= access_write_data[9];
+      table_select <= access_write_data[9:8];
+      table_write  <= access_write_data[10];
     end
   end
 
@@ -281,7 +293,7 @@ module ddc_register_file (
       line_error    <= 1'b0;
     end else begin
       pair_error    <= pair_error_event || (pair_error && !(write_status && access_write_data[0]));
-      table_refused <= (table_command && frame_open) || (table_refused && !(write_status && access_write_data[1]));
+      table_refused <= table_refusal || (table_refused && !(write_status && access_write_data[1]));
       line_error    <= line_error_event || (line_error && !(write_status && access_write_data[2]));
     end
   end
@@ -289,7 +301,13 @@ module ddc_register_file (
   // STAGING
   // Not reset, so a table write repeated after a compute reset writes the
   // same row again.
-  assign table_read_data = table_select ? boundary_read_data : kernel_read_data;
+  always_comb begin
+    case (table_select)
+      SELECT_TRANSMITTED: table_read_data = kernel_read_data_t;
+      SELECT_REFLECTED:   table_read_data = kernel_read_data_r;
+      default:            table_read_data = boundary_read_data;
+    endcase
+  end
 
   for (genvar word = 0; word < 8; word++) begin : g_staging
     logic        staging_clock;
@@ -329,8 +347,8 @@ module ddc_register_file (
       ADDRESS_MAG_THRESHOLD_23: read_word = {3'b0, mag_threshold_23[25:13], 3'b0, mag_threshold_23[12:0]};
       ADDRESS_MAG_THRESHOLD_45: read_word = {3'b0, mag_threshold_45[25:13], 3'b0, mag_threshold_45[12:0]};
       ADDRESS_MAG_THRESHOLD_6:  read_word = {19'b0, mag_threshold_6};
-      ADDRESS_STATUS:           read_word = {22'b0, blocked, frame_open, 5'b0, line_error, table_refused, pair_error};
-      ADDRESS_TABLE:            read_word = {22'b0, table_write, table_select, 2'b0, table_row};
+      ADDRESS_STATUS:           read_word = {22'b0, blocked, tables_busy, 5'b0, line_error, table_refused, pair_error};
+      ADDRESS_TABLE:            read_word = {21'b0, table_write, table_select, 2'b0, table_row};
       default:                  read_word = access_address[15:3] == ADDRESS_STAGE_PAGE ? table_write_data[32*access_address[2:0] +: 32] : '0;
     endcase
   end

@@ -4,42 +4,31 @@ module ddc_result_packer (
   input  logic               reset_n,
   input  logic               scan_en,
 
-  input  logic               result_valid_s7,
   input  logic               result_valid_s8,
   input  logic               result_valid_s9,
-  input  logic [2:0]         result_markers_s9,
-  input  logic [9:0]         reference_t_s7,
-  input  logic [9:0]         reference_r_s7,
-  input  logic [9:0]         aligned_t_s7,
-  input  logic [9:0]         aligned_r_s7,
-  input  logic               defect_s9,
-  input  logic [5:0]         context_s9,
-  input  logic signed [10:0] residual_t_s9,
-  input  logic signed [10:0] residual_r_s9,
+  input  logic               result_valid_s10,
+  input  logic [2:0]         result_markers_s10,
+  input  logic [9:0]         reference_t_s8,
+  input  logic [9:0]         reference_r_s8,
+  input  logic [9:0]         aligned_t_s8,
+  input  logic [9:0]         aligned_r_s8,
+  input  logic               defect_s10,
+  input  logic [5:0]         context_s10,
+  input  logic signed [10:0] residual_t_s10,
+  input  logic signed [10:0] residual_r_s10,
 
   output logic               res_valid,
   output logic [71:0]        res_word
 );
 
-  logic [39:0] pixels_s8;   // REF_T, REF_R, A_T, A_R
-  logic [39:0] pixels_s9;
+  logic [39:0] pixels_s9;   // REF_T, REF_R, A_T, A_R
+  logic [39:0] pixels_s10;
   logic [71:0] word;
-  logic        pixels_s8_clock;
   logic        pixels_s9_clock;
+  logic        pixels_s10_clock;
   logic        output_clock;
 
   // FIELD ALIGNMENT
-  ddc_clock_gate u_pixels_s8_gate (
-    .clk       (clk),
-    .enable    (result_valid_s7),
-    .scan_en   (scan_en),
-    .gated_clk (pixels_s8_clock)
-  );
-
-  always_ff @(posedge pixels_s8_clock) begin
-    pixels_s8 <= {reference_t_s7, reference_r_s7, aligned_t_s7, aligned_r_s7};
-  end
-
   ddc_clock_gate u_pixels_s9_gate (
     .clk       (clk),
     .enable    (result_valid_s8),
@@ -48,17 +37,28 @@ module ddc_result_packer (
   );
 
   always_ff @(posedge pixels_s9_clock) begin
-    pixels_s9 <= pixels_s8;
+    pixels_s9 <= {reference_t_s8, reference_r_s8, aligned_t_s8, aligned_r_s8};
   end
 
-  assign word = {result_markers_s9, defect_s9, context_s9, residual_t_s9, residual_r_s9, pixels_s9};
+  ddc_clock_gate u_pixels_s10_gate (
+    .clk       (clk),
+    .enable    (result_valid_s9),
+    .scan_en   (scan_en),
+    .gated_clk (pixels_s10_clock)
+  );
+
+  always_ff @(posedge pixels_s10_clock) begin
+    pixels_s10 <= pixels_s9;
+  end
+
+  assign word = {result_markers_s10, defect_s10, context_s10, residual_t_s10, residual_r_s10, pixels_s10};
 
   // OUTPUT REGISTER
   always_ff @(posedge clk) begin
     if (!reset_n)
       res_valid <= 1'b0;
     else
-      res_valid <= result_valid_s9;
+      res_valid <= result_valid_s10;
   end
 
   // The word is loaded with zeros when no result follows, and it is cleared
@@ -66,13 +66,13 @@ module ddc_result_packer (
   // every cycle in which res_valid is low.
   ddc_clock_gate u_output_gate (
     .clk       (clk),
-    .enable    (result_valid_s9 || res_valid || !reset_n),
+    .enable    (result_valid_s10 || res_valid || !reset_n),
     .scan_en   (scan_en),
     .gated_clk (output_clock)
   );
 
   always_ff @(posedge output_clock) begin
-    if (!reset_n || !result_valid_s9)
+    if (!reset_n || !result_valid_s10)
       res_word <= '0;
     else
       res_word <= word;

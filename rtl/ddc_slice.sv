@@ -1,6 +1,6 @@
 // Die-to-database defect comparator slice for one 512-column sensor tap.
 module ddc_slice #(
-  parameter int KERNEL_SIZE = 7
+  parameter int KERNEL_SIZE = 9
 ) (
   input  logic        cov_valid,
   input  logic        cov_sof,
@@ -30,10 +30,9 @@ module ddc_slice #(
   output logic [15:0] scan_out
 );
 
-  // A 9x9 kernel would need a four-pixel apron, a second coverage line
-  // buffer and a second kernel macro.
-  if (KERNEL_SIZE != 5 && KERNEL_SIZE != 7) begin : g_kernel_size_check
-    $error("KERNEL_SIZE must be 5 or 7");
+  // The apron, the line buffers and the kernel macros are built for 9x9 alone.
+  if (KERNEL_SIZE != 9) begin : g_kernel_size_check
+    $fatal(1, "ddc_slice: KERNEL_SIZE %0d is not supported, use 9", KERNEL_SIZE);
   end
 
   logic         reset_n;
@@ -44,41 +43,42 @@ module ddc_slice #(
   logic [9:0]   coverage_pixel_s1;
   logic [9:0]   coverage_column_s1;
   logic         window_valid_s2;
-  logic [489:0] window;
-  logic         frame_open;
+  logic [809:0] window;
+  logic         tables_busy;
+  logic         tables_busy_at_edge;
 
-  logic         capture_valid_s4;
-  logic [9:0]   capture_transmitted_s4;
-  logic [9:0]   capture_reflected_s4;
-  logic [9:0]   capture_index_s4;
-  logic         capture_frame_start_s4;
+  logic         capture_valid_s5;
+  logic [9:0]   capture_transmitted_s5;
+  logic [9:0]   capture_reflected_s5;
+  logic [9:0]   capture_index_s5;
+  logic         capture_frame_start_s5;
 
-  logic         result_valid_s5;
   logic         result_valid_s6;
   logic         result_valid_s7;
   logic         result_valid_s8;
   logic         result_valid_s9;
-  logic [2:0]   result_markers_s9;
-  logic         line_start_s8;
-  logic         line_end_s8;
+  logic         result_valid_s10;
+  logic [2:0]   result_markers_s10;
+  logic         line_start_s9;
+  logic         line_end_s9;
   logic         pair_error_event;
   logic         line_error_event;
   logic         blocked;
 
-  logic [239:0] coefficients;
-  logic [9:0]   reference_t_s7;
-  logic [9:0]   reference_r_s7;
-  logic [9:0]   aligned_t_s7;
-  logic [9:0]   aligned_r_s7;
+  logic [359:0] coefficients;
+  logic [9:0]   reference_t_s8;
+  logic [9:0]   reference_r_s8;
+  logic [9:0]   aligned_t_s8;
+  logic [9:0]   aligned_r_s8;
 
-  logic [5:0]   context_s9;
-  logic         defect_s9;
+  logic [5:0]   context_s10;
+  logic         defect_s10;
+  logic [10:0]  residual_t_s10;
+  logic [10:0]  residual_r_s10;
   logic [10:0]  residual_t_s9;
   logic [10:0]  residual_r_s9;
-  logic [10:0]  residual_t_s8;
-  logic [10:0]  residual_r_s8;
-  logic [12:0]  gradient_x_s8;
-  logic [12:0]  gradient_y_s8;
+  logic [12:0]  gradient_x_s9;
+  logic [12:0]  gradient_y_s9;
 
   logic [4:0]   fraction_x_t;
   logic [4:0]   fraction_y_t;
@@ -112,11 +112,12 @@ module ddc_slice #(
   logic [90:0]  magnitude_thresholds;
 
   logic         table_request;
-  logic         table_select;
+  logic [1:0]   table_select;
   logic         table_write;
   logic [5:0]   table_row;
   logic [255:0] table_write_data;
-  logic [255:0] kernel_read_data;
+  logic [255:0] kernel_read_data_t;
+  logic [255:0] kernel_read_data_r;
   logic [255:0] boundary_read_data;
 
   // The chains are stitched after placement.
@@ -155,20 +156,21 @@ module ddc_slice #(
     .coverage_pixel_s1      (coverage_pixel_s1),
     .coverage_column_s1     (coverage_column_s1),
     .window_valid_s2        (window_valid_s2),
-    .frame_open             (frame_open),
-    .capture_valid_s4       (capture_valid_s4),
-    .capture_transmitted_s4 (capture_transmitted_s4),
-    .capture_reflected_s4   (capture_reflected_s4),
-    .capture_index_s4       (capture_index_s4),
-    .capture_frame_start_s4 (capture_frame_start_s4),
-    .result_valid_s5        (result_valid_s5),
+    .tables_busy            (tables_busy),
+    .tables_busy_at_edge    (tables_busy_at_edge),
+    .capture_valid_s5       (capture_valid_s5),
+    .capture_transmitted_s5 (capture_transmitted_s5),
+    .capture_reflected_s5   (capture_reflected_s5),
+    .capture_index_s5       (capture_index_s5),
+    .capture_frame_start_s5 (capture_frame_start_s5),
     .result_valid_s6        (result_valid_s6),
     .result_valid_s7        (result_valid_s7),
     .result_valid_s8        (result_valid_s8),
     .result_valid_s9        (result_valid_s9),
-    .result_markers_s9      (result_markers_s9),
-    .line_start_s8          (line_start_s8),
-    .line_end_s8            (line_end_s8),
+    .result_valid_s10       (result_valid_s10),
+    .result_markers_s10     (result_markers_s10),
+    .line_start_s9          (line_start_s9),
+    .line_end_s9            (line_end_s9),
     .pair_error_event       (pair_error_event),
     .line_error_event       (line_error_event),
     .blocked                (blocked)
@@ -186,18 +188,19 @@ module ddc_slice #(
   );
 
   ddc_kernel_bank u_kernel_bank (
-    .clk              (clk),
-    .reset_n          (reset_n),
-    .scan_en          (scan_en),
-    .frame_start_s1   (coverage_sof_s1),
-    .focus            (focus),
-    .table_request    (table_request),
-    .table_select     (table_select),
-    .table_write      (table_write),
-    .table_row        (table_row),
-    .table_write_data (table_write_data),
-    .kernel_read_data (kernel_read_data),
-    .coefficients     (coefficients)
+    .clk                (clk),
+    .reset_n            (reset_n),
+    .scan_en            (scan_en),
+    .frame_start_s1     (coverage_sof_s1),
+    .focus              (focus),
+    .table_request      (table_request),
+    .table_select       (table_select),
+    .table_write        (table_write),
+    .table_row          (table_row),
+    .table_write_data   (table_write_data),
+    .kernel_read_data_t (kernel_read_data_t),
+    .kernel_read_data_r (kernel_read_data_r),
+    .coefficients       (coefficients)
   );
 
   ddc_reference_renderer #(
@@ -214,8 +217,8 @@ module ddc_slice #(
     .offset_t        (offset_t),
     .offset_r        (offset_r),
     .reference_valid (),
-    .reference_t     (reference_t_s7),
-    .reference_r     (reference_r_s7)
+    .reference_t     (reference_t_s8),
+    .reference_r     (reference_r_s8)
   );
 
   ddc_classifier u_classifier (
@@ -225,25 +228,25 @@ module ddc_slice #(
     .window_valid         (window_valid_s2),
     .window               (window),
     .magnitude_thresholds (magnitude_thresholds),
-    .result_valid_s7      (result_valid_s7),
-    .reference_t          (reference_t_s7),
-    .reference_r          (reference_r_s7),
-    .aligned_t            (aligned_t_s7),
-    .aligned_r            (aligned_r_s7),
+    .result_valid_s8      (result_valid_s8),
+    .reference_t          (reference_t_s8),
+    .reference_r          (reference_r_s8),
+    .aligned_t            (aligned_t_s8),
+    .aligned_r            (aligned_r_s8),
     .table_request        (table_request),
     .table_select         (table_select),
     .table_write          (table_write),
     .table_row            (table_row),
     .table_write_data     (table_write_data),
     .boundary_read_data   (boundary_read_data),
-    .context_s9           (context_s9),
-    .defect_s9            (defect_s9),
+    .context_s10          (context_s10),
+    .defect_s10           (defect_s10),
+    .residual_t_s10       (residual_t_s10),
+    .residual_r_s10       (residual_r_s10),
     .residual_t_s9        (residual_t_s9),
     .residual_r_s9        (residual_r_s9),
-    .residual_t_s8        (residual_t_s8),
-    .residual_r_s8        (residual_r_s8),
-    .gradient_x_s8        (gradient_x_s8),
-    .gradient_y_s8        (gradient_y_s8)
+    .gradient_x_s9        (gradient_x_s9),
+    .gradient_y_s9        (gradient_y_s9)
   );
 
   // CAPTURED PATH
@@ -251,26 +254,26 @@ module ddc_slice #(
     .clk                    (clk),
     .reset_n                (reset_n),
     .scan_en                (scan_en),
-    .capture_valid_s4       (capture_valid_s4),
-    .capture_transmitted_s4 (capture_transmitted_s4),
-    .capture_reflected_s4   (capture_reflected_s4),
-    .capture_index_s4       (capture_index_s4),
-    .result_valid_s5        (result_valid_s5),
+    .capture_valid_s5       (capture_valid_s5),
+    .capture_transmitted_s5 (capture_transmitted_s5),
+    .capture_reflected_s5   (capture_reflected_s5),
+    .capture_index_s5       (capture_index_s5),
     .result_valid_s6        (result_valid_s6),
+    .result_valid_s7        (result_valid_s7),
     .fraction_load          (fraction_load),
     .fraction_next_x_t      (fraction_next_x_t),
     .fraction_next_y_t      (fraction_next_y_t),
     .fraction_next_x_r      (fraction_next_x_r),
     .fraction_next_y_r      (fraction_next_y_r),
-    .aligned_t_s7           (aligned_t_s7),
-    .aligned_r_s7           (aligned_r_s7)
+    .aligned_t_s8           (aligned_t_s8),
+    .aligned_r_s8           (aligned_r_s8)
   );
 
   ddc_alignment_tracker u_alignment_tracker (
     .clk               (clk),
     .reset_n           (reset_n),
     .scan_en           (scan_en),
-    .frame_start_s4    (capture_frame_start_s4),
+    .frame_start_s5    (capture_frame_start_s5),
     .fraction_init_x_t (fraction_init_x_t),
     .fraction_init_y_t (fraction_init_y_t),
     .fraction_init_x_r (fraction_init_x_r),
@@ -278,13 +281,13 @@ module ddc_slice #(
     .track_step_t      (track_step_t),
     .track_step_r      (track_step_r),
     .track_threshold   (track_threshold),
-    .result_valid_s8   (result_valid_s8),
-    .line_start_s8     (line_start_s8),
-    .line_end_s8       (line_end_s8),
-    .residual_t_s8     (residual_t_s8),
-    .residual_r_s8     (residual_r_s8),
-    .gradient_x_s8     (gradient_x_s8),
-    .gradient_y_s8     (gradient_y_s8),
+    .result_valid_s9   (result_valid_s9),
+    .line_start_s9     (line_start_s9),
+    .line_end_s9       (line_end_s9),
+    .residual_t_s9     (residual_t_s9),
+    .residual_r_s9     (residual_r_s9),
+    .gradient_x_s9     (gradient_x_s9),
+    .gradient_y_s9     (gradient_y_s9),
     .fraction_x_t      (fraction_x_t),
     .fraction_y_t      (fraction_y_t),
     .fraction_x_r      (fraction_x_r),
@@ -298,23 +301,23 @@ module ddc_slice #(
 
   // RESULT
   ddc_result_packer u_result_packer (
-    .clk               (clk),
-    .reset_n           (reset_n),
-    .scan_en           (scan_en),
-    .result_valid_s7   (result_valid_s7),
-    .result_valid_s8   (result_valid_s8),
-    .result_valid_s9   (result_valid_s9),
-    .result_markers_s9 (result_markers_s9),
-    .reference_t_s7    (reference_t_s7),
-    .reference_r_s7    (reference_r_s7),
-    .aligned_t_s7      (aligned_t_s7),
-    .aligned_r_s7      (aligned_r_s7),
-    .defect_s9         (defect_s9),
-    .context_s9        (context_s9),
-    .residual_t_s9     (residual_t_s9),
-    .residual_r_s9     (residual_r_s9),
-    .res_valid         (res_valid),
-    .res_word          (res_word)
+    .clk                (clk),
+    .reset_n            (reset_n),
+    .scan_en            (scan_en),
+    .result_valid_s8    (result_valid_s8),
+    .result_valid_s9    (result_valid_s9),
+    .result_valid_s10   (result_valid_s10),
+    .result_markers_s10 (result_markers_s10),
+    .reference_t_s8     (reference_t_s8),
+    .reference_r_s8     (reference_r_s8),
+    .aligned_t_s8       (aligned_t_s8),
+    .aligned_r_s8       (aligned_r_s8),
+    .defect_s10         (defect_s10),
+    .context_s10        (context_s10),
+    .residual_t_s10     (residual_t_s10),
+    .residual_r_s10     (residual_r_s10),
+    .res_valid          (res_valid),
+    .res_word           (res_word)
   );
 
   // REGISTER PORT
@@ -361,7 +364,8 @@ module ddc_slice #(
     .pair_error_event     (pair_error_event),
     .line_error_event     (line_error_event),
     .blocked              (blocked),
-    .frame_open           (frame_open),
+    .tables_busy          (tables_busy),
+    .tables_busy_at_edge  (tables_busy_at_edge),
     .fraction_x_t         (fraction_x_t),
     .fraction_y_t         (fraction_y_t),
     .fraction_x_r         (fraction_x_r),
@@ -371,7 +375,8 @@ module ddc_slice #(
     .table_write          (table_write),
     .table_row            (table_row),
     .table_write_data     (table_write_data),
-    .kernel_read_data     (kernel_read_data),
+    .kernel_read_data_t   (kernel_read_data_t),
+    .kernel_read_data_r   (kernel_read_data_r),
     .boundary_read_data   (boundary_read_data)
   );
 

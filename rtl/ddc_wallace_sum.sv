@@ -1,14 +1,15 @@
-// Wallace tree over a bit matrix, cut by a carry-save register and finished by one carry-propagate add.
+// Wallace tree over a bit matrix, cut by one or two carry-save registers and finished by one carry-propagate add.
 module ddc_wallace_sum #(
   parameter int                 WIDTH = 28,
-  parameter int                 LEVELS = 5,            // 3:2 levels ahead of the register
+  parameter int                 LEVELS = 5,            // 3:2 levels ahead of the first register
+  parameter int                 LATER_LEVELS = 0,      // 3:2 levels from the first to a second register
   parameter logic [8*WIDTH-1:0] HEIGHTS = '0,          // bits in each column, one byte a column
   parameter int                 MATRIX_BITS = 1,       // sum of the heights
-  parameter logic [WIDTH-1:0]   BIAS = '0              // constant added behind the register
+  parameter logic [WIDTH-1:0]   BIAS = '0              // constant added behind the last register
 ) (
-  input  logic                   clock,                // gated clock of the carry-save register
-  input  logic [MATRIX_BITS-1:0] matrix,               // column by column, column 0 first
-  output logic [WIDTH-1:0]       sum
+  input  logic [(LATER_LEVELS > 0 ? 1 : 0):0] clock,   // gated clocks of the carry-save registers, first in bit 0
+  input  logic [MATRIX_BITS-1:0]              matrix,  // column by column, column 0 first
+  output logic [WIDTH-1:0]                    sum
 );
 
   // Heights and positions of every level follow from HEIGHTS. In each column a
@@ -40,7 +41,8 @@ module ddc_wallace_sum #(
     return position;
   endfunction
 
-  localparam logic [8*WIDTH-1:0] REDUCED_HEIGHTS = level_heights(LEVELS);
+  localparam int ALL_LEVELS = LEVELS + LATER_LEVELS;
+  localparam logic [8*WIDTH-1:0] REDUCED_HEIGHTS = level_heights(ALL_LEVELS);
   localparam int REDUCED_BITS = first_bit(REDUCED_HEIGHTS, WIDTH);
 
   if (first_bit(HEIGHTS, WIDTH) != MATRIX_BITS) begin : g_size_check
@@ -49,7 +51,7 @@ module ddc_wallace_sum #(
 
   // CARRY-SAVE LEVELS
 
-  for (genvar level = 0; level < LEVELS; level++) begin : g_level
+  for (genvar level = 0; level < ALL_LEVELS; level++) begin : g_level
     localparam logic [8*WIDTH-1:0] HERE = level_heights(level);
     localparam logic [8*WIDTH-1:0] NEXT = level_heights(level + 1);
 
@@ -58,6 +60,14 @@ module ddc_wallace_sum #(
 
     if (level == 0) begin : g_first
       assign bits = matrix;
+    end else if (level == LEVELS) begin : g_cut
+      logic [first_bit(HERE, WIDTH)-1:0] stored_bits;
+
+      always_ff @(posedge clock[0]) begin
+        stored_bits <= g_level[level - 1].next_bits;
+      end
+
+      assign bits = stored_bits;
     end else begin : g_later
       assign bits = g_level[level - 1].next_bits;
     end
@@ -92,8 +102,8 @@ module ddc_wallace_sum #(
 
   logic [REDUCED_BITS-1:0] reduced_bits;
 
-  always_ff @(posedge clock) begin
-    reduced_bits <= g_level[LEVELS - 1].next_bits;
+  always_ff @(posedge clock[LATER_LEVELS > 0 ? 1 : 0]) begin
+    reduced_bits <= g_level[ALL_LEVELS - 1].next_bits;
   end
 
   // CARRY-PROPAGATE ADD
