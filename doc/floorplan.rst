@@ -1,7 +1,7 @@
 Floorplan of ddc_slice
 ======================
 
-``ddc_slice`` is one flat hard macro in ASAP7 with four SRAM macros and all of
+``ddc_slice`` is one flat hard macro in ASAP7 with six SRAM macros and all of
 its ports on the south edge. These notes give the outline, the macro and pin
 positions, the power grid and the scan chains, and the reasons for each. The
 numbers live in ``flow/settings.tcl``, and the layout scripts in ``flow/``
@@ -25,72 +25,99 @@ The synthesized netlist gives the cell area. The rest is added as follows:
   notes for ASAP7 (``signoff help closing``, section "asap7, at 20,000 cells
   and more") give 8 to 24% from the scan netlist to routing, the more the
   further timing was missed, and this placement meets setup.
-* About two BUFx2 (0.073 um2 each) go on each of the roughly 740 timed SRAM
-  inputs.
-* Taps and end caps are TAPCELL (0.029 um2), about 2,500 of them.
+* About two BUFx2 (0.073 um2 each) go on each of the 1,142 timed SRAM inputs.
+* Taps and end caps are TAPCELL (0.029 um2), about 3,800 of them.
+
+The 9x9 netlist of run R12 (31,640 cells, 6,475 registers) gives:
 
 ========================================  ==============
 Item                                      Area (um2)
 ========================================  ==============
-Synthesized standard cells                3,821
-Scan swap (4,850 flops)                   354
-Repair, tree and routing (10%)            418
-SRAM hold buffers                         108
-Taps and end caps                         75
-Macros (1,404 + 702 + 2 x 1,556)          5,219
-Routed total                              9,995
-Core at 54%                               18,509
+Synthesized standard cells                4,797
+Scan swap (6,469 flops)                   472
+Repair, tree and routing (10%)            527
+SRAM hold buffers                         167
+Taps and end caps                         109
+Macros (2 x 1,404 + 702 + 3 x 1,556)      8,180
+Routed total                              14,252
+Core at 54%                               26,393
 ========================================  ==============
 
 The rows are 0.27 um high and the sites 0.054 um wide, and the core sits
 1.08 um (20 sites) inside the die on every side. With R rows and 10 R + 40
 sites, the core is 0.54 R + 2.16 by 0.27 R um and the die is exactly twice as
-wide as it is high. The smallest R that holds 18,509 um2 is 356, which gives a
-core of 194.40 x 96.12 um (18,686 um2) and a die of 196.56 x 98.28 um.
+wide as it is high. The smallest R that holds 26,393 um2 is 424, which gives a
+core of 231.12 x 114.48 um (26,459 um2) and a die of 233.28 x 116.64 um.
 ``core_rows`` in the settings is the only number to change when the netlist
 grows.
 
-The specification's first estimate (section Floorplan) of 8,000 um2 of cells
-gave 222 x 111 um. The synthesized netlist (25,502 cells, 4,854 registers)
-has 3,821 um2, so the die is smaller. The first outline, 348 rows for an
-earlier netlist of 3,535 um2, placed this netlist at 54.3% and left one track
-of global-route overflow, so the core was grown to 356 rows. The measured
-utilization of the routed design is in the run records.
+The specification's first estimate, a core of 27,000 to 29,300 um2, assumed
+35,000 to 41,000 synthesized cells. The netlist has 31,640, so the core is a
+little below that range. The 7x7 design of runs R1 to R11 had 356 rows
+(196.56 x 98.28 um).
 
 Macros
 ------
 
 The SRAM signal and supply pins are all on one vertical edge (M4), so the
-macros are only mirrored (MY) to turn their pins east, never rotated. The
-scripts find each macro by its master. The two ``fakeram7_64x256`` instances
-are told apart by the kernel bank's instance name, and the boundary table is
-the other one.
+macros are only mirrored (MY turns their pins east), never rotated. The
+scripts find each macro by its master and its instance name.
 
-=====================  ===================  ============  ======  =====  ==================  ================
-Memory                 Macro                Size (um)     Orient  Pins   Setting (x share,   Placed lower
-                                                                  face   y)                  left (um)
-=====================  ===================  ============  ======  =====  ==================  ================
-coverage line buffer   ``fakeram_256x128``  16.72 x 84.0  MY      east   0.0, north          1.080, 13.200
-kernel bank            ``fakeram7_64x256``  33.25 x 46.8  MY      east   0.17, north         34.128, 50.400
-captured line buffer   ``fakeram_256x64``   16.72 x 42.0  MY      east   0.43, 14.04 um      84.672, 15.120
-boundary table         ``fakeram7_64x256``  33.25 x 46.8  R0      west   0.68, north         133.272, 50.400
-=====================  ===================  ============  ======  =====  ==================  ================
+=======================  ===================  ============  ======  =====  ============  ================
+Memory                   Macro                Size (um)     Orient  Pins   Setting (x    Placed lower
+                                                                    face   um, y)        left (um)
+=======================  ===================  ============  ======  =====  ============  ================
+coverage, lines k-8..5   ``fakeram_256x128``  16.72 x 84.0  MY      east   0.0, north    1.080, 31.536
+coverage, lines k-4..1   ``fakeram_256x128``  16.72 x 84.0  MY      east   27.54, north  28.620, 31.536
+transmitted kernel       ``fakeram7_64x256``  33.25 x 46.8  MY      east   62.1, north   63.180, 68.736
+reflected kernel         ``fakeram7_64x256``  33.25 x 46.8  R0      west   116.1, north  117.180, 68.736
+boundary table           ``fakeram7_64x256``  33.25 x 46.8  R0      west   172.8, north  173.880, 68.736
+captured line buffer     ``fakeram_256x64``   16.72 x 42.0  R0      west   150.12, 14.04 151.200, 15.120
+=======================  ===================  ============  ======  =====  ============  ================
 
-* The coverage line buffer is flush with the west and north edges of the core,
-  with its pins east into the window logic. About 15 um of core is left
-  between its pin edge and the kernel bank, because its pins run the full 84
-  um of that edge.
-* The kernel bank sits on the north edge over the west half, its pins east
-  into the renderer and the coefficient registers.
-* The boundary table sits on the north edge over the east half, its pins west
-  into the classifier's products, so that both tables face the middle.
-* The captured line buffer stands south of the centre with its pin edge at
-  about the middle of the die. It is 14 um above the core edge, which leaves
-  the south channel free for the port wiring. Its pins face east, towards the
-  aligner and the classifier.
+* The two coverage line buffer macros are flush with the north edge at the
+  west end of the core, side by side with their pins east. The eastern one
+  faces the window logic directly. The western one reaches it through a
+  10.8 um channel (its halo and hold band and a little more) and over its
+  neighbour on M5 to M7, which the macros leave free.
+* The two kernel macros sit on the north edge over the renderer and face each
+  other across a 20.8 um channel, which holds the coefficient load and part of
+  the table access. Both read the same row at a frame start, and each feeds
+  the products of its own channel below it.
+* The boundary table sits on the north edge over the classifier, its pins west
+  into the classifier's products.
+* The captured line buffer stands 14 um above the south edge of the core, in
+  the gap between the reflected kernel macro and the boundary table, with its
+  pins west towards the captured input registers and the aligner. Below a
+  north macro it would leave only a 10 um passage for the east-west wiring
+  (see Placement and routing).
 
 Every macro origin is on the site grid in x and on the M4 track pitch
 (0.048 um) in y, so that its pins meet the M4 tracks.
+
+Coverage macros: side by side or facing
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Both coverage macros are 84 um tall in a core of 114.5 um, so they cannot be
+stacked. We placed the same netlist with both arrangements and compared the
+half-perimeter length of the nets on each macro's signal pins
+(``scripts/macro_wires.py`` on the placed DEF, 170 nets a macro):
+
+================================  ===============  ===============  =========
+Arrangement                       Lines k-8 to k-5 Lines k-4 to k-1 Placed
+                                  total (mean)     total (mean)     WNS
+================================  ===============  ===============  =========
+side by side, pins east           7,193 um (42.3)  5,768 um (33.9)  +28.0 ps
+facing across a 27.6 um channel   6,172 um (36.3)  5,707 um (33.6)  +25.6 ps
+================================  ===============  ===============  =========
+
+Facing saves 8% of the macro wiring. It puts the window logic in the channel,
+though, and moves the kernel macros and the boundary table about 10 um east,
+and its placed timing and trial global route were no better. The window
+registers sit at the renderer's pre-add in both (5 um a net on average), so
+the 810-bit window itself is short either way. We keep the simpler side by
+side arrangement, whose pin edges both face the rest of the design.
+
 
 Halos and hold bands
 --------------------
@@ -107,6 +134,46 @@ Halos and hold bands
 
 The detailed placer treats a partial blockage as a full one, so the placement
 script removes the bands after global placement. The room they kept stays.
+
+Placement and routing
+---------------------
+
+Global placement is timing and routability driven, at a target density of
+0.56, a little above the routed utilization, so that the logic spreads over
+the core. The global router keeps a share of each layer's tracks for the
+detailed router: a quarter on M2 and M3, where pin access crowds, 15% on M4,
+M5 and M7, and none on M6, which is the only horizontal layer over the
+macros.
+
+The first 9x9 layouts overflowed by one to seven tracks, always in one column
+of gcells at x = 114 to 115 um, under the south-west corner of the reflected
+kernel macro. The congestion report named the table buses: the read data of
+both kernel macros on their way to the staging register's multiplexer under
+that macro, and the staging register's write data on their way back. The
+column coincides with a pair of M5 straps, whose M2 to M5 via stacks at every
+row take horizontal tracks on M2 to M4. The fixes, each tried at global
+route on the same netlist:
+
+===============================================  ===========================
+Layout (each on the one before, unless noted)    Overflow, first route and
+                                                 after repair (tracks)
+===============================================  ===========================
+first floorplan, density 0.62                    7
+routability-driven placement                     3
+density 0.56, captured macro moved out from      0, then 1
+under the reflected kernel macro
+layer reserve of 15% on M4, M5 and M7            0, then 0
+captured macro's pins turned west, to face its   1
+logic
+reflected kernel macro 2.7 um east, its west     0, then 0
+edge between two M5 strap columns
+===============================================  ===========================
+
+On the layout with the captured macro's pins west, moving the reflected
+kernel macro 2.7 um west instead left the overflow in the same strap column.
+A partial placement blockage under the corner, a wider channel between the
+kernel macros, a density of 0.50 and the reflected kernel macro mirrored north
+to south each left one or two tracks, so none of them is kept.
 
 Pins
 ----

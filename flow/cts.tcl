@@ -80,7 +80,11 @@ repair_timing -setup -setup_margin 10
 
 # Scan shift runs at 10 ns, so only its hold can fail. The enable is freed for
 # the hold repair, so that the scan inputs' hold is repaired with the rest.
+# The enable is static in both modes, so its own paths are left out. Timed
+# free, it would carry its reg_clk budget into clk registers, and the repair
+# would trade the function paths' setup for that.
 unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement

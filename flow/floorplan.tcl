@@ -50,7 +50,7 @@ foreach {role master pattern x y orient} $macro_plan {
   dict set claimed [$inst getName] $role
   set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
   set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-  set x_die [expr {$core_margin + [snap_down [expr {$x * $core_width}] $site_width]}]
+  set x_die [expr {$core_margin + [snap_down $x $site_width]}]
   if {$y eq "north"} {
     set y_die [snap_down [expr {$core_top - $height}] $macro_pitch_y]
   } else {

@@ -15,7 +15,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+# Routability-driven placement widens the cells where the trial routes crowd,
+# which is under the corners of the north macros.
+global_placement -timing_driven -routability_driven -density $place_density
 
 # The detailed placer takes a partial blockage for a full one and rejects
 # the taps under it. The hold bands are removed once global placement has
@@ -119,7 +121,9 @@ write_def $layout_dir/place.def
 
 # CONGESTION
 # A trial global route of the saved placement shows how crowded it is.
-set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -allow_congestion -congestion_report_file $layout_dir/place_congestion.rpt
 
 # NETLIST

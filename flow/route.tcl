@@ -17,8 +17,9 @@ run_hook route
 # Over the SRAMs M6 is the only horizontal layer left to signals, and nets
 # that cross a macro crowd it there. Its wide tracks route in full, so it gets
 # no reserve.
-set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
-set_global_routing_layer_adjustment M6 0.0
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # OVERFLOW
 # The router accepts overflow on edges that still have free tracks. The run

@@ -107,7 +107,7 @@ set site_name asap7sc7p5t
 set site_width 0.054
 set row_height 0.270
 set core_margin 1.08
-set core_rows 356
+set core_rows 424
 set core_sites [expr {10 * $core_rows + 40}]
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
@@ -123,15 +123,24 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set tap_reach 30
 
-# Macro sites. x is the left edge as a share of the core width, y the lower
-# edge in um above the core, or north for flush with the top of the core.
-# Each line takes the one instance of its master that matches the pattern
-# and that no earlier line took.
+# Macro sites. x is the left edge in um east of the core's west edge, y the
+# lower edge in um above the core, or north for flush with the top of the
+# core. Each line takes the one instance of its master that matches the
+# pattern and that no earlier line took. The two coverage macros stand side by
+# side with their pins east, and the western one reaches the window logic
+# through the channel and over its neighbour. The two kernel macros face each
+# other across the channel that holds the coefficient load. The reflected
+# kernel's west edge lies between two columns of M5 straps, whose via stacks
+# narrow the horizontal tracks under its corner, where the table buses turn.
+# The captured macro stands in the gap east of it, so that no north macro
+# pinches the wiring above it.
 set macro_plan {
-  coverage_line_buffer fakeram_256x128 *        0.0   north MY
-  captured_line_buffer fakeram_256x64  *        0.43  14.04 MY
-  kernel_bank          fakeram7_64x256 *kernel* 0.17  north MY
-  boundary_table       fakeram7_64x256 *        0.68  north R0
+  coverage_line_buffer_0 fakeram_256x128 *u_line_buffer_0.* 0.0    north MY
+  coverage_line_buffer_1 fakeram_256x128 *u_line_buffer_1.* 27.54  north MY
+  kernel_bank_t          fakeram7_64x256 *u_sram_t.*        62.1   north MY
+  kernel_bank_r          fakeram7_64x256 *u_sram_r.*        116.1  north R0
+  boundary_table         fakeram7_64x256 *u_boundary_table* 172.8  north R0
+  captured_line_buffer   fakeram_256x64  *                  150.12 14.04 R0
 }
 
 # PINS
@@ -155,7 +164,10 @@ set cut_pitch_m8_m9 0.114
 set signal_layers M2-M7
 set clock_layers M4-M7
 set max_signal_layer M7
-set route_layer_adjustment 0.25
+# Share of each layer's tracks that global routing leaves to the detailed
+# router. Pin access crowds M2 and M3. Over the SRAMs M6 is the only
+# horizontal layer left to signals and routes in full.
+set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.0 M7 0.15}
 
 # SCAN
 set scan_chain_count 16
@@ -166,7 +178,10 @@ set scan_enable_max_fanout 80
 set scan_exempt_masters {DFFASRHQNx1_*}
 
 # PLACEMENT
-set place_density 0.62
+# The core is sized for 54% when routed, so a target a little above that
+# spreads the logic over the core instead of packing it and leaving the edges
+# empty.
+set place_density 0.56
 set place_setup_margin 0
 
 # ECO

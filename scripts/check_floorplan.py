@@ -38,6 +38,8 @@ def read_settings(path):
     script = f"source {{{path}}}\n"
     for name in SETTINGS:
         script += f'puts [list {name} ${name}]\n'
+    # The macro plan spans several lines, so only its number of macros is taken.
+    script += 'puts [list planned_macros [expr {[llength $macro_plan] / 6}]]\n'
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
     settings = {}
     for line in result.stdout.splitlines():
@@ -379,8 +381,9 @@ def check_macros(design, masters, netlist, settings, failures):
     for name, component in design["components"].items():
         if component["master"] in macro_names and component["place"]:
             macros[name] = component_box(component, masters[component["master"]])
-    if len(macros) != 4:
-        failures.add("macros", f"{len(macros)} placed SRAM macros, not 4")
+    planned = int(settings["planned_macros"])
+    if len(macros) != planned:
+        failures.add("macros", f"{len(macros)} placed SRAM macros, not {planned}")
     track = design["tracks"].get(("M4", "Y"))
 
     for name, box in macros.items():

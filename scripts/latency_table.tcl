@@ -27,31 +27,36 @@ read_spef $spef_file
 # names carry the edge as _sN where the RTL has one. The renderer's and the
 # classifier's compressor registers and the tracker sums have none and are
 # placed by the plan's table. Stages of the captured path are taken before the
-# coverage path, so that the stream control and aligner registers of edges 4
-# to 7 go there.
+# coverage path, so that the stream control and aligner registers of edges 5
+# to 8 go there.
 set stage_patterns {
-  {captured 1} {^u_stream_control\.capture_.*_s4\M}
-  {captured 2} {^u_aligner\..*_s5\M}
-  {captured 3} {^u_aligner\..*_s6\M}
-  {captured 4} {^u_aligner\..*_s7\M}
+  {captured 1} {^u_stream_control\.capture_.*_s5\M}
+  {captured 2} {^u_aligner\..*_s6\M}
+  {captured 3} {^u_aligner\..*_s7\M}
+  {captured 4} {^u_aligner\..*_s8\M}
   {coverage 1} {_s1\M}
   {coverage 2} {_s2\M|^u_coverage_window\.}
   {coverage 3} {_s3\M}
-  {coverage 4} {_s4\M|^u_reference_renderer\.g_kernel\[\d+\]\.u_kernel_sum\.u_wallace\.}
-  {coverage 5} {_s5\M}
+  {coverage 4} {_s4\M|^u_reference_renderer\.g_kernel\[\d+\]\.u_kernel_sum\.u_wallace\.g_level\[\d+\]\.g_cut\.}
+  {coverage 5} {_s5\M|^u_reference_renderer\.g_kernel\[\d+\]\.u_kernel_sum\.u_wallace\.reduced_bits}
   {coverage 6} {_s6\M}
-  {coverage 7} {_s7\M|^u_reference_renderer\.reference_[rt]\M}
-  {coverage 8} {_s8\M|^u_classifier\.g_plane\[\d+\]\.u_product_[rt]\.u_wallace\.}
-  {coverage 9} {_s9\M|^u_alignment_tracker\.(accumulator_|line_total)}
-  {coverage 10} {^u_result_packer\.res_(word|valid)\M|_s10\M}
+  {coverage 7} {_s7\M}
+  {coverage 8} {_s8\M|^u_reference_renderer\.reference_[rt]\M}
+  {coverage 9} {_s9\M|^u_classifier\.g_plane\[\d+\]\.u_product_[rt]\.u_wallace\.}
+  {coverage 10} {_s10\M|^u_alignment_tracker\.(accumulator_|line_total)}
+  {coverage 11} {^u_result_packer\.res_(word|valid)\M|_s11\M}
 }
 # The captured path's last three edges share their registers with the
 # coverage path's, so they are read from those registers' residual bits.
 set shared_patterns {
-  {captured 5} {^u_classifier\.residual_[rt]_s8\M}
-  {captured 6} {^u_classifier\.residual_[rt]_s9\M}
+  {captured 5} {^u_classifier\.residual_[rt]_s9\M}
+  {captured 6} {^u_classifier\.residual_[rt]_s10\M}
   {captured 7} {^u_result_packer\.res_word\M}
 }
+set coverage_last 11
+set captured_last 7
+set arithmetic_first 3
+set arithmetic_last 10
 
 set endpoints [dict create]
 set examples [dict create]
@@ -83,7 +88,7 @@ foreach register [all_registers -edge_triggered] {
 # TABLE
 set failures 0
 puts [format "%-9s %4s %6s %10s %9s %6s  %s" path edge flops "used (ps)" "slack" share "worst endpoint"]
-foreach {path last} {coverage 10 captured 7} {
+foreach {path last} [list coverage $coverage_last captured $captured_last] {
   for {set edge 1} {$edge <= $last} {incr edge} {
     set stage [list $path $edge]
     if {![dict exists $endpoints $stage]} {
@@ -100,7 +105,7 @@ foreach {path last} {coverage 10 captured 7} {
     set share [expr {$used_ps / $period_ps}]
     set endpoint [get_full_name [get_property $path_end endpoint]]
     set flag ""
-    if {$path eq "coverage" && $edge >= 3 && $edge <= 9 && $share < $minimum_share} {
+    if {$path eq "coverage" && $edge >= $arithmetic_first && $edge <= $arithmetic_last && $share < $minimum_share} {
       set flag "  below 70%"
       incr failures
     }
@@ -110,7 +115,7 @@ foreach {path last} {coverage 10 captured 7} {
 }
 
 puts "\nregisters taken for each stage:"
-foreach {path last} {coverage 10 captured 7} {
+foreach {path last} [list coverage $coverage_last captured $captured_last] {
   for {set edge 1} {$edge <= $last} {incr edge} {
     puts [format "  %-9s %2d  %s" $path $edge [join [lsort [dict keys [dict get $examples [list $path $edge]]]] " "]]
   }

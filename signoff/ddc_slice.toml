@@ -47,10 +47,11 @@ reason = "address, write data and read data are held while their qualifier is as
 
 # POWER
 # Bumps of the chip's flip-chip array, 43.2 um apart along each rail's M9
-# straps and 48 um between rows, feed the block at these points.
+# straps and 48 um between rows, feed the block at these points. The two rows
+# are centred on the die's height.
 [power]
-sources.VDD = [["M9", 9.68, 24.0], ["M9", 52.88, 24.0], ["M9", 96.08, 24.0], ["M9", 139.28, 24.0], ["M9", 182.48, 24.0], ["M9", 9.68, 72.0], ["M9", 52.88, 72.0], ["M9", 96.08, 72.0], ["M9", 139.28, 72.0], ["M9", 182.48, 72.0]]
-sources.VSS = [["M9", 28.68, 24.0], ["M9", 71.88, 24.0], ["M9", 115.08, 24.0], ["M9", 158.28, 24.0], ["M9", 28.68, 72.0], ["M9", 71.88, 72.0], ["M9", 115.08, 72.0], ["M9", 158.28, 72.0]]
+sources.VDD = [["M9", 9.68, 34.32], ["M9", 52.88, 34.32], ["M9", 96.08, 34.32], ["M9", 139.28, 34.32], ["M9", 182.48, 34.32], ["M9", 225.68, 34.32], ["M9", 9.68, 82.32], ["M9", 52.88, 82.32], ["M9", 96.08, 82.32], ["M9", 139.28, 82.32], ["M9", 182.48, 82.32], ["M9", 225.68, 82.32]]
+sources.VSS = [["M9", 28.68, 34.32], ["M9", 71.88, 34.32], ["M9", 115.08, 34.32], ["M9", 158.28, 34.32], ["M9", 201.48, 34.32], ["M9", 28.68, 82.32], ["M9", 71.88, 82.32], ["M9", 115.08, 82.32], ["M9", 158.28, 82.32], ["M9", 201.48, 82.32]]
 
 # SCAN
 [[inserted]]
