@@ -68,15 +68,16 @@
     "plusargs": [
       "+test=workload",
       "+test=registers",
-      "+test=edges",
-      "+test=tracker",
-      "+test=protocol",
+      "+test=edges,groups",
+      "+test=tracker,contexts",
+      "+test=protocol,gaps",
       "+test=collisions",
+      "+test=table_busy",
       "+test=reset_compute",
       "+test=reset_register",
       "+test=model_case",
-      "+test=seam",
-      "+test=lines"
+      "+test=seam,apron",
+      "+test=lines,spoiled_end"
     ]
   },
   "spec": "doc/plan.rst",

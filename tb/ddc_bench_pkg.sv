@@ -14,6 +14,8 @@ package ddc_bench_pkg;
   localparam int     FRACTION_LAG = 24;   // clk cycles
   localparam int     INTERRUPT_CYCLES = 32;  // rst_n offsets swept over a table write
   localparam real    REGISTER_PERIOD = 10.0;  // ns
+  localparam longint REGISTER_PERIOD_PS = 10_000;
+  localparam longint PHASE_MARGIN_PS = 50;  // a reg_clk edge closer to a clk edge is not used for a timed access
 
   // Drives the pins, checks the outputs against the model in every cycle and
   // runs the tests.
@@ -187,8 +189,53 @@ package ddc_bench_pkg;
     // MODEL
     longint compute_reset_start = -1;
 
+    // EDGE TIMES
+    // Both clocks are strictly periodic, so the index of a clk edge follows
+    // from its time.
+    longint clock_origin_ps = -1;   // edge 0
+    longint clock_period_ps = 1;
+    longint register_rise_ps = 0;   // last rising edge of reg_clk
+
+    // $realtime goes through a variable, since the simulator rounds it to
+    // the time unit inside a larger expression.
+    function longint now_ps();
+      real now_ns;
+      now_ns = $realtime;
+      return $rtoi(now_ns * 1000.0 + 0.5);
+    endfunction
+
+    // the first clk edge after the given time, or -1 when the time lies
+    // within PHASE_MARGIN_PS of a clk edge
+    function longint edge_after(longint time_ps);
+      longint phase;
+      phase = (time_ps - clock_origin_ps) % clock_period_ps;
+      if (phase < PHASE_MARGIN_PS || phase > clock_period_ps - PHASE_MARGIN_PS) return -1;
+      return (time_ps - clock_origin_ps) / clock_period_ps + 1;
+    endfunction
+
+    function longint edge_time(longint edge_index);
+      return clock_origin_ps + edge_index * clock_period_ps;
+    endfunction
+
+    // the first rising edge of reg_clk from not_before_ps on that is clear of the clk edges
+    function longint request_rise(longint not_before_ps);
+      longint rise;
+      rise = register_rise_ps;
+      while (rise < not_before_ps) rise += REGISTER_PERIOD_PS;
+      for (int tries = 0; edge_after(rise) < 0; tries++) begin
+        if (tries > 4 * PHASE_MARGIN_PS) begin
+          report_error("bench: no reg_clk edge clear of the clk edges");
+          return rise;
+        end
+        rise += REGISTER_PERIOD_PS;
+      end
+      return rise;
+    endfunction
+
     function void on_rising_edge();
       pixel_inputs_t pins;
+      if (cycle == 0) clock_origin_ps = now_ps();
+      if (cycle == 1) clock_period_ps = now_ps() - clock_origin_ps;
       pins = '{vif.cov_valid, vif.cov_sof, vif.cov_sol, vif.cov_eof, vif.cov_pixel, vif.cap_valid,
                vif.cap_sof, vif.cap_sol, vif.cap_eof, vif.cap_transmitted, vif.cap_reflected};
       model.step(cycle, vif.rst_n, pins);
@@ -210,6 +257,7 @@ package ddc_bench_pkg;
     bit              register_in_reset = 1'b1;  // at the last rising edge of reg_clk
 
     function void on_register_rise();
+      register_rise_ps = now_ps();
       register_in_reset = register_reset_timing.rising_edge(vif.reg_rst_n);
     endfunction
 
@@ -247,7 +295,7 @@ package ddc_bench_pkg;
                          output longint acknowledge_cycle, input bit immediate = 1'b0,
                          input bit abandon_on_reset = 1'b0, output bit abandoned);
       int  waited;
-      real request_time;
+      real request_time, acknowledge_time;
       abandoned = 1'b0;
       read_data = '0;
       if (!immediate) @(negedge vif.reg_clk);
@@ -275,7 +323,8 @@ package ddc_bench_pkg;
       end
       read_data         = vif.reg_rdata;
       acknowledge_cycle = cycle;
-      last_access_periods = $rtoi(($realtime - request_time) / REGISTER_PERIOD + 0.5);
+      acknowledge_time  = $realtime;
+      last_access_periods = $rtoi((acknowledge_time - request_time) / REGISTER_PERIOD + 0.5);
       vif.reg_req       = 1'b0;
       waited = 0;
       do begin
@@ -333,7 +382,7 @@ package ddc_bench_pkg;
           if (!model.fraction_seen(data, request_cycle - FRACTION_LAG, acknowledge_cycle + 2))
             report_error({text, $sformatf(", fractions in use were %h", model.fraction_word())});
         ADDRESS_TABLE:
-          if (data !== registers.word[ADDRESS_TABLE] && data !== registers.table_alternate)
+          if (data !== registers.word[ADDRESS_TABLE])
             report_error({text, $sformatf(", expected %h", registers.word[ADDRESS_TABLE])});
         default: begin
           expected = (address < 32) ? registers.word[address] : '0;
@@ -347,7 +396,7 @@ package ddc_bench_pkg;
 
     function void check_status(logic [31:0] data, longint request_cycle, longint acknowledge_cycle);
       int    expected_bit[5];
-      int    position[5] = '{STATUS_PAIR_ERROR, STATUS_TABLE_REFUSED, STATUS_LINE_ERROR, STATUS_FRAME_OPEN,
+      int    position[5] = '{STATUS_PAIR_ERROR, STATUS_TABLE_REFUSED, STATUS_LINE_ERROR, STATUS_TABLES_BUSY,
                              STATUS_BLOCKED};
       int    seen;
       string text;
@@ -372,15 +421,15 @@ package ddc_bench_pkg;
     int table_refused_count = 0;
     int table_contested = 0;
 
-    // A TABLE write whose access overlaps the opening or closing of a frame may
+    // A TABLE write whose access overlaps the busy interval's start or end may
     // go either way, and STATUS then tells which. TABLE_REFUSED must be clear
     // before such an access.
-    task table_access(bit boundary, int row, bit write_row, output bit performed);
+    task table_access(int table_index, int row, bit write_row, output bit performed);
       logic [31:0] command, unused, status;
       longint      request_cycle, acknowledge_cycle, status_request, status_acknowledge;
       int          seen;
       bit          abandoned;
-      command = table_command(boundary, row, write_row);
+      command = table_command(table_index, row, write_row);
       register_access(1'b1, ADDRESS_TABLE, command, unused, request_cycle, acknowledge_cycle, 1'b0,
                       1'b0, abandoned);
       seen = model.open_seen(request_cycle - 4, acknowledge_cycle + 4);
@@ -394,14 +443,14 @@ package ddc_bench_pkg;
                         1'b0, abandoned);
         performed = !status[STATUS_TABLE_REFUSED];
         if (performed)
-          $display("run %s cycle %0d: table access at a frame boundary carried out", test_name, cycle);
-        else $display("run %s cycle %0d: table access at a frame boundary refused", test_name, cycle);
+          $display("run %s cycle %0d: table access at the busy interval's edge carried out", test_name, cycle);
+        else $display("run %s cycle %0d: table access at the busy interval's edge refused", test_name, cycle);
         registers.table_write(command, performed, request_cycle - MARGIN, acknowledge_cycle + MARGIN);
         check_read(ADDRESS_STATUS, status, status_request, status_acknowledge);
       end
       if (seen != 3)
         registers.table_write(command, performed, request_cycle - MARGIN, acknowledge_cycle + MARGIN);
-      if (performed && write_row && !boundary) model.kernel_row_written(row, request_cycle - MARGIN);
+      if (performed && write_row) model.kernel_row_written(table_index, row, request_cycle - MARGIN);
       if (performed) table_performed++;
       else table_refused_count++;
     endtask
@@ -419,44 +468,70 @@ package ddc_bench_pkg;
         end
     endtask
 
-    task write_table_row(bit boundary, int row, logic [255:0] content);
+    task write_table_row(int table_index, int row, logic [255:0] content);
       bit performed;
       load_staging(content);
-      table_access(boundary, row, 1'b1, performed);
-      if (!performed) report_error($sformatf("bench: table row %0d write refused with no frame open", row));
+      table_access(table_index, row, 1'b1, performed);
+      if (!performed)
+        report_error($sformatf("bench: %s row %0d write refused outside the busy interval", table_name(table_index),
+                               row));
     endtask
 
     // reads a row into the staging words and checks them
-    task check_table_row(bit boundary, int row);
+    task check_table_row(int table_index, int row);
       bit performed;
-      table_access(boundary, row, 1'b0, performed);
+      table_access(table_index, row, 1'b0, performed);
       for (int i = 0; i < 8; i++) check_register(ADDRESS_STAGE_0 + 16'(i));
     endtask
 
     // KERNELS
+    // One row of each kernel table, transmitted in [0] and reflected in [1].
+    typedef logic [1:0][255:0] kernel_pair_t;
+
+    task write_kernel(int row, kernel_pair_t kernel);
+      write_table_row(TABLE_TRANSMITTED, row, kernel[0]);
+      write_table_row(TABLE_REFLECTED, row, kernel[1]);
+    endtask
+
+    task check_kernel(int row);
+      check_table_row(TABLE_TRANSMITTED, row);
+      check_table_row(TABLE_REFLECTED, row);
+    endtask
+
+    function logic [255 - KERNEL_BITS:0] spare_bits();
+      return (256 - KERNEL_BITS)'({$urandom(), $urandom(), $urandom()});
+    endfunction
+
+    function kernel_pair_t pair(int coefficient_t[GROUPS], int coefficient_r[GROUPS]);
+      kernel_pair_t kernel;
+      kernel[0] = kernel_word(coefficient_t, spare_bits());
+      kernel[1] = kernel_word(coefficient_r, spare_bits());
+      return kernel;
+    endfunction
+
     // A smooth kernel with unit gain, and its negative for the reflected channel.
-    function logic [255:0] smooth_kernel(int sign_r = -1);
-      int weight[GROUPS] = '{560, 180, 80, 40, 20, 10, 8, 4, 2, 2};
+    function kernel_pair_t smooth_kernel(int sign_r = -1);
+      int weight[GROUPS] = '{524, 180, 80, 40, 20, 10, 8, 4, 2, 2, 2, 1, 1, 1, 1};
       int negative[GROUPS];
       foreach (weight[g]) negative[g] = sign_r * weight[g];
-      return kernel_word(weight, negative, 16'($urandom()));
+      return pair(weight, negative);
     endfunction
 
     // Transmitted light falls and reflected light rises with coverage.
-    function logic [255:0] contrast_kernel();
-      int weight[GROUPS] = '{560, 180, 80, 40, 20, 10, 8, 4, 2, 2};
+    function kernel_pair_t contrast_kernel();
+      int weight[GROUPS] = '{524, 180, 80, 40, 20, 10, 8, 4, 2, 2, 2, 1, 1, 1, 1};
       int negative[GROUPS];
       foreach (weight[g]) negative[g] = -weight[g];
-      return kernel_word(negative, weight, 16'($urandom()));
+      return pair(negative, weight);
     endfunction
 
-    function logic [255:0] random_kernel();
+    function kernel_pair_t random_kernel();
       int coefficient_t[GROUPS], coefficient_r[GROUPS];
       foreach (coefficient_t[g]) begin
         coefficient_t[g] = $urandom_range(4095) - 2048;
         coefficient_r[g] = $urandom_range(4095) - 2048;
       end
-      return kernel_word(coefficient_t, coefficient_r, 16'($urandom()));
+      return pair(coefficient_t, coefficient_r);
     endfunction
 
     // BOUNDARY ROWS
@@ -539,7 +614,7 @@ package ddc_bench_pkg;
     function ddc_frame mask_frame(int rows, int noise = 16);
       ddc_frame frame;
       frame = new(rows);
-      frame.coverage_mask((rows + 6) * 4);
+      frame.coverage_mask((rows + 2 * APRON) * 4);
       frame.captured_from_coverage(noise, $urandom_range(1), $urandom_range(1));
       frame.build();
       return frame;
@@ -633,25 +708,38 @@ package ddc_bench_pkg;
       check_register(ADDRESS_STAGE_0 + 1);
       foreach (unlisted[i]) check_register(unlisted[i]);
 
-      // both tables through the staging words
-      for (int t = 0; t < 2; t++) begin
+      // the three tables through the staging words
+      for (int t = TABLE_TRANSMITTED; t <= TABLE_BOUNDARY; t++) begin
         int rows[3];
         rows = '{0, 63, 1};
         rows[2] = $urandom_range(62, 1);
         foreach (rows[i]) begin
           for (int w = 0; w < 8; w++) row_a[32 * w +: 32] = $urandom();
           row_b = ~row_a;
-          write_table_row(1'(t), rows[i], row_a);
-          write_table_row(1'(t), rows[(i + 1) % 3], row_b);
-          check_table_row(1'(t), rows[i]);
+          write_table_row(t, rows[i], row_a);
+          write_table_row(t, rows[(i + 1) % 3], row_b);
+          check_table_row(t, rows[i]);
           check_register(ADDRESS_TABLE);
         end
       end
-      // unnamed TABLE bits: this is a boundary row 63 write from the staging words
-      load_staging({8{32'h5A5A_A5A5}});
+
+      // Table 3 is no table: neither direction changes a table or the
+      // staging words, and TABLE_REFUSED stays clear.
+      load_staging({8{32'h3C3C_C3C3}});
       register_table_write_raw(32'hFFFF_FFFF);
       check_register(ADDRESS_TABLE);
+      register_table_write_raw(32'hFFFF_FBFF);
+      check_register(ADDRESS_TABLE);
+      for (int i = 0; i < 8; i++) check_register(ADDRESS_STAGE_0 + 16'(i));
+      check_register(ADDRESS_STATUS);
+      for (int t = TABLE_TRANSMITTED; t <= TABLE_BOUNDARY; t++) check_table_row(t, 63);
+
+      // unnamed TABLE bits: this is a boundary row 63 write from the staging words
+      load_staging({8{32'h5A5A_A5A5}});
+      register_table_write_raw(32'hFFFF_FEFF);
+      check_register(ADDRESS_TABLE);
       check_table_row(TABLE_BOUNDARY, 63);
+      check_table_row(TABLE_REFLECTED, 63);
 
       // STATUS: a stray captured pixel sets PAIR_ERROR and blocks
       check_register(ADDRESS_STATUS);
@@ -674,12 +762,17 @@ package ddc_bench_pkg;
       wait_cycle(cycle + 8);
       check_register(ADDRESS_STATUS);
       load_staging(~registers.staging());
-      table_access(TABLE_KERNEL, 0, 1'b1, performed);
+      table_access(TABLE_TRANSMITTED, 0, 1'b1, performed);
       if (performed) report_error("bench: table access with an open frame was not refused");
       check_register(ADDRESS_STATUS);
       table_access(TABLE_BOUNDARY, 63, 1'b0, performed);
       check_register(ADDRESS_STAGE_0 + 3);
       check_register(ADDRESS_TABLE);
+      write_register(ADDRESS_STATUS, 32'h0000_0002);
+      check_register(ADDRESS_STATUS);
+      table_access(TABLE_NONE, 5, 1'b1, performed);
+      check_register(ADDRESS_STATUS);
+      table_access(TABLE_REFLECTED, 0, 1'b1, performed);
       pins.cov_sof = 1'b0;
       pins.cov_sol = 1'b0;
       pins.cov_eof = 1'b1;
@@ -690,7 +783,7 @@ package ddc_bench_pkg;
       check_register(ADDRESS_STATUS);
       write_register(ADDRESS_STATUS, 32'h0000_0004);
       check_register(ADDRESS_STATUS);
-      check_table_row(TABLE_KERNEL, 0);
+      check_kernel(0);
     endtask
 
     task register_table_write_raw(logic [31:0] data);
@@ -715,7 +808,7 @@ package ddc_bench_pkg;
       real      pixels_per_cycle;
 
       void'($value$plusargs("rows=%d", rows));
-      write_table_row(TABLE_KERNEL, 9, smooth_kernel());
+      write_kernel(9, smooth_kernel());
       set_register(ADDRESS_FOCUS, 9);
       set_gain_offset(1100, 980, 8, 1023);
       set_thresholds(threshold);
@@ -773,7 +866,7 @@ package ddc_bench_pkg;
 
       // Largest positive and negative residuals, offsets at both ends, gains of 0
       set_thresholds(level_three);
-      write_table_row(TABLE_KERNEL, 1, smooth_kernel());
+      write_kernel(1, smooth_kernel());
       set_register(ADDRESS_FOCUS, 1);
       set_gain_offset(0, 0, -1024, 1023);
       frame = new(2);
@@ -796,14 +889,15 @@ package ddc_bench_pkg;
         coefficient_t[g] = (g % 2) ? -2048 : 2047;
         coefficient_r[g] = (g % 3) ? 2047 : -2048;
       end
-      write_table_row(TABLE_KERNEL, 2, kernel_word(coefficient_t, coefficient_r, 16'hFFFF));
+      write_table_row(TABLE_TRANSMITTED, 2, kernel_word(coefficient_t, '1));
+      write_table_row(TABLE_REFLECTED, 2, kernel_word(coefficient_r, '1));
       set_register(ADDRESS_FOCUS, 2);
       set_gain_offset(4095, 1, 0, 500);
       set_thresholds(close_to_limits);
       frame = new(2);
       frame.coverage_random();
-      for (int y = -3; y < 5; y++)
-        for (int x = -3; x < CAPTURED_WIDTH + 3; x++)
+      for (int y = -APRON; y < 2 + APRON; y++)
+        for (int x = -APRON; x < CAPTURED_WIDTH + APRON; x++)
           if (x < 0 || x >= CAPTURED_WIDTH || y < 0 || y >= 2 || x == 0 || x == CAPTURED_WIDTH - 1)
             frame.set_coverage(y, x, ((x + y) % 2) ? 1023 : 0);
       frame.captured_random();
@@ -816,7 +910,7 @@ package ddc_bench_pkg;
         coefficient_t[g] = -2048;
         coefficient_r[g] = 2047;
       end
-      write_table_row(TABLE_KERNEL, 2, kernel_word(coefficient_t, coefficient_r));
+      write_kernel(2, pair(coefficient_t, coefficient_r));
       set_gain_offset(4095, 4095, 1023, -1024);
       set_thresholds(all_zero);
       frame = new(1);
@@ -829,14 +923,14 @@ package ddc_bench_pkg;
       // Mixed signs at unit gain keep the references off the clip, so a wrong
       // carry from any sign pattern of the products changes them. The second
       // frame negates the kernel and counts down from the top offset.
-      coefficient_t = '{1100, 260, -150, -90, 60, -30, 40, -20, 12, -6};
-      coefficient_r = '{-700, 420, 310, -260, 90, 45, -60, 30, -15, 8};
-      write_table_row(TABLE_KERNEL, 3, kernel_word(coefficient_t, coefficient_r, 16'h1234));
+      coefficient_t = '{1100, 260, -150, -90, 60, -30, 40, -20, 12, -6, 9, -5, 4, -3, 2};
+      coefficient_r = '{-700, 420, 310, -260, 90, 45, -60, 30, -15, 8, -7, 6, 5, -4, -3};
+      write_kernel(3, pair(coefficient_t, coefficient_r));
       foreach (coefficient_t[g]) begin
         coefficient_t[g] = -coefficient_t[g];
         coefficient_r[g] = -coefficient_r[g];
       end
-      write_table_row(TABLE_KERNEL, 4, kernel_word(coefficient_t, coefficient_r));
+      write_kernel(4, pair(coefficient_t, coefficient_r));
       set_thresholds(close_to_limits);
       set_register(ADDRESS_FOCUS, 3);
       set_gain_offset(1024, 1024, 0, 0);
@@ -897,7 +991,7 @@ package ddc_bench_pkg;
       int       threshold[7] = '{300, 900, 1500, 2500, 3500, 5000, 7000};
       ddc_scene scene;
 
-      write_table_row(TABLE_KERNEL, 0, contrast_kernel());
+      write_kernel(0, contrast_kernel());
       load_boundary_rows(0, 63);
       set_gain_offset(1024, 1024, 1023, 0);
       set_thresholds(threshold);
@@ -974,8 +1068,8 @@ package ddc_bench_pkg;
       ddc_frame frame;
       longint   start;
 
-      write_table_row(TABLE_KERNEL, 0, contrast_kernel());
-      write_table_row(TABLE_KERNEL, 1, smooth_kernel(1));
+      write_kernel(0, contrast_kernel());
+      write_kernel(1, smooth_kernel(1));
       load_boundary_rows(56, 63);
       set_register(ADDRESS_FOCUS, 0);
       set_gain_offset(1024, 1024, 1023, 0);
@@ -1097,9 +1191,9 @@ package ddc_bench_pkg;
       longint   start;
       int       residuals[CAPTURED_WIDTH];
       frame = new(4);
-      for (int y = -3; y < 7; y++)
-        for (int x = -3; x < CAPTURED_WIDTH + 3; x++)
-          frame.set_coverage(y, x, 200 + 13 * y + (y + 4) / 2);
+      for (int y = -APRON; y < 4 + APRON; y++)
+        for (int x = -APRON; x < CAPTURED_WIDTH + APRON; x++)
+          frame.set_coverage(y, x, 200 + 13 * y + (y + APRON) / 2);
       frame.captured_random();
       for (int y = 0; y < 4; y++) begin
         residual_row(residuals, (y % 2) ? -8192 : 8192);
@@ -1151,7 +1245,7 @@ package ddc_bench_pkg;
       ddc_frame frame;
 
       idle_noise = 1'b1;
-      write_table_row(TABLE_KERNEL, 0, smooth_kernel());
+      write_kernel(0, smooth_kernel());
       load_boundary_rows(56, 63);
       set_tracker(fractions(7, 3, 12, 25), 0, 0, 0);
       set_gain_offset(1024, 1024, 4, 1023);
@@ -1191,7 +1285,7 @@ package ddc_bench_pkg;
       wait_idle();
       check_register(ADDRESS_STATUS);
 
-      // a captured frame one line early, its cap_sof with coverage line 4
+      // a captured frame one line early, its cap_sof with coverage line 6
       write_register(ADDRESS_STATUS, 32'h0000_0001);
       frame = mask_frame(2);
       frame.block = frame.block[LINE_PERIOD : $];
@@ -1230,18 +1324,18 @@ package ddc_bench_pkg;
     endtask
 
     // RUN: LINES
-    // Coverage line errors. Each frame spoiled in its first six lines must give
-    // no valid result, set LINE_ERROR and leave the results blocked until the
-    // next correct frame. Markers without valid are noise throughout.
+    // Coverage line errors. Each frame spoiled before pixel 8 of its line 8
+    // must give no valid result, set LINE_ERROR and leave the results blocked
+    // until the next correct frame. Markers without valid are noise throughout.
     task run_lines();
-      int       lost_column[7] = '{1, 517, 200, 0, 400, 300, 2};
-      int       lost_line[7]   = '{0, 1, 2, 3, 4, 5, 5};
+      int       lost_column[10] = '{1, 519, 200, 0, 400, 300, 2, 518, 9, 7};
+      int       lost_line[10]   = '{0, 1, 2, 3, 4, 5, 6, 7, 7, 8};
       ddc_frame frame;
       longint   start;
       int       results_before;
 
       idle_noise = 1'b1;
-      write_table_row(TABLE_KERNEL, 0, smooth_kernel());
+      write_kernel(0, smooth_kernel());
       load_boundary_rows(56, 63);
       set_gain_offset(1024, 1024, 4, 1023);
       set_tracker(fractions(9, 20, 14, 17), 1, -1, 200_000);
@@ -1250,24 +1344,40 @@ package ddc_bench_pkg;
       wait_idle();
       check_register(ADDRESS_STATUS);
 
-      // a lost pixel in each of the lines 0 to 5
+      // a lost pixel in each of the lines 0 to 7, and in line 8 before pixel 8
       foreach (lost_line[i]) begin
         frame = mask_frame(1);
         frame.lose_coverage(lost_line[i], lost_column[i]);
         spoiled_frame(frame, $sformatf("a pixel lost in line %0d, column %0d", lost_line[i],
-                                       lost_column[i] - 3));
-        if (i == 2 || i == 5) clean_frame(2);
+                                       lost_column[i] - APRON));
+        if (i == 2 || i == 5 || i == 9) clean_frame(2);
       end
 
-      // a line of 519 pixels
+      // Lines one pixel longer and shorter than 520: one more pixel with no
+      // marker, the last pixel missing, and a line of 519 that starts late
+      // and is cut by the cov_sol of the next.
       frame = mask_frame(1);
       frame.extend_coverage_line(2);
+      spoiled_frame(frame, "a line of 521 pixels");
+      frame = mask_frame(1);
+      frame.lose_coverage(5, COVERAGE_WIDTH - 1);
       spoiled_frame(frame, "a line of 519 pixels");
+      frame = mask_frame(1);
+      frame.shorten_coverage_line(6, COVERAGE_WIDTH - 1);
+      spoiled_frame(frame, "a line of 519 pixels cut by the next");
+      clean_frame(1);
 
       // a line of 400 pixels ended by the cov_sol of the next
       frame = mask_frame(1);
       frame.shorten_coverage_line(4, 400);
       spoiled_frame(frame, "a short line");
+      clean_frame(1);
+
+      // a line of 521 pixels whose last carries cov_eof
+      frame = mask_frame(1);
+      frame.extend_coverage_line(3);
+      frame.move_coverage_eof(3, COVERAGE_WIDTH);
+      spoiled_frame(frame, "cov_eof on pixel 521");
       clean_frame(1);
 
       // cov_eof on pixel 250 of line 3, with the rest of the frame outside it
@@ -1276,11 +1386,23 @@ package ddc_bench_pkg;
       spoiled_frame(frame, "cov_eof on a wrong pixel");
       clean_frame(1);
 
+      // A line error at pixel 9 of line 8 leaves result (0, 0) alone valid.
+      frame = mask_frame(1);
+      frame.lose_coverage(APRON_LINES, APRON_LINES + 1);
+      results_before = model.results;
+      void'(schedule_frame(frame));
+      wait_idle();
+      if (model.results - results_before != 1)
+        report_error($sformatf("run %s: %0d valid results before a line error at pixel 9 of line 8",
+                               test_name, model.results - results_before));
+      write_register(ADDRESS_STATUS, 32'h0000_0005);
+      clean_frame(1);
+
       // A later line error blocks the rest of its frame from its captured
-      // pixel on: a pixel lost in line 8, column 97, pairs with captured
+      // pixel on: a pixel lost in line 10, column 98, pairs with captured
       // pixel (2, 94).
       frame = mask_frame(4);
-      frame.lose_coverage(8, 100);
+      frame.lose_coverage(10, 102);
       results_before = model.results;
       void'(schedule_frame(frame));
       wait_idle();
@@ -1341,7 +1463,7 @@ package ddc_bench_pkg;
                model.pair_errors, model.results);
     endtask
 
-    // A frame with a line error in its first six lines: no valid result,
+    // A frame with a line error before pixel 8 of line 8: no valid result,
     // LINE_ERROR set and BLOCKED up. Both sticky bits are then cleared, and
     // the results stay blocked.
     task spoiled_frame(ddc_frame frame, string what);
@@ -1381,7 +1503,7 @@ package ddc_bench_pkg;
       int       last_stray;
       logic [31:0] data;
 
-      write_table_row(TABLE_KERNEL, 0, smooth_kernel());
+      write_kernel(0, smooth_kernel());
       load_boundary_rows(56, 63);
       set_gain_offset(900, 1100, 20, 1000);
       set_tracker(fractions(4, 9, 2, 30), 3, -3, 500_000);
@@ -1413,7 +1535,7 @@ package ddc_bench_pkg;
       schedule_compute_reset(start - 5, start);
       wait_cycle(start + 10);
       check_register(ADDRESS_STATUS);
-      write_table_row(TABLE_KERNEL, 0, smooth_kernel());
+      write_table_row(TABLE_REFLECTED, 0, registers.tables[TABLE_REFLECTED][0]);
       wait_cycle(start + frame.captured_offset(0, 100));
       check_register(ADDRESS_STATUS);
       wait_idle();
@@ -1476,44 +1598,44 @@ package ddc_bench_pkg;
     task interrupt_table_writes();
       logic [255:0] content, old_content, staged;
       logic [255:0] old_row[int];
-      bit           boundary, performed;
-      int           row, key, cut_rows;
+      bit           performed;
+      int           table_index, row, key, cut_rows;
       logic [31:0]  data;
       longint       request_cycle, acknowledge_cycle;
       bit           abandoned;
 
       content = registers.staging();
       if ($isunknown(content)) content = {8{32'h3C5A_96E1}};
-      for (int t = 0; t < 2; t++)
+      for (int t = TABLE_TRANSMITTED; t <= TABLE_BOUNDARY; t++)
         for (row = 0; row < 64; row++) begin
           content[32 * (row % 8) +: 32] = $urandom();
-          write_table_row(1'(t), row, content);
+          write_table_row(t, row, content);
         end
 
       for (int offset = 1; offset <= INTERRUPT_CYCLES; offset++) begin
-        boundary = 1'(offset % 2);
+        table_index = offset % 3;
         row = 16 + offset;
-        old_content = boundary ? registers.boundary_table[row] : registers.kernel_bank[row];
+        old_content = registers.tables[table_index][row];
         content = registers.staging();
         for (int i = 0; i < 8; i++)
           if (i == offset % 8 || content[32 * i +: 32] === old_content[32 * i +: 32])
             content[32 * i +: 32] = ~old_content[32 * i +: 32];
         load_staging(content);
         fork
-          table_access(boundary, row, 1'b1, performed);
+          table_access(table_index, row, 1'b1, performed);
           begin
             @(negedge vif.reg_clk);
             schedule_compute_reset(cycle + offset, cycle + offset + 4);
           end
         join
-        old_row[boundary * 64 + row] = old_content;
+        old_row[table_index * 64 + row] = old_content;
       end
       wait_cycle(cycle + 20);
 
       cut_rows = 0;
-      for (int t = 0; t < 2; t++)
+      for (int t = TABLE_TRANSMITTED; t <= TABLE_BOUNDARY; t++)
         for (row = 0; row < 64; row++) begin
-          table_access(1'(t), row, 1'b0, performed);
+          table_access(t, row, 1'b0, performed);
           for (int i = 0; i < 8; i++) begin
             register_access(1'b0, ADDRESS_STAGE_0 + 16'(i), '0, data, request_cycle, acknowledge_cycle, 1'b0,
                             1'b0, abandoned);
@@ -1521,13 +1643,12 @@ package ddc_bench_pkg;
           end
           key = t * 64 + row;
           if (old_row.exists(key) && staged === old_row[key] && staged !== registers.staging()) begin
-            if (t) registers.boundary_table[row] = staged;
-            else registers.kernel_bank[row] = staged;
+            registers.tables[t][row] = staged;
             registers.set_staging(staged);
             cut_rows++;
           end else if (staged !== registers.staging())
             report_error($sformatf("run %s: %s row %0d reads %h after the cut writes, expected %h%s", test_name,
-                                   t ? "boundary" : "kernel", row, staged, registers.staging(),
+                                   table_name(t), row, staged, registers.staging(),
                                    old_row.exists(key) ? $sformatf(" or %h", old_row[key]) : ""));
         end
       $display("run %s: %0d cut table writes, %0d of them left the old row", test_name, INTERRUPT_CYCLES,
@@ -1541,7 +1662,7 @@ package ddc_bench_pkg;
       logic [31:0] data, old_word, new_word;
       bit          abandoned;
 
-      write_table_row(TABLE_KERNEL, 0, smooth_kernel());
+      write_kernel(0, smooth_kernel());
       load_boundary_rows(56, 63);
       set_gain_offset(1000, 1050, -3, 1015);
       set_tracker(fractions(12, 3, 25, 16), 1, -1, 300_000);
@@ -1631,18 +1752,18 @@ package ddc_bench_pkg;
 
     // RUN: COLLISIONS
     task run_collisions();
-      ddc_frame     frame;
-      longint       start, close_cycle;
-      logic [255:0] row_old, row_new, row_other;
-      bit           performed;
-      int           lead[3];
+      ddc_frame      frame;
+      longint        start, close_cycle;
+      kernel_pair_t  row_old, row_new, row_other;
+      bit            performed;
+      int            lead[3], table_index;
       pixel_inputs_t pins;
 
       row_old   = smooth_kernel();
       row_new   = smooth_kernel(1);
       row_other = random_kernel();
-      write_table_row(TABLE_KERNEL, 1, row_old);
-      write_table_row(TABLE_KERNEL, 2, row_other);
+      write_kernel(1, row_old);
+      write_kernel(2, row_other);
       load_boundary_rows(56, 63);
       set_register(ADDRESS_FOCUS, 1);
       set_gain_offset(1024, 1024, 0, 1023);
@@ -1650,11 +1771,12 @@ package ddc_bench_pkg;
       // table accesses against a frame in progress are refused
       frame = mask_frame(1);
       start = schedule_frame(frame);
-      load_staging(row_new);
+      load_staging(row_new[0]);
       wait_cycle(start + 2 * LINE_PERIOD);
-      table_access(TABLE_KERNEL, 1, 1'b1, performed);
-      table_access(TABLE_KERNEL, 2, 1'b0, performed);
+      table_access(TABLE_TRANSMITTED, 1, 1'b1, performed);
+      table_access(TABLE_REFLECTED, 2, 1'b0, performed);
       table_access(TABLE_BOUNDARY, 60, 1'b1, performed);
+      table_access(TABLE_NONE, 60, 1'b1, performed);
       check_register(ADDRESS_STATUS);
       check_register(ADDRESS_STAGE_0 + 4);
       write_register(ADDRESS_STATUS, 32'h0000_0002);
@@ -1662,43 +1784,45 @@ package ddc_bench_pkg;
       // just after the frame closes: one access straddling the close, one after it
       close_cycle = start + frame.block.size() - LINE_PERIOD + COVERAGE_WIDTH - 1 + LATENCY_COVERAGE;
       wait_cycle(close_cycle - 40);
-      table_access(TABLE_KERNEL, 3, 1'b1, performed);
+      table_access(TABLE_REFLECTED, 3, 1'b1, performed);
       check_register(ADDRESS_STATUS);
       write_register(ADDRESS_STATUS, 32'h0000_0002);
-      check_table_row(TABLE_KERNEL, 1);
+      check_kernel(1);
       frame = mask_frame(1);
       start = schedule_frame(frame);
       close_cycle = start + frame.block.size() - LINE_PERIOD + COVERAGE_WIDTH - 1 + LATENCY_COVERAGE;
-      load_staging(row_new);
+      load_staging(row_new[1]);
       wait_cycle(close_cycle + 5);
-      table_access(TABLE_KERNEL, 3, 1'b1, performed);
+      table_access(TABLE_TRANSMITTED, 3, 1'b1, performed);
       if (!performed)
         report_error($sformatf("run %s: table write after the frame closed was refused", test_name));
       check_register(ADDRESS_STATUS);
 
       // against the coefficient load at cov_sof, with the request at three
-      // lead times
+      // lead times, in both kernel tables
       lead = '{access_cycles * 3 / (4 * accesses), access_cycles / (2 * accesses),
                access_cycles / (5 * accesses)};
-      foreach (lead[i]) begin
-        write_table_row(TABLE_KERNEL, 1, (i % 2) ? row_new : row_old);
-        load_staging((i % 2) ? row_old : row_new);
+      for (int i = 0; i < 6; i++) begin
+        table_index = (i < 3) ? TABLE_TRANSMITTED : TABLE_REFLECTED;
+        write_table_row(table_index, 1, (i % 2) ? row_new[table_index] : row_old[table_index]);
+        load_staging((i % 2) ? row_old[table_index] : row_new[table_index]);
         check_register(ADDRESS_STATUS);
         frame = mask_frame(1);
         start = schedule_frame(frame, cycle + 400);
-        while (cycle + 12 < start - lead[i]) @(negedge vif.reg_clk);
-        table_access(TABLE_KERNEL, 1, 1'b1, performed);
+        while (cycle + 12 < start - lead[i % 3]) @(negedge vif.reg_clk);
+        table_access(table_index, 1, 1'b1, performed);
         wait_idle();
-        check_table_row(TABLE_KERNEL, 1);
+        check_table_row(table_index, 1);
         write_register(ADDRESS_STATUS, 32'h0000_0002);
       end
 
       // rst_n during a TABLE write: the row is written from the staging words,
       // which the reset keeps, and then read back and used
       set_register(ADDRESS_GAIN, 32'h0300_0500);
-      load_staging(row_other);
+      write_table_row(TABLE_REFLECTED, 4, row_other[1]);
+      load_staging(row_other[0]);
       fork
-        table_access(TABLE_KERNEL, 4, 1'b1, performed);
+        table_access(TABLE_TRANSMITTED, 4, 1'b1, performed);
         begin
           wait_reg_cycles(1);
           #(5.0) wait_cycle(cycle + 2);
@@ -1709,8 +1833,8 @@ package ddc_bench_pkg;
         report_error("bench: rst_n missed the table write in flight");
       check_register(ADDRESS_GAIN);
       check_register(ADDRESS_FOCUS);
-      load_staging(row_new);
-      check_table_row(TABLE_KERNEL, 4);
+      load_staging(row_new[0]);
+      check_table_row(TABLE_TRANSMITTED, 4);
       set_register(ADDRESS_FOCUS, 4);
       set_register(ADDRESS_OFFSET, {5'd0, 11'd1023, 5'd0, 11'd0});
       void'(schedule_frame(mask_frame(1)));
@@ -1729,14 +1853,652 @@ package ddc_bench_pkg;
       void'(schedule_frame(mask_frame(1)));
       wait_idle();
       check_register(ADDRESS_STATUS);
-      $display("run %s: %0d table accesses carried out, %0d refused, %0d across a frame boundary",
+      $display("run %s: %0d table accesses carried out, %0d refused, %0d at the busy interval's edges",
                test_name, table_performed, table_refused_count, table_contested);
     endtask
 
+    // RUN: GROUPS
+    // A kernel with one coefficient group alone, each group in turn in each
+    // channel, the two channels on different groups. The coefficient is
+    // as large as the group's taps allow without clipping most references.
+    // Then every coefficient at either end over full coverage, the largest
+    // kernel sum of either sign in both channels.
+    task run_groups();
+      int       coefficient_t[GROUPS], coefficient_r[GROUPS];
+      int       threshold[7] = '{150, 500, 900, 1400, 2200, 3300, 5000};
+      int       group_r, unclipped[2];
+      ddc_frame frame;
+
+      load_boundary_rows(0, 63);
+      set_thresholds(threshold);
+      set_tracker(FRACTION_RESET, 0, 0, 0);
+      for (int g = 0; g < GROUPS; g++) begin
+        group_r = (g + GROUPS / 2 + 1) % GROUPS;
+        foreach (coefficient_t[k]) begin
+          coefficient_t[k] = 0;
+          coefficient_r[k] = 0;
+        end
+        coefficient_t[g]       = alone_coefficient(g, g % 2);
+        coefficient_r[group_r] = alone_coefficient(group_r, !(g % 2));
+        write_table_row(TABLE_TRANSMITTED, 20 + g, kernel_word(coefficient_t));
+        write_table_row(TABLE_REFLECTED, 20 + g, kernel_word(coefficient_r));
+        set_register(ADDRESS_FOCUS, 20 + g);
+        set_gain_offset(1024, 1024, (g % 2) ? 1023 : 0, (g % 2) ? 0 : 1023);
+        frame = new(1);
+        frame.coverage_random();
+        frame.captured_random();
+        frame.build();
+        record_frame(frame);
+        count_unclipped(unclipped);
+        if (unclipped[0] < CAPTURED_WIDTH * 3 / 4 || unclipped[1] < CAPTURED_WIDTH * 3 / 4)
+          report_error($sformatf("bench: groups %0d and %0d left %0d and %0d references unclipped", g, group_r,
+                                 unclipped[0], unclipped[1]));
+      end
+
+      // 81 x 1023 x 2047 x 12 / 2^21 gives 971, and with -2048 and the
+      // offset 1023 it gives 52
+      foreach (coefficient_t[k]) begin
+        coefficient_t[k] = 2047;
+        coefficient_r[k] = -2048;
+      end
+      write_kernel(40, pair(coefficient_t, coefficient_r));
+      write_kernel(41, pair(coefficient_r, coefficient_t));
+      for (int f = 0; f < 2; f++) begin
+        set_register(ADDRESS_FOCUS, 40 + f);
+        set_gain_offset(12, 12, f ? 1023 : 0, f ? 0 : 1023);
+        frame = new(1);
+        frame.coverage_random(1023, 1023);
+        frame.captured_random();
+        frame.build();
+        record_frame(frame);
+        foreach (recorded_word[p])
+          if (recorded_word[p][39:30] != (f ? 52 : 971) || recorded_word[p][29:20] != (f ? 971 : 52)) begin
+            report_error($sformatf("run %s: pixel (%0d, %0d) of the largest kernel sums has references %0d and %0d",
+                                   test_name, p / 1024, p % 1024, recorded_word[p][39:30],
+                                   recorded_word[p][29:20]));
+            break;
+          end
+      end
+    endtask
+
+    // the coefficient of a group alone, negative when asked
+    function int alone_coefficient(int group, bit negative);
+      int largest;
+      largest = 2047 / group_taps(group);
+      largest = $urandom_range(largest, largest / 2);
+      return negative ? -largest : largest;
+    endfunction
+
+    // every valid word of one frame, by position
+    task record_frame(ddc_frame frame, longint start = -1);
+      recorded_word.delete();
+      recording = 1'b1;
+      void'(schedule_frame(frame, start));
+      wait_idle();
+      recording = 1'b0;
+      if (recorded_word.size() != frame.rows * CAPTURED_WIDTH)
+        report_error($sformatf("run %s: %0d of the %0d results of the frame were valid", test_name,
+                               recorded_word.size(), frame.rows * CAPTURED_WIDTH));
+    endtask
+
+    function void count_unclipped(output int unclipped[2]);
+      unclipped = '{0, 0};
+      foreach (recorded_word[p]) begin
+        if (!(recorded_word[p][39:30] inside {10'd0, 10'd1023})) unclipped[0]++;
+        if (!(recorded_word[p][29:20] inside {10'd0, 10'd1023})) unclipped[1]++;
+      end
+    endfunction
+
+    // RUN: APRON
+    // Kernels that weigh only the outer ring of taps, four pixels from the
+    // centre, so that every result at the tap seams and in the first and
+    // last rows takes apron pixels. First extreme apron pixels around a
+    // random image, then mask edges inside the coverage apron whose words
+    // must equal those of the same edges one tap period or one scene period
+    // further on.
+    task run_apron();
+      int           ring_t[GROUPS], ring_r[GROUPS];
+      int           threshold[7] = '{300, 900, 1500, 2500, 3500, 5000, 7000};
+      ddc_frame     frame;
+      ddc_scene     scene;
+
+      foreach (ring_t[g]) begin
+        ring_t[g] = (g >= GROUPS - APRON - 1) ? 64 : 0;
+        ring_r[g] = -ring_t[g];
+      end
+      write_kernel(5, pair(ring_t, ring_r));
+      set_register(ADDRESS_FOCUS, 5);
+      load_boundary_rows(0, 63);
+      set_gain_offset(1024, 1024, 0, 1023);
+      set_thresholds(threshold);
+      set_tracker(FRACTION_RESET, 0, 0, 0);
+
+      for (int rows = 1; rows <= 3; rows += 2) begin
+        frame = new(rows);
+        frame.coverage_random();
+        for (int y = -APRON; y < rows + APRON; y++)
+          for (int x = -APRON; x < CAPTURED_WIDTH + APRON; x++)
+            if (y < 0 || y >= rows || x < 0 || x >= CAPTURED_WIDTH)
+              frame.set_coverage(y, x, ((x + 2 * y) % 3 == 0) ? 1023 : 0);
+        frame.captured_random();
+        frame.build();
+        record_frame(frame);
+        apron_reach(frame);
+      end
+
+      // a vertical edge in coverage column -4 and another in column 3, and
+      // their copies in columns 508 and 515
+      scene = new();
+      scene.weight_across = 1.0;
+      scene.across = '{PROFILE_STRIPES, 256 * SUBPIXEL, -290, 450};
+      seam_frame(scene, 2, 0, 256);
+
+      // a horizontal edge in coverage row -4, repeated in row 12 of a frame
+      // of 9 rows, which the last row reaches
+      scene = new();
+      scene.weight_across = 0.0;
+      scene.down = '{PROFILE_STRIPES, 8 * SUBPIXEL, -300, 2 * SUBPIXEL};
+      seam_frame(scene, 9, 8, 0);
+
+      // both at once, each pixel of row 0 against row 8, 256 columns on
+      scene = new();
+      scene.across = '{PROFILE_STRIPES, 256 * SUBPIXEL, -290, 450};
+      scene.down = '{PROFILE_STRIPES, 8 * SUBPIXEL, -300, 2 * SUBPIXEL};
+      seam_frame(scene, 9, 8, 256);
+    endtask
+
+    // Every result within four pixels of the frame's edge takes apron
+    // pixels through the outer ring; make sure they were not all alike.
+    function void apron_reach(ddc_frame frame);
+      int edge_words, references[int];
+      edge_words = 0;
+      foreach (recorded_word[p])
+        if (p / 1024 < APRON || p / 1024 >= frame.rows - APRON || p % 1024 < APRON
+            || p % 1024 >= CAPTURED_WIDTH - APRON) begin
+          edge_words++;
+          references[int'(recorded_word[p][39:30])] = 1;
+        end
+      if (edge_words == 0 || references.size() < 16)
+        report_error($sformatf("bench: %0d words at the frame's edge with %0d references", edge_words,
+                               references.size()));
+    endfunction
+
+    // RUN: GAPS
+    // Captured frames with the shortest pause, seven line periods, which
+    // coverage frames back to back give: every word must be valid. Then a
+    // captured frame one line early, a pause of six, must set PAIR_ERROR and
+    // give no valid word, and the next frame at the shortest pause must
+    // again give every word.
+    task run_gaps();
+      ddc_frame frame[3];
+      longint   start[3];
+      int       results_before, rows;
+
+      idle_noise = 1'b1;
+      write_kernel(0, smooth_kernel());
+      load_boundary_rows(0, 63);
+      set_gain_offset(1024, 1024, 0, 1023);
+      set_tracker(fractions(12, 20, 18, 9), 1, -1, 400_000);
+
+      foreach (frame[f]) frame[f] = mask_frame(f + 1);
+      results_before = results_seen;
+      foreach (frame[f]) start[f] = schedule_frame(frame[f]);
+      wait_idle();
+      for (int f = 1; f < 3; f++)
+        if (start[f] + frame[f].captured_offset(-1, -1)
+            - (start[f - 1] + frame[f - 1].captured_offset(frame[f - 1].rows - 1, -1))
+            != (PAUSE_LINES + 1) * LINE_PERIOD)
+          report_error("bench: the captured pause between frames is not the shortest");
+      if (results_seen - results_before != 6 * CAPTURED_WIDTH)
+        report_error($sformatf("run %s: %0d valid results of three frames at the shortest pause, expected %0d",
+                               test_name, results_seen - results_before, 6 * CAPTURED_WIDTH));
+      check_register(ADDRESS_STATUS);
+
+      // a pause of six line periods before the second frame
+      frame[0] = mask_frame(2);
+      frame[1] = mask_frame(2);
+      frame[1].advance_captured(LINE_PERIOD);
+      frame[2] = mask_frame(1);
+      results_before = results_seen;
+      foreach (frame[f]) start[f] = schedule_frame(frame[f]);
+      wait_cycle(start[1] + frame[1].captured_offset(0, 0));
+      check_register(ADDRESS_STATUS);
+      wait_idle();
+      if (results_seen - results_before != 3 * CAPTURED_WIDTH)
+        report_error($sformatf("run %s: %0d valid results around a pause of six line periods, expected %0d",
+                               test_name, results_seen - results_before, 3 * CAPTURED_WIDTH));
+      check_register(ADDRESS_STATUS);
+      write_register(ADDRESS_STATUS, 32'h0000_0001);
+      check_register(ADDRESS_STATUS);
+    endtask
+
+    // RUN: SPOILED_END
+    // An error in the last line of a frame, followed by a frame at the
+    // shortest pause. The words of the spoiled frame from the error on leave
+    // after the next frame's cov_sof, and none of them may be valid, while
+    // every word of the next frame must be. Results stay blocked until the
+    // next frame's cap_sof.
+    task run_spoiled_end();
+      ddc_frame spoiled, next;
+      string    what[4] = '{"captured pixel (1, 509) missing", "cap_eof missing",
+                            "coverage pixel 517 of the last line missing",
+                            "coverage pixel 518 of the last line missing"};
+      int       valid_before[4] = '{CAPTURED_WIDTH + 509, 511, CAPTURED_WIDTH + 509, 510};
+      longint   start, next_start, last_word;
+      int       results_before, results_between;
+
+      idle_noise = 1'b1;
+      write_kernel(0, smooth_kernel());
+      load_boundary_rows(0, 63);
+      set_gain_offset(1024, 1024, 4, 1020);
+      set_tracker(fractions(16, 16, 16, 16), 1, -1, 300_000);
+
+      foreach (what[i]) begin
+        spoiled = mask_frame(i % 2 ? 1 : 2);
+        case (i)
+          0: spoiled.clear_captured(spoiled.captured_offset(1, 509));
+          1: spoiled.block[spoiled.captured_offset(0, CAPTURED_WIDTH - 1)].cap_eof = 1'b0;
+          2: spoiled.lose_coverage(spoiled.rows + APRON_LINES - 1, COVERAGE_WIDTH - 3);
+          default: spoiled.lose_coverage(spoiled.rows + APRON_LINES - 1, COVERAGE_WIDTH - 2);
+        endcase
+        next = mask_frame(2);
+        results_before = results_seen;
+        start = schedule_frame(spoiled);
+        next_start = schedule_frame(next);
+        last_word = start + spoiled.captured_offset(spoiled.rows - 1, CAPTURED_WIDTH - 1) + LATENCY_CAPTURED;
+        if (last_word < next_start)
+          report_error("bench: the last word of the spoiled frame leaves before the next cov_sof");
+        wait_cycle(next_start + 3 * LINE_PERIOD);
+        results_between = results_seen - results_before;
+        check_register(ADDRESS_STATUS);
+        wait_idle();
+        if (results_between != valid_before[i] || results_seen - results_before != valid_before[i] + 2 * CAPTURED_WIDTH)
+          report_error($sformatf("run %s: %s: %0d valid words of the spoiled frame and %0d of the next, expected %0d and %0d",
+                                 test_name, what[i], results_between, results_seen - results_before - results_between,
+                                 valid_before[i], 2 * CAPTURED_WIDTH));
+        check_register(ADDRESS_STATUS);
+        write_register(ADDRESS_STATUS, 32'h0000_0005);
+        check_register(ADDRESS_STATUS);
+      end
+    endtask
+
+    // RUN: CONTEXTS
+    // Random coverage, so that neighbouring pixels of a line have different
+    // contexts, boundary rows whose defect flag follows the level and the
+    // sign of the residuals, and residuals of one size with the sign of each
+    // channel's own gradient component. A context, a defect flag or a
+    // tracker product taken from the neighbouring pixel changes the words.
+    task run_contexts();
+      int           threshold[7] = '{300, 700, 1100, 1500, 2000, 2600, 3400};
+      int           size = 300, rows = 4;
+      int           gradient_x, gradient_y, sign_x, sign_y, differ_context, differ_defect;
+      longint       aligned_sum, shifted_sum[2], track_threshold = 50_000_000;
+      logic [255:0] content;
+      ddc_frame     frame;
+      pixel_terms_t here, left;
+
+      for (int row = 0; row < 64; row++) begin
+        content = '0;
+        content[31:0]  = half_plane((row / 8 % 2) ? 1 : -1, 0, (row / 16 % 2) ? 0 : 200);
+        content[63:32] = half_plane(0, (row / 32 % 2) ? 1 : -1, (row % 2) ? 0 : 200);
+        write_table_row(TABLE_BOUNDARY, row, content);
+      end
+      write_kernel(0, smooth_kernel());
+      set_register(ADDRESS_FOCUS, 0);
+      set_thresholds(threshold);
+      set_gain_offset(0, 0, 512, 512);
+      set_tracker(fractions(0, 0, 0, 0), 1, -1, track_threshold);
+
+      frame = new(rows);
+      frame.coverage_random();
+      for (int y = -1; y < rows; y++)
+        for (int x = -1; x < CAPTURED_WIDTH; x++) begin
+          frame.gradient(y, x, gradient_x, gradient_y);
+          sign_x = (gradient_x > 0) ? 1 : ((gradient_x < 0) ? -1 : 0);
+          sign_y = (gradient_y > 0) ? 1 : ((gradient_y < 0) ? -1 : 0);
+          frame.set_captured(y, x, 512 + size * sign_x, 512 - size * sign_y);
+        end
+      frame.build();
+      model.terms.delete();
+      model.keep_terms = 1'b1;
+      record_frame(frame);
+      model.keep_terms = 1'b0;
+
+      // Row 0, whose fractions are all 0, so each residual is exact: the
+      // tracker sums must pass the threshold only when aligned.
+      aligned_sum = 0;
+      shifted_sum = '{0, 0};
+      differ_context = 0;
+      differ_defect = 0;
+      for (int r = 0; r < rows; r++)
+        for (int c = 1; c < CAPTURED_WIDTH; c++) begin
+          here = model.terms[r * 1024 + c];
+          left = model.terms[r * 1024 + c - 1];
+          if (here.context_value != left.context_value) differ_context++;
+          if (here.defect != left.defect) differ_defect++;
+          if (r == 0) begin
+            aligned_sum += longint'(here.residual_t) * here.gradient_x;
+            shifted_sum[0] += longint'(here.residual_t) * left.gradient_x;
+            shifted_sum[1] += longint'(left.residual_t) * here.gradient_x;
+          end
+        end
+      $display("run %s: %0d of %0d neighbours differ in context, %0d in the defect flag; SX_T of row 0 %0d, shifted %0d and %0d",
+               test_name, differ_context, rows * (CAPTURED_WIDTH - 1), differ_defect, aligned_sum, shifted_sum[0],
+               shifted_sum[1]);
+      if (differ_context < rows * (CAPTURED_WIDTH - 1) * 3 / 4 || differ_defect < rows * CAPTURED_WIDTH / 8
+          || aligned_sum <= track_threshold || shifted_sum[0] > track_threshold
+          || shifted_sum[0] < -track_threshold || shifted_sum[1] > track_threshold
+          || shifted_sum[1] < -track_threshold)
+        report_error("bench: the frame does not tell neighbouring pixels apart");
+      if (model.tracker_moves == 0) report_error("bench: the tracker never moved");
+      check_register(ADDRESS_FRACTION);
+      check_register(ADDRESS_STATUS);
+    endtask
+
+    // TIMED TABLE ACCESS
+    // The request of a TABLE write is driven half a reg_clk period before the
+    // edge that samples it. In a simulation without delays its access edge is
+    // then a fixed number of clk edges after the first clk edge that follows
+    // (the request edge). The calibration finds that number for each table
+    // and direction from the outcome alone, against frames of one pixel that
+    // carries cov_sof and cov_eof, whose busy interval is the L_cov + 1 edges
+    // from that pixel's edge on.
+    longint access_delay[4][2];   // [table][write]
+    bit     delays_known = 1'b0;
+    int     timed_performed = 0;
+    int     timed_refused = 0;
+
+    // A conditional between two strings pads the shorter one in the
+    // simulator, so words for messages come from these.
+    function string access_text(bit write_row);
+      if (write_row) return "write";
+      return "read";
+    endfunction
+
+    function string outcome_text(bit performed);
+      if (performed) return "carried out";
+      return "refused";
+    endfunction
+
+    task wait_request_time(longint rise_ps);
+      if (now_ps() > rise_ps - REGISTER_PERIOD_PS / 2)
+        report_error($sformatf("bench: request for the reg_clk edge at %0d ps is too late", rise_ps));
+      while (now_ps() < rise_ps - REGISTER_PERIOD_PS / 2) @(negedge vif.reg_clk);
+    endtask
+
+    // Refused or not, for a TABLE access whose one-pixel frame is sampled
+    // offset edges after its request edge. TABLE_REFUSED tells, and both it
+    // and the frame's LINE_ERROR are cleared afterwards.
+    task lone_pixel_trial(int table_index, bit write_row, int offset, output bit performed);
+      logic [31:0]   command, unused, status;
+      longint        request_cycle, acknowledge_cycle, status_request, status_acknowledge, rise;
+      bit            abandoned;
+      pixel_inputs_t pins;
+      command = table_command(table_index, 48 + table_index, write_row);
+      if (write_row) load_staging(~registers.staging());
+      rise = request_rise(now_ps() + 2 * REGISTER_PERIOD_PS);
+      pins = '0;
+      pins.cov_valid = 1'b1;
+      pins.cov_sof   = 1'b1;
+      pins.cov_sol   = 1'b1;
+      pins.cov_eof   = 1'b1;
+      pins.cov_pixel = 10'($urandom());
+      merge_pins(edge_after(rise) + offset, pins);
+      wait_request_time(rise);
+      register_access(1'b1, ADDRESS_TABLE, command, unused, request_cycle, acknowledge_cycle, 1'b1, 1'b0,
+                      abandoned);
+      wait_idle();
+      register_access(1'b0, ADDRESS_STATUS, '0, status, status_request, status_acknowledge, 1'b0, 1'b0,
+                      abandoned);
+      performed = !status[STATUS_TABLE_REFUSED];
+      registers.table_write(command, performed, request_cycle, acknowledge_cycle);
+      check_read(ADDRESS_STATUS, status, status_request, status_acknowledge);
+      write_register(ADDRESS_STATUS, 32'h0000_0006);
+    endtask
+
+    task calibrate_access_delays();
+      bit performed;
+      int offset;
+      foreach (access_delay[t, w]) access_delay[t][w] = -1;
+      delays_known = 1'b1;
+      for (int t = TABLE_TRANSMITTED; t <= TABLE_BOUNDARY; t++) write_table_row(t, 48 + t, ~registers.staging());
+      for (int t = TABLE_TRANSMITTED; t <= TABLE_NONE; t++)
+        for (int w = 1; w >= 0; w--) begin
+          // the last offset whose access edge is still the frame's edge
+          for (offset = 0; offset < 40; offset++) begin
+            lone_pixel_trial(t, 1'(w), offset, performed);
+            if (performed) break;
+          end
+          if (offset == 0 || offset == 40) begin
+            report_error($sformatf("run %s: no access edge found for %s %s", test_name, table_name(t),
+                                   {access_text(1'(w)), "s"}));
+            delays_known = 1'b0;
+            continue;
+          end
+          access_delay[t][w] = offset - 1;
+
+          // the frame's last busy edge, L_cov edges on, and the edge before it
+          lone_pixel_trial(t, 1'(w), offset - 1 - LATENCY_COVERAGE, performed);
+          if (performed)
+            report_error($sformatf("run %s: %s %s at the L_cov-th edge after cov_eof carried out", test_name,
+                                   table_name(t), access_text(1'(w))));
+          lone_pixel_trial(t, 1'(w), offset - 2 - LATENCY_COVERAGE, performed);
+          if (!performed)
+            report_error($sformatf("run %s: %s %s at the edge after the busy interval refused", test_name,
+                                   table_name(t), access_text(1'(w))));
+        end
+      $display("run %s: access edge after the request edge, writes %0d %0d %0d %0d, reads %0d %0d %0d %0d",
+               test_name, access_delay[0][1], access_delay[1][1], access_delay[2][1], access_delay[3][1],
+               access_delay[0][0], access_delay[1][0], access_delay[2][0], access_delay[3][0]);
+    endtask
+
+    function longint planned_edge(int table_index, bit write_row, longint rise_ps);
+      return edge_after(rise_ps) + access_delay[table_index][write_row];
+    endfunction
+
+    // A TABLE access sampled by the reg_clk edge at rise_ps. The model
+    // carries it out or refuses it at its calibrated access edge.
+    task timed_table_access(int table_index, int row, bit write_row, longint rise_ps,
+                            output longint access_edge, output bit performed);
+      logic [31:0] command, unused;
+      longint      request_cycle, acknowledge_cycle;
+      bit          abandoned;
+      command = table_command(table_index, row, write_row);
+      wait_request_time(rise_ps);
+      access_edge = planned_edge(table_index, write_row, rise_ps);
+      if (!delays_known || access_edge <= cycle + 1)
+        report_error($sformatf("bench: timed access with no delay known or planned at edge %0d from cycle %0d",
+                               access_edge, cycle));
+      model.timed_access[access_edge] = command;
+      register_access(1'b1, ADDRESS_TABLE, command, unused, request_cycle, acknowledge_cycle, 1'b1, 1'b0,
+                      abandoned);
+      if (register_rise_ps < rise_ps)
+        report_error("bench: the request edge of a timed access was missed");
+      if (!model.timed_performed.exists(access_edge)) begin
+        report_error($sformatf("run %s cycle %0d: TABLE access acknowledged before its edge %0d", test_name,
+                               cycle, access_edge));
+        performed = 1'b0;
+      end else performed = model.timed_performed[access_edge];
+      if (performed) timed_performed++;
+      else timed_refused++;
+    endtask
+
+    // RUN: TABLE_BUSY
+    // Table accesses against the busy interval, which runs from the edge
+    // that samples cov_sof to the L_cov-th edge after the one that samples
+    // cov_eof. With the access edges calibrated, each frame is placed
+    // against one access, so the sweeps step the access edge one clk cycle
+    // at a time across both ends of the interval. STATUS after each access,
+    // the rows read back and every word of the frames check the outcome.
+    localparam int BUSY_FOCUS = 7;
+    localparam int BUSY_CONTEXT = 0;       // a context the mask frames use all the time
+    logic [255:0] busy_variant[3][2];      // two contents of the row each table uses
+    int           busy_outcome[int];       // offset * 8 + trial kind, 1 performed
+    string        busy_sequence[3];        // cov_sof side, end side, upper apron
+
+    task run_table_busy();
+      int     start_offset[10] = '{-3, -2, -1, -1, 0, 0, 0, 1, 2, 3};
+      int     start_table[10]  = '{TABLE_BOUNDARY, TABLE_TRANSMITTED, TABLE_TRANSMITTED, TABLE_REFLECTED,
+                                   TABLE_TRANSMITTED, TABLE_REFLECTED, TABLE_BOUNDARY, TABLE_NONE,
+                                   TABLE_REFLECTED, TABLE_TRANSMITTED};
+      bit     start_write[10]  = '{1, 0, 1, 1, 1, 1, 1, 1, 0, 1};
+      int     end_tables[5]    = '{TABLE_TRANSMITTED, TABLE_REFLECTED, TABLE_BOUNDARY, TABLE_REFLECTED,
+                                   TABLE_TRANSMITTED};
+      bit     end_writes[5]    = '{1, 1, 1, 0, 1};
+      int     threshold[7]     = '{200, 600, 1200, 2000, 3000, 4500, 6000};
+      kernel_pair_t kernel;
+
+      kernel = smooth_kernel();
+      for (int t = 0; t < 2; t++) begin
+        busy_variant[t][0] = kernel[t];
+        busy_variant[t][1] = kernel[t];
+        busy_variant[t][1][11:0] = kernel[t][11:0] + 12'd300;
+      end
+      busy_variant[TABLE_BOUNDARY][0] = '0;
+      busy_variant[TABLE_BOUNDARY][1] = '0;
+      busy_variant[TABLE_BOUNDARY][1][31:0] = half_plane(0, 0, -1);
+
+      // each kernel table written and read back, and used by a frame
+      load_boundary_rows(0, 63);
+      write_table_row(TABLE_BOUNDARY, BUSY_CONTEXT, busy_variant[TABLE_BOUNDARY][0]);
+      write_kernel(BUSY_FOCUS, kernel);
+      check_kernel(BUSY_FOCUS);
+      check_table_row(TABLE_BOUNDARY, BUSY_CONTEXT);
+      set_register(ADDRESS_FOCUS, BUSY_FOCUS);
+      set_gain_offset(1024, 1024, 0, 1023);
+      set_thresholds(threshold);
+      void'(schedule_frame(mask_frame(1)));
+      wait_idle();
+
+      calibrate_access_delays();
+      if (!delays_known) return;
+
+      // the start of the interval: access edge minus cov_sof edge
+      busy_sequence = '{"", "", ""};
+      foreach (start_offset[i])
+        busy_start_trial(start_offset[i], start_table[i], start_write[i]);
+
+      // the end of the interval: access edge minus its last edge, from the
+      // cov_eof edge on, through the cap_eof edge and the one after it
+      for (int offset = -LATENCY_COVERAGE; offset <= 2; offset++)
+        busy_end_trial(offset, (offset == -2 || offset == 2) ? TABLE_NONE : end_tables[(offset + 20) % 5],
+                       end_writes[(offset + 20) % 5]);
+
+      $display("run %s: access edge - cov_sof edge:%s", test_name, busy_sequence[0]);
+      $display("run %s: access edge - last busy edge:%s", test_name, busy_sequence[1]);
+      $display("run %s: coverage line of accesses in the upper apron:%s", test_name, busy_sequence[2]);
+      check_busy_outcome(0, -1, 1, "the last edge before cov_sof");
+      check_busy_outcome(0, 0, 0, "the cov_sof edge");
+      check_busy_outcome(1, SKEW - LATENCY_COVERAGE + 1, 0, "the edge after cap_eof");
+      check_busy_outcome(1, 0, 0, "the last busy edge");
+      check_busy_outcome(1, 1, 1, "the edge after the busy interval");
+      check_busy_outcome(2, PAIRED_FROM - 1, 0, "the last line of the upper apron");
+      $display("run %s: %0d timed accesses carried out, %0d refused", test_name, timed_performed, timed_refused);
+    endtask
+
+    // The sweeps must have reached each of these edges.
+    function void check_busy_outcome(int side, int offset, int performed, string what);
+      if (!busy_outcome.exists(offset * 8 + side))
+        report_error($sformatf("run %s: no table access at %s", test_name, what));
+      else if (busy_outcome[offset * 8 + side] != performed)
+        report_error($sformatf("run %s: the table access at %s was %s", test_name, what,
+                               outcome_text(!performed)));
+      else $display("run %s: table access at %s %s", test_name, what, outcome_text(1'(performed)));
+    endfunction
+
+    // The staging words hold the other content of the row, so that a write
+    // that is carried out changes it, or for a read a third content.
+    task busy_staging(int table_index, bit write_row);
+      logic [255:0] current;
+      if (table_index == TABLE_NONE) begin
+        load_staging(~registers.staging());
+        return;
+      end
+      current = registers.tables[table_index][table_index == TABLE_BOUNDARY ? BUSY_CONTEXT : BUSY_FOCUS];
+      if (!write_row) load_staging(~current);
+      else if (current === busy_variant[table_index][0]) load_staging(busy_variant[table_index][1]);
+      else load_staging(busy_variant[table_index][0]);
+    endtask
+
+    // the outcome of one timed access against the rule, then STATUS, the
+    // staging words and the row
+    task busy_outcome_check(int side, int offset, int table_index, bit write_row, bit performed,
+                            bit expected);
+      string table_letter[4] = '{"T", "R", "B", "N"};
+      string outcome;
+      int    row;
+      row = (table_index == TABLE_BOUNDARY) ? BUSY_CONTEXT : BUSY_FOCUS;
+      busy_outcome[offset * 8 + side] = performed;
+      outcome = performed ? "done" : "refused";
+      busy_sequence[side] = {busy_sequence[side], $sformatf(" %0d:%s%s:%s", offset, table_letter[table_index],
+                             access_text(write_row).substr(0, 0), outcome)};
+      if (performed != expected)
+        report_error($sformatf("bench: the model %s a table access %0d edges from edge %0d of the busy interval",
+                               outcome_text(performed), offset, side));
+      check_register(ADDRESS_STATUS);
+      if (!write_row)
+        for (int i = 0; i < 8; i++) check_register(ADDRESS_STAGE_0 + 16'(i));
+      if (!performed) write_register(ADDRESS_STATUS, 32'h0000_0002);
+    endtask
+
+    task busy_start_trial(int offset, int table_index, bit write_row);
+      ddc_frame frame;
+      longint   rise, access_edge, start, apron_end;
+      bit       performed;
+      int       row, apron_line[2];
+      apron_line = '{2, PAIRED_FROM - 1};
+      row = (table_index == TABLE_BOUNDARY) ? BUSY_CONTEXT : BUSY_FOCUS;
+      busy_staging(table_index, write_row);
+      frame = mask_frame(1);
+      rise = request_rise(now_ps() + REGISTER_PERIOD_PS);
+      access_edge = planned_edge(table_index, write_row, rise);
+      start = schedule_frame(frame, access_edge - offset);
+      timed_table_access(table_index, row, write_row, rise, access_edge, performed);
+      busy_outcome_check(0, offset, table_index, write_row, performed, offset < 0);
+
+      // After a write, two more writes in the upper apron (coverage lines 0
+      // to 6), the second in line 6, both refused.
+      apron_end = start + PAIRED_FROM * LINE_PERIOD;
+      if (write_row)
+        foreach (apron_line[i]) begin
+          int apron_table, line;
+          line = apron_line[i];
+          apron_table = (i == 0) ? TABLE_BOUNDARY : TABLE_REFLECTED;
+          busy_staging(apron_table, 1'b1);
+          rise = request_rise(edge_time(start + line * LINE_PERIOD) > now_ps() + REGISTER_PERIOD_PS ?
+                              edge_time(start + line * LINE_PERIOD) : now_ps() + REGISTER_PERIOD_PS);
+          if (planned_edge(apron_table, 1'b1, rise) >= apron_end) break;
+          timed_table_access(apron_table, apron_table == TABLE_BOUNDARY ? BUSY_CONTEXT : BUSY_FOCUS, 1'b1,
+                             rise, access_edge, performed);
+          busy_outcome_check(2, (access_edge - start) / LINE_PERIOD, apron_table, 1'b1, performed, 1'b0);
+        end
+      wait_idle();
+      if (table_index != TABLE_NONE) check_table_row(table_index, row);
+    endtask
+
+    task busy_end_trial(int offset, int table_index, bit write_row);
+      ddc_frame frame;
+      longint   rise, access_edge, start, last_busy;
+      bit       performed;
+      int       row;
+      row = (table_index == TABLE_BOUNDARY) ? BUSY_CONTEXT : BUSY_FOCUS;
+      busy_staging(table_index, write_row);
+      frame = mask_frame(1);
+      last_busy = frame.coverage_offset(frame.rows + APRON_LINES - 1, COVERAGE_WIDTH - 1) + LATENCY_COVERAGE;
+      rise = request_rise(edge_time(cycle + last_busy + 40));
+      access_edge = planned_edge(table_index, write_row, rise);
+      start = schedule_frame(frame, access_edge - offset - last_busy);
+      timed_table_access(table_index, row, write_row, rise, access_edge, performed);
+      busy_outcome_check(1, offset, table_index, write_row, performed, offset > 0);
+      wait_idle();
+      if (table_index != TABLE_NONE) check_table_row(table_index, row);
+    endtask
+
     // RUN: MODEL_CASE
-    // Each case is replayed from its own reset. Only the FOCUS row of the
-    // kernel bank and the boundary rows that valid results use are loaded,
-    // to keep the run short. The bench model runs alongside and must agree
+    // Each case is replayed from its own reset. Only the FOCUS row of each
+    // kernel table and the boundary rows that valid results use are loaded,
+    // to keep the run short. The kernel image holds the transmitted table's
+    // 64 rows and then the reflected table's. The bench model runs alongside and must agree
     // with the case file in every cycle.
     logic [72:0]  case_expected[longint];
     int           case_disagreements = 0;
@@ -1754,6 +2516,12 @@ package ddc_bench_pkg;
       replay_case("pairing");
       replay_case("scene");
       replay_case("lines");
+      replay_case("groups");
+      replay_case("sums");
+      replay_case("apron");
+      replay_case("contexts");
+      replay_case("gaps");
+      replay_case("spoiled_end");
     endtask
 
     function bit read_hex(string path, output logic [255:0] words[$]);
@@ -1789,7 +2557,7 @@ package ddc_bench_pkg;
       complete &= read_hex({directory, "stimulus.hex"}, case_stimulus);
       complete &= read_hex({directory, "expected.hex"}, case_results);
       complete &= read_hex({directory, "final.hex"}, case_final);
-      if (!complete || case_kernel.size() != 64 || case_boundary.size() != 64 || case_final.size() != 2
+      if (!complete || case_kernel.size() != 128 || case_boundary.size() != 64 || case_final.size() != 2
           || case_results.size() != case_stimulus.size() || case_stimulus.size() == 0) begin
         report_error($sformatf("bench: case %s is missing or incomplete", name));
         return;
@@ -1804,7 +2572,8 @@ package ddc_bench_pkg;
         write_register(case_config[i][47:32], case_config[i][31:0]);
         if (case_config[i][47:32] == ADDRESS_FOCUS) focus = int'(case_config[i][5:0]);
       end
-      write_table_row(TABLE_KERNEL, focus, case_kernel[focus]);
+      write_table_row(TABLE_TRANSMITTED, focus, case_kernel[focus]);
+      write_table_row(TABLE_REFLECTED, focus, case_kernel[64 + focus]);
       for (int row = 0; row < 64; row++) case_context_used[row] = 1'b0;
       for (int i = 0; i < case_results.size(); i++)
         if (case_results[i][72]) case_context_used[case_results[i][67:62]] = 1'b1;
@@ -1855,23 +2624,46 @@ package ddc_bench_pkg;
     // reference model shows up before any comparison with the slice.
     function void check_reference_model();
       window_t      window;
-      logic [255:0] kernel;
-      int           gx, gy, threshold[7];
-      int           coefficient_t[GROUPS] = '{2047, 0, 0, 0, 0, 0, 0, 0, 0, 0};
-      int           coefficient_r[GROUPS] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, -2048};
+      logic [255:0] kernel_t, kernel_r, kernel_low, kernel_high;
+      int           gx, gy, threshold[7], taps;
+      int           coefficient_t[GROUPS] = '{2047, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+      int           coefficient_r[GROUPS] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, -2048};
+      int           lowest[GROUPS], highest[GROUPS];
+      foreach (lowest[g]) begin
+        lowest[g] = -2048;
+        highest[g] = 2047;
+      end
       foreach (window[i, j]) window[i][j] = 1023;
-      kernel = kernel_word(coefficient_t, coefficient_r);
+      kernel_t = kernel_word(coefficient_t, '1);
+      kernel_r = kernel_word(coefficient_r);
+      kernel_low = kernel_word(lowest);
+      kernel_high = kernel_word(highest);
       expect_value("group (3,2)", group_index(-2, 3), 8);
       expect_value("group (1,1)", group_index(1, -1), 2);
-      expect_value("K_R,9", kernel_coefficient(kernel, 1, 9), -2048);
-      expect_value("REF full cover", scale_and_clip(kernel_sum(window, kernel, 0, 7), 1024, 0), 1023);
-      expect_value("REF negative", scale_and_clip(kernel_sum(window, kernel, 1, 7), 1024, 0), 0);
-      expect_value("REF 5x5 ignores group 9", scale_and_clip(kernel_sum(window, kernel, 1, 5), 1024, 7), 7);
+      expect_value("group (4,3)", group_index(-3, 4), 13);
+      expect_value("group (4,4)", group_index(-4, -4), 14);
+      expect_value("taps of group 11", group_taps(11), 8);
+      taps = 0;
+      for (int g = 0; g < GROUPS; g++) taps += group_taps(g);
+      expect_value("taps", taps, 81);
+      expect_value("K_R,14", kernel_coefficient(kernel_r, 14), -2048);
+      expect_value("K_T,14 beside the spare bits", kernel_coefficient(kernel_t, 14), 0);
+      expect_value("REF full cover", scale_and_clip(kernel_sum(window, kernel_t), 1024, 0), 1023);
+      expect_value("REF negative", scale_and_clip(kernel_sum(window, kernel_r), 1024, 0), 0);
+      // 81 x 1023 x 2047 x 12 / 2^21 = 971.06, and -81 x 1023 x 2048 x 12 / 2^21
+      // = -971.54, which with the offset 1023 gives 52.46
+      expect_value("largest sum", kernel_sum(window, kernel_high), 169_620_561);
+      expect_value("REF largest sum", scale_and_clip(kernel_sum(window, kernel_high), 12, 0), 971);
+      expect_value("REF smallest sum", scale_and_clip(kernel_sum(window, kernel_low), 12, 1023), 52);
+      // corner tap (-4, 4) alone: (-2048 x 1023 + 7 x 2^21 + 2^20) >> 21 = 6.5, so 6
+      foreach (window[i, j]) window[i][j] = 0;
+      window[0][WINDOW - 1] = 1023;
+      expect_value("REF corner tap", scale_and_clip(kernel_sum(window, kernel_r), 1, 7), 6);
       // 100 x 2047 x 1024 / 2^21 = 99.95, which rounds to 100
       foreach (window[i, j]) window[i][j] = 100;
-      expect_value("REF rounding", scale_and_clip(kernel_sum(window, kernel, 0, 7), 1024, 0), 100);
+      expect_value("REF rounding", scale_and_clip(kernel_sum(window, kernel_t), 1024, 0), 100);
       // 100 x 2047 x 3 / 2^21 = 0.293, plus offset -1 gives -0.707, floor of -0.207 is -1, clipped
-      expect_value("REF small", scale_and_clip(kernel_sum(window, kernel, 0, 7), 3, -1), 0);
+      expect_value("REF small", scale_and_clip(kernel_sum(window, kernel_t), 3, -1), 0);
       // 2^20 exactly rounds up: 512 x 2048 x 2 = 2^21
       expect_value("REF half", scale_and_clip(64'd512 * 2048, 1, 0), 1);
       expect_value("REF just under half", scale_and_clip(64'd512 * 2047, 1, 0), 0);
@@ -1881,7 +2673,7 @@ package ddc_bench_pkg;
       expect_value("aligner zero", aligned_pixel(1023, 0, 0, 0, 0, 0), 1023);
       // (1 * 31713 + 31 * 32736 + 512) >> 10 = 1047041 >> 10 = 1022
       expect_value("aligner full", aligned_pixel(0, 1023, 1023, 1023, 31, 31), 1022);
-      foreach (window[i, j]) window[i][j] = (j > 3) ? 1023 : 0;
+      foreach (window[i, j]) window[i][j] = (j > APRON) ? 1023 : 0;
       sobel(window, gx, gy);
       expect_value("GX edge", gx, 4092);
       expect_value("GY edge", gy, 0);
@@ -1925,29 +2717,56 @@ package ddc_bench_pkg;
     endfunction
 
     // MAIN
+    // +test takes one run or several separated by commas, each from a
+    // compute reset of its own.
+    string run_list = "workload";
+
     task run();
-      int seed;
-      void'($value$plusargs("test=%s", test_name));
+      int    seed;
+      string names[$];
+      int    from;
+      void'($value$plusargs("test=%s", run_list));
       verbose = $test$plusargs("verbose");
       void'($value$plusargs("max_errors=%d", max_errors));
       if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+      from = 0;
+      for (int i = 0; i <= run_list.len(); i++)
+        if (i == run_list.len() || run_list[i] == ",") begin
+          names.push_back(run_list.substr(from, i - 1));
+          from = i + 1;
+        end
       check_reference_model();
       common_setup();
-      case (test_name)
-        "workload":       run_workload();
-        "registers":      run_registers();
-        "edges":          run_edges();
-        "tracker":        run_tracker();
-        "protocol":       run_protocol();
-        "collisions":     run_collisions();
-        "seam":           run_seam();
-        "lines":          run_lines();
-        "reset_compute":  run_reset_compute();
-        "reset_register": run_reset_register();
-        "model_case":     run_model_case();
-        default:          report_error($sformatf("bench: unknown run %s", test_name));
-      endcase
-      wait_idle();
+      foreach (names[i]) begin
+        test_name = names[i];
+        if (i > 0) begin
+          idle_noise = 1'b0;
+          schedule_compute_reset(cycle + 4, cycle + 12);
+          wait_cycle(cycle + 20);
+        end
+        case (test_name)
+          "workload":       run_workload();
+          "registers":      run_registers();
+          "edges":          run_edges();
+          "groups":         run_groups();
+          "tracker":        run_tracker();
+          "contexts":       run_contexts();
+          "protocol":       run_protocol();
+          "gaps":           run_gaps();
+          "collisions":     run_collisions();
+          "table_busy":     run_table_busy();
+          "seam":           run_seam();
+          "apron":          run_apron();
+          "lines":          run_lines();
+          "spoiled_end":    run_spoiled_end();
+          "reset_compute":  run_reset_compute();
+          "reset_register": run_reset_register();
+          "model_case":     run_model_case();
+          default:          report_error($sformatf("bench: unknown run %s", test_name));
+        endcase
+        wait_idle();
+      end
+      test_name = run_list;
       wait_reg_cycles(4);
       if (stimulus.size() != 0) report_error("bench: pixels left unsent");
       finish_bench();

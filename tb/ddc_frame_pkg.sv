@@ -77,7 +77,7 @@ package ddc_frame_pkg;
   // with theirs, and the cycle-by-cycle pin values that carry them.
   class ddc_frame;
     int rows;
-    int coverage[];      // (rows + 6) lines of 518, image rows -3 to rows + 2, columns -3 to 514
+    int coverage[];      // (rows + 8) lines of 520, image rows -4 to rows + 3, columns -4 to 515
     int transmitted[];   // (rows + 1) lines of 513, rows -1 to rows - 1, columns -1 to 511
     int reflected[];
     pixel_inputs_t block[$];
@@ -91,11 +91,11 @@ package ddc_frame_pkg;
 
     // image coordinates, aprons included
     function void set_coverage(int y, int x, int value);
-      coverage[(y + 3) * COVERAGE_WIDTH + x + 3] = clip_level(value);
+      coverage[(y + APRON) * COVERAGE_WIDTH + x + APRON] = clip_level(value);
     endfunction
 
     function int get_coverage(int y, int x);
-      return coverage[(y + 3) * COVERAGE_WIDTH + x + 3];
+      return coverage[(y + APRON) * COVERAGE_WIDTH + x + APRON];
     endfunction
 
     function void set_captured(int y, int x, int value_t, int value_r);
@@ -113,8 +113,8 @@ package ddc_frame_pkg;
     endfunction
 
     function void coverage_ramp(int base, int slope_x, int slope_y);
-      for (int y = -3; y < rows + 3; y++)
-        for (int x = -3; x < CAPTURED_WIDTH + 3; x++)
+      for (int y = -APRON; y < rows + APRON; y++)
+        for (int x = -APRON; x < CAPTURED_WIDTH + APRON; x++)
           set_coverage(y, x, base + slope_x * x + slope_y * y);
     endfunction
 
@@ -128,13 +128,13 @@ package ddc_frame_pkg;
       top    = new[shapes];
       bottom = new[shapes];
       for (int s = 0; s < shapes; s++) begin
-        left[s]   = $urandom_range((CAPTURED_WIDTH + 6) * 16) - 48;
+        left[s]   = $urandom_range((CAPTURED_WIDTH + 2 * APRON) * 16) - APRON * 16;
         right[s]  = left[s] + $urandom_range(40 * 16, 16);
-        top[s]    = $urandom_range((rows + 6) * 16) - 48;
+        top[s]    = $urandom_range((rows + 2 * APRON) * 16) - APRON * 16;
         bottom[s] = top[s] + $urandom_range(12 * 16, 16);
       end
-      for (int y = -3; y < rows + 3; y++)
-        for (int x = -3; x < CAPTURED_WIDTH + 3; x++) begin
+      for (int y = -APRON; y < rows + APRON; y++)
+        for (int x = -APRON; x < CAPTURED_WIDTH + APRON; x++) begin
           best = 0;
           for (int s = 0; s < shapes; s++) begin
             overlap_x = span(x * 16, x * 16 + 16, left[s], right[s]);
@@ -156,8 +156,8 @@ package ddc_frame_pkg;
     // Coverage pixel (y, x) is the mask over the square centred on captured
     // position (y - 1/2, x - 1/2).
     function void coverage_from_scene(ddc_scene scene);
-      for (int y = -3; y < rows + 3; y++)
-        for (int x = -3; x < CAPTURED_WIDTH + 3; x++)
+      for (int y = -APRON; y < rows + APRON; y++)
+        for (int x = -APRON; x < CAPTURED_WIDTH + APRON; x++)
           set_coverage(y, x, scene.level((y - 1) * SUBPIXEL, (x - 1) * SUBPIXEL));
     endfunction
 
@@ -199,8 +199,8 @@ package ddc_frame_pkg;
 
     // PIN SEQUENCE
     // Line k of the coverage frame starts at cycle 528 k of the block, and
-    // captured pixel (r, c) follows coverage pixel (r + 3, c + 3), which is
-    // pixel c + 6 of line r + 6, by SKEW.
+    // captured pixel (r, c) follows coverage pixel (r + 4, c + 4), which is
+    // pixel c + 8 of line r + 8, by SKEW.
     function void build();
       pixel_inputs_t pins;
       int last_line, r, c;
@@ -254,7 +254,7 @@ package ddc_frame_pkg;
       clear_coverage(coverage_offset(line, column));
     endfunction
 
-    // a 519th pixel on the line
+    // one pixel more than a line
     function void extend_coverage_line(int line);
       int at;
       at = coverage_offset(line, COVERAGE_WIDTH);
@@ -302,6 +302,21 @@ package ddc_frame_pkg;
       for (int i = 0; i < cycles; i++) block.push_back('0);
       for (int p = size + cycles - 1; p >= cycles; p--) copy_captured(p, p - cycles);
       for (int p = 0; p < cycles; p++) clear_captured(p);
+    endfunction
+
+    // the captured frame earlier by the given number of cycles
+    function void advance_captured(int cycles);
+      for (int p = 0; p < block.size(); p++)
+        if (p + cycles < block.size()) copy_captured(p, p + cycles);
+        else clear_captured(p);
+    endfunction
+
+    // the Sobel gradient of coverage pixel (y, x), from the frame's image
+    function void gradient(int y, int x, output int gradient_x, output int gradient_y);
+      gradient_x = (get_coverage(y - 1, x + 1) + 2 * get_coverage(y, x + 1) + get_coverage(y + 1, x + 1))
+                 - (get_coverage(y - 1, x - 1) + 2 * get_coverage(y, x - 1) + get_coverage(y + 1, x - 1));
+      gradient_y = (get_coverage(y + 1, x - 1) + 2 * get_coverage(y + 1, x) + get_coverage(y + 1, x + 1))
+                 - (get_coverage(y - 1, x - 1) + 2 * get_coverage(y - 1, x) + get_coverage(y - 1, x + 1));
     endfunction
 
     function void remove_coverage();

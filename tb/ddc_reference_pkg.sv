@@ -3,19 +3,27 @@ package ddc_reference_pkg;
   timeunit 1ns;
   timeprecision 1ps;
 
-  // STREAM GEOMETRY
-  localparam int CAPTURED_WIDTH   = 512;  // result columns 0 to 511
-  localparam int CAPTURED_LINE    = 513;  // captured columns -1 to 511
-  localparam int COVERAGE_WIDTH   = 518;  // coverage columns -3 to 514
-  localparam int LINE_PERIOD      = 528;
-  localparam int APRON_LINES      = 6;    // coverage lines ahead of captured row 0
-  localparam int PAIRED_FROM      = 5;    // first paired coverage line and pixel
-  localparam int SKEW             = 3;
-  localparam int LATENCY_CAPTURED = 7;
-  localparam int LATENCY_COVERAGE = 10;
-  localparam int GROUPS           = 10;
+  // LATENCY
+  // Fixed at the first placed timing. Every other count of cycles in the
+  // bench is derived from these two.
+  localparam int LATENCY_COVERAGE = 11;  // L_cov
+  localparam int LATENCY_CAPTURED = 7;   // L_cap
+  localparam int SKEW             = LATENCY_COVERAGE - LATENCY_CAPTURED;  // D
 
-  typedef int window_t[7][7];  // C(r+i, c+j) at [i+3][j+3]
+  // STREAM GEOMETRY
+  localparam int APRON          = 4;                           // coverage apron, pixels each side
+  localparam int WINDOW         = 2 * APRON + 1;
+  localparam int CAPTURED_WIDTH = 512;                         // result columns 0 to 511
+  localparam int CAPTURED_LINE  = CAPTURED_WIDTH + 1;          // captured columns -1 to 511
+  localparam int COVERAGE_WIDTH = CAPTURED_WIDTH + 2 * APRON;  // coverage columns -4 to 515
+  localparam int LINE_PERIOD    = 528;
+  localparam int APRON_LINES    = 2 * APRON;   // coverage lines and pixels ahead of captured row and column 0
+  localparam int PAIRED_FROM    = APRON_LINES - 1;  // first paired coverage line and pixel
+  localparam int PAUSE_LINES    = PAIRED_FROM;      // shortest captured pause between frames, in line periods
+  localparam int GROUPS         = APRON * (APRON + 1) / 2 + APRON + 1;
+  localparam int KERNEL_BITS    = 12 * GROUPS;
+
+  typedef int window_t[WINDOW][WINDOW];  // C(r+i, c+j) at [i+APRON][j+APRON]
 
   // BENCH ERRORS
   int unsigned error_count = 0;
@@ -39,39 +47,41 @@ package ddc_reference_pkg;
     return major * (major + 1) / 2 + minor;
   endfunction
 
-  // channel 0 is transmitted, 1 is reflected
-  function automatic int kernel_coefficient(logic [255:0] kernel, int channel, int group);
+  function automatic int group_taps(int group);
+    int count;
+    count = 0;
+    for (int i = -APRON; i <= APRON; i++)
+      for (int j = -APRON; j <= APRON; j++)
+        if (group_index(i, j) == group) count++;
+    return count;
+  endfunction
+
+  // one kernel row of either channel's table
+  function automatic int kernel_coefficient(logic [255:0] kernel, int group);
     logic [11:0] field;
-    field = kernel[120 * channel + 12 * group +: 12];
+    field = kernel[12 * group +: 12];
     return int'($signed(field));
   endfunction
 
-  function automatic logic [255:0] kernel_word(int coefficient_t[GROUPS], int coefficient_r[GROUPS],
-                                               logic [15:0] spare = '0);
+  function automatic logic [255:0] kernel_word(int coefficient[GROUPS], logic [255 - KERNEL_BITS:0] spare = '0);
     logic [255:0] word;
     word = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      word[12 * g +: 12]       = 12'(coefficient_t[g]);
-      word[120 + 12 * g +: 12] = 12'(coefficient_r[g]);
-    end
-    word[255:240] = spare;
+    for (int g = 0; g < GROUPS; g++) word[12 * g +: 12] = 12'(coefficient[g]);
+    word[255:KERNEL_BITS] = spare;
     return word;
   endfunction
 
-  function automatic longint kernel_sum(window_t window, logic [255:0] kernel, int channel,
-                                        int kernel_size);
+  function automatic longint kernel_sum(window_t window, logic [255:0] kernel);
     longint group_sum[GROUPS];
     longint total;
     foreach (group_sum[g]) group_sum[g] = 0;
-    for (int i = -3; i <= 3; i++)
-      for (int j = -3; j <= 3; j++) begin
+    for (int i = -APRON; i <= APRON; i++)
+      for (int j = -APRON; j <= APRON; j++) begin
         int group = group_index(i, j);
-        group_sum[group] += window[i + 3][j + 3];
+        group_sum[group] += window[i + APRON][j + APRON];
       end
     total = 0;
-    for (int g = 0; g < GROUPS; g++)
-      if (kernel_size == 7 || g < 6)
-        total += longint'(kernel_coefficient(kernel, channel, g)) * group_sum[g];
+    for (int g = 0; g < GROUPS; g++) total += longint'(kernel_coefficient(kernel, g)) * group_sum[g];
     return total;
   endfunction
 
@@ -95,10 +105,11 @@ package ddc_reference_pkg;
 
   // CLASSIFIER
   function automatic void sobel(window_t window, output int gradient_x, output int gradient_y);
-    gradient_x = (window[2][4] + 2 * window[3][4] + window[4][4])
-               - (window[2][2] + 2 * window[3][2] + window[4][2]);
-    gradient_y = (window[4][2] + 2 * window[4][3] + window[4][4])
-               - (window[2][2] + 2 * window[2][3] + window[2][4]);
+    localparam int C = APRON;
+    gradient_x = (window[C - 1][C + 1] + 2 * window[C][C + 1] + window[C + 1][C + 1])
+               - (window[C - 1][C - 1] + 2 * window[C][C - 1] + window[C + 1][C - 1]);
+    gradient_y = (window[C + 1][C - 1] + 2 * window[C + 1][C] + window[C + 1][C + 1])
+               - (window[C - 1][C - 1] + 2 * window[C - 1][C] + window[C - 1][C + 1]);
   endfunction
 
   function automatic int magnitude_level(int gradient_x, int gradient_y, int threshold[7]);

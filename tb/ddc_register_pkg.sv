@@ -20,21 +20,33 @@ package ddc_register_pkg;
   localparam logic [15:0] ADDRESS_STAGE_0          = 16'h0010;
   localparam logic [15:0] ADDRESS_TABLE            = 16'h0018;
 
-  localparam logic [31:0] ID_VALUE       = 32'h0DDC_0002;
+  localparam logic [31:0] ID_VALUE       = 32'h0DDC_0003;
   localparam logic [31:0] GAIN_RESET     = 32'h0400_0400;
   localparam logic [31:0] FRACTION_RESET = 32'h1010_1010;
 
   localparam int STATUS_PAIR_ERROR    = 0;
   localparam int STATUS_TABLE_REFUSED = 1;
   localparam int STATUS_LINE_ERROR    = 2;
-  localparam int STATUS_FRAME_OPEN    = 8;
+  localparam int STATUS_TABLES_BUSY   = 8;
   localparam int STATUS_BLOCKED       = 9;
 
-  localparam bit TABLE_KERNEL   = 1'b0;
-  localparam bit TABLE_BOUNDARY = 1'b1;
+  // table field of TABLE
+  localparam int TABLE_TRANSMITTED = 0;
+  localparam int TABLE_REFLECTED   = 1;
+  localparam int TABLE_BOUNDARY    = 2;
+  localparam int TABLE_NONE        = 3;
 
-  function automatic logic [31:0] table_command(bit boundary, int row, bit write_row);
-    return {22'd0, write_row, boundary, 2'd0, 6'(row)};
+  function automatic logic [31:0] table_command(int table_index, int row, bit write_row);
+    return {21'd0, write_row, 2'(table_index), 2'd0, 6'(row)};
+  endfunction
+
+  function automatic string table_name(int table_index);
+    case (table_index)
+      TABLE_TRANSMITTED: return "transmitted kernel";
+      TABLE_REFLECTED:   return "reflected kernel";
+      TABLE_BOUNDARY:    return "boundary";
+      default:           return "no table";
+    endcase
   endfunction
 
   // bits that a write can change
@@ -50,7 +62,7 @@ package ddc_register_pkg;
       ADDRESS_MAG_THRESHOLD_23,
       ADDRESS_MAG_THRESHOLD_45: return 32'h1FFF_1FFF;
       ADDRESS_MAG_THRESHOLD_6:  return 32'h0000_1FFF;
-      ADDRESS_TABLE:            return 32'h0000_033F;
+      ADDRESS_TABLE:            return 32'h0000_073F;
       default:
         if (address >= ADDRESS_STAGE_0 && address < ADDRESS_STAGE_0 + 8) return 32'hFFFF_FFFF;
         else return 32'h0;
@@ -155,9 +167,7 @@ package ddc_register_pkg;
   // REGISTER FILE AND TABLES
   class ddc_register_model;
     logic [31:0]  word[32];
-    logic [31:0]  table_alternate;     // TABLE read-back allowed after a refused write
-    logic [255:0] kernel_bank[64];
-    logic [255:0] boundary_table[64];
+    logic [255:0] tables[3][64];       // transmitted kernel, reflected kernel, boundary
     sticky_history pair_error;
     sticky_history table_refused;
     sticky_history line_error;
@@ -166,20 +176,18 @@ package ddc_register_pkg;
       pair_error    = new();
       table_refused = new();
       line_error    = new();
-      foreach (kernel_bank[i]) kernel_bank[i] = 'x;
-      foreach (boundary_table[i]) boundary_table[i] = 'x;
+      foreach (tables[t, i]) tables[t][i] = 'x;
       for (int i = 0; i < 8; i++) word[ADDRESS_STAGE_0 + i] = 'x;
       reset_compute(0);
     endfunction
 
-    // The staging words and both tables survive a compute reset.
+    // The staging words and the tables survive a compute reset.
     function void reset_compute(longint cycle);
       for (int a = 0; a < 32; a++)
         if (a < ADDRESS_STAGE_0 || a >= ADDRESS_STAGE_0 + 8) word[a] = '0;
       word[ADDRESS_ID]            = ID_VALUE;
       word[ADDRESS_GAIN]          = GAIN_RESET;
       word[ADDRESS_FRACTION_INIT] = FRACTION_RESET;
-      table_alternate             = '0;
       pair_error.forget();
       table_refused.forget();
       line_error.forget();
@@ -196,7 +204,6 @@ package ddc_register_pkg;
         if (data[STATUS_LINE_ERROR]) line_error.clear(request_cycle, acknowledge_cycle);
       end else if (address < 32 && writable_mask(address) != 0) begin
         word[address] = data & writable_mask(address);
-        if (address == ADDRESS_TABLE) table_alternate = word[address];
       end
     endfunction
 
@@ -210,24 +217,21 @@ package ddc_register_pkg;
       for (int i = 0; i < 8; i++) word[ADDRESS_STAGE_0 + i] = row[32 * i +: 32];
     endfunction
 
-    // outcome of a TABLE write: 1 carried out, 0 refused
-    function void table_write(logic [31:0] data, bit performed, longint request_cycle,
-                              longint acknowledge_cycle);
-      bit boundary, write_row;
-      int row;
-      row       = int'(data[5:0]);
-      boundary  = data[8];
-      write_row = data[9];
-      if (performed) begin
-        word[ADDRESS_TABLE] = data & writable_mask(ADDRESS_TABLE);
-        table_alternate = word[ADDRESS_TABLE];
-        if (write_row) begin
-          if (boundary) boundary_table[row] = staging();
-          else kernel_bank[row] = staging();
-        end else set_staging(boundary ? boundary_table[row] : kernel_bank[row]);
-      end else begin
-        table_alternate = data & writable_mask(ADDRESS_TABLE);
-        table_refused.set_somewhere(request_cycle, acknowledge_cycle);
+    // Outcome of a TABLE write: carried out, or refused somewhere between
+    // refuse_low and refuse_high. TABLE takes the value either way. Table 3
+    // is no table, so carrying it out changes nothing else.
+    function void table_write(logic [31:0] data, bit performed, longint refuse_low,
+                              longint refuse_high);
+      int table_index, row;
+      bit write_row;
+      row         = int'(data[5:0]);
+      table_index = int'(data[9:8]);
+      write_row   = data[10];
+      word[ADDRESS_TABLE] = data & writable_mask(ADDRESS_TABLE);
+      if (!performed) table_refused.set_somewhere(refuse_low, refuse_high);
+      else if (table_index != TABLE_NONE) begin
+        if (write_row) tables[table_index][row] = staging();
+        else set_staging(tables[table_index][row]);
       end
     endfunction
 

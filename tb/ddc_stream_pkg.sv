@@ -48,6 +48,17 @@ package ddc_stream_pkg;
     endfunction
   endclass
 
+  localparam int COVERAGE_LINES = 16;  // coverage lines the model keeps, more than a window
+
+  typedef struct packed {
+    int residual_t;
+    int residual_r;
+    int gradient_x;
+    int gradient_y;
+    int context_value;
+    bit defect;
+  } pixel_terms_t;
+
   // CYCLE MODEL OF THE SLICE
   // step() takes the pins as the clock edge that ends a cycle samples them and
   // schedules the result word that the slice must show LATENCY_CAPTURED
@@ -55,7 +66,6 @@ package ddc_stream_pkg;
   class ddc_stream_model;
     ddc_register_model registers;
     ddc_reset_timing   reset_timing;
-    int kernel_size = 7;
     bit reset_now = 1'b1;                    // the last edge was in reset
 
     // coverage stream
@@ -64,8 +74,8 @@ package ddc_stream_pkg;
     int           coverage_count = 0;        // pixels of the line so far
     bit           frame_spoiled = 1'b0;      // a line error since cov_sof
     bit           pairing_open = 1'b0;       // pairing left open since a line error
-    int           coverage[8][COVERAGE_WIDTH];
-    logic [255:0] frame_kernel;
+    int           coverage[COVERAGE_LINES][COVERAGE_WIDTH];
+    logic [255:0] frame_kernel[2];           // transmitted, reflected
     int           frame_focus = 0;
     longint       frame_start = -1;
     bit           frame_open = 1'b0;
@@ -73,6 +83,10 @@ package ddc_stream_pkg;
     pairing_t     pairing_due[longint];
     bit           pairing_uncertain[longint];
     bit           line_block[longint];       // cycles from which a line error blocks
+
+    // table accesses whose edge is known exactly, performed or refused at it
+    logic [31:0]  timed_access[longint];
+    bit           timed_performed[longint];
 
     // captured stream
     bit     captured_in_line = 1'b0;
@@ -93,6 +107,10 @@ package ddc_stream_pkg;
 
     // fractions after each captured line of the frame in progress
     logic [31:0] line_fractions[$];
+
+    // the terms of each result by position, kept on request
+    bit           keep_terms = 1'b0;
+    pixel_terms_t terms[int];
 
     // statistics
     longint window_start_cycle = -1;
@@ -125,6 +143,7 @@ package ddc_stream_pkg;
         if (frame_open && cycle > frame_close) frame_open = 1'b0;
         take_coverage(cycle, pins);
         take_captured(cycle, pins);
+        if (timed_access.exists(cycle)) take_timed_access(cycle);
       end
 
       open_history.push_back(frame_open);
@@ -144,6 +163,7 @@ package ddc_stream_pkg;
       pairing_due.delete();
       pairing_uncertain.delete();
       line_block.delete();
+      timed_access.delete();
       captured_in_line = 1'b0;
       captured_row     = -1;
       captured_column  = -1;
@@ -193,7 +213,8 @@ package ddc_stream_pkg;
         frame_close     = 64'h7FFF_FFFF_FFFF_FFFF;
         frame_start     = cycle;
         frame_focus     = registers.focus();
-        frame_kernel    = registers.kernel_bank[frame_focus];
+        frame_kernel[0] = registers.tables[TABLE_TRANSMITTED][frame_focus];
+        frame_kernel[1] = registers.tables[TABLE_REFLECTED][frame_focus];
       end else if (!coverage_active) begin
         if (pairing_open) pairing_uncertain[cycle + SKEW] = 1'b1;
         return;
@@ -207,7 +228,7 @@ package ddc_stream_pkg;
       end
 
       column = coverage_count - 1;
-      if (column < COVERAGE_WIDTH) coverage[coverage_line % 8][column] = int'(pins.cov_pixel);
+      if (column < COVERAGE_WIDTH) coverage[coverage_line % COVERAGE_LINES][column] = int'(pins.cov_pixel);
       if (coverage_line >= PAIRED_FROM && column >= PAIRED_FROM) begin
         pairing_t due;
         due.markers = {coverage_line == PAIRED_FROM && column == PAIRED_FROM, column == PAIRED_FROM,
@@ -287,13 +308,14 @@ package ddc_stream_pkg;
       row    = captured_row;
       column = captured_column;
 
-      for (int i = -3; i <= 3; i++)
-        for (int j = -3; j <= 3; j++)
-          window[i + 3][j + 3] = coverage[(row + 3 + i) % 8][column + 3 + j];
+      for (int i = -APRON; i <= APRON; i++)
+        for (int j = -APRON; j <= APRON; j++)
+          window[i + APRON][j + APRON] = coverage[(row + APRON + i) % COVERAGE_LINES][column + APRON + j];
 
-      if ($isunknown(frame_kernel))
-        report_error($sformatf("bench: kernel bank row %0d used at cycle %0d was never written",
-                               frame_focus, cycle));
+      for (int channel = 0; channel < 2; channel++)
+        if ($isunknown(frame_kernel[channel][KERNEL_BITS - 1:0]))
+          report_error($sformatf("bench: %s row %0d used at cycle %0d was never written",
+                                 table_name(channel), frame_focus, cycle));
       // The neighbours of row 0 and column 0 come from the captured apron.
       for (int channel = 0; channel < 2; channel++) begin
         int here, left, above, above_left;
@@ -303,7 +325,7 @@ package ddc_stream_pkg;
         above_left = captured[row % 2][channel][column];
         aligned[channel] = aligned_pixel(here, left, above, above_left, fraction[2 * channel],
                                          fraction[2 * channel + 1]);
-        reference[channel] = scale_and_clip(kernel_sum(window, frame_kernel, channel, kernel_size),
+        reference[channel] = scale_and_clip(kernel_sum(window, frame_kernel[channel]),
                                             registers.gain(channel), registers.offset(channel));
         residual[channel] = aligned[channel] - reference[channel];
       end
@@ -311,10 +333,10 @@ package ddc_stream_pkg;
       sobel(window, gradient_x, gradient_y);
       registers.magnitude_thresholds(threshold);
       context_value = context_index(gradient_x, gradient_y, threshold);
-      if ($isunknown(registers.boundary_table[context_value]))
+      if ($isunknown(registers.tables[TABLE_BOUNDARY][context_value]))
         report_error($sformatf("bench: boundary table row %0d used at cycle %0d was never written",
                                context_value, cycle));
-      defect = is_defect(registers.boundary_table[context_value], residual[0], residual[1]);
+      defect = is_defect(registers.tables[TABLE_BOUNDARY][context_value], residual[0], residual[1]);
 
       word = result_word(row == 0 && column == 0, column == 0, eof, defect, context_value, residual[0],
                          residual[1], reference[0], reference[1], aligned[0], aligned[1]);
@@ -325,6 +347,8 @@ package ddc_stream_pkg;
       results++;
       if (defect) defects++;
       context_seen[context_value] = 1'b1;
+      if (keep_terms)
+        terms[row * 1024 + column] = '{residual[0], residual[1], gradient_x, gradient_y, context_value, defect};
 
       track_sum[0] += longint'(residual[0] * gradient_x);
       track_sum[1] += longint'(residual[0] * gradient_y);
@@ -351,9 +375,22 @@ package ddc_stream_pkg;
 
     // Once a kernel row write is known to have been carried out, a frame that
     // opened during that access must have loaded the new row.
-    function void kernel_row_written(int row, longint request_cycle);
-      if (frame_start >= request_cycle && frame_focus == row)
-        frame_kernel = registers.kernel_bank[row];
+    function void kernel_row_written(int table_index, int row, longint request_cycle);
+      if (frame_start >= request_cycle && frame_focus == row && table_index < 2)
+        frame_kernel[table_index] = registers.tables[table_index][row];
+    endfunction
+
+    // TIMED TABLE ACCESS
+    // The access is refused when its edge lies in the busy interval, from the
+    // edge that samples cov_sof to the L_cov-th edge after the one that
+    // samples cov_eof. It is applied after the edge's pixels, so an access at
+    // the cov_sof edge meets an open frame.
+    function void take_timed_access(longint cycle);
+      logic [31:0] command;
+      command = timed_access[cycle];
+      timed_access.delete(cycle);
+      timed_performed[cycle] = !frame_open;
+      registers.table_write(command, !frame_open, cycle, cycle);
     endfunction
 
     // HISTORY QUERIES

@@ -1,7 +1,10 @@
 // Unit bench for the classifier, checked against the Sobel, context and half-plane formulas.
 module ddc_classifier_tb;
 
-  localparam int LATE = 5;  // edge 7 inputs follow the window by five edges
+  localparam int LATE = 6;      // edge 8 inputs follow the window by six edges
+  localparam int RADIUS = 4;    // window taps from -4 to 4
+  localparam int SIZE = 2 * RADIUS + 1;
+  localparam logic [1:0] SELECT_BOUNDARY = 2'd2;
 
   // DUT
 
@@ -9,27 +12,27 @@ module ddc_classifier_tb;
   logic               reset_n;
   logic               scan_en;
   logic               window_valid;
-  logic [489:0]       window;
+  logic [809:0]       window;
   logic [90:0]        magnitude_thresholds;
-  logic               result_valid_s7;
+  logic               result_valid_s8;
   logic [9:0]         reference_t;
   logic [9:0]         reference_r;
   logic [9:0]         aligned_t;
   logic [9:0]         aligned_r;
   logic               table_request;
-  logic               table_select;
+  logic [1:0]         table_select;
   logic               table_write;
   logic [5:0]         table_row;
   logic [255:0]       table_write_data;
   logic [255:0]       boundary_read_data;
-  logic [5:0]         context_s9;
-  logic               defect_s9;
+  logic [5:0]         context_s10;
+  logic               defect_s10;
+  logic signed [10:0] residual_t_s10;
+  logic signed [10:0] residual_r_s10;
   logic signed [10:0] residual_t_s9;
   logic signed [10:0] residual_r_s9;
-  logic signed [10:0] residual_t_s8;
-  logic signed [10:0] residual_r_s8;
-  logic signed [12:0] gradient_x_s8;
-  logic signed [12:0] gradient_y_s8;
+  logic signed [12:0] gradient_x_s9;
+  logic signed [12:0] gradient_y_s9;
 
   ddc_classifier dut (
     .clk                  (clk),
@@ -38,7 +41,7 @@ module ddc_classifier_tb;
     .window_valid         (window_valid),
     .window               (window),
     .magnitude_thresholds (magnitude_thresholds),
-    .result_valid_s7      (result_valid_s7),
+    .result_valid_s8      (result_valid_s8),
     .reference_t          (reference_t),
     .reference_r          (reference_r),
     .aligned_t            (aligned_t),
@@ -49,14 +52,14 @@ module ddc_classifier_tb;
     .table_row            (table_row),
     .table_write_data     (table_write_data),
     .boundary_read_data   (boundary_read_data),
-    .context_s9           (context_s9),
-    .defect_s9            (defect_s9),
+    .context_s10          (context_s10),
+    .defect_s10           (defect_s10),
+    .residual_t_s10       (residual_t_s10),
+    .residual_r_s10       (residual_r_s10),
     .residual_t_s9        (residual_t_s9),
     .residual_r_s9        (residual_r_s9),
-    .residual_t_s8        (residual_t_s8),
-    .residual_r_s8        (residual_r_s8),
-    .gradient_x_s8        (gradient_x_s8),
-    .gradient_y_s8        (gradient_y_s8)
+    .gradient_x_s9        (gradient_x_s9),
+    .gradient_y_s9        (gradient_y_s9)
   );
 
   initial begin
@@ -86,12 +89,12 @@ module ddc_classifier_tb;
     logic [9:0] reference_r;
   } late_input_t;
 
-  function automatic int tap(input logic [489:0] pixels, input int i, input int j);
-    return int'(pixels[((i + 3) * 7 + j + 3) * 10 +: 10]);
+  function automatic int tap(input logic [809:0] pixels, input int i, input int j);
+    return int'(pixels[((i + RADIUS) * SIZE + j + RADIUS) * 10 +: 10]);
   endfunction
 
   function automatic expectation_t expected_result(
-    input logic [489:0] pixels,
+    input logic [809:0] pixels,
     input logic [90:0]  thresholds,
     input late_input_t  late
   );
@@ -149,35 +152,35 @@ module ddc_classifier_tb;
   int mismatches;
   logic [63:0] contexts_seen;
 
-  // Edge 8 outputs belong to the window driven six falling edges before, and
-  // edge 9 outputs to the one driven seven before.
+  // Edge 9 outputs belong to the window driven seven falling edges before, and
+  // edge 10 outputs to the one driven eight before.
   task automatic check_outputs();
-    expectation_t edge8;
     expectation_t edge9;
+    expectation_t edge10;
     if (history.size() == LATE + 2) begin
-      edge8 = history[1];
-      edge9 = history.pop_front();
-      if (edge8.valid) begin
-        if (gradient_x_s8 !== edge8.gradient_x || gradient_y_s8 !== edge8.gradient_y
-            || residual_t_s8 !== edge8.residual_t || residual_r_s8 !== edge8.residual_r) begin
-          mismatches++;
-          $error("edge 8: gradient %0d %0d residual %0d %0d, expected %0d %0d and %0d %0d",
-                 gradient_x_s8, gradient_y_s8, residual_t_s8, residual_r_s8,
-                 edge8.gradient_x, edge8.gradient_y, edge8.residual_t, edge8.residual_r);
-        end
-      end
+      edge9 = history[1];
+      edge10 = history.pop_front();
       if (edge9.valid) begin
-        checked++;
-        if (edge9.defect) begin
-          defects++;
-        end
-        contexts_seen[edge9.context_value] = 1'b1;
-        if (context_s9 !== edge9.context_value || defect_s9 !== edge9.defect
+        if (gradient_x_s9 !== edge9.gradient_x || gradient_y_s9 !== edge9.gradient_y
             || residual_t_s9 !== edge9.residual_t || residual_r_s9 !== edge9.residual_r) begin
           mismatches++;
-          $error("edge 9: context %0d defect %b residual %0d %0d, expected %0d %b and %0d %0d",
-                 context_s9, defect_s9, residual_t_s9, residual_r_s9,
-                 edge9.context_value, edge9.defect, edge9.residual_t, edge9.residual_r);
+          $error("edge 9: gradient %0d %0d residual %0d %0d, expected %0d %0d and %0d %0d",
+                 gradient_x_s9, gradient_y_s9, residual_t_s9, residual_r_s9,
+                 edge9.gradient_x, edge9.gradient_y, edge9.residual_t, edge9.residual_r);
+        end
+      end
+      if (edge10.valid) begin
+        checked++;
+        if (edge10.defect) begin
+          defects++;
+        end
+        contexts_seen[edge10.context_value] = 1'b1;
+        if (context_s10 !== edge10.context_value || defect_s10 !== edge10.defect
+            || residual_t_s10 !== edge10.residual_t || residual_r_s10 !== edge10.residual_r) begin
+          mismatches++;
+          $error("edge 10: context %0d defect %b residual %0d %0d, expected %0d %b and %0d %0d",
+                 context_s10, defect_s10, residual_t_s10, residual_r_s10,
+                 edge10.context_value, edge10.defect, edge10.residual_t, edge10.residual_r);
         end
       end
     end
@@ -200,8 +203,8 @@ module ddc_classifier_tb;
     RESIDUALS_SMALL
   } residual_style_t;
 
-  function automatic logic [489:0] make_window(input pixel_style_t style);
-    logic [489:0] pixels;
+  function automatic logic [809:0] make_window(input pixel_style_t style);
+    logic [809:0] pixels;
     int           neighbour;
     int           second_neighbour;
     int           value;
@@ -210,8 +213,8 @@ module ddc_classifier_tb;
     second_neighbour = $urandom_range(7);
     value = 98 + 2 * $urandom_range(3) + 100 * $urandom_range(5);
     direction = $urandom_range(3);
-    for (int i = -3; i <= 3; i++) begin
-      for (int j = -3; j <= 3; j++) begin
+    for (int i = -RADIUS; i <= RADIUS; i++) begin
+      for (int j = -RADIUS; j <= RADIUS; j++) begin
         logic [9:0] pixel;
         case (style)
           PIXELS_RANDOM:  pixel = 10'($urandom_range(1023));
@@ -236,7 +239,7 @@ module ddc_classifier_tb;
             endcase
           end
         endcase
-        pixels[((i + 3) * 7 + j + 3) * 10 +: 10] = pixel;
+        pixels[((i + RADIUS) * SIZE + j + RADIUS) * 10 +: 10] = pixel;
       end
     end
     return pixels;
@@ -268,10 +271,10 @@ module ddc_classifier_tb;
     return late;
   endfunction
 
-  // One falling edge: check, then drive the window and the edge 7 inputs that
+  // One falling edge: check, then drive the window and the edge 8 inputs that
   // belong to the window driven LATE edges before.
   task automatic step(input logic valid, input pixel_style_t pixel_style, input residual_style_t residual_style);
-    logic [489:0] pixels;
+    logic [809:0] pixels;
     late_input_t  late;
     late_input_t  now_late;
     expectation_t expected;
@@ -291,7 +294,7 @@ module ddc_classifier_tb;
     if (late_line.size() > LATE) begin
       now_late = late_line.pop_front();
     end
-    result_valid_s7 = now_late.valid;
+    result_valid_s8 = now_late.valid;
     aligned_t = now_late.valid ? now_late.aligned_t : 'x;
     aligned_r = now_late.valid ? now_late.aligned_r : 'x;
     reference_t = now_late.valid ? now_late.reference_t : 'x;
@@ -307,16 +310,18 @@ module ddc_classifier_tb;
   // TABLE BUS
 
   // A request is driven for one cycle; read data follows the edge that samples it.
-  task automatic table_access(input logic boundary, input logic write, input int row, input logic [255:0] data);
+  task automatic table_access(input logic [1:0] select, input logic write, input int row, input logic [255:0] data);
+    logic boundary;
+    boundary = select == SELECT_BOUNDARY;
     step(1'b0, PIXELS_ZERO, RESIDUALS_RANDOM);
     table_request = 1'b1;
-    table_select = boundary;
+    table_select = select;
     table_write = write;
     table_row = 6'(row);
     table_write_data = data;
     step(1'b0, PIXELS_ZERO, RESIDUALS_RANDOM);
     table_request = 1'b0;
-    table_select = 1'bx;
+    table_select = 2'bx;
     table_write = 1'bx;
     table_row = 'x;
     table_write_data = 'x;
@@ -377,7 +382,7 @@ module ddc_classifier_tb;
         endcase
       end
       boundary_table[row] = data;
-      table_access(1'b1, 1'b1, row, data);
+      table_access(SELECT_BOUNDARY, 1'b1, row, data);
     end
   endtask
 
@@ -418,7 +423,7 @@ module ddc_classifier_tb;
     scan_en = 1'b0;
     window_valid = 1'b0;
     window = '0;
-    result_valid_s7 = 1'b0;
+    result_valid_s8 = 1'b0;
     table_request = 1'b0;
     table_select = 1'b0;
     table_write = 1'b0;
@@ -433,12 +438,13 @@ module ddc_classifier_tb;
     idle(3);
     reset_n = 1'b1;
 
-    // load the table, read rows back, and check that kernel bank requests pass it by
+    // load the table, read rows back, and check that requests for the two
+    // kernel tables and for no table pass it by
     fill_table();
     for (int row = 0; row < 64; row += 9) begin
-      table_access(1'b1, 1'b0, row, 'x);
-      table_access(1'b0, 1'b1, row, ~boundary_table[row]);
-      table_access(1'b1, 1'b0, row, 'x);
+      table_access(SELECT_BOUNDARY, 1'b0, row, 'x);
+      table_access(2'(row % 3 == 2 ? 3 : row % 3), 1'b1, row, ~boundary_table[row]);
+      table_access(SELECT_BOUNDARY, 1'b0, row, 'x);
     end
 
     foreach (phases[n]) begin

@@ -1,17 +1,20 @@
 // Unit bench for the reference renderer, checked against the kernel, gain and clip formulas.
 module ddc_reference_renderer_tb #(
-  parameter int KERNEL_SIZE = 7
+  parameter int KERNEL_SIZE = 9
 );
 
-  localparam int LATENCY = 5;
-  localparam int GROUPS = (KERNEL_SIZE == 5) ? 6 : 10;
+  localparam int LATENCY = 6;  // window valid at edge 2, REF registered at edge 8
+  localparam int RADIUS = KERNEL_SIZE / 2;
+  localparam int TAPS = KERNEL_SIZE * KERNEL_SIZE;
+  localparam int GROUPS = 15;
 
   // group of each tap by (max, min) of its distances from the centre
-  localparam int GROUP_OF [4][4] = '{
-    '{0, -1, -1, -1},
-    '{1,  2, -1, -1},
-    '{3,  4,  5, -1},
-    '{6,  7,  8,  9}
+  localparam int GROUP_OF [5][5] = '{
+    '{0,  -1, -1, -1, -1},
+    '{1,   2, -1, -1, -1},
+    '{3,   4,  5, -1, -1},
+    '{6,   7,  8,  9, -1},
+    '{10, 11, 12, 13, 14}
   };
 
   // DUT
@@ -20,8 +23,8 @@ module ddc_reference_renderer_tb #(
   logic         reset_n;
   logic         scan_en;
   logic         window_valid;
-  logic [489:0] window;
-  logic [239:0] coefficients;
+  logic [809:0] window;
+  logic [359:0] coefficients;
   logic [11:0]  gain_t;
   logic [11:0]  gain_r;
   logic [10:0]  offset_t;
@@ -67,22 +70,22 @@ module ddc_reference_renderer_tb #(
   endfunction
 
   function automatic logic [9:0] expected_reference(
-    input logic [489:0] pixels,
-    input logic [119:0] kernel,
+    input logic [809:0] pixels,
+    input logic [179:0] kernel,
     input logic [11:0]  gain,
     input logic [10:0]  offset
   );
-    longint group_sum [10];
+    longint group_sum [GROUPS];
     longint kernel_sum;
     longint scaled;
-    for (int g = 0; g < 10; g++) begin
+    for (int g = 0; g < GROUPS; g++) begin
       group_sum[g] = 0;
     end
-    for (int i = -3; i <= 3; i++) begin
-      for (int j = -3; j <= 3; j++) begin
+    for (int i = -RADIUS; i <= RADIUS; i++) begin
+      for (int j = -RADIUS; j <= RADIUS; j++) begin
         int g;
         g = tap_group(i, j);
-        group_sum[g] += longint'(pixels[((i + 3) * 7 + j + 3) * 10 +: 10]);
+        group_sum[g] += longint'(pixels[((i + RADIUS) * KERNEL_SIZE + j + RADIUS) * 10 +: 10]);
       end
     end
     kernel_sum = 0;
@@ -144,11 +147,11 @@ module ddc_reference_renderer_tb #(
     PIXELS_SINGLE
   } pixel_style_t;
 
-  function automatic logic [489:0] make_window(input pixel_style_t style);
-    logic [489:0] pixels;
+  function automatic logic [809:0] make_window(input pixel_style_t style);
+    logic [809:0] pixels;
     int hot;
-    hot = $urandom_range(48);
-    for (int tap = 0; tap < 49; tap++) begin
+    hot = $urandom_range(TAPS - 1);
+    for (int tap = 0; tap < TAPS; tap++) begin
       case (style)
         PIXELS_RANDOM:  pixels[tap * 10 +: 10] = 10'($urandom_range(1023));
         PIXELS_ZERO:    pixels[tap * 10 +: 10] = 10'd0;
@@ -160,15 +163,15 @@ module ddc_reference_renderer_tb #(
     return pixels;
   endfunction
 
-  task automatic step(input logic valid, input logic [489:0] pixels);
+  task automatic step(input logic valid, input logic [809:0] pixels);
     expectation_t expected;
     @(negedge clk);
     check_outputs();
     window_valid = valid;
     window = valid ? pixels : 'x;
     expected.valid = valid;
-    expected.reference_t = expected_reference(pixels, coefficients[119:0], gain_t, offset_t);
-    expected.reference_r = expected_reference(pixels, coefficients[239:120], gain_r, offset_r);
+    expected.reference_t = expected_reference(pixels, coefficients[179:0], gain_t, offset_t);
+    expected.reference_r = expected_reference(pixels, coefficients[359:180], gain_r, offset_r);
     history.push_back(expected);
   endtask
 
@@ -196,7 +199,8 @@ module ddc_reference_renderer_tb #(
     KERNEL_SMALL_NEGATIVE,
     KERNEL_MINIMUM,
     KERNEL_MAXIMUM,
-    KERNEL_EXTREME
+    KERNEL_EXTREME,
+    KERNEL_ONE_GROUP
   } kernel_style_t;
 
   typedef struct {
@@ -222,20 +226,43 @@ module ddc_reference_renderer_tb #(
     endcase
   endfunction
 
+  localparam int GROUP_TAPS [GROUPS] = '{1, 4, 4, 4, 8, 4, 4, 8, 8, 4, 4, 8, 8, 8, 4};
+
   // Small outer taps and a centre that brings the kernel to unit gain.
   task automatic set_unit_kernel();
-    localparam int TAPS [10] = '{1, 4, 4, 4, 8, 4, 4, 8, 8, 4};
     for (int channel = 0; channel < 2; channel++) begin
       int outer_weight;
       outer_weight = 0;
-      for (int g = 1; g < 10; g++) begin
+      for (int g = 1; g < GROUPS; g++) begin
         int value;
-        value = (g < GROUPS) ? $urandom_range(60) - 20 : 0;
-        coefficients[120 * channel + 12 * g +: 12] = 12'(value);
-        outer_weight += TAPS[g] * value;
+        value = $urandom_range(40) - 10;
+        coefficients[180 * channel + 12 * g +: 12] = 12'(value);
+        outer_weight += GROUP_TAPS[g] * value;
       end
-      coefficients[120 * channel +: 12] = 12'(2048 - outer_weight);
+      coefficients[180 * channel +: 12] = 12'(2048 - outer_weight);
     end
+  endtask
+
+  // One group alone in each channel, a different one in each, with a
+  // coefficient as large as the group's taps allow without clipping at unit
+  // gain, and the offset that keeps its sign in range. The groups step
+  // through all fifteen over successive calls.
+  int next_group = 0;
+
+  task automatic set_one_group_kernel();
+    coefficients = '0;
+    for (int channel = 0; channel < 2; channel++) begin
+      int g;
+      int largest;
+      g = (next_group + 7 * channel) % GROUPS;
+      largest = 2047 / GROUP_TAPS[g];
+      coefficients[180 * channel + 12 * g +: 12] = 12'(next_group % 2 == channel ? largest : -largest);
+    end
+    gain_t = 12'd1024;
+    gain_r = 12'd1024;
+    offset_t = (next_group % 2 == 0) ? 11'd0 : 11'd1023;
+    offset_r = (next_group % 2 == 1) ? 11'd0 : 11'd1023;
+    next_group = (next_group + 1) % GROUPS;
   endtask
 
   function automatic int pick(input int low, input int high, input bit extremes);
@@ -248,8 +275,11 @@ module ddc_reference_renderer_tb #(
   task automatic configure(input phase_t phase);
     if (phase.kernel == KERNEL_UNIT) begin
       set_unit_kernel();
+    end else if (phase.kernel == KERNEL_ONE_GROUP) begin
+      set_one_group_kernel();
+      return;
     end else begin
-      for (int g = 0; g < 20; g++) begin
+      for (int g = 0; g < 2 * GROUPS; g++) begin
         coefficients[12 * g +: 12] = pick_coefficient(phase.kernel);
       end
     end
@@ -270,6 +300,11 @@ module ddc_reference_renderer_tb #(
     // one tap at a time
     phases.push_back('{KERNEL_SMALL_POSITIVE, 4095, 4095, 64, 64, 1'b0, PIXELS_SINGLE, 200, 1});
     phases.push_back('{KERNEL_SMALL_NEGATIVE, 4095, 4095, 960, 960, 1'b0, PIXELS_SINGLE, 200, 1});
+    // each group alone, both signs, offsets of 0 and 1023 keep most references unclipped
+    phases.push_back('{KERNEL_ONE_GROUP, 1024, 1024, 0, 0, 1'b0, PIXELS_RANDOM, 40, 60});
+    // the largest kernel sums, +169,620,561 and -169,703,424, at a gain of 12
+    phases.push_back('{KERNEL_MAXIMUM, 12, 12, 0, 0, 1'b0, PIXELS_FULL, 10, 1});
+    phases.push_back('{KERNEL_MINIMUM, 12, 12, 1023, 1023, 1'b0, PIXELS_FULL, 10, 1});
     // coefficients at -2048 and 2047, gains at 0 and 4095, offsets at -1024 and 1023
     phases.push_back('{KERNEL_MINIMUM, 4095, 4095, -1024, -1024, 1'b0, PIXELS_FULL, 20, 1});
     phases.push_back('{KERNEL_MINIMUM, 4095, 4095, -1024, -1024, 1'b0, PIXELS_ZERO, 20, 1});

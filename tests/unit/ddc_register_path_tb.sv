@@ -1,4 +1,4 @@
-// Unit bench of the register path from the host port to the kernel bank and a boundary table.
+// Unit bench of the register path from the host port to the two kernel macros and a boundary table.
 `timescale 1ps / 1ps
 
 module ddc_register_path_tb;
@@ -21,6 +21,13 @@ module ddc_register_path_tb;
   localparam logic [15:0] TABLE            = 16'h0018;
 
   localparam int ACCESS_TIMEOUT = 100;  // reg_clk cycles
+  localparam logic [31:0] ID_VALUE = 32'h0DDC_0003;
+
+  // table field of TABLE
+  localparam logic [1:0] TRANSMITTED = 2'd0;
+  localparam logic [1:0] REFLECTED   = 2'd1;
+  localparam logic [1:0] BOUNDARY    = 2'd2;
+  localparam logic [1:0] NO_TABLE    = 2'd3;
 
   // CLOCKS AND RESETS
   logic clk     = 1'b0;
@@ -83,7 +90,8 @@ module ddc_register_path_tb;
   logic         pair_error_event = 1'b0;
   logic         line_error_event = 1'b0;
   logic         blocked = 1'b0;
-  logic         frame_open = 1'b0;
+  logic         tables_busy = 1'b0;
+  logic         tables_busy_at_edge = 1'b0;  // the edge that ends this cycle is in the busy interval
   logic         frame_start_s1 = 1'b0;
   logic [4:0]   fraction_x_t = 5'd3;
   logic [4:0]   fraction_y_t = 5'd17;
@@ -91,13 +99,14 @@ module ddc_register_path_tb;
   logic [4:0]   fraction_y_r = 5'd8;
 
   logic         table_request;
-  logic         table_select;
+  logic [1:0]   table_select;
   logic         table_write;
   logic [5:0]   table_row;
   logic [255:0] table_write_data;
-  logic [255:0] kernel_read_data;
+  logic [255:0] kernel_read_data_t;
+  logic [255:0] kernel_read_data_r;
   logic [255:0] boundary_read_data;
-  logic [239:0] coefficients;
+  logic [359:0] coefficients;
 
   ddc_register_port u_port (
     .reg_clk, .reg_reset_n, .reg_req, .reg_write, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata,
@@ -110,21 +119,22 @@ module ddc_register_path_tb;
     .focus, .gain_t, .gain_r, .offset_t, .offset_r,
     .fraction_init_x_t, .fraction_init_y_t, .fraction_init_x_r, .fraction_init_y_r,
     .track_step_t, .track_step_r, .track_threshold, .magnitude_thresholds,
-    .pair_error_event, .line_error_event, .blocked, .frame_open, .fraction_x_t, .fraction_y_t, .fraction_x_r, .fraction_y_r,
+    .pair_error_event, .line_error_event, .blocked, .tables_busy, .tables_busy_at_edge,
+    .fraction_x_t, .fraction_y_t, .fraction_x_r, .fraction_y_r,
     .table_request, .table_select, .table_write, .table_row, .table_write_data,
-    .kernel_read_data, .boundary_read_data
+    .kernel_read_data_t, .kernel_read_data_r, .boundary_read_data
   );
 
   ddc_kernel_bank u_kernel (
     .clk, .reset_n, .scan_en(1'b0), .frame_start_s1, .focus,
     .table_request, .table_select, .table_write, .table_row, .table_write_data,
-    .kernel_read_data, .coefficients
+    .kernel_read_data_t, .kernel_read_data_r, .coefficients
   );
 
   // Boundary side as the classifier drives it outside a frame.
   ddc_sram_64x256 u_boundary (
     .clk          (clk),
-    .chip_enable  (table_request && table_select),
+    .chip_enable  (table_request && table_select == BOUNDARY),
     .write_enable (table_write),
     .address      (table_row),
     .write_data   (table_write_data),
@@ -168,10 +178,23 @@ module ddc_register_path_tb;
       expect_bit("reg_ack in register port reset", reg_ack, 1'b0);
   end
 
-  always @(negedge clk) begin
-    if (u_kernel.table_access && u_kernel.load_read_s3)
-      expect_bit("kernel table access against coefficient load", 1'b1, 1'b0);
+  // No table access may reach a macro at an edge of the busy interval: no
+  // write to any of the three, and no read of the boundary table, which only
+  // table accesses read here.
+  int table_writes = 0;
+
+  always @(posedge clk) begin
+    if (tables_busy_at_edge && (u_kernel.u_sram_t.chip_enable && u_kernel.u_sram_t.write_enable
+                                || u_kernel.u_sram_r.chip_enable && u_kernel.u_sram_r.write_enable
+                                || u_boundary.chip_enable))
+      expect_bit("table macro access at an edge of the busy interval", 1'b1, 1'b0);
+    if (u_kernel.u_sram_t.chip_enable && u_kernel.u_sram_t.write_enable
+        || u_kernel.u_sram_r.chip_enable && u_kernel.u_sram_r.write_enable
+        || u_boundary.chip_enable && u_boundary.write_enable)
+      table_writes++;
   end
+
+  always @(posedge clk) tables_busy <= tables_busy_at_edge;
 
   initial begin
     repeat (5000) begin
@@ -237,8 +260,8 @@ module ddc_register_path_tb;
     return row;
   endfunction
 
-  function automatic logic [31:0] table_command(input logic direction, input logic select, input logic [5:0] row);
-    return {22'b0, direction, select, 2'b0, row};
+  function automatic logic [31:0] table_command(input logic direction, input logic [1:0] select, input logic [5:0] row);
+    return {21'b0, direction, select, 2'b0, row};
   endfunction
 
   task automatic write_staging(input logic [255:0] row);
@@ -253,23 +276,38 @@ module ddc_register_path_tb;
     expect_wide(what, staged, row);
   endtask
 
-  task automatic write_row(input logic select, input logic [5:0] row, input logic [255:0] value);
+  task automatic write_row(input logic [1:0] select, input logic [5:0] row, input logic [255:0] value);
     write_staging(value);
     host_write(TABLE, table_command(1'b1, select, row));
   endtask
 
-  task automatic expect_row(input string what, input logic select, input logic [5:0] row, input logic [255:0] value);
+  task automatic expect_row(input string what, input logic [1:0] select, input logic [5:0] row, input logic [255:0] value);
     host_write(TABLE, table_command(1'b0, select, row));
     expect_staging(what, value);
   endtask
 
+  task automatic expect_coefficients(input string what, input logic [255:0] row_t, input logic [255:0] row_r);
+    if (coefficients !== {row_r[179:0], row_t[179:0]}) begin
+      errors++;
+      $error("%s: got %h, expected %h", what, coefficients, {row_r[179:0], row_t[179:0]});
+    end
+  endtask
+
   // COMPUTE SIDE
+  // The busy interval starts at the edge that samples cov_sof, which
+  // frame_start_s1 follows, as stream control drives them.
   task automatic start_frame();
+    @(negedge clk);
+    tables_busy_at_edge = 1'b1;
     @(negedge clk);
     frame_start_s1 = 1'b1;
     @(negedge clk);
     frame_start_s1 = 1'b0;
-    frame_open = 1'b1;
+  endtask
+
+  task automatic end_frame();
+    @(negedge clk);
+    tables_busy_at_edge = 1'b0;
   endtask
 
   task automatic wait_clk(input int cycles);
@@ -319,7 +357,7 @@ module ddc_register_path_tb;
   logic [31:0]  data;
   logic [255:0] old_row;
   logic [255:0] new_row;
-  logic [239:0] loaded;
+  logic [359:0] loaded;
   int           performed;
   int           refused;
 
@@ -342,10 +380,10 @@ module ddc_register_path_tb;
     wait_reg_clk(1);
     expect_bit("request at the fourth reg_clk edge", access_request, 1'b1);
     host_finish(data);
-    expect_word("ID after reset", data, 32'h0DDC_0002);
+    expect_word("ID after reset", data, ID_VALUE);
 
     // Reset values
-    expect_read("ID",               ID,               32'h0DDC_0002);
+    expect_read("ID",               ID,               ID_VALUE);
     expect_read("FOCUS",            FOCUS,            32'h0000_0000);
     expect_read("GAIN",             GAIN,             32'h0400_0400);
     expect_read("OFFSET",           OFFSET,           32'h0000_0000);
@@ -425,7 +463,7 @@ module ddc_register_path_tb;
     host_write(16'h0019, 32'hFFFF_FFFF);
     host_write(16'h0101, 32'hFFFF_FFFF);
     host_write(16'h8018, 32'hFFFF_FFFF);
-    expect_read("ID after write",       ID,       32'h0DDC_0002);
+    expect_read("ID after write",       ID,       ID_VALUE);
     expect_read("FRACTION after write", FRACTION, 32'h081F_1103);
     expect_read("unlisted 0x000D", 16'h000D, '0);
     expect_read("unlisted 0x000F", 16'h000F, '0);
@@ -485,72 +523,112 @@ module ddc_register_path_tb;
     expect_read("STATUS with both errors cleared", STATUS, 32'h0000_0200);
     wait_clk(1);
     blocked = 1'b0;
-    frame_open = 1'b1;
-    expect_read("STATUS with a frame open", STATUS, 32'h0000_0100);
+    tables_busy_at_edge = 1'b1;
+    expect_read("STATUS in the busy interval", STATUS, 32'h0000_0100);
     wait_clk(1);
-    frame_open = 1'b0;
+    tables_busy_at_edge = 1'b0;
+    wait_clk(1);
     expect_read("STATUS idle", STATUS, 32'h0000_0000);
 
-    // Staging words and table rows
+    // Staging words and rows of the three tables
     write_staging(row_pattern(1));
     expect_staging("staging words", row_pattern(1));
-    host_write(TABLE, table_command(1'b1, 1'b0, 6'd21));
-    expect_read("TABLE after a kernel write", TABLE, 32'h0000_0215);
-    write_row(1'b1, 6'd21, row_pattern(2));
-    write_row(1'b0, 6'd63, row_pattern(3));
-    write_row(1'b1, 6'd0, row_pattern(4));
+    host_write(TABLE, table_command(1'b1, TRANSMITTED, 6'd21));
+    expect_read("TABLE after a transmitted kernel write", TABLE, 32'h0000_0415);
+    write_row(REFLECTED, 6'd21, row_pattern(11));
+    write_row(BOUNDARY, 6'd21, row_pattern(2));
+    write_row(TRANSMITTED, 6'd63, row_pattern(3));
+    write_row(REFLECTED, 6'd63, row_pattern(12));
+    write_row(BOUNDARY, 6'd0, row_pattern(4));
     write_staging(row_pattern(5));
-    expect_row("kernel row 21", 1'b0, 6'd21, row_pattern(1));
-    expect_read("TABLE after a kernel read", TABLE, 32'h0000_0015);
-    expect_row("boundary row 21", 1'b1, 6'd21, row_pattern(2));
-    expect_read("TABLE after a boundary read", TABLE, 32'h0000_0115);
-    expect_row("kernel row 63", 1'b0, 6'd63, row_pattern(3));
-    expect_row("boundary row 0", 1'b1, 6'd0, row_pattern(4));
+    expect_row("transmitted kernel row 21", TRANSMITTED, 6'd21, row_pattern(1));
+    expect_read("TABLE after a transmitted kernel read", TABLE, 32'h0000_0015);
+    expect_row("reflected kernel row 21", REFLECTED, 6'd21, row_pattern(11));
+    expect_read("TABLE after a reflected kernel read", TABLE, 32'h0000_0115);
+    expect_row("boundary row 21", BOUNDARY, 6'd21, row_pattern(2));
+    expect_read("TABLE after a boundary read", TABLE, 32'h0000_0215);
+    expect_row("transmitted kernel row 63", TRANSMITTED, 6'd63, row_pattern(3));
+    expect_row("reflected kernel row 63", REFLECTED, 6'd63, row_pattern(12));
+    expect_row("boundary row 0", BOUNDARY, 6'd0, row_pattern(4));
     expect_read("STATUS after table accesses", STATUS, '0);
 
-    // Refusal while a frame is open
+    // Table 3 is no table: neither direction reaches a macro or the staging
+    // words, and outside the busy interval TABLE_REFUSED stays clear.
+    write_staging(row_pattern(13));
+    performed = table_writes;
+    host_write(TABLE, table_command(1'b1, NO_TABLE, 6'd21));
+    expect_read("TABLE after a write with table 3", TABLE, 32'h0000_0715);
+    host_write(TABLE, table_command(1'b0, NO_TABLE, 6'd21));
+    if (table_writes != performed)
+      expect_bit("no macro write for table 3", 1'b0, 1'b1);
+    expect_staging("staging after table 3", row_pattern(13));
+    expect_read("STATUS after table 3", STATUS, '0);
+    expect_row("transmitted kernel row 21 after table 3", TRANSMITTED, 6'd21, row_pattern(1));
+    expect_row("reflected kernel row 21 after table 3", REFLECTED, 6'd21, row_pattern(11));
+    expect_row("boundary row 21 after table 3", BOUNDARY, 6'd21, row_pattern(2));
+
+    // Refusal in the busy interval, whatever the table field
     write_staging(row_pattern(6));
     wait_clk(1);
-    frame_open = 1'b1;
-    host_write(TABLE, table_command(1'b1, 1'b0, 6'd21));
+    tables_busy_at_edge = 1'b1;
+    performed = table_writes;
+    host_write(TABLE, table_command(1'b1, TRANSMITTED, 6'd21));
     expect_read("STATUS after a refused write", STATUS, 32'h0000_0102);
-    host_write(TABLE, table_command(1'b0, 1'b1, 6'd21));
+    host_write(STATUS, 32'h0000_0002);
+    host_write(TABLE, table_command(1'b1, REFLECTED, 6'd21));
+    expect_read("STATUS after a refused reflected kernel write", STATUS, 32'h0000_0102);
+    host_write(STATUS, 32'h0000_0002);
+    host_write(TABLE, table_command(1'b1, BOUNDARY, 6'd21));
+    expect_read("STATUS after a refused boundary write", STATUS, 32'h0000_0102);
+    host_write(STATUS, 32'h0000_0002);
+    host_write(TABLE, table_command(1'b1, NO_TABLE, 6'd21));
+    expect_read("STATUS after a refused write with table 3", STATUS, 32'h0000_0102);
+    expect_read("TABLE after a refused write", TABLE, 32'h0000_0715);
+    host_write(TABLE, table_command(1'b0, BOUNDARY, 6'd21));
     expect_staging("staging after a refused read", row_pattern(6));
+    if (table_writes != performed)
+      expect_bit("no macro write in the busy interval", 1'b0, 1'b1);
     wait_clk(1);
-    frame_open = 1'b0;
-    expect_row("kernel row 21 after a refused write", 1'b0, 6'd21, row_pattern(1));
+    tables_busy_at_edge = 1'b0;
+    expect_row("transmitted kernel row 21 after a refused write", TRANSMITTED, 6'd21, row_pattern(1));
+    expect_row("reflected kernel row 21 after a refused write", REFLECTED, 6'd21, row_pattern(11));
+    expect_row("boundary row 21 after a refused write", BOUNDARY, 6'd21, row_pattern(2));
     expect_read("STATUS kept after the frame", STATUS, 32'h0000_0002);
     host_write(STATUS, 32'h0000_0002);
     expect_read("STATUS after clearing the refusal", STATUS, '0);
 
-    // Coefficient load at frame start
-    write_row(1'b0, 6'd40, row_pattern(7));
-    write_row(1'b0, 6'd41, row_pattern(8));
+    // Coefficient load at frame start, both channels from their own macro
+    write_row(TRANSMITTED, 6'd40, row_pattern(7));
+    write_row(REFLECTED, 6'd40, row_pattern(14));
+    write_row(TRANSMITTED, 6'd41, row_pattern(8));
+    write_row(REFLECTED, 6'd41, row_pattern(15));
     host_write(FOCUS, 32'd40);
     start_frame();
     wait_clk(6);
-    frame_open = 1'b0;
-    expect_wide("coefficients of row 40", {16'b0, coefficients}, {16'b0, row_pattern(7)[239:0]});
+    end_frame();
+    expect_coefficients("coefficients of row 40", row_pattern(7), row_pattern(14));
     host_write(FOCUS, 32'd41);
     start_frame();
     wait_clk(6);
-    frame_open = 1'b0;
-    expect_wide("coefficients of row 41", {16'b0, coefficients}, {16'b0, row_pattern(8)[239:0]});
+    end_frame();
+    expect_coefficients("coefficients of row 41", row_pattern(8), row_pattern(15));
 
-    // Table write against the coefficient load, swept across the decision.
-    // The frame start is timed from the first flop of the request
-    // synchronizer, so delay 1 puts the decision in the last cycle before
-    // frame_open rises, which is the case closest to the load.
+    // Table write against the coefficient load, swept across the decision
+    // one clk cycle at a time, alternately to each kernel macro. The frame
+    // start is timed from the first flop of the request synchronizer.
     performed = 0;
     refused = 0;
-    for (int delay = 0; delay < 4; delay++) begin
+    for (int delay = 0; delay < 8; delay++) begin
+      logic [1:0] select;
+      select = (delay % 2) ? REFLECTED : TRANSMITTED;
       old_row = row_pattern(20 + 2 * delay);
       new_row = row_pattern(21 + 2 * delay);
-      write_row(1'b0, 6'd50, old_row);
+      write_row(TRANSMITTED, 6'd50, old_row);
+      write_row(REFLECTED, 6'd50, ~old_row);
       host_write(FOCUS, 32'd50);
-      write_staging(new_row);
+      write_staging(select == REFLECTED ? ~new_row : new_row);
       fork
-        host_write(TABLE, table_command(1'b1, 1'b0, 6'd50));
+        host_write(TABLE, table_command(1'b1, select, 6'd50));
         begin
           @(posedge u_file.u_request_synchronizer.first_stage);
           wait_clk(delay);
@@ -558,17 +636,18 @@ module ddc_register_path_tb;
         end
       join
       wait_clk(8);
-      frame_open = 1'b0;
+      end_frame();
       host_read(STATUS, data);
       if (data[1]) begin
         refused++;
-        expect_wide("coefficients after a refused write", {16'b0, coefficients}, {16'b0, old_row[239:0]});
-        expect_row("row after a refused write", 1'b0, 6'd50, old_row);
+        expect_coefficients("coefficients after a refused write", old_row, ~old_row);
+        expect_row("row after a refused write", select, 6'd50, select == REFLECTED ? ~old_row : old_row);
         host_write(STATUS, 32'h0000_0002);
       end else begin
         performed++;
-        expect_wide("coefficients after a performed write", {16'b0, coefficients}, {16'b0, new_row[239:0]});
-        expect_row("row after a performed write", 1'b0, 6'd50, new_row);
+        expect_coefficients("coefficients after a performed write", select == REFLECTED ? old_row : new_row,
+                            ~(select == REFLECTED ? new_row : old_row));
+        expect_row("row after a performed write", select, 6'd50, select == REFLECTED ? ~new_row : new_row);
       end
     end
     if (performed == 0 || refused == 0)
@@ -592,13 +671,15 @@ module ddc_register_path_tb;
     expect_read("GAIN written across a compute reset", GAIN, 32'h0123_0456);
     expect_read("FOCUS after a compute reset", FOCUS, '0);
     expect_staging("staging kept through a compute reset", row_pattern(9));
-    expect_wide("coefficients kept through a compute reset", {16'b0, coefficients}, {16'b0, loaded});
-    expect_row("kernel row 41 kept through a compute reset", 1'b0, 6'd41, row_pattern(8));
+    if (coefficients !== loaded)
+      expect_bit("coefficients kept through a compute reset", 1'b0, 1'b1);
+    expect_row("transmitted kernel row 41 kept through a compute reset", TRANSMITTED, 6'd41, row_pattern(8));
+    expect_row("reflected kernel row 41 kept through a compute reset", REFLECTED, 6'd41, row_pattern(15));
 
     // Compute reset in the middle of a table write, which is then done again
     write_staging(row_pattern(10));
     fork
-      host_write(TABLE, table_command(1'b1, 1'b1, 6'd33));
+      host_write(TABLE, table_command(1'b1, BOUNDARY, 6'd33));
       begin
         @(posedge table_request);
         @(negedge clk);
@@ -607,7 +688,7 @@ module ddc_register_path_tb;
         rst_n = 1'b1;
       end
     join
-    expect_row("boundary row 33 written across a compute reset", 1'b1, 6'd33, row_pattern(10));
+    expect_row("boundary row 33 written across a compute reset", BOUNDARY, 6'd33, row_pattern(10));
 
     // Access in the first cycles after rst_n ends
     for (int delay = 0; delay < 4; delay++) begin
