@@ -222,6 +222,21 @@ M9          vertical    1.6         21.6        mesh, block supply pins
 ``check_power_grid`` passes on VDD and VSS after the floorplan and again after
 placement.
 
+The chip feeds the block from a flip-chip bump array, 43.2 um between the bumps
+of one rail along its M9 straps and 48 um between rows. Two rows cross the
+block, centred on its height (y = 34.32 and 82.32 um), with six VDD and five
+VSS bumps in each. Each bump's 16 um pad lands on the M9 strap under it, so
+the sign-off configuration feeds each strap at five points over those 16 um.
+One point a bump would leave the thin M9 under it to carry the whole bump
+current: on the R13 layout that read 4.1% on VDD, against 1.8% with the pad
+(run R14).
+
+The drop is largest at the north end of the two coverage macros, where they
+stand side by side: their supply enters through their own M5 grids, and the
+logic between and beside them is farthest from the bump rows. Both line
+buffer macros, the captured line buffer, the boundary table and both kernel
+macros are each counted at 2 mW, the specification's figure per macro type.
+
 Scan chains
 -----------
 

@@ -159,14 +159,15 @@ A table row is read or written by a write to TABLE, with the row, the table and
 the direction. A write moves the eight staging words into the row, and a read
 fills the staging words from the row, after which the host reads STAGE_0 to
 STAGE_7. The access is acknowledged once the row has been written or the
-staging words filled. Table 3 selects no table, and a TABLE write with table 3
-outside the busy interval changes nothing and leaves TABLE_REFUSED clear.
+staging words filled. Table 3 selects no table. A TABLE write with table 3
+outside the busy interval leaves the tables, the staging words and
+TABLE_REFUSED as they were, and the TABLE register takes the written value.
 
 The two kernel macros and the boundary table share one busy interval. It runs
-from the edge that samples ``cov_sof``, at which both kernel macros are read at
-row FOCUS, to the L_cov-th edge (the 11th) after the edge that samples
-``cov_eof``, both edges included. In between, the boundary table is read for
-every valid pixel. TABLES_BUSY is set through the interval.
+from the edge that samples ``cov_sof`` to the L_cov-th edge (the 11th) after
+the edge that samples ``cov_eof``, both edges included. Both kernel macros are
+read at the row that FOCUS holds three edges into the interval, and the
+boundary table is read for every valid pixel. TABLES_BUSY is set through the interval.
 
 The access edge of a TABLE write is the ``clk`` edge at which its SRAM write
 or read would take place. A TABLE write whose access edge lies in the busy
@@ -187,7 +188,8 @@ reach the tables only while the coverage stream pauses between frames.
 
 Configuration registers may be written at any time. Each pixel uses either the
 old or the new value of each register; which pixel first uses the new value is
-not specified. FOCUS is read when ``cov_sof`` is sampled, and FRACTION_INIT
+not specified. FOCUS is read at the third edge after the edge that samples
+``cov_sof``, and FRACTION_INIT
 when ``cap_sof`` is sampled.
 
 Collisions

@@ -385,7 +385,8 @@ boundary table            ``fakeram7_64x256``  one context, eight half-planes (2
   (transmitted) and ``u_kernel_bank.u_sram_r`` (reflected), with one row per
   focus setting. A row holds K_X,g in bits 12g+11 to 12g for g from 0 to 14.
   Bits 255 to 180 are stored and read back but not used. Both macros are read
-  once per frame, at the row that FOCUS selects when ``cov_sof`` is sampled,
+  once per frame, three edges after the edge that samples ``cov_sof``, at the
+  row that FOCUS selects,
   into 360 coefficient registers. On the coefficient bus the transmitted
   kernel is bits 179 to 0 and the reflected kernel bits 359 to 180, with K_X,g
   at bit 12g of its half. The kernel macros' clock is gated while they are
@@ -414,12 +415,15 @@ Edge  Coverage path                                   Captured path (edge - D)
 ====  ==============================================  =====================================
 1     input register
 2     window column (line buffer read ahead)
-3     reference renderer
-4     reference renderer
-5     reference renderer                              input register
-6     reference renderer                              neighbourhood registers
-7     reference renderer                              horizontal interpolation
-8     reference renderer, REF registered              vertical interpolation and rounding (A)
+3     pre-add to group sums; Sobel
+4     kernel Booth rows and three 3:2 levels;
+      context
+5     seven more 3:2 levels                           input register
+6     last 3:2 level and carry-propagate add (S);     neighbourhood registers
+      boundary table read
+7     gain Booth rows, bias and offset in             horizontal interpolation
+      carry-save; table row registered
+8     carry-propagate add, round and clip (REF)       vertical interpolation and rounding (A)
 9     residual, half-plane partial products
 10    half-plane sums and sign; tracker sums
 11    result register
@@ -428,10 +432,12 @@ Edge  Coverage path                                   Captured path (edge - D)
 So L_cov = 11, L_cap = 7 and D = 4. The renderer forms the group sums, the
 kernel sum, the gain product and the rounded, clipped REF in edges 3 to 8, one
 stage more than in the 7x7 design. Its kernel sum has one more 3:2 level for
-the 81 taps and is spread over the extra stage, and every arithmetic stage is
-rebalanced around it. The classifier's Sobel gradient, context and boundary
-table read run alongside the renderer, early, and their results are delayed
-until the residual of the same pixel is formed at edge 9.
+the 81 taps, and its carry-save tree is cut twice, after three and after ten
+levels, so that the kernel sum takes edges 4 to 6. The classifier's Sobel
+gradient, context and boundary table read run alongside the renderer, and
+their results are delayed until the residual of the same pixel is formed at
+edge 9. The table is read at edge 6 rather than 5, which saves a 256-bit
+register of the row.
 
 Every arithmetic stage of the coverage path (edges 3 to 10) must use at least
 70% of the 909 ps period after routing, and must close timing. Stages are
@@ -561,15 +567,31 @@ Size
 ----
 
 We planned about 50,000 placed cells. The 7x7 design placed 29,167 (run R11,
-25,595 synthesized), because the renderer's products share one pre-add tree and
-are built as Booth rows into one carry-save tree per channel, and the aligner
-needs no multipliers (run record R1). At the 7x7 ratio of placed to
-synthesized cells (1.14), the estimate in Floorplan gives about 40,000 to
-47,000 placed cells for the 9x9 design.
+25,595 synthesized), so the kernel extent, the design's sizing parameter, was
+raised to 9, the largest that the statement of work accepts. The 9x9 design
+synthesizes to 31,640 cells (run R12) and places 36,642 (run R13), still well
+short of the plan. The planned size is therefore corrected to about 37,000
+placed cells. Per unit (synthesized with the hierarchy kept, run R12):
 
-If the 9x9 design is still short of the plan when it is measured, the planned
-size is corrected to the measured count, with its derivation. Nothing is
-padded or cut to reach a count.
+=======================  ======  ==========================================================
+Unit                     Cells   Why not more
+=======================  ======  ==========================================================
+reference renderer       13,992  The fifteen products of a channel share one pre-add of the
+                                 symmetric taps and one carry-save tree of Booth rows, so
+                                 thirty 13 x 12 products cost about 9,000 cells rather than
+                                 the 20,000 of separate multipliers.
+classifier               6,738   Sixteen 8 x 11 products and the Sobel context.
+alignment tracker        3,660   Four 32-bit sums in carry-save form.
+coverage window          3,111   Mostly the 810 window flops and 640 edge-column flops.
+register file            2,043   Configuration, status and the 256-bit staging register.
+aligner                  1,532   Two bilinear interpolations with 5-bit weights.
+kernel bank              745     360 coefficient flops.
+the rest                 1,110   Stream control, result packer, register port.
+=======================  ======  ==========================================================
+
+Placement, the clock tree, hold repair and the scan swap add about 16% (R13).
+Nothing is padded or cut to reach a count, so the difference to the 50,000 of
+the statement of work stays open, with the measured figure.
 
 RTL freeze
 ----------

@@ -46,12 +46,37 @@ from = ["u_register_port.access_*", "u_register_file.access_read_data*"]
 reason = "address, write data and read data are held while their qualifier is asserted"
 
 # POWER
-# Bumps of the chip's flip-chip array, 43.2 um apart along each rail's M9
-# straps and 48 um between rows, feed the block at these points. The two rows
-# are centred on the die's height.
+# Bumps of the chip's flip-chip array stand 43.2 um apart along each rail's M9
+# straps and 48 um apart between rows, and the two rows are centred on the
+# die's height. Each bump's 16 um pad lands on the strap under it, so it feeds
+# the strap at five points over those 16 um.
 [power]
-sources.VDD = [["M9", 9.68, 34.32], ["M9", 52.88, 34.32], ["M9", 96.08, 34.32], ["M9", 139.28, 34.32], ["M9", 182.48, 34.32], ["M9", 225.68, 34.32], ["M9", 9.68, 82.32], ["M9", 52.88, 82.32], ["M9", 96.08, 82.32], ["M9", 139.28, 82.32], ["M9", 182.48, 82.32], ["M9", 225.68, 82.32]]
-sources.VSS = [["M9", 28.68, 34.32], ["M9", 71.88, 34.32], ["M9", 115.08, 34.32], ["M9", 158.28, 34.32], ["M9", 201.48, 34.32], ["M9", 28.68, 82.32], ["M9", 71.88, 82.32], ["M9", 115.08, 82.32], ["M9", 158.28, 82.32], ["M9", 201.48, 82.32]]
+sources.VDD = [
+  ["M9", 9.68, 26.32], ["M9", 9.68, 30.32], ["M9", 9.68, 34.32], ["M9", 9.68, 38.32], ["M9", 9.68, 42.32],
+  ["M9", 52.88, 26.32], ["M9", 52.88, 30.32], ["M9", 52.88, 34.32], ["M9", 52.88, 38.32], ["M9", 52.88, 42.32],
+  ["M9", 96.08, 26.32], ["M9", 96.08, 30.32], ["M9", 96.08, 34.32], ["M9", 96.08, 38.32], ["M9", 96.08, 42.32],
+  ["M9", 139.28, 26.32], ["M9", 139.28, 30.32], ["M9", 139.28, 34.32], ["M9", 139.28, 38.32], ["M9", 139.28, 42.32],
+  ["M9", 182.48, 26.32], ["M9", 182.48, 30.32], ["M9", 182.48, 34.32], ["M9", 182.48, 38.32], ["M9", 182.48, 42.32],
+  ["M9", 225.68, 26.32], ["M9", 225.68, 30.32], ["M9", 225.68, 34.32], ["M9", 225.68, 38.32], ["M9", 225.68, 42.32],
+  ["M9", 9.68, 74.32], ["M9", 9.68, 78.32], ["M9", 9.68, 82.32], ["M9", 9.68, 86.32], ["M9", 9.68, 90.32],
+  ["M9", 52.88, 74.32], ["M9", 52.88, 78.32], ["M9", 52.88, 82.32], ["M9", 52.88, 86.32], ["M9", 52.88, 90.32],
+  ["M9", 96.08, 74.32], ["M9", 96.08, 78.32], ["M9", 96.08, 82.32], ["M9", 96.08, 86.32], ["M9", 96.08, 90.32],
+  ["M9", 139.28, 74.32], ["M9", 139.28, 78.32], ["M9", 139.28, 82.32], ["M9", 139.28, 86.32], ["M9", 139.28, 90.32],
+  ["M9", 182.48, 74.32], ["M9", 182.48, 78.32], ["M9", 182.48, 82.32], ["M9", 182.48, 86.32], ["M9", 182.48, 90.32],
+  ["M9", 225.68, 74.32], ["M9", 225.68, 78.32], ["M9", 225.68, 82.32], ["M9", 225.68, 86.32], ["M9", 225.68, 90.32],
+]
+sources.VSS = [
+  ["M9", 28.68, 26.32], ["M9", 28.68, 30.32], ["M9", 28.68, 34.32], ["M9", 28.68, 38.32], ["M9", 28.68, 42.32],
+  ["M9", 71.88, 26.32], ["M9", 71.88, 30.32], ["M9", 71.88, 34.32], ["M9", 71.88, 38.32], ["M9", 71.88, 42.32],
+  ["M9", 115.08, 26.32], ["M9", 115.08, 30.32], ["M9", 115.08, 34.32], ["M9", 115.08, 38.32], ["M9", 115.08, 42.32],
+  ["M9", 158.28, 26.32], ["M9", 158.28, 30.32], ["M9", 158.28, 34.32], ["M9", 158.28, 38.32], ["M9", 158.28, 42.32],
+  ["M9", 201.48, 26.32], ["M9", 201.48, 30.32], ["M9", 201.48, 34.32], ["M9", 201.48, 38.32], ["M9", 201.48, 42.32],
+  ["M9", 28.68, 74.32], ["M9", 28.68, 78.32], ["M9", 28.68, 82.32], ["M9", 28.68, 86.32], ["M9", 28.68, 90.32],
+  ["M9", 71.88, 74.32], ["M9", 71.88, 78.32], ["M9", 71.88, 82.32], ["M9", 71.88, 86.32], ["M9", 71.88, 90.32],
+  ["M9", 115.08, 74.32], ["M9", 115.08, 78.32], ["M9", 115.08, 82.32], ["M9", 115.08, 86.32], ["M9", 115.08, 90.32],
+  ["M9", 158.28, 74.32], ["M9", 158.28, 78.32], ["M9", 158.28, 82.32], ["M9", 158.28, 86.32], ["M9", 158.28, 90.32],
+  ["M9", 201.48, 74.32], ["M9", 201.48, 78.32], ["M9", 201.48, 82.32], ["M9", 201.48, 86.32], ["M9", 201.48, 90.32],
+]
 
 # SCAN
 [[inserted]]
