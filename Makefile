@@ -142,9 +142,10 @@ picture: $(LAYOUT_DIR)/final.png
 $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.odb
 	openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(LAYOUT_DIR)/picture.log
 
-# The README's picture is the final layout, reduced.
-doc/layout.png: $(LAYOUT_DIR)/final.png
-	convert $< -resize 700x -colors 128 $@
+# The README's picture shows the final layout's cells by unit and density,
+# with the macros and the pins.
+doc/layout.png: $(LAYOUT_DIR)/final.def
+	python3 scripts/layout_picture.py $< $@ --title "Routed layout"
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(LAYOUT_DIR)

@@ -221,7 +221,9 @@ last column gives that outcome.
      - Bench run ``spoiled_end``: a pairing error, and separately a line error,
        in the last line of a frame, each followed by a frame at the minimum
        gap. No word of the spoiled frame may leave valid, and every word of the
-       next must. On the 7x7 design: (to be entered).
+       next must. On the 7x7 design the last word leaves one cycle before the
+       next ``cov_sof``, so the case cannot arise there; a directed run found
+       no spoiled word valid (run R15).
    * - K2
      - With a frame span of its own for each of the three table macros, a
        kernel row written during the seven coverage lines before ``cap_sof``
@@ -237,7 +239,9 @@ last column gives that outcome.
        used by a frame, and table commits in the cycle of ``cov_sof``, during
        the first seven coverage lines and in the cycle after ``cap_eof``, each
        refused with TABLE_REFUSED and the frame rendered with the kernel it
-       loaded. On the 7x7 design, with its one kernel macro: (to be entered).
+       loaded. On the 7x7 design, with its one kernel macro, a kernel write that
+       reached the macro at the edge that samples ``cov_sof``, or one edge
+       later, was performed without TABLE_REFUSED (run R15).
    * - K3
      - A sensor interface that restarts after the old pause of five line
        periods sends ``cap_sof`` two lines before the coverage pixel it pairs

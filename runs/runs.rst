@@ -22,6 +22,10 @@ R8     final (routed)        +26.2      0          +7.7      0          0       
 R9     make signoff          +33.4      0          +7.7      0          0         25,595  4,640       ``r09_signoff``
 R10    sign-off, --record    +33.4      0          +7.7      0          0         25,595  4,640       ``r09_signoff``
 R11    make signoff (PASS)   +33.4      0          +7.7      0          0         25,595  4,640       ``r09_signoff``
+R12    synthesis, 9x9        +1 (est.)  0          n/a       n/a        n/a       31,640  4,797       ``r12_synthesis_9x9``
+R13    final (routed)        +27.2      0          +7.2      0          0         36,642  6,030       ``r13_layout_9x9``
+R14    sign-off, in parts    +36.6      0          +7.2      0          0         31,634  5,920       ``r14_signoff_checks_9x9``
+R15    review cases (RTL)    n/a        n/a        n/a       n/a        n/a       n/a     n/a         ``r15_review_cases_7x7``
 =====  ====================  =========  =========  ========  =========  ========  ======  ==========  ====================
 
 R4 and R5 are sign-off runs; their slack, area and cell figures are the
@@ -34,3 +38,10 @@ R7 ran the second review's cases on the RTL of R5 before any fix; it has no
 layout. R8 to R11 are the RTL of commit 72e5d31. R8's slack is the layout
 tool's own extraction, R9 to R11 are the sign-off command's, and R9 failed
 only its ``record`` check against the figures of R5.
+
+R12 to R14 are the 9x9 design, on the RTL of commit 501e91e. R13's figures
+are the layout tool's own extraction and its cell count is the placed cells
+of the final database; R14's are the sign-off command's, whose cell count is
+the synthesized netlist's. R14 failed only ``ir`` until the bumps were fed
+over their pads. R15 ran findings K1 and K2 of the 9x9 review on the 7x7 RTL
+of commit 72e5d31; it has no layout.
