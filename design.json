@@ -67,7 +67,7 @@
     "timescale": "1ps/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=registers",
+      "+test=registers,random_kernels",
       "+test=edges,groups",
       "+test=tracker,contexts",
       "+test=protocol,gaps",

@@ -468,6 +468,8 @@ package ddc_bench_pkg;
         end
     endtask
 
+    bit boundary_written[64];
+
     task write_table_row(int table_index, int row, logic [255:0] content);
       bit performed;
       load_staging(content);
@@ -475,6 +477,7 @@ package ddc_bench_pkg;
       if (!performed)
         report_error($sformatf("bench: %s row %0d write refused outside the busy interval", table_name(table_index),
                                row));
+      if (performed && table_index == TABLE_BOUNDARY) boundary_written[row] = 1'b1;
     endtask
 
     // reads a row into the staging words and checks them
@@ -1949,6 +1952,121 @@ package ddc_bench_pkg;
       end
     endfunction
 
+    // RUN: RANDOM_KERNELS
+    // Random coefficients in all fifteen groups of both kernels, over random
+    // coverage with full and empty patches. Each frame's gains and offsets
+    // are drawn from the span of its own kernel sums, so most references
+    // stay off the clip and a wrong bit of S moves them.
+    task run_random_kernels();
+      int       frames = 6;
+      int       rows = 2;
+      int       threshold[7];
+      int       coefficient_t[GROUPS], coefficient_r[GROUPS];
+      int       gain[2], offset[2], unclipped[2];
+      longint   low[2], high[2];
+      ddc_frame frame;
+
+      void'($value$plusargs("kernel_frames=%d", frames));
+      for (int row = 0; row < 64; row++)
+        if (!boundary_written[row]) load_boundary_rows(row, row);
+      foreach (threshold[t]) threshold[t] = $urandom_range(6000);
+      set_thresholds(threshold);
+      set_tracker(fractions($urandom_range(31), $urandom_range(31), $urandom_range(31), $urandom_range(31)),
+                  0, 0, 0);
+
+      for (int f = 0; f < frames; f++) begin
+        foreach (coefficient_t[g]) begin
+          coefficient_t[g] = random_coefficient();
+          coefficient_r[g] = random_coefficient();
+        end
+        write_kernel(48 + f % 16, pair(coefficient_t, coefficient_r));
+        set_register(ADDRESS_FOCUS, 48 + f % 16);
+
+        frame = new(rows);
+        frame.coverage_random();
+        coverage_patches(frame, 6);
+        frame.captured_random();
+        frame.build();
+
+        kernel_sum_range(frame, kernel_word(coefficient_t), low[0], high[0]);
+        kernel_sum_range(frame, kernel_word(coefficient_r), low[1], high[1]);
+        for (int channel = 0; channel < 2; channel++)
+          fit_reference(low[channel], high[channel], gain[channel], offset[channel]);
+        set_gain_offset(gain[0], gain[1], offset[0], offset[1]);
+        if (verbose)
+          $display("run %s: frame %0d, S_T %0d to %0d, S_R %0d to %0d, gains %0d %0d, offsets %0d %0d",
+                   test_name, f, low[0], high[0], low[1], high[1], gain[0], gain[1], offset[0], offset[1]);
+
+        record_frame(frame);
+        count_unclipped(unclipped);
+        if (unclipped[0] < rows * CAPTURED_WIDTH / 2 || unclipped[1] < rows * CAPTURED_WIDTH / 2)
+          report_error($sformatf("bench: random kernel frame %0d left %0d and %0d references unclipped", f,
+                                 unclipped[0], unclipped[1]));
+      end
+      check_register(ADDRESS_STATUS);
+      $display("run %s: %0d frames, %0d defects, %0d contexts seen", test_name, frames, model.defects,
+               count_contexts());
+    endtask
+
+    // one coefficient in five within eight of either end
+    function int random_coefficient();
+      case ($urandom_range(9))
+        0:       return $urandom_range(2047, 2040);
+        1:       return -int'($urandom_range(2048, 2041));
+        default: return $urandom_range(4095) - 2048;
+      endcase
+    endfunction
+
+    // Full and empty bands across every line of the frame, 9 to 40 columns
+    // wide, so that whole windows and their group sums reach 0 and 8184.
+    function void coverage_patches(ddc_frame frame, int count);
+      int first, width, level;
+      for (int p = 0; p < count; p++) begin
+        width = $urandom_range(40, WINDOW);
+        first = int'($urandom_range(COVERAGE_WIDTH - width)) - APRON;
+        level = (p % 2) ? 0 : 1023;
+        for (int y = -APRON; y < frame.rows + APRON; y++)
+          for (int x = first; x < first + width; x++) frame.set_coverage(y, x, level);
+      end
+    endfunction
+
+    function void kernel_sum_range(ddc_frame frame, logic [255:0] kernel, output longint low,
+                                   output longint high);
+      window_t window;
+      longint  sum;
+      low  = 0;
+      high = 0;
+      for (int y = 0; y < frame.rows; y++)
+        for (int x = 0; x < CAPTURED_WIDTH; x++) begin
+          for (int i = -APRON; i <= APRON; i++)
+            for (int j = -APRON; j <= APRON; j++)
+              window[i + APRON][j + APRON] = frame.get_coverage(y + i, x + j);
+          sum = kernel_sum(window, kernel);
+          if ((y == 0 && x == 0) || sum < low) low = sum;
+          if ((y == 0 && x == 0) || sum > high) high = sum;
+        end
+    endfunction
+
+    // A gain that maps the span of S onto 0.6 to 1.6 times the reference
+    // range, and an offset that centres it. The offset reaches only 1024
+    // levels either way, so a span far from zero takes a smaller gain.
+    function void fit_reference(longint low, longint high, output int gain, output int offset);
+      longint middle, centre, target;
+      middle = (low + high) / 2;
+      gain   = int'(((longint'(1023) << 21) / (high - low + 1)) * $urandom_range(160, 60) / 100);
+      if (gain > 4095) gain = 4095;
+      if (gain < 1) gain = 1;
+      target = $urandom_range(640, 384);
+      centre = (middle * gain) >>> 21;
+      while (gain > 1 && (centre < target - 1024 || centre > target + 1023)) begin
+        gain   = gain * 3 / 4;
+        centre = (middle * gain) >>> 21;
+      end
+      offset = int'(target - centre);
+      if (offset > 1023) offset = 1023;
+      if (offset < -1024) offset = -1024;
+    endfunction
+
     // RUN: APRON
     // Kernels that weigh only the outer ring of taps, four pixels from the
     // centre, so that every result at the tap seams and in the first and
@@ -2749,6 +2867,7 @@ package ddc_bench_pkg;
           "registers":      run_registers();
           "edges":          run_edges();
           "groups":         run_groups();
+          "random_kernels": run_random_kernels();
           "tracker":        run_tracker();
           "contexts":       run_contexts();
           "protocol":       run_protocol();
