@@ -122,18 +122,17 @@ and then each SRAM clock pin's arrival and its distance from the register
 mean. Clock gates and the SRAMs are left out of the register figures. The tree
 stage and the final stage both run it, the final stage on extracted wires.
 
-The figures below are from a test layout of the 7x7 design (5,500 registers
-on ``clk``, 30,000 cells and four SRAMs, at 52% utilization). They are
-measured again on the first routed 9x9 layout, which has six SRAMs. The final
+The figures below are from the routed 9x9 layout of run R13 (6,387 registers
+on ``clk``, 36,642 cells and six SRAMs, at 53.7% utilization). The final
 stage read:
 
 =========  ======  ============  ===========  ============  ===========
 Clock      Corner  Early (ps)    Mean (ps)    Late (ps)     SRAM offset
 =========  ======  ============  ===========  ============  ===========
-clk        SS      180.7         205.6        228.3         -1.0 to 7.5
-clk        FF      101.7         117.3        132.0         0.7 to 5.9
-reg_clk    SS      55.0          61.3         67.5
-reg_clk    FF      31.8          35.6         39.1
+clk        SS      204.9         229.8        258.5         8.0 to 13.5
+clk        FF      115.7         130.7        147.4         3.3 to 11.6
+reg_clk    SS      70.8          77.5         84.3
+reg_clk    FF      40.7          44.6         48.5
 =========  ======  ============  ===========  ============  ===========
 
 The SRAM offset is the distance of the SRAM clock pins from the register mean,

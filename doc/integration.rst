@@ -37,10 +37,9 @@ Placement and abutment
   ``pin_order.txt`` gives the positions.
 * The west, east and north edges have no pins. Standard cells keep 1.08 um from
   the die edge, so abutted slices need no channel between them.
-* The 9x9 design is larger than the 7x7 design, whose die was 196.56 x
-  98.28 um (run R11). The first 9x9 floorplan sizes the core at about 242 x
-  121 um, and the outline is fixed from the measured routed area at RTL
-  freeze. ``ddc_slice.lef`` gives the outline of the delivered layout.
+* The die is 233.28 x 116.64 um, with the core 1.08 um inside it on every
+  side (424 rows). The 7x7 design's die was 196.56 x 98.28 um.
+  ``ddc_slice.lef`` gives the outline of the delivered layout.
 * Signals use M1 to M7 only. M8 and M9 carry the supply mesh and can be
   continued across the abutted row.
 
@@ -92,10 +91,12 @@ Power
 * VDD and VSS are supply pins on the M9 straps. The chip feeds them from its
   bumps above the macro. The block's static drop, with the specification's SRAM
   powers (2 mW for each of the six macros), is reported by sign-off at the
-  workload's activity. The 7x7 design measured 2.43% (17.0 mV) on VSS and
-  1.50% on VDD at 25.2 mW (runs R9 to R11), fed at 10 VDD and 8 VSS points.
-  The 9x9 design adds two macros and more cells, and is measured again on its
-  first routed layout.
+  workload's activity. The 9x9 design measured 1.84% (12.9 mV) on VDD and
+  1.69% on VSS at 34.6 mW (run R14), fed by two rows of bumps 48 um apart,
+  centred on the block's height, with six VDD and five VSS bumps in each row,
+  43.2 um apart along each rail's M9 straps. Each bump is modelled as its
+  16 um pad on the strap under it (five points). The worst drop is at the
+  north end of the two coverage line buffer macros.
 * The chip's own grid drop adds to the block's, so the 3% limit is shared. The
   block figure is given with its feed points, so that the chip can budget the
   rest.
@@ -121,9 +122,9 @@ Test
 * Sixteen scan chains, ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 14 hold
   the ``clk`` flops, chain 15 the ``reg_clk`` flops. ``scan_en`` at 1 shifts at
   10 ns on both clocks and opens every clock gate.
-* On the 7x7 design the ``clk`` chains were 321 or 322 flops long and the
-  ``reg_clk`` chain 86 (run R11). The 9x9 design has longer ``clk`` chains,
-  and ``scan_chains.txt`` of the delivered layout gives their lengths.
+* The ``clk`` chains are 425 or 426 flops long and the ``reg_clk`` chain 85
+  (run R13). ``scan_chains.txt`` of the delivered layout gives them flop by
+  flop.
 * The chains use scan flops with an inverted output, so a chain can invert the
   shifted data. ``scan_chains.txt`` lists each flop in chain order with its
   polarity.

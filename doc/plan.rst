@@ -616,4 +616,9 @@ goes through the RTL. The freeze is set again when the 9x9 design passes its
 first full sign-off run, and the outline is set then from its measured routed
 area.
 
-The freeze is set again at commit (to be entered).
+The freeze is set again at commit 501e91e, the last change to ``rtl/``, with
+L_cov = 11, L_cap = 7 and D = 4, fixed at the first placed timing (run R13,
++51.1 ps placed). Run R16, the first full sign-off run of the 9x9 design, gave
+SIGNOFF PASS on it. The routed, scan-inserted design is at 53.7% in a die of
+233.28 x 116.64 um (core 231.12 x 114.48 um, 424 rows), which is the outline
+we propose for the limits.
