@@ -569,7 +569,7 @@ Size
 We planned about 50,000 placed cells. The 7x7 design placed 29,167 (run R11,
 25,595 synthesized), so the kernel extent, the design's sizing parameter, was
 raised to 9, the largest that the statement of work accepts. The 9x9 design
-synthesizes to 31,640 cells (run R12) and places 36,642 (run R13), still well
+synthesizes to 31,640 cells (run R12) and places 36,712 (run R17), still well
 short of the plan. The planned size is therefore corrected to about 37,000
 placed cells. Per unit (synthesized with the hierarchy kept, run R12):
 
@@ -589,7 +589,7 @@ kernel bank              745     360 coefficient flops.
 the rest                 1,110   Stream control, result packer, register port.
 =======================  ======  ==========================================================
 
-Placement, the clock tree, hold repair and the scan swap add about 16% (R13).
+Placement, the clock tree, hold repair and the scan swap add about 16% (R17).
 Nothing is padded or cut to reach a count, so the difference to the 50,000 of
 the statement of work stays open, with the measured figure.
 

@@ -26,6 +26,8 @@ R12    synthesis, 9x9        +1 (est.)  0          n/a       n/a        n/a     
 R13    final (routed)        +27.2      0          +7.2      0          0         36,642  6,030       ``r13_layout_9x9``
 R14    sign-off, in parts    +36.6      0          +7.2      0          0         31,634  5,920       ``r14_signoff_checks_9x9``
 R15    review cases (RTL)    n/a        n/a        n/a       n/a        n/a       n/a     n/a         ``r15_review_cases_7x7``
+R16    sign-off, --record    +36.6      0          +7.2      0          0         31,634  5,920       ``r16_signoff_9x9``
+R17    make signoff (PASS)   +36.6      0          +7.2      0          0         31,634  5,920       ``r16_signoff_9x9``
 =====  ====================  =========  =========  ========  =========  ========  ======  ==========  ====================
 
 R4 and R5 are sign-off runs; their slack, area and cell figures are the
@@ -44,4 +46,6 @@ are the layout tool's own extraction and its cell count is the placed cells
 of the final database; R14's are the sign-off command's, whose cell count is
 the synthesized netlist's. R14 failed only ``ir`` until the bumps were fed
 over their pads. R15 ran findings K1 and K2 of the 9x9 review on the 7x7 RTL
-of commit 72e5d31; it has no layout.
+of commit 72e5d31; it has no layout. R16 renewed ``signoff.csv`` with its
+figures, and R17 rebuilt the same design from a clean checkout and passed
+every check, the record among them, with 36,712 placed cells.
