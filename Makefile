@@ -23,7 +23,7 @@ LAYOUT_DIR := $(BUILD)/layout
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: all synth equiv floorplan place cts route eco final views picture clean FORCE
+.PHONY: all synth equiv floorplan place cts route eco final views port-timing-report picture clean FORCE
 
 all: synth
 
@@ -75,7 +75,11 @@ $(EQ_RUN)/equivalent: $(EQ_RUN)/inputs.stamp
 export LAYOUT_DIR
 export NETLIST := $(SYNTH_NETLIST)
 export SDC_FILE := $(FUNC_SDC)
-LAYOUT_SCRIPTS = $(wildcard flow/*.tcl scripts/*.tcl $(HOOK_DIR)/*.tcl)
+# The view, picture and report scripts read the final database only, so they
+# are left out and a change to them rebuilds no layout stage.
+REPORT_SCRIPTS := flow/views.tcl flow/picture.tcl scripts/latency_table.tcl scripts/high_fanout.tcl \
+	scripts/port_timing.tcl
+LAYOUT_SCRIPTS = $(filter-out $(REPORT_SCRIPTS),$(wildcard flow/*.tcl scripts/*.tcl $(HOOK_DIR)/*.tcl))
 
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 
@@ -130,12 +134,35 @@ $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.stamp
 	$(PNR) flow/final.tcl 2>&1 | tee $(LAYOUT_DIR)/final.log
 
 # HAND-OFF VIEWS AND PICTURE
-# The LEF abstract, the timing model at each corner, the final netlist, SPEF
-# and GDS all come from the final database.
-views: $(LAYOUT_DIR)/$(DESIGN).lef
+# The hand-off set comes from the final database into one folder, whose
+# contents.txt lists each file with its size and source.
+export HANDOFF_DIR := $(LAYOUT_DIR)/handoff
+export SHIFT_SDC_FILE := $(SHIFT_SDC)
 
-$(LAYOUT_DIR)/$(DESIGN).lef: $(LAYOUT_DIR)/final.odb
+views: $(HANDOFF_DIR)/contents.txt
+
+$(LAYOUT_DIR)/views.stamp: FORCE | $(LAYOUT_DIR)/final.odb
+	$(call content_stamp,flow/views.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/final.odb $(CONSTRAINTS),$(PNR) $(PNR_VERSION))
+
+$(HANDOFF_DIR)/contents.txt: $(LAYOUT_DIR)/views.stamp
 	$(PNR) flow/views.tcl 2>&1 | tee $(LAYOUT_DIR)/views.log
+	$(call CHECK_LAYOUT_LOG,$(LAYOUT_DIR)/views.log)
+
+# Port arcs of the timing models beside the same arcs in flat timing of the
+# final database, one corner a session.
+PORT_TIMING_DIR = $(CHECKS_DIR)/port_timing
+
+port-timing-report:
+	@mkdir -p $(PORT_TIMING_DIR)
+	for corner in ss ff; do \
+		PORT_TIMING_CORNER=$$corner PORT_TIMING_OUT=$(PORT_TIMING_DIR)/flat_$$corner.txt \
+			$(PNR) scripts/port_timing.tcl > $(PORT_TIMING_DIR)/flat_$$corner.log 2>&1 \
+			|| { tail -20 $(PORT_TIMING_DIR)/flat_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/port_timing.py \
+		--corner ss $(HANDOFF_DIR)/$(DESIGN)_ss.lib $(PORT_TIMING_DIR)/flat_ss.txt \
+		--corner ff $(HANDOFF_DIR)/$(DESIGN)_ff.lib $(PORT_TIMING_DIR)/flat_ff.txt \
+		| tee $(PORT_TIMING_DIR)/port_timing.txt
 
 picture: $(LAYOUT_DIR)/final.png
 
@@ -202,16 +229,17 @@ ci: tools-check model-test unit-test function-check floorplan-check early-check
 # OWN SIGN-OFF CHECKS
 # What the sign-off command does not measure: the SLVT share, utilization of
 # the routed database, a shift through every scan chain, unknown control
-# outputs after reset, the reach of the asynchronous reset assertion, and the
-# stage-by-stage delay of both latency paths.
+# outputs after reset, the reach of the asynchronous reset assertion, the
+# stage-by-stage delay of both latency paths, and the ports of the hand-off
+# views against each other.
 CHECKS_DIR := $(BUILD)/checks
 CHECK_NETLIST ?= $(LAYOUT_DIR)/final.v
 CHECK_DEF ?= $(LAYOUT_DIR)/final.def
 SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
 
-.PHONY: fanout-report bad-inputs own-checks slvt-check utilization-check scan-shift-check reset-x-check reset-fanout-check latency-check signoff
+.PHONY: fanout-report bad-inputs own-checks slvt-check utilization-check scan-shift-check reset-x-check reset-fanout-check latency-check view-check signoff
 
-own-checks: slvt-check utilization-check scan-shift-check reset-x-check reset-fanout-check latency-check
+own-checks: slvt-check utilization-check scan-shift-check reset-x-check reset-fanout-check latency-check view-check
 
 slvt-check:
 	python3 scripts/slvt_share.py $(CHECK_NETLIST)
@@ -237,10 +265,14 @@ latency-check:
 	LATENCY_ODB=$(LAYOUT_DIR)/final.odb LATENCY_SPEF=$(LAYOUT_DIR)/final.spef LATENCY_SDC=$(FUNC_SDC) \
 		$(LATENCY_TABLE) 2>&1 | tee $(CHECKS_DIR)/latency_table.log
 
+view-check:
+	python3 scripts/check_views.py $(HANDOFF_DIR)
+
 # Each own check must fail on a bad input. The gate-level checks get theirs
 # from the final netlist itself: two scan inputs of chain 3 swapped, the
 # register-port reset synchronizer cut off from reg_rst_n, and the compute
-# reset taken from the synchronizer without its retiming flop.
+# reset taken from the synchronizer without its retiming flop. The view check
+# gets a copy of the hand-off pin order with cov_valid and cov_sof swapped.
 BAD_DIR := $(CHECKS_DIR)/bad
 
 bad-inputs:
@@ -254,6 +286,11 @@ bad-inputs:
 	python3 scripts/make_bad_netlist.py bypass-retime $(CHECK_NETLIST) $(BAD_DIR)/retime_bypassed.v
 	! $(MAKE) reset-fanout-check CHECK_NETLIST=$(BAD_DIR)/retime_bypassed.v
 	! $(MAKE) latency-check FUNC_SDC=tests/cases/latency_slow_clock/func.sdc CHECKS_DIR=$(BAD_DIR)
+	sed -e 's/^cov_valid /swapped /' -e 's/^cov_sof /cov_valid /' -e 's/^swapped /cov_sof /' \
+		$(HANDOFF_DIR)/pin_order.txt > $(BAD_DIR)/pin_order_swapped.txt
+	! python3 scripts/check_views.py $(HANDOFF_DIR) --pin-order $(BAD_DIR)/pin_order_swapped.txt 2>&1 \
+		| tee $(BAD_DIR)/view_check.log
+	grep -q 'west-to-east order' $(BAD_DIR)/view_check.log
 	@echo "every own check failed on its bad input"
 
 # The registers with the most loads and their slack at placement, for the
