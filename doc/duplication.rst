@@ -5,9 +5,10 @@ The plan expected the coefficient registers, the aligner's weight registers
 and the stage valid enables to reach hundreds of sinks, and allowed each to be
 duplicated in the RTL where placed timing showed the need.
 
-No register is duplicated in the 9x9 design. On the placed database of run
-R13 (``make fanout-report`` at SS with the constraints' derates, loads counted
-through buffers and inverters), the three groups reach far fewer sinks than
+No register is duplicated in the 9x9 design. On the placed database of the
+signed-off run R17 (``make fanout-report`` at SS with the constraints'
+derates, loads counted through buffers and inverters; run R13 gave the same
+figures), the three groups reach far fewer sinks than
 the plan feared and keep positive slack:
 
 ======================================  =========  =========  =============

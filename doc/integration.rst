@@ -1,131 +1,454 @@
 Integration notes
 =================
 
-``ddc_slice`` is delivered as a hard macro. The image ASIC places eight of them
-in a row, one per sensor tap, abutted on their west, east and north edges, with
-the image bus running along their south edges. These notes list what the chip
-team needs to place, feed, clock and test the macro.
+``ddc_slice`` is a flat hard macro in ASAP7 with six SRAM macros, closed at
+909 ps at SS (0.63 V, 100 C) with hold at FF. The image ASIC places eight of
+them in a row, one per 512-column sensor tap, abutted on their west, east and
+north edges, with the image bus along their south edges. Every figure is from
+run R17, the signed-off run (SIGNOFF PASS, 28 checks), unless another run is
+named.
 
-Views
------
+===================================  ===========================================
+Figure (R17)                         Value
+===================================  ===========================================
+Setup, worst slack at SS             +36.6 ps (function), +159.5 ps (shift)
+Hold, worst slack at FF              +7.2 ps
+Throughput                           1 result word a cycle
+Latency, coverage / captured         11 / 7 cycles, every pixel
+Placed cells, utilization            36,712 cells, 53.7%
+Workload power                       34.6 mW (estimate)
+Static IR drop                       VDD 1.84% (12.9 mV), VSS 1.69% (11.8 mV)
+                                     (estimate)
+Port skew at SS on ``clk``           8.4 ps (limit 45.5 ps)
+===================================  ===========================================
 
-``make views`` writes the hand-off set under ``build/layout/``:
+Outline and pins
+----------------
 
-==========================  ====================================================
-File                        Contents
-==========================  ====================================================
-``final.gds``               layout, with the kit cells as instances and the six
-                            SRAMs as empty cells named after their macros
-``ddc_slice.lef``           abstract: outline, pins, obstructions on M1 to M7,
-                            supply pins on M9
-``ddc_slice_ss.lib``        timing model at SS (0.63 V, 100 C)
-``ddc_slice_ff.lib``        timing model at FF, for hold
-``final.v``                 scan-inserted netlist, without fill and taps
-``final.spef``              extracted parasitics
-``constraints/*.sdc``       the block's own constraints, by mode
-``pin_order.txt``           every port, its edge and its position
-==========================  ====================================================
+The die is 233.28 x 116.64 um, with the core 1.08 um inside it on every side
+(231.12 x 114.48 um, 424 rows of 0.27 um). Standard cells keep that 1.08 um
+from every edge, so abutted slices need no channel between them. Signals use
+M1 to M7 only, and M8 and M9 carry the supply mesh. The abstract obstructs
+every metal layer over the whole outline apart from the pins, so the chip
+routes nothing across the block.
 
-The SRAM timing views of the kit are typical only, so every timing figure that
-passes through an SRAM is an estimate, with a 10% derate on the macros.
+All 231 ports are on the south edge, on M5, in the image bus order from west
+to east. Within a group the ports keep the netlist order, least significant
+bit first, and ``clk`` sits at the middle of the edge.
 
-Placement and abutment
-----------------------
+==================  =======================================================  =====  ===========
+Group, west to      Ports                                                    Pins   Clock
+east
+==================  =======================================================  =====  ===========
+coverage            ``cov_valid``, ``cov_sof``, ``cov_sol``, ``cov_eof``,    14     ``clk``
+                    ``cov_pixel[9:0]``
+captured            ``cap_valid``, ``cap_sof``, ``cap_sol``, ``cap_eof``,    24     ``clk``
+                    ``cap_transmitted[9:0]``, ``cap_reflected[9:0]``
+clock and reset     ``clk``, ``rst_n``                                       2
+result              ``res_valid``, ``res_word[71:0]``                        73     ``clk``
+register port       ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``,  85     ``reg_clk``
+                    ``reg_addr[15:0]``, ``reg_wdata[31:0]``, ``reg_ack``,
+                    ``reg_rdata[31:0]``
+scan                ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``       33     both
+==================  =======================================================  =====  ===========
 
-* Every port is on the south edge, west to east in the image bus order:
-  coverage, captured, ``clk`` and ``rst_n``, result, register port, scan.
-  ``pin_order.txt`` gives the positions.
-* The west, east and north edges have no pins. Standard cells keep 1.08 um from
-  the die edge, so abutted slices need no channel between them.
-* The die is 233.28 x 116.64 um, with the core 1.08 um inside it on every
-  side (424 rows). The 7x7 design's die was 196.56 x 98.28 um.
-  ``ddc_slice.lef`` gives the outline of the delivered layout.
-* Signals use M1 to M7 only. M8 and M9 carry the supply mesh and can be
-  continued across the abutted row.
+``pin_order.txt`` gives every port on one line, west to east, with its name,
+edge, layer and x position in um. The meaning of each port and the result word
+are in the interface specification (sections Ports and Result word).
 
 Streams
 -------
 
-* The sensor interface must send a one-pixel apron with the captured stream:
-  column -1 (the last column of the neighbouring tap to the west) on every
-  line and row -1 (the sensor line before the swath) at the start of each
-  frame. A captured line is 513 pixels and a frame R+1 lines, and the apron
-  gives no result word.
-* The rasterizer renders a four-pixel apron round the tap for the 9x9 kernel.
-  A coverage line is 520 pixels (columns -4 to 515) and a frame R+8 lines
-  (rows -4 to R+3). The coverage is rendered half a pixel up and to the left of
-  the captured grid, so that the nominal fractions are 16.
-* The captured stream runs D = 4 cycles behind the coverage pixel that
-  completes each window, and ``cap_sof`` comes with coverage line 7. The
-  specification (section Stream checks) gives the pairing rule.
-* The captured stream must pause for at least seven line periods between
-  frames. This is a change from the 7x7 design, which needed five, so a sensor
-  interface built for five line periods must be changed. A pause of six line
-  periods is a pairing error and blocks the swath. ID reads 0x0DDC0003 for
-  this format (0x0DDC0002 on the 7x7 design).
-* After a pairing or line error no further word of that frame is valid, its
-  last words included, which leave after the next frame's ``cov_sof``. The
-  next correctly paired frame without a line error is valid from its first
-  word.
-* The transmitted and reflected channels have opposite contrast against
-  coverage, so TRACK_STEP_T and TRACK_STEP_R are set with opposite signs.
+Both inputs are valid-only streams with no back-pressure, and every marker
+(``sof``, ``sol``, ``eof``) comes with a valid pixel. One frame is one swath of
+R result lines of 512 words.
 
-Tables
-------
+===============  ================  ==================  ====================  ===============
+Stream           Apron             Line                Frame                 Source
+===============  ================  ==================  ====================  ===============
+coverage         four pixels       520 pixels,         R+8 lines,            rasterizer
+                 on every side     columns -4 to 515   rows -4 to R+3
+captured         one pixel, west   513 pixels,         R+1 lines,            sensor
+                 and north         columns -1 to 511   rows -1 to R-1        interface
+result           none              512 words           R lines               block
+===============  ================  ==================  ====================  ===============
 
-* TABLE selects one of three table macros in bits 9:8: 0 the transmitted
-  kernel, 1 the reflected kernel, 2 the boundary table (3 selects none). Each
-  kernel row holds the fifteen group coefficients of one channel, so a focus
-  setting is written as two rows, one in each kernel macro, at the same row
-  number.
-* All three tables are busy from the edge that samples ``cov_sof`` to 11 edges
-  after the edge that samples ``cov_eof``, and a table access in that time is
-  refused with TABLE_REFUSED. With coverage frames back to back the busy
-  intervals join, so the tables are loaded while the coverage stream pauses
-  between swaths. The interface specification (section Tables and frames)
-  gives the exact rule.
+* Column -1 of the captured stream is the last column of the neighbouring tap
+  to the west, and row -1 is the sensor line before the swath. Apron pixels
+  give no result word.
+* Coverage pixel (r, c) must be the mask coverage of the square centred half
+  a pixel up and to the left of captured pixel (r, c). The aligner's nominal
+  fractions of 16 assume this.
+* The pixels of a line come on consecutive cycles, and lines start every 528
+  cycles. A coverage line must never start less than 528 cycles after the one
+  before, the first line of a frame included. Note that the block does not
+  report a line that starts early.
 
-Power
------
+The captured stream is tied to the coverage stream by a fixed skew of D = 4
+cycles. Captured pixel (r, c), apron included, must be on ``cap_*`` exactly D
+cycles after coverage pixel (r+4, c+4), the last pixel of its window, was on
+``cov_*``. So ``cap_sof`` comes with coverage line 7, D+7 cycles after that
+line's ``cov_sol``, and ``cap_eof`` comes D cycles after ``cov_eof``.
 
-* VDD and VSS are supply pins on the M9 straps. The chip feeds them from its
-  bumps above the macro. The block's static drop, with the specification's SRAM
-  powers (2 mW for each of the six macros), is reported by sign-off at the
-  workload's activity. The 9x9 design measured 1.84% (12.9 mV) on VDD and
-  1.69% on VSS at 34.6 mW (run R14), fed by two rows of bumps 48 um apart,
-  centred on the block's height, with six VDD and five VSS bumps in each row,
-  43.2 um apart along each rail's M9 straps. Each bump is modelled as its
-  16 um pad on the strap under it (five points). The worst drop is at the
-  north end of the two coverage line buffer macros.
-* The chip's own grid drop adds to the block's, so the 3% limit is shared. The
-  block figure is given with its feed points, so that the chip can budget the
-  rest.
+With coverage frames back to back, this leaves the captured stream a pause of
+seven line periods between frames, in which the coverage stream sends the
+first seven lines of the next frame. Seven line periods is therefore the
+minimum. A pause of six puts ``cap_sof`` one line early, which is a pairing
+error. Against the 7x7 design (ID 0x0DDC0002), the coverage apron has grown to
+four pixels and the minimum pause to seven line periods from five, so a
+rasterizer or sensor interface built for that design must be changed. ID
+reads 0x0DDC0003 for this format.
+
+A pixel is on the pins in cycle t when the ``clk`` edge that ends cycle t
+samples it, and its result word is on the output pins in cycle t+L.
+
+=========  ==================================================  ========  =========
+Latency    From                                                Cycles    Limit
+=========  ==================================================  ========  =========
+L_cov      coverage pixel (r+4, c+4) to result word (r, c)     11        15
+L_cap      captured pixel (r, c) to result word (r, c)         7         13
+D          L_cov - L_cap                                       4
+=========  ==================================================  ========  =========
+
+Both latencies are the same for every pixel and are fixed at RTL freeze. The
+bench measured them on every pixel in run R17. Note that the last two words of
+a frame, (R-1, 510) and (R-1, 511), leave after the next frame's ``cov_sof``
+when frames are back to back.
+
+Stream errors
+^^^^^^^^^^^^^
+
+The block checks both streams and reports two kinds of error in sticky bits of
+STATUS. A sticky bit stays set until the host writes 1 to it.
+
+=====  ===============  ======================================================
+Bit    Name             Set by
+=====  ===============  ======================================================
+0      PAIR_ERROR       any cycle that breaks the pairing of the two streams
+                        (a missing or extra captured pixel, a marker that
+                        differs, a gap in either stream inside the paired area,
+                        a ``cap_sof`` with no coverage frame)
+2      LINE_ERROR       a coverage line that is not exactly 520 pixels on
+                        consecutive cycles, or a ``cov_eof`` off its 520th pixel
+9      BLOCKED          read only, set while results are blocked
+=====  ===============  ======================================================
+
+* A line error in cycle n spoils its coverage frame and blocks the results of
+  every captured pixel from cycle n+D on. A pairing error blocks the results
+  from the pixel of the cycle that broke the rule.
+* While the results are blocked, ``res_valid`` stays low and ``res_word`` is
+  zero.
+* The block is lifted only by a correctly paired ``cap_sof`` whose coverage
+  frame has had no line error up to the pixel it pairs with. That frame's
+  results are valid from pixel (0, 0).
+* A new ``cov_sof`` never lifts the block. The spoiled frame's last words,
+  which leave after the next ``cov_sof``, stay invalid, and every word of a
+  correct next frame is valid (design review, finding K1).
+* A line error before pixel 8 of coverage line 8 leaves its frame with no valid
+  result.
+* From a line error to the next ``cov_sof`` the pairing rule is not specified,
+  so PAIR_ERROR may or may not be set in that time.
+
+The full rules are in the specification (section Stream checks).
 
 Clocks and resets
 -----------------
 
-* ``clk`` (909 ps) and ``reg_clk`` (10 ns) are asynchronous. Both enter on the
-  south edge, ``clk`` near its middle. The models carry the insertion delay of
-  each tree, so the chip balances to the model's clock pins.
-* ``rst_n`` and ``reg_rst_n`` are asynchronous and active low. Both clocks must
-  run while their resets are asserted. Each reset is synchronized and then
-  retimed by one flop, so the logic is reset from the second edge of its clock
-  after the pin falls, and the compute logic ignores its inputs up to the third
-  ``clk`` edge after ``rst_n`` rises.
-* Port budgets: coverage input 364 ps, captured input 410 ps, result output
-  455 ps, register port 4 ns each way, scan 20% of the period, all from the
-  mean clock arrival at the registers.
+==============  ========================  ==================  =====================================
+Clock           Function mode (``func``)  Shift (``shift``)   Domain
+==============  ========================  ==================  =====================================
+``clk``         909 ps                    10 ns               pixel logic, register file, six SRAMs
+``reg_clk``     10 ns                     10 ns               register-port front end
+==============  ========================  ==================  =====================================
 
-Test
+The two clocks are asynchronous, and the block synchronizes every crossing
+itself. ``scan_en`` is held at 0 in function mode and at 1 in shift. ``clk``
+enters at the middle of the south edge and ``reg_clk`` with the register port
+in the east half. The port budgets that the block was closed to count from the
+mean clock arrival at its registers:
+
+===================  ==============  ==============
+Interface            Input delay     Output delay
+===================  ==============  ==============
+coverage             364 ps
+captured             410 ps
+result                               455 ps
+register port        4 ns            4 ns
+scan                 20% of period   20% of period
+===================  ==============  ==============
+
+Every input was driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with
+5 fF. The arrivals at the register clock pins, from the clock pin of the
+block, were measured on the routed layout of run R13 (clocking notes, section
+Measurement):
+
+===========  ======  ==========  =========  ==========  ====================
+Clock        Corner  Early (ps)  Mean (ps)  Late (ps)   SRAM clock pins from
+                                                        the mean (ps)
+===========  ======  ==========  =========  ==========  ====================
+``clk``      SS      204.9       229.8      258.5       8.0 to 13.5
+``clk``      FF      115.7       130.7      147.4       3.3 to 11.6
+``reg_clk``  SS      70.8        77.5       84.3
+``reg_clk``  FF      40.7        44.6       48.5
+===========  ======  ==========  =========  ==========  ====================
+
+The timing models carry the insertion delays as clock tree path arcs on
+``clk`` and ``reg_clk``, so the chip's tree builder can balance to the
+registers inside the block. The port budgets hold when the chip's registers on
+these interfaces are clocked at the block's register mean.
+
+Resets
+^^^^^^
+
+``rst_n`` and ``reg_rst_n`` are asynchronous, active low, one for each clock
+domain. Each is released through a two-flop synchronizer and one retiming
+flop, so both edges of the reset reach the domain's logic in step with its
+clock. Counted in rising edges of the domain's clock:
+
+* The logic works normally at the first edge after the pin falls and is in
+  reset from the second. If the pin falls within the synchronizer's clear to
+  output delay of an edge, the reset starts one edge later.
+* The logic stays in reset for the first three edges after the pin rises and
+  works normally from the fourth.
+* The pin must stay low across at least one rising edge. A shorter pulse is
+  still caught, but the domain may then be in reset for only two edges.
+* The clock must run while its reset is asserted.
+
+=============  ===============================================  ==========================================
+Reset          Clears                                           Keeps
+=============  ===============================================  ==========================================
+``rst_n``      pipeline valid bits, stream control, pairing     SRAM contents, the 256-bit staging
+               state, tracker, every configuration and status   register, the coefficient registers
+               register (to its reset value), the register
+               file side of the register port
+``reg_rst_n``  the register-port front end                      pixel processing and configuration
+=============  ===============================================  ==========================================
+
+Neither port accepts a transfer while the logic behind it is in reset.
+
+* With ``rst_n`` alone, pixels sampled from the first edge after the pin falls
+  to the third edge after it rises are dropped, and results in flight are lost.
+  ``res_valid`` is low from the second edge after the fall until the first
+  result of a newly started frame. A frame whose ``cov_sof`` is dropped is not
+  started, and its captured pixels set PAIR_ERROR. An access that the
+  register-port front end holds is performed once the compute logic leaves
+  reset, so it may be performed twice. A table write performed twice writes
+  the same row from the same staging words.
+* With ``reg_rst_n`` alone, ``reg_ack`` is low while the front end is in
+  reset. An access in flight may or may not be performed, and it is performed
+  again if the host still holds ``reg_req`` when the reset ends. A request in
+  the first cycle after the reset ends is taken from the fourth ``reg_clk``
+  edge.
+* The register port raises no ``reg_ack`` while either domain's logic is in
+  reset.
+
+At power-up both resets must be asserted together, with both clocks running,
+and neither may be released before two rising edges of each clock have passed.
+Every register of the crossing is then cleared before either domain starts.
+Later, each reset may be asserted alone.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``reg_clk``. The host raises
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` valid and holds
+all four until it sees ``reg_ack``. The block performs the access in the
+``clk`` domain and raises ``reg_ack``, with ``reg_rdata`` valid while
+``reg_ack`` is high. The host then lowers ``reg_req``, the block lowers
+``reg_ack``, and the next access may start. One access is in flight at a time,
+and an access takes about ten ``reg_clk`` cycles, most of them in the
+synchronizers. ``reg_rdata`` is zero while ``reg_ack`` is low. The register map
+is in the interface specification (section Register map).
+
+Configuration registers can be written at any time. Each pixel uses either the
+old or the new value, and which pixel first uses the new value is not
+specified. FOCUS is read three edges after the edge that samples ``cov_sof``
+and FRACTION_INIT when ``cap_sof`` is sampled. The transmitted and reflected
+channels have opposite contrast against coverage, so TRACK_STEP_T and
+TRACK_STEP_R are set with opposite signs.
+
+The two kernel macros and the boundary table are reached through eight staging
+words (STAGE_0 to STAGE_7) and the TABLE register. A row is written by writing
+the staging words and then TABLE with the row, the table (0 transmitted kernel,
+1 reflected kernel, 2 boundary table) and direction 1. A row is read with
+direction 0, after which the staging words hold it.
+
+All three tables share one busy interval, from the edge that samples
+``cov_sof`` to the 11th edge after the edge that samples ``cov_eof``, both
+included. STATUS bit 8 (TABLES_BUSY) is set through it. A table access whose
+SRAM access falls in the interval is refused. The row and the staging words are
+then unchanged, STATUS bit 1 (TABLE_REFUSED) is set and the access is
+acknowledged as usual. With coverage frames back to back the next ``cov_sof``
+is sampled 9 edges after ``cov_eof``, inside the interval, so the tables can
+be written only while the coverage stream pauses between frames. A host that
+loads tables must check TABLE_REFUSED after each table access. The exact
+rules, the collisions with the kernel load among them, are in the interface
+specification (sections Tables and frames, and Collisions).
+
+Scan
 ----
 
-* Sixteen scan chains, ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 14 hold
-  the ``clk`` flops, chain 15 the ``reg_clk`` flops. ``scan_en`` at 1 shifts at
-  10 ns on both clocks and opens every clock gate.
-* The ``clk`` chains are 425 or 426 flops long and the ``reg_clk`` chain 85
-  (run R13). ``scan_chains.txt`` of the delivered layout gives them flop by
-  flop.
-* The chains use scan flops with an inverted output, so a chain can invert the
-  shifted data. ``scan_chains.txt`` lists each flop in chain order with its
-  polarity.
-* The six reset-synchronizer flops (three in each domain) are not on a chain.
+==========  ===========  ========================  ================================
+Chain       Clock        Flops                     Ports
+==========  ===========  ========================  ================================
+0 to 14     ``clk``      425 or 426 each           ``scan_in[n]``, ``scan_out[n]``
+15          ``reg_clk``  85                        ``scan_in[15]``, ``scan_out[15]``
+==========  ===========  ========================  ================================
+
+* Every chain stays in one clock domain, so no chain needs a lockup latch.
+  ``scan_in[15]`` and ``scan_out[15]`` are timed against ``reg_clk``, the
+  other chains against ``clk``, and ``scan_en`` against both.
+* ``scan_en`` at 1 shifts the chains, with both clocks at 10 ns. It also drives
+  the test enable of every clock gate, so every register is clocked in shift.
+  In function mode ``scan_en`` must be held at 0.
+* The scan flops have only an inverted output, so every stage inverts, and
+  buffers or inverters added by repair can change that on a stage.
+  ``scan_chains.txt`` lists each chain in shift order from ``scan_in[n]``, one
+  line a stage, with the flop and whether the stage inverts. The last line of
+  each chain is its ``scan_out`` port. Test patterns must take the polarity of
+  every stage from that file.
+* The six reset synchronizer flops (three in each domain) are not on a chain.
+
+Power
+-----
+
+The block's supply pins are its M9 straps, 1.6 um wide. The mesh stops short of
+the outline, so abutted slices do not share their meshes, and each slice is fed
+from the chip's bumps above it. The block's drop was computed with the chip's
+flip-chip bumps assumed at these points:
+
+======  =============  ===================================================  ==============
+Rail    Bumps          x (um)                                               y (um)
+======  =============  ===================================================  ==============
+VDD     6 a row, 12    9.68 + 43.2k, k = 0 to 5 (9.68 to 225.68)            34.32, 82.32
+VSS     5 a row, 10    28.68 + 43.2k, k = 0 to 4 (28.68 to 201.48)          34.32, 82.32
+======  =============  ===================================================  ==============
+
+The two rows are 48 um apart and centred on the block's height. Each bump is
+modelled as its 16 um pad on the M9 strap under it, that is, five feed points
+on the strap from y - 8 um to y + 8 um.
+
+With these feed points, static drop in run R17 was 1.84% (12.9 mV) on VDD and
+1.69% (11.8 mV) on VSS, at 34.6 mW of workload power. The worst drop is at the
+north end of the two coverage line buffer macros, which stand side by side at
+the west edge. The 3% limit on each rail is divided between the levels, because
+their drops add. The block uses about 1.8% of it, which leaves about 1.2% for
+the chip from its supply to these feed points. Bumps placed elsewhere change
+the block's figure, which must then be computed again with the chip's feed
+points.
+
+Both figures are estimates. The kit's SRAM power views are typical only, so
+the specification assumes 2 mW for each of the six macros. The kernel macros
+are read once a frame, and the statement of work assumes only 0.2 mW for the
+kernel bank. They are the same macro type as the boundary table, though, and
+are counted at its 2 mW. Static drop only grows with load, so the figure
+covers their real load.
+
+Estimates
+---------
+
+Besides the power figures, every timing figure that passes through an SRAM is
+an estimate. The kit's SRAM timing views are typical only, so the SRAM cells
+carry a 10% derate (0.90 early, 1.10 late) against the 5% of the standard
+cells and the wires.
+
+Hand-off set
+------------
+
+``make views`` writes the hand-off set from the final database into
+``build/layout/handoff/``, emptying the folder first. ``contents.txt`` lists
+each file with its size, contents and how it was made.
+
+==========================  =======================================  ===============================================
+File                        Contents                                 Made by
+==========================  =======================================  ===============================================
+``ddc_slice.gds``           layout with the standard cells merged    copy of the final stage's GDS
+                            in, the six SRAMs as empty cells named
+                            after their macros (the kit has only
+                            abstracts of them)
+``ddc_slice.lef``           abstract: outline, signal pins,          ``write_abstract_lef -bloat_occupied_layers``
+                            obstructions, supply pins on M9          on the final database
+``ddc_slice_ss.lib``        timing model at SS, function mode        ``write_timing_model``, one corner a session
+``ddc_slice_ff.lib``        timing model at FF, function mode        ``write_timing_model``, one corner a session
+``ddc_slice.v``             scan-inserted netlist, without fill,     copy of the final stage's netlist
+                            taps and end caps
+``ddc_slice.spef``          extracted parasitics                     copy of the final stage's extraction
+``ddc_slice_func.sdc``      function-mode constraints                ``write_sdc`` after the mode's constraints
+``ddc_slice_shift.sdc``     shift-mode constraints                   ``write_sdc`` after the mode's constraints
+``pin_order.txt``           every port: name, edge, layer, x (um)    pin shapes of the final database
+``scan_chains.txt``         chains in shift order, with polarity     copy of the placement stage's chain list
+==========================  =======================================  ===============================================
+
+Each timing model is written in a session of its own with only that corner's
+libraries loaded. With both corners in one session the fast model would take
+the slow clock-to-output and hide hold misses at the chip level. The
+parasitics are read before the constraints, so that the port delays are
+placed at the mean clock arrival of the extracted trees. The function-mode
+constraints are read without their ``set_driving_cell`` lines, because the
+model would otherwise count the clock port's driving cell into every arc and
+make hold look better than flat timing does.
+
+The two SDC files are written in a session with both corners and the SPEF,
+after the mode's constraints are read with the clock trees built. They differ
+from the constraints of the project in three ways:
+
+* The project's constraints place the port delays at the mean clock arrival
+  through a procedure of the sign-off installation, which they source. The
+  written files hold the resolved delays, each against a reference pin
+  (``-reference_pin``, the register clock pin nearest the mean arrival), and
+  source nothing.
+* ``set_driving_cell`` names its cell without ``-library``, so that the cell
+  is found by name at each corner.
+* They name pins inside the block, so they serve to time the block's own
+  netlist and SPEF, not the chip top.
+
+A fresh session without the sign-off installation reads each written file back
+and must find the same slacks at SS and FF as the project's constraints gave.
+It did, on 2,590 endpoint slacks in function mode and 2,379 in shift.
+
+The view check (``make view-check``, one of the project's own checks) reads
+the hand-off set and fails unless every port appears exactly once in the LEF,
+both Liberty models, the netlist's port list and ``pin_order.txt``, with one
+direction, all on the south edge and in the same west-to-east order. It
+passes with 231 ports. On a copy of ``pin_order.txt`` with ``cov_valid`` and
+``cov_sof`` swapped it fails on the west-to-east order.
+
+Timing models against flat timing
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make port-timing-report`` compares the port arcs of both models with flat
+timing of the final database (netlist, SPEF and function-mode constraints, one
+corner a session). The flat input arcs are put in the model's terms, with no
+uncertainty and no drive delay on the clock port, and the model tables are
+read at the flat run's port slews and 5 fF. The figures are from the layout
+of run R13, whose timing run R17 reproduced. Model and flat, in ps:
+
+=====================================  ============  ============  ============  ============
+Interface, arc                         SS model      SS flat       FF model      FF flat
+=====================================  ============  ============  ============  ============
+coverage in, setup                     161.8         161.8         105.9         105.8
+coverage in, hold                      152.7         152.8         92.9          93.2
+captured in, setup                     129.0         129.0         48.5          48.3
+captured in, hold                      158.4         158.5         95.0          95.3
+result out, clock to output, max       460.2         486.9         236.1         249.8
+result out, clock to output, min       342.7         326.5         186.5         178.0
+register in, setup                     327.7         327.9         153.1         153.1
+register in, hold                      20.0          19.8          18.9          18.9
+register out, clock to output, max     447.5         475.1         222.3         235.5
+register out, clock to output, min     254.8         246.8         129.7         124.8
+=====================================  ============  ============  ============  ============
+
+The input arcs match flat timing within 0.8 ps. The clock-to-output arcs carry
+no derate. Flat timing with the derates at 1.0 gives 463.7 ps against the
+model's 460.2 ps (max) and 343.6 ps against 342.7 ps (min) at SS. The models
+therefore read about 5% optimistic on every output, too short for setup and
+too long for hold. The few ps that remain are most likely the load
+convention, since 5 fF lies at the model's smallest load index.
+
+The chip should apply its own 5% cell-delay derate (1.05 late, 0.95 early) to
+the block's models, as the block's constraints do to its own cells. With that
+derate the clock-to-output max still reads up to 5.2 ps short of flat timing
+at SS (register port) and about 2 ps at FF, while the min becomes pessimistic.
+We therefore advise a further 6 ps at SS and 3 ps at FF on the output max
+arcs, or timing the result and register outputs against the flat figures
+above. The input arcs can be used as they are.
