@@ -269,4 +269,7 @@ last column gives that outcome.
        upper end. The outline is set from the measured routed area at RTL
        freeze.
      - The floorplan notes' area table against the first 9x9 synthesis, and
-       the routed utilization at freeze.
+       the routed utilization at freeze. The first synthesis (run R12) came
+       below the range, so the outline was sized from its measured area
+       instead of the range's upper end, and routed at 53.7% (runs R13 and
+       R17).

@@ -404,13 +404,14 @@ from the constraints of the project in three ways:
 
 A fresh session without the sign-off installation reads each written file back
 and must find the same slacks at SS and FF as the project's constraints gave.
-It did, on 2,590 endpoint slacks in function mode and 2,379 in shift.
+It did, on 2,590 endpoint slacks in function mode and 2,379 in shift (run
+R18).
 
 The view check (``make view-check``, one of the project's own checks) reads
 the hand-off set and fails unless every port appears exactly once in the LEF,
 both Liberty models, the netlist's port list and ``pin_order.txt``, with one
 direction, all on the south edge and in the same west-to-east order. It
-passes with 231 ports. On a copy of ``pin_order.txt`` with ``cov_valid`` and
+passes with 231 ports (run R18). On a copy of ``pin_order.txt`` with ``cov_valid`` and
 ``cov_sof`` swapped it fails on the west-to-east order.
 
 Timing models against flat timing
@@ -420,8 +421,8 @@ Timing models against flat timing
 timing of the final database (netlist, SPEF and function-mode constraints, one
 corner a session). The flat input arcs are put in the model's terms, with no
 uncertainty and no drive delay on the clock port, and the model tables are
-read at the flat run's port slews and 5 fF. The figures are from the layout
-of run R13, whose timing run R17 reproduced. Model and flat, in ps:
+read at the flat run's port slews and 5 fF. The figures are from run R18,
+whose layout equals R17's. Model and flat, in ps:
 
 =====================================  ============  ============  ============  ============
 Interface, arc                         SS model      SS flat       FF model      FF flat

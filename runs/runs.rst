@@ -28,6 +28,7 @@ R14    sign-off, in parts    +36.6      0          +7.2      0          0       
 R15    review cases (RTL)    n/a        n/a        n/a       n/a        n/a       n/a     n/a         ``r15_review_cases_7x7``
 R16    sign-off, --record    +36.6      0          +7.2      0          0         31,634  5,920       ``r16_signoff_9x9``
 R17    make signoff (PASS)   +36.6      0          +7.2      0          0         31,634  5,920       ``r16_signoff_9x9``
+R18    make signoff (PASS)   +36.6      0          +7.2      0          0         31,634  5,920       ``r18_release``
 =====  ====================  =========  =========  ========  =========  ========  ======  ==========  ====================
 
 R4 and R5 are sign-off runs; their slack, area and cell figures are the
@@ -48,4 +49,5 @@ the synthesized netlist's. R14 failed only ``ir`` until the bumps were fed
 over their pads. R15 ran findings K1 and K2 of the 9x9 review on the 7x7 RTL
 of commit 72e5d31; it has no layout. R16 renewed ``signoff.csv`` with its
 figures, and R17 rebuilt the same design from a clean checkout and passed
-every check, the record among them, with 36,712 placed cells.
+every check, the record among them, with 36,712 placed cells. R18 repeated
+R17 with the hand-off set and the view check, for release 1.0.

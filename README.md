@@ -18,10 +18,11 @@ the captured line buffer beside the aligner, and every pin on the south edge.
 
 ## Targets and results
 
-Figures are from run R17: `make signoff` on a clean checkout of commit
-064a479 (RTL of commit 501e91e), with the own checks on the same layout.
+Figures are from run R18, the release run: `make signoff` on a clean checkout
+of commit 42f5283 (RTL of commit 501e91e), with the own checks on the same
+layout. R17, on commit 064a479, gave the same figures.
 
-| Target | Specification | Measured (R17) | Status |
+| Target | Specification | Measured (R18) | Status |
 |---|---|---|---|
 | Clock at SS, setup | 909 ps, 27 ps uncertainty, 5% OCV | +36.6 ps worst slack, 0 TNS (function mode); shift +159.5 ps | met |
 | Hold at FF | 8 ps uncertainty | +7.2 ps worst slack at FF | met |
@@ -37,17 +38,24 @@ Figures are from run R17: `make signoff` on a clean checkout of commit
 | Size | about 50,000 placed cells; corrected plan about 37,000 | 36,712 placed cells (31,640 synthesized) | open, see below |
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 checks | met |
 
+## Release 1.0
+
+Release 1.0 is the design and flow of commit 42f5283, signed off by run R18
+(runs/r18_release.rst), with its hand-off set built by `make views`. The
+size row stays open in `signoff/pending` (below), so `signoff run --release`,
+which asks that nothing be open, was not run.
+
 ## Status
 
-The 9x9 design is signed off. Run R17, `make signoff` from a clean checkout of
-commit 064a479, gave SIGNOFF PASS (28 checks passed, the record check against
+The 9x9 design is signed off. Run R18, `make signoff` from a clean checkout of
+commit 42f5283, gave SIGNOFF PASS (28 checks passed, the record check against
 run R16's figures among them; lock, frozen, antenna, rebuilt, levels and
 faults not applicable in that clean clone; in the project's own checkout
 `signoff lock` passes), and the project's own checks passed on the same
 layout: SLVT share, routed utilization, a shift through all sixteen chains,
 no unknown `res_valid` or `reg_ack` after reset, the reach of the asynchronous
-reset assertion, and the latency stage table, each of which also failed on its
-bad input. The flat design is the only level, so its own timing is the flat
+reset assertion, the latency stage table and the agreement of the hand-off
+views, each of which also failed on its bad input. The flat design is the only level, so its own timing is the flat
 timing.
 
 The 7x7 design of runs R1 to R11 placed 29,167 cells against the planned
@@ -115,11 +123,18 @@ the RTL. It took 11 minutes on 15 cores on a clean clone with an empty HOME.
 `make signoff` rebuilds everything from the checkout to GDS and the hand-off
 views, runs the sign-off command in full, and then the project's own checks
 (SLVT share, utilization, a shift through every scan chain, unknown control
-outputs after reset, the reach of the reset assertion, and the stage table of
-both latency paths), each also on a bad input. It took 25 minutes.
-`make views` writes the hand-off set: GDS, LEF, Liberty at SS and FF, the
-scan-inserted netlist, SPEF, and the pin order file. `make doc/layout.png`
-draws the picture above from the final DEF.
+outputs after reset, the reach of the reset assertion, the stage table of
+both latency paths and the agreement of the hand-off views), each also on a
+bad input. It took 28 minutes (run R18).
+`make views` (part of `make signoff`) writes the hand-off set into
+`build/layout/handoff/`: GDS, LEF, Liberty at SS and FF, the scan-inserted
+netlist, SPEF, a stand-alone SDC for each mode, the scan chains and the pin
+order file, listed with their sources in `contents.txt`. The own checks
+include one that the views agree on every port. `make port-timing-report`
+sets the timing models' port arcs beside flat timing, and `make
+doc/layout.png` draws the picture above from the final DEF. The integration
+notes (`doc/integration.rst`) say how each view was made and what the chip
+team needs to hook the block up.
 
 Tools needed: the sign-off command `signoff` (the project's sign-off; only
 SIGNOFF PASS is signed off), the synthesizer, layout tool, simulator and
