@@ -82,3 +82,16 @@ max = 13
 [[goal]]
 figure = "bench_max_latency_coverage"  # FIGURE latency_coverage, in cycles
 max = 15
+
+# OUTLINE
+# A 2:1 rectangle at 54% utilization: the die of the frozen 9x9 design,
+# 233.28 x 116.64 um (424 rows), is the area budget.
+[[goal]]
+figure = "die_area_um2"
+max = 27210.0
+
+[[goal]]
+figure = "die_aspect"                # long south edge twice the height
+value = "die_width_um / die_height_um"
+min = 1.99
+max = 2.01
