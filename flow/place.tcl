@@ -48,6 +48,9 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $place_setup_margin
 
+# SPARE CELLS
+source $flow_dir/spares.tcl
+
 # DETAILED PLACEMENT
 detailed_placement
 improve_placement

@@ -184,6 +184,38 @@ set scan_exempt_masters {DFFASRHQNx1_*}
 set place_density 0.56
 set place_setup_margin 0
 
+# SPARE CELLS
+# Derived in Floorplan of ddc_slice, section Spare cells. The kit has no
+# two-input multiplexer, so an AO22 with one of the cluster's inverters makes
+# one.
+set spare_prefix spare
+set spare_mix {
+  nand2 NAND2x1_ASAP7_75t_R   2
+  nor2  NOR2x1_ASAP7_75t_R    2
+  inv   INVx1_ASAP7_75t_R     3
+  buf   BUFx2_ASAP7_75t_R     2
+  ao22  AO22x1_ASAP7_75t_R    2
+  flop  DFFHQNx1_ASAP7_75t_R  1
+  tiehi TIEHIx1_ASAP7_75t_R   1
+}
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_clock clk
+set spare_pitch_x 21.6
+set spare_pitch_y 22.9
+set spare_macro_clearance 1.0
+set spare_min_cells 100                   ;# logic cells within a pitch window
+set spare_cluster_width 4.32
+set spare_units {
+  coverage_window  {u_coverage_window.}
+  kernel_bank      {u_kernel_bank.}
+  renderer         {u_reference_renderer.}
+  classifier       {u_classifier.}
+  aligner          {u_aligner.}
+  tracker          {u_alignment_tracker.}
+  stream_control   {u_stream_control. u_result_packer.}
+  register_port    {u_register_port. u_register_file. u_reg_reset}
+}
+
 # ECO
 # The routed database is repaired only below these extracted slacks, which
 # cover the few ps between the flow's extraction and sign-off's.

@@ -24,6 +24,7 @@ UNITS = [
     ("register port and file", ("u_register_port.", "u_register_file.", "u_reg_reset"), "#17becf"),
 ]
 OTHER = ("clock tree, ports and repair", "#7f7f7f")
+SPARE = re.compile(r"^(spare_\d+)_")
 OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L"}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
@@ -154,12 +155,19 @@ def main():
     rows = int(height / args.bin) + 1
     area = defaultdict(lambda: [0.0] * (len(UNITS) + 1))
     macros = []
+    clusters = {}
     counted = [0] * (len(UNITS) + 1)
     for name, master, x, y, orient in components:
         if master not in sizes:
             print(f"no size for master {master}", file=sys.stderr)
             return 1
         cell_width, cell_height = sizes[master]
+        spare = SPARE.match(name)
+        if spare:
+            box = clusters.setdefault(spare.group(1), [x, y, x + cell_width, y + cell_height, 0])
+            box[:4] = [min(box[0], x), min(box[1], y), max(box[2], x + cell_width), max(box[3], y + cell_height)]
+            box[4] += 1
+            continue
         if master.startswith("fakeram"):
             macros.append((name, master, x, y, cell_width, cell_height))
             continue
@@ -197,6 +205,10 @@ def main():
         out.append(f'<text x="{px + cell_width * scale / 2:.1f}" y="{py + cell_height * scale / 2:.1f}" '
                    f'font-size="11" text-anchor="middle" transform="rotate(-90 {px + cell_width * scale / 2:.1f} '
                    f'{py + cell_height * scale / 2:.1f})">{label}</text>')
+    for left, bottom, right, top, count in clusters.values():
+        px, py = left * scale - 1.5, picture_height - top * scale - 1.5
+        out.append(f'<rect x="{px:.1f}" y="{py:.1f}" width="{(right - left) * scale + 3:.1f}" '
+                   f'height="{(top - bottom) * scale + 3:.1f}" fill="black" stroke="white" stroke-width="1"/>')
     for name, x, y in pins:
         px, py = x * scale, picture_height - y * scale
         out.append(f'<rect x="{px - 0.8:.1f}" y="{py - 6:.1f}" width="1.6" height="6" fill="{pin_colour(name)}"/>')
@@ -204,16 +216,25 @@ def main():
     # LEGEND
     entries = [(label, colour, counted[index]) for index, (label, _, colour) in enumerate(UNITS)]
     entries.append((OTHER[0], OTHER[1], counted[len(UNITS)]))
+    spare_count = sum(box[4] for box in clusters.values())
     top = picture_height + 18
     for index, (label, colour, count) in enumerate(entries):
         lx = (index % 3) * picture_width / 3
         ly = top + (index // 3) * 20
         out.append(f'<rect x="{lx:.1f}" y="{ly:.1f}" width="12" height="12" fill="{colour}"/>')
         out.append(f'<text x="{lx + 18:.1f}" y="{ly + 11:.1f}" font-size="11">{label} ({count:,})</text>')
+    if clusters:
+        index = len(entries)
+        lx = (index % 3) * picture_width / 3
+        ly = top + (index // 3) * 20
+        out.append(f'<rect x="{lx:.1f}" y="{ly:.1f}" width="12" height="12" fill="black"/>')
+        out.append(f'<text x="{lx + 18:.1f}" y="{ly + 11:.1f}" font-size="11">'
+                   f'spare cells ({spare_count:,} in {len(clusters)} clusters)</text>')
+        entries.append(None)
     caption = args.title or os.path.basename(args.def_file)
     out.append(f'<text x="0" y="{top + 20 * ((len(entries) + 2) // 3) + 12:.1f}" font-size="11">'
-               f'{caption}, {width:.2f} x {height:.2f} um. Cells by unit and density, macros grey, '
-               f'pins coloured by group.</text>')
+               f'{caption}, {width:.2f} x {height:.2f} um. Cells by unit and density, spares black, macros grey, '
+               f'pins by group.</text>')
     out.append("</g></svg>")
     svg = "\n".join(out) + "\n"
 
@@ -226,7 +247,8 @@ def main():
             handle.write(svg)
         subprocess.run(["convert", "-density", "96", svg_path, "-colors", "64", args.output], check=True)
         os.remove(svg_path)
-    print(f"{args.output}: {sum(counted):,} cells in {len(UNITS) + 1} groups, {len(macros)} macros, {len(pins)} pins")
+    print(f"{args.output}: {sum(counted):,} cells in {len(UNITS) + 1} groups, {spare_count:,} spare cells in "
+          f"{len(clusters)} clusters, {len(macros)} macros, {len(pins)} pins")
     return 0
 
 
