@@ -141,28 +141,51 @@ export SHIFT_SDC_FILE := $(SHIFT_SDC)
 
 views: $(HANDOFF_DIR)/contents.txt
 
+VIEW_SCRIPTS := flow/views.tcl scripts/port_timing.tcl scripts/port_timing.py scripts/derate_model.py scripts/liberty.py
+
 $(LAYOUT_DIR)/views.stamp: FORCE | $(LAYOUT_DIR)/final.odb
-	$(call content_stamp,flow/views.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/final.odb $(CONSTRAINTS),$(PNR) $(PNR_VERSION))
+	$(call content_stamp,$(VIEW_SCRIPTS) $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/final.odb $(CONSTRAINTS),$(PNR) $(PNR_VERSION))
 
 $(HANDOFF_DIR)/contents.txt: $(LAYOUT_DIR)/views.stamp
 	$(PNR) flow/views.tcl 2>&1 | tee $(LAYOUT_DIR)/views.log
 	$(call CHECK_LAYOUT_LOG,$(LAYOUT_DIR)/views.log)
 
-# Port arcs of the timing models beside the same arcs in flat timing of the
-# final database, one corner a session.
-PORT_TIMING_DIR = $(CHECKS_DIR)/port_timing
+# The repository keeps the release's views in handoff/, and the sign-off run
+# checks them against the ones just built. After a layout change they are
+# renewed from the build.
+COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib $(DESIGN).v $(DESIGN)_func.sdc \
+	$(DESIGN)_shift.sdc pin_order.txt scan_chains.txt spare_cells.txt
 
-port-timing-report:
+.PHONY: handoff-update
+
+handoff-update: views
+	@mkdir -p handoff
+	cp $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS)) handoff/
+
+# Port arcs of the timing models beside the same arcs in flat timing of the
+# final database, one corner a session. The check fails on an arc that is
+# optimistic against flat timing at any port, edge and corner, and on an arc
+# that only one side has.
+PORT_TIMING_DIR = $(CHECKS_DIR)/port_timing
+PORT_TIMING_CORNERS = --corner ss $(HANDOFF_DIR)/$(DESIGN)_ss.lib $(PORT_TIMING_DIR)/flat_ss.txt \
+	--corner ff $(HANDOFF_DIR)/$(DESIGN)_ff.lib $(PORT_TIMING_DIR)/flat_ff.txt
+
+.PHONY: port-timing-flat port-timing-check
+
+port-timing-flat:
 	@mkdir -p $(PORT_TIMING_DIR)
+	rm -f $(PORT_TIMING_DIR)/flat_ss.txt $(PORT_TIMING_DIR)/flat_ff.txt
 	for corner in ss ff; do \
 		PORT_TIMING_CORNER=$$corner PORT_TIMING_OUT=$(PORT_TIMING_DIR)/flat_$$corner.txt \
 			$(PNR) scripts/port_timing.tcl > $(PORT_TIMING_DIR)/flat_$$corner.log 2>&1 \
 			|| { tail -20 $(PORT_TIMING_DIR)/flat_$$corner.log; exit 1; }; \
 	done
-	python3 scripts/port_timing.py \
-		--corner ss $(HANDOFF_DIR)/$(DESIGN)_ss.lib $(PORT_TIMING_DIR)/flat_ss.txt \
-		--corner ff $(HANDOFF_DIR)/$(DESIGN)_ff.lib $(PORT_TIMING_DIR)/flat_ff.txt \
-		| tee $(PORT_TIMING_DIR)/port_timing.txt
+
+port-timing-report: port-timing-flat
+	python3 scripts/port_timing.py $(PORT_TIMING_CORNERS) | tee $(PORT_TIMING_DIR)/port_timing.txt
+
+port-timing-check: port-timing-flat
+	python3 scripts/port_timing.py --check $(PORT_TIMING_CORNERS) | tee $(PORT_TIMING_DIR)/port_timing.txt
 
 picture: $(LAYOUT_DIR)/final.png
 
@@ -237,9 +260,10 @@ CHECK_NETLIST ?= $(LAYOUT_DIR)/final.v
 CHECK_DEF ?= $(LAYOUT_DIR)/final.def
 SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
 
-.PHONY: fanout-report bad-inputs own-checks slvt-check utilization-check scan-shift-check reset-x-check reset-fanout-check latency-check view-check signoff
+.PHONY: fanout-report bad-inputs own-checks slvt-check utilization-check scan-shift-check reset-x-check reset-fanout-check latency-check view-check spare-check signoff
 
-own-checks: slvt-check utilization-check scan-shift-check reset-x-check reset-fanout-check latency-check view-check
+own-checks: slvt-check utilization-check scan-shift-check reset-x-check reset-fanout-check latency-check view-check spare-check \
+	port-timing-check
 
 slvt-check:
 	python3 scripts/slvt_share.py $(CHECK_NETLIST)
@@ -268,11 +292,16 @@ latency-check:
 view-check:
 	python3 scripts/check_views.py $(HANDOFF_DIR)
 
+spare-check:
+	python3 scripts/check_spares.py $(CHECK_NETLIST) --scan-chains $(SCAN_CHAINS)
+
 # Each own check must fail on a bad input. The gate-level checks get theirs
 # from the final netlist itself: two scan inputs of chain 3 swapped, the
 # register-port reset synchronizer cut off from reg_rst_n, and the compute
 # reset taken from the synchronizer without its retiming flop. The view check
 # gets a copy of the hand-off pin order with cov_valid and cov_sof swapped.
+# The port timing check gets both models as the writer left them, before the
+# derates, beside the flat arcs that the views were corrected against.
 BAD_DIR := $(CHECKS_DIR)/bad
 
 bad-inputs:
@@ -291,6 +320,17 @@ bad-inputs:
 	! python3 scripts/check_views.py $(HANDOFF_DIR) --pin-order $(BAD_DIR)/pin_order_swapped.txt 2>&1 \
 		| tee $(BAD_DIR)/view_check.log
 	grep -q 'west-to-east order' $(BAD_DIR)/view_check.log
+	sed -e 's/^\( *\)INVx1_ASAP7_75t_R spare_00_inv_0 /\1INVx2_ASAP7_75t_R spare_00_inv_0 /' $(CHECK_NETLIST) \
+		> $(BAD_DIR)/spare_resized.v
+	! $(MAKE) spare-check CHECK_NETLIST=$(BAD_DIR)/spare_resized.v 2>&1 | tee $(BAD_DIR)/spare_check.log
+	grep -q 'spare_00_inv_0 is INVx2' $(BAD_DIR)/spare_check.log
+	! python3 scripts/port_timing.py --check \
+		--corner ss $(LAYOUT_DIR)/views_ss_raw.lib $(LAYOUT_DIR)/views_ss_flat.txt \
+		--corner ff $(LAYOUT_DIR)/views_ff_raw.lib $(LAYOUT_DIR)/views_ff_flat.txt \
+		> $(BAD_DIR)/port_timing_check.log
+	grep -m 1 '^ss result output_max .*optimistic by' $(BAD_DIR)/port_timing_check.log
+	grep -m 1 '^ff result output_max .*optimistic by' $(BAD_DIR)/port_timing_check.log
+	grep 'PORT TIMING CHECK FAILED' $(BAD_DIR)/port_timing_check.log
 	@echo "every own check failed on its bad input"
 
 # The registers with the most loads and their slack at placement, for the

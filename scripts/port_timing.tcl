@@ -12,13 +12,26 @@ set ::clock_tree_built 1
 read_sdc $flow_sdc
 
 # INTERFACES
-set interfaces {
-    coverage clk     input  {cov_*}
-    captured clk     input  {cap_*}
-    result   clk     output {res_*}
-    register reg_clk input  {reg_req reg_write reg_addr* reg_wdata*}
-    register reg_clk output {reg_ack reg_rdata*}
+# Scan chains 0 to 14 shift on clk and chain 15 on reg_clk. The resets end on
+# recovery checks, whose paths stand in the asynchronous group.
+set clk_scan_in {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend clk_scan_in "scan_in\[$chain\]"
+    lappend clk_scan_out "scan_out\[$chain\]"
 }
+set interfaces [list \
+    coverage clk     clk          input  {cov_*} \
+    captured clk     clk          input  {cap_*} \
+    result   clk     clk          output {res_*} \
+    register reg_clk reg_clk      input  {reg_req reg_write reg_addr* reg_wdata*} \
+    register reg_clk reg_clk      output {reg_ack reg_rdata*} \
+    scan     clk     clk          input  $clk_scan_in \
+    scan     clk     clk          output $clk_scan_out \
+    scan     reg_clk reg_clk      input  {scan_in[15]} \
+    scan     reg_clk reg_clk      output {scan_out[15]} \
+    reset    clk     asynchronous input  {rst_n} \
+    reset    reg_clk asynchronous input  {reg_rst_n}]
 
 # CLOCK PORT ARRIVALS
 # A model's arcs count from its clock pin, so the driving cell's delay at the
@@ -38,10 +51,12 @@ foreach clock {clk reg_clk} {
 # Input arcs are measured as a timing model defines them: data delay from the
 # port against clock latency from the clock port, with the register's check
 # and the reconvergence credit, and without the uncertainty, which the next
-# level sets. Output arcs are the arrival at the port after the clock port.
+# level sets. The resets count the same way, with the recovery check under
+# their path delay. Output arcs are the arrival at the port after the clock
+# port.
 set channel [open $out_file w]
 puts $channel "# interface port clock arc edge flat_ps clock_slew_ps data_slew_ps load_ff"
-foreach {interface clock direction patterns} $interfaces {
+foreach {interface clock group direction patterns} $interfaces {
     foreach port [get_ports $patterns] {
         set name [get_full_name $port]
         foreach edge {rise fall} {
@@ -52,8 +67,8 @@ foreach {interface clock direction patterns} $interfaces {
             }
             foreach {arc side arrival way} $checks {
                 set flat -
-                foreach end [find_timing_paths -${edge}_$way $port -path_delay $side -path_group $clock] {
-                    if {![$end is_check] && ![$end is_output_delay]} continue
+                foreach end [find_timing_paths -${edge}_$way $port -path_delay $side -path_group $group] {
+                    if {![$end is_check] && ![$end is_output_delay] && !($interface eq "reset" && [$end is_path_delay])} continue
                     set data [expr {[$end data_arrival_time] * 1e12}]
                     if {$direction eq "input"} {
                         set data [expr {$data - [[lindex [$end points] 0] arrival] * 1e12}]
