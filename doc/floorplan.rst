@@ -261,6 +261,69 @@ Scan chains
   case analysis alone. The placement script frees the enable for the
   electrical repair only, which gives it a buffer tree.
 
+Spare cells
+-----------
+
+Spare cells let a fix after tape-out be made in the metal layers alone. Such
+a fix usually inverts or gates a signal, adds a term to a select, or delays a
+signal by one cycle, so each cluster holds the following cells:
+
+==================================  =====================  ===========
+Kind                                Cell                   In a cluster
+==================================  =====================  ===========
+two-input NAND                      ``NAND2x1``            2
+two-input NOR                       ``NOR2x1``             2
+inverter                            ``INVx1``              3
+buffer                              ``BUFx2``              2
+two-input multiplexer               ``AO22x1``             2
+flop on ``clk``                     ``DFFHQNx1``           1
+tie high                            ``TIEHIx1``            1
+tie low, holds the cluster inputs   ``TIELOx1``            1
+==================================  =====================  ===========
+
+The kit has no multiplexer cell. An ``AO22x1`` and one of the cluster's
+inverters make one. All cells are RVT, like most of the logic.
+
+* The count is 26 clusters of 14 cells, 364 cells in all, which is 1% of the
+  placed cells (0.99% of the other 36,671 cells of the final netlist, run
+  R19).
+* The clusters stand on a grid of 21.6 x 22.9 um centred on the core, 10
+  columns by 4 rows. In the x direction this is the pitch of the M7 to M9
+  straps. Of the 40 grid points, 13 lie on a macro or within 1 um of one and
+  3 have fewer than 100 logic cells within a pitch (the channel between the
+  coverage macros, the register file between the kernel macros, and the empty
+  corner east of the boundary table), which leaves 24.
+* Every cell under the grid lies within half a pitch of a cluster in each
+  direction, so at most about 22 um of new wire reaches a spare. On M2 and M3
+  that is about 5 fF and a few ps at SS, well inside the slack of most paths.
+  A denser grid would spread fewer cells a cluster, and a coarser one would
+  need longer wires on the paths that the design's 26 ps of setup slack does
+  not cover.
+* Synthesis names only the registers by unit, so a unit's region is where
+  its registers lie. Each grid cluster is counted to the unit with the most
+  registers within a pitch. A unit that no grid cluster falls in gets a
+  cluster of its own in the half-pitch bin that holds most of its registers.
+  These are the aligner (157.7, 6.8 um) and the stream control and result
+  packer (136.1, 6.8 um), both along the south edge.
+* Every spare input is tied to its cluster's ``TIELOx1``. The flop's clock
+  pin is on ``clk`` and gets a leaf of the clock tree, and its D input is
+  tied low. Every output is open.
+* The cells are named ``spare_NN_KIND_K`` and the tie ``spare_NN_tielo``, with
+  NN the cluster. ``handoff/spare_cells.txt`` lists each one with its master
+  and place.
+* The placement stage adds the spares after global placement, scan stitching
+  and repair, so they join no scan chain and no repair has sized them. Every
+  spare but the flops is then marked do-not-touch, which keeps later repair
+  from sizing or removing it. The flops stay free, because a marked flop stops
+  the clock tree builder. No repair touches them anyway, since they start and
+  end no timed path. Fill only goes into empty sites.
+* ``scripts/check_spares.py`` reads the final netlist and the scan chain list.
+  It fails unless every cluster has exactly the mix above with unchanged
+  masters, every input is on its cluster's tie, every output is open, the flop
+  clocks are on the tree, no chain holds a spare, and the spares are 0.8% to
+  1.2% of the other cells. It fails on a copy of the netlist in which one
+  spare inverter has been resized.
+
 Checks
 ------
 
