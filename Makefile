@@ -301,7 +301,8 @@ spare-check:
 # reset taken from the synchronizer without its retiming flop. The view check
 # gets a copy of the hand-off pin order with cov_valid and cov_sof swapped.
 # The port timing check gets both models as the writer left them, before the
-# derates, beside the flat arcs that the views were corrected against.
+# derates, beside the flat arcs that the views were corrected against. The
+# spare check gets the final netlist with one spare inverter resized.
 BAD_DIR := $(CHECKS_DIR)/bad
 
 bad-inputs:

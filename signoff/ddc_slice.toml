@@ -84,3 +84,38 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
+
+# HAND-OFF VIEWS
+# The release's views are kept in handoff/ and must equal the ones that the
+# final layout gives.
+[[rebuilt]]
+committed = "handoff/ddc_slice.lef"
+built = "build/layout/handoff/ddc_slice.lef"
+
+[[rebuilt]]
+committed = "handoff/ddc_slice_ss.lib"
+built = "build/layout/handoff/ddc_slice_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/ddc_slice_ff.lib"
+built = "build/layout/handoff/ddc_slice_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/ddc_slice.v"
+built = "build/layout/handoff/ddc_slice.v"
+
+[[rebuilt]]
+committed = "handoff/ddc_slice_*.sdc"
+built = "build/layout/handoff/ddc_slice_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/pin_order.txt"
+built = "build/layout/handoff/pin_order.txt"
+
+[[rebuilt]]
+committed = "handoff/scan_chains.txt"
+built = "build/layout/handoff/scan_chains.txt"
+
+[[rebuilt]]
+committed = "handoff/spare_cells.txt"
+built = "build/layout/handoff/spare_cells.txt"
