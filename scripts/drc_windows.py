@@ -1,0 +1,61 @@
+#!/usr/bin/env python3
+"""Lists which windows of the die each sign-off DRC run checked, and how many of them all runs drew together."""
+import argparse
+import glob
+import os
+import sys
+
+import klayout.db as db
+
+COLUMNS = 24
+ROWS = 12
+M5 = (50, 0)
+M6 = (60, 0)
+
+
+def window_of(path, pitch_x, pitch_y):
+    # A window file holds what lies within 0.6 um of the window, and whole
+    # wires where they cross it. The vertical M5 straps (5.4 um pitch) cross
+    # every window and are cut at its sides, the horizontal M6 straps at its
+    # top and bottom.
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    boxes = []
+    for layer in (M5, M6):
+        index = layout.find_layer(*layer)
+        if index is None:
+            raise SystemExit(f"{path}: no shapes on layer {layer[0]}/{layer[1]}")
+        box = db.Region(top.begin_shapes_rec(index)).bbox().to_dtype(layout.dbu)
+        if box.empty():
+            raise SystemExit(f"{path}: no shapes on layer {layer[0]}/{layer[1]}")
+        boxes.append(box)
+    return int(boxes[0].center().x // pitch_x), int(boxes[1].center().y // pitch_y)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("runs", nargs="+", metavar="DRC_FOLDER", help="a sign-off run's drc folder")
+    parser.add_argument("--die", type=float, nargs=2, default=(233.28, 116.64), metavar=("WIDTH", "HEIGHT"))
+    args = parser.parse_args()
+
+    pitch_x = args.die[0] / COLUMNS
+    pitch_y = args.die[1] / ROWS
+    drawn = set()
+    for folder in args.runs:
+        paths = glob.glob(os.path.join(folder, "window*.gds"))
+        if not paths:
+            raise SystemExit(f"{folder}: no window files")
+        windows = sorted({window_of(path, pitch_x, pitch_y) for path in paths})
+        if len(windows) != len(paths):
+            raise SystemExit(f"{folder}: {len(paths)} window files name only {len(windows)} windows")
+        new = set(windows) - drawn
+        drawn |= set(windows)
+        print(f"{folder}: {len(windows)} windows, {len(new)} not drawn before")
+        print("  " + " ".join(f"{column},{row}" for column, row in windows))
+    print(f"all runs: {len(drawn)} of {COLUMNS * ROWS} windows ({100.0 * len(drawn) / (COLUMNS * ROWS):.0f}%)")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
