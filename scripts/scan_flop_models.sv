@@ -1,4 +1,4 @@
-// Behavioural models of the scan flops, with the output updated after the clock edge.
+// Behavioural models of the scan flops and the spare flops, with the output updated after the clock edge.
 `timescale 1ns/1ps
 
 // The kit's models update QN from a UDP in the same step as the clock, so in
@@ -42,4 +42,14 @@ module SDFHx4_ASAP7_75t_R (
   output logic QN
 );
   always_ff @(posedge CLK) QN <= ~(SE ? SI : D);
+endmodule
+
+// SPARE FLOPS
+
+module DFFHQNx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic D,
+  output logic QN
+);
+  always_ff @(posedge CLK) QN <= ~D;
 endmodule
