@@ -252,17 +252,20 @@ ci: tools-check model-test unit-test function-check floorplan-check early-check
 # OWN SIGN-OFF CHECKS
 # What the sign-off command does not measure: the SLVT share, utilization of
 # the routed database, a shift through every scan chain, unknown control
-# outputs after reset, the reach of the asynchronous reset assertion, the
-# stage-by-stage delay of both latency paths, and the ports of the hand-off
-# views against each other.
+# outputs after reset, the whole testbench on the final netlist with the kit's
+# logic cell models, the reach of the asynchronous reset assertion, the
+# stage-by-stage delay of both latency paths, the ports of the hand-off views
+# against each other, the timing models' port arcs against flat timing, and
+# the spare cells.
 CHECKS_DIR := $(BUILD)/checks
 CHECK_NETLIST ?= $(LAYOUT_DIR)/final.v
 CHECK_DEF ?= $(LAYOUT_DIR)/final.def
 SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
 
-.PHONY: fanout-report bad-inputs own-checks slvt-check utilization-check scan-shift-check reset-x-check reset-fanout-check latency-check view-check spare-check signoff
+.PHONY: fanout-report bad-inputs own-checks slvt-check utilization-check scan-shift-check reset-x-check gate-sim-check \
+	reset-fanout-check latency-check view-check spare-check signoff
 
-own-checks: slvt-check utilization-check scan-shift-check reset-x-check reset-fanout-check latency-check view-check spare-check \
+own-checks: slvt-check utilization-check scan-shift-check reset-x-check gate-sim-check reset-fanout-check latency-check view-check spare-check \
 	port-timing-check
 
 slvt-check:
@@ -281,6 +284,11 @@ reset-x-check:
 	python3 scripts/gate_sim_files.py $(CHECK_NETLIST) $(CHECKS_DIR)/reset_x
 	$(call GATE_SIM,$(CHECKS_DIR)/reset_x,scripts/reset_x_tb.sv,reset_x_tb)
 
+gate-sim-check:
+	rm -rf $(CHECKS_DIR)/gate_sim
+	python3 scripts/gate_sim_files.py $(CHECK_NETLIST) $(CHECKS_DIR)/gate_sim --bench design.json
+	$(call GATE_BENCH,$(CHECKS_DIR)/gate_sim,ddc_slice_tb)
+
 reset-fanout-check:
 	python3 scripts/reset_fanout.py $(CHECK_NETLIST) --liberty $(CELL_LIBS) $(MACRO_LIBS)
 
@@ -297,8 +305,9 @@ spare-check:
 
 # Each own check must fail on a bad input. The gate-level checks get theirs
 # from the final netlist itself: two scan inputs of chain 3 swapped, the
-# register-port reset synchronizer cut off from reg_rst_n, and the compute
-# reset taken from the synchronizer without its retiming flop. The view check
+# register-port reset synchronizer cut off from reg_rst_n, an aligner register
+# fed from its neighbour's data input, and the compute reset taken from the
+# synchronizer without its retiming flop. The view check
 # gets a copy of the hand-off pin order with cov_valid and cov_sof swapped.
 # The port timing check gets both models as the writer left them, before the
 # derates, beside the flat arcs that the views were corrected against. The
@@ -313,6 +322,9 @@ bad-inputs:
 	! $(MAKE) scan-shift-check CHECK_NETLIST=$(BAD_DIR)/scan_swapped.v CHECKS_DIR=$(BAD_DIR)
 	python3 scripts/make_bad_netlist.py remove-reset $(CHECK_NETLIST) $(BAD_DIR)/reset_removed.v
 	! $(MAKE) reset-x-check CHECK_NETLIST=$(BAD_DIR)/reset_removed.v CHECKS_DIR=$(BAD_DIR)
+	python3 scripts/make_bad_netlist.py move-data $(CHECK_NETLIST) $(BAD_DIR)/data_moved.v
+	! $(MAKE) gate-sim-check CHECK_NETLIST=$(BAD_DIR)/data_moved.v CHECKS_DIR=$(BAD_DIR)
+	grep -q '^MISMATCH' $(BAD_DIR)/gate_sim/test=workload.log
 	python3 scripts/make_bad_netlist.py bypass-retime $(CHECK_NETLIST) $(BAD_DIR)/retime_bypassed.v
 	! $(MAKE) reset-fanout-check CHECK_NETLIST=$(BAD_DIR)/retime_bypassed.v
 	! $(MAKE) latency-check FUNC_SDC=tests/cases/latency_slow_clock/func.sdc CHECKS_DIR=$(BAD_DIR)

@@ -273,3 +273,36 @@ last column gives that outcome.
        below the range, so the outline was sized from its measured area
        instead of the range's upper end, and routed at 53.7% (runs R13 and
        R17).
+
+After release 1.0
+-----------------
+
+Finding 19 came from a gate-level simulation of release 1.0's final netlist
+that was set up outside the flow. Its cause was found in the set-up, and the
+simulation is now one of the project's own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - A gate-level run of the final netlist whose macro models come from the
+       kit's Verilog folder gives unknown result words from captured pixel
+       (0, 0) of every frame. The kit's ``fakeram7_64x256`` is an empty black
+       box, so the 360 kernel coefficients load as unknown at each frame's
+       kernel load (run ``workload``, cycle 9506), and its line buffer models
+       OR each write into the old word (finding 1). With the project's macro
+       models the same netlist equals the RTL in every register in every
+       cycle.
+     - low
+     - A simulation set-up fault, not a netlist fault. The gate-level file
+       list takes the logic cell models from the kit and every macro model
+       from the project, and the whole testbench runs on it.
+     - ``make gate-sim-check``: all twelve bench runs on the final netlist
+       (run R19). It fails on a netlist in which an aligner register takes
+       its neighbour's data input.

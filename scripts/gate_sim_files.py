@@ -2,6 +2,7 @@
 import argparse
 import glob
 import gzip
+import json
 import os
 import re
 import sys
@@ -64,11 +65,32 @@ def read_chains(path, instances):
     return chains
 
 
+def read_bench(path):
+    try:
+        with open(path) as handle:
+            bench = json.load(handle)["bench"]
+        files = [os.path.join(REPO, name) for name in bench["files"]]
+        plusargs_list = bench["plusargs"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise SystemExit(f"cannot read the bench from {path}: {error}")
+    for name in files:
+        if not os.path.isfile(name):
+            raise SystemExit(f"missing bench file {name}")
+    runs = []
+    for plusargs in plusargs_list:
+        name = ",".join(word.lstrip("+") for word in plusargs.split())
+        runs.append((name, plusargs))
+    if not runs:
+        raise SystemExit(f"{path} names no bench run")
+    return files, runs
+
+
 def main():
     parser = argparse.ArgumentParser(description="Netlist copy, cell models and file list for a gate simulation.")
     parser.add_argument("netlist", help="final netlist (.v or .v.gz)")
     parser.add_argument("out_dir")
     parser.add_argument("--scan-chains", help="chain table, written out as scan_chains.svh")
+    parser.add_argument("--bench", help="design description whose bench files join the list, with its runs in runs.txt")
     args = parser.parse_args()
 
     for path in PROJECT_MODELS:
@@ -105,11 +127,23 @@ def main():
                 raise SystemExit(f"{name} is built on the kit primitive {used[0]}; give it a project model")
             handle.write(text + "\n\n")
 
+    # FILE LIST
+    # The macros take the project's models, never the kit's: the kit's models
+    # of the line buffer macros OR a write into the old word, and its
+    # fakeram7_64x256 is an empty black box, so kernel and line data would
+    # come back unknown at the first pixel of every frame.
+    bench_files, runs = read_bench(args.bench) if args.bench else ([], [])
     with open(os.path.join(args.out_dir, "files.f"), "w") as handle:
         for path in PROJECT_MODELS:
             handle.write(path + "\n")
         handle.write(os.path.join(os.path.abspath(args.out_dir), "cells.v") + "\n")
         handle.write(os.path.join(os.path.abspath(args.out_dir), "netlist.v") + "\n")
+        for path in bench_files:
+            handle.write(path + "\n")
+    if runs:
+        with open(os.path.join(args.out_dir, "runs.txt"), "w") as handle:
+            for name, plusargs in runs:
+                handle.write(f"{name} {plusargs}\n")
 
     # SCAN CHAIN TABLE
     if args.scan_chains:
@@ -123,6 +157,8 @@ def main():
             handle.write(f"localparam bit CHAIN_INVERTS [CHAIN_COUNT] = '{{{', '.join(map(str, parities))}}};\n")
         print(f"{len(lengths)} chains, {min(lengths)} to {max(lengths)} flops")
     print(f"{len(needed)} kit models, {len(masters & own)} project models")
+    if runs:
+        print(f"{len(runs)} bench runs")
     return 0
 
 

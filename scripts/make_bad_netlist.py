@@ -64,13 +64,29 @@ def bypass_reset_retime(text):
     return text.replace("  wire ", "  wire reset_retime_bypassed;\n  wire ", 1)
 
 
+def move_data_input(text, register, source):
+    # The register takes the data input of another flop, as if its D pin
+    # had been routed to the neighbouring net.
+    nets = {}
+    for name in (register, source):
+        pattern = re.compile(r"(\\" + re.escape(name) + r"\$\w+\s*\(.*?\.D\()([^)]*)(\))", re.S)
+        match = pattern.search(text)
+        if not match:
+            sys.exit(f"data input of {name} not found")
+        nets[name] = (pattern, match.group(2).strip())
+    pattern = nets[register][0]
+    return pattern.sub(lambda m: m.group(1) + nets[source][1] + m.group(3), text, count=1)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=["swap-scan", "remove-reset", "bypass-retime"])
+    parser.add_argument("fault", choices=["swap-scan", "remove-reset", "bypass-retime", "move-data"])
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--scan-chains")
     parser.add_argument("--chain", type=int, default=3)
+    parser.add_argument("--register", default="u_aligner.aligned_t_s8[0]")
+    parser.add_argument("--source", default="u_aligner.aligned_t_s8[1]")
     arguments = parser.parse_args()
 
     text = open(arguments.netlist).read()
@@ -80,6 +96,8 @@ def main():
         broken = swap_scan_inputs(text, arguments.scan_chains, arguments.chain)
     elif arguments.fault == "remove-reset":
         broken = remove_register_reset(text)
+    elif arguments.fault == "move-data":
+        broken = move_data_input(text, arguments.register, arguments.source)
     else:
         broken = bypass_reset_retime(text)
     if broken == text:
