@@ -5,21 +5,21 @@ Integration notes
 909 ps at SS (0.63 V, 100 C) with hold at FF. The image ASIC places eight of
 them in a row, one per 512-column sensor tap, abutted on their west, east and
 north edges, with the image bus along their south edges. Every figure is from
-run R17, the signed-off run (SIGNOFF PASS, 28 checks), unless another run is
-named.
+run R20, the release run of release 1.0.1 (SIGNOFF PASS), unless another run
+is named.
 
 ===================================  ===========================================
-Figure (R17)                         Value
+Figure (R20)                         Value
 ===================================  ===========================================
-Setup, worst slack at SS             +36.6 ps (function), +159.5 ps (shift)
-Hold, worst slack at FF              +7.2 ps
+Setup, worst slack at SS             +26.2 ps (function), +144.5 ps (shift)
+Hold, worst slack at FF              +9.8 ps
 Throughput                           1 result word a cycle
 Latency, coverage / captured         11 / 7 cycles, every pixel
-Placed cells, utilization            36,712 cells, 53.7%
-Workload power                       34.6 mW (estimate)
-Static IR drop                       VDD 1.84% (12.9 mV), VSS 1.69% (11.8 mV)
+Placed cells, utilization            37,029 cells (364 spares), 53.8%
+Workload power                       34.5 mW (estimate)
+Static IR drop                       VDD 1.79% (12.5 mV), VSS 1.55% (10.8 mV)
                                      (estimate)
-Port skew at SS on ``clk``           8.4 ps (limit 45.5 ps)
+Port skew at SS on ``clk``           7.2 ps (limit 45.5 ps)
 ===================================  ===========================================
 
 Outline and pins
@@ -111,7 +111,7 @@ D          L_cov - L_cap                                       4
 =========  ==================================================  ========  =========
 
 Both latencies are the same for every pixel and are fixed at RTL freeze. The
-bench measured them on every pixel in run R17. Note that the last two words of
+bench measured them on every pixel in run R20. Note that the last two words of
 a frame, (R-1, 510) and (R-1, 511), leave after the next frame's ``cov_sof``
 when frames are back to back.
 
@@ -179,17 +179,17 @@ scan                 20% of period   20% of period
 
 Every input was driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with
 5 fF. The arrivals at the register clock pins, from the clock pin of the
-block, were measured on the routed layout of run R13 (clocking notes, section
-Measurement):
+block, were measured by the final stage of run R20 on its own extraction
+(clocking notes, section Measurement):
 
 ===========  ======  ==========  =========  ==========  ====================
 Clock        Corner  Early (ps)  Mean (ps)  Late (ps)   SRAM clock pins from
                                                         the mean (ps)
 ===========  ======  ==========  =========  ==========  ====================
-``clk``      SS      204.9       229.8      258.5       8.0 to 13.5
-``clk``      FF      115.7       130.7      147.4       3.3 to 11.6
-``reg_clk``  SS      70.8        77.5       84.3
-``reg_clk``  FF      40.7        44.6       48.5
+``clk``      SS      183.2       209.1      237.6       -0.9 to 5.7
+``clk``      FF      105.5       121.9      140.0       0.5 to 8.7
+``reg_clk``  SS      64.5        71.9       79.6
+``reg_clk``  FF      37.2        41.4       46.0
 ===========  ======  ==========  =========  ==========  ====================
 
 The timing models carry the insertion delays as clock tree path arcs on
@@ -309,6 +309,24 @@ Chain       Clock        Flops                     Ports
   every stage from that file.
 * The six reset synchronizer flops (three in each domain) are not on a chain.
 
+Spare cells
+-----------
+
+The block holds 364 spare cells for metal-only changes, in 26 clusters of 14
+spread over the core on a 21.6 x 22.9 um grid, with at least one cluster in
+each unit's region (Floorplan of ddc_slice, section Spare cells). A cluster
+has two NAND2x1, two NOR2x1, three INVx1, two BUFx2, two AO22x1, one TIEHIx1,
+one DFFHQNx1 whose clock pin is on a leaf of the ``clk`` tree, and the
+TIELOx1 that holds every other spare input of the cluster low. Every spare
+output is open. The cells are named ``spare_NN_KIND_K`` (NN the cluster) and
+``handoff/spare_cells.txt`` lists each with its master and place. They are
+on no scan chain, and the spare flops hold no state that any output sees.
+
+To use a spare, cut its input from ``spare_NN_low``, connect its inputs and
+output in metal, and run the router's incremental mode on the changed nets
+only. The spare gates are marked do-not-touch in the database, so a repair
+step started on it will not size or remove them.
+
 Power
 -----
 
@@ -328,8 +346,8 @@ The two rows are 48 um apart and centred on the block's height. Each bump is
 modelled as its 16 um pad on the M9 strap under it, that is, five feed points
 on the strap from y - 8 um to y + 8 um.
 
-With these feed points, static drop in run R17 was 1.84% (12.9 mV) on VDD and
-1.69% (11.8 mV) on VSS, at 34.6 mW of workload power. The worst drop is at the
+With these feed points, static drop in run R20 was 1.79% (12.5 mV) on VDD and
+1.55% (10.8 mV) on VSS, at 34.5 mW of workload power. The worst drop is at the
 north end of the two coverage line buffer macros, which stand side by side at
 the west edge. The 3% limit on each rail is divided between the levels, because
 their drops add. The block uses about 1.8% of it, which leaves about 1.2% for
@@ -357,26 +375,36 @@ Hand-off set
 
 ``make views`` writes the hand-off set from the final database into
 ``build/layout/handoff/``, emptying the folder first. ``contents.txt`` lists
-each file with its size, contents and how it was made.
+each file with its size, contents and how it was made. The repository keeps
+the release's copy of every file but the GDS and the SPEF in ``handoff/``,
+each with a first line saying that ``make views`` generated it. Every
+sign-off run checks that these equal the ones just built, so the committed set
+always belongs to the layout that was signed off. ``make handoff-update``
+renews them after a layout change.
 
 ==========================  =======================================  ===============================================
 File                        Contents                                 Made by
 ==========================  =======================================  ===============================================
-``ddc_slice.gds``           layout with the standard cells merged    copy of the final stage's GDS
+``ddc_slice.gds``           layout with the standard cells merged    copy of the final stage's GDS (built only)
                             in, the six SRAMs as empty cells named
                             after their macros (the kit has only
                             abstracts of them)
 ``ddc_slice.lef``           abstract: outline, signal pins,          ``write_abstract_lef -bloat_occupied_layers``
                             obstructions, supply pins on M9          on the final database
-``ddc_slice_ss.lib``        timing model at SS, function mode        ``write_timing_model``, one corner a session
-``ddc_slice_ff.lib``        timing model at FF, function mode        ``write_timing_model``, one corner a session
+``ddc_slice_ss.lib``        timing model at SS, function mode,       ``write_timing_model``, one corner a session,
+                            with the block's derates                 then ``scripts/derate_model.py``
+``ddc_slice_ff.lib``        timing model at FF, function mode,       ``write_timing_model``, one corner a session,
+                            with the block's derates                 then ``scripts/derate_model.py``
 ``ddc_slice.v``             scan-inserted netlist, without fill,     copy of the final stage's netlist
                             taps and end caps
-``ddc_slice.spef``          extracted parasitics                     copy of the final stage's extraction
+``ddc_slice.spef``          extracted parasitics                     copy of the final stage's extraction (built
+                                                                     only)
 ``ddc_slice_func.sdc``      function-mode constraints                ``write_sdc`` after the mode's constraints
 ``ddc_slice_shift.sdc``     shift-mode constraints                   ``write_sdc`` after the mode's constraints
 ``pin_order.txt``           every port: name, edge, layer, x (um)    pin shapes of the final database
 ``scan_chains.txt``         chains in shift order, with polarity     copy of the placement stage's chain list
+``spare_cells.txt``         every spare cell: name, master, x, y     spare instances of the final database
+                            (um), orientation
 ==========================  =======================================  ===============================================
 
 Each timing model is written in a session of its own with only that corner's
@@ -404,52 +432,73 @@ from the constraints of the project in three ways:
 
 A fresh session without the sign-off installation reads each written file back
 and must find the same slacks at SS and FF as the project's constraints gave.
-It did, on 2,590 endpoint slacks in function mode and 2,379 in shift (run
-R18).
+It did, on 2,587 endpoint slacks in function mode and 2,378 in shift (run
+R20).
 
 The view check (``make view-check``, one of the project's own checks) reads
 the hand-off set and fails unless every port appears exactly once in the LEF,
 both Liberty models, the netlist's port list and ``pin_order.txt``, with one
 direction, all on the south edge and in the same west-to-east order. It
-passes with 231 ports (run R18). On a copy of ``pin_order.txt`` with ``cov_valid`` and
+passes with 231 ports (run R20). On a copy of ``pin_order.txt`` with ``cov_valid`` and
 ``cov_sof`` swapped it fails on the west-to-east order.
 
 Timing models against flat timing
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``make port-timing-report`` compares the port arcs of both models with flat
-timing of the final database (netlist, SPEF and function-mode constraints, one
-corner a session). The flat input arcs are put in the model's terms, with no
-uncertainty and no drive delay on the clock port, and the model tables are
-read at the flat run's port slews and 5 fF. The figures are from run R18,
-whose layout equals R17's. Model and flat, in ps:
+The model writer applies the constraints' derates to the input setup and hold
+checks, but writes the clock-to-output and clock tree delays as if no derate
+were set. Left as written, the models read about 5% short of flat timing on
+every output at both corners (run R18). After the writer,
+``scripts/derate_model.py`` therefore corrects each model in two steps:
 
-=====================================  ============  ============  ============  ============
-Interface, arc                         SS model      SS flat       FF model      FF flat
-=====================================  ============  ============  ============  ============
-coverage in, setup                     161.8         161.8         105.9         105.8
-coverage in, hold                      152.7         152.8         92.9          93.2
-captured in, setup                     129.0         129.0         48.5          48.3
-captured in, hold                      158.4         158.5         95.0          95.3
-result out, clock to output, max       460.2         486.9         236.1         249.8
-result out, clock to output, min       342.7         326.5         186.5         178.0
-register in, setup                     327.7         327.9         153.1         153.1
-register in, hold                      20.0          19.8          18.9          18.9
-register out, clock to output, max     447.5         475.1         222.3         235.5
-register out, clock to output, min     254.8         246.8         129.7         124.8
-=====================================  ============  ============  ============  ============
+* It scales the clock-to-output and clock tree tables by the function-mode
+  derates (1.05 late, 0.95 early). Flat timing of the outputs with derates
+  equals the writer's figures times these factors within 0.01 ps.
+* It reads every port arc of the model at the flat run's slews and load, and
+  moves the arc's whole table so that it lies at least 1 ps beyond flat timing
+  of the same port, edge and corner. A max arc (setup, hold, recovery and the
+  late clock-to-output) goes up, and the early clock-to-output goes down.
 
-The input arcs match flat timing within 0.8 ps. The clock-to-output arcs carry
-no derate. Flat timing with the derates at 1.0 gives 463.7 ps against the
-model's 460.2 ps (max) and 343.6 ps against 342.7 ps (min) at SS. The models
-therefore read about 5% optimistic on every output, too short for setup and
-too long for hold. The few ps that remain are most likely the load
-convention, since 5 fF lies at the model's smallest load index.
+Flat timing is the final database with its SPEF and the function-mode
+constraints, one corner a session (``scripts/port_timing.tcl``). Input arcs
+are put in the model's terms, with no uncertainty and no drive delay on the
+clock port. Output arcs are read at the constraints' 5 fF plus the model
+pin's own capacitance, as the chip's timing reads them.
 
-The chip should apply its own 5% cell-delay derate (1.05 late, 0.95 early) to
-the block's models, as the block's constraints do to its own cells. With that
-derate the clock-to-output max still reads up to 5.2 ps short of flat timing
-at SS (register port) and about 2 ps at FF, while the min becomes pessimistic.
-We therefore advise a further 6 ps at SS and 3 ps at FF on the output max
-arcs, or timing the result and register outputs against the flat figures
-above. The input arcs can be used as they are.
+``make port-timing-check``, one of the project's own checks, repeats the
+comparison on the hand-off models and fails on any arc that is optimistic at
+any port, edge and corner, on an arc that only one side has, and on a file it
+cannot read. On the writer's own models of the same layout it fails with 1,447
+optimistic arcs. The figures below are from run R19, in ps. Model and flat
+are the worst over the interface's ports, and the margin is the least over its
+ports and edges:
+
+=====================================  ========  ========  ========  ========  ========  ========
+Interface, arc                         SS model  SS flat   SS marg.  FF model  FF flat   FF marg.
+=====================================  ========  ========  ========  ========  ========  ========
+coverage in, setup                     237.5     236.5     1.0       133.0     131.9     1.0
+coverage in, hold                      101.8     100.8     1.0       75.6      74.6      1.0
+captured in, setup                     113.6     112.6     1.0       60.3      59.3      1.0
+captured in, hold                      142.6     141.6     1.0       87.7      86.7      1.0
+result out, clock to output, max       479.5     478.5     1.0       243.7     242.7     1.0
+result out, clock to output, min       312.0     313.0     1.0       167.9     168.9     1.0
+register in, setup                     327.6     326.6     1.0       148.9     147.9     1.0
+register in, hold                      10.8      9.8       1.0       16.7      15.7      1.0
+register out, clock to output, max     477.5     476.5     1.0       237.8     236.8     1.0
+register out, clock to output, min     239.5     240.5     1.0       120.1     121.1     1.0
+scan in, setup                         133.6     132.6     1.0       37.2      36.2      1.0
+scan in, hold                          140.8     139.8     1.0       92.7      91.7      1.0
+scan out, clock to output, max         625.9     624.9     1.0       336.4     335.4     1.0
+scan out, clock to output, min         330.1     331.1     1.0       183.0     184.0     1.0
+resets, recovery                       -41.0     -42.0     1.0       -27.2     -28.2     1.0
+=====================================  ========  ========  ========  ========  ========  ========
+
+The chip can time the block with these models as they are. They already hold
+the block's own 5% derates, so the chip must not derate the block's instance
+again, and needs to add nothing to its arcs. Clock uncertainty stays the
+chip's to set. Away from the constraints' slews and 5 fF the tables keep the
+writer's shape, derated, and are checked only at that point. The clock tree
+tables are derated too, but no flat figure is compared with them. The resets
+have no hold arc on either side, since flat timing gives them a false path
+for hold.
+

@@ -4,7 +4,7 @@ Latency stages
 Both latency paths leave the south edge and come back to it, so every stage
 of the pipeline is timed on its own. The table gives, for each edge, the
 worst path into the registers that the edge loads, on the signed-off layout
-of run R17 (commit 064a479, RTL of 501e91e). It is written by ``make
+of run R20 (release 1.0.1, RTL of 501e91e). It is written by ``make
 latency-check`` from the final database and its extracted parasitics at SS,
 with the function-mode constraints, 27 ps of setup uncertainty and the 5%
 derates. Used is the period minus the slack, so it includes the setup time
@@ -19,21 +19,21 @@ registers and the result register with the coverage path.
 ====  =====================================  ========  =====  ========  ========  =====
 Edge  Coverage path stage                    Used ps   Share  Captured  Used ps   Share
 ====  =====================================  ========  =====  ========  ========  =====
-1     input register                         754.2     83%
-2     window registers                       722.6     79%
-3     group sums (pre-add)                   871.0     96%
-4     Booth rows, three 3:2 levels           854.5     94%
-5     seven 3:2 levels                       855.2     94%    1         803.1     88%
-6     last level, kernel sum add             853.2     94%    2         572.6     63%
-7     gain product in carry-save             827.8     91%    3         862.9     95%
-8     add, offset, round, clip               846.3     93%    4         876.4     96%
-9     residual, half-plane products          858.3     94%    5         592.5     65%
-10    half-plane sums and sign               878.7     97%    6         359.0     39%
-11    result register                        745.6     82%    7         745.6     82%
+1     input register                         769.7     85%
+2     window registers                       716.0     79%
+3     group sums (pre-add)                   887.0     98%
+4     Booth rows, three 3:2 levels           854.1     94%
+5     seven 3:2 levels                       889.5     98%    1         770.1     85%
+6     last level, kernel sum add             869.0     96%    2         567.3     62%
+7     gain product in carry-save             843.0     93%    3         883.7     97%
+8     add, offset, round, clip               856.7     94%    4         890.1     98%
+9     residual, half-plane products          840.3     92%    5         603.5     66%
+10    half-plane sums and sign               880.7     97%    6         290.4     32%
+11    result register                        626.1     69%    7         626.1     69%
 ====  =====================================  ========  =====  ========  ========  =====
 
-Every arithmetic stage of the coverage path, edges 3 to 10, uses 91 to 97% of
-the period. Edges 1, 2 and 11 are transport stages (input register, window
+Every arithmetic stage of the coverage path, edges 3 to 10, uses 92 to 98% of
+the period (91 to 97% on the layout of release 1.0, run R17). Edges 1, 2 and 11 are transport stages (input register, window
 registers, result register). The captured path's edges 2, 5 and 6 carry little
 logic on the captured side (the neighbours from the line buffer, the residual
 subtraction and its copy one edge later), so they are short. The

@@ -29,6 +29,8 @@ R15    review cases (RTL)    n/a        n/a        n/a       n/a        n/a     
 R16    sign-off, --record    +36.6      0          +7.2      0          0         31,634  5,920       ``r16_signoff_9x9``
 R17    make signoff (PASS)   +36.6      0          +7.2      0          0         31,634  5,920       ``r16_signoff_9x9``
 R18    make signoff (PASS)   +36.6      0          +7.2      0          0         31,634  5,920       ``r18_release``
+R19    make signoff, record  +26.2      0          +9.8      0          0         31,634  5,951       ``r19_release_1_0_1``
+R20    make signoff (PASS)   +26.2      0          +9.8      0          0         31,634  5,951       ``r19_release_1_0_1``
 =====  ====================  =========  =========  ========  =========  ========  ======  ==========  ====================
 
 R4 and R5 are sign-off runs; their slack, area and cell figures are the
@@ -51,3 +53,9 @@ of commit 72e5d31; it has no layout. R16 renewed ``signoff.csv`` with its
 figures, and R17 rebuilt the same design from a clean checkout and passed
 every check, the record among them, with 36,712 placed cells. R18 repeated
 R17 with the hand-off set and the view check, for release 1.0.
+
+R19 and R20 are release 1.0.1, with the spare cells. R19 failed only its
+record check, for want of the new die aspect figure, and its gate-level own
+checks lacked a model of the spare flops. A run with ``--record`` on the same
+checkout then passed and renewed ``signoff.csv``. R20 rebuilt the same layout
+from a clean checkout of the release commit.

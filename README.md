@@ -14,76 +14,97 @@ hold at FF.
 The routed layout (233.28 x 116.64 um), drawn by `scripts/layout_picture.py`
 from the final DEF: the two coverage line buffer macros at the west end, the
 two kernel macros over the renderer, the boundary table over the classifier,
-the captured line buffer beside the aligner, and every pin on the south edge.
+the captured line buffer beside the aligner, the 26 spare cell clusters in
+black, and every pin on the south edge.
 
 ## Targets and results
 
-Figures are from run R18, the release run: `make signoff` on a clean checkout
-of commit 42f5283 (RTL of commit 501e91e), with the own checks on the same
-layout. R17, on commit 064a479, gave the same figures.
+Figures are from run R19, `make signoff` on a clean checkout of commit 8b0272b
+(RTL of commit 501e91e), and the record run on the same checkout, which wrote
+`runs/signoff.csv`. Run R20 is to rebuild the same layout from this commit as
+the release run of release 1.0.1.
 
-| Target | Specification | Measured (R18) | Status |
+| Target | Specification | Measured (R19) | Status |
 |---|---|---|---|
-| Clock at SS, setup | 909 ps, 27 ps uncertainty, 5% OCV | +36.6 ps worst slack, 0 TNS (function mode); shift +159.5 ps | met |
-| Hold at FF | 8 ps uncertainty | +7.2 ps worst slack at FF | met |
+| Clock at SS, setup | 909 ps, 27 ps uncertainty, 5% OCV | +26.2 ps worst slack, 0 TNS (function mode); shift +144.5 ps | met |
+| Hold at FF | 8 ps uncertainty | +9.8 ps worst slack at FF | met |
 | Throughput | 1 pixel a cycle | 1.000 result words a cycle over the result area (bench) | met |
 | Latency, captured pixel to result | at most 13 cycles | 7 cycles, every pixel | met |
 | Latency, coverage to result | at most 15 cycles | 11 cycles, every pixel | met |
-| Arithmetic stages of the coverage path | at least 70% of the period | 91 to 97% (edges 3 to 10) | met |
-| Utilization, routed and scan-inserted | 54% | 53.7% | met |
-| Outline | 2:1, interfaces on the south edge | 233.28 x 116.64 um (core 231.12 x 114.48 um, 424 rows) | met, not yet in the locked limits |
-| SLVT cells | at most 35% | 6.3% (2,324 of 36,712 cells) | met |
-| Static IR drop | within 3% on each rail | VDD 1.84% (12.9 mV), VSS 1.69% (11.8 mV) at 34.6 mW workload power | met (estimate) |
+| Arithmetic stages of the coverage path | at least 70% of the period | 92 to 98% (edges 3 to 10) | met |
+| Utilization, routed and scan-inserted | 54% | 53.8% | met |
+| Outline | die area at most 27,210 um2, aspect 1.99 to 2.01, interfaces on the south edge | 233.28 x 116.64 um, 27,209.8 um2, aspect 2.00 (424 rows), every pin south | met |
+| SLVT cells | at most 35% | 7.0% (2,579 of 37,029 cells) | met |
+| Static IR drop | within 3% on each rail | VDD 1.79% (12.5 mV), VSS 1.55% (10.8 mV) at 34.5 mW workload power | met (estimate) |
 | Scan | 16 chains, clock gating throughout | 16 chains (15 x 425 or 426 on `clk`, 85 on `reg_clk`), 61 clock gates | met |
-| Size | about 50,000 placed cells; corrected plan about 37,000 | 36,712 placed cells (31,640 synthesized) | open, see below |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 checks | met |
+| Timing models | no arc optimistic against flat timing | every port arc at SS and FF 1.0 ps or more beyond flat timing, with the block's derates (1,812 arcs) | met |
+| Spare cells | about 1% of the placed cells | 364 in 26 clusters, 0.99% | met |
+| Size | about 50,000 placed cells (statement of work); about 37,000 (specification, Size) | 37,029 placed cells, 364 of them spares (31,634 synthesized) | met against the specification, see Status |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 checks (record run) | met |
+| Release bars | `signoff run --release` | not yet run | open |
 
-## Release 1.0
+What sign-off sampled or estimated in R19, as its notes say:
 
-Release 1.0 is the design and flow of commit 42f5283, signed off by run R18
-(runs/r18_release.rst), with its hand-off set built by `make views`. The
-size row stays open in `signoff/pending` (below), so `signoff run --release`,
-which asks that nothing be open, was not run.
+- DRC ran on 58 of the die's 288 windows of 9.72 um. Runs with seeds 2 to 9
+  on the same layout drew others. All nine runs together checked 165
+  windows (57%), with no violation in any. The 123 never drawn lie mostly
+  over the macros and in the empty north-east corner (runs/r19_release_1_0_1.rst).
+- The comparison of the final netlist with the RTL proved 20,549 of 20,681
+  compare points. The other 132 (`u_aligner.aligned_r_s8` and others) rest on
+  20,000 random cycles.
+- The SRAM timing and power views are typical only. Paths through an SRAM,
+  the power and the IR drop are estimates.
+- One set of RC rules serves the slow and the fast corner.
+- Power comes from a run without cell delays, so glitch power is left out.
+
+## Release 1.0.1
+
+Release 1.0.1 is the design and flow of this commit, to be signed off by run
+R20 (runs/r19_release_1_0_1.rst). It adds to release 1.0 the outline
+limits, timing models with the block's derates, the hand-off views kept in
+`handoff/` and checked against every build, 364 spare cells, the whole
+testbench on the final netlist as an own check, and DRC on 165 of the 288
+windows.
+
+Release 1.0 is commit 42f5283 (run R18). It still builds from its commit:
+
+    git checkout 42f5283
+    make signoff
+
+Its limits file predates the outline goals, so beside today's specification
+its `signoff lock` reports that file as changed. Everything else passes there
+as in R18.
 
 ## Status
 
-The 9x9 design is signed off. Run R18, `make signoff` from a clean checkout of
-commit 42f5283, gave SIGNOFF PASS (28 checks passed, the record check against
-run R16's figures among them; lock, frozen, antenna, rebuilt, levels and
-faults not applicable in that clean clone; in the project's own checkout
-`signoff lock` passes), and the project's own checks passed on the same
-layout: SLVT share, routed utilization, a shift through all sixteen chains,
-no unknown `res_valid` or `reg_ack` after reset, the reach of the asynchronous
-reset assertion, the latency stage table and the agreement of the hand-off
-views, each of which also failed on its bad input. The flat design is the only level, so its own timing is the flat
-timing.
+The 9x9 design with spare cells passed sign-off in R19's record run (SIGNOFF
+PASS, 28 checks, the outline goals and the rebuilt views among them). The
+project's own checks are to run with R20, and each must fail on its bad
+input: SLVT share,
+routed utilization, a shift through all sixteen chains, no unknown
+`res_valid` or `reg_ack` after reset, the whole testbench on the final
+netlist with the kit's logic cell models, the reach of the asynchronous reset
+assertion, the latency stage table, the agreement of the hand-off views, the
+timing models' port arcs against flat timing, and the spare cells.
 
-The 7x7 design of runs R1 to R11 placed 29,167 cells against the planned
-50,000, so the kernel extent, the design's sizing parameter, was raised to 9,
-the largest that the statement of work accepts. That brought a four-pixel
-coverage apron (520-pixel lines), six SRAM macros, fifteen coefficient groups,
-L_cov = 11 with D = 4, a seven-line minimum pause between captured frames,
-the ID 0x0DDC0003 and one busy interval for the three table macros. The
-review of that change (design review, findings K1 to K5) is covered by the
-bench runs `spoiled_end`, `table_busy`, `gaps` and `contexts` and by the
-floorplan notes; K2 failed on the 7x7 design (run R15). The RTL is frozen
-again at commit 501e91e.
+The size differs from the statement of work, which is an estimate. Its about
+50,000 placed cells assumed more cells a unit than the 9x9 design needs. The
+kernel extent is the design's sizing parameter and 9 is the largest that the
+statement of work accepts, so the specification corrects the planned size to
+about 37,000 placed cells, with the count of each unit (specification, section
+Size; run record R12: renderer 13,992, classifier 6,738, tracker 3,660,
+coverage window 3,111, register file 2,043, aligner 1,532, kernel bank 745,
+the rest 1,110). Run R19 places 37,029 cells, 36,665 of them logic and 364
+spares. We neither pad the design nor cut its function, and nothing is
+pending.
 
 Still open:
 
-- Size: the statement of work asks for about 50,000 placed cells, and the 9x9
-  design places 36,712. The kernel extent is the design's sizing parameter
-  and 9 is the largest that the statement of work accepts, so the
-  specification corrects the planned size to about 37,000 placed cells, with
-  the count of each unit (specification, section Size; run record R12). We
-  neither pad the design nor cut its function. The row `placed_cells` in
-  `signoff/pending` keeps the difference open.
-- The outline (233.28 x 116.64 um) is proposed for the specification's limits
-  and is not in them yet.
-- The ECO stage (`flow/eco.tcl`) had nothing to repair. Its repair path was
-  run once, on an earlier 7x7 routed database with a raised hold margin.
 - Every figure that passes through an SRAM rests on the kit's typical-only
   SRAM timing and power models and is an estimate.
+- The ECO stage (`flow/eco.tcl`) had nothing to repair. Its repair path was
+  run once, on an earlier 7x7 routed database with a raised hold margin. No
+  metal-only change has yet been made with the spare cells.
 
 Known weaknesses, found by probes and tests and not yet changed:
 
@@ -102,10 +123,14 @@ Known weaknesses, found by probes and tests and not yet changed:
   a threshold or a soft grating for this reason.
 - Shift mode is timed by the sign-off command only; the flow repairs hold with
   `scan_en` free but times setup in function mode.
-- A gate-level simulation of the final netlist built by hand with the kit's
-  typical cell models mismatched from pixel (0, 0) of every frame, while the
-  sign-off command's gate-level runs of the same netlist pass. The cause was
-  not found; the hand-built set-up is the likely one.
+- The timing models are checked against flat timing only at the constraints'
+  port slews and 5 fF load. Elsewhere their tables keep the writer's shape
+  with the derates applied. The clock tree tables are derated but not
+  compared with flat timing.
+- The spare flops and the kit's macro models: the gate-level checks need the
+  project's own models of the spare DFFHQNx1 and of the three SRAM macros,
+  because the kit's are built on a primitive that the set-up refuses or are
+  wrong (design review, finding 19).
 
 ## Building and testing
 
@@ -118,29 +143,31 @@ checks (lock, design, bench, coverage, mutants), synthesis, the floorplan and
 placement, the project's floorplan and scan check (and its bad input), the
 sign-off command's early check on the placed design, the reach of the reset
 assertion on the placed netlist, and equivalence of the placed netlist with
-the RTL. It took 11 minutes on 15 cores on a clean clone with an empty HOME.
+the RTL. It took 11 minutes on 15 cores on a clean clone with an empty
+HOME.
 
 `make signoff` rebuilds everything from the checkout to GDS and the hand-off
-views, runs the sign-off command in full, and then the project's own checks
-(SLVT share, utilization, a shift through every scan chain, unknown control
-outputs after reset, the reach of the reset assertion, the stage table of
-both latency paths and the agreement of the hand-off views), each also on a
-bad input. It took 28 minutes (run R18).
+views, runs the sign-off command in full, and then the project's own checks,
+each also on a bad input. It took 27 minutes (run R19).
 `make views` (part of `make signoff`) writes the hand-off set into
-`build/layout/handoff/`: GDS, LEF, Liberty at SS and FF, the scan-inserted
-netlist, SPEF, a stand-alone SDC for each mode, the scan chains and the pin
-order file, listed with their sources in `contents.txt`. The own checks
-include one that the views agree on every port. `make port-timing-report`
-sets the timing models' port arcs beside flat timing, and `make
-doc/layout.png` draws the picture above from the final DEF. The integration
-notes (`doc/integration.rst`) say how each view was made and what the chip
-team needs to hook the block up.
+`build/layout/handoff/`: GDS, LEF, Liberty at SS and FF with the block's
+derates, the scan-inserted netlist, SPEF, a stand-alone SDC for each mode,
+the scan chains, the spare cell list and the pin order file, listed with their
+sources in `contents.txt`. All but the GDS and the SPEF are also kept in
+`handoff/`, and the sign-off run fails if they differ from the ones just
+built. `make handoff-update` renews them after a layout change.
+`make port-timing-check` sets the timing models' port arcs beside flat timing
+and fails on any optimistic arc, `scripts/drc_windows.py` lists the windows
+that sign-off DRC runs checked, and `make doc/layout.png` draws the picture
+above from the final DEF. The integration notes (`doc/integration.rst`) say
+how each view was made and what the chip team needs to hook the block up.
 
 Tools needed: the sign-off command `signoff` (the project's sign-off; only
 SIGNOFF PASS is signed off), the synthesizer, layout tool, simulator and
 equivalence checker listed in `tools/README.rst`, OpenROAD for the layout
-picture of the flow, KLayout for the GDS merge, ImageMagick for the README's
-picture, Verilator, and Python 3.11 with its standard library.
+picture of the flow, KLayout for the GDS merge and the DRC window list,
+ImageMagick for the README's picture, Verilator, and Python 3.11 with its
+standard library.
 
 ## Repository
 
@@ -152,8 +179,9 @@ picture, Verilator, and Python 3.11 with its standard library.
 | `model/` | the bit-exact reference model and its tests |
 | `tests/` | stream cases from the model, unit benches, bad inputs of the own checks |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, final and view stages |
-| `scripts/` | the project's own checks and layout helpers |
+| `flow/` | floorplan, power grid, scan, placement, spare cells, clock tree, routing, ECO, final and view stages |
+| `scripts/` | the project's own checks, the timing model correction and layout helpers |
+| `handoff/` | the release's hand-off views, generated by `make views` |
 | `tools/` | everything that names the four tools: synthesis script, make includes, versions |
 | `signoff/` | sign-off configuration, the specification's locked limits, open items |
 | `runs/` | table of runs and their records |
