@@ -317,6 +317,9 @@ inverters make one. All cells are RVT, like most of the logic.
   from sizing or removing it. The flops stay free, because a marked flop stops
   the clock tree builder. No repair touches them anyway, since they start and
   end no timed path. Fill only goes into empty sites.
+* No sign-off check needed an entry for the spares. The structure,
+  equivalence, RTL, crossing and power checks all passed with them in place
+  (run R19).
 * ``scripts/check_spares.py`` reads the final netlist and the scan chain list.
   It fails unless every cluster has exactly the mix above with unchanged
   masters, every input is on its cluster's tie, every output is open, the flop

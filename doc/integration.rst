@@ -468,8 +468,8 @@ pin's own capacitance, as the chip's timing reads them.
 ``make port-timing-check``, one of the project's own checks, repeats the
 comparison on the hand-off models and fails on any arc that is optimistic at
 any port, edge and corner, on an arc that only one side has, and on a file it
-cannot read. On the writer's own models of the same layout it fails with 1,447
-optimistic arcs. The figures below are from run R19, in ps. Model and flat
+cannot read. On the writer's own models of the same layout it fails with 1,425
+optimistic arcs. The figures below are from run R20, in ps. Model and flat
 are the worst over the interface's ports, and the margin is the least over its
 ports and edges:
 

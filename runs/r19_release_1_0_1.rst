@@ -148,3 +148,78 @@ whole bench on the final netlist with the kit's logic cell models and the
 project's macro models, in about 3.5 minutes. It fails on a netlist in which
 ``u_aligner.aligned_t_s8[0]`` takes the data input of its neighbour (run
 ``workload``, A_T off by one).
+
+R20: release run
+----------------
+
+R20 ran ``make signoff`` on a clean checkout of commit 826ccb2, which adds to
+R19's commit the spare flop model, the whole-bench gate-level check, the
+renewed record and the documents. Its final DEF is byte for byte R19's, and
+its DRC used the same 58 windows. It took 28 minutes on 15 cores with 8
+sign-off jobs.
+
+::
+
+    PASS  rebuilt      9 of 9 items passed, 1 s
+    PASS  gatesim      24 of 24 items passed, 1092 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS ddc_slice: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+``lock`` is not applicable in that clean clone, which had no copy of the
+locked limits beside it. The goals hold the die area (27,209.8 um2, at most
+27,210) and the aspect (2.00, 1.99 to 2.01). The own checks passed on the
+same layout:
+
+::
+
+    SLVT share 7.0% (limit 35.0%)
+    utilization 53.8% (target 54%, band 50% to 58%)
+    scan shift: 16 passed, 0 failed
+    reset X check: 466 samples, 0 with res_valid or reg_ack unknown
+    test=workload: passed  (and the eleven other bench runs)
+    PASS: the reset assertion reaches only the reset synchronizers
+    latency table: every arithmetic stage of the coverage path uses 70% of the period or more
+    views agree: 231 ports, each once in LEF, ddc_slice_ss.lib, ddc_slice_ff.lib, netlist, pin order, with one direction, all on the south edge in the same west-to-east order
+    spare cells: 364 in 26 clusters, 0.99% of the other 36671 cells; 0 faults
+    PORT TIMING CHECK PASSED: 1812 port arcs at 2 corners, none optimistic, least margin 1.00 ps
+
+Each then failed on its bad input, among them the new ones:
+
+::
+
+    MISMATCH run workload cycle 13748: res_valid 1 expected 1, captured pixel (0, 4), fields differ: D_T A_T
+    spare check: spare_00_inv_0 is INVx2_ASAP7_75t_R, the mix has INVx1_ASAP7_75t_R
+    PORT TIMING CHECK FAILED: 1425 optimistic arcs, 0 missing, unmeasured or unread
+    every own check failed on its bad input
+
+What the sign-off command sampled or estimated, from its notes in R20:
+
+* DRC ran on 58 of the 288 windows, the R19 draw (section DRC windows).
+* The RTL comparison proved all but 132 of 20,681 compare points, which rest
+  on 20,000 random cycles (``u_aligner.aligned_r_s8`` and others).
+* Paths through the SRAMs, the power and the IR drop are estimates, because
+  the SRAM views are typical only.
+* One set of RC rules serves the slow and the fast corner.
+* Power comes from a run without cell delays, so glitch power is left out.
+* The crossing check searched the function mode only, and checks structure,
+  not Gray coding, pulse widths or data stability.
+
+Release bars
+------------
+
+``signoff run --release`` then ran on the same checkout, with the
+specification's locked limits beside it so that the lock was compared too. It
+took 23 minutes:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      9 of 9 items passed, 1 s
+    PASS  drc          3 of 3 items passed, 1323 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS ddc_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its report marks the run as a release, with no check left out and nothing
+pending. It drew the same 58 DRC windows as R20 and left the same 132 compare
+points to random cycles, so the sampling notes above hold for it too.
