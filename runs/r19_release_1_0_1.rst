@@ -1,5 +1,5 @@
-R19 and R20: release 1.0.1
-==========================
+R19 to R21: release 1.0.1
+=========================
 
 Release 1.0.1 keeps the RTL of commit 501e91e and the floorplan of release
 1.0, and adds 364 spare cells, timing models with the block's derates, the
@@ -223,3 +223,14 @@ took 23 minutes:
 Its report marks the run as a release, with no check left out and nothing
 pending. It drew the same 58 DRC windows as R20 and left the same 132 compare
 points to random cycles, so the sampling notes above hold for it too.
+
+Release 1.0 rebuilt
+-------------------
+
+R21 ran ``make signoff`` on a clean checkout of commit 42f5283, release 1.0,
+in 27 minutes. Its final DEF equals R18's byte for byte, and it ended
+``SIGNOFF PASS ddc_slice: 28 passed; not applicable: lock, frozen, antenna,
+rebuilt, levels, faults`` with R18's figures (setup +36.6 ps, hold +7.2 ps).
+Every own check passed and failed on its bad input. The clone had no locked
+limits beside it. Beside the specification's present limits, that commit's
+limits file, which lacks the outline goals, would fail ``lock``.

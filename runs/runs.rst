@@ -32,6 +32,7 @@ R18    make signoff (PASS)   +36.6      0          +7.2      0          0       
 R19    make signoff, record  +26.2      0          +9.8      0          0         31,634  5,951       ``r19_release_1_0_1``
 R20    make signoff (PASS)   +26.2      0          +9.8      0          0         31,634  5,951       ``r19_release_1_0_1``
 R20    --release (PASS)      +26.2      0          +9.8      0          0         31,634  5,951       ``r19_release_1_0_1``
+R21    make signoff (PASS)   +36.6      0          +7.2      0          0         31,634  5,920       ``r19_release_1_0_1``
 =====  ====================  =========  =========  ========  =========  ========  ======  ==========  ====================
 
 R4 and R5 are sign-off runs; their slack, area and cell figures are the
@@ -60,4 +61,6 @@ record check, for want of the new die aspect figure, and its gate-level own
 checks lacked a model of the spare flops. A run with ``--record`` on the same
 checkout then passed and renewed ``signoff.csv``. R20 rebuilt the same layout
 from a clean checkout of the release commit, passed every check, and then
-passed the release bars with ``--release``.
+passed the release bars with ``--release``. R21 rebuilt release 1.0 from a
+clean checkout of commit 42f5283, to show that it still builds: its final DEF
+equals R18's byte for byte, and its figures are R18's.

@@ -19,12 +19,12 @@ black, and every pin on the south edge.
 
 ## Targets and results
 
-Figures are from run R19, `make signoff` on a clean checkout of commit 8b0272b
-(RTL of commit 501e91e), and the record run on the same checkout, which wrote
-`runs/signoff.csv`. Run R20 is to rebuild the same layout from this commit as
-the release run of release 1.0.1.
+Figures are from run R20, the release run of release 1.0.1: `make signoff` on
+a clean checkout of commit 826ccb2 (RTL of commit 501e91e). Its layout
+is the same, to the byte, as that of run R19, whose record run wrote
+`runs/signoff.csv`.
 
-| Target | Specification | Measured (R19) | Status |
+| Target | Specification | Measured (R20) | Status |
 |---|---|---|---|
 | Clock at SS, setup | 909 ps, 27 ps uncertainty, 5% OCV | +26.2 ps worst slack, 0 TNS (function mode); shift +144.5 ps | met |
 | Hold at FF | 8 ps uncertainty | +9.8 ps worst slack at FF | met |
@@ -40,15 +40,15 @@ the release run of release 1.0.1.
 | Timing models | no arc optimistic against flat timing | every port arc at SS and FF 1.0 ps or more beyond flat timing, with the block's derates (1,812 arcs) | met |
 | Spare cells | about 1% of the placed cells | 364 in 26 clusters, 0.99% | met |
 | Size | about 50,000 placed cells (statement of work); about 37,000 (specification, Size) | 37,029 placed cells, 364 of them spares (31,634 synthesized) | met against the specification, see Status |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 checks (record run) | met |
-| Release bars | `signoff run --release` | not yet run | open |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks (30 with the lock) | met |
+| Release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 30 checks, nothing pending | met |
 
-What sign-off sampled or estimated in R19, as its notes say:
+What sign-off sampled or estimated in R20, as its notes say:
 
 - DRC ran on 58 of the die's 288 windows of 9.72 um. Runs with seeds 2 to 9
   on the same layout drew others. All nine runs together checked 165
   windows (57%), with no violation in any. The 123 never drawn lie mostly
-  over the macros and in the empty north-east corner (runs/r19_release_1_0_1.rst).
+  over the macros and along the empty east edge (runs/r19_release_1_0_1.rst).
 - The comparison of the final netlist with the RTL proved 20,549 of 20,681
   compare points. The other 132 (`u_aligner.aligned_r_s8` and others) rest on
   20,000 random cycles.
@@ -59,12 +59,13 @@ What sign-off sampled or estimated in R19, as its notes say:
 
 ## Release 1.0.1
 
-Release 1.0.1 is the design and flow of this commit, to be signed off by run
-R20 (runs/r19_release_1_0_1.rst). It adds to release 1.0 the outline
+Release 1.0.1 is the design and flow of commit 826ccb2, signed off by
+run R20 (runs/r19_release_1_0_1.rst). It adds to release 1.0 the outline
 limits, timing models with the block's derates, the hand-off views kept in
 `handoff/` and checked against every build, 364 spare cells, the whole
 testbench on the final netlist as an own check, and DRC on 165 of the 288
-windows.
+windows. `signoff run --release` on the same checkout gave SIGNOFF PASS with 30
+checks, the lock among them, and nothing pending.
 
 Release 1.0 is commit 42f5283 (run R18). It still builds from its commit:
 
@@ -72,29 +73,33 @@ Release 1.0 is commit 42f5283 (run R18). It still builds from its commit:
     make signoff
 
 Its limits file predates the outline goals, so beside today's specification
-its `signoff lock` reports that file as changed. Everything else passes there
-as in R18.
+its `signoff lock` reports that file as changed. Run R21 rebuilt it with
+`make signoff` from a clean checkout of 42f5283, without the locked limits
+beside it. It gave R18's final DEF byte for byte and SIGNOFF PASS with 28
+checks, and every own check passed and failed on its bad input.
 
 ## Status
 
-The 9x9 design with spare cells passed sign-off in R19's record run (SIGNOFF
-PASS, 28 checks, the outline goals and the rebuilt views among them). The
-project's own checks are to run with R20, and each must fail on its bad
-input: SLVT share,
+The 9x9 design is signed off. Run R20, `make signoff` from a clean checkout of
+commit 826ccb2, gave SIGNOFF PASS (29 checks, the outline
+goals, the record and the rebuilt views among them; lock, frozen, antenna,
+levels and faults not applicable in that clean clone). The `--release` run on
+the same checkout, with the locked limits beside it, passed 30 checks with
+the lock among them. The project's own checks
+passed on the same layout, and each failed on its bad input: SLVT share,
 routed utilization, a shift through all sixteen chains, no unknown
 `res_valid` or `reg_ack` after reset, the whole testbench on the final
 netlist with the kit's logic cell models, the reach of the asynchronous reset
 assertion, the latency stage table, the agreement of the hand-off views, the
 timing models' port arcs against flat timing, and the spare cells.
 
-The size differs from the statement of work, which is an estimate. Its about
-50,000 placed cells assumed more cells a unit than the 9x9 design needs. The
-kernel extent is the design's sizing parameter and 9 is the largest that the
+The size differs from the statement of work, whose about 50,000 placed cells
+is an estimate. The kernel extent is the design's sizing parameter and 9 is the largest that the
 statement of work accepts, so the specification corrects the planned size to
 about 37,000 placed cells, with the count of each unit (specification, section
 Size; run record R12: renderer 13,992, classifier 6,738, tracker 3,660,
 coverage window 3,111, register file 2,043, aligner 1,532, kernel bank 745,
-the rest 1,110). Run R19 places 37,029 cells, 36,665 of them logic and 364
+the rest 1,110). Run R20 places 37,029 cells, 36,665 of them logic and 364
 spares. We neither pad the design nor cut its function, and nothing is
 pending.
 
@@ -143,12 +148,12 @@ checks (lock, design, bench, coverage, mutants), synthesis, the floorplan and
 placement, the project's floorplan and scan check (and its bad input), the
 sign-off command's early check on the placed design, the reach of the reset
 assertion on the placed netlist, and equivalence of the placed netlist with
-the RTL. It took 11 minutes on 15 cores on a clean clone with an empty
+the RTL. It took 10 minutes on 15 cores on a clean clone with an empty
 HOME.
 
 `make signoff` rebuilds everything from the checkout to GDS and the hand-off
 views, runs the sign-off command in full, and then the project's own checks,
-each also on a bad input. It took 27 minutes (run R19).
+each also on a bad input. It took 28 minutes (run R20).
 `make views` (part of `make signoff`) writes the hand-off set into
 `build/layout/handoff/`: GDS, LEF, Liberty at SS and FF with the block's
 derates, the scan-inserted netlist, SPEF, a stand-alone SDC for each mode,
