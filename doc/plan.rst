@@ -53,7 +53,8 @@ frame. Markers are ignored in a cycle without ``valid``. A frame is one swath.
   five line periods in the 7x7 design, and the ID register marks the new
   format. The pause is derived in Latency and skew.
 * Every coverage line, the first line of a frame included, starts at least 528
-  cycles after the previous coverage line started.
+  cycles after the previous coverage line started. A line that starts earlier
+  is reported (an early line start, see Stream checks).
 
 The reference and the aligned pixel at a tap seam are therefore the same as in
 the middle of the tap. Neither the window nor the aligner ever needs padding.
@@ -267,12 +268,31 @@ be exactly 520 pixels on consecutive cycles, starting with a pixel that carries
 * a cycle without ``cov_valid``, or a pixel with ``cov_sol`` or ``cov_sof``,
   after the first pixel of a line and before its 520th,
 * a pixel after the 520th that carries neither ``cov_sol`` nor ``cov_sof``,
-* ``cov_eof`` on any pixel other than the 520th of its line (j = 519).
+* ``cov_eof`` on any pixel other than the 520th of its line (j = 519),
+* an early line start (below).
+
+Line starts. A line start is a coverage pixel with ``cov_sof``, or a pixel
+with ``cov_sol`` inside a frame. A ``cov_sol`` outside a frame starts no line,
+like every other pixel there. A line start in cycle n is early if the line
+start before it was in cycle m with n - m < 528; the line error is in cycle n,
+the cycle in which the early pixel is on the pins. A line start at exactly 528
+cycles (n - m = 528), or later, is legal. The first line start after reset has
+no line start before it and is never early; a pixel sampled while the compute
+logic is in reset starts no line. Every line start counts as the previous one
+for the next, an early one too. An early start before the 520th pixel of the
+line before it is also the error of the first item, and is one line error.
 
 ``cov_eof`` closes the frame also on a line error, and ``cov_sof`` starts a new
 frame also inside an open one. A line error in cycle n sets the sticky status
 bit LINE_ERROR, spoils its coverage frame and blocks the results of every
-captured pixel from cycle n+D on.
+captured pixel from cycle n+D on. A line error in the cycle of a ``cov_sof``
+belongs to the frame that the ``cov_sof`` ends, not to the one it starts. An
+early ``cov_sol`` therefore spoils its own frame, and no captured pixel paired
+from cycle n+D on gives a valid result. An early ``cov_sof`` spoils the frame
+before it, sets LINE_ERROR and blocks from cycle n+D on; the frame that it
+starts is not spoiled, so that frame's correctly paired ``cap_sof`` lifts the
+block and its results are valid. The result words of the frame before that
+were paired before cycle n+D keep their valid, as for any line error.
 
 Pairing. A coverage pixel with k >= 7 and j >= 7 completes the window of
 captured pixel (k-8, j-8). D cycles after such a pixel, the captured stream
