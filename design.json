@@ -77,7 +77,7 @@
       "+test=reset_register",
       "+test=model_case",
       "+test=seam,apron",
-      "+test=lines,spoiled_end"
+      "+test=lines,spoiled_end,line_starts"
     ]
   },
   "spec": "doc/plan.rst",

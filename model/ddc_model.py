@@ -43,7 +43,7 @@ REG_STATUS = 0x000C
 REG_STAGE_0 = 0x0010
 REG_TABLE = 0x0018
 
-ID_VALUE = 0x0DDC0003
+ID_VALUE = 0x0DDC0103  # stream format 3, revision 1
 FRACTION_RESET = (16, 16, 16, 16)
 STATUS_PAIR_ERROR = 1 << 0
 STATUS_TABLE_REFUSED = 1 << 1
@@ -541,6 +541,7 @@ def run_stream(config, cycles, accesses=()):
     lines = []
     spoiled = False
     busy_until = -1
+    last_start = None  # cycle of the last line start, none after reset
 
     # captured side
     current, previous = [], None
@@ -571,16 +572,23 @@ def run_stream(config, cycles, accesses=()):
                     prepared.planes = [unpack_boundary_row(tables.rows[TABLE_BOUNDARY][row])
                                        for row in range(TABLE_ROWS)]
 
+        # LINE START SPACING
+        # A cov_sol starts a line only inside a frame. An early start counts
+        # as the last start too.
+        error = False
+        if cov_valid and (cov_sof or (cov_sol and in_frame)):
+            error = last_start is not None and n - last_start < LINE_PERIOD
+            last_start = n
+
         # COVERAGE LINE CHECK
         # Every idle cycle of a short line is an error of its own. An error in
         # the cycle of a cov_sof belongs to the frame that it ends.
-        error = False
         starts_line = cov_valid and (cov_sof or cov_sol)
         if in_frame:
             if j + 1 < COVERAGE_LINE_PIXELS:
-                error = not cov_valid or starts_line
+                error |= not cov_valid or starts_line
             else:
-                error = cov_valid and not starts_line
+                error |= cov_valid and not starts_line
             spoiled |= error
 
         # COVERAGE STREAM CONTROL
@@ -680,7 +688,8 @@ def run_stream(config, cycles, accesses=()):
 
 # STREAM BUILDER
 
-def frame_cycles(frames, lead=4, tail=L_COV + 6, coverage_pauses=None, captured_shifts=None):
+def frame_cycles(frames, lead=4, tail=L_COV + 6, coverage_pauses=None, captured_shifts=None,
+                 line_shifts=None):
     """Input cycles for a sequence of frames.
 
     frames holds (coverage, transmitted, reflected) per frame, in the layout of
@@ -691,11 +700,29 @@ def frame_cycles(frames, lead=4, tail=L_COV + 6, coverage_pauses=None, captured_
     coverage_pauses[(f, k)] lists the pixels j that are preceded by one idle
     cycle in both streams, each a line error. captured_shifts[f] moves every
     captured pixel of frame f by that many cycles.
+
+    line_shifts[(f, k)] moves coverage line k of frame f, and everything after
+    it in both streams, by that many cycles, so a negative shift makes an
+    early line start. A line that then starts before the one ahead of it has
+    ended cuts that line short, and the captured pixels paired with the lost
+    coverage pixels are left out too.
     """
     coverage_pauses = coverage_pauses or {}
     captured_shifts = captured_shifts or {}
-    schedule = []
+    line_shifts = line_shifts or {}
+
+    # line starts
+    starts = {}
     start = lead
+    moved = 0
+    for f, (coverage, _, _) in enumerate(frames):
+        for k in range(len(coverage)):
+            moved += line_shifts.get((f, k), 0)
+            starts[f, k] = start + moved + k * LINE_PERIOD
+        start += len(coverage) * LINE_PERIOD
+    cuts = dict(zip(starts, list(starts.values())[1:]))
+
+    schedule = []
     for f, (coverage, transmitted, reflected) in enumerate(frames):
         rows = len(transmitted) - 1
         if len(coverage) != rows + 2 * APRON or len(reflected) != rows + 1:
@@ -705,9 +732,11 @@ def frame_cycles(frames, lead=4, tail=L_COV + 6, coverage_pauses=None, captured_
             pauses = sorted(coverage_pauses.get((f, k), ()))
             if len(pauses) > LINE_PERIOD - COVERAGE_LINE_PIXELS:
                 raise ValueError("pauses push a coverage line into the next line period")
-            slot = start + k * LINE_PERIOD
+            slot = starts[f, k]
             for j, pixel in enumerate(line):
                 slot += sum(1 for p in pauses if p == j)
+                if slot >= cuts.get((f, k), slot + 1):
+                    break
                 last = k == len(coverage) - 1 and j == len(line) - 1
                 schedule.append((slot, "cov", (k == 0 and j == 0, j == 0, last, pixel)))
                 if k >= FIRST_PAIRED and j >= FIRST_PAIRED:
@@ -715,7 +744,6 @@ def frame_cycles(frames, lead=4, tail=L_COV + 6, coverage_pauses=None, captured_
                     schedule.append((slot + SKEW + shift, "cap", (m == 0 and i == 0, i == 0, last,
                                                                   transmitted[m][i], reflected[m][i])))
                 slot += 1
-        start += len(coverage) * LINE_PERIOD
 
     if min(slot for slot, _, _ in schedule) < 0:
         raise ValueError("a captured shift moves pixels before the first cycle")

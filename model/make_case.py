@@ -506,9 +506,64 @@ def spoiled_end():
     return Case(config, random_tables(rng, config), cycles)
 
 
+def early_lines():
+    """Coverage lines that start early, inside a frame and at a frame start."""
+    rng = random.Random(20241212)
+    config = kernel_config(GAUSSIAN_MEDIUM, [-w for w in GAUSSIAN_MEDIUM], gain_t=1050, gain_r=980,
+                           offset_t=-15, offset_r=1000, fraction_init=(18, 13, 15, 19), track_step_t=2,
+                           track_step_r=-1, track_threshold=400_000,
+                           mag_thresholds=spread_thresholds(rng, (60, 280, 650, 1200, 1900, 2800, 3800)),
+                           boundary_rows=one_plane_boundary(rng), focus=29)
+    frames = mask_frames(rng, config, (1, 3, 1))
+
+    # Upper apron line 3 of the first frame starts one cycle early, and line 9
+    # (row 1) of the second six cycles early. The third frame starts eight
+    # cycles early, in the cycle after the cov_eof before it, and its line 1
+    # follows 527 cycles after that early start. The line start before the
+    # early cov_sof is on time, so that the third frame is only spoiled if
+    # the early cov_sof counts as the last line start.
+    shifts = {(0, 3): -1, (1, 2 * m.APRON + 1): -6, (2, 0): -8, (2, 1): -1}
+    cycles = m.frame_cycles(frames, lead=6, line_shifts=shifts)
+    return Case(config, random_tables(rng, config), cycles)
+
+
+def early_sof():
+    """A frame start one cycle early, between two frames that start on time."""
+    rng = random.Random(20250101)
+    config = kernel_config(GAUSSIAN_SHARP, GAUSSIAN_NARROW, gain_t=980, gain_r=1070, offset_t=25, offset_r=-30,
+                           fraction_init=(16, 9, 21, 16), track_step_t=-2, track_step_r=3,
+                           track_threshold=250_000,
+                           mag_thresholds=spread_thresholds(rng, (70, 320, 720, 1250, 2000, 2900, 4000)),
+                           boundary_rows=one_plane_boundary(rng), focus=52)
+    frames = mask_frames(rng, config, (1, 1, 1))
+    cycles = m.frame_cycles(frames, lead=4, line_shifts={(1, 0): -1})
+    return Case(config, random_tables(rng, config), cycles)
+
+
+def stray_sol():
+    """Coverage pixels with cov_sol outside any frame, which start no line."""
+    rng = random.Random(20250202)
+    config = kernel_config(GAUSSIAN_WIDE, [-w for w in GAUSSIAN_SHARP], gain_t=1150, gain_r=1024,
+                           offset_t=-60, offset_r=1023, fraction_init=(14, 14, 18, 18), track_step_t=1,
+                           track_step_r=1, track_threshold=350_000,
+                           mag_thresholds=spread_thresholds(rng, (50, 260, 640, 1150, 1850, 2700, 3700)),
+                           boundary_rows=one_plane_boundary(rng), focus=8)
+    frames = mask_frames(rng, config, (1, 1))
+    cycles = m.frame_cycles(frames, lead=12)
+
+    # If any of these started a line, the pixel itself or the next cov_sof
+    # would start less than 528 cycles after the line start before it.
+    sof = [n for n, c in enumerate(cycles) if c["cov_sof"]]
+    eof = [n for n, c in enumerate(cycles) if c["cov_eof"]]
+    for n in (sof[0] - 3, eof[0] + 1, sof[1] - 2):
+        cycles[n].update(cov_valid=1, cov_sol=1, cov_pixel=rng.randrange(1024))
+    return Case(config, random_tables(rng, config), cycles)
+
+
 CASES = {"basic": basic, "edges": edges, "pairing": pairing, "lines": line_errors, "scene": scene,
          "groups": groups, "sums": sums, "apron": apron, "contexts": contexts, "gaps": gaps,
-         "spoiled_end": spoiled_end}
+         "spoiled_end": spoiled_end, "early_lines": early_lines, "early_sof": early_sof,
+         "stray_sol": stray_sol}
 
 
 # FILES

@@ -451,8 +451,10 @@ class PackingTest(unittest.TestCase):
         self.assertEqual(dict(config.registers())[m.REG_TRACK_STEP], 0x0F07)
 
     def test_reset_values(self):
-        """The old model had ID 0x0DDC0002 and FRAME_OPEN in bit 8."""
-        self.assertEqual(m.ID_VALUE, 0x0DDC0003)
+        """ID was 0x0DDC0003 before the line start check, and 0x0DDC0002 with
+        FRAME_OPEN in bit 8 before that."""
+        self.assertEqual(m.ID_VALUE, 0x0DDC0103)
+        self.assertEqual((m.ID_VALUE & 0xFF, m.ID_VALUE >> 8 & 0xFF), (3, 1))  # stream format, revision
         self.assertEqual(m.Config().fraction_word(), 0x10101010)
         self.assertEqual(m.Config().fraction_word(m.FRACTION_RESET), 0x10101010)
         self.assertEqual((m.STATUS_PAIR_ERROR, m.STATUS_TABLE_REFUSED, m.STATUS_LINE_ERROR,
@@ -1070,6 +1072,135 @@ class SpoiledEndTest(unittest.TestCase):
                 self.assertEqual(trace.status(), m.STATUS_LINE_ERROR)
 
 
+# LINE STARTS
+
+class LineStartTest(unittest.TestCase):
+    """Line starts less than 528 cycles apart. The old model had no such
+    check, and passed every early start here without a line error."""
+
+    @classmethod
+    def setUpClass(cls):
+        rng = random.Random(36)
+        cls.config = random_config(rng)
+        cls.frames = [random_frame(rng, 2), random_frame(rng, 1)]
+        cls.first, cls.second = (m.run_frame(cls.config, *frame).words for frame in cls.frames)
+        cls.sof = cycles_of(m.frame_cycles(cls.frames), cov_sof=1)
+
+    def shifted(self, line_shifts, frames=None, **options):
+        cycles = m.frame_cycles(frames or self.frames, line_shifts=line_shifts, **options)
+        return cycles, m.run_stream(self.config, cycles)
+
+    def test_line_one_cycle_early(self):
+        early = self.sof[0] + 3 * m.LINE_PERIOD - 1
+        cycles, trace = self.shifted({(0, 3): -1})
+        self.assertEqual((cycles[early]["cov_valid"], cycles[early]["cov_sol"]), (1, 1))
+        self.assertEqual(errors(trace.line_error), [early])
+        self.assertEqual(sum(trace.pair_error), 0)
+        self.assertIsNone(first_difference(valid_words(trace), self.second))
+        self.assertEqual(trace.status(), m.STATUS_LINE_ERROR)
+
+    def test_line_several_cycles_early(self):
+        """Row 1 starts early, so row 0 keeps its results and row 1 has none."""
+        for shift in (2, 5, 8):
+            with self.subTest(shift=shift):
+                early = self.sof[0] + 9 * m.LINE_PERIOD - shift
+                cycles, trace = self.shifted({(0, 9): -shift})
+                self.assertEqual(cycles[early]["cov_sol"], 1)
+                self.assertEqual(errors(trace.line_error), [early])
+                self.assertEqual(sum(trace.pair_error), 0)
+                self.assertEqual((trace.blocked[early + 3], trace.blocked[early + 4]), (0, 1))
+                self.assertIsNone(first_difference(valid_words(trace), self.first[:512] + self.second))
+                self.assertEqual(trace.status(), m.STATUS_LINE_ERROR)
+
+        # Eight cycles early, line 9 follows pixel 519 of line 8 directly.
+        self.assertEqual(cycles[early - 1]["cov_valid"], 1)
+
+    def test_frame_start_early_after_cov_eof(self):
+        """The error belongs to the frame before, whose words were all paired
+        before the block, and the next cap_sof lifts the block."""
+        for shift in (1, 8):
+            with self.subTest(shift=shift):
+                early = self.sof[1] - shift
+                cycles, trace = self.shifted({(1, 0): -shift})
+                self.assertEqual(cycles[early]["cov_sof"], 1)
+                self.assertEqual(errors(trace.line_error), [early])
+                self.assertEqual(sum(trace.pair_error), 0)
+                last_word = cycle_of(cycles, cap_eof=1) + m.L_CAP
+                self.assertGreater(last_word, early)
+                self.assertEqual(trace.res_valid[last_word], 1)
+                self.assertEqual(trace.blocked[early + 4], 1)
+                self.assertEqual(trace.blocked[cycles_of(cycles, cap_sof=1)[1]], 0)
+                self.assertIsNone(first_difference(valid_words(trace), self.first + self.second))
+                self.assertEqual(trace.status(), m.STATUS_LINE_ERROR)
+        self.assertEqual(cycles[early - 1]["cov_eof"], 1)
+
+    def test_start_after_an_early_start(self):
+        """An early start is the last start for the next one, which comes 527
+        cycles after it here, though 1047 after the start before."""
+        inside = self.sof[0] + 2 * m.LINE_PERIOD - 8
+        frame = self.sof[1] - 8
+        for shifts, early, words in (({(0, 2): -8, (0, 3): -1}, [inside, inside + 527], self.second),
+                                     ({(1, 0): -8, (1, 1): -1}, [frame, frame + 527], self.first)):
+            with self.subTest(shifts=shifts):
+                cycles, trace = self.shifted(shifts)
+                self.assertEqual(errors(trace.line_error), early)
+                self.assertEqual(sum(trace.pair_error), 0)
+                self.assertIsNone(first_difference(valid_words(trace), words))
+
+    def test_exactly_528_cycles_is_legal(self):
+        """Line 3 and the second cov_sof follow the line start before by 528 +
+        shift cycles. Every other start follows by 528."""
+        for shift in (0, 1, -1):
+            with self.subTest(shift=shift):
+                cycles, trace = self.shifted({(0, 3): shift, (1, 0): shift})
+                starts = cycles_of(cycles, cov_sol=1)
+                gaps = {b - a for a, b in zip(starts, starts[1:])}
+                self.assertEqual(gaps, {m.LINE_PERIOD, m.LINE_PERIOD + shift})
+                early = [] if shift >= 0 else [self.sof[0] + 3 * m.LINE_PERIOD - 1, self.sof[1] - 2]
+                self.assertEqual(errors(trace.line_error), early)
+                self.assertEqual(len(valid_words(trace)), 512 if early else 3 * 512)
+
+    def test_first_line_start_after_reset(self):
+        """The first cov_sof has no line start before it, whatever its cycle."""
+        for lead in (0, 1, 527):
+            with self.subTest(lead=lead):
+                cycles, trace = self.shifted({(0, 1): -1}, frames=self.frames[1:], lead=lead)
+                self.assertEqual(cycle_of(cycles, cov_sof=1), lead)
+                self.assertEqual(errors(trace.line_error), [lead + 527])
+
+    def test_sol_outside_a_frame_starts_no_line(self):
+        """Each of these pixels would be an early start, or make the next
+        cov_sof one, if it started a line. Only the second cov_sof, 527 cycles
+        after the last line of the first frame, is early."""
+        cycles, _ = self.shifted({(1, 0): -1}, lead=600)
+        sof = cycles_of(cycles, cov_sof=1)
+        eof = cycles_of(cycles, cov_eof=1)
+        outside = [100, sof[0] - 2, eof[0] + 1, sof[1] - 3, eof[1] + 2]
+        for n in outside:
+            self.assertEqual(cycles[n]["cov_valid"], 0)
+            cycles[n].update(cov_valid=1, cov_sol=1, cov_pixel=612)
+        trace = m.run_stream(self.config, cycles)
+        self.assertEqual(errors(trace.line_error), [sof[1]])
+        self.assertEqual(sum(trace.pair_error), 0)
+        self.assertIsNone(first_difference(valid_words(trace), self.first + self.second))
+
+    def test_start_before_the_520th_pixel_is_one_error(self):
+        """The early start cuts the line ahead of it short, which is the same
+        line error. Results paired before the block keep their valid."""
+        apron = self.sof[0] + 3 * m.LINE_PERIOD - 130
+        row_0 = self.sof[0] + 9 * m.LINE_PERIOD - 100
+        for shifts, cut, pixels, words in (({(0, 3): -130, (0, 4): -1}, apron, 398, self.second),
+                                           ({(0, 9): -100, (1, 0): -1}, row_0, 428,
+                                            self.first[:420] + self.second)):
+            with self.subTest(shifts=shifts):
+                cycles, trace = self.shifted(shifts)
+                self.assertEqual(sum(c["cov_valid"] for c in cycles[cut - pixels:cut]), pixels)
+                self.assertEqual(cycles[cut - pixels - 1]["cov_valid"], 0)
+                self.assertEqual(errors(trace.line_error), [cut, cut + 527])
+                self.assertEqual(sum(trace.pair_error), 0)
+                self.assertIsNone(first_difference(valid_words(trace), words))
+
+
 # TABLE ACCESSES
 
 class TableAccessTest(unittest.TestCase):
@@ -1271,6 +1402,23 @@ def case_frames(name):
     return frames
 
 
+def case_line_starts(name):
+    """Gaps between the line starts of a case's stimulus, and the cycles of the
+    pixels with cov_sol outside a frame, which start no line."""
+    starts, outside, in_frame = [], [], False
+    for n, line in enumerate(read_case(name, "stimulus.hex")[1:]):
+        word = int(line, 16)
+        if not word >> 37 & 1:
+            continue
+        sof, sol, eof = word >> 36 & 1, word >> 35 & 1, word >> 34 & 1
+        if sof or (sol and in_frame):
+            starts.append(n)
+        elif sol:
+            outside.append(n)
+        in_frame = (in_frame or bool(sof)) and not eof
+    return [b - a for a, b in zip(starts, starts[1:])], outside
+
+
 class CaseFilesTest(unittest.TestCase):
     widths = {"config.hex": 12, "kernel.hex": 64, "boundary.hex": 64, "stimulus.hex": 10,
               "expected.hex": 19, "final.hex": 12}
@@ -1280,7 +1428,8 @@ class CaseFilesTest(unittest.TestCase):
 
     def test_file_layout(self):
         self.assertEqual(set(make_case.CASES), {"basic", "edges", "pairing", "lines", "scene", "groups", "sums",
-                                                "apron", "contexts", "gaps", "spoiled_end"})
+                                                "apron", "contexts", "gaps", "spoiled_end", "early_lines",
+                                                "early_sof", "stray_sol"})
         for name in make_case.CASES:
             lengths = {}
             for file, width in self.widths.items():
@@ -1310,7 +1459,9 @@ class CaseFilesTest(unittest.TestCase):
                     "pairing": m.STATUS_PAIR_ERROR | m.STATUS_BLOCKED,
                     "lines": m.STATUS_LINE_ERROR | m.STATUS_BLOCKED,
                     "gaps": m.STATUS_PAIR_ERROR | m.STATUS_BLOCKED,
-                    "spoiled_end": m.STATUS_PAIR_ERROR | m.STATUS_LINE_ERROR}
+                    "spoiled_end": m.STATUS_PAIR_ERROR | m.STATUS_LINE_ERROR,
+                    "early_lines": m.STATUS_LINE_ERROR | m.STATUS_BLOCKED,
+                    "early_sof": m.STATUS_LINE_ERROR, "stray_sol": 0}
         for name, status in expected.items():
             self.assertEqual(read_case(name, "final.hex")[1], f"{m.REG_STATUS:04x}{status:08x}", name)
 
@@ -1364,6 +1515,20 @@ class CaseFilesTest(unittest.TestCase):
             words = [m.unpack_result(word) for valid, word in case_results(name) if valid]
             self.assertEqual(len(words), frames * m.LINE_PIXELS, name)
             self.assertEqual(sum(w["sof"] for w in words), frames, name)
+
+    def test_line_start_cases(self):
+        """The early starts of each case. Every other line start follows the
+        one before by exactly 528 cycles."""
+        for name, early, outside, frames in (("early_lines", [527, 522, 520, 527], 0, 1),
+                                             ("early_sof", [527], 0, 3),
+                                             ("stray_sol", [], 3, 2)):
+            with self.subTest(case=name):
+                gaps, strays = case_line_starts(name)
+                self.assertEqual([gap for gap in gaps if gap != m.LINE_PERIOD], early)
+                self.assertEqual(len(strays), outside)
+                words = [m.unpack_result(word) for valid, word in case_results(name) if valid]
+                self.assertEqual(len(words), frames * m.LINE_PIXELS)
+                self.assertEqual(sum(w["sof"] for w in words), frames)
 
 
 if __name__ == "__main__":

@@ -2240,6 +2240,137 @@ package ddc_bench_pkg;
       end
     endtask
 
+    // RUN: LINE_STARTS
+    // Line starts less than 528 cycles after the line start before. Each is
+    // one line error, in the cycle of the early pixel, while a start at
+    // exactly 528 cycles is legal and a cov_sol outside a frame starts no
+    // line. The slice is only compared with the bench model, so the counts of
+    // the model's line errors are checked as well. Markers without valid are
+    // noise throughout.
+    task run_line_starts();
+      int            early_by[3] = '{1, 8, 130};
+      int            sof_early_by[2] = '{1, 8};
+      ddc_frame      frame, next;
+      longint        start, next_start, last_line;
+      int            errors_before, results_before;
+      pixel_inputs_t stray;
+
+      idle_noise = 1'b1;
+      write_kernel(0, smooth_kernel());
+      load_boundary_rows(56, 63);
+      set_gain_offset(1024, 1024, 4, 1020);
+      set_tracker(fractions(12, 20, 16, 16), 1, -1, 300_000);
+
+      // an early cov_sol in upper apron line 3, and one in line 5 that cuts
+      // line 4 short
+      foreach (early_by[i]) begin
+        frame = mask_frame(1);
+        frame.start_line_early(early_by[i] > 8 ? 5 : 3, early_by[i]);
+        errors_before = model.line_errors;
+        spoiled_frame(frame, $sformatf("a line start %0d cycles early", early_by[i]));
+        expect_count($sformatf("line errors of a line start %0d cycles early", early_by[i]),
+                     model.line_errors - errors_before, 1);
+      end
+      clean_frame(1);
+
+      // Row 1 of a frame of 2 rows starts five cycles early, so row 0 keeps
+      // its results.
+      frame = mask_frame(2);
+      frame.start_line_early(APRON_LINES + 1, 5);
+      errors_before = model.line_errors;
+      results_before = model.results;
+      void'(schedule_frame(frame));
+      wait_idle();
+      expect_count("line errors of an early row 1", model.line_errors - errors_before, 1);
+      expect_count("results before an early row 1", model.results - results_before, CAPTURED_WIDTH);
+      check_register(ADDRESS_STATUS);
+      write_register(ADDRESS_STATUS, 32'h0000_0005);
+      check_register(ADDRESS_STATUS);
+
+      // An early cov_sof after the cov_eof of the frame before. That frame
+      // was paired in full before the block, and the next cap_sof lifts it,
+      // so both frames give every result. The lines after the early start
+      // follow it by exactly 528 cycles.
+      foreach (sof_early_by[i]) begin
+        errors_before = model.line_errors;
+        results_before = model.results;
+        void'(schedule_frame(mask_frame(1)));
+        void'(schedule_frame(mask_frame(1), schedule_end - sof_early_by[i]));
+        wait_idle();
+        expect_count($sformatf("line errors of a cov_sof %0d cycles early", sof_early_by[i]),
+                     model.line_errors - errors_before, 1);
+        expect_count($sformatf("results around a cov_sof %0d cycles early", sof_early_by[i]),
+                     model.results - results_before, 2 * CAPTURED_WIDTH);
+        check_register(ADDRESS_STATUS);
+        write_register(ADDRESS_STATUS, 32'h0000_0005);
+        check_register(ADDRESS_STATUS);
+      end
+
+      // The early cov_sof is the last line start for line 1 of its frame,
+      // which follows 527 cycles after it.
+      next = mask_frame(1);
+      next.start_line_early(1, 1);
+      errors_before = model.line_errors;
+      results_before = model.results;
+      void'(schedule_frame(mask_frame(1)));
+      void'(schedule_frame(next, schedule_end - 8));
+      wait_idle();
+      expect_count("line errors of an early cov_sof and its line 1", model.line_errors - errors_before, 2);
+      expect_count("results before an early cov_sof and its line 1", model.results - results_before,
+                   CAPTURED_WIDTH);
+      check_register(ADDRESS_STATUS);
+      write_register(ADDRESS_STATUS, 32'h0000_0005);
+      clean_frame(1);
+
+      // cov_sol outside a frame, in the cycle after cov_eof and two cycles
+      // before a cov_sof that follows the last line start by exactly 528
+      // cycles. Either would make an early start if it started a line.
+      errors_before = model.line_errors;
+      results_before = model.results;
+      void'(schedule_frame(mask_frame(1)));
+      next_start = schedule_frame(mask_frame(1));
+      stray = '0;
+      stray.cov_valid = 1'b1;
+      stray.cov_sol   = 1'b1;
+      stray.cov_pixel = 10'($urandom());
+      merge_pins(next_start - (LINE_PERIOD - COVERAGE_WIDTH), stray);
+      merge_pins(next_start - 2, stray);
+      wait_idle();
+      expect_count("line errors around cov_sol outside a frame", model.line_errors - errors_before, 0);
+      expect_count("results around cov_sol outside a frame", model.results - results_before,
+                   2 * CAPTURED_WIDTH);
+      check_register(ADDRESS_STATUS);
+
+      // A compute reset just after the last line start of a frame, whose
+      // stream ends there. The cov_sof sampled in reset starts no line, and
+      // the next one, 200 cycles after the line start before the reset, is
+      // the first line start after it and is not early.
+      frame = mask_frame(1);
+      last_line = frame.coverage_offset(APRON_LINES, 0);
+      frame.block = frame.block[0 : last_line + 39];
+      start = schedule_frame(frame);
+      schedule_compute_reset(start + last_line + 40, start + last_line + 48);
+      stray = '0;
+      stray.cov_valid = 1'b1;
+      stray.cov_sof   = 1'b1;
+      stray.cov_sol   = 1'b1;
+      merge_pins(start + last_line + 44, stray);
+      void'(schedule_frame(mask_frame(1), start + last_line + 200));
+      wait_cycle(start + last_line + 100);
+      errors_before = model.line_errors;
+      results_before = model.results;
+      wait_idle();
+      expect_count("line errors after a compute reset", model.line_errors - errors_before, 0);
+      expect_count("results after a compute reset", model.results - results_before, CAPTURED_WIDTH);
+      check_register(ADDRESS_STATUS);
+      $display("run %s: %0d line errors, %0d results", test_name, model.line_errors, model.results);
+    endtask
+
+    function void expect_count(string what, int got, int expected);
+      if (got != expected)
+        report_error($sformatf("run %s: %0d %s, expected %0d", test_name, got, what, expected));
+    endfunction
+
     // RUN: CONTEXTS
     // Random coverage, so that neighbouring pixels of a line have different
     // contexts, boundary rows whose defect flag follows the level and the
@@ -2640,6 +2771,9 @@ package ddc_bench_pkg;
       replay_case("contexts");
       replay_case("gaps");
       replay_case("spoiled_end");
+      replay_case("early_lines");
+      replay_case("early_sof");
+      replay_case("stray_sol");
     endtask
 
     function bit read_hex(string path, output logic [255:0] words[$]);
@@ -2878,6 +3012,7 @@ package ddc_bench_pkg;
           "apron":          run_apron();
           "lines":          run_lines();
           "spoiled_end":    run_spoiled_end();
+          "line_starts":    run_line_starts();
           "reset_compute":  run_reset_compute();
           "reset_register": run_reset_register();
           "model_case":     run_model_case();

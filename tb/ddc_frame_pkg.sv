@@ -273,6 +273,19 @@ package ddc_frame_pkg;
       for (int p = coverage_offset(line, 0); p < first; p++) clear_coverage(p);
     endfunction
 
+    // The line starts the given number of cycles early, and the rest of the
+    // frame comes that much earlier, each captured pixel with the coverage
+    // pixel that it pairs with. A start before the end of the line ahead
+    // cuts that line short. Keep such cuts to lines 1 to 7, since the
+    // captured pixels paired with the lost tail of a later line would stay.
+    function void start_line_early(int line, int cycles);
+      int start;
+      start = coverage_offset(line, 0);
+      for (int p = start; p < block.size(); p++) copy_coverage(p - cycles, p);
+      for (int p = start + SKEW; p < block.size(); p++) copy_captured(p - cycles, p);
+      block = block[0 : block.size() - cycles - 1];
+    endfunction
+
     function void move_coverage_eof(int line, int column);
       foreach (block[p]) block[p].cov_eof = 1'b0;
       block[coverage_offset(line, column)].cov_eof = 1'b1;

@@ -20,7 +20,7 @@ package ddc_register_pkg;
   localparam logic [15:0] ADDRESS_STAGE_0          = 16'h0010;
   localparam logic [15:0] ADDRESS_TABLE            = 16'h0018;
 
-  localparam logic [31:0] ID_VALUE       = 32'h0DDC_0003;
+  localparam logic [31:0] ID_VALUE       = 32'h0DDC_0103;
   localparam logic [31:0] GAIN_RESET     = 32'h0400_0400;
   localparam logic [31:0] FRACTION_RESET = 32'h1010_1010;
 

@@ -74,6 +74,7 @@ package ddc_stream_pkg;
     int           coverage_count = 0;        // pixels of the line so far
     bit           frame_spoiled = 1'b0;      // a line error since cov_sof
     bit           pairing_open = 1'b0;       // pairing left open since a line error
+    longint       last_line_start = -1;      // -1 until the first line start after reset
     int           coverage[COVERAGE_LINES][COVERAGE_WIDTH];
     logic [255:0] frame_kernel[2];           // transmitted, reflected
     int           frame_focus = 0;
@@ -159,6 +160,7 @@ package ddc_stream_pkg;
     function void clear(longint cycle);
       coverage_active  = 1'b0;
       pairing_open     = 1'b0;
+      last_line_start  = -1;
       frame_open       = 1'b0;
       pairing_due.delete();
       pairing_uncertain.delete();
@@ -192,7 +194,7 @@ package ddc_stream_pkg;
     endfunction
 
     function void take_coverage(longint cycle, pixel_inputs_t pins);
-      bit mid_line;
+      bit mid_line, early;
       int column;
       mid_line = coverage_active && coverage_count >= 1 && coverage_count < COVERAGE_WIDTH;
 
@@ -202,8 +204,16 @@ package ddc_stream_pkg;
         return;
       end
 
+      // A cov_sol outside a frame starts no line. An early start within a
+      // line is the same line error as the cut.
+      early = 1'b0;
+      if (pins.cov_sof || (pins.cov_sol && coverage_active)) begin
+        early = last_line_start >= 0 && cycle - last_line_start < LINE_PERIOD;
+        last_line_start = cycle;
+      end
+
       if (pins.cov_sof) begin
-        if (mid_line) line_error(cycle);
+        if (mid_line || early) line_error(cycle);
         coverage_active = 1'b1;
         coverage_line   = 0;
         coverage_count  = 1;
@@ -219,7 +229,7 @@ package ddc_stream_pkg;
         if (pairing_open) pairing_uncertain[cycle + SKEW] = 1'b1;
         return;
       end else if (pins.cov_sol) begin
-        if (mid_line) line_error(cycle);
+        if (mid_line || early) line_error(cycle);
         coverage_line++;
         coverage_count = 1;
       end else begin

@@ -21,7 +21,7 @@ module ddc_register_path_tb;
   localparam logic [15:0] TABLE            = 16'h0018;
 
   localparam int ACCESS_TIMEOUT = 100;  // reg_clk cycles
-  localparam logic [31:0] ID_VALUE = 32'h0DDC_0003;
+  localparam logic [31:0] ID_VALUE = 32'h0DDC_0103;
 
   // table field of TABLE
   localparam logic [1:0] TRANSMITTED = 2'd0;
