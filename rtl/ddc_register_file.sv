@@ -61,7 +61,9 @@ module ddc_register_file (
   localparam logic [12:0] ADDRESS_STAGE_PAGE       = 13'h0002;  // 0x0010 to 0x0017
   localparam logic [15:0] ADDRESS_TABLE            = 16'h0018;
 
-  localparam logic [31:0] ID_VALUE = 32'h0DDC_0003;
+  // ID: bits 7:0 give the stream format (3), bits 15:8 the revision of the
+  // format's logic (1 adds the early line start check).
+  localparam logic [31:0] ID_VALUE = 32'h0DDC_0103;
 
   localparam logic [1:0] SELECT_TRANSMITTED = 2'd0;
   localparam logic [1:0] SELECT_REFLECTED   = 2'd1;

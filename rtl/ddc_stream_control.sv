@@ -49,6 +49,8 @@ module ddc_stream_control (
   localparam logic [9:0] LAST_COVERAGE = 10'd519;
   localparam logic [9:0] FIRST_RESULT = 10'd1;    // pixel i of column 0
   localparam logic [9:0] LAST_CAPTURE = 10'd512;
+  localparam logic [9:0] TIMER_START = 10'h26A;  // 527 LFSR steps before TIMER_END
+  localparam logic [9:0] TIMER_END = 10'h3FF;
 
   logic       coverage_sol_s1;
   logic       coverage_eof_s1;
@@ -60,6 +62,10 @@ module ddc_stream_control (
   logic       centre;
   logic       window_centre;
   logic [3:0] closing_count;
+
+  logic       line_start;
+  logic [9:0] start_timer;
+  logic       early_start;
 
   logic       line_continues;
   logic       line_error;
@@ -207,12 +213,33 @@ module ddc_stream_control (
     end
   end
 
+  // LINE START SPACING
+  // The timer is loaded at each line start and stops in TIMER_END 527 steps
+  // later, so a line start that finds it elsewhere is early. A cov_sol outside
+  // a frame starts no line. The timer is a ten-bit maximal-length LFSR
+  // (x^10 + x^7 + 1) rather than a counter because it was added in metal
+  // only, where an LFSR takes about one spare gate a bit and a counter's
+  // borrow chain four or five.
+  assign line_start  = coverage_sof_s1 || (coverage_sol_s1 && frame_running);
+  assign early_start = line_start && start_timer != TIMER_END;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      start_timer <= TIMER_END;
+    else if (line_start)
+      start_timer <= TIMER_START;
+    else if (start_timer != TIMER_END)
+      start_timer <= {start_timer[8:0], start_timer[9] ^ start_timer[6]};
+  end
+
   // COVERAGE LINE CHECK
   // Inside a frame, a cycle must continue the line exactly while the line
-  // has fewer than 520 pixels. cov_eof must fall on pixel 519.
+  // has fewer than 520 pixels. cov_eof must fall on pixel 519. An early line
+  // start is an error also outside a frame (a cov_sof after cov_eof).
   assign line_continues = coverage_valid_s1 && !coverage_sof_s1 && !coverage_sol_s1;
   assign line_error     = (frame_running && (line_running_s1 != line_continues))
-                       || (coverage_eof_s1 && frame_member && coverage_column_s1 != LAST_COVERAGE);
+                       || (coverage_eof_s1 && frame_member && coverage_column_s1 != LAST_COVERAGE)
+                       || early_start;
 
   // An error in the cycle of a cov_sof cuts the old frame short, so it
   // spoils that frame and not the new one.
