@@ -15,10 +15,21 @@ SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 
 EQ_NETLIST ?= $(SYNTH_NETLIST)
+EQ_REGISTERS ?=
 EQ_DIR ?= $(BUILD)/eq
 EQ_RUN = $(EQ_DIR)/$(notdir $(patsubst %/,%,$(dir $(EQ_NETLIST))))
 
 LAYOUT_DIR := $(BUILD)/layout
+
+# Release 1.1 is the layout of release 1.0.1 with a metal-only patch.
+# LAYOUT_FLOW full lays out the netlist from the floorplan on, as for the
+# base layers in their own build folder; patch connects spare cells of the
+# base's final database instead.
+LAYOUT_FLOW ?= patch
+BASE_RTL_LIST := base/files.f
+BASE_BUILD := $(BUILD)/base
+BASE_LAYOUT_DIR := $(BASE_BUILD)/layout
+PLACED_DIR := $(if $(filter patch,$(LAYOUT_FLOW)),$(BASE_LAYOUT_DIR),$(LAYOUT_DIR))
 
 include tools/tools.mk
 include tools/checks.mk
@@ -61,7 +72,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 equiv: $(EQ_RUN)/equivalent
 
 $(EQ_RUN)/inputs.stamp: FORCE | $(EQ_NETLIST) $(SYNTH_NETLIST)
-	$(call content_stamp,$(EQ_NETLIST) $(RTL_LIST) $(RTL_FILES) $(EQ_JOB),$(CHECK_EQUIVALENCE) $(EQ_VERSION))
+	$(call content_stamp,$(EQ_NETLIST) $(RTL_LIST) $(RTL_FILES) $(EQ_JOB) $(EQ_REGISTERS),$(CHECK_EQUIVALENCE) $(EQ_VERSION))
 
 $(EQ_RUN)/equivalent: $(EQ_RUN)/inputs.stamp
 	rm -f $@
@@ -79,7 +90,10 @@ export SDC_FILE := $(FUNC_SDC)
 # are left out and a change to them rebuilds no layout stage.
 REPORT_SCRIPTS := flow/views.tcl flow/picture.tcl scripts/latency_table.tcl scripts/high_fanout.tcl \
 	scripts/port_timing.tcl
-LAYOUT_SCRIPTS = $(filter-out $(REPORT_SCRIPTS),$(wildcard flow/*.tcl scripts/*.tcl $(HOOK_DIR)/*.tcl))
+# The patch's scripts are hashed by the patch stage alone, so that a change
+# to them leaves the base layers alone.
+PATCH_ONLY_SCRIPTS := flow/patch.tcl scripts/eco_taps.tcl
+LAYOUT_SCRIPTS = $(filter-out $(REPORT_SCRIPTS) $(PATCH_ONLY_SCRIPTS),$(wildcard flow/*.tcl scripts/*.tcl $(HOOK_DIR)/*.tcl))
 
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 
@@ -115,15 +129,68 @@ $(LAYOUT_DIR)/route.stamp: FORCE | $(LAYOUT_DIR)/cts.odb
 $(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/route.stamp
 	$(PNR) flow/route.tcl 2>&1 | tee $(LAYOUT_DIR)/route.log
 
-# The ECO stage repairs the routed database only where its extracted slack
-# misses the margins in the settings, and otherwise passes it on unchanged.
 eco: $(LAYOUT_DIR)/eco.odb
 
+ifeq ($(LAYOUT_FLOW),full)
+# The ECO stage repairs the routed database only where its extracted slack
+# misses the margins in the settings, and otherwise passes it on unchanged.
 $(LAYOUT_DIR)/eco.stamp: FORCE | $(LAYOUT_DIR)/route.odb
 	$(call content_stamp,flow/eco.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/route.odb $(CONSTRAINTS),$(PNR) $(PNR_VERSION))
 
 $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco.stamp
 	$(PNR) flow/eco.tcl 2>&1 | tee $(LAYOUT_DIR)/eco.log
+else
+# BASE LAYERS
+# The base is built in its own folder from the RTL of release 1.0.1 with the
+# full flow. It must come out as the release did, byte for byte.
+.PHONY: base
+base: $(BASE_LAYOUT_DIR)/final.odb
+
+$(BASE_LAYOUT_DIR)/final.odb: FORCE
+	$(MAKE) LAYOUT_FLOW=full BUILD=$(BASE_BUILD) RTL_LIST=$(BASE_RTL_LIST) final
+
+$(BASE_LAYOUT_DIR)/final.v $(BASE_LAYOUT_DIR)/final.def $(BASE_LAYOUT_DIR)/final.spef: $(BASE_LAYOUT_DIR)/final.odb
+
+$(BASE_LAYOUT_DIR)/place.odb: FORCE
+	$(MAKE) LAYOUT_FLOW=full BUILD=$(BASE_BUILD) RTL_LIST=$(BASE_RTL_LIST) place
+
+# METAL-ONLY PATCH
+# The changed registers' fan-in cones of the resynthesized RTL are cut at nets
+# that the base already has, mapped onto the spare cells' kinds with the
+# arrivals of the base as input delays, placed on the nearest free spares and
+# connected by the router on the base database.
+PATCH_DIR := $(LAYOUT_DIR)/patch
+PATCH_SCRIPTS := scripts/eco_patch.py scripts/netlist_logic.py scripts/eco_patch_sdc.py scripts/eco_assign.py \
+	scripts/eco_taps.tcl
+PATCH_CELLS := NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R AO22x1_ASAP7_75t_R BUFx2_ASAP7_75t_R
+# Input delays count from the registers' clock latency; the mapping keeps
+# 200 ps of the period for the wires between spare clusters.
+PATCH_TIMING := --period 909 --latency 200 --clock-to-output 80 --setup 60 --wire 200
+
+$(PATCH_DIR)/inputs.stamp: FORCE | $(SYNTH_NETLIST) $(BASE_LAYOUT_DIR)/final.odb
+	$(call content_stamp,$(SYNTH_NETLIST) $(BASE_LAYOUT_DIR)/final.v $(BASE_LAYOUT_DIR)/final.def $(PATCH_SCRIPTS),$(PATCH_CELLS) $(PATCH_TIMING) $(MAP_PATCH))
+
+$(PATCH_DIR)/eco.tcl: $(PATCH_DIR)/inputs.stamp
+	python3 scripts/eco_patch.py --base $(BASE_LAYOUT_DIR)/final.v --new $(SYNTH_NETLIST) \
+		--liberty $(CELL_LIBS) $(MACRO_LIBS) --out $(PATCH_DIR) | tee $(PATCH_DIR)/patch.log
+	TAPS_ODB=$(BASE_LAYOUT_DIR)/final.odb TAPS_SPEF=$(BASE_LAYOUT_DIR)/final.spef TAPS_NETS=$(PATCH_DIR)/tap_nets.txt \
+		TAPS_OUT=$(PATCH_DIR)/tap_arrivals.txt $(PNR) scripts/eco_taps.tcl > $(PATCH_DIR)/taps.log 2>&1 \
+		|| { tail -20 $(PATCH_DIR)/taps.log; exit 1; }
+	python3 scripts/eco_patch_sdc.py --patch $(PATCH_DIR)/patch.json --arrivals $(PATCH_DIR)/tap_arrivals.txt \
+		$(PATCH_TIMING) --out $(PATCH_DIR)/patch.sdc
+	$(MAP_PATCH)
+	python3 scripts/eco_assign.py --patch $(PATCH_DIR)/patch.json --mapped $(PATCH_DIR)/mapped.v \
+		--base $(BASE_LAYOUT_DIR)/final.v --def $(BASE_LAYOUT_DIR)/final.def --arrivals $(PATCH_DIR)/tap_arrivals.txt \
+		--tcl $@.new --report $(PATCH_DIR)/report.txt --used $(PATCH_DIR)/used.txt \
+		--registers $(PATCH_DIR)/registers.txt
+	mv -f $@.new $@
+
+$(LAYOUT_DIR)/eco.stamp: FORCE | $(PATCH_DIR)/eco.tcl
+	$(call content_stamp,flow/patch.tcl flow/settings.tcl $(PATCH_DIR)/eco.tcl $(BASE_LAYOUT_DIR)/final.odb $(CONSTRAINTS),$(PNR) $(PNR_VERSION))
+
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco.stamp
+	BASE_LAYOUT_DIR=$(BASE_LAYOUT_DIR) PATCH_TCL=$(PATCH_DIR)/eco.tcl $(PNR) flow/patch.tcl 2>&1 | tee $(LAYOUT_DIR)/patch.log
+endif
 
 final: $(LAYOUT_DIR)/final.odb
 
@@ -192,10 +259,11 @@ picture: $(LAYOUT_DIR)/final.png
 $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.odb
 	openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(LAYOUT_DIR)/picture.log
 
+LAYOUT_TITLE ?= Routed layout
 # The README's picture shows the final layout's cells by unit and density,
 # with the macros and the pins.
 doc/layout.png: $(LAYOUT_DIR)/final.def
-	python3 scripts/layout_picture.py $< $@ --title "Routed layout"
+	python3 scripts/layout_picture.py $< $@ --title "$(LAYOUT_TITLE)" $(SPARES_USED)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(LAYOUT_DIR)
@@ -237,17 +305,22 @@ unit-test:
 function-check:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function -j 8
 
-floorplan-check: place
-	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/place.def
+floorplan-check: $(PLACED_DIR)/place.odb
+	python3 scripts/check_floorplan.py $(PLACED_DIR)/place.def
 	python3 scripts/check_floorplan.py tests/cases/floorplan_bad/place.def \
 		--expect tests/cases/floorplan_bad/expected_failures.txt
 
-early-check: place
-	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def --out $(CI_DIR)/early
+early-check: $(PLACED_DIR)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DIR)/place.def --out $(CI_DIR)/early
+
+# The patched netlist exists only after the patch's routing, so in the
+# patch flow CI lays out the patch and checks its final netlist.
+CI_NETLIST := $(if $(filter patch,$(LAYOUT_FLOW)),$(LAYOUT_DIR)/final.v,$(LAYOUT_DIR)/place.v)
 
 ci: tools-check model-test unit-test function-check floorplan-check early-check
-	$(MAKE) reset-fanout-check CHECK_NETLIST=$(LAYOUT_DIR)/place.v
-	$(MAKE) equiv EQ_NETLIST=$(LAYOUT_DIR)/place.v
+	$(MAKE) $(if $(filter patch,$(LAYOUT_FLOW)),final patch-check,place)
+	$(MAKE) reset-fanout-check CHECK_NETLIST=$(CI_NETLIST)
+	$(MAKE) equiv EQ_NETLIST=$(CI_NETLIST) $(if $(filter patch,$(LAYOUT_FLOW)),EQ_REGISTERS=$(PATCH_DIR)/registers.txt)
 
 # OWN SIGN-OFF CHECKS
 # What the sign-off command does not measure: the SLVT share, utilization of
@@ -255,18 +328,20 @@ ci: tools-check model-test unit-test function-check floorplan-check early-check
 # outputs after reset, the whole testbench on the final netlist with the kit's
 # logic cell models, the reach of the asynchronous reset assertion, the
 # stage-by-stage delay of both latency paths, the ports of the hand-off views
-# against each other, the timing models' port arcs against flat timing, and
-# the spare cells.
+# against each other, the timing models' port arcs against flat timing, the
+# spare cells, and every register of the patched netlist against the
+# resynthesized RTL.
 CHECKS_DIR := $(BUILD)/checks
 CHECK_NETLIST ?= $(LAYOUT_DIR)/final.v
 CHECK_DEF ?= $(LAYOUT_DIR)/final.def
 SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
+SPARES_USED := $(if $(filter patch,$(LAYOUT_FLOW)),--used $(PATCH_DIR)/used.txt)
 
 .PHONY: fanout-report bad-inputs own-checks slvt-check utilization-check scan-shift-check reset-x-check gate-sim-check \
 	reset-fanout-check latency-check view-check spare-check signoff
 
 own-checks: slvt-check utilization-check scan-shift-check reset-x-check gate-sim-check reset-fanout-check latency-check view-check spare-check \
-	port-timing-check
+	port-timing-check patch-check
 
 slvt-check:
 	python3 scripts/slvt_share.py $(CHECK_NETLIST)
@@ -301,7 +376,23 @@ view-check:
 	python3 scripts/check_views.py $(HANDOFF_DIR)
 
 spare-check:
-	python3 scripts/check_spares.py $(CHECK_NETLIST) --scan-chains $(SCAN_CHAINS)
+	python3 scripts/check_spares.py $(CHECK_NETLIST) --scan-chains $(SCAN_CHAINS) $(SPARES_USED)
+
+# Every register and output of the patched netlist against the resynthesized
+# RTL, on random patterns. The proof is the equivalence check; this one
+# names the points that differ.
+PATCH_REGISTERS ?= $(PATCH_DIR)/registers.txt
+
+patch-check:
+	python3 scripts/eco_patch.py --check --base $(CHECK_NETLIST) --new $(SYNTH_NETLIST) \
+		--registers $(PATCH_REGISTERS) --liberty $(CELL_LIBS) $(MACRO_LIBS)
+
+# The patch's flip-flops are on no scan chain. This counts what scan no
+# longer reaches.
+.PHONY: patch-scan-report
+patch-scan-report:
+	python3 scripts/patch_scan_coverage.py $(CHECK_NETLIST) --used $(PATCH_DIR)/used.txt \
+		--liberty $(CELL_LIBS) $(MACRO_LIBS)
 
 # Each own check must fail on a bad input. The gate-level checks get theirs
 # from the final netlist itself: two scan inputs of chain 3 swapped, the
@@ -311,7 +402,9 @@ spare-check:
 # gets a copy of the hand-off pin order with cov_valid and cov_sof swapped.
 # The port timing check gets both models as the writer left them, before the
 # derates, beside the flat arcs that the views were corrected against. The
-# spare check gets the final netlist with one spare inverter resized.
+# spare check gets the final netlist with one spare inverter resized. The
+# patch check gets the base's final netlist, and the stream cases of the early
+# line start run on the RTL of release 1.0.1.
 BAD_DIR := $(CHECKS_DIR)/bad
 
 bad-inputs:
@@ -344,6 +437,11 @@ bad-inputs:
 	grep -m 1 '^ss result output_max .*optimistic by' $(BAD_DIR)/port_timing_check.log
 	grep -m 1 '^ff result output_max .*optimistic by' $(BAD_DIR)/port_timing_check.log
 	grep 'PORT TIMING CHECK FAILED' $(BAD_DIR)/port_timing_check.log
+	! $(MAKE) patch-check CHECK_NETLIST=$(BASE_LAYOUT_DIR)/final.v 2>&1 | tee $(BAD_DIR)/patch_check.log
+	grep -q 'start_timer.*differs from the new netlist' $(BAD_DIR)/patch_check.log
+	! BUILD_DIR=$(BAD_DIR)/cases_base scripts/run_cases.sh $(BASE_RTL_LIST) +test=model_case \
+		+test=lines,spoiled_end,line_starts 2>&1 | tee $(BAD_DIR)/cases_base.log
+	grep -q 'model_case on $(BASE_RTL_LIST): failed' $(BAD_DIR)/cases_base.log
 	@echo "every own check failed on its bad input"
 
 # The registers with the most loads and their slack at placement, for the

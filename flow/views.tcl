@@ -75,17 +75,26 @@ if {$step eq ""} {
     close $channel
 
     # SPARE CELLS
+    # A spare whose output drives a net of the design is in use; the tie-low
+    # cell of each cluster holds the free spares' inputs.
     set spares {}
     foreach inst [$block getInsts] {
         if {![regexp "^${spare_prefix}_(\\d+)_" [$inst getName]]} continue
         lassign [$inst getLocation] x y
+        set state free
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL"} {
+                set state [expr {[string match ${spare_prefix}_*_low [$net getName]] ? "tie" : "used"}]
+            }
+        }
         lappend spares [list [$inst getName] [[$inst getMaster] getName] \
-            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getOrient]]
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getOrient] $state]
     }
     set channel [open $handoff_dir/spare_cells.txt w]
-    puts $channel "# instance master x_um y_um orientation"
+    puts $channel "# instance master x_um y_um orientation state"
     foreach spare [lsort -dictionary -index 0 $spares] {
-        puts $channel [format "%s %s %.3f %.3f %s" {*}$spare]
+        puts $channel [format "%s %s %.3f %.3f %s %s" {*}$spare]
     }
     close $channel
 

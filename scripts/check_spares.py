@@ -67,7 +67,14 @@ def main():
     parser.add_argument("--scan-chains", required=True)
     parser.add_argument("--share", type=float, nargs=2, default=(0.8, 1.2), metavar=("LOW", "HIGH"),
                         help="bounds, in percent of the other cells, on the spare count")
+    parser.add_argument("--used", help="spare cells that a metal-only patch connected, a name a line")
     args = parser.parse_args()
+    used = set()
+    if args.used:
+        with open(args.used) as handle:
+            used = {line.strip() for line in handle if line.strip() and not line.startswith("#")}
+        if not used:
+            raise SystemExit(f"{args.used}: no spare cell listed")
 
     prefix, kinds = read_settings(SETTINGS)
     masters = {master for master, _ in kinds.values()}
@@ -113,6 +120,17 @@ def main():
         low_net = f"{prefix}_{cluster}_low"
         for kind, cells in members.items():
             for master, name, pins in cells:
+                if name in used:
+                    # A used spare keeps its clock and has every other pin
+                    # on the patch's nets.
+                    for pin, direction in directions.get(master, {}).items():
+                        net = pins.get(pin, "")
+                        if pin == "CLK":
+                            if not net or net.startswith(prefix):
+                                faults.append(f"{name}/{pin} is on {net or 'nothing'}, not on the clock")
+                        elif not net or net == low_net:
+                            faults.append(f"used spare {name}/{pin} is on {net or 'nothing'}")
+                    continue
                 for pin, direction in directions.get(master, {}).items():
                     net = pins.get(pin, "")
                     if direction == "OUTPUT":
@@ -127,6 +145,10 @@ def main():
         for name, pin in loads.get(low_net, []):
             if name not in spare_names:
                 faults.append(f"{low_net} also reaches {name}/{pin}")
+
+    missing = used - spare_names
+    for name in sorted(missing):
+        faults.append(f"used spare {name} is not in the netlist")
 
     # SCAN CHAINS
     with open(args.scan_chains) as handle:
@@ -148,8 +170,8 @@ def main():
 
     for fault in faults:
         print(f"spare check: {fault}")
-    print(f"spare cells: {total} in {len(clusters)} clusters, {share:.2f}% of the other {others} cells; "
-          f"{len(faults)} faults")
+    print(f"spare cells: {total} in {len(clusters)} clusters, {share:.2f}% of the other {others} cells, "
+          f"{len(used)} used by a patch; {len(faults)} faults")
     return 1 if faults else 0
 
 

@@ -119,7 +119,12 @@ def main():
     parser.add_argument("--bin", type=float, default=2.0, help="bin size in um")
     parser.add_argument("--scale", type=float, default=3.0, help="pixels per um")
     parser.add_argument("--title", default="")
+    parser.add_argument("--used", help="spare cells that a patch uses, a name a line, drawn red")
     args = parser.parse_args()
+    used = set()
+    if args.used:
+        with open(args.used) as handle:
+            used = {line.strip() for line in handle if line.strip() and not line.startswith("#")}
 
     lefs = [os.path.join(PLATFORM, "lef", name) for name in os.listdir(os.path.join(PLATFORM, "lef"))
             if name.endswith(".lef") and ("_1x_" in name or name.startswith("fakeram"))]
@@ -156,6 +161,7 @@ def main():
     area = defaultdict(lambda: [0.0] * (len(UNITS) + 1))
     macros = []
     clusters = {}
+    used_places = []
     counted = [0] * (len(UNITS) + 1)
     for name, master, x, y, orient in components:
         if master not in sizes:
@@ -163,6 +169,8 @@ def main():
             return 1
         cell_width, cell_height = sizes[master]
         spare = SPARE.match(name)
+        if name in used:
+            used_places.append((x, y, cell_width, cell_height))
         if spare:
             box = clusters.setdefault(spare.group(1), [x, y, x + cell_width, y + cell_height, 0])
             box[:4] = [min(box[0], x), min(box[1], y), max(box[2], x + cell_width), max(box[3], y + cell_height)]
@@ -209,6 +217,10 @@ def main():
         px, py = left * scale - 1.5, picture_height - top * scale - 1.5
         out.append(f'<rect x="{px:.1f}" y="{py:.1f}" width="{(right - left) * scale + 3:.1f}" '
                    f'height="{(top - bottom) * scale + 3:.1f}" fill="black" stroke="white" stroke-width="1"/>')
+    for x, y, cell_width, cell_height in used_places:
+        px, py = x * scale - 1, picture_height - (y + cell_height) * scale - 1
+        out.append(f'<rect x="{px:.1f}" y="{py:.1f}" width="{max(cell_width * scale, 4) + 2:.1f}" '
+                   f'height="{max(cell_height * scale, 4) + 2:.1f}" fill="red" stroke="white" stroke-width="0.5"/>')
     for name, x, y in pins:
         px, py = x * scale, picture_height - y * scale
         out.append(f'<rect x="{px - 0.8:.1f}" y="{py - 6:.1f}" width="1.6" height="6" fill="{pin_colour(name)}"/>')
@@ -231,10 +243,21 @@ def main():
         out.append(f'<text x="{lx + 18:.1f}" y="{ly + 11:.1f}" font-size="11">'
                    f'spare cells ({spare_count:,} in {len(clusters)} clusters)</text>')
         entries.append(None)
+    if used_places:
+        index = len(entries)
+        lx = (index % 3) * picture_width / 3
+        ly = top + (index // 3) * 20
+        out.append(f'<rect x="{lx:.1f}" y="{ly:.1f}" width="12" height="12" fill="red"/>')
+        out.append(f'<text x="{lx + 18:.1f}" y="{ly + 11:.1f}" font-size="11">'
+                   f'spare cells used by the patch ({len(used_places)})</text>')
+        entries.append(None)
+    if len(used_places) != len(used):
+        print(f"{len(used) - len(used_places)} used spare cells are not in {args.def_file}", file=sys.stderr)
+        return 1
     caption = args.title or os.path.basename(args.def_file)
     out.append(f'<text x="0" y="{top + 20 * ((len(entries) + 2) // 3) + 12:.1f}" font-size="11">'
-               f'{caption}, {width:.2f} x {height:.2f} um. Cells by unit and density, spares black, macros grey, '
-               f'pins by group.</text>')
+               f'{caption}, {width:.2f} x {height:.2f} um. Cells by unit and density, spares black'
+               f'{" (used red)" if used_places else ""}, macros grey, pins by group.</text>')
     out.append("</g></svg>")
     svg = "\n".join(out) + "\n"
 

@@ -7,6 +7,16 @@ synth = "build/synth/ddc_slice.v"
 def = "build/layout/final.def"
 gds = "build/layout/final.gds"
 
+# METAL-ONLY PATCH
+# Release 1.1 is the routed database of release 1.0.1 with spare cells
+# connected by new wires. The start is that database, rebuilt from the RTL of
+# 1.0.1 in base/ by the same flow.
+[frozen]
+start = "build/base/layout/final.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline"]
+layers = ["M8", "M9"]
+reason = "release 1.1 adds the early line start check and the new ID in metal only, on the spare cells of 1.0.1"
+
 # MODES
 [[mode]]
 name = "func"
