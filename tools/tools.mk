@@ -23,7 +23,9 @@ SIM = poppy sim
 # EQUIVALENCE
 # The scan outputs carry the chains once they are stitched, so they are left
 # out of the reference and of the checked copy of the netlist. The job holds
-# scan_en at 0.
+# scan_en at 0. Registers that a metal-only patch placed on spare flip-flops
+# take their RTL names in the checked copy (EQ_REGISTERS), so that the
+# checker pairs them by name.
 EQ_REMOVED_OUTPUTS := scan_out
 EQ_JOB := tools/eqcheck.yaml
 EQ_VERSION = $(shell eqcheck --version)
@@ -36,7 +38,8 @@ mkdir -p $(EQ_RUN)/in
 gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) \
 	$(addprefix --remove-port ,$(EQ_REMOVED_OUTPUTS)) --findings $(EQ_RUN)/in/reference.findings \
 	-o $(EQ_RUN)/in/reference.v -f $(RTL_LIST) 2>&1 | tee $(EQ_RUN)/reference.log
-python3 tools/drop_outputs.py $(EQ_NETLIST) $(EQ_REMOVED_OUTPUTS) > $(EQ_RUN)/in/netlist.v
+python3 tools/drop_outputs.py $(EQ_NETLIST) $(EQ_REMOVED_OUTPUTS) \
+	$(if $(EQ_REGISTERS),| python3 scripts/rename_instances.py - $(EQ_REGISTERS)) > $(EQ_RUN)/in/netlist.v
 cp -r $(SYNTH_DIR)/stages $(EQ_RUN)/in/stages
 cp $(EQ_JOB) $(EQ_RUN)/job.yaml
 cd "$$(readlink -f $(EQ_RUN))" && eqcheck --config job.yaml
@@ -52,3 +55,16 @@ endef
 
 # COMMANDS THE FLOW NEEDS
 TOOL_COMMANDS := gatesyn laypnr poppy eqcheck verilator
+
+# PATCH MAPPING
+# The logic of a metal-only patch is mapped onto the spare cells' kinds
+# (PATCH_CELLS) alone, so every other RVT cell of the slow libraries is
+# barred. The patch module has no registers, and its constraints give each
+# input the arrival of its tap in the base layout.
+PATCH_LIBS := $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*)
+PATCH_BARRED = $(filter-out $(PATCH_CELLS),$(shell zcat -f $(PATCH_LIBS) | grep -oP '^\s*cell\s*\x28\s*"?\K\w+'))
+
+define MAP_PATCH
+gatesyn --top eco_patch $(addprefix --lib ,$(PATCH_LIBS)) $(addprefix --dont-use ,$(PATCH_BARRED)) \
+	--sdc $(PATCH_DIR)/patch.sdc -o $(PATCH_DIR)/mapped.v $(PATCH_DIR)/patch.v 2>&1 | tee $(PATCH_DIR)/map.log
+endef
