@@ -17,7 +17,7 @@ Group                                   Registers  Most       Worst placed
 ======================================  =========  =========  =============
 coefficients (``u_kernel_bank``)        360        35         +80.0
 alignment weights (``u_aligner``)       20         42         +70.6
-valid bits (every ``*valid*`` register) 25         23         +187.9
+valid bits (``*valid*`` registers)      25         23         +187.9
 ======================================  =========  =========  =============
 
 The whole placed design met the clock with +51.1 ps, so duplication would buy

@@ -63,17 +63,17 @@ The SRAM signal and supply pins are all on one vertical edge (M4), so the
 macros are only mirrored (MY turns their pins east), never rotated. The
 scripts find each macro by its master and its instance name.
 
-=======================  ===================  ============  ======  =====  ============  ================
-Memory                   Macro                Size (um)     Orient  Pins   Setting (x    Placed lower
-                                                                    face   um, y)        left (um)
-=======================  ===================  ============  ======  =====  ============  ================
-coverage, lines k-8..5   ``fakeram_256x128``  16.72 x 84.0  MY      east   0.0, north    1.080, 31.536
-coverage, lines k-4..1   ``fakeram_256x128``  16.72 x 84.0  MY      east   27.54, north  28.620, 31.536
-transmitted kernel       ``fakeram7_64x256``  33.25 x 46.8  MY      east   62.1, north   63.180, 68.736
-reflected kernel         ``fakeram7_64x256``  33.25 x 46.8  R0      west   116.1, north  117.180, 68.736
-boundary table           ``fakeram7_64x256``  33.25 x 46.8  R0      west   172.8, north  173.880, 68.736
-captured line buffer     ``fakeram_256x64``   16.72 x 42.0  R0      west   150.12, 14.04 151.200, 15.120
-=======================  ===================  ============  ======  =====  ============  ================
+=======================  ===================  ============  ======  =====  =============  ================
+Memory                   Macro                Size (um)     Orient  Pins   Setting (x     Placed lower
+                                                                    face   um, y)         left (um)
+=======================  ===================  ============  ======  =====  =============  ================
+coverage, lines k-8..5   ``fakeram_256x128``  16.72 x 84.0  MY      east   0.0, north     1.080, 31.536
+coverage, lines k-4..1   ``fakeram_256x128``  16.72 x 84.0  MY      east   27.54, north   28.620, 31.536
+transmitted kernel       ``fakeram7_64x256``  33.25 x 46.8  MY      east   62.1, north    63.180, 68.736
+reflected kernel         ``fakeram7_64x256``  33.25 x 46.8  R0      west   116.1, north   117.180, 68.736
+boundary table           ``fakeram7_64x256``  33.25 x 46.8  R0      west   172.8, north   173.880, 68.736
+captured line buffer     ``fakeram_256x64``   16.72 x 42.0  R0      west   150.12, 14.04  151.200, 15.120
+=======================  ===================  ============  ======  =====  =============  ================
 
 * The two coverage line buffer macros are flush with the north edge at the
   west end of the core, side by side with their pins east. The eastern one
@@ -103,13 +103,13 @@ stacked. We placed the same netlist with both arrangements and compared the
 half-perimeter length of the nets on each macro's signal pins
 (``scripts/macro_wires.py`` on the placed DEF, 170 nets a macro):
 
-================================  ===============  ===============  =========
-Arrangement                       Lines k-8 to k-5 Lines k-4 to k-1 Placed
-                                  total (mean)     total (mean)     WNS
-================================  ===============  ===============  =========
-side by side, pins east           7,193 um (42.3)  5,768 um (33.9)  +28.0 ps
-facing across a 27.6 um channel   6,172 um (36.3)  5,707 um (33.6)  +25.6 ps
-================================  ===============  ===============  =========
+================================  ================  ================  =========
+Arrangement                       Lines k-8 to k-5  Lines k-4 to k-1  Placed
+                                  total (mean)      total (mean)      WNS
+================================  ================  ================  =========
+side by side, pins east           7,193 um (42.3)   5,768 um (33.9)   +28.0 ps
+facing across a 27.6 um channel   6,172 um (36.3)   5,707 um (33.6)   +25.6 ps
+================================  ================  ================  =========
 
 Facing saves 8% of the macro wiring. It puts the window logic in the channel,
 though, and moves the kernel macros and the boundary table about 10 um east,
