@@ -279,7 +279,9 @@ After release 1.0
 
 Finding 19 came from a gate-level simulation of release 1.0's final netlist
 that was set up outside the flow. Its cause was found in the set-up, and the
-simulation is now one of the project's own checks.
+simulation is now one of the project's own checks. Finding 20 is a stream rule
+that release 1.0.1 states but does not check. It is fixed in release 1.1 by a
+metal-only change on the spare cells of 1.0.1.
 
 .. list-table::
    :header-rows: 1
@@ -306,3 +308,24 @@ simulation is now one of the project's own checks.
      - ``make gate-sim-check``: all twelve bench runs on the final netlist
        (run R19). It fails on a netlist in which an aligner register takes
        its neighbour's data input.
+   * - 20
+     - A coverage line that starts fewer than 528 cycles after the previous
+       line start sets no LINE_ERROR and blocks nothing. Stream checks lists
+       no such error, and the RTL has no timer from one line start to the
+       next. A ``cov_sol`` one cycle early (527 cycles after the line before)
+       and a ``cov_sof`` 527 cycles after the previous frame's last line
+       start pass unreported on the RTL of release 1.0.1, and the rows after
+       the early ``cov_sol`` keep their results.
+     - medium
+     - Stream checks now lists the early line start as a line error, with
+       its cycle, the frame it spoils and a start at exactly 528 cycles as
+       legal. Stream control times the line starts with a ten-bit LFSR, and ID
+       reads 0x0DDC0103. Release 1.1 makes the change in metal only: the
+       patch uses 67 spare cells in 11 clusters (10 flip-flops, 46 gates, 11
+       buffers) and adds, removes, moves or resizes no cell. The patch fitted
+       the spares in reach, so no all-layer change was needed.
+     - The stream cases ``early_lines``, ``early_sof`` and ``stray_sol``, the
+       bench run ``line_starts`` and the model's unit tests, which fail on
+       the RTL of release 1.0.1 and pass on that of 1.1. ``frozen``,
+       ``equiv`` and ``rtl`` in sign-off, ``make patch-check`` and the whole
+       testbench on the patched netlist (run R22).

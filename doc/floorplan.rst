@@ -325,7 +325,14 @@ inverters make one. All cells are RVT, like most of the logic.
   masters, every input is on its cluster's tie, every output is open, the flop
   clocks are on the tree, no chain holds a spare, and the spares are 0.8% to
   1.2% of the other cells. It fails on a copy of the netlist in which one
-  spare inverter has been resized.
+  spare inverter has been resized. A spare that a patch uses is named in the
+  patch's list, and must then have every pin but its clock on a net other
+  than the tie.
+* Release 1.1 uses 67 spares in clusters 0 to 4, 6, 10 to 13 and 19 for its
+  metal-only patch: the ten flops hold the line start timer, and 46 gates and
+  11 buffers its logic and the ID bit (run record R22). The timer needs one
+  flop a cluster, and the ten clusters nearest the line check lay within
+  63 um of it, well inside a 909 ps path once the long nets were buffered.
 
 Checks
 ------

@@ -5,22 +5,54 @@ Integration notes
 909 ps at SS (0.63 V, 100 C) with hold at FF. The image ASIC places eight of
 them in a row, one per 512-column sensor tap, abutted on their west, east and
 north edges, with the image bus along their south edges. Every figure is from
-run R20, the release run of release 1.0.1 (SIGNOFF PASS), unless another run
+run R22, the record run of release 1.1 (SIGNOFF PASS), unless another run
 is named.
 
 ===================================  ===========================================
-Figure (R20)                         Value
+Figure (R22)                         Value
 ===================================  ===========================================
-Setup, worst slack at SS             +26.2 ps (function), +144.5 ps (shift)
+Setup, worst slack at SS             +25.7 ps (function), +97.5 ps (shift)
 Hold, worst slack at FF              +9.8 ps
 Throughput                           1 result word a cycle
 Latency, coverage / captured         11 / 7 cycles, every pixel
 Placed cells, utilization            37,029 cells (364 spares), 53.8%
 Workload power                       34.5 mW (estimate)
-Static IR drop                       VDD 1.79% (12.5 mV), VSS 1.55% (10.8 mV)
+Static IR drop                       VDD 1.79% (12.5 mV), VSS 1.55% (10.9 mV)
                                      (estimate)
 Port skew at SS on ``clk``           7.2 ps (limit 45.5 ps)
 ===================================  ===========================================
+
+Release 1.1 on a chip that holds 1.0.1
+--------------------------------------
+
+Release 1.1 reports an early coverage line start as a line error, which
+release 1.0.1 lets pass, and reads a new ID. It is the layout of release
+1.0.1 with 67 spare cells connected by new wires, so a chip taped out with
+1.0.1 takes it as a metal change:
+
+* Masks that change: M2 to M7 and the vias V1 to V6. The patch rerouted 92
+  nets, the 67 spares' own and the neighbours that the router moved.
+* Masks that stay: every base layer, M1, V7, M8 and M9. No cell was added,
+  removed, moved or resized, and fill stays (sign-off's frozen check, run
+  R22).
+* The outline, the pins, the pin order, the abstract (LEF), both SDC files
+  and the scan chains are unchanged. The netlist, both timing models and the
+  spare list are renewed in ``handoff/``. The models' table values moved by
+  at most 1.6 ps at SS and 1.0 ps at FF, so the chip's timing should be rerun
+  with them, but no margin that the chip relies on has changed.
+
+Firmware tells the two apart by ID: 0x0DDC0003 is release 1.0 or 1.0.1, and
+0x0DDC0103 is release 1.1 (bits 15:8 hold the revision). On 1.1, LINE_ERROR
+covers every break of the coverage stream rules, an early line start among
+them, and firmware that restarts a swath on LINE_ERROR needs no other change.
+On 1.0 and 1.0.1 an early line start goes unreported, so firmware for those
+releases must keep the rasterizer's line spacing checked by other means.
+
+The patch adds a ten-bit timer in stream control on ten spare flip-flops.
+These are on no scan chain: they are 10 of the block's 6,501 flip-flops, and
+23 of the patch's 57 gates drive only them, so scan reaches neither those
+gates nor the flops (``make patch-scan-report``). The rest of the block's
+scan is as in 1.0.1.
 
 Outline and pins
 ----------------
@@ -81,8 +113,8 @@ result           none              512 words           R lines               blo
   fractions of 16 assume this.
 * The pixels of a line come on consecutive cycles, and lines start every 528
   cycles. A coverage line must never start less than 528 cycles after the one
-  before, the first line of a frame included. Note that the block does not
-  report a line that starts early.
+  before, the first line of a frame included. Release 1.1 reports a line that
+  starts early as a line error (see Stream errors); release 1.0.1 does not.
 
 The captured stream is tied to the coverage stream by a fixed skew of D = 4
 cycles. Captured pixel (r, c), apron included, must be on ``cap_*`` exactly D
@@ -97,7 +129,8 @@ minimum. A pause of six puts ``cap_sof`` one line early, which is a pairing
 error. Against the 7x7 design (ID 0x0DDC0002), the coverage apron has grown to
 four pixels and the minimum pause to seven line periods from five, so a
 rasterizer or sensor interface built for that design must be changed. ID
-reads 0x0DDC0003 for this format.
+bits 7:0 read 3 for this format, and bits 15:8 give the revision (0 in
+releases 1.0 and 1.0.1, 1 in release 1.1).
 
 A pixel is on the pins in cycle t when the ``clk`` edge that ends cycle t
 samples it, and its result word is on the output pins in cycle t+L.
@@ -111,7 +144,7 @@ D          L_cov - L_cap                                       4
 =========  ==================================================  ========  =========
 
 Both latencies are the same for every pixel and are fixed at RTL freeze. The
-bench measured them on every pixel in run R20. Note that the last two words of
+bench measured them on every pixel in run R22. Note that the last two words of
 a frame, (R-1, 510) and (R-1, 511), leave after the next frame's ``cov_sof``
 when frames are back to back.
 
@@ -129,7 +162,9 @@ Bit    Name             Set by
                         differs, a gap in either stream inside the paired area,
                         a ``cap_sof`` with no coverage frame)
 2      LINE_ERROR       a coverage line that is not exactly 520 pixels on
-                        consecutive cycles, or a ``cov_eof`` off its 520th pixel
+                        consecutive cycles, a ``cov_eof`` off its 520th pixel,
+                        or (release 1.1) a line start fewer than 528 cycles
+                        after the previous one
 9      BLOCKED          read only, set while results are blocked
 =====  ===============  ======================================================
 
@@ -146,6 +181,11 @@ Bit    Name             Set by
   correct next frame is valid (design review, finding K1).
 * A line error before pixel 8 of coverage line 8 leaves its frame with no valid
   result.
+* A line start is a ``cov_sof``, or a ``cov_sol`` inside a frame. An early
+  ``cov_sol`` spoils its own frame. An early ``cov_sof`` is an error of the
+  frame before it, like every error in the cycle of a ``cov_sof``: it sets
+  LINE_ERROR and BLOCKED, but the frame it starts is clean, and that frame's
+  ``cap_sof`` lifts the block.
 * From a line error to the next ``cov_sof`` the pairing rule is not specified,
   so PAIR_ERROR may or may not be set in that time.
 
@@ -179,16 +219,16 @@ scan                 20% of period   20% of period
 
 Every input was driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with
 5 fF. The arrivals at the register clock pins, from the clock pin of the
-block, were measured by the final stage of run R20 on its own extraction
+block, were measured by the final stage of run R22 on its own extraction
 (clocking notes, section Measurement):
 
 ===========  ======  ==========  =========  ==========  ====================
 Clock        Corner  Early (ps)  Mean (ps)  Late (ps)   SRAM clock pins from
                                                         the mean (ps)
 ===========  ======  ==========  =========  ==========  ====================
-``clk``      SS      183.2       209.1      237.6       -0.9 to 5.7
-``clk``      FF      105.5       121.9      140.0       0.5 to 8.7
-``reg_clk``  SS      64.5        71.9       79.6
+``clk``      SS      183.3       209.2      237.6       -0.9 to 5.7
+``clk``      FF      105.6       121.9      140.1       0.5 to 8.6
+``reg_clk``  SS      64.5        72.0       79.6
 ``reg_clk``  FF      37.2        41.4       46.0
 ===========  ======  ==========  =========  ==========  ====================
 
@@ -307,7 +347,9 @@ Chain       Clock        Flops                     Ports
   line a stage, with the flop and whether the stage inverts. The last line of
   each chain is its ``scan_out`` port. Test patterns must take the polarity of
   every stage from that file.
-* The six reset synchronizer flops (three in each domain) are not on a chain.
+* The six reset synchronizer flops (three in each domain) and the ten spare
+  flops that the release 1.1 patch uses (section Release 1.1 on a chip that
+  holds 1.0.1) are not on a chain.
 
 Spare cells
 -----------
@@ -319,8 +361,11 @@ has two NAND2x1, two NOR2x1, three INVx1, two BUFx2, two AO22x1, one TIEHIx1,
 one DFFHQNx1 whose clock pin is on a leaf of the ``clk`` tree, and the
 TIELOx1 that holds every other spare input of the cluster low. Every spare
 output is open. The cells are named ``spare_NN_KIND_K`` (NN the cluster) and
-``handoff/spare_cells.txt`` lists each with its master and place. They are
-on no scan chain, and the spare flops hold no state that any output sees.
+``handoff/spare_cells.txt`` lists each with its master, place and state. They
+are on no scan chain. Release 1.1 uses 67 of them in clusters 0 to 4, 6, 10
+to 13 and 19 (10 flops, 46 gates and 11 buffers); the other 271 spares and the
+26 tie cells are as in 1.0.1, and the unused spare flops hold no state that
+any output sees.
 
 To use a spare, cut its input from ``spare_NN_low``, connect its inputs and
 output in metal, and run the router's incremental mode on the changed nets
@@ -346,8 +391,8 @@ The two rows are 48 um apart and centred on the block's height. Each bump is
 modelled as its 16 um pad on the M9 strap under it, that is, five feed points
 on the strap from y - 8 um to y + 8 um.
 
-With these feed points, static drop in run R20 was 1.79% (12.5 mV) on VDD and
-1.55% (10.8 mV) on VSS, at 34.5 mW of workload power. The worst drop is at the
+With these feed points, static drop in run R22 was 1.79% (12.5 mV) on VDD and
+1.55% (10.9 mV) on VSS, at 34.5 mW of workload power. The worst drop is at the
 north end of the two coverage line buffer macros, which stand side by side at
 the west edge. The 3% limit on each rail is divided between the levels, because
 their drops add. The block uses about 1.8% of it, which leaves about 1.2% for
@@ -432,14 +477,14 @@ from the constraints of the project in three ways:
 
 A fresh session without the sign-off installation reads each written file back
 and must find the same slacks at SS and FF as the project's constraints gave.
-It did, on 2,587 endpoint slacks in function mode and 2,378 in shift (run
-R20).
+It did, on 2,588 endpoint slacks in function mode and 2,379 in shift (run
+R22).
 
 The view check (``make view-check``, one of the project's own checks) reads
 the hand-off set and fails unless every port appears exactly once in the LEF,
 both Liberty models, the netlist's port list and ``pin_order.txt``, with one
 direction, all on the south edge and in the same west-to-east order. It
-passes with 231 ports (run R20). On a copy of ``pin_order.txt`` with ``cov_valid`` and
+passes with 231 ports (run R22). On a copy of ``pin_order.txt`` with ``cov_valid`` and
 ``cov_sof`` swapped it fails on the west-to-east order.
 
 Timing models against flat timing
@@ -469,7 +514,7 @@ pin's own capacitance, as the chip's timing reads them.
 comparison on the hand-off models and fails on any arc that is optimistic at
 any port, edge and corner, on an arc that only one side has, and on a file it
 cannot read. On the writer's own models of the same layout it fails with 1,425
-optimistic arcs. The figures below are from run R20, in ps. Model and flat
+optimistic arcs. The figures below are from run R22, in ps. Model and flat
 are the worst over the interface's ports, and the margin is the least over its
 ports and edges:
 
@@ -477,19 +522,19 @@ ports and edges:
 Interface, arc                         SS model  SS flat   SS marg.  FF model  FF flat   FF marg.
 =====================================  ========  ========  ========  ========  ========  ========
 coverage in, setup                     237.5     236.5     1.0       133.0     131.9     1.0
-coverage in, hold                      101.8     100.8     1.0       75.6      74.6      1.0
-captured in, setup                     113.6     112.6     1.0       60.3      59.3      1.0
+coverage in, hold                      103.2     102.2     1.0       75.6      74.6      1.0
+captured in, setup                     113.7     112.7     1.0       60.4      59.4      1.0
 captured in, hold                      142.6     141.6     1.0       87.7      86.7      1.0
 result out, clock to output, max       479.5     478.5     1.0       243.7     242.7     1.0
-result out, clock to output, min       312.0     313.0     1.0       167.9     168.9     1.0
+result out, clock to output, min       312.0     313.1     1.0       167.9     168.9     1.0
 register in, setup                     327.6     326.6     1.0       148.9     147.9     1.0
 register in, hold                      10.8      9.8       1.0       16.7      15.7      1.0
 register out, clock to output, max     477.5     476.5     1.0       237.8     236.8     1.0
 register out, clock to output, min     239.5     240.5     1.0       120.1     121.1     1.0
-scan in, setup                         133.6     132.6     1.0       37.2      36.2      1.0
-scan in, hold                          140.8     139.8     1.0       92.7      91.7      1.0
-scan out, clock to output, max         625.9     624.9     1.0       336.4     335.4     1.0
-scan out, clock to output, min         330.1     331.1     1.0       183.0     184.0     1.0
+scan in, setup                         133.7     132.7     1.0       37.3      36.3      1.0
+scan in, hold                          141.0     139.9     1.0       92.8      91.8      1.0
+scan out, clock to output, max         626.2     625.2     1.0       336.5     335.5     1.0
+scan out, clock to output, min         330.1     331.1     1.0       183.1     184.1     1.0
 resets, recovery                       -41.0     -42.0     1.0       -27.2     -28.2     1.0
 =====================================  ========  ========  ========  ========  ========  ========
 

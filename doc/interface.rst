@@ -75,7 +75,10 @@ things differ from the 7x7 design:
   frames, where the 7x7 design needed five. A pause of six line periods is a
   pairing error.
 
-ID reads 0x0DDC0003 for this format. The 7x7 design read 0x0DDC0002.
+ID reads 0x0DDC0103. Bits 7:0 give the stream format, 3 for this one (the 7x7
+design read 0x0DDC0002). Bits 15:8 give the revision within the format:
+releases 1.0 and 1.0.1 read 0x0DDC0003, and release 1.1, which reports an
+early coverage line start as a line error, reads 0x0DDC0103.
 
 Register port protocol
 ----------------------
@@ -107,7 +110,7 @@ writes. Every register except the staging words is reset by ``rst_n``.
 =======  ================  ======  ============  ===================================================
 Address  Name              Access  Reset         Fields
 =======  ================  ======  ============  ===================================================
-0x0000   ID                RO      0x0DDC0003    identification
+0x0000   ID                RO      0x0DDC0103    7:0 stream format, 15:8 revision
 0x0001   FOCUS             RW      0             5:0 kernel row (both channels) used at the next
                                                  frame start
 0x0002   GAIN              RW      0x04000400    11:0 GAIN_T, 27:16 GAIN_R (unsigned, 1024 = 1.0)
@@ -143,7 +146,7 @@ Bit   Name             Access  Set by
 ====  ===============  ======  ======================================================
 0     PAIR_ERROR       W1C     a cycle that breaks the pairing rule
 1     TABLE_REFUSED    W1C     a table access in the busy interval
-2     LINE_ERROR       W1C     a coverage line error
+2     LINE_ERROR       W1C     a coverage line error, an early line start among them
 8     TABLES_BUSY      RO      the tables are in the busy interval (see Tables and
                                frames)
 9     BLOCKED          RO      results are blocked after a pairing or line error

@@ -4,7 +4,7 @@ Latency stages
 Both latency paths leave the south edge and come back to it, so every stage
 of the pipeline is timed on its own. The table gives, for each edge, the
 worst path into the registers that the edge loads, on the signed-off layout
-of run R20 (release 1.0.1, RTL of 501e91e). It is written by ``make
+of run R22 (release 1.1, the layout of 1.0.1 with the metal-only patch). It is written by ``make
 latency-check`` from the final database and its extracted parasitics at SS,
 with the function-mode constraints, 27 ps of setup uncertainty and the 5%
 derates. Used is the period minus the slack, so it includes the setup time
@@ -19,12 +19,12 @@ registers and the result register with the coverage path.
 ====  =====================================  ========  =====  ========  ========  =====
 Edge  Coverage path stage                    Used ps   Share  Captured  Used ps   Share
 ====  =====================================  ========  =====  ========  ========  =====
-1     input register                         769.7     85%
-2     window registers                       716.0     79%
+1     input register                         790.5     87%
+2     window registers                       809.6     89%
 3     group sums (pre-add)                   887.0     98%
 4     Booth rows, three 3:2 levels           854.1     94%
 5     seven 3:2 levels                       889.5     98%    1         770.1     85%
-6     last level, kernel sum add             869.0     96%    2         567.3     62%
+6     last level, kernel sum add             869.5     96%    2         567.2     62%
 7     gain product in carry-save             843.0     93%    3         883.7     97%
 8     add, offset, round, clip               856.7     94%    4         890.1     98%
 9     residual, half-plane products          840.3     92%    5         603.5     66%
@@ -33,7 +33,12 @@ Edge  Coverage path stage                    Used ps   Share  Captured  Used ps 
 ====  =====================================  ========  =====  ========  ========  =====
 
 Every arithmetic stage of the coverage path, edges 3 to 10, uses 92 to 98% of
-the period (91 to 97% on the layout of release 1.0, run R17). Edges 1, 2 and 11 are transport stages (input register, window
+the period (91 to 97% on the layout of release 1.0, run R17). The patch of
+release 1.1 reaches edges 1 and 2 only: the worst path of edge 2 now ends at
+``expect_spoiled_s2`` through the patch's gates (716.0 ps in release 1.0.1),
+and the worst path of edge 1, into the column counter, is 20.8 ps longer
+(769.7 ps). We did not trace whether the patch's extra loads on the line
+check's nets or the rerouted neighbours added it. Edges 1, 2 and 11 are transport stages (input register, window
 registers, result register). The captured path's edges 2, 5 and 6 carry little
 logic on the captured side (the neighbours from the line buffer, the residual
 subtraction and its copy one edge later), so they are short. The

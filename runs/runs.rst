@@ -33,6 +33,7 @@ R19    make signoff, record  +26.2      0          +9.8      0          0       
 R20    make signoff (PASS)   +26.2      0          +9.8      0          0         31,634  5,951       ``r19_release_1_0_1``
 R20    --release (PASS)      +26.2      0          +9.8      0          0         31,634  5,951       ``r19_release_1_0_1``
 R21    make signoff (PASS)   +36.6      0          +7.2      0          0         31,634  5,920       ``r19_release_1_0_1``
+R22    sign-off, --record    +25.7      0          +9.8      0          0         31,737  5,951       ``r22_release_1_1``
 =====  ====================  =========  =========  ========  =========  ========  ======  ==========  ====================
 
 R4 and R5 are sign-off runs; their slack, area and cell figures are the
@@ -64,3 +65,9 @@ from a clean checkout of the release commit, passed every check, and then
 passed the release bars with ``--release``. R21 rebuilt release 1.0 from a
 clean checkout of commit 42f5283, to show that it still builds: its final DEF
 equals R18's byte for byte, and its figures are R18's.
+
+R22 is release 1.1, the metal-only patch on the layout of release 1.0.1,
+whose base layers it rebuilds byte for byte. It ran the sign-off command with
+``--record`` on the working checkout, passed every check, and renewed
+``signoff.csv``. Its cell count is the synthesized netlist of the 1.1 RTL;
+the layout keeps the 37,029 placed cells of 1.0.1.

@@ -11,11 +11,11 @@ ddc_slice,die_area_um2,27209.8
 ddc_slice,die_aspect,2
 ddc_slice,excepted_endpoints,2244
 ddc_slice,exceptions,14
-ddc_slice,hold_slack_ns,0.009811
+ddc_slice,hold_slack_ns,0.009812
 ddc_slice,max_delays_ns,0.909
 ddc_slice,period_ns,0.909
-ddc_slice,power_mw,34.5041
-ddc_slice,setup_slack_ns,0.026168
-ddc_slice,synth_cells,31634
-ddc_slice,timed_endpoints,28286
-ddc_slice,wire_length_um,312257
+ddc_slice,power_mw,34.5268
+ddc_slice,setup_slack_ns,0.02572
+ddc_slice,synth_cells,31737
+ddc_slice,timed_endpoints,28306
+ddc_slice,wire_length_um,313747

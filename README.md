@@ -11,56 +11,95 @@ hold at FF.
 
 ![Routed layout of ddc_slice, cells by unit](doc/layout.png)
 
-The routed layout (233.28 x 116.64 um), drawn by `scripts/layout_picture.py`
-from the final DEF: the two coverage line buffer macros at the west end, the
-two kernel macros over the renderer, the boundary table over the classifier,
-the captured line buffer beside the aligner, the 26 spare cell clusters in
-black, and every pin on the south edge.
+The routed layout of release 1.1 (233.28 x 116.64 um), drawn by
+`scripts/layout_picture.py` from the final DEF of run R22: the two coverage
+line buffer macros at the west end, the two kernel macros over the renderer,
+the boundary table over the classifier, the captured line buffer beside the
+aligner, the 26 spare cell clusters in black with the 67 spares that the
+release 1.1 patch uses in red, and every pin on the south edge.
 
 ## Targets and results
 
-Figures are from run R20, the release run of release 1.0.1: `make signoff` on
-a clean checkout of commit 826ccb2 (RTL of commit 501e91e). Its layout
-is the same, to the byte, as that of run R19, whose record run wrote
-`runs/signoff.csv`.
+Figures are from run R22, the record run of release 1.1: the sign-off command
+with `--record` on the release's checkout. The layout is that of release 1.0.1
+(run R20) with a metal-only patch.
 
-| Target | Specification | Measured (R20) | Status |
+| Target | Specification | Measured (R22) | Status |
 |---|---|---|---|
-| Clock at SS, setup | 909 ps, 27 ps uncertainty, 5% OCV | +26.2 ps worst slack, 0 TNS (function mode); shift +144.5 ps | met |
+| Clock at SS, setup | 909 ps, 27 ps uncertainty, 5% OCV | +25.7 ps worst slack, 0 TNS (function mode); shift +97.5 ps | met |
 | Hold at FF | 8 ps uncertainty | +9.8 ps worst slack at FF | met |
 | Throughput | 1 pixel a cycle | 1.000 result words a cycle over the result area (bench) | met |
 | Latency, captured pixel to result | at most 13 cycles | 7 cycles, every pixel | met |
 | Latency, coverage to result | at most 15 cycles | 11 cycles, every pixel | met |
 | Arithmetic stages of the coverage path | at least 70% of the period | 92 to 98% (edges 3 to 10) | met |
+| Stream checks | every break of the coverage stream rules reported | early line start reported since release 1.1 (design review, finding 20) | met |
+| Metal-only change | base layers, placement, pins and outline of 1.0.1; M8 and M9 untouched | frozen check: 0 cells added, removed, resized or moved, 92 nets rerouted, 0 changes on M8 and M9 | met |
 | Utilization, routed and scan-inserted | 54% | 53.8% | met |
 | Outline | die area at most 27,210 um2, aspect 1.99 to 2.01, interfaces on the south edge | 233.28 x 116.64 um, 27,209.8 um2, aspect 2.00 (424 rows), every pin south | met |
 | SLVT cells | at most 35% | 7.0% (2,579 of 37,029 cells) | met |
-| Static IR drop | within 3% on each rail | VDD 1.79% (12.5 mV), VSS 1.55% (10.8 mV) at 34.5 mW workload power | met (estimate) |
-| Scan | 16 chains, clock gating throughout | 16 chains (15 x 425 or 426 on `clk`, 85 on `reg_clk`), 61 clock gates | met |
+| Static IR drop | within 3% on each rail | VDD 1.79% (12.5 mV), VSS 1.55% (10.9 mV) at 34.5 mW workload power | met (estimate) |
+| Scan | 16 chains, clock gating throughout | 16 chains (15 x 425 or 426 on `clk`, 85 on `reg_clk`), 61 clock gates; the patch's 10 flops are on no chain | met, see Status |
 | Timing models | no arc optimistic against flat timing | every port arc at SS and FF 1.0 ps or more beyond flat timing, with the block's derates (1,812 arcs) | met |
-| Spare cells | about 1% of the placed cells | 364 in 26 clusters, 0.99% | met |
-| Size | about 50,000 placed cells (statement of work); about 37,000 (specification, Size) | 37,029 placed cells, 364 of them spares (31,634 synthesized) | met against the specification, see Status |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks (30 with the lock) | met |
-| Release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 30 checks, nothing pending | met |
+| Spare cells | about 1% of the placed cells | 364 in 26 clusters, 0.99%; 67 used by the patch, 297 left | met |
+| Size | about 50,000 placed cells (statement of work); about 37,000 (specification, Size) | 37,029 placed cells, 364 of them spares (31,737 synthesized from the 1.1 RTL) | met against the specification, see Status |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the lock (R22) | met |
+| Release bars | `signoff run --release`, nothing open | run R23 on a clean checkout of the release commit | open until R23 |
 
-What sign-off sampled or estimated in R20, as its notes say:
+What sign-off sampled or estimated in R22, as its notes say:
 
-- DRC ran on 58 of the die's 288 windows of 9.72 um. Runs with seeds 2 to 9
-  on the same layout drew others. All nine runs together checked 165
-  windows (57%), with no violation in any. The 123 never drawn lie mostly
-  over the macros and along the empty east edge (runs/r19_release_1_0_1.rst).
-- The comparison of the final netlist with the RTL proved 20,549 of 20,681
-  compare points. The other 132 (`u_aligner.aligned_r_s8` and others) rest on
-  20,000 random cycles.
+- DRC ran on 58 of the die's 288 windows of 9.72 um, the first seed's draw.
+  Release 1.0.1's layout passed DRC on 165 windows in nine runs
+  (runs/r19_release_1_0_1.rst); the patch's new wires were checked only in
+  the windows of R22's draw.
+- The comparison of the final netlist with the RTL proved 20,582 of 20,711
+  compare points. The other 129 (`u_aligner.aligned_r_s8` and others) rest on
+  20,000 random cycles. The comparison with the resynthesized netlist
+  (`equiv`) is a full proof.
 - The SRAM timing and power views are typical only. Paths through an SRAM,
   the power and the IR drop are estimates.
 - One set of RC rules serves the slow and the fast corner.
 - Power comes from a run without cell delays, so glitch power is left out.
 
+## Release 1.1
+
+Release 1.1 reports a coverage line that starts fewer than 528 cycles after
+the previous one as a line error, and reads ID 0x0DDC0103. The chip holds the
+base layers of release 1.0.1, so the change is made in metal only, on the
+spare cells of 1.0.1 (runs/r22_release_1_1.rst). The reason for changing the
+frozen RTL is a failing case: the stream cases `early_lines` and `early_sof`
+and the bench run `line_starts` fail on the RTL of 1.0.1 (an early `cov_sol`
+keeps the results of the rows after it, and neither early start sets
+LINE_ERROR) and pass on that of 1.1. `make bad-inputs` runs them on the 1.0.1
+RTL and fails unless they fail there.
+
+`make signoff` builds the release in three steps:
+
+1. The base layers: `make base` builds the layout of release 1.0.1 in
+   `build/base` from `base/files.f` (the 1.0.1 RTL: `base/rtl/` holds the
+   two files that 1.1 changes, the rest is `rtl/`) with the flow of 1.0.1, to
+   the same final DEF byte for byte as run R20. It takes about two minutes
+   on 15 cores.
+2. The patch: synthesis of the 1.1 RTL, then the patch stage, which finds the
+   changed registers, maps their cones onto the spare kinds, places them on
+   the nearest free spares and routes the changed nets on the base database
+   (`flow/patch.tcl`, `scripts/eco_*.py`). About a minute and a half.
+3. The final stage, the hand-off views and sign-off, as before. Sign-off's
+   `[frozen]` section compares the result with the base's final DEF.
+
+The integration notes (`doc/integration.rst`, section Release 1.1 on a chip
+that holds 1.0.1) list the masks that change (M2 to M7 and V1 to V6), the new
+ID and what firmware should do.
+
 ## Release 1.0.1
 
 Release 1.0.1 is the design and flow of commit 826ccb2, signed off by
-run R20 (runs/r19_release_1_0_1.rst). It adds to release 1.0 the outline
+run R20 (runs/r19_release_1_0_1.rst). It builds from its commit with
+
+    git checkout 826ccb2
+    make signoff
+
+and every build of release 1.1 rebuilds its layout in `build/base`, to the
+same final DEF byte for byte. It adds to release 1.0 the outline
 limits, timing models with the block's derates, the hand-off views kept in
 `handoff/` and checked against every build, 364 spare cells, the whole
 testbench on the final netlist as an own check, and DRC on 165 of the 288
@@ -80,18 +119,19 @@ checks, and every own check passed and failed on its bad input.
 
 ## Status
 
-The 9x9 design is signed off. Run R20, `make signoff` from a clean checkout of
-commit 826ccb2, gave SIGNOFF PASS (29 checks, the outline
-goals, the record and the rebuilt views among them; lock, frozen, antenna,
-levels and faults not applicable in that clean clone). The `--release` run on
-the same checkout, with the locked limits beside it, passed 30 checks with
-the lock among them. The project's own checks
-passed on the same layout, and each failed on its bad input: SLVT share,
-routed utilization, a shift through all sixteen chains, no unknown
-`res_valid` or `reg_ack` after reset, the whole testbench on the final
-netlist with the kit's logic cell models, the reach of the asynchronous reset
-assertion, the latency stage table, the agreement of the hand-off views, the
-timing models' port arcs against flat timing, and the spare cells.
+Release 1.1 is signed off. Run R22, the sign-off command with `--record` on
+the release's checkout, gave SIGNOFF PASS with 30 checks (the lock, frozen,
+equiv, rtl, goals and the rebuilt views among them; antenna, levels and faults
+not applicable), and renewed `runs/signoff.csv`. R23, `make signoff` and
+the `--release` run on a clean checkout of the release commit, follows. The
+project's own checks passed on
+the same layout, and each failed on its bad input: SLVT share, routed
+utilization, a shift through all sixteen chains, no unknown `res_valid` or
+`reg_ack` after reset, the whole testbench on the patched netlist with the
+kit's logic cell models, the reach of the asynchronous reset assertion, the
+latency stage table, the agreement of the hand-off views, the timing models'
+port arcs against flat timing, the spare cells, and every register of the
+patched netlist against the resynthesized RTL.
 
 The size differs from the statement of work, whose about 50,000 placed cells
 is an estimate. The kernel extent is the design's sizing parameter and 9 is the largest that the
@@ -99,17 +139,20 @@ statement of work accepts, so the specification corrects the planned size to
 about 37,000 placed cells, with the count of each unit (specification, section
 Size; run record R12: renderer 13,992, classifier 6,738, tracker 3,660,
 coverage window 3,111, register file 2,043, aligner 1,532, kernel bank 745,
-the rest 1,110). Run R20 places 37,029 cells, 36,665 of them logic and 364
-spares. We neither pad the design nor cut its function, and nothing is
-pending.
+the rest 1,110). Release 1.1 places the 37,029 cells of 1.0.1, 36,665 of them
+logic and 364 spares. We neither pad the design nor cut its function, and
+nothing is pending.
 
 Still open:
 
 - Every figure that passes through an SRAM rests on the kit's typical-only
   SRAM timing and power models and is an estimate.
-- The ECO stage (`flow/eco.tcl`) had nothing to repair. Its repair path was
-  run once, on an earlier 7x7 routed database with a raised hold margin. No
-  metal-only change has yet been made with the spare cells.
+- The ten flip-flops of the release 1.1 patch are on no scan chain, and 23 of
+  its 57 gates drive only them, so scan does not reach them
+  (`make patch-scan-report`).
+- The timing ECO stage (`flow/eco.tcl`) had nothing to repair in the base
+  layers. Its repair path was run once, on an earlier 7x7 routed database
+  with a raised hold margin.
 
 Known weaknesses, found by probes and tests and not yet changed:
 
@@ -117,10 +160,18 @@ Known weaknesses, found by probes and tests and not yet changed:
   the FRACTION_INIT load. Legal streams leave at least seven line periods
   between frames, so it cannot happen within the specification; no check
   guards it.
-- A coverage line that starts less than 528 cycles after the previous one
-  breaks the stream rules but is not checked.
 - From a line error to the next `cov_sof` the pairing rule is not specified,
   so PAIR_ERROR may or may not be set in that time.
+- An early `cov_sof` of eight cycles or less changes no result word, only
+  LINE_ERROR and BLOCKED, so a bench that compared results alone would miss
+  it; the cases compare STATUS as well.
+- The bench run `model_case` now takes about 299,500 cycles and
+  `lines,spoiled_end,line_starts` about 290,000, against the bench's
+  watchdog of 400,000. The sign-off command allows twelve bench runs, so
+  `line_starts` shares a run with `lines` and `spoiled_end`.
+- The patch's placement on the spares minimizes an estimate of wire length,
+  not delay, and its timing is known only once it is routed. Its first layout
+  missed setup by 7 ps until long nets got spare buffers.
 - The tracker settles line by line within one step only where the scene is
   smooth over the kernel. With a sharp-edged mask and a unit kernel, the
   bilinear blur leaves residuals of up to about 250 at edges, and a prototype
@@ -144,16 +195,17 @@ The test command that CI runs (through `.ci/run`) is
     make ci
 
 It runs the model's tests, the unit benches, the sign-off command's function
-checks (lock, design, bench, coverage, mutants), synthesis, the floorplan and
-placement, the project's floorplan and scan check (and its bad input), the
-sign-off command's early check on the placed design, the reach of the reset
-assertion on the placed netlist, and equivalence of the placed netlist with
-the RTL. It took 10 minutes on 15 cores on a clean clone with an empty
-HOME.
+checks (lock, design, bench, coverage, mutants), the base layers to
+placement, the project's floorplan and scan check (and its bad input) and the
+sign-off command's early check on the base's placed design, then synthesis
+of the 1.1 RTL, the base layers to the end, the patch and its final stage,
+the patch check, the reach of the reset assertion on the patched netlist,
+and equivalence of the patched netlist with the RTL.
 
 `make signoff` rebuilds everything from the checkout to GDS and the hand-off
 views, runs the sign-off command in full, and then the project's own checks,
-each also on a bad input. It took 28 minutes (run R20).
+each also on a bad input. `make base` builds the base layers alone, and
+`make patch-scan-report` counts what scan no longer reaches.
 `make views` (part of `make signoff`) writes the hand-off set into
 `build/layout/handoff/`: GDS, LEF, Liberty at SS and FF with the block's
 derates, the scan-inserted netlist, SPEF, a stand-alone SDC for each mode,
@@ -184,8 +236,9 @@ standard library.
 | `model/` | the bit-exact reference model and its tests |
 | `tests/` | stream cases from the model, unit benches, bad inputs of the own checks |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | floorplan, power grid, scan, placement, spare cells, clock tree, routing, ECO, final and view stages |
-| `scripts/` | the project's own checks, the timing model correction and layout helpers |
+| `flow/` | floorplan, power grid, scan, placement, spare cells, clock tree, routing, ECO, metal-only patch, final and view stages |
+| `base/` | the two RTL files of release 1.0.1 that release 1.1 changes, and the 1.0.1 file list, from which the base layers are rebuilt |
+| `scripts/` | the project's own checks, the timing model correction, the metal-only patch and layout helpers |
 | `handoff/` | the release's hand-off views, generated by `make views` |
 | `tools/` | everything that names the four tools: synthesis script, make includes, versions |
 | `signoff/` | sign-off configuration, the specification's locked limits, open items |
