@@ -261,6 +261,10 @@ def main():
     }
     with open(f"{arguments.out}/patch.json", "w") as handle:
         json.dump(description, handle, indent=1)
+    # Every base net that may be tapped, for the arrivals of the base layout.
+    tap_nets = sorted({tap for choices in taps.values() for tap, _ in choices})
+    with open(f"{arguments.out}/tap_nets.txt", "w") as handle:
+        handle.write("\n".join(tap_nets) + "\n")
     print(f"changed points: {len(changed)}, added flip-flops: {len(added)}")
     for record in records:
         print(f"  {record['instance']}/{record['pin']}: {record['kind']}, {record['cone_cells']} cells of the new netlist")
