@@ -37,6 +37,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", metavar="DRC_FOLDER", help="a sign-off run's drc folder")
     parser.add_argument("--die", type=float, nargs=2, default=(233.28, 116.64), metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--wanted", nargs="+", default=[], metavar="COLUMN,ROW",
+                        help="windows to report on, such as those that a patch touched")
     args = parser.parse_args()
 
     pitch_x = args.die[0] / COLUMNS
@@ -54,6 +56,11 @@ def main():
         print(f"{folder}: {len(windows)} windows, {len(new)} not drawn before")
         print("  " + " ".join(f"{column},{row}" for column, row in windows))
     print(f"all runs: {len(drawn)} of {COLUMNS * ROWS} windows ({100.0 * len(drawn) / (COLUMNS * ROWS):.0f}%)")
+    if args.wanted:
+        wanted = {tuple(int(part) for part in window.split(",")) for window in args.wanted}
+        missed = sorted(wanted - drawn)
+        print(f"wanted windows checked: {len(wanted) - len(missed)} of {len(wanted)}")
+        print("  not checked: " + (" ".join(f"{column},{row}" for column, row in missed) or "none"))
     return 0
 
 
