@@ -172,11 +172,67 @@ Own checks on the same layout
   reaches neither. 48 of the 57 have an input that only those flip-flops
   drive.
 
+R23
+---
+
+R23 ran ``make signoff`` on a clean checkout of commit 654fecd, beside the
+locked limits, with an empty HOME. Its first attempt, on commit f53b076,
+stopped at the patch stage: ``scripts/eco_patch.py`` did not write the list
+of tap nets that the arrival step reads, which the working build had made by
+hand. Commit 654fecd writes it. The second attempt rebuilt the base layers
+to R20's final DEF byte for byte (SHA-256 ``ff64e7c3...``) and the patched
+layout to R22's (``b5c7cdd1...``), and took 31 minutes:
+
+::
+
+    PASS  frozen       7 of 7 items passed, 210 s
+    PASS  equiv        6 of 6 items passed, 258 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS ddc_slice: 31 passed; not applicable: antenna, levels, faults
+
+Its figures equal R22's. Every own check passed, and each failed on its bad
+input, among them the patch check on the base's netlist (14 points differ)
+and the stream cases of the early line start on the RTL of 1.0.1
+(``model_case`` and ``lines,spoiled_end,line_starts`` fail).
+
+``signoff run --release`` on the same checkout then took 20 minutes:
+
+::
+
+    SIGNOFF PASS ddc_slice: 31 passed; not applicable: antenna, levels, faults
+
+The report is marked as a release run, with nothing pending.
+
+DRC windows
+-----------
+
+The sign-off command checks DRC on 58 of the die's 288 windows of 9.72 um,
+drawn by a seed. The patch's removed and added wires run through 43 windows
+(``scripts/layer_changes.py --windows 9.72``). We ran the drc check alone with
+seeds 2 to 9 on the patched layout, each in its own output folder. Every run
+passed, and together with R22's draw they checked 165 windows, 37 of the
+patch's 43 among them (``scripts/drc_windows.py --wanted``):
+
+::
+
+    all runs: 165 of 288 windows (57%)
+    wanted windows checked: 37 of 43
+      not checked: 2,6 3,4 4,1 4,4 5,1 6,1
+
+R24
+---
+
+R24 ran ``make signoff`` on a clean checkout of commit 826ccb2 (release
+1.0.1) beside the locked limits, to show that the release still builds from
+its commit. Its final DEF equals R20's, it passed 30 checks, and every own
+check passed and failed on its bad input. It took 27 minutes.
+
 What was not checked
 --------------------
 
-* DRC ran on 58 of the 288 windows, the first seed's draw. The windows that
-  hold the patch's new wires were not chosen for it.
+* DRC was not run on six of the 43 windows that the patch's wires touch
+  (above). The draw is random, and the windows were not chosen for the
+  patch.
 * The patch's placement minimizes an estimate of wire length, not delay.
   Timing is known only after the patch is routed.
 * The patch check is random simulation. The proofs are sign-off's

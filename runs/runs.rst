@@ -34,6 +34,9 @@ R20    make signoff (PASS)   +26.2      0          +9.8      0          0       
 R20    --release (PASS)      +26.2      0          +9.8      0          0         31,634  5,951       ``r19_release_1_0_1``
 R21    make signoff (PASS)   +36.6      0          +7.2      0          0         31,634  5,920       ``r19_release_1_0_1``
 R22    sign-off, --record    +25.7      0          +9.8      0          0         31,737  5,951       ``r22_release_1_1``
+R23    make signoff (PASS)   +25.7      0          +9.8      0          0         31,737  5,951       ``r22_release_1_1``
+R23    --release (PASS)      +25.7      0          +9.8      0          0         31,737  5,951       ``r22_release_1_1``
+R24    make signoff (PASS)   +26.2      0          +9.8      0          0         31,634  5,951       ``r22_release_1_1``
 =====  ====================  =========  =========  ========  =========  ========  ======  ==========  ====================
 
 R4 and R5 are sign-off runs; their slack, area and cell figures are the
@@ -70,4 +73,10 @@ R22 is release 1.1, the metal-only patch on the layout of release 1.0.1,
 whose base layers it rebuilds byte for byte. It ran the sign-off command with
 ``--record`` on the working checkout, passed every check, and renewed
 ``signoff.csv``. Its cell count is the synthesized netlist of the 1.1 RTL;
-the layout keeps the 37,029 placed cells of 1.0.1.
+the layout keeps the 37,029 placed cells of 1.0.1. R23 rebuilt the same
+layout from a clean checkout of the release commit 654fecd, passed every
+check, the record among them, and then passed the release bars with
+``--release``. Its first attempt, on commit f53b076, stopped at the patch
+stage for want of a file that the working build had made by hand.
+R24 rebuilt release 1.0.1 from a clean checkout of commit 826ccb2, to show
+that it still builds: its final DEF equals R20's and its figures are R20's.

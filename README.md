@@ -12,7 +12,7 @@ hold at FF.
 ![Routed layout of ddc_slice, cells by unit](doc/layout.png)
 
 The routed layout of release 1.1 (233.28 x 116.64 um), drawn by
-`scripts/layout_picture.py` from the final DEF of run R22: the two coverage
+`scripts/layout_picture.py` from the final DEF of run R23: the two coverage
 line buffer macros at the west end, the two kernel macros over the renderer,
 the boundary table over the classifier, the captured line buffer beside the
 aligner, the 26 spare cell clusters in black with the 67 spares that the
@@ -20,11 +20,13 @@ release 1.1 patch uses in red, and every pin on the south edge.
 
 ## Targets and results
 
-Figures are from run R22, the record run of release 1.1: the sign-off command
-with `--record` on the release's checkout. The layout is that of release 1.0.1
-(run R20) with a metal-only patch.
+Figures are from run R23, the release run of release 1.1: `make signoff` on a
+clean checkout of commit 654fecd, then `signoff run --release` on the same
+checkout. Its layout is that of release 1.0.1 (run R20) with a metal-only
+patch, and equals the layout of run R22, whose record run wrote
+`runs/signoff.csv`, byte for byte.
 
-| Target | Specification | Measured (R22) | Status |
+| Target | Specification | Measured (R23) | Status |
 |---|---|---|---|
 | Clock at SS, setup | 909 ps, 27 ps uncertainty, 5% OCV | +25.7 ps worst slack, 0 TNS (function mode); shift +97.5 ps | met |
 | Hold at FF | 8 ps uncertainty | +9.8 ps worst slack at FF | met |
@@ -42,15 +44,18 @@ with `--record` on the release's checkout. The layout is that of release 1.0.1
 | Timing models | no arc optimistic against flat timing | every port arc at SS and FF 1.0 ps or more beyond flat timing, with the block's derates (1,812 arcs) | met |
 | Spare cells | about 1% of the placed cells | 364 in 26 clusters, 0.99%; 67 used by the patch, 297 left | met |
 | Size | about 50,000 placed cells (statement of work); about 37,000 (specification, Size) | 37,029 placed cells, 364 of them spares (31,737 synthesized from the 1.1 RTL) | met against the specification, see Status |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the lock (R22) | met |
-| Release bars | `signoff run --release`, nothing open | run R23 on a clean checkout of the release commit | open until R23 |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 31 checks with the lock and the record | met |
+| Release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 31 checks, nothing pending | met |
 
-What sign-off sampled or estimated in R22, as its notes say:
+What sign-off sampled or estimated in R23, as its notes say:
 
 - DRC ran on 58 of the die's 288 windows of 9.72 um, the first seed's draw.
   Release 1.0.1's layout passed DRC on 165 windows in nine runs
-  (runs/r19_release_1_0_1.rst); the patch's new wires were checked only in
-  the windows of R22's draw.
+  (runs/r19_release_1_0_1.rst). The patch's wires run through 43 windows.
+  Sign-off's draw and runs of the drc check alone with seeds 2 to 9 on the
+  same layout checked 37 of them, with no violation. Windows 2,6, 3,4, 4,1,
+  4,4, 5,1 and 6,1 (column and row from the south-west corner) were never
+  drawn.
 - The comparison of the final netlist with the RTL proved 20,582 of 20,711
   compare points. The other 129 (`u_aligner.aligned_r_s8` and others) rest on
   20,000 random cycles. The comparison with the resynthesized netlist
@@ -61,6 +66,14 @@ What sign-off sampled or estimated in R22, as its notes say:
 - Power comes from a run without cell delays, so glitch power is left out.
 
 ## Release 1.1
+
+Release 1.1 is commit 654fecd, signed off by run R23: `make signoff` on a
+clean checkout, beside the locked limits and with an empty HOME, gave SIGNOFF
+PASS with 31 checks (frozen, equiv, rtl, goals, rebuilt and the record among
+them) in 31 minutes, every own check passed and failed on its bad input, and
+`signoff run --release` on the same checkout gave SIGNOFF PASS with 31 checks
+and nothing pending. R23 rebuilt the base layers to R20's final DEF and the
+patched layout to R22's, byte for byte.
 
 Release 1.1 reports a coverage line that starts fewer than 528 cycles after
 the previous one as a line error, and reads ID 0x0DDC0103. The chip holds the
@@ -99,7 +112,9 @@ run R20 (runs/r19_release_1_0_1.rst). It builds from its commit with
     make signoff
 
 and every build of release 1.1 rebuilds its layout in `build/base`, to the
-same final DEF byte for byte. It adds to release 1.0 the outline
+same final DEF byte for byte. Run R24, `make signoff` on a clean checkout of
+826ccb2 beside the locked limits, gave SIGNOFF PASS with 30 checks and R20's
+final DEF, and every own check passed and failed on its bad input. It adds to release 1.0 the outline
 limits, timing models with the block's derates, the hand-off views kept in
 `handoff/` and checked against every build, 364 spare cells, the whole
 testbench on the final netlist as an own check, and DRC on 165 of the 288
@@ -119,12 +134,12 @@ checks, and every own check passed and failed on its bad input.
 
 ## Status
 
-Release 1.1 is signed off. Run R22, the sign-off command with `--record` on
-the release's checkout, gave SIGNOFF PASS with 30 checks (the lock, frozen,
-equiv, rtl, goals and the rebuilt views among them; antenna, levels and faults
-not applicable), and renewed `runs/signoff.csv`. R23, `make signoff` and
-the `--release` run on a clean checkout of the release commit, follows. The
-project's own checks passed on
+Release 1.1 is signed off. Run R23, `make signoff` on a clean checkout of
+commit 654fecd, gave SIGNOFF PASS with 31 checks (the lock, frozen, equiv,
+rtl, goals, the rebuilt views and the record among them; antenna, levels and
+faults not applicable), and the `--release` run on the same checkout passed
+the release bars with nothing pending. Run R22 had renewed
+`runs/signoff.csv` on the same layout. The project's own checks passed on
 the same layout, and each failed on its bad input: SLVT share, routed
 utilization, a shift through all sixteen chains, no unknown `res_valid` or
 `reg_ack` after reset, the whole testbench on the patched netlist with the
@@ -200,11 +215,12 @@ placement, the project's floorplan and scan check (and its bad input) and the
 sign-off command's early check on the base's placed design, then synthesis
 of the 1.1 RTL, the base layers to the end, the patch and its final stage,
 the patch check, the reach of the reset assertion on the patched netlist,
-and equivalence of the patched netlist with the RTL.
+and equivalence of the patched netlist with the RTL. It took 11 minutes on
+15 cores on a clean clone of commit 2edd929 with an empty HOME.
 
 `make signoff` rebuilds everything from the checkout to GDS and the hand-off
 views, runs the sign-off command in full, and then the project's own checks,
-each also on a bad input. `make base` builds the base layers alone, and
+each also on a bad input. It took 31 minutes (run R23). `make base` builds the base layers alone, and
 `make patch-scan-report` counts what scan no longer reaches.
 `make views` (part of `make signoff`) writes the hand-off set into
 `build/layout/handoff/`: GDS, LEF, Liberty at SS and FF with the block's
