@@ -106,20 +106,21 @@ ID and what firmware should do.
 ## Release 1.0.1
 
 Release 1.0.1 is the design and flow of commit 826ccb2, signed off by
-run R20 (runs/r19_release_1_0_1.rst). It builds from its commit with
+run R20 (runs/r19_release_1_0_1.rst). It adds to release 1.0 the outline
+limits, timing models with the block's derates, the hand-off views kept in
+`handoff/` and checked against every build, 364 spare cells, the whole
+testbench on the final netlist as an own check, and DRC on 165 of the 288
+windows. `signoff run --release` on R20's checkout gave SIGNOFF PASS with 30
+checks, the lock among them, and nothing pending. It builds from its commit
+with
 
     git checkout 826ccb2
     make signoff
 
-and every build of release 1.1 rebuilds its layout in `build/base`, to the
-same final DEF byte for byte. Run R24, `make signoff` on a clean checkout of
-826ccb2 beside the locked limits, gave SIGNOFF PASS with 30 checks and R20's
-final DEF, and every own check passed and failed on its bad input. It adds to release 1.0 the outline
-limits, timing models with the block's derates, the hand-off views kept in
-`handoff/` and checked against every build, 364 spare cells, the whole
-testbench on the final netlist as an own check, and DRC on 165 of the 288
-windows. `signoff run --release` on the same checkout gave SIGNOFF PASS with 30
-checks, the lock among them, and nothing pending.
+Run R24 did so on a clean checkout beside the locked limits. It gave SIGNOFF
+PASS with 30 checks and R20's final DEF, and every own check passed and
+failed on its bad input. Every build of release 1.1 also rebuilds this
+layout in `build/base`, byte for byte.
 
 Release 1.0 is commit 42f5283 (run R18). It still builds from its commit:
 
