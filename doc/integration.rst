@@ -31,15 +31,16 @@ release 1.0.1 lets pass, and reads a new ID. It is the layout of release
 1.0.1 takes it as a metal change:
 
 * Masks that change: M2 to M7 and the vias V1 to V6. The patch rerouted 92
-  nets, the 67 spares' own and the neighbours that the router moved.
+  nets: its own, the tie nets of the used spares, the base nets that it taps
+  and the old data nets of the four registers whose inputs it changed.
 * Masks that stay: every base layer, M1, V7, M8 and M9. No cell was added,
   removed, moved or resized, and fill stays (sign-off's frozen check, run
   R22).
 * The outline, the pins, the pin order, the abstract (LEF), both SDC files
   and the scan chains are unchanged. The netlist, both timing models and the
   spare list are renewed in ``handoff/``. The models' table values moved by
-  at most 1.6 ps at SS and 1.0 ps at FF, so the chip's timing should be rerun
-  with them, but no margin that the chip relies on has changed.
+  at most 1.6 ps at SS and 1.0 ps at FF. The port budgets are those of
+  1.0.1, and the chip's timing should be rerun with the new models.
 
 Firmware tells the two apart by ID: 0x0DDC0003 is release 1.0 or 1.0.1, and
 0x0DDC0103 is release 1.1 (bits 15:8 hold the revision). On 1.1, LINE_ERROR
