@@ -219,13 +219,18 @@ patch's 43 among them (``scripts/drc_windows.py --wanted``):
     wanted windows checked: 37 of 43
       not checked: 2,6 3,4 4,1 4,4 5,1 6,1
 
-R24
----
+R24 and R25
+-----------
 
 R24 ran ``make signoff`` on a clean checkout of commit 826ccb2 (release
 1.0.1) beside the locked limits, to show that the release still builds from
 its commit. Its final DEF equals R20's, it passed 30 checks, and every own
 check passed and failed on its bad input. It took 27 minutes.
+
+R25 did the same for release 1.0, on a clean checkout of commit 42f5283
+without the locked limits beside it (its limits file predates the outline
+goals). Its final DEF equals R18's byte for byte, it passed 28 checks, and
+every own check passed and failed on its bad input, in 24 minutes.
 
 What was not checked
 --------------------

@@ -37,6 +37,7 @@ R22    sign-off, --record    +25.7      0          +9.8      0          0       
 R23    make signoff (PASS)   +25.7      0          +9.8      0          0         31,737  5,951       ``r22_release_1_1``
 R23    --release (PASS)      +25.7      0          +9.8      0          0         31,737  5,951       ``r22_release_1_1``
 R24    make signoff (PASS)   +26.2      0          +9.8      0          0         31,634  5,951       ``r22_release_1_1``
+R25    make signoff (PASS)   +36.6      0          +7.2      0          0         31,634  5,920       ``r22_release_1_1``
 =====  ====================  =========  =========  ========  =========  ========  ======  ==========  ====================
 
 R4 and R5 are sign-off runs; their slack, area and cell figures are the
@@ -79,4 +80,5 @@ check, the record among them, and then passed the release bars with
 ``--release``. Its first attempt, on commit f53b076, stopped at the patch
 stage for want of a file that the working build had made by hand.
 R24 rebuilt release 1.0.1 from a clean checkout of commit 826ccb2, to show
-that it still builds: its final DEF equals R20's and its figures are R20's.
+that it still builds: its final DEF equals R20's and its figures are R20's. R25 did the same for
+release 1.0 from commit 42f5283: its final DEF equals R18's.

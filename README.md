@@ -131,7 +131,8 @@ Its limits file predates the outline goals, so beside today's specification
 its `signoff lock` reports that file as changed. Run R21 rebuilt it with
 `make signoff` from a clean checkout of 42f5283, without the locked limits
 beside it. It gave R18's final DEF byte for byte and SIGNOFF PASS with 28
-checks, and every own check passed and failed on its bad input.
+checks, and every own check passed and failed on its bad input. Run R25
+repeated this on the day of release 1.1, with the same result.
 
 ## Status
 
