@@ -79,6 +79,8 @@ layout from a clean checkout of the release commit 654fecd, passed every
 check, the record among them, and then passed the release bars with
 ``--release``. Its first attempt, on commit f53b076, stopped at the patch
 stage for want of a file that the working build had made by hand.
+
 R24 rebuilt release 1.0.1 from a clean checkout of commit 826ccb2, to show
-that it still builds: its final DEF equals R20's and its figures are R20's. R25 did the same for
-release 1.0 from commit 42f5283: its final DEF equals R18's.
+that it still builds: its final DEF equals R20's and its figures are R20's.
+R25 did the same for release 1.0 from commit 42f5283: its final DEF equals
+R18's.
