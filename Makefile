@@ -4,7 +4,42 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
+# LEVELS
+# The slice comes in two speed grades of the same RTL, each a level with its
+# own build folder, compute period, sign-off configuration and hand-off set.
+# ddc_slice is release 1.1 at 1.1 GHz; ddc_slice_1200 is the 1.2 GHz grade,
+# laid out again on all layers. Both keep the module name ddc_slice.
+LEVEL ?= ddc_slice
+ifeq ($(LEVEL),ddc_slice)
 BUILD := build
+export CLK_PERIOD_PS := 909
+LAYOUT_FLOW ?= patch
+HANDOFF_COMMITTED := handoff
+LAYOUT_PICTURE := doc/layout.png
+GRADE_SETTINGS :=
+DESIGN_JSON := design.json
+SPARE_VT := R
+LEVEL_CHECKS = patch-check
+SPARE_OPTIONS = $(SPARES_USED)
+SCAN_OPTIONS :=
+else ifeq ($(LEVEL),ddc_slice_1200)
+BUILD := build/ddc_slice_1200
+export CLK_PERIOD_PS := 833
+LAYOUT_FLOW := full
+HANDOFF_COMMITTED := handoff/ddc_slice_1200
+LAYOUT_PICTURE := doc/layout_1200.png
+GRADE_SETTINGS := flow/grade_1200.tcl
+DESIGN_JSON := designs/ddc_slice_1200.json
+SPARE_VT := SL
+LEVEL_CHECKS :=
+# The grade keeps the spares of release 1.1 in their places at SLVT, and
+# every flop but the spares and the reset synchronizers is on a chain.
+SPARE_OPTIONS = --vt SL --places handoff/spare_cells.txt --def $(CHECK_DEF)
+SCAN_OPTIONS := --every-flop 'spare_*' 'DFFASRHQNx1_*'
+else
+$(error LEVEL must be ddc_slice or ddc_slice_1200)
+endif
+export GRADE_SETTINGS
 RTL_LIST ?= rtl/files.f
 RTL_FILES = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_LIST) | grep -v '^[[:space:]]*[-+]' | xargs)
 FUNC_SDC := constraints/func.sdc
@@ -61,7 +96,7 @@ FORCE:
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/inputs.stamp: FORCE
-	$(call content_stamp,$(RTL_LIST) $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT),$(SYNTHESIZE) $(SYNTH_VERSION))
+	$(call content_stamp,$(RTL_LIST) $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT),$(SYNTHESIZE) $(SYNTH_VERSION) $(CLK_PERIOD_PS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 	$(SYNTHESIZE)
@@ -88,17 +123,20 @@ export NETLIST := $(SYNTH_NETLIST)
 export SDC_FILE := $(FUNC_SDC)
 # The view, picture and report scripts read the final database only, so they
 # are left out and a change to them rebuilds no layout stage.
-REPORT_SCRIPTS := flow/views.tcl flow/picture.tcl scripts/latency_table.tcl scripts/high_fanout.tcl \
+REPORT_SCRIPTS := flow/views.tcl flow/picture.tcl scripts/latency_table.tcl scripts/high_fanout.tcl scripts/endpoint_classes.tcl \
 	scripts/port_timing.tcl
 # The patch's scripts are hashed by the patch stage alone, so that a change
 # to them leaves the base layers alone.
 PATCH_ONLY_SCRIPTS := flow/patch.tcl scripts/eco_taps.tcl
-LAYOUT_SCRIPTS = $(filter-out $(REPORT_SCRIPTS) $(PATCH_ONLY_SCRIPTS),$(wildcard flow/*.tcl scripts/*.tcl $(HOOK_DIR)/*.tcl))
+# A grade's own settings are hashed by that grade's stages alone.
+GRADE_ONLY_SCRIPTS := $(filter-out $(GRADE_SETTINGS),$(wildcard flow/grade_*.tcl))
+LAYOUT_SCRIPTS = $(filter-out $(REPORT_SCRIPTS) $(PATCH_ONLY_SCRIPTS) $(GRADE_ONLY_SCRIPTS),\
+	$(wildcard flow/*.tcl scripts/*.tcl $(HOOK_DIR)/*.tcl))
 
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 
 $(LAYOUT_DIR)/floorplan.stamp: FORCE | $(SYNTH_NETLIST)
-	$(call content_stamp,flow/floorplan.tcl $(LAYOUT_SCRIPTS) $(SYNTH_NETLIST) $(CONSTRAINTS),$(PNR) $(PNR_VERSION))
+	$(call content_stamp,flow/floorplan.tcl $(LAYOUT_SCRIPTS) $(SYNTH_NETLIST) $(CONSTRAINTS),$(PNR) $(PNR_VERSION) $(CLK_PERIOD_PS))
 
 $(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_DIR)/floorplan.stamp
 	$(PNR) flow/floorplan.tcl 2>&1 | tee $(LAYOUT_DIR)/floorplan.log
@@ -107,7 +145,7 @@ $(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_DIR)/floorplan.stamp
 place: $(LAYOUT_DIR)/place.odb
 
 $(LAYOUT_DIR)/place.stamp: FORCE | $(LAYOUT_DIR)/floorplan.odb
-	$(call content_stamp,flow/place.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/floorplan.odb $(CONSTRAINTS),$(PNR) $(PNR_VERSION))
+	$(call content_stamp,flow/place.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/floorplan.odb $(CONSTRAINTS),$(PNR) $(PNR_VERSION) $(CLK_PERIOD_PS))
 
 $(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/place.stamp
 	$(PNR) flow/place.tcl 2>&1 | tee $(LAYOUT_DIR)/place.log
@@ -116,7 +154,7 @@ $(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/place.stamp
 cts: $(LAYOUT_DIR)/cts.odb
 
 $(LAYOUT_DIR)/cts.stamp: FORCE | $(LAYOUT_DIR)/place.odb
-	$(call content_stamp,flow/cts.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/place.odb $(CONSTRAINTS),$(PNR) $(PNR_VERSION))
+	$(call content_stamp,flow/cts.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/place.odb $(CONSTRAINTS),$(PNR) $(PNR_VERSION) $(CLK_PERIOD_PS))
 
 $(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/cts.stamp
 	$(PNR) flow/cts.tcl 2>&1 | tee $(LAYOUT_DIR)/cts.log
@@ -124,7 +162,7 @@ $(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/cts.stamp
 route: $(LAYOUT_DIR)/route.odb
 
 $(LAYOUT_DIR)/route.stamp: FORCE | $(LAYOUT_DIR)/cts.odb
-	$(call content_stamp,flow/route.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/cts.odb $(CONSTRAINTS),$(PNR) $(PNR_VERSION))
+	$(call content_stamp,flow/route.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/cts.odb $(CONSTRAINTS),$(PNR) $(PNR_VERSION) $(CLK_PERIOD_PS))
 
 $(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/route.stamp
 	$(PNR) flow/route.tcl 2>&1 | tee $(LAYOUT_DIR)/route.log
@@ -135,7 +173,7 @@ ifeq ($(LAYOUT_FLOW),full)
 # The ECO stage repairs the routed database only where its extracted slack
 # misses the margins in the settings, and otherwise passes it on unchanged.
 $(LAYOUT_DIR)/eco.stamp: FORCE | $(LAYOUT_DIR)/route.odb
-	$(call content_stamp,flow/eco.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/route.odb $(CONSTRAINTS),$(PNR) $(PNR_VERSION))
+	$(call content_stamp,flow/eco.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/route.odb $(CONSTRAINTS),$(PNR) $(PNR_VERSION) $(CLK_PERIOD_PS))
 
 $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco.stamp
 	$(PNR) flow/eco.tcl 2>&1 | tee $(LAYOUT_DIR)/eco.log
@@ -186,7 +224,7 @@ $(PATCH_DIR)/eco.tcl: $(PATCH_DIR)/inputs.stamp
 	mv -f $@.new $@
 
 $(LAYOUT_DIR)/eco.stamp: FORCE | $(PATCH_DIR)/eco.tcl
-	$(call content_stamp,flow/patch.tcl flow/settings.tcl $(PATCH_DIR)/eco.tcl $(BASE_LAYOUT_DIR)/final.odb $(CONSTRAINTS),$(PNR) $(PNR_VERSION))
+	$(call content_stamp,flow/patch.tcl flow/settings.tcl $(PATCH_DIR)/eco.tcl $(BASE_LAYOUT_DIR)/final.odb $(CONSTRAINTS),$(PNR) $(PNR_VERSION) $(CLK_PERIOD_PS))
 
 $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco.stamp
 	BASE_LAYOUT_DIR=$(BASE_LAYOUT_DIR) PATCH_TCL=$(PATCH_DIR)/eco.tcl $(PNR) flow/patch.tcl 2>&1 | tee $(LAYOUT_DIR)/patch.log
@@ -195,7 +233,7 @@ endif
 final: $(LAYOUT_DIR)/final.odb
 
 $(LAYOUT_DIR)/final.stamp: FORCE | $(LAYOUT_DIR)/eco.odb
-	$(call content_stamp,flow/final.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/eco.odb $(CONSTRAINTS),$(PNR) $(PNR_VERSION))
+	$(call content_stamp,flow/final.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/eco.odb $(CONSTRAINTS),$(PNR) $(PNR_VERSION) $(CLK_PERIOD_PS))
 
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.stamp
 	$(PNR) flow/final.tcl 2>&1 | tee $(LAYOUT_DIR)/final.log
@@ -211,23 +249,24 @@ views: $(HANDOFF_DIR)/contents.txt
 VIEW_SCRIPTS := flow/views.tcl scripts/port_timing.tcl scripts/port_timing.py scripts/derate_model.py scripts/liberty.py
 
 $(LAYOUT_DIR)/views.stamp: FORCE | $(LAYOUT_DIR)/final.odb
-	$(call content_stamp,$(VIEW_SCRIPTS) $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/final.odb $(CONSTRAINTS),$(PNR) $(PNR_VERSION))
+	$(call content_stamp,$(VIEW_SCRIPTS) $(LAYOUT_SCRIPTS) $(LAYOUT_DIR)/final.odb $(CONSTRAINTS),$(PNR) $(PNR_VERSION) $(CLK_PERIOD_PS))
 
 $(HANDOFF_DIR)/contents.txt: $(LAYOUT_DIR)/views.stamp
 	$(PNR) flow/views.tcl 2>&1 | tee $(LAYOUT_DIR)/views.log
 	$(call CHECK_LAYOUT_LOG,$(LAYOUT_DIR)/views.log)
 
-# The repository keeps the release's views in handoff/, and the sign-off run
-# checks them against the ones just built. After a layout change they are
-# renewed from the build.
+# The repository keeps each level's views in its hand-off folder, handoff/
+# for release 1.1 and handoff/ddc_slice_1200/ for the 1.2 GHz grade, and the
+# sign-off run checks them against the ones just built. After a layout change
+# they are renewed from the build.
 COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib $(DESIGN).v $(DESIGN)_func.sdc \
 	$(DESIGN)_shift.sdc pin_order.txt scan_chains.txt spare_cells.txt
 
 .PHONY: handoff-update
 
 handoff-update: views
-	@mkdir -p handoff
-	cp $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS)) handoff/
+	@mkdir -p $(HANDOFF_COMMITTED)
+	cp $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS)) $(HANDOFF_COMMITTED)/
 
 # Port arcs of the timing models beside the same arcs in flat timing of the
 # final database, one corner a session. The check fails on an arc that is
@@ -260,16 +299,19 @@ $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.odb
 	openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(LAYOUT_DIR)/picture.log
 
 LAYOUT_TITLE ?= Routed layout
-# The README's picture shows the final layout's cells by unit and density,
-# with the macros and the pins.
-doc/layout.png: $(LAYOUT_DIR)/final.def
+# The README's pictures show each level's final layout, its cells by unit and
+# density, with the macros and the pins.
+.PHONY: layout-picture
+layout-picture: $(LAYOUT_PICTURE)
+
+$(LAYOUT_PICTURE): $(LAYOUT_DIR)/final.def
 	python3 scripts/layout_picture.py $< $@ --title "$(LAYOUT_TITLE)" $(SPARES_USED)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(LAYOUT_DIR)
 
 # CHECKS
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 CI_DIR := $(BUILD)/ci
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
@@ -321,6 +363,14 @@ ci: tools-check model-test unit-test function-check floorplan-check early-check
 	$(MAKE) $(if $(filter patch,$(LAYOUT_FLOW)),final patch-check,place)
 	$(MAKE) reset-fanout-check CHECK_NETLIST=$(CI_NETLIST)
 	$(MAKE) equiv EQ_NETLIST=$(CI_NETLIST) $(if $(filter patch,$(LAYOUT_FLOW)),EQ_REGISTERS=$(PATCH_DIR)/registers.txt)
+	$(if $(filter ddc_slice,$(LEVEL)),$(MAKE) LEVEL=ddc_slice_1200 ci-grade)
+
+# The 1.2 GHz grade is placed and checked as far as CI goes: the floorplan
+# and scan targets, the early sign-off run, and the equivalence proof.
+.PHONY: ci-grade
+ci-grade: floorplan-check early-check
+	$(MAKE) reset-fanout-check CHECK_NETLIST=$(LAYOUT_DIR)/place.v
+	$(MAKE) equiv EQ_NETLIST=$(LAYOUT_DIR)/place.v
 
 # OWN SIGN-OFF CHECKS
 # What the sign-off command does not measure: the SLVT share, utilization of
@@ -341,7 +391,7 @@ SPARES_USED := $(if $(filter patch,$(LAYOUT_FLOW)),--used $(PATCH_DIR)/used.txt)
 	reset-fanout-check latency-check view-check spare-check signoff
 
 own-checks: slvt-check utilization-check scan-shift-check reset-x-check gate-sim-check reset-fanout-check latency-check view-check spare-check \
-	port-timing-check patch-check
+	port-timing-check $(LEVEL_CHECKS)
 
 slvt-check:
 	python3 scripts/slvt_share.py $(CHECK_NETLIST)
@@ -351,7 +401,7 @@ utilization-check:
 
 scan-shift-check:
 	rm -rf $(CHECKS_DIR)/scan_shift
-	python3 scripts/gate_sim_files.py $(CHECK_NETLIST) $(CHECKS_DIR)/scan_shift --scan-chains $(SCAN_CHAINS)
+	python3 scripts/gate_sim_files.py $(CHECK_NETLIST) $(CHECKS_DIR)/scan_shift --scan-chains $(SCAN_CHAINS) $(SCAN_OPTIONS)
 	$(call GATE_SIM,$(CHECKS_DIR)/scan_shift,scripts/scan_shift_tb.sv,scan_shift_tb)
 
 reset-x-check:
@@ -361,7 +411,7 @@ reset-x-check:
 
 gate-sim-check:
 	rm -rf $(CHECKS_DIR)/gate_sim
-	python3 scripts/gate_sim_files.py $(CHECK_NETLIST) $(CHECKS_DIR)/gate_sim --bench design.json
+	python3 scripts/gate_sim_files.py $(CHECK_NETLIST) $(CHECKS_DIR)/gate_sim --bench $(DESIGN_JSON)
 	$(call GATE_BENCH,$(CHECKS_DIR)/gate_sim,ddc_slice_tb)
 
 reset-fanout-check:
@@ -376,7 +426,7 @@ view-check:
 	python3 scripts/check_views.py $(HANDOFF_DIR)
 
 spare-check:
-	python3 scripts/check_spares.py $(CHECK_NETLIST) --scan-chains $(SCAN_CHAINS) $(SPARES_USED)
+	python3 scripts/check_spares.py $(CHECK_NETLIST) --scan-chains $(SCAN_CHAINS) $(SPARE_OPTIONS)
 
 # Every register and output of the patched netlist against the resynthesized
 # RTL, on random patterns. The proof is the equivalence check; this one
@@ -426,8 +476,8 @@ bad-inputs:
 	! python3 scripts/check_views.py $(HANDOFF_DIR) --pin-order $(BAD_DIR)/pin_order_swapped.txt 2>&1 \
 		| tee $(BAD_DIR)/view_check.log
 	grep -q 'west-to-east order' $(BAD_DIR)/view_check.log
-	sed -e 's/^\( *\)INVx1_ASAP7_75t_R spare_00_inv_0 /\1INVx2_ASAP7_75t_R spare_00_inv_0 /' $(CHECK_NETLIST) \
-		> $(BAD_DIR)/spare_resized.v
+	sed -e 's/^\( *\)INVx1_ASAP7_75t_$(SPARE_VT) spare_00_inv_0 /\1INVx2_ASAP7_75t_$(SPARE_VT) spare_00_inv_0 /' \
+		$(CHECK_NETLIST) > $(BAD_DIR)/spare_resized.v
 	! $(MAKE) spare-check CHECK_NETLIST=$(BAD_DIR)/spare_resized.v 2>&1 | tee $(BAD_DIR)/spare_check.log
 	grep -q 'spare_00_inv_0 is INVx2' $(BAD_DIR)/spare_check.log
 	! python3 scripts/port_timing.py --check \
@@ -437,12 +487,28 @@ bad-inputs:
 	grep -m 1 '^ss result output_max .*optimistic by' $(BAD_DIR)/port_timing_check.log
 	grep -m 1 '^ff result output_max .*optimistic by' $(BAD_DIR)/port_timing_check.log
 	grep 'PORT TIMING CHECK FAILED' $(BAD_DIR)/port_timing_check.log
+	$(MAKE) bad-inputs-$(LEVEL)
+	@echo "every own check failed on its bad input"
+
+.PHONY: bad-inputs-ddc_slice bad-inputs-ddc_slice_1200
+
+bad-inputs-ddc_slice:
 	! $(MAKE) patch-check CHECK_NETLIST=$(BASE_LAYOUT_DIR)/final.v 2>&1 | tee $(BAD_DIR)/patch_check.log
 	grep -q 'start_timer.*differs from the new netlist' $(BAD_DIR)/patch_check.log
 	! BUILD_DIR=$(BAD_DIR)/cases_base scripts/run_cases.sh $(BASE_RTL_LIST) +test=model_case \
 		+test=lines,spoiled_end,line_starts 2>&1 | tee $(BAD_DIR)/cases_base.log
 	grep -q 'model_case on $(BASE_RTL_LIST): failed' $(BAD_DIR)/cases_base.log
-	@echo "every own check failed on its bad input"
+
+# The grade's scan check gets the final netlist with one more flip-flop, on no
+# chain, and its spare check a final DEF with one spare moved east.
+bad-inputs-ddc_slice_1200:
+	python3 scripts/make_bad_netlist.py add-flop $(CHECK_NETLIST) $(BAD_DIR)/flop_added.v
+	! $(MAKE) scan-shift-check CHECK_NETLIST=$(BAD_DIR)/flop_added.v CHECKS_DIR=$(BAD_DIR) 2>&1 \
+		| tee $(BAD_DIR)/scan_every_flop.log
+	grep -q 'flops are on no scan chain' $(BAD_DIR)/scan_every_flop.log
+	sed -e 's/^\( *- spare_00_inv_0 [A-Za-z0-9_]* + [A-Z]* ( \)\([0-9]*\) /\1\2000 /' $(CHECK_DEF) > $(BAD_DIR)/spare_moved.def
+	! $(MAKE) spare-check CHECK_DEF=$(BAD_DIR)/spare_moved.def 2>&1 | tee $(BAD_DIR)/spare_places.log
+	grep -q 'spare_00_inv_0 is .* in the layout' $(BAD_DIR)/spare_places.log
 
 # The registers with the most loads and their slack at placement, for the
 # record of register duplication.
@@ -452,9 +518,20 @@ fanout-report: $(LAYOUT_DIR)/place.odb
 
 # FULL SIGN-OFF
 # Every result is rebuilt from the checkout, the sign-off command runs in
-# full, and the own checks run whatever its verdict; the target fails if
-# either did.
-signoff: final views picture
+# full, and the own checks run whatever its verdict; a level fails if either
+# did. Both levels are signed off, release 1.1 first, since the 1.2 GHz grade
+# is compared with its final layout.
+.PHONY: level-signoff
+LEVELS_FAILED := build/levels.failed
+
+signoff:
+	@mkdir -p build
+	rm -f $(LEVELS_FAILED)
+	$(MAKE) LEVEL=ddc_slice level-signoff || echo ddc_slice >> $(LEVELS_FAILED)
+	$(MAKE) LEVEL=ddc_slice_1200 level-signoff || echo ddc_slice_1200 >> $(LEVELS_FAILED)
+	@if [ -e $(LEVELS_FAILED) ]; then echo "failed: $$(xargs < $(LEVELS_FAILED))"; exit 1; fi
+
+level-signoff: final views picture
 	@mkdir -p $(CHECKS_DIR)
 	rm -f $(CHECKS_DIR)/signoff.failed
 	signoff run $(SIGNOFF_CONFIG) -j 8 || touch $(CHECKS_DIR)/signoff.failed

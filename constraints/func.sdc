@@ -1,7 +1,15 @@
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
+# GRADE
+# Each speed grade sets the compute clock's period in ps: 909 for the 1.1 GHz
+# slice and 833 for the 1.2 GHz grade.
+if {![info exists ::env(CLK_PERIOD_PS)]} {
+    error "CLK_PERIOD_PS is not set"
+}
+set clk_period $::env(CLK_PERIOD_PS)
+
 # CLOCKS
-create_clock -name clk -period 909 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 
 set_clock_uncertainty -setup 27 [get_clocks clk]
@@ -39,13 +47,18 @@ set clk_outside [at_mean_arrival clk]
 set reg_outside [at_mean_arrival reg_clk]
 
 # COVERAGE AND CAPTURED STREAMS
-set_input_delay {*}$clk_outside -max 364 [get_ports cov_*]
+# The image bus takes 40% of the period on coverage pixels, 45% on captured
+# pixels and 50% on results, each rounded up to the next ps.
+set coverage_delay [expr {int(ceil(0.40 * $clk_period))}]
+set captured_delay [expr {int(ceil(0.45 * $clk_period))}]
+set result_delay [expr {int(ceil(0.50 * $clk_period))}]
+set_input_delay {*}$clk_outside -max $coverage_delay [get_ports cov_*]
 set_input_delay {*}$clk_outside -min 0 [get_ports cov_*]
-set_input_delay {*}$clk_outside -max 410 [get_ports cap_*]
+set_input_delay {*}$clk_outside -max $captured_delay [get_ports cap_*]
 set_input_delay {*}$clk_outside -min 0 [get_ports cap_*]
 
 # RESULT
-set_output_delay {*}$clk_outside -max 455 [get_ports res_*]
+set_output_delay {*}$clk_outside -max $result_delay [get_ports res_*]
 set_output_delay {*}$clk_outside -min 0 [get_ports res_*]
 
 # REGISTER PORT
@@ -64,7 +77,7 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend clk_scan_in "scan_in\[$chain\]"
     lappend clk_scan_out "scan_out\[$chain\]"
 }
-set clk_scan_delay [expr {0.2 * 909}]
+set clk_scan_delay [expr {0.2 * $clk_period}]
 set reg_scan_delay [expr {0.2 * 10000}]
 set_input_delay {*}$clk_outside -max $clk_scan_delay [get_ports $clk_scan_in]
 set_input_delay {*}$clk_outside -min 0 [get_ports $clk_scan_in]
@@ -85,7 +98,7 @@ set_input_delay {*}$reg_outside -min 0 -add_delay [get_ports scan_en]
 # RESETS
 # rst_n and reg_rst_n are asynchronous and reach only the reset synchronizers,
 # so their paths are bounded to one compute period instead of a port budget.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # The synchronizers release the resets in step with their clocks, so the
 # asynchronous assertion needs no hold check.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
@@ -94,10 +107,10 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # clk and reg_clk are asynchronous. Every crossing ends on a two-flop
 # synchronizer or on data held while a synchronized request is asserted, so
 # only the wire delay is bounded, to one compute period.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # No hold check between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # The same bound into clk.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # No hold check between asynchronous clocks.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

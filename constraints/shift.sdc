@@ -1,5 +1,13 @@
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
+# GRADE
+# Each speed grade sets the compute clock's period in ps: 909 for the 1.1 GHz
+# slice and 833 for the 1.2 GHz grade.
+if {![info exists ::env(CLK_PERIOD_PS)]} {
+    error "CLK_PERIOD_PS is not set"
+}
+set clk_period $::env(CLK_PERIOD_PS)
+
 # CLOCKS
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
@@ -84,7 +92,7 @@ set_input_delay {*}$reg_outside -min 0 -add_delay [get_ports scan_en]
 # RESETS
 # rst_n and reg_rst_n are asynchronous and reach only the reset synchronizers,
 # so their paths are bounded to one compute period instead of a port budget.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # The synchronizers release the resets in step with their clocks, so the
 # asynchronous assertion needs no hold check.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
@@ -93,10 +101,10 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # clk and reg_clk are asynchronous. Every crossing ends on a two-flop
 # synchronizer or on data held while a synchronized request is asserted, so
 # only the wire delay is bounded, to one compute period as in function.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # No hold check between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # The same bound into clk.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # No hold check between asynchronous clocks.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

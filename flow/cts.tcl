@@ -44,7 +44,7 @@ detailed_placement
 # around the mean arrival that sign-off allows on ASAP7.
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_L \
-    -max_skew 30 -apply_ndr half
+    -max_skew $cts_max_skew -apply_ndr half {*}$cts_options
 
 # A clock of a few registers can be left with no tree, its port driving the
 # registers directly, which sign-off fails. Such a net gets one buffer.

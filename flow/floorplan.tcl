@@ -88,6 +88,12 @@ dict for {role entry} $macro_boxes {
     -max_density $hold_band_density
 }
 
+# PLACEMENT BLOCKAGES
+# Partial blockages of the settings, in um of the die, for global placement.
+foreach {box density} $place_blockages {
+  create_blockage -region $box -max_density $density
+}
+
 # POWER GRID
 source $flow_dir/pdn.tcl
 

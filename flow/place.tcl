@@ -49,7 +49,11 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $place_setup_margin
 
 # SPARE CELLS
-source $flow_dir/spares.tcl
+if {$spare_places eq ""} {
+  source $flow_dir/spares.tcl
+} else {
+  source $flow_dir/spares_kept.tcl
+}
 
 # DETAILED PLACEMENT
 detailed_placement
@@ -126,6 +130,9 @@ write_def $layout_dir/place.def
 # A trial global route of the saved placement shows how crowded it is.
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
+}
+foreach {box layer adjustment} $route_region_adjustments {
+  set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
 }
 global_route -allow_congestion -congestion_report_file $layout_dir/place_congestion.rpt
 

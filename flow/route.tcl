@@ -20,6 +20,9 @@ run_hook route
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+foreach {box layer adjustment} $route_region_adjustments {
+  set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
+}
 
 # OVERFLOW
 # The router accepts overflow on edges that still have free tracks. The run

@@ -122,6 +122,7 @@ set hold_band_density 50
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set tap_reach 30
+set place_blockages {}                     ;# {x0 y0 x1 y1} max density, in um of the die
 
 # Macro sites. x is the left edge in um east of the core's west edge, y the
 # lower edge in um above the core, or north for flush with the top of the
@@ -168,6 +169,7 @@ set max_signal_layer M7
 # router. Pin access crowds M2 and M3. Over the SRAMs M6 is the only
 # horizontal layer left to signals and routes in full.
 set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.0 M7 0.15}
+set route_region_adjustments {}              ;# {x0 y0 x1 y1} layer share, in um
 
 # SCAN
 set scan_chain_count 16
@@ -199,6 +201,8 @@ set spare_mix {
   tiehi TIEHIx1_ASAP7_75t_R   1
 }
 set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_vt R                            ;# flavour that replaces the masters' _R
+set spare_places ""                       ;# a spare list whose places are kept
 set spare_clock clk
 set spare_pitch_x 21.6
 set spare_pitch_y 22.9
@@ -216,8 +220,19 @@ set spare_units {
   register_port    {u_register_port. u_register_file. u_reg_reset}
 }
 
+# CLOCK TREE
+set cts_max_skew 30
+set cts_options {}
+
 # ECO
 # The routed database is repaired only below these extracted slacks, which
 # cover the few ps between the flow's extraction and sign-off's.
 set eco_setup_margin 5
 set eco_hold_margin 3
+
+# SPEED GRADE
+# A grade other than 1.1 GHz overrides some of the above in a file of its own.
+set grade_settings [setting GRADE_SETTINGS ""]
+if {$grade_settings ne ""} {
+  source [file join $repo_dir $grade_settings]
+}

@@ -9,6 +9,8 @@ from collections import defaultdict
 REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SETTINGS = os.path.join(REPO, "flow", "settings.tcl")
 CELL_LEF = "/opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef"
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", re.M)
+DEF_ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\?\S+)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 
@@ -47,6 +49,34 @@ def read_pin_directions(path, masters):
     return directions
 
 
+def read_places(path):
+    places = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words or line.startswith("#"):
+                continue
+            if len(words) < 5:
+                raise SystemExit(f"{path}: cannot read the line '{line.strip()}'")
+            places[words[0]] = (words[1], round(float(words[2]) * 1000), round(float(words[3]) * 1000), words[4])
+    if not places:
+        raise SystemExit(f"{path}: no spare cell listed")
+    return places
+
+
+def read_def_components(path, prefix):
+    with open(path) as handle:
+        text = handle.read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    if not units or units.group(1) != "1000":
+        raise SystemExit(f"{path}: expected UNITS DISTANCE MICRONS 1000")
+    components = {}
+    for name, master, x, y, orientation in COMPONENT.findall(text):
+        if name.startswith(prefix + "_"):
+            components[name] = (master, int(x), int(y), DEF_ORIENTATIONS.get(orientation, orientation))
+    return components
+
+
 def read_netlist(path):
     with open(path) as handle:
         text = handle.read()
@@ -68,6 +98,9 @@ def main():
     parser.add_argument("--share", type=float, nargs=2, default=(0.8, 1.2), metavar=("LOW", "HIGH"),
                         help="bounds, in percent of the other cells, on the spare count")
     parser.add_argument("--used", help="spare cells that a metal-only patch connected, a name a line")
+    parser.add_argument("--vt", default="R", help="threshold flavour of the spares, in place of the mix's _R")
+    parser.add_argument("--places", help="spare list whose cells, kinds and places the layout keeps")
+    parser.add_argument("--def", dest="def_file", help="final DEF, for --places")
     args = parser.parse_args()
     used = set()
     if args.used:
@@ -77,8 +110,13 @@ def main():
             raise SystemExit(f"{args.used}: no spare cell listed")
 
     prefix, kinds = read_settings(SETTINGS)
+    if args.vt != "R":
+        kinds = {kind: (re.sub(r"_R$", "_" + args.vt, master), count) for kind, (master, count) in kinds.items()}
+    if args.places and not args.def_file:
+        raise SystemExit("--places needs --def")
     masters = {master for master, _ in kinds.values()}
-    directions = read_pin_directions(CELL_LEF, masters)
+    directions = read_pin_directions(CELL_LEF, {re.sub(r"_[A-Z]+$", "_R", master) for master in masters})
+    directions = {re.sub(r"_R$", "_" + args.vt, master): pins for master, pins in directions.items()}
     missing = masters - set(directions)
     if missing:
         raise SystemExit(f"no pin directions in {CELL_LEF} for {', '.join(sorted(missing))}")
@@ -145,6 +183,19 @@ def main():
         for name, pin in loads.get(low_net, []):
             if name not in spare_names:
                 faults.append(f"{low_net} also reaches {name}/{pin}")
+
+    # PLACES
+    if args.places:
+        kept = read_places(args.places)
+        placed = read_def_components(args.def_file, prefix)
+        for name, (master, x, y, orientation) in sorted(kept.items()):
+            expected = (re.sub(r"_R$", "_" + args.vt, master), x, y, orientation)
+            if name not in placed:
+                faults.append(f"{name} of {args.places} is not in {args.def_file}")
+            elif placed[name] != expected:
+                faults.append(f"{name} is {placed[name]} in the layout, {expected} in {args.places}")
+        for name in sorted(set(placed) - set(kept)):
+            faults.append(f"{name} is not in {args.places}")
 
     missing = used - spare_names
     for name in sorted(missing):

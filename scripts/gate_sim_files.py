@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import glob
 import gzip
 import json
@@ -14,6 +15,7 @@ PROJECT_MODELS = [os.path.join(REPO, "scripts", "scan_flop_models.sv")] + sorted
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(L|SL)\b")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
 MODULE = re.compile(r"^\s*(module|primitive)\s+([A-Za-z_]\w*)(.*?)^\s*end\1\b", re.S | re.M)
+FLOP_MASTER = re.compile(r"^(S?DFF|SDF)")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "supply0", "supply1"}
 
 
@@ -91,6 +93,8 @@ def main():
     parser.add_argument("out_dir")
     parser.add_argument("--scan-chains", help="chain table, written out as scan_chains.svh")
     parser.add_argument("--bench", help="design description whose bench files join the list, with its runs in runs.txt")
+    parser.add_argument("--every-flop", nargs="*", metavar="PATTERN",
+                        help="fail on a flip-flop that no chain holds, unless its instance or master matches a pattern")
     args = parser.parse_args()
 
     for path in PROJECT_MODELS:
@@ -156,6 +160,25 @@ def main():
             handle.write(f"localparam int CHAIN_LENGTH [CHAIN_COUNT] = '{{{', '.join(map(str, lengths))}}};\n")
             handle.write(f"localparam bit CHAIN_INVERTS [CHAIN_COUNT] = '{{{', '.join(map(str, parities))}}};\n")
         print(f"{len(lengths)} chains, {min(lengths)} to {max(lengths)} flops")
+        if args.every_flop is not None:
+            chained = set()
+            with open(args.scan_chains) as handle:
+                for line in handle:
+                    words = line.split()
+                    if len(words) >= 3 and not line.startswith("#"):
+                        chained.add(words[2])
+            flops = {match.group(2).lstrip("\\"): match.group(1) for match in INSTANCE.finditer(netlist)
+                     if FLOP_MASTER.match(match.group(1))}
+            exempt = [name for name, master in flops.items()
+                      if any(fnmatch.fnmatchcase(name, pattern) or fnmatch.fnmatchcase(master, pattern)
+                             for pattern in args.every_flop)]
+            off_chain = sorted(set(flops) - chained - set(exempt))
+            for name in off_chain[:20]:
+                print(f"flop {name} ({flops[name]}) is on no scan chain")
+            print(f"{len(flops)} flops, {len(flops) - len(exempt) - len(off_chain)} on chains, "
+                  f"{len(exempt)} exempt, {len(off_chain)} on no chain")
+            if off_chain:
+                raise SystemExit(f"{len(off_chain)} flops are on no scan chain")
     print(f"{len(needed)} kit models, {len(masters & own)} project models")
     if runs:
         print(f"{len(runs)} bench runs")

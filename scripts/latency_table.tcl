@@ -12,7 +12,10 @@ proc required_file {name default} {
 set odb_file [required_file LATENCY_ODB $layout_dir/final.odb]
 set spef_file [required_file LATENCY_SPEF $layout_dir/final.spef]
 set sdc_file [required_file LATENCY_SDC $repo_dir/constraints/func.sdc]
-set period_ps 909.0
+if {![info exists ::env(CLK_PERIOD_PS)]} {
+  error "CLK_PERIOD_PS is not set"
+}
+set period_ps [expr {double($::env(CLK_PERIOD_PS))}]
 set minimum_share 0.70
 
 # DESIGN AT SS

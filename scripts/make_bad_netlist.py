@@ -78,9 +78,21 @@ def move_data_input(text, register, source):
     return pattern.sub(lambda m: m.group(1) + nets[source][1] + m.group(3), text, count=1)
 
 
+def add_flop(text):
+    # One more flip-flop on the compute clock, fed from its own output and
+    # on no scan chain.
+    clock = re.search(r"\.CLK\(([^)]*)\)", text)
+    if not clock:
+        sys.exit("no flip-flop clock pin found")
+    flop = (f"  DFFHQNx1_ASAP7_75t_R unchained_flop (.CLK({clock.group(1).strip()}),\n"
+            "    .D(unchained_flop_q),\n    .QN(unchained_flop_q));\n")
+    text = text.replace("  wire ", "  wire unchained_flop_q;\n  wire ", 1)
+    return re.sub(r"^endmodule", lambda m: flop + "endmodule", text, count=1, flags=re.M)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=["swap-scan", "remove-reset", "bypass-retime", "move-data"])
+    parser.add_argument("fault", choices=["swap-scan", "remove-reset", "bypass-retime", "move-data", "add-flop"])
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--scan-chains")
@@ -96,6 +108,8 @@ def main():
         broken = swap_scan_inputs(text, arguments.scan_chains, arguments.chain)
     elif arguments.fault == "remove-reset":
         broken = remove_register_reset(text)
+    elif arguments.fault == "add-flop":
+        broken = add_flop(text)
     elif arguments.fault == "move-data":
         broken = move_data_input(text, arguments.register, arguments.source)
     else:

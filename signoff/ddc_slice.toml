@@ -21,10 +21,12 @@ reason = "release 1.1 adds the early line start check and the new ID in metal on
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_PS = "909" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CLK_PERIOD_PS = "909" }
 
 # MACROS
 [[macro]]

@@ -1,0 +1,131 @@
+include = "signoff/ddc_slice_1200.limits.toml"
+design = "designs/ddc_slice_1200.json"
+patience = 4
+
+[files]
+synth = "build/ddc_slice_1200/synth/ddc_slice.v"
+def = "build/ddc_slice_1200/layout/final.def"
+gds = "build/ddc_slice_1200/layout/final.gds"
+
+# DROP-IN
+# The grade is laid out again on all layers, so only what the chip sees of
+# the 1.1 GHz slice is compared with that slice's final layout.
+[frozen]
+start = "build/layout/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 1.2 GHz grade is a drop-in for the 1.1 GHz slice: same ports, pin shapes, pin order and outline"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_PS = "833" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CLK_PERIOD_PS = "833" }
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+reason = "asynchronous resets, each released through its own two-flop synchronizer and retimed by one more flop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.access_request*", "u_register_file.access_done*"]
+reason = "four-phase request and acknowledge between clk and reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.access_*", "u_register_file.access_read_data*"]
+reason = "address, write data and read data are held while their qualifier is asserted"
+
+# POWER
+# Bumps of the chip's flip-chip array stand 43.2 um apart along each rail's M9
+# straps and 48 um apart between rows, and the two rows are centred on the
+# die's height. Each bump's 16 um pad lands on the strap under it, so it feeds
+# the strap at five points over those 16 um.
+[power]
+sources.VDD = [
+  ["M9", 9.68, 26.32], ["M9", 9.68, 30.32], ["M9", 9.68, 34.32], ["M9", 9.68, 38.32], ["M9", 9.68, 42.32],
+  ["M9", 52.88, 26.32], ["M9", 52.88, 30.32], ["M9", 52.88, 34.32], ["M9", 52.88, 38.32], ["M9", 52.88, 42.32],
+  ["M9", 96.08, 26.32], ["M9", 96.08, 30.32], ["M9", 96.08, 34.32], ["M9", 96.08, 38.32], ["M9", 96.08, 42.32],
+  ["M9", 139.28, 26.32], ["M9", 139.28, 30.32], ["M9", 139.28, 34.32], ["M9", 139.28, 38.32], ["M9", 139.28, 42.32],
+  ["M9", 182.48, 26.32], ["M9", 182.48, 30.32], ["M9", 182.48, 34.32], ["M9", 182.48, 38.32], ["M9", 182.48, 42.32],
+  ["M9", 225.68, 26.32], ["M9", 225.68, 30.32], ["M9", 225.68, 34.32], ["M9", 225.68, 38.32], ["M9", 225.68, 42.32],
+  ["M9", 9.68, 74.32], ["M9", 9.68, 78.32], ["M9", 9.68, 82.32], ["M9", 9.68, 86.32], ["M9", 9.68, 90.32],
+  ["M9", 52.88, 74.32], ["M9", 52.88, 78.32], ["M9", 52.88, 82.32], ["M9", 52.88, 86.32], ["M9", 52.88, 90.32],
+  ["M9", 96.08, 74.32], ["M9", 96.08, 78.32], ["M9", 96.08, 82.32], ["M9", 96.08, 86.32], ["M9", 96.08, 90.32],
+  ["M9", 139.28, 74.32], ["M9", 139.28, 78.32], ["M9", 139.28, 82.32], ["M9", 139.28, 86.32], ["M9", 139.28, 90.32],
+  ["M9", 182.48, 74.32], ["M9", 182.48, 78.32], ["M9", 182.48, 82.32], ["M9", 182.48, 86.32], ["M9", 182.48, 90.32],
+  ["M9", 225.68, 74.32], ["M9", 225.68, 78.32], ["M9", 225.68, 82.32], ["M9", 225.68, 86.32], ["M9", 225.68, 90.32],
+]
+sources.VSS = [
+  ["M9", 28.68, 26.32], ["M9", 28.68, 30.32], ["M9", 28.68, 34.32], ["M9", 28.68, 38.32], ["M9", 28.68, 42.32],
+  ["M9", 71.88, 26.32], ["M9", 71.88, 30.32], ["M9", 71.88, 34.32], ["M9", 71.88, 38.32], ["M9", 71.88, 42.32],
+  ["M9", 115.08, 26.32], ["M9", 115.08, 30.32], ["M9", 115.08, 34.32], ["M9", 115.08, 38.32], ["M9", 115.08, 42.32],
+  ["M9", 158.28, 26.32], ["M9", 158.28, 30.32], ["M9", 158.28, 34.32], ["M9", 158.28, 38.32], ["M9", 158.28, 42.32],
+  ["M9", 201.48, 26.32], ["M9", 201.48, 30.32], ["M9", 201.48, 34.32], ["M9", 201.48, 38.32], ["M9", 201.48, 42.32],
+  ["M9", 28.68, 74.32], ["M9", 28.68, 78.32], ["M9", 28.68, 82.32], ["M9", 28.68, 86.32], ["M9", 28.68, 90.32],
+  ["M9", 71.88, 74.32], ["M9", 71.88, 78.32], ["M9", 71.88, 82.32], ["M9", 71.88, 86.32], ["M9", 71.88, 90.32],
+  ["M9", 115.08, 74.32], ["M9", 115.08, 78.32], ["M9", 115.08, 82.32], ["M9", 115.08, 86.32], ["M9", 115.08, 90.32],
+  ["M9", 158.28, 74.32], ["M9", 158.28, 78.32], ["M9", 158.28, 82.32], ["M9", 158.28, 86.32], ["M9", 158.28, 90.32],
+  ["M9", 201.48, 74.32], ["M9", 201.48, 78.32], ["M9", 201.48, 82.32], ["M9", 201.48, 86.32], ["M9", 201.48, 90.32],
+]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
+
+# HAND-OFF VIEWS
+# The grade's views are kept in a hand-off folder of their own and must equal
+# the ones that its final layout gives.
+[[rebuilt]]
+committed = "handoff/ddc_slice_1200/ddc_slice.lef"
+built = "build/ddc_slice_1200/layout/handoff/ddc_slice.lef"
+
+[[rebuilt]]
+committed = "handoff/ddc_slice_1200/ddc_slice_ss.lib"
+built = "build/ddc_slice_1200/layout/handoff/ddc_slice_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/ddc_slice_1200/ddc_slice_ff.lib"
+built = "build/ddc_slice_1200/layout/handoff/ddc_slice_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/ddc_slice_1200/ddc_slice.v"
+built = "build/ddc_slice_1200/layout/handoff/ddc_slice.v"
+
+[[rebuilt]]
+committed = "handoff/ddc_slice_1200/ddc_slice_*.sdc"
+built = "build/ddc_slice_1200/layout/handoff/ddc_slice_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/ddc_slice_1200/pin_order.txt"
+built = "build/ddc_slice_1200/layout/handoff/pin_order.txt"
+
+[[rebuilt]]
+committed = "handoff/ddc_slice_1200/scan_chains.txt"
+built = "build/ddc_slice_1200/layout/handoff/scan_chains.txt"
+
+[[rebuilt]]
+committed = "handoff/ddc_slice_1200/spare_cells.txt"
+built = "build/ddc_slice_1200/layout/handoff/spare_cells.txt"
