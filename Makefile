@@ -510,6 +510,22 @@ bad-inputs-ddc_slice_1200:
 	! $(MAKE) spare-check CHECK_DEF=$(BAD_DIR)/spare_moved.def 2>&1 | tee $(BAD_DIR)/spare_places.log
 	grep -q 'spare_00_inv_0 is .* in the layout' $(BAD_DIR)/spare_places.log
 
+# Setup endpoints of the final layout, at its own period, that a target
+# period would fail, by unit, latency edge and class (SRAM, clock gate,
+# crossing, port). The closure plan of the 1.2 GHz grade read release 1.1 at
+# a target of 833 ps.
+ENDPOINT_TARGET_PS ?= $(CLK_PERIOD_PS)
+ENDPOINT_DIR = $(CHECKS_DIR)/endpoint_classes
+
+.PHONY: endpoint-classes
+endpoint-classes:
+	@mkdir -p $(ENDPOINT_DIR)
+	CLASSES_ODB=$(LAYOUT_DIR)/final.odb CLASSES_SPEF=$(LAYOUT_DIR)/final.spef CLASSES_SDC=$(FUNC_SDC) \
+		PLAN_DIR=$(ENDPOINT_DIR) TARGET_PERIOD_PS=$(ENDPOINT_TARGET_PS) \
+		$(PNR) scripts/endpoint_classes.tcl > $(ENDPOINT_DIR)/endpoint_classes.log 2>&1 \
+		|| { tail -20 $(ENDPOINT_DIR)/endpoint_classes.log; exit 1; }
+	python3 scripts/endpoint_classes.py $(ENDPOINT_DIR)
+
 # The registers with the most loads and their slack at placement, for the
 # record of register duplication.
 fanout-report: $(LAYOUT_DIR)/place.odb
