@@ -131,3 +131,82 @@ built = "build/layout/handoff/scan_chains.txt"
 [[rebuilt]]
 committed = "handoff/spare_cells.txt"
 built = "build/layout/handoff/spare_cells.txt"
+
+# OWN CHECKS ON BAD INPUTS
+# Each own check must fail once one built file of the copy is damaged.
+[[fault]]
+name = "slvt_share_over_limit"
+build = "cp tests/cases/slvt_share_bad/netlist.v build/layout/final.v"
+command = "make slvt-check"
+says = "FAIL SLVT share"
+needs = ["build/layout/final.v"]
+
+[[fault]]
+name = "utilization_out_of_band"
+build = "cp tests/cases/utilization_bad/final.def build/layout/final.def"
+command = "make utilization-check"
+says = "FAIL utilization"
+needs = ["build/layout/final.def"]
+
+[[fault]]
+name = "scan_inputs_swapped"
+build = "python3 scripts/make_bad_netlist.py swap-scan build/layout/final.v build/layout/final.v.bad --scan-chains build/layout/scan_chains.txt && mv build/layout/final.v.bad build/layout/final.v"
+command = "make scan-shift-check"
+says = "scan shift failed on"
+needs = ["build/layout/final.v"]
+
+[[fault]]
+name = "register_reset_removed"
+build = "python3 scripts/make_bad_netlist.py remove-reset build/layout/final.v build/layout/final.v.bad && mv build/layout/final.v.bad build/layout/final.v"
+command = "make reset-x-check"
+says = "unknown after the reset took effect"
+needs = ["build/layout/final.v"]
+
+[[fault]]
+name = "aligner_data_moved"
+build = "python3 scripts/make_bad_netlist.py move-data build/layout/final.v build/layout/final.v.bad && mv build/layout/final.v.bad build/layout/final.v"
+command = "make gate-sim-check"
+says = "MISMATCH run workload"
+needs = ["build/layout/final.v"]
+
+[[fault]]
+name = "retiming_flop_bypassed"
+build = "python3 scripts/make_bad_netlist.py bypass-retime build/layout/final.v build/layout/final.v.bad && mv build/layout/final.v.bad build/layout/final.v"
+command = "make reset-fanout-check"
+says = "outside the reset synchronizers"
+needs = ["build/layout/final.v"]
+
+[[fault]]
+name = "latency_slow_clock"
+build = "cp tests/cases/latency_slow_clock/func.sdc constraints/func.sdc"
+command = "make latency-check"
+says = "use less than 70% of the period"
+needs = ["build/layout/final.odb", "build/layout/final.spef"]
+
+[[fault]]
+name = "pin_order_swapped"
+build = '''sed -i -e 's/^cov_valid /swapped /' -e 's/^cov_sof /cov_valid /' -e 's/^swapped /cov_sof /' build/layout/handoff/pin_order.txt'''
+command = "make view-check"
+says = "west-to-east order differs"
+needs = ["build/layout/handoff/ddc_slice.v"]
+
+[[fault]]
+name = "spare_inverter_resized"
+build = '''sed -i -e 's/^\( *\)INVx1_ASAP7_75t_R spare_00_inv_0 /\1INVx2_ASAP7_75t_R spare_00_inv_0 /' build/layout/final.v'''
+command = "make spare-check"
+says = "spare_00_inv_0 is INVx2"
+needs = ["build/layout/final.v"]
+
+[[fault]]
+name = "port_models_before_derates"
+build = "cp build/layout/views_ss_raw.lib build/layout/handoff/ddc_slice_ss.lib && cp build/layout/views_ff_raw.lib build/layout/handoff/ddc_slice_ff.lib"
+command = "make port-timing-check"
+says = "PORT TIMING CHECK FAILED"
+needs = ["build/layout/final.odb", "build/layout/final.spef"]
+
+[[fault]]
+name = "base_netlist_unpatched"
+build = "cp build/base/layout/final.v build/layout/final.v"
+command = "make patch-check"
+says = "differs from the new netlist"
+needs = ["build/base/layout/final.v", "build/layout/final.v", "build/synth/ddc_slice.v"]

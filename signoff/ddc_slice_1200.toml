@@ -129,3 +129,89 @@ built = "build/ddc_slice_1200/layout/handoff/scan_chains.txt"
 [[rebuilt]]
 committed = "handoff/ddc_slice_1200/spare_cells.txt"
 built = "build/ddc_slice_1200/layout/handoff/spare_cells.txt"
+
+# OWN CHECKS ON BAD INPUTS
+# Each own check must fail once one built file of the copy is damaged.
+[[fault]]
+name = "slvt_share_over_limit"
+build = "cp tests/cases/slvt_share_bad/netlist.v build/ddc_slice_1200/layout/final.v"
+command = "make LEVEL=ddc_slice_1200 slvt-check"
+says = "FAIL SLVT share"
+needs = ["build/ddc_slice_1200/layout/final.v"]
+
+[[fault]]
+name = "utilization_out_of_band"
+build = "cp tests/cases/utilization_bad/final.def build/ddc_slice_1200/layout/final.def"
+command = "make LEVEL=ddc_slice_1200 utilization-check"
+says = "FAIL utilization"
+needs = ["build/ddc_slice_1200/layout/final.def"]
+
+[[fault]]
+name = "scan_inputs_swapped"
+build = "python3 scripts/make_bad_netlist.py swap-scan build/ddc_slice_1200/layout/final.v build/ddc_slice_1200/layout/final.v.bad --scan-chains build/ddc_slice_1200/layout/scan_chains.txt && mv build/ddc_slice_1200/layout/final.v.bad build/ddc_slice_1200/layout/final.v"
+command = "make LEVEL=ddc_slice_1200 scan-shift-check"
+says = "scan shift failed on"
+needs = ["build/ddc_slice_1200/layout/final.v"]
+
+[[fault]]
+name = "flop_off_chain"
+build = "python3 scripts/make_bad_netlist.py add-flop build/ddc_slice_1200/layout/final.v build/ddc_slice_1200/layout/final.v.bad && mv build/ddc_slice_1200/layout/final.v.bad build/ddc_slice_1200/layout/final.v"
+command = "make LEVEL=ddc_slice_1200 scan-shift-check"
+says = "flops are on no scan chain"
+needs = ["build/ddc_slice_1200/layout/final.v"]
+
+[[fault]]
+name = "register_reset_removed"
+build = "python3 scripts/make_bad_netlist.py remove-reset build/ddc_slice_1200/layout/final.v build/ddc_slice_1200/layout/final.v.bad && mv build/ddc_slice_1200/layout/final.v.bad build/ddc_slice_1200/layout/final.v"
+command = "make LEVEL=ddc_slice_1200 reset-x-check"
+says = "unknown after the reset took effect"
+needs = ["build/ddc_slice_1200/layout/final.v"]
+
+[[fault]]
+name = "aligner_data_moved"
+build = "python3 scripts/make_bad_netlist.py move-data build/ddc_slice_1200/layout/final.v build/ddc_slice_1200/layout/final.v.bad && mv build/ddc_slice_1200/layout/final.v.bad build/ddc_slice_1200/layout/final.v"
+command = "make LEVEL=ddc_slice_1200 gate-sim-check"
+says = "MISMATCH run workload"
+needs = ["build/ddc_slice_1200/layout/final.v"]
+
+[[fault]]
+name = "retiming_flop_bypassed"
+build = "python3 scripts/make_bad_netlist.py bypass-retime build/ddc_slice_1200/layout/final.v build/ddc_slice_1200/layout/final.v.bad && mv build/ddc_slice_1200/layout/final.v.bad build/ddc_slice_1200/layout/final.v"
+command = "make LEVEL=ddc_slice_1200 reset-fanout-check"
+says = "outside the reset synchronizers"
+needs = ["build/ddc_slice_1200/layout/final.v"]
+
+[[fault]]
+name = "latency_slow_clock"
+build = "cp tests/cases/latency_slow_clock/func.sdc constraints/func.sdc"
+command = "make LEVEL=ddc_slice_1200 latency-check"
+says = "use less than 70% of the period"
+needs = ["build/ddc_slice_1200/layout/final.odb", "build/ddc_slice_1200/layout/final.spef"]
+
+[[fault]]
+name = "pin_order_swapped"
+build = '''sed -i -e 's/^cov_valid /swapped /' -e 's/^cov_sof /cov_valid /' -e 's/^swapped /cov_sof /' build/ddc_slice_1200/layout/handoff/pin_order.txt'''
+command = "make LEVEL=ddc_slice_1200 view-check"
+says = "west-to-east order differs"
+needs = ["build/ddc_slice_1200/layout/handoff/ddc_slice.v"]
+
+[[fault]]
+name = "spare_inverter_resized"
+build = '''sed -i -e 's/^\( *\)INVx1_ASAP7_75t_SL spare_00_inv_0 /\1INVx2_ASAP7_75t_SL spare_00_inv_0 /' build/ddc_slice_1200/layout/final.v'''
+command = "make LEVEL=ddc_slice_1200 spare-check"
+says = "spare_00_inv_0 is INVx2"
+needs = ["build/ddc_slice_1200/layout/final.v", "build/ddc_slice_1200/layout/final.def"]
+
+[[fault]]
+name = "spare_inverter_moved"
+build = '''sed -i -e 's/^\( *- spare_00_inv_0 [A-Za-z0-9_]* + [A-Z]* ( \)\([0-9]*\) /\1\2000 /' build/ddc_slice_1200/layout/final.def'''
+command = "make LEVEL=ddc_slice_1200 spare-check"
+says = "in the layout"
+needs = ["build/ddc_slice_1200/layout/final.v", "build/ddc_slice_1200/layout/final.def"]
+
+[[fault]]
+name = "port_models_before_derates"
+build = "cp build/ddc_slice_1200/layout/views_ss_raw.lib build/ddc_slice_1200/layout/handoff/ddc_slice_ss.lib && cp build/ddc_slice_1200/layout/views_ff_raw.lib build/ddc_slice_1200/layout/handoff/ddc_slice_ff.lib"
+command = "make LEVEL=ddc_slice_1200 port-timing-check"
+says = "PORT TIMING CHECK FAILED"
+needs = ["build/ddc_slice_1200/layout/final.odb", "build/ddc_slice_1200/layout/final.spef"]
