@@ -44,7 +44,7 @@ buffer_ports -inputs -outputs
 # all its loads. The enable is freed for the electrical repair alone, so that
 # it gets its buffer tree.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design {*}$repair_design_options
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $place_setup_margin
 

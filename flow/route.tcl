@@ -53,7 +53,7 @@ report_worst_slack -min -digits 1
 
 # REPAIR
 global_route -start_incremental
-repair_design
+repair_design {*}$repair_design_options
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 detailed_placement

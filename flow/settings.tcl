@@ -179,6 +179,9 @@ set scan_test_clock reg_clk
 set scan_enable_max_fanout 80
 set scan_exempt_masters {DFFASRHQNx1_*}
 
+# REPAIR
+set repair_design_options {}
+
 # PLACEMENT
 # The core is sized for 54% when routed, so a target a little above that
 # spreads the logic over the core instead of packing it and leaving the edges
