@@ -329,3 +329,81 @@ metal-only change on the spare cells of 1.0.1.
        the RTL of release 1.0.1 and pass on that of 1.1. ``frozen``,
        ``equiv`` and ``rtl`` in sign-off, ``make patch-check`` and the whole
        testbench on the patched netlist (run R22).
+
+Review of the 1.2 GHz speed grade
+---------------------------------
+
+The plan for the 1.2 GHz grade was reviewed against the requirements, the
+stage table, integration notes and floorplan settings of release 1.1, and the
+kit's Liberty, for faults against the budgets. Its findings continue as S1 to
+S5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - At 833 ps every arithmetic stage of the coverage path of release 1.1
+       (840 to 890 ps used at 909 ps) is 7 to 57 ps over, and so are the
+       aligner's captured edges 3 and 4 (884 and 890 ps). No renderer stage
+       is followed by one with slack, so useful skew there has nothing to
+       borrow. Read from the routed layout of release 1.1, 138 endpoints
+       would fail, all between registers on ``clk``, and on every one of
+       them the launch clock arrives after the capture clock, by up to 50 ps
+       (run R26).
+     - medium
+     - The grade is synthesized again at 833 ps, with all three threshold
+       voltages, and laid out again with the flow's repair. Vt and sizing
+       close the renderer and the half-plane sums. Useful skew was not
+       needed and is not used. The routed stages of the coverage path use 92
+       to 96% of 833 ps, and the aligner's captured edges 3 and 4 use 802
+       and 803 ps. The skew against the aligner and the tracker (up to 48
+       ps) stays, since a tighter bound on the tree cost 11 ps (run R27).
+     - Routed stage table of both latency paths at 833 ps (``make
+       latency-check``), setup at SS in sign-off (run R28).
+   * - S2
+     - The integration notes of release 1.1 give the block about 1.8% of the
+       3% drop and the chip 1.2%. At an estimated 38 mW the grade's drop is
+       about 1.97%, so a chip built to those notes sums to 3.17%.
+     - medium
+     - The grade's M8 straps are doubled, which took its drop at 36.6 mW
+       from 1.91% to 1.43% (run R28), within the 1.8% share. The integration
+       notes give the figure and the split. The locked limit stays 3% on
+       each rail.
+     - Sign-off ``ir`` on the grade (run R28), the grade's section of the
+       integration notes.
+   * - S3
+     - An SLVT flop cuts the clock-to-output of ``SDFHx1`` at FF from 39.5 to
+       28.4 ps, so a flop that drives the next flop's scan input directly
+       misses hold by about 1 ps. Hold buffers all over a fixed die at
+       53.8% would push utilization past its band.
+     - medium
+     - Synthesis and repair pick SLVT cells only where a path needs them
+       (8.9% of the cells in run R28). Hold is repaired with the scan enable free,
+       so the scan connections and the macro pin bands are repaired with the
+       rest, and utilization stays a result of the fixed die.
+     - Hold at FF in sign-off, ``make utilization-check``, ``make
+       scan-shift-check`` (run R28).
+   * - S4
+     - The spares are x1 RVT cells sized for 909 ps. The patch of release 1.1
+       first missed setup by 7 ps on them and passed with 84 ps only after
+       buffering, which at 833 ps would be -83 and +8 ps.
+     - low
+     - The grade keeps every spare in its place and kind from the spare list
+       of release 1.1, at SLVT.
+     - ``make spare-check``, which compares the places, kinds and flavour
+       with that list, and the grade's spare list in its hand-off set.
+   * - S5
+     - The grade's limits bounded the latencies only from above and the die
+       only by area and aspect, so a shorter latency or another 2:1 die would
+       pass as a drop-in.
+     - low
+     - The locked limits bound both latencies from below too and fix the
+       die's width and height. The configuration compares ports, pins, pin
+       order and outline with the final layout of the 1.1 GHz slice.
+     - Sign-off ``goals`` and ``frozen`` on the grade (run R28).

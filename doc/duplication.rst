@@ -49,3 +49,25 @@ the widest net, and it is a static signal after release. The top gain bits
 select the last Booth row of the gain product across its whole width, and the
 residual sign bits feed the sign extension of the half-plane products.
 Slack before duplication is the placed slack; there is no after.
+
+The 1.2 GHz grade
+-----------------
+
+The grade was read the same way on its own placed database (run R28's
+layout, ``make LEVEL=ddc_slice_1200 fanout-report``), where the whole design
+placed at +17.7 ps against 833 ps. The loads are those of release 1.1, since
+the RTL is the same, and every group keeps positive slack, so the grade
+duplicates no register either:
+
+======================================  =========  =========  =============
+Group                                   Registers  Most       Worst placed
+                                                   loads      slack (ps)
+======================================  =========  =========  =============
+coefficients (``u_kernel_bank``)        360        35         +28.2
+alignment weights (``u_aligner``)       20         44         +61.1
+valid bits (``*valid*`` registers)      25         23         +171.3
+======================================  =========  =========  =============
+
+The coefficients keep the least slack, still 10 ps more than the design's
+worst placed path, so a copy would not move the design's slack. The registers with 64 loads or more are the same five, with 79
+to 164 loads and +80.7 to +131.3 ps.

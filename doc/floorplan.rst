@@ -362,3 +362,32 @@ Run it as ``python3 scripts/check_floorplan.py build/layout/place.def``.
 breaks each of these rules. With ``--expect
 tests/cases/floorplan_bad/expected_failures.txt`` the check passes only if
 exactly the listed rules fail.
+
+The 1.2 GHz grade
+-----------------
+
+The grade ``ddc_slice_1200`` runs the same floorplan script on the same
+die, so its macros, rows, taps, hold bands and pins come out as in the 1.1
+GHz slice, and its LEF equals that slice's. ``flow/grade_1200.tcl`` holds
+what differs, and the settings read it last:
+
+* M8 straps at 10.8 um instead of 21.6 um. At the grade's 36.6 mW the drop
+  at the north end of the western coverage macro read 1.91% on VDD with the
+  1.1 grid (run R27). Doubling M8, which carries no signals, took it to 1.19%
+  (trial t9). Doubling M7 as well gave 1.06% (t10) but takes signal tracks,
+  so it is not kept.
+* The spares are not placed by the grid above. Each one is made again under
+  its name, at its place and orientation from the 1.1 spare list
+  (``handoff/spare_cells.txt``), in its kind at SLVT (``flow/spares_kept.tcl``),
+  and is FIRM so that legalization moves the logic round it.
+* The global router keeps 20% of the tracks on M2 and M3 and 10% on M4,
+  five points less than for the 1.1 GHz slice. The grade's first route
+  overflowed by one track under the south-west corner of the reflected
+  kernel macro, the column of the table buses above. A lower reserve in
+  boxes round the corner moved the overflow to the boxes' edges, and a
+  placement blockage in the kernel channel cost 20 ps at the clock tree.
+  With the lower reserve everywhere the grade routes with no overflow and no
+  router violation (run R27).
+* Repair keeps 10% of every slew limit in hand and repairs the scan enable's
+  nets at global route too, because sign-off read one enable net 0.6% over
+  the limit where the flow's own extraction did not (run R27).

@@ -548,3 +548,78 @@ tables are derated too, but no flat figure is compared with them. The resets
 have no hold arc on either side, since flat timing gives them a false path
 for hold.
 
+
+The 1.2 GHz grade
+-----------------
+
+``ddc_slice_1200`` is the same RTL as release 1.1 laid out again for a
+1.2 Gpixel/s sensor tap, at 833 ps. It is a drop-in for the 1.1 GHz slice:
+the module is still ``ddc_slice``, and the die, the ports, the pins and their
+order, the scan ports and the latencies in cycles (coverage 11, captured 7)
+are the same. Its LEF equals the 1.1 GHz slice's byte for byte, so the chip
+floorplan does not change. Its hand-off set is kept in
+``handoff/ddc_slice_1200/`` under the same file names, built into
+``build/ddc_slice_1200/layout/handoff/``. Figures are from run R28.
+
+===================================  ===========================================
+Figure (R28)                         Value
+===================================  ===========================================
+Clock                                833 ps (function), 10 ns (shift)
+Setup, worst slack at SS             +26.3 ps (function), +139.0 ps (shift)
+Hold, worst slack at FF              +8.8 ps
+Latency, coverage / captured         11 / 7 cycles, every pixel (9.16 / 5.83 ns)
+Placed cells, utilization            37,825 cells (364 spares), 54.0%
+SLVT share                           8.9% (3,374 of 37,825 cells)
+Workload power                       36.6 mW (estimate)
+Static IR drop                       VDD 1.22% (8.5 mV), VSS 1.43% (10.0 mV)
+                                     (estimate)
+===================================  ===========================================
+
+What differs from the 1.1 GHz slice:
+
+* Timing. Port budgets scale with the period: coverage inputs 334 ps,
+  captured inputs 375 ps, results 417 ps, the register port 4 ns as before,
+  and crossings bounded by 833 ps. Use the grade's own timing models. They
+  are written and derated as for the 1.1 GHz slice, and the port timing
+  check found all 1,812 arcs at SS and FF 1.00 ps or more beyond flat timing:
+
+  ===========================  ========  ========  ========  ========
+  Interface, arc               SS model  SS flat   FF model  FF flat
+  ===========================  ========  ========  ========  ========
+  coverage in, setup           197.5     196.5     117.9     116.9
+  coverage in, hold            124.1     123.1     85.1      84.1
+  captured in, setup           88.1      87.1      42.2      41.2
+  captured in, hold            148.1     147.1     90.4      89.4
+  result out, max              462.0     461.0     238.2     237.2
+  result out, min              313.6     314.6     168.9     169.9
+  register in, setup           392.9     391.9     189.3     188.2
+  register in, hold            14.1      13.1      15.5      14.5
+  register out, max            467.1     466.1     230.9     229.9
+  register out, min            256.5     257.6     128.6     129.6
+  ===========================  ========  ========  ========  ========
+
+* Clock insertion. The mean arrival at the registers of ``clk`` is 211.7 ps
+  at SS (186.5 to 244.3) and 122.5 ps at FF, 2.5 ps later than the 1.1 GHz
+  slice at SS. ``reg_clk`` arrives at 66.2 ps at SS. The SRAM clock pins lie
+  8.6 to 13.8 ps after the mean at SS.
+* Power and drop. Power rises with the clock, from 34.5 to 36.6 mW. The
+  grade has M8 straps at 10.8 um instead of 21.6 um, so with the same bumps
+  as in section Power its static drop is 1.22% (8.5 mV) on VDD and 1.43%
+  (10.0 mV) on VSS, at the north end of the western coverage macro. The
+  split of the 3% stays that of the 1.1 GHz slice, about 1.8% for the block
+  and 1.2% for the chip, and the grade leaves 0.37% of the block's share in
+  hand. Without the denser M8 the grade read 1.91% (run R27).
+* Threshold voltage. 8.9% of the cells are SLVT (7.0% in release 1.1),
+  which raises leakage at SS.
+* Scan. The 16 chains keep their ports and their clocks. The release 1.1
+  patch's ten timer flops are ordinary flops here and are on the chains, so
+  chains 0 to 3 hold 427 flops, chains 4 to 14 hold 426 and chain 15 holds
+  85. Take every chain's order and polarity from the grade's
+  ``scan_chains.txt``. Only the six reset synchronizer flops and the spare
+  flops are on no chain.
+* Spares. The 364 spares stand in the places of the 1.1 GHz slice's spare
+  list, in the same kinds, at SLVT (``..._ASAP7_75t_SL``), and all of them
+  are free. The grade's ``spare_cells.txt`` lists them.
+* ID. The grade reads the ID of release 1.1 (0x0DDC0103), because its RTL is
+  that of 1.1. Firmware cannot tell the grades apart by ID, and does not need to,
+  since both behave alike at the pins in cycles.

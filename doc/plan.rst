@@ -12,7 +12,10 @@ hard macro in ASAP7 that must close at 909 ps (1.1 GHz) at the SS corner
 We keep the design flat. The critical loop (south edge, renderer, classifier,
 south edge) crosses the whole die, a partition boundary would add port budgets
 and a second clock tree, and at about 50,000 cells it would save no run time
-that matters. ``ddc_slice`` is the only level.
+that matters. The same RTL is laid out as two speed grades, each one flat hard
+macro: ``ddc_slice`` at 1.1 GHz and ``ddc_slice_1200`` at 1.2 GHz (see Speed
+grade at 1.2 GHz). Everything before that section holds for both grades,
+with the 1.1 GHz figures.
 
 This document is the specification. Ports, registers and the collision rules
 of the register port are in the interface specification, and the bit-exact
@@ -612,6 +615,69 @@ the rest                 1,110   Stream control, result packer, register port.
 Placement, the clock tree, hold repair and the scan swap add about 16% (R17).
 Nothing is padded or cut to reach a count, so the difference to the 50,000 of
 the statement of work stays open, with the measured figure.
+
+Speed grade at 1.2 GHz
+----------------------
+
+A sensor tap of 1.2 Gpixel/s needs the slice at 833 ps. The grade
+``ddc_slice_1200`` is the RTL of release 1.1, unchanged, laid out again on all
+layers at that period. It is a drop-in for the 1.1 GHz slice, so it keeps:
+
+* the die (233.28 x 116.64 um), the pins, their shapes and their order, and so
+  the LEF, which comes out equal to the 1.1 GHz slice's;
+* the six macros in their places and orientations;
+* the 16 scan chains on the same scan ports, with every flop on a chain but
+  the spares and the reset synchronizers;
+* the 364 spare cells in their places and kinds, at SLVT instead of RVT,
+  since a patch on x1 RVT spares would miss setup at 833 ps;
+* both latencies in cycles, 7 captured and 11 coverage, because the
+  rasterizer and the merger count cycles. In time they shrink to 5.83 ns and
+  9.16 ns.
+
+The module keeps the name ``ddc_slice``, so the chip instantiates either
+grade the same way. Both grades share the constraint files, which take the
+compute period from the grade.
+
+==========  ===========  ==================================  ======================
+Clock       Port         Period                              Uncertainty
+==========  ===========  ==================================  ======================
+``clk``     ``clk``      833 ps (``func``), 10 ns (shift)    setup 27 ps, hold 8
+``reg_clk`` ``reg_clk``  10 ns                               setup 300 ps, hold 8
+==========  ===========  ==================================  ======================
+
+The image bus keeps its share of the period, so each budget is the 1.1 GHz
+share of 833 ps, rounded up to the next ps:
+
+===================  ====================  =====================
+Interface            Input delay           Output delay
+===================  ====================  =====================
+coverage             40%, 333.2 -> 334 ps
+captured             45%, 374.9 -> 375 ps
+result                                     50%, 416.5 -> 417 ps
+register port        4 ns                  4 ns
+scan                 20% of period         20% of period
+===================  ====================  =====================
+
+Crossings and the asynchronous reset inputs are bounded by one compute
+period, 833 ps. Each exception of the constraints was read again for 833 ps.
+The crossing bound still only limits the wire delay into a synchronizer or
+into data held under a synchronized qualifier, the reset bound still reaches
+only the synchronizers, and the SRAM derate of 10% still stands for their
+typical-only views. None of them depends on the period.
+
+SLVT cells stay at most 35% of all cells, as for the 1.1 GHz grade. The
+routed utilization is a result of the fixed die. It must stay within the
+routed band of at most 58%, which leaves room for the hold buffers that a
+faster threshold voltage costs.
+
+Static IR drop stays within 3% on each rail, shared with the chip as for the
+1.1 GHz grade: the block aims at about 1.8%, leaving 1.2% for the chip.
+Power rises with the clock and with SLVT leakage. The plan estimated 38 mW
+and 2.0% of drop, which would take 3.2% with the chip's 1.2%, so the grade's
+grid is made denser where the drop peaks, at the north end of the coverage
+macros. The grade measured 36.6 mW and a drop of 1.22% on VDD and 1.43% on
+VSS with M8 straps at twice the density (run R28), so the block stays
+within its 1.8% and the chip keeps its 1.2%.
 
 RTL freeze
 ----------
