@@ -638,12 +638,12 @@ The module keeps the name ``ddc_slice``, so the chip instantiates either
 grade the same way. Both grades share the constraint files, which take the
 compute period from the grade.
 
-==========  ===========  ==================================  ======================
-Clock       Port         Period                              Uncertainty
-==========  ===========  ==================================  ======================
-``clk``     ``clk``      833 ps (``func``), 10 ns (shift)    setup 27 ps, hold 8
-``reg_clk`` ``reg_clk``  10 ns                               setup 300 ps, hold 8
-==========  ===========  ==================================  ======================
+===========  ===========  ==================================  ======================
+Clock        Port         Period                              Uncertainty
+===========  ===========  ==================================  ======================
+``clk``      ``clk``      833 ps (``func``), 10 ns (shift)    setup 27 ps, hold 8
+``reg_clk``  ``reg_clk``  10 ns                               setup 300 ps, hold 8
+===========  ===========  ==================================  ======================
 
 The image bus keeps its share of the period, so each budget is the 1.1 GHz
 share of 833 ps, rounded up to the next ps:

@@ -186,6 +186,60 @@ no unknown control output after reset, all twelve bench runs on the final
 netlist, the reach of the reset assertion, the stage table, the hand-off
 views, the spare places and flavour, and 1,812 port arcs against flat timing.
 
+R29 and R30: both levels from a clean checkout
+----------------------------------------------
+
+R29 ran ``make signoff`` on a clean checkout of commit ecf2d78 beside the
+locked limits, with an empty HOME. It builds and signs off release 1.1 first
+and then the grade, each with its own checks and their bad inputs:
+
+::
+
+    SIGNOFF PASS ddc_slice: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS ddc_slice_1200: 32 passed; not applicable: antenna, levels
+    every own check failed on its bad input   (at each level)
+
+The 1.1 level's base DEF (``ff64e7c3...``) and patched DEF (``b5c7cdd1...``)
+equal R20's and R22's, so the period variable in the constraints and the
+grade's settings left release 1.1 unchanged. Its figures are R22's, and its
+``faults`` check, new in this release, passed 11 of 11. The grade's final DEF
+(``ee2d10e0...``) equals R28's, and its figures are R28's. R29 took 95
+minutes, on a machine shared with CI and DRC runs.
+
+R30 then ran ``signoff run --release`` at each level on the same checkout,
+one after the other:
+
+::
+
+    SIGNOFF PASS ddc_slice: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS ddc_slice_1200: 32 passed; not applicable: antenna, levels
+
+Both reports are marked release, with nothing pending. The runs took 33 and
+28 minutes.
+
+Release 1.1: DRC windows of the patch
+-------------------------------------
+
+The patch of release 1.1 runs wires through 43 of the die's 288 DRC windows,
+and six of them had not been drawn by sign-off's default draw or seeds 2 to 9
+(run R23). We ran the drc check alone on the same layout (final DEF
+``b5c7cdd1...``) with seeds 10 to 24, each in its own output folder, three at
+a time:
+
+::
+
+    signoff run signoff/ddc_slice.toml --only drc --seed N --out build/drc_sN
+    python3 scripts/drc_windows.py DEFAULT_DRAW build/drc_s{2..24}/drc --wanted 2,6 3,4 4,1 4,4 5,1 6,1
+
+Every seed passed with no violation, each on 58 windows. The new seeds
+added 33 windows, so the default draw and seeds 2 to 24 together checked 198
+of 288 windows (69%). Window 2,6 was drawn by seeds 10, 19 and 24, window 4,4
+by seed 16 and window 4,1 by seed 17. Windows 3,4, 5,1 and 6,1 were still
+not drawn after 23 seeds, so three of the patch's 43 windows have had no
+DRC. The seeds ran on the working build's GDS. Read record by record, it
+differs from R23's only in the time stamps of its library record and of 237
+cell records, since the DEF is the same.
+
 What was not checked
 --------------------
 
@@ -194,3 +248,6 @@ What was not checked
   unit, so 82% of the cells count as other.
 * Useful skew was tried once, in the tree builder (t5), and changed nothing.
   No hand-placed skew was tried, since setup was met without it.
+* DRC windows 3,4, 5,1 and 6,1 of release 1.1, which the patch's wires
+  cross, were drawn by none of 24 draws.
+* The grade's sign-off DRC ran on the default draw of 58 windows only.

@@ -38,6 +38,13 @@ R23    make signoff (PASS)   +25.7      0          +9.8      0          0       
 R23    --release (PASS)      +25.7      0          +9.8      0          0         31,737  5,951       ``r22_release_1_1``
 R24    make signoff (PASS)   +26.2      0          +9.8      0          0         31,634  5,951       ``r22_release_1_1``
 R25    make signoff (PASS)   +36.6      0          +7.2      0          0         31,634  5,920       ``r22_release_1_1``
+R26    closure plan at 833   -57.1      n/a        n/a       n/a        n/a       n/a     n/a         ``r26_grade_1200``
+R27    grade, sign-off       +27.0      0          +9.0      0          0         32,099  5,999       ``r26_grade_1200``
+R28    grade, --record       +26.3      0          +8.8      0          0         32,099  6,005       ``r26_grade_1200``
+R29    make signoff (PASS)   +25.7      0          +9.8      0          0         31,737  5,951       ``r26_grade_1200``
+R29    grade (PASS)          +26.3      0          +8.8      0          0         32,099  6,005       ``r26_grade_1200``
+R30    --release (PASS)      +25.7      0          +9.8      0          0         31,737  5,951       ``r26_grade_1200``
+R30    grade, --release      +26.3      0          +8.8      0          0         32,099  6,005       ``r26_grade_1200``
 =====  ====================  =========  =========  ========  =========  ========  ======  ==========  ====================
 
 R4 and R5 are sign-off runs; their slack, area and cell figures are the
@@ -84,3 +91,15 @@ R24 rebuilt release 1.0.1 from a clean checkout of commit 826ccb2, to show
 that it still builds: its final DEF equals R20's and its figures are R20's.
 R25 did the same for release 1.0 from commit 42f5283: its final DEF equals
 R18's.
+
+R26 to R28 are the 1.2 GHz grade ``ddc_slice_1200`` at 833 ps, on the RTL of
+release 1.1. R26 read R23's layout at 909 ps and counted the endpoints that
+833 ps would fail; its WNS is the worst of them against 833 ps. R27 laid the
+grade out in trial folders (g1, g2 and t1 to t11 in the record) and ran the
+sign-off command on t4, which failed only ``electrical``. R28 signed off t11's
+layout with ``--record`` and renewed the grade's rows of ``signoff.csv``.
+R29 is ``make signoff`` on a clean checkout of commit ecf2d78, which signs
+off both levels: its first row is release 1.1 (``ddc_slice``), rebuilt to
+R22's layout byte for byte, its second the grade, rebuilt to R28's.
+R30 is ``signoff run --release`` at each level on R29's checkout; both
+passed with nothing pending.

@@ -7,7 +7,8 @@ reference with a 9x9 symmetric kernel, aligns the captured images in 1/32-pixel
 steps, classifies each residual pair against eight half-planes chosen by the
 local edge context, and returns a 72-bit result word. It is one flat hard macro
 in ASAP7 with six SRAM macros, closed at 909 ps at SS (0.63 V, 100 C) with
-hold at FF.
+hold at FF. A second speed grade of the same RTL, `ddc_slice_1200`, is closed
+at 833 ps (1.2 GHz) on the same die, pins and macro places (release 1.2).
 
 ![Routed layout of ddc_slice, cells by unit](doc/layout.png)
 
@@ -18,7 +19,52 @@ the boundary table over the classifier, the captured line buffer beside the
 aligner, the 26 spare cell clusters in black with the 67 spares that the
 release 1.1 patch uses in red, and every pin on the south edge.
 
-## Targets and results
+![Routed layout of ddc_slice_1200, cells by unit](doc/layout_1200.png)
+
+The routed layout of the 1.2 GHz grade, drawn the same way from the final
+DEF of run R28: the same macros, pins and spare places (all spares free), the
+logic placed again at 833 ps.
+
+## Release 1.2: the 1.2 GHz grade
+
+Release 1.2 adds a second hard macro, the level `ddc_slice_1200`: the RTL of
+release 1.1, unchanged, laid out again on all layers at 833 ps for sensor
+taps of 1.2 Gpixel/s. It is a drop-in for the 1.1 GHz slice: same module
+name, die, pins and pin order, scan ports and 16 chains, macro places, spare
+places and kinds, and both latencies in cycles. Its LEF equals the 1.1 GHz
+slice's. The specification (section Speed grade at 1.2 GHz) gives its
+clock, budgets and limits, the design review its findings S1 to S5, and the
+integration notes what a chip must change to take it: the timing models,
+power and drop, the scan chain order and the spares' flavour.
+
+Release 1.2 is commit ecf2d78. Synthesis at 833 ps and the flow of release
+1.1, with four settings of the grade's own (`flow/grade_1200.tcl`: a denser
+M8 mesh, the spares kept in their places at SLVT, a slew margin in repair,
+and less routing reserve on M2 to M4), close it. No RTL change was needed.
+The closure plan, the layouts that decided the settings and the sign-off
+runs are in runs/r26_grade_1200.rst (runs R26 to R30).
+
+| Target | Specification | Measured (R28) | Status |
+|---|---|---|---|
+| Clock at SS, setup | 833 ps, 27 ps uncertainty, 5% OCV | +26.3 ps worst slack, 0 TNS (function mode); shift +139.0 ps | met |
+| Hold at FF | 8 ps uncertainty | +8.8 ps worst slack at FF | met |
+| Latency, captured pixel to result | exactly 7 cycles | 7 cycles, every pixel | met |
+| Latency, coverage to result | exactly 11 cycles | 11 cycles, every pixel | met |
+| Arithmetic stages of the coverage path | at least 70% of the period | 92 to 96% (edges 3 to 10) | met |
+| Drop-in | die 233.28 x 116.64 um, ports, pins, pin order and outline of the 1.1 GHz slice | frozen check against the 1.1 final layout passed; the LEF equals the 1.1 LEF byte for byte | met |
+| Macros, spares, scan | macros in their places; spares in their places and kinds; 16 chains | macros placed by the 1.1 floorplan script; 364 spares at their 1.1 places at SLVT; 16 chains with every flop but the spares and the six reset synchronizer flops | met |
+| Utilization, routed and scan-inserted | at most 58% | 54.0% | met |
+| SLVT cells | at most 35% | 8.9% (3,374 of 37,825 cells) | met |
+| Static IR drop | within 3% on each rail; block share about 1.8% | VDD 1.22% (8.5 mV), VSS 1.43% (10.0 mV) at 36.6 mW workload power | met (estimate) |
+| Timing models | no arc optimistic against flat timing | 1,812 arcs at SS and FF, least margin 1.00 ps | met |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 31 checks with the lock, frozen, goals, rebuilt (9 views) and faults (12 entries); 32 with the record in R29 | met |
+| Release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 32 checks, nothing pending (R30) | met |
+
+The 1.1 GHz slice, level `ddc_slice`, is release 1.1 and still
+builds byte for byte: every `make signoff` rebuilds both levels, and the
+1.1 level's base and patched DEFs equal R20's and R22's.
+
+## Targets and results of release 1.1
 
 Figures are from run R23, the release run of release 1.1: `make signoff` on a
 clean checkout of commit 654fecd, then `signoff run --release` on the same
@@ -52,10 +98,11 @@ What sign-off sampled or estimated in R23, as its notes say:
 - DRC ran on 58 of the die's 288 windows of 9.72 um, the first seed's draw.
   Release 1.0.1's layout passed DRC on 165 windows in nine runs
   (runs/r19_release_1_0_1.rst). The patch's wires run through 43 windows.
-  Sign-off's draw and runs of the drc check alone with seeds 2 to 9 on the
-  same layout checked 37 of them, with no violation. Windows 2,6, 3,4, 4,1,
-  4,4, 5,1 and 6,1 (column and row from the south-west corner) were never
-  drawn.
+  Sign-off's draw and runs of the drc check alone with seeds 2 to 24 on the
+  same layout checked 40 of them and 198 of the 288 windows in all, with no
+  violation. Windows 3,4, 5,1 and 6,1 (column and row from the south-west
+  corner) were drawn by none of the 24 draws (runs/r26_grade_1200.rst,
+  section Release 1.1: DRC windows of the patch).
 - The comparison of the final netlist with the RTL proved 20,582 of 20,711
   compare points. The other 129 (`u_aligner.aligned_r_s8` and others) rest on
   20,000 random cycles. The comparison with the resynthesized netlist
@@ -136,11 +183,29 @@ repeated this on the day of release 1.1, with the same result.
 
 ## Status
 
+The 1.2 GHz grade passes sign-off. Run R28, the sign-off command on the
+grade's layout with `--record`, gave SIGNOFF PASS with 31 checks (lock,
+frozen, goals, rebuilt, faults and mutants among them; antenna, levels and
+record not applicable), and every own check passed and failed on its bad
+input. Run R29, `make signoff` on a clean checkout of commit ecf2d78
+beside the locked limits and with an empty HOME, rebuilt both levels and gave
+SIGNOFF PASS at each: `ddc_slice` with 32 checks (lock, frozen, equiv, rtl,
+goals, rebuilt, faults and record among them) and `ddc_slice_1200` with 32
+checks (lock, frozen, goals, rebuilt, faults and record among them), with
+only antenna and levels not applicable. Every own check passed at both levels
+and failed on its bad input. The 1.1 level's base and patched DEFs equal
+R20's and R22's byte for byte, and the grade's final DEF equals R28's.
+Run R30, `signoff run --release` on the same checkout, passed the release
+bars at both levels with nothing pending: SIGNOFF PASS with 32 checks for
+`ddc_slice` and for `ddc_slice_1200`, each report marked release.
+
 Release 1.1 is signed off. Run R23, `make signoff` on a clean checkout of
 commit 654fecd, gave SIGNOFF PASS with 31 checks (the lock, frozen, equiv,
 rtl, goals, the rebuilt views and the record among them; antenna, levels and
 faults not applicable), and the `--release` run on the same checkout passed
-the release bars with nothing pending. Run R22 had renewed
+the release bars with nothing pending. Run R29 rebuilt the same layouts from
+the checkout of release 1.2 and passed 32 checks, the faults check, new in
+release 1.2, among them. Run R22 had renewed
 `runs/signoff.csv` on the same layout. The project's own checks passed on
 the same layout, and each failed on its bad input: SLVT share, routed
 utilization, a shift through all sixteen chains, no unknown `res_valid` or
@@ -195,7 +260,16 @@ Known weaknesses, found by probes and tests and not yet changed:
   of the loop saw FY wander three steps off target. The closed-loop tests use
   a threshold or a soft grating for this reason.
 - Shift mode is timed by the sign-off command only; the flow repairs hold with
-  `scan_en` free but times setup in function mode.
+  `scan_en` free but times setup in function mode. For the 1.2 GHz grade the
+  run record shows why function mode covers shift there (runs/r26_grade_1200.rst,
+  section Shift mode); release 1.1's patch flops, which shift mode times
+  alone, are the exception at the 1.1 level.
+- In the 1.2 GHz grade the launch clock still arrives after the capture clock
+  on the critical stages, by up to 48 ps on the aligner's captured edge 4
+  and 38 ps on the tracker. A tighter skew bound on the tree lost 11 ps and
+  was dropped, and setup is met with the skew, so it was not removed.
+- The grade's SLVT share by unit can be counted only for registers, because
+  the flat netlist names the logic cells by number.
 - The timing models are checked against flat timing only at the constraints'
   port slews and 5 fF load. Elsewhere their tables keep the writer's shape
   with the derates applied. The clock tree tables are derated but not
@@ -217,12 +291,19 @@ placement, the project's floorplan and scan check (and its bad input) and the
 sign-off command's early check on the base's placed design, then synthesis
 of the 1.1 RTL, the base layers to the end, the patch and its final stage,
 the patch check, the reach of the reset assertion on the patched netlist,
-and equivalence of the patched netlist with the RTL. It took 11 minutes on
-15 cores on a clean clone of commit 2edd929 with an empty HOME.
+and equivalence of the patched netlist with the RTL. It then synthesizes and
+places the 1.2 GHz grade and runs the floorplan check, the sign-off
+command's early check, the reset check and equivalence on its placed
+netlist. It took 31 minutes on a clean clone of commit ecf2d78 with an
+empty HOME, while a full sign-off and DRC runs shared the 15 cores.
 
-`make signoff` rebuilds everything from the checkout to GDS and the hand-off
-views, runs the sign-off command in full, and then the project's own checks,
-each also on a bad input. It took 31 minutes (run R23). `make base` builds the base layers alone, and
+Every make target takes `LEVEL=ddc_slice` (the default, release 1.1, built in
+`build/`) or `LEVEL=ddc_slice_1200` (the 1.2 GHz grade, built in
+`build/ddc_slice_1200/`). `make signoff` rebuilds both levels from the
+checkout to GDS and the hand-off views, runs the sign-off command in full on
+each, and then each level's own checks, each also on a bad input.
+It took 95 minutes for both levels in run R29, which shared the machine with
+other runs. `make base` builds the base layers alone, and
 `make patch-scan-report` counts what scan no longer reaches.
 `make views` (part of `make signoff`) writes the hand-off set into
 `build/layout/handoff/`: GDS, LEF, Liberty at SS and FF with the block's
@@ -233,8 +314,9 @@ sources in `contents.txt`. All but the GDS and the SPEF are also kept in
 built. `make handoff-update` renews them after a layout change.
 `make port-timing-check` sets the timing models' port arcs beside flat timing
 and fails on any optimistic arc, `scripts/drc_windows.py` lists the windows
-that sign-off DRC runs checked, and `make doc/layout.png` draws the picture
-above from the final DEF. The integration notes (`doc/integration.rst`) say
+that sign-off DRC runs checked, `make layout-picture` draws the level's
+picture above from its final DEF, and `make endpoint-classes` counts the setup
+endpoints that a target period would fail. The integration notes (`doc/integration.rst`) say
 how each view was made and what the chip team needs to hook the block up.
 
 Tools needed: the sign-off command `signoff` (the project's sign-off; only
@@ -253,11 +335,12 @@ standard library.
 | `tb/` | the self-checking testbench and the SRAM and cell models |
 | `model/` | the bit-exact reference model and its tests |
 | `tests/` | stream cases from the model, unit benches, bad inputs of the own checks |
-| `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | floorplan, power grid, scan, placement, spare cells, clock tree, routing, ECO, metal-only patch, final and view stages |
+| `constraints/` | `func.sdc` and `shift.sdc`, for both grades (the period comes from `CLK_PERIOD_PS`) |
+| `designs/` | the design file of the 1.2 GHz grade |
+| `flow/` | floorplan, power grid, scan, placement, spare cells, clock tree, routing, ECO, metal-only patch, final and view stages; the 1.2 GHz grade's own settings |
 | `base/` | the two RTL files of release 1.0.1 that release 1.1 changes, and the 1.0.1 file list, from which the base layers are rebuilt |
 | `scripts/` | the project's own checks, the timing model correction, the metal-only patch and layout helpers |
-| `handoff/` | the release's hand-off views, generated by `make views` |
+| `handoff/` | the hand-off views of release 1.1, and in `handoff/ddc_slice_1200/` those of the 1.2 GHz grade, generated by `make views` |
 | `tools/` | everything that names the four tools: synthesis script, make includes, versions |
-| `signoff/` | sign-off configuration, the specification's locked limits, open items |
+| `signoff/` | sign-off configuration of each level, the specification's locked limits, open items |
 | `runs/` | table of runs and their records |
