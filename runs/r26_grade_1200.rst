@@ -217,6 +217,24 @@ one after the other:
 Both reports are marked release, with nothing pending. The runs took 33 and
 28 minutes.
 
+R31: release 1.1 from its commit
+--------------------------------
+
+R31 ran ``make signoff`` on a clean checkout of commit 654fecd, the commit of
+release 1.1, beside today's locked limits and with an empty HOME. Its base
+and patched DEFs equal R20's and R22's byte for byte, and it passed 30
+checks. It failed only ``lock``:
+
+::
+
+    FAIL  lock         2 of 3 items passed
+            fail files: 1 of 15 locked files are missing or changed: signoff/ddc_slice_1200.limits.toml
+
+The lock now holds the grade's limits file, which release 1.1 predates, as
+release 1.0's limits file predates the outline goals. Every own check
+passed and failed on its bad input, so ``make signoff`` ended with only the
+lock failing. R31 took 36 minutes.
+
 Release 1.1: DRC windows of the patch
 -------------------------------------
 

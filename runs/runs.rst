@@ -45,6 +45,7 @@ R29    make signoff (PASS)   +25.7      0          +9.8      0          0       
 R29    grade (PASS)          +26.3      0          +8.8      0          0         32,099  6,005       ``r26_grade_1200``
 R30    --release (PASS)      +25.7      0          +9.8      0          0         31,737  5,951       ``r26_grade_1200``
 R30    grade, --release      +26.3      0          +8.8      0          0         32,099  6,005       ``r26_grade_1200``
+R31    make signoff, 1.1     +25.7      0          +9.8      0          0         31,737  5,951       ``r26_grade_1200``
 =====  ====================  =========  =========  ========  =========  ========  ======  ==========  ====================
 
 R4 and R5 are sign-off runs; their slack, area and cell figures are the
@@ -102,4 +103,6 @@ R29 is ``make signoff`` on a clean checkout of commit ecf2d78, which signs
 off both levels: its first row is release 1.1 (``ddc_slice``), rebuilt to
 R22's layout byte for byte, its second the grade, rebuilt to R28's.
 R30 is ``signoff run --release`` at each level on R29's checkout; both
-passed with nothing pending.
+passed with nothing pending. R31 rebuilt release 1.1 from its commit 654fecd to the same
+layout; it failed only ``lock``, since the lock now holds the grade's limits
+file.

@@ -120,7 +120,15 @@ PASS with 31 checks (frozen, equiv, rtl, goals, rebuilt and the record among
 them) in 31 minutes, every own check passed and failed on its bad input, and
 `signoff run --release` on the same checkout gave SIGNOFF PASS with 31 checks
 and nothing pending. R23 rebuilt the base layers to R20's final DEF and the
-patched layout to R22's, byte for byte.
+patched layout to R22's, byte for byte. It still builds from its commit:
+
+    git checkout 654fecd
+    make signoff
+
+Run R31 did so on a clean checkout beside today's locked limits. It rebuilt
+the same two DEFs, passed 30 checks and every own check, and failed only the
+lock, because the lock now also holds the 1.2 GHz grade's limits file, which
+release 1.1 predates.
 
 Release 1.1 reports a coverage line that starts fewer than 528 cycles after
 the previous one as a line error, and reads ID 0x0DDC0103. The chip holds the
