@@ -233,7 +233,7 @@ checks. It failed only ``lock``:
 The lock now holds the grade's limits file, which release 1.1 predates, as
 release 1.0's limits file predates the outline goals. Every own check
 passed and failed on its bad input, so ``make signoff`` ended with only the
-lock failing. R31 took 36 minutes.
+lock failing. R31 took 32 minutes.
 
 Release 1.1: DRC windows of the patch
 -------------------------------------
