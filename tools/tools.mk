@@ -45,6 +45,16 @@ cp $(EQ_JOB) $(EQ_RUN)/job.yaml
 cd "$$(readlink -f $(EQ_RUN))" && eqcheck --config job.yaml
 endef
 
+# Release 1.1's netlist against the grade's, register by register.
+define CHECK_NETLIST_EQUIVALENCE
+rm -rf $(RELEASE_EQ_RUN)
+mkdir -p $(RELEASE_EQ_RUN)/in
+python3 tools/drop_outputs.py $(RELEASE_RTL_NETLIST) $(EQ_REMOVED_OUTPUTS) > $(RELEASE_EQ_RUN)/in/release.v
+python3 tools/drop_outputs.py $(RELEASE_EQ_NETLIST) $(EQ_REMOVED_OUTPUTS) > $(RELEASE_EQ_RUN)/in/grade.v
+cp tools/eqcheck_netlists.yaml $(RELEASE_EQ_RUN)/job.yaml
+cd "$$(readlink -f $(RELEASE_EQ_RUN))" && eqcheck --config job.yaml
+endef
+
 # LAYOUT LOG FAULTS
 # A constraint that names an object the layout tool cannot find is only a
 # warning there, so the logs are searched for it after each stage.
