@@ -63,6 +63,11 @@ reason = "address, write data and read data are held while their qualifier is as
 # die's height. Each bump's 16 um pad lands on the strap under it, so it feeds
 # the strap at five points over those 16 um.
 [power]
+# Power is taken on a busy swath: two frames of 256 rows, over the frames
+# alone, not the table loading before them (specification, section Power).
+workload = "test=workload +rows=256"
+from_ns = "frames_start_ns"
+to_ns = "frames_end_ns"
 sources.VDD = [
   ["M9", 9.68, 26.32], ["M9", 9.68, 30.32], ["M9", 9.68, 34.32], ["M9", 9.68, 38.32], ["M9", 9.68, 42.32],
   ["M9", 52.88, 26.32], ["M9", 52.88, 30.32], ["M9", 52.88, 34.32], ["M9", 52.88, 38.32], ["M9", 52.88, 42.32],
