@@ -30,12 +30,15 @@ HANDOFF_COMMITTED := handoff/ddc_slice_1200
 LAYOUT_PICTURE := doc/layout_1200.png
 GRADE_SETTINGS := flow/grade_1200.tcl
 DESIGN_JSON := designs/ddc_slice_1200.json
+# The grade clocks the window taps, context line and half-plane words only
+# on a change, in its own copies of those two units.
+RTL_LIST := rtl_1200/files.f
 SPARE_VT := SL
-LEVEL_CHECKS :=
 # The grade keeps the spares of release 1.1 in their places at SLVT, and
 # every flop but the spares and the reset synchronizers is on a chain.
 SPARE_OPTIONS = --vt SL --places handoff/spare_cells.txt --def $(CHECK_DEF)
 SCAN_OPTIONS := --every-flop 'spare_*' 'DFFASRHQNx1_*'
+LEVEL_CHECKS := release-rtl-check
 else
 $(error LEVEL must be ddc_slice or ddc_slice_1200)
 endif
@@ -68,6 +71,7 @@ PLACED_DIR := $(if $(filter patch,$(LAYOUT_FLOW)),$(BASE_LAYOUT_DIR),$(LAYOUT_DI
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/power.mk
 
 .PHONY: all synth equiv floorplan place cts route eco final views port-timing-report picture clean FORCE
 
@@ -114,6 +118,23 @@ $(EQ_RUN)/equivalent: $(EQ_RUN)/inputs.stamp
 	$(CHECK_EQUIVALENCE)
 	touch $@
 
+# RELEASE 1.1 RTL
+# The grade's own RTL differs from release 1.1's only in when registers are
+# clocked. Release 1.1's RTL is synthesized with the same script and proved
+# against that RTL, and the grade's netlist is then proved against it register
+# by register, with clock gates read as enables. With the grade's own proof of
+# its netlist against its RTL, this proves the two RTL equal cycle for cycle.
+RELEASE_RTL_LIST := rtl/files.f
+RELEASE_RTL_BUILD := $(BUILD)/release_rtl
+RELEASE_RTL_NETLIST := $(RELEASE_RTL_BUILD)/synth/$(DESIGN).v
+RELEASE_EQ_NETLIST ?= $(SYNTH_NETLIST)
+RELEASE_EQ_RUN := $(RELEASE_RTL_BUILD)/netlists
+
+.PHONY: release-rtl-check
+release-rtl-check: equiv
+	$(MAKE) BUILD=$(RELEASE_RTL_BUILD) RTL_LIST=$(RELEASE_RTL_LIST) equiv
+	$(CHECK_NETLIST_EQUIVALENCE)
+
 # LAYOUT
 # Each stage reads the previous stage's database from LAYOUT_DIR and writes
 # its own there. The stage scripts take their paths from the environment.
@@ -124,7 +145,7 @@ export SDC_FILE := $(FUNC_SDC)
 # The view, picture and report scripts read the final database only, so they
 # are left out and a change to them rebuilds no layout stage.
 REPORT_SCRIPTS := flow/views.tcl flow/picture.tcl scripts/latency_table.tcl scripts/high_fanout.tcl scripts/endpoint_classes.tcl \
-	scripts/port_timing.tcl
+	scripts/port_timing.tcl scripts/stage_netlist.tcl scripts/stage_power.tcl
 # The patch's scripts are hashed by the patch stage alone, so that a change
 # to them leaves the base layers alone.
 PATCH_ONLY_SCRIPTS := flow/patch.tcl scripts/eco_taps.tcl
@@ -502,6 +523,9 @@ bad-inputs-ddc_slice:
 # The grade's scan check gets the final netlist with one more flip-flop, on no
 # chain, and its spare check a final DEF with one spare moved east.
 bad-inputs-ddc_slice_1200:
+	python3 scripts/make_bad_netlist.py move-data $(SYNTH_NETLIST) $(BAD_DIR)/synth_data_moved.v
+	! $(MAKE) release-rtl-check RELEASE_EQ_NETLIST=$(BAD_DIR)/synth_data_moved.v 2>&1 | tee $(BAD_DIR)/release_rtl.log
+	grep -q '$(EQ_DIFFERENT)' $(BAD_DIR)/release_rtl.log
 	python3 scripts/make_bad_netlist.py add-flop $(CHECK_NETLIST) $(BAD_DIR)/flop_added.v
 	! $(MAKE) scan-shift-check CHECK_NETLIST=$(BAD_DIR)/flop_added.v CHECKS_DIR=$(BAD_DIR) 2>&1 \
 		| tee $(BAD_DIR)/scan_every_flop.log
@@ -531,6 +555,56 @@ endpoint-classes:
 fanout-report: $(LAYOUT_DIR)/place.odb
 	@mkdir -p $(CHECKS_DIR)
 	$(PNR) scripts/high_fanout.tcl 2>&1 | tee $(CHECKS_DIR)/high_fanout.log
+
+# STAGE POWER
+# Power of one layout stage (STAGE: place, cts, route, eco or final) at the
+# typical corner, from the workload's activity on the stage's own netlist, in
+# $(LAYOUT_DIR)/power/STAGE.txt. The window starts at the frames_start_ns
+# line of a run of the bench on the RTL, and every gate run must print the
+# same line. The target reads the stage's database as it is and never
+# rebuilds it.
+# The simulator's activity recording slows down with its length, and a whole
+# window of 232 us did not finish in 44 CPU minutes, so the figure takes the
+# first POWER_SAMPLE_NS of the window, cut into slices of POWER_SLICE_NS. Each
+# slice is recorded by a run of its own from time zero, and the slices are
+# summed. A net that is high at the start of a slice gains one toggle there.
+STAGE ?= final
+POWER_SAMPLE_NS ?= 30000
+POWER_SLICE_NS ?= 10000
+POWER_DIR = $(LAYOUT_DIR)/power/$(STAGE)
+POWER_WINDOW := $(LAYOUT_DIR)/power/window.txt
+POWER_WORKLOAD = +test=workload +rows=256 +period_ns=$(shell awk 'BEGIN { printf "%g", $(CLK_PERIOD_PS) / 1000 }')
+POWER_BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' \
+	$(DESIGN_JSON))
+
+.PHONY: stage-power
+
+$(POWER_WINDOW): $(RTL_LIST) $(RTL_FILES) $(POWER_BENCH_FILES)
+	$(call POWER_WINDOW_SIM,$(@D),$(POWER_WORKLOAD))
+	grep '^FIGURE frames_' $(@D)/rtl.log > $@.new
+	test "$$(wc -l < $@.new)" -eq 2 || { echo "no window in $(@D)/rtl.log"; exit 1; }
+	mv -f $@.new $@
+
+stage-power: $(POWER_WINDOW)
+	test -e $(LAYOUT_DIR)/$(STAGE).odb || { echo "no database $(LAYOUT_DIR)/$(STAGE).odb"; exit 1; }
+	rm -rf $(POWER_DIR) $(POWER_DIR).txt
+	mkdir -p $(POWER_DIR)
+	POWER_STAGE=$(STAGE) POWER_DIR=$(POWER_DIR) $(PNR) scripts/stage_netlist.tcl > $(POWER_DIR)/netlist.log 2>&1 \
+		|| { tail -n 20 $(POWER_DIR)/netlist.log; exit 1; }
+	python3 scripts/gate_sim_files.py $(POWER_DIR)/netlist.v $(POWER_DIR)/sim --bench $(DESIGN_JSON)
+	awk -v sample=$(POWER_SAMPLE_NS) -v slice=$(POWER_SLICE_NS) '$$2 == "frames_start_ns" { from = $$3 } \
+		$$2 == "frames_end_ns" { to = $$3 } END { if (from + sample < to) to = from + sample; \
+		for (start = from; start < to; start += slice) print start, (start + slice < to ? start + slice : to) }' \
+		$(POWER_WINDOW) > $(POWER_DIR)/sim/slices.txt
+	$(call POWER_GATE_SIM,$(POWER_DIR)/sim,$(POWER_WORKLOAD))
+	for log in $(POWER_DIR)/sim/slice_*.log; do grep '^FIGURE frames_start_ns' $$log | diff - <(head -n 1 $(POWER_WINDOW)) \
+		|| { echo "$$log: the window starts elsewhere"; exit 1; }; done
+	python3 scripts/merge_saif.py $(POWER_DIR)/sim/slice_*.saif -o $(POWER_DIR)/activity.saif \
+		--duration $$(awk '{ total += ($$2 - $$1) * 1000 } END { print total }' $(POWER_DIR)/sim/slices.txt)
+	POWER_STAGE=$(STAGE) POWER_DIR=$(POWER_DIR) POWER_REPORT=$(POWER_DIR).txt \
+		POWER_WINDOW_NS="$$(head -n 1 $(POWER_DIR)/sim/slices.txt | cut -d' ' -f1) $$(tail -n 1 $(POWER_DIR)/sim/slices.txt | cut -d' ' -f2)" \
+		$(PNR) scripts/stage_power.tcl > $(POWER_DIR)/power.log 2>&1 || { tail -n 20 $(POWER_DIR)/power.log; exit 1; }
+	tail -n 1 $(POWER_DIR)/power.log
 
 # FULL SIGN-OFF
 # Every result is rebuilt from the checkout, the sign-off command runs in

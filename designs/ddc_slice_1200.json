@@ -12,10 +12,10 @@
     "rtl/ddc_wallace_sum.sv",
     "rtl/ddc_product_sum.sv",
     "rtl/ddc_stream_control.sv",
-    "rtl/ddc_coverage_window.sv",
+    "rtl_1200/ddc_coverage_window.sv",
     "rtl/ddc_kernel_bank.sv",
     "rtl/ddc_reference_renderer.sv",
-    "rtl/ddc_classifier.sv",
+    "rtl_1200/ddc_classifier.sv",
     "rtl/ddc_aligner.sv",
     "rtl/ddc_alignment_tracker.sv",
     "rtl/ddc_result_packer.sv",

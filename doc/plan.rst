@@ -679,6 +679,82 @@ macros. The grade measured 36.6 mW and a drop of 1.22% on VDD and 1.43% on
 VSS with M8 straps at twice the density (run R28), so the block stays
 within its 1.8% and the chip keeps its 1.2%.
 
+Power of the 1.2 GHz grade
+--------------------------
+
+Power is signed off on a busy swath, since a chip carries eight slices and
+the supply and the drop are sized for the slices at work. The workload is the
+testbench run ``+test=workload +rows=256``: the tables are loaded, then two
+mask frames of 256 rows are sent back to back. Power and drop are averaged
+over the frames alone, from the bench's ``frames_start_ns`` to its
+``frames_end_ns``, and not over the table loading before them.
+
+===========================  =====================================================
+Item                         Value
+===========================  =====================================================
+Run                          ``+test=workload +rows=256``, within the watchdog
+Window                       ``frames_start_ns`` to ``frames_end_ns``: 8,516 to
+                             240,756 ns at 833 ps, 278,800 cycles
+Busy share                   262,144 result words in 278,800 cycles, 94.0%
+Corner                       typical (TT, 25 C), extracted wires, each Vt's own
+                             Liberty
+Activity                     simulated on the final netlist without cell delays
+SRAM                         the kit's Liberty figures, plus 2 mW for each
+                             instance of each macro type (12 mW for six)
+Logic power                  sign-off's ``power_mw`` less its ``macro_power_mw``
+===========================  =====================================================
+
+The old figure averaged the whole run, 8.5 us of table loading and two frames
+of 32 rows, which kept the pipeline busy on about 62% of the cycles. A swath
+of 1,000 lines is busy on about 96% of its cycles, so the window of 256-row
+frames stands for it within two points. The 1.1 GHz slice is measured the
+same way over the same 278,800 cycles.
+
+The SRAM figures are estimates. On the window the kit's views give 3.4 mW for
+each of the four macros that the pixel stream reads or writes every cycle and
+0.13 mW for each kernel-bank macro, which is read only while a kernel loads,
+so the six take 13.9 mW by Liberty and 25.9 mW with the 12 mW that the limits
+add. No layout change moves them, so the target is on logic power.
+
+The target of release 1.3 is logic power at least 10% below that of the
+release 1.2 layout (run R28) on the same window. Measured again on the busy
+window (run R32), that layout spends 15.07 mW of logic power in 40.93 mW, so
+the target is 13.57 mW or less. Glitches are not counted, since the activity
+comes from a simulation without delays, and no saving is claimed from them.
+
+The grade's own RTL (``rtl_1200/``) clocks some registers only when their
+value changes. Release 1.1 gates every stage with its valid bit, but on a
+mask the pixels and the gradient context repeat over the flat areas, so the
+registers that hold them change on 4 to 7% of the edges that they receive.
+A register whose input is another register's output gets a clock gate whose
+enable is the stage's valid bit and a word compare of its input with its
+output, so the enable settles early in the cycle:
+
+======================================  ======  =====  =============================
+Registers                               Flops   Gates  Word compared
+======================================  ======  =====  =============================
+window taps, columns -4 to +3           720     72     one 10-bit pixel
+context line, edges 5 to 8              116     4      the 29-bit context
+context at edge 9                       29      1      the 29-bit context
+half-plane words, read and hold stages  512     16     one 32-bit half-plane word
+plane offsets at edge 9                 128     8      one 16-bit offset
+======================================  ======  =====  =============================
+
+The newest window column keeps its gate on the valid bit alone, since its
+input comes from the line buffers late in the cycle. Each new gate takes its
+test enable from ``scan_en``, so every register shifts in scan mode. A
+register loads exactly the values it loaded before, so the function is that
+of release 1.1 cycle for cycle. ``make LEVEL=ddc_slice_1200
+release-rtl-check`` proves it: release 1.1's RTL is synthesized and proved
+against that RTL, and the grade's netlist is proved against it register by
+register, with clock gates read as enables.
+
+The drop rests on the same power. On the busy window release 1.2 drops 1.49%
+on VDD and 1.45% on VSS, within the 1.8% that the block keeps of the 3%
+limit. The 1.1 GHz slice drops 1.82% on VDD and 1.57% on VSS, 0.02 points
+over its share, so its integration notes give 1.82% for the block and leave
+the chip 1.18%.
+
 RTL freeze
 ----------
 
