@@ -27,7 +27,7 @@ set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "routed slack before the ECO: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 
-if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin} {
+if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin && !$eco_repair_design} {
     puts "ECO: no repair needed"
     write_db $layout_dir/eco.odb
     exit
@@ -42,6 +42,11 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 global_route -start_incremental
+if {$eco_repair_design} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design {*}$repair_design_options
+    set_case_analysis 0 [get_ports scan_en]
+}
 if {$setup_slack < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
 }

@@ -18,10 +18,31 @@ set spare_places $repo_dir/handoff/spare_cells.txt
 # for repair there too.
 set repair_design_options {-slew_margin 10 -case_ports}
 
+# rst_n lost its port buffer in the grade's power layouts, which
+# sign-off's electrical check fails, so every port keeps its buffer.
+set keep_port_buffers 1
+
+# CLOCK TREE
+# The tree's leaves aim at a slew of 150 ps, not the tool's own 37.5 ps, which
+# took a third more buffers for the same registers. The flops' clock power
+# grows by under 3% up to 160 ps of slew, and the slew limit less the grade's
+# 10% margin stays the bound.
+set cts_leaf_slew 150
+
 # ROUTING
 # The table buses of both kernel macros cross the gcells under the south-west
 # corner of the reflected kernel macro, where the grade's first route
 # overflowed by one or two tracks on edges that still had free tracks. A
 # lower reserve in that corner alone moved the overflow to the edge of the
-# region, so the reserve on M2 to M4 is lowered by five points everywhere.
-set route_layer_adjustments {M2 0.20 M3 0.20 M4 0.10 M5 0.15 M6 0.0 M7 0.15}
+# region, so the reserve on M2 to M4 was lowered by five points everywhere.
+# The gates of release 1.3 add clock nets in the channel between the kernel
+# macros, which overflowed by one track again, so M2 to M5 and M7 give up
+# five points more.
+set route_layer_adjustments {M2 0.15 M3 0.15 M4 0.05 M5 0.10 M6 0.0 M7 0.10}
+
+# ECO
+# Under case analysis the flow sees no slew on the scan enable's nets, and a
+# repair after global routing left one of its inverters driving twelve loads
+# at 334 ps in sign-off. The ECO repairs slew and load on the extracted wires
+# with the enable freed, as placement does.
+set eco_repair_design 1

@@ -40,6 +40,36 @@ estimate_parasitics -placement
 # to the repair below, which builds its tree.
 buffer_ports -inputs -outputs
 
+# buffer_ports passes some inputs by, and which ones changes from one netlist
+# to the next (rst_n in the grade's power layouts, three cap_ inputs in
+# release 1.2). An input other than a clock or scan_en that still meets logic
+# gets its buffer here.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  if {$name in $clock_ports || $name eq "scan_en"} {
+    continue
+  }
+  set net [$block findNet [get_full_name [get_nets -of_objects $port]]]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    set lib_cell [lindex [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]] 0]
+    if {$lib_cell ne "" && [get_property $lib_cell is_buffer]} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    set label input_[string map {[ _ ] _} $name]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -buffer_name $label -net_name $label
+    puts "$name: no port buffer, buffered"
+  }
+}
+
 # The function mode holds scan_en at 0, and a net under case analysis keeps
 # all its loads. The enable is freed for the electrical repair alone, so that
 # it gets its buffer tree.

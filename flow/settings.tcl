@@ -181,6 +181,7 @@ set scan_exempt_masters {DFFASRHQNx1_*}
 
 # REPAIR
 set repair_design_options {}
+set keep_port_buffers 0                   ;# 1: no repair takes out a port's buffer
 
 # PLACEMENT
 # The core is sized for 54% when routed, so a target a little above that
@@ -226,12 +227,14 @@ set spare_units {
 # CLOCK TREE
 set cts_max_skew 30
 set cts_options {}
+set cts_leaf_slew ""                      ;# slew aim at the register clock pins, ps; "" leaves it to the tool
 
 # ECO
 # The routed database is repaired only below these extracted slacks, which
 # cover the few ps between the flow's extraction and sign-off's.
 set eco_setup_margin 5
 set eco_hold_margin 3
+set eco_repair_design 0                   ;# 1: slew and load repair on extracted wires too
 
 # SPEED GRADE
 # A grade other than 1.1 GHz overrides some of the above in a file of its own.
