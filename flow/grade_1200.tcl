@@ -23,8 +23,9 @@ set repair_design_options {-slew_margin 10 -case_ports}
 set keep_port_buffers 1
 
 # CLOCK TREE
-# The tree's leaves aim at a slew of 150 ps, not the tool's own 37.5 ps, which
-# took a third more buffers for the same registers. The flops' clock power
+# The tree's leaves aim at a slew of 150 ps, not the tool's own 37.5 ps. In
+# the trial layouts of release 1.3 the clock network took 3.46 mW at the
+# tool's aim and 3.20 to 3.32 mW at 75 to 150 ps. The flops' clock power
 # grows by under 3% up to 160 ps of slew, and the slew limit less the grade's
 # 10% margin stays the bound.
 set cts_leaf_slew 150
