@@ -25,7 +25,7 @@ module ddc_coverage_window (
   logic [COLUMN_BITS-1:0]   shifted_column;
   logic [COLUMN_BITS-1:0]   previous_shifted;
   logic [SIZE*10-1:0]       new_column;
-  logic [9:0]               tap [SIZE][SIZE];  // [row i+4][column j+4]
+  logic [SIZE-1:0][SIZE-1:0][9:0] tap;    // [row i+4][column j+4], packed so that each tap is a register of its own
 
   logic                     in_buffer;
   logic                     in_edge;

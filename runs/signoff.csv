@@ -14,7 +14,7 @@ ddc_slice,exceptions,14
 ddc_slice,hold_slack_ns,0.009812
 ddc_slice,max_delays_ns,0.909
 ddc_slice,period_ns,0.909
-ddc_slice,power_mw,34.5268
+ddc_slice,power_mw,38.298
 ddc_slice,setup_slack_ns,0.02572
 ddc_slice,synth_cells,31737
 ddc_slice,timed_endpoints,28306
@@ -25,17 +25,17 @@ ddc_slice_1200,bench_frames_start_ns,8516
 ddc_slice_1200,bench_latency_captured,7
 ddc_slice_1200,bench_latency_coverage,11
 ddc_slice_1200,bench_pixels_per_cycle,1
-ddc_slice_1200,cell_area_um2,6004.53
+ddc_slice_1200,cell_area_um2,6304.99
 ddc_slice_1200,core_area_um2,26458.6
 ddc_slice_1200,die_area_um2,27209.8
 ddc_slice_1200,die_aspect,2
 ddc_slice_1200,excepted_endpoints,2244
 ddc_slice_1200,exceptions,14
-ddc_slice_1200,hold_slack_ns,0.00877
+ddc_slice_1200,hold_slack_ns,0.007641
 ddc_slice_1200,max_delays_ns,0.833
 ddc_slice_1200,period_ns,0.833
-ddc_slice_1200,power_mw,36.5904
-ddc_slice_1200,setup_slack_ns,0.026289
-ddc_slice_1200,synth_cells,32099
-ddc_slice_1200,timed_endpoints,28326
-ddc_slice_1200,wire_length_um,317215
+ddc_slice_1200,power_mw,38.8291
+ddc_slice_1200,setup_slack_ns,0.024053
+ddc_slice_1200,synth_cells,34049
+ddc_slice_1200,timed_endpoints,28516
+ddc_slice_1200,wire_length_um,336426
