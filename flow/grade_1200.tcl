@@ -23,12 +23,13 @@ set repair_design_options {-slew_margin 10 -case_ports}
 set keep_port_buffers 1
 
 # CLOCK TREE
-# The tree's leaves aim at a slew of 150 ps, not the tool's own 37.5 ps. In
-# the trial layouts of release 1.3 the clock network took 3.46 mW at the
-# tool's aim and 3.20 to 3.32 mW at 75 to 150 ps. The flops' clock power
-# grows by under 3% up to 160 ps of slew, and the slew limit less the grade's
-# 10% margin stays the bound.
-set cts_leaf_slew 150
+# Sign-off holds the register clock pins to 60 ps of slew at the typical
+# corner on ASAP7. Less the grade's 10% margin that is 54 ps, about 85 ps at
+# SS by the ratio of this tree's slews. The leaves aim at 75 ps: at 85 ps
+# eight pins read 57 ps at TT in the flow's extraction, and at 150 ps a clock
+# gate drove its ten taps at 60.2 ps in sign-off (run R37). The tool's own
+# aim, 37.5 ps, took a third more buffers.
+set cts_leaf_slew 75
 
 # ROUTING
 # The table buses of both kernel macros cross the gcells under the south-west
