@@ -25,17 +25,17 @@ ddc_slice_1200,bench_frames_start_ns,8516
 ddc_slice_1200,bench_latency_captured,7
 ddc_slice_1200,bench_latency_coverage,11
 ddc_slice_1200,bench_pixels_per_cycle,1
-ddc_slice_1200,cell_area_um2,6304.99
+ddc_slice_1200,cell_area_um2,6304.77
 ddc_slice_1200,core_area_um2,26458.6
 ddc_slice_1200,die_area_um2,27209.8
 ddc_slice_1200,die_aspect,2
 ddc_slice_1200,excepted_endpoints,2244
 ddc_slice_1200,exceptions,14
-ddc_slice_1200,hold_slack_ns,0.007641
+ddc_slice_1200,hold_slack_ns,0.007256
 ddc_slice_1200,max_delays_ns,0.833
 ddc_slice_1200,period_ns,0.833
-ddc_slice_1200,power_mw,38.8291
-ddc_slice_1200,setup_slack_ns,0.024053
+ddc_slice_1200,power_mw,38.8781
+ddc_slice_1200,setup_slack_ns,0.02717
 ddc_slice_1200,synth_cells,34049
 ddc_slice_1200,timed_endpoints,28516
-ddc_slice_1200,wire_length_um,336426
+ddc_slice_1200,wire_length_um,334050
