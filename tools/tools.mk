@@ -45,9 +45,7 @@ cp $(EQ_JOB) $(EQ_RUN)/job.yaml
 cd "$$(readlink -f $(EQ_RUN))" && eqcheck --config job.yaml
 endef
 
-# Release 1.1's netlist against the grade's, register by register. A proof
-# that finds a difference says so in the line below.
-EQ_DIFFERENT := NOT-EQUIVALENT
+# Release 1.1's netlist against the grade's, register by register.
 define CHECK_NETLIST_EQUIVALENCE
 rm -rf $(RELEASE_EQ_RUN)
 mkdir -p $(RELEASE_EQ_RUN)/in
