@@ -525,7 +525,7 @@ bad-inputs-ddc_slice:
 bad-inputs-ddc_slice_1200:
 	python3 scripts/make_bad_netlist.py move-data $(SYNTH_NETLIST) $(BAD_DIR)/synth_data_moved.v
 	! $(MAKE) release-rtl-check RELEASE_EQ_NETLIST=$(BAD_DIR)/synth_data_moved.v 2>&1 | tee $(BAD_DIR)/release_rtl.log
-	grep -q '$(EQ_DIFFERENT)' $(BAD_DIR)/release_rtl.log
+	grep -q 'u_aligner.aligned_t_s8\[0\]' $(BAD_DIR)/release_rtl.log
 	python3 scripts/make_bad_netlist.py add-flop $(CHECK_NETLIST) $(BAD_DIR)/flop_added.v
 	! $(MAKE) scan-shift-check CHECK_NETLIST=$(BAD_DIR)/flop_added.v CHECKS_DIR=$(BAD_DIR) 2>&1 \
 		| tee $(BAD_DIR)/scan_every_flop.log
