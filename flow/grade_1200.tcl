@@ -22,6 +22,12 @@ set repair_design_options {-slew_margin 10 -case_ports}
 # sign-off's electrical check fails, so every port keeps its buffer.
 set keep_port_buffers 1
 
+# PLACEMENT
+# Release 1.3 adds 95 clock gates and 1,505 bits of word compares, which
+# place at 54.1%, so the floorplan check's placed band reaches 56%. The
+# routed design stays within the specification's 58%.
+set placed_utilization_max 0.56
+
 # CLOCK TREE
 # Sign-off holds the register clock pins to 60 ps of slew at the typical
 # corner on ASAP7. Less the grade's 10% margin that is 54 ps, about 85 ps at
