@@ -407,3 +407,96 @@ S5.
        die's width and height. The configuration compares ports, pins, pin
        order and outline with the final layout of the 1.1 GHz slice.
      - Sign-off ``goals`` and ``frozen`` on the grade (run R28).
+
+Review of the power recovery of the 1.2 GHz grade
+-------------------------------------------------
+
+The plan for release 1.3 was reviewed against the requirements, the sign-off
+command's power rules and the released grade's RTL, Makefile, run records and
+figures, for faults against the budgets and at mode changes. Its findings
+continue as P1 to P6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Power was averaged over the whole workload run, 8.5 us of table
+       loading and two frames of 32 rows, busy on about 62% of its cycles
+       against about 96% on a swath of 1,000 lines. A saving made while idle
+       would count about ten times too much, and the drop rests on the same
+       average.
+     - high
+     - Both levels take power from two frames of 256 rows over
+       ``frames_start_ns`` to ``frames_end_ns``, 278,800 cycles, 94.0% busy.
+       Release 1.2's layout was measured again there as the baseline
+       (15.07 mW of logic power). The 1.1 GHz slice reads 1.82% of drop on
+       VDD, so its integration notes give the block 1.82% and the chip
+       1.18%.
+     - Sign-off ``power`` and ``ir`` at both levels on the busy window (runs
+       R32, R38 and R40).
+   * - P2
+     - The plan ranked gating of holding banks first, but release 1.1 gates
+       every stage with its valid bit already, so only about 63 of 6,511
+       flops are clocked without need.
+     - medium
+     - The breakdown counts the valid gating as done: 6,167 of 6,485 flops
+       are behind gates that are open on 94% of the cycles. It also shows
+       that those flops change on 10.8% of the edges they receive, since the
+       words repeat over a mask's flat areas, and bounds an RTL saving at
+       6.50 mW. The grade's RTL clocks 1,505 of them only on a change, which
+       saved 2.0 mW in the trials (run R35).
+     - The bank table of the breakdown (run R33), ``make
+       release-rtl-check``.
+   * - P3
+     - Every layout stage hashes all flow scripts except the grade's
+       settings, and the base layers take 19 of their 21 RTL files from
+       ``rtl/``, so a flow or RTL change for the grade would rebuild the
+       1.1 GHz DEFs differently.
+     - medium
+     - Every flow change is a setting whose default leaves the 1.1 GHz level
+       as it was (leaf slew, kept port buffers, ECO slew repair), or acts
+       only where a port is left without a buffer, which the 1.1 level never
+       is. The changed RTL is in ``rtl_1200/`` with its own file list, and
+       ``rtl/`` and ``base/`` are unchanged.
+     - ``make signoff`` rebuilding the base and patched DEFs of R20 and R22
+       byte for byte (run R40).
+   * - P4
+     - The flat netlist names most logic cells by number, so a sum of the
+       per-instance power by name cannot rank the units.
+     - medium
+     - Each cell is given to the units whose registers' input cones hold it,
+       split equally where several do, and each tree buffer to the
+       registers below it.
+     - The breakdown's unit table, which adds up to sign-off's total
+       (run R33).
+   * - P5
+     - The flow reported no power and held no workload activity, and the
+       tree is built after placement, so clock means could not be judged at
+       placement.
+     - medium
+     - ``make stage-power`` takes the workload's activity on the stage's own
+       netlist over the first 30 us of the window and reports power at the
+       typical corner. Calibrated on R28's layout it reads 6.3% under
+       sign-off from the tree on, and clock means were judged at global route
+       or later.
+     - The calibration table in the run record (run R34).
+   * - P6
+     - Tree buffers sized to the slew limit leave no margin. Release 1.2's
+       first layout failed sign-off at 321.8 ps against 320 ps where the
+       flow's extraction was just under.
+     - low
+     - Sign-off's own limit on the tree is the clock-pin slew at the typical
+       corner, 60 ps on ASAP7, so the grade's 10% margin gives 54 ps. The
+       leaves aim at 75 ps at SS, where no register clock pin reads over
+       50 ps at TT in the flow's extraction. An aim of 150 ps failed sign-off
+       at 60.2 ps on one gate's ten taps (run R37). A scan enable net that the
+       flow saw under case analysis read 334 ps in sign-off in one trial, so
+       the ECO repairs slew on the extracted wires with the enable freed.
+     - Sign-off ``clocks`` and ``electrical`` on the grade (runs R37, R38 and
+       R40).

@@ -53,21 +53,37 @@ Slack before duplication is the placed slack; there is no after.
 The 1.2 GHz grade
 -----------------
 
-The grade was read the same way on its own placed database (run R28's
-layout, ``make LEVEL=ddc_slice_1200 fanout-report``), where the whole design
-placed at +17.7 ps against 833 ps. The loads are those of release 1.1, since
-the RTL is the same, and every group keeps positive slack, so the grade
-duplicates no register either:
+The grade was read the same way on its own placed database (the layout of
+release 1.3, run R38, ``make LEVEL=ddc_slice_1200 fanout-report``), where
+the whole design placed at +18.0 ps against 833 ps. Its RTL gives 72 window
+taps a clock gate each, whose enable takes the coverage valid bit, so that
+bit now reaches 81 loads, but every group keeps positive slack, and the
+grade duplicates no register:
 
 ======================================  =========  =========  =============
 Group                                   Registers  Most       Worst placed
                                                    loads      slack (ps)
 ======================================  =========  =========  =============
-coefficients (``u_kernel_bank``)        360        35         +28.2
-alignment weights (``u_aligner``)       20         44         +61.1
-valid bits (``*valid*`` registers)      25         23         +171.3
+coefficients (``u_kernel_bank``)        360        35         +29.1
+alignment weights (``u_aligner``)       20         44         +58.7
+valid bits (``*valid*`` registers)      25         81         +148.4
 ======================================  =========  =========  =============
 
-The coefficients keep the least slack, still 10 ps more than the design's
-worst placed path, so a copy would not move the design's slack. The registers with 64 loads or more are the same five, with 79
-to 164 loads and +80.7 to +131.3 ps.
+The coefficients keep 11 ps more than the design's worst placed path, so a
+copy would not move the design's slack. Every register with 64 loads or
+more:
+
+==============================================  =====  ==========
+Register                                        Loads  Slack (ps)
+==============================================  =====  ==========
+``u_reset_synchronizer.u_third``                171    232.0
+``u_register_file.gain_t[11]``                  85     104.5
+``u_register_file.gain_r[11]``                  84     78.5
+``u_stream_control.coverage_valid_s1``          81     191.4
+``u_classifier.residual_r_s9[10]``              78     75.8
+``u_classifier.residual_t_s9[10]``              78     108.4
+==============================================  =====  ==========
+
+Release 1.2's layout (run R28) placed at +17.7 ps with the same groups at
++28.2 (coefficients), +61.1 (weights) and +171.3 ps (valid bits, 23 loads at
+most).

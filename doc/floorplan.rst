@@ -391,3 +391,26 @@ what differs, and the settings read it last:
 * Repair keeps 10% of every slew limit in hand and repairs the scan enable's
   nets at global route too, because sign-off read one enable net 0.6% over
   the limit where the flow's own extraction did not (run R27).
+
+Release 1.3 keeps this floorplan and changes these settings (run R35):
+
+* The global router keeps 15% of the tracks on M2 and M3, 5% on M4 and 10% on
+  M5 and M7. The clock gates of release 1.3 add gated clock nets, and the
+  first layouts overflowed by one track at (116.3, 68.4) um, in the channel
+  between the two kernel macros. With five points less on M2 to M5 and M7
+  the grade routes with no overflow and no router violation.
+* The clock tree's leaves aim at a slew of 75 ps at SS, which takes fewer
+  tree buffers than the tool's 37.5 ps and keeps the register clock pins
+  under sign-off's 60 ps at TT less the grade's 10% margin
+  (``tools/hooks/cts.tcl``).
+* Every input port keeps a buffer of its own. The port buffering of
+  placement passed ``rst_n`` by in the new netlists, and sign-off fails a
+  port that meets logic directly, so placement buffers any input left
+  without one and the repairs keep the port buffers.
+* The ECO stage repairs slew and load on the extracted wires with
+  ``scan_en`` freed from its case analysis, as placement does.
+* The floorplan check's band of placed utilization reaches 56% instead of
+  53%. The clock gates and word compares of release 1.3 place at 54.1%, and
+  the routed design stays at 55.2%, within the specification's 58%. No
+  layout stage reads the band.
+

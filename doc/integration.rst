@@ -19,6 +19,8 @@ Placed cells, utilization            37,029 cells (364 spares), 53.8%
 Workload power                       34.5 mW (estimate)
 Static IR drop                       VDD 1.79% (12.5 mV), VSS 1.55% (10.9 mV)
                                      (estimate)
+Power and drop on a busy swath       38.3 mW, VDD 1.82%, VSS 1.57% (run R32,
+                                     estimate; see Power)
 Port skew at SS on ``clk``           7.2 ps (limit 45.5 ps)
 ===================================  ===========================================
 
@@ -401,6 +403,14 @@ the chip from its supply to these feed points. Bumps placed elsewhere change
 the block's figure, which must then be computed again with the chip's feed
 points.
 
+The specification now takes power over a busy swath: two frames of 256 rows,
+averaged over the frames alone (section Power of the 1.2 GHz grade). Over
+that window, busy on 94% of its cycles, the same layout spends 38.3 mW and
+drops 1.82% (12.7 mV) on VDD and 1.57% (11.0 mV) on VSS (run R32). The VDD
+figure is 0.02 points over the block's share of about 1.8%, so a chip built
+with this slice must keep its own drop from the supply to the feed points
+within 1.18% on VDD and 1.43% on VSS.
+
 Both figures are estimates. The kit's SRAM power views are typical only, so
 the specification assumes 2 mW for each of the six macros. The kernel macros
 are read once a frame, and the statement of work assumes only 0.2 mW for the
@@ -552,26 +562,29 @@ for hold.
 The 1.2 GHz grade
 -----------------
 
-``ddc_slice_1200`` is the same RTL as release 1.1 laid out again for a
+``ddc_slice_1200`` is the function of release 1.1 laid out again for a
 1.2 Gpixel/s sensor tap, at 833 ps. It is a drop-in for the 1.1 GHz slice:
 the module is still ``ddc_slice``, and the die, the ports, the pins and their
 order, the scan ports and the latencies in cycles (coverage 11, captured 7)
 are the same. Its LEF equals the 1.1 GHz slice's byte for byte, so the chip
 floorplan does not change. Its hand-off set is kept in
 ``handoff/ddc_slice_1200/`` under the same file names, built into
-``build/ddc_slice_1200/layout/handoff/``. Figures are from run R28.
+``build/ddc_slice_1200/layout/handoff/``. Figures are from run R38, the
+layout of release 1.3, which replaces release 1.2's (run R28) and spends
+14% less logic power on a busy swath.
 
 ===================================  ===========================================
-Figure (R28)                         Value
+Figure (R38)                         Value
 ===================================  ===========================================
 Clock                                833 ps (function), 10 ns (shift)
-Setup, worst slack at SS             +26.3 ps (function), +139.0 ps (shift)
-Hold, worst slack at FF              +8.8 ps
+Setup, worst slack at SS             +27.2 ps (function), +128.9 ps (shift)
+Hold, worst slack at FF              +7.3 ps
 Latency, coverage / captured         11 / 7 cycles, every pixel (9.16 / 5.83 ns)
-Placed cells, utilization            37,825 cells (364 spares), 54.0%
-SLVT share                           8.9% (3,374 of 37,825 cells)
-Workload power                       36.6 mW (estimate)
-Static IR drop                       VDD 1.22% (8.5 mV), VSS 1.43% (10.0 mV)
+Placed cells, utilization            40,067 cells (364 spares), 55.2%
+SLVT share                           7.7% (3,096 of 40,067 cells)
+Power on a busy swath                38.88 mW: logic 12.98, SRAM 25.90
+                                     (estimate)
+Static IR drop                       VDD 1.22% (8.5 mV), VSS 1.29% (9.0 mV)
                                      (estimate)
 ===================================  ===========================================
 
@@ -586,30 +599,49 @@ What differs from the 1.1 GHz slice:
   ===========================  ========  ========  ========  ========
   Interface, arc               SS model  SS flat   FF model  FF flat
   ===========================  ========  ========  ========  ========
-  coverage in, setup           197.5     196.5     117.9     116.9
-  coverage in, hold            124.1     123.1     85.1      84.1
-  captured in, setup           88.1      87.1      42.2      41.2
-  captured in, hold            148.1     147.1     90.4      89.4
-  result out, max              462.0     461.0     238.2     237.2
-  result out, min              313.6     314.6     168.9     169.9
-  register in, setup           392.9     391.9     189.3     188.2
-  register in, hold            14.1      13.1      15.5      14.5
-  register out, max            467.1     466.1     230.9     229.9
-  register out, min            256.5     257.6     128.6     129.6
+  coverage in, setup           150.7     149.7     92.3      91.3
+  coverage in, hold            154.0     153.0     100.2     99.2
+  captured in, setup           82.2      81.2      32.8      31.8
+  captured in, hold            161.4     160.4     107.6     106.6
+  result out, max              497.6     496.6     263.0     262.0
+  result out, min              345.8     346.8     191.7     192.8
+  register in, setup           233.6     232.6     111.0     110.0
+  register in, hold            18.4      17.4      19.3      18.3
+  register out, max            486.5     485.5     243.4     242.4
+  register out, min            235.3     236.3     119.2     120.2
   ===========================  ========  ========  ========  ========
 
-* Clock insertion. The mean arrival at the registers of ``clk`` is 211.7 ps
-  at SS (186.5 to 244.3) and 122.5 ps at FF, 2.5 ps later than the 1.1 GHz
-  slice at SS. ``reg_clk`` arrives at 66.2 ps at SS. The SRAM clock pins lie
-  8.6 to 13.8 ps after the mean at SS.
-* Power and drop. Power rises with the clock, from 34.5 to 36.6 mW. The
-  grade has M8 straps at 10.8 um instead of 21.6 um, so with the same bumps
-  as in section Power its static drop is 1.22% (8.5 mV) on VDD and 1.43%
-  (10.0 mV) on VSS, at the north end of the western coverage macro. The
-  split of the 3% stays that of the 1.1 GHz slice, about 1.8% for the block
-  and 1.2% for the chip, and the grade leaves 0.37% of the block's share in
-  hand. Without the denser M8 the grade read 1.91% (run R27).
-* Threshold voltage. 8.9% of the cells are SLVT (7.0% in release 1.1),
+* Clock insertion. At the tree stage the mean arrival at the registers of
+  ``clk`` is 267.7 ps at SS (237.6 to 299.2) and 156.5 ps at FF, 48 ps later
+  than release 1.2's layout at the same stage. The tree's leaves aim at a
+  slower slew, and the timing models carry the new insertion. ``reg_clk``
+  arrives at 70.7 ps at SS. The SRAM clock pins lie 4.8 ps before to 5.4 ps after the
+  mean at SS.
+* Power and drop. On a busy swath (two frames of 256 rows, 94% of the
+  cycles busy) the grade spends 38.88 mW at TT, against 40.93 mW for
+  release 1.2's layout and 38.3 mW for the 1.1 GHz slice:
+
+  ================================  ==========  ==========
+  Component (mW)                    R38         R28
+  ================================  ==========  ==========
+  clock network                     3.33        3.88
+  flops                             5.82        7.51
+  logic                             3.83        3.69
+  SRAM, kit's views                 13.90       13.85
+  SRAM, assumed (2 mW a macro)      12.00       12.00
+  total                             38.88       40.93
+  ================================  ==========  ==========
+
+  The logic saving comes from registers that are clocked only when they
+  change and from a tree with fewer buffers (specification, section Power
+  of the 1.2 GHz grade). With the M8 straps at 10.8 um instead of 21.6 um
+  and the same bumps as in section Power, the static drop is 1.22% (8.5 mV)
+  on VDD and 1.29% (9.0 mV) on VSS, at the north end of the western
+  coverage macro. The
+  split of the 3% stays that of the 1.1 GHz slice's notes, about 1.8% for
+  the block and 1.2% for the chip, and the grade is within its share.
+  Without the denser M8 the grade read 1.91% (run R27, whole-run window).
+* Threshold voltage. 7.7% of the cells are SLVT (7.0% in release 1.1),
   which raises leakage at SS.
 * Scan. The 16 chains keep their ports and their clocks. The release 1.1
   patch's ten timer flops are ordinary flops here and are on the chains, so
@@ -620,6 +652,7 @@ What differs from the 1.1 GHz slice:
 * Spares. The 364 spares stand in the places of the 1.1 GHz slice's spare
   list, in the same kinds, at SLVT (``..._ASAP7_75t_SL``), and all of them
   are free. The grade's ``spare_cells.txt`` lists them.
-* ID. The grade reads the ID of release 1.1 (0x0DDC0103), because its RTL is
-  that of 1.1. Firmware cannot tell the grades apart by ID, and does not need to,
-  since both behave alike at the pins in cycles.
+* ID. The grade reads the ID of release 1.1 (0x0DDC0103). Its RTL clocks
+  some registers only when they change but loads the same values in the
+  same cycles, so firmware cannot tell the grades apart by behaviour at the
+  pins, and does not need to.

@@ -620,8 +620,11 @@ Speed grade at 1.2 GHz
 ----------------------
 
 A sensor tap of 1.2 Gpixel/s needs the slice at 833 ps. The grade
-``ddc_slice_1200`` is the RTL of release 1.1, unchanged, laid out again on all
-layers at that period. It is a drop-in for the 1.1 GHz slice, so it keeps:
+``ddc_slice_1200`` is the function of release 1.1 laid out again on all
+layers at that period. Release 1.2 used the RTL of release 1.1 unchanged;
+release 1.3 clocks some registers only on a change, in the grade's own copies
+of two units (section Power of the 1.2 GHz grade). It is a drop-in for the
+1.1 GHz slice, so it keeps:
 
 * the die (233.28 x 116.64 um), the pins, their shapes and their order, and so
   the LEF, which comes out equal to the 1.1 GHz slice's;
@@ -676,8 +679,9 @@ Power rises with the clock and with SLVT leakage. The plan estimated 38 mW
 and 2.0% of drop, which would take 3.2% with the chip's 1.2%, so the grade's
 grid is made denser where the drop peaks, at the north end of the coverage
 macros. The grade measured 36.6 mW and a drop of 1.22% on VDD and 1.43% on
-VSS with M8 straps at twice the density (run R28), so the block stays
-within its 1.8% and the chip keeps its 1.2%.
+VSS with M8 straps at twice the density (run R28, averaged over the whole
+workload run), so the block stays within its 1.8% and the chip keeps its
+1.2%. Section Power of the 1.2 GHz grade gives the figures on a busy swath.
 
 Power of the 1.2 GHz grade
 --------------------------

@@ -51,28 +51,29 @@ The 1.2 GHz grade
 -----------------
 
 The same table for the grade ``ddc_slice_1200`` at 833 ps, on the layout of
-run R28, from ``make LEVEL=ddc_slice_1200 latency-check`` (flow extraction at
-SS, function mode, 27 ps of setup uncertainty and the 5% derates). The check
-fails if an arithmetic stage of the coverage path uses less than 70% of the
-833 ps period. The latencies are those of the 1.1 GHz grade in cycles.
+release 1.3 (run R38), from ``make LEVEL=ddc_slice_1200 latency-check``
+(flow extraction at SS, function mode, 27 ps of setup uncertainty and the 5%
+derates). The check fails if an arithmetic stage of the coverage path uses
+less than 70% of the 833 ps period. The latencies are those of the 1.1 GHz
+grade in cycles.
 
 ====  =====================================  ========  =====  ========  ========  =====
 Edge  Coverage path stage                    Used ps   Share  Captured  Used ps   Share
 ====  =====================================  ========  =====  ========  ========  =====
-1     input register                         758.3     91%
-2     window registers                       684.6     82%
-3     group sums (pre-add)                   797.9     96%
-4     Booth rows, three 3:2 levels           795.1     95%
-5     seven 3:2 levels                       802.4     96%    1         731.2     88%
-6     last level, kernel sum add             802.4     96%    2         630.6     76%
-7     gain product in carry-save             794.3     95%    3         801.7     96%
-8     add, offset, round, clip               775.1     93%    4         803.2     96%
-9     residual, half-plane products          766.7     92%    5         471.2     57%
-10    half-plane sums and sign               799.6     96%    6         282.9     34%
-11    result register                        646.5     78%    7         646.5     78%
+1     input register                         706.9     85%
+2     window registers                       672.3     81%
+3     group sums (pre-add)                   796.6     96%
+4     Booth rows, three 3:2 levels           805.0     97%
+5     seven 3:2 levels                       802.8     96%    1         744.1     89%
+6     last level, kernel sum add             804.0     97%    2         579.5     70%
+7     gain product in carry-save             786.6     94%    3         800.3     96%
+8     add, offset, round, clip               777.3     93%    4         798.2     96%
+9     residual, half-plane products          747.4     90%    5         468.8     56%
+10    half-plane sums and sign               810.4     97%    6         286.1     34%
+11    result register                        470.5     56%    7         470.5     56%
 ====  =====================================  ========  =====  ========  ========  =====
 
-Every arithmetic stage of the coverage path, edges 3 to 10, uses 92 to 96% of
-833 ps, against 92 to 98% of 909 ps in release 1.1, so each stage is 49 to
-89 ps faster in absolute terms. The aligner's captured edges 3 and 4, which
-were 884 and 890 ps at 909, are now 802 and 803 ps.
+Every arithmetic stage of the coverage path, edges 3 to 10, uses 90 to 97%
+of 833 ps, against 92 to 96% in release 1.2 (run R28). The result register's
+stage uses 471 ps, against 647 ps in release 1.2. The aligner's captured
+edges 3 and 4 use 800 and 798 ps (802 and 803 ps in release 1.2).

@@ -46,6 +46,19 @@ R29    grade (PASS)          +26.3      0          +8.8      0          0       
 R30    --release (PASS)      +25.7      0          +9.8      0          0         31,737  5,951       ``r26_grade_1200``
 R30    grade, --release      +26.3      0          +8.8      0          0         32,099  6,005       ``r26_grade_1200``
 R31    make signoff, 1.1     +25.7      0          +9.8      0          0         31,737  5,951       ``r26_grade_1200``
+R32    power, busy window    +26.3      0          +8.8      0          0         32,099  6,005       ``r32_power_1200``
+R32    1.1 power, busy       +25.7      0          +9.8      0          0         31,737  5,951       ``r32_power_1200``
+R33    breakdown of R28      n/a        n/a        n/a       n/a        n/a       n/a     n/a         ``r32_power_1200``
+R34    flow power figure     n/a        n/a        n/a       n/a        n/a       n/a     n/a         ``r32_power_1200``
+R35    grade trial p14       +20.3      0          +9.6      0          0         34,049  n/a         ``r32_power_1200``
+R36    grade, sign-off       +24.1      0          +7.6      0          0         34,049  6,305       ``r32_power_1200``
+R37    grade, sign-off       n/a        n/a        n/a       0          0         34,049  n/a         ``r32_power_1200``
+R38    grade, --record       +27.2      0          +7.3      0          0         34,049  6,305       ``r32_power_1200``
+R39    grade, DRC seeds      n/a        n/a        n/a       n/a        0         n/a     n/a         ``r32_power_1200``
+R40    make signoff, 1.1     +25.7      0          +9.8      0          0         31,737  5,951       ``r32_power_1200``
+R40    grade, make signoff   +27.2      0          +7.3      0          0         34,049  6,305       ``r32_power_1200``
+R41    --release (PASS)      +25.7      0          +9.8      0          0         31,737  5,951       ``r32_power_1200``
+R41    grade, --release      +27.2      0          +7.3      0          0         34,049  6,305       ``r32_power_1200``
 =====  ====================  =========  =========  ========  =========  ========  ======  ==========  ====================
 
 R4 and R5 are sign-off runs; their slack, area and cell figures are the
@@ -106,3 +119,17 @@ R30 is ``signoff run --release`` at each level on R29's checkout; both
 passed with nothing pending. R31 rebuilt release 1.1 from its commit 654fecd to the same
 layout; it failed only ``lock``, since the lock now holds the grade's limits
 file.
+
+R32 to R41 are release 1.3, the power of the grade, in
+``r32_power_1200``. R32 measured release 1.2's layout and release 1.1's on
+the busy window of two 256-row frames (sign-off's ``power`` and ``ir``
+alone). R33 and R34 are the breakdown and the calibration of the flow's
+power figure on R28's layout, and R35 the trial layouts p1 to p14 (its row is
+p14 in the flow). R36 failed only ``rtl`` and R37 only ``clocks``; R38
+signed off the release layout with ``--record``, and R39 sampled its DRC
+with seeded draws. R40 is ``make signoff`` on a clean checkout of commit
+c8ea22c: SIGNOFF PASS at both levels and every own check passing, but the
+make rule of the grade's new bad input looked for the wrong verdict and
+ended the run with an error; with that rule corrected (de3f3ec) the grade's
+bad inputs passed on the same checkout. R41 is ``signoff run --release`` at
+each level.
