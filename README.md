@@ -8,7 +8,8 @@ steps, classifies each residual pair against eight half-planes chosen by the
 local edge context, and returns a 72-bit result word. It is one flat hard macro
 in ASAP7 with six SRAM macros, closed at 909 ps at SS (0.63 V, 100 C) with
 hold at FF. A second speed grade of the same RTL, `ddc_slice_1200`, is closed
-at 833 ps (1.2 GHz) on the same die, pins and macro places (release 1.2).
+at 833 ps (1.2 GHz) on the same die, pins and macro places (release 1.2),
+and laid out again with 14% less logic power on a busy swath (release 1.3).
 
 ![Routed layout of ddc_slice, cells by unit](doc/layout.png)
 
@@ -21,9 +22,65 @@ release 1.1 patch uses in red, and every pin on the south edge.
 
 ![Routed layout of ddc_slice_1200, cells by unit](doc/layout_1200.png)
 
-The routed layout of the 1.2 GHz grade, drawn the same way from the final
-DEF of run R28: the same macros, pins and spare places (all spares free), the
-logic placed again at 833 ps.
+The routed layout of the 1.2 GHz grade in release 1.3, drawn the same way
+from the final DEF of run R38: the same macros, pins and spare places (all
+spares free), the logic placed again at 833 ps.
+
+## Release 1.3: power of the 1.2 GHz grade
+
+Release 1.3 is a new layout of the level `ddc_slice_1200` whose logic power
+(sign-off's `power_mw` less its `macro_power_mw`) is 13.9% below that of
+release 1.2 on a busy swath, with everything else of release 1.2 kept. Power
+is now taken at both levels from two frames of 256 rows over the frames
+alone, 278,800 cycles busy on 94.0% of them, instead of the whole workload
+run. The specification (section Power of the 1.2 GHz grade) gives the
+workload, window, corner, SRAM figures and target, the design review its
+findings P1 to P6, and runs/r32_power_1200.rst the baseline, the breakdown,
+the flow's power figure, the layouts and the sign-off runs (R32 to R41).
+
+Two means carry the saving:
+
+- The grade's own RTL (`rtl_1200/`, two of the 21 files) clocks the window
+  taps, the context line, the half-plane words and the plane offsets only
+  when their value changes: 1,505 flops behind 101 gates with a word
+  compare. On a mask these registers changed on 4 to 7% of the edges they
+  received. The function is that of release 1.1 cycle for cycle, proved by
+  `make LEVEL=ddc_slice_1200 release-rtl-check` register by register. This
+  saved 2.0 mW.
+- The clock tree's leaves aim at a slew of 75 ps at SS instead of the
+  tool's 37.5 ps, which builds fewer tree buffers and keeps the register
+  clock pins under sign-off's 60 ps at TT less the grade's 10% margin. The
+  flops' clock power grows by under 3% up to 160 ps of slew. This saved
+  0.1 to 0.6 mW over the trials.
+
+Power recovery by sizing and threshold voltage found no room at the slack
+that closure leaves and is not in the flow. Hold buffers, gate placement and
+long nets were estimated at under 0.1 mW each and not tried.
+
+Release 1.3 is commit c8ea22c. The commits after it change documents,
+records, the make rule of one bad input (de3f3ec) and the floorplan check's
+placed band for the grade (3cae971), which no layout stage reads, so the
+design and the layout are those of c8ea22c.
+
+| Target | Specification | Measured (R38) | Status |
+|---|---|---|---|
+| Logic power, busy swath | at least 10% below release 1.2's layout, 15.07 mW (R32), so 13.57 mW or less | 12.98 mW (13.9% lower): clock network 3.33, flops 5.82, logic 3.83 mW; 38.88 mW with the SRAMs | met (estimate) |
+| Clock at SS, setup | 833 ps, 27 ps uncertainty, 5% OCV | +27.2 ps worst slack, 0 TNS (function mode); shift +128.9 ps | met |
+| Hold at FF | 8 ps uncertainty | +7.3 ps worst slack at FF | met |
+| Latency, captured pixel to result | exactly 7 cycles | 7 cycles, every pixel | met |
+| Latency, coverage to result | exactly 11 cycles | 11 cycles, every pixel | met |
+| Arithmetic stages of the coverage path | at least 70% of the period | 90 to 97% (edges 3 to 10) | met |
+| Drop-in | ports, pins, pin order and outline of the 1.1 GHz slice; LEF of release 1.2 | frozen check against the 1.1 final layout passed; the LEF equals release 1.2's byte for byte | met |
+| Macros, spares, scan | macros in their places; 364 spares in their places and kinds; 16 chains | as release 1.2; 16 chains with 6,479 of 6,511 flops, every flop but the spares and the six reset synchronizer flops | met |
+| Utilization, routed and scan-inserted | at most 58% | 55.2% | met |
+| SLVT cells | at most 35% | 7.7% (3,096 of 40,067 cells) | met |
+| Static IR drop | within 3% on each rail; block share about 1.8% | VDD 1.22% (8.5 mV), VSS 1.29% (9.0 mV) at 38.88 mW on the busy window | met (estimate) |
+| Timing models | no arc optimistic against flat timing | 1,812 arcs at SS and FF, least margin 1.00 ps | met |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 31 checks with the lock, frozen, goals, rebuilt (9 views) and faults (12 entries) (R38); 32 with the record in `make signoff` on a clean checkout (R40) | met |
+| Release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 32 checks, nothing pending, at both levels (R41) | met |
+
+The DRC of the new layout was sampled on 164 of the 288 windows over eight
+draws (R38's own and seeds 2 to 8), with no violation (run R39).
 
 ## Release 1.2: the 1.2 GHz grade
 
@@ -191,7 +248,37 @@ repeated this on the day of release 1.1, with the same result.
 
 ## Status
 
-The 1.2 GHz grade passes sign-off. Run R28, the sign-off command on the
+Release 1.3 is signed off. Run R38, the sign-off command with `--record`
+on the grade's new layout, gave SIGNOFF PASS with 31 checks (lock, frozen,
+equiv, rtl, clocks, goals, rebuilt and faults among them; antenna, levels
+and record not applicable): logic power 12.98 mW on the busy window, 13.9%
+below release 1.2's 15.07 mW (run R32), with setup +27.2 ps at SS, hold
++7.3 ps at FF, both latencies exact, SLVT 7.7%, routed utilization 55.2% and
+a drop of 1.22% on VDD and 1.29% on VSS.
+
+Run R40, `make signoff` on a clean checkout of commit c8ea22c beside the
+locked limits and with an empty HOME, rebuilt both levels in 100 minutes and
+gave SIGNOFF PASS at each: `ddc_slice` with 31 checks (frozen, equiv, rtl,
+goals, rebuilt, faults and record among them; the lock was not applicable in
+that level's run, because the locked limits were put beside the checkout
+after it, and `--only lock` on the same checkout then passed) and
+`ddc_slice_1200` with 32 (lock, frozen, goals, rebuilt, faults and record
+among them). The 1.1 level's base and patched DEFs equal R20's and R22's
+byte for byte, and the grade's equals R38's. Every own check passed at both
+levels and failed on its bad input, but the make rule of the grade's new bad
+input, the netlist proof against release 1.1 with a moved data input, looked
+for a verdict that the checker no longer gives, so `make signoff` ended with
+an error there. Commit de3f3ec corrects the rule, and
+`make LEVEL=ddc_slice_1200 bad-inputs` on the same checkout with it passed.
+Run R41, `signoff run --release` at each level, gave SIGNOFF PASS with 32
+checks and nothing pending at both levels, each report marked release. The
+DRC of the new layout was sampled on 164 of the 288 windows over eight draws,
+all clean (run R39). The layouts before it failed sign-off twice, on faults that
+the flow could not see, and the runs record both (R36: the RTL reader took
+the window taps for a memory; R37: one clock gate's ten taps at 60.2 ps of
+clock slew against 60).
+
+The 1.2 GHz grade of release 1.2 passed sign-off. Run R28, the sign-off command on the
 grade's layout with `--record`, gave SIGNOFF PASS with 31 checks (lock,
 frozen, goals, rebuilt, faults and mutants among them; antenna, levels and
 record not applicable), and every own check passed and failed on its bad
@@ -273,9 +360,21 @@ Known weaknesses, found by probes and tests and not yet changed:
   section Shift mode); release 1.1's patch flops, which shift mode times
   alone, are the exception at the 1.1 level.
 - In the 1.2 GHz grade the launch clock still arrives after the capture clock
-  on the critical stages, by up to 48 ps on the aligner's captured edge 4
-  and 38 ps on the tracker. A tighter skew bound on the tree lost 11 ps and
-  was dropped, and setup is met with the skew, so it was not removed.
+  on the critical stages (up to 48 ps on the aligner's captured edge 4 and
+  38 ps on the tracker in release 1.2). A tighter skew bound on the tree lost
+  11 ps and was dropped, and release 1.3 did not try banks at equal depth,
+  since setup is met with the skew and it costs no power.
+- The flow's power figure (`make stage-power`) covers only the first 30 us of
+  the 232 us window, because the simulator's activity recording of the whole
+  window did not finish in 44 CPU minutes. It read 6.3% under sign-off on
+  release 1.2's layout and 6.7% under on release 1.3's p14 trial.
+- Release 1.3's saving rests on the workload's data: the registers gated on a
+  change hold mask pixels and contexts, which repeat over flat areas. A
+  workload of random pixels would save less. Glitches in the new word
+  compares are not counted by sign-off's power.
+- Power recovery by sizing and threshold voltage changed no cell at the
+  slack that closure leaves (trials p8 and p9), and hold buffers, gate
+  placement and long nets were only estimated (under 0.1 mW each).
 - The grade's SLVT share by unit can be counted only for registers, because
   the flat netlist names the logic cells by number.
 - The timing models are checked against flat timing only at the constraints'
@@ -310,7 +409,7 @@ Every make target takes `LEVEL=ddc_slice` (the default, release 1.1, built in
 `build/ddc_slice_1200/`). `make signoff` rebuilds both levels from the
 checkout to GDS and the hand-off views, runs the sign-off command in full on
 each, and then each level's own checks, each also on a bad input.
-It took 95 minutes for both levels in run R29, which shared the machine with
+It took 100 minutes for both levels in run R40, which shared the machine with
 other runs. `make base` builds the base layers alone, and
 `make patch-scan-report` counts what scan no longer reaches.
 `make views` (part of `make signoff`) writes the hand-off set into
@@ -320,6 +419,12 @@ the scan chains, the spare cell list and the pin order file, listed with their
 sources in `contents.txt`. All but the GDS and the SPEF are also kept in
 `handoff/`, and the sign-off run fails if they differ from the ones just
 built. `make handoff-update` renews them after a layout change.
+At the grade's level, `make release-rtl-check` proves the grade's netlist
+against a netlist of release 1.1's RTL register by register (an own check of
+`make signoff`), and `make stage-power STAGE=cts` (or `place`, `route`,
+`eco`, `final`) gives a layout stage's power from the workload's activity.
+`scripts/power_breakdown.py` sums a sign-off run's per-instance power by
+class, unit and register bank.
 `make port-timing-check` sets the timing models' port arcs beside flat timing
 and fails on any optimistic arc, `scripts/drc_windows.py` lists the windows
 that sign-off DRC runs checked, `make layout-picture` draws the level's
@@ -340,6 +445,7 @@ standard library.
 |---|---|
 | `doc/` | specification (`plan.rst`), interface, design review, floorplan, clocking, integration notes, register duplication |
 | `rtl/` | the RTL, one module per file (`files.f` lists them) |
+| `rtl_1200/` | the 1.2 GHz grade's own copies of the coverage window and the classifier, which clock repeating registers only on a change, and the grade's file list |
 | `tb/` | the self-checking testbench and the SRAM and cell models |
 | `model/` | the bit-exact reference model and its tests |
 | `tests/` | stream cases from the model, unit benches, bad inputs of the own checks |
@@ -347,7 +453,7 @@ standard library.
 | `designs/` | the design file of the 1.2 GHz grade |
 | `flow/` | floorplan, power grid, scan, placement, spare cells, clock tree, routing, ECO, metal-only patch, final and view stages; the 1.2 GHz grade's own settings |
 | `base/` | the two RTL files of release 1.0.1 that release 1.1 changes, and the 1.0.1 file list, from which the base layers are rebuilt |
-| `scripts/` | the project's own checks, the timing model correction, the metal-only patch and layout helpers |
+| `scripts/` | the project's own checks, the timing model correction, the metal-only patch, the power breakdown and stage power figure, and layout helpers |
 | `handoff/` | the hand-off views of release 1.1, and in `handoff/ddc_slice_1200/` those of the 1.2 GHz grade, generated by `make views` |
 | `tools/` | everything that names the four tools: synthesis script, make includes, versions |
 | `signoff/` | sign-off configuration of each level, the specification's locked limits, open items |
