@@ -1,0 +1,98 @@
+kind = "block"
+kit = "asap7"
+cells = 54000                      # ceiling: twice the derivative's estimate of 27,000 synthesized cells
+
+[limits]
+ir_drop_pct = 3.0                  # static drop on each rail
+
+[routing]
+top_layer = "M7"                   # signals on M1 to M7
+top_supply_layer = "M9"            # M8 and M9 carry power
+
+[power]
+# Assumed SRAM power. Both tables are fakeram7_64x256, so the kernel bank is
+# counted at the boundary table's 2 mW rather than its own 0.2 mW.
+macro_mw = { fakeram_256x128 = 2.0, fakeram_256x64 = 2.0, fakeram7_64x256 = 2.0 }
+
+[timing]
+max_delay_ns = 0.909               # crossings and asynchronous inputs: one compute period
+
+# CLOCKS
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["reg_clk"]
+modes = ["func", "shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+# PORT BUDGETS
+[[timing.port]]
+name = ["cov_*"]
+modes = ["func"]
+input_ns = [0.0, 0.364]
+
+[[timing.port]]
+name = ["cap_*"]
+modes = ["func"]
+input_ns = [0.0, 0.410]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["func"]
+output_ns = [0.0, 0.455]
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Scan ports in both modes, and every port in scan shift.
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# GOALS
+[[goal]]
+figure = "bench_pixels_per_cycle"  # FIGURE pixels_per_cycle from the sustained workload
+min = 1.0
+
+[[goal]]
+figure = "bench_max_latency_captured"  # FIGURE latency_captured, in cycles
+max = 13
+
+[[goal]]
+figure = "bench_max_latency_coverage"  # FIGURE latency_coverage, in cycles
+max = 15
+
+# OUTLINE
+# A 2:1 rectangle at 54% utilization. The 7x7 layout of runs R1 to R11 took
+# 356 rows (196.56 x 98.28 um, 19,318 um2) at 53.2%; the budget adds about 3%
+# for the spare cells and the changes since.
+[[goal]]
+figure = "die_area_um2"
+max = 20000.0
+
+[[goal]]
+figure = "die_aspect"                # long south edge twice the height
+value = "die_width_um / die_height_um"
+min = 1.99
+max = 2.01
