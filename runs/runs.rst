@@ -58,6 +58,11 @@ R39    grade, DRC seeds      n/a        n/a        n/a       n/a        0       
 R40    make signoff, 1.1     +25.7      0          +9.8      0          0         31,737  5,951       ``r32_power_1200``
 R40    grade, make signoff   +27.2      0          +7.3      0          0         34,049  6,305       ``r32_power_1200``
 R41    --release (PASS)      +25.7      0          +9.8      0          0         31,737  5,951       ``r32_power_1200``
+R42    make signoff (PASS)   +25.7      0          +9.8      0          0         31,737  5,951       ``r42_release_1_3``
+R42    grade, make signoff   +27.2      0          +7.3      0          0         34,049  6,305       ``r42_release_1_3``
+R43    --release (PASS)      +25.7      0          +9.8      0          0         31,737  5,951       ``r42_release_1_3``
+R43    grade, --release      +27.2      0          +7.3      0          0         34,049  6,305       ``r42_release_1_3``
+R44    make signoff, 1.0     +36.6      0          +7.2      0          0         31,634  5,920       ``r42_release_1_3``
 R41    grade, --release      +27.2      0          +7.3      0          0         34,049  6,305       ``r32_power_1200``
 =====  ====================  =========  =========  ========  =========  ========  ======  ==========  ====================
 
@@ -133,3 +138,10 @@ make rule of the grade's new bad input looked for the wrong verdict and
 ended the run with an error; with that rule corrected (de3f3ec) the grade's
 bad inputs passed on the same checkout. R41 is ``signoff run --release`` at
 each level.
+
+R42 to R45 re-declare release 1.3 at commit d8da753, in
+``r42_release_1_3``. R42 is ``make signoff`` on a clean checkout of d8da753
+with the lock beside it from the start: SIGNOFF PASS at both levels with the
+lock, and the DEFs of R20, R22 and R38 byte for byte. R43 is ``signoff run
+--release`` at each level. R44 rebuilt release 1.0 from commit 42f5283; it
+failed only the lock, which has grown since.

@@ -57,10 +57,22 @@ Power recovery by sizing and threshold voltage found no room at the slack
 that closure leaves and is not in the flow. Hold buffers, gate placement and
 long nets were estimated at under 0.1 mW each and not tried.
 
-Release 1.3 is commit c8ea22c. The commits after it change documents,
-records, the make rule of one bad input (de3f3ec) and the floorplan check's
-placed band for the grade (3cae971), which no layout stage reads, so the
-design and the layout are those of c8ea22c.
+Release 1.3 is commit d8da753. Its layout is that of commit c8ea22c, where
+release 1.3 was first named, but c8ea22c does not pass its own sign-off: its
+clean `make signoff` (run R40) ended with an error in the make rule of one bad
+input, its grade CI failed the floorplan check's placed band, and R40 ran the
+1.1 GHz level before the locked limits stood beside the checkout. The
+commits after c8ea22c correct the rule (de3f3ec) and the band (3cae971),
+change documents and records, and copy the 7x7 derivative's locked limits
+into `signoff/` (d8da753), without which the lock check fails at every
+level. No layout stage reads any of them. Run R42, `make signoff` on a clean
+checkout of d8da753 with an empty HOME and the lock beside it from the
+start, exited 0 with SIGNOFF PASS and 32 checks at both levels, the lock
+among them, rebuilt the 1.1 GHz base and patched DEFs of R20 and R22 and the
+grade's DEF of R38 byte for byte, and passed every own check, each also
+failing on its bad input. Run R43, `signoff run --release` at both levels
+on that checkout, gave SIGNOFF PASS with 32 checks and nothing pending, each
+report marked release (runs/r42_release_1_3.rst).
 
 | Target | Specification | Measured (R38) | Status |
 |---|---|---|---|
@@ -76,8 +88,8 @@ design and the layout are those of c8ea22c.
 | SLVT cells | at most 35% | 7.7% (3,096 of 40,067 cells) | met |
 | Static IR drop | within 3% on each rail; block share about 1.8% | VDD 1.22% (8.5 mV), VSS 1.29% (9.0 mV) at 38.88 mW on the busy window | met (estimate) |
 | Timing models | no arc optimistic against flat timing | 1,812 arcs at SS and FF, least margin 1.00 ps | met |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 31 checks with the lock, frozen, goals, rebuilt (9 views) and faults (12 entries) (R38); 32 with the record in `make signoff` on a clean checkout (R40) | met |
-| Release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 32 checks, nothing pending, at both levels (R41) | met |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 31 checks with the lock, frozen, goals, rebuilt (9 views) and faults (12 entries) (R38); 32 with the lock and the record in `make signoff` on a clean checkout of d8da753 at both levels (R42) | met |
+| Release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 32 checks, nothing pending, at both levels (R41 on c8ea22c's build, R43 on d8da753's) | met |
 
 The DRC of the new layout was sampled on 164 of the 288 windows over eight
 draws (R38's own and seeds 2 to 8), with no violation (run R39).
@@ -248,7 +260,8 @@ repeated this on the day of release 1.1, with the same result.
 
 ## Status
 
-Release 1.3 is signed off. Run R38, the sign-off command with `--record`
+Release 1.3 is signed off at commit d8da753 (runs R42 and R43, above).
+Run R38, the sign-off command with `--record`
 on the grade's new layout, gave SIGNOFF PASS with 31 checks (lock, frozen,
 equiv, rtl, clocks, goals, rebuilt and faults among them; antenna, levels
 and record not applicable): logic power 12.98 mW on the busy window, 13.9%
