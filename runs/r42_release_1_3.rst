@@ -33,13 +33,13 @@ Both levels passed the lock, and every own check passed on the built layout
 before it was seen to fail on its bad input. The final DEFs equal those of
 the earlier runs byte for byte:
 
-==========================  ===============  ============================
-DEF                         sha256 (start)   Equal to
-==========================  ===============  ============================
-1.1 GHz base layers         ff64e7c3fcb80be1 R20
-1.1 GHz patched layout      b5c7cdd1a1987a4d R22
-1.2 GHz grade               478c967d69cfe4f9 R38
-==========================  ===============  ============================
+==========================  ==================  ==========
+DEF                         sha256 (start)      Equal to
+==========================  ==================  ==========
+1.1 GHz base layers         ff64e7c3fcb80be1    R20
+1.1 GHz patched layout      b5c7cdd1a1987a4d    R22
+1.2 GHz grade               478c967d69cfe4f9    R38
+==========================  ==================  ==========
 
 The figures are those of R38 and R40 (1.1 GHz: setup +25.7 ps, hold +9.8 ps,
 38.30 mW; grade: setup +27.2 ps, hold +7.3 ps, 38.88 mW), and the record
