@@ -1,5 +1,8 @@
-lassign $argv out_dir file_list sdc_file
-set top ddc_slice
+lassign $argv out_dir file_list sdc_file top
+# A level with a module of its own names it last.
+if {$top eq ""} {
+    set top ddc_slice
+}
 
 # LIBRARIES
 set lib_dir /opt/orfs/flow/platforms/asap7/lib/NLDM

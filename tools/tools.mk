@@ -7,8 +7,11 @@ MACRO_LIBS := $(addprefix $(ASAP7_LIB_DIR)/,fakeram_256x128.lib fakeram_256x64.l
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_VERSION = $(shell gatesyn --version)
 
+# The script's top is ddc_slice unless the level's module is named after it.
+SYNTH_TOP := $(filter-out ddc_slice,$(DESIGN))
+
 define SYNTHESIZE
-gatesyn $(SYNTH_SCRIPT) $(SYNTH_DIR) $(RTL_LIST) $(FUNC_SDC) 2>&1 | tee $(SYNTH_DIR)/synth.log
+gatesyn $(SYNTH_SCRIPT) $(SYNTH_DIR) $(RTL_LIST) $(FUNC_SDC)$(if $(SYNTH_TOP), $(SYNTH_TOP)) 2>&1 | tee $(SYNTH_DIR)/synth.log
 endef
 
 # LAYOUT
@@ -30,6 +33,14 @@ EQ_REMOVED_OUTPUTS := scan_out
 EQ_JOB := tools/eqcheck.yaml
 EQ_VERSION = $(shell eqcheck --version)
 
+# The job names ddc_slice as both tops, and a level with a module of its own
+# gets a copy with that module's name.
+ifeq ($(DESIGN),ddc_slice)
+EQ_JOB_COPY = cp $(EQ_JOB) $(EQ_RUN)/job.yaml
+else
+EQ_JOB_COPY = sed -e "s/'ddc_slice'/'$(DESIGN)'/" $(EQ_JOB) > $(EQ_RUN)/job.yaml
+endif
+
 # eqcheck refuses paths through symbolic links and inputs in its working
 # folder, so it runs in the resolved folder with its inputs in in/.
 define CHECK_EQUIVALENCE
@@ -41,7 +52,7 @@ gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) \
 python3 tools/drop_outputs.py $(EQ_NETLIST) $(EQ_REMOVED_OUTPUTS) \
 	$(if $(EQ_REGISTERS),| python3 scripts/rename_instances.py - $(EQ_REGISTERS)) > $(EQ_RUN)/in/netlist.v
 cp -r $(SYNTH_DIR)/stages $(EQ_RUN)/in/stages
-cp $(EQ_JOB) $(EQ_RUN)/job.yaml
+$(EQ_JOB_COPY)
 cd "$$(readlink -f $(EQ_RUN))" && eqcheck --config job.yaml
 endef
 
