@@ -9,6 +9,8 @@ SHELL := /bin/bash
 # own build folder, compute period, sign-off configuration and hand-off set.
 # ddc_slice is release 1.1 at 1.1 GHz; ddc_slice_1200 is the 1.2 GHz grade,
 # laid out again on all layers. Both keep the module name ddc_slice.
+# ddc_slice_7x7 is the derivative with a 7x7 kernel, a hard macro of its own
+# on a smaller die, with its own module name.
 LEVEL ?= ddc_slice
 ifeq ($(LEVEL),ddc_slice)
 BUILD := build
@@ -39,8 +41,28 @@ SPARE_VT := SL
 SPARE_OPTIONS = --vt SL --places handoff/spare_cells.txt --def $(CHECK_DEF)
 SCAN_OPTIONS := --every-flop 'spare_*' 'DFFASRHQNx1_*'
 LEVEL_CHECKS := release-rtl-check
+else ifeq ($(LEVEL),ddc_slice_7x7)
+DESIGN := ddc_slice_7x7
+BUILD := build/ddc_slice_7x7
+export CLK_PERIOD_PS := 909
+LAYOUT_FLOW := full
+HANDOFF_COMMITTED := handoff/ddc_slice_7x7
+LAYOUT_PICTURE := doc/layout_7x7.png
+GRADE_SETTINGS := flow/derivative_7x7.tcl
+DESIGN_JSON := designs/ddc_slice_7x7.json
+RTL_LIST := rtl_7x7/files.f
+SPARE_VT := R
+SPARE_OPTIONS :=
+# Every flop but the spares and the reset synchronizers is on a chain.
+SCAN_OPTIONS := --every-flop 'spare_*' 'DFFASRHQNx1_*'
+LEVEL_CHECKS :=
+# The scan and reset benches and the testbench take the module and the
+# kernel size from defines.
+GATE_SIM_OPTIONS := --define DDC_DUT=$(DESIGN)
+VIEW_OPTIONS := --design $(DESIGN)
+FLOORPLAN_OPTIONS := --limits signoff/$(LEVEL).limits.toml
 else
-$(error LEVEL must be ddc_slice or ddc_slice_1200)
+$(error LEVEL must be ddc_slice, ddc_slice_1200 or ddc_slice_7x7)
 endif
 export GRADE_SETTINGS
 RTL_LIST ?= rtl/files.f
@@ -149,8 +171,8 @@ REPORT_SCRIPTS := flow/views.tcl flow/picture.tcl scripts/latency_table.tcl scri
 # The patch's scripts are hashed by the patch stage alone, so that a change
 # to them leaves the base layers alone.
 PATCH_ONLY_SCRIPTS := flow/patch.tcl scripts/eco_taps.tcl
-# A grade's own settings are hashed by that grade's stages alone.
-GRADE_ONLY_SCRIPTS := $(filter-out $(GRADE_SETTINGS),$(wildcard flow/grade_*.tcl))
+# A level's own settings are hashed by that level's stages alone.
+GRADE_ONLY_SCRIPTS := $(filter-out $(GRADE_SETTINGS),$(wildcard flow/grade_*.tcl flow/derivative_*.tcl))
 LAYOUT_SCRIPTS = $(filter-out $(REPORT_SCRIPTS) $(PATCH_ONLY_SCRIPTS) $(GRADE_ONLY_SCRIPTS),\
 	$(wildcard flow/*.tcl scripts/*.tcl $(HOOK_DIR)/*.tcl))
 
@@ -369,8 +391,8 @@ function-check:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function -j 8
 
 floorplan-check: $(PLACED_DIR)/place.odb
-	python3 scripts/check_floorplan.py $(PLACED_DIR)/place.def
-	python3 scripts/check_floorplan.py tests/cases/floorplan_bad/place.def \
+	python3 scripts/check_floorplan.py $(PLACED_DIR)/place.def$(if $(FLOORPLAN_OPTIONS), $(FLOORPLAN_OPTIONS))
+	python3 scripts/check_floorplan.py tests/cases/floorplan_bad/place.def$(if $(FLOORPLAN_OPTIONS), $(FLOORPLAN_OPTIONS)) \
 		--expect tests/cases/floorplan_bad/expected_failures.txt
 
 early-check: $(PLACED_DIR)/place.odb
@@ -380,18 +402,40 @@ early-check: $(PLACED_DIR)/place.odb
 # patch flow CI lays out the patch and checks its final netlist.
 CI_NETLIST := $(if $(filter patch,$(LAYOUT_FLOW)),$(LAYOUT_DIR)/final.v,$(LAYOUT_DIR)/place.v)
 
-ci: tools-check model-test unit-test function-check floorplan-check early-check
+# The levels run as parallel jobs, each in a make of its own with its output
+# in build/ci_levels/LEVEL.log, which is printed once all have ended.
+CI_LEVELS := ddc_slice ddc_slice_1200 ddc_slice_7x7
+CI_LOG_DIR := build/ci_levels
+
+ci:
+	@mkdir -p $(CI_LOG_DIR)
+	rm -f $(CI_LOG_DIR)/*.log $(CI_LOG_DIR)/*.failed
+	for level in $(CI_LEVELS); do \
+		{ $(MAKE) LEVEL=$$level ci-$$level > $(CI_LOG_DIR)/$$level.log 2>&1 || touch $(CI_LOG_DIR)/$$level.failed; } & \
+	done; wait
+	for level in $(CI_LEVELS); do echo "CI $$level"; cat $(CI_LOG_DIR)/$$level.log; done
+	@failed=$$(cd $(CI_LOG_DIR) && ls *.failed 2> /dev/null | sed 's/\.failed$$//' | xargs); \
+	if [ -n "$$failed" ]; then echo "CI failed: $$failed"; exit 1; fi; echo "CI passed: $(CI_LEVELS)"
+
+.PHONY: ci-ddc_slice ci-ddc_slice_1200 ci-ddc_slice_7x7 ci-grade ci-derivative
+ci-ddc_slice: tools-check model-test unit-test function-check floorplan-check early-check
 	$(MAKE) $(if $(filter patch,$(LAYOUT_FLOW)),final patch-check,place)
 	$(MAKE) reset-fanout-check CHECK_NETLIST=$(CI_NETLIST)
 	$(MAKE) equiv EQ_NETLIST=$(CI_NETLIST) $(if $(filter patch,$(LAYOUT_FLOW)),EQ_REGISTERS=$(PATCH_DIR)/registers.txt)
-	$(if $(filter ddc_slice,$(LEVEL)),$(MAKE) LEVEL=ddc_slice_1200 ci-grade)
+
+ci-ddc_slice_1200: ci-grade
+
+ci-ddc_slice_7x7: ci-derivative
 
 # The 1.2 GHz grade is placed and checked as far as CI goes: the floorplan
 # and scan targets, the early sign-off run, and the equivalence proof.
-.PHONY: ci-grade
 ci-grade: floorplan-check early-check
 	$(MAKE) reset-fanout-check CHECK_NETLIST=$(LAYOUT_DIR)/place.v
 	$(MAKE) equiv EQ_NETLIST=$(LAYOUT_DIR)/place.v
+
+# The 7x7 derivative has a bench configuration of its own, so its function
+# checks run too, then the same placement checks as the grade's.
+ci-derivative: function-check ci-grade
 
 # OWN SIGN-OFF CHECKS
 # What the sign-off command does not measure: the SLVT share, utilization of
@@ -422,12 +466,12 @@ utilization-check:
 
 scan-shift-check:
 	rm -rf $(CHECKS_DIR)/scan_shift
-	python3 scripts/gate_sim_files.py $(CHECK_NETLIST) $(CHECKS_DIR)/scan_shift --scan-chains $(SCAN_CHAINS) $(SCAN_OPTIONS)
+	python3 scripts/gate_sim_files.py $(CHECK_NETLIST) $(CHECKS_DIR)/scan_shift --scan-chains $(SCAN_CHAINS) $(SCAN_OPTIONS)$(if $(GATE_SIM_OPTIONS), $(GATE_SIM_OPTIONS))
 	$(call GATE_SIM,$(CHECKS_DIR)/scan_shift,scripts/scan_shift_tb.sv,scan_shift_tb)
 
 reset-x-check:
 	rm -rf $(CHECKS_DIR)/reset_x
-	python3 scripts/gate_sim_files.py $(CHECK_NETLIST) $(CHECKS_DIR)/reset_x
+	python3 scripts/gate_sim_files.py $(CHECK_NETLIST) $(CHECKS_DIR)/reset_x$(if $(GATE_SIM_OPTIONS), $(GATE_SIM_OPTIONS))
 	$(call GATE_SIM,$(CHECKS_DIR)/reset_x,scripts/reset_x_tb.sv,reset_x_tb)
 
 gate-sim-check:
@@ -444,7 +488,7 @@ latency-check:
 		$(LATENCY_TABLE) 2>&1 | tee $(CHECKS_DIR)/latency_table.log
 
 view-check:
-	python3 scripts/check_views.py $(HANDOFF_DIR)
+	python3 scripts/check_views.py $(HANDOFF_DIR)$(if $(VIEW_OPTIONS), $(VIEW_OPTIONS))
 
 spare-check:
 	python3 scripts/check_spares.py $(CHECK_NETLIST) --scan-chains $(SCAN_CHAINS) $(SPARE_OPTIONS)
@@ -494,7 +538,7 @@ bad-inputs:
 	! $(MAKE) latency-check FUNC_SDC=tests/cases/latency_slow_clock/func.sdc CHECKS_DIR=$(BAD_DIR)
 	sed -e 's/^cov_valid /swapped /' -e 's/^cov_sof /cov_valid /' -e 's/^swapped /cov_sof /' \
 		$(HANDOFF_DIR)/pin_order.txt > $(BAD_DIR)/pin_order_swapped.txt
-	! python3 scripts/check_views.py $(HANDOFF_DIR) --pin-order $(BAD_DIR)/pin_order_swapped.txt 2>&1 \
+	! python3 scripts/check_views.py $(HANDOFF_DIR)$(if $(VIEW_OPTIONS), $(VIEW_OPTIONS)) --pin-order $(BAD_DIR)/pin_order_swapped.txt 2>&1 \
 		| tee $(BAD_DIR)/view_check.log
 	grep -q 'west-to-east order' $(BAD_DIR)/view_check.log
 	sed -e 's/^\( *\)INVx1_ASAP7_75t_$(SPARE_VT) spare_00_inv_0 /\1INVx2_ASAP7_75t_$(SPARE_VT) spare_00_inv_0 /' \
@@ -511,7 +555,7 @@ bad-inputs:
 	$(MAKE) bad-inputs-$(LEVEL)
 	@echo "every own check failed on its bad input"
 
-.PHONY: bad-inputs-ddc_slice bad-inputs-ddc_slice_1200
+.PHONY: bad-inputs-ddc_slice bad-inputs-ddc_slice_1200 bad-inputs-ddc_slice_7x7
 
 bad-inputs-ddc_slice:
 	! $(MAKE) patch-check CHECK_NETLIST=$(BASE_LAYOUT_DIR)/final.v 2>&1 | tee $(BAD_DIR)/patch_check.log
@@ -533,6 +577,14 @@ bad-inputs-ddc_slice_1200:
 	sed -e 's/^\( *- spare_00_inv_0 [A-Za-z0-9_]* + [A-Z]* ( \)\([0-9]*\) /\1\2000 /' $(CHECK_DEF) > $(BAD_DIR)/spare_moved.def
 	! $(MAKE) spare-check CHECK_DEF=$(BAD_DIR)/spare_moved.def 2>&1 | tee $(BAD_DIR)/spare_places.log
 	grep -q 'spare_00_inv_0 is .* in the layout' $(BAD_DIR)/spare_places.log
+
+# The derivative's scan check gets the final netlist with one more flip-flop,
+# on no chain.
+bad-inputs-ddc_slice_7x7:
+	python3 scripts/make_bad_netlist.py add-flop $(CHECK_NETLIST) $(BAD_DIR)/flop_added.v
+	! $(MAKE) scan-shift-check CHECK_NETLIST=$(BAD_DIR)/flop_added.v CHECKS_DIR=$(BAD_DIR) 2>&1 \
+		| tee $(BAD_DIR)/scan_every_flop.log
+	grep -q 'flops are on no scan chain' $(BAD_DIR)/scan_every_flop.log
 
 # Setup endpoints of the final layout, at its own period, that a target
 # period would fail, by unit, latency edge and class (SRAM, clock gate,
@@ -609,7 +661,7 @@ stage-power: $(POWER_WINDOW)
 # FULL SIGN-OFF
 # Every result is rebuilt from the checkout, the sign-off command runs in
 # full, and the own checks run whatever its verdict; a level fails if either
-# did. Both levels are signed off, release 1.1 first, since the 1.2 GHz grade
+# did. Every level is signed off, release 1.1 first, since the 1.2 GHz grade
 # is compared with its final layout.
 .PHONY: level-signoff
 LEVELS_FAILED := build/levels.failed
@@ -619,6 +671,7 @@ signoff:
 	rm -f $(LEVELS_FAILED)
 	$(MAKE) LEVEL=ddc_slice level-signoff || echo ddc_slice >> $(LEVELS_FAILED)
 	$(MAKE) LEVEL=ddc_slice_1200 level-signoff || echo ddc_slice_1200 >> $(LEVELS_FAILED)
+	$(MAKE) LEVEL=ddc_slice_7x7 level-signoff || echo ddc_slice_7x7 >> $(LEVELS_FAILED)
 	@if [ -e $(LEVELS_FAILED) ]; then echo "failed: $$(xargs < $(LEVELS_FAILED))"; exit 1; fi
 
 level-signoff: final views picture

@@ -514,8 +514,8 @@ def check_ports(design, settings, failures):
     print(f"ports {len(placed)} on the south edge")
 
 
-def check_layers(design, settings, failures):
-    with open(os.path.join(REPO, "signoff", "ddc_slice.limits.toml"), "rb") as handle:
+def check_layers(design, settings, limits, failures):
+    with open(limits, "rb") as handle:
         limit = tomllib.load(handle)["routing"]["top_layer"]
     top = layer_number(limit)
     for key in ("signal_layers", "clock_layers"):
@@ -627,9 +627,11 @@ def check_scan(design, netlist, settings, failures):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Holds a placed DEF of ddc_slice to the floorplan and scan rules.")
+        description="Holds a placed DEF of a level to the floorplan and scan rules.")
     parser.add_argument("def_file", help="placed DEF")
     parser.add_argument("--settings", default=os.path.join(REPO, "flow", "settings.tcl"))
+    parser.add_argument("--limits", default=os.path.join(REPO, "signoff", "ddc_slice.limits.toml"),
+                        help="the level's limits, whose top routing layer binds")
     parser.add_argument("--expect", help="file of rules that must fail, one a line; "
                         "the check then passes only if exactly these fail")
     args = parser.parse_args()
@@ -650,7 +652,7 @@ def main():
     check_macros(design, masters, netlist, settings, failures)
     check_taps(design, masters, settings, failures)
     check_ports(design, settings, failures)
-    check_layers(design, settings, failures)
+    check_layers(design, settings, args.limits, failures)
     check_scan(design, netlist, settings, failures)
 
     rules = sorted({rule for rule, _ in failures.items})

@@ -73,7 +73,11 @@ def read_bench(path):
             bench = json.load(handle)["bench"]
         files = [os.path.join(REPO, name) for name in bench["files"]]
         plusargs_list = bench["plusargs"]
-    except (OSError, ValueError, KeyError, TypeError) as error:
+        defines = bench.get("defines") or []
+        if isinstance(defines, dict):
+            defines = [f"{name}={value}" if value is not None else name for name, value in defines.items()]
+        defines = [str(define) for define in defines]
+    except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
         raise SystemExit(f"cannot read the bench from {path}: {error}")
     for name in files:
         if not os.path.isfile(name):
@@ -84,7 +88,7 @@ def read_bench(path):
         runs.append((name, plusargs))
     if not runs:
         raise SystemExit(f"{path} names no bench run")
-    return files, runs
+    return files, runs, defines
 
 
 def main():
@@ -93,6 +97,8 @@ def main():
     parser.add_argument("out_dir")
     parser.add_argument("--scan-chains", help="chain table, written out as scan_chains.svh")
     parser.add_argument("--bench", help="design description whose bench files join the list, with its runs in runs.txt")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
+                        help="a define for the bench, written into the file list")
     parser.add_argument("--every-flop", nargs="*", metavar="PATTERN",
                         help="fail on a flip-flop that no chain holds, unless its instance or master matches a pattern")
     args = parser.parse_args()
@@ -136,8 +142,10 @@ def main():
     # of the line buffer macros OR a write into the old word, and its
     # fakeram7_64x256 is an empty black box, so kernel and line data would
     # come back unknown at the first pixel of every frame.
-    bench_files, runs = read_bench(args.bench) if args.bench else ([], [])
+    bench_files, runs, bench_defines = read_bench(args.bench) if args.bench else ([], [], [])
     with open(os.path.join(args.out_dir, "files.f"), "w") as handle:
+        for define in args.define + bench_defines:
+            handle.write(f"+define+{define}\n")
         for path in PROJECT_MODELS:
             handle.write(path + "\n")
         handle.write(os.path.join(os.path.abspath(args.out_dir), "cells.v") + "\n")

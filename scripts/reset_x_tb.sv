@@ -1,6 +1,11 @@
 // Resets the gate netlist from an all-X start and checks that res_valid and reg_ack are never unknown afterwards.
 `timescale 1ns/1ps
 
+// Another level's module is named by a define.
+`ifndef DDC_DUT
+`define DDC_DUT ddc_slice
+`endif
+
 module reset_x_tb;
 
   localparam realtime CLK_PERIOD = 0.909ns;
@@ -26,7 +31,7 @@ module reset_x_tb;
   wire  [31:0] reg_rdata;
   wire         reg_ack;
 
-  ddc_slice dut (
+  `DDC_DUT dut (
     .clk(clk), .rst_n(rst_n), .reg_clk(reg_clk), .reg_rst_n(reg_rst_n),
     .cov_valid(1'b0), .cov_sof(1'b0), .cov_sol(1'b0), .cov_eof(1'b0), .cov_pixel(10'd0),
     .cap_valid(1'b0), .cap_sof(1'b0), .cap_sol(1'b0), .cap_eof(1'b0),

@@ -1,6 +1,11 @@
 // Shifts random bits through every scan chain of the gate netlist and checks them at the scan outputs.
 `timescale 1ns/1ps
 
+// Another level's module is named by a define.
+`ifndef DDC_DUT
+`define DDC_DUT ddc_slice
+`endif
+
 module scan_shift_tb;
 
   `include "scan_chains.svh"
@@ -25,7 +30,7 @@ module scan_shift_tb;
   wire  [31:0] reg_rdata;
   wire         reg_ack;
 
-  ddc_slice dut (
+  `DDC_DUT dut (
     .clk(clk), .rst_n(1'b1), .reg_clk(reg_clk), .reg_rst_n(1'b1),
     .cov_valid(1'b0), .cov_sof(1'b0), .cov_sol(1'b0), .cov_eof(1'b0), .cov_pixel(10'd0),
     .cap_valid(1'b0), .cap_sof(1'b0), .cap_sol(1'b0), .cap_eof(1'b0),
