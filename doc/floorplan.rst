@@ -414,3 +414,115 @@ Release 1.3 keeps this floorplan and changes these settings (run R35):
   the routed design stays at 55.2%, within the specification's 58%. No
   layout stage reads the band.
 
+
+The 7x7 derivative
+------------------
+
+``ddc_slice_7x7`` is a hard macro of its own with four SRAM macros, laid out
+at 909 ps by the same scripts on a smaller die. ``flow/derivative_7x7.tcl``
+holds every setting that differs, and the settings read it last, so the
+stages of the other two levels run as before.
+
+Outline
+^^^^^^^
+
+We size the die from the derivative's own synthesis (26,144 cells, 5,353
+registers, 3,972 um2 of standard cells). The other levels grew by about a
+quarter from the synthesized cells to the routed cells and taps, with the
+scan swap, placement repair, the clock tree, hold repair, spares and taps
+all included:
+
+===============================  ===============  ================  ======
+Level                            Synthesized      Routed cells and  Growth
+                                 cells (um2)      taps (um2)
+===============================  ===============  ================  ======
+7x7 first build (R9), no spares  3,821            4,640             21%
+release 1.1 (R22), spares        4,806            5,951             24%
+1.2 GHz grade (R27), spares      4,833            5,999             24%
+===============================  ===============  ================  ======
+
+We take 24%, since the derivative has the spares and clock gates of release
+1.1:
+
+=================================================  ==============
+Item                                               Area (um2)
+=================================================  ==============
+Synthesized standard cells                         3,972
+Scan, repair, tree, hold, spares and taps (24%)    953
+Macros (1,404 + 702 + 2 x 1,556)                   5,219
+Routed total                                       10,145
+Core at 54%                                        18,787
+=================================================  ==============
+
+With R rows the core is 0.54 R + 2.16 by 0.27 R um, as for the 9x9 slice.
+The smallest R that holds 18,787 um2 is 357, which gives a core of 194.94 x
+96.39 um (18,790 um2) and a die of 197.10 x 98.55 um (19,424 um2), inside
+the specification's 20,000 um2. The first build's 356 rows would give 54.3%.
+The placed design came out at 52.9% (4,729 um2 of cells and taps) and the
+routed design at 54.1% (4,942 um2).
+
+Macros
+^^^^^^
+
+The floorplan is the first build's. Each macro is found by its master and
+its instance name.
+
+=====================  ===================  ======  =====  ==============  ================
+Memory                 Macro                Orient  Pins   Setting (x um,  Placed lower
+                                                    face   y)              left (um)
+=====================  ===================  ======  =====  ==============  ================
+coverage line buffer   ``fakeram_256x128``  MY      east   0.0, north      1.080, 13.440
+kernel bank            ``fakeram7_64x256``  MY      east   33.048, north   34.128, 50.640
+captured line buffer   ``fakeram_256x64``   MY      east   83.592, 14.04   84.672, 15.120
+boundary table         ``fakeram7_64x256``  R0      west   132.192, north  133.272, 50.640
+=====================  ===================  ======  =====  ==============  ================
+
+* The coverage line buffer is flush with the west and north edges of the
+  core, its pins east into the window logic. About 16 um of core lie
+  between its pin edge and the kernel bank for the window registers.
+* The kernel bank sits on the north edge over the renderer, its pins east
+  into the coefficient registers, and the boundary table on the north edge
+  over the classifier, its pins west, so that both tables face the middle.
+* The captured line buffer stands 14 um above the south edge of the core,
+  which keeps the south channel for the port wiring, with its pins east
+  towards the aligner.
+* Halos (1.62 um) and hold bands (5.4 um at 50%) are those of the 9x9 slice.
+
+Pins
+^^^^
+
+The 231 ports are in the 9x9 slice's order and names, on M5 on the south
+edge, with ``clk`` at the middle (98.94 um). The 38 stream pins share the
+west half and the other 193 the east half, at 0.48 um between neighbours on
+most of the edge and never closer than the 0.192 um minimum, so the shorter
+edge needs no other pin pitch.
+
+Power grid and bumps
+^^^^^^^^^^^^^^^^^^^^
+
+The grid is that of the 9x9 slice with the M8 straps at 10.8 um, as the
+1.2 GHz grade has them. M8 carries no signals, and on the shorter die the
+logic beside the coverage macro is fed through that macro's own M5 grid.
+
+The chip's bump array keeps its pitch: 43.2 um between the bumps of one rail
+along its M9 straps and 48 um between rows. Two rows cross the block,
+centred on its height (y = 25.275 and 73.275 um), each with five VDD bumps
+(x = 9.68 to 182.48 um) and four VSS bumps (x = 28.68 to 158.28 um). Each
+bump's 16 um pad feeds its strap at five points, as for the other levels.
+
+Spare cells and routing
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The spares are placed by the grid of release 1.0.1 (21.6 x 22.9 um, 14
+cells a cluster, RVT). On this die it gives 22 clusters, 308 cells, which
+is 1.02% of the other 30,099 cells of the final netlist. The aligner gets a
+cluster of its own off the grid. ``handoff/ddc_slice_7x7/spare_cells.txt``
+lists them.
+
+The global router keeps the reserve of release 1.1 (25% on M2 and M3, 15% on
+M4, M5 and M7, none on M6). The first route had no overflow and the detailed
+router left no violation.
+
+Repair keeps 10% of each slew limit in hand, every port keeps its buffer and
+the ECO repairs slew and load on extracted wires, as for the 1.2 GHz grade,
+since each of these once failed a sign-off check there.

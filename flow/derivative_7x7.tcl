@@ -4,7 +4,7 @@ set design_top ddc_slice_7x7
 # OUTLINE
 # Derived in Floorplan of ddc_slice, section The 7x7 derivative. The die
 # stays 2:1 with the core 20 sites inside it, as for the 9x9 slice.
-set core_rows 356
+set core_rows 357
 set core_sites [expr {10 * $core_rows + 40}]
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]

@@ -50,7 +50,7 @@ reason = "address, write data and read data are held while their qualifier is as
 # POWER
 # Bumps of the chip's flip-chip array stand 43.2 um apart along each rail's M9
 # straps and 48 um apart between rows, and the two rows are centred on the
-# die's height (y = 25.14 and 73.14 um). Each bump's 16 um pad lands on the
+# die's height (y = 25.275 and 73.275 um). Each bump's 16 um pad lands on the
 # strap under it, so it feeds the strap at five points over those 16 um.
 [power]
 # Power is taken on a busy swath: two frames of 256 rows, over the frames
@@ -59,26 +59,26 @@ workload = "test=workload +rows=256"
 from_ns = "frames_start_ns"
 to_ns = "frames_end_ns"
 sources.VDD = [
-  ["M9", 9.68, 17.14], ["M9", 9.68, 21.14], ["M9", 9.68, 25.14], ["M9", 9.68, 29.14], ["M9", 9.68, 33.14],
-  ["M9", 52.88, 17.14], ["M9", 52.88, 21.14], ["M9", 52.88, 25.14], ["M9", 52.88, 29.14], ["M9", 52.88, 33.14],
-  ["M9", 96.08, 17.14], ["M9", 96.08, 21.14], ["M9", 96.08, 25.14], ["M9", 96.08, 29.14], ["M9", 96.08, 33.14],
-  ["M9", 139.28, 17.14], ["M9", 139.28, 21.14], ["M9", 139.28, 25.14], ["M9", 139.28, 29.14], ["M9", 139.28, 33.14],
-  ["M9", 182.48, 17.14], ["M9", 182.48, 21.14], ["M9", 182.48, 25.14], ["M9", 182.48, 29.14], ["M9", 182.48, 33.14],
-  ["M9", 9.68, 65.14], ["M9", 9.68, 69.14], ["M9", 9.68, 73.14], ["M9", 9.68, 77.14], ["M9", 9.68, 81.14],
-  ["M9", 52.88, 65.14], ["M9", 52.88, 69.14], ["M9", 52.88, 73.14], ["M9", 52.88, 77.14], ["M9", 52.88, 81.14],
-  ["M9", 96.08, 65.14], ["M9", 96.08, 69.14], ["M9", 96.08, 73.14], ["M9", 96.08, 77.14], ["M9", 96.08, 81.14],
-  ["M9", 139.28, 65.14], ["M9", 139.28, 69.14], ["M9", 139.28, 73.14], ["M9", 139.28, 77.14], ["M9", 139.28, 81.14],
-  ["M9", 182.48, 65.14], ["M9", 182.48, 69.14], ["M9", 182.48, 73.14], ["M9", 182.48, 77.14], ["M9", 182.48, 81.14],
+  ["M9", 9.68, 17.275], ["M9", 9.68, 21.275], ["M9", 9.68, 25.275], ["M9", 9.68, 29.275], ["M9", 9.68, 33.275],
+  ["M9", 52.88, 17.275], ["M9", 52.88, 21.275], ["M9", 52.88, 25.275], ["M9", 52.88, 29.275], ["M9", 52.88, 33.275],
+  ["M9", 96.08, 17.275], ["M9", 96.08, 21.275], ["M9", 96.08, 25.275], ["M9", 96.08, 29.275], ["M9", 96.08, 33.275],
+  ["M9", 139.28, 17.275], ["M9", 139.28, 21.275], ["M9", 139.28, 25.275], ["M9", 139.28, 29.275], ["M9", 139.28, 33.275],
+  ["M9", 182.48, 17.275], ["M9", 182.48, 21.275], ["M9", 182.48, 25.275], ["M9", 182.48, 29.275], ["M9", 182.48, 33.275],
+  ["M9", 9.68, 65.275], ["M9", 9.68, 69.275], ["M9", 9.68, 73.275], ["M9", 9.68, 77.275], ["M9", 9.68, 81.275],
+  ["M9", 52.88, 65.275], ["M9", 52.88, 69.275], ["M9", 52.88, 73.275], ["M9", 52.88, 77.275], ["M9", 52.88, 81.275],
+  ["M9", 96.08, 65.275], ["M9", 96.08, 69.275], ["M9", 96.08, 73.275], ["M9", 96.08, 77.275], ["M9", 96.08, 81.275],
+  ["M9", 139.28, 65.275], ["M9", 139.28, 69.275], ["M9", 139.28, 73.275], ["M9", 139.28, 77.275], ["M9", 139.28, 81.275],
+  ["M9", 182.48, 65.275], ["M9", 182.48, 69.275], ["M9", 182.48, 73.275], ["M9", 182.48, 77.275], ["M9", 182.48, 81.275],
 ]
 sources.VSS = [
-  ["M9", 28.68, 17.14], ["M9", 28.68, 21.14], ["M9", 28.68, 25.14], ["M9", 28.68, 29.14], ["M9", 28.68, 33.14],
-  ["M9", 71.88, 17.14], ["M9", 71.88, 21.14], ["M9", 71.88, 25.14], ["M9", 71.88, 29.14], ["M9", 71.88, 33.14],
-  ["M9", 115.08, 17.14], ["M9", 115.08, 21.14], ["M9", 115.08, 25.14], ["M9", 115.08, 29.14], ["M9", 115.08, 33.14],
-  ["M9", 158.28, 17.14], ["M9", 158.28, 21.14], ["M9", 158.28, 25.14], ["M9", 158.28, 29.14], ["M9", 158.28, 33.14],
-  ["M9", 28.68, 65.14], ["M9", 28.68, 69.14], ["M9", 28.68, 73.14], ["M9", 28.68, 77.14], ["M9", 28.68, 81.14],
-  ["M9", 71.88, 65.14], ["M9", 71.88, 69.14], ["M9", 71.88, 73.14], ["M9", 71.88, 77.14], ["M9", 71.88, 81.14],
-  ["M9", 115.08, 65.14], ["M9", 115.08, 69.14], ["M9", 115.08, 73.14], ["M9", 115.08, 77.14], ["M9", 115.08, 81.14],
-  ["M9", 158.28, 65.14], ["M9", 158.28, 69.14], ["M9", 158.28, 73.14], ["M9", 158.28, 77.14], ["M9", 158.28, 81.14],
+  ["M9", 28.68, 17.275], ["M9", 28.68, 21.275], ["M9", 28.68, 25.275], ["M9", 28.68, 29.275], ["M9", 28.68, 33.275],
+  ["M9", 71.88, 17.275], ["M9", 71.88, 21.275], ["M9", 71.88, 25.275], ["M9", 71.88, 29.275], ["M9", 71.88, 33.275],
+  ["M9", 115.08, 17.275], ["M9", 115.08, 21.275], ["M9", 115.08, 25.275], ["M9", 115.08, 29.275], ["M9", 115.08, 33.275],
+  ["M9", 158.28, 17.275], ["M9", 158.28, 21.275], ["M9", 158.28, 25.275], ["M9", 158.28, 29.275], ["M9", 158.28, 33.275],
+  ["M9", 28.68, 65.275], ["M9", 28.68, 69.275], ["M9", 28.68, 73.275], ["M9", 28.68, 77.275], ["M9", 28.68, 81.275],
+  ["M9", 71.88, 65.275], ["M9", 71.88, 69.275], ["M9", 71.88, 73.275], ["M9", 71.88, 77.275], ["M9", 71.88, 81.275],
+  ["M9", 115.08, 65.275], ["M9", 115.08, 69.275], ["M9", 115.08, 73.275], ["M9", 115.08, 77.275], ["M9", 115.08, 81.275],
+  ["M9", 158.28, 65.275], ["M9", 158.28, 69.275], ["M9", 158.28, 73.275], ["M9", 158.28, 77.275], ["M9", 158.28, 81.275],
 ]
 
 # SCAN
