@@ -1,18 +1,49 @@
+import importlib.util
+import sys
 from dataclasses import dataclass, field
+from pathlib import Path
+
+
+# KERNEL SIZE
+# A plain import is the 9x9 slice. for_kernel_size(7) loads a copy of this
+# file with KERNEL_SIZE set before its body runs, so the 7x7 derivative's
+# constants and functions stand beside the 9x9 ones in one process.
+KERNEL_SIZES = (7, 9)
+KERNEL_SIZE = globals().get("KERNEL_SIZE", 9)
+if KERNEL_SIZE not in KERNEL_SIZES:
+    raise ValueError(f"KERNEL_SIZE {KERNEL_SIZE} is not one of {KERNEL_SIZES}")
+
+
+def for_kernel_size(kernel_size, module=None):
+    """This model, or a module built on it, with the constants of kernel_size."""
+    module = module or sys.modules[__name__]
+    if kernel_size == module.KERNEL_SIZE:
+        return module
+    if kernel_size not in KERNEL_SIZES:
+        raise ValueError(f"KERNEL_SIZE {kernel_size} is not one of {KERNEL_SIZES}")
+    stem = Path(module.__file__).stem
+    name = stem if kernel_size == 9 else f"{stem}_{kernel_size}x{kernel_size}"
+    if name not in sys.modules:
+        spec = importlib.util.spec_from_file_location(name, module.__file__)
+        copy = importlib.util.module_from_spec(spec)
+        copy.KERNEL_SIZE = kernel_size
+        sys.modules[name] = copy
+        spec.loader.exec_module(copy)
+    return sys.modules[name]
 
 
 # SIZES AND LATENCIES
 
 LINE_PIXELS = 512
-APRON = 4
+APRON = KERNEL_SIZE // 2
 COVERAGE_LINE_PIXELS = LINE_PIXELS + 2 * APRON
 CAPTURED_LINE_PIXELS = LINE_PIXELS + 1
 LINE_PERIOD = 528
 WINDOW = 2 * APRON + 1
 FIRST_PAIRED = 2 * APRON - 1  # coverage line and pixel that pair with cap_sof
-KERNEL_SIZE = WINDOW
+PAUSE_LINES = FIRST_PAIRED  # shortest captured pause between frames, in line periods
 GROUPS = (APRON + 1) * (APRON + 2) // 2
-SUM_BITS = 29
+SUM_BITS = (WINDOW * WINDOW * 1023 * 2048).bit_length() + 1
 TABLE_ROWS = 64
 HALF_PLANES = 8
 
@@ -43,7 +74,8 @@ REG_STATUS = 0x000C
 REG_STAGE_0 = 0x0010
 REG_TABLE = 0x0018
 
-ID_VALUE = 0x0DDC0103  # stream format 3, revision 1
+# stream format 3 for the 9x9 slice and 2 for the 7x7, revision 1
+ID_VALUE = {9: 0x0DDC0103, 7: 0x0DDC0102}[KERNEL_SIZE]
 FRACTION_RESET = (16, 16, 16, 16)
 STATUS_PAIR_ERROR = 1 << 0
 STATUS_TABLE_REFUSED = 1 << 1
@@ -51,8 +83,15 @@ STATUS_LINE_ERROR = 1 << 2
 STATUS_TABLES_BUSY = 1 << 8
 STATUS_BLOCKED = 1 << 9
 
-TABLE_TRANSMITTED = 0
-TABLE_REFLECTED = 1
+# The 7x7 kernel bank holds both channels in one row, and table 1 is then
+# no table, as table 3 is.
+if KERNEL_SIZE == 9:
+    TABLE_TRANSMITTED = 0
+    TABLE_REFLECTED = 1
+    KERNEL_TABLES = (TABLE_TRANSMITTED, TABLE_REFLECTED)
+else:
+    TABLE_KERNEL = 0
+    KERNEL_TABLES = (TABLE_KERNEL,)
 TABLE_BOUNDARY = 2
 TABLE_NONE = 3
 
@@ -175,11 +214,16 @@ def is_defect(planes, d_t, d_r):
 # TABLE ROWS
 
 KERNEL_BITS = 12 * GROUPS
-SPARE_BITS = 256 - KERNEL_BITS
+SPARE_BITS = 256 - KERNEL_BITS * 2 // len(KERNEL_TABLES)
 
 
 def pack_kernel_row(coefficients, spare=0):
-    """Row of one channel's kernel table."""
+    """One channel's part of a kernel row, with the row's spare bits above it.
+
+    At 9x9 that part is the whole row of the channel's table. At 7x7 the
+    transmitted part takes bits 119:0 of the row and the reflected part the
+    bits above, so only the reflected part may carry spare bits.
+    """
     if len(coefficients) != GROUPS:
         raise ValueError(f"a kernel row holds {GROUPS} coefficients")
     row = 0
@@ -191,6 +235,24 @@ def pack_kernel_row(coefficients, spare=0):
 
 def unpack_kernel_row(row):
     return [to_signed(row >> (12 * g), 12) for g in range(GROUPS)]
+
+
+def kernel_table_rows(row_t, row_r):
+    """Content of each kernel table at one focus setting, by table."""
+    if len(KERNEL_TABLES) == 2:
+        return {TABLE_TRANSMITTED: row_t, TABLE_REFLECTED: row_r}
+    return {TABLE_KERNEL: row_t | row_r << KERNEL_BITS}
+
+
+def channel_rows(rows):
+    """The transmitted and reflected parts of the kernel rows given by table,
+    None where a row is missing."""
+    if len(KERNEL_TABLES) == 2:
+        return rows.get(TABLE_TRANSMITTED), rows.get(TABLE_REFLECTED)
+    row = rows.get(TABLE_KERNEL)
+    if row is None:
+        return None, None
+    return row & ((1 << KERNEL_BITS) - 1), row >> KERNEL_BITS
 
 
 def pack_boundary_row(planes):
@@ -254,8 +316,8 @@ class Config:
     track_step_r: int = 0
     track_threshold: int = 0
     mag_thresholds: tuple = (0,) * 7
-    kernel_row_t: int = 0  # row FOCUS of the transmitted kernel table
-    kernel_row_r: int = 0  # row FOCUS of the reflected kernel table
+    kernel_row_t: int = 0  # transmitted part of kernel row FOCUS
+    kernel_row_r: int = 0  # reflected part of kernel row FOCUS
     boundary_rows: list = field(default_factory=lambda: [0] * TABLE_ROWS)
     focus: int = 0
     kernel_size: int = KERNEL_SIZE
@@ -276,8 +338,9 @@ class Config:
             raise ValueError("there are seven magnitude thresholds")
         for value in self.mag_thresholds:
             _check_range("magnitude threshold", value, 0, 8191)
-        _check_range("kernel_row_t", self.kernel_row_t, 0, (1 << 256) - 1)
-        _check_range("kernel_row_r", self.kernel_row_r, 0, (1 << 256) - 1)
+        width_t, width_r = (256, 256) if len(KERNEL_TABLES) == 2 else (KERNEL_BITS, 256 - KERNEL_BITS)
+        _check_range("kernel_row_t", self.kernel_row_t, 0, (1 << width_t) - 1)
+        _check_range("kernel_row_r", self.kernel_row_r, 0, (1 << width_r) - 1)
         if len(self.boundary_rows) != TABLE_ROWS:
             raise ValueError("the boundary table has 64 rows")
         for row in self.boundary_rows:
@@ -394,17 +457,17 @@ class FrameResult:
 def run_frame(config, coverage, transmitted, reflected):
     """Results of one well-formed frame.
 
-    coverage holds R+8 lines of 520 pixels, and each captured channel R+1
-    lines of 513 pixels, apron row and column first.
+    coverage holds R+2*APRON lines of COVERAGE_LINE_PIXELS pixels, and each
+    captured channel R+1 lines of 513 pixels, apron row and column first.
     """
     prepared = _Prepared(config)
     rows = len(transmitted) - 1
     if rows < 1 or len(reflected) != rows + 1 or len(coverage) != rows + 2 * APRON:
-        raise ValueError("a frame has R+8 coverage lines and R+1 captured lines, with R >= 1")
+        raise ValueError(f"a frame has R+{2 * APRON} coverage lines and R+1 captured lines, with R >= 1")
     if any(len(line) != COVERAGE_LINE_PIXELS for line in coverage):
-        raise ValueError("a coverage line has 520 pixels")
+        raise ValueError(f"a coverage line has {COVERAGE_LINE_PIXELS} pixels")
     if any(len(line) != CAPTURED_LINE_PIXELS for line in transmitted + reflected):
-        raise ValueError("a captured line has 513 pixels")
+        raise ValueError(f"a captured line has {CAPTURED_LINE_PIXELS} pixels")
 
     tracker = Tracker(config.fraction_init)
     result = FrameResult([], [], [])
@@ -486,14 +549,14 @@ class Tables:
     """
 
     def __init__(self, config):
-        self.rows = {TABLE_TRANSMITTED: {config.focus: config.kernel_row_t},
-                     TABLE_REFLECTED: {config.focus: config.kernel_row_r},
-                     TABLE_BOUNDARY: dict(enumerate(config.boundary_rows))}
+        self.rows = {table: {config.focus: row}
+                     for table, row in kernel_table_rows(config.kernel_row_t, config.kernel_row_r).items()}
+        self.rows[TABLE_BOUNDARY] = dict(enumerate(config.boundary_rows))
         self.staging = 0
 
     def access(self, command):
         row, table, write = decode_table_command(command)
-        if table == TABLE_NONE:
+        if table not in self.rows:
             return
         if write:
             self.rows[table][row] = self.staging
@@ -594,8 +657,8 @@ def run_stream(config, cycles, accesses=()):
         # COVERAGE STREAM CONTROL
         if cov_valid and cov_sof:
             in_frame, k, j, lines, spoiled = True, 0, 0, [[cov_pixel]], False
-            row_t = tables.rows[TABLE_TRANSMITTED].get(config.focus)
-            row_r = tables.rows[TABLE_REFLECTED].get(config.focus)
+            row_t, row_r = channel_rows({table: tables.rows[table].get(config.focus)
+                                         for table in KERNEL_TABLES})
             if row_t is None or row_r is None:
                 raise RuntimeError(f"cycle {n}: kernel row {config.focus} was never written")
             prepared.k_t, prepared.k_r = unpack_kernel_row(row_t), unpack_kernel_row(row_r)
@@ -695,7 +758,7 @@ def frame_cycles(frames, lead=4, tail=L_COV + 6, coverage_pauses=None, captured_
     frames holds (coverage, transmitted, reflected) per frame, in the layout of
     run_frame. Coverage line k of frame f starts LINE_PERIOD cycles after the
     previous line, and the next frame follows the last line directly, so the
-    captured stream pauses for seven line periods between frames. Every
+    captured stream pauses for PAUSE_LINES line periods between frames. Every
     captured pixel follows its window's last coverage pixel by SKEW cycles.
     coverage_pauses[(f, k)] lists the pixels j that are preceded by one idle
     cycle in both streams, each a line error. captured_shifts[f] moves every
@@ -726,7 +789,7 @@ def frame_cycles(frames, lead=4, tail=L_COV + 6, coverage_pauses=None, captured_
     for f, (coverage, transmitted, reflected) in enumerate(frames):
         rows = len(transmitted) - 1
         if len(coverage) != rows + 2 * APRON or len(reflected) != rows + 1:
-            raise ValueError("a frame has R+8 coverage lines and R+1 captured lines")
+            raise ValueError(f"a frame has R+{2 * APRON} coverage lines and R+1 captured lines")
         shift = captured_shifts.get(f, 0)
         for k, line in enumerate(coverage):
             pauses = sorted(coverage_pauses.get((f, k), ()))

@@ -5,25 +5,34 @@ import sys
 from dataclasses import dataclass
 from pathlib import Path
 
-import ddc_model as m
+import ddc_model
+
+# A plain import writes the 9x9 cases. ddc_model.for_kernel_size(7, make_case)
+# gives a copy of this module that writes the 7x7 derivative's cases with its
+# own model.
+KERNEL_SIZE = globals().get("KERNEL_SIZE", 9)
+m = ddc_model.for_kernel_size(KERNEL_SIZE)
 
 GENERATOR = "model/make_case.py"
-DEFAULT_OUT = Path(__file__).resolve().parent.parent / "tests" / "cases"
+COMMAND = f"python3 {GENERATOR}" + ("" if KERNEL_SIZE == 9 else f" --kernel-size {KERNEL_SIZE}")
+CASE_FOLDER = "cases" if KERNEL_SIZE == 9 else f"cases_{KERNEL_SIZE}x{KERNEL_SIZE}"
+DEFAULT_OUT = Path(__file__).resolve().parent.parent / "tests" / CASE_FOLDER
 
 
 @dataclass
 class Case:
     config: m.Config
-    kernel_tables: tuple  # 64 rows of the transmitted and of the reflected kernel table
+    kernel_tables: tuple  # 64 rows of each kernel table
     cycles: list
 
 
-# Gaussian kernels by group, sigma 0.9, 1.1, 1.3 and 2.0 at unit gain and 1.6 at 0.8
-GAUSSIAN_SHARP = [404, 217, 117, 34, 18, 3, 2, 1, 0, 0, 0, 0, 0, 0, 0]
-GAUSSIAN_NARROW = [276, 178, 118, 52, 34, 10, 7, 4, 1, 0, 0, 0, 0, 0, 0]
-GAUSSIAN_MEDIUM = [192, 144, 107, 59, 44, 18, 13, 10, 4, 1, 2, 1, 1, 0, 0]
-GAUSSIAN_WIDE = [103, 85, 70, 47, 39, 22, 18, 15, 8, 3, 5, 4, 2, 1, 0]
-GAUSSIAN_BROAD = [84, 75, 66, 52, 46, 31, 28, 24, 17, 9, 12, 10, 7, 4, 2]
+# Gaussian kernels by group, sigma 0.9, 1.1, 1.3 and 2.0 at unit gain and 1.6
+# at 0.8 over 9x9. A 7x7 kernel takes the first ten groups.
+GAUSSIAN_SHARP = [404, 217, 117, 34, 18, 3, 2, 1, 0, 0, 0, 0, 0, 0, 0][:m.GROUPS]
+GAUSSIAN_NARROW = [276, 178, 118, 52, 34, 10, 7, 4, 1, 0, 0, 0, 0, 0, 0][:m.GROUPS]
+GAUSSIAN_MEDIUM = [192, 144, 107, 59, 44, 18, 13, 10, 4, 1, 2, 1, 1, 0, 0][:m.GROUPS]
+GAUSSIAN_WIDE = [103, 85, 70, 47, 39, 22, 18, 15, 8, 3, 5, 4, 2, 1, 0][:m.GROUPS]
+GAUSSIAN_BROAD = [84, 75, 66, 52, 46, 31, 28, 24, 17, 9, 12, 10, 7, 4, 2][:m.GROUPS]
 
 
 # IMAGES
@@ -80,11 +89,12 @@ def kernel_config(k_t, k_r, **settings):
 
 
 def random_tables(rng, config):
-    """Both kernel tables, random but for row FOCUS."""
+    """Every kernel table, random but for row FOCUS."""
+    rows = m.kernel_table_rows(config.kernel_row_t, config.kernel_row_r)
     tables = []
-    for row in (config.kernel_row_t, config.kernel_row_r):
+    for table in m.KERNEL_TABLES:
         bank = [rng.getrandbits(256) for _ in range(m.TABLE_ROWS)]
-        bank[config.focus] = row
+        bank[config.focus] = rows[table]
         tables.append(bank)
     return tuple(tables)
 
@@ -277,8 +287,8 @@ def edge_captured(rng, rows):
 
 def edges():
     rng = random.Random(20240202)
-    k_t = [2047, -2048] + [0] * 11 + [2047, -2048]
-    k_r = [-2048, 2047] * 7 + [-2048]
+    k_t = [2047, -2048] + [0] * (m.GROUPS - 4) + [2047, -2048]
+    k_r = ([-2048, 2047] * 7 + [-2048])[:m.GROUPS]
     templates = [
         [(0, 0, 0)] * 8,
         [(0, 0, 0)] * 7 + [(0, 0, -1)],
@@ -387,14 +397,16 @@ def scene():
 
 # Distinct coefficients of both signs, at least 40 apart, so that every group
 # gives its own reference level.
-GROUP_COEFFICIENTS_T = [905, -760, 610, -455, 330, -210, 95, -40, 170, -300, 420, -540, 680, -820, 990]
-GROUP_COEFFICIENTS_R = [-990, 835, -690, 545, -380, 255, -130, 55, -125, 260, -375, 500, -625, 760, -905]
+GROUP_COEFFICIENTS_T = [905, -760, 610, -455, 330, -210, 95, -40, 170, -300, 420, -540, 680, -820, 990][:m.GROUPS]
+GROUP_COEFFICIENTS_R = [-990, 835, -690, 545, -380, 255, -130, 55, -125, 260, -375, 500, -625, 760,
+                        -905][:m.GROUPS]
 
 
 def impulse_coverage(rng, rows):
-    """One impulse in every window: impulse columns every 9 pixels, and in the
-    band of impulse column x the impulse rows are every 9 lines from x / 9 mod 9,
-    so the impulse lands on every tap of the window along a line."""
+    """One impulse in every window: impulse columns every WINDOW pixels, and in
+    the band of impulse column x the impulse rows are every WINDOW lines from
+    x / WINDOW mod WINDOW, so the impulse lands on every tap of the window
+    along a line."""
     coverage = []
     for k in range(rows + 2 * m.APRON):
         line = [0] * m.COVERAGE_LINE_PIXELS
@@ -429,7 +441,7 @@ def sums():
     coverage = []
     for k in range(rows + 2 * m.APRON):
         line = [1023] * 260 + [rng.choice((0, 1023, rng.randrange(1024))) for _ in range(60)]
-        line += [1023 * ((x // 9 + k) % 2) for x in range(m.COVERAGE_LINE_PIXELS - len(line))]
+        line += [1023 * ((x // m.WINDOW + k) % 2) for x in range(m.COVERAGE_LINE_PIXELS - len(line))]
         coverage.append(line)
     frame = (coverage, *captured_from_reference(rng, config, coverage, noise=4, defects=2))
     return Case(config, random_tables(rng, config), m.frame_cycles([frame], lead=4))
@@ -440,7 +452,7 @@ APRON_PERIOD = 8
 
 def apron():
     """A fine checkerboard across both seams and the first and last rows, rendered
-    with a 9x9 kernel whose outer ring is not zero."""
+    with a kernel whose outer ring is not zero."""
     rng = random.Random(20240808)
     config = kernel_config([-w for w in GAUSSIAN_BROAD], GAUSSIAN_BROAD, gain_t=1024, gain_r=1536,
                            offset_t=1023, offset_r=0,
@@ -472,8 +484,8 @@ def contexts():
 
 
 def gaps():
-    """Two frames at the minimum pause of seven line periods, then a third
-    whose captured frame comes one line early, a pause of six."""
+    """Two frames at the minimum pause of PAUSE_LINES line periods, then a third
+    whose captured frame comes one line early, one line period short."""
     rng = random.Random(20241010)
     config = kernel_config(GAUSSIAN_MEDIUM, [-w for w in GAUSSIAN_NARROW], gain_r=1100, offset_r=1000,
                            fraction_init=(14, 18, 19, 13), track_step_t=-1, track_step_r=1,
@@ -516,13 +528,14 @@ def early_lines():
                            boundary_rows=one_plane_boundary(rng), focus=29)
     frames = mask_frames(rng, config, (1, 3, 1))
 
-    # Upper apron line 3 of the first frame starts one cycle early, and line 9
-    # (row 1) of the second six cycles early. The third frame starts eight
-    # cycles early, in the cycle after the cov_eof before it, and its line 1
-    # follows 527 cycles after that early start. The line start before the
-    # early cov_sof is on time, so that the third frame is only spoiled if
-    # the early cov_sof counts as the last line start.
-    shifts = {(0, 3): -1, (1, 2 * m.APRON + 1): -6, (2, 0): -8, (2, 1): -1}
+    # Upper apron line 3 of the first frame starts one cycle early, and row 1
+    # of the second six cycles early. The third frame starts in the cycle
+    # after the cov_eof before it, and its line 1 follows 527 cycles after
+    # that early start. The line start before the early cov_sof is on time,
+    # so that the third frame is only spoiled if the early cov_sof counts as
+    # the last line start.
+    blanking = m.LINE_PERIOD - m.COVERAGE_LINE_PIXELS
+    shifts = {(0, 3): -1, (1, 2 * m.APRON + 1): -6, (2, 0): -blanking, (2, 1): -1}
     cycles = m.frame_cycles(frames, lead=6, line_shifts=shifts)
     return Case(config, random_tables(rng, config), cycles)
 
@@ -570,7 +583,7 @@ CASES = {"basic": basic, "edges": edges, "pairing": pairing, "lines": line_error
 
 def render(name, case):
     trace = m.run_stream(case.config, case.cycles)
-    header = f"// generated by {GENERATOR}: python3 {GENERATOR} {name}"
+    header = f"// generated by {GENERATOR}: {COMMAND} {name}"
     fraction = case.config.fraction_word(trace.fractions)
     pins = list(zip(trace.res_valid, trace.res_word))
     results = [m.unpack_result(word) for valid, word in pins if valid]
@@ -595,19 +608,27 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the ddc_slice test cases.")
     parser.add_argument("names", nargs="*",
                         help=f"cases to write, from {', '.join(sorted(CASES))} (default all)")
-    parser.add_argument("--out", type=Path, default=DEFAULT_OUT, help="case directory")
+    parser.add_argument("--kernel-size", type=int, choices=m.KERNEL_SIZES, default=KERNEL_SIZE,
+                        help="9 for the slice, 7 for the derivative (default %(default)s)")
+    parser.add_argument("--out", type=Path, help="case directory (default tests/cases, or tests/cases_7x7)")
     parser.add_argument("--check", action="store_true",
                         help="compare with the files on disk instead of writing")
     args = parser.parse_args(argv)
     unknown = set(args.names) - set(CASES)
     if unknown:
         parser.error(f"unknown cases {', '.join(sorted(unknown))}")
+    if args.kernel_size != KERNEL_SIZE:
+        sized = ddc_model.for_kernel_size(args.kernel_size, sys.modules[__name__])
+        return sized.write_cases(args.names, args.out or sized.DEFAULT_OUT, args.check)
+    return write_cases(args.names, args.out or DEFAULT_OUT, args.check)
 
+
+def write_cases(names, out, check):
     stale = []
-    for name in args.names or sorted(CASES):
+    for name in names or sorted(CASES):
         files, summary = render(name, CASES[name]())
-        directory = args.out / name
-        if args.check:
+        directory = out / name
+        if check:
             stale += [str(directory / file) for file, text in files.items()
                       if not (directory / file).is_file() or (directory / file).read_text() != text]
             continue
