@@ -488,17 +488,20 @@ package ddc_bench_pkg;
     endtask
 
     // KERNELS
-    // One row of each kernel table, transmitted in [0] and reflected in [1].
+    // Each channel's kernel word, transmitted in [0] and reflected in [1],
+    // which table_row packs into the rows of the kernel tables.
     typedef logic [1:0][255:0] kernel_pair_t;
 
+    function logic [255:0] table_row(kernel_pair_t kernel, int table_index);
+      return kernel_table_row(kernel[0], kernel[1], table_index);
+    endfunction
+
     task write_kernel(int row, kernel_pair_t kernel);
-      write_table_row(TABLE_TRANSMITTED, row, kernel[0]);
-      write_table_row(TABLE_REFLECTED, row, kernel[1]);
+      for (int t = 0; t < KERNEL_TABLES; t++) write_table_row(t, row, table_row(kernel, t));
     endtask
 
     task check_kernel(int row);
-      check_table_row(TABLE_TRANSMITTED, row);
-      check_table_row(TABLE_REFLECTED, row);
+      for (int t = 0; t < KERNEL_TABLES; t++) check_table_row(t, row);
     endtask
 
     function logic [255 - KERNEL_BITS:0] spare_bits();
@@ -512,18 +515,31 @@ package ddc_bench_pkg;
       return kernel;
     endfunction
 
+    // Smooth weights with unit gain, the centre taking what the other groups
+    // leave of 2048.
+    function void smooth_weights(output int weight[GROUPS]);
+      int profile[15] = '{524, 180, 80, 40, 20, 10, 8, 4, 2, 2, 2, 1, 1, 1, 1};
+      weight[0] = 2048;
+      for (int g = 1; g < GROUPS; g++) begin
+        weight[g] = profile[g];
+        weight[0] -= profile[g] * group_taps(g);
+      end
+    endfunction
+
     // A smooth kernel with unit gain, and its negative for the reflected channel.
     function kernel_pair_t smooth_kernel(int sign_r = -1);
-      int weight[GROUPS] = '{524, 180, 80, 40, 20, 10, 8, 4, 2, 2, 2, 1, 1, 1, 1};
+      int weight[GROUPS];
       int negative[GROUPS];
+      smooth_weights(weight);
       foreach (weight[g]) negative[g] = sign_r * weight[g];
       return pair(weight, negative);
     endfunction
 
     // Transmitted light falls and reflected light rises with coverage.
     function kernel_pair_t contrast_kernel();
-      int weight[GROUPS] = '{524, 180, 80, 40, 20, 10, 8, 4, 2, 2, 2, 1, 1, 1, 1};
+      int weight[GROUPS];
       int negative[GROUPS];
+      smooth_weights(weight);
       foreach (weight[g]) negative[g] = -weight[g];
       return pair(negative, weight);
     endfunction
@@ -711,9 +727,11 @@ package ddc_bench_pkg;
       check_register(ADDRESS_STAGE_0 + 1);
       foreach (unlisted[i]) check_register(unlisted[i]);
 
-      // the three tables through the staging words
-      for (int t = TABLE_TRANSMITTED; t <= TABLE_BOUNDARY; t++) begin
+      // every table through the staging words
+      for (int i = 0; i < TABLE_COUNT; i++) begin
         int rows[3];
+        int t;
+        t = table_code(i);
         rows = '{0, 63, 1};
         rows[2] = $urandom_range(62, 1);
         foreach (rows[i]) begin
@@ -735,7 +753,8 @@ package ddc_bench_pkg;
       check_register(ADDRESS_TABLE);
       for (int i = 0; i < 8; i++) check_register(ADDRESS_STAGE_0 + 16'(i));
       check_register(ADDRESS_STATUS);
-      for (int t = TABLE_TRANSMITTED; t <= TABLE_BOUNDARY; t++) check_table_row(t, 63);
+      for (int i = 0; i < TABLE_COUNT; i++) check_table_row(table_code(i), 63);
+      if (KERNEL_TABLES == 1) check_no_table_one();
 
       // unnamed TABLE bits: this is a boundary row 63 write from the staging words
       load_staging({8{32'h5A5A_A5A5}});
@@ -787,6 +806,45 @@ package ddc_bench_pkg;
       write_register(ADDRESS_STATUS, 32'h0000_0004);
       check_register(ADDRESS_STATUS);
       check_kernel(0);
+    endtask
+
+    // At 7x7 table 1 is no table as well. Then a kernel row with both
+    // channels is written, read back and checked word by word against fixed
+    // words of the row layout: K_T,g at bit 12g, K_R,g at bit 120 + 12g and
+    // the spare bits from bit 240.
+    task check_no_table_one();
+      int           coefficient_t[GROUPS], coefficient_r[GROUPS];
+      logic [31:0]  data, expected[8];
+      logic [255:0] row;
+
+      load_staging({8{32'h6996_9669}});
+      register_table_write_raw(32'hFFFF_FDFF);
+      check_register(ADDRESS_TABLE);
+      register_table_write_raw(32'hFFFF_F9FF);
+      check_register(ADDRESS_TABLE);
+      for (int i = 0; i < 8; i++) check_register(ADDRESS_STAGE_0 + 16'(i));
+      check_register(ADDRESS_STATUS);
+      check_table_row(TABLE_TRANSMITTED, 63);
+      check_table_row(TABLE_BOUNDARY, 63);
+
+      foreach (coefficient_t[g]) begin
+        coefficient_t[g] = g + 1;
+        coefficient_r[g] = -(g + 1);
+      end
+      coefficient_t[2] = 2047;
+      coefficient_r[4] = -2048;
+      write_kernel(62, {kernel_word(coefficient_r, 16'hABCD), kernel_word(coefficient_t)});
+      load_staging('0);
+      check_kernel(62);
+      expected = '{32'hFF00_2001, 32'h6005_0047, 32'h0080_0700, 32'hFF00_A009,
+                   32'hCFFD_FFEF, 32'hFFA8_00FF, 32'hF7FF_8FF9, 32'hABCD_FF6F};
+      row = registers.staging();
+      for (int i = 0; i < 8; i++) begin
+        read_register(ADDRESS_STAGE_0 + 16'(i), data);
+        if (data !== expected[i] || row[32 * i +: 32] !== expected[i])
+          report_error($sformatf("run %s: STAGE_%0d of the kernel row read %h, bench row %h, expected %h",
+                                 test_name, i, data, row[32 * i +: 32], expected[i]));
+      end
     endtask
 
     task register_table_write_raw(logic [31:0] data);
@@ -853,6 +911,8 @@ package ddc_bench_pkg;
       int           all_zero[7] = '{0, 0, 0, 0, 0, 0, 0};
       int           close_to_limits[7] = '{4092, 4093, 8184, 0, 6138, 6139, 8191};
       int           coefficient_t[GROUPS], coefficient_r[GROUPS];
+      int           mixed_t[15] = '{1100, 260, -150, -90, 60, -30, 40, -20, 12, -6, 9, -5, 4, -3, 2};
+      int           mixed_r[15] = '{-700, 420, 310, -260, 90, 45, -60, 30, -15, 8, -7, 6, 5, -4, -3};
       logic [255:0] content;
       ddc_frame     frame;
 
@@ -892,8 +952,7 @@ package ddc_bench_pkg;
         coefficient_t[g] = (g % 2) ? -2048 : 2047;
         coefficient_r[g] = (g % 3) ? 2047 : -2048;
       end
-      write_table_row(TABLE_TRANSMITTED, 2, kernel_word(coefficient_t, '1));
-      write_table_row(TABLE_REFLECTED, 2, kernel_word(coefficient_r, '1));
+      write_kernel(2, {kernel_word(coefficient_r, '1), kernel_word(coefficient_t, '1)});
       set_register(ADDRESS_FOCUS, 2);
       set_gain_offset(4095, 1, 0, 500);
       set_thresholds(close_to_limits);
@@ -926,8 +985,10 @@ package ddc_bench_pkg;
       // Mixed signs at unit gain keep the references off the clip, so a wrong
       // carry from any sign pattern of the products changes them. The second
       // frame negates the kernel and counts down from the top offset.
-      coefficient_t = '{1100, 260, -150, -90, 60, -30, 40, -20, 12, -6, 9, -5, 4, -3, 2};
-      coefficient_r = '{-700, 420, 310, -260, 90, 45, -60, 30, -15, 8, -7, 6, 5, -4, -3};
+      foreach (coefficient_t[g]) begin
+        coefficient_t[g] = mixed_t[g];
+        coefficient_r[g] = mixed_r[g];
+      end
       write_kernel(3, pair(coefficient_t, coefficient_r));
       foreach (coefficient_t[g]) begin
         coefficient_t[g] = -coefficient_t[g];
@@ -1288,7 +1349,7 @@ package ddc_bench_pkg;
       wait_idle();
       check_register(ADDRESS_STATUS);
 
-      // a captured frame one line early, its cap_sof with coverage line 6
+      // a captured frame one line early, its cap_sof with coverage line PAIRED_FROM - 1
       write_register(ADDRESS_STATUS, 32'h0000_0001);
       frame = mask_frame(2);
       frame.block = frame.block[LINE_PERIOD : $];
@@ -1327,15 +1388,23 @@ package ddc_bench_pkg;
     endtask
 
     // RUN: LINES
-    // Coverage line errors. Each frame spoiled before pixel 8 of its line 8
-    // must give no valid result, set LINE_ERROR and leave the results blocked
+    // Coverage line errors. Each frame spoiled before pixel 2 APRON of its
+    // line 2 APRON must give no valid result, set LINE_ERROR and leave the results blocked
     // until the next correct frame. Markers without valid are noise throughout.
     task run_lines();
-      int       lost_column[10] = '{1, 519, 200, 0, 400, 300, 2, 518, 9, 7};
-      int       lost_line[10]   = '{0, 1, 2, 3, 4, 5, 6, 7, 7, 8};
+      int       lost_column[$];
+      int       lost_line[$];
       ddc_frame frame;
       longint   start;
       int       results_before;
+
+      if (KERNEL_SIZE == 9) begin
+        lost_column = '{1, 519, 200, 0, 400, 300, 2, 518, 9, 7};
+        lost_line   = '{0, 1, 2, 3, 4, 5, 6, 7, 7, 8};
+      end else begin
+        lost_column = '{1, 517, 200, 0, 400, 516, 7, 5};
+        lost_line   = '{0, 1, 2, 3, 4, 5, 5, 6};
+      end
 
       idle_noise = 1'b1;
       write_kernel(0, smooth_kernel());
@@ -1347,27 +1416,28 @@ package ddc_bench_pkg;
       wait_idle();
       check_register(ADDRESS_STATUS);
 
-      // a lost pixel in each of the lines 0 to 7, and in line 8 before pixel 8
+      // a lost pixel in each of the lines 0 to 2 APRON - 1, and in line
+      // 2 APRON before pixel 2 APRON
       foreach (lost_line[i]) begin
         frame = mask_frame(1);
         frame.lose_coverage(lost_line[i], lost_column[i]);
         spoiled_frame(frame, $sformatf("a pixel lost in line %0d, column %0d", lost_line[i],
                                        lost_column[i] - APRON));
-        if (i == 2 || i == 5 || i == 9) clean_frame(2);
+        if (i == 2 || i == 5 || i == lost_line.size() - 1) clean_frame(2);
       end
 
-      // Lines one pixel longer and shorter than 520: one more pixel with no
-      // marker, the last pixel missing, and a line of 519 that starts late
-      // and is cut by the cov_sol of the next.
+      // Lines one pixel longer and shorter than COVERAGE_WIDTH: one more
+      // pixel with no marker, the last pixel missing, and a short line that
+      // starts late and is cut by the cov_sol of the next.
       frame = mask_frame(1);
       frame.extend_coverage_line(2);
-      spoiled_frame(frame, "a line of 521 pixels");
+      spoiled_frame(frame, $sformatf("a line of %0d pixels", COVERAGE_WIDTH + 1));
       frame = mask_frame(1);
       frame.lose_coverage(5, COVERAGE_WIDTH - 1);
-      spoiled_frame(frame, "a line of 519 pixels");
+      spoiled_frame(frame, $sformatf("a line of %0d pixels", COVERAGE_WIDTH - 1));
       frame = mask_frame(1);
       frame.shorten_coverage_line(6, COVERAGE_WIDTH - 1);
-      spoiled_frame(frame, "a line of 519 pixels cut by the next");
+      spoiled_frame(frame, $sformatf("a line of %0d pixels cut by the next", COVERAGE_WIDTH - 1));
       clean_frame(1);
 
       // a line of 400 pixels ended by the cov_sol of the next
@@ -1376,11 +1446,11 @@ package ddc_bench_pkg;
       spoiled_frame(frame, "a short line");
       clean_frame(1);
 
-      // a line of 521 pixels whose last carries cov_eof
+      // a line one pixel long whose last carries cov_eof
       frame = mask_frame(1);
       frame.extend_coverage_line(3);
       frame.move_coverage_eof(3, COVERAGE_WIDTH);
-      spoiled_frame(frame, "cov_eof on pixel 521");
+      spoiled_frame(frame, $sformatf("cov_eof on pixel %0d", COVERAGE_WIDTH + 1));
       clean_frame(1);
 
       // cov_eof on pixel 250 of line 3, with the rest of the frame outside it
@@ -1389,23 +1459,24 @@ package ddc_bench_pkg;
       spoiled_frame(frame, "cov_eof on a wrong pixel");
       clean_frame(1);
 
-      // A line error at pixel 9 of line 8 leaves result (0, 0) alone valid.
+      // A line error at pixel 2 APRON + 1 of line 2 APRON leaves result
+      // (0, 0) alone valid.
       frame = mask_frame(1);
       frame.lose_coverage(APRON_LINES, APRON_LINES + 1);
       results_before = model.results;
       void'(schedule_frame(frame));
       wait_idle();
       if (model.results - results_before != 1)
-        report_error($sformatf("run %s: %0d valid results before a line error at pixel 9 of line 8",
-                               test_name, model.results - results_before));
+        report_error($sformatf("run %s: %0d valid results before a line error at pixel %0d of line %0d",
+                               test_name, model.results - results_before, APRON_LINES + 1, APRON_LINES));
       write_register(ADDRESS_STATUS, 32'h0000_0005);
       clean_frame(1);
 
       // A later line error blocks the rest of its frame from its captured
-      // pixel on: a pixel lost in line 10, column 98, pairs with captured
-      // pixel (2, 94).
+      // pixel on: the pixel lost in line 2 APRON + 2, column 94 + APRON,
+      // pairs with captured pixel (2, 94).
       frame = mask_frame(4);
-      frame.lose_coverage(10, 102);
+      frame.lose_coverage(APRON_LINES + 2, APRON_LINES + 94);
       results_before = model.results;
       void'(schedule_frame(frame));
       wait_idle();
@@ -1466,7 +1537,7 @@ package ddc_bench_pkg;
                model.pair_errors, model.results);
     endtask
 
-    // A frame with a line error before pixel 8 of line 8: no valid result,
+    // A frame with a line error before pixel 2 APRON of line 2 APRON: no valid result,
     // LINE_ERROR set and BLOCKED up. Both sticky bits are then cleared, and
     // the results stay blocked.
     task spoiled_frame(ddc_frame frame, string what);
@@ -1609,14 +1680,14 @@ package ddc_bench_pkg;
 
       content = registers.staging();
       if ($isunknown(content)) content = {8{32'h3C5A_96E1}};
-      for (int t = TABLE_TRANSMITTED; t <= TABLE_BOUNDARY; t++)
+      for (int i = 0; i < TABLE_COUNT; i++)
         for (row = 0; row < 64; row++) begin
           content[32 * (row % 8) +: 32] = $urandom();
-          write_table_row(t, row, content);
+          write_table_row(table_code(i), row, content);
         end
 
       for (int offset = 1; offset <= INTERRUPT_CYCLES; offset++) begin
-        table_index = offset % 3;
+        table_index = table_code(offset % TABLE_COUNT);
         row = 16 + offset;
         old_content = registers.tables[table_index][row];
         content = registers.staging();
@@ -1636,8 +1707,10 @@ package ddc_bench_pkg;
       wait_cycle(cycle + 20);
 
       cut_rows = 0;
-      for (int t = TABLE_TRANSMITTED; t <= TABLE_BOUNDARY; t++)
+      for (int i = 0; i < TABLE_COUNT; i++)
         for (row = 0; row < 64; row++) begin
+          int t;
+          t = table_code(i);
           table_access(t, row, 1'b0, performed);
           for (int i = 0; i < 8; i++) begin
             register_access(1'b0, ADDRESS_STAGE_0 + 16'(i), '0, data, request_cycle, acknowledge_cycle, 1'b0,
@@ -1807,8 +1880,8 @@ package ddc_bench_pkg;
                access_cycles / (5 * accesses)};
       for (int i = 0; i < 6; i++) begin
         table_index = (i < 3) ? TABLE_TRANSMITTED : TABLE_REFLECTED;
-        write_table_row(table_index, 1, (i % 2) ? row_new[table_index] : row_old[table_index]);
-        load_staging((i % 2) ? row_old[table_index] : row_new[table_index]);
+        write_table_row(table_index, 1, table_row((i % 2) ? row_new : row_old, table_index));
+        load_staging(table_row((i % 2) ? row_old : row_new, table_index));
         check_register(ADDRESS_STATUS);
         frame = mask_frame(1);
         start = schedule_frame(frame, cycle + 400);
@@ -1821,9 +1894,11 @@ package ddc_bench_pkg;
 
       // rst_n during a TABLE write: the row is written from the staging words,
       // which the reset keeps, and then read back and used
+      // At 7x7 the row first holds another kernel, so that the cut write
+      // shows.
       set_register(ADDRESS_GAIN, 32'h0300_0500);
-      write_table_row(TABLE_REFLECTED, 4, row_other[1]);
-      load_staging(row_other[0]);
+      write_table_row(TABLE_REFLECTED, 4, (KERNEL_TABLES == 2) ? row_other[1] : table_row(row_old, TABLE_REFLECTED));
+      load_staging(table_row(row_other, TABLE_TRANSMITTED));
       fork
         table_access(TABLE_TRANSMITTED, 4, 1'b1, performed);
         begin
@@ -1861,6 +1936,12 @@ package ddc_bench_pkg;
     endtask
 
     // RUN: GROUPS
+    // the gain that keeps the largest kernel sum just off the clip, and the
+    // references of the largest sums of both signs
+    localparam int LARGEST_GAIN       = (KERNEL_SIZE == 9) ? 12 : 20;
+    localparam int LARGEST_REFERENCE  = (KERNEL_SIZE == 9) ? 971 : 979;
+    localparam int SMALLEST_REFERENCE = (KERNEL_SIZE == 9) ? 52 : 44;
+
     // A kernel with one coefficient group alone, each group in turn in each
     // channel, the two channels on different groups. The coefficient is
     // as large as the group's taps allow without clipping most references.
@@ -1883,8 +1964,7 @@ package ddc_bench_pkg;
         end
         coefficient_t[g]       = alone_coefficient(g, g % 2);
         coefficient_r[group_r] = alone_coefficient(group_r, !(g % 2));
-        write_table_row(TABLE_TRANSMITTED, 20 + g, kernel_word(coefficient_t));
-        write_table_row(TABLE_REFLECTED, 20 + g, kernel_word(coefficient_r));
+        write_kernel(20 + g, {kernel_word(coefficient_r), kernel_word(coefficient_t)});
         set_register(ADDRESS_FOCUS, 20 + g);
         set_gain_offset(1024, 1024, (g % 2) ? 1023 : 0, (g % 2) ? 0 : 1023);
         frame = new(1);
@@ -1899,7 +1979,8 @@ package ddc_bench_pkg;
       end
 
       // 81 x 1023 x 2047 x 12 / 2^21 gives 971, and with -2048 and the
-      // offset 1023 it gives 52
+      // offset 1023 it gives 52. At 7x7, 49 x 1023 x 2047 x 20 / 2^21 gives
+      // 979 and 44.
       foreach (coefficient_t[k]) begin
         coefficient_t[k] = 2047;
         coefficient_r[k] = -2048;
@@ -1908,14 +1989,15 @@ package ddc_bench_pkg;
       write_kernel(41, pair(coefficient_r, coefficient_t));
       for (int f = 0; f < 2; f++) begin
         set_register(ADDRESS_FOCUS, 40 + f);
-        set_gain_offset(12, 12, f ? 1023 : 0, f ? 0 : 1023);
+        set_gain_offset(LARGEST_GAIN, LARGEST_GAIN, f ? 1023 : 0, f ? 0 : 1023);
         frame = new(1);
         frame.coverage_random(1023, 1023);
         frame.captured_random();
         frame.build();
         record_frame(frame);
         foreach (recorded_word[p])
-          if (recorded_word[p][39:30] != (f ? 52 : 971) || recorded_word[p][29:20] != (f ? 971 : 52)) begin
+          if (recorded_word[p][39:30] != (f ? SMALLEST_REFERENCE : LARGEST_REFERENCE)
+              || recorded_word[p][29:20] != (f ? LARGEST_REFERENCE : SMALLEST_REFERENCE)) begin
             report_error($sformatf("run %s: pixel (%0d, %0d) of the largest kernel sums has references %0d and %0d",
                                    test_name, p / 1024, p % 1024, recorded_word[p][39:30],
                                    recorded_word[p][29:20]));
@@ -1953,7 +2035,7 @@ package ddc_bench_pkg;
     endfunction
 
     // RUN: RANDOM_KERNELS
-    // Random coefficients in all fifteen groups of both kernels, over random
+    // Random coefficients in every group of both kernels, over random
     // coverage with full and empty patches. Each frame's gains and offsets
     // are drawn from the span of its own kernel sums, so most references
     // stay off the clip and a wrong bit of S moves them.
@@ -2017,7 +2099,7 @@ package ddc_bench_pkg;
       endcase
     endfunction
 
-    // Full and empty bands across every line of the frame, 9 to 40 columns
+    // Full and empty bands across every line of the frame, WINDOW to 40 columns
     // wide, so that whole windows and their group sums reach 0 and 8184.
     function void coverage_patches(ddc_frame frame, int count);
       int first, width, level;
@@ -2068,7 +2150,7 @@ package ddc_bench_pkg;
     endfunction
 
     // RUN: APRON
-    // Kernels that weigh only the outer ring of taps, four pixels from the
+    // Kernels that weigh only the outer ring of taps, APRON pixels from the
     // centre, so that every result at the tap seams and in the first and
     // last rows takes apron pixels. First extreme apron pixels around a
     // random image, then mask edges inside the coverage apron whose words
@@ -2079,6 +2161,13 @@ package ddc_bench_pkg;
       int           threshold[7] = '{300, 900, 1500, 2500, 3500, 5000, 7000};
       ddc_frame     frame;
       ddc_scene     scene;
+      profile_t     apron_columns, apron_rows;
+
+      // 9x9 places the edges at -290 / 64 and 160 / 64 pixels, and at -300 / 64
+      // rows; 7x7 moves them one pixel in.
+      apron_columns = '{PROFILE_STRIPES, 256 * SUBPIXEL, -290 + (4 - APRON) * SUBPIXEL,
+                        450 - 2 * (4 - APRON) * SUBPIXEL};
+      apron_rows    = '{PROFILE_STRIPES, APRON_LINES * SUBPIXEL, -300 + (4 - APRON) * SUBPIXEL, 2 * SUBPIXEL};
 
       foreach (ring_t[g]) begin
         ring_t[g] = (g >= GROUPS - APRON - 1) ? 64 : 0;
@@ -2104,28 +2193,30 @@ package ddc_bench_pkg;
         apron_reach(frame);
       end
 
-      // a vertical edge in coverage column -4 and another in column 3, and
-      // their copies in columns 508 and 515
+      // a vertical edge in coverage column -APRON and another in column
+      // APRON - 1, and their copies in the last coverage columns (508 and 515
+      // at 9x9, 509 and 514 at 7x7)
       scene = new();
       scene.weight_across = 1.0;
-      scene.across = '{PROFILE_STRIPES, 256 * SUBPIXEL, -290, 450};
+      scene.across = apron_columns;
       seam_frame(scene, 2, 0, 256);
 
-      // a horizontal edge in coverage row -4, repeated in row 12 of a frame
-      // of 9 rows, which the last row reaches
+      // a horizontal edge in coverage row -APRON, repeated every 2 APRON
+      // rows, so that the last coverage row of a frame of 2 APRON + 1 rows
+      // holds it too
       scene = new();
       scene.weight_across = 0.0;
-      scene.down = '{PROFILE_STRIPES, 8 * SUBPIXEL, -300, 2 * SUBPIXEL};
-      seam_frame(scene, 9, 8, 0);
+      scene.down = apron_rows;
+      seam_frame(scene, APRON_LINES + 1, APRON_LINES, 0);
 
-      // both at once, each pixel of row 0 against row 8, 256 columns on
+      // both at once, each pixel of row 0 against row 2 APRON, 256 columns on
       scene = new();
-      scene.across = '{PROFILE_STRIPES, 256 * SUBPIXEL, -290, 450};
-      scene.down = '{PROFILE_STRIPES, 8 * SUBPIXEL, -300, 2 * SUBPIXEL};
-      seam_frame(scene, 9, 8, 256);
+      scene.across = apron_columns;
+      scene.down = apron_rows;
+      seam_frame(scene, APRON_LINES + 1, APRON_LINES, 256);
     endtask
 
-    // Every result within four pixels of the frame's edge takes apron
+    // Every result within APRON pixels of the frame's edge takes apron
     // pixels through the outer ring; make sure they were not all alike.
     function void apron_reach(ddc_frame frame);
       int edge_words, references[int];
@@ -2141,12 +2232,76 @@ package ddc_bench_pkg;
                                references.size()));
     endfunction
 
+    // RUN: FLOP_COLUMNS
+    // Coverage pixels 512 on (2 APRON columns) are kept in flops beside the
+    // line buffer. Each of them takes its own value in every line of two
+    // frames back to back, and random kernels weigh every tap, so that a
+    // pixel taken from the wrong line or column changes the words of the
+    // last columns, whose windows reach them.
+    task run_flop_columns();
+      int       rows[2] = '{APRON_LINES + 2, 3};
+      int       threshold[7] = '{200, 700, 1300, 2000, 2800, 3700, 4700};
+      int       coefficient_t[GROUPS], coefficient_r[GROUPS];
+      int       gain[2], offset[2], mask, reach, unclipped;
+      longint   low[2], high[2];
+      ddc_frame frame[2];
+
+      load_boundary_rows(0, 63);
+      set_thresholds(threshold);
+      set_tracker(fractions(11, 21, 19, 13), 0, 0, 0);
+      foreach (coefficient_t[g]) begin
+        coefficient_t[g] = random_coefficient() / 2;
+        coefficient_r[g] = random_coefficient() / 2;
+      end
+      write_kernel(30, pair(coefficient_t, coefficient_r));
+      set_register(ADDRESS_FOCUS, 30);
+
+      foreach (frame[f]) begin
+        frame[f] = new(rows[f]);
+        frame[f].coverage_random();
+        mask = $urandom_range(1023);
+        for (int y = -APRON; y < rows[f] + APRON; y++)
+          for (int x = CAPTURED_WIDTH - APRON; x < CAPTURED_WIDTH + APRON; x++)
+            frame[f].set_coverage(y, x, (16 * (y + APRON) + x - CAPTURED_WIDTH + APRON) ^ mask);
+        frame[f].captured_random();
+        frame[f].build();
+      end
+      kernel_sum_range(frame[0], kernel_word(coefficient_t), low[0], high[0]);
+      kernel_sum_range(frame[0], kernel_word(coefficient_r), low[1], high[1]);
+      for (int channel = 0; channel < 2; channel++)
+        fit_reference(low[channel], high[channel], gain[channel], offset[channel]);
+      set_gain_offset(gain[0], gain[1], offset[0], offset[1]);
+
+      recorded_word.delete();
+      recording = 1'b1;
+      void'(schedule_frame(frame[0]));
+      void'(schedule_frame(frame[1]));
+      wait_idle();
+      recording = 1'b0;
+
+      // The second frame's words replace those of the first at the same
+      // positions, so the first frame's rows are counted.
+      reach = 0;
+      unclipped = 0;
+      foreach (recorded_word[p])
+        if (p % 1024 >= CAPTURED_WIDTH - 2 * APRON) begin
+          reach++;
+          if (!(recorded_word[p][39:30] inside {10'd0, 10'd1023})) unclipped++;
+        end
+      if (reach != 2 * APRON * rows[0] || unclipped < reach / 2)
+        report_error($sformatf("bench: %0d words reach the flop columns, %0d of them unclipped", reach,
+                               unclipped));
+      check_register(ADDRESS_STATUS);
+      $display("run %s: %0d words reach the flop columns, %0d with REF_T off the clip", test_name, reach,
+               unclipped);
+    endtask
+
     // RUN: GAPS
-    // Captured frames with the shortest pause, seven line periods, which
-    // coverage frames back to back give: every word must be valid. Then a
-    // captured frame one line early, a pause of six, must set PAIR_ERROR and
-    // give no valid word, and the next frame at the shortest pause must
-    // again give every word.
+    // Captured frames with the shortest pause, PAUSE_LINES line periods
+    // (seven at 9x9, five at 7x7), which coverage frames back to back give:
+    // every word must be valid. Then a captured frame one line early, one
+    // line period short of that, must set PAIR_ERROR and give no valid word,
+    // and the next frame at the shortest pause must again give every word.
     task run_gaps();
       ddc_frame frame[3];
       longint   start[3];
@@ -2172,7 +2327,7 @@ package ddc_bench_pkg;
                                test_name, results_seen - results_before, 6 * CAPTURED_WIDTH));
       check_register(ADDRESS_STATUS);
 
-      // a pause of six line periods before the second frame
+      // a pause one line period short before the second frame
       frame[0] = mask_frame(2);
       frame[1] = mask_frame(2);
       frame[1].advance_captured(LINE_PERIOD);
@@ -2183,8 +2338,8 @@ package ddc_bench_pkg;
       check_register(ADDRESS_STATUS);
       wait_idle();
       if (results_seen - results_before != 3 * CAPTURED_WIDTH)
-        report_error($sformatf("run %s: %0d valid results around a pause of six line periods, expected %0d",
-                               test_name, results_seen - results_before, 3 * CAPTURED_WIDTH));
+        report_error($sformatf("run %s: %0d valid results around a pause of %0d line periods, expected %0d",
+                               test_name, results_seen - results_before, PAUSE_LINES - 1, 3 * CAPTURED_WIDTH));
       check_register(ADDRESS_STATUS);
       write_register(ADDRESS_STATUS, 32'h0000_0001);
       check_register(ADDRESS_STATUS);
@@ -2198,13 +2353,15 @@ package ddc_bench_pkg;
     // next frame's cap_sof.
     task run_spoiled_end();
       ddc_frame spoiled, next;
-      string    what[4] = '{"captured pixel (1, 509) missing", "cap_eof missing",
-                            "coverage pixel 517 of the last line missing",
-                            "coverage pixel 518 of the last line missing"};
+      string    what[4];
       int       valid_before[4] = '{CAPTURED_WIDTH + 509, 511, CAPTURED_WIDTH + 509, 510};
       longint   start, next_start, last_word;
       int       results_before, results_between;
 
+      what[0] = "captured pixel (1, 509) missing";
+      what[1] = "cap_eof missing";
+      what[2] = $sformatf("coverage pixel %0d of the last line missing", COVERAGE_WIDTH - 3);
+      what[3] = $sformatf("coverage pixel %0d of the last line missing", COVERAGE_WIDTH - 2);
       idle_noise = 1'b1;
       write_kernel(0, smooth_kernel());
       load_boundary_rows(0, 63);
@@ -2249,7 +2406,7 @@ package ddc_bench_pkg;
     // noise throughout.
     task run_line_starts();
       int            early_by[3] = '{1, 8, 130};
-      int            sof_early_by[2] = '{1, 8};
+      int            sof_early_by[2] = '{1, LINE_PERIOD - COVERAGE_WIDTH};
       ddc_frame      frame, next;
       longint        start, next_start, last_line;
       int            errors_before, results_before;
@@ -2313,7 +2470,7 @@ package ddc_bench_pkg;
       errors_before = model.line_errors;
       results_before = model.results;
       void'(schedule_frame(mask_frame(1)));
-      void'(schedule_frame(next, schedule_end - 8));
+      void'(schedule_frame(next, schedule_end - (LINE_PERIOD - COVERAGE_WIDTH)));
       wait_idle();
       expect_count("line errors of an early cov_sof and its line 1", model.line_errors - errors_before, 2);
       expect_count("results before an early cov_sof and its line 1", model.results - results_before,
@@ -2599,9 +2756,9 @@ package ddc_bench_pkg;
 
       kernel = smooth_kernel();
       for (int t = 0; t < 2; t++) begin
-        busy_variant[t][0] = kernel[t];
-        busy_variant[t][1] = kernel[t];
-        busy_variant[t][1][11:0] = kernel[t][11:0] + 12'd300;
+        busy_variant[t][0] = table_row(kernel, t);
+        busy_variant[t][1] = table_row(kernel, t);
+        busy_variant[t][1][11:0] = busy_variant[t][0][11:0] + 12'd300;
       end
       busy_variant[TABLE_BOUNDARY][0] = '0;
       busy_variant[TABLE_BOUNDARY][1] = '0;
@@ -2659,7 +2816,7 @@ package ddc_bench_pkg;
     // that is carried out changes it, or for a read a third content.
     task busy_staging(int table_index, bit write_row);
       logic [255:0] current;
-      if (table_index == TABLE_NONE) begin
+      if (!is_table(table_index)) begin
         load_staging(~registers.staging());
         return;
       end
@@ -2706,7 +2863,7 @@ package ddc_bench_pkg;
       busy_outcome_check(0, offset, table_index, write_row, performed, offset < 0);
 
       // After a write, two more writes in the upper apron (coverage lines 0
-      // to 6), the second in line 6, both refused.
+      // to PAIRED_FROM - 1), the second in its last line, both refused.
       apron_end = start + PAIRED_FROM * LINE_PERIOD;
       if (write_row)
         foreach (apron_line[i]) begin
@@ -2722,7 +2879,7 @@ package ddc_bench_pkg;
           busy_outcome_check(2, (access_edge - start) / LINE_PERIOD, apron_table, 1'b1, performed, 1'b0);
         end
       wait_idle();
-      if (table_index != TABLE_NONE) check_table_row(table_index, row);
+      if (is_table(table_index)) check_table_row(table_index, row);
     endtask
 
     task busy_end_trial(int offset, int table_index, bit write_row);
@@ -2740,15 +2897,16 @@ package ddc_bench_pkg;
       timed_table_access(table_index, row, write_row, rise, access_edge, performed);
       busy_outcome_check(1, offset, table_index, write_row, performed, offset > 0);
       wait_idle();
-      if (table_index != TABLE_NONE) check_table_row(table_index, row);
+      if (is_table(table_index)) check_table_row(table_index, row);
     endtask
 
     // RUN: MODEL_CASE
     // Each case is replayed from its own reset. Only the FOCUS row of each
     // kernel table and the boundary rows that valid results use are loaded,
-    // to keep the run short. The kernel image holds the transmitted table's
-    // 64 rows and then the reflected table's. The bench model runs alongside and must agree
+    // to keep the run short. The kernel image holds each kernel table's 64
+    // rows in table order. The bench model runs alongside and must agree
     // with the case file in every cycle.
+    localparam string CASE_FOLDER = (KERNEL_SIZE == 9) ? "tests/cases/" : "tests/cases_7x7/";
     logic [72:0]  case_expected[longint];
     int           case_disagreements = 0;
     logic [255:0] case_config[$];
@@ -2802,14 +2960,14 @@ package ddc_bench_pkg;
       bit          abandoned, complete;
       ddc_frame    frame;
 
-      directory = {"tests/cases/", name, "/"};
+      directory = {CASE_FOLDER, name, "/"};
       complete = read_hex({directory, "config.hex"}, case_config);
       complete &= read_hex({directory, "kernel.hex"}, case_kernel);
       complete &= read_hex({directory, "boundary.hex"}, case_boundary);
       complete &= read_hex({directory, "stimulus.hex"}, case_stimulus);
       complete &= read_hex({directory, "expected.hex"}, case_results);
       complete &= read_hex({directory, "final.hex"}, case_final);
-      if (!complete || case_kernel.size() != 128 || case_boundary.size() != 64 || case_final.size() != 2
+      if (!complete || case_kernel.size() != 64 * KERNEL_TABLES || case_boundary.size() != 64 || case_final.size() != 2
           || case_results.size() != case_stimulus.size() || case_stimulus.size() == 0) begin
         report_error($sformatf("bench: case %s is missing or incomplete", name));
         return;
@@ -2824,8 +2982,7 @@ package ddc_bench_pkg;
         write_register(case_config[i][47:32], case_config[i][31:0]);
         if (case_config[i][47:32] == ADDRESS_FOCUS) focus = int'(case_config[i][5:0]);
       end
-      write_table_row(TABLE_TRANSMITTED, focus, case_kernel[focus]);
-      write_table_row(TABLE_REFLECTED, focus, case_kernel[64 + focus]);
+      for (int t = 0; t < KERNEL_TABLES; t++) write_table_row(t, focus, case_kernel[64 * t + focus]);
       for (int row = 0; row < 64; row++) case_context_used[row] = 1'b0;
       for (int i = 0; i < case_results.size(); i++)
         if (case_results[i][72]) case_context_used[case_results[i][67:62]] = 1'b1;
@@ -2876,15 +3033,18 @@ package ddc_bench_pkg;
     // reference model shows up before any comparison with the slice.
     function void check_reference_model();
       window_t      window;
-      logic [255:0] kernel_t, kernel_r, kernel_low, kernel_high;
+      logic [255:0] kernel_t, kernel_r, kernel_low, kernel_high, row;
       int           gx, gy, threshold[7], taps;
-      int           coefficient_t[GROUPS] = '{2047, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
-      int           coefficient_r[GROUPS] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, -2048};
+      int           coefficient_t[GROUPS], coefficient_r[GROUPS];
       int           lowest[GROUPS], highest[GROUPS];
       foreach (lowest[g]) begin
         lowest[g] = -2048;
         highest[g] = 2047;
+        coefficient_t[g] = 0;
+        coefficient_r[g] = 0;
       end
+      coefficient_t[0] = 2047;
+      coefficient_r[GROUPS - 1] = -2048;
       foreach (window[i, j]) window[i][j] = 1023;
       kernel_t = kernel_word(coefficient_t, '1);
       kernel_r = kernel_word(coefficient_r);
@@ -2892,22 +3052,42 @@ package ddc_bench_pkg;
       kernel_high = kernel_word(highest);
       expect_value("group (3,2)", group_index(-2, 3), 8);
       expect_value("group (1,1)", group_index(1, -1), 2);
-      expect_value("group (4,3)", group_index(-3, 4), 13);
-      expect_value("group (4,4)", group_index(-4, -4), 14);
-      expect_value("taps of group 11", group_taps(11), 8);
+      expect_value("group (3,3)", group_index(3, -3), 9);
       taps = 0;
       for (int g = 0; g < GROUPS; g++) taps += group_taps(g);
-      expect_value("taps", taps, 81);
-      expect_value("K_R,14", kernel_coefficient(kernel_r, 14), -2048);
-      expect_value("K_T,14 beside the spare bits", kernel_coefficient(kernel_t, 14), 0);
+      if (KERNEL_SIZE == 9) begin
+        expect_value("group (4,3)", group_index(-3, 4), 13);
+        expect_value("group (4,4)", group_index(-4, -4), 14);
+        expect_value("taps of group 11", group_taps(11), 8);
+        expect_value("taps", taps, 81);
+        expect_value("K_R,14", kernel_coefficient(kernel_r, 14), -2048);
+        expect_value("K_T,14 beside the spare bits", kernel_coefficient(kernel_t, 14), 0);
+      end else begin
+        expect_value("groups", GROUPS, 10);
+        expect_value("taps of group 7", group_taps(7), 8);
+        expect_value("taps", taps, 49);
+        expect_value("K_R,9", kernel_coefficient(kernel_r, 9), -2048);
+        expect_value("K_T,9 beside the spare bits", kernel_coefficient(kernel_t, 9), 0);
+        // one row with both channels: K_R,0 from bit 120, K_R,9 up to bit 239
+        row = kernel_table_row(kernel_r, kernel_t, TABLE_TRANSMITTED);
+        expect_value("row bits 131:120", row[131:120], 12'h7FF);
+        expect_value("row bits 239:228", row[239:228], 12'h000);
+        expect_value("row bits 119:108", row[119:108], 12'h800);
+        expect_value("row bits 255:240", row[255:240], 16'hFFFF);
+        expect_value("K_R,0 of the row", kernel_coefficient(channel_kernel(row, 1), 0), 2047);
+      end
       expect_value("REF full cover", scale_and_clip(kernel_sum(window, kernel_t), 1024, 0), 1023);
       expect_value("REF negative", scale_and_clip(kernel_sum(window, kernel_r), 1024, 0), 0);
       // 81 x 1023 x 2047 x 12 / 2^21 = 971.06, and -81 x 1023 x 2048 x 12 / 2^21
-      // = -971.54, which with the offset 1023 gives 52.46
-      expect_value("largest sum", kernel_sum(window, kernel_high), 169_620_561);
-      expect_value("REF largest sum", scale_and_clip(kernel_sum(window, kernel_high), 12, 0), 971);
-      expect_value("REF smallest sum", scale_and_clip(kernel_sum(window, kernel_low), 12, 1023), 52);
-      // corner tap (-4, 4) alone: (-2048 x 1023 + 7 x 2^21 + 2^20) >> 21 = 6.5, so 6
+      // = -971.54, which with the offset 1023 gives 52.46. At 7x7,
+      // 49 x 1023 x 2047 x 20 / 2^21 = 978.57 and -49 x 1023 x 2048 x 20 / 2^21
+      // = -979.04, so 979 and 43.96 + 0.5, 44.
+      expect_value("largest sum", kernel_sum(window, kernel_high), (KERNEL_SIZE == 9) ? 169_620_561 : 102_609_969);
+      expect_value("REF largest sum", scale_and_clip(kernel_sum(window, kernel_high), LARGEST_GAIN, 0),
+                   LARGEST_REFERENCE);
+      expect_value("REF smallest sum", scale_and_clip(kernel_sum(window, kernel_low), LARGEST_GAIN, 1023),
+                   SMALLEST_REFERENCE);
+      // corner tap (-APRON, APRON) alone: (-2048 x 1023 + 7 x 2^21 + 2^20) >> 21 = 6.5, so 6
       foreach (window[i, j]) window[i][j] = 0;
       window[0][WINDOW - 1] = 1023;
       expect_value("REF corner tap", scale_and_clip(kernel_sum(window, kernel_r), 1, 7), 6);
@@ -3009,6 +3189,7 @@ package ddc_bench_pkg;
           "collisions":     run_collisions();
           "table_busy":     run_table_busy();
           "seam":           run_seam();
+          "flop_columns":   run_flop_columns();
           "apron":          run_apron();
           "lines":          run_lines();
           "spoiled_end":    run_spoiled_end();

@@ -77,7 +77,7 @@ package ddc_frame_pkg;
   // with theirs, and the cycle-by-cycle pin values that carry them.
   class ddc_frame;
     int rows;
-    int coverage[];      // (rows + 8) lines of 520, image rows -4 to rows + 3, columns -4 to 515
+    int coverage[];      // (rows + 2 APRON) lines of COVERAGE_WIDTH, image rows and columns from -APRON
     int transmitted[];   // (rows + 1) lines of 513, rows -1 to rows - 1, columns -1 to 511
     int reflected[];
     pixel_inputs_t block[$];
@@ -199,8 +199,8 @@ package ddc_frame_pkg;
 
     // PIN SEQUENCE
     // Line k of the coverage frame starts at cycle 528 k of the block, and
-    // captured pixel (r, c) follows coverage pixel (r + 4, c + 4), which is
-    // pixel c + 8 of line r + 8, by SKEW.
+    // captured pixel (r, c) follows coverage pixel (r + APRON, c + APRON),
+    // which is pixel c + 2 APRON of line r + 2 APRON, by SKEW.
     function void build();
       pixel_inputs_t pins;
       int last_line, r, c;
@@ -276,8 +276,8 @@ package ddc_frame_pkg;
     // The line starts the given number of cycles early, and the rest of the
     // frame comes that much earlier, each captured pixel with the coverage
     // pixel that it pairs with. A start before the end of the line ahead
-    // cuts that line short. Keep such cuts to lines 1 to 7, since the
-    // captured pixels paired with the lost tail of a later line would stay.
+    // cuts that line short. Keep such cuts to lines 1 to PAIRED_FROM, since
+    // the captured pixels paired with the lost tail of a later line would stay.
     function void start_line_early(int line, int cycles);
       int start;
       start = coverage_offset(line, 0);

@@ -1,7 +1,16 @@
+`ifndef DDC_KERNEL_SIZE
+`define DDC_KERNEL_SIZE 9
+`endif
+
 package ddc_reference_pkg;
 
   timeunit 1ns;
   timeprecision 1ps;
+
+  // KERNEL SIZE
+  // 9 for ddc_slice and 7 for ddc_slice_7x7, set by a define in the level's
+  // design file, since the bench overrides no parameter
+  localparam int KERNEL_SIZE = `DDC_KERNEL_SIZE;
 
   // LATENCY
   // Fixed at the first placed timing. Every other count of cycles in the
@@ -11,17 +20,22 @@ package ddc_reference_pkg;
   localparam int SKEW             = LATENCY_COVERAGE - LATENCY_CAPTURED;  // D
 
   // STREAM GEOMETRY
-  localparam int APRON          = 4;                           // coverage apron, pixels each side
+  localparam int APRON          = KERNEL_SIZE / 2;             // coverage apron, pixels each side
   localparam int WINDOW         = 2 * APRON + 1;
   localparam int CAPTURED_WIDTH = 512;                         // result columns 0 to 511
   localparam int CAPTURED_LINE  = CAPTURED_WIDTH + 1;          // captured columns -1 to 511
-  localparam int COVERAGE_WIDTH = CAPTURED_WIDTH + 2 * APRON;  // coverage columns -4 to 515
+  localparam int COVERAGE_WIDTH = CAPTURED_WIDTH + 2 * APRON;  // coverage columns -APRON to 511 + APRON
   localparam int LINE_PERIOD    = 528;
   localparam int APRON_LINES    = 2 * APRON;   // coverage lines and pixels ahead of captured row and column 0
   localparam int PAIRED_FROM    = APRON_LINES - 1;  // first paired coverage line and pixel
   localparam int PAUSE_LINES    = PAIRED_FROM;      // shortest captured pause between frames, in line periods
   localparam int GROUPS         = APRON * (APRON + 1) / 2 + APRON + 1;
   localparam int KERNEL_BITS    = 12 * GROUPS;
+
+  // One kernel table a channel at 9x9, one table with both channels in a row
+  // at 7x7 (transmitted in bits 119:0, reflected above).
+  localparam int KERNEL_TABLES  = (KERNEL_SIZE == 9) ? 2 : 1;
+  localparam int SPARE_BITS     = 256 - KERNEL_BITS * ((KERNEL_TABLES == 2) ? 1 : 2);
 
   typedef int window_t[WINDOW][WINDOW];  // C(r+i, c+j) at [i+APRON][j+APRON]
 
@@ -69,6 +83,20 @@ package ddc_reference_pkg;
     for (int g = 0; g < GROUPS; g++) word[12 * g +: 12] = 12'(coefficient[g]);
     word[255:KERNEL_BITS] = spare;
     return word;
+  endfunction
+
+  // Row of kernel table table_index from each channel's word. At 7x7 the
+  // spare bits of the row come from the reflected word.
+  function automatic logic [255:0] kernel_table_row(logic [255:0] kernel_t, logic [255:0] kernel_r,
+                                                    int table_index);
+    if (KERNEL_TABLES == 2) return (table_index == 0) ? kernel_t : kernel_r;
+    return {kernel_r[KERNEL_BITS +: SPARE_BITS], kernel_r[KERNEL_BITS - 1:0], kernel_t[KERNEL_BITS - 1:0]};
+  endfunction
+
+  // channel 0 is transmitted, 1 is reflected
+  function automatic logic [255:0] channel_kernel(logic [255:0] row, int channel);
+    if (KERNEL_TABLES == 2) return row;
+    return row >> (KERNEL_BITS * channel);
   endfunction
 
   function automatic longint kernel_sum(window_t window, logic [255:0] kernel);

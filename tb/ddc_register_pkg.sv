@@ -3,6 +3,8 @@ package ddc_register_pkg;
   timeunit 1ns;
   timeprecision 1ps;
 
+  import ddc_reference_pkg::*;
+
   // REGISTER MAP
   localparam logic [15:0] ADDRESS_ID               = 16'h0000;
   localparam logic [15:0] ADDRESS_FOCUS            = 16'h0001;
@@ -20,7 +22,8 @@ package ddc_register_pkg;
   localparam logic [15:0] ADDRESS_STAGE_0          = 16'h0010;
   localparam logic [15:0] ADDRESS_TABLE            = 16'h0018;
 
-  localparam logic [31:0] ID_VALUE       = 32'h0DDC_0103;
+  // stream format 3 for the 9x9 slice and 2 for the 7x7, revision 1
+  localparam logic [31:0] ID_VALUE       = (KERNEL_SIZE == 9) ? 32'h0DDC_0103 : 32'h0DDC_0102;
   localparam logic [31:0] GAIN_RESET     = 32'h0400_0400;
   localparam logic [31:0] FRACTION_RESET = 32'h1010_1010;
 
@@ -31,22 +34,33 @@ package ddc_register_pkg;
   localparam int STATUS_BLOCKED       = 9;
 
   // table field of TABLE
+  // At 7x7 table 0 holds both kernels, so the reflected kernel's table is
+  // table 0 as well, and table 1 is no table, as table 3 is.
   localparam int TABLE_TRANSMITTED = 0;
-  localparam int TABLE_REFLECTED   = 1;
+  localparam int TABLE_REFLECTED   = KERNEL_TABLES - 1;
   localparam int TABLE_BOUNDARY    = 2;
   localparam int TABLE_NONE        = 3;
+  localparam int TABLE_COUNT       = KERNEL_TABLES + 1;
+
+  // the tables in code order, index 0 to TABLE_COUNT - 1
+  function automatic int table_code(int index);
+    return (index == TABLE_COUNT - 1) ? TABLE_BOUNDARY : index;
+  endfunction
+
+  function automatic bit is_table(int table_index);
+    return table_index < KERNEL_TABLES || table_index == TABLE_BOUNDARY;
+  endfunction
 
   function automatic logic [31:0] table_command(int table_index, int row, bit write_row);
     return {21'd0, write_row, 2'(table_index), 2'd0, 6'(row)};
   endfunction
 
   function automatic string table_name(int table_index);
-    case (table_index)
-      TABLE_TRANSMITTED: return "transmitted kernel";
-      TABLE_REFLECTED:   return "reflected kernel";
-      TABLE_BOUNDARY:    return "boundary";
-      default:           return "no table";
-    endcase
+    if (KERNEL_TABLES == 1 && table_index == TABLE_TRANSMITTED) return "kernel";
+    if (table_index == TABLE_TRANSMITTED) return "transmitted kernel";
+    if (KERNEL_TABLES == 2 && table_index == TABLE_REFLECTED) return "reflected kernel";
+    if (table_index == TABLE_BOUNDARY) return "boundary";
+    return "no table";
   endfunction
 
   // bits that a write can change
@@ -167,7 +181,7 @@ package ddc_register_pkg;
   // REGISTER FILE AND TABLES
   class ddc_register_model;
     logic [31:0]  word[32];
-    logic [255:0] tables[3][64];       // transmitted kernel, reflected kernel, boundary
+    logic [255:0] tables[3][64];       // by table code, the entry of code 1 unused at 7x7
     sticky_history pair_error;
     sticky_history table_refused;
     sticky_history line_error;
@@ -218,8 +232,9 @@ package ddc_register_pkg;
     endfunction
 
     // Outcome of a TABLE write: carried out, or refused somewhere between
-    // refuse_low and refuse_high. TABLE takes the value either way. Table 3
-    // is no table, so carrying it out changes nothing else.
+    // refuse_low and refuse_high. TABLE takes the value either way. Table 3,
+    // and table 1 at 7x7, is no table, so carrying it out changes nothing
+    // else.
     function void table_write(logic [31:0] data, bit performed, longint refuse_low,
                               longint refuse_high);
       int table_index, row;
@@ -229,10 +244,15 @@ package ddc_register_pkg;
       write_row   = data[10];
       word[ADDRESS_TABLE] = data & writable_mask(ADDRESS_TABLE);
       if (!performed) table_refused.set_somewhere(refuse_low, refuse_high);
-      else if (table_index != TABLE_NONE) begin
+      else if (is_table(table_index)) begin
         if (write_row) tables[table_index][row] = staging();
         else set_staging(tables[table_index][row]);
       end
+    endfunction
+
+    // channel 0 is transmitted, 1 is reflected
+    function logic [255:0] kernel(int channel, int row);
+      return channel_kernel(tables[(KERNEL_TABLES == 2) ? channel : TABLE_TRANSMITTED][row], channel);
     endfunction
 
     // CONFIGURATION FIELDS

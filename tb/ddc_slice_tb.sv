@@ -1,9 +1,17 @@
+`ifndef DDC_DUT
+`define DDC_DUT ddc_slice
+`endif
+
 module ddc_slice_tb;
 
   timeunit 1ns;
   timeprecision 1ps;
 
   import ddc_bench_pkg::*;
+
+  if (ddc_reference_pkg::KERNEL_SIZE != 7 && ddc_reference_pkg::KERNEL_SIZE != 9) begin : g_kernel_size_check
+    $fatal(1, "bench: DDC_KERNEL_SIZE %0d is neither 7 nor 9", ddc_reference_pkg::KERNEL_SIZE);
+  end
 
   ddc_slice_if pins ();
   logic [15:0] scan_out;
@@ -33,7 +41,8 @@ module ddc_slice_tb;
   logic [15:0] reg_addr_in;
   logic [31:0] reg_wdata_in;
 
-  ddc_slice dut (
+  // The level's design file names the top and its kernel size as defines.
+  `DDC_DUT dut (
     .cov_valid       (cov_valid_in),
     .cov_sof         (cov_sof_in),
     .cov_sol         (cov_sol_in),

@@ -223,8 +223,8 @@ package ddc_stream_pkg;
         frame_close     = 64'h7FFF_FFFF_FFFF_FFFF;
         frame_start     = cycle;
         frame_focus     = registers.focus();
-        frame_kernel[0] = registers.tables[TABLE_TRANSMITTED][frame_focus];
-        frame_kernel[1] = registers.tables[TABLE_REFLECTED][frame_focus];
+        frame_kernel[0] = registers.kernel(0, frame_focus);
+        frame_kernel[1] = registers.kernel(1, frame_focus);
       end else if (!coverage_active) begin
         if (pairing_open) pairing_uncertain[cycle + SKEW] = 1'b1;
         return;
@@ -325,7 +325,8 @@ package ddc_stream_pkg;
       for (int channel = 0; channel < 2; channel++)
         if ($isunknown(frame_kernel[channel][KERNEL_BITS - 1:0]))
           report_error($sformatf("bench: %s row %0d used at cycle %0d was never written",
-                                 table_name(channel), frame_focus, cycle));
+                                 table_name(channel < KERNEL_TABLES ? channel : TABLE_TRANSMITTED),
+                                 frame_focus, cycle));
       // The neighbours of row 0 and column 0 come from the captured apron.
       for (int channel = 0; channel < 2; channel++) begin
         int here, left, above, above_left;
@@ -386,8 +387,9 @@ package ddc_stream_pkg;
     // Once a kernel row write is known to have been carried out, a frame that
     // opened during that access must have loaded the new row.
     function void kernel_row_written(int table_index, int row, longint request_cycle);
-      if (frame_start >= request_cycle && frame_focus == row && table_index < 2)
-        frame_kernel[table_index] = registers.tables[table_index][row];
+      if (frame_start >= request_cycle && frame_focus == row && table_index < KERNEL_TABLES)
+        for (int channel = 0; channel < 2; channel++)
+          if (KERNEL_TABLES == 1 || channel == table_index) frame_kernel[channel] = registers.kernel(channel, row);
     endfunction
 
     // TIMED TABLE ACCESS
