@@ -60,8 +60,12 @@
       "tb/ddc_slice_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "DDC_KERNEL_SIZE=7",
+      "DDC_DUT=ddc_slice_7x7"
+    ],
     "data": [
-      "tests/cases"
+      "tests/cases_7x7"
     ],
     "seconds": 40,
     "timescale": "1ps/1ps",
@@ -76,12 +80,8 @@
       "+test=reset_compute",
       "+test=reset_register",
       "+test=model_case",
-      "+test=seam,apron",
+      "+test=seam,apron,flop_columns",
       "+test=lines,spoiled_end,line_starts"
-    ],
-    "defines": [
-      "DDC_KERNEL_SIZE=7",
-      "DDC_DUT=ddc_slice_7x7"
     ]
   },
   "spec": "doc/plan.rst",
