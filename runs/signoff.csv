@@ -39,3 +39,23 @@ ddc_slice_1200,setup_slack_ns,0.02717
 ddc_slice_1200,synth_cells,34049
 ddc_slice_1200,timed_endpoints,28516
 ddc_slice_1200,wire_length_um,334050
+ddc_slice_7x7,bench_cycles,40129
+ddc_slice_7x7,bench_frames_end_ns,44226
+ddc_slice_7x7,bench_frames_start_ns,7736
+ddc_slice_7x7,bench_latency_captured,7
+ddc_slice_7x7,bench_latency_coverage,11
+ddc_slice_7x7,bench_pixels_per_cycle,1
+ddc_slice_7x7,cell_area_um2,4868.09
+ddc_slice_7x7,core_area_um2,18790.3
+ddc_slice_7x7,die_area_um2,19424.2
+ddc_slice_7x7,die_aspect,2
+ddc_slice_7x7,excepted_endpoints,2244
+ddc_slice_7x7,exceptions,14
+ddc_slice_7x7,hold_slack_ns,0.009173
+ddc_slice_7x7,max_delays_ns,0.909
+ddc_slice_7x7,period_ns,0.909
+ddc_slice_7x7,power_mw,29.0013
+ddc_slice_7x7,setup_slack_ns,0.031612
+ddc_slice_7x7,synth_cells,26140
+ddc_slice_7x7,timed_endpoints,23164
+ddc_slice_7x7,wire_length_um,226487
