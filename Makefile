@@ -414,7 +414,7 @@ ci:
 		{ $(MAKE) LEVEL=$$level ci-$$level > $(CI_LOG_DIR)/$$level.log 2>&1 || touch $(CI_LOG_DIR)/$$level.failed; } & \
 	done; wait
 	for level in $(CI_LEVELS); do echo "CI $$level"; cat $(CI_LOG_DIR)/$$level.log; done
-	@failed=$$(cd $(CI_LOG_DIR) && ls *.failed 2> /dev/null | sed 's/\.failed$$//' | xargs); \
+	@failed=$$(ls $(CI_LOG_DIR) | sed -n 's/\.failed$$//p' | xargs); \
 	if [ -n "$$failed" ]; then echo "CI failed: $$failed"; exit 1; fi; echo "CI passed: $(CI_LEVELS)"
 
 .PHONY: ci-ddc_slice ci-ddc_slice_1200 ci-ddc_slice_7x7 ci-grade ci-derivative

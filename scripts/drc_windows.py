@@ -7,8 +7,6 @@ import sys
 
 import klayout.db as db
 
-COLUMNS = 24
-ROWS = 12
 M5 = (50, 0)
 M6 = (60, 0)
 
@@ -37,12 +35,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", metavar="DRC_FOLDER", help="a sign-off run's drc folder")
     parser.add_argument("--die", type=float, nargs=2, default=(233.28, 116.64), metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--grid", type=int, nargs=2, default=(24, 12), metavar=("COLUMNS", "ROWS"),
+                        help="windows across and up the die, as the sign-off note counts them")
     parser.add_argument("--wanted", nargs="+", default=[], metavar="COLUMN,ROW",
                         help="windows to report on, such as those that a patch touched")
     args = parser.parse_args()
 
-    pitch_x = args.die[0] / COLUMNS
-    pitch_y = args.die[1] / ROWS
+    columns, rows = args.grid
+    pitch_x = args.die[0] / columns
+    pitch_y = args.die[1] / rows
     drawn = set()
     for folder in args.runs:
         paths = glob.glob(os.path.join(folder, "window*.gds"))
@@ -55,7 +56,7 @@ def main():
         drawn |= set(windows)
         print(f"{folder}: {len(windows)} windows, {len(new)} not drawn before")
         print("  " + " ".join(f"{column},{row}" for column, row in windows))
-    print(f"all runs: {len(drawn)} of {COLUMNS * ROWS} windows ({100.0 * len(drawn) / (COLUMNS * ROWS):.0f}%)")
+    print(f"all runs: {len(drawn)} of {columns * rows} windows ({100.0 * len(drawn) / (columns * rows):.0f}%)")
     if args.wanted:
         wanted = {tuple(int(part) for part in window.split(",")) for window in args.wanted}
         missed = sorted(wanted - drawn)

@@ -1,0 +1,161 @@
+R42 to R44: the 7x7 derivative
+==============================
+
+The derivative ``ddc_slice_7x7`` is release 1.1's RTL with a 7x7 kernel
+(``rtl_7x7/``), laid out at 909 ps as a hard macro of its own with four SRAM
+macros. It builds into ``build/ddc_slice_7x7`` with ``make
+LEVEL=ddc_slice_7x7``, and ``flow/derivative_7x7.tcl`` holds its settings.
+The outline is derived in the floorplan notes, section The 7x7 derivative.
+
+R42: first layout
+-----------------
+
+Before the derivative's RTL was there, the first build's 7x7 RTL (commit
+72e5d31) with its top renamed ran through the new level from synthesis to
+the hand-off views on 356 rows, and through sign-off's slack, electrical,
+clocks, placement, grid and routing checks, all of which passed (+36.0 ps
+setup, +8.9 ps hold). That showed the level's make rules, names and macro
+plan to work before the real netlist came.
+
+The derivative's RTL synthesized to 26,144 cells (5,353 registers, 3,972
+um2 of cells, SLVT 4.2%), and the outline followed from it at 357 rows. Each
+stage ran once, with no setting changed on the way:
+
+=================  ==========  =========  ==========  ========  ============
+Stage              Setup WNS   Hold WNS   Util.       Overflow  Router
+                   (ps, SS)    (ps, FF)                         violations
+=================  ==========  =========  ==========  ========  ============
+synthesis          +5 (est.)   n/a        n/a         n/a       n/a
+placement          +25.0       n/a        52.9%       n/a       n/a
+clock tree         +14.6       +10.0      53.7%       n/a       n/a
+global route       +19.8       +10.2      n/a         0         n/a
+detailed route     +23.8       +9.0       54.1%       0         0
+ECO                +23.8       +9.0       54.1%       0         0
+=================  ==========  =========  ==========  ========  ============
+
+Synthesis took 9 s, the floorplan and placement 30 s, and the tree,
+routing, ECO, fill and views 2 minutes, on 4 threads.
+
+The timing at placement is the flow's, with scan flops, clock gates, the 5%
+derates and the uncertainty at SS (27 ps setup, 8 ps hold). The worst setup
+paths after placement:
+
+=====================================================  =================  ==========
+Path                                                   Unit, stage        Slack (ps)
+=====================================================  =================  ==========
+``line_total[1]`` to ``pending[1]``                    tracker, edge 10   +25.0
+``gradients_s3`` to ``context_s4``                     classifier, 4      +27.0
+``weight_y_t`` to ``aligned_t_s8``                     aligner, capt. 4   +31.9
+``tap[164]`` to ``gradients_s3``                       window to          +33.6
+                                                       classifier, 3
+``tap[292]`` to ``g_group[4].sum_s3``                  renderer, 3        +33.6
+=====================================================  =================  ==========
+
+The ECO stage found the routed slack above its margins and repaired only
+slew and load on the extracted wires, which added no cell. The tree has 293
+buffers, 208 to 223 ps of latency and 15 ps of skew on ``clk``.
+
+=====================================  =====================
+Figure                                 R42 (final layout)
+=====================================  =====================
+Die                                    197.10 x 98.55 um, 19,424 um2, 357 rows
+Placed cells                           30,403, 308 of them spares in 22 clusters
+Cell area with taps                    4,942 um2 (utilization 54.1%)
+Flops                                  5,375, on 16 chains (15 x 350 or 351, 85)
+SLVT, LVT, RVT cells                   4.5%, 15.3%, 80.1%
+Wire length                            226,487 um
+=====================================  =====================
+
+R43: sign-off
+-------------
+
+The first run, before the testbench took the kernel size, failed only the
+checks that run the bench (bench, coverage, mutants, gatesim, power, ir,
+the bench figures of goals and one fault) and record. With the bench
+merged, R43 ran the whole command with ``--record`` on the same layout:
+
+::
+
+    signoff run signoff/ddc_slice_7x7.toml --out build/so_d7_r2 -j 8 --record
+    SIGNOFF PASS ddc_slice_7x7: 30 passed; not applicable: frozen, antenna, levels, record
+
+in 27 minutes, while other runs shared the machine.
+
+==================================  ======================
+Figure                              R43
+==================================  ======================
+Setup WNS at SS, function mode      +31.6 ps
+Setup WNS at SS, shift mode         +184.0 ps
+Hold WNS at FF                      +9.2 ps
+Clock skew, port skew (clk)         15.3 ps, 6.3 ps
+Clock slew at the registers (TT)    33.8 ps
+Synthesized cells                   26,140
+Power, busy window                  29.0 mW (17.5 of it the four macros)
+Static drop, VDD and VSS            0.98% (6.8 mV), 1.05% (7.4 mV)
+Latencies, captured and coverage    7 and 11 cycles
+DRC, router, opens, shorts          0 (40 of 200 windows)
+Faults                              11 of 11 planted faults caught
+==================================  ======================
+
+The drop peaks on VDD at the clock buffer of the coverage macro at its
+north end (19.7, 96.9 um), farthest from the bump rows, and on VSS in the
+classifier.
+
+The project's own checks all passed on the final layout and each failed on
+its bad input (``make LEVEL=ddc_slice_7x7 own-checks bad-inputs``):
+
+::
+
+    SLVT share 4.5% (limit 35.0%)
+    utilization 54.1% (target 54%, band 50% to 58%)
+    scan shift: 16 passed, 0 failed
+    reset X check: 466 samples, 0 with res_valid or reg_ack unknown
+    test=workload: passed  (and the other eleven bench runs on the final netlist)
+    PASS: the reset assertion reaches only the reset synchronizers
+    latency table: every arithmetic stage of the coverage path uses 70% of the period or more
+    views agree: 231 ports, each once in LEF, ddc_slice_7x7_ss.lib, ddc_slice_7x7_ff.lib, netlist, pin order
+    spare cells: 308 in 22 clusters, 1.02% of the other 30099 cells, 0 used by a patch; 0 faults
+    PORT TIMING CHECK PASSED: 1812 port arcs at 2 corners, none optimistic, least margin 1.00 ps
+
+The arithmetic stages of the coverage path (edges 3 to 10) use 92 to 97% of
+the period.
+
+The other levels
+----------------
+
+The new level leaves the stages of ``ddc_slice`` and ``ddc_slice_1200``
+as they were. ``make -n -B`` of every stage, view, own check, bad input and
+sign-off target at both levels prints the same command lines before and
+after the change, and each stage hashes the same scripts, since the
+derivative's settings file is left out of the other levels' stamps. In
+``make -pn`` only the definitions differ that expand to the same text
+(``SYNTHESIZE``, ``EQ_JOB_COPY``), and the new level's own variables and
+targets. The synthesis script now takes a top: release 1.1's RTL
+synthesized with the old and the new script gave the same netlist byte for
+byte.
+
+R44: CI with three levels
+-------------------------
+
+``make ci`` now runs the three levels as parallel jobs. On a clean clone of
+commit c8185f2 with an empty HOME, pinned to 8 of the 15 cores (``taskset
+-c 0-7 .ci/run``) while other runs loaded the machine, it took 1,062 s:
+
+=================  ==================================================  ========
+Level              Content                                             Ended
+=================  ==================================================  ========
+ddc_slice_1200     synthesis, placement, floorplan check, early run,   7 min
+                   reset check, proof of the placed netlist
+ddc_slice_7x7      function checks (bench, coverage, mutants), then    10 min
+                   the grade's steps
+ddc_slice          model tests, unit benches, function checks, base    18 min
+                   layers, patch, patch check, reset check, proof
+=================  ==================================================  ========
+
+Every check of every level passed. The rule's last line then failed
+although no level had: it listed the failed levels with ``ls *.failed``,
+which ends in an error when there are none, and the Makefile's shell stops
+on it. The next commit lists the folder instead; with no level and with a
+level that does not exist the rule now ends with ``CI passed`` and ``CI
+failed: nolevel``. The aim of 20 minutes is met on 8 cores, and release
+1.1's part alone now sets the time.

@@ -10,6 +10,8 @@ in ASAP7 with six SRAM macros, closed at 909 ps at SS (0.63 V, 100 C) with
 hold at FF. A second speed grade of the same RTL, `ddc_slice_1200`, is closed
 at 833 ps (1.2 GHz) on the same die, pins and macro places (release 1.2),
 and laid out again with 14% less logic power on a busy swath (release 1.3).
+A derivative with a 7x7 kernel, `ddc_slice_7x7`, is a hard macro of its own
+with four SRAM macros on a die of 197.10 x 98.55 um, closed at 909 ps.
 
 ![Routed layout of ddc_slice, cells by unit](doc/layout.png)
 
@@ -25,6 +27,42 @@ release 1.1 patch uses in red, and every pin on the south edge.
 The routed layout of the 1.2 GHz grade in release 1.3, drawn the same way
 from the final DEF of run R38: the same macros, pins and spare places (all
 spares free), the logic placed again at 833 ps.
+
+![Routed layout of ddc_slice_7x7, cells by unit](doc/layout_7x7.png)
+
+The routed layout of the 7x7 derivative, drawn the same way from the final
+DEF of run R42: the coverage line buffer at the west end, the kernel bank
+over the renderer, the boundary table over the classifier, the captured line
+buffer beside the aligner, and 22 spare cell clusters.
+
+## The 7x7 derivative
+
+The level `ddc_slice_7x7` is release 1.1's RTL with a 7x7 kernel, for
+systems whose focus kernels fit in 7x7, in its own module, build folder
+(`build/ddc_slice_7x7`), sign-off configuration, limits and hand-off set
+(`handoff/ddc_slice_7x7/`). Its changed modules are in `rtl_7x7/`, and the
+testbench takes the kernel size and module from the defines of
+`designs/ddc_slice_7x7.json`. `flow/derivative_7x7.tcl` holds every layout
+setting that differs from the other levels, and the floorplan notes (section
+The 7x7 derivative) derive its outline. The layout and sign-off runs are in
+runs/r42_derivative_7x7.rst (runs R42 to R44).
+
+| Target | Specification | Measured (R43) | Status |
+|---|---|---|---|
+| Clock at SS, setup | 909 ps, 27 ps uncertainty, 5% OCV | +31.6 ps worst slack, 0 TNS (function mode); shift +184.0 ps | met |
+| Hold at FF | 8 ps uncertainty | +9.2 ps worst slack at FF | met |
+| Throughput | 1 pixel a cycle | 1.000 result words a cycle (bench) | met |
+| Latency, captured pixel to result | at most 13 cycles | 7 cycles, every pixel | met |
+| Latency, coverage to result | at most 15 cycles | 11 cycles, every pixel | met |
+| Arithmetic stages of the coverage path | at least 70% of the period | 92 to 97% (edges 3 to 10) | met |
+| Outline | 2:1, at most 20,000 um2, every port south | 197.10 x 98.55 um, 19,424 um2 (357 rows), 231 pins south in the 9x9 slice's order | met |
+| Utilization, routed and scan-inserted | 54% | 54.1% | met |
+| SLVT cells | at most 35% | 4.5% (1,383 of 30,403 cells) | met |
+| Static IR drop | within 3% on each rail | VDD 0.98% (6.8 mV), VSS 1.05% (7.4 mV) at 29.0 mW on the busy window | met (estimate) |
+| Scan | 16 chains, clock gating | 16 chains (15 x 350 or 351 on `clk`, 85 on `reg_clk`), every flop but the spares and the reset synchronizers | met |
+| Spare cells | about 1% | 308 in 22 clusters, 1.02% | met |
+| Timing models | no arc optimistic against flat timing | 1,812 arcs at SS and FF, least margin 1.00 ps | met |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the lock, goals, rebuilt (9 views) and faults (11 entries) | met |
 
 ## Release 1.3: power of the 1.2 GHz grade
 
@@ -392,24 +430,31 @@ The test command that CI runs (through `.ci/run`) is
 
     make ci
 
-It runs the model's tests, the unit benches, the sign-off command's function
-checks (lock, design, bench, coverage, mutants), the base layers to
-placement, the project's floorplan and scan check (and its bad input) and the
-sign-off command's early check on the base's placed design, then synthesis
-of the 1.1 RTL, the base layers to the end, the patch and its final stage,
-the patch check, the reach of the reset assertion on the patched netlist,
-and equivalence of the patched netlist with the RTL. It then synthesizes and
-places the 1.2 GHz grade and runs the floorplan check, the sign-off
-command's early check, the reset check and equivalence on its placed
-netlist. It took 31 minutes on a clean clone of commit ecf2d78 with an
-empty HOME, while a full sign-off and DRC runs shared the 15 cores.
+It runs the three levels side by side, each in a make of its own whose
+output goes to `build/ci_levels/LEVEL.log` and is printed once all have
+ended. For release 1.1 it runs the model's tests, the unit benches, the
+sign-off command's function checks (lock, design, bench, coverage, mutants),
+the base layers to placement, the project's floorplan and scan check (and
+its bad input) and the sign-off command's early check on the base's placed
+design, then synthesis of the 1.1 RTL, the base layers to the end, the patch
+and its final stage, the patch check, the reach of the reset assertion on
+the patched netlist, and equivalence of the patched netlist with the RTL.
+For the 1.2 GHz grade it synthesizes and places the design and runs the
+floorplan check, the sign-off command's early check, the reset check and
+equivalence on its placed netlist. For the 7x7 derivative it runs the
+function checks on the derivative's own bench, then the grade's steps. It
+took 18 minutes (1,062 s) on a clean clone of commit c8185f2 with an empty
+HOME, pinned to 8 of the 15 cores while other runs loaded the machine:
+release 1.1 took 18 minutes, the derivative 10 and the grade 7. Before, the
+two levels one after the other took 31 minutes.
 
 Every make target takes `LEVEL=ddc_slice` (the default, release 1.1, built in
-`build/`) or `LEVEL=ddc_slice_1200` (the 1.2 GHz grade, built in
-`build/ddc_slice_1200/`). `make signoff` rebuilds both levels from the
+`build/`), `LEVEL=ddc_slice_1200` (the 1.2 GHz grade, built in
+`build/ddc_slice_1200/`) or `LEVEL=ddc_slice_7x7` (the 7x7 derivative, built
+in `build/ddc_slice_7x7/`). `make signoff` rebuilds the three levels from the
 checkout to GDS and the hand-off views, runs the sign-off command in full on
 each, and then each level's own checks, each also on a bad input.
-It took 100 minutes for both levels in run R40, which shared the machine with
+It took 100 minutes for the first two levels in run R40, which shared the machine with
 other runs. `make base` builds the base layers alone, and
 `make patch-scan-report` counts what scan no longer reaches.
 `make views` (part of `make signoff`) writes the hand-off set into
