@@ -501,8 +501,10 @@ Power grid and bumps
 ^^^^^^^^^^^^^^^^^^^^
 
 The grid is that of the 9x9 slice with the M8 straps at 10.8 um, as the
-1.2 GHz grade has them. M8 carries no signals, and on the shorter die the
-logic beside the coverage macro is fed through that macro's own M5 grid.
+1.2 GHz grade has them. M8 carries no signals, and on the grade the denser
+M8 took the drop at the north end of the coverage macros from 1.91% to
+1.19%. On the derivative the drop peaks at the same place on VDD, at 0.98%
+(run R43), and at 1.05% on VSS in the classifier.
 
 The chip's bump array keeps its pitch: 43.2 um between the bumps of one rail
 along its M9 straps and 48 um between rows. Two rows cross the block,

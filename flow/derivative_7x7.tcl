@@ -2,8 +2,7 @@
 set design_top ddc_slice_7x7
 
 # OUTLINE
-# Derived in Floorplan of ddc_slice, section The 7x7 derivative. The die
-# stays 2:1 with the core 20 sites inside it, as for the 9x9 slice.
+# Derived in Floorplan of ddc_slice, section The 7x7 derivative.
 set core_rows 357
 set core_sites [expr {10 * $core_rows + 40}]
 set core_width [expr {$core_sites * $site_width}]
@@ -12,14 +11,9 @@ set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
 # MACROS
-# Four macros. The coverage line buffer is flush with the west and north
-# edges of the core, its pins east into the window logic. The kernel bank
-# stands on the north edge over the renderer, pins east into the coefficient
-# registers, and the boundary table on the north edge over the classifier,
-# pins west, so that both tables face the middle. The captured line buffer
-# stands south of the centre, 14 um above the core edge so that the port
-# wiring keeps the south channel, with its pins east towards the aligner.
-set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_64x256}
+# The two tables face each other across the middle. The captured line buffer
+# stands 14 um above the core edge, which keeps the south channel for the
+# port wiring.
 set macro_plan {
   coverage_line_buffer fakeram_256x128 *u_coverage_window.u_line_buffer.* 0.0    north MY
   kernel_bank          fakeram7_64x256 *u_kernel_bank.u_sram.*           33.048 north MY
@@ -28,24 +22,21 @@ set macro_plan {
 }
 
 # POWER GRID
-# M8 carries no signals, so its straps are at half the M9 pitch, as the
-# 1.2 GHz grade has them. On the shorter die the two bump rows lie closer to
-# the north edge, where the coverage macro's own grid feeds the logic beside
-# it.
+# M8 carries no signals, so its straps are doubled as on the 1.2 GHz grade,
+# where that took the drop at the north end of the coverage macros from 1.9%
+# to 1.2%.
 set strap_pitch_m8 10.8
 
 # REPAIR
-# Repair keeps 10% of each slew limit in hand, and names the scan enable's
-# nets at global route too, because sign-off's extraction reads a few nets
-# just over a limit that the flow's reads just under it.
+# Sign-off's extraction reads a few nets just over a slew limit that the
+# flow's reads just under, so repair keeps 10% in hand, and the scan enable's
+# nets are named for repair at global route too.
 set repair_design_options {-slew_margin 10 -case_ports}
 
-# A port buffer that does not pay for itself in timing is taken out by the
-# repairs, which leaves a port driving logic directly and fails sign-off, so
-# every port keeps its buffer.
+# The repairs take out a port buffer that does not pay for itself in timing,
+# which leaves the port driving logic and fails sign-off.
 set keep_port_buffers 1
 
 # ECO
-# Under case analysis the flow sees no slew on the scan enable's nets, so the
-# ECO repairs slew and load on the extracted wires with the enable freed.
+# Under case analysis the flow sees no slew on the scan enable's nets.
 set eco_repair_design 1

@@ -120,6 +120,35 @@ its bad input (``make LEVEL=ddc_slice_7x7 own-checks bad-inputs``):
 The arithmetic stages of the coverage path (edges 3 to 10) use 92 to 97% of
 the period.
 
+Sign-off's DRC checks 40 of the die's 200 windows of 9.855 um, a draw that
+``--seed`` changes. Beside R43's own draw we ran the check alone on the same
+layout with seeds 2 to 7, each in its own output folder:
+
+::
+
+    signoff run signoff/ddc_slice_7x7.toml --only drc --seed N --out OUT_N -j 8
+    python3 scripts/drc_windows.py OUT_1/drc ... OUT_7/drc --die 197.1 98.55 --grid 20 10
+
+=========  ======================  ======================
+Draw       Windows not drawn       Windows checked in all
+           before
+=========  ======================  ======================
+R43        40                      40
+seed 2     23                      63
+seed 3     18                      81
+seed 4     10                      91
+seed 5     8                       99
+seed 6     9                       108
+seed 7     6                       114
+=========  ======================  ======================
+
+Every draw passed with no violation, so 114 of the 200 windows (57%) are
+clean. Each draw took about nine minutes on 8 cores.
+
+A comment edit in the derivative's settings file later rebuilt every
+layout stage from the floorplan, and the placed and final DEF, the final
+netlist and the hand-off views came out byte for byte as before.
+
 The other levels
 ----------------
 

@@ -62,6 +62,7 @@ runs/r42_derivative_7x7.rst (runs R42 to R44).
 | Scan | 16 chains, clock gating | 16 chains (15 x 350 or 351 on `clk`, 85 on `reg_clk`), every flop but the spares and the reset synchronizers | met |
 | Spare cells | about 1% | 308 in 22 clusters, 1.02% | met |
 | Timing models | no arc optimistic against flat timing | 1,812 arcs at SS and FF, least margin 1.00 ps | met |
+| DRC | no violation, sampled on at least half of the windows | no violation on 114 of the 200 windows over seven draws | met |
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the lock, goals, rebuilt (9 views) and faults (11 entries) | met |
 
 ## Release 1.3: power of the 1.2 GHz grade
