@@ -1,4 +1,4 @@
-R42 to R44: the 7x7 derivative
+R42 to R45: the 7x7 derivative
 ==============================
 
 The derivative ``ddc_slice_7x7`` is release 1.1's RTL with a 7x7 kernel
@@ -144,6 +144,12 @@ seed 7     6                       114
 
 Every draw passed with no violation, so 114 of the 200 windows (57%) are
 clean. Each draw took about nine minutes on 8 cores.
+
+R45 then ran ``make LEVEL=ddc_slice_7x7 level-signoff`` on commit 6006ad0,
+the level's part of ``make signoff``: the stages were up to date, the
+sign-off command ended ``SIGNOFF PASS ddc_slice_7x7: 31 passed; not
+applicable: frozen, antenna, levels``, the record check included, every own
+check passed and each failed on its bad input, in 25 minutes.
 
 A comment edit in the derivative's settings file later rebuilt every
 layout stage from the floorplan, and the placed and final DEF, the final

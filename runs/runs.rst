@@ -62,6 +62,7 @@ R41    grade, --release      +27.2      0          +7.3      0          0       
 R42    7x7, final (routed)   +23.8      0          +9.0      0          0         30,403  4,942       ``r42_derivative_7x7``
 R43    7x7, --record         +31.6      0          +9.2      0          0         26,140  4,868       ``r42_derivative_7x7``
 R44    CI, three levels      n/a        n/a        n/a       n/a        n/a       n/a     n/a         ``r42_derivative_7x7``
+R45    7x7, level sign-off   +31.6      0          +9.2      0          0         26,140  4,868       ``r42_derivative_7x7``
 =====  ====================  =========  =========  ========  =========  ========  ======  ==========  ====================
 
 R4 and R5 are sign-off runs; their slack, area and cell figures are the
@@ -141,4 +142,5 @@ R42 to R44 are the 7x7 derivative ``ddc_slice_7x7``, in
 ``r42_derivative_7x7``. R42 laid it out once from its own synthesis on 357
 rows (its row is the flow's routed figures), R43 signed that layout off with
 ``--record`` and wrote the derivative's rows of ``signoff.csv``, and R44 is
-CI with the three levels as parallel jobs.
+CI with the three levels as parallel jobs. R45 is the derivative's part of
+``make signoff`` (SIGNOFF PASS with the record, own checks and bad inputs).

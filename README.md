@@ -45,7 +45,7 @@ testbench takes the kernel size and module from the defines of
 `designs/ddc_slice_7x7.json`. `flow/derivative_7x7.tcl` holds every layout
 setting that differs from the other levels, and the floorplan notes (section
 The 7x7 derivative) derive its outline. The layout and sign-off runs are in
-runs/r42_derivative_7x7.rst (runs R42 to R44).
+runs/r42_derivative_7x7.rst (runs R42 to R45).
 
 | Target | Specification | Measured (R43) | Status |
 |---|---|---|---|
@@ -63,7 +63,7 @@ runs/r42_derivative_7x7.rst (runs R42 to R44).
 | Spare cells | about 1% | 308 in 22 clusters, 1.02% | met |
 | Timing models | no arc optimistic against flat timing | 1,812 arcs at SS and FF, least margin 1.00 ps | met |
 | DRC | no violation, sampled on at least half of the windows | no violation on 114 of the 200 windows over seven draws | met |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the lock, goals, rebuilt (9 views) and faults (11 entries) | met |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the lock, goals, rebuilt (9 views) and faults (11 entries); 31 with the record in `make LEVEL=ddc_slice_7x7 level-signoff` (R45) | met |
 
 ## Release 1.3: power of the 1.2 GHz grade
 
