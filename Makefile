@@ -368,6 +368,7 @@ tools-check:
 model-test:
 	python3 -m unittest discover -s model
 	python3 model/make_case.py --check
+	python3 model/make_case.py --kernel-size 7 --check
 
 # Unit benches of the arithmetic units and the register path, each built on
 # its own and passed only on its BENCH PASS line.
