@@ -500,3 +500,67 @@ continue as P1 to P6.
        the ECO repairs slew on the extracted wires with the enable freed.
      - Sign-off ``clocks`` and ``electrical`` on the grade (runs R37, R38 and
        R40).
+
+Review of the 7x7 derivative
+----------------------------
+
+The plan for the derivative was reviewed against the requirements, the
+released RTL, Makefile and run records, the first build's 7x7 RTL and
+floorplan notes, and the sign-off command's rules, for faults in ordinary
+operation, at limits and mode changes, and against the budgets. The stream
+arithmetic, the die budget, the pin pitch, the 70% rule and back-to-back
+frames were found sound. Its findings continue as D1 to D4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Release 1.1's RTL fixes the kernel size at 9 in at least six files,
+       and the protected layouts (the 1.1 GHz patch and the grade) are
+       synthesized afresh from ``rtl/``, so a shared RTL with the kernel
+       size as a real parameter would move a protected DEF.
+     - medium
+     - The derivative's seven changed modules are copies in ``rtl_7x7/``
+       with its own file list and design file, started from release 1.1's
+       files so that its fixes are carried. ``rtl/``, ``base/`` and
+       ``rtl_1200/`` are unchanged. The synthesis script takes the top
+       module as an optional word, and release 1.1's netlist from the old
+       and the new script is the same byte for byte.
+     - ``make signoff`` on a clean checkout rebuilding the DEFs of R20, R22
+       and R38 byte for byte (run R50).
+   * - D2
+     - CI took 31 minutes for two levels against an aim of 20, and the
+       derivative adds a third bench configuration with coverage and
+       mutants, synthesis, placement, the early run and a proof.
+     - medium
+     - ``make ci`` runs the three levels as parallel jobs. The derivative's
+       part runs its bench with coverage and mutants, synthesis and
+       placement with the floorplan check, the early run and the proof of
+       the placed netlist.
+     - CI on a clean clone: 18 minutes on 8 cores (run R48), and the run of
+       the landing (run R51).
+   * - D3
+     - Registers clocked only on a change would need a proof against
+       release 1.1, and no register-by-register match exists between a
+       490-tap window and 810 taps.
+     - low
+     - The derivative has no register clocked only on a change.
+     - The derivative's own equivalence proofs against its RTL (sign-off
+       ``equiv``, run R47).
+   * - D4
+     - The cell ceiling of 54,000 is twice the estimate, and sign-off lets
+       the synthesized netlist reach 1.5 times that, so a netlist three
+       times the estimate would pass.
+     - low
+     - Not taken into the limits: the ceiling is the project's rule for
+       every level. The specification states the derivative's planned size
+       from its first synthesis, 26,140 synthesized and about 30,000 placed
+       cells.
+     - The specification's size table for the derivative against its
+       synthesis (run R47).

@@ -87,3 +87,35 @@ Register                                        Loads  Slack (ps)
 Release 1.2's layout (run R28) placed at +17.7 ps with the same groups at
 +28.2 (coefficients), +61.1 (weights) and +171.3 ps (valid bits, 23 loads at
 most).
+
+The 7x7 derivative
+------------------
+
+The derivative was read the same way on its placed database (run R46,
+``make LEVEL=ddc_slice_7x7 fanout-report``), where the whole design placed at
++25.0 ps against 909 ps. Its kernel bank has 240 coefficient registers
+instead of 360, each still feeding the Booth decoders of its own product, and
+no register is duplicated:
+
+======================================  =========  =========  =============
+Group                                   Registers  Most       Worst placed
+                                                   loads      slack (ps)
+======================================  =========  =========  =============
+coefficients (``u_kernel_bank``)        240        35         +71.8
+alignment weights (``u_aligner``)       20         44         +31.8
+valid bits (``*valid*`` registers)      25         22         +263.0
+======================================  =========  =========  =============
+
+The weights are the closest group, 6.8 ps above the design's worst placed
+path, and their worst path is the aligner's vertical interpolation, which
+is logic depth rather than load. Every register with 64 loads or more:
+
+==============================================  =====  ==========
+Register                                        Loads  Slack (ps)
+==============================================  =====  ==========
+``u_reset_synchronizer.u_third``                171    154.6
+``u_register_file.gain_r[11]``                  82     106.8
+``u_register_file.gain_t[11]``                  81     192.9
+``u_classifier.residual_t_s9[10]``              80     89.0
+``u_classifier.residual_r_s9[10]``              78     80.6
+==============================================  =====  ==========

@@ -656,3 +656,115 @@ What differs from the 1.1 GHz slice:
   some registers only when they change but loads the same values in the
   same cycles, so firmware cannot tell the grades apart by behaviour at the
   pins, and does not need to.
+
+The 7x7 derivative
+------------------
+
+``ddc_slice_7x7`` is the function of release 1.1 with a 7x7 kernel and four
+SRAM macros, for systems whose focus kernels fit in 7x7. It is a hard macro
+of its own and not a drop-in for ``ddc_slice``: the module is
+``ddc_slice_7x7``, the die is 197.10 x 98.55 um, and the coverage stream has
+a three-pixel apron. The ports, their names, widths and west-to-east order,
+the clocks, the port budgets, the register port protocol and the scan ports
+are those of the 1.1 GHz slice. Its hand-off set is in
+``handoff/ddc_slice_7x7/`` under the module's name, built into
+``build/ddc_slice_7x7/layout/handoff/``. Figures are from run R47, the
+sign-off run of its layout, unless another run is named.
+
+===================================  ===========================================
+Figure (R47)                         Value
+===================================  ===========================================
+Die                                  197.10 x 98.55 um (19,424 um2), pins south
+Setup, worst slack at SS             +31.6 ps (function), +184.0 ps (shift)
+Hold, worst slack at FF              +9.2 ps
+Throughput                           1 result word a cycle
+Latency, coverage / captured         11 / 7 cycles, every pixel; D = 4
+Placed cells, utilization            30,403 cells (308 spares), 54.1% (R46)
+SLVT share                           4.5%
+Power on a busy swath                29.0 mW: logic 11.50, SRAM 17.50
+                                     (estimate)
+Static IR drop                       VDD 0.98% (6.8 mV), VSS 1.05% (7.4 mV)
+                                     (estimate)
+Port skew at SS on ``clk``           6.3 ps
+===================================  ===========================================
+
+Streams. A coverage line has 518 pixels (columns -3 to 514) and a coverage
+frame R+6 lines (rows -3 to R+2). Captured pixel (r, c) must be on
+``cap_*`` exactly D = 4 cycles after coverage pixel (r+3, c+3), so
+``cap_sof`` comes with coverage line 5, 9 cycles after that line's
+``cov_sol``. The captured stream is that of the 9x9 slice, and lines still
+start every 528 cycles or later. Between captured frames the captured stream
+must pause for at least five line periods; a pause of four is a pairing
+error. A rasterizer and a merger built for the 9x9 slice need the apron and
+the pause changed, and the latencies in cycles stay 11 and 7.
+
+Registers. The ID reads 0x0DDC0102, so firmware can tell the derivative from
+the 9x9 slice (0x0DDC0103). A kernel row holds both channels: TABLE code 0
+selects it, with the transmitted coefficients in STAGE_0 to STAGE_3 (bits 0
+to 119) and the reflected ones in bits 120 to 239. Code 2 is the boundary
+table as before, and codes 1 and 3 select no table. FOCUS selects the row
+for both channels. The busy interval ends at the 11th edge after the edge
+that samples ``cov_eof``, as for the 9x9 slice, and with frames back to back
+the next ``cov_sof`` is sampled at that edge. The interface specification,
+section Derivative with a 7x7 kernel, gives the map.
+
+Timing models. They are written and derated as for the 1.1 GHz slice. The
+port timing check found all 1,812 arcs at SS and FF 1.00 ps or more beyond
+flat timing (run R49):
+
+===========================  ========  ========  ========  ========
+Interface, arc               SS model  SS flat   FF model  FF flat
+===========================  ========  ========  ========  ========
+coverage in, setup           209.8     208.8     113.8     112.8
+coverage in, hold            92.7      91.7      71.7      70.7
+captured in, setup           153.1     152.1     69.8      68.8
+captured in, hold            117.6     116.6     77.3      76.3
+result out, max              396.4     395.4     206.5     205.5
+result out, min              295.5     296.5     156.8     157.8
+register in, setup           344.2     343.2     164.4     163.4
+register in, hold            6.7       5.7       11.1      10.1
+register out, max            452.5     451.5     223.3     222.2
+register out, min            231.8     232.8     116.0     117.0
+===========================  ========  ========  ========  ========
+
+Clock. ``clk`` enters at the middle of the south edge. The tree has 293
+buffers, 208 to 223 ps of insertion at SS and 15 ps of skew (run R46).
+
+Power and drop. On the busy swath of the specification (two frames of 256
+rows, over the frames alone) the derivative spends 29.0 mW at TT:
+
+================================  ==========
+Component (mW)                    R47
+================================  ==========
+clock network                     2.87
+flops                             5.83
+logic                             2.80
+SRAM, kit's views                 9.50
+SRAM, assumed (2 mW a macro)      8.00
+total                             29.00
+================================  ==========
+
+The bumps keep the pitch of the 9x9 slice on the smaller die, with the two
+rows 48 um apart and centred on its height:
+
+======  =============  ===================================================  ==============
+Rail    Bumps          x (um)                                               y (um)
+======  =============  ===================================================  ==============
+VDD     5 a row, 10    9.68 + 43.2k, k = 0 to 4 (9.68 to 182.48)            25.275, 73.275
+VSS     4 a row, 8     28.68 + 43.2k, k = 0 to 3 (28.68 to 158.28)          25.275, 73.275
+======  =============  ===================================================  ==============
+
+Each bump is again its 16 um pad on the M9 strap under it, five feed points
+from y - 8 um to y + 8 um. With these feed points the block drops 0.98%
+(6.8 mV) on VDD, at the north end of the coverage macro, and 1.05% (7.4 mV)
+on VSS, in the classifier. Of the 3% limit on each rail the chip may
+therefore take up to 2.02% on VDD and 1.95% on VSS from its supply to these
+feed points. With the split of the 9x9 slice, 1.8% for the block and 1.2%
+for the chip, the derivative keeps 0.75 points of its share in hand.
+
+Scan and spares. Chains 0 to 14 hold 350 or 351 flops of the ``clk`` domain
+and chain 15 holds the 85 flops of ``reg_clk``; take each chain's order and
+polarity from the derivative's ``scan_chains.txt``. Only the reset
+synchronizer flops and the spare flops are on no chain. 308 spare cells
+stand in 22 clusters (1.02% of the other cells), all free, listed in
+``spare_cells.txt``.

@@ -244,3 +244,35 @@ Pairing or line error and a new frame                  Results stay blocked unti
                                                        stay set until cleared.
 Status write against a setting event                   The bit stays set.
 =====================================================  =====================================================
+
+Derivative with a 7x7 kernel
+----------------------------
+
+``ddc_slice_7x7`` has the ports, the result word, the register port protocol
+and the register map of ``ddc_slice``, with these differences:
+
+=======  ======  ============  ===================================================
+Address  Name    Reset         Fields
+=======  ======  ============  ===================================================
+0x0000   ID      0x0DDC0102    7:0 stream format (2, the 7x7 format), 15:8
+                               revision (1, the line-start check)
+0x0001   FOCUS   0             5:0 kernel row, both channels, used at the next
+                               frame start
+0x0018   TABLE   0             5:0 row, 9:8 table (0 kernel bank, 2 boundary
+                               table, 1 and 3 none), 10 direction
+=======  ======  ============  ===================================================
+
+* A kernel row holds both channels: K_T,g in bits 12g+11 to 12g and K_R,g in
+  bits 120+12g+11 to 120+12g for the ten groups g = 0 to 9, so the transmitted
+  kernel is in STAGE_0 to STAGE_3 (bits 0 to 119) and the reflected kernel in
+  bits 120 to 239. Bits 255 to 240 are stored and read back.
+* Table 1 selects no table, as table 3 does: outside the busy interval a
+  TABLE write with table 1 changes nothing but TABLE itself, and inside it the
+  write is refused and TABLE_REFUSED set.
+* A coverage line has 518 pixels and a coverage frame R+6 lines, ``cap_sof``
+  comes with coverage line 5, and the captured stream must pause for at least
+  five line periods between frames. A pause of four line periods is a pairing
+  error.
+* The busy interval ends at the 11th edge after the edge that samples
+  ``cov_eof``, and accesses during coverage lines 0 to 4 of a frame, before
+  ``cap_sof``, are refused.

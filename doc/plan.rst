@@ -15,7 +15,9 @@ and a second clock tree, and at about 50,000 cells it would save no run time
 that matters. The same RTL is laid out as two speed grades, each one flat hard
 macro: ``ddc_slice`` at 1.1 GHz and ``ddc_slice_1200`` at 1.2 GHz (see Speed
 grade at 1.2 GHz). Everything before that section holds for both grades,
-with the 1.1 GHz figures.
+with the 1.1 GHz figures. A derivative with a 7x7 kernel and four SRAM
+macros, ``ddc_slice_7x7``, is a third hard macro at 1.1 GHz (see Derivative
+with a 7x7 kernel).
 
 This document is the specification. Ports, registers and the collision rules
 of the register port are in the interface specification, and the bit-exact
@@ -758,6 +760,152 @@ on VDD and 1.45% on VSS, within the 1.8% that the block keeps of the 3%
 limit. The 1.1 GHz slice drops 1.82% on VDD and 1.57% on VSS, 0.02 points
 over its share, so its integration notes give 1.82% for the block and leave
 the chip 1.18%.
+
+Derivative with a 7x7 kernel
+----------------------------
+
+Systems whose focus kernels fit in 7x7 take the slice at a smaller size:
+``ddc_slice_7x7`` is the function of release 1.1 with a 7x7 kernel, four SRAM
+macros and its own outline at 909 ps (SS). It is a hard macro of its own, with
+its own module name, configuration, limits, build folder and hand-off set,
+and not a drop-in for the 9x9 slice. Everything in the sections above holds
+for it, with the changes below. Clocks, modes, port names and widths, port
+budgets, uncertainty, derates, corners, scan chains, clock gating, the SLVT
+share, the layer rules and the 3% drop limit are those of the 1.1 GHz slice.
+
+The derivative's changed modules are copies in ``rtl_7x7/`` with its own file
+list, because release 1.1's ``rtl/`` fixes the window, the tree, the line
+constants and the ID at 9, and the released layouts are synthesized afresh
+from it. ``KERNEL_SIZE`` is a parameter of ``ddc_slice_7x7``, and only 7
+elaborates. The derivative has no register clocked only on a change.
+
+Streams and latency
+^^^^^^^^^^^^^^^^^^^
+
+The rasterizer renders a three-pixel apron round the tap. A coverage line has
+518 pixels, for columns -3 to 514, and a coverage frame has R+6 lines, for
+image rows -3 to R+2. Coverage line k holds image row k-3, and its pixel j is
+column j-3. The last pixel of a coverage line is j = 517, in cycle 517 of its
+line period, and lines still start at least 528 cycles apart. The captured
+stream is that of the 9x9 slice (513 pixels a line, R+1 lines).
+
+========================================  ==========
+Figure                                    Value
+========================================  ==========
+L_cov, coverage pixel (r+3, c+3) to the   11 cycles
+result word of captured pixel (r, c)
+L_cap, captured pixel (r, c) to its       7 cycles
+result word
+D = L_cov - L_cap, the fixed skew         4 cycles
+========================================  ==========
+
+The pipeline table of the 9x9 slice holds edge for edge. Only the renderer's
+kernel sum is shorter, with ten groups a channel, and it keeps the cuts after
+the third and before the last 3:2 level. The three figures are fixed at the
+derivative's first placed timing and are the same for every pixel.
+
+Captured pixel (r, c) must be on ``cap_*`` exactly D cycles after coverage
+pixel (r+3, c+3), which is pixel j = c+6 of coverage line k = r+6. So
+``cap_sof`` comes with coverage line 5, D+5 cycles after that line's
+``cov_sol``, and ``cap_eof`` comes D cycles after ``cov_eof``. With coverage
+frames back to back, the captured line with ``cap_sof`` starts 6 x 528 cycles
+after the start of the captured line with ``cap_eof``, so the minimum pause
+between captured frames is five line periods. A pause of four puts ``cap_sof``
+one line early, which is a pairing error.
+
+Stream checks are those of release 1.1 with 518 for 520. A coverage line must
+be exactly 518 pixels on consecutive cycles, ``cov_eof`` must fall on its
+pixel 517, and an early line start (less than 528 cycles after the line start
+before it) is a line error. A coverage pixel with k >= 5 and j >= 5 completes
+the window of captured pixel (k-6, j-6) and is paired D cycles later. A line
+error before pixel 6 of coverage line 6, the pixel that completes the window of
+result (0, 0), leaves its frame with no valid result.
+
+Function
+^^^^^^^^
+
+The window of captured pixel (r, c) holds C(r+i, c+j) for i and j from -3 to
+3. The ten groups are those of the 9x9 table with M of 3 or less:
+
+=====  =========  ======  =====  =========  ======
+Group  (max,min)  Taps    Group  (max,min)  Taps
+=====  =========  ======  =====  =========  ======
+0      (0,0)      1       5      (2,2)      4
+1      (1,0)      4       6      (3,0)      4
+2      (1,1)      4       7      (3,1)      8
+3      (2,0)      4       8      (3,2)      8
+4      (2,1)      8       9      (3,3)      4
+=====  =========  ======  =====  =========  ======
+
+S_X is the sum over the ten groups of K_X,g x G_g. Its magnitude is at most
+49 x 1023 x 2048 = 102,660,096, below 2^27, so it is a 28-bit signed value.
+REF_X, the aligner, the residuals, the classifier, the tracker and the result
+word are as in section Function.
+
+Memories
+^^^^^^^^
+
+=====================  ===================  ==========================================  ===========================================
+Memory                 Macro                Word                                        Access
+=====================  ===================  ==========================================  ===========================================
+coverage line buffer   ``fakeram_256x128``  two columns x lines k-6 to k-1 x 10 bits    one read and one write every two pixels
+                                            (120)
+captured line buffer   ``fakeram_256x64``   two columns x (T, R) of the previous line   one read and one write every two pixels
+kernel bank            ``fakeram7_64x256``  one focus setting, both channels (240)      one read at each coverage frame start
+boundary table         ``fakeram7_64x256``  one context, eight half-planes (256)        one read each valid pixel
+=====================  ===================  ==========================================  ===========================================
+
+* The coverage line buffer is one macro, ``u_coverage_window.u_line_buffer``.
+  Six lines of two 10-bit columns are 120 of its 128 bits. It keeps pixels 0
+  to 511 (columns -3 to 508) in pairs 0 to 255. The 518 pixels would need 259
+  words, three more than the macro has, so pixels 512 to 517 (columns 509 to
+  514) are kept in 360 flops beside it (6 columns x 6 lines x 10 bits), and
+  the buffer schedule stops after pair 255.
+* The captured line buffer is that of the 9x9 slice.
+* The kernel bank is one macro, ``u_kernel_bank.u_sram``, with one row per
+  focus setting for both channels. A row holds K_T,g in bits 12g+11 to 12g and
+  K_R,g in bits 120+12g+11 to 120+12g, for g from 0 to 9. Bits 255 to 240 are
+  stored and read back but not used. It is read three edges after the edge
+  that samples ``cov_sof``, at the row that FOCUS selects, into 240
+  coefficient registers, transmitted in bits 119 to 0 of the coefficient bus
+  and reflected in bits 239 to 120.
+* The kernel bank and the boundary table share the busy interval of the 9x9
+  slice, from the edge that samples ``cov_sof`` to the 11th edge after the
+  edge that samples ``cov_eof``. With coverage frames back to back the next
+  ``cov_sof`` is sampled 11 edges after ``cov_eof``.
+
+The register map differences and the ID are in the interface specification,
+section Derivative with a 7x7 kernel.
+
+Outline and size
+^^^^^^^^^^^^^^^^
+
+The die is a 2:1 rectangle of at most 20,000 um2 with every port on the south
+edge, in the order of the 9x9 slice, sized so that the routed, scan-inserted
+design is at 54%. The floorplan notes derive it from the derivative's
+synthesis: 197.10 x 98.55 um (357 rows, 19,424 um2).
+
+The derivative was estimated at 27,000 synthesized cells. It synthesizes to
+26,140 (run R47) and places 30,403 with its 308 spare cells (run R46), so its
+planned size is about 30,000 placed cells. Per unit, synthesized with the
+hierarchy kept (27,120 cells in all):
+
+=======================  ======  ==========================================
+Unit                     Cells   Against the 9x9 slice
+=======================  ======  ==========================================
+reference renderer       10,048  Twenty products instead of thirty.
+classifier               6,622   Unchanged but for the window's width.
+alignment tracker        3,593   Unchanged.
+coverage window          1,940   490 window flops and 360 edge-column flops.
+register file            1,768   One kernel read bus instead of two.
+aligner                  1,512   Unchanged.
+kernel bank              501     240 coefficient flops.
+the rest                 1,136   Stream control, result packer, register
+                                 port.
+=======================  ======  ==========================================
+
+L_cov = 11, L_cap = 7 and D = 4 were fixed at the first placed timing (run
+R46, +25.0 ps at placement), and the bench measures them on every pixel.
 
 RTL freeze
 ----------

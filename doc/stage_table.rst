@@ -77,3 +77,34 @@ Every arithmetic stage of the coverage path, edges 3 to 10, uses 90 to 97%
 of 833 ps, against 92 to 96% in release 1.2 (run R28). The result register's
 stage uses 471 ps, against 647 ps in release 1.2. The aligner's captured
 edges 3 and 4 use 800 and 798 ps (802 and 803 ps in release 1.2).
+
+The 7x7 derivative
+------------------
+
+The same table for ``ddc_slice_7x7`` at 909 ps, on its signed-off layout
+(run R49, ``make LEVEL=ddc_slice_7x7 latency-check``, flow extraction at SS,
+function mode, 27 ps of setup uncertainty and the 5% derates). The
+derivative keeps the 9x9 pipeline, so the edges and D = 4 are the same. Its
+kernel sum has one 3:2 level fewer, taken from edge 5.
+
+====  =====================================  ========  =====  ========  ========  =====
+Edge  Coverage path stage                    Used ps   Share  Captured  Used ps   Share
+====  =====================================  ========  =====  ========  ========  =====
+1     input register                         740.5     81%
+2     window registers                       707.1     78%
+3     group sums (pre-add)                   873.2     96%
+4     Booth rows, three 3:2 levels           878.2     97%
+5     six 3:2 levels                         867.0     95%    1         799.5     88%
+6     last level, kernel sum add             838.2     92%    2         486.2     53%
+7     gain product in carry-save             850.9     94%    3         856.6     94%
+8     add, offset, round, clip               852.4     94%    4         883.5     97%
+9     residual, half-plane products          838.2     92%    5         558.0     61%
+10    half-plane sums and sign               870.6     96%    6         299.6     33%
+11    result register                        658.6     72%    7         658.6     72%
+====  =====================================  ========  =====  ========  ========  =====
+
+Every arithmetic stage of the coverage path, edges 3 to 10, uses 92 to 97%
+of the period. Edge 5 lost a level and still uses 95%, and edge 4's worst
+path ends in the classifier's context, not in the renderer. In the same run the check failed on
+its bad input, constraints with a slower clock, under which the arithmetic
+stages read 38 to 43%.
