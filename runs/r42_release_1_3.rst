@@ -80,3 +80,26 @@ and failed on its bad input. The record check passed (setup +36.6 ps, hold
 +7.2 ps, R18's figures). The final DEF's sha256 starts 07ad82f6. R18's own
 DEF is no longer kept on this machine, so it was not compared byte for byte
 in this run; R21 and R25 did compare it.
+
+R45: release 1.2 from its commit
+--------------------------------
+
+``make signoff`` on a clean checkout of release 1.2's commit ecf2d78, with
+an empty HOME and the locked limits beside it, in 109 minutes on a shared
+machine. Both levels passed 31 checks and failed only the lock:
+
+::
+
+    SIGNOFF FAIL ddc_slice (not signed off): 31 passed; failed: lock; not applicable: antenna, levels
+    SIGNOFF FAIL ddc_slice_1200 (not signed off): 31 passed; failed: lock; not applicable: antenna, levels
+
+Release 1.2 predates the derivative, so its checkout lacks the derivative's
+limits file that the lock now holds; nothing else failed. Every own check
+passed at both levels and failed on its bad input. The 1.1 GHz base and
+patched DEFs equal R20's and R22's byte for byte (``ff64e7c3...``,
+``b5c7cdd1...``), and the grade's final DEF equals R28's (``ee2d10e0...``).
+
+Releases 1.1 and 1.0.1 were not built from their own commits in this round.
+Their layouts are shown by the DEFs that every build of release 1.2 and
+later rebuilds byte for byte: R20's base layers (release 1.0.1) and R22's
+patched layout (release 1.1), in R42, R45 and R50.

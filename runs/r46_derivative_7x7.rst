@@ -194,3 +194,12 @@ on it. The next commit lists the folder instead; with no level and with a
 level that does not exist the rule now ends with ``CI passed`` and ``CI
 failed: nolevel``. The aim of 20 minutes is met on 8 cores, and release
 1.1's part alone now sets the time.
+
+R51: CI on the landing
+----------------------
+
+``.ci/run`` on a clean clone of commit eacbab8 (the derivative merged, and
+the model test extended to its cases), with an empty HOME and no core
+pinning, while R45 and R50 shared the machine. It ended with ``CI passed:
+ddc_slice ddc_slice_1200 ddc_slice_7x7`` in 1,044 s. The grade's part ended
+after 5 minutes, the derivative's after 8 and release 1.1's after 17.

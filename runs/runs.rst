@@ -64,10 +64,13 @@ R42    grade, make signoff   +27.2      0          +7.3      0          0       
 R43    --release (PASS)      +25.7      0          +9.8      0          0         31,737  5,951       ``r42_release_1_3``
 R43    grade, --release      +27.2      0          +7.3      0          0         34,049  6,305       ``r42_release_1_3``
 R44    make signoff, 1.0     +36.6      0          +7.2      0          0         31,634  5,920       ``r42_release_1_3``
+R45    make signoff, 1.2     +25.7      0          +9.8      0          0         31,737  5,951       ``r42_release_1_3``
+R45    grade, 1.2 build      +26.3      0          +8.8      0          0         32,099  6,005       ``r42_release_1_3``
 R46    7x7, final (routed)   +23.8      0          +9.0      0          0         30,403  4,942       ``r46_derivative_7x7``
 R47    7x7, --record         +31.6      0          +9.2      0          0         26,140  4,868       ``r46_derivative_7x7``
 R48    CI, three levels      n/a        n/a        n/a       n/a        n/a       n/a     n/a         ``r46_derivative_7x7``
 R49    7x7, level sign-off   +31.6      0          +9.2      0          0         26,140  4,868       ``r46_derivative_7x7``
+R51    CI, three levels      n/a        n/a        n/a       n/a        n/a       n/a     n/a         ``r46_derivative_7x7``
 =====  ====================  =========  =========  ========  =========  ========  ======  ==========  ====================
 
 R4 and R5 are sign-off runs; their slack, area and cell figures are the
@@ -147,12 +150,13 @@ R42 to R45 re-declare release 1.3 at commit d8da753, in
 ``r42_release_1_3``. R42 is ``make signoff`` on a clean checkout of d8da753
 with the lock beside it from the start: SIGNOFF PASS at both levels with the
 lock, and the DEFs of R20, R22 and R38 byte for byte. R43 is ``signoff run
---release`` at each level. R44 rebuilt release 1.0 from commit 42f5283; it
-failed only the lock, which has grown since.
+--release`` at each level. R44 rebuilt release 1.0 from commit 42f5283 and
+R45 release 1.2 from commit ecf2d78; each failed only the lock, which has
+grown since, and R45 gave the DEFs of R20, R22 and R28 byte for byte.
 
 R46 to R49 are the 7x7 derivative ``ddc_slice_7x7``, in
 ``r46_derivative_7x7``. R46 laid it out once from its own synthesis on 357
 rows (its row is the flow's routed figures), R47 signed that layout off with
 ``--record`` and wrote the derivative's rows of ``signoff.csv``, R48 is CI
 with the three levels as parallel jobs, and R49 is the derivative's part of
-``make signoff`` (SIGNOFF PASS with the record, own checks and bad inputs).
+``make signoff`` (SIGNOFF PASS with the record, own checks and bad inputs). R51 is CI on the landing's clean clone.
