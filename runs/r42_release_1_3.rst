@@ -102,4 +102,4 @@ patched DEFs equal R20's and R22's byte for byte (``ff64e7c3...``,
 Releases 1.1 and 1.0.1 were not built from their own commits in this round.
 Their layouts are shown by the DEFs that every build of release 1.2 and
 later rebuilds byte for byte: R20's base layers (release 1.0.1) and R22's
-patched layout (release 1.1), in R42, R45 and R50.
+patched layout (release 1.1), in R42, R45 and R53.

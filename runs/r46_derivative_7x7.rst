@@ -1,4 +1,4 @@
-R46 to R49: the 7x7 derivative
+R46 to R55: the 7x7 derivative
 ==============================
 
 The derivative ``ddc_slice_7x7`` is release 1.1's RTL with a 7x7 kernel
@@ -203,3 +203,120 @@ the model test extended to its cases), with an empty HOME and no core
 pinning, while R45 and R50 shared the machine. It ended with ``CI passed:
 ddc_slice ddc_slice_1200 ddc_slice_7x7`` in 1,044 s. The grade's part ended
 after 5 minutes, the derivative's after 8 and release 1.1's after 17.
+
+R52: release bars of the derivative
+-----------------------------------
+
+``signoff run signoff/ddc_slice_7x7.toml --release`` on the derivative's
+layout (final DEF ``02dbe890...``, the layout of R46 that R49 and R53
+rebuilt), with 6 jobs, in 21 minutes:
+
+::
+
+    SIGNOFF PASS ddc_slice_7x7: 31 passed; not applicable: frozen, antenna, levels
+
+The report is marked release and lists nothing pending.
+
+R50: clean build, cut off
+-------------------------
+
+``make signoff`` on a clean checkout of eacbab8, with an empty HOME and the
+locked limits beside it from the start. Both 9x9 levels passed (SIGNOFF
+PASS with 32 checks each, every own check passing and failing on its bad
+input); the machine was shut down during the derivative's sign-off, so the
+run has no verdict and gives no figure. R53 repeated it.
+
+R53: clean build of release 1.4
+-------------------------------
+
+``make signoff`` on a clean checkout of eacbab8, with an empty HOME and the
+locked limits beside it from the start, in 92 minutes while the release
+runs of R54 and a mutant draw (R55) shared the machine. It exited 0:
+
+::
+
+    SIGNOFF PASS ddc_slice: 32 passed; not applicable: antenna, levels
+    every own check failed on its bad input
+    SIGNOFF PASS ddc_slice_1200: 32 passed; not applicable: antenna, levels
+    every own check failed on its bad input
+    SIGNOFF PASS ddc_slice_7x7: 31 passed; not applicable: frozen, antenna, levels
+    every own check failed on its bad input
+
+Every level passed the lock, and every own check passed on the built layout
+before it was seen to fail on its bad input. At the derivative:
+
+::
+
+    SLVT share 4.5% (limit 35.0%)
+    utilization 54.1% (target 54%, band 50% to 58%)
+    scan shift: 16 passed, 0 failed
+    reset X check: 466 samples, 0 with res_valid or reg_ack unknown
+    PASS: the reset assertion reaches only the reset synchronizers
+    latency table: every arithmetic stage of the coverage path uses 70% of the period or more
+    views agree: 231 ports, each once in LEF, ddc_slice_7x7_ss.lib, ddc_slice_7x7_ff.lib, netlist, pin order
+    spare cells: 308 in 22 clusters, 1.02% of the other 30099 cells, 0 used by a patch; 0 faults
+    PORT TIMING CHECK PASSED: 1812 port arcs at 2 corners, none optimistic, least margin 1.00 ps
+
+and the twelve bench runs on the final netlist passed. The final DEFs equal those of
+the earlier runs byte for byte:
+
+==========================  ==================  ==========
+DEF                         sha256 (start)      Equal to
+==========================  ==================  ==========
+1.1 GHz base layers         ff64e7c3fcb80be1    R20
+1.1 GHz patched layout      b5c7cdd1a1987a4d    R22
+1.2 GHz grade               478c967d69cfe4f9    R38
+7x7 derivative              02dbe8909c9d66d7    R46, R49
+==========================  ==================  ==========
+
+R54: release bars at three levels
+---------------------------------
+
+``signoff run CONFIG --release -j 4`` at each level on R53's checkout, each
+started once ``make signoff`` had printed that level's verdict:
+
+::
+
+    SIGNOFF PASS ddc_slice: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS ddc_slice_1200: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS ddc_slice_7x7: 31 passed; not applicable: frozen, antenna, levels
+
+in 42, 44 and 30 minutes. Each report is marked release, and
+``signoff/pending`` lists nothing, so no item is open at any level.
+
+R55: a review draw of mutants
+-----------------------------
+
+``signoff run signoff/ddc_slice_7x7.toml --only mutants --seed 3 -j 3`` on
+a clone of commit 18a01a1 (the design of eacbab8), in 196 s. The draw passed
+both bars: 30 of 30 mutants caught over all modules, and 19 of 20 in
+control logic, with one more proved to change no output and replaced. One
+survived:
+
+::
+
+    survivor 98 (control): rtl/ddc_aligner.sv:128: u_stream_control.capture_valid_s5
+      inverted in 'capture_valid_s5 && last_column', in the logic of
+      u_aligner.u_above_last_gate.enable
+
+The register behind that gate keeps the pixel of column 511 of the line
+above. ``last_column`` stays set from that pixel until the next line's first
+captured pixel, and the captured pixel registers load only on
+``cap_valid``. The mutant therefore loads the register in the cycles after
+column 511 in which ``cap_valid`` is low, with the same held pixel that the
+design loaded one cycle earlier, and it is read only with a valid pixel at
+column 511 of the next line. By the pairing rule (specification, section
+Derivative with a 7x7 kernel), captured pixel (r, 511) is paired with
+pixel j = 517 of its coverage line, the line's last, in cycle 517 of that
+line's period, and captured pixel (r+1, -1) with pixel j = 5 of the next
+coverage line, which starts at least 528 cycles after the line before it.
+At least fifteen cycles with ``cap_valid`` low therefore follow every
+captured line, as at 9x9 (pixels 519 and 7 of lines of 520). A stream with no such cycle breaks the pairing and
+blocks the results until the next frame, whose first captured line loads
+the register again. So no stream within the specification shows the mutant
+in a result word, and no test of the bench catches it; the bench does not
+check result words while ``res_valid`` is low, whose value the
+specification leaves open. This is reasoning, not a proof: the sign-off
+command's proof did not decide the mutant within its time, and no own proof
+was run. The mutant sits in the aligner that every level shares, so the same
+holds at 9x9.

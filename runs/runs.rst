@@ -70,7 +70,16 @@ R46    7x7, final (routed)   +23.8      0          +9.0      0          0       
 R47    7x7, --record         +31.6      0          +9.2      0          0         26,140  4,868       ``r46_derivative_7x7``
 R48    CI, three levels      n/a        n/a        n/a       n/a        n/a       n/a     n/a         ``r46_derivative_7x7``
 R49    7x7, level sign-off   +31.6      0          +9.2      0          0         26,140  4,868       ``r46_derivative_7x7``
+R50    make signoff (cut)    n/a        n/a        n/a       n/a        n/a       n/a     n/a         ``r46_derivative_7x7``
 R51    CI, three levels      n/a        n/a        n/a       n/a        n/a       n/a     n/a         ``r46_derivative_7x7``
+R52    7x7, --release        +31.6      0          +9.2      0          0         26,140  4,868       ``r46_derivative_7x7``
+R53    make signoff (PASS)   +25.7      0          +9.8      0          0         31,737  5,951       ``r46_derivative_7x7``
+R53    grade, make signoff   +27.2      0          +7.3      0          0         34,049  6,305       ``r46_derivative_7x7``
+R53    7x7, make signoff     +31.6      0          +9.2      0          0         26,140  4,868       ``r46_derivative_7x7``
+R54    --release (PASS)      +25.7      0          +9.8      0          0         31,737  5,951       ``r46_derivative_7x7``
+R54    grade, --release      +27.2      0          +7.3      0          0         34,049  6,305       ``r46_derivative_7x7``
+R54    7x7, --release        +31.6      0          +9.2      0          0         26,140  4,868       ``r46_derivative_7x7``
+R55    7x7, mutants seed 3   n/a        n/a        n/a       n/a        n/a       n/a     n/a         ``r46_derivative_7x7``
 =====  ====================  =========  =========  ========  =========  ========  ======  ==========  ====================
 
 R4 and R5 are sign-off runs; their slack, area and cell figures are the
@@ -159,4 +168,12 @@ R46 to R49 are the 7x7 derivative ``ddc_slice_7x7``, in
 rows (its row is the flow's routed figures), R47 signed that layout off with
 ``--record`` and wrote the derivative's rows of ``signoff.csv``, R48 is CI
 with the three levels as parallel jobs, and R49 is the derivative's part of
-``make signoff`` (SIGNOFF PASS with the record, own checks and bad inputs). R51 is CI on the landing's clean clone.
+``make signoff`` (SIGNOFF PASS with the record, own checks and bad inputs). R50, ``make signoff`` on a clean checkout of eacbab8, was cut off by a
+shutdown of the machine in the derivative's sign-off and gives no figure.
+R51 is CI on the landing's clean clone, and R52 passed the derivative's
+release bars on R49's layout. R53 is the clean ``make signoff`` of release
+1.4 (commit eacbab8) with the lock in place from the start: SIGNOFF PASS at
+all three levels, the DEFs of R20, R22, R38 and R46 byte for byte. R54 is
+``signoff run --release`` at each level on R53's checkout, and R55 a review
+draw of mutants at the derivative with ``--seed 3``, which left one
+survivor.

@@ -11,7 +11,8 @@ hold at FF. A second speed grade of the same RTL, `ddc_slice_1200`, is closed
 at 833 ps (1.2 GHz) on the same die, pins and macro places (release 1.2),
 and laid out again with 14% less logic power on a busy swath (release 1.3).
 A derivative with a 7x7 kernel, `ddc_slice_7x7`, is a hard macro of its own
-with four SRAM macros on a die of 197.10 x 98.55 um, closed at 909 ps.
+with four SRAM macros on a die of 197.10 x 98.55 um, closed at 909 ps
+(release 1.4).
 
 ![Routed layout of ddc_slice, cells by unit](doc/layout.png)
 
@@ -35,7 +36,7 @@ DEF of run R46: the coverage line buffer at the west end, the kernel bank
 over the renderer, the boundary table over the classifier, the captured line
 buffer beside the aligner, and 22 spare cell clusters.
 
-## The 7x7 derivative
+## Release 1.4: the 7x7 derivative
 
 The level `ddc_slice_7x7` is release 1.1's RTL with a 7x7 kernel, for
 systems whose focus kernels fit in 7x7, in its own module, build folder
@@ -45,7 +46,7 @@ testbench takes the kernel size and module from the defines of
 `designs/ddc_slice_7x7.json`. `flow/derivative_7x7.tcl` holds every layout
 setting that differs from the other levels, and the floorplan notes (section
 The 7x7 derivative) derive its outline. The layout and sign-off runs are in
-runs/r46_derivative_7x7.rst (runs R46 to R49).
+runs/r46_derivative_7x7.rst (runs R46 to R55).
 
 | Target | Specification | Measured (R47) | Status |
 |---|---|---|---|
@@ -63,7 +64,67 @@ runs/r46_derivative_7x7.rst (runs R46 to R49).
 | Spare cells | about 1% | 308 in 22 clusters, 1.02% | met |
 | Timing models | no arc optimistic against flat timing | 1,812 arcs at SS and FF, least margin 1.00 ps | met |
 | DRC | no violation, sampled on at least half of the windows | no violation on 114 of the 200 windows over seven draws | met |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the lock, goals, rebuilt (9 views) and faults (11 entries); 31 with the record in `make LEVEL=ddc_slice_7x7 level-signoff` (R49) | met |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the lock, goals, rebuilt (9 views) and faults (11 entries) (R47); 31 with the record in `make signoff` on a clean checkout of eacbab8 (R53) | met |
+| Release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 31 checks, nothing pending (R52 on the layout of R49, R54 on R53's) | met |
+
+Release 1.4 is commit eacbab8, the last commit that changes a design, flow,
+test or build file; the commits after it change documents and run records
+only. Run R53, `make signoff` on a clean checkout of eacbab8 with an empty
+HOME and the locked limits beside it from the start, exited 0 in 92 minutes
+with SIGNOFF PASS at all three levels: `ddc_slice` with 32 checks (lock,
+frozen, equiv, rtl, goals, rebuilt, faults and record among them),
+`ddc_slice_1200` with 32 (lock, frozen, goals, rebuilt, faults and record
+among them) and `ddc_slice_7x7` with 31 (lock, goals, rebuilt, faults,
+record and every other check; frozen, antenna and levels not applicable). It
+rebuilt the 1.1 GHz base and patched DEFs of R20 and R22 and the grade's DEF
+of R38 byte for byte, and the derivative's DEF of R46 (sha256
+`02dbe8909c9d66d7...`). Every own check passed at each level and failed on
+its bad input. Run R54, `signoff run --release` at each level on R53's
+checkout, gave SIGNOFF PASS with 32, 32 and 31 checks, each report marked
+release and nothing pending. An earlier clean build of the same commit, R50,
+was cut off by a shutdown of the machine during the derivative's part, after
+both 9x9 levels had passed; it gives no figure.
+
+The older releases still build from their commits (runs/r42_release_1_3.rst).
+Release 1.3 at d8da753 passed in R42 at both levels, the lock included.
+Release 1.2 at ecf2d78 (R45) passed 31 checks at each level and failed only
+the lock, because its checkout predates the derivative's limits file that
+the lock now holds; it rebuilt the DEFs of R20, R22 and R28 byte for byte.
+Release 1.0 at 42f5283 (R44) passed 28 checks and failed only the lock: its
+limits file predates the outline goals and the two newer limits files are
+missing. Its final DEF (sha256 `07ad82f6...`) was not compared with R18's,
+which is no longer kept; R21 and R25 did compare it. Every own check passed
+in both runs and failed on its bad input. Releases 1.1 (654fecd) and 1.0.1
+(826ccb2) were not built from their own commits in this round. They are
+shown by the DEFs that every build since rebuilds byte for byte: R22's
+patched layout is release 1.1 and R20's base layers are release 1.0.1, both
+rebuilt in R42, R45 and R53.
+
+Sampled, estimated or not run at the derivative:
+
+- DRC is sampled: the sign-off draw and seeds 2 to 7 checked 114 of the
+  die's 200 windows, all clean. The other 86 windows were never drawn.
+- Power (29.0 mW on the busy window) and the drop rest on the kit's
+  typical-only SRAM views and are estimates.
+- The flow's power figure (`make stage-power`) was not run at the
+  derivative; its power is sign-off's alone.
+- Only the first floorplan was laid out; no other macro arrangement or
+  outline was tried.
+- The timing ECO stage found the routed slack above its margins and added
+  no cell, so its timing repair was not exercised at this level.
+- A review draw of mutants (`--seed 3`) passed the bars but left one
+  survivor in the aligner shared by every level: the enable of the
+  column-511 neighbour register with `capture_valid_s5` inverted. By
+  reasoning on the pairing rule, every captured line is followed by at
+  least fifteen cycles with `cap_valid` low, in which the mutant loads the same
+  held pixel that the design loaded, so no stream within the specification
+  shows it in a result word; a stream with back-to-back captured lines
+  breaks pairing and blocks the results. No test catches it (run record,
+  section R55: a review draw of mutants).
+- The derivative's stream cases take the first ten groups of the 9x9
+  cases' Gaussian kernels, so their kernels fall slightly short of unit
+  gain. The cases are bit-exact against the model either way; only the
+  match of a scene's reference to its image is a little looser than at 9x9.
 
 ## Release 1.3: power of the 1.2 GHz grade
 
@@ -128,7 +189,7 @@ report marked release (runs/r42_release_1_3.rst).
 | Static IR drop | within 3% on each rail; block share about 1.8% | VDD 1.22% (8.5 mV), VSS 1.29% (9.0 mV) at 38.88 mW on the busy window | met (estimate) |
 | Timing models | no arc optimistic against flat timing | 1,812 arcs at SS and FF, least margin 1.00 ps | met |
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 31 checks with the lock, frozen, goals, rebuilt (9 views) and faults (12 entries) (R38); 32 with the lock and the record in `make signoff` on a clean checkout of d8da753 at both levels (R42) | met |
-| Release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 32 checks, nothing pending, at both levels (R41 on c8ea22c's build, R43 on d8da753's) | met |
+| Release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 32 checks, nothing pending, at both levels (R41 on c8ea22c's build, R43 on d8da753's, R54 on eacbab8's) | met |
 
 The DRC of the new layout was sampled on 164 of the 288 windows over eight
 draws (R38's own and seeds 2 to 8), with no violation (run R39).
@@ -299,6 +360,9 @@ repeated this on the day of release 1.1, with the same result.
 
 ## Status
 
+Release 1.4, the 7x7 derivative, is signed off at commit eacbab8 (runs R53
+and R54, above). At that commit the two 9x9 levels rebuild release 1.3's
+layouts byte for byte and pass at every check as well.
 Release 1.3 is signed off at commit d8da753 (runs R42 and R43, above).
 Run R38, the sign-off command with `--record`
 on the grade's new layout, gave SIGNOFF PASS with 31 checks (lock, frozen,
@@ -374,6 +438,8 @@ nothing is pending.
 
 Still open:
 
+- At the derivative, what was sampled, estimated or not run is listed in
+  section Release 1.4 above.
 - Every figure that passes through an SRAM rests on the kit's typical-only
   SRAM timing and power models and is an estimate.
 - The ten flip-flops of the release 1.1 patch are on no scan chain, and 23 of
@@ -384,6 +450,12 @@ Still open:
   with a raised hold margin.
 
 Known weaknesses, found by probes and tests and not yet changed:
+
+- A mutant of the aligner, `capture_valid_s5` inverted in the enable of the
+  column-511 neighbour register, survives a review draw (R55) at every
+  level that shares the aligner. By reasoning, no stream within the
+  specification shows it in a result word; no test catches it, and no
+  proof of that was run.
 
 - A column-511 line end exactly six cycles before a `cap_sof` would override
   the FRACTION_INIT load. Legal streams leave at least seven line periods
@@ -457,10 +529,12 @@ For the 1.2 GHz grade it synthesizes and places the design and runs the
 floorplan check, the sign-off command's early check, the reset check and
 equivalence on its placed netlist. For the 7x7 derivative it runs the
 function checks on the derivative's own bench, then the grade's steps. It
-took 18 minutes (1,062 s) on a clean clone of commit c8185f2 with an empty
-HOME, pinned to 8 of the 15 cores while other runs loaded the machine:
-release 1.1 took 18 minutes, the derivative 10 and the grade 7. Before, the
-two levels one after the other took 31 minutes.
+took 17 minutes (1,044 s) in run R51, on a clean clone of commit eacbab8
+with an empty HOME while two `make signoff` runs loaded the machine: the
+grade's part ended after 5 minutes, the derivative's after 8 and release
+1.1's after 17. R48, on an earlier commit of the derivative and pinned to 8
+of the 15 cores, took 1,062 s. Before, the two 9x9 levels one after the
+other took 31 minutes.
 
 Every make target takes `LEVEL=ddc_slice` (the default, release 1.1, built in
 `build/`), `LEVEL=ddc_slice_1200` (the 1.2 GHz grade, built in
@@ -468,8 +542,8 @@ Every make target takes `LEVEL=ddc_slice` (the default, release 1.1, built in
 in `build/ddc_slice_7x7/`). `make signoff` rebuilds the three levels from the
 checkout to GDS and the hand-off views, runs the sign-off command in full on
 each, and then each level's own checks, each also on a bad input.
-It took 100 minutes for the first two levels in run R40, which shared the machine with
-other runs. `make base` builds the base layers alone, and
+It took 92 minutes for the three levels in run R53, which shared the
+machine with other runs. `make base` builds the base layers alone, and
 `make patch-scan-report` counts what scan no longer reaches.
 `make views` (part of `make signoff`) writes the hand-off set into
 `build/layout/handoff/`: GDS, LEF, Liberty at SS and FF with the block's
@@ -505,15 +579,16 @@ standard library.
 | `doc/` | specification (`plan.rst`), interface, design review, floorplan, clocking, integration notes, register duplication |
 | `rtl/` | the RTL, one module per file (`files.f` lists them) |
 | `rtl_1200/` | the 1.2 GHz grade's own copies of the coverage window and the classifier, which clock repeating registers only on a change, and the grade's file list |
+| `rtl_7x7/` | the 7x7 derivative's top `ddc_slice_7x7` and its copies of the six modules that the kernel size changes, and its file list |
 | `tb/` | the self-checking testbench and the SRAM and cell models |
 | `model/` | the bit-exact reference model and its tests |
-| `tests/` | stream cases from the model, unit benches, bad inputs of the own checks |
-| `constraints/` | `func.sdc` and `shift.sdc`, for both grades (the period comes from `CLK_PERIOD_PS`) |
-| `designs/` | the design file of the 1.2 GHz grade |
-| `flow/` | floorplan, power grid, scan, placement, spare cells, clock tree, routing, ECO, metal-only patch, final and view stages; the 1.2 GHz grade's own settings |
+| `tests/` | stream cases from the model (`cases/` for 9x9, `cases_7x7/` for the derivative), unit benches, bad inputs of the own checks |
+| `constraints/` | `func.sdc` and `shift.sdc`, for every level (the period comes from `CLK_PERIOD_PS`) |
+| `designs/` | the design files of the 1.2 GHz grade and of the 7x7 derivative |
+| `flow/` | floorplan, power grid, scan, placement, spare cells, clock tree, routing, ECO, metal-only patch, final and view stages; the 1.2 GHz grade's and the 7x7 derivative's own settings |
 | `base/` | the two RTL files of release 1.0.1 that release 1.1 changes, and the 1.0.1 file list, from which the base layers are rebuilt |
 | `scripts/` | the project's own checks, the timing model correction, the metal-only patch, the power breakdown and stage power figure, and layout helpers |
-| `handoff/` | the hand-off views of release 1.1, and in `handoff/ddc_slice_1200/` those of the 1.2 GHz grade, generated by `make views` |
+| `handoff/` | the hand-off views of release 1.1, in `handoff/ddc_slice_1200/` those of the 1.2 GHz grade and in `handoff/ddc_slice_7x7/` those of the 7x7 derivative, generated by `make views` |
 | `tools/` | everything that names the four tools: synthesis script, make includes, versions |
 | `signoff/` | sign-off configuration of each level, the specification's locked limits, open items |
 | `runs/` | table of runs and their records |
