@@ -629,10 +629,21 @@ POWER_WINDOW := $(LAYOUT_DIR)/power/window.txt
 POWER_WORKLOAD = +test=workload +rows=256 +period_ns=$(shell awk 'BEGIN { printf "%g", $(CLK_PERIOD_PS) / 1000 }')
 POWER_BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' \
 	$(DESIGN_JSON))
+# The RTL run of the window reads the level's file list behind the bench
+# defines of its design file (the derivative's kernel size and module), as the
+# sign-off command's bench does; the gate runs get them from gate_sim_files.py.
+POWER_RTL_LIST := $(LAYOUT_DIR)/power/rtl_files.f
 
 .PHONY: stage-power
 
-$(POWER_WINDOW): $(RTL_LIST) $(RTL_FILES) $(POWER_BENCH_FILES)
+$(POWER_RTL_LIST): $(RTL_LIST) $(DESIGN_JSON)
+	mkdir -p $(@D)
+	python3 -c 'import json, sys; [print("+define+" + d) for d in json.load(open(sys.argv[1]))["bench"].get("defines") or []]' \
+		$(DESIGN_JSON) > $@.new
+	cat $(RTL_LIST) >> $@.new
+	mv -f $@.new $@
+
+$(POWER_WINDOW): $(POWER_RTL_LIST) $(RTL_FILES) $(POWER_BENCH_FILES)
 	$(call POWER_WINDOW_SIM,$(@D),$(POWER_WORKLOAD))
 	grep '^FIGURE frames_' $(@D)/rtl.log > $@.new
 	test "$$(wc -l < $@.new)" -eq 2 || { echo "no window in $(@D)/rtl.log"; exit 1; }
