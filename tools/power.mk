@@ -1,9 +1,10 @@
 # STAGE POWER ACTIVITY
-# $(call POWER_WINDOW_SIM,RUN_DIR,PLUSARGS) runs the testbench on the RTL, in
-# RUN_DIR/rtl.log, for the bench's two FIGURE lines that bound the window.
+# $(call POWER_WINDOW_SIM,RUN_DIR,PLUSARGS) runs the testbench on the RTL of
+# $(POWER_RTL_LIST), in RUN_DIR/rtl.log, for the bench's two FIGURE lines that
+# bound the window.
 define POWER_WINDOW_SIM
 mkdir -p $1
-timeout 900 poppy sim -f $(RTL_LIST) tb/models/*.sv $(POWER_BENCH_FILES) --top ddc_slice_tb --seed 1 --threads 4 \
+timeout 900 poppy sim -f $(POWER_RTL_LIST) tb/models/*.sv $(POWER_BENCH_FILES) --top ddc_slice_tb --seed 1 --threads 4 \
 	$2 < /dev/null > $1/rtl.log 2>&1 || { tail -n 5 $1/rtl.log; echo "RTL workload run failed"; exit 1; }
 endef
 
