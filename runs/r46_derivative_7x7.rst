@@ -320,3 +320,33 @@ specification leaves open. This is reasoning, not a proof: the sign-off
 command's proof did not decide the mutant within its time, and no own proof
 was run. The mutant sits in the aligner that every level shares, so the same
 holds at 9x9.
+
+R56: the flow's power figure at the derivative
+----------------------------------------------
+
+``make LEVEL=ddc_slice_7x7 stage-power STAGE=final`` on R53's build failed
+at commit eacbab8 before any gate run: the RTL run of the window read the
+derivative's file list without the bench defines of its design file, so the
+bench looked for the module ``ddc_slice``. Commits 51ec773 and 939f721 give
+that run a file list that starts with the defines; the command lines of
+every sign-off, CI, layout, view and own-check target at the three levels
+(``make -n -B``) are the same before and after them. With the two commits
+applied to R53's checkout, the rule ran on the derivative's final stage in
+126 s, over the first 30 us of the window (8,096 to 38,096 ns), with every
+cell pin annotated:
+
+===============  ============  ============
+Logic power, mW  flow, final   sign-off R53
+===============  ============  ============
+total            10.92         11.50
+clock group      2.78          2.87
+sequential       5.49          5.83
+combinational    2.65          2.80
+===============  ============  ============
+
+The flow reads 5.1% under sign-off (0.949), against 0.934 on the grade's
+release layout. At the grade the same rule, run on R53's build, read
+12.12 mW of logic power at ``final`` as in R34, so the change left its
+figure as it was. The flow's figure is one of logic power, as in R34: its SRAM
+part (9.50 mW at the derivative, against sign-off's 17.50 mW) was not
+compared and its difference not traced.

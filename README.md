@@ -106,8 +106,12 @@ Sampled, estimated or not run at the derivative:
   die's 200 windows, all clean. The other 86 windows were never drawn.
 - Power (29.0 mW on the busy window) and the drop rest on the kit's
   typical-only SRAM views and are estimates.
-- The flow's power figure (`make stage-power`) was not run at the
-  derivative; its power is sign-off's alone.
+- The flow's power figure (`make stage-power`) failed at the derivative in
+  release 1.4's commit, because its RTL run left out the design file's
+  bench defines; commits 51ec773 and 939f721 correct it, and on R53's build
+  it read 10.92 mW of logic power at `final`, 5.1% under sign-off's 11.50
+  mW (run R56). The derivative's power figures in this section are
+  sign-off's.
 - Only the first floorplan was laid out; no other macro arrangement or
   outline was tried.
 - The timing ECO stage found the routed slack above its margins and added
@@ -491,7 +495,8 @@ Known weaknesses, found by probes and tests and not yet changed:
 - The flow's power figure (`make stage-power`) covers only the first 30 us of
   the 232 us window, because the simulator's activity recording of the whole
   window did not finish in 44 CPU minutes. It read 6.3% under sign-off on
-  release 1.2's layout and 6.7% under on release 1.3's p14 trial.
+  release 1.2's layout, 6.7% under on release 1.3's p14 trial and 5.1%
+  under at the 7x7 derivative (R56).
 - Release 1.3's saving rests on the workload's data: the registers gated on a
   change hold mask pixels and contexts, which repeat over flat areas. A
   workload of random pixels would save less. Glitches in the new word
