@@ -533,7 +533,7 @@ frames were found sound. Its findings continue as D1 to D4.
        module as an optional word, and release 1.1's netlist from the old
        and the new script is the same byte for byte.
      - ``make signoff`` on a clean checkout rebuilding the DEFs of R20, R22
-       and R38 byte for byte (run R53).
+       and R38 byte for byte (runs R53 and R57).
    * - D2
      - CI took 31 minutes for two levels against an aim of 20, and the
        derivative adds a third bench configuration with coverage and

@@ -1,4 +1,4 @@
-R46 to R55: the 7x7 derivative
+R46 to R58: the 7x7 derivative
 ==============================
 
 The derivative ``ddc_slice_7x7`` is release 1.1's RTL with a 7x7 kernel
@@ -350,3 +350,41 @@ release layout. At the grade the same rule, run on R53's build, read
 figure as it was. The flow's figure is one of logic power, as in R34: its SRAM
 part (9.50 mW at the derivative, against sign-off's 17.50 mW) was not
 compared and its difference not traced.
+
+R57 and R58: release 1.4 at commit 939f721
+------------------------------------------
+
+Commits 51ec773 and 939f721 correct the rule of the flow's power figure
+(R56) after eacbab8, so release 1.4 is named at 939f721 and built again
+from it. R57 is ``make signoff`` on a clean checkout of 939f721, with an
+empty HOME and the locked limits beside it from the start, in 87 minutes
+while the release runs of R58 shared the machine. It exited 0:
+
+::
+
+    SIGNOFF PASS ddc_slice: 32 passed; not applicable: antenna, levels
+    every own check failed on its bad input
+    SIGNOFF PASS ddc_slice_1200: 32 passed; not applicable: antenna, levels
+    every own check failed on its bad input
+    SIGNOFF PASS ddc_slice_7x7: 31 passed; not applicable: frozen, antenna, levels
+    every own check failed on its bad input
+
+Every own check passed at each level before it was seen to fail on its bad
+input, and the four final DEFs are those of R53 byte for byte
+(``ff64e7c3...``, ``b5c7cdd1...``, ``478c967d...``, ``02dbe890...``: R20,
+R22, R38 and R46). ``make LEVEL=ddc_slice_7x7 stage-power STAGE=final`` on
+R57's build, from the commit as it is, read 10.916 mW of logic power, as in
+R56.
+
+R58 is ``signoff run CONFIG --release -j 4`` at each level on R57's
+checkout, each started once ``make signoff`` had printed that level's
+verdict:
+
+::
+
+    SIGNOFF PASS ddc_slice: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS ddc_slice_1200: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS ddc_slice_7x7: 31 passed; not applicable: frozen, antenna, levels
+
+in 37, 44 and 32 minutes. Each report is marked release, and ``signoff/pending``
+lists nothing.

@@ -46,7 +46,7 @@ testbench takes the kernel size and module from the defines of
 `designs/ddc_slice_7x7.json`. `flow/derivative_7x7.tcl` holds every layout
 setting that differs from the other levels, and the floorplan notes (section
 The 7x7 derivative) derive its outline. The layout and sign-off runs are in
-runs/r46_derivative_7x7.rst (runs R46 to R55).
+runs/r46_derivative_7x7.rst (runs R46 to R58).
 
 | Target | Specification | Measured (R47) | Status |
 |---|---|---|---|
@@ -64,26 +64,29 @@ runs/r46_derivative_7x7.rst (runs R46 to R55).
 | Spare cells | about 1% | 308 in 22 clusters, 1.02% | met |
 | Timing models | no arc optimistic against flat timing | 1,812 arcs at SS and FF, least margin 1.00 ps | met |
 | DRC | no violation, sampled on at least half of the windows | no violation on 114 of the 200 windows over seven draws | met |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the lock, goals, rebuilt (9 views) and faults (11 entries) (R47); 31 with the record in `make signoff` on a clean checkout of eacbab8 (R53) | met |
-| Release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 31 checks, nothing pending (R52 on the layout of R49, R54 on R53's) | met |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the lock, goals, rebuilt (9 views) and faults (11 entries) (R47); 31 with the record in `make signoff` on a clean checkout of 939f721 (R57) and of eacbab8 (R53) | met |
+| Release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 31 checks, nothing pending (R52 on the layout of R49, R54 on R53's, R58 on R57's) | met |
 
-Release 1.4 is commit eacbab8, the last commit that changes a design, flow,
+Release 1.4 is commit 939f721, the last commit that changes a design, flow,
 test or build file; the commits after it change documents and run records
-only. Run R53, `make signoff` on a clean checkout of eacbab8 with an empty
-HOME and the locked limits beside it from the start, exited 0 in 92 minutes
+only. Run R57, `make signoff` on a clean checkout of 939f721 with an empty
+HOME and the locked limits beside it from the start, exited 0 in 87 minutes
 with SIGNOFF PASS at all three levels: `ddc_slice` with 32 checks (lock,
 frozen, equiv, rtl, goals, rebuilt, faults and record among them),
 `ddc_slice_1200` with 32 (lock, frozen, goals, rebuilt, faults and record
 among them) and `ddc_slice_7x7` with 31 (lock, goals, rebuilt, faults,
-record and every other check; frozen, antenna and levels not applicable). It
-rebuilt the 1.1 GHz base and patched DEFs of R20 and R22 and the grade's DEF
-of R38 byte for byte, and the derivative's DEF of R46 (sha256
+record and every other check; frozen, antenna and levels not applicable).
+It rebuilt the 1.1 GHz base and patched DEFs of R20 and R22 and the grade's
+DEF of R38 byte for byte, and the derivative's DEF of R46 (sha256
 `02dbe8909c9d66d7...`). Every own check passed at each level and failed on
-its bad input. Run R54, `signoff run --release` at each level on R53's
+its bad input. Run R58, `signoff run --release` at each level on R57's
 checkout, gave SIGNOFF PASS with 32, 32 and 31 checks, each report marked
-release and nothing pending. An earlier clean build of the same commit, R50,
-was cut off by a shutdown of the machine during the derivative's part, after
-both 9x9 levels had passed; it gives no figure.
+release and nothing pending. Commit 939f721 differs from eacbab8 only in the
+rule of the flow's power figure, which no sign-off or CI target runs (run
+R56), and R53 and R54 passed in the same way on eacbab8, with the same four
+DEFs. An earlier clean build of eacbab8, R50, was cut off by a shutdown of
+the machine during the derivative's part, after both 9x9 levels had passed;
+it gives no figure.
 
 The older releases still build from their commits (runs/r42_release_1_3.rst).
 Release 1.3 at d8da753 passed in R42 at both levels, the lock included.
@@ -98,7 +101,7 @@ in both runs and failed on its bad input. Releases 1.1 (654fecd) and 1.0.1
 (826ccb2) were not built from their own commits in this round. They are
 shown by the DEFs that every build since rebuilds byte for byte: R22's
 patched layout is release 1.1 and R20's base layers are release 1.0.1, both
-rebuilt in R42, R45 and R53.
+rebuilt in R42, R45, R53 and R57.
 
 Sampled, estimated or not run at the derivative:
 
@@ -106,12 +109,12 @@ Sampled, estimated or not run at the derivative:
   die's 200 windows, all clean. The other 86 windows were never drawn.
 - Power (29.0 mW on the busy window) and the drop rest on the kit's
   typical-only SRAM views and are estimates.
-- The flow's power figure (`make stage-power`) failed at the derivative in
-  release 1.4's commit, because its RTL run left out the design file's
-  bench defines; commits 51ec773 and 939f721 correct it, and on R53's build
-  it read 10.92 mW of logic power at `final`, 5.1% under sign-off's 11.50
-  mW (run R56). The derivative's power figures in this section are
-  sign-off's.
+- The flow's power figure (`make stage-power`) failed at the derivative at
+  commit eacbab8, because its RTL run left out the design file's bench
+  defines; commits 51ec773 and 939f721 correct it. At `final` it reads
+  10.92 mW of logic power, 5.1% under sign-off's 11.50 mW, over the first
+  30 us of the window only (run R56, and the same on R57's build). The
+  derivative's power figures in this section are sign-off's.
 - Only the first floorplan was laid out; no other macro arrangement or
   outline was tried.
 - The timing ECO stage found the routed slack above its margins and added
@@ -193,7 +196,7 @@ report marked release (runs/r42_release_1_3.rst).
 | Static IR drop | within 3% on each rail; block share about 1.8% | VDD 1.22% (8.5 mV), VSS 1.29% (9.0 mV) at 38.88 mW on the busy window | met (estimate) |
 | Timing models | no arc optimistic against flat timing | 1,812 arcs at SS and FF, least margin 1.00 ps | met |
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 31 checks with the lock, frozen, goals, rebuilt (9 views) and faults (12 entries) (R38); 32 with the lock and the record in `make signoff` on a clean checkout of d8da753 at both levels (R42) | met |
-| Release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 32 checks, nothing pending, at both levels (R41 on c8ea22c's build, R43 on d8da753's, R54 on eacbab8's) | met |
+| Release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 32 checks, nothing pending, at both levels (R41 on c8ea22c's build, R43 on d8da753's, R54 on eacbab8's, R58 on 939f721's) | met |
 
 The DRC of the new layout was sampled on 164 of the 288 windows over eight
 draws (R38's own and seeds 2 to 8), with no violation (run R39).
@@ -364,8 +367,8 @@ repeated this on the day of release 1.1, with the same result.
 
 ## Status
 
-Release 1.4, the 7x7 derivative, is signed off at commit eacbab8 (runs R53
-and R54, above). At that commit the two 9x9 levels rebuild release 1.3's
+Release 1.4, the 7x7 derivative, is signed off at commit 939f721 (runs R57
+and R58, above). At that commit the two 9x9 levels rebuild release 1.3's
 layouts byte for byte and pass at every check as well.
 Release 1.3 is signed off at commit d8da753 (runs R42 and R43, above).
 Run R38, the sign-off command with `--record`
@@ -535,40 +538,40 @@ floorplan check, the sign-off command's early check, the reset check and
 equivalence on its placed netlist. For the 7x7 derivative it runs the
 function checks on the derivative's own bench, then the grade's steps. It
 took 17 minutes (1,044 s) in run R51, on a clean clone of commit eacbab8
-with an empty HOME while two `make signoff` runs loaded the machine: the
-grade's part ended after 5 minutes, the derivative's after 8 and release
-1.1's after 17. R48, on an earlier commit of the derivative and pinned to 8
-of the 15 cores, took 1,062 s. Before, the two 9x9 levels one after the
-other took 31 minutes.
+(939f721 leaves every command of CI as it was) with an empty HOME while two
+`make signoff` runs loaded the machine: the grade's part ended after 5
+minutes, the derivative's after 8 and release 1.1's after 17. R48, on an
+earlier commit of the derivative and pinned to 8 of the 15 cores, took 1,062
+s. Before, the two 9x9 levels one after the other took 31 minutes.
 
-Every make target takes `LEVEL=ddc_slice` (the default, release 1.1, built in
-`build/`), `LEVEL=ddc_slice_1200` (the 1.2 GHz grade, built in
+Every make target takes `LEVEL=ddc_slice` (the default, release 1.1, built
+in `build/`), `LEVEL=ddc_slice_1200` (the 1.2 GHz grade, built in
 `build/ddc_slice_1200/`) or `LEVEL=ddc_slice_7x7` (the 7x7 derivative, built
-in `build/ddc_slice_7x7/`). `make signoff` rebuilds the three levels from the
-checkout to GDS and the hand-off views, runs the sign-off command in full on
-each, and then each level's own checks, each also on a bad input.
-It took 92 minutes for the three levels in run R53, which shared the
-machine with other runs. `make base` builds the base layers alone, and
-`make patch-scan-report` counts what scan no longer reaches.
-`make views` (part of `make signoff`) writes the hand-off set into
-`build/layout/handoff/`: GDS, LEF, Liberty at SS and FF with the block's
-derates, the scan-inserted netlist, SPEF, a stand-alone SDC for each mode,
-the scan chains, the spare cell list and the pin order file, listed with their
-sources in `contents.txt`. All but the GDS and the SPEF are also kept in
-`handoff/`, and the sign-off run fails if they differ from the ones just
-built. `make handoff-update` renews them after a layout change.
-At the grade's level, `make release-rtl-check` proves the grade's netlist
-against a netlist of release 1.1's RTL register by register (an own check of
-`make signoff`), and `make stage-power STAGE=cts` (or `place`, `route`,
-`eco`, `final`) gives a layout stage's power from the workload's activity.
+in `build/ddc_slice_7x7/`). `make signoff` rebuilds the three levels from
+the checkout to GDS and the hand-off views, runs the sign-off command in
+full on each, and then each level's own checks, each also on a bad input. It
+took 87 minutes for the three levels in run R57 and 92 in R53, each of which
+shared the machine with the release runs of the level before. `make base`
+builds the base layers alone, and `make patch-scan-report` counts what scan
+no longer reaches. `make views` (part of `make signoff`) writes the hand-off
+set into `build/layout/handoff/`: GDS, LEF, Liberty at SS and FF with the
+block's derates, the scan-inserted netlist, SPEF, a stand-alone SDC for each
+mode, the scan chains, the spare cell list and the pin order file, listed
+with their sources in `contents.txt`. All but the GDS and the SPEF are also
+kept in `handoff/`, and the sign-off run fails if they differ from the ones
+just built. `make handoff-update` renews them after a layout change. At the
+grade's level, `make release-rtl-check` proves the grade's netlist against a
+netlist of release 1.1's RTL register by register (an own check of `make
+signoff`), and `make stage-power STAGE=cts` (or `place`, `route`, `eco`,
+`final`) gives a layout stage's power from the workload's activity.
 `scripts/power_breakdown.py` sums a sign-off run's per-instance power by
-class, unit and register bank.
-`make port-timing-check` sets the timing models' port arcs beside flat timing
-and fails on any optimistic arc, `scripts/drc_windows.py` lists the windows
-that sign-off DRC runs checked, `make layout-picture` draws the level's
-picture above from its final DEF, and `make endpoint-classes` counts the setup
-endpoints that a target period would fail. The integration notes (`doc/integration.rst`) say
-how each view was made and what the chip team needs to hook the block up.
+class, unit and register bank. `make port-timing-check` sets the timing
+models' port arcs beside flat timing and fails on any optimistic arc,
+`scripts/drc_windows.py` lists the windows that sign-off DRC runs checked,
+`make layout-picture` draws the level's picture above from its final DEF,
+and `make endpoint-classes` counts the setup endpoints that a target period
+would fail. The integration notes (`doc/integration.rst`) say how each view
+was made and what the chip team needs to hook the block up.
 
 Tools needed: the sign-off command `signoff` (the project's sign-off; only
 SIGNOFF PASS is signed off), the synthesizer, layout tool, simulator and
