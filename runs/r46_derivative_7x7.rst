@@ -388,3 +388,12 @@ verdict:
 
 in 37, 44 and 32 minutes. Each report is marked release, and ``signoff/pending``
 lists nothing.
+
+R59: CI on the final landing
+----------------------------
+
+``.ci/run`` on a clean clone of commit f98a11d (release 1.4 and its
+records), with an empty HOME and nothing else running on the machine. It
+ended with ``CI passed: ddc_slice ddc_slice_1200 ddc_slice_7x7`` in 881 s.
+The grade's part ended after 4 minutes, the derivative's after 6 and
+release 1.1's after 15.

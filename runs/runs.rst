@@ -87,6 +87,7 @@ R57    7x7, make signoff     +31.6      0          +9.2      0          0       
 R58    --release (PASS)      +25.7      0          +9.8      0          0         31,737  5,951       ``r46_derivative_7x7``
 R58    grade, --release      +27.2      0          +7.3      0          0         34,049  6,305       ``r46_derivative_7x7``
 R58    7x7, --release        +31.6      0          +9.2      0          0         26,140  4,868       ``r46_derivative_7x7``
+R59    CI, three levels      n/a        n/a        n/a       n/a        n/a       n/a     n/a         ``r46_derivative_7x7``
 =====  ====================  =========  =========  ========  =========  ========  ======  ==========  ====================
 
 R4 and R5 are sign-off runs; their slack, area and cell figures are the
@@ -185,4 +186,5 @@ all three levels, the DEFs of R20, R22, R38 and R46 byte for byte. R54 is
 draw of mutants at the derivative with ``--seed 3``, which left one
 survivor. R56 is the flow's power figure at the derivative's final
 stage, once the rule took the design file's defines. R57 and R58 repeat R53 and R54 on
-commit 939f721, which corrects that rule, and name it release 1.4.
+commit 939f721, which corrects that rule, and name it release 1.4. R59 is CI
+on the final landing's clean clone.

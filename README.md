@@ -537,12 +537,13 @@ For the 1.2 GHz grade it synthesizes and places the design and runs the
 floorplan check, the sign-off command's early check, the reset check and
 equivalence on its placed netlist. For the 7x7 derivative it runs the
 function checks on the derivative's own bench, then the grade's steps. It
-took 17 minutes (1,044 s) in run R51, on a clean clone of commit eacbab8
-(939f721 leaves every command of CI as it was) with an empty HOME while two
-`make signoff` runs loaded the machine: the grade's part ended after 5
-minutes, the derivative's after 8 and release 1.1's after 17. R48, on an
-earlier commit of the derivative and pinned to 8 of the 15 cores, took 1,062
-s. Before, the two 9x9 levels one after the other took 31 minutes.
+took 15 minutes (881 s) in run R59, on a clean clone of commit f98a11d with
+an empty HOME and nothing else running: the grade's part ended after 4
+minutes, the derivative's after 6 and release 1.1's after 15. Run R51, on
+commit eacbab8 (939f721 leaves every command of CI as it was) while two
+`make signoff` runs loaded the machine, took 1,044 s, and R48, on an earlier
+commit of the derivative and pinned to 8 of the 15 cores, 1,062 s. Before,
+the two 9x9 levels one after the other took 31 minutes.
 
 Every make target takes `LEVEL=ddc_slice` (the default, release 1.1, built
 in `build/`), `LEVEL=ddc_slice_1200` (the 1.2 GHz grade, built in
