@@ -126,11 +126,11 @@ Sampled, estimated or not run at the derivative:
   least fifteen cycles with `cap_valid` low, in which the mutant loads the same
   held pixel that the design loaded, so no stream within the specification
   shows it in a result word; a stream with back-to-back captured lines
-  breaks pairing and blocks the results. No test catches it (run record,
-  section R55: a review draw of mutants).
+  breaks pairing and blocks the results. No test catches it (the derivative's run
+  record, section R55: a review draw of mutants).
 - The derivative's stream cases take the first ten groups of the 9x9
-  cases' Gaussian kernels, so their kernels fall slightly short of unit
-  gain. The cases are bit-exact against the model either way; only the
+  cases' Gaussian kernels, so their kernels fall short of unit gain by the
+  weight of the groups left out. The cases are bit-exact against the model either way; only the
   match of a scene's reference to its image is a little looser than at 9x9.
 
 ## Release 1.3: power of the 1.2 GHz grade
