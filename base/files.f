@@ -1,5 +1,5 @@
 // The RTL of release 1.0.1, from which the base layers of release 1.1 are
-// built. Only the two files that release 1.1 changes are kept here as they
+// built. Only the files that later releases change are kept here as they
 // were; the others are the design's own.
 rtl/ddc_clock_gate.sv
 rtl/ddc_synchronizer.sv
@@ -19,6 +19,6 @@ rtl/ddc_classifier.sv
 rtl/ddc_aligner.sv
 rtl/ddc_alignment_tracker.sv
 rtl/ddc_result_packer.sv
-rtl/ddc_register_port.sv
+base/rtl/ddc_register_port.sv
 base/rtl/ddc_register_file.sv
-rtl/ddc_slice.sv
+base/rtl/ddc_slice.sv

@@ -324,6 +324,7 @@ module ddc_slice #(
   ddc_register_port u_register_port (
     .reg_clk           (reg_clk),
     .reg_reset_n       (reg_reset_n),
+    .rst_n             (rst_n),
     .reg_req           (reg_req),
     .reg_write         (reg_write),
     .reg_addr          (reg_addr),

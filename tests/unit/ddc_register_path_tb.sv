@@ -109,7 +109,7 @@ module ddc_register_path_tb;
   logic [359:0] coefficients;
 
   ddc_register_port u_port (
-    .reg_clk, .reg_reset_n, .reg_req, .reg_write, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata,
+    .reg_clk, .reg_reset_n, .rst_n, .reg_req, .reg_write, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata,
     .access_request, .access_write, .access_address, .access_write_data, .access_done, .access_read_data
   );
 
