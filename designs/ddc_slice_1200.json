@@ -73,8 +73,8 @@
       "+test=protocol,gaps",
       "+test=collisions",
       "+test=table_busy",
-      "+test=reset_compute",
-      "+test=reset_register",
+      "+test=reset_compute,reset_register",
+      "+test=reset_access +reg_clk_cycles=12",
       "+test=model_case",
       "+test=seam,apron",
       "+test=lines,spoiled_end,line_starts"

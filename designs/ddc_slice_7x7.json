@@ -77,8 +77,8 @@
       "+test=protocol,gaps",
       "+test=collisions",
       "+test=table_busy",
-      "+test=reset_compute",
-      "+test=reset_register",
+      "+test=reset_compute,reset_register",
+      "+test=reset_access +reg_clk_cycles=11",
       "+test=model_case",
       "+test=seam,apron,flop_columns",
       "+test=lines,spoiled_end,line_starts"

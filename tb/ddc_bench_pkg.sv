@@ -195,6 +195,7 @@ package ddc_bench_pkg;
     longint clock_origin_ps = -1;   // edge 0
     longint clock_period_ps = 1;
     longint register_rise_ps = 0;   // last rising edge of reg_clk
+    longint register_period_ps = 0;  // between the last two rising edges
 
     // $realtime goes through a variable, since the simulator rounds it to
     // the time unit inside a larger expression.
@@ -257,6 +258,7 @@ package ddc_bench_pkg;
     bit              register_in_reset = 1'b1;  // at the last rising edge of reg_clk
 
     function void on_register_rise();
+      if (register_rise_ps > 0) register_period_ps = now_ps() - register_rise_ps;
       register_rise_ps = now_ps();
       register_in_reset = register_reset_timing.rising_edge(vif.reg_rst_n);
     endfunction
@@ -1826,6 +1828,179 @@ package ddc_bench_pkg;
                  periods_after_reset, last_access_periods);
     endtask
 
+    // RUN: RESET_ACCESS
+    // Positions count from the request edge, the first clk edge after the
+    // reg_clk edge that takes the request. The run needs reg_clk locked to clk
+    // so that every trial repeats the crossing of the calibration accesses.
+    localparam int SWEEP_LEAD   = 4;  // clk edges ahead of the request edge
+    localparam int SWEEP_TAIL   = 2;  // clk edges past the acknowledge
+    localparam int RESET_WIDEST = 4;  // clk edges with rst_n low
+
+    int         sweep_trials = 0;
+    int         sweep_late = 0;    // acknowledged after the compute reset began
+    int         sweep_failed = 0;
+    logic [5:0] focus_value = 6'h31;
+
+    task run_reset_access();
+      int          acknowledge_offset[2];
+      logic [31:0] unused;
+      longint      request_edge, acknowledge_ps;
+
+      if (register_period_ps == 0 || register_period_ps % clock_period_ps != 0) begin
+        report_error($sformatf("bench: run %s needs a reg_clk period of whole clk periods (+reg_clk_cycles), not %0d ps against %0d ps",
+                               test_name, register_period_ps, clock_period_ps));
+        return;
+      end
+
+      // acknowledge edges without a reset
+      set_register(ADDRESS_GAIN, 32'h0123_0456);
+      for (int w = 0; w < 2; w++) begin
+        reset_access_handshake(1'(w), w ? ADDRESS_FOCUS : ADDRESS_GAIN, 32'h0000_0032, 0, 0,
+                               $sformatf("run %s: calibration", test_name), unused, request_edge,
+                               acknowledge_ps);
+        acknowledge_offset[w] = int'(edge_after(acknowledge_ps) - request_edge);
+      end
+      registers.word[ADDRESS_FOCUS] = 32'h0000_0032;
+      check_register(ADDRESS_FOCUS);
+      $display("run %s: reg_ack before request edge %s for a read and %s for a write, reg_clk %0d clk periods",
+               test_name, relative(acknowledge_offset[0]), relative(acknowledge_offset[1]),
+               register_period_ps / clock_period_ps);
+
+      // rst_n across the acknowledge, writes first
+      for (int w = 1; w >= 0; w--)
+        for (int width = 1; width <= RESET_WIDEST; width++)
+          for (int offset = -SWEEP_LEAD; offset <= acknowledge_offset[w] + SWEEP_TAIL; offset++)
+            reset_access_trial(1'(w), offset, width);
+      $display("run %s: %0d trials, %0d acknowledged after the compute reset began, %0d failed", test_name,
+               sweep_trials, sweep_late, sweep_failed);
+    endtask
+
+    function string relative(longint edge_offset);
+      if (edge_offset < 0) return $sformatf("%0d", edge_offset);
+      return $sformatf("+%0d", edge_offset);
+    endfunction
+
+    // One access, its request taken by the next rising edge of reg_clk, with
+    // rst_n low over width clk edges from offset edges after the request edge
+    // (width 0 for none). reg_ack is sampled at every falling edge of reg_clk
+    // until the handshake is over and the compute logic has left reset. It
+    // must not rise from the second clk edge after rst_n falls until the
+    // fourth after it rises, the first that works normally, since no access
+    // can have been performed after the reset before then.
+    task reset_access_handshake(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                input int offset, input int width, input string trial,
+                                output logic [31:0] read_data, output longint request_edge,
+                                output longint acknowledge_ps);
+      longint first, last;
+      logic   previous;
+      int     waited, rises;
+      bit     lowered;
+
+      read_data = '0;
+      acknowledge_ps = -1;
+      @(negedge vif.reg_clk);
+      request_edge = edge_after(register_rise_ps + register_period_ps);
+      first = request_edge + offset;
+      last = first + width;
+      if (width > 0) begin
+        if (first <= cycle) report_error($sformatf("bench: rst_n planned at edge %0d from cycle %0d", first, cycle));
+        schedule_compute_reset(first, last);
+      end
+      vif.reg_write = write;
+      vif.reg_addr  = address;
+      vif.reg_wdata = write ? data : $urandom();
+      vif.reg_req   = 1'b1;
+
+      previous = vif.reg_ack;
+      rises = 0;
+      lowered = 1'b0;
+      waited = 0;
+      while (!lowered || vif.reg_ack !== 1'b0 || (width > 0 && cycle <= last + 3)) begin
+        @(negedge vif.reg_clk);
+        waited++;
+        if (previous !== 1'b1 && vif.reg_ack === 1'b1) begin
+          rises++;
+          if (rises == 1) acknowledge_ps = register_rise_ps;
+          else report_error({trial, ": reg_ack rose again after the handshake"});
+          if (width > 0 && register_rise_ps > edge_time(first + 1) && register_rise_ps < edge_time(last + 3))
+            report_error({trial, $sformatf(": reg_ack rose before edge %s, with the compute logic in reset from edge %s and working again from edge %s",
+                                           relative(edge_after(register_rise_ps) - request_edge),
+                                           relative(offset + 1), relative(offset + width + 3))});
+        end
+        if (!lowered && vif.reg_ack === 1'b1) begin
+          read_data     = vif.reg_rdata;
+          vif.reg_req   = 1'b0;
+          vif.reg_write = 1'($urandom_range(1));
+          vif.reg_addr  = 16'($urandom());
+          vif.reg_wdata = $urandom();
+          lowered = 1'b1;
+        end
+        previous = vif.reg_ack;
+        if (waited >= ACCESS_LIMIT) begin
+          if (lowered) report_error({trial, ": reg_ack stays high"});
+          else report_error({trial, ": no reg_ack"});
+          finish_bench();
+        end
+      end
+      accesses++;
+    endtask
+
+    // An access acknowledged after the compute reset began must have been
+    // performed after it. One acknowledged before may have been undone by it.
+    task reset_access_trial(bit write, int offset, int width);
+      logic [15:0] address;
+      logic [31:0] data, old_word, read_data, after;
+      longint      request_edge, acknowledge_ps, request_cycle, acknowledge_cycle;
+      bit          late, abandoned;
+      int          errors_before;
+      string       trial, seen;
+
+      errors_before = error_count;
+      if (write) begin
+        trial = "FOCUS write";
+        address = ADDRESS_FOCUS;
+        focus_value = (focus_value == 6'h3F) ? 6'h01 : focus_value + 6'h01;
+        data = 32'(focus_value);
+      end else begin
+        trial = "GAIN read";
+        address = ADDRESS_GAIN;
+        do old_word = $urandom() & writable_mask(ADDRESS_GAIN);
+        while (old_word == GAIN_RESET);
+        set_register(ADDRESS_GAIN, old_word);
+        data = '0;
+      end
+      trial = $sformatf("run %s: %s, %0d-edge rst_n pulse at request edge %s", test_name, trial, width,
+                        relative(offset));
+
+      reset_access_handshake(write, address, data, offset, width, trial, read_data, request_edge,
+                             acknowledge_ps);
+      late = acknowledge_ps > edge_time(request_edge + offset + 1);
+      seen = $sformatf(": reg_ack rose before edge %s", relative(edge_after(acknowledge_ps) - request_edge));
+      if (late) seen = {seen, ", after the compute reset began"};
+      else seen = {seen, ", before the compute reset began"};
+
+      if (write) begin
+        register_access(1'b0, ADDRESS_FOCUS, '0, after, request_cycle, acknowledge_cycle, 1'b0, 1'b0,
+                        abandoned);
+        if (late && after !== data)
+          report_error({trial, seen, $sformatf(", and FOCUS reads %h after it, expected %h", after, data)});
+        if (!late && after !== data && after !== '0)
+          report_error({trial, seen, $sformatf(", and FOCUS reads %h after it, expected %h or 0", after, data)});
+        registers.word[ADDRESS_FOCUS] = after & writable_mask(ADDRESS_FOCUS);
+      end else begin
+        if (late && read_data !== GAIN_RESET)
+          report_error({trial, seen, $sformatf(", and the read gave %h, expected the reset value %h", read_data,
+                                               GAIN_RESET)});
+        if (!late && read_data !== old_word)
+          report_error({trial, seen, $sformatf(", and the read gave %h, expected %h", read_data, old_word)});
+      end
+
+      sweep_trials++;
+      if (late) sweep_late++;
+      if (error_count != errors_before) sweep_failed++;
+      if (verbose) $display("%s%s", trial, seen);
+    endtask
+
     // RUN: COLLISIONS
     task run_collisions();
       ddc_frame      frame;
@@ -3196,6 +3371,7 @@ package ddc_bench_pkg;
           "line_starts":    run_line_starts();
           "reset_compute":  run_reset_compute();
           "reset_register": run_reset_register();
+          "reset_access":   run_reset_access();
           "model_case":     run_model_case();
           default:          report_error($sformatf("bench: unknown run %s", test_name));
         endcase

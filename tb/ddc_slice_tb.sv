@@ -83,10 +83,31 @@ module ddc_slice_tb;
     end
   end
 
-  // The register clock starts at an unrelated phase.
+  // The register clock starts at an unrelated phase, unless +reg_clk_cycles=N
+  // locks its period to exactly N clk periods. Locked, it rises a quarter clk
+  // period after a rising clk edge, so for an odd N as well as an even one
+  // both of its edges stay about a quarter period clear of clk's.
   initial begin
-    #(3.14159);
-    forever #(5.0) pins.reg_clk = ~pins.reg_clk;
+    int     cycles;
+    real    clock_ns, high_ns;
+    longint low_ps, clock_ps, period_ps, high_ps;
+    if ($value$plusargs("reg_clk_cycles=%d", cycles) && cycles > 0) begin
+      if (!$value$plusargs("period_ns=%f", clock_ns)) clock_ns = 0.909;
+      high_ns = $floor(clock_ns * 500.0 + 0.5) / 1000.0;
+      low_ps = $rtoi((clock_ns - high_ns) * 1000.0 + 0.5);
+      clock_ps = low_ps + $rtoi(high_ns * 1000.0 + 0.5);
+      period_ps = cycles * clock_ps;
+      high_ps = period_ps / 2;
+      #((low_ps + 3 * clock_ps + clock_ps / 4) / 1000.0);
+      forever begin
+        pins.reg_clk = 1'b1;
+        #(high_ps / 1000.0) pins.reg_clk = 1'b0;
+        #((period_ps - high_ps) / 1000.0);
+      end
+    end else begin
+      #(3.14159);
+      forever #(5.0) pins.reg_clk = ~pins.reg_clk;
+    end
   end
 
   // Outputs are sampled and inputs driven at the falling edge, half a period
