@@ -97,7 +97,8 @@ set_input_delay {*}$reg_outside -min 0 -add_delay [get_ports scan_en]
 
 # RESETS
 # rst_n and reg_rst_n are asynchronous and reach only the reset synchronizers,
-# so their paths are bounded to one compute period instead of a port budget.
+# the register port's compute reset pair among them, so their paths are
+# bounded to one compute period instead of a port budget.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # The synchronizers release the resets in step with their clocks, so the
 # asynchronous assertion needs no hold check.

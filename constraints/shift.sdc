@@ -9,21 +9,16 @@ if {![info exists ::env(CLK_PERIOD_PS)]} {
 set clk_period $::env(CLK_PERIOD_PS)
 
 # CLOCKS
-create_clock -name clk -period 10000 [get_ports clk]
-create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+# In shift and capture both clock pins take one 10 ns test clock, so both
+# domains are timed against it.
+create_clock -name clk -period 10000 [get_ports {clk reg_clk}]
 
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
-set_clock_uncertainty -setup 300 [get_clocks reg_clk]
-set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 
 if {$tree_built} {
     set_propagated_clock [all_clocks]
 }
-
-# MODE
-# Scan shift holds the chains open, with both clocks at 10 ns.
-set_case_analysis 1 [get_ports scan_en]
 
 # ENVIRONMENT
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -44,7 +39,6 @@ set_timing_derate -late 1.10 -cell_delay $memories
 # tree is built, so they are set after the clocks, loads and derates.
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
-set reg_outside [at_mean_arrival reg_clk]
 
 # Every port takes 20% of the 10 ns period each way.
 set port_delay [expr {0.2 * 10000}]
@@ -60,51 +54,26 @@ set_output_delay {*}$clk_outside -min 0 $clk_outputs
 # REGISTER PORT
 set host_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
 set host_outputs [get_ports {reg_ack reg_rdata*}]
-set_input_delay {*}$reg_outside -max $port_delay $host_inputs
-set_input_delay {*}$reg_outside -min 0 $host_inputs
-set_output_delay {*}$reg_outside -max $port_delay $host_outputs
-set_output_delay {*}$reg_outside -min 0 $host_outputs
+set_input_delay {*}$clk_outside -max $port_delay $host_inputs
+set_input_delay {*}$clk_outside -min 0 $host_inputs
+set_output_delay {*}$clk_outside -max $port_delay $host_outputs
+set_output_delay {*}$clk_outside -min 0 $host_outputs
 
 # SCAN
-# Chains 0 to 14 run on clk and chain 15 on reg_clk.
-set clk_scan_in {}
-set clk_scan_out {}
-for {set chain 0} {$chain < 15} {incr chain} {
-    lappend clk_scan_in "scan_in\[$chain\]"
-    lappend clk_scan_out "scan_out\[$chain\]"
-}
-set_input_delay {*}$clk_outside -max $port_delay [get_ports $clk_scan_in]
-set_input_delay {*}$clk_outside -min 0 [get_ports $clk_scan_in]
-set_output_delay {*}$clk_outside -max $port_delay [get_ports $clk_scan_out]
-set_output_delay {*}$clk_outside -min 0 [get_ports $clk_scan_out]
-set_input_delay {*}$reg_outside -max $port_delay [get_ports {scan_in[15]}]
-set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$reg_outside -max $port_delay [get_ports {scan_out[15]}]
-set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[15]}]
-
-# scan_en reaches both domains, so it has a delay against each clock. Both
-# are added, so that reading the file again after the tree replaces neither.
-set_input_delay {*}$clk_outside -max $port_delay -add_delay [get_ports scan_en]
-set_input_delay {*}$clk_outside -min 0 -add_delay [get_ports scan_en]
-set_input_delay {*}$reg_outside -max $port_delay -add_delay [get_ports scan_en]
-set_input_delay {*}$reg_outside -min 0 -add_delay [get_ports scan_en]
+# scan_en is free, so its paths to the scan flops and clock gates of both
+# domains are timed with the scan budget, as is every chain's.
+set scan_inputs [get_ports {scan_in* scan_en}]
+set scan_outputs [get_ports scan_out*]
+set_input_delay {*}$clk_outside -max $port_delay $scan_inputs
+set_input_delay {*}$clk_outside -min 0 $scan_inputs
+set_output_delay {*}$clk_outside -max $port_delay $scan_outputs
+set_output_delay {*}$clk_outside -min 0 $scan_outputs
 
 # RESETS
 # rst_n and reg_rst_n are asynchronous and reach only the reset synchronizers,
-# so their paths are bounded to one compute period instead of a port budget.
+# the register port's compute reset pair among them, so their paths are
+# bounded to one compute period instead of a port budget.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # The synchronizers release the resets in step with their clocks, so the
 # asynchronous assertion needs no hold check.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
-
-# CROSSINGS
-# clk and reg_clk are asynchronous. Every crossing ends on a two-flop
-# synchronizer or on data held while a synchronized request is asserted, so
-# only the wire delay is bounded, to one compute period as in function.
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-# No hold check between asynchronous clocks.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
-# The same bound into clk.
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-# No hold check between asynchronous clocks.
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

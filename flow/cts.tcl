@@ -78,15 +78,27 @@ report_worst_slack -min
 # repair sees. The margin on top covers the step to routed wires.
 repair_timing -setup -setup_margin 10
 
-# Scan shift runs at 10 ns, so only its hold can fail. The enable is freed for
-# the hold repair, so that the scan inputs' hold is repaired with the rest.
-# The enable is static in both modes, so its own paths are left out. Timed
-# free, it would carry its reg_clk budget into clk registers, and the repair
-# would trade the function paths' setup for that.
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
-repair_timing -hold -hold_margin 10
-set_case_analysis 0 [get_ports scan_en]
+# Scan shift runs at 10 ns, so only its hold can fail.
+if {$shift_hold_repair} {
+  # Hold is repaired in both modes at once. The shift mode times scan_en
+  # free, the scan inputs and the paths between the domains on one test
+  # clock, which the function mode leaves to case analysis and crossings.
+  set_mode func
+  read_sdc $flow_sdc
+  read_sdc -mode shift $shift_sdc
+  define_scene shift_ss -mode shift -liberty $lib_files(ss)
+  define_scene shift_ff -mode shift -liberty $lib_files(ff)
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin 10
+} else {
+  # The flow of release 1.0.1 frees the enable for the hold repair, so that
+  # the scan inputs' hold is repaired with the rest, and leaves the enable's
+  # own paths out.
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+  repair_timing -hold -hold_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+}
 detailed_placement
 check_placement
 

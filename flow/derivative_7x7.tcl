@@ -27,6 +27,11 @@ set macro_plan {
 # to 1.2%.
 set strap_pitch_m8 10.8
 
+# SCAN
+# The shift mode times scan_en free and both domains on one test clock, and
+# its hold is repaired with the function mode's.
+set shift_hold_repair 1
+
 # REPAIR
 # Sign-off's extraction reads a few nets just over a slew limit that the
 # flow's reads just under, so repair keeps 10% in hand, and the scan enable's

@@ -11,6 +11,11 @@ set strap_pitch_m8 10.8
 set spare_vt SL
 set spare_places $repo_dir/handoff/spare_cells.txt
 
+# SCAN
+# The shift mode times scan_en free and both domains on one test clock, and
+# its hold is repaired with the function mode's.
+set shift_hold_repair 1
+
 # REPAIR
 # Sign-off's extraction put a scan enable net 0.6% over the slew limit where
 # the flow's was just under it, so repair keeps 10% of each limit in hand. The
@@ -45,8 +50,10 @@ set cts_leaf_slew 75
 # region, so the reserve on M2 to M4 was lowered by five points everywhere.
 # The gates of release 1.3 add clock nets in the channel between the kernel
 # macros, which overflowed by one track again, so M2 to M5 and M7 give up
-# five points more.
-set route_layer_adjustments {M2 0.15 M3 0.15 M4 0.05 M5 0.10 M6 0.0 M7 0.10}
+# five points more. The hold buffers that the shift mode adds between the
+# two domains crowd the staging registers in the middle of the die, which
+# overflowed by two tracks, so M2 and M4 give up five points more again.
+set route_layer_adjustments {M2 0.10 M3 0.15 M4 0.0 M5 0.10 M6 0.0 M7 0.10}
 
 # ECO
 # Under case analysis the flow sees no slew on the scan enable's nets, and a

@@ -42,8 +42,9 @@ buffer_ports -inputs -outputs
 
 # buffer_ports passes some inputs by, and which ones changes from one netlist
 # to the next (rst_n in the grade's power layouts, three cap_ inputs in
-# release 1.2). An input other than a clock or scan_en that still meets logic
-# gets its buffer here.
+# release 1.2). An input other than a clock that still meets logic gets its
+# buffer here. scan_en gets one where the shift mode times it free, and the
+# flow of release 1.0.1 leaves it to the repair.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -52,7 +53,7 @@ foreach clock [all_clocks] {
 }
 foreach port [get_ports -filter "direction == input"] {
   set name [get_full_name $port]
-  if {$name in $clock_ports || $name eq "scan_en"} {
+  if {$name in $clock_ports || ($name eq "scan_en" && !$shift_hold_repair)} {
     continue
   }
   set net [$block findNet [get_full_name [get_nets -of_objects $port]]]

@@ -12,6 +12,7 @@ set platform_dir [setting PLATFORM_DIR /opt/orfs/flow/platforms/asap7]
 set layout_dir [file normalize [setting LAYOUT_DIR $repo_dir/build/layout]]
 set netlist_file [file normalize [setting NETLIST $repo_dir/build/synth/ddc_slice.v]]
 set flow_sdc [file normalize [setting SDC_FILE $repo_dir/constraints/func.sdc]]
+set shift_sdc [file normalize [setting SHIFT_SDC_FILE $repo_dir/constraints/shift.sdc]]
 set design_top ddc_slice
 set threads [setting THREADS 8]
 set hook_dir [setting HOOK_DIR ""]
@@ -178,6 +179,14 @@ set scan_main_clock clk
 set scan_test_clock reg_clk
 set scan_enable_max_fanout 80
 set scan_exempt_masters {DFFASRHQNx1_*}
+set shift_hold_repair 0                 ;# 1: hold is repaired in the shift mode too, and scan_en is buffered at its port
+# The timing models time scan_en free under the function mode's constraints,
+# where it has a delay against each clock. Each delay bounds its own clock's
+# registers there, and neither is a crossing.
+set scan_enable_exceptions {
+set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+}
 
 # REPAIR
 set repair_design_options {}

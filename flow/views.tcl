@@ -141,9 +141,9 @@ if {$step eq ""} {
         $design_top.lef "abstract: outline, signal pins, obstructions on the routing layers, supply pins on M9" \
             "write_abstract_lef -bloat_occupied_layers on final.odb" \
         ${design_top}_ss.lib "timing model at SS with the block's derates, no port arc optimistic against flat timing" \
-            "write_timing_model on final.odb and final.spef, SS libraries only, func SDC without set_driving_cell, then derate_model.py against flat timing" \
+            "write_timing_model on final.odb and final.spef, SS libraries only, func SDC without set_driving_cell and with scan_en free, then derate_model.py against flat timing" \
         ${design_top}_ff.lib "timing model at FF with the block's derates, no port arc optimistic against flat timing" \
-            "write_timing_model on final.odb and final.spef, FF libraries only, func SDC without set_driving_cell, then derate_model.py against flat timing" \
+            "write_timing_model on final.odb and final.spef, FF libraries only, func SDC without set_driving_cell and with scan_en free, then derate_model.py against flat timing" \
         $design_top.v "scan-inserted netlist, without fill, taps and end caps" \
             "copy of final.v, written by the final stage" \
         $design_top.spef "extracted parasitics" \
@@ -184,15 +184,20 @@ if {$kind eq "timing"} {
 
     # The model would count the clock port's driving cell into every arc,
     # which makes hold look better at the next level than flat timing does, so
-    # the SDC is read without its set_driving_cell lines.
+    # the SDC is read without its set_driving_cell lines. scan_en is freed
+    # from its case analysis, so that the model carries its arcs to both
+    # clocks, each delay against its own clock's registers as in shift.
     set channel [open $flow_sdc]
     set text [string map [list \\\n " "] [read $channel]]
     close $channel
     set view_sdc $layout_dir/views_$corner.sdc
     set channel [open $view_sdc w]
     foreach line [split $text \n] {
-        if {![regexp {^\s*set_driving_cell\M} $line]} { puts $channel $line }
+        if {[regexp {^\s*set_driving_cell\M} $line]} continue
+        if {[regexp {^\s*set_case_analysis\s+\S+\s+\[get_ports scan_en\]} $line]} continue
+        puts $channel $line
     }
+    puts $channel $scan_enable_exceptions
     close $channel
 
     set ::clock_tree_built 1

@@ -11,9 +11,14 @@ read_spef $layout_dir/final.spef
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 
+# The timing models carry scan_en's arcs, so it is timed free here too.
+unset_case_analysis [get_ports scan_en]
+eval $scan_enable_exceptions
+
 # INTERFACES
 # Scan chains 0 to 14 shift on clk and chain 15 on reg_clk. The resets end on
-# recovery checks, whose paths stand in the asynchronous group.
+# recovery checks, whose paths stand in the asynchronous group. rst_n also
+# reaches the register port's compute reset flops in the reg_clk domain.
 set clk_scan_in {}
 set clk_scan_out {}
 for {set chain 0} {$chain < 15} {incr chain} {
@@ -30,7 +35,10 @@ set interfaces [list \
     scan     clk     clk          output $clk_scan_out \
     scan     reg_clk reg_clk      input  {scan_in[15]} \
     scan     reg_clk reg_clk      output {scan_out[15]} \
+    scan     clk     clk          input  {scan_en} \
+    scan     reg_clk reg_clk      input  {scan_en} \
     reset    clk     asynchronous input  {rst_n} \
+    reset    reg_clk asynchronous input  {rst_n} \
     reset    reg_clk asynchronous input  {reg_rst_n}]
 
 # CLOCK PORT ARRIVALS
