@@ -7,23 +7,27 @@ SHELL := /bin/bash
 # LEVELS
 # The slice comes in two speed grades of the same RTL, each a level with its
 # own build folder, compute period, sign-off configuration and hand-off set.
-# ddc_slice is release 1.1 at 1.1 GHz; ddc_slice_1200 is the 1.2 GHz grade,
-# laid out again on all layers. Both keep the module name ddc_slice.
+# ddc_slice is the slice at 1.1 GHz and ddc_slice_1200 the 1.2 GHz grade,
+# each laid out on all layers. Both keep the module name ddc_slice.
 # ddc_slice_7x7 is the derivative with a 7x7 kernel, a hard macro of its own
 # on a smaller die, with its own module name.
 LEVEL ?= ddc_slice
 ifeq ($(LEVEL),ddc_slice)
 BUILD := build
 export CLK_PERIOD_PS := 909
-LAYOUT_FLOW ?= patch
+LAYOUT_FLOW ?= full
 HANDOFF_COMMITTED := handoff
 LAYOUT_PICTURE := doc/layout.png
-GRADE_SETTINGS :=
+GRADE_SETTINGS := flow/slice_1100.tcl
 DESIGN_JSON := design.json
 SPARE_VT := R
-LEVEL_CHECKS = patch-check
-SPARE_OPTIONS = $(SPARES_USED)
-SCAN_OPTIONS :=
+LEVEL_CHECKS :=
+# The slice keeps the spares of release 1.1 in their places, and every flop
+# but the spares and the reset synchronizers is on a chain.
+SPARE_OPTIONS = --places handoff/spare_cells.txt --def $(CHECK_DEF)
+SCAN_OPTIONS := --every-flop 'spare_*' 'DFFASRHQNx1_*'
+# The drop-in comparison of the sign-off run starts from the base layers.
+SIGNOFF_INPUTS := base
 else ifeq ($(LEVEL),ddc_slice_1200)
 BUILD := build/ddc_slice_1200
 export CLK_PERIOD_PS := 833
@@ -81,11 +85,10 @@ EQ_RUN = $(EQ_DIR)/$(notdir $(patsubst %/,%,$(dir $(EQ_NETLIST))))
 
 LAYOUT_DIR := $(BUILD)/layout
 
-# Release 1.1 is the layout of release 1.0.1 with a metal-only patch.
-# LAYOUT_FLOW full lays out the netlist from the floorplan on, as for the
-# base layers in their own build folder; patch connects spare cells of the
-# base's final database instead.
-LAYOUT_FLOW ?= patch
+# LAYOUT_FLOW full lays out the netlist from the floorplan on, as every level
+# and the base layers in their own build folder do. patch connects spare
+# cells of the base's final database instead, as release 1.1 did.
+LAYOUT_FLOW ?= full
 BASE_RTL_LIST := base/files.f
 BASE_BUILD := $(BUILD)/base
 BASE_LAYOUT_DIR := $(BASE_BUILD)/layout
@@ -172,7 +175,7 @@ REPORT_SCRIPTS := flow/views.tcl flow/picture.tcl scripts/latency_table.tcl scri
 # to them leaves the base layers alone.
 PATCH_ONLY_SCRIPTS := flow/patch.tcl scripts/eco_taps.tcl
 # A level's own settings are hashed by that level's stages alone.
-GRADE_ONLY_SCRIPTS := $(filter-out $(GRADE_SETTINGS),$(wildcard flow/grade_*.tcl flow/derivative_*.tcl))
+GRADE_ONLY_SCRIPTS := $(filter-out $(GRADE_SETTINGS),$(wildcard flow/slice_*.tcl flow/grade_*.tcl flow/derivative_*.tcl))
 LAYOUT_SCRIPTS = $(filter-out $(REPORT_SCRIPTS) $(PATCH_ONLY_SCRIPTS) $(GRADE_ONLY_SCRIPTS),\
 	$(wildcard flow/*.tcl scripts/*.tcl $(HOOK_DIR)/*.tcl))
 
@@ -221,20 +224,6 @@ $(LAYOUT_DIR)/eco.stamp: FORCE | $(LAYOUT_DIR)/route.odb
 $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco.stamp
 	$(PNR) flow/eco.tcl 2>&1 | tee $(LAYOUT_DIR)/eco.log
 else
-# BASE LAYERS
-# The base is built in its own folder from the RTL of release 1.0.1 with the
-# full flow. It must come out as the release did, byte for byte.
-.PHONY: base
-base: $(BASE_LAYOUT_DIR)/final.odb
-
-$(BASE_LAYOUT_DIR)/final.odb: FORCE
-	$(MAKE) LAYOUT_FLOW=full BUILD=$(BASE_BUILD) RTL_LIST=$(BASE_RTL_LIST) final
-
-$(BASE_LAYOUT_DIR)/final.v $(BASE_LAYOUT_DIR)/final.def $(BASE_LAYOUT_DIR)/final.spef: $(BASE_LAYOUT_DIR)/final.odb
-
-$(BASE_LAYOUT_DIR)/place.odb: FORCE
-	$(MAKE) LAYOUT_FLOW=full BUILD=$(BASE_BUILD) RTL_LIST=$(BASE_RTL_LIST) place
-
 # METAL-ONLY PATCH
 # The changed registers' fan-in cones of the resynthesized RTL are cut at nets
 # that the base already has, mapped onto the spare cells' kinds with the
@@ -272,6 +261,22 @@ $(LAYOUT_DIR)/eco.stamp: FORCE | $(PATCH_DIR)/eco.tcl
 $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco.stamp
 	BASE_LAYOUT_DIR=$(BASE_LAYOUT_DIR) PATCH_TCL=$(PATCH_DIR)/eco.tcl $(PNR) flow/patch.tcl 2>&1 | tee $(LAYOUT_DIR)/patch.log
 endif
+
+# BASE LAYERS
+# The base is built in its own folder from the RTL of release 1.0.1 with the
+# flow of that release. It must come out as the release did, byte for byte.
+# A metal-only patch starts from it, and the slice's sign-off compares the
+# ports, pins and outline of a new layout with it.
+.PHONY: base
+base: $(BASE_LAYOUT_DIR)/final.odb
+
+$(BASE_LAYOUT_DIR)/final.odb: FORCE
+	$(MAKE) LAYOUT_FLOW=full BUILD=$(BASE_BUILD) RTL_LIST=$(BASE_RTL_LIST) GRADE_SETTINGS= SIGNOFF_INPUTS= final
+
+$(BASE_LAYOUT_DIR)/final.v $(BASE_LAYOUT_DIR)/final.def $(BASE_LAYOUT_DIR)/final.spef: $(BASE_LAYOUT_DIR)/final.odb
+
+$(BASE_LAYOUT_DIR)/place.odb: FORCE
+	$(MAKE) LAYOUT_FLOW=full BUILD=$(BASE_BUILD) RTL_LIST=$(BASE_RTL_LIST) GRADE_SETTINGS= SIGNOFF_INPUTS= place
 
 final: $(LAYOUT_DIR)/final.odb
 
@@ -480,8 +485,13 @@ gate-sim-check:
 	python3 scripts/gate_sim_files.py $(CHECK_NETLIST) $(CHECKS_DIR)/gate_sim --bench $(DESIGN_JSON)
 	$(call GATE_BENCH,$(CHECKS_DIR)/gate_sim,ddc_slice_tb)
 
+# The register port's front end acts on the assertion of rst_n without a
+# synchronizer, since the compute logic enters reset within one reg_clk cycle.
+# Those paths are bounded by the constraints' delay from the reset ports.
+RESET_DIRECT := 'u_register_port.*'
+
 reset-fanout-check:
-	python3 scripts/reset_fanout.py $(CHECK_NETLIST) --liberty $(CELL_LIBS) $(MACRO_LIBS)
+	python3 scripts/reset_fanout.py $(CHECK_NETLIST) --liberty $(CELL_LIBS) $(MACRO_LIBS) --direct $(RESET_DIRECT)
 
 latency-check:
 	@mkdir -p $(CHECKS_DIR)
@@ -519,9 +529,12 @@ patch-scan-report:
 # The port timing check gets both models as the writer left them, before the
 # derates, beside the flat arcs that the views were corrected against. The
 # spare check gets the final netlist with one spare inverter resized. The
-# patch check gets the base's final netlist, and the stream cases of the early
-# line start run on the RTL of release 1.0.1.
+# stream cases of the early line start run on the RTL of release 1.0.1.
 BAD_DIR := $(CHECKS_DIR)/bad
+# The bench run that sweeps rst_n across an access must fail once the
+# register port no longer sees the compute reset.
+RESET_ACCESS_RUN = $(shell python3 -c 'import json, sys; print(*[p for p in json.load(open(sys.argv[1]))["bench"]["plusargs"] \
+	if "reset_access" in p])' $(DESIGN_JSON))
 
 bad-inputs:
 	@mkdir -p $(BAD_DIR)
@@ -553,24 +566,35 @@ bad-inputs:
 	grep -m 1 '^ss result output_max .*optimistic by' $(BAD_DIR)/port_timing_check.log
 	grep -m 1 '^ff result output_max .*optimistic by' $(BAD_DIR)/port_timing_check.log
 	grep 'PORT TIMING CHECK FAILED' $(BAD_DIR)/port_timing_check.log
+	sed -e "s/\.SETN   (rst_n)/.SETN   (1'b1)/" -e "s/\.RESETN (rst_n)/.RESETN (1'b1)/" rtl/ddc_register_port.sv \
+		> $(BAD_DIR)/ddc_register_port.sv
+	test "$$(grep -c "(1'b1)" $(BAD_DIR)/ddc_register_port.sv)" -eq 4
+	sed -e 's|^rtl/ddc_register_port.sv|$(BAD_DIR)/ddc_register_port.sv|' $(RTL_LIST) > $(BAD_DIR)/reset_tied_off.f
+	! DESIGN_JSON=$(DESIGN_JSON) BUILD_DIR=$(BAD_DIR)/reset_tied_off scripts/run_cases.sh $(BAD_DIR)/reset_tied_off.f \
+		"$(RESET_ACCESS_RUN)" 2>&1 | tee $(BAD_DIR)/reset_tied_off.log
+	grep -q '^MISMATCH run reset_access' $(BAD_DIR)/reset_tied_off.log
 	$(MAKE) bad-inputs-$(LEVEL)
 	@echo "every own check failed on its bad input"
 
 .PHONY: bad-inputs-ddc_slice bad-inputs-ddc_slice_1200 bad-inputs-ddc_slice_7x7
 
-bad-inputs-ddc_slice:
-	! $(MAKE) patch-check CHECK_NETLIST=$(BASE_LAYOUT_DIR)/final.v 2>&1 | tee $(BAD_DIR)/patch_check.log
-	grep -q 'start_timer.*differs from the new netlist' $(BAD_DIR)/patch_check.log
+bad-inputs-ddc_slice: bad-inputs-scan-spares
 	! BUILD_DIR=$(BAD_DIR)/cases_base scripts/run_cases.sh $(BASE_RTL_LIST) +test=model_case \
 		+test=lines,spoiled_end,line_starts 2>&1 | tee $(BAD_DIR)/cases_base.log
 	grep -q 'model_case on $(BASE_RTL_LIST): failed' $(BAD_DIR)/cases_base.log
 
-# The grade's scan check gets the final netlist with one more flip-flop, on no
-# chain, and its spare check a final DEF with one spare moved east.
-bad-inputs-ddc_slice_1200:
+# The grade's proof against the release RTL gets a synthesized netlist with
+# one data input of the aligner moved.
+bad-inputs-ddc_slice_1200: bad-inputs-scan-spares
 	python3 scripts/make_bad_netlist.py move-data $(SYNTH_NETLIST) $(BAD_DIR)/synth_data_moved.v
 	! $(MAKE) release-rtl-check RELEASE_EQ_NETLIST=$(BAD_DIR)/synth_data_moved.v 2>&1 | tee $(BAD_DIR)/release_rtl.log
 	grep -q 'u_aligner.aligned_t_s8\[0\]' $(BAD_DIR)/release_rtl.log
+
+# Where every flop is on a chain and the spares keep their places, the scan
+# check gets the final netlist with one more flip-flop, on no chain, and the
+# spare check a final DEF with one spare moved east.
+.PHONY: bad-inputs-scan-spares
+bad-inputs-scan-spares:
 	python3 scripts/make_bad_netlist.py add-flop $(CHECK_NETLIST) $(BAD_DIR)/flop_added.v
 	! $(MAKE) scan-shift-check CHECK_NETLIST=$(BAD_DIR)/flop_added.v CHECKS_DIR=$(BAD_DIR) 2>&1 \
 		| tee $(BAD_DIR)/scan_every_flop.log
@@ -673,23 +697,29 @@ stage-power: $(POWER_WINDOW)
 # FULL SIGN-OFF
 # Every result is rebuilt from the checkout, the sign-off command runs in
 # full, and the own checks run whatever its verdict; a level fails if either
-# did. Every level is signed off, release 1.1 first, since the 1.2 GHz grade
-# is compared with its final layout.
+# did. The levels run side by side, each with its output in
+# build/signoff_levels/LEVEL.log, once the 1.1 GHz slice's final layout is
+# there, since the 1.2 GHz grade is compared with it.
 .PHONY: level-signoff
 LEVELS_FAILED := build/levels.failed
+SIGNOFF_LEVEL_DIR := build/signoff_levels
+SIGNOFF_JOBS ?= 8
 
 signoff:
-	@mkdir -p build
-	rm -f $(LEVELS_FAILED)
-	$(MAKE) LEVEL=ddc_slice level-signoff || echo ddc_slice >> $(LEVELS_FAILED)
-	$(MAKE) LEVEL=ddc_slice_1200 level-signoff || echo ddc_slice_1200 >> $(LEVELS_FAILED)
-	$(MAKE) LEVEL=ddc_slice_7x7 level-signoff || echo ddc_slice_7x7 >> $(LEVELS_FAILED)
+	@mkdir -p $(SIGNOFF_LEVEL_DIR)
+	rm -f $(LEVELS_FAILED) $(SIGNOFF_LEVEL_DIR)/*.log
+	$(MAKE) LEVEL=ddc_slice final
+	for level in $(CI_LEVELS); do \
+		{ $(MAKE) LEVEL=$$level SIGNOFF_JOBS=4 level-signoff > $(SIGNOFF_LEVEL_DIR)/$$level.log 2>&1 \
+			|| echo $$level >> $(LEVELS_FAILED); } & \
+	done; wait
+	for level in $(CI_LEVELS); do echo "SIGN-OFF $$level"; tail -n 40 $(SIGNOFF_LEVEL_DIR)/$$level.log; done
 	@if [ -e $(LEVELS_FAILED) ]; then echo "failed: $$(xargs < $(LEVELS_FAILED))"; exit 1; fi
 
-level-signoff: final views picture
+level-signoff: $(SIGNOFF_INPUTS) final views picture
 	@mkdir -p $(CHECKS_DIR)
 	rm -f $(CHECKS_DIR)/signoff.failed
-	signoff run $(SIGNOFF_CONFIG) -j 8 || touch $(CHECKS_DIR)/signoff.failed
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || touch $(CHECKS_DIR)/signoff.failed
 	$(MAKE) -k own-checks
 	$(MAKE) bad-inputs
 	test ! -e $(CHECKS_DIR)/signoff.failed

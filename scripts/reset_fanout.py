@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Check that the asynchronous reset assertion reaches only the reset synchronizers."""
 import argparse
+import fnmatch
 import gzip
 import re
 import sys
@@ -85,6 +86,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--reset", nargs="+", default=["rst_n", "reg_rst_n"])
+    parser.add_argument("--direct", nargs="+", default=[], metavar="PATTERN",
+                        help="registers whose inputs take the assertion on purpose, by instance name")
     arguments = parser.parse_args()
 
     directions, sequential = read_liberty_directions(arguments.liberty)
@@ -151,10 +154,13 @@ def main():
 
     # ENDPOINTS
     allowed = []
+    direct = []
     violations = []
     for master, name, pin in endpoints:
         if pin in ASYNC_PINS or (pin == "D" and SYNCHRONIZER_MASTER.match(master)):
             allowed.append((master, name, pin))
+        elif any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.direct):
+            direct.append((master, name, pin))
         else:
             violations.append((master, name, pin))
     port_loads = sorted(name for name, direction in ports.items() if direction == "output" and name in cone)
@@ -162,9 +168,11 @@ def main():
     print(f"reset ports: {', '.join(arguments.reset)}")
     print(f"flops cleared or set by them: {len(asynchronous_flops)}")
     print(f"register inputs reached: {len(endpoints)} "
-          f"({len(allowed)} synchronizer inputs, {len(violations)} others)")
+          f"({len(allowed)} synchronizer inputs, {len(direct)} named as direct, {len(violations)} others)")
     for master, name, pin in sorted(allowed):
         print(f"  ok   {name}.{pin} ({master})")
+    for master, name, pin in sorted(direct):
+        print(f"  ok   {name}.{pin} ({master}, direct)")
     for master, name, pin in sorted(violations)[:20]:
         print(f"  FAIL {name}.{pin} ({master})")
     if len(violations) > 20:
@@ -174,10 +182,14 @@ def main():
 
     if not asynchronous_flops:
         sys.exit("FAIL: no flop is cleared or set by a reset port")
+    unmatched = [pattern for pattern in arguments.direct
+                 if not any(fnmatch.fnmatchcase(name, pattern) for _, name, _ in direct)]
+    if unmatched:
+        sys.exit(f"FAIL: no register input reached by the assertion matches {', '.join(unmatched)}")
     if violations or port_loads:
         sys.exit(f"FAIL: the reset assertion reaches {len(violations)} register inputs and "
                  f"{len(port_loads)} output ports outside the reset synchronizers")
-    print("PASS: the reset assertion reaches only the reset synchronizers")
+    print("PASS: the reset assertion reaches only the reset synchronizers" + (" and the registers named as direct" if direct else ""))
 
 
 if __name__ == "__main__":

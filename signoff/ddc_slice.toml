@@ -7,15 +7,14 @@ synth = "build/synth/ddc_slice.v"
 def = "build/layout/final.def"
 gds = "build/layout/final.gds"
 
-# METAL-ONLY PATCH
-# Release 1.1 is the routed database of release 1.0.1 with spare cells
-# connected by new wires. The start is that database, rebuilt from the RTL of
-# 1.0.1 in base/ by the same flow.
+# DROP-IN
+# The slice is laid out again on all layers, so only what the chip sees is
+# compared with the base layers of release 1.0.1, rebuilt from its RTL in
+# base/ by the flow of that release.
 [frozen]
 start = "build/base/layout/final.def"
-keep = ["base_layers", "placement", "pins", "pin_order", "outline"]
-layers = ["M8", "M9"]
-reason = "release 1.1 adds the early line start check and the new ID in metal only, on the spare cells of 1.0.1"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the slice is a drop-in for releases 1.0.1 and 1.1: same ports, pin shapes, pin order and outline"
 
 # MODES
 [[mode]]
@@ -45,7 +44,7 @@ model = ["tb/models/fakeram7_64x256.sv"]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
-reason = "asynchronous resets, each released through its own two-flop synchronizer and retimed by one more flop"
+reason = "asynchronous resets, each released through its own two-flop synchronizer and retimed by one more flop, and rst_n also holds the register port's handshake from its assertion until a two-flop release in reg_clk"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -161,6 +160,13 @@ says = "scan shift failed on"
 needs = ["build/layout/final.v"]
 
 [[fault]]
+name = "flop_off_chain"
+build = "python3 scripts/make_bad_netlist.py add-flop build/layout/final.v build/layout/final.v.bad && mv build/layout/final.v.bad build/layout/final.v"
+command = "make scan-shift-check"
+says = "flops are on no scan chain"
+needs = ["build/layout/final.v"]
+
+[[fault]]
 name = "register_reset_removed"
 build = "python3 scripts/make_bad_netlist.py remove-reset build/layout/final.v build/layout/final.v.bad && mv build/layout/final.v.bad build/layout/final.v"
 command = "make reset-x-check"
@@ -203,15 +209,15 @@ says = "spare_00_inv_0 is INVx2"
 needs = ["build/layout/final.v"]
 
 [[fault]]
+name = "spare_inverter_moved"
+build = '''sed -i -e 's/^\( *- spare_00_inv_0 [A-Za-z0-9_]* + [A-Z]* ( \)\([0-9]*\) /\1\2000 /' build/layout/final.def'''
+command = "make spare-check"
+says = "in the layout"
+needs = ["build/layout/final.v", "build/layout/final.def"]
+
+[[fault]]
 name = "port_models_before_derates"
 build = "cp build/layout/views_ss_raw.lib build/layout/handoff/ddc_slice_ss.lib && cp build/layout/views_ff_raw.lib build/layout/handoff/ddc_slice_ff.lib"
 command = "make port-timing-check"
 says = "PORT TIMING CHECK FAILED"
 needs = ["build/layout/final.odb", "build/layout/final.spef"]
-
-[[fault]]
-name = "base_netlist_unpatched"
-build = "cp build/base/layout/final.v build/layout/final.v"
-command = "make patch-check"
-says = "differs from the new netlist"
-needs = ["build/base/layout/final.v", "build/layout/final.v", "build/synth/ddc_slice.v"]

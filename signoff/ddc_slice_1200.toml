@@ -43,7 +43,7 @@ model = ["tb/models/fakeram7_64x256.sv"]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
-reason = "asynchronous resets, each released through its own two-flop synchronizer and retimed by one more flop"
+reason = "asynchronous resets, each released through its own two-flop synchronizer and retimed by one more flop, and rst_n also holds the register port's handshake from its assertion until a two-flop release in reg_clk"
 
 [[crossing]]
 scheme = "synchroniser"
