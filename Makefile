@@ -522,7 +522,7 @@ patch-scan-report:
 
 # Each own check must fail on a bad input. The gate-level checks get theirs
 # from the final netlist itself: two scan inputs of chain 3 swapped, the
-# register-port reset synchronizer cut off from reg_rst_n, an aligner register
+# register-port front end cut off from both resets, an aligner register
 # fed from its neighbour's data input, and the compute reset taken from the
 # synchronizer without its retiming flop. The view check
 # gets a copy of the hand-off pin order with cov_valid and cov_sof swapped.

@@ -29,10 +29,13 @@ def swap_scan_inputs(text, chains_path, chain):
 
 
 def remove_register_reset(text):
-    # The register-port reset synchronizer never sees reg_rst_n, so its
-    # domain is never cleared.
+    # The register-port reset synchronizer never sees reg_rst_n, and the front
+    # end's compute reset pair never sees rst_n, so the front end is never
+    # cleared.
+    instances = ("u_reg_reset_synchronizer.u_first", "u_reg_reset_synchronizer.u_second",
+                 "u_register_port.u_compute_reset_first", "u_register_port.u_compute_reset_second")
     changed = 0
-    for instance in ("u_reg_reset_synchronizer.u_first", "u_reg_reset_synchronizer.u_second"):
+    for instance in instances:
         found = False
         for pin in ("SETN", "RESETN"):
             pattern = re.compile(r"(" + re.escape(instance) + r"\b.*?\." + pin + r"\()([^)]*)(\))", re.S)
@@ -41,8 +44,8 @@ def remove_register_reset(text):
                 text = pattern.sub(lambda m: m.group(1) + "1'b1" + m.group(3), text, count=1)
                 found = True
         changed += found
-    if changed != 2:
-        sys.exit("register-port reset synchronizer pins not found")
+    if changed != len(instances):
+        sys.exit("register-port reset pins not found")
     return text
 
 
