@@ -78,9 +78,9 @@ report counts that as skew, so we read skew from our own measurement, which
 leaves gates out.
 
 ``scan_en`` drives the test enable of every gate. The function mode holds it
-at 0, and the repair runs in that mode. OpenSTA passes no rising edge through
-a gate whose enable or test enable is held at 1, so in shift mode the gated
-registers are untimed in the flow. Sign-off times them.
+at 0. The shift mode leaves it free and times both domains on one test
+clock, so the gated registers are timed in both modes, and the clock tree
+stage repairs hold in both at once.
 
 Non-default rules
 -----------------

@@ -260,6 +260,13 @@ Scan chains
 * The function mode holds ``scan_en`` at 0, and repair leaves a net under
   case analysis alone. The placement script frees the enable for the
   electrical repair only, which gives it a buffer tree.
+* The shift mode times ``scan_en`` free and both domains on one test clock.
+  Placement gives ``scan_en`` a port buffer of its own, and the clock tree
+  stage repairs hold in the shift mode, with a scene at SS and at FF,
+  together with the function mode's. That covers the enable's paths, the
+  scan inputs and the paths between the domains (``shift_hold_repair``, set
+  by every level's settings file; the base layers keep the flow of release
+  1.0.1).
 
 Spare cells
 -----------
@@ -413,6 +420,26 @@ Release 1.3 keeps this floorplan and changes these settings (run R35):
   53%. The clock gates and word compares of release 1.3 place at 54.1%, and
   the routed design stays at 55.2%, within the specification's 58%. No
   layout stage reads the band.
+
+Release 1.5 lays the grade out again with one more change:
+
+* The shift mode's hold buffers between the domains land over the staging
+  registers in the middle of the die, where the first layout overflowed by
+  two tracks on two gcell edges at about (120, 63) and (120, 68) um. A
+  lower reserve in a box round them overflowed by 114 tracks at its edge, so
+  the reserve goes down everywhere instead: 10% on M2 and none on M4 (run
+  R61).
+
+The 1.1 GHz slice in release 1.5
+--------------------------------
+
+The 1.1 GHz slice is laid out again on all layers by the floorplan and
+scripts above, with the settings in ``flow/slice_1100.tcl``: the spares kept
+at release 1.1's places and kinds (RVT), hold repaired in both modes, a 10%
+slew margin in repair, the port buffers kept, and slew and load repaired by
+the ECO stage on the extracted wires. The floorplan, macro places and pins
+are those of release 1.0.1, whose base layers are still rebuilt with that
+release's flow.
 
 
 The 7x7 derivative

@@ -5,57 +5,48 @@ Integration notes
 909 ps at SS (0.63 V, 100 C) with hold at FF. The image ASIC places eight of
 them in a row, one per 512-column sensor tap, abutted on their west, east and
 north edges, with the image bus along their south edges. Every figure is from
-run R22, the record run of release 1.1 (SIGNOFF PASS), unless another run
-is named.
+run R61, the record run of release 1.5 (sign-off on the layout of commit
+d6d6574), unless another run is named.
 
 ===================================  ===========================================
-Figure (R22)                         Value
+Figure (R61)                         Value
 ===================================  ===========================================
-Setup, worst slack at SS             +25.7 ps (function), +97.5 ps (shift)
-Hold, worst slack at FF              +9.8 ps
+Setup, worst slack at SS             +27.1 ps (function), +868 ps (shift)
+Hold, worst slack at FF              +9.7 ps (function and shift)
 Throughput                           1 result word a cycle
 Latency, coverage / captured         11 / 7 cycles, every pixel
-Placed cells, utilization            37,029 cells (364 spares), 53.8%
-Workload power                       34.5 mW (estimate)
-Static IR drop                       VDD 1.79% (12.5 mV), VSS 1.55% (10.9 mV)
+Placed cells, utilization            37,357 cells (364 spares), 53.9%
+Power on a busy swath                38.43 mW: logic 13.67, SRAM 24.76
+                                     (estimate; see Power)
+Static IR drop                       VDD 1.95% (13.7 mV), VSS 1.72% (12.1 mV)
                                      (estimate)
-Power and drop on a busy swath       38.3 mW, VDD 1.82%, VSS 1.57% (run R32,
-                                     estimate; see Power)
-Port skew at SS on ``clk``           7.2 ps (limit 45.5 ps)
+Port skew at SS on ``clk``           9.5 ps (limit 45.5 ps)
 ===================================  ===========================================
 
-Release 1.1 on a chip that holds 1.0.1
---------------------------------------
+Release 1.5 on a chip that holds 1.1
+------------------------------------
 
-Release 1.1 reports an early coverage line start as a line error, which
-release 1.0.1 lets pass, and reads a new ID. It is the layout of release
-1.0.1 with 67 spare cells connected by new wires, so a chip taped out with
-1.0.1 takes it as a metal change:
+Release 1.5 raises no ``reg_ack`` while the compute logic is in reset, and
+times ``scan_en`` in the shift mode. Its register port needs a pair of flops
+with an asynchronous set and clear in the ``reg_clk`` domain, which no spare
+cell provides, so the slice is laid out again on all layers. For the chip it
+is a drop-in for releases 1.0.1 and 1.1:
 
-* Masks that change: M2 to M7 and the vias V1 to V6. The patch rerouted 92
-  nets: its own, the tie nets of the used spares, the base nets that it taps
-  and the old data nets of the four registers whose inputs it changed.
-* Masks that stay: every base layer, M1, V7, M8 and M9. No cell was added,
-  removed, moved or resized, and fill stays (sign-off's frozen check, run
-  R22).
-* The outline, the pins, the pin order, the abstract (LEF), both SDC files
-  and the scan chains are unchanged. The netlist, both timing models and the
-  spare list are renewed in ``handoff/``. The models' table values moved by
-  at most 1.6 ps at SS and 1.0 ps at FF. The port budgets are those of
-  1.0.1, and the chip's timing should be rerun with the new models.
+* The outline, the pins, the pin order, the abstract (LEF) and the register
+  map, ID 0x0DDC0103 included, are those of release 1.1.
+* Every mask changes. The netlist, both timing models, both constraint
+  files, the scan chains and the spare list are renewed in ``handoff/``. The
+  spares stand at release 1.1's places in the same kinds, and all are free.
+* Scan shift and capture need one 10 ns test clock on both clock pins
+  (section Scan).
+* The timing models carry ``scan_en``'s setup and hold against ``clk`` and
+  ``reg_clk``, and ``rst_n``'s recovery against ``reg_clk``. The port budgets
+  are unchanged, and the chip's timing must be run again with the new
+  models.
 
-Firmware tells the two apart by ID: 0x0DDC0003 is release 1.0 or 1.0.1, and
-0x0DDC0103 is release 1.1 (bits 15:8 hold the revision). On 1.1, LINE_ERROR
-covers every break of the coverage stream rules, an early line start among
-them, and firmware that restarts a swath on LINE_ERROR needs no other change.
-On 1.0 and 1.0.1 an early line start goes unreported, so firmware for those
-releases must keep the rasterizer's line spacing checked by other means.
-
-The patch adds a ten-bit timer in stream control on ten spare flip-flops.
-These are on no scan chain: they are 10 of the block's 6,501 flip-flops, and
-23 of the patch's 57 gates drive only them, so scan reaches neither those
-gates nor the flops (``make patch-scan-report``). The rest of the block's
-scan is as in 1.0.1.
+Firmware needs no change. An access that a compute reset interrupts is
+acknowledged only after it has been performed again once the reset ends
+(section Resets), so every acknowledged write is in effect.
 
 Outline and pins
 ----------------
@@ -147,7 +138,7 @@ D          L_cov - L_cap                                       4
 =========  ==================================================  ========  =========
 
 Both latencies are the same for every pixel and are fixed at RTL freeze. The
-bench measured them on every pixel in run R22. Note that the last two words of
+bench measured them on every pixel in run R61. Note that the last two words of
 a frame, (R-1, 510) and (R-1, 511), leave after the next frame's ``cov_sof``
 when frames are back to back.
 
@@ -205,7 +196,8 @@ Clock           Function mode (``func``)  Shift (``shift``)   Domain
 ==============  ========================  ==================  =====================================
 
 The two clocks are asynchronous, and the block synchronizes every crossing
-itself. ``scan_en`` is held at 0 in function mode and at 1 in shift. ``clk``
+itself. ``scan_en`` is held at 0 in function mode. In scan shift and capture
+both clock pins take one 10 ns test clock (section Scan). ``clk``
 enters at the middle of the south edge and ``reg_clk`` with the register port
 in the east half. The port budgets that the block was closed to count from the
 mean clock arrival at its registers:
@@ -222,17 +214,17 @@ scan                 20% of period   20% of period
 
 Every input was driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with
 5 fF. The arrivals at the register clock pins, from the clock pin of the
-block, were measured by the final stage of run R22 on its own extraction
-(clocking notes, section Measurement):
+block, were measured by the final stage of the layout of run R61 on its own
+extraction (clocking notes, section Measurement):
 
 ===========  ======  ==========  =========  ==========  ====================
 Clock        Corner  Early (ps)  Mean (ps)  Late (ps)   SRAM clock pins from
                                                         the mean (ps)
 ===========  ======  ==========  =========  ==========  ====================
-``clk``      SS      183.3       209.2      237.6       -0.9 to 5.7
-``clk``      FF      105.6       121.9      140.1       0.5 to 8.6
-``reg_clk``  SS      64.5        72.0       79.6
-``reg_clk``  FF      37.2        41.4       46.0
+``clk``      SS      191.4       218.3      251.1       -2.0 to 1.6
+``clk``      FF      107.9       124.0      141.5       0.9 to 4.0
+``reg_clk``  SS      63.5        70.7       77.8
+``reg_clk``  FF      36.7        40.6       44.5
 ===========  ======  ==========  =========  ==========  ====================
 
 The timing models carry the insertion delays as clock tree path arcs on
@@ -275,8 +267,9 @@ Neither port accepts a transfer while the logic behind it is in reset.
   result of a newly started frame. A frame whose ``cov_sof`` is dropped is not
   started, and its captured pixels set PAIR_ERROR. An access that the
   register-port front end holds is performed once the compute logic leaves
-  reset, so it may be performed twice. A table write performed twice writes
-  the same row from the same staging words.
+  reset, and ``reg_ack`` rises only after that performance. The access may be
+  performed more than once, and a table write performed again writes the same
+  row from the same staging words.
 * With ``reg_rst_n`` alone, ``reg_ack`` is low while the front end is in
   reset. An access in flight may or may not be performed, and it is performed
   again if the host still holds ``reg_req`` when the reset ends. A request in
@@ -305,7 +298,10 @@ is in the interface specification (section Register map).
 
 Configuration registers can be written at any time. Each pixel uses either the
 old or the new value, and which pixel first uses the new value is not
-specified. FOCUS is read three edges after the edge that samples ``cov_sof``
+specified. Except for FOCUS and FRACTION_INIT, every pixel whose result leaves
+after ``reg_ack`` rises uses the new value. FOCUS applies from the next
+``cov_sof`` sampled after ``reg_ack`` rises, and FRACTION_INIT from the next
+``cap_sof``. FOCUS is read three edges after the edge that samples ``cov_sof``
 and FRACTION_INIT when ``cap_sof`` is sampled. The transmitted and reflected
 channels have opposite contrast against coverage, so TRACK_STEP_T and
 TRACK_STEP_R are set with opposite signs.
@@ -324,7 +320,9 @@ then unchanged, STATUS bit 1 (TABLE_REFUSED) is set and the access is
 acknowledged as usual. With coverage frames back to back the next ``cov_sof``
 is sampled 9 edges after ``cov_eof``, inside the interval, so the tables can
 be written only while the coverage stream pauses between frames. A host that
-loads tables must check TABLE_REFUSED after each table access. The exact
+loads tables must check TABLE_REFUSED after each table access. A compute reset
+clears TABLE_REFUSED, so a table access that a compute reset may have followed
+before STATUS was read is made again. The exact
 rules, the collisions with the kernel load among them, are in the interface
 specification (sections Tables and frames, and Collisions).
 
@@ -334,25 +332,29 @@ Scan
 ==========  ===========  ========================  ================================
 Chain       Clock        Flops                     Ports
 ==========  ===========  ========================  ================================
-0 to 14     ``clk``      425 or 426 each           ``scan_in[n]``, ``scan_out[n]``
+0 to 14     ``clk``      426 or 427 each           ``scan_in[n]``, ``scan_out[n]``
 15          ``reg_clk``  85                        ``scan_in[15]``, ``scan_out[15]``
 ==========  ===========  ========================  ================================
 
 * Every chain stays in one clock domain, so no chain needs a lockup latch.
-  ``scan_in[15]`` and ``scan_out[15]`` are timed against ``reg_clk``, the
-  other chains against ``clk``, and ``scan_en`` against both.
-* ``scan_en`` at 1 shifts the chains, with both clocks at 10 ns. It also drives
-  the test enable of every clock gate, so every register is clocked in shift.
-  In function mode ``scan_en`` must be held at 0.
+* ``scan_en`` at 1 shifts the chains. It also drives the test enable of every
+  clock gate, so every register is clocked in shift. In function mode
+  ``scan_en`` must be held at 0.
+* In shift and capture, ``clk`` and ``reg_clk`` must take one 10 ns test
+  clock, in phase at the pins. The shift mode's constraints time both domains
+  against it, so every scan port, ``scan_en`` among them, has the scan budget
+  against the registers of both domains, and the paths between the domains
+  meet hold for a capture pulse on both clocks at once. The hand-off timing
+  models carry ``scan_en``'s setup and hold against ``clk`` and ``reg_clk``.
 * The scan flops have only an inverted output, so every stage inverts, and
   buffers or inverters added by repair can change that on a stage.
   ``scan_chains.txt`` lists each chain in shift order from ``scan_in[n]``, one
   line a stage, with the flop and whether the stage inverts. The last line of
   each chain is its ``scan_out`` port. Test patterns must take the polarity of
   every stage from that file.
-* The six reset synchronizer flops (three in each domain) and the ten spare
-  flops that the release 1.1 patch uses (section Release 1.1 on a chip that
-  holds 1.0.1) are not on a chain.
+* The eight reset synchronizer flops (three in each domain, and the pair
+  that brings ``rst_n`` into the register port's front end) and the spare
+  flops are not on a chain.
 
 Spare cells
 -----------
@@ -365,10 +367,8 @@ one DFFHQNx1 whose clock pin is on a leaf of the ``clk`` tree, and the
 TIELOx1 that holds every other spare input of the cluster low. Every spare
 output is open. The cells are named ``spare_NN_KIND_K`` (NN the cluster) and
 ``handoff/spare_cells.txt`` lists each with its master, place and state. They
-are on no scan chain. Release 1.1 uses 67 of them in clusters 0 to 4, 6, 10
-to 13 and 19 (10 flops, 46 gates and 11 buffers); the other 271 spares and the
-26 tie cells are as in 1.0.1, and the unused spare flops hold no state that
-any output sees.
+are on no scan chain. All of them are free, and the spare flops hold no
+state that any output sees.
 
 To use a spare, cut its input from ``spare_NN_low``, connect its inputs and
 output in metal, and run the router's incremental mode on the changed nets
@@ -394,24 +394,21 @@ The two rows are 48 um apart and centred on the block's height. Each bump is
 modelled as its 16 um pad on the M9 strap under it, that is, five feed points
 on the strap from y - 8 um to y + 8 um.
 
-With these feed points, static drop in run R22 was 1.79% (12.5 mV) on VDD and
-1.55% (10.9 mV) on VSS, at 34.5 mW of workload power. The worst drop is at the
-north end of the two coverage line buffer macros, which stand side by side at
-the west edge. The 3% limit on each rail is divided between the levels, because
-their drops add. The block uses about 1.8% of it, which leaves about 1.2% for
-the chip from its supply to these feed points. Bumps placed elsewhere change
-the block's figure, which must then be computed again with the chip's feed
-points.
-
-The specification now takes power over a busy swath: two frames of 256 rows,
+The specification takes power over a busy swath: two frames of 256 rows,
 averaged over the frames alone (section Power of the 1.2 GHz grade). Over
-that window, busy on 94% of its cycles, the same layout spends 38.3 mW and
-drops 1.82% (12.7 mV) on VDD and 1.57% (11.0 mV) on VSS (run R32). The VDD
-figure is 0.02 points over the block's share of about 1.8%, so a chip built
-with this slice must keep its own drop from the supply to the feed points
-within 1.18% on VDD and 1.43% on VSS.
+that window, busy on 94% of its cycles, the slice spends 38.43 mW at TT in
+run R61 (clock network 3.58, flops 6.80, logic 3.29, SRAMs 24.76), and with
+these feed points the static drop is 1.95% (13.7 mV) on VDD and 1.72%
+(12.1 mV) on VSS. The worst drop on both rails is at a clock buffer of the
+``clk`` tree at (170.2, 45.1) um, east of the middle. The 3% limit on each
+rail is divided between the levels, because their drops add. The block was
+given about 1.8% of it, and its VDD figure is 0.15 points over that share,
+so a chip built with this slice must keep its own drop from the supply to
+the feed points within 1.05% on VDD and 1.28% on VSS. Bumps placed elsewhere
+change the block's figure, which must then be computed again with the
+chip's feed points.
 
-Both figures are estimates. The kit's SRAM power views are typical only, so
+The figures are estimates. The kit's SRAM power views are typical only, so
 the specification assumes 2 mW for each of the six macros. The kernel macros
 are read once a frame, and the statement of work assumes only 0.2 mW for the
 kernel bank. They are the same macro type as the boundary table, though, and
@@ -447,16 +444,19 @@ File                        Contents                                 Made by
                             abstracts of them)
 ``ddc_slice.lef``           abstract: outline, signal pins,          ``write_abstract_lef -bloat_occupied_layers``
                             obstructions, supply pins on M9          on the final database
-``ddc_slice_ss.lib``        timing model at SS, function mode,       ``write_timing_model``, one corner a session,
-                            with the block's derates                 then ``scripts/derate_model.py``
-``ddc_slice_ff.lib``        timing model at FF, function mode,       ``write_timing_model``, one corner a session,
-                            with the block's derates                 then ``scripts/derate_model.py``
+``ddc_slice_ss.lib``        timing model at SS, function mode with   ``write_timing_model``, one corner a session,
+                            ``scan_en`` free, with the block's       then ``scripts/derate_model.py``
+                            derates
+``ddc_slice_ff.lib``        timing model at FF, function mode with   ``write_timing_model``, one corner a session,
+                            ``scan_en`` free, with the block's       then ``scripts/derate_model.py``
+                            derates
 ``ddc_slice.v``             scan-inserted netlist, without fill,     copy of the final stage's netlist
                             taps and end caps
 ``ddc_slice.spef``          extracted parasitics                     copy of the final stage's extraction (built
                                                                      only)
 ``ddc_slice_func.sdc``      function-mode constraints                ``write_sdc`` after the mode's constraints
-``ddc_slice_shift.sdc``     shift-mode constraints                   ``write_sdc`` after the mode's constraints
+``ddc_slice_shift.sdc``     shift-mode constraints, both clock pins  ``write_sdc`` after the mode's constraints
+                            on one test clock
 ``pin_order.txt``           every port: name, edge, layer, x (um)    pin shapes of the final database
 ``scan_chains.txt``         chains in shift order, with polarity     copy of the placement stage's chain list
 ``spare_cells.txt``         every spare cell: name, master, x, y     spare instances of the final database
@@ -488,14 +488,14 @@ from the constraints of the project in three ways:
 
 A fresh session without the sign-off installation reads each written file back
 and must find the same slacks at SS and FF as the project's constraints gave.
-It did, on 2,588 endpoint slacks in function mode and 2,379 in shift (run
-R22).
+It did, on 2,585 endpoint slacks in function mode and 1,675 in shift (run
+R61).
 
 The view check (``make view-check``, one of the project's own checks) reads
 the hand-off set and fails unless every port appears exactly once in the LEF,
 both Liberty models, the netlist's port list and ``pin_order.txt``, with one
 direction, all on the south edge and in the same west-to-east order. It
-passes with 231 ports (run R22). On a copy of ``pin_order.txt`` with ``cov_valid`` and
+passes with 231 ports (run R61). On a copy of ``pin_order.txt`` with ``cov_valid`` and
 ``cov_sof`` swapped it fails on the west-to-east order.
 
 Timing models against flat timing
@@ -516,7 +516,10 @@ every output at both corners (run R18). After the writer,
   late clock-to-output) goes up, and the early clock-to-output goes down.
 
 Flat timing is the final database with its SPEF and the function-mode
-constraints, one corner a session (``scripts/port_timing.tcl``). Input arcs
+constraints, one corner a session (``scripts/port_timing.tcl``). Both sides
+free ``scan_en`` from its case analysis, each of its delays bounding its own
+clock's registers, so the models carry its setup and hold against ``clk``
+and ``reg_clk``. Input arcs
 are put in the model's terms, with no uncertainty and no drive delay on the
 clock port. Output arcs are read at the constraints' 5 fF plus the model
 pin's own capacitance, as the chip's timing reads them.
@@ -524,30 +527,34 @@ pin's own capacitance, as the chip's timing reads them.
 ``make port-timing-check``, one of the project's own checks, repeats the
 comparison on the hand-off models and fails on any arc that is optimistic at
 any port, edge and corner, on an arc that only one side has, and on a file it
-cannot read. On the writer's own models of the same layout it fails with 1,425
-optimistic arcs. The figures below are from run R22, in ps. Model and flat
+cannot read. On the writer's own models of the same layout it fails with 1,401
+optimistic arcs. The figures below are from run R61, in ps. Model and flat
 are the worst over the interface's ports, and the margin is the least over its
 ports and edges:
 
 =====================================  ========  ========  ========  ========  ========  ========
 Interface, arc                         SS model  SS flat   SS marg.  FF model  FF flat   FF marg.
 =====================================  ========  ========  ========  ========  ========  ========
-coverage in, setup                     237.5     236.5     1.0       133.0     131.9     1.0
-coverage in, hold                      103.2     102.2     1.0       75.6      74.6      1.0
-captured in, setup                     113.7     112.7     1.0       60.4      59.4      1.0
-captured in, hold                      142.6     141.6     1.0       87.7      86.7      1.0
-result out, clock to output, max       479.5     478.5     1.0       243.7     242.7     1.0
-result out, clock to output, min       312.0     313.1     1.0       167.9     168.9     1.0
-register in, setup                     327.6     326.6     1.0       148.9     147.9     1.0
-register in, hold                      10.8      9.8       1.0       16.7      15.7      1.0
-register out, clock to output, max     477.5     476.5     1.0       237.8     236.8     1.0
-register out, clock to output, min     239.5     240.5     1.0       120.1     121.1     1.0
-scan in, setup                         133.7     132.7     1.0       37.3      36.3      1.0
-scan in, hold                          141.0     139.9     1.0       92.8      91.8      1.0
-scan out, clock to output, max         626.2     625.2     1.0       336.5     335.5     1.0
-scan out, clock to output, min         330.1     331.1     1.0       183.1     184.1     1.0
-resets, recovery                       -41.0     -42.0     1.0       -27.2     -28.2     1.0
+coverage in, setup                     200.2     199.2     1.0       122.7     121.7     1.0
+coverage in, hold                      134.7     133.7     1.0       83.1      82.1      1.0
+captured in, setup                     103.6     102.6     1.0       57.2      56.2      1.0
+captured in, hold                      144.1     143.1     1.0       91.1      90.1      1.0
+result out, clock to output, max       479.0     478.0     1.0       245.0     244.0     1.0
+result out, clock to output, min       315.0     316.0     1.0       170.5     171.5     1.0
+register in, setup                     313.2     312.2     1.0       141.7     140.7     1.0
+register in, hold                      16.4      15.4      1.0       15.9      14.9      1.0
+register out, clock to output, max     596.8     595.8     1.0       291.6     290.6     1.0
+register out, clock to output, min     318.1     319.1     1.0       161.0     162.0     1.0
+scan in and scan_en, setup             1260.4    1259.4    1.0       622.2     621.2     1.0
+scan in and scan_en, hold              136.7     135.7     1.0       90.4      89.4      1.0
+scan out, clock to output, max         614.5     613.5     1.0       318.3     317.3     1.0
+scan out, clock to output, min         233.5     234.5     1.0       130.7     131.7     1.0
+resets, recovery                       -10.0     -11.0     1.0       -10.7     -11.7     1.0
 =====================================  ========  ========  ========  ========  ========  ========
+
+``scan_en``'s setup arc at SS is longer than the function clock's period.
+The function mode holds ``scan_en`` at 0, so the chip's function-mode timing
+must hold it constant too, and times it only in its test modes.
 
 The chip can time the block with these models as they are. They already hold
 the block's own 5% derates, so the chip must not derate the block's instance
@@ -562,29 +569,29 @@ for hold.
 The 1.2 GHz grade
 -----------------
 
-``ddc_slice_1200`` is the function of release 1.1 laid out again for a
+``ddc_slice_1200`` is the function of the 1.1 GHz slice laid out again for a
 1.2 Gpixel/s sensor tap, at 833 ps. It is a drop-in for the 1.1 GHz slice:
 the module is still ``ddc_slice``, and the die, the ports, the pins and their
 order, the scan ports and the latencies in cycles (coverage 11, captured 7)
 are the same. Its LEF equals the 1.1 GHz slice's byte for byte, so the chip
 floorplan does not change. Its hand-off set is kept in
 ``handoff/ddc_slice_1200/`` under the same file names, built into
-``build/ddc_slice_1200/layout/handoff/``. Figures are from run R38, the
-layout of release 1.3, which replaces release 1.2's (run R28) and spends
-14% less logic power on a busy swath.
+``build/ddc_slice_1200/layout/handoff/``. Figures are from run R61, the
+record run of release 1.5's layout of the grade, unless another run is
+named.
 
 ===================================  ===========================================
-Figure (R38)                         Value
+Figure (R61)                         Value
 ===================================  ===========================================
 Clock                                833 ps (function), 10 ns (shift)
-Setup, worst slack at SS             +27.2 ps (function), +128.9 ps (shift)
-Hold, worst slack at FF              +7.3 ps
+Setup, worst slack at SS             +29.9 ps (function), +800 ps (shift)
+Hold, worst slack at FF              +7.0 ps (function and shift)
 Latency, coverage / captured         11 / 7 cycles, every pixel (9.16 / 5.83 ns)
-Placed cells, utilization            40,067 cells (364 spares), 55.2%
-SLVT share                           7.7% (3,096 of 40,067 cells)
-Power on a busy swath                38.88 mW: logic 12.98, SRAM 25.90
+Placed cells, utilization            40,113 cells (364 spares), 55.2%
+SLVT share                           8.0% (3,220 of 40,113 cells)
+Power on a busy swath                38.73 mW: logic 12.84, SRAM 25.89
                                      (estimate)
-Static IR drop                       VDD 1.22% (8.5 mV), VSS 1.29% (9.0 mV)
+Static IR drop                       VDD 1.31% (9.2 mV), VSS 1.29% (9.1 mV)
                                      (estimate)
 ===================================  ===========================================
 
@@ -594,65 +601,64 @@ What differs from the 1.1 GHz slice:
   captured inputs 375 ps, results 417 ps, the register port 4 ns as before,
   and crossings bounded by 833 ps. Use the grade's own timing models. They
   are written and derated as for the 1.1 GHz slice, and the port timing
-  check found all 1,812 arcs at SS and FF 1.00 ps or more beyond flat timing:
+  check found all 1,830 arcs at SS and FF 1.00 ps or more beyond flat timing:
 
   ===========================  ========  ========  ========  ========
   Interface, arc               SS model  SS flat   FF model  FF flat
   ===========================  ========  ========  ========  ========
-  coverage in, setup           150.7     149.7     92.3      91.3
-  coverage in, hold            154.0     153.0     100.2     99.2
-  captured in, setup           82.2      81.2      32.8      31.8
-  captured in, hold            161.4     160.4     107.6     106.6
-  result out, max              497.6     496.6     263.0     262.0
-  result out, min              345.8     346.8     191.7     192.8
-  register in, setup           233.6     232.6     111.0     110.0
-  register in, hold            18.4      17.4      19.3      18.3
-  register out, max            486.5     485.5     243.4     242.4
-  register out, min            235.3     236.3     119.2     120.2
+  coverage in, setup           195.9     194.9     122.5     121.5
+  coverage in, hold            125.7     124.7     84.9      83.9
+  captured in, setup           111.9     110.9     58.9      57.9
+  captured in, hold            138.0     137.0     88.4      87.3
+  result out, max              474.8     473.8     244.1     243.1
+  result out, min              315.5     316.5     168.6     169.6
+  register in, setup           457.4     456.4     218.7     217.7
+  register in, hold            12.3      11.3      15.0      14.0
+  register out, max            593.0     592.0     286.9     285.9
+  register out, min            313.3     314.3     155.9     156.9
   ===========================  ========  ========  ========  ========
 
-* Clock insertion. At the tree stage the mean arrival at the registers of
-  ``clk`` is 267.7 ps at SS (237.6 to 299.2) and 156.5 ps at FF, 48 ps later
-  than release 1.2's layout at the same stage. The tree's leaves aim at a
-  slower slew, and the timing models carry the new insertion. ``reg_clk``
-  arrives at 70.7 ps at SS. The SRAM clock pins lie 4.8 ps before to 5.4 ps after the
-  mean at SS.
+* Clock insertion. The final stage measures the mean arrival at the
+  registers of ``clk`` at 204.3 ps at SS (174.2 to 237.0) and 117.6 ps at
+  FF, and that of ``reg_clk`` at 67.6 ps at SS. The tree's leaves aim at a
+  slower slew than the 1.1 GHz slice's, and the timing models carry the
+  insertion. The SRAM clock pins lie 8.1 ps before to 11.1 ps after the mean
+  at SS.
 * Power and drop. On a busy swath (two frames of 256 rows, 94% of the
-  cycles busy) the grade spends 38.88 mW at TT, against 40.93 mW for
-  release 1.2's layout and 38.3 mW for the 1.1 GHz slice:
+  cycles busy) the grade spends 38.73 mW at TT, against 38.88 mW for
+  release 1.3's layout, 40.93 mW for release 1.2's and 38.43 mW for the
+  1.1 GHz slice:
 
-  ================================  ==========  ==========
-  Component (mW)                    R38         R28
-  ================================  ==========  ==========
-  clock network                     3.33        3.88
-  flops                             5.82        7.51
-  logic                             3.83        3.69
-  SRAM, kit's views                 13.90       13.85
-  SRAM, assumed (2 mW a macro)      12.00       12.00
-  total                             38.88       40.93
-  ================================  ==========  ==========
+  ================================  ==========  ==========  ==========
+  Component (mW)                    R61         R38         R28
+  ================================  ==========  ==========  ==========
+  clock network                     3.11        3.33        3.88
+  flops                             5.89        5.82        7.51
+  logic                             3.83        3.83        3.69
+  SRAM, kit's views                 13.89       13.90       13.85
+  SRAM, assumed (2 mW a macro)      12.00       12.00       12.00
+  total                             38.73       38.88       40.93
+  ================================  ==========  ==========  ==========
 
   The logic saving comes from registers that are clocked only when they
   change and from a tree with fewer buffers (specification, section Power
   of the 1.2 GHz grade). With the M8 straps at 10.8 um instead of 21.6 um
-  and the same bumps as in section Power, the static drop is 1.22% (8.5 mV)
-  on VDD and 1.29% (9.0 mV) on VSS, at the north end of the western
-  coverage macro. The
-  split of the 3% stays that of the 1.1 GHz slice's notes, about 1.8% for
-  the block and 1.2% for the chip, and the grade is within its share.
+  and the same bumps as in section Power, the static drop is 1.31% (9.2 mV)
+  on VDD, at the aligner, and 1.29% (9.1 mV) on VSS, at the north end of the
+  western coverage macro. The grade is within the block's share of about
+  1.8% of the 3%.
   Without the denser M8 the grade read 1.91% (run R27, whole-run window).
-* Threshold voltage. 7.7% of the cells are SLVT (7.0% in release 1.1),
-  which raises leakage at SS.
-* Scan. The 16 chains keep their ports and their clocks. The release 1.1
-  patch's ten timer flops are ordinary flops here and are on the chains, so
+* Threshold voltage. 8.0% of the cells are SLVT (6.7% in the 1.1 GHz
+  slice), which raises leakage at SS.
+* Scan. The 16 chains keep their ports, their clocks and their lengths:
   chains 0 to 3 hold 427 flops, chains 4 to 14 hold 426 and chain 15 holds
   85. Take every chain's order and polarity from the grade's
-  ``scan_chains.txt``. Only the six reset synchronizer flops and the spare
+  ``scan_chains.txt``. Only the eight reset synchronizer flops and the spare
   flops are on no chain.
 * Spares. The 364 spares stand in the places of the 1.1 GHz slice's spare
   list, in the same kinds, at SLVT (``..._ASAP7_75t_SL``), and all of them
   are free. The grade's ``spare_cells.txt`` lists them.
-* ID. The grade reads the ID of release 1.1 (0x0DDC0103). Its RTL clocks
+* ID. The grade reads the ID of the 1.1 GHz slice (0x0DDC0103). Its RTL clocks
   some registers only when they change but loads the same values in the
   same cycles, so firmware cannot tell the grades apart by behaviour at the
   pins, and does not need to.
@@ -660,7 +666,7 @@ What differs from the 1.1 GHz slice:
 The 7x7 derivative
 ------------------
 
-``ddc_slice_7x7`` is the function of release 1.1 with a 7x7 kernel and four
+``ddc_slice_7x7`` is the function of the 1.1 GHz slice with a 7x7 kernel and four
 SRAM macros, for systems whose focus kernels fit in 7x7. It is a hard macro
 of its own and not a drop-in for ``ddc_slice``: the module is
 ``ddc_slice_7x7``, the die is 197.10 x 98.55 um, and the coverage stream has
@@ -668,24 +674,25 @@ a three-pixel apron. The ports, their names, widths and west-to-east order,
 the clocks, the port budgets, the register port protocol and the scan ports
 are those of the 1.1 GHz slice. Its hand-off set is in
 ``handoff/ddc_slice_7x7/`` under the module's name, built into
-``build/ddc_slice_7x7/layout/handoff/``. Figures are from run R47, the
-sign-off run of its layout, unless another run is named.
+``build/ddc_slice_7x7/layout/handoff/``. Figures are from run R61, the
+record run of release 1.5's layout of the derivative, unless another run is
+named.
 
 ===================================  ===========================================
-Figure (R47)                         Value
+Figure (R61)                         Value
 ===================================  ===========================================
 Die                                  197.10 x 98.55 um (19,424 um2), pins south
-Setup, worst slack at SS             +31.6 ps (function), +184.0 ps (shift)
-Hold, worst slack at FF              +9.2 ps
+Setup, worst slack at SS             +31.6 ps (function), +892 ps (shift)
+Hold, worst slack at FF              +8.8 ps (function), +7.4 ps (shift)
 Throughput                           1 result word a cycle
 Latency, coverage / captured         11 / 7 cycles, every pixel; D = 4
-Placed cells, utilization            30,403 cells (308 spares), 54.1% (R46)
-SLVT share                           4.5%
-Power on a busy swath                29.0 mW: logic 11.50, SRAM 17.50
+Placed cells, utilization            30,499 cells (308 spares), 54.1%
+SLVT share                           4.9% (1,489 of 30,499 cells)
+Power on a busy swath                29.04 mW: logic 11.53, SRAM 17.51
                                      (estimate)
-Static IR drop                       VDD 0.98% (6.8 mV), VSS 1.05% (7.4 mV)
+Static IR drop                       VDD 0.89% (6.2 mV), VSS 0.97% (6.8 mV)
                                      (estimate)
-Port skew at SS on ``clk``           6.3 ps
+Port skew at SS on ``clk``           10.7 ps
 ===================================  ===========================================
 
 Streams. A coverage line has 518 pixels (columns -3 to 514) and a coverage
@@ -709,39 +716,40 @@ the next ``cov_sof`` is sampled at that edge. The interface specification,
 section Derivative with a 7x7 kernel, gives the map.
 
 Timing models. They are written and derated as for the 1.1 GHz slice. The
-port timing check found all 1,812 arcs at SS and FF 1.00 ps or more beyond
-flat timing (run R49):
+port timing check found all 1,830 arcs at SS and FF 1.00 ps or more beyond
+flat timing:
 
 ===========================  ========  ========  ========  ========
 Interface, arc               SS model  SS flat   FF model  FF flat
 ===========================  ========  ========  ========  ========
-coverage in, setup           209.8     208.8     113.8     112.8
-coverage in, hold            92.7      91.7      71.7      70.7
-captured in, setup           153.1     152.1     69.8      68.8
-captured in, hold            117.6     116.6     77.3      76.3
-result out, max              396.4     395.4     206.5     205.5
-result out, min              295.5     296.5     156.8     157.8
-register in, setup           344.2     343.2     164.4     163.4
-register in, hold            6.7       5.7       11.1      10.1
-register out, max            452.5     451.5     223.3     222.2
-register out, min            231.8     232.8     116.0     117.0
+coverage in, setup           185.1     184.1     108.4     107.4
+coverage in, hold            118.0     117.0     76.3      75.3
+captured in, setup           133.5     132.5     63.2      62.2
+captured in, hold            115.7     114.7     78.5      77.5
+result out, max              372.7     371.7     200.3     199.3
+result out, min              282.9     283.9     153.9     154.9
+register in, setup           377.8     376.8     184.3     183.3
+register in, hold            6.0       5.0       14.8      13.8
+register out, max            563.6     562.6     276.5     275.5
+register out, min            291.8     292.8     146.8     147.8
 ===========================  ========  ========  ========  ========
 
-Clock. ``clk`` enters at the middle of the south edge. The tree has 293
-buffers, 208 to 223 ps of insertion at SS and 15 ps of skew (run R46).
+Clock. ``clk`` enters at the middle of the south edge. The final stage
+measures its arrival at the registers from 176.0 to 228.7 ps at SS, with a
+mean of 202.0 ps, and that of ``reg_clk`` at 63.6 ps.
 
 Power and drop. On the busy swath of the specification (two frames of 256
-rows, over the frames alone) the derivative spends 29.0 mW at TT:
+rows, over the frames alone) the derivative spends 29.04 mW at TT:
 
 ================================  ==========
-Component (mW)                    R47
+Component (mW)                    R61
 ================================  ==========
-clock network                     2.87
-flops                             5.83
-logic                             2.80
-SRAM, kit's views                 9.50
+clock network                     2.96
+flops                             5.80
+logic                             2.77
+SRAM, kit's views                 9.51
 SRAM, assumed (2 mW a macro)      8.00
-total                             29.00
+total                             29.04
 ================================  ==========
 
 The bumps keep the pitch of the 9x9 slice on the smaller die, with the two
@@ -755,15 +763,16 @@ VSS     4 a row, 8     28.68 + 43.2k, k = 0 to 3 (28.68 to 158.28)          25.2
 ======  =============  ===================================================  ==============
 
 Each bump is again its 16 um pad on the M9 strap under it, five feed points
-from y - 8 um to y + 8 um. With these feed points the block drops 0.98%
-(6.8 mV) on VDD, at the north end of the coverage macro, and 1.05% (7.4 mV)
-on VSS, in the classifier. Of the 3% limit on each rail the chip may
-therefore take up to 2.02% on VDD and 1.95% on VSS from its supply to these
-feed points. With the split of the 9x9 slice, 1.8% for the block and 1.2%
-for the chip, the derivative keeps 0.75 points of its share in hand.
+from y - 8 um to y + 8 um. With these feed points the block drops 0.89%
+(6.2 mV) on VDD, at a clock buffer east of the middle, and 0.97% (6.8 mV)
+on VSS, at the captured line buffer macro. Of the 3% limit on each rail the
+chip may therefore take up to 2.11% on VDD and 2.03% on VSS from its supply
+to these feed points. With the split of the 9x9 slice, 1.8% for the block
+and 1.2% for the chip, the derivative keeps 0.83 points of its share in
+hand.
 
 Scan and spares. Chains 0 to 14 hold 350 or 351 flops of the ``clk`` domain
-and chain 15 holds the 85 flops of ``reg_clk``; take each chain's order and
+and chain 15 holds the 85 flops of ``reg_clk``. Take each chain's order and
 polarity from the derivative's ``scan_chains.txt``. Only the reset
 synchronizer flops and the spare flops are on no chain. 308 spare cells
 stand in 22 clusters (1.02% of the other cells), all free, listed in

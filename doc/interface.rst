@@ -169,8 +169,9 @@ TABLE_REFUSED as they were, and the TABLE register takes the written value.
 The two kernel macros and the boundary table share one busy interval. It runs
 from the edge that samples ``cov_sof`` to the L_cov-th edge (the 11th) after
 the edge that samples ``cov_eof``, both edges included. Both kernel macros are
-read at the row that FOCUS holds three edges into the interval, and the
-boundary table is read for every valid pixel. TABLES_BUSY is set through the interval.
+read once per frame at the row that FOCUS selects, and the boundary table is
+read for every valid pixel. TABLES_BUSY is set through the interval. A compute
+reset ends the interval.
 
 The access edge of a TABLE write is the ``clk`` edge at which its SRAM write
 or read would take place. A TABLE write whose access edge lies in the busy
@@ -190,10 +191,12 @@ With coverage frames back to back the next ``cov_sof`` is sampled 9 edges after
 reach the tables only while the coverage stream pauses between frames.
 
 Configuration registers may be written at any time. Each pixel uses either the
-old or the new value of each register; which pixel first uses the new value is
-not specified. FOCUS is read at the third edge after the edge that samples
-``cov_sof``, and FRACTION_INIT
-when ``cap_sof`` is sampled.
+old or the new value of each register, and which pixel first uses the new value
+is not specified. Except for FOCUS and FRACTION_INIT, every pixel whose result
+leaves after ``reg_ack`` rises uses the new value. FOCUS applies from the next
+``cov_sof`` sampled after ``reg_ack`` rises, and FRACTION_INIT from the next
+``cap_sof``. FOCUS is read at the third edge after the edge that samples
+``cov_sof``, and FRACTION_INIT when ``cap_sof`` is sampled.
 
 Collisions
 ----------
@@ -219,12 +222,14 @@ TABLE write with table 3                               Outside the busy interval
 Table access just after the busy interval              Performed. The order against the end of the
                                                        interval is free within the crossing's uncertainty,
                                                        as above.
-``rst_n`` during an access                             The front end holds the request. The access is
-                                                       performed once the compute logic leaves reset, so it
-                                                       may be performed twice. A TABLE write performed twice
-                                                       writes the same row from the same staging words,
-                                                       which are not reset. Configuration written before the
-                                                       reset returns to its reset value.
+``rst_n`` during an access (``reg_ack`` not yet        The front end holds the request. The access is
+risen when the compute logic enters reset)             performed once the compute logic leaves reset, and
+                                                       ``reg_ack`` rises only after that performance. The
+                                                       access may be performed more than once. A TABLE
+                                                       write performed again writes the same row from the
+                                                       same staging words, which are not reset.
+                                                       Configuration written before the reset returns to
+                                                       its reset value.
 ``reg_rst_n`` during an access                         ``reg_ack`` drops. The access may or may not have
                                                        been performed; if the host holds ``reg_req``
                                                        through the reset it is performed again after it.

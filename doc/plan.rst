@@ -234,7 +234,9 @@ coverage rises (transmitted light), the same displacement gives a negative sum,
 so that channel needs a negative step. Each channel's step is set to the sign
 of its kernel's gain against coverage. At the pixel with ``cap_sof`` the four
 fractions are loaded from FRACTION_INIT, so every frame starts from the
-configured alignment. A step of zero turns the tracker off for that channel.
+configured alignment. From a pairing error to the next ``cap_sof``, the
+updates, and so FRACTION, are not specified. A step of zero turns the tracker
+off for that channel.
 
 Result word
 ^^^^^^^^^^^
@@ -275,6 +277,9 @@ be exactly 520 pixels on consecutive cycles, starting with a pixel that carries
 * a pixel after the 520th that carries neither ``cov_sol`` nor ``cov_sof``,
 * ``cov_eof`` on any pixel other than the 520th of its line (j = 519),
 * an early line start (below).
+
+After a line error, the rest of its line may or may not report further line
+errors. Every later line of the frame is checked as usual.
 
 Line starts. A line start is a coverage pixel with ``cov_sof``, or a pixel
 with ``cov_sol`` inside a frame. A ``cov_sol`` outside a frame starts no line,
@@ -360,9 +365,12 @@ in reset for only two edges.
   is low from the second edge after ``rst_n`` falls until the first result of a
   newly started frame. A frame whose ``cov_sof`` is
   dropped is not started. The SRAM contents, the 256-bit staging register and
-  the coefficient registers are kept. An access that the register port front
-  end holds is performed once the compute logic leaves reset, so an access that
-  a compute reset interrupts after its table write may be performed twice.
+  the coefficient registers are kept. The register port's front end takes the
+  assertion of ``rst_n`` directly and its release through two ``reg_clk``
+  edges. It raises no ``reg_ack`` in that time and drops the request in
+  flight, and once the compute logic leaves reset it makes the held access
+  again, so ``reg_ack`` comes from a performance after the reset. An access
+  that a compute reset interrupts may be performed more than once.
 
 ``reg_rst_n`` (register-port domain)
   Clears the register-port front end only. ``reg_ack`` is low while the front
@@ -492,11 +500,14 @@ Clock          Port           Period                            Uncertainty     
 =============  =============  ================================  =====================  ============================================
 
 The two clocks are asynchronous. ``func`` runs both clocks at speed with
-``scan_en`` at 0, and ``shift`` runs both at 10 ns with ``scan_en`` at 1. The
-constraints are ``constraints/func.sdc`` and ``constraints/shift.sdc``.
-Crossings use a four-phase request and acknowledge with two-flop synchronizers
-in each direction, with address, data and read data held while their qualifier
-is asserted. Each crossing path is bounded by one ``clk`` period with
+``scan_en`` at 0. ``shift`` covers scan shift and capture. Both clock pins then
+take one 10 ns test clock, in phase at the pins, and ``scan_en`` is free, so
+its paths to the scan flops and clock gates of both domains are timed with the
+scan budget, and so are the paths between the domains. The constraints are
+``constraints/func.sdc`` and ``constraints/shift.sdc``. Crossings use a
+four-phase request and acknowledge with two-flop synchronizers in each
+direction, with address, data and read data held while their qualifier is
+asserted. In ``func`` each crossing path is bounded by one ``clk`` period with
 ``set_max_delay -ignore_clock_latency`` and released for hold.
 
 Port budgets, from the mean clock arrival at the registers:
@@ -583,8 +594,9 @@ Test
 Sixteen scan chains. Chains 0 to 14 hold the ``clk`` domain, balanced within
 one flop, and chain 15 the ``reg_clk`` domain, so no chain crosses a domain and
 no lockup latch is needed. Flops are swapped to scan flops after the floorplan
-and stitched by location after global placement. The reset synchronizer flops
-are not scanned. ``scan_en`` also drives the test enable of every clock gate.
+and stitched by location after global placement. The reset synchronizer flops,
+the pair that brings ``rst_n`` into the ``reg_clk`` domain among them, are not
+scanned. ``scan_en`` also drives the test enable of every clock gate.
 
 SLVT cells are at most 35% of all cells.
 
