@@ -46,7 +46,11 @@ is a drop-in for releases 1.0.1 and 1.1:
 
 Firmware needs no change. An access that a compute reset interrupts is
 acknowledged only after it has been performed again once the reset ends
-(section Resets), so every acknowledged write is in effect.
+(section Resets), so every acknowledged write is in effect. Releases 1.1
+and 1.5 read the same ID, 0x0DDC0103, and report an early coverage line
+start as a line error. Releases 1.0 and 1.0.1 read 0x0DDC0003 and let an
+early line start pass, so firmware for them must keep the rasterizer's line
+spacing checked by other means.
 
 Outline and pins
 ----------------
