@@ -690,14 +690,18 @@ module ddc_register_path_tb;
     join
     expect_row("boundary row 33 written across a compute reset", BOUNDARY, 6'd33, row_pattern(10));
 
-    // Access in the first cycles after rst_n ends
+    // Access requested while rst_n is asserted, released after zero to three
+    // clk edges. The front end holds the request back until it sees the
+    // release, so the register file performs it after the compute logic has
+    // left reset.
     for (int delay = 0; delay < 4; delay++) begin
       wait_clk(1);
       rst_n = 1'b0;
       fork
         host_write(TRACK_STEP, 32'(delay + 1));
         begin
-          @(posedge access_request);
+          wait_reg_clk(2);
+          expect_bit("no request while rst_n is asserted", access_request, 1'b0);
           wait_clk(delay);
           rst_n = 1'b1;
           wait_clk(3);
