@@ -269,9 +269,11 @@ Neither port accepts a transfer while the logic behind it is in reset.
   to the third edge after it rises are dropped, and results in flight are lost.
   ``res_valid`` is low from the second edge after the fall until the first
   result of a newly started frame. A frame whose ``cov_sof`` is dropped is not
-  started, and its captured pixels set PAIR_ERROR. An access that the
-  register-port front end holds is performed once the compute logic leaves
-  reset, and ``reg_ack`` rises only after that performance. The access may be
+  started, and its captured pixels set PAIR_ERROR. The register-port front
+  end sees the assertion of ``rst_n`` at once and its release at the second
+  ``reg_clk`` edge after the pin rises. An access that it holds is performed
+  once the compute logic leaves reset, and ``reg_ack`` rises only after that
+  performance. The access may be
   performed more than once, and a table write performed again writes the same
   row from the same staging words.
 * With ``reg_rst_n`` alone, ``reg_ack`` is low while the front end is in

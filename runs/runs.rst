@@ -88,6 +88,23 @@ R58    --release (PASS)      +25.7      0          +9.8      0          0       
 R58    grade, --release      +27.2      0          +7.3      0          0         34,049  6,305       ``r46_derivative_7x7``
 R58    7x7, --release        +31.6      0          +9.2      0          0         26,140  4,868       ``r46_derivative_7x7``
 R59    CI, three levels      n/a        n/a        n/a       n/a        n/a       n/a     n/a         ``r46_derivative_7x7``
+R60    probes on 1.4         n/a        n/a        -91.8     n/a        n/a       n/a     n/a         ``r60_release_1_5``
+R61    --record              +27.1      0          +9.7      0          0         31,720  5,984       ``r60_release_1_5``
+R61    grade, --record       +29.9      0          +7.0      0          0         34,002  6,304       ``r60_release_1_5``
+R61    7x7, --record         +31.6      0          +7.4      0          0         26,171  4,878       ``r60_release_1_5``
+R62    make signoff (PASS)   +27.1      0          +9.7      0          0         31,720  5,984       ``r60_release_1_5``
+R62    grade, make signoff   +29.9      0          +7.0      0          0         34,002  6,304       ``r60_release_1_5``
+R62    7x7, make signoff     +31.6      0          +7.4      0          0         26,171  4,878       ``r60_release_1_5``
+R63    --release (PASS)      +27.1      0          +9.7      0          0         31,720  5,984       ``r60_release_1_5``
+R63    grade, --release      +29.9      0          +7.0      0          0         34,002  6,304       ``r60_release_1_5``
+R63    7x7, --release        +31.6      0          +7.4      0          0         26,171  4,878       ``r60_release_1_5``
+R64    CI, three levels      n/a        n/a        n/a       n/a        n/a       n/a     n/a         ``r60_release_1_5``
+R65    make signoff (PASS)   +27.1      0          +9.7      0          0         31,720  5,984       ``r60_release_1_5``
+R65    grade, make signoff   +29.9      0          +7.0      0          0         34,002  6,304       ``r60_release_1_5``
+R65    7x7, make signoff     +31.6      0          +7.4      0          0         26,171  4,878       ``r60_release_1_5``
+R66    --release (PASS)      +27.1      0          +9.7      0          0         31,720  5,984       ``r60_release_1_5``
+R66    grade, --release      +29.9      0          +7.0      0          0         34,002  6,304       ``r60_release_1_5``
+R66    7x7, --release        +31.6      0          +7.4      0          0         26,171  4,878       ``r60_release_1_5``
 =====  ====================  =========  =========  ========  =========  ========  ======  ==========  ====================
 
 R4 and R5 are sign-off runs; their slack, area and cell figures are the
@@ -188,3 +205,15 @@ survivor. R56 is the flow's power figure at the derivative's final
 stage, once the rule took the design file's defines. R57 and R58 repeat R53 and R54 on
 commit 939f721, which corrects that rule, and name it release 1.4. R59 is CI
 on the final landing's clean clone.
+
+R60 to R64 are release 1.5, in ``r60_release_1_5``. R60 ran the new bench
+run ``reset_access`` on release 1.4's RTL, where it failed 44 trials at
+every level, and probed the shift mode with ``scan_en`` free on release
+1.4's grade layout (its hold column is that probe's worst shift hold at SS,
+with one test clock). R61 laid out all three levels again and signed each
+off with ``--record``, which renewed ``signoff.csv``. Only the fault of the
+reset X check failed there, and commit baab685 mends it. R62 is ``make
+signoff`` on a clean clone of b512b2b and R63 ``signoff run --release`` at
+each level on that checkout. R64 is CI on a clean clone of e3dbe82, which
+mends a unit bench case that CI found failing, and R65 and R66 repeat R62
+and R63 on e3dbe82, release 1.5.

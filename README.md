@@ -12,29 +12,131 @@ at 833 ps (1.2 GHz) on the same die, pins and macro places (release 1.2),
 and laid out again with 14% less logic power on a busy swath (release 1.3).
 A derivative with a 7x7 kernel, `ddc_slice_7x7`, is a hard macro of its own
 with four SRAM macros on a die of 197.10 x 98.55 um, closed at 909 ps
-(release 1.4).
+(release 1.4). In release 1.5 the register port raises no acknowledge while
+the compute logic is in reset, and the shift mode times `scan_en`, at all
+three levels, each laid out again.
 
 ![Routed layout of ddc_slice, cells by unit](doc/layout.png)
 
-The routed layout of release 1.1 (233.28 x 116.64 um), drawn by
-`scripts/layout_picture.py` from the final DEF of run R23: the two coverage
-line buffer macros at the west end, the two kernel macros over the renderer,
-the boundary table over the classifier, the captured line buffer beside the
-aligner, the 26 spare cell clusters in black with the 67 spares that the
-release 1.1 patch uses in red, and every pin on the south edge.
+The routed layout of the 1.1 GHz slice in release 1.5 (233.28 x 116.64 um),
+drawn by `scripts/layout_picture.py` from the final DEF of run R61: the two
+coverage line buffer macros at the west end, the two kernel macros over the
+renderer, the boundary table over the classifier, the captured line buffer
+beside the aligner, the 26 spare cell clusters in black (all free, at
+release 1.1's places), and every pin on the south edge.
 
 ![Routed layout of ddc_slice_1200, cells by unit](doc/layout_1200.png)
 
-The routed layout of the 1.2 GHz grade in release 1.3, drawn the same way
-from the final DEF of run R38: the same macros, pins and spare places (all
-spares free), the logic placed again at 833 ps.
+The routed layout of the 1.2 GHz grade in release 1.5, drawn the same way
+from the final DEF of run R61: the same macros, pins and spare places, the
+logic placed again at 833 ps.
 
 ![Routed layout of ddc_slice_7x7, cells by unit](doc/layout_7x7.png)
 
-The routed layout of the 7x7 derivative, drawn the same way from the final
-DEF of run R46: the coverage line buffer at the west end, the kernel bank
-over the renderer, the boundary table over the classifier, the captured line
-buffer beside the aligner, and 22 spare cell clusters.
+The routed layout of the 7x7 derivative in release 1.5, drawn the same way
+from the final DEF of run R61: the coverage line buffer at the west end, the
+kernel bank over the renderer, the boundary table over the classifier, the
+captured line buffer beside the aligner, and 22 spare cell clusters.
+
+## Release 1.5: compute reset and scan enable
+
+Two faults that every level shared are mended, and each level is laid out
+again from its own netlist:
+
+- **Register port.** The front end acknowledged on the synchronized done
+  alone, so a done raised just before `rst_n` fell could raise `reg_ack`
+  while the compute logic was in reset, and the write was lost or a read
+  returned a value from before the reset. The front end now takes the
+  assertion of `rst_n` directly and its release through two `reg_clk`
+  edges. In that time it starts and finishes no access and drops the
+  request in flight, and once the compute logic leaves reset it makes the
+  held access again, so `reg_ack` comes from a performance after the reset.
+  The bench run `reset_access` sweeps `rst_n` across a write and a read with
+  `reg_clk` locked to the compute clock. It failed 44 trials at every level
+  on release 1.4's RTL and passes on this one.
+- **`scan_en`.** Both modes held it by case analysis, so it was timed
+  nowhere and its hold was never repaired. The shift mode now leaves it free
+  and times both clock pins as one 10 ns test clock, which the chip must
+  drive on both in shift and capture, so `scan_en`, every scan port and the
+  paths between the domains have the scan budget and hold. The flow repairs hold in both
+  modes at once, `scan_en` has a port buffer, and the timing models carry
+  its setup and hold against both clocks.
+
+The 1.1 GHz slice could not take the change as a metal-only patch, because
+the front end's reset pair needs flops with an asynchronous set and clear,
+which no spare provides. It is laid out in full, as a drop-in for releases
+1.0.1 and 1.1: same LEF byte for byte, pins, pin order, outline and
+register map, and the spares at release 1.1's places, all free. The
+integration notes (`doc/integration.rst`, section Release 1.5 on a chip that
+holds 1.1) say what a chip must change. The layouts and runs are in
+runs/r60_release_1_5.rst (runs R60 to R66).
+
+| Target | Specification | 1.1 GHz slice (R61) | 1.2 GHz grade (R61) | 7x7 derivative (R61) | Status |
+|---|---|---|---|---|---|
+| Setup at SS, function | 909 / 833 / 909 ps clock | +27.1 ps | +29.9 ps | +31.6 ps | met |
+| Setup at SS, shift | 10 ns, scan budget 20% | +868 ps | +800 ps | +892 ps | met |
+| Hold at FF, both modes | 8 ps uncertainty | +9.7 ps | +7.0 ps | +7.4 ps (shift) | met |
+| `reg_ack` in a compute reset | never; the access performed after it | bench run `reset_access`: 0 of 320 trials fail | 0 of 344 | 0 of 320 | met |
+| `scan_en` timed | scan budget against both clocks in a mode where it switches | shift mode, one test clock; hold repaired; arcs to `clk` and `reg_clk` in the models | the same | the same | met |
+| Latency, coverage / captured | at most 15 / 13 (exactly 11 / 7 at the grade) | 11 / 7, every pixel | 11 / 7 | 11 / 7 | met |
+| Placed cells, utilization | 54% (grade at most 58%) | 37,357, 53.9% | 40,113, 55.2% | 30,499, 54.1% | met |
+| SLVT cells | at most 35% | 6.7% | 8.0% | 4.9% | met |
+| Power, busy swath | grade's logic at most 13.57 mW | 38.43 mW (logic 13.67) | 38.73 mW (logic 12.84) | 29.04 mW (logic 11.53) | met (estimate) |
+| Static IR drop | within 3% on each rail | VDD 1.95%, VSS 1.72% | VDD 1.31%, VSS 1.29% | VDD 0.89%, VSS 0.97% | met (estimate) |
+| DRC | no violation | clean on sign-off's draw, 58 of 288 windows | clean, 58 of 288 | clean, 40 of 200 | met on the draw (see below) |
+| Timing models | no arc optimistic against flat timing | 1,830 arcs, least margin 1.00 ps | 1,830 arcs, 1.00 ps | 1,830 arcs, 1.00 ps | met |
+| Drop-in | ports, pins, pin order, outline of the 1.1 GHz slice (the derivative: of release 1.4) | frozen check against the base layers passed; LEF unchanged | frozen check passed; LEF unchanged | LEF equal to release 1.4's | met |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 32 checks (lock, frozen, equiv, rtl, goals, rebuilt, faults, record) in `make signoff` (R62) | SIGNOFF PASS, 32 checks (R62) | SIGNOFF PASS, 31 checks; frozen, antenna and levels not applicable (R62) | met |
+| Release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 32 checks, nothing pending (R63 on b512b2b, R66 on e3dbe82) | SIGNOFF PASS, 32 checks (R63, R66) | SIGNOFF PASS, 31 checks (R63, R66) | met |
+
+Release 1.5 is commit e3dbe82, the last commit that changes a design, flow,
+test or build file; the commits after it change documents and run records
+only. Run R62, `make signoff` on a clean checkout of b512b2b with an empty
+HOME and the locked limits beside it from the start, exited 0 in 70 minutes
+with SIGNOFF PASS at all three levels: `ddc_slice` with 32 checks (lock,
+frozen, equiv, rtl, goals, rebuilt, faults and record among them),
+`ddc_slice_1200` with 32 and `ddc_slice_7x7` with 31 (frozen, antenna and
+levels not applicable). It rebuilt the base layers of release 1.0.1 to
+R20's final DEF byte for byte, and the three new final DEFs equal those of
+R61 (sha256 `00cc0322...`, `597138b8...` and `f5dbeddd...`). Every own check
+passed at each level and failed on its bad input, the register port with
+its compute reset tied off among them, on which the bench run
+`reset_access` fails. Run R63, `signoff run --release` at each level on
+R62's checkout, gave SIGNOFF PASS with 32, 32 and 31 checks, each report
+marked release and nothing pending. CI on the next commit failed one case
+of the register path's unit bench, which still expected the front end to
+raise its request during a compute reset. Commit e3dbe82 mends that case
+and changes nothing that `make signoff` or the sign-off command reads, and
+CI passed on it (run R64). Run R65, `make signoff` on a clean checkout of
+e3dbe82 under the same conditions, exited 0 in 98 minutes with SIGNOFF PASS
+at all three levels (32, 32 and 31 checks) and the same four final DEFs
+byte for byte, and every own check passed and failed on its bad input. Run R66, `signoff run --release` at
+each level on R65's checkout, gave SIGNOFF PASS with 32, 32 and 31 checks in 60, 53 and 53 minutes, each
+report marked release and nothing pending.
+
+Sampled, estimated or not run in release 1.5:
+
+- DRC ran on sign-off's own draw of windows in every run, the same draw
+  each time: 58 of the 288 windows at the 9x9 levels and 40 of the 200 at
+  the derivative, all clean. No further seed was run on the new layouts,
+  and release 1.5 changes every layer, so the earlier releases' wider
+  samples do not carry over. The derivative's own target of at least half
+  of the windows (section Release 1.4) is therefore not met for this
+  layout.
+- Power and drop rest on the kit's typical-only SRAM views and are
+  estimates. The 1.1 GHz slice's VDD drop (1.95%) is 0.15 points over the
+  block's share of about 1.8% that the integration notes give the chip.
+- The shift mode's setup is timed by the sign-off command alone. The flow
+  repairs hold in both modes but setup in the function mode only.
+- The shift mode assumes both clock pins in phase. Skew between them on the
+  tester or the chip eats the hold margin between the domains.
+- The front end takes `rst_n`'s assertion without a synchronizer, so a fall
+  within the setup time of a `reg_clk` edge can leave its request and
+  acknowledge flops metastable for that cycle. Either outcome is legal
+  there; no test exercises it.
+- Only the floorplans of the earlier releases were laid out; no other was
+  tried.
+- Releases 1.0 to 1.4 were not rebuilt from their commits in this round.
 
 ## Release 1.4: the 7x7 derivative
 
@@ -367,9 +469,16 @@ repeated this on the day of release 1.1, with the same result.
 
 ## Status
 
+Release 1.5 is signed off at commit e3dbe82 (runs R62 to R66, section
+Release 1.5 above). Each level is laid out again, the 1.1 GHz slice on all
+layers for the first time since release 1.0.1, and passes every check of
+the sign-off command and every own check.
+
 Release 1.4, the 7x7 derivative, is signed off at commit 939f721 (runs R57
 and R58, above). At that commit the two 9x9 levels rebuild release 1.3's
-layouts byte for byte and pass at every check as well.
+layouts byte for byte and pass at every check as well. Release 1.5 lays out
+all three levels again, so the layouts of releases 1.1 to 1.4 build only
+from their own commits.
 Release 1.3 is signed off at commit d8da753 (runs R42 and R43, above).
 Run R38, the sign-off command with `--record`
 on the grade's new layout, gave SIGNOFF PASS with 31 checks (lock, frozen,
@@ -440,21 +549,22 @@ about 37,000 placed cells, with the count of each unit (specification, section
 Size; run record R12: renderer 13,992, classifier 6,738, tracker 3,660,
 coverage window 3,111, register file 2,043, aligner 1,532, kernel bank 745,
 the rest 1,110). Release 1.1 places the 37,029 cells of 1.0.1, 36,665 of them
-logic and 364 spares. We neither pad the design nor cut its function, and
+logic and 364 spares, and release 1.5 places 37,357, 364 of them spares
+(run R61). We neither pad the design nor cut its function, and
 nothing is pending.
 
 Still open:
 
-- At the derivative, what was sampled, estimated or not run is listed in
-  section Release 1.4 above.
+- What release 1.5 sampled, estimated or did not run is listed in its
+  section above, and the derivative's earlier figures in section Release
+  1.4.
 - Every figure that passes through an SRAM rests on the kit's typical-only
   SRAM timing and power models and is an estimate.
-- The ten flip-flops of the release 1.1 patch are on no scan chain, and 23 of
-  its 57 gates drive only them, so scan does not reach them
-  (`make patch-scan-report`).
-- The timing ECO stage (`flow/eco.tcl`) had nothing to repair in the base
-  layers. Its repair path was run once, on an earlier 7x7 routed database
-  with a raised hold margin.
+- The timing ECO stage (`flow/eco.tcl`) found the routed slack above its
+  margins at every level of release 1.5 and repaired only slew and load (4
+  cells at the 1.1 GHz slice, 1 at the grade, none at the derivative). Its
+  setup and hold repair was run once, on an earlier 7x7 routed database with
+  a raised hold margin.
 
 Known weaknesses, found by probes and tests and not yet changed:
 
@@ -477,19 +587,28 @@ Known weaknesses, found by probes and tests and not yet changed:
   `lines,spoiled_end,line_starts` about 290,000, against the bench's
   watchdog of 400,000. The sign-off command allows twelve bench runs, so
   `line_starts` shares a run with `lines` and `spoiled_end`.
-- The patch's placement on the spares minimizes an estimate of wire length,
-  not delay, and its timing is known only once it is routed. Its first layout
-  missed setup by 7 ps until long nets got spare buffers.
+- The metal-only patch flow (`make LAYOUT_FLOW=patch`) places on the spares
+  by an estimate of wire length, not delay, and its timing is known only once
+  it is routed. No level of release 1.5 uses it.
 - The tracker settles line by line within one step only where the scene is
   smooth over the kernel. With a sharp-edged mask and a unit kernel, the
   bilinear blur leaves residuals of up to about 250 at edges, and a prototype
   of the loop saw FY wander three steps off target. The closed-loop tests use
   a threshold or a soft grating for this reason.
-- Shift mode is timed by the sign-off command only; the flow repairs hold with
-  `scan_en` free but times setup in function mode. For the 1.2 GHz grade the
-  run record shows why function mode covers shift there (runs/r26_grade_1200.rst,
-  section Shift mode); release 1.1's patch flops, which shift mode times
-  alone, are the exception at the 1.1 level.
+- The flow repairs hold in the shift mode and the function mode together,
+  but times setup in the function mode only. The shift mode's setup, with
+  most of its 10 ns period to spare (over 0.8 ns at every level, the reset
+  bound being the tightest), is timed by the sign-off command alone.
+- The shift mode times both clock pins as one test clock, in phase at the
+  pins. Skew between the two pins on the tester or the chip comes out of the
+  hold margin of the paths between the domains, which the block does not
+  know.
+- The register port's front end takes the assertion of `rst_n` without a
+  synchronizer. A fall of `rst_n` within the setup time of a `reg_clk` edge
+  can leave its request and acknowledge flops metastable for that cycle, and
+  either outcome is legal there, since the compute logic is not yet in reset
+  at that edge. The path is bounded to one compute period; no test exercises
+  the metastable case.
 - In the 1.2 GHz grade the launch clock still arrives after the capture clock
   on the critical stages (up to 48 ps on the aligner's captured edge 4 and
   38 ps on the tracker in release 1.2). A tighter skew bound on the tree lost
@@ -526,35 +645,30 @@ The test command that CI runs (through `.ci/run`) is
 
 It runs the three levels side by side, each in a make of its own whose
 output goes to `build/ci_levels/LEVEL.log` and is printed once all have
-ended. For release 1.1 it runs the model's tests, the unit benches, the
-sign-off command's function checks (lock, design, bench, coverage, mutants),
-the base layers to placement, the project's floorplan and scan check (and
-its bad input) and the sign-off command's early check on the base's placed
-design, then synthesis of the 1.1 RTL, the base layers to the end, the patch
-and its final stage, the patch check, the reach of the reset assertion on
-the patched netlist, and equivalence of the patched netlist with the RTL.
-For the 1.2 GHz grade it synthesizes and places the design and runs the
-floorplan check, the sign-off command's early check, the reset check and
-equivalence on its placed netlist. For the 7x7 derivative it runs the
-function checks on the derivative's own bench, then the grade's steps. It
-took 15 minutes (881 s) in run R59, on a clean clone of commit f98a11d with
-an empty HOME and nothing else running: the grade's part ended after 4
-minutes, the derivative's after 6 and release 1.1's after 15. Run R51, on
-commit eacbab8 (939f721 leaves every command of CI as it was) while two
-`make signoff` runs loaded the machine, took 1,044 s, and R48, on an earlier
-commit of the derivative and pinned to 8 of the 15 cores, 1,062 s. Before,
-the two 9x9 levels one after the other took 31 minutes.
+ended. For the 1.1 GHz slice it runs the model's tests, the unit benches,
+the sign-off command's function checks (lock, design, bench, coverage,
+mutants), synthesis and placement, the project's floorplan and scan check
+(and its bad input), the sign-off command's early check on the placed
+design, the reach of the reset assertion and the equivalence of the placed
+netlist with the RTL. For the 1.2 GHz grade it runs the same steps from
+synthesis on. For the 7x7 derivative it runs the function checks on the
+derivative's own bench, then the grade's steps. It
+took 19 minutes (1,112 s) in run R64, on a clean clone of commit e3dbe82
+with an empty HOME, while two sign-off runs of all three levels loaded the
+machine. Run R59, on release 1.4's records with nothing else running, took
+881 s.
 
-Every make target takes `LEVEL=ddc_slice` (the default, release 1.1, built
-in `build/`), `LEVEL=ddc_slice_1200` (the 1.2 GHz grade, built in
+Every make target takes `LEVEL=ddc_slice` (the default, the 1.1 GHz slice,
+built in `build/`), `LEVEL=ddc_slice_1200` (the 1.2 GHz grade, built in
 `build/ddc_slice_1200/`) or `LEVEL=ddc_slice_7x7` (the 7x7 derivative, built
 in `build/ddc_slice_7x7/`). `make signoff` rebuilds the three levels from
 the checkout to GDS and the hand-off views, runs the sign-off command in
-full on each, and then each level's own checks, each also on a bad input. It
-took 87 minutes for the three levels in run R57 and 92 in R53, each of which
-shared the machine with the release runs of the level before. `make base`
-builds the base layers alone, and `make patch-scan-report` counts what scan
-no longer reaches. `make views` (part of `make signoff`) writes the hand-off
+full on each, and then each level's own checks, each also on a bad input.
+The levels run side by side, four jobs each, once the 1.1 GHz slice's final
+layout is built, with each level's output in `build/signoff_levels/`.
+It took 70 minutes for the three levels in run R62. `make base` builds the base layers of release 1.0.1 alone,
+which the 1.1 GHz slice's sign-off compares its pins and outline with.
+`make views` (part of `make signoff`) writes the hand-off
 set into `build/layout/handoff/`: GDS, LEF, Liberty at SS and FF with the
 block's derates, the scan-inserted netlist, SPEF, a stand-alone SDC for each
 mode, the scan chains, the spare cell list and the pin order file, listed
@@ -594,10 +708,10 @@ standard library.
 | `tests/` | stream cases from the model (`cases/` for 9x9, `cases_7x7/` for the derivative), unit benches, bad inputs of the own checks |
 | `constraints/` | `func.sdc` and `shift.sdc`, for every level (the period comes from `CLK_PERIOD_PS`) |
 | `designs/` | the design files of the 1.2 GHz grade and of the 7x7 derivative |
-| `flow/` | floorplan, power grid, scan, placement, spare cells, clock tree, routing, ECO, metal-only patch, final and view stages; the 1.2 GHz grade's and the 7x7 derivative's own settings |
-| `base/` | the two RTL files of release 1.0.1 that release 1.1 changes, and the 1.0.1 file list, from which the base layers are rebuilt |
+| `flow/` | floorplan, power grid, scan, placement, spare cells, clock tree, routing, ECO, metal-only patch, final and view stages; each level's own settings |
+| `base/` | the RTL files of release 1.0.1 that later releases change, and the 1.0.1 file list, from which the base layers are rebuilt |
 | `scripts/` | the project's own checks, the timing model correction, the metal-only patch, the power breakdown and stage power figure, and layout helpers |
-| `handoff/` | the hand-off views of release 1.1, in `handoff/ddc_slice_1200/` those of the 1.2 GHz grade and in `handoff/ddc_slice_7x7/` those of the 7x7 derivative, generated by `make views` |
+| `handoff/` | the hand-off views of the 1.1 GHz slice, in `handoff/ddc_slice_1200/` those of the 1.2 GHz grade and in `handoff/ddc_slice_7x7/` those of the 7x7 derivative, generated by `make views` |
 | `tools/` | everything that names the four tools: synthesis script, make includes, versions |
 | `signoff/` | sign-off configuration of each level, the specification's locked limits, open items |
 | `runs/` | table of runs and their records |
