@@ -43,6 +43,8 @@ is a drop-in for releases 1.0.1 and 1.1:
   ``reg_clk``, and ``rst_n``'s recovery against ``reg_clk``. The port budgets
   are unchanged, and the chip's timing must be run again with the new
   models.
+* The chip's own share of the static drop is smaller than release 1.1 left
+  it, so the chip's drop must be checked again against section Power.
 
 Firmware needs no change. An access that a compute reset interrupts is
 acknowledged only after it has been performed again once the reset ends
