@@ -18,6 +18,14 @@ macro_mw = { fakeram_256x128 = 2.0, fakeram_256x64 = 2.0, fakeram7_64x256 = 2.0 
 max_delay_ns = 0.909               # crossings and asynchronous inputs: one compute period
 
 # CLOCKS
+# The register port clock's entry comes first, so that it binds wherever the
+# reg_clk pin is clocked, also by a test clock that both clock pins share.
+[[timing.clock]]
+name = ["reg_clk"]
+modes = ["func", "shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
@@ -29,12 +37,6 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
-
-[[timing.clock]]
-name = ["reg_clk"]
-modes = ["func", "shift"]
-period_ns = 10.0
-uncertainty_ns = [0.008, 0.300]
 
 # PORT BUDGETS
 [[timing.port]]

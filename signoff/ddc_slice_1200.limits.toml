@@ -18,6 +18,14 @@ macro_mw = { fakeram_256x128 = 2.0, fakeram_256x64 = 2.0, fakeram7_64x256 = 2.0 
 max_delay_ns = 0.833               # crossings and asynchronous inputs: one compute period
 
 # CLOCKS
+# The register port clock's entry comes first, so that it binds wherever the
+# reg_clk pin is clocked, also by a test clock that both clock pins share.
+[[timing.clock]]
+name = ["reg_clk"]
+modes = ["func", "shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
 # The 1.2 GHz grade: a 1.2 Gpixel/s sensor tap sets the compute clock.
 [[timing.clock]]
 name = ["clk"]
@@ -30,12 +38,6 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
-
-[[timing.clock]]
-name = ["reg_clk"]
-modes = ["func", "shift"]
-period_ns = 10.0
-uncertainty_ns = [0.008, 0.300]
 
 # PORT BUDGETS
 # The image bus keeps its share of the period: 40% on coverage, 45% on
