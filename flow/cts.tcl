@@ -81,8 +81,8 @@ repair_timing -setup -setup_margin 10
 # Scan shift runs at 10 ns, so only its hold can fail.
 if {$shift_hold_repair} {
   # Hold is repaired in both modes at once. The shift mode times scan_en
-  # free, the scan inputs and the paths between the domains on one test
-  # clock, which the function mode leaves to case analysis and crossings.
+  # free, the scan inputs and the paths between the domains on related test
+  # clocks, which the function mode leaves to case analysis and crossings.
   set_mode func
   read_sdc $flow_sdc
   read_sdc -mode shift $shift_sdc

@@ -28,8 +28,8 @@ set macro_plan {
 set strap_pitch_m8 10.8
 
 # SCAN
-# The shift mode times scan_en free and both domains on one test clock, and
-# its hold is repaired with the function mode's.
+# The shift mode times scan_en free and both domains on related 10 ns
+# clocks, and its hold is repaired with the function mode's.
 set shift_hold_repair 1
 
 # REPAIR

@@ -12,8 +12,8 @@ set spare_vt SL
 set spare_places $repo_dir/handoff/spare_cells.txt
 
 # SCAN
-# The shift mode times scan_en free and both domains on one test clock, and
-# its hold is repaired with the function mode's.
+# The shift mode times scan_en free and both domains on related 10 ns
+# clocks, and its hold is repaired with the function mode's.
 set shift_hold_repair 1
 
 # REPAIR
