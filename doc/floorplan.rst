@@ -260,7 +260,8 @@ Scan chains
 * The function mode holds ``scan_en`` at 0, and repair leaves a net under
   case analysis alone. The placement script frees the enable for the
   electrical repair only, which gives it a buffer tree.
-* The shift mode times ``scan_en`` free and both domains on one test clock.
+* The shift mode times ``scan_en`` free, with a related 10 ns clock on each
+  clock pin.
   Placement gives ``scan_en`` a port buffer of its own, and the clock tree
   stage repairs hold in the shift mode, with a scene at SS and at FF,
   together with the function mode's. That covers the enable's paths, the
@@ -430,8 +431,8 @@ Release 1.5 lays the grade out again with one more change:
   the reserve goes down everywhere instead: 10% on M2 and none on M4 (run
   R61).
 
-The 1.1 GHz slice in release 1.5
---------------------------------
+The 1.1 GHz slice since release 1.5
+-----------------------------------
 
 The 1.1 GHz slice is laid out again on all layers by the floorplan and
 scripts above, with the settings in ``flow/slice_1100.tcl``: the spares kept
@@ -440,6 +441,13 @@ slew margin in repair, the port buffers kept, and slew and load repaired by
 the ECO stage on the extracted wires. The floorplan, macro places and pins
 are those of release 1.0.1, whose base layers are still rebuilt with that
 release's flow.
+
+The global router keeps the grade's 10% of the tracks on M2 and none on M4,
+and release 1.1's reserve on the other layers. Below the south-west corner
+of the reflected kernel macro the kernel tables' read buses, the staging
+registers and the shift mode's hold buffers meet, as in the grade, and with
+release 1.1's reserve the global route overflowed there by one or two tracks
+(run R67).
 
 
 The 7x7 derivative

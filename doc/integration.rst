@@ -349,11 +349,14 @@ Chain       Clock        Flops                     Ports
   clock gate, so every register is clocked in shift. In function mode
   ``scan_en`` must be held at 0.
 * In shift and capture, ``clk`` and ``reg_clk`` must take one 10 ns test
-  clock, in phase at the pins. The shift mode's constraints time both domains
-  against it, so every scan port, ``scan_en`` among them, has the scan budget
-  against the registers of both domains, and the paths between the domains
-  meet hold for a capture pulse on both clocks at once. The hand-off timing
-  models carry ``scan_en``'s setup and hold against ``clk`` and ``reg_clk``.
+  clock, in phase at the pins. The shift mode's constraints give each pin a
+  clock of that waveform with its own uncertainty (setup 27 ps on ``clk`` and
+  300 ps on ``reg_clk``, hold 8 ps on both) and leave the two related, so
+  the paths between the domains are timed in one period and meet hold for a
+  capture pulse on both clocks at once. Each chain's ports have the scan
+  budget against the chain's clock, and ``scan_en`` against ``clk``, into the
+  registers of both domains. The hand-off timing models carry ``scan_en``'s
+  setup and hold against ``clk`` and ``reg_clk``.
 * The scan flops have only an inverted output, so every stage inverts, and
   buffers or inverters added by repair can change that on a stage.
   ``scan_chains.txt`` lists each chain in shift order from ``scan_in[n]``, one
@@ -463,8 +466,8 @@ File                        Contents                                 Made by
 ``ddc_slice.spef``          extracted parasitics                     copy of the final stage's extraction (built
                                                                      only)
 ``ddc_slice_func.sdc``      function-mode constraints                ``write_sdc`` after the mode's constraints
-``ddc_slice_shift.sdc``     shift-mode constraints, both clock pins  ``write_sdc`` after the mode's constraints
-                            on one test clock
+``ddc_slice_shift.sdc``     shift-mode constraints, a related 10 ns  ``write_sdc`` after the mode's constraints
+                            clock on each clock pin
 ``pin_order.txt``           every port: name, edge, layer, x (um)    pin shapes of the final database
 ``scan_chains.txt``         chains in shift order, with polarity     copy of the placement stage's chain list
 ``spare_cells.txt``         every spare cell: name, master, x, y     spare instances of the final database

@@ -503,7 +503,9 @@ The two clocks are asynchronous. ``func`` runs both clocks at speed with
 ``scan_en`` at 0. ``shift`` covers scan shift and capture. Both clock pins then
 take one 10 ns test clock, in phase at the pins, and ``scan_en`` is free, so
 its paths to the scan flops and clock gates of both domains are timed with the
-scan budget, and so are the paths between the domains. The constraints are
+scan budget, and so are the paths between the domains. The shift constraints
+give each pin a clock of that waveform with the uncertainty of the table and
+leave the two related. The constraints are
 ``constraints/func.sdc`` and ``constraints/shift.sdc``. Crossings use a
 four-phase request and acknowledge with two-flop synchronizers in each
 direction, with address, data and read data held while their qualifier is
