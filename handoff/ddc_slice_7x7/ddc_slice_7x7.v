@@ -34071,24 +34071,6 @@ module ddc_slice_7x7 (cap_eof,
  wire net4062;
  wire net4063;
  wire net4064;
- wire net4065;
- wire net4066;
- wire net4067;
- wire net4068;
- wire net4069;
- wire net4070;
- wire net4071;
- wire net4072;
- wire net4073;
- wire net4074;
- wire net4075;
- wire net4076;
- wire net4077;
- wire net4078;
- wire net4079;
- wire net4080;
- wire net4081;
- wire net4082;
  wire net4083;
  wire net4084;
  wire net4085;
@@ -34167,6 +34149,20 @@ module ddc_slice_7x7 (cap_eof,
  wire net4158;
  wire net4159;
  wire net4160;
+ wire net4161;
+ wire net4162;
+ wire net4163;
+ wire net4164;
+ wire net4165;
+ wire net4166;
+ wire net4167;
+ wire net4168;
+ wire net4169;
+ wire net4170;
+ wire net4171;
+ wire net4172;
+ wire net4173;
+ wire net4174;
  wire net4175;
  wire net4176;
  wire net4177;
@@ -34523,28 +34519,21 @@ module ddc_slice_7x7 (cap_eof,
  wire net4528;
  wire net4529;
  wire net4530;
- wire net4531;
  wire net4532;
  wire net4533;
  wire net4534;
  wire net4535;
- wire net4536;
  wire net4537;
- wire net4538;
  wire net4539;
  wire net4540;
- wire net4541;
  wire net4542;
  wire net4543;
  wire net4544;
  wire net4545;
  wire net4546;
- wire net4547;
  wire net4548;
  wire net4549;
- wire net4550;
  wire net4551;
- wire net4552;
  wire net4553;
  wire net4554;
  wire net4555;
@@ -34555,22 +34544,16 @@ module ddc_slice_7x7 (cap_eof,
  wire net4560;
  wire net4561;
  wire net4562;
- wire net4563;
  wire net4564;
  wire net4565;
  wire net4566;
  wire net4567;
  wire net4568;
- wire net4569;
- wire net4570;
- wire net4571;
  wire net4572;
  wire net4573;
  wire net4574;
  wire net4575;
  wire net4576;
- wire net4577;
- wire net4578;
  wire net4579;
  wire net4580;
  wire net4581;
@@ -34579,24 +34562,20 @@ module ddc_slice_7x7 (cap_eof,
  wire net4584;
  wire net4585;
  wire net4586;
- wire net4587;
  wire net4588;
  wire net4589;
  wire net4590;
- wire net4591;
  wire net4592;
  wire net4593;
  wire net4594;
- wire net4595;
  wire net4596;
- wire net4597;
- wire net4598;
  wire net4599;
  wire net4600;
  wire net4601;
+ wire net4602;
  wire net4603;
- wire net4604;
  wire net4605;
+ wire net4606;
  wire net4607;
  wire net4608;
  wire net4609;
@@ -34610,16 +34589,20 @@ module ddc_slice_7x7 (cap_eof,
  wire net4617;
  wire net4618;
  wire net4619;
+ wire net4620;
  wire net4621;
  wire net4622;
  wire net4623;
  wire net4624;
  wire net4625;
+ wire net4626;
  wire net4627;
  wire net4628;
  wire net4629;
+ wire net4630;
  wire net4631;
  wire net4632;
+ wire net4633;
  wire net4634;
  wire net4635;
  wire net4636;
@@ -34627,13 +34610,20 @@ module ddc_slice_7x7 (cap_eof,
  wire net4638;
  wire net4639;
  wire net4640;
+ wire net4641;
  wire net4642;
+ wire net4643;
  wire net4644;
  wire net4645;
  wire net4646;
+ wire net4647;
+ wire net4648;
  wire net4649;
  wire net4650;
+ wire net4651;
  wire net4652;
+ wire net4653;
+ wire net4654;
  wire net4655;
  wire net4656;
  wire net4657;
@@ -34649,9 +34639,11 @@ module ddc_slice_7x7 (cap_eof,
  wire net4667;
  wire net4668;
  wire net4669;
+ wire net4670;
  wire net4671;
  wire net4672;
  wire net4673;
+ wire net4674;
  wire net4675;
  wire net4676;
  wire net4677;
@@ -34677,6 +34669,7 @@ module ddc_slice_7x7 (cap_eof,
  wire net4697;
  wire net4698;
  wire net4699;
+ wire net4700;
  wire net4701;
  wire net4702;
  wire net4703;
@@ -34811,68 +34804,6 @@ module ddc_slice_7x7 (cap_eof,
  wire net4832;
  wire net4833;
  wire net4834;
- wire net4835;
- wire net4836;
- wire net4837;
- wire net4838;
- wire net4839;
- wire net4840;
- wire net4841;
- wire net4842;
- wire net4843;
- wire net4844;
- wire net4845;
- wire net4846;
- wire net4847;
- wire net4848;
- wire net4849;
- wire net4850;
- wire net4851;
- wire net4852;
- wire net4853;
- wire net4854;
- wire net4855;
- wire net4856;
- wire net4857;
- wire net4858;
- wire net4859;
- wire net4860;
- wire net4861;
- wire net4862;
- wire net4863;
- wire net4864;
- wire net4865;
- wire net4866;
- wire net4867;
- wire net4868;
- wire net4869;
- wire net4870;
- wire net4871;
- wire net4872;
- wire net4873;
- wire net4874;
- wire net4875;
- wire net4876;
- wire net4877;
- wire net4878;
- wire net4879;
- wire net4880;
- wire net4881;
- wire net4882;
- wire net4883;
- wire net4884;
- wire net4885;
- wire net4886;
- wire net4887;
- wire net4888;
- wire net4889;
- wire net4890;
- wire net4891;
- wire net4892;
- wire net4893;
- wire net4894;
- wire net4895;
- wire net4896;
 
  INVx1_ASAP7_75t_R _30793_ (.A(_00001_),
     .Y(_06118_));
@@ -35185,7 +35116,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net2056));
  INVx2_ASAP7_75t_R _30931_ (.A(_05306_),
     .Y(net1987));
- INVx1_ASAP7_75t_R _30932_ (.A(net4379),
+ INVx1_ASAP7_75t_R _30932_ (.A(net4523),
     .Y(_06151_));
  INVx1_ASAP7_75t_R _30933_ (.A(_00436_),
     .Y(_06152_));
@@ -35290,7 +35221,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_06183_));
  INVx3_ASAP7_75t_R _30965_ (.A(_00067_),
     .Y(_06184_));
- INVx3_ASAP7_75t_R _30966_ (.A(net3203),
+ INVx3_ASAP7_75t_R _30966_ (.A(_00068_),
     .Y(_06185_));
  INVx3_ASAP7_75t_R _30967_ (.A(_00069_),
     .Y(_06186_));
@@ -35306,7 +35237,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_06191_));
  INVx3_ASAP7_75t_R _30973_ (.A(_00075_),
     .Y(_06192_));
- INVx3_ASAP7_75t_R _30974_ (.A(net3218),
+ INVx3_ASAP7_75t_R _30974_ (.A(_00076_),
     .Y(_06193_));
  INVx3_ASAP7_75t_R _30975_ (.A(_00077_),
     .Y(_06194_));
@@ -35412,7 +35343,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_06244_));
  INVx3_ASAP7_75t_R _31026_ (.A(_00128_),
     .Y(_06245_));
- INVx2_ASAP7_75t_R _31027_ (.A(net3253),
+ INVx2_ASAP7_75t_R _31027_ (.A(net2789),
     .Y(_06246_));
  INVx3_ASAP7_75t_R _31028_ (.A(_00130_),
     .Y(_06247_));
@@ -35444,7 +35375,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_06260_));
  INVx3_ASAP7_75t_R _31042_ (.A(_00144_),
     .Y(_06261_));
- INVx3_ASAP7_75t_R _31043_ (.A(net3122),
+ INVx3_ASAP7_75t_R _31043_ (.A(net3202),
     .Y(_06262_));
  INVx3_ASAP7_75t_R _31044_ (.A(_00146_),
     .Y(_06263_));
@@ -35476,31 +35407,31 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_06276_));
  INVx3_ASAP7_75t_R _31058_ (.A(_00160_),
     .Y(_06277_));
- INVx2_ASAP7_75t_R _31059_ (.A(net3243),
+ INVx2_ASAP7_75t_R _31059_ (.A(net2782),
     .Y(_06278_));
  INVx3_ASAP7_75t_R _31060_ (.A(_00162_),
     .Y(_06279_));
- INVx2_ASAP7_75t_R _31061_ (.A(net3241),
+ INVx2_ASAP7_75t_R _31061_ (.A(_00163_),
     .Y(_06280_));
  INVx3_ASAP7_75t_R _31062_ (.A(_00164_),
     .Y(_06281_));
- INVx2_ASAP7_75t_R _31063_ (.A(net3215),
+ INVx2_ASAP7_75t_R _31063_ (.A(_00165_),
     .Y(_06282_));
- INVx2_ASAP7_75t_R _31064_ (.A(net3220),
+ INVx2_ASAP7_75t_R _31064_ (.A(_00166_),
     .Y(_06283_));
- INVx2_ASAP7_75t_R _31065_ (.A(net3199),
+ INVx2_ASAP7_75t_R _31065_ (.A(_00167_),
     .Y(_06284_));
- INVx2_ASAP7_75t_R _31066_ (.A(net3200),
+ INVx2_ASAP7_75t_R _31066_ (.A(_00168_),
     .Y(_06285_));
- INVx2_ASAP7_75t_R _31067_ (.A(net3185),
+ INVx2_ASAP7_75t_R _31067_ (.A(_00169_),
     .Y(_06286_));
  INVx3_ASAP7_75t_R _31068_ (.A(_00170_),
     .Y(_06287_));
- INVx2_ASAP7_75t_R _31069_ (.A(net3205),
+ INVx2_ASAP7_75t_R _31069_ (.A(_00171_),
     .Y(_06288_));
- INVx2_ASAP7_75t_R _31070_ (.A(net3175),
+ INVx2_ASAP7_75t_R _31070_ (.A(_00172_),
     .Y(_06289_));
- INVx2_ASAP7_75t_R _31071_ (.A(net3201),
+ INVx2_ASAP7_75t_R _31071_ (.A(_00173_),
     .Y(_06290_));
  INVx3_ASAP7_75t_R _31072_ (.A(_00174_),
     .Y(_06291_));
@@ -35518,7 +35449,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_06297_));
  INVx3_ASAP7_75t_R _31079_ (.A(_00181_),
     .Y(_06298_));
- INVx2_ASAP7_75t_R _31080_ (.A(net3193),
+ INVx2_ASAP7_75t_R _31080_ (.A(net3206),
     .Y(_06299_));
  INVx3_ASAP7_75t_R _31081_ (.A(_00183_),
     .Y(_06300_));
@@ -35530,7 +35461,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_06303_));
  INVx3_ASAP7_75t_R _31085_ (.A(_00187_),
     .Y(_06304_));
- INVx2_ASAP7_75t_R _31086_ (.A(net3158),
+ INVx2_ASAP7_75t_R _31086_ (.A(net3237),
     .Y(_06305_));
  INVx3_ASAP7_75t_R _31087_ (.A(_00189_),
     .Y(_06306_));
@@ -35542,7 +35473,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_06309_));
  INVx2_ASAP7_75t_R _31091_ (.A(_00193_),
     .Y(_06310_));
- INVx2_ASAP7_75t_R _31092_ (.A(net3129),
+ INVx2_ASAP7_75t_R _31092_ (.A(_00194_),
     .Y(_06311_));
  INVx3_ASAP7_75t_R _31093_ (.A(_00195_),
     .Y(_06312_));
@@ -35558,7 +35489,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_06317_));
  INVx2_ASAP7_75t_R _31099_ (.A(_00201_),
     .Y(_06318_));
- INVx3_ASAP7_75t_R _31100_ (.A(net4569),
+ INVx3_ASAP7_75t_R _31100_ (.A(net4489),
     .Y(_06319_));
  INVx2_ASAP7_75t_R _31101_ (.A(_00203_),
     .Y(_06320_));
@@ -35594,25 +35525,25 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_06335_));
  INVx3_ASAP7_75t_R _31117_ (.A(_00219_),
     .Y(_06336_));
- INVx3_ASAP7_75t_R _31118_ (.A(net3198),
+ INVx3_ASAP7_75t_R _31118_ (.A(_00220_),
     .Y(_06337_));
  INVx3_ASAP7_75t_R _31119_ (.A(_00221_),
     .Y(_06338_));
  INVx3_ASAP7_75t_R _31120_ (.A(_00222_),
     .Y(_06339_));
- INVx3_ASAP7_75t_R _31121_ (.A(net4587),
+ INVx3_ASAP7_75t_R _31121_ (.A(_00223_),
     .Y(_06340_));
  INVx3_ASAP7_75t_R _31122_ (.A(_00224_),
     .Y(_06341_));
- INVx2_ASAP7_75t_R _31123_ (.A(net2756),
+ INVx2_ASAP7_75t_R _31123_ (.A(_00225_),
     .Y(_06342_));
- INVx2_ASAP7_75t_R _31124_ (.A(net3114),
+ INVx2_ASAP7_75t_R _31124_ (.A(net3193),
     .Y(_06343_));
- INVx3_ASAP7_75t_R _31125_ (.A(net3264),
+ INVx3_ASAP7_75t_R _31125_ (.A(_00227_),
     .Y(_06344_));
  INVx2_ASAP7_75t_R _31126_ (.A(_00228_),
     .Y(_06345_));
- INVx3_ASAP7_75t_R _31127_ (.A(net3234),
+ INVx3_ASAP7_75t_R _31127_ (.A(net3300),
     .Y(_06346_));
  INVx2_ASAP7_75t_R _31128_ (.A(_00230_),
     .Y(_06347_));
@@ -35642,15 +35573,15 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_06359_));
  INVx3_ASAP7_75t_R _31141_ (.A(_00243_),
     .Y(_06360_));
- INVx2_ASAP7_75t_R _31142_ (.A(net2929),
+ INVx2_ASAP7_75t_R _31142_ (.A(net3010),
     .Y(_06361_));
  INVx3_ASAP7_75t_R _31143_ (.A(_00245_),
     .Y(_06362_));
  INVx3_ASAP7_75t_R _31144_ (.A(_00246_),
     .Y(_06363_));
- INVx2_ASAP7_75t_R _31145_ (.A(net2975),
+ INVx2_ASAP7_75t_R _31145_ (.A(net3058),
     .Y(_06364_));
- INVx2_ASAP7_75t_R _31146_ (.A(net2913),
+ INVx2_ASAP7_75t_R _31146_ (.A(net2996),
     .Y(_06365_));
  INVx3_ASAP7_75t_R _31147_ (.A(_00249_),
     .Y(_06366_));
@@ -35666,33 +35597,33 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_06371_));
  INVx3_ASAP7_75t_R _31153_ (.A(_00255_),
     .Y(_06372_));
- INVx2_ASAP7_75t_R _31154_ (.A(net3086),
+ INVx2_ASAP7_75t_R _31154_ (.A(net3164),
     .Y(_06373_));
- INVx2_ASAP7_75t_R _31155_ (.A(net2934),
+ INVx2_ASAP7_75t_R _31155_ (.A(net3019),
     .Y(_06374_));
  INVx3_ASAP7_75t_R _31156_ (.A(_00258_),
     .Y(_06375_));
- INVx2_ASAP7_75t_R _31157_ (.A(net2926),
+ INVx2_ASAP7_75t_R _31157_ (.A(net3007),
     .Y(_06376_));
- INVx2_ASAP7_75t_R _31158_ (.A(net3083),
+ INVx2_ASAP7_75t_R _31158_ (.A(net3161),
     .Y(_06377_));
- INVx2_ASAP7_75t_R _31159_ (.A(net3089),
+ INVx2_ASAP7_75t_R _31159_ (.A(net3168),
     .Y(_06378_));
  INVx3_ASAP7_75t_R _31160_ (.A(_00262_),
     .Y(_06379_));
- INVx2_ASAP7_75t_R _31161_ (.A(net3038),
+ INVx2_ASAP7_75t_R _31161_ (.A(net3123),
     .Y(_06380_));
- INVx2_ASAP7_75t_R _31162_ (.A(net3001),
+ INVx2_ASAP7_75t_R _31162_ (.A(net3086),
     .Y(_06381_));
- INVx2_ASAP7_75t_R _31163_ (.A(net3028),
+ INVx2_ASAP7_75t_R _31163_ (.A(net3113),
     .Y(_06382_));
- INVx2_ASAP7_75t_R _31164_ (.A(net3042),
+ INVx2_ASAP7_75t_R _31164_ (.A(net3126),
     .Y(_06383_));
- INVx2_ASAP7_75t_R _31165_ (.A(net2955),
+ INVx2_ASAP7_75t_R _31165_ (.A(net3038),
     .Y(_06384_));
- INVx2_ASAP7_75t_R _31166_ (.A(net2970),
+ INVx2_ASAP7_75t_R _31166_ (.A(net3053),
     .Y(_06385_));
- INVx2_ASAP7_75t_R _31167_ (.A(net3014),
+ INVx2_ASAP7_75t_R _31167_ (.A(net3097),
     .Y(_06386_));
  INVx3_ASAP7_75t_R _31168_ (.A(_00270_),
     .Y(_06387_));
@@ -35700,9 +35631,9 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_06388_));
  INVx3_ASAP7_75t_R _31170_ (.A(_00272_),
     .Y(_06389_));
- INVx2_ASAP7_75t_R _31171_ (.A(net3050),
+ INVx2_ASAP7_75t_R _31171_ (.A(net3132),
     .Y(_06390_));
- INVx2_ASAP7_75t_R _31172_ (.A(net3020),
+ INVx2_ASAP7_75t_R _31172_ (.A(net3105),
     .Y(_06391_));
  INVx3_ASAP7_75t_R _31173_ (.A(_00275_),
     .Y(_06392_));
@@ -35716,13 +35647,13 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_06396_));
  INVx3_ASAP7_75t_R _31178_ (.A(_00280_),
     .Y(_06397_));
- INVx2_ASAP7_75t_R _31179_ (.A(net3034),
+ INVx2_ASAP7_75t_R _31179_ (.A(net3119),
     .Y(_06398_));
- INVx2_ASAP7_75t_R _31180_ (.A(net3018),
+ INVx2_ASAP7_75t_R _31180_ (.A(net3103),
     .Y(_06399_));
  INVx3_ASAP7_75t_R _31181_ (.A(_00283_),
     .Y(_06400_));
- INVx2_ASAP7_75t_R _31182_ (.A(net2989),
+ INVx2_ASAP7_75t_R _31182_ (.A(net3072),
     .Y(_06401_));
  INVx3_ASAP7_75t_R _31183_ (.A(_00285_),
     .Y(_06402_));
@@ -35732,29 +35663,29 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_06404_));
  INVx3_ASAP7_75t_R _31186_ (.A(_00288_),
     .Y(_06405_));
- INVx2_ASAP7_75t_R _31187_ (.A(net3238),
+ INVx2_ASAP7_75t_R _31187_ (.A(net3301),
     .Y(_06406_));
  INVx3_ASAP7_75t_R _31188_ (.A(_00290_),
     .Y(_06407_));
- INVx2_ASAP7_75t_R _31189_ (.A(net3190),
+ INVx2_ASAP7_75t_R _31189_ (.A(net3268),
     .Y(_06408_));
  INVx3_ASAP7_75t_R _31190_ (.A(_00292_),
     .Y(_06409_));
  INVx3_ASAP7_75t_R _31191_ (.A(_00293_),
     .Y(_06410_));
- INVx2_ASAP7_75t_R _31192_ (.A(net3273),
+ INVx2_ASAP7_75t_R _31192_ (.A(net3313),
     .Y(_06411_));
- INVx2_ASAP7_75t_R _31193_ (.A(net3231),
+ INVx2_ASAP7_75t_R _31193_ (.A(net3298),
     .Y(_06412_));
  INVx3_ASAP7_75t_R _31194_ (.A(_00296_),
     .Y(_06413_));
- INVx2_ASAP7_75t_R _31195_ (.A(net3207),
+ INVx2_ASAP7_75t_R _31195_ (.A(net3280),
     .Y(_06414_));
- INVx2_ASAP7_75t_R _31196_ (.A(net3226),
+ INVx2_ASAP7_75t_R _31196_ (.A(net3294),
     .Y(_06415_));
- INVx2_ASAP7_75t_R _31197_ (.A(net3206),
+ INVx2_ASAP7_75t_R _31197_ (.A(net3279),
     .Y(_06416_));
- INVx2_ASAP7_75t_R _31198_ (.A(net3228),
+ INVx2_ASAP7_75t_R _31198_ (.A(net3296),
     .Y(_06417_));
  INVx3_ASAP7_75t_R _31199_ (.A(_00301_),
     .Y(_06418_));
@@ -35764,27 +35695,27 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_06420_));
  INVx3_ASAP7_75t_R _31202_ (.A(_00304_),
     .Y(_06421_));
- INVx3_ASAP7_75t_R _31203_ (.A(_00305_),
+ INVx3_ASAP7_75t_R _31203_ (.A(net3262),
     .Y(_06422_));
  INVx3_ASAP7_75t_R _31204_ (.A(_00306_),
     .Y(_06423_));
- INVx3_ASAP7_75t_R _31205_ (.A(_00307_),
+ INVx3_ASAP7_75t_R _31205_ (.A(net3267),
     .Y(_06424_));
  INVx3_ASAP7_75t_R _31206_ (.A(_00308_),
     .Y(_06425_));
- INVx3_ASAP7_75t_R _31207_ (.A(_00309_),
+ INVx3_ASAP7_75t_R _31207_ (.A(net3266),
     .Y(_06426_));
- INVx2_ASAP7_75t_R _31208_ (.A(net3150),
+ INVx2_ASAP7_75t_R _31208_ (.A(net3229),
     .Y(_06427_));
- INVx2_ASAP7_75t_R _31209_ (.A(net3229),
+ INVx2_ASAP7_75t_R _31209_ (.A(net3297),
     .Y(_06428_));
- INVx2_ASAP7_75t_R _31210_ (.A(net3166),
+ INVx2_ASAP7_75t_R _31210_ (.A(net3240),
     .Y(_06429_));
- INVx3_ASAP7_75t_R _31211_ (.A(_00313_),
+ INVx3_ASAP7_75t_R _31211_ (.A(net3253),
     .Y(_06430_));
- INVx3_ASAP7_75t_R _31212_ (.A(_00314_),
+ INVx3_ASAP7_75t_R _31212_ (.A(net3257),
     .Y(_06431_));
- INVx3_ASAP7_75t_R _31213_ (.A(net3222),
+ INVx3_ASAP7_75t_R _31213_ (.A(net3291),
     .Y(_06432_));
  INVx3_ASAP7_75t_R _31214_ (.A(_00316_),
     .Y(_06433_));
@@ -35893,7 +35824,7 @@ module ddc_slice_7x7 (cap_eof,
  AO32x2_ASAP7_75t_R _31249_ (.A1(_06462_),
     .A2(_06466_),
     .A3(_06466_),
-    .B1(net3690),
+    .B1(net3594),
     .B2(_06467_),
     .Y(_06468_));
  INVx1_ASAP7_75t_R _31250_ (.A(_01196_),
@@ -35955,21 +35886,21 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_06484_));
  INVx1_ASAP7_75t_L _31266_ (.A(_00833_),
     .Y(_06485_));
- INVx1_ASAP7_75t_R _31267_ (.A(net3283),
+ INVx1_ASAP7_75t_R _31267_ (.A(net3320),
     .Y(_06486_));
- INVx1_ASAP7_75t_R _31268_ (.A(net4395),
+ INVx1_ASAP7_75t_R _31268_ (.A(net2838),
     .Y(_06487_));
- INVx1_ASAP7_75t_R _31269_ (.A(net4591),
+ INVx1_ASAP7_75t_R _31269_ (.A(net4502),
     .Y(_06488_));
  INVx2_ASAP7_75t_R _31270_ (.A(_00837_),
     .Y(_06489_));
  INVx1_ASAP7_75t_R _31271_ (.A(_00838_),
     .Y(_06490_));
- INVx1_ASAP7_75t_R _31272_ (.A(net4565),
+ INVx1_ASAP7_75t_R _31272_ (.A(net2750),
     .Y(_06491_));
- INVx1_ASAP7_75t_R _31273_ (.A(net2777),
+ INVx1_ASAP7_75t_R _31273_ (.A(net4524),
     .Y(_06492_));
- INVx1_ASAP7_75t_R _31274_ (.A(net2944),
+ INVx1_ASAP7_75t_R _31274_ (.A(net4477),
     .Y(_06493_));
  INVx1_ASAP7_75t_SL _31275_ (.A(_00902_),
     .Y(_06494_));
@@ -35977,19 +35908,19 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_06495_));
  INVx1_ASAP7_75t_R _31277_ (.A(_00904_),
     .Y(_06496_));
- INVx1_ASAP7_75t_R _31278_ (.A(net4556),
+ INVx1_ASAP7_75t_R _31278_ (.A(net4576),
     .Y(_06497_));
- INVx1_ASAP7_75t_R _31279_ (.A(net4563),
+ INVx1_ASAP7_75t_R _31279_ (.A(net4608),
     .Y(_06498_));
  INVx2_ASAP7_75t_R _31280_ (.A(_00907_),
     .Y(_06499_));
- INVx1_ASAP7_75t_R _31281_ (.A(net2731),
+ INVx1_ASAP7_75t_R _31281_ (.A(net2742),
     .Y(_06500_));
- INVx1_ASAP7_75t_R _31282_ (.A(net3395),
+ INVx1_ASAP7_75t_R _31282_ (.A(net3424),
     .Y(_06501_));
- INVx1_ASAP7_75t_R _31283_ (.A(net4391),
+ INVx1_ASAP7_75t_R _31283_ (.A(net4303),
     .Y(_06502_));
- INVx1_ASAP7_75t_R _31284_ (.A(net4559),
+ INVx1_ASAP7_75t_R _31284_ (.A(net4467),
     .Y(_06503_));
  INVx2_ASAP7_75t_R _31285_ (.A(_00972_),
     .Y(_06504_));
@@ -35997,15 +35928,15 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_06505_));
  INVx2_ASAP7_75t_R _31287_ (.A(_00974_),
     .Y(_06506_));
- INVx1_ASAP7_75t_R _31288_ (.A(net2742),
+ INVx1_ASAP7_75t_R _31288_ (.A(net2858),
     .Y(_06507_));
- INVx1_ASAP7_75t_R _31289_ (.A(net4568),
+ INVx1_ASAP7_75t_R _31289_ (.A(net4473),
     .Y(_06508_));
- INVx1_ASAP7_75t_R _31290_ (.A(net3048),
+ INVx1_ASAP7_75t_R _31290_ (.A(net4486),
     .Y(_06509_));
- INVx2_ASAP7_75t_R _31291_ (.A(_00978_),
+ INVx2_ASAP7_75t_R _31291_ (.A(net3512),
     .Y(_06510_));
- INVx1_ASAP7_75t_R _31292_ (.A(net4634),
+ INVx1_ASAP7_75t_R _31292_ (.A(net4558),
     .Y(_06511_));
  INVx1_ASAP7_75t_R _31293_ (.A(_00980_),
     .Y(_06512_));
@@ -36019,17 +35950,17 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_06516_));
  INVx1_ASAP7_75t_R _31298_ (.A(_01045_),
     .Y(_06517_));
- INVx1_ASAP7_75t_R _31299_ (.A(net4554),
+ INVx1_ASAP7_75t_R _31299_ (.A(net4464),
     .Y(_06518_));
- INVx1_ASAP7_75t_R _31300_ (.A(net4574),
+ INVx1_ASAP7_75t_R _31300_ (.A(net2736),
     .Y(_06519_));
- INVx1_ASAP7_75t_R _31301_ (.A(net2936),
+ INVx1_ASAP7_75t_R _31301_ (.A(net3021),
     .Y(_06520_));
- INVx1_ASAP7_75t_R _31302_ (.A(net4649),
+ INVx1_ASAP7_75t_R _31302_ (.A(net4294),
     .Y(_06521_));
- INVx1_ASAP7_75t_R _31303_ (.A(net4392),
+ INVx1_ASAP7_75t_R _31303_ (.A(net4299),
     .Y(_06522_));
- INVx1_ASAP7_75t_R _31304_ (.A(net4394),
+ INVx1_ASAP7_75t_R _31304_ (.A(net4300),
     .Y(_06523_));
  INVx1_ASAP7_75t_SL _31305_ (.A(_01112_),
     .Y(_06524_));
@@ -36037,19 +35968,19 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_06525_));
  INVx1_ASAP7_75t_R _31307_ (.A(_01114_),
     .Y(_06526_));
- INVx1_ASAP7_75t_R _31308_ (.A(net4586),
+ INVx1_ASAP7_75t_R _31308_ (.A(net4499),
     .Y(_06527_));
- INVx1_ASAP7_75t_R _31309_ (.A(net4582),
+ INVx1_ASAP7_75t_R _31309_ (.A(net4493),
     .Y(_06528_));
- INVx1_ASAP7_75t_R _31310_ (.A(net4584),
+ INVx1_ASAP7_75t_R _31310_ (.A(net4605),
     .Y(_06529_));
- INVx1_ASAP7_75t_R _31311_ (.A(net2744),
+ INVx1_ASAP7_75t_R _31311_ (.A(net4480),
     .Y(_06530_));
- INVx1_ASAP7_75t_R _31312_ (.A(net4615),
+ INVx1_ASAP7_75t_R _31312_ (.A(net4534),
     .Y(_06531_));
- INVx1_ASAP7_75t_R _31313_ (.A(net4576),
+ INVx1_ASAP7_75t_R _31313_ (.A(net3412),
     .Y(_06532_));
- INVx1_ASAP7_75t_R _31314_ (.A(net2758),
+ INVx1_ASAP7_75t_R _31314_ (.A(net2828),
     .Y(_06533_));
  INVx1_ASAP7_75t_L _31315_ (.A(_01182_),
     .Y(_06534_));
@@ -36059,15 +35990,15 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_06536_));
  INVx1_ASAP7_75t_SL _31318_ (.A(_01185_),
     .Y(_06537_));
- INVx2_ASAP7_75t_R _31319_ (.A(net3520),
+ INVx2_ASAP7_75t_R _31319_ (.A(_01186_),
     .Y(_06538_));
- INVx2_ASAP7_75t_R _31320_ (.A(net3514),
+ INVx2_ASAP7_75t_R _31320_ (.A(_01187_),
     .Y(_06539_));
- INVx2_ASAP7_75t_R _31321_ (.A(_01188_),
+ INVx2_ASAP7_75t_R _31321_ (.A(net3515),
     .Y(_06540_));
  INVx2_ASAP7_75t_R _31322_ (.A(_01189_),
     .Y(_06541_));
- INVx1_ASAP7_75t_R _31323_ (.A(net2773),
+ INVx1_ASAP7_75t_R _31323_ (.A(net4301),
     .Y(_06542_));
  INVx2_ASAP7_75t_R _31324_ (.A(_01191_),
     .Y(_06543_));
@@ -36225,7 +36156,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_06573_),
     .C(_06574_),
     .Y(_06575_));
- INVx2_ASAP7_75t_R _31357_ (.A(net3156),
+ INVx2_ASAP7_75t_R _31357_ (.A(net3236),
     .Y(_06576_));
  OA332x1_ASAP7_75t_R _31358_ (.A1(net1332),
     .A2(_01396_),
@@ -36888,7 +36819,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_06688_),
     .C(_06689_),
     .Y(_06690_));
- INVx2_ASAP7_75t_R _31472_ (.A(net3623),
+ INVx2_ASAP7_75t_R _31472_ (.A(_06690_),
     .Y(_06691_));
  OA332x1_ASAP7_75t_R _31473_ (.A1(_06545_),
     .A2(_01419_),
@@ -36917,7 +36848,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_06693_),
     .C(_06694_),
     .Y(_06695_));
- INVx2_ASAP7_75t_R _31477_ (.A(net3176),
+ INVx2_ASAP7_75t_R _31477_ (.A(net3252),
     .Y(_06696_));
  OA332x1_ASAP7_75t_R _31478_ (.A1(net1332),
     .A2(_01420_),
@@ -37091,7 +37022,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_06723_),
     .C(_06724_),
     .Y(_06725_));
- INVx2_ASAP7_75t_R _31507_ (.A(_06725_),
+ INVx2_ASAP7_75t_R _31507_ (.A(net3284),
     .Y(_06726_));
  OA332x1_ASAP7_75t_R _31508_ (.A1(_06545_),
     .A2(_01426_),
@@ -37120,7 +37051,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_06728_),
     .C(_06729_),
     .Y(_06730_));
- INVx2_ASAP7_75t_R _31512_ (.A(_06730_),
+ INVx2_ASAP7_75t_R _31512_ (.A(net3223),
     .Y(_06731_));
  OA332x1_ASAP7_75t_R _31513_ (.A1(_06545_),
     .A2(_01427_),
@@ -37149,7 +37080,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_06733_),
     .C(_06734_),
     .Y(_06735_));
- INVx2_ASAP7_75t_R _31517_ (.A(_06735_),
+ INVx2_ASAP7_75t_R _31517_ (.A(net3219),
     .Y(_06736_));
  OA332x1_ASAP7_75t_R _31518_ (.A1(_06545_),
     .A2(_01428_),
@@ -37587,47 +37518,47 @@ module ddc_slice_7x7 (cap_eof,
  AND2x2_ASAP7_75t_R _31601_ (.A(_06817_),
     .B(_06819_),
     .Y(_06820_));
- INVx1_ASAP7_75t_R _31602_ (.A(net4686),
+ INVx1_ASAP7_75t_R _31602_ (.A(net4620),
     .Y(_06821_));
  AND2x2_ASAP7_75t_R _31603_ (.A(_06821_),
     .B(_06817_),
     .Y(_06822_));
- AO21x1_ASAP7_75t_R _31604_ (.A1(net4560),
+ AO21x1_ASAP7_75t_R _31604_ (.A1(net4468),
     .A2(net409),
     .B(_06822_),
     .Y(_06823_));
  OR3x1_ASAP7_75t_R _31605_ (.A(_06817_),
-    .B(net4686),
-    .C(net4398),
+    .B(net4620),
+    .C(net4307),
     .Y(_06824_));
- INVx1_ASAP7_75t_R _31606_ (.A(net4398),
+ INVx1_ASAP7_75t_R _31606_ (.A(_02491_),
     .Y(_06825_));
  AO32x1_ASAP7_75t_R _31607_ (.A1(_06824_),
     .A2(_06821_),
     .A3(net409),
     .B1(_06824_),
-    .B2(_06825_),
+    .B2(net4091),
     .Y(_06826_));
  INVx1_ASAP7_75t_R _31608_ (.A(_02492_),
     .Y(_06827_));
- NOR2x1_ASAP7_75t_R _31609_ (.A(net4399),
+ NOR2x1_ASAP7_75t_R _31609_ (.A(net4314),
     .B(_06824_),
     .Y(_06828_));
  AOI21x1_ASAP7_75t_R _31610_ (.A1(_06824_),
-    .A2(net3650),
-    .B(net4181),
+    .A2(net3263),
+    .B(net3413),
     .Y(_06829_));
- INVx1_ASAP7_75t_R _31611_ (.A(net4401),
+ INVx1_ASAP7_75t_R _31611_ (.A(net4308),
     .Y(_06830_));
  XOR2x2_ASAP7_75t_R _31612_ (.A(_06830_),
     .B(_06828_),
     .Y(_06831_));
  OR4x1_ASAP7_75t_R _31613_ (.A(_06824_),
-    .B(net4404),
-    .C(net4401),
-    .D(net4681),
+    .B(net4310),
+    .C(net4308),
+    .D(net4618),
     .Y(_06832_));
- INVx1_ASAP7_75t_R _31614_ (.A(net4404),
+ INVx1_ASAP7_75t_R _31614_ (.A(net4310),
     .Y(_06833_));
  AO32x1_ASAP7_75t_R _31615_ (.A1(_06832_),
     .A2(_06828_),
@@ -37645,32 +37576,32 @@ module ddc_slice_7x7 (cap_eof,
     .B(_06836_),
     .Y(_06837_));
  OR2x2_ASAP7_75t_R _31619_ (.A(_06832_),
-    .B(net4382),
+    .B(net4297),
     .Y(_06838_));
  INVx1_ASAP7_75t_R _31620_ (.A(_06838_),
     .Y(_06839_));
- AOI21x1_ASAP7_75t_R _31621_ (.A1(net4406),
+ AOI21x1_ASAP7_75t_R _31621_ (.A1(net4315),
     .A2(_06832_),
     .B(_06839_),
     .Y(_06840_));
- INVx1_ASAP7_75t_R _31622_ (.A(net4378),
+ INVx1_ASAP7_75t_R _31622_ (.A(net4287),
     .Y(_06841_));
- AO32x1_ASAP7_75t_R _31623_ (.A1(net3258),
+ AO32x1_ASAP7_75t_R _31623_ (.A1(net3307),
     .A2(_06839_),
     .A3(_06839_),
     .B1(_06841_),
     .B2(_06838_),
     .Y(_06842_));
- INVx1_ASAP7_75t_R _31624_ (.A(net4381),
+ INVx1_ASAP7_75t_R _31624_ (.A(net4292),
     .Y(_06843_));
  AO332x1_ASAP7_75t_R _31625_ (.A1(_06843_),
     .A2(_06838_),
     .A3(_06838_),
-    .B1(net3255),
+    .B1(net3306),
     .B2(_06841_),
     .B3(_06839_),
-    .C1(net4627),
-    .C2(net3258),
+    .C1(net4565),
+    .C2(net3307),
     .Y(_06844_));
  INVx1_ASAP7_75t_L _31626_ (.A(net678),
     .Y(_06845_));
@@ -38380,7 +38311,7 @@ module ddc_slice_7x7 (cap_eof,
  INVx1_ASAP7_75t_R _31844_ (.A(net1420),
     .Y(_07063_));
  OR4x1_ASAP7_75t_SL _31845_ (.A(_06934_),
-    .B(_06898_),
+    .B(net2832),
     .C(net365),
     .D(_06921_),
     .Y(_07064_));
@@ -39206,7 +39137,7 @@ module ddc_slice_7x7 (cap_eof,
     .C(_07207_),
     .D(_07208_),
     .Y(_07209_));
- INVx1_ASAP7_75t_R _31991_ (.A(net2843),
+ INVx1_ASAP7_75t_R _31991_ (.A(_07209_),
     .Y(_07210_));
  OA22x2_ASAP7_75t_R _31992_ (.A1(net2559),
     .A2(_00300_),
@@ -40317,9 +40248,9 @@ module ddc_slice_7x7 (cap_eof,
     .B(_00435_),
     .C(_06152_),
     .Y(_07393_));
- INVx2_ASAP7_75t_R _32175_ (.A(_00567_),
+ INVx2_ASAP7_75t_R _32175_ (.A(net2948),
     .Y(_07394_));
- AND2x2_ASAP7_75t_R _32176_ (.A(net2847),
+ AND2x2_ASAP7_75t_R _32176_ (.A(net2794),
     .B(net1339),
     .Y(_07395_));
  AO221x1_ASAP7_75t_R _32177_ (.A1(_05604_),
@@ -40328,9 +40259,9 @@ module ddc_slice_7x7 (cap_eof,
     .B2(net1644),
     .C(_07395_),
     .Y(_07396_));
- INVx2_ASAP7_75t_R _32178_ (.A(_00568_),
+ INVx2_ASAP7_75t_R _32178_ (.A(net2909),
     .Y(_07397_));
- AND2x2_ASAP7_75t_R _32179_ (.A(net2845),
+ AND2x2_ASAP7_75t_R _32179_ (.A(_07397_),
     .B(net1339),
     .Y(_07398_));
  AO221x1_ASAP7_75t_R _32180_ (.A1(_05605_),
@@ -40339,9 +40270,9 @@ module ddc_slice_7x7 (cap_eof,
     .B2(net1644),
     .C(_07398_),
     .Y(_07399_));
- INVx2_ASAP7_75t_R _32181_ (.A(_00569_),
+ INVx2_ASAP7_75t_R _32181_ (.A(net2901),
     .Y(_07400_));
- AND2x2_ASAP7_75t_R _32182_ (.A(net2825),
+ AND2x2_ASAP7_75t_R _32182_ (.A(net2803),
     .B(net1339),
     .Y(_07401_));
  AO221x1_ASAP7_75t_R _32183_ (.A1(_05606_),
@@ -40352,7 +40283,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_07402_));
  INVx2_ASAP7_75t_R _32184_ (.A(_00570_),
     .Y(_07403_));
- AND2x2_ASAP7_75t_R _32185_ (.A(net2819),
+ AND2x2_ASAP7_75t_R _32185_ (.A(net2919),
     .B(net1339),
     .Y(_07404_));
  AO221x1_ASAP7_75t_R _32186_ (.A1(_05607_),
@@ -40363,7 +40294,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_07405_));
  INVx2_ASAP7_75t_R _32187_ (.A(_00571_),
     .Y(_07406_));
- AND2x2_ASAP7_75t_R _32188_ (.A(net2837),
+ AND2x2_ASAP7_75t_R _32188_ (.A(net2798),
     .B(net1339),
     .Y(_07407_));
  AO221x1_ASAP7_75t_R _32189_ (.A1(_05608_),
@@ -40374,7 +40305,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_07408_));
  INVx2_ASAP7_75t_R _32190_ (.A(_00572_),
     .Y(_07409_));
- AND2x2_ASAP7_75t_R _32191_ (.A(net2822),
+ AND2x2_ASAP7_75t_R _32191_ (.A(net2925),
     .B(net1339),
     .Y(_07410_));
  AO221x1_ASAP7_75t_R _32192_ (.A1(_05609_),
@@ -40385,7 +40316,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_07411_));
  INVx2_ASAP7_75t_R _32193_ (.A(_00573_),
     .Y(_07412_));
- AND2x2_ASAP7_75t_R _32194_ (.A(net2872),
+ AND2x2_ASAP7_75t_R _32194_ (.A(net3197),
     .B(net1339),
     .Y(_07413_));
  AO221x1_ASAP7_75t_R _32195_ (.A1(_05610_),
@@ -40396,7 +40327,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_07414_));
  INVx2_ASAP7_75t_R _32196_ (.A(_00574_),
     .Y(_07415_));
- AND2x2_ASAP7_75t_R _32197_ (.A(net2816),
+ AND2x2_ASAP7_75t_R _32197_ (.A(net2916),
     .B(net1339),
     .Y(_07416_));
  AO221x1_ASAP7_75t_R _32198_ (.A1(_05611_),
@@ -40407,18 +40338,18 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_07417_));
  INVx2_ASAP7_75t_R _32199_ (.A(_00575_),
     .Y(_07418_));
- AND2x2_ASAP7_75t_R _32200_ (.A(_07418_),
+ AND2x2_ASAP7_75t_R _32200_ (.A(net3261),
     .B(net1339),
     .Y(_07419_));
  AO221x1_ASAP7_75t_R _32201_ (.A1(_05612_),
     .A2(net1638),
     .B1(_05356_),
     .B2(net1644),
-    .C(net3182),
+    .C(_07419_),
     .Y(_07420_));
  INVx2_ASAP7_75t_R _32202_ (.A(_00576_),
     .Y(_07421_));
- AND2x2_ASAP7_75t_R _32203_ (.A(net2831),
+ AND2x2_ASAP7_75t_R _32203_ (.A(net2930),
     .B(net1339),
     .Y(_07422_));
  AO221x1_ASAP7_75t_R _32204_ (.A1(_05613_),
@@ -40429,7 +40360,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_07423_));
  INVx2_ASAP7_75t_R _32205_ (.A(_00577_),
     .Y(_07424_));
- AND2x2_ASAP7_75t_R _32206_ (.A(net2860),
+ AND2x2_ASAP7_75t_R _32206_ (.A(net2964),
     .B(net1339),
     .Y(_07425_));
  AO221x1_ASAP7_75t_R _32207_ (.A1(_05614_),
@@ -40440,7 +40371,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_07426_));
  INVx2_ASAP7_75t_R _32208_ (.A(_00578_),
     .Y(_07427_));
- AND2x2_ASAP7_75t_R _32209_ (.A(net3279),
+ AND2x2_ASAP7_75t_R _32209_ (.A(net2734),
     .B(net1339),
     .Y(_07428_));
  AO221x1_ASAP7_75t_R _32210_ (.A1(_05615_),
@@ -40449,9 +40380,9 @@ module ddc_slice_7x7 (cap_eof,
     .B2(net1644),
     .C(_07428_),
     .Y(_07429_));
- INVx2_ASAP7_75t_R _32211_ (.A(_00579_),
+ INVx2_ASAP7_75t_R _32211_ (.A(net2913),
     .Y(_07430_));
- AND2x2_ASAP7_75t_R _32212_ (.A(net3213),
+ AND2x2_ASAP7_75t_R _32212_ (.A(_07430_),
     .B(net1339),
     .Y(_07431_));
  AO221x1_ASAP7_75t_R _32213_ (.A1(_05360_),
@@ -40462,7 +40393,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_07432_));
  INVx2_ASAP7_75t_R _32214_ (.A(_00580_),
     .Y(_07433_));
- AND2x2_ASAP7_75t_R _32215_ (.A(net3015),
+ AND2x2_ASAP7_75t_R _32215_ (.A(net3100),
     .B(net1339),
     .Y(_07434_));
  AO221x1_ASAP7_75t_R _32216_ (.A1(_05617_),
@@ -40473,7 +40404,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_07435_));
  INVx2_ASAP7_75t_R _32217_ (.A(_00581_),
     .Y(_07436_));
- AND2x2_ASAP7_75t_R _32218_ (.A(net3044),
+ AND2x2_ASAP7_75t_R _32218_ (.A(net3128),
     .B(net1339),
     .Y(_07437_));
  AO221x1_ASAP7_75t_R _32219_ (.A1(_05618_),
@@ -40484,7 +40415,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_07438_));
  INVx2_ASAP7_75t_R _32220_ (.A(_00582_),
     .Y(_07439_));
- AND2x2_ASAP7_75t_R _32221_ (.A(net3009),
+ AND2x2_ASAP7_75t_R _32221_ (.A(net3092),
     .B(_06900_),
     .Y(_07440_));
  AO221x1_ASAP7_75t_R _32222_ (.A1(_05619_),
@@ -40495,7 +40426,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_07441_));
  INVx2_ASAP7_75t_R _32223_ (.A(_00583_),
     .Y(_07442_));
- AND2x2_ASAP7_75t_R _32224_ (.A(net3123),
+ AND2x2_ASAP7_75t_R _32224_ (.A(net2922),
     .B(net1339),
     .Y(_07443_));
  AND3x1_ASAP7_75t_R _32225_ (.A(net1340),
@@ -40510,7 +40441,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_07445_));
  INVx2_ASAP7_75t_R _32227_ (.A(_00584_),
     .Y(_07446_));
- AND2x2_ASAP7_75t_R _32228_ (.A(net2849),
+ AND2x2_ASAP7_75t_R _32228_ (.A(net2950),
     .B(net1339),
     .Y(_07447_));
  AO221x1_ASAP7_75t_R _32229_ (.A1(_05621_),
@@ -40521,7 +40452,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_07448_));
  INVx2_ASAP7_75t_R _32230_ (.A(_00585_),
     .Y(_07449_));
- AND2x2_ASAP7_75t_R _32231_ (.A(net2828),
+ AND2x2_ASAP7_75t_R _32231_ (.A(net2928),
     .B(net1339),
     .Y(_07450_));
  AO221x1_ASAP7_75t_R _32232_ (.A1(_05622_),
@@ -40532,7 +40463,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_07451_));
  INVx2_ASAP7_75t_R _32233_ (.A(_00586_),
     .Y(_07452_));
- AND2x2_ASAP7_75t_R _32234_ (.A(net2851),
+ AND2x2_ASAP7_75t_R _32234_ (.A(net2955),
     .B(net1339),
     .Y(_07453_));
  AO221x1_ASAP7_75t_R _32235_ (.A1(_05623_),
@@ -40554,7 +40485,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_07457_));
  INVx2_ASAP7_75t_R _32239_ (.A(_00588_),
     .Y(_07458_));
- AND2x2_ASAP7_75t_R _32240_ (.A(net2862),
+ AND2x2_ASAP7_75t_R _32240_ (.A(net2966),
     .B(net1339),
     .Y(_07459_));
  AO221x1_ASAP7_75t_R _32241_ (.A1(_05369_),
@@ -40565,18 +40496,18 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_07460_));
  INVx2_ASAP7_75t_R _32242_ (.A(_00589_),
     .Y(_07461_));
- AND2x2_ASAP7_75t_R _32243_ (.A(_07461_),
+ AND2x2_ASAP7_75t_R _32243_ (.A(net2937),
     .B(net1339),
     .Y(_07462_));
  AO221x1_ASAP7_75t_R _32244_ (.A1(_05626_),
     .A2(net1640),
     .B1(_05370_),
     .B2(net1424),
-    .C(net3161),
+    .C(_07462_),
     .Y(_07463_));
  INVx2_ASAP7_75t_R _32245_ (.A(_00590_),
     .Y(_07464_));
- AND2x2_ASAP7_75t_R _32246_ (.A(net2868),
+ AND2x2_ASAP7_75t_R _32246_ (.A(net2968),
     .B(net1339),
     .Y(_07465_));
  AO221x1_ASAP7_75t_R _32247_ (.A1(_05627_),
@@ -40587,7 +40518,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_07466_));
  INVx2_ASAP7_75t_R _32248_ (.A(_00591_),
     .Y(_07467_));
- AND2x2_ASAP7_75t_R _32249_ (.A(net2855),
+ AND2x2_ASAP7_75t_R _32249_ (.A(net2959),
     .B(net1339),
     .Y(_07468_));
  AO221x1_ASAP7_75t_R _32250_ (.A1(_05628_),
@@ -40598,7 +40529,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_07469_));
  INVx2_ASAP7_75t_R _32251_ (.A(_00592_),
     .Y(_07470_));
- AND2x2_ASAP7_75t_R _32252_ (.A(net2853),
+ AND2x2_ASAP7_75t_R _32252_ (.A(net2957),
     .B(net1339),
     .Y(_07471_));
  AO221x1_ASAP7_75t_R _32253_ (.A1(_05629_),
@@ -40616,11 +40547,11 @@ module ddc_slice_7x7 (cap_eof,
     .A2(net1640),
     .B1(_05374_),
     .B2(net1643),
-    .C(net3170),
+    .C(net3245),
     .Y(_07475_));
  INVx2_ASAP7_75t_R _32257_ (.A(_00594_),
     .Y(_07476_));
- AND2x2_ASAP7_75t_R _32258_ (.A(net3265),
+ AND2x2_ASAP7_75t_R _32258_ (.A(net2939),
     .B(net1339),
     .Y(_07477_));
  AO221x1_ASAP7_75t_R _32259_ (.A1(_05631_),
@@ -40629,7 +40560,7 @@ module ddc_slice_7x7 (cap_eof,
     .B2(net1644),
     .C(_07477_),
     .Y(_07478_));
- INVx2_ASAP7_75t_R _32260_ (.A(_00595_),
+ INVx2_ASAP7_75t_R _32260_ (.A(net3467),
     .Y(_07479_));
  AND2x2_ASAP7_75t_R _32261_ (.A(_07479_),
     .B(net1339),
@@ -40638,7 +40569,7 @@ module ddc_slice_7x7 (cap_eof,
     .A2(net1643),
     .B1(_05632_),
     .B2(net1640),
-    .C(net3149),
+    .C(net3227),
     .Y(_07481_));
  INVx2_ASAP7_75t_R _32263_ (.A(_00596_),
     .Y(_07482_));
@@ -40649,7 +40580,7 @@ module ddc_slice_7x7 (cap_eof,
     .A2(net1640),
     .B1(_05377_),
     .B2(net1643),
-    .C(net3152),
+    .C(net3231),
     .Y(_07484_));
  INVx2_ASAP7_75t_R _32266_ (.A(_00597_),
     .Y(_07485_));
@@ -40660,11 +40591,11 @@ module ddc_slice_7x7 (cap_eof,
     .A2(net1640),
     .B1(_05378_),
     .B2(net1643),
-    .C(net3151),
+    .C(net3230),
     .Y(_07487_));
  INVx2_ASAP7_75t_R _32269_ (.A(_00598_),
     .Y(_07488_));
- AND2x2_ASAP7_75t_R _32270_ (.A(net3277),
+ AND2x2_ASAP7_75t_R _32270_ (.A(net3314),
     .B(net1339),
     .Y(_07489_));
  AO221x1_ASAP7_75t_R _32271_ (.A1(_05635_),
@@ -40725,7 +40656,7 @@ module ddc_slice_7x7 (cap_eof,
     .A2(net1638),
     .B1(_05388_),
     .B2(net1644),
-    .C(net3182),
+    .C(_07419_),
     .Y(_07499_));
  AO221x1_ASAP7_75t_R _32281_ (.A1(_05645_),
     .A2(net1638),
@@ -40809,7 +40740,7 @@ module ddc_slice_7x7 (cap_eof,
     .A2(net1640),
     .B1(_05402_),
     .B2(net1643),
-    .C(net3161),
+    .C(_07462_),
     .Y(_07513_));
  AO221x1_ASAP7_75t_R _32295_ (.A1(_05659_),
     .A2(net1639),
@@ -40833,7 +40764,7 @@ module ddc_slice_7x7 (cap_eof,
     .A2(net1640),
     .B1(_05406_),
     .B2(_07444_),
-    .C(net3170),
+    .C(net3245),
     .Y(_07517_));
  AO221x1_ASAP7_75t_R _32299_ (.A1(_05663_),
     .A2(net1638),
@@ -40845,19 +40776,19 @@ module ddc_slice_7x7 (cap_eof,
     .A2(net1640),
     .B1(_05408_),
     .B2(net1643),
-    .C(net3149),
+    .C(net3227),
     .Y(_07519_));
  AO221x1_ASAP7_75t_R _32301_ (.A1(_05665_),
     .A2(net1640),
     .B1(_05409_),
     .B2(net1643),
-    .C(net3152),
+    .C(net3231),
     .Y(_07520_));
  AO221x1_ASAP7_75t_R _32302_ (.A1(_05666_),
     .A2(_07392_),
     .B1(_05410_),
     .B2(net1642),
-    .C(net3151),
+    .C(net3230),
     .Y(_07521_));
  AO221x1_ASAP7_75t_R _32303_ (.A1(_05411_),
     .A2(net1643),
@@ -40917,13 +40848,13 @@ module ddc_slice_7x7 (cap_eof,
     .A2(net1638),
     .B1(_05420_),
     .B2(net1644),
-    .C(net3182),
+    .C(_07419_),
     .Y(_07531_));
  AO221x1_ASAP7_75t_R _32313_ (.A1(_05677_),
     .A2(net1638),
     .B1(_05421_),
     .B2(net1644),
-    .C(_07422_),
+    .C(net2799),
     .Y(_07532_));
  AO221x1_ASAP7_75t_R _32314_ (.A1(_05678_),
     .A2(net1638),
@@ -41001,7 +40932,7 @@ module ddc_slice_7x7 (cap_eof,
     .A2(_07392_),
     .B1(_05434_),
     .B2(net1646),
-    .C(net3161),
+    .C(_07462_),
     .Y(_07545_));
  AO221x1_ASAP7_75t_R _32327_ (.A1(_05435_),
     .A2(net1646),
@@ -41025,7 +40956,7 @@ module ddc_slice_7x7 (cap_eof,
     .A2(_07392_),
     .B1(_05438_),
     .B2(net1642),
-    .C(net3170),
+    .C(net3245),
     .Y(_07549_));
  AO221x1_ASAP7_75t_R _32331_ (.A1(_05695_),
     .A2(net1639),
@@ -41037,19 +40968,19 @@ module ddc_slice_7x7 (cap_eof,
     .A2(net1643),
     .B1(_05696_),
     .B2(_07392_),
-    .C(net3149),
+    .C(net3227),
     .Y(_07551_));
  AO221x1_ASAP7_75t_R _32333_ (.A1(_05697_),
     .A2(net1640),
     .B1(_05441_),
     .B2(net1643),
-    .C(net3152),
+    .C(net3231),
     .Y(_07552_));
  AO221x1_ASAP7_75t_R _32334_ (.A1(_05698_),
     .A2(net1640),
     .B1(_05442_),
     .B2(net1643),
-    .C(net3151),
+    .C(net3230),
     .Y(_07553_));
  AO221x1_ASAP7_75t_R _32335_ (.A1(_05699_),
     .A2(_07392_),
@@ -41115,7 +41046,7 @@ module ddc_slice_7x7 (cap_eof,
     .A2(net1639),
     .B1(_05453_),
     .B2(net1645),
-    .C(_07422_),
+    .C(net2799),
     .Y(_07564_));
  AO221x1_ASAP7_75t_R _32346_ (.A1(_05710_),
     .A2(net1639),
@@ -41193,7 +41124,7 @@ module ddc_slice_7x7 (cap_eof,
     .A2(_07392_),
     .B1(_05466_),
     .B2(net1646),
-    .C(net3161),
+    .C(_07462_),
     .Y(_07577_));
  AO221x1_ASAP7_75t_R _32359_ (.A1(_05467_),
     .A2(net1646),
@@ -41217,7 +41148,7 @@ module ddc_slice_7x7 (cap_eof,
     .A2(net1640),
     .B1(_05470_),
     .B2(net1643),
-    .C(net3170),
+    .C(net3245),
     .Y(_07581_));
  AO221x1_ASAP7_75t_R _32363_ (.A1(_05727_),
     .A2(net1639),
@@ -41229,19 +41160,19 @@ module ddc_slice_7x7 (cap_eof,
     .A2(net1640),
     .B1(_05472_),
     .B2(net1643),
-    .C(net3149),
+    .C(net3227),
     .Y(_07583_));
  AO221x1_ASAP7_75t_R _32365_ (.A1(_05729_),
     .A2(_07392_),
     .B1(_05473_),
     .B2(net1642),
-    .C(net3152),
+    .C(net3231),
     .Y(_07584_));
  AO221x1_ASAP7_75t_R _32366_ (.A1(_05474_),
     .A2(net1642),
     .B1(_05730_),
     .B2(_07392_),
-    .C(net3151),
+    .C(net3230),
     .Y(_07585_));
  AO221x1_ASAP7_75t_R _32367_ (.A1(_05731_),
     .A2(_07392_),
@@ -41295,13 +41226,13 @@ module ddc_slice_7x7 (cap_eof,
     .A2(net1639),
     .B1(_05483_),
     .B2(net1645),
-    .C(_07416_),
+    .C(net2770),
     .Y(_07594_));
  AO221x1_ASAP7_75t_R _32376_ (.A1(_05484_),
     .A2(net1645),
     .B1(_05740_),
     .B2(net1637),
-    .C(net3182),
+    .C(_07419_),
     .Y(_07595_));
  AO221x1_ASAP7_75t_R _32377_ (.A1(_05741_),
     .A2(net1637),
@@ -41385,7 +41316,7 @@ module ddc_slice_7x7 (cap_eof,
     .A2(_07392_),
     .B1(_05498_),
     .B2(net1424),
-    .C(net3161),
+    .C(_07462_),
     .Y(_07609_));
  AO221x1_ASAP7_75t_R _32391_ (.A1(_05755_),
     .A2(net1639),
@@ -41409,7 +41340,7 @@ module ddc_slice_7x7 (cap_eof,
     .A2(_07392_),
     .B1(_05502_),
     .B2(net1642),
-    .C(net3170),
+    .C(net3245),
     .Y(_07613_));
  AO221x1_ASAP7_75t_R _32395_ (.A1(_05503_),
     .A2(net1645),
@@ -41421,19 +41352,19 @@ module ddc_slice_7x7 (cap_eof,
     .A2(net1642),
     .B1(_05760_),
     .B2(_07392_),
-    .C(net3149),
+    .C(net3227),
     .Y(_07615_));
  AO221x1_ASAP7_75t_R _32397_ (.A1(_05505_),
     .A2(net1642),
     .B1(_05761_),
     .B2(net1641),
-    .C(net3152),
+    .C(net3231),
     .Y(_07616_));
  AO221x1_ASAP7_75t_R _32398_ (.A1(_05762_),
     .A2(_07392_),
     .B1(_05506_),
     .B2(net1642),
-    .C(net3151),
+    .C(net3230),
     .Y(_07617_));
  AO221x1_ASAP7_75t_R _32399_ (.A1(_05763_),
     .A2(net1641),
@@ -41493,7 +41424,7 @@ module ddc_slice_7x7 (cap_eof,
     .A2(net1639),
     .B1(_05516_),
     .B2(net1645),
-    .C(net3182),
+    .C(_07419_),
     .Y(_07627_));
  AO221x1_ASAP7_75t_R _32409_ (.A1(_05773_),
     .A2(net1639),
@@ -41577,7 +41508,7 @@ module ddc_slice_7x7 (cap_eof,
     .A2(net1641),
     .B1(_05530_),
     .B2(net1424),
-    .C(net3161),
+    .C(_07462_),
     .Y(_07641_));
  AO221x1_ASAP7_75t_R _32423_ (.A1(_05787_),
     .A2(net1637),
@@ -41601,7 +41532,7 @@ module ddc_slice_7x7 (cap_eof,
     .A2(_07392_),
     .B1(_05534_),
     .B2(net1642),
-    .C(net3170),
+    .C(net3245),
     .Y(_07645_));
  AO221x1_ASAP7_75t_R _32427_ (.A1(_05791_),
     .A2(net1637),
@@ -41613,19 +41544,19 @@ module ddc_slice_7x7 (cap_eof,
     .A2(net1641),
     .B1(_05536_),
     .B2(net1642),
-    .C(net3149),
+    .C(net3227),
     .Y(_07647_));
  AO221x1_ASAP7_75t_R _32429_ (.A1(_05793_),
     .A2(net1641),
     .B1(_05537_),
     .B2(net1642),
-    .C(net3152),
+    .C(net3231),
     .Y(_07648_));
  AO221x1_ASAP7_75t_R _32430_ (.A1(_05794_),
     .A2(net1641),
     .B1(_05538_),
     .B2(net1642),
-    .C(net3151),
+    .C(net3230),
     .Y(_07649_));
  AO221x1_ASAP7_75t_R _32431_ (.A1(_05539_),
     .A2(net1646),
@@ -41679,19 +41610,19 @@ module ddc_slice_7x7 (cap_eof,
     .A2(net1637),
     .B1(_05547_),
     .B2(net1645),
-    .C(_07416_),
+    .C(net2770),
     .Y(_07658_));
  AO221x1_ASAP7_75t_R _32440_ (.A1(_05548_),
     .A2(net1645),
     .B1(_05804_),
     .B2(net1637),
-    .C(net3182),
+    .C(_07419_),
     .Y(_07659_));
  AO221x1_ASAP7_75t_R _32441_ (.A1(_05805_),
     .A2(net1637),
     .B1(_05549_),
     .B2(net1645),
-    .C(_07422_),
+    .C(net2799),
     .Y(_07660_));
  AO221x1_ASAP7_75t_R _32442_ (.A1(_05806_),
     .A2(net1637),
@@ -41769,7 +41700,7 @@ module ddc_slice_7x7 (cap_eof,
     .A2(net1641),
     .B1(_05562_),
     .B2(net1646),
-    .C(net3161),
+    .C(_07462_),
     .Y(_07673_));
  AO221x1_ASAP7_75t_R _32455_ (.A1(_05819_),
     .A2(net1637),
@@ -41793,7 +41724,7 @@ module ddc_slice_7x7 (cap_eof,
     .A2(net1641),
     .B1(_05566_),
     .B2(_07444_),
-    .C(net3170),
+    .C(net3245),
     .Y(_07677_));
  AO221x1_ASAP7_75t_R _32459_ (.A1(_05823_),
     .A2(net1637),
@@ -41805,19 +41736,19 @@ module ddc_slice_7x7 (cap_eof,
     .A2(net1641),
     .B1(_05568_),
     .B2(net1642),
-    .C(net3149),
+    .C(net3227),
     .Y(_07679_));
  AO221x1_ASAP7_75t_R _32461_ (.A1(_05825_),
     .A2(_07392_),
     .B1(_05569_),
     .B2(net1642),
-    .C(net3152),
+    .C(net3231),
     .Y(_07680_));
  AO221x1_ASAP7_75t_R _32462_ (.A1(_05826_),
     .A2(net1641),
     .B1(_05570_),
     .B2(net1642),
-    .C(net3151),
+    .C(net3230),
     .Y(_07681_));
  AO221x1_ASAP7_75t_R _32463_ (.A1(_05571_),
     .A2(net1646),
@@ -41877,13 +41808,13 @@ module ddc_slice_7x7 (cap_eof,
     .A2(net1637),
     .B1(_05580_),
     .B2(net1645),
-    .C(net3182),
+    .C(_07419_),
     .Y(_07691_));
  AO221x1_ASAP7_75t_R _32473_ (.A1(_05837_),
     .A2(net1637),
     .B1(_05581_),
     .B2(net1645),
-    .C(_07422_),
+    .C(net2799),
     .Y(_07692_));
  AO221x1_ASAP7_75t_R _32474_ (.A1(_05838_),
     .A2(net1637),
@@ -41961,7 +41892,7 @@ module ddc_slice_7x7 (cap_eof,
     .A2(net1641),
     .B1(_05594_),
     .B2(net1424),
-    .C(net3161),
+    .C(_07462_),
     .Y(_07705_));
  AO221x1_ASAP7_75t_R _32487_ (.A1(_05851_),
     .A2(net1637),
@@ -41985,7 +41916,7 @@ module ddc_slice_7x7 (cap_eof,
     .A2(net1641),
     .B1(_05598_),
     .B2(net1642),
-    .C(net3170),
+    .C(net3245),
     .Y(_07709_));
  AO221x1_ASAP7_75t_R _32491_ (.A1(_05855_),
     .A2(net1637),
@@ -41997,19 +41928,19 @@ module ddc_slice_7x7 (cap_eof,
     .A2(net1641),
     .B1(_05600_),
     .B2(net1642),
-    .C(net3149),
+    .C(net3227),
     .Y(_07711_));
  AO221x1_ASAP7_75t_R _32493_ (.A1(_05857_),
     .A2(net1641),
     .B1(_05601_),
     .B2(net1642),
-    .C(net3152),
+    .C(net3231),
     .Y(_07712_));
  AO221x1_ASAP7_75t_R _32494_ (.A1(_05858_),
     .A2(net1641),
     .B1(_05602_),
     .B2(net1642),
-    .C(net3151),
+    .C(net3230),
     .Y(_07713_));
  AO221x1_ASAP7_75t_R _32495_ (.A1(_05859_),
     .A2(net1641),
@@ -42145,88 +42076,88 @@ module ddc_slice_7x7 (cap_eof,
     .B1(net1892),
     .B2(net1291),
     .Y(_07744_));
- AND2x4_ASAP7_75t_R _32526_ (.A(net2847),
+ AND2x4_ASAP7_75t_R _32526_ (.A(_07394_),
     .B(net421),
     .Y(_07745_));
- AND2x4_ASAP7_75t_R _32527_ (.A(net2845),
+ AND2x4_ASAP7_75t_R _32527_ (.A(_07397_),
     .B(net421),
     .Y(_07746_));
- AND2x4_ASAP7_75t_R _32528_ (.A(net2825),
+ AND2x4_ASAP7_75t_R _32528_ (.A(_07400_),
     .B(net421),
     .Y(_07747_));
- AND2x4_ASAP7_75t_R _32529_ (.A(net2819),
+ AND2x4_ASAP7_75t_R _32529_ (.A(net2919),
     .B(net421),
     .Y(_07748_));
- AND2x2_ASAP7_75t_R _32530_ (.A(net2837),
+ AND2x2_ASAP7_75t_R _32530_ (.A(net2935),
     .B(net422),
     .Y(_07749_));
- AND2x4_ASAP7_75t_R _32531_ (.A(net2822),
+ AND2x4_ASAP7_75t_R _32531_ (.A(net2925),
     .B(net421),
     .Y(_07750_));
- AND2x2_ASAP7_75t_R _32532_ (.A(net2872),
+ AND2x2_ASAP7_75t_R _32532_ (.A(net2722),
     .B(net421),
     .Y(_07751_));
- AND2x4_ASAP7_75t_R _32533_ (.A(net2816),
+ AND2x4_ASAP7_75t_R _32533_ (.A(net2916),
     .B(net421),
     .Y(_07752_));
- AND2x2_ASAP7_75t_R _32534_ (.A(net2729),
+ AND2x2_ASAP7_75t_R _32534_ (.A(net2738),
     .B(net423),
     .Y(_07753_));
- AND2x4_ASAP7_75t_R _32535_ (.A(net2831),
+ AND2x4_ASAP7_75t_R _32535_ (.A(net2930),
     .B(net421),
     .Y(_07754_));
  OR2x2_ASAP7_75t_R _32536_ (.A(net426),
     .B(_07424_),
     .Y(_07755_));
- AND2x2_ASAP7_75t_R _32537_ (.A(net2727),
+ AND2x2_ASAP7_75t_R _32537_ (.A(net2734),
     .B(net423),
     .Y(_07756_));
- AND2x2_ASAP7_75t_R _32538_ (.A(net3533),
+ AND2x2_ASAP7_75t_R _32538_ (.A(net2922),
     .B(net423),
     .Y(_07757_));
- AND2x2_ASAP7_75t_R _32539_ (.A(net2849),
+ AND2x2_ASAP7_75t_R _32539_ (.A(net2950),
     .B(net423),
     .Y(_07758_));
- AND2x2_ASAP7_75t_R _32540_ (.A(net2828),
+ AND2x2_ASAP7_75t_R _32540_ (.A(net2928),
     .B(net423),
     .Y(_07759_));
- AND2x2_ASAP7_75t_R _32541_ (.A(net2851),
+ AND2x2_ASAP7_75t_R _32541_ (.A(net2955),
     .B(net423),
     .Y(_07760_));
- AND2x2_ASAP7_75t_R _32542_ (.A(net2750),
+ AND2x2_ASAP7_75t_R _32542_ (.A(net2807),
     .B(net423),
     .Y(_07761_));
- AND2x2_ASAP7_75t_R _32543_ (.A(net2862),
+ AND2x2_ASAP7_75t_R _32543_ (.A(net2966),
     .B(_06927_),
     .Y(_07762_));
- AND2x2_ASAP7_75t_R _32544_ (.A(net3540),
+ AND2x2_ASAP7_75t_R _32544_ (.A(net2937),
     .B(_06927_),
     .Y(_07763_));
- AND2x2_ASAP7_75t_R _32545_ (.A(net2868),
+ AND2x2_ASAP7_75t_R _32545_ (.A(net2968),
     .B(net423),
     .Y(_07764_));
- AND2x2_ASAP7_75t_R _32546_ (.A(net2855),
+ AND2x2_ASAP7_75t_R _32546_ (.A(net2959),
     .B(net423),
     .Y(_07765_));
- AND2x2_ASAP7_75t_R _32547_ (.A(net2853),
+ AND2x2_ASAP7_75t_R _32547_ (.A(net2957),
     .B(net423),
     .Y(_07766_));
  OR2x2_ASAP7_75t_R _32548_ (.A(net427),
-    .B(net3683),
+    .B(net3523),
     .Y(_07767_));
- AND2x2_ASAP7_75t_R _32549_ (.A(net3542),
+ AND2x2_ASAP7_75t_R _32549_ (.A(net2939),
     .B(_06927_),
     .Y(_07768_));
- AND2x2_ASAP7_75t_R _32550_ (.A(net2860),
+ AND2x2_ASAP7_75t_R _32550_ (.A(net2964),
     .B(net421),
     .Y(_07769_));
- AND2x2_ASAP7_75t_R _32551_ (.A(net3528),
+ AND2x2_ASAP7_75t_R _32551_ (.A(net3523),
     .B(_06927_),
     .Y(_07770_));
- AND2x2_ASAP7_75t_R _32552_ (.A(net3496),
+ AND2x2_ASAP7_75t_R _32552_ (.A(_07430_),
     .B(net422),
     .Y(_07771_));
- AND2x2_ASAP7_75t_R _32553_ (.A(net3444),
+ AND2x2_ASAP7_75t_R _32553_ (.A(_07479_),
     .B(_06927_),
     .Y(_07772_));
  INVx1_ASAP7_75t_R _32554_ (.A(_00409_),
@@ -42483,7 +42414,7 @@ module ddc_slice_7x7 (cap_eof,
     .A2(_07840_),
     .B(_07843_),
     .Y(_07844_));
- AND2x2_ASAP7_75t_R _32626_ (.A(net3413),
+ AND2x2_ASAP7_75t_R _32626_ (.A(net3442),
     .B(net422),
     .Y(_07845_));
  AND2x2_ASAP7_75t_R _32627_ (.A(_07436_),
@@ -42495,20 +42426,20 @@ module ddc_slice_7x7 (cap_eof,
  AND2x2_ASAP7_75t_R _32629_ (.A(_07482_),
     .B(net422),
     .Y(_07848_));
- AND2x2_ASAP7_75t_R _32630_ (.A(net3416),
+ AND2x2_ASAP7_75t_R _32630_ (.A(_07485_),
     .B(net422),
     .Y(_07849_));
  OR2x2_ASAP7_75t_R _32631_ (.A(net425),
     .B(_07406_),
     .Y(_07850_));
  OR2x2_ASAP7_75t_R _32632_ (.A(net427),
-    .B(net3496),
+    .B(_07430_),
     .Y(_07851_));
  OR2x2_ASAP7_75t_R _32633_ (.A(net427),
-    .B(net2750),
+    .B(net2807),
     .Y(_07852_));
  OR2x2_ASAP7_75t_R _32634_ (.A(net427),
-    .B(net3444),
+    .B(_07479_),
     .Y(_07853_));
  AO32x1_ASAP7_75t_R _32635_ (.A1(_07716_),
     .A2(_07394_),
@@ -42784,7 +42715,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_04502_),
     .CI(_04503_),
     .CON(_07909_));
- XOR2x2_ASAP7_75t_R _32691_ (.A(_04505_),
+ XOR2x2_ASAP7_75t_L _32691_ (.A(_04505_),
     .B(_04506_),
     .Y(_07911_));
  OR3x1_ASAP7_75t_SL _32692_ (.A(_04497_),
@@ -42847,7 +42778,7 @@ module ddc_slice_7x7 (cap_eof,
  NOR2x1_ASAP7_75t_L _32705_ (.A(_03698_),
     .B(_03697_),
     .Y(_07928_));
- FAx1_ASAP7_75t_SL _32706_ (.SN(_07930_),
+ FAx1_ASAP7_75t_L _32706_ (.SN(_07930_),
     .A(_03699_),
     .B(_03701_),
     .CI(_03700_),
@@ -43070,7 +43001,7 @@ module ddc_slice_7x7 (cap_eof,
     .C1(_07928_),
     .C2(_07930_),
     .Y(_07997_));
- FAx1_ASAP7_75t_SL _32764_ (.SN(_07999_),
+ FAx1_ASAP7_75t_L _32764_ (.SN(_07999_),
     .A(_07929_),
     .B(_07992_),
     .CI(_07997_),
@@ -43443,7 +43374,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_08098_));
  INVx1_ASAP7_75t_R _32854_ (.A(_00527_),
     .Y(_08099_));
- INVx2_ASAP7_75t_SL _32855_ (.A(_00525_),
+ INVx1_ASAP7_75t_SL _32855_ (.A(_00525_),
     .Y(_08100_));
  INVx1_ASAP7_75t_L _32856_ (.A(_00526_),
     .Y(_08101_));
@@ -43522,7 +43453,7 @@ module ddc_slice_7x7 (cap_eof,
     .C1(_08103_),
     .C2(_05145_),
     .Y(_08118_));
- OA332x1_ASAP7_75t_SL _32874_ (.A1(_08102_),
+ OA332x1_ASAP7_75t_L _32874_ (.A1(_08102_),
     .A2(_08103_),
     .A3(_05145_),
     .B1(_08102_),
@@ -43882,7 +43813,7 @@ module ddc_slice_7x7 (cap_eof,
     .B3(_05201_),
     .C1(_08192_),
     .Y(_08193_));
- AO221x1_ASAP7_75t_L _32945_ (.A1(_05205_),
+ AO221x1_ASAP7_75t_SL _32945_ (.A1(_05205_),
     .A2(_07136_),
     .B1(_05204_),
     .B2(_08105_),
@@ -43893,7 +43824,7 @@ module ddc_slice_7x7 (cap_eof,
     .B1(_08113_),
     .B2(_05206_),
     .Y(_08195_));
- AO332x1_ASAP7_75t_SL _32947_ (.A1(_08113_),
+ AO332x1_ASAP7_75t_L _32947_ (.A1(_08113_),
     .A2(_05206_),
     .A3(_05206_),
     .B1(_08194_),
@@ -43916,7 +43847,7 @@ module ddc_slice_7x7 (cap_eof,
     .C1(_08103_),
     .C2(_05209_),
     .Y(_08198_));
- OA332x1_ASAP7_75t_SL _32950_ (.A1(_08190_),
+ OA332x1_ASAP7_75t_L _32950_ (.A1(_08190_),
     .A2(_08103_),
     .A3(_05209_),
     .B1(_08190_),
@@ -43953,7 +43884,7 @@ module ddc_slice_7x7 (cap_eof,
     .C1(_08097_),
     .C2(_05215_),
     .Y(_08203_));
- OA332x1_ASAP7_75t_SL _32955_ (.A1(_08189_),
+ OA332x1_ASAP7_75t_L _32955_ (.A1(_08189_),
     .A2(_05216_),
     .A3(_08094_),
     .B1(_08189_),
@@ -43990,7 +43921,7 @@ module ddc_slice_7x7 (cap_eof,
     .C1(_08091_),
     .C2(_05221_),
     .Y(_08208_));
- OA332x1_ASAP7_75t_SL _32960_ (.A1(_08188_),
+ OA332x1_ASAP7_75t_L _32960_ (.A1(_08188_),
     .A2(_08089_),
     .A3(_05222_),
     .B1(_08188_),
@@ -44520,7 +44451,7 @@ module ddc_slice_7x7 (cap_eof,
     .B1(_08107_),
     .B2(_05107_),
     .Y(_08333_));
- OA331x1_ASAP7_75t_SL _33077_ (.A1(_08332_),
+ OA331x1_ASAP7_75t_L _33077_ (.A1(_08332_),
     .A2(net1655),
     .A3(_05106_),
     .B1(_08332_),
@@ -44979,7 +44910,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_08422_));
  INVx1_ASAP7_75t_R _33162_ (.A(_08422_),
     .Y(_08423_));
- OR4x2_ASAP7_75t_SL _33163_ (.A(_08414_),
+ OR4x1_ASAP7_75t_L _33163_ (.A(_08414_),
     .B(_08419_),
     .C(_08423_),
     .D(_05136_),
@@ -45103,13 +45034,13 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_08456_));
  INVx1_ASAP7_75t_R _33192_ (.A(_08371_),
     .Y(_08457_));
- AO32x1_ASAP7_75t_SL _33193_ (.A1(_08441_),
+ AO32x1_ASAP7_75t_L _33193_ (.A1(_08441_),
     .A2(_08457_),
     .A3(_08457_),
     .B1(_00420_),
     .B2(_08438_),
     .Y(_08458_));
- OR3x1_ASAP7_75t_SL _33194_ (.A(_08456_),
+ OR3x1_ASAP7_75t_L _33194_ (.A(_08456_),
     .B(_08447_),
     .C(_08458_),
     .Y(_08459_));
@@ -45953,7 +45884,7 @@ module ddc_slice_7x7 (cap_eof,
     .A2(_08670_),
     .B(net1834),
     .Y(_08671_));
- XNOR2x2_ASAP7_75t_L _33399_ (.A(_08664_),
+ XNOR2x2_ASAP7_75t_R _33399_ (.A(_08664_),
     .B(_08671_),
     .Y(_08672_));
  INVx1_ASAP7_75t_R _33400_ (.A(_08672_),
@@ -46203,7 +46134,7 @@ module ddc_slice_7x7 (cap_eof,
     .CON(_08733_));
  INVx1_ASAP7_75t_R _33461_ (.A(_00462_),
     .Y(_08735_));
- FAx1_ASAP7_75t_R _33462_ (.SN(_08737_),
+ FAx1_ASAP7_75t_L _33462_ (.SN(_08737_),
     .A(_08680_),
     .B(_00460_),
     .CI(_08681_),
@@ -46511,7 +46442,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_08816_),
     .C(_08822_),
     .Y(_08823_));
- FAx1_ASAP7_75t_R _33526_ (.SN(_08825_),
+ FAx1_ASAP7_75t_L _33526_ (.SN(_08825_),
     .A(_08679_),
     .B(_00448_),
     .CI(_08672_),
@@ -46901,7 +46832,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_00507_),
     .CI(_08681_),
     .CON(_08935_));
- FAx1_ASAP7_75t_R _33610_ (.SN(_08938_),
+ FAx1_ASAP7_75t_L _33610_ (.SN(_08938_),
     .A(_08679_),
     .B(_00508_),
     .CI(_08672_),
@@ -47088,7 +47019,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_00472_),
     .CI(_08725_),
     .CON(_08991_));
- FAx1_ASAP7_75t_R _33653_ (.SN(_08994_),
+ FAx1_ASAP7_75t_L _33653_ (.SN(_08994_),
     .A(_00471_),
     .B(_08722_),
     .CI(_08719_),
@@ -47248,7 +47179,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_08861_),
     .C(_08863_),
     .Y(_09036_));
- INVx1_ASAP7_75t_SL _33685_ (.A(_09034_),
+ INVx1_ASAP7_75t_R _33685_ (.A(_09034_),
     .Y(_09037_));
  FAx1_ASAP7_75t_L _33686_ (.SN(_09039_),
     .A(_09036_),
@@ -47579,7 +47510,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_09174_));
  INVx1_ASAP7_75t_R _33779_ (.A(_01021_),
     .Y(_09175_));
- FAx1_ASAP7_75t_R _33780_ (.SN(_09177_),
+ FAx1_ASAP7_75t_L _33780_ (.SN(_09177_),
     .A(_09175_),
     .B(_00881_),
     .CI(_09152_),
@@ -47591,7 +47522,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_09158_),
     .CI(_09178_),
     .CON(_09179_));
- MAJx2_ASAP7_75t_SL _33783_ (.A(_09163_),
+ MAJx2_ASAP7_75t_L _33783_ (.A(_09163_),
     .B(_09167_),
     .C(_09171_),
     .Y(_09181_));
@@ -47606,7 +47537,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_L _33786_ (.A(_09182_),
     .B(_09184_),
     .Y(_09185_));
- INVx1_ASAP7_75t_SL _33787_ (.A(_09182_),
+ INVx1_ASAP7_75t_R _33787_ (.A(_09182_),
     .Y(_09186_));
  MAJx2_ASAP7_75t_L _33788_ (.A(_09186_),
     .B(_09176_),
@@ -47756,7 +47687,7 @@ module ddc_slice_7x7 (cap_eof,
     .CON(_09243_));
  INVx1_ASAP7_75t_L _33829_ (.A(_09228_),
     .Y(_09245_));
- FAx1_ASAP7_75t_L _33830_ (.SN(_09247_),
+ FAx1_ASAP7_75t_R _33830_ (.SN(_09247_),
     .A(_09230_),
     .B(_09245_),
     .CI(_09244_),
@@ -49572,7 +49503,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_09939_));
  INVx1_ASAP7_75t_SL _34494_ (.A(_01999_),
     .Y(_09940_));
- INVx2_ASAP7_75t_SL _34495_ (.A(net3706),
+ INVx1_ASAP7_75t_SL _34495_ (.A(net3610),
     .Y(_09941_));
  INVx1_ASAP7_75t_SL _34496_ (.A(_02001_),
     .Y(_09942_));
@@ -49604,7 +49535,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_09957_));
  INVx1_ASAP7_75t_R _34514_ (.A(_02020_),
     .Y(_09960_));
- INVx1_ASAP7_75t_R _34515_ (.A(net3740),
+ INVx1_ASAP7_75t_R _34515_ (.A(net3644),
     .Y(_09961_));
  INVx1_ASAP7_75t_R _34516_ (.A(_02022_),
     .Y(_09962_));
@@ -49665,10 +49596,10 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_09983_));
  FAx1_ASAP7_75t_SL _34536_ (.SN(_09985_),
     .A(_02020_),
-    .B(_09983_),
-    .CI(_09941_),
+    .B(_09941_),
+    .CI(_09983_),
     .CON(_09984_));
- INVx2_ASAP7_75t_SL _34537_ (.A(_09984_),
+ INVx1_ASAP7_75t_SL _34537_ (.A(_09984_),
     .Y(_09986_));
  FAx1_ASAP7_75t_SL _34538_ (.SN(_09988_),
     .A(_02021_),
@@ -49679,7 +49610,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_02002_),
     .C(net665),
     .Y(_09989_));
- AO32x1_ASAP7_75t_L _34540_ (.A1(_09963_),
+ AO32x1_ASAP7_75t_SL _34540_ (.A1(_09963_),
     .A2(_02003_),
     .A3(_02003_),
     .B1(net643),
@@ -49695,7 +49626,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_09945_),
     .CI(_09991_),
     .CON(_09992_));
- INVx2_ASAP7_75t_SL _34543_ (.A(_09992_),
+ INVx1_ASAP7_75t_SL _34543_ (.A(_09992_),
     .Y(_09994_));
  MAJx2_ASAP7_75t_SL _34544_ (.A(_09994_),
     .B(net644),
@@ -49712,7 +49643,7 @@ module ddc_slice_7x7 (cap_eof,
     .CON(_09997_));
  INVx1_ASAP7_75t_SL _34547_ (.A(_09997_),
     .Y(_09999_));
- MAJx2_ASAP7_75t_SL _34548_ (.A(_09999_),
+ MAJx2_ASAP7_75t_L _34548_ (.A(_09999_),
     .B(_09949_),
     .C(_02028_),
     .Y(_10000_));
@@ -49754,7 +49685,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_09936_),
     .CI(_10011_),
     .CON(_10012_));
- INVx2_ASAP7_75t_SL _34560_ (.A(_10013_),
+ INVx1_ASAP7_75t_SL _34560_ (.A(_10013_),
     .Y(_10014_));
  AND2x2_ASAP7_75t_R _34561_ (.A(net659),
     .B(_01996_),
@@ -49786,10 +49717,10 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_10022_));
  INVx1_ASAP7_75t_SL _34568_ (.A(_10019_),
     .Y(_10023_));
- XNOR2x2_ASAP7_75t_R _34569_ (.A(_10022_),
-    .B(_10023_),
-    .Y(_10024_));
- MAJx2_ASAP7_75t_SL _34570_ (.A(_10023_),
+ XNOR2x1_ASAP7_75t_L _34569_ (.B(_10023_),
+    .Y(_10024_),
+    .A(_10022_));
+ MAJx2_ASAP7_75t_R _34570_ (.A(_10023_),
     .B(_09939_),
     .C(_02018_),
     .Y(_10025_));
@@ -49817,16 +49748,16 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_10033_));
  INVx2_ASAP7_75t_SL _34579_ (.A(_09993_),
     .Y(_10034_));
- AO32x1_ASAP7_75t_R _34580_ (.A1(_09965_),
+ AO32x1_ASAP7_75t_L _34580_ (.A1(_09965_),
     .A2(net644),
     .A3(net644),
     .B1(_02025_),
     .B2(_09946_),
     .Y(_10035_));
- XOR2x2_ASAP7_75t_SL _34581_ (.A(_09994_),
+ XOR2x2_ASAP7_75t_L _34581_ (.A(_09994_),
     .B(_10035_),
     .Y(_10036_));
- INVx2_ASAP7_75t_SL _34582_ (.A(net1590),
+ INVx1_ASAP7_75t_SL _34582_ (.A(net1590),
     .Y(_10037_));
  INVx1_ASAP7_75t_L _34583_ (.A(_03878_),
     .Y(_10038_));
@@ -49864,13 +49795,13 @@ module ddc_slice_7x7 (cap_eof,
     .B1(_10043_),
     .B2(net1619),
     .Y(_10046_));
- AO32x1_ASAP7_75t_R _34592_ (.A1(_02006_),
+ AO32x1_ASAP7_75t_L _34592_ (.A1(_02006_),
     .A2(_09966_),
     .A3(_09966_),
     .B1(_09947_),
     .B2(_02026_),
     .Y(_10047_));
- XNOR2x2_ASAP7_75t_SL _34593_ (.A(_10047_),
+ XNOR2x2_ASAP7_75t_L _34593_ (.A(_10047_),
     .B(_09995_),
     .Y(_10048_));
  INVx1_ASAP7_75t_SL _34594_ (.A(net1619),
@@ -50012,7 +49943,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_10100_),
     .CI(_10099_),
     .CON(_10104_));
- INVx2_ASAP7_75t_SL _34649_ (.A(_02089_),
+ INVx1_ASAP7_75t_SL _34649_ (.A(_02089_),
     .Y(_10106_));
  INVx1_ASAP7_75t_SL _34650_ (.A(_02074_),
     .Y(_10107_));
@@ -50168,7 +50099,7 @@ module ddc_slice_7x7 (cap_eof,
     .CON(_10146_));
  INVx1_ASAP7_75t_R _34681_ (.A(_10124_),
     .Y(_10148_));
- FAx1_ASAP7_75t_L _34682_ (.SN(_10150_),
+ FAx1_ASAP7_75t_R _34682_ (.SN(_10150_),
     .A(_10146_),
     .B(_10148_),
     .CI(_10113_),
@@ -50409,7 +50340,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_10206_),
     .E(_10216_),
     .Y(_10217_));
- OAI22x1_ASAP7_75t_R _34736_ (.A1(_10183_),
+ OAI22x1_ASAP7_75t_L _34736_ (.A1(_10183_),
     .A2(_10213_),
     .B1(_10166_),
     .B2(_10182_),
@@ -50427,7 +50358,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_10223_));
  INVx1_ASAP7_75t_SL _34739_ (.A(_10131_),
     .Y(_10224_));
- INVx2_ASAP7_75t_SL _34740_ (.A(_02091_),
+ INVx1_ASAP7_75t_SL _34740_ (.A(_02091_),
     .Y(_10225_));
  INVx1_ASAP7_75t_SL _34741_ (.A(_02076_),
     .Y(_10226_));
@@ -50523,9 +50454,9 @@ module ddc_slice_7x7 (cap_eof,
     .B1(_10226_),
     .B2(_10097_),
     .Y(_10253_));
- INVx2_ASAP7_75t_L _34763_ (.A(_02092_),
+ INVx2_ASAP7_75t_SL _34763_ (.A(_02092_),
     .Y(_10254_));
- INVx1_ASAP7_75t_R _34764_ (.A(_02077_),
+ INVx1_ASAP7_75t_SL _34764_ (.A(_02077_),
     .Y(_10255_));
  AO32x1_ASAP7_75t_SL _34765_ (.A1(_02061_),
     .A2(_10254_),
@@ -50533,17 +50464,17 @@ module ddc_slice_7x7 (cap_eof,
     .B1(_10255_),
     .B2(_10102_),
     .Y(_10256_));
- FAx1_ASAP7_75t_SL _34766_ (.SN(_10258_),
+ FAx1_ASAP7_75t_L _34766_ (.SN(_10258_),
     .A(_10256_),
     .B(_10254_),
     .CI(_10253_),
     .CON(_10257_));
- FAx1_ASAP7_75t_SL _34767_ (.SN(_10260_),
+ FAx1_ASAP7_75t_L _34767_ (.SN(_10260_),
     .A(_10233_),
     .B(_10228_),
     .CI(_10258_),
     .CON(_10259_));
- FAx1_ASAP7_75t_SL _34768_ (.SN(_10262_),
+ FAx1_ASAP7_75t_L _34768_ (.SN(_10262_),
     .A(_10238_),
     .B(_10252_),
     .CI(_10260_),
@@ -50625,13 +50556,13 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_10287_));
  INVx1_ASAP7_75t_R _34789_ (.A(_10287_),
     .Y(_10288_));
- AND3x1_ASAP7_75t_SL _34790_ (.A(_10266_),
+ AND3x1_ASAP7_75t_L _34790_ (.A(_10266_),
     .B(_10287_),
     .C(_10244_),
     .Y(_10289_));
  INVx1_ASAP7_75t_R _34791_ (.A(_10289_),
     .Y(_10290_));
- AO32x1_ASAP7_75t_R _34792_ (.A1(_10288_),
+ AO32x1_ASAP7_75t_L _34792_ (.A1(_10288_),
     .A2(_10244_),
     .A3(_10266_),
     .B1(_10287_),
@@ -50647,7 +50578,7 @@ module ddc_slice_7x7 (cap_eof,
     .B1(_10293_),
     .B2(_10102_),
     .Y(_10294_));
- AO32x1_ASAP7_75t_L _34796_ (.A1(_02062_),
+ AO32x1_ASAP7_75t_SL _34796_ (.A1(_02062_),
     .A2(_10269_),
     .A3(_10269_),
     .B1(_10270_),
@@ -50686,7 +50617,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_10297_),
     .CI(_10277_),
     .CON(_10303_));
- INVx1_ASAP7_75t_SL _34803_ (.A(_10304_),
+ INVx1_ASAP7_75t_R _34803_ (.A(_10304_),
     .Y(_10305_));
  INVx1_ASAP7_75t_L _34804_ (.A(_10280_),
     .Y(_10306_));
@@ -50705,14 +50636,14 @@ module ddc_slice_7x7 (cap_eof,
     .B1(_10309_),
     .B2(_10283_),
     .Y(_10311_));
- MAJx2_ASAP7_75t_SL _34809_ (.A(_10264_),
+ MAJx2_ASAP7_75t_L _34809_ (.A(_10264_),
     .B(_10261_),
     .C(_10285_),
     .Y(_10312_));
  XNOR2x1_ASAP7_75t_R _34810_ (.B(_10312_),
     .Y(_10313_),
     .A(_10311_));
- NAND2x1_ASAP7_75t_SL _34811_ (.A(_10289_),
+ NAND2x1_ASAP7_75t_L _34811_ (.A(_10289_),
     .B(_10313_),
     .Y(_10314_));
  INVx1_ASAP7_75t_L _34812_ (.A(_02095_),
@@ -50794,12 +50725,12 @@ module ddc_slice_7x7 (cap_eof,
     .B1(_10088_),
     .B2(_02092_),
     .Y(_10334_));
- FAx1_ASAP7_75t_R _34828_ (.SN(_10336_),
+ FAx1_ASAP7_75t_L _34828_ (.SN(_10336_),
     .A(_10332_),
     .B(_10334_),
     .CI(_10319_),
     .CON(_10335_));
- FAx1_ASAP7_75t_R _34829_ (.SN(_10338_),
+ FAx1_ASAP7_75t_L _34829_ (.SN(_10338_),
     .A(_10321_),
     .B(_10328_),
     .CI(_10336_),
@@ -50843,23 +50774,23 @@ module ddc_slice_7x7 (cap_eof,
     .A2(_10313_),
     .B(_10314_),
     .Y(_10349_));
- MAJx2_ASAP7_75t_SL _34839_ (.A(_10312_),
+ MAJx2_ASAP7_75t_L _34839_ (.A(_10312_),
     .B(_10309_),
     .C(_10310_),
     .Y(_10350_));
- INVx1_ASAP7_75t_R _34840_ (.A(_10333_),
+ INVx1_ASAP7_75t_L _34840_ (.A(_10333_),
     .Y(_10351_));
  FAx1_ASAP7_75t_L _34841_ (.SN(_10353_),
     .A(_10351_),
     .B(_10303_),
     .CI(_10322_),
     .CON(_10352_));
- INVx1_ASAP7_75t_SL _34842_ (.A(_10353_),
+ INVx1_ASAP7_75t_R _34842_ (.A(_10353_),
     .Y(_10354_));
  NAND2x1_ASAP7_75t_R _34843_ (.A(_10354_),
     .B(_10307_),
     .Y(_10355_));
- OR2x2_ASAP7_75t_L _34844_ (.A(_10307_),
+ OR2x2_ASAP7_75t_R _34844_ (.A(_10307_),
     .B(_10354_),
     .Y(_10356_));
  INVx1_ASAP7_75t_R _34845_ (.A(_10356_),
@@ -50894,7 +50825,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x1_ASAP7_75t_R _34853_ (.A(_10362_),
     .Y(_10365_),
     .B(_10364_));
- MAJx2_ASAP7_75t_SL _34854_ (.A(_10358_),
+ MAJx2_ASAP7_75t_L _34854_ (.A(_10358_),
     .B(_10338_),
     .C(_10352_),
     .Y(_10366_));
@@ -50912,7 +50843,7 @@ module ddc_slice_7x7 (cap_eof,
  AND2x2_ASAP7_75t_R _34858_ (.A(_10368_),
     .B(_10369_),
     .Y(_10370_));
- MAJx2_ASAP7_75t_SL _34859_ (.A(_10366_),
+ MAJx2_ASAP7_75t_L _34859_ (.A(_10366_),
     .B(_10337_),
     .C(_10347_),
     .Y(_10371_));
@@ -51170,7 +51101,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_10446_),
     .CI(_02125_),
     .CON(_10447_));
- INVx1_ASAP7_75t_SL _34924_ (.A(_10448_),
+ INVx1_ASAP7_75t_R _34924_ (.A(_10448_),
     .Y(_10449_));
  INVx1_ASAP7_75t_SL _34925_ (.A(_10437_),
     .Y(_10450_));
@@ -51181,7 +51112,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_10450_),
     .CI(_10451_),
     .CON(_10452_));
- INVx1_ASAP7_75t_SL _34928_ (.A(_10453_),
+ INVx1_ASAP7_75t_R _34928_ (.A(_10453_),
     .Y(_10454_));
  AO32x1_ASAP7_75t_L _34929_ (.A1(_02098_),
     .A2(_10415_),
@@ -51335,7 +51266,7 @@ module ddc_slice_7x7 (cap_eof,
     .B1(_10494_),
     .B2(_10478_),
     .Y(_10496_));
- AO32x1_ASAP7_75t_L _34961_ (.A1(_10496_),
+ AO32x1_ASAP7_75t_R _34961_ (.A1(_10496_),
     .A2(_10479_),
     .A3(_10479_),
     .B1(_10441_),
@@ -51537,7 +51468,7 @@ module ddc_slice_7x7 (cap_eof,
     .CON(_10549_));
  INVx1_ASAP7_75t_L _35002_ (.A(_10550_),
     .Y(_10551_));
- INVx1_ASAP7_75t_SL _35003_ (.A(_10547_),
+ INVx1_ASAP7_75t_R _35003_ (.A(_10547_),
     .Y(_10552_));
  FAx1_ASAP7_75t_L _35004_ (.SN(_10554_),
     .A(_10461_),
@@ -51607,7 +51538,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_10562_),
     .CI(_10570_),
     .CON(_10571_));
- INVx1_ASAP7_75t_SL _35019_ (.A(_10572_),
+ INVx1_ASAP7_75t_R _35019_ (.A(_10572_),
     .Y(_10573_));
  FAx1_ASAP7_75t_L _35020_ (.SN(_10575_),
     .A(_10573_),
@@ -51658,12 +51589,12 @@ module ddc_slice_7x7 (cap_eof,
     .B1(_10565_),
     .B2(_10406_),
     .Y(_10586_));
- FAx1_ASAP7_75t_SL _35031_ (.SN(_10588_),
+ FAx1_ASAP7_75t_L _35031_ (.SN(_10588_),
     .A(_10585_),
     .B(_10583_),
     .CI(_10586_),
     .CON(_10587_));
- FAx1_ASAP7_75t_SL _35032_ (.SN(_10590_),
+ FAx1_ASAP7_75t_L _35032_ (.SN(_10590_),
     .A(_10567_),
     .B(_10560_),
     .CI(_10588_),
@@ -51679,13 +51610,13 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _35035_ (.A(_10574_),
     .B(_10593_),
     .Y(_10594_));
- OR2x2_ASAP7_75t_SL _35036_ (.A(_10555_),
+ OR2x2_ASAP7_75t_L _35036_ (.A(_10555_),
     .B(_10575_),
     .Y(_10595_));
  XOR2x2_ASAP7_75t_R _35037_ (.A(_10594_),
     .B(_10595_),
     .Y(_10596_));
- MAJx2_ASAP7_75t_SL _35038_ (.A(_10574_),
+ MAJx2_ASAP7_75t_L _35038_ (.A(_10574_),
     .B(_10571_),
     .C(_10592_),
     .Y(_10597_));
@@ -51811,7 +51742,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_10601_),
     .CI(_10630_),
     .CON(_10631_));
- FAx1_ASAP7_75t_R _35066_ (.SN(_10634_),
+ FAx1_ASAP7_75t_L _35066_ (.SN(_10634_),
     .A(_10610_),
     .B(_10624_),
     .CI(_10632_),
@@ -51869,7 +51800,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_10648_),
     .CI(_10629_),
     .CON(_10649_));
- FAx1_ASAP7_75t_R _35080_ (.SN(_10652_),
+ FAx1_ASAP7_75t_L _35080_ (.SN(_10652_),
     .A(_10647_),
     .B(_10631_),
     .CI(_10650_),
@@ -51922,7 +51853,7 @@ module ddc_slice_7x7 (cap_eof,
     .A2(_10664_),
     .B(_10665_),
     .Y(_10666_));
- MAJx2_ASAP7_75t_SL _35093_ (.A(_10637_),
+ MAJx2_ASAP7_75t_L _35093_ (.A(_10637_),
     .B(_10633_),
     .C(_10652_),
     .Y(_10667_));
@@ -51954,7 +51885,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _35100_ (.A(_10674_),
     .B(_10659_),
     .Y(_10675_));
- MAJx2_ASAP7_75t_SL _35101_ (.A(_10667_),
+ MAJx2_ASAP7_75t_L _35101_ (.A(_10667_),
     .B(_10661_),
     .C(_10651_),
     .Y(_10676_));
@@ -51975,7 +51906,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_10682_));
  INVx1_ASAP7_75t_R _35108_ (.A(_10659_),
     .Y(_10683_));
- MAJx2_ASAP7_75t_SL _35109_ (.A(_10676_),
+ MAJx2_ASAP7_75t_L _35109_ (.A(_10676_),
     .B(_10683_),
     .C(_10674_),
     .Y(_10684_));
@@ -51991,9 +51922,9 @@ module ddc_slice_7x7 (cap_eof,
     .A2(_10679_),
     .B(_10687_),
     .Y(_10688_));
- XNOR2x1_ASAP7_75t_SL _35113_ (.B(_10687_),
-    .Y(_10689_),
-    .A(_10685_));
+ XNOR2x2_ASAP7_75t_SL _35113_ (.A(_10685_),
+    .B(_10687_),
+    .Y(_10689_));
  INVx1_ASAP7_75t_R _35114_ (.A(_02232_),
     .Y(_10690_));
  INVx1_ASAP7_75t_R _35115_ (.A(net2566),
@@ -52177,7 +52108,7 @@ module ddc_slice_7x7 (cap_eof,
     .C1(_02152_),
     .C2(_02226_),
     .Y(_10727_));
- FAx1_ASAP7_75t_SL _35152_ (.SN(_10729_),
+ FAx1_ASAP7_75t_L _35152_ (.SN(_10729_),
     .A(_02227_),
     .B(_02153_),
     .CI(_10727_),
@@ -52698,7 +52629,7 @@ module ddc_slice_7x7 (cap_eof,
  OR2x2_ASAP7_75t_R _35268_ (.A(_02196_),
     .B(_02270_),
     .Y(_10869_));
- OA331x1_ASAP7_75t_L _35269_ (.A1(_02197_),
+ OA331x1_ASAP7_75t_R _35269_ (.A1(_02197_),
     .A2(_02271_),
     .A3(_02271_),
     .B1(_10867_),
@@ -52734,7 +52665,7 @@ module ddc_slice_7x7 (cap_eof,
     .CON(_10875_));
  INVx1_ASAP7_75t_SL _35275_ (.A(_10875_),
     .Y(_10877_));
- FAx1_ASAP7_75t_SL _35276_ (.SN(_10879_),
+ FAx1_ASAP7_75t_L _35276_ (.SN(_10879_),
     .A(_02199_),
     .B(_02273_),
     .CI(_10877_),
@@ -53347,7 +53278,7 @@ module ddc_slice_7x7 (cap_eof,
     .B1(_11071_),
     .B2(_02321_),
     .Y(_11072_));
- AO32x1_ASAP7_75t_R _35441_ (.A1(_10959_),
+ AO32x1_ASAP7_75t_L _35441_ (.A1(_10959_),
     .A2(_11054_),
     .A3(_11054_),
     .B1(_02322_),
@@ -53458,9 +53389,9 @@ module ddc_slice_7x7 (cap_eof,
     .B(_11062_),
     .C(_11079_),
     .Y(_11108_));
- XNOR2x1_ASAP7_75t_R _35467_ (.B(_11108_),
-    .Y(_11109_),
-    .A(_11107_));
+ XNOR2x2_ASAP7_75t_R _35467_ (.A(_11107_),
+    .B(_11108_),
+    .Y(_11109_));
  MAJx2_ASAP7_75t_L _35468_ (.A(_11108_),
     .B(_11078_),
     .C(_11106_),
@@ -53582,7 +53513,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_11143_));
  INVx1_ASAP7_75t_R _35494_ (.A(_11129_),
     .Y(_11144_));
- MAJx2_ASAP7_75t_SL _35495_ (.A(_11140_),
+ MAJx2_ASAP7_75t_L _35495_ (.A(_11140_),
     .B(_11144_),
     .C(_11135_),
     .Y(_11145_));
@@ -53764,7 +53695,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_11172_),
     .CI(_11193_),
     .CON(_11194_));
- FAx1_ASAP7_75t_L _35536_ (.SN(_11197_),
+ FAx1_ASAP7_75t_SL _35536_ (.SN(_11197_),
     .A(_11183_),
     .B(_11177_),
     .CI(_11195_),
@@ -53936,7 +53867,7 @@ module ddc_slice_7x7 (cap_eof,
     .B1(_02321_),
     .B2(_06863_),
     .Y(_11242_));
- AO32x1_ASAP7_75t_R _35572_ (.A1(_10959_),
+ AO32x1_ASAP7_75t_L _35572_ (.A1(_10959_),
     .A2(_11234_),
     .A3(_11234_),
     .B1(_02322_),
@@ -54013,7 +53944,7 @@ module ddc_slice_7x7 (cap_eof,
     .B1(_02321_),
     .B2(net677),
     .Y(_11262_));
- AO32x1_ASAP7_75t_R _35587_ (.A1(_10959_),
+ AO32x1_ASAP7_75t_L _35587_ (.A1(_10959_),
     .A2(_11241_),
     .A3(_11241_),
     .B1(_02322_),
@@ -54069,7 +54000,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_11275_),
     .CI(_11276_),
     .CON(_11277_));
- FAx1_ASAP7_75t_L _35599_ (.SN(_11280_),
+ FAx1_ASAP7_75t_R _35599_ (.SN(_11280_),
     .A(_11274_),
     .B(_11270_),
     .CI(_11278_),
@@ -54136,7 +54067,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _35617_ (.A(_11304_),
     .B(_11284_),
     .Y(_11306_));
- INVx1_ASAP7_75t_L _35618_ (.A(_11280_),
+ INVx1_ASAP7_75t_R _35618_ (.A(_11280_),
     .Y(_11307_));
  MAJx2_ASAP7_75t_L _35619_ (.A(_11304_),
     .B(_11307_),
@@ -54281,7 +54212,7 @@ module ddc_slice_7x7 (cap_eof,
     .B1(_11341_),
     .B2(net399),
     .Y(_11347_));
- FAx1_ASAP7_75t_L _35655_ (.SN(_11349_),
+ FAx1_ASAP7_75t_R _35655_ (.SN(_11349_),
     .A(_11347_),
     .B(_11344_),
     .CI(_11345_),
@@ -54362,7 +54293,7 @@ module ddc_slice_7x7 (cap_eof,
     .B1(net399),
     .B2(_11355_),
     .Y(_11372_));
- FAx1_ASAP7_75t_L _35676_ (.SN(_11374_),
+ FAx1_ASAP7_75t_R _35676_ (.SN(_11374_),
     .A(_11371_),
     .B(_11370_),
     .CI(_11372_),
@@ -54374,7 +54305,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_11375_),
     .CI(_11368_),
     .CON(_11376_));
- NOR2x1_ASAP7_75t_SL _35679_ (.A(_11362_),
+ NOR2x1_ASAP7_75t_L _35679_ (.A(_11362_),
     .B(_11377_),
     .Y(_11378_));
  AOI21x1_ASAP7_75t_R _35680_ (.A1(_11362_),
@@ -54397,7 +54328,7 @@ module ddc_slice_7x7 (cap_eof,
     .B1(_11370_),
     .B2(net399),
     .Y(_11383_));
- FAx1_ASAP7_75t_SL _35685_ (.SN(_11385_),
+ FAx1_ASAP7_75t_L _35685_ (.SN(_11385_),
     .A(_11382_),
     .B(_11381_),
     .CI(_11383_),
@@ -54427,7 +54358,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_11387_),
     .CI(_11389_),
     .CON(_11390_));
- FAx1_ASAP7_75t_L _35691_ (.SN(_11393_),
+ FAx1_ASAP7_75t_SL _35691_ (.SN(_11393_),
     .A(_11373_),
     .B(_11385_),
     .CI(_11391_),
@@ -54499,7 +54430,7 @@ module ddc_slice_7x7 (cap_eof,
     .CON(_11411_));
  INVx1_ASAP7_75t_L _35707_ (.A(_11412_),
     .Y(_11413_));
- FAx1_ASAP7_75t_L _35708_ (.SN(_11415_),
+ FAx1_ASAP7_75t_R _35708_ (.SN(_11415_),
     .A(_11392_),
     .B(_11413_),
     .CI(_11407_),
@@ -54510,7 +54441,7 @@ module ddc_slice_7x7 (cap_eof,
     .B1(net404),
     .B2(_11370_),
     .Y(_11416_));
- AO32x1_ASAP7_75t_R _35710_ (.A1(net406),
+ AO32x1_ASAP7_75t_L _35710_ (.A1(net406),
     .A2(_11354_),
     .A3(_11354_),
     .B1(net407),
@@ -54557,13 +54488,13 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_11429_));
  INVx1_ASAP7_75t_R _35720_ (.A(_02363_),
     .Y(_11430_));
- AO32x1_ASAP7_75t_R _35721_ (.A1(_11338_),
+ AO32x1_ASAP7_75t_L _35721_ (.A1(_11338_),
     .A2(_11429_),
     .A3(_11429_),
     .B1(net398),
     .B2(_11430_),
     .Y(_11431_));
- AO32x1_ASAP7_75t_R _35722_ (.A1(_11346_),
+ AO32x1_ASAP7_75t_L _35722_ (.A1(_11346_),
     .A2(_11421_),
     .A3(_11421_),
     .B1(net399),
@@ -54604,7 +54535,7 @@ module ddc_slice_7x7 (cap_eof,
     .CON(_11440_));
  INVx1_ASAP7_75t_R _35729_ (.A(_11441_),
     .Y(_11442_));
- FAx1_ASAP7_75t_L _35730_ (.SN(_11444_),
+ FAx1_ASAP7_75t_R _35730_ (.SN(_11444_),
     .A(_11436_),
     .B(_11442_),
     .CI(_11427_),
@@ -54613,7 +54544,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_11445_));
  INVx1_ASAP7_75t_R _35732_ (.A(_02364_),
     .Y(_11446_));
- AO32x1_ASAP7_75t_R _35733_ (.A1(_11338_),
+ AO32x1_ASAP7_75t_L _35733_ (.A1(_11338_),
     .A2(_11445_),
     .A3(_11445_),
     .B1(net398),
@@ -54625,12 +54556,12 @@ module ddc_slice_7x7 (cap_eof,
     .B1(net399),
     .B2(_11430_),
     .Y(_11448_));
- FAx1_ASAP7_75t_R _35735_ (.SN(_11450_),
+ FAx1_ASAP7_75t_L _35735_ (.SN(_11450_),
     .A(_11447_),
     .B(_11446_),
     .CI(_11448_),
     .CON(_11449_));
- FAx1_ASAP7_75t_L _35736_ (.SN(_11452_),
+ FAx1_ASAP7_75t_R _35736_ (.SN(_11452_),
     .A(_11440_),
     .B(_11433_),
     .CI(_11450_),
@@ -54730,7 +54661,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_11479_));
  INVx1_ASAP7_75t_R _35758_ (.A(_11420_),
     .Y(_11480_));
- FAx1_ASAP7_75t_L _35759_ (.SN(_11482_),
+ FAx1_ASAP7_75t_R _35759_ (.SN(_11482_),
     .A(_11480_),
     .B(_11406_),
     .CI(_11428_),
@@ -54739,14 +54670,14 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_11483_));
  INVx1_ASAP7_75t_R _35761_ (.A(_11414_),
     .Y(_11484_));
- INVx1_ASAP7_75t_SL _35762_ (.A(_11396_),
+ INVx1_ASAP7_75t_R _35762_ (.A(_11396_),
     .Y(_11485_));
  FAx1_ASAP7_75t_L _35763_ (.SN(_11487_),
     .A(_11398_),
     .B(_11485_),
     .CI(_11415_),
     .CON(_11486_));
- FAx1_ASAP7_75t_L _35764_ (.SN(_11489_),
+ FAx1_ASAP7_75t_SL _35764_ (.SN(_11489_),
     .A(_11483_),
     .B(_11484_),
     .CI(_11486_),
@@ -54764,7 +54695,7 @@ module ddc_slice_7x7 (cap_eof,
  XNOR2x1_ASAP7_75t_R _35767_ (.B(_11492_),
     .Y(_11494_),
     .A(_11477_));
- MAJx2_ASAP7_75t_SL _35768_ (.A(_11492_),
+ MAJx2_ASAP7_75t_L _35768_ (.A(_11492_),
     .B(_11475_),
     .C(_11473_),
     .Y(_11495_));
@@ -54821,7 +54752,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x1_ASAP7_75t_R _35781_ (.A(_11495_),
     .Y(_11511_),
     .B(_11510_));
- MAJx2_ASAP7_75t_SL _35782_ (.A(_11495_),
+ MAJx2_ASAP7_75t_L _35782_ (.A(_11495_),
     .B(_11509_),
     .C(_11472_),
     .Y(_11512_));
@@ -54866,7 +54797,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x1_ASAP7_75t_R _35791_ (.A(_11512_),
     .Y(_11523_),
     .B(_11522_));
- MAJx2_ASAP7_75t_SL _35792_ (.A(_11512_),
+ MAJx2_ASAP7_75t_L _35792_ (.A(_11512_),
     .B(_11520_),
     .C(_11521_),
     .Y(_11524_));
@@ -54892,9 +54823,9 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x1_ASAP7_75t_R _35797_ (.A(_11518_),
     .Y(_11530_),
     .B(_11529_));
- XOR2x2_ASAP7_75t_R _35798_ (.A(_11524_),
-    .B(_11530_),
-    .Y(_11531_));
+ XOR2x1_ASAP7_75t_R _35798_ (.A(_11524_),
+    .Y(_11531_),
+    .B(_11530_));
  OA22x2_ASAP7_75t_R _35799_ (.A1(net407),
     .A2(_02380_),
     .B1(net406),
@@ -54902,7 +54833,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_11532_));
  INVx1_ASAP7_75t_R _35800_ (.A(_11518_),
     .Y(_11533_));
- MAJx2_ASAP7_75t_SL _35801_ (.A(_11524_),
+ MAJx2_ASAP7_75t_L _35801_ (.A(_11524_),
     .B(_11533_),
     .C(_11529_),
     .Y(_11534_));
@@ -54967,7 +54898,7 @@ module ddc_slice_7x7 (cap_eof,
     .B1(_06847_),
     .B2(net398),
     .Y(_11550_));
- FAx1_ASAP7_75t_L _35816_ (.SN(_11552_),
+ FAx1_ASAP7_75t_SL _35816_ (.SN(_11552_),
     .A(_11548_),
     .B(_06847_),
     .CI(_11550_),
@@ -55048,7 +54979,7 @@ module ddc_slice_7x7 (cap_eof,
     .B1(net398),
     .B2(_06849_),
     .Y(_11574_));
- FAx1_ASAP7_75t_L _35835_ (.SN(_11576_),
+ FAx1_ASAP7_75t_SL _35835_ (.SN(_11576_),
     .A(_11572_),
     .B(_06849_),
     .CI(_11574_),
@@ -55071,7 +55002,7 @@ module ddc_slice_7x7 (cap_eof,
     .B1(_06846_),
     .B2(net404),
     .Y(_11579_));
- FAx1_ASAP7_75t_L _35839_ (.SN(_11581_),
+ FAx1_ASAP7_75t_SL _35839_ (.SN(_11581_),
     .A(_11577_),
     .B(_11579_),
     .CI(_11578_),
@@ -55252,7 +55183,7 @@ module ddc_slice_7x7 (cap_eof,
     .CON(_11629_));
  INVx1_ASAP7_75t_L _35876_ (.A(_11608_),
     .Y(_11631_));
- FAx1_ASAP7_75t_L _35877_ (.SN(_11633_),
+ FAx1_ASAP7_75t_R _35877_ (.SN(_11633_),
     .A(_11631_),
     .B(_11594_),
     .CI(_11615_),
@@ -55264,7 +55195,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_11635_));
  INVx1_ASAP7_75t_L _35880_ (.A(_11633_),
     .Y(_11636_));
- FAx1_ASAP7_75t_L _35881_ (.SN(_11638_),
+ FAx1_ASAP7_75t_R _35881_ (.SN(_11638_),
     .A(_11603_),
     .B(_11584_),
     .CI(_11587_),
@@ -55306,7 +55237,7 @@ module ddc_slice_7x7 (cap_eof,
     .CON(_11646_));
  INVx1_ASAP7_75t_L _35889_ (.A(_02399_),
     .Y(_11648_));
- AO32x1_ASAP7_75t_R _35890_ (.A1(_11338_),
+ AO32x1_ASAP7_75t_L _35890_ (.A1(_11338_),
     .A2(_11648_),
     .A3(_11648_),
     .B1(net398),
@@ -55318,19 +55249,19 @@ module ddc_slice_7x7 (cap_eof,
     .B1(net399),
     .B2(_06852_),
     .Y(_11650_));
- FAx1_ASAP7_75t_R _35892_ (.SN(_11652_),
+ FAx1_ASAP7_75t_L _35892_ (.SN(_11652_),
     .A(_11649_),
     .B(_06853_),
     .CI(_11650_),
     .CON(_11651_));
- FAx1_ASAP7_75t_L _35893_ (.SN(_11654_),
+ FAx1_ASAP7_75t_R _35893_ (.SN(_11654_),
     .A(_11619_),
     .B(_11626_),
     .CI(_11652_),
     .CON(_11653_));
  INVx1_ASAP7_75t_R _35894_ (.A(_11647_),
     .Y(_11655_));
- FAx1_ASAP7_75t_L _35895_ (.SN(_11657_),
+ FAx1_ASAP7_75t_R _35895_ (.SN(_11657_),
     .A(_11655_),
     .B(_11621_),
     .CI(_11654_),
@@ -55459,9 +55390,9 @@ module ddc_slice_7x7 (cap_eof,
  XNOR2x2_ASAP7_75t_R _35924_ (.A(_11673_),
     .B(_11692_),
     .Y(_11693_));
- XOR2x1_ASAP7_75t_R _35925_ (.A(_11678_),
-    .Y(_11694_),
-    .B(_11693_));
+ XOR2x2_ASAP7_75t_R _35925_ (.A(_11678_),
+    .B(_11693_),
+    .Y(_11694_));
  MAJx2_ASAP7_75t_L _35926_ (.A(_11678_),
     .B(_11692_),
     .C(_11673_),
@@ -55507,7 +55438,7 @@ module ddc_slice_7x7 (cap_eof,
  NAND2x1_ASAP7_75t_R _35935_ (.A(_11690_),
     .B(_11702_),
     .Y(_11706_));
- AO21x1_ASAP7_75t_SL _35936_ (.A1(_11706_),
+ AO21x1_ASAP7_75t_L _35936_ (.A1(_11706_),
     .A2(_11695_),
     .B(_11703_),
     .Y(_11707_));
@@ -55533,9 +55464,9 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x1_ASAP7_75t_R _35941_ (.A(_11701_),
     .Y(_11713_),
     .B(_11712_));
- XOR2x2_ASAP7_75t_R _35942_ (.A(_11707_),
-    .B(_11713_),
-    .Y(_11714_));
+ XOR2x1_ASAP7_75t_R _35942_ (.A(_11707_),
+    .Y(_11714_),
+    .B(_11713_));
  INVx1_ASAP7_75t_R _35943_ (.A(_11701_),
     .Y(_11715_));
  MAJx2_ASAP7_75t_L _35944_ (.A(_11707_),
@@ -55644,7 +55575,7 @@ module ddc_slice_7x7 (cap_eof,
     .A2(_11745_),
     .B(_11747_),
     .Y(_11748_));
- INVx1_ASAP7_75t_SL _35977_ (.A(_00353_),
+ INVx1_ASAP7_75t_R _35977_ (.A(_00353_),
     .Y(_11749_));
  AO22x1_ASAP7_75t_L _35978_ (.A1(_00352_),
     .A2(_11749_),
@@ -55703,7 +55634,7 @@ module ddc_slice_7x7 (cap_eof,
     .A2(_11743_),
     .B(_11764_),
     .Y(_11765_));
- INVx2_ASAP7_75t_R _35992_ (.A(_02434_),
+ INVx1_ASAP7_75t_SL _35992_ (.A(_02434_),
     .Y(_11766_));
  AO32x1_ASAP7_75t_R _35993_ (.A1(_11726_),
     .A2(_11756_),
@@ -55796,7 +55727,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _36015_ (.A(_11789_),
     .B(net2583),
     .Y(_11790_));
- INVx2_ASAP7_75t_R _36016_ (.A(_02435_),
+ INVx1_ASAP7_75t_SL _36016_ (.A(_02435_),
     .Y(_11791_));
  AO32x1_ASAP7_75t_R _36017_ (.A1(_11726_),
     .A2(_11766_),
@@ -56013,7 +55944,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_11828_),
     .C(net2585),
     .Y(_11850_));
- AO32x1_ASAP7_75t_R _36069_ (.A1(_11825_),
+ AO32x1_ASAP7_75t_L _36069_ (.A1(_11825_),
     .A2(net1345),
     .A3(_11718_),
     .B1(_07344_),
@@ -56048,7 +55979,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _36076_ (.A(_11857_),
     .B(net2583),
     .Y(_11858_));
- FAx1_ASAP7_75t_L _36077_ (.SN(_11860_),
+ FAx1_ASAP7_75t_R _36077_ (.SN(_11860_),
     .A(_11853_),
     .B(_11856_),
     .CI(_11858_),
@@ -56090,7 +56021,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_11870_));
  INVx1_ASAP7_75t_SL _36086_ (.A(_00359_),
     .Y(_11871_));
- XNOR2x2_ASAP7_75t_SL _36087_ (.A(_11871_),
+ XNOR2x2_ASAP7_75t_L _36087_ (.A(_11871_),
     .B(_00358_),
     .Y(_11872_));
  INVx1_ASAP7_75t_R _36088_ (.A(_11872_),
@@ -56160,7 +56091,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_11881_),
     .CI(_11890_),
     .CON(_11891_));
- FAx1_ASAP7_75t_L _36105_ (.SN(_11894_),
+ FAx1_ASAP7_75t_R _36105_ (.SN(_11894_),
     .A(_11880_),
     .B(_11861_),
     .CI(_11892_),
@@ -56345,7 +56276,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_11933_),
     .CI(_11942_),
     .CON(_11943_));
- FAx1_ASAP7_75t_R _36149_ (.SN(_11946_),
+ FAx1_ASAP7_75t_L _36149_ (.SN(_11946_),
     .A(_11906_),
     .B(_11932_),
     .CI(_11944_),
@@ -56585,7 +56516,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _36204_ (.A(net2583),
     .B(_12012_),
     .Y(_12013_));
- INVx1_ASAP7_75t_SL _36205_ (.A(_02444_),
+ INVx1_ASAP7_75t_L _36205_ (.A(_02444_),
     .Y(_12014_));
  AO32x1_ASAP7_75t_R _36206_ (.A1(_11726_),
     .A2(_11988_),
@@ -56675,7 +56606,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _36225_ (.A(net2583),
     .B(_12038_),
     .Y(_12039_));
- INVx2_ASAP7_75t_L _36226_ (.A(_02445_),
+ INVx1_ASAP7_75t_SL _36226_ (.A(_02445_),
     .Y(_12040_));
  AO32x1_ASAP7_75t_R _36227_ (.A1(_11726_),
     .A2(_12014_),
@@ -57015,7 +56946,7 @@ module ddc_slice_7x7 (cap_eof,
  XNOR2x2_ASAP7_75t_R _36304_ (.A(net469),
     .B(_12136_),
     .Y(_12137_));
- FAx1_ASAP7_75t_R _36305_ (.SN(_12139_),
+ FAx1_ASAP7_75t_L _36305_ (.SN(_12139_),
     .A(_12133_),
     .B(_12135_),
     .CI(_12137_),
@@ -57072,7 +57003,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_12140_),
     .CI(_12153_),
     .CON(_12154_));
- FAx1_ASAP7_75t_R _36319_ (.SN(_12157_),
+ FAx1_ASAP7_75t_L _36319_ (.SN(_12157_),
     .A(_12127_),
     .B(_12131_),
     .CI(_12155_),
@@ -57149,7 +57080,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _36336_ (.A(net2585),
     .B(_12175_),
     .Y(_12176_));
- AO32x1_ASAP7_75t_R _36337_ (.A1(_11909_),
+ AO32x1_ASAP7_75t_L _36337_ (.A1(_11909_),
     .A2(net693),
     .A3(net693),
     .B1(_11898_),
@@ -57168,7 +57099,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_12141_),
     .CI(_12180_),
     .CON(_12181_));
- FAx1_ASAP7_75t_L _36341_ (.SN(_12184_),
+ FAx1_ASAP7_75t_R _36341_ (.SN(_12184_),
     .A(_12182_),
     .B(_12152_),
     .CI(_12172_),
@@ -57263,7 +57194,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_12203_),
     .CI(_12207_),
     .CON(_12208_));
- FAx1_ASAP7_75t_R _36363_ (.SN(_12211_),
+ FAx1_ASAP7_75t_L _36363_ (.SN(_12211_),
     .A(_12159_),
     .B(_12169_),
     .CI(_12209_),
@@ -57392,7 +57323,7 @@ module ddc_slice_7x7 (cap_eof,
     .B2(net469),
     .C(_12247_),
     .Y(_12248_));
- AO32x1_ASAP7_75t_R _36393_ (.A1(_11721_),
+ AO32x1_ASAP7_75t_L _36393_ (.A1(_11721_),
     .A2(_12193_),
     .A3(_12193_),
     .B1(_12164_),
@@ -57401,7 +57332,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _36394_ (.A(net459),
     .B(_12249_),
     .Y(_12250_));
- INVx1_ASAP7_75t_SL _36395_ (.A(_02453_),
+ INVx2_ASAP7_75t_R _36395_ (.A(_02453_),
     .Y(_12251_));
  AO32x1_ASAP7_75t_R _36396_ (.A1(_11726_),
     .A2(_12222_),
@@ -57468,7 +57399,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_12227_),
     .CI(_12267_),
     .CON(_12268_));
- FAx1_ASAP7_75t_L _36410_ (.SN(_12271_),
+ FAx1_ASAP7_75t_R _36410_ (.SN(_12271_),
     .A(_12269_),
     .B(_12229_),
     .CI(_12259_),
@@ -57754,7 +57685,7 @@ module ddc_slice_7x7 (cap_eof,
  XNOR2x2_ASAP7_75t_R _36476_ (.A(_12351_),
     .B(net469),
     .Y(_12352_));
- FAx1_ASAP7_75t_R _36477_ (.SN(_12354_),
+ FAx1_ASAP7_75t_L _36477_ (.SN(_12354_),
     .A(_12350_),
     .B(_12348_),
     .CI(_12352_),
@@ -57764,7 +57695,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_12324_),
     .CI(_12354_),
     .CON(_12355_));
- FAx1_ASAP7_75t_R _36479_ (.SN(_12358_),
+ FAx1_ASAP7_75t_L _36479_ (.SN(_12358_),
     .A(_12356_),
     .B(_12326_),
     .CI(_12346_),
@@ -57807,7 +57738,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _36489_ (.A(_12368_),
     .B(net2583),
     .Y(_12369_));
- FAx1_ASAP7_75t_L _36490_ (.SN(_12371_),
+ FAx1_ASAP7_75t_R _36490_ (.SN(_12371_),
     .A(_12366_),
     .B(_12367_),
     .CI(_12369_),
@@ -57849,7 +57780,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_12375_),
     .CI(_12379_),
     .CON(_12380_));
- FAx1_ASAP7_75t_R _36499_ (.SN(_12383_),
+ FAx1_ASAP7_75t_L _36499_ (.SN(_12383_),
     .A(_12343_),
     .B(_12333_),
     .CI(_12381_),
@@ -57861,7 +57792,7 @@ module ddc_slice_7x7 (cap_eof,
     .CON(_12384_));
  INVx1_ASAP7_75t_R _36501_ (.A(_12355_),
     .Y(_12386_));
- FAx1_ASAP7_75t_R _36502_ (.SN(_12388_),
+ FAx1_ASAP7_75t_L _36502_ (.SN(_12388_),
     .A(_12385_),
     .B(_12386_),
     .CI(_12357_),
@@ -58337,7 +58268,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_12495_),
     .CI(_12526_),
     .CON(_12527_));
- AO21x1_ASAP7_75t_R _36618_ (.A1(_12222_),
+ AO21x1_ASAP7_75t_L _36618_ (.A1(_12222_),
     .A2(net470),
     .B(net473),
     .Y(_12529_));
@@ -58565,7 +58496,7 @@ module ddc_slice_7x7 (cap_eof,
     .C(_02401_),
     .D(_02402_),
     .Y(_12594_));
- XOR2x2_ASAP7_75t_SL _36675_ (.A(_00338_),
+ XOR2x2_ASAP7_75t_L _36675_ (.A(_00338_),
     .B(_00339_),
     .Y(_12595_));
  INVx1_ASAP7_75t_L _36676_ (.A(_02401_),
@@ -58596,7 +58527,7 @@ module ddc_slice_7x7 (cap_eof,
     .B2(_12602_),
     .C(_00340_),
     .Y(_12603_));
- AND2x2_ASAP7_75t_L _36684_ (.A(_12593_),
+ AND2x2_ASAP7_75t_SL _36684_ (.A(_12593_),
     .B(net432),
     .Y(_12604_));
  INVx1_ASAP7_75t_L _36685_ (.A(_02403_),
@@ -58759,7 +58690,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_12650_));
  INVx1_ASAP7_75t_R _36728_ (.A(_12648_),
     .Y(_12651_));
- INVx4_ASAP7_75t_SL _36729_ (.A(_00344_),
+ INVx3_ASAP7_75t_SL _36729_ (.A(_00344_),
     .Y(_12652_));
  AO32x1_ASAP7_75t_R _36730_ (.A1(_12623_),
     .A2(_12605_),
@@ -58857,7 +58788,7 @@ module ddc_slice_7x7 (cap_eof,
  XNOR2x2_ASAP7_75t_R _36752_ (.A(net434),
     .B(_12676_),
     .Y(_12677_));
- AO32x1_ASAP7_75t_R _36753_ (.A1(_12612_),
+ AO32x1_ASAP7_75t_L _36753_ (.A1(_12612_),
     .A2(_12627_),
     .A3(_12627_),
     .B1(_12644_),
@@ -59504,12 +59435,12 @@ module ddc_slice_7x7 (cap_eof,
     .B(_12859_),
     .CI(_12861_),
     .CON(_12862_));
- FAx1_ASAP7_75t_R _36912_ (.SN(_12865_),
+ FAx1_ASAP7_75t_L _36912_ (.SN(_12865_),
     .A(_12825_),
     .B(_12854_),
     .CI(_12863_),
     .CON(_12864_));
- FAx1_ASAP7_75t_R _36913_ (.SN(_12867_),
+ FAx1_ASAP7_75t_L _36913_ (.SN(_12867_),
     .A(_12838_),
     .B(_12853_),
     .CI(_12865_),
@@ -59554,13 +59485,13 @@ module ddc_slice_7x7 (cap_eof,
     .B(_12874_),
     .CI(_12876_),
     .CON(_12877_));
- XOR2x2_ASAP7_75t_R _36923_ (.A(_12878_),
+ XOR2x2_ASAP7_75t_L _36923_ (.A(_12878_),
     .B(_12862_),
     .Y(_12879_));
  OR2x2_ASAP7_75t_R _36924_ (.A(net1732),
     .B(_02404_),
     .Y(_12880_));
- AO32x1_ASAP7_75t_R _36925_ (.A1(_12595_),
+ AO32x1_ASAP7_75t_L _36925_ (.A1(_12595_),
     .A2(_12831_),
     .A3(_12831_),
     .B1(_12805_),
@@ -59587,12 +59518,12 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _36931_ (.A(_12652_),
     .B(_12886_),
     .Y(_12887_));
- FAx1_ASAP7_75t_L _36932_ (.SN(_12889_),
+ FAx1_ASAP7_75t_R _36932_ (.SN(_12889_),
     .A(_12882_),
     .B(_12885_),
     .CI(_12887_),
     .CON(_12888_));
- FAx1_ASAP7_75t_L _36933_ (.SN(_12891_),
+ FAx1_ASAP7_75t_R _36933_ (.SN(_12891_),
     .A(_12851_),
     .B(_12880_),
     .CI(_12889_),
@@ -59602,7 +59533,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_12879_),
     .CI(_12891_),
     .CON(_12892_));
- FAx1_ASAP7_75t_R _36935_ (.SN(_12895_),
+ FAx1_ASAP7_75t_L _36935_ (.SN(_12895_),
     .A(_12866_),
     .B(_12870_),
     .CI(_12893_),
@@ -59867,7 +59798,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_12958_),
     .CI(_12967_),
     .CON(_12968_));
- FAx1_ASAP7_75t_R _36997_ (.SN(_12971_),
+ FAx1_ASAP7_75t_L _36997_ (.SN(_12971_),
     .A(_12942_),
     .B(_12957_),
     .CI(_12969_),
@@ -59938,7 +59869,7 @@ module ddc_slice_7x7 (cap_eof,
  XNOR2x2_ASAP7_75t_R _37013_ (.A(net434),
     .B(_12988_),
     .Y(_12989_));
- AO32x1_ASAP7_75t_R _37014_ (.A1(_12595_),
+ AO32x1_ASAP7_75t_L _37014_ (.A1(_12595_),
     .A2(_12935_),
     .A3(_12935_),
     .B1(_12909_),
@@ -60262,7 +60193,7 @@ module ddc_slice_7x7 (cap_eof,
     .B2(net1732),
     .C(_13087_),
     .Y(_13088_));
- AO32x1_ASAP7_75t_R _37092_ (.A1(_12595_),
+ AO32x1_ASAP7_75t_L _37092_ (.A1(_12595_),
     .A2(net690),
     .A3(net690),
     .B1(_13014_),
@@ -60373,7 +60304,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_13119_));
  INVx1_ASAP7_75t_R _37117_ (.A(net692),
     .Y(_13120_));
- AO32x1_ASAP7_75t_R _37118_ (.A1(_12604_),
+ AO32x1_ASAP7_75t_L _37118_ (.A1(_12604_),
     .A2(net691),
     .A3(net691),
     .B1(net692),
@@ -60462,7 +60393,7 @@ module ddc_slice_7x7 (cap_eof,
     .B2(net1732),
     .C(_13145_),
     .Y(_13146_));
- AO32x1_ASAP7_75t_R _37138_ (.A1(_12595_),
+ AO32x1_ASAP7_75t_L _37138_ (.A1(_12595_),
     .A2(net691),
     .A3(net691),
     .B1(_12612_),
@@ -60562,7 +60493,7 @@ module ddc_slice_7x7 (cap_eof,
     .B2(net1732),
     .C(_13174_),
     .Y(_13175_));
- AO32x1_ASAP7_75t_R _37161_ (.A1(_12595_),
+ AO32x1_ASAP7_75t_L _37161_ (.A1(_12595_),
     .A2(net692),
     .A3(net692),
     .B1(net691),
@@ -60706,7 +60637,7 @@ module ddc_slice_7x7 (cap_eof,
  XNOR2x2_ASAP7_75t_R _37194_ (.A(_13216_),
     .B(_00346_),
     .Y(_13217_));
- AO32x1_ASAP7_75t_R _37195_ (.A1(_12623_),
+ AO32x1_ASAP7_75t_L _37195_ (.A1(_12623_),
     .A2(net691),
     .A3(net691),
     .B1(_13062_),
@@ -60760,7 +60691,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_13233_));
  INVx1_ASAP7_75t_R _37207_ (.A(_13233_),
     .Y(_13234_));
- AO32x1_ASAP7_75t_R _37208_ (.A1(_12612_),
+ AO32x1_ASAP7_75t_L _37208_ (.A1(_12612_),
     .A2(_13149_),
     .A3(_13149_),
     .B1(_13178_),
@@ -60883,7 +60814,7 @@ module ddc_slice_7x7 (cap_eof,
  XNOR2x2_ASAP7_75t_R _37234_ (.A(net444),
     .B(_13268_),
     .Y(_13269_));
- AO32x1_ASAP7_75t_R _37235_ (.A1(_12595_),
+ AO32x1_ASAP7_75t_L _37235_ (.A1(_12595_),
     .A2(_13207_),
     .A3(_13207_),
     .B1(_13178_),
@@ -62844,7 +62775,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_13860_));
  INVx1_ASAP7_75t_R _37771_ (.A(_00631_),
     .Y(_13861_));
- INVx1_ASAP7_75t_R _37772_ (.A(net4754),
+ INVx1_ASAP7_75t_R _37772_ (.A(_00632_),
     .Y(_13862_));
  INVx1_ASAP7_75t_R _37773_ (.A(_00633_),
     .Y(_13863_));
@@ -63717,7 +63648,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_02813_),
     .CI(_02814_),
     .CON(_14157_));
- FAx1_ASAP7_75t_L _37989_ (.SN(_14160_),
+ FAx1_ASAP7_75t_R _37989_ (.SN(_14160_),
     .A(_14154_),
     .B(_14156_),
     .CI(_14158_),
@@ -63776,7 +63707,7 @@ module ddc_slice_7x7 (cap_eof,
     .CON(_14180_));
  INVx1_ASAP7_75t_R _38001_ (.A(_14165_),
     .Y(_14182_));
- FAx1_ASAP7_75t_L _38002_ (.SN(_14184_),
+ FAx1_ASAP7_75t_R _38002_ (.SN(_14184_),
     .A(_14181_),
     .B(_14182_),
     .CI(_14159_),
@@ -63879,7 +63810,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_02847_),
     .CI(_02848_),
     .CON(_14223_));
- FAx1_ASAP7_75t_L _38025_ (.SN(_14226_),
+ FAx1_ASAP7_75t_R _38025_ (.SN(_14226_),
     .A(_14220_),
     .B(_14222_),
     .CI(_14224_),
@@ -63909,7 +63840,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_14232_),
     .CI(_14234_),
     .CON(_14235_));
- FAx1_ASAP7_75t_L _38031_ (.SN(_14238_),
+ FAx1_ASAP7_75t_R _38031_ (.SN(_14238_),
     .A(_14226_),
     .B(_14228_),
     .CI(_14236_),
@@ -65141,7 +65072,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_14717_),
     .CI(_14715_),
     .CON(_14745_));
- FAx1_ASAP7_75t_L _38329_ (.SN(_14748_),
+ FAx1_ASAP7_75t_R _38329_ (.SN(_14748_),
     .A(_14729_),
     .B(_14746_),
     .CI(_14719_),
@@ -65203,7 +65134,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_14749_),
     .CI(_14769_),
     .CON(_14770_));
- INVx1_ASAP7_75t_L _38342_ (.A(_14771_),
+ INVx1_ASAP7_75t_SL _38342_ (.A(_14771_),
     .Y(_14772_));
  FAx1_ASAP7_75t_R _38343_ (.SN(_14774_),
     .A(_14731_),
@@ -65269,12 +65200,12 @@ module ddc_slice_7x7 (cap_eof,
     .B(_03141_),
     .CI(_03142_),
     .CON(_14797_));
- FAx1_ASAP7_75t_L _38357_ (.SN(_14800_),
+ FAx1_ASAP7_75t_R _38357_ (.SN(_14800_),
     .A(_14794_),
     .B(_14796_),
     .CI(_14798_),
     .CON(_14799_));
- FAx1_ASAP7_75t_L _38358_ (.SN(_14802_),
+ FAx1_ASAP7_75t_R _38358_ (.SN(_14802_),
     .A(_14789_),
     .B(_14792_),
     .CI(_14800_),
@@ -65362,12 +65293,12 @@ module ddc_slice_7x7 (cap_eof,
     .CON(_14834_));
  INVx1_ASAP7_75t_R _38377_ (.A(_14791_),
     .Y(_14836_));
- FAx1_ASAP7_75t_L _38378_ (.SN(_14838_),
+ FAx1_ASAP7_75t_R _38378_ (.SN(_14838_),
     .A(_14793_),
     .B(_14795_),
     .CI(_14797_),
     .CON(_14837_));
- FAx1_ASAP7_75t_L _38379_ (.SN(_14840_),
+ FAx1_ASAP7_75t_R _38379_ (.SN(_14840_),
     .A(_14788_),
     .B(_14838_),
     .CI(_14799_),
@@ -65419,7 +65350,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_03178_),
     .CI(_03179_),
     .CON(_14858_));
- FAx1_ASAP7_75t_L _38390_ (.SN(_14861_),
+ FAx1_ASAP7_75t_R _38390_ (.SN(_14861_),
     .A(_03185_),
     .B(_03184_),
     .CI(_03183_),
@@ -65429,19 +65360,19 @@ module ddc_slice_7x7 (cap_eof,
     .B(_03181_),
     .CI(_03182_),
     .CON(_14862_));
- FAx1_ASAP7_75t_L _38392_ (.SN(_14865_),
+ FAx1_ASAP7_75t_R _38392_ (.SN(_14865_),
     .A(_14859_),
     .B(_14861_),
     .CI(_14863_),
     .CON(_14864_));
- FAx1_ASAP7_75t_L _38393_ (.SN(_14867_),
+ FAx1_ASAP7_75t_R _38393_ (.SN(_14867_),
     .A(_14855_),
     .B(_14857_),
     .CI(_14865_),
     .CON(_14866_));
  INVx1_ASAP7_75t_R _38394_ (.A(_14824_),
     .Y(_14868_));
- FAx1_ASAP7_75t_L _38395_ (.SN(_14870_),
+ FAx1_ASAP7_75t_R _38395_ (.SN(_14870_),
     .A(_14826_),
     .B(_14828_),
     .CI(_14830_),
@@ -65451,7 +65382,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_14870_),
     .CI(_14832_),
     .CON(_14871_));
- FAx1_ASAP7_75t_L _38397_ (.SN(_14874_),
+ FAx1_ASAP7_75t_R _38397_ (.SN(_14874_),
     .A(_14867_),
     .B(_14868_),
     .CI(_14872_),
@@ -65468,9 +65399,9 @@ module ddc_slice_7x7 (cap_eof,
     .B(_14877_),
     .CI(_14841_),
     .CON(_14878_));
- INVx1_ASAP7_75t_L _38401_ (.A(_14879_),
+ INVx1_ASAP7_75t_R _38401_ (.A(_14879_),
     .Y(_14880_));
- FAx1_ASAP7_75t_R _38402_ (.SN(_14882_),
+ FAx1_ASAP7_75t_L _38402_ (.SN(_14882_),
     .A(_14844_),
     .B(_14813_),
     .CI(_14880_),
@@ -65855,7 +65786,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_15035_),
     .CI(_15037_),
     .CON(_15038_));
- FAx1_ASAP7_75t_L _38494_ (.SN(_15041_),
+ FAx1_ASAP7_75t_R _38494_ (.SN(_15041_),
     .A(_15029_),
     .B(_15031_),
     .CI(_15039_),
@@ -65918,7 +65849,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_15061_),
     .CI(_15063_),
     .CON(_15064_));
- FAx1_ASAP7_75t_R _38509_ (.SN(_15067_),
+ FAx1_ASAP7_75t_L _38509_ (.SN(_15067_),
     .A(_15053_),
     .B(_15057_),
     .CI(_15065_),
@@ -66298,7 +66229,7 @@ module ddc_slice_7x7 (cap_eof,
     .CON(_15207_));
  INVx1_ASAP7_75t_L _38611_ (.A(_03420_),
     .Y(_15209_));
- INVx1_ASAP7_75t_L _38612_ (.A(_04866_),
+ INVx1_ASAP7_75t_SL _38612_ (.A(_04866_),
     .Y(_15210_));
  INVx1_ASAP7_75t_L _38613_ (.A(_03419_),
     .Y(_15211_));
@@ -66363,7 +66294,7 @@ module ddc_slice_7x7 (cap_eof,
     .CON(_15230_));
  INVx1_ASAP7_75t_R _38627_ (.A(_15231_),
     .Y(_15232_));
- INVx3_ASAP7_75t_L _38628_ (.A(_05248_),
+ INVx2_ASAP7_75t_SL _38628_ (.A(_05248_),
     .Y(_15233_));
  AO32x1_ASAP7_75t_R _38629_ (.A1(net696),
     .A2(net1245),
@@ -66385,7 +66316,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _38633_ (.A(_15237_),
     .B(net709),
     .Y(_15238_));
- INVx3_ASAP7_75t_SL _38634_ (.A(_04891_),
+ INVx2_ASAP7_75t_SL _38634_ (.A(_04891_),
     .Y(_15239_));
  AO32x1_ASAP7_75t_R _38635_ (.A1(net724),
     .A2(net1063),
@@ -66401,7 +66332,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_15238_),
     .CI(_15241_),
     .CON(_15242_));
- INVx3_ASAP7_75t_L _38638_ (.A(_04927_),
+ INVx2_ASAP7_75t_SL _38638_ (.A(_04927_),
     .Y(_15244_));
  AO32x1_ASAP7_75t_R _38639_ (.A1(_15193_),
     .A2(net1138),
@@ -66529,7 +66460,7 @@ module ddc_slice_7x7 (cap_eof,
     .B1(_03409_),
     .B2(net810),
     .Y(_15283_));
- INVx2_ASAP7_75t_L _38673_ (.A(_15283_),
+ INVx1_ASAP7_75t_L _38673_ (.A(_15283_),
     .Y(_15284_));
  AO332x1_ASAP7_75t_R _38674_ (.A1(net813),
     .A2(net1217),
@@ -66693,13 +66624,13 @@ module ddc_slice_7x7 (cap_eof,
     .CON(_15334_));
  INVx1_ASAP7_75t_L _38717_ (.A(_03337_),
     .Y(_15336_));
- AO32x1_ASAP7_75t_R _38718_ (.A1(net724),
+ AO32x1_ASAP7_75t_L _38718_ (.A1(net724),
     .A2(_15336_),
     .A3(_15336_),
     .B1(_03337_),
     .B2(net2571),
     .Y(_15337_));
- INVx2_ASAP7_75t_R _38719_ (.A(_15337_),
+ INVx1_ASAP7_75t_SL _38719_ (.A(_15337_),
     .Y(_15338_));
  AO332x1_ASAP7_75t_R _38720_ (.A1(net726),
     .A2(net1064),
@@ -66757,7 +66688,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_15350_));
  INVx1_ASAP7_75t_L _38731_ (.A(_03325_),
     .Y(_15351_));
- AO32x1_ASAP7_75t_SL _38732_ (.A1(net709),
+ AO32x1_ASAP7_75t_L _38732_ (.A1(net709),
     .A2(_15351_),
     .A3(_15351_),
     .B1(_03325_),
@@ -66830,7 +66761,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_15367_));
  INVx1_ASAP7_75t_R _38747_ (.A(_03373_),
     .Y(_15368_));
- AO32x2_ASAP7_75t_SL _38748_ (.A1(_03373_),
+ AO32x1_ASAP7_75t_L _38748_ (.A1(_03373_),
     .A2(_15193_),
     .A3(_15193_),
     .B1(_15368_),
@@ -67130,7 +67061,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _38816_ (.A(_15448_),
     .B(net711),
     .Y(_15449_));
- INVx2_ASAP7_75t_SL _38817_ (.A(_04869_),
+ INVx2_ASAP7_75t_L _38817_ (.A(_04869_),
     .Y(_15450_));
  AO32x1_ASAP7_75t_R _38818_ (.A1(net829),
     .A2(_15355_),
@@ -67177,7 +67108,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _38826_ (.A(_15459_),
     .B(net799),
     .Y(_15460_));
- AO33x2_ASAP7_75t_SL _38827_ (.A1(_03373_),
+ AO33x2_ASAP7_75t_L _38827_ (.A1(_03373_),
     .A2(_03372_),
     .A3(net768),
     .B1(_03374_),
@@ -67267,7 +67198,7 @@ module ddc_slice_7x7 (cap_eof,
     .B1(_03351_),
     .B2(net740),
     .Y(_15490_));
- INVx2_ASAP7_75t_SL _38849_ (.A(_15490_),
+ INVx1_ASAP7_75t_L _38849_ (.A(_15490_),
     .Y(_15491_));
  AO332x1_ASAP7_75t_R _38850_ (.A1(net742),
     .A2(net1088),
@@ -67444,7 +67375,7 @@ module ddc_slice_7x7 (cap_eof,
     .CON(_15533_));
  INVx1_ASAP7_75t_R _38889_ (.A(_15534_),
     .Y(_15535_));
- INVx2_ASAP7_75t_R _38890_ (.A(_04906_),
+ INVx1_ASAP7_75t_L _38890_ (.A(_04906_),
     .Y(_15536_));
  AO32x1_ASAP7_75t_R _38891_ (.A1(net738),
     .A2(_15404_),
@@ -67833,7 +67764,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_15644_),
     .CI(_15646_),
     .CON(_15647_));
- AO33x2_ASAP7_75t_SL _38983_ (.A1(_03375_),
+ AO33x2_ASAP7_75t_L _38983_ (.A1(_03375_),
     .A2(_15295_),
     .A3(net770),
     .B1(_15516_),
@@ -67902,7 +67833,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _38995_ (.A(_15661_),
     .B(net715),
     .Y(_15662_));
- AO33x2_ASAP7_75t_SL _38996_ (.A1(_03339_),
+ AO33x2_ASAP7_75t_L _38996_ (.A1(_03339_),
     .A2(net725),
     .A3(net727),
     .B1(_15499_),
@@ -67984,7 +67915,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_15679_),
     .CI(_15682_),
     .CON(_15683_));
- INVx2_ASAP7_75t_L _39015_ (.A(_04931_),
+ INVx1_ASAP7_75t_L _39015_ (.A(_04931_),
     .Y(_15685_));
  AO32x1_ASAP7_75t_R _39016_ (.A1(_15193_),
     .A2(net1149),
@@ -68033,7 +67964,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _39027_ (.A(_15697_),
     .B(_15179_),
     .Y(_15698_));
- INVx3_ASAP7_75t_SL _39028_ (.A(_05252_),
+ INVx4_ASAP7_75t_SL _39028_ (.A(_05252_),
     .Y(_15699_));
  AO32x1_ASAP7_75t_R _39029_ (.A1(net696),
     .A2(_15564_),
@@ -68387,7 +68318,7 @@ module ddc_slice_7x7 (cap_eof,
     .CON(_15798_));
  INVx1_ASAP7_75t_R _39109_ (.A(_15799_),
     .Y(_15800_));
- INVx1_ASAP7_75t_SL _39110_ (.A(net1229),
+ INVx1_ASAP7_75t_L _39110_ (.A(net1229),
     .Y(_15801_));
  AO32x1_ASAP7_75t_R _39111_ (.A1(net811),
     .A2(net1227),
@@ -68398,7 +68329,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _39112_ (.A(_15802_),
     .B(net810),
     .Y(_15803_));
- INVx2_ASAP7_75t_L _39113_ (.A(_04957_),
+ INVx2_ASAP7_75t_SL _39113_ (.A(_04957_),
     .Y(_15804_));
  AO32x1_ASAP7_75t_R _39114_ (.A1(_15173_),
     .A2(_15677_),
@@ -68436,7 +68367,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _39122_ (.A(_15813_),
     .B(net737),
     .Y(_15814_));
- INVx2_ASAP7_75t_SL _39123_ (.A(_04932_),
+ INVx1_ASAP7_75t_SL _39123_ (.A(_04932_),
     .Y(_15815_));
  AO32x1_ASAP7_75t_R _39124_ (.A1(_15193_),
     .A2(_15685_),
@@ -69060,7 +68991,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _39271_ (.A(_15991_),
     .B(net810),
     .Y(_15992_));
- INVx6_ASAP7_75t_L _39272_ (.A(_04958_),
+ INVx4_ASAP7_75t_SL _39272_ (.A(_04958_),
     .Y(_15993_));
  AO32x1_ASAP7_75t_R _39273_ (.A1(_15173_),
     .A2(_15804_),
@@ -69125,7 +69056,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_16006_),
     .CI(_16009_),
     .CON(_16010_));
- INVx2_ASAP7_75t_L _39289_ (.A(_04897_),
+ INVx1_ASAP7_75t_SL _39289_ (.A(_04897_),
     .Y(_16012_));
  AO32x1_ASAP7_75t_R _39290_ (.A1(net724),
     .A2(net1075),
@@ -69209,7 +69140,7 @@ module ddc_slice_7x7 (cap_eof,
  XNOR2x2_ASAP7_75t_R _39308_ (.A(_15290_),
     .B(_16033_),
     .Y(_16034_));
- INVx3_ASAP7_75t_SL _39309_ (.A(_04873_),
+ INVx2_ASAP7_75t_SL _39309_ (.A(_04873_),
     .Y(_16035_));
  AO32x1_ASAP7_75t_R _39310_ (.A1(net829),
     .A2(_15783_),
@@ -69446,7 +69377,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _39358_ (.A(_16092_),
     .B(net837),
     .Y(_16093_));
- AO33x2_ASAP7_75t_SL _39359_ (.A1(_03389_),
+ AO33x2_ASAP7_75t_L _39359_ (.A1(_03389_),
     .A2(_15867_),
     .A3(net786),
     .B1(_15888_),
@@ -70175,7 +70106,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_16293_));
  INVx1_ASAP7_75t_R _39528_ (.A(_03427_),
     .Y(_16294_));
- AO32x1_ASAP7_75t_SL _39529_ (.A1(net836),
+ AO32x1_ASAP7_75t_L _39529_ (.A1(net836),
     .A2(_16294_),
     .A3(_16294_),
     .B1(_03427_),
@@ -70483,7 +70414,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _39605_ (.A(_16392_),
     .B(net810),
     .Y(_16393_));
- INVx2_ASAP7_75t_R _39606_ (.A(_04960_),
+ INVx1_ASAP7_75t_SL _39606_ (.A(_04960_),
     .Y(_16394_));
  AO32x1_ASAP7_75t_R _39607_ (.A1(_15173_),
     .A2(_16162_),
@@ -70813,7 +70744,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _39683_ (.A(_16483_),
     .B(net837),
     .Y(_16484_));
- AO33x2_ASAP7_75t_SL _39684_ (.A1(_03331_),
+ AO33x2_ASAP7_75t_L _39684_ (.A1(_03331_),
     .A2(_03330_),
     .A3(net720),
     .B1(net718),
@@ -70898,7 +70829,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _39700_ (.A(_16502_),
     .B(net761),
     .Y(_16503_));
- AO33x2_ASAP7_75t_SL _39701_ (.A1(_03343_),
+ AO33x2_ASAP7_75t_L _39701_ (.A1(_03343_),
     .A2(net732),
     .A3(_03342_),
     .B1(_16251_),
@@ -70964,7 +70895,7 @@ module ddc_slice_7x7 (cap_eof,
     .B2(net791),
     .B3(_15867_),
     .Y(_16518_));
- AO32x1_ASAP7_75t_R _39714_ (.A1(net1355),
+ AO32x1_ASAP7_75t_L _39714_ (.A1(net1355),
     .A2(_15258_),
     .A3(_15258_),
     .B1(_15170_),
@@ -71548,7 +71479,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_16688_));
  INVx1_ASAP7_75t_L _39852_ (.A(_03321_),
     .Y(_16689_));
- AO32x2_ASAP7_75t_SL _39853_ (.A1(net705),
+ AO32x1_ASAP7_75t_L _39853_ (.A1(net705),
     .A2(_16689_),
     .A3(_16689_),
     .B1(_03321_),
@@ -71824,7 +71755,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_16760_));
  INVx1_ASAP7_75t_L _39915_ (.A(_03393_),
     .Y(_16761_));
- AO32x2_ASAP7_75t_SL _39916_ (.A1(net791),
+ AO32x1_ASAP7_75t_L _39916_ (.A1(net791),
     .A2(_16761_),
     .A3(_16761_),
     .B1(_03393_),
@@ -72170,7 +72101,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_16861_),
     .CI(_16864_),
     .CON(_16865_));
- INVx2_ASAP7_75t_SL _39998_ (.A(_04889_),
+ INVx1_ASAP7_75t_SL _39998_ (.A(_04889_),
     .Y(_16867_));
  AO32x1_ASAP7_75t_R _39999_ (.A1(net710),
     .A2(_16622_),
@@ -72584,7 +72515,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _40090_ (.A(_16974_),
     .B(net1730),
     .Y(_16975_));
- AO33x2_ASAP7_75t_SL _40091_ (.A1(net748),
+ AO33x2_ASAP7_75t_L _40091_ (.A1(net748),
     .A2(_03356_),
     .A3(_03357_),
     .B1(_03358_),
@@ -72702,7 +72633,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_16620_),
     .CI(_17006_),
     .CON(_17007_));
- AO33x2_ASAP7_75t_SL _40117_ (.A1(net764),
+ AO33x2_ASAP7_75t_L _40117_ (.A1(net764),
     .A2(net760),
     .A3(_03369_),
     .B1(_16756_),
@@ -72734,7 +72665,7 @@ module ddc_slice_7x7 (cap_eof,
  XNOR2x2_ASAP7_75t_R _40122_ (.A(net779),
     .B(_17013_),
     .Y(_17014_));
- AO33x2_ASAP7_75t_L _40123_ (.A1(_16760_),
+ AO33x2_ASAP7_75t_R _40123_ (.A1(_16760_),
     .A2(_03392_),
     .A3(_03393_),
     .B1(_16761_),
@@ -74560,7 +74491,7 @@ module ddc_slice_7x7 (cap_eof,
  XNOR2x2_ASAP7_75t_R _40542_ (.A(_17541_),
     .B(_15498_),
     .Y(_17542_));
- FAx1_ASAP7_75t_L _40543_ (.SN(_17544_),
+ FAx1_ASAP7_75t_R _40543_ (.SN(_17544_),
     .A(_17538_),
     .B(_17540_),
     .CI(_17542_),
@@ -77008,7 +76939,7 @@ module ddc_slice_7x7 (cap_eof,
  XNOR2x2_ASAP7_75t_R _41100_ (.A(net2570),
     .B(_18243_),
     .Y(_18244_));
- FAx1_ASAP7_75t_L _41101_ (.SN(_18246_),
+ FAx1_ASAP7_75t_R _41101_ (.SN(_18246_),
     .A(_18240_),
     .B(_18242_),
     .CI(_18244_),
@@ -78656,7 +78587,7 @@ module ddc_slice_7x7 (cap_eof,
     .B1(_03529_),
     .B2(net958),
     .Y(_18745_));
- INVx2_ASAP7_75t_L _41486_ (.A(_18745_),
+ INVx1_ASAP7_75t_L _41486_ (.A(_18745_),
     .Y(_18746_));
  AO332x1_ASAP7_75t_R _41487_ (.A1(net962),
     .A2(net1219),
@@ -78916,7 +78847,7 @@ module ddc_slice_7x7 (cap_eof,
     .CON(_18814_));
  INVx1_ASAP7_75t_R _41546_ (.A(_03493_),
     .Y(_18816_));
- AO32x1_ASAP7_75t_SL _41547_ (.A1(_03492_),
+ AO32x1_ASAP7_75t_L _41547_ (.A1(_03492_),
     .A2(_18816_),
     .A3(_18816_),
     .B1(_03493_),
@@ -78935,7 +78866,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_18819_));
  INVx1_ASAP7_75t_R _41550_ (.A(_03505_),
     .Y(_18820_));
- AO32x1_ASAP7_75t_SL _41551_ (.A1(net930),
+ AO32x1_ASAP7_75t_L _41551_ (.A1(net930),
     .A2(_18820_),
     .A3(_18820_),
     .B1(_03505_),
@@ -78961,7 +78892,7 @@ module ddc_slice_7x7 (cap_eof,
  OR2x2_ASAP7_75t_R _41557_ (.A(_18825_),
     .B(_18826_),
     .Y(_18827_));
- INVx2_ASAP7_75t_SL _41558_ (.A(_18827_),
+ INVx1_ASAP7_75t_L _41558_ (.A(_18827_),
     .Y(_18828_));
  AO332x1_ASAP7_75t_R _41559_ (.A1(net947),
     .A2(net1191),
@@ -79245,7 +79176,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_18894_),
     .CI(_18897_),
     .CON(_18898_));
- AO32x1_ASAP7_75t_SL _41617_ (.A1(net947),
+ AO32x1_ASAP7_75t_L _41617_ (.A1(net947),
     .A2(_18825_),
     .A3(_18825_),
     .B1(_03518_),
@@ -79352,7 +79283,7 @@ module ddc_slice_7x7 (cap_eof,
     .B1(_03495_),
     .B2(_03494_),
     .Y(_18932_));
- INVx1_ASAP7_75t_SL _41642_ (.A(_18932_),
+ INVx1_ASAP7_75t_L _41642_ (.A(_18932_),
     .Y(_18933_));
  AO332x1_ASAP7_75t_R _41643_ (.A1(net919),
     .A2(net1143),
@@ -79394,7 +79325,7 @@ module ddc_slice_7x7 (cap_eof,
     .B1(_03483_),
     .B2(_03482_),
     .Y(_18942_));
- INVx1_ASAP7_75t_SL _41652_ (.A(_18942_),
+ INVx1_ASAP7_75t_L _41652_ (.A(_18942_),
     .Y(_18943_));
  AO332x1_ASAP7_75t_R _41653_ (.A1(net904),
     .A2(net1162),
@@ -79431,7 +79362,7 @@ module ddc_slice_7x7 (cap_eof,
     .C1(net2578),
     .C2(_18949_),
     .Y(_18951_));
- INVx3_ASAP7_75t_SL _41660_ (.A(_03448_),
+ INVx2_ASAP7_75t_SL _41660_ (.A(_03448_),
     .Y(_18952_));
  INVx1_ASAP7_75t_R _41661_ (.A(_03447_),
     .Y(_18953_));
@@ -80131,7 +80062,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _41818_ (.A(_19140_),
     .B(_18952_),
     .Y(_19141_));
- AO33x2_ASAP7_75t_SL _41819_ (.A1(_03459_),
+ AO33x2_ASAP7_75t_L _41819_ (.A1(_03459_),
     .A2(net874),
     .A3(net875),
     .B1(net873),
@@ -80168,7 +80099,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _41825_ (.A(_19148_),
     .B(net904),
     .Y(_19149_));
- AO33x2_ASAP7_75t_SL _41826_ (.A1(_03507_),
+ AO33x2_ASAP7_75t_L _41826_ (.A1(_03507_),
     .A2(net931),
     .A3(_18935_),
     .B1(_18936_),
@@ -80240,7 +80171,7 @@ module ddc_slice_7x7 (cap_eof,
     .B2(_18737_),
     .B3(_03544_),
     .Y(_19170_));
- AO32x1_ASAP7_75t_R _41842_ (.A1(_19054_),
+ AO32x1_ASAP7_75t_L _41842_ (.A1(_19054_),
     .A2(net1014),
     .A3(net1014),
     .B1(_19170_),
@@ -80813,7 +80744,7 @@ module ddc_slice_7x7 (cap_eof,
     .CON(_19326_));
  INVx1_ASAP7_75t_R _41974_ (.A(_19327_),
     .Y(_19328_));
- FAx1_ASAP7_75t_R _41977_ (.SN(_19332_),
+ FAx1_ASAP7_75t_L _41977_ (.SN(_19332_),
     .A(_19328_),
     .B(net968),
     .CI(net984),
@@ -81328,7 +81259,7 @@ module ddc_slice_7x7 (cap_eof,
     .CON(_19468_));
  INVx1_ASAP7_75t_R _42090_ (.A(_19469_),
     .Y(_19470_));
- AO33x2_ASAP7_75t_L _42091_ (.A1(_03545_),
+ AO33x2_ASAP7_75t_R _42091_ (.A1(_03545_),
     .A2(net983),
     .A3(_03544_),
     .B1(net981),
@@ -81494,7 +81425,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_19504_),
     .CI(_19506_),
     .CON(_19507_));
- FAx1_ASAP7_75t_L _42124_ (.SN(_19510_),
+ FAx1_ASAP7_75t_R _42124_ (.SN(_19510_),
     .A(_19489_),
     .B(_19508_),
     .CI(_19500_),
@@ -82049,7 +81980,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_19668_));
  INVx1_ASAP7_75t_L _42255_ (.A(_03511_),
     .Y(_19669_));
- AO32x1_ASAP7_75t_SL _42256_ (.A1(net935),
+ AO32x1_ASAP7_75t_R _42256_ (.A1(net935),
     .A2(_19669_),
     .A3(_19669_),
     .B1(_03511_),
@@ -82905,7 +82836,7 @@ module ddc_slice_7x7 (cap_eof,
  XNOR2x2_ASAP7_75t_R _42446_ (.A(_03524_),
     .B(_19899_),
     .Y(_19900_));
- AO33x2_ASAP7_75t_SL _42447_ (.A1(_03511_),
+ AO33x2_ASAP7_75t_L _42447_ (.A1(_03511_),
     .A2(net937),
     .A3(net940),
     .B1(_19669_),
@@ -82918,7 +82849,7 @@ module ddc_slice_7x7 (cap_eof,
     .B1(_15170_),
     .B2(_19901_),
     .Y(_19902_));
- XOR2x2_ASAP7_75t_R _42449_ (.A(_19902_),
+ XOR2x2_ASAP7_75t_L _42449_ (.A(_19902_),
     .B(net940),
     .Y(_19903_));
  AO33x2_ASAP7_75t_L _42450_ (.A1(_03499_),
@@ -84653,7 +84584,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _42842_ (.A(_20381_),
     .B(net941),
     .Y(_20382_));
- AO33x2_ASAP7_75t_L _42843_ (.A1(net926),
+ AO33x2_ASAP7_75t_R _42843_ (.A1(net926),
     .A2(_19673_),
     .A3(_03501_),
     .B1(_20159_),
@@ -84669,7 +84600,7 @@ module ddc_slice_7x7 (cap_eof,
  XNOR2x2_ASAP7_75t_R _42845_ (.A(net927),
     .B(_20384_),
     .Y(_20385_));
- AO33x2_ASAP7_75t_SL _42846_ (.A1(net912),
+ AO33x2_ASAP7_75t_L _42846_ (.A1(net912),
     .A2(_03488_),
     .A3(_03489_),
     .B1(_20154_),
@@ -87685,7 +87616,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_21263_));
  INVx1_ASAP7_75t_R _43539_ (.A(_19170_),
     .Y(_21264_));
- AO332x1_ASAP7_75t_R _43540_ (.A1(net982),
+ AO332x1_ASAP7_75t_L _43540_ (.A1(net982),
     .A2(net1033),
     .A3(net1033),
     .B1(_19170_),
@@ -88684,7 +88615,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_21541_),
     .CI(_21537_),
     .CON(_21550_));
- FAx1_ASAP7_75t_L _43767_ (.SN(_21553_),
+ FAx1_ASAP7_75t_R _43767_ (.SN(_21553_),
     .A(net1368),
     .B(_19064_),
     .CI(net1366),
@@ -90434,7 +90365,7 @@ module ddc_slice_7x7 (cap_eof,
  XNOR2x2_ASAP7_75t_R _44177_ (.A(net587),
     .B(_22073_),
     .Y(_22074_));
- INVx4_ASAP7_75t_R _44178_ (.A(_01973_),
+ INVx3_ASAP7_75t_SL _44178_ (.A(_01973_),
     .Y(_22075_));
  AO32x1_ASAP7_75t_R _44179_ (.A1(_22019_),
     .A2(_22057_),
@@ -90888,7 +90819,7 @@ module ddc_slice_7x7 (cap_eof,
  XNOR2x2_ASAP7_75t_R _44294_ (.A(net592),
     .B(_22211_),
     .Y(_22212_));
- AO33x2_ASAP7_75t_SL _44295_ (.A1(_01953_),
+ AO33x2_ASAP7_75t_L _44295_ (.A1(_01953_),
     .A2(net2565),
     .A3(_01954_),
     .B1(_09918_),
@@ -90927,7 +90858,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_22222_),
     .CI(_22224_),
     .CON(_22225_));
- FAx1_ASAP7_75t_R _44308_ (.SN(_22228_),
+ FAx1_ASAP7_75t_SL _44308_ (.SN(_22228_),
     .A(_22217_),
     .B(_22194_),
     .CI(_22226_),
@@ -90996,7 +90927,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_SL _44325_ (.A(_01956_),
     .B(_01955_),
     .Y(_22248_));
- INVx3_ASAP7_75t_SL _44326_ (.A(_22248_),
+ INVx2_ASAP7_75t_SL _44326_ (.A(_22248_),
     .Y(_22249_));
  AO332x1_ASAP7_75t_L _44327_ (.A1(net596),
     .A2(_22249_),
@@ -91339,7 +91270,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_22344_),
     .CI(_22346_),
     .CON(_22347_));
- FAx1_ASAP7_75t_R _44405_ (.SN(_22350_),
+ FAx1_ASAP7_75t_SL _44405_ (.SN(_22350_),
     .A(_22341_),
     .B(_22311_),
     .CI(_22348_),
@@ -91411,7 +91342,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _44422_ (.A(net592),
     .B(_22369_),
     .Y(_22370_));
- AO332x1_ASAP7_75t_R _44423_ (.A1(net595),
+ AO332x1_ASAP7_75t_L _44423_ (.A1(net595),
     .A2(net625),
     .A3(net625),
     .B1(_22248_),
@@ -91444,7 +91375,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_22349_),
     .CI(_22377_),
     .CON(_22378_));
- FAx1_ASAP7_75t_R _44429_ (.SN(_22381_),
+ FAx1_ASAP7_75t_L _44429_ (.SN(_22381_),
     .A(_22351_),
     .B(_22356_),
     .CI(_22379_),
@@ -91595,7 +91526,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_L _44468_ (.A(_22425_),
     .B(net592),
     .Y(_22426_));
- AO332x1_ASAP7_75t_R _44469_ (.A1(net595),
+ AO332x1_ASAP7_75t_L _44469_ (.A1(net595),
     .A2(net628),
     .A3(net628),
     .B1(_22248_),
@@ -92437,7 +92368,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _44689_ (.A(_22672_),
     .B(net569),
     .Y(_22673_));
- AO32x2_ASAP7_75t_SL _44690_ (.A1(_01936_),
+ AO32x2_ASAP7_75t_L _44690_ (.A1(_01936_),
     .A2(_09901_),
     .A3(_09901_),
     .B1(_01937_),
@@ -92591,7 +92522,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _44727_ (.A(net569),
     .B(_22713_),
     .Y(_22714_));
- AO32x2_ASAP7_75t_SL _44728_ (.A1(_01938_),
+ AO32x2_ASAP7_75t_L _44728_ (.A1(_01938_),
     .A2(_09903_),
     .A3(_09903_),
     .B1(_01939_),
@@ -92929,7 +92860,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_22810_));
  INVx1_ASAP7_75t_L _44809_ (.A(_22810_),
     .Y(_22811_));
- AO332x1_ASAP7_75t_L _44810_ (.A1(net578),
+ AO332x1_ASAP7_75t_R _44810_ (.A1(net578),
     .A2(_22811_),
     .A3(_22811_),
     .B1(_22810_),
@@ -92972,12 +92903,12 @@ module ddc_slice_7x7 (cap_eof,
  XNOR2x2_ASAP7_75t_R _44818_ (.A(_01940_),
     .B(_22819_),
     .Y(_22820_));
- FAx1_ASAP7_75t_L _44819_ (.SN(_22822_),
+ FAx1_ASAP7_75t_R _44819_ (.SN(_22822_),
     .A(_22816_),
     .B(_22818_),
     .CI(_22820_),
     .CON(_22821_));
- FAx1_ASAP7_75t_L _44820_ (.SN(_22824_),
+ FAx1_ASAP7_75t_R _44820_ (.SN(_22824_),
     .A(_22814_),
     .B(_22797_),
     .CI(_22822_),
@@ -92987,7 +92918,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_22799_),
     .CI(_22824_),
     .CON(_22825_));
- FAx1_ASAP7_75t_R _44822_ (.SN(_22828_),
+ FAx1_ASAP7_75t_L _44822_ (.SN(_22828_),
     .A(_22801_),
     .B(_22785_),
     .CI(_22826_),
@@ -93024,7 +92955,7 @@ module ddc_slice_7x7 (cap_eof,
  XNOR2x2_ASAP7_75t_R _44831_ (.A(net576),
     .B(_22837_),
     .Y(_22838_));
- AO33x2_ASAP7_75t_SL _44832_ (.A1(_09908_),
+ AO33x2_ASAP7_75t_L _44832_ (.A1(_09908_),
     .A2(_01942_),
     .A3(_01943_),
     .B1(_09907_),
@@ -93163,7 +93094,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _44862_ (.A(_22873_),
     .B(net578),
     .Y(_22874_));
- FAx1_ASAP7_75t_R _44863_ (.SN(_22876_),
+ FAx1_ASAP7_75t_L _44863_ (.SN(_22876_),
     .A(_22870_),
     .B(_22872_),
     .CI(_22874_),
@@ -93432,7 +93363,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _44924_ (.A(_22953_),
     .B(net573),
     .Y(_22954_));
- FAx1_ASAP7_75t_L _44925_ (.SN(_22956_),
+ FAx1_ASAP7_75t_R _44925_ (.SN(_22956_),
     .A(_22952_),
     .B(_22931_),
     .CI(_22954_),
@@ -93469,7 +93400,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_22959_),
     .CI(_22961_),
     .CON(_22962_));
- FAx1_ASAP7_75t_L _44932_ (.SN(_22965_),
+ FAx1_ASAP7_75t_R _44932_ (.SN(_22965_),
     .A(_22956_),
     .B(_22934_),
     .CI(_22963_),
@@ -93785,7 +93716,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_23046_),
     .CI(_23058_),
     .CON(_23059_));
- FAx1_ASAP7_75t_R _45011_ (.SN(_23062_),
+ FAx1_ASAP7_75t_L _45011_ (.SN(_23062_),
     .A(_23036_),
     .B(_23015_),
     .CI(_23060_),
@@ -94706,7 +94637,7 @@ module ddc_slice_7x7 (cap_eof,
     .B1(_03751_),
     .B2(_03750_),
     .Y(_23326_));
- AO32x1_ASAP7_75t_R _45254_ (.A1(net1455),
+ AO32x1_ASAP7_75t_L _45254_ (.A1(net1455),
     .A2(_23293_),
     .A3(_23293_),
     .B1(_23286_),
@@ -94853,7 +94784,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _45287_ (.A(_23362_),
     .B(net995),
     .Y(_23363_));
- FAx1_ASAP7_75t_R _45288_ (.SN(_23365_),
+ FAx1_ASAP7_75t_L _45288_ (.SN(_23365_),
     .A(_23359_),
     .B(_23361_),
     .CI(_23363_),
@@ -94904,7 +94835,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_23373_),
     .CI(_23375_),
     .CON(_23376_));
- FAx1_ASAP7_75t_R _45299_ (.SN(_23379_),
+ FAx1_ASAP7_75t_L _45299_ (.SN(_23379_),
     .A(_23364_),
     .B(_23369_),
     .CI(_23377_),
@@ -94966,7 +94897,7 @@ module ddc_slice_7x7 (cap_eof,
  XNOR2x2_ASAP7_75t_R _45311_ (.A(net996),
     .B(_23390_),
     .Y(_23391_));
- AO32x1_ASAP7_75t_R _45312_ (.A1(net1618),
+ AO32x1_ASAP7_75t_L _45312_ (.A1(net1618),
     .A2(_23286_),
     .A3(_23286_),
     .B1(_23293_),
@@ -95460,7 +95391,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_23600_));
  INVx1_ASAP7_75t_R _45517_ (.A(_04131_),
     .Y(_23601_));
- INVx1_ASAP7_75t_R _45518_ (.A(net4460),
+ INVx1_ASAP7_75t_R _45518_ (.A(net4352),
     .Y(_23602_));
  INVx1_ASAP7_75t_R _45519_ (.A(_04133_),
     .Y(_23603_));
@@ -95858,7 +95789,7 @@ module ddc_slice_7x7 (cap_eof,
  XNOR2x2_ASAP7_75t_R _45661_ (.A(_03946_),
     .B(_23747_),
     .Y(_23748_));
- FAx1_ASAP7_75t_L _45662_ (.SN(_23750_),
+ FAx1_ASAP7_75t_R _45662_ (.SN(_23750_),
     .A(_23744_),
     .B(_23746_),
     .CI(_23748_),
@@ -95953,7 +95884,7 @@ module ddc_slice_7x7 (cap_eof,
  XNOR2x2_ASAP7_75t_R _45684_ (.A(_23757_),
     .B(_23773_),
     .Y(_23774_));
- AO32x1_ASAP7_75t_R _45685_ (.A1(net1592),
+ AO32x1_ASAP7_75t_L _45685_ (.A1(net1592),
     .A2(_23696_),
     .A3(_23696_),
     .B1(_23698_),
@@ -96019,7 +95950,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _45699_ (.A(_23790_),
     .B(_23721_),
     .Y(_23791_));
- AO32x1_ASAP7_75t_R _45700_ (.A1(net1570),
+ AO32x1_ASAP7_75t_L _45700_ (.A1(net1570),
     .A2(_23712_),
     .A3(_23712_),
     .B1(_23702_),
@@ -96056,7 +95987,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _45707_ (.A(_23800_),
     .B(_23721_),
     .Y(_23801_));
- AO32x1_ASAP7_75t_R _45708_ (.A1(net2644),
+ AO32x1_ASAP7_75t_L _45708_ (.A1(net2644),
     .A2(_23712_),
     .A3(_23712_),
     .B1(_23702_),
@@ -96532,7 +96463,7 @@ module ddc_slice_7x7 (cap_eof,
  XNOR2x2_ASAP7_75t_R _45825_ (.A(_23925_),
     .B(_23927_),
     .Y(_23928_));
- AO32x1_ASAP7_75t_R _45826_ (.A1(net1574),
+ AO32x1_ASAP7_75t_L _45826_ (.A1(net1574),
     .A2(_23862_),
     .A3(_23862_),
     .B1(_23864_),
@@ -96564,7 +96495,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_23932_),
     .CI(_23934_),
     .CON(_23935_));
- FAx1_ASAP7_75t_R _45833_ (.SN(_23938_),
+ FAx1_ASAP7_75t_L _45833_ (.SN(_23938_),
     .A(_23917_),
     .B(_23928_),
     .CI(_23936_),
@@ -96926,7 +96857,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_24032_));
  INVx1_ASAP7_75t_R _45918_ (.A(_03939_),
     .Y(_24033_));
- AO32x1_ASAP7_75t_R _45919_ (.A1(_03939_),
+ AO32x1_ASAP7_75t_L _45919_ (.A1(_03939_),
     .A2(net1005),
     .A3(net1005),
     .B1(_24033_),
@@ -97233,7 +97164,7 @@ module ddc_slice_7x7 (cap_eof,
  XNOR2x2_ASAP7_75t_R _45991_ (.A(_24028_),
     .B(_24111_),
     .Y(_24112_));
- FAx1_ASAP7_75t_L _45992_ (.SN(_24114_),
+ FAx1_ASAP7_75t_R _45992_ (.SN(_24114_),
     .A(_24108_),
     .B(_24110_),
     .CI(_24112_),
@@ -97959,7 +97890,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_24300_),
     .CI(_24302_),
     .CON(_24303_));
- FAx1_ASAP7_75t_R _46163_ (.SN(_24306_),
+ FAx1_ASAP7_75t_L _46163_ (.SN(_24306_),
     .A(_24291_),
     .B(_24296_),
     .CI(_24304_),
@@ -98097,7 +98028,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _46196_ (.A(_24341_),
     .B(_03824_),
     .Y(_24342_));
- AO32x1_ASAP7_75t_R _46197_ (.A1(net2696),
+ AO32x1_ASAP7_75t_L _46197_ (.A1(net2696),
     .A2(_24221_),
     .A3(_24221_),
     .B1(_24231_),
@@ -98492,7 +98423,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _46292_ (.A(_24444_),
     .B(net1003),
     .Y(_24445_));
- FAx1_ASAP7_75t_L _46293_ (.SN(_24447_),
+ FAx1_ASAP7_75t_R _46293_ (.SN(_24447_),
     .A(_24441_),
     .B(_24443_),
     .CI(_24445_),
@@ -99000,7 +98931,7 @@ module ddc_slice_7x7 (cap_eof,
  XNOR2x2_ASAP7_75t_R _46414_ (.A(_03842_),
     .B(_24579_),
     .Y(_24580_));
- FAx1_ASAP7_75t_L _46415_ (.SN(_24582_),
+ FAx1_ASAP7_75t_R _46415_ (.SN(_24582_),
     .A(_24576_),
     .B(_24578_),
     .CI(_24580_),
@@ -99068,7 +98999,7 @@ module ddc_slice_7x7 (cap_eof,
  XNOR2x2_ASAP7_75t_R _46431_ (.A(_03842_),
     .B(_24597_),
     .Y(_24598_));
- FAx1_ASAP7_75t_L _46432_ (.SN(_24600_),
+ FAx1_ASAP7_75t_R _46432_ (.SN(_24600_),
     .A(_24594_),
     .B(_24596_),
     .CI(_24598_),
@@ -99120,7 +99051,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _46442_ (.A(_24610_),
     .B(_24525_),
     .Y(_24611_));
- FAx1_ASAP7_75t_L _46443_ (.SN(_24613_),
+ FAx1_ASAP7_75t_R _46443_ (.SN(_24613_),
     .A(_24607_),
     .B(_24609_),
     .CI(_24611_),
@@ -99166,7 +99097,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _46452_ (.A(_24622_),
     .B(_24525_),
     .Y(_24623_));
- FAx1_ASAP7_75t_L _46453_ (.SN(_24625_),
+ FAx1_ASAP7_75t_R _46453_ (.SN(_24625_),
     .A(_24619_),
     .B(_24621_),
     .CI(_24623_),
@@ -99216,7 +99147,7 @@ module ddc_slice_7x7 (cap_eof,
     .B1(_10049_),
     .B2(_24526_),
     .Y(_24636_));
- FAx1_ASAP7_75t_L _46464_ (.SN(_24638_),
+ FAx1_ASAP7_75t_R _46464_ (.SN(_24638_),
     .A(_24633_),
     .B(_24631_),
     .CI(_24636_),
@@ -99667,7 +99598,7 @@ module ddc_slice_7x7 (cap_eof,
  XNOR2x2_ASAP7_75t_R _46575_ (.A(_24755_),
     .B(_24757_),
     .Y(_24758_));
- AO32x1_ASAP7_75t_R _46576_ (.A1(net1573),
+ AO32x1_ASAP7_75t_L _46576_ (.A1(net1573),
     .A2(_24694_),
     .A3(_24694_),
     .B1(_24692_),
@@ -99719,7 +99650,7 @@ module ddc_slice_7x7 (cap_eof,
  XNOR2x2_ASAP7_75t_R _46586_ (.A(_24755_),
     .B(_24770_),
     .Y(_24771_));
- AO32x1_ASAP7_75t_R _46587_ (.A1(net2644),
+ AO32x1_ASAP7_75t_L _46587_ (.A1(net2644),
     .A2(_24694_),
     .A3(_24694_),
     .B1(_24692_),
@@ -99811,7 +99742,7 @@ module ddc_slice_7x7 (cap_eof,
  XNOR2x2_ASAP7_75t_R _46606_ (.A(_24755_),
     .B(_24794_),
     .Y(_24795_));
- AO32x1_ASAP7_75t_R _46607_ (.A1(net2644),
+ AO32x1_ASAP7_75t_L _46607_ (.A1(net2644),
     .A2(_24706_),
     .A3(_24706_),
     .B1(_24700_),
@@ -100254,7 +100185,7 @@ module ddc_slice_7x7 (cap_eof,
  XNOR2x2_ASAP7_75t_L _46715_ (.A(_03810_),
     .B(_24911_),
     .Y(_24912_));
- FAx1_ASAP7_75t_L _46716_ (.SN(_24914_),
+ FAx1_ASAP7_75t_R _46716_ (.SN(_24914_),
     .A(_24908_),
     .B(_24910_),
     .CI(_24912_),
@@ -100372,7 +100303,7 @@ module ddc_slice_7x7 (cap_eof,
  XNOR2x2_ASAP7_75t_R _46742_ (.A(_03810_),
     .B(_24941_),
     .Y(_24942_));
- FAx1_ASAP7_75t_L _46743_ (.SN(_24944_),
+ FAx1_ASAP7_75t_R _46743_ (.SN(_24944_),
     .A(_24938_),
     .B(_24940_),
     .CI(_24942_),
@@ -100418,7 +100349,7 @@ module ddc_slice_7x7 (cap_eof,
  XNOR2x2_ASAP7_75t_R _46752_ (.A(_03810_),
     .B(_24953_),
     .Y(_24954_));
- FAx1_ASAP7_75t_L _46753_ (.SN(_24956_),
+ FAx1_ASAP7_75t_R _46753_ (.SN(_24956_),
     .A(_24950_),
     .B(_24952_),
     .CI(_24954_),
@@ -100468,7 +100399,7 @@ module ddc_slice_7x7 (cap_eof,
     .B1(net1617),
     .B2(_24857_),
     .Y(_24967_));
- FAx1_ASAP7_75t_L _46764_ (.SN(_24969_),
+ FAx1_ASAP7_75t_R _46764_ (.SN(_24969_),
     .A(_24964_),
     .B(_24962_),
     .CI(_24967_),
@@ -100919,7 +100850,7 @@ module ddc_slice_7x7 (cap_eof,
  XNOR2x2_ASAP7_75t_R _46874_ (.A(net997),
     .B(_25087_),
     .Y(_25088_));
- AO32x1_ASAP7_75t_R _46875_ (.A1(net1573),
+ AO32x1_ASAP7_75t_L _46875_ (.A1(net1573),
     .A2(_25025_),
     .A3(_25025_),
     .B1(_25023_),
@@ -101510,7 +101441,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_L _47015_ (.A(_25243_),
     .B(_25188_),
     .Y(_25244_));
- FAx1_ASAP7_75t_L _47016_ (.SN(_25246_),
+ FAx1_ASAP7_75t_R _47016_ (.SN(_25246_),
     .A(_25240_),
     .B(_25242_),
     .CI(_25244_),
@@ -101816,7 +101747,7 @@ module ddc_slice_7x7 (cap_eof,
     .A2(_25321_),
     .B(_25322_),
     .Y(_25323_));
- FAx1_ASAP7_75t_R _47085_ (.SN(_25325_),
+ FAx1_ASAP7_75t_L _47085_ (.SN(_25325_),
     .A(_25311_),
     .B(_25317_),
     .CI(_25323_),
@@ -102211,7 +102142,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _47183_ (.A(_25428_),
     .B(_25370_),
     .Y(_25429_));
- FAx1_ASAP7_75t_L _47184_ (.SN(_25431_),
+ FAx1_ASAP7_75t_R _47184_ (.SN(_25431_),
     .A(_25425_),
     .B(_25427_),
     .CI(_25429_),
@@ -102409,7 +102340,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _47226_ (.A(_25478_),
     .B(_25420_),
     .Y(_25479_));
- AO32x1_ASAP7_75t_R _47227_ (.A1(net2645),
+ AO32x1_ASAP7_75t_L _47227_ (.A1(net2645),
     .A2(_25395_),
     .A3(_25395_),
     .B1(_25385_),
@@ -103390,7 +103321,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _47467_ (.A(_25741_),
     .B(_25686_),
     .Y(_25742_));
- FAx1_ASAP7_75t_L _47468_ (.SN(_25744_),
+ FAx1_ASAP7_75t_R _47468_ (.SN(_25744_),
     .A(_25738_),
     .B(_25740_),
     .CI(_25742_),
@@ -104018,7 +103949,7 @@ module ddc_slice_7x7 (cap_eof,
  XNOR2x2_ASAP7_75t_R _47617_ (.A(_25853_),
     .B(_25907_),
     .Y(_25908_));
- FAx1_ASAP7_75t_L _47618_ (.SN(_25910_),
+ FAx1_ASAP7_75t_R _47618_ (.SN(_25910_),
     .A(_25904_),
     .B(_25906_),
     .CI(_25908_),
@@ -104617,7 +104548,7 @@ module ddc_slice_7x7 (cap_eof,
  XNOR2x2_ASAP7_75t_R _47760_ (.A(_03874_),
     .B(_26066_),
     .Y(_26067_));
- FAx1_ASAP7_75t_L _47761_ (.SN(_26069_),
+ FAx1_ASAP7_75t_R _47761_ (.SN(_26069_),
     .A(_26063_),
     .B(_26065_),
     .CI(_26067_),
@@ -104674,7 +104605,7 @@ module ddc_slice_7x7 (cap_eof,
  XNOR2x2_ASAP7_75t_R _47774_ (.A(_03874_),
     .B(_26081_),
     .Y(_26082_));
- FAx1_ASAP7_75t_L _47775_ (.SN(_26084_),
+ FAx1_ASAP7_75t_R _47775_ (.SN(_26084_),
     .A(_26078_),
     .B(_26080_),
     .CI(_26082_),
@@ -104726,7 +104657,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _47785_ (.A(_26094_),
     .B(_26020_),
     .Y(_26095_));
- FAx1_ASAP7_75t_L _47786_ (.SN(_26097_),
+ FAx1_ASAP7_75t_R _47786_ (.SN(_26097_),
     .A(_26091_),
     .B(_26093_),
     .CI(_26095_),
@@ -104772,7 +104703,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _47795_ (.A(_26020_),
     .B(_26106_),
     .Y(_26107_));
- FAx1_ASAP7_75t_L _47796_ (.SN(_26109_),
+ FAx1_ASAP7_75t_R _47796_ (.SN(_26109_),
     .A(_26103_),
     .B(_26105_),
     .CI(_26107_),
@@ -104822,7 +104753,7 @@ module ddc_slice_7x7 (cap_eof,
     .B1(_26023_),
     .B2(_26119_),
     .Y(_26120_));
- FAx1_ASAP7_75t_L _47807_ (.SN(_26122_),
+ FAx1_ASAP7_75t_R _47807_ (.SN(_26122_),
     .A(_26115_),
     .B(_26117_),
     .CI(_26120_),
@@ -105460,7 +105391,7 @@ module ddc_slice_7x7 (cap_eof,
  XNOR2x2_ASAP7_75t_R _47971_ (.A(_26310_),
     .B(net588),
     .Y(_26311_));
- INVx4_ASAP7_75t_R _47972_ (.A(_01964_),
+ INVx3_ASAP7_75t_SL _47972_ (.A(_01964_),
     .Y(_26312_));
  AO32x1_ASAP7_75t_L _47975_ (.A1(_22035_),
     .A2(net606),
@@ -106050,7 +105981,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_26486_),
     .CI(_26488_),
     .CON(_26489_));
- FAx1_ASAP7_75t_R _48115_ (.SN(_26492_),
+ FAx1_ASAP7_75t_L _48115_ (.SN(_26492_),
     .A(_26483_),
     .B(_26461_),
     .CI(_26490_),
@@ -106077,7 +106008,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_26497_),
     .CI(_26468_),
     .CON(_26498_));
- FAx1_ASAP7_75t_R _48122_ (.SN(_26501_),
+ FAx1_ASAP7_75t_L _48122_ (.SN(_26501_),
     .A(_26470_),
     .B(_26499_),
     .CI(_26492_),
@@ -106157,12 +106088,12 @@ module ddc_slice_7x7 (cap_eof,
     .C1(_09920_),
     .C2(_22249_),
     .Y(_26521_));
- FAx1_ASAP7_75t_L _48141_ (.SN(_26523_),
+ FAx1_ASAP7_75t_R _48141_ (.SN(_26523_),
     .A(_26518_),
     .B(_26520_),
     .CI(_26521_),
     .CON(_26522_));
- FAx1_ASAP7_75t_L _48142_ (.SN(_26525_),
+ FAx1_ASAP7_75t_R _48142_ (.SN(_26525_),
     .A(_26516_),
     .B(_26482_),
     .CI(_26523_),
@@ -106172,7 +106103,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_26491_),
     .CI(_26525_),
     .CON(_26526_));
- FAx1_ASAP7_75t_R _48144_ (.SN(_26529_),
+ FAx1_ASAP7_75t_L _48144_ (.SN(_26529_),
     .A(_26500_),
     .B(_26505_),
     .CI(_26527_),
@@ -106218,7 +106149,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_L _48153_ (.A(net594),
     .B(_26537_),
     .Y(_26538_));
- FAx1_ASAP7_75t_L _48154_ (.SN(_26540_),
+ FAx1_ASAP7_75t_R _48154_ (.SN(_26540_),
     .A(_26538_),
     .B(_26536_),
     .CI(_26534_),
@@ -106299,7 +106230,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _48172_ (.A(net594),
     .B(_26561_),
     .Y(_26562_));
- FAx1_ASAP7_75t_L _48173_ (.SN(_26564_),
+ FAx1_ASAP7_75t_R _48173_ (.SN(_26564_),
     .A(_26558_),
     .B(_26560_),
     .CI(_26562_),
@@ -107322,12 +107253,12 @@ module ddc_slice_7x7 (cap_eof,
  XNOR2x2_ASAP7_75t_R _48441_ (.A(_26861_),
     .B(net573),
     .Y(_26862_));
- FAx1_ASAP7_75t_L _48442_ (.SN(_26864_),
+ FAx1_ASAP7_75t_R _48442_ (.SN(_26864_),
     .A(_26858_),
     .B(_26860_),
     .CI(_26862_),
     .CON(_26863_));
- FAx1_ASAP7_75t_L _48443_ (.SN(_26866_),
+ FAx1_ASAP7_75t_R _48443_ (.SN(_26866_),
     .A(_26839_),
     .B(_22760_),
     .CI(_26864_),
@@ -107499,7 +107430,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_26905_),
     .CI(_26913_),
     .CON(_26914_));
- FAx1_ASAP7_75t_R _48484_ (.SN(_26917_),
+ FAx1_ASAP7_75t_L _48484_ (.SN(_26917_),
     .A(_26901_),
     .B(_26887_),
     .CI(_26915_),
@@ -107525,7 +107456,7 @@ module ddc_slice_7x7 (cap_eof,
  OR2x2_ASAP7_75t_R _48490_ (.A(_26922_),
     .B(_26923_),
     .Y(_26924_));
- FAx1_ASAP7_75t_R _48491_ (.SN(_26926_),
+ FAx1_ASAP7_75t_L _48491_ (.SN(_26926_),
     .A(_26924_),
     .B(_26897_),
     .CI(_26904_),
@@ -107597,7 +107528,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_26926_),
     .CI(_26942_),
     .CON(_26943_));
- FAx1_ASAP7_75t_R _48507_ (.SN(_26946_),
+ FAx1_ASAP7_75t_L _48507_ (.SN(_26946_),
     .A(_26916_),
     .B(_26899_),
     .CI(_26944_),
@@ -107652,7 +107583,7 @@ module ddc_slice_7x7 (cap_eof,
  XNOR2x2_ASAP7_75t_R _48520_ (.A(net570),
     .B(_26960_),
     .Y(_26961_));
- FAx1_ASAP7_75t_L _48521_ (.SN(_26963_),
+ FAx1_ASAP7_75t_R _48521_ (.SN(_26963_),
     .A(_26957_),
     .B(_26959_),
     .CI(_26961_),
@@ -107965,7 +107896,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_27044_),
     .CI(_27046_),
     .CON(_27047_));
- FAx1_ASAP7_75t_R _48589_ (.SN(_27050_),
+ FAx1_ASAP7_75t_L _48589_ (.SN(_27050_),
     .A(_27041_),
     .B(_27012_),
     .CI(_27048_),
@@ -107987,7 +107918,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_27054_),
     .CI(_27019_),
     .CON(_27055_));
- FAx1_ASAP7_75t_R _48595_ (.SN(_27058_),
+ FAx1_ASAP7_75t_L _48595_ (.SN(_27058_),
     .A(_27050_),
     .B(_27056_),
     .CI(_27021_),
@@ -108331,7 +108262,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_27127_),
     .CI(_27123_),
     .CON(_27155_));
- FAx1_ASAP7_75t_R _48676_ (.SN(_27158_),
+ FAx1_ASAP7_75t_L _48676_ (.SN(_27158_),
     .A(_27150_),
     .B(_27125_),
     .CI(_27156_),
@@ -109061,7 +108992,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_01123_),
     .CI(_00763_),
     .CON(_27370_));
- FAx1_ASAP7_75t_L _48872_ (.SN(_27373_),
+ FAx1_ASAP7_75t_SL _48872_ (.SN(_27373_),
     .A(_27366_),
     .B(_06535_),
     .CI(_27371_),
@@ -109426,12 +109357,12 @@ module ddc_slice_7x7 (cap_eof,
     .CON(_27518_));
  INVx1_ASAP7_75t_R _48963_ (.A(_27519_),
     .Y(_27520_));
- FAx1_ASAP7_75t_L _48964_ (.SN(_27522_),
+ FAx1_ASAP7_75t_R _48964_ (.SN(_27522_),
     .A(_27518_),
     .B(_09105_),
     .CI(_09112_),
     .CON(_27521_));
- FAx1_ASAP7_75t_L _48965_ (.SN(_27524_),
+ FAx1_ASAP7_75t_R _48965_ (.SN(_27524_),
     .A(_27521_),
     .B(_09118_),
     .CI(_09125_),
@@ -109447,7 +109378,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_27528_));
  INVx1_ASAP7_75t_L _48969_ (.A(_09167_),
     .Y(_27529_));
- FAx1_ASAP7_75t_L _48970_ (.SN(_27531_),
+ FAx1_ASAP7_75t_R _48970_ (.SN(_27531_),
     .A(_27526_),
     .B(_09145_),
     .CI(_09157_),
@@ -109461,7 +109392,7 @@ module ddc_slice_7x7 (cap_eof,
     .CON(_27533_));
  INVx1_ASAP7_75t_R _48973_ (.A(_27534_),
     .Y(_27535_));
- FAx1_ASAP7_75t_L _48974_ (.SN(_27537_),
+ FAx1_ASAP7_75t_SL _48974_ (.SN(_27537_),
     .A(_09166_),
     .B(_09158_),
     .CI(_27533_),
@@ -109549,7 +109480,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_01086_),
     .CI(_27566_),
     .CON(_27567_));
- FAx1_ASAP7_75t_L _48995_ (.SN(_27570_),
+ FAx1_ASAP7_75t_R _48995_ (.SN(_27570_),
     .A(_27568_),
     .B(_27560_),
     .CI(_27563_),
@@ -110078,7 +110009,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_09505_),
     .CI(_09554_),
     .CON(_27783_));
- FAx1_ASAP7_75t_L _49132_ (.SN(_27786_),
+ FAx1_ASAP7_75t_SL _49132_ (.SN(_27786_),
     .A(_27784_),
     .B(_27769_),
     .CI(_27782_),
@@ -110169,7 +110100,7 @@ module ddc_slice_7x7 (cap_eof,
     .CON(_27818_));
  INVx1_ASAP7_75t_L _49153_ (.A(_27819_),
     .Y(_27820_));
- FAx1_ASAP7_75t_L _49154_ (.SN(_27822_),
+ FAx1_ASAP7_75t_R _49154_ (.SN(_27822_),
     .A(_27820_),
     .B(_27803_),
     .CI(_27805_),
@@ -110387,7 +110318,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_27894_),
     .CI(_27892_),
     .CON(_27907_));
- FAx1_ASAP7_75t_L _49204_ (.SN(_27910_),
+ FAx1_ASAP7_75t_R _49204_ (.SN(_27910_),
     .A(_27896_),
     .B(_27904_),
     .CI(_27908_),
@@ -110468,12 +110399,12 @@ module ddc_slice_7x7 (cap_eof,
     .CON(_27938_));
  INVx1_ASAP7_75t_L _49225_ (.A(_27939_),
     .Y(_27940_));
- FAx1_ASAP7_75t_L _49226_ (.SN(_27942_),
+ FAx1_ASAP7_75t_SL _49226_ (.SN(_27942_),
     .A(_09358_),
     .B(_09662_),
     .CI(_09642_),
     .CON(_27941_));
- FAx1_ASAP7_75t_L _49227_ (.SN(_27944_),
+ FAx1_ASAP7_75t_SL _49227_ (.SN(_27944_),
     .A(_27928_),
     .B(_27940_),
     .CI(_27942_),
@@ -110496,12 +110427,12 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_27950_));
  INVx1_ASAP7_75t_SL _49233_ (.A(_27938_),
     .Y(_27951_));
- FAx1_ASAP7_75t_L _49234_ (.SN(_27953_),
+ FAx1_ASAP7_75t_SL _49234_ (.SN(_27953_),
     .A(_00904_),
     .B(_01044_),
     .CI(_27951_),
     .CON(_27952_));
- FAx1_ASAP7_75t_L _49235_ (.SN(_27955_),
+ FAx1_ASAP7_75t_SL _49235_ (.SN(_27955_),
     .A(_27943_),
     .B(_27950_),
     .CI(_27953_),
@@ -110525,7 +110456,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_27941_),
     .CI(_27960_),
     .CON(_27962_));
- FAx1_ASAP7_75t_L _49241_ (.SN(_27965_),
+ FAx1_ASAP7_75t_SL _49241_ (.SN(_27965_),
     .A(_27956_),
     .B(_27963_),
     .CI(_27946_),
@@ -110584,7 +110515,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_09665_),
     .CI(_09361_),
     .CON(_27986_));
- FAx1_ASAP7_75t_R _49256_ (.SN(_27989_),
+ FAx1_ASAP7_75t_L _49256_ (.SN(_27989_),
     .A(_27971_),
     .B(_27985_),
     .CI(_27987_),
@@ -110608,7 +110539,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_27979_),
     .CI(_27995_),
     .CON(_27996_));
- INVx1_ASAP7_75t_L _49262_ (.A(_27982_),
+ INVx1_ASAP7_75t_R _49262_ (.A(_27982_),
     .Y(_27998_));
  FAx1_ASAP7_75t_L _49263_ (.SN(_28000_),
     .A(_27964_),
@@ -110707,7 +110638,7 @@ module ddc_slice_7x7 (cap_eof,
     .CON(_28037_));
  INVx1_ASAP7_75t_SL _49288_ (.A(_28021_),
     .Y(_28039_));
- FAx1_ASAP7_75t_R _49289_ (.SN(_28041_),
+ FAx1_ASAP7_75t_L _49289_ (.SN(_28041_),
     .A(_28038_),
     .B(_28019_),
     .CI(_28039_),
@@ -110860,7 +110791,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_28102_));
  INVx1_ASAP7_75t_R _49327_ (.A(_28094_),
     .Y(_28103_));
- FAx1_ASAP7_75t_L _49328_ (.SN(_28105_),
+ FAx1_ASAP7_75t_SL _49328_ (.SN(_28105_),
     .A(_28103_),
     .B(_28092_),
     .CI(_28100_),
@@ -110908,7 +110839,7 @@ module ddc_slice_7x7 (cap_eof,
     .CON(_28120_));
  INVx1_ASAP7_75t_L _49339_ (.A(_28121_),
     .Y(_28122_));
- FAx1_ASAP7_75t_L _49340_ (.SN(_28124_),
+ FAx1_ASAP7_75t_SL _49340_ (.SN(_28124_),
     .A(_06525_),
     .B(_28108_),
     .CI(_06485_),
@@ -111086,7 +111017,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_28193_),
     .CI(_28167_),
     .CON(_28194_));
- FAx1_ASAP7_75t_R _49386_ (.SN(_28197_),
+ FAx1_ASAP7_75t_L _49386_ (.SN(_28197_),
     .A(_28173_),
     .B(_28190_),
     .CI(_28195_),
@@ -111133,7 +111064,7 @@ module ddc_slice_7x7 (cap_eof,
     .CON(_28213_));
  INVx1_ASAP7_75t_L _49398_ (.A(_28214_),
     .Y(_28215_));
- FAx1_ASAP7_75t_R _49399_ (.SN(_28217_),
+ FAx1_ASAP7_75t_L _49399_ (.SN(_28217_),
     .A(_28208_),
     .B(_28209_),
     .CI(_28215_),
@@ -111419,7 +111350,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_28342_));
  INVx1_ASAP7_75t_R _49500_ (.A(_03835_),
     .Y(_28343_));
- INVx1_ASAP7_75t_R _49501_ (.A(net4753),
+ INVx1_ASAP7_75t_R _49501_ (.A(net4699),
     .Y(_28344_));
  INVx1_ASAP7_75t_R _49502_ (.A(_03837_),
     .Y(_28345_));
@@ -111433,7 +111364,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_28349_));
  INVx1_ASAP7_75t_R _49507_ (.A(_03858_),
     .Y(_28350_));
- INVx1_ASAP7_75t_R _49508_ (.A(net4812),
+ INVx1_ASAP7_75t_R _49508_ (.A(net4750),
     .Y(_28351_));
  INVx1_ASAP7_75t_R _49509_ (.A(_03860_),
     .Y(_28352_));
@@ -113157,14 +113088,14 @@ module ddc_slice_7x7 (cap_eof,
     .B(_28886_),
     .Y(_28887_));
  AND2x2_ASAP7_75t_R _49948_ (.A(_06888_),
-    .B(_07068_),
+    .B(net2972),
     .Y(_28888_));
  AO331x1_ASAP7_75t_R _49949_ (.A1(_05298_),
     .A2(_05261_),
     .A3(_05261_),
     .B1(_05298_),
-    .B2(net2923),
-    .B3(net2847),
+    .B2(_28888_),
+    .B3(_07394_),
     .C(net425),
     .Y(_28889_));
  INVx1_ASAP7_75t_R _49950_ (.A(_28889_),
@@ -113177,7 +113108,7 @@ module ddc_slice_7x7 (cap_eof,
     .A2(_06158_),
     .A3(_06159_),
     .B1(net422),
-    .B2(net3450),
+    .B2(_28891_),
     .Y(_28892_));
  AO331x1_ASAP7_75t_R _49953_ (.A1(_05300_),
     .A2(_05263_),
@@ -113247,13 +113178,13 @@ module ddc_slice_7x7 (cap_eof,
  OR2x2_ASAP7_75t_L _49971_ (.A(_04480_),
     .B(_04479_),
     .Y(_28913_));
- OR2x2_ASAP7_75t_R _49972_ (.A(_04477_),
+ OR2x2_ASAP7_75t_L _49972_ (.A(_04477_),
     .B(_04478_),
     .Y(_28914_));
  OR2x2_ASAP7_75t_L _49973_ (.A(_04476_),
     .B(_04475_),
     .Y(_28915_));
- XOR2x2_ASAP7_75t_R _49974_ (.A(_04478_),
+ XOR2x2_ASAP7_75t_L _49974_ (.A(_04478_),
     .B(_04477_),
     .Y(_28916_));
  INVx1_ASAP7_75t_L _49975_ (.A(_28916_),
@@ -113340,7 +113271,7 @@ module ddc_slice_7x7 (cap_eof,
     .A2(_04472_),
     .B(_28940_),
     .Y(_28941_));
- XOR2x2_ASAP7_75t_R _49999_ (.A(_04473_),
+ XOR2x2_ASAP7_75t_L _49999_ (.A(_04473_),
     .B(_04474_),
     .Y(_28942_));
  FAx1_ASAP7_75t_SL _50000_ (.SN(_28944_),
@@ -113461,7 +113392,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_04333_),
     .CI(_04332_),
     .CON(_28981_));
- XOR2x2_ASAP7_75t_R _50031_ (.A(_04335_),
+ XOR2x2_ASAP7_75t_L _50031_ (.A(_04335_),
     .B(_04336_),
     .Y(_28983_));
  OR3x1_ASAP7_75t_SL _50032_ (.A(_04328_),
@@ -113627,7 +113558,7 @@ module ddc_slice_7x7 (cap_eof,
  XNOR2x1_ASAP7_75t_R _50073_ (.B(_29031_),
     .Y(_29032_),
     .A(_04360_));
- OR2x2_ASAP7_75t_SL _50074_ (.A(_29032_),
+ OR2x2_ASAP7_75t_L _50074_ (.A(_29032_),
     .B(_29030_),
     .Y(_29033_));
  FAx1_ASAP7_75t_L _50075_ (.SN(_29035_),
@@ -113796,17 +113727,17 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_29089_));
  INVx1_ASAP7_75t_SL _50119_ (.A(_28956_),
     .Y(_29090_));
- FAx1_ASAP7_75t_L _50120_ (.SN(_29092_),
+ FAx1_ASAP7_75t_SL _50120_ (.SN(_29092_),
     .A(_05038_),
     .B(_29089_),
     .CI(_29090_),
     .CON(_29091_));
- OA22x2_ASAP7_75t_L _50121_ (.A1(_29088_),
+ OA22x2_ASAP7_75t_R _50121_ (.A1(_29088_),
     .A2(_29066_),
     .B1(_29092_),
     .B2(_29087_),
     .Y(_29093_));
- AO32x1_ASAP7_75t_L _50122_ (.A1(_29093_),
+ AO32x1_ASAP7_75t_R _50122_ (.A1(_29093_),
     .A2(_29088_),
     .A3(_29066_),
     .B1(_29087_),
@@ -113994,7 +113925,7 @@ module ddc_slice_7x7 (cap_eof,
     .B1(_07984_),
     .B2(_29109_),
     .Y(_29147_));
- AND4x1_ASAP7_75t_L _50165_ (.A(_29146_),
+ AND4x1_ASAP7_75t_R _50165_ (.A(_29146_),
     .B(_08018_),
     .C(_29147_),
     .D(_07972_),
@@ -114048,12 +113979,12 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _50180_ (.A(_03707_),
     .B(_03708_),
     .Y(_29165_));
- FAx1_ASAP7_75t_SL _50181_ (.SN(_29167_),
+ FAx1_ASAP7_75t_L _50181_ (.SN(_29167_),
     .A(_08003_),
     .B(_29165_),
     .CI(_08006_),
     .CON(_29166_));
- FAx1_ASAP7_75t_SL _50182_ (.SN(_29169_),
+ FAx1_ASAP7_75t_L _50182_ (.SN(_29169_),
     .A(_29164_),
     .B(_03709_),
     .CI(_29166_),
@@ -114101,7 +114032,7 @@ module ddc_slice_7x7 (cap_eof,
  AND2x2_ASAP7_75t_L _50193_ (.A(_29181_),
     .B(_29183_),
     .Y(_29184_));
- INVx1_ASAP7_75t_SL _50194_ (.A(_29177_),
+ INVx1_ASAP7_75t_R _50194_ (.A(_29177_),
     .Y(_29185_));
  INVx1_ASAP7_75t_L _50195_ (.A(_29157_),
     .Y(_29186_));
@@ -114127,7 +114058,7 @@ module ddc_slice_7x7 (cap_eof,
     .A2(_29190_),
     .B(_29191_),
     .Y(_29192_));
- OR5x1_ASAP7_75t_SL _50202_ (.A(_29149_),
+ OR5x1_ASAP7_75t_L _50202_ (.A(_29149_),
     .B(_29178_),
     .C(_29184_),
     .D(_29189_),
@@ -114137,7 +114068,7 @@ module ddc_slice_7x7 (cap_eof,
     .A2(_29093_),
     .B(_29094_),
     .Y(_29194_));
- MAJx2_ASAP7_75t_L _50204_ (.A(_29194_),
+ MAJx2_ASAP7_75t_R _50204_ (.A(_29194_),
     .B(_29091_),
     .C(_29040_),
     .Y(_29195_));
@@ -114568,7 +114499,7 @@ module ddc_slice_7x7 (cap_eof,
  OR2x2_ASAP7_75t_R _50310_ (.A(_04661_),
     .B(_04662_),
     .Y(_29318_));
- FAx1_ASAP7_75t_R _50311_ (.SN(_29320_),
+ FAx1_ASAP7_75t_L _50311_ (.SN(_29320_),
     .A(_04660_),
     .B(_04658_),
     .CI(_04659_),
@@ -114749,7 +114680,7 @@ module ddc_slice_7x7 (cap_eof,
     .C1(_29312_),
     .C2(_29313_),
     .Y(_29373_));
- FAx1_ASAP7_75t_SL _50358_ (.SN(_29375_),
+ FAx1_ASAP7_75t_L _50358_ (.SN(_29375_),
     .A(_29371_),
     .B(_29370_),
     .CI(_29373_),
@@ -114763,14 +114694,14 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_29377_));
  INVx1_ASAP7_75t_L _50361_ (.A(_29377_),
     .Y(_29378_));
- AO33x2_ASAP7_75t_R _50362_ (.A1(_29316_),
+ AO33x2_ASAP7_75t_L _50362_ (.A1(_29316_),
     .A2(_29367_),
     .A3(_29315_),
     .B1(_04665_),
     .B2(_29369_),
     .B3(_04664_),
     .Y(_29379_));
- XNOR2x2_ASAP7_75t_R _50363_ (.A(_04666_),
+ XNOR2x2_ASAP7_75t_L _50363_ (.A(_04666_),
     .B(_29379_),
     .Y(_29380_));
  FAx1_ASAP7_75t_SL _50364_ (.SN(_29382_),
@@ -114934,7 +114865,7 @@ module ddc_slice_7x7 (cap_eof,
  NAND2x1_ASAP7_75t_L _50403_ (.A(_29384_),
     .B(_29375_),
     .Y(_29434_));
- AO332x1_ASAP7_75t_SL _50404_ (.A1(_29383_),
+ AO332x1_ASAP7_75t_L _50404_ (.A1(_29383_),
     .A2(_29386_),
     .A3(_29386_),
     .B1(_29383_),
@@ -115124,7 +115055,7 @@ module ddc_slice_7x7 (cap_eof,
     .B1(_29418_),
     .B2(_29448_),
     .Y(_29486_));
- OA211x2_ASAP7_75t_L _50446_ (.A1(_29484_),
+ OA211x2_ASAP7_75t_R _50446_ (.A1(_29484_),
     .A2(_29485_),
     .B(_29486_),
     .C(_29423_),
@@ -115134,7 +115065,7 @@ module ddc_slice_7x7 (cap_eof,
     .C(_29432_),
     .D(_29404_),
     .Y(_29488_));
- AND4x1_ASAP7_75t_SL _50448_ (.A(_29488_),
+ AND4x1_ASAP7_75t_L _50448_ (.A(_29488_),
     .B(_29434_),
     .C(_29383_),
     .D(_29378_),
@@ -115143,7 +115074,7 @@ module ddc_slice_7x7 (cap_eof,
     .A2(_05024_),
     .B(_29489_),
     .Y(_29490_));
- AOI21x1_ASAP7_75t_SL _50450_ (.A1(_29435_),
+ AOI21x1_ASAP7_75t_L _50450_ (.A1(_29435_),
     .A2(_29378_),
     .B(_29490_),
     .Y(_29491_));
@@ -115240,7 +115171,7 @@ module ddc_slice_7x7 (cap_eof,
  NAND2x1_ASAP7_75t_L _50477_ (.A(_29519_),
     .B(_29518_),
     .Y(_29520_));
- FAx1_ASAP7_75t_L _50478_ (.SN(_29522_),
+ FAx1_ASAP7_75t_SL _50478_ (.SN(_29522_),
     .A(_04415_),
     .B(_04417_),
     .CI(_04416_),
@@ -115304,7 +115235,7 @@ module ddc_slice_7x7 (cap_eof,
     .B2(_29527_),
     .C(_29538_),
     .Y(_29539_));
- INVx1_ASAP7_75t_SL _50496_ (.A(_29529_),
+ INVx1_ASAP7_75t_R _50496_ (.A(_29529_),
     .Y(_29540_));
  AO21x1_ASAP7_75t_SL _50497_ (.A1(_04407_),
     .A2(_04408_),
@@ -115372,7 +115303,7 @@ module ddc_slice_7x7 (cap_eof,
     .B3(_29558_),
     .C1(_29559_),
     .Y(_29560_));
- OA332x1_ASAP7_75t_SL _50515_ (.A1(_29526_),
+ OA332x1_ASAP7_75t_L _50515_ (.A1(_29526_),
     .A2(_29535_),
     .A3(_29537_),
     .B1(_04414_),
@@ -115405,7 +115336,7 @@ module ddc_slice_7x7 (cap_eof,
     .CON(_29569_));
  INVx1_ASAP7_75t_L _50522_ (.A(_29570_),
     .Y(_29571_));
- FAx1_ASAP7_75t_R _50523_ (.SN(_29573_),
+ FAx1_ASAP7_75t_L _50523_ (.SN(_29573_),
     .A(_04590_),
     .B(_04591_),
     .CI(_04592_),
@@ -115448,7 +115379,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_04572_),
     .CI(_04571_),
     .CON(_29585_));
- XOR2x2_ASAP7_75t_R _50535_ (.A(_04573_),
+ XOR2x2_ASAP7_75t_L _50535_ (.A(_04573_),
     .B(_04574_),
     .Y(_29587_));
  OR3x1_ASAP7_75t_SL _50536_ (.A(_04565_),
@@ -115545,12 +115476,12 @@ module ddc_slice_7x7 (cap_eof,
     .A2(_29610_),
     .B(_29611_),
     .Y(_29612_));
- FAx1_ASAP7_75t_L _50560_ (.SN(_29614_),
+ FAx1_ASAP7_75t_SL _50560_ (.SN(_29614_),
     .A(_29576_),
     .B(_29578_),
     .CI(_29612_),
     .CON(_29613_));
- FAx1_ASAP7_75t_L _50561_ (.SN(_29616_),
+ FAx1_ASAP7_75t_SL _50561_ (.SN(_29616_),
     .A(_29574_),
     .B(_29575_),
     .CI(_29613_),
@@ -115573,7 +115504,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_R _50566_ (.A(_04593_),
     .B(_04594_),
     .Y(_29623_));
- FAx1_ASAP7_75t_L _50567_ (.SN(_29625_),
+ FAx1_ASAP7_75t_SL _50567_ (.SN(_29625_),
     .A(_29572_),
     .B(_29623_),
     .CI(_29615_),
@@ -115687,7 +115618,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_29657_),
     .CI(_29656_),
     .CON(_29659_));
- OAI21x1_ASAP7_75t_SL _50595_ (.A1(_29649_),
+ OAI21x1_ASAP7_75t_L _50595_ (.A1(_29649_),
     .A2(_29659_),
     .B(_29658_),
     .Y(_29661_));
@@ -115724,7 +115655,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_29499_),
     .CI(_29667_),
     .CON(_29669_));
- FAx1_ASAP7_75t_SL _50602_ (.SN(_29672_),
+ FAx1_ASAP7_75t_L _50602_ (.SN(_29672_),
     .A(_29496_),
     .B(_04697_),
     .CI(_29669_),
@@ -115946,9 +115877,9 @@ module ddc_slice_7x7 (cap_eof,
     .B2(_29730_),
     .B3(_04290_),
     .Y(_29739_));
- XNOR2x2_ASAP7_75t_R _50660_ (.A(_04292_),
-    .B(_29739_),
-    .Y(_29740_));
+ XNOR2x1_ASAP7_75t_L _50660_ (.B(_29739_),
+    .Y(_29740_),
+    .A(_04292_));
  OR2x2_ASAP7_75t_L _50661_ (.A(_29737_),
     .B(_29740_),
     .Y(_29741_));
@@ -116096,7 +116027,7 @@ module ddc_slice_7x7 (cap_eof,
     .B1(_29786_),
     .B2(_29733_),
     .Y(_29790_));
- AO33x2_ASAP7_75t_SL _50698_ (.A1(_29738_),
+ AO33x2_ASAP7_75t_L _50698_ (.A1(_29738_),
     .A2(_29790_),
     .A3(_29741_),
     .B1(_29738_),
@@ -116402,7 +116333,7 @@ module ddc_slice_7x7 (cap_eof,
     .C1(_29869_),
     .C2(_29867_),
     .Y(_29882_));
- FAx1_ASAP7_75t_SL _50777_ (.SN(_29884_),
+ FAx1_ASAP7_75t_L _50777_ (.SN(_29884_),
     .A(_29872_),
     .B(_29880_),
     .CI(_29882_),
@@ -116500,7 +116431,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_29909_),
     .C(_29913_),
     .Y(_29914_));
- INVx1_ASAP7_75t_SL _50805_ (.A(_29895_),
+ INVx1_ASAP7_75t_R _50805_ (.A(_29895_),
     .Y(_29915_));
  OR2x2_ASAP7_75t_L _50806_ (.A(_29915_),
     .B(_29626_),
@@ -116703,7 +116634,7 @@ module ddc_slice_7x7 (cap_eof,
     .C(_29916_),
     .D(_29647_),
     .Y(_29973_));
- AND4x1_ASAP7_75t_SL _50850_ (.A(_29973_),
+ AND4x1_ASAP7_75t_L _50850_ (.A(_29973_),
     .B(_29936_),
     .C(_29893_),
     .D(_29889_),
@@ -116947,7 +116878,7 @@ module ddc_slice_7x7 (cap_eof,
     .B2(_30052_),
     .B3(_04562_),
     .Y(_30053_));
- XNOR2x1_ASAP7_75t_SL _50919_ (.B(_30053_),
+ XNOR2x1_ASAP7_75t_L _50919_ (.B(_30053_),
     .Y(_30054_),
     .A(_04564_));
  AO32x1_ASAP7_75t_R _50920_ (.A1(_30051_),
@@ -116972,7 +116903,7 @@ module ddc_slice_7x7 (cap_eof,
  OR2x2_ASAP7_75t_R _50925_ (.A(_04729_),
     .B(_04730_),
     .Y(_30060_));
- FAx1_ASAP7_75t_R _50926_ (.SN(_30062_),
+ FAx1_ASAP7_75t_L _50926_ (.SN(_30062_),
     .A(_04726_),
     .B(_04727_),
     .CI(_04728_),
@@ -117018,7 +116949,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_04707_),
     .CI(_04706_),
     .CON(_30075_));
- XOR2x2_ASAP7_75t_R _50939_ (.A(_04709_),
+ XOR2x2_ASAP7_75t_L _50939_ (.A(_04709_),
     .B(_04710_),
     .Y(_30077_));
  OR3x1_ASAP7_75t_SL _50940_ (.A(_04705_),
@@ -117122,7 +117053,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_30065_),
     .CI(_30103_),
     .CON(_30105_));
- FAx1_ASAP7_75t_SL _50966_ (.SN(_30108_),
+ FAx1_ASAP7_75t_L _50966_ (.SN(_30108_),
     .A(_30061_),
     .B(_30063_),
     .CI(_30105_),
@@ -117385,7 +117316,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_30190_),
     .C(_30147_),
     .Y(_30191_));
- AO33x2_ASAP7_75t_R _51028_ (.A1(_30058_),
+ AO33x2_ASAP7_75t_L _51028_ (.A1(_30058_),
     .A2(_30109_),
     .A3(_30057_),
     .B1(_04733_),
@@ -117397,12 +117328,12 @@ module ddc_slice_7x7 (cap_eof,
     .B(_04734_));
  INVx1_ASAP7_75t_SL _51030_ (.A(_30116_),
     .Y(_30195_));
- FAx1_ASAP7_75t_SL _51031_ (.SN(_30197_),
+ FAx1_ASAP7_75t_L _51031_ (.SN(_30197_),
     .A(_30054_),
     .B(_30111_),
     .CI(_30195_),
     .CON(_30196_));
- AND2x2_ASAP7_75t_SL _51032_ (.A(_30194_),
+ AND2x2_ASAP7_75t_L _51032_ (.A(_30194_),
     .B(_30197_),
     .Y(_30198_));
  INVx1_ASAP7_75t_L _51033_ (.A(_30198_),
@@ -117443,7 +117374,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_30112_),
     .C(_30117_),
     .Y(_30208_));
- OA33x2_ASAP7_75t_SL _51043_ (.A1(_30202_),
+ OA33x2_ASAP7_75t_L _51043_ (.A1(_30202_),
     .A2(_30198_),
     .A3(_30208_),
     .B1(_30202_),
@@ -117689,7 +117620,7 @@ module ddc_slice_7x7 (cap_eof,
     .B1(_04256_),
     .B2(_04257_),
     .Y(_30286_));
- XOR2x2_ASAP7_75t_SL _51112_ (.A(_30286_),
+ XOR2x2_ASAP7_75t_L _51112_ (.A(_30286_),
     .B(_30282_),
     .Y(_30287_));
  INVx1_ASAP7_75t_R _51113_ (.A(_05104_),
@@ -117755,7 +117686,7 @@ module ddc_slice_7x7 (cap_eof,
  AND2x2_ASAP7_75t_SL _51131_ (.A(_30308_),
     .B(_30304_),
     .Y(_30309_));
- FAx1_ASAP7_75t_SL _51132_ (.SN(_30311_),
+ FAx1_ASAP7_75t_L _51132_ (.SN(_30311_),
     .A(_30303_),
     .B(_30302_),
     .CI(_30309_),
@@ -117793,7 +117724,7 @@ module ddc_slice_7x7 (cap_eof,
     .A2(_30317_),
     .B(_30315_),
     .Y(_30322_));
- OA21x2_ASAP7_75t_SL _51144_ (.A1(_30310_),
+ OA21x2_ASAP7_75t_L _51144_ (.A1(_30310_),
     .A2(_30321_),
     .B(_30322_),
     .Y(_30323_));
@@ -117860,12 +117791,12 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_30339_));
  INVx1_ASAP7_75t_SL _51161_ (.A(_30339_),
     .Y(_30340_));
- FAx1_ASAP7_75t_SL _51162_ (.SN(_30342_),
+ FAx1_ASAP7_75t_L _51162_ (.SN(_30342_),
     .A(_30298_),
     .B(_30300_),
     .CI(_30340_),
     .CON(_30341_));
- FAx1_ASAP7_75t_SL _51163_ (.SN(_30344_),
+ FAx1_ASAP7_75t_L _51163_ (.SN(_30344_),
     .A(_30296_),
     .B(_30297_),
     .CI(_30341_),
@@ -117875,7 +117806,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_30295_),
     .CI(_30343_),
     .CON(_30345_));
- FAx1_ASAP7_75t_SL _51165_ (.SN(_30348_),
+ FAx1_ASAP7_75t_L _51165_ (.SN(_30348_),
     .A(_30292_),
     .B(_04323_),
     .CI(_30345_),
@@ -118001,12 +117932,12 @@ module ddc_slice_7x7 (cap_eof,
     .B1(_30389_),
     .B2(_30390_),
     .Y(_30392_));
- FAx1_ASAP7_75t_L _51198_ (.SN(_30394_),
+ FAx1_ASAP7_75t_R _51198_ (.SN(_30394_),
     .A(_30301_),
     .B(_30318_),
     .CI(_30312_),
     .CON(_30393_));
- FAx1_ASAP7_75t_L _51199_ (.SN(_30396_),
+ FAx1_ASAP7_75t_R _51199_ (.SN(_30396_),
     .A(net1312),
     .B(_30315_),
     .CI(_30393_),
@@ -118023,12 +117954,12 @@ module ddc_slice_7x7 (cap_eof,
     .CON(_30399_));
  INVx1_ASAP7_75t_L _51202_ (.A(_30398_),
     .Y(_30401_));
- FAx1_ASAP7_75t_L _51203_ (.SN(_30403_),
+ FAx1_ASAP7_75t_R _51203_ (.SN(_30403_),
     .A(_30401_),
     .B(_05095_),
     .CI(net1809),
     .CON(_30402_));
- FAx1_ASAP7_75t_L _51204_ (.SN(_30405_),
+ FAx1_ASAP7_75t_R _51204_ (.SN(_30405_),
     .A(_05094_),
     .B(_30269_),
     .CI(net1794),
@@ -118140,7 +118071,7 @@ module ddc_slice_7x7 (cap_eof,
     .A2(_30416_),
     .B(_30435_),
     .Y(_30436_));
- OA332x1_ASAP7_75t_L _51232_ (.A1(_30417_),
+ OA332x1_ASAP7_75t_R _51232_ (.A1(_30417_),
     .A2(_30416_),
     .A3(_30423_),
     .B1(_30417_),
@@ -118149,7 +118080,7 @@ module ddc_slice_7x7 (cap_eof,
     .C1(_30417_),
     .C2(_30436_),
     .Y(_30437_));
- OA331x1_ASAP7_75t_L _51233_ (.A1(_30403_),
+ OA331x1_ASAP7_75t_R _51233_ (.A1(_30403_),
     .A2(_30404_),
     .A3(_30404_),
     .B1(_30405_),
@@ -118236,7 +118167,7 @@ module ddc_slice_7x7 (cap_eof,
     .B2(_04257_),
     .B3(_04256_),
     .Y(_30457_));
- XNOR2x1_ASAP7_75t_R _51250_ (.B(_30457_),
+ XNOR2x1_ASAP7_75t_L _51250_ (.B(_30457_),
     .Y(_30458_),
     .A(_04258_));
  OR2x2_ASAP7_75t_SL _51251_ (.A(_30455_),
@@ -118344,7 +118275,7 @@ module ddc_slice_7x7 (cap_eof,
     .A2(_04440_),
     .B(_30485_),
     .Y(_30486_));
- FAx1_ASAP7_75t_SL _51277_ (.SN(_30488_),
+ FAx1_ASAP7_75t_L _51277_ (.SN(_30488_),
     .A(_30478_),
     .B(_30482_),
     .CI(_30480_),
@@ -118408,15 +118339,15 @@ module ddc_slice_7x7 (cap_eof,
     .B1(_30470_),
     .B2(_04460_),
     .Y(_30508_));
- XOR2x2_ASAP7_75t_SL _51292_ (.A(_30507_),
-    .B(_30508_),
-    .Y(_30509_));
+ XOR2x1_ASAP7_75t_L _51292_ (.A(_30507_),
+    .Y(_30509_),
+    .B(_30508_));
  INVx1_ASAP7_75t_R _51293_ (.A(_05088_),
     .Y(_30510_));
  OR2x2_ASAP7_75t_R _51294_ (.A(_04389_),
     .B(_04390_),
     .Y(_30511_));
- FAx1_ASAP7_75t_R _51295_ (.SN(_30513_),
+ FAx1_ASAP7_75t_L _51295_ (.SN(_30513_),
     .A(_04386_),
     .B(_04387_),
     .CI(_04388_),
@@ -118560,7 +118491,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_30552_),
     .CI(_30550_),
     .CON(_30554_));
- FAx1_ASAP7_75t_SL _51333_ (.SN(_30557_),
+ FAx1_ASAP7_75t_L _51333_ (.SN(_30557_),
     .A(_30512_),
     .B(_30514_),
     .CI(_30554_),
@@ -118583,12 +118514,12 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x2_ASAP7_75t_L _51338_ (.A(_30558_),
     .B(_30562_),
     .Y(_30563_));
- FAx1_ASAP7_75t_SL _51339_ (.SN(_30565_),
+ FAx1_ASAP7_75t_L _51339_ (.SN(_30565_),
     .A(_30509_),
     .B(_30510_),
     .CI(_30563_),
     .CON(_30564_));
- AO33x2_ASAP7_75t_SL _51340_ (.A1(_30470_),
+ AO33x2_ASAP7_75t_L _51340_ (.A1(_30470_),
     .A2(_30505_),
     .A3(_30469_),
     .B1(_30507_),
@@ -118598,7 +118529,7 @@ module ddc_slice_7x7 (cap_eof,
  XOR2x1_ASAP7_75t_L _51341_ (.A(_30566_),
     .Y(_30567_),
     .B(_04462_));
- FAx1_ASAP7_75t_SL _51342_ (.SN(_30569_),
+ FAx1_ASAP7_75t_L _51342_ (.SN(_30569_),
     .A(_30564_),
     .B(_05088_),
     .CI(_30567_),
@@ -118712,7 +118643,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_29045_),
     .CI(_30603_),
     .CON(_30605_));
- FAx1_ASAP7_75t_R _51369_ (.SN(_30608_),
+ FAx1_ASAP7_75t_L _51369_ (.SN(_30608_),
     .A(_30602_),
     .B(_05082_),
     .CI(_30606_),
@@ -118755,7 +118686,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(_30617_));
  INVx1_ASAP7_75t_L _51378_ (.A(_30558_),
     .Y(_30618_));
- AO33x2_ASAP7_75t_R _51379_ (.A1(_30560_),
+ AO33x2_ASAP7_75t_L _51379_ (.A1(_30560_),
     .A2(_30561_),
     .A3(_30558_),
     .B1(_30618_),
@@ -118768,7 +118699,7 @@ module ddc_slice_7x7 (cap_eof,
  OR2x2_ASAP7_75t_L _51381_ (.A(_30569_),
     .B(_30620_),
     .Y(_30621_));
- AO33x2_ASAP7_75t_SL _51382_ (.A1(_30570_),
+ AO33x2_ASAP7_75t_L _51382_ (.A1(_30570_),
     .A2(_30617_),
     .A3(_30621_),
     .B1(_30570_),
@@ -118894,7 +118825,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_30581_),
     .E(_30612_),
     .Y(_30653_));
- OA211x2_ASAP7_75t_SL _51406_ (.A1(_30573_),
+ OA211x2_ASAP7_75t_L _51406_ (.A1(_30573_),
     .A2(_30574_),
     .B(_30653_),
     .C(_30616_),
@@ -119932,7 +119863,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net2715));
  BUFx4_ASAP7_75t_R hold3026 (.A(_02386_),
     .Y(net2716));
- BUFx2_ASAP7_75t_R hold3027 (.A(_01969_),
+ BUFx4_ASAP7_75t_R hold3027 (.A(_01969_),
     .Y(net2717));
  BUFx4_ASAP7_75t_R hold3028 (.A(_02367_),
     .Y(net2718));
@@ -119940,4305 +119871,4167 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net2719));
  BUFx4_ASAP7_75t_R hold3030 (.A(_02340_),
     .Y(net2720));
- BUFx2_ASAP7_75t_R hold3031 (.A(net2721),
+ BUFx4_ASAP7_75t_R hold3031 (.A(_07412_),
+    .Y(net2721));
+ BUFx4_ASAP7_75t_R hold3032 (.A(net2721),
     .Y(net2722));
- BUFx2_ASAP7_75t_R hold3032 (.A(net2722),
+ BUFx4_ASAP7_75t_R hold3033 (.A(_01115_),
     .Y(net2723));
- BUFx2_ASAP7_75t_R hold3033 (.A(net2723),
+ BUFx4_ASAP7_75t_R hold3034 (.A(net2723),
     .Y(net2724));
- BUFx2_ASAP7_75t_R hold3034 (.A(net2724),
+ BUFx2_ASAP7_75t_R hold3035 (.A(_07278_),
     .Y(net2725));
- BUFx2_ASAP7_75t_R hold3035 (.A(net2725),
-    .Y(scan_out[15]));
- BUFx2_ASAP7_75t_R hold3036 (.A(_07427_),
+ BUFx4_ASAP7_75t_R hold3036 (.A(net2725),
     .Y(net2726));
- BUFx4_ASAP7_75t_R hold3037 (.A(net2726),
+ BUFx4_ASAP7_75t_R hold3037 (.A(_01117_),
     .Y(net2727));
- BUFx2_ASAP7_75t_R hold3038 (.A(_07418_),
+ BUFx4_ASAP7_75t_R hold3038 (.A(net2727),
     .Y(net2728));
- BUFx4_ASAP7_75t_R hold3039 (.A(net2728),
+ BUFx4_ASAP7_75t_R hold3039 (.A(_00905_),
     .Y(net2729));
- BUFx4_ASAP7_75t_R hold3040 (.A(_00908_),
+ BUFx4_ASAP7_75t_R hold3040 (.A(net2729),
     .Y(net2730));
- BUFx4_ASAP7_75t_R hold3041 (.A(net2730),
+ BUFx4_ASAP7_75t_R hold3041 (.A(_00906_),
     .Y(net2731));
- BUFx2_ASAP7_75t_R hold3042 (.A(_07369_),
+ BUFx4_ASAP7_75t_R hold3042 (.A(net2731),
     .Y(net2732));
- BUFx2_ASAP7_75t_R hold3043 (.A(net2732),
+ BUFx2_ASAP7_75t_R hold3043 (.A(_07427_),
     .Y(net2733));
- BUFx2_ASAP7_75t_R hold3044 (.A(_07187_),
+ BUFx2_ASAP7_75t_R hold3044 (.A(net2733),
     .Y(net2734));
- BUFx2_ASAP7_75t_R hold3045 (.A(net2734),
+ BUFx4_ASAP7_75t_R hold3045 (.A(_01047_),
     .Y(net2735));
- BUFx2_ASAP7_75t_R hold3046 (.A(_07092_),
+ BUFx4_ASAP7_75t_R hold3046 (.A(net2735),
     .Y(net2736));
- BUFx2_ASAP7_75t_R hold3047 (.A(net2736),
+ BUFx2_ASAP7_75t_R hold3047 (.A(_07418_),
     .Y(net2737));
- BUFx2_ASAP7_75t_R hold3048 (.A(net2606),
+ BUFx2_ASAP7_75t_R hold3048 (.A(net2737),
     .Y(net2738));
- BUFx4_ASAP7_75t_R hold3049 (.A(net2738),
+ BUFx2_ASAP7_75t_R hold3049 (.A(_01116_),
     .Y(net2739));
- BUFx4_ASAP7_75t_R hold3050 (.A(_07131_),
+ BUFx4_ASAP7_75t_R hold3050 (.A(net2739),
     .Y(net2740));
- BUFx2_ASAP7_75t_R hold3051 (.A(_00975_),
+ BUFx4_ASAP7_75t_R hold3051 (.A(_00908_),
     .Y(net2741));
  BUFx4_ASAP7_75t_R hold3052 (.A(net2741),
     .Y(net2742));
- BUFx2_ASAP7_75t_R hold3053 (.A(_01118_),
+ BUFx2_ASAP7_75t_R hold3053 (.A(_07369_),
     .Y(net2743));
- BUFx4_ASAP7_75t_R hold3054 (.A(net2743),
+ BUFx2_ASAP7_75t_R hold3054 (.A(net2743),
     .Y(net2744));
- BUFx4_ASAP7_75t_R hold3055 (.A(_00840_),
+ BUFx2_ASAP7_75t_R hold3055 (.A(_07146_),
     .Y(net2745));
- BUFx4_ASAP7_75t_R hold3056 (.A(_01119_),
+ BUFx2_ASAP7_75t_R hold3056 (.A(net2745),
     .Y(net2746));
- BUFx4_ASAP7_75t_R hold3057 (.A(_07119_),
+ BUFx2_ASAP7_75t_R hold3057 (.A(_06200_),
     .Y(net2747));
- BUFx4_ASAP7_75t_R hold3058 (.A(_07229_),
+ BUFx2_ASAP7_75t_R hold3058 (.A(_06338_),
     .Y(net2748));
- BUFx4_ASAP7_75t_R hold3059 (.A(_06322_),
+ BUFx2_ASAP7_75t_R hold3059 (.A(_00839_),
     .Y(net2749));
- BUFx2_ASAP7_75t_R hold3060 (.A(_07455_),
+ BUFx4_ASAP7_75t_R hold3060 (.A(net2749),
     .Y(net2750));
- BUFx2_ASAP7_75t_R hold3061 (.A(_06310_),
+ BUFx2_ASAP7_75t_R hold3061 (.A(_00838_),
     .Y(net2751));
- BUFx4_ASAP7_75t_R hold3062 (.A(net2604),
+ BUFx4_ASAP7_75t_R hold3062 (.A(net2751),
     .Y(net2752));
- BUFx2_ASAP7_75t_R hold3063 (.A(_06295_),
+ BUFx2_ASAP7_75t_R hold3063 (.A(_06192_),
     .Y(net2753));
- BUFx2_ASAP7_75t_R hold3064 (.A(_06218_),
+ BUFx4_ASAP7_75t_R hold3064 (.A(_06340_),
     .Y(net2754));
- BUFx2_ASAP7_75t_R hold3065 (.A(_06219_),
+ BUFx4_ASAP7_75t_R hold3065 (.A(_07187_),
     .Y(net2755));
- BUFx4_ASAP7_75t_R hold3066 (.A(_00225_),
+ BUFx2_ASAP7_75t_R hold3066 (.A(_06204_),
     .Y(net2756));
- BUFx2_ASAP7_75t_R hold3067 (.A(_06313_),
+ BUFx2_ASAP7_75t_R hold3067 (.A(_06205_),
     .Y(net2757));
- BUFx4_ASAP7_75t_R hold3068 (.A(_01121_),
+ BUFx2_ASAP7_75t_R hold3068 (.A(_06190_),
     .Y(net2758));
- BUFx2_ASAP7_75t_R hold3069 (.A(_06331_),
+ BUFx2_ASAP7_75t_R hold3069 (.A(_06184_),
     .Y(net2759));
- BUFx2_ASAP7_75t_R hold3070 (.A(_06318_),
+ BUFx4_ASAP7_75t_R hold3070 (.A(_07092_),
     .Y(net2760));
- BUFx2_ASAP7_75t_R hold3071 (.A(_06332_),
+ BUFx4_ASAP7_75t_R hold3071 (.A(net2606),
     .Y(net2761));
- BUFx2_ASAP7_75t_R hold3072 (.A(_06354_),
+ BUFx2_ASAP7_75t_R hold3072 (.A(_06241_),
     .Y(net2762));
- BUFx2_ASAP7_75t_R hold3073 (.A(_06347_),
+ BUFx2_ASAP7_75t_R hold3073 (.A(_06185_),
     .Y(net2763));
- BUFx2_ASAP7_75t_R hold3074 (.A(_07360_),
+ BUFx4_ASAP7_75t_R hold3074 (.A(_07131_),
     .Y(net2764));
- BUFx2_ASAP7_75t_R hold3075 (.A(_06333_),
+ BUFx4_ASAP7_75t_R hold3075 (.A(_00975_),
     .Y(net2765));
- BUFx2_ASAP7_75t_R hold3076 (.A(_06353_),
+ BUFx4_ASAP7_75t_R hold3076 (.A(_07174_),
     .Y(net2766));
- BUFx2_ASAP7_75t_R hold3077 (.A(_06316_),
+ BUFx2_ASAP7_75t_R hold3077 (.A(_06188_),
     .Y(net2767));
- BUFx2_ASAP7_75t_R hold3078 (.A(_06350_),
+ BUFx4_ASAP7_75t_R hold3078 (.A(_07199_),
     .Y(net2768));
- BUFx2_ASAP7_75t_R hold3079 (.A(_07305_),
+ BUFx2_ASAP7_75t_R hold3079 (.A(_06193_),
     .Y(net2769));
- BUFx2_ASAP7_75t_R hold3080 (.A(_06348_),
+ BUFx2_ASAP7_75t_R hold3080 (.A(_07416_),
     .Y(net2770));
- BUFx2_ASAP7_75t_R hold3081 (.A(_06351_),
+ BUFx2_ASAP7_75t_R hold3081 (.A(_06225_),
     .Y(net2771));
- BUFx2_ASAP7_75t_R hold3082 (.A(_06349_),
+ BUFx2_ASAP7_75t_R hold3082 (.A(_06217_),
     .Y(net2772));
- BUFx4_ASAP7_75t_R hold3083 (.A(_01190_),
+ BUFx2_ASAP7_75t_R hold3083 (.A(_06328_),
     .Y(net2773));
- BUFx2_ASAP7_75t_R hold3084 (.A(_06345_),
+ BUFx2_ASAP7_75t_R hold3084 (.A(_06191_),
     .Y(net2774));
- BUFx2_ASAP7_75t_R hold3085 (.A(_06320_),
+ BUFx2_ASAP7_75t_R hold3085 (.A(_06194_),
     .Y(net2775));
- BUFx2_ASAP7_75t_R hold3086 (.A(_06367_),
+ BUFx4_ASAP7_75t_R hold3086 (.A(_01118_),
     .Y(net2776));
- BUFx2_ASAP7_75t_R hold3087 (.A(net2745),
+ BUFx2_ASAP7_75t_R hold3087 (.A(_06312_),
     .Y(net2777));
- BUFx2_ASAP7_75t_R hold3088 (.A(_30713_),
+ BUFx4_ASAP7_75t_R hold3088 (.A(_00840_),
     .Y(net2778));
- BUFx2_ASAP7_75t_R hold3089 (.A(net2778),
+ BUFx2_ASAP7_75t_R hold3089 (.A(_06306_),
     .Y(net2779));
- BUFx2_ASAP7_75t_R hold3090 (.A(net2779),
+ BUFx2_ASAP7_75t_R hold3090 (.A(_06222_),
     .Y(net2780));
- BUFx2_ASAP7_75t_R hold3091 (.A(net2780),
+ BUFx2_ASAP7_75t_R hold3091 (.A(_06221_),
     .Y(net2781));
- BUFx2_ASAP7_75t_R hold3092 (.A(net2781),
+ BUFx4_ASAP7_75t_R hold3092 (.A(_00161_),
     .Y(net2782));
- BUFx4_ASAP7_75t_R hold3093 (.A(net2782),
+ BUFx2_ASAP7_75t_R hold3093 (.A(_06214_),
     .Y(net2783));
- BUFx2_ASAP7_75t_R hold3094 (.A(_06494_),
+ BUFx2_ASAP7_75t_R hold3094 (.A(_06314_),
     .Y(net2784));
- BUFx2_ASAP7_75t_R hold3095 (.A(net2784),
+ BUFx2_ASAP7_75t_R hold3095 (.A(_06223_),
     .Y(net2785));
- BUFx2_ASAP7_75t_R hold3096 (.A(net2785),
+ BUFx4_ASAP7_75t_R hold3096 (.A(_06289_),
     .Y(net2786));
- BUFx2_ASAP7_75t_R hold3097 (.A(net2786),
+ BUFx2_ASAP7_75t_R hold3097 (.A(_06321_),
     .Y(net2787));
- BUFx2_ASAP7_75t_R hold3098 (.A(net2787),
+ BUFx2_ASAP7_75t_R hold3098 (.A(_06226_),
     .Y(net2788));
- BUFx2_ASAP7_75t_R hold3099 (.A(_06525_),
+ BUFx4_ASAP7_75t_R hold3099 (.A(_00129_),
     .Y(net2789));
- BUFx2_ASAP7_75t_R hold3100 (.A(net2789),
+ BUFx2_ASAP7_75t_R hold3100 (.A(_06224_),
     .Y(net2790));
- BUFx2_ASAP7_75t_R hold3101 (.A(net2790),
+ BUFx2_ASAP7_75t_R hold3101 (.A(_06315_),
     .Y(net2791));
- BUFx2_ASAP7_75t_R hold3102 (.A(net2791),
+ BUFx4_ASAP7_75t_R hold3102 (.A(_01119_),
     .Y(net2792));
- BUFx2_ASAP7_75t_R hold3103 (.A(net2792),
+ BUFx2_ASAP7_75t_R hold3103 (.A(_07592_),
     .Y(net2793));
- BUFx2_ASAP7_75t_R hold3104 (.A(_06514_),
+ BUFx2_ASAP7_75t_R hold3104 (.A(_07394_),
     .Y(net2794));
- BUFx2_ASAP7_75t_R hold3105 (.A(net2794),
+ BUFx2_ASAP7_75t_R hold3105 (.A(_07119_),
     .Y(net2795));
- BUFx2_ASAP7_75t_R hold3106 (.A(net2795),
+ BUFx2_ASAP7_75t_R hold3106 (.A(_07229_),
     .Y(net2796));
- BUFx2_ASAP7_75t_R hold3107 (.A(net2796),
+ BUFx2_ASAP7_75t_R hold3107 (.A(_06216_),
     .Y(net2797));
- BUFx2_ASAP7_75t_R hold3108 (.A(net2797),
+ BUFx2_ASAP7_75t_R hold3108 (.A(_07406_),
     .Y(net2798));
- BUFx2_ASAP7_75t_R hold3109 (.A(_06535_),
+ BUFx2_ASAP7_75t_R hold3109 (.A(_07422_),
     .Y(net2799));
- BUFx2_ASAP7_75t_R hold3110 (.A(net2799),
+ BUFx2_ASAP7_75t_R hold3110 (.A(_06220_),
     .Y(net2800));
- BUFx2_ASAP7_75t_R hold3111 (.A(net2800),
+ BUFx2_ASAP7_75t_R hold3111 (.A(_06322_),
     .Y(net2801));
- BUFx2_ASAP7_75t_R hold3112 (.A(net2801),
+ BUFx2_ASAP7_75t_R hold3112 (.A(_06286_),
     .Y(net2802));
- BUFx2_ASAP7_75t_R hold3113 (.A(net2802),
+ BUFx2_ASAP7_75t_R hold3113 (.A(_07400_),
     .Y(net2803));
- BUFx2_ASAP7_75t_R hold3114 (.A(_06524_),
+ BUFx2_ASAP7_75t_R hold3114 (.A(_06285_),
     .Y(net2804));
- BUFx2_ASAP7_75t_R hold3115 (.A(net2804),
+ BUFx2_ASAP7_75t_R hold3115 (.A(_06283_),
     .Y(net2805));
- BUFx2_ASAP7_75t_R hold3116 (.A(net2805),
+ BUFx2_ASAP7_75t_R hold3116 (.A(_06282_),
     .Y(net2806));
- BUFx2_ASAP7_75t_R hold3117 (.A(net2806),
+ BUFx2_ASAP7_75t_R hold3117 (.A(_07455_),
     .Y(net2807));
- BUFx2_ASAP7_75t_R hold3118 (.A(net2807),
+ BUFx2_ASAP7_75t_R hold3118 (.A(_06288_),
     .Y(net2808));
- BUFx2_ASAP7_75t_R hold3119 (.A(_06495_),
+ BUFx2_ASAP7_75t_R hold3119 (.A(_06290_),
     .Y(net2809));
- BUFx2_ASAP7_75t_R hold3120 (.A(net2809),
+ BUFx2_ASAP7_75t_R hold3120 (.A(_06311_),
     .Y(net2810));
- BUFx2_ASAP7_75t_R hold3121 (.A(net2810),
+ BUFx2_ASAP7_75t_R hold3121 (.A(_06284_),
     .Y(net2811));
- BUFx2_ASAP7_75t_R hold3122 (.A(net2811),
+ BUFx2_ASAP7_75t_R hold3122 (.A(_06299_),
     .Y(net2812));
- BUFx2_ASAP7_75t_R hold3123 (.A(net2812),
+ BUFx2_ASAP7_75t_R hold3123 (.A(_06310_),
     .Y(net2813));
- BUFx2_ASAP7_75t_R hold3124 (.A(_07415_),
+ BUFx4_ASAP7_75t_R hold3124 (.A(net2604),
     .Y(net2814));
- BUFx2_ASAP7_75t_R hold3125 (.A(net2814),
+ BUFx2_ASAP7_75t_R hold3125 (.A(_06351_),
     .Y(net2815));
- BUFx2_ASAP7_75t_R hold3126 (.A(net2815),
+ BUFx2_ASAP7_75t_R hold3126 (.A(_06280_),
     .Y(net2816));
- BUFx2_ASAP7_75t_R hold3127 (.A(_07403_),
+ BUFx2_ASAP7_75t_R hold3127 (.A(_06295_),
     .Y(net2817));
- BUFx2_ASAP7_75t_R hold3128 (.A(net2817),
+ BUFx2_ASAP7_75t_R hold3128 (.A(_06274_),
     .Y(net2818));
- BUFx2_ASAP7_75t_R hold3129 (.A(net2818),
+ BUFx2_ASAP7_75t_R hold3129 (.A(_06218_),
     .Y(net2819));
- BUFx2_ASAP7_75t_R hold3130 (.A(_07409_),
+ BUFx2_ASAP7_75t_R hold3130 (.A(_06345_),
     .Y(net2820));
- BUFx2_ASAP7_75t_R hold3131 (.A(net2820),
+ BUFx2_ASAP7_75t_R hold3131 (.A(_06271_),
     .Y(net2821));
- BUFx2_ASAP7_75t_R hold3132 (.A(net2821),
+ BUFx2_ASAP7_75t_R hold3132 (.A(_06349_),
     .Y(net2822));
- BUFx2_ASAP7_75t_R hold3133 (.A(_07400_),
+ BUFx2_ASAP7_75t_R hold3133 (.A(_06219_),
     .Y(net2823));
- BUFx2_ASAP7_75t_R hold3134 (.A(net2823),
+ BUFx2_ASAP7_75t_R hold3134 (.A(_06342_),
     .Y(net2824));
- BUFx2_ASAP7_75t_R hold3135 (.A(net2824),
+ BUFx2_ASAP7_75t_R hold3135 (.A(_07558_),
     .Y(net2825));
- BUFx2_ASAP7_75t_R hold3136 (.A(_07449_),
+ BUFx2_ASAP7_75t_R hold3136 (.A(_06313_),
     .Y(net2826));
- BUFx2_ASAP7_75t_R hold3137 (.A(net2826),
+ BUFx2_ASAP7_75t_R hold3137 (.A(_07582_),
     .Y(net2827));
- BUFx2_ASAP7_75t_R hold3138 (.A(net2827),
+ BUFx4_ASAP7_75t_R hold3138 (.A(_01121_),
     .Y(net2828));
- BUFx2_ASAP7_75t_R hold3139 (.A(_07421_),
+ BUFx2_ASAP7_75t_R hold3139 (.A(_06331_),
     .Y(net2829));
- BUFx2_ASAP7_75t_R hold3140 (.A(net2829),
+ BUFx2_ASAP7_75t_R hold3140 (.A(_06344_),
     .Y(net2830));
- BUFx2_ASAP7_75t_R hold3141 (.A(net2830),
+ BUFx2_ASAP7_75t_R hold3141 (.A(_06318_),
     .Y(net2831));
- BUFx4_ASAP7_75t_R hold3142 (.A(_06536_),
+ BUFx2_ASAP7_75t_R hold3142 (.A(_06898_),
     .Y(net2832));
- BUFx4_ASAP7_75t_R hold3143 (.A(net2832),
+ BUFx2_ASAP7_75t_R hold3143 (.A(_06230_),
     .Y(net2833));
- BUFx2_ASAP7_75t_R hold3144 (.A(net2833),
+ BUFx2_ASAP7_75t_R hold3144 (.A(_06369_),
     .Y(net2834));
- BUFx2_ASAP7_75t_R hold3145 (.A(_07406_),
+ BUFx2_ASAP7_75t_R hold3145 (.A(_06332_),
     .Y(net2835));
- BUFx2_ASAP7_75t_R hold3146 (.A(net2835),
+ BUFx2_ASAP7_75t_R hold3146 (.A(_06294_),
     .Y(net2836));
- BUFx2_ASAP7_75t_R hold3147 (.A(net2836),
+ BUFx2_ASAP7_75t_R hold3147 (.A(_06336_),
     .Y(net2837));
- BUFx4_ASAP7_75t_R hold3148 (.A(_06537_),
+ BUFx2_ASAP7_75t_R hold3148 (.A(net2707),
     .Y(net2838));
- BUFx4_ASAP7_75t_R hold3149 (.A(net2838),
+ BUFx2_ASAP7_75t_R hold3149 (.A(_06354_),
     .Y(net2839));
- BUFx2_ASAP7_75t_R hold3150 (.A(net2839),
+ BUFx2_ASAP7_75t_R hold3150 (.A(_06347_),
     .Y(net2840));
- BUFx2_ASAP7_75t_R hold3151 (.A(_07209_),
+ BUFx2_ASAP7_75t_R hold3151 (.A(_06333_),
     .Y(net2841));
- BUFx2_ASAP7_75t_R hold3152 (.A(net2841),
+ BUFx2_ASAP7_75t_R hold3152 (.A(_06353_),
     .Y(net2842));
- BUFx2_ASAP7_75t_R hold3153 (.A(net2842),
+ BUFx2_ASAP7_75t_R hold3153 (.A(_06316_),
     .Y(net2843));
- BUFx4_ASAP7_75t_R hold3154 (.A(_07397_),
+ BUFx2_ASAP7_75t_R hold3154 (.A(_06350_),
     .Y(net2844));
- BUFx2_ASAP7_75t_R hold3155 (.A(net2844),
+ BUFx2_ASAP7_75t_R hold3155 (.A(_06348_),
     .Y(net2845));
- BUFx4_ASAP7_75t_R hold3156 (.A(_07394_),
+ BUFx2_ASAP7_75t_R hold3156 (.A(_06351_),
     .Y(net2846));
- BUFx2_ASAP7_75t_R hold3157 (.A(net3359),
+ BUFx2_ASAP7_75t_R hold3157 (.A(_06349_),
     .Y(net2847));
- BUFx4_ASAP7_75t_R hold3158 (.A(_07446_),
+ BUFx2_ASAP7_75t_R hold3158 (.A(_06188_),
     .Y(net2848));
- BUFx2_ASAP7_75t_R hold3159 (.A(net2848),
+ BUFx2_ASAP7_75t_R hold3159 (.A(_06345_),
     .Y(net2849));
- BUFx4_ASAP7_75t_R hold3160 (.A(_07452_),
+ BUFx2_ASAP7_75t_R hold3160 (.A(_06194_),
     .Y(net2850));
- BUFx2_ASAP7_75t_R hold3161 (.A(net2850),
+ BUFx2_ASAP7_75t_R hold3161 (.A(_06342_),
     .Y(net2851));
- BUFx4_ASAP7_75t_R hold3162 (.A(_07470_),
+ BUFx2_ASAP7_75t_R hold3162 (.A(net2747),
     .Y(net2852));
- BUFx2_ASAP7_75t_R hold3163 (.A(net2852),
+ BUFx2_ASAP7_75t_R hold3163 (.A(net2748),
     .Y(net2853));
- BUFx4_ASAP7_75t_R hold3164 (.A(_07467_),
+ BUFx2_ASAP7_75t_R hold3164 (.A(net2759),
     .Y(net2854));
- BUFx2_ASAP7_75t_R hold3165 (.A(net2854),
+ BUFx2_ASAP7_75t_R hold3165 (.A(net2753),
     .Y(net2855));
- BUFx4_ASAP7_75t_R hold3166 (.A(_06534_),
+ BUFx2_ASAP7_75t_R hold3166 (.A(net2756),
     .Y(net2856));
- BUFx4_ASAP7_75t_R hold3167 (.A(net2856),
+ BUFx2_ASAP7_75t_R hold3167 (.A(net2757),
     .Y(net2857));
- BUFx2_ASAP7_75t_R hold3168 (.A(net2857),
+ BUFx2_ASAP7_75t_R hold3168 (.A(net2765),
     .Y(net2858));
- BUFx4_ASAP7_75t_R hold3169 (.A(_07424_),
+ BUFx2_ASAP7_75t_R hold3169 (.A(net2758),
     .Y(net2859));
- BUFx2_ASAP7_75t_R hold3170 (.A(net2859),
+ BUFx2_ASAP7_75t_R hold3170 (.A(_30713_),
     .Y(net2860));
- BUFx4_ASAP7_75t_R hold3171 (.A(_07458_),
+ BUFx2_ASAP7_75t_R hold3171 (.A(net2860),
     .Y(net2861));
  BUFx2_ASAP7_75t_R hold3172 (.A(net2861),
     .Y(net2862));
- BUFx4_ASAP7_75t_R hold3173 (.A(net2863),
+ BUFx2_ASAP7_75t_R hold3173 (.A(net2862),
+    .Y(net2863));
+ BUFx2_ASAP7_75t_R hold3174 (.A(net2863),
     .Y(net2864));
- BUFx2_ASAP7_75t_R hold3174 (.A(net2864),
-    .Y(reg_rdata[31]));
- BUFx4_ASAP7_75t_R hold3175 (.A(net2865),
+ BUFx4_ASAP7_75t_R hold3175 (.A(net2864),
+    .Y(net2865));
+ BUFx2_ASAP7_75t_R hold3176 (.A(_06484_),
     .Y(net2866));
- BUFx2_ASAP7_75t_R hold3176 (.A(net2866),
-    .Y(reg_rdata[6]));
- BUFx4_ASAP7_75t_R hold3177 (.A(_07464_),
+ BUFx2_ASAP7_75t_R hold3177 (.A(net2866),
     .Y(net2867));
  BUFx2_ASAP7_75t_R hold3178 (.A(net2867),
     .Y(net2868));
- BUFx4_ASAP7_75t_R hold3179 (.A(net2869),
+ BUFx2_ASAP7_75t_R hold3179 (.A(net2868),
+    .Y(net2869));
+ BUFx2_ASAP7_75t_R hold3180 (.A(net2869),
     .Y(net2870));
- BUFx2_ASAP7_75t_R hold3180 (.A(net2870),
-    .Y(reg_rdata[2]));
- BUFx2_ASAP7_75t_R hold3181 (.A(_07412_),
+ BUFx2_ASAP7_75t_R hold3181 (.A(_06494_),
     .Y(net2871));
  BUFx2_ASAP7_75t_R hold3182 (.A(net2871),
     .Y(net2872));
- BUFx2_ASAP7_75t_R hold3183 (.A(net2873),
+ BUFx2_ASAP7_75t_R hold3183 (.A(net2872),
+    .Y(net2873));
+ BUFx2_ASAP7_75t_R hold3184 (.A(net2873),
     .Y(net2874));
- BUFx4_ASAP7_75t_R hold3184 (.A(net2874),
-    .Y(reg_rdata[10]));
- BUFx2_ASAP7_75t_R hold3185 (.A(net2875),
+ BUFx2_ASAP7_75t_R hold3185 (.A(net2874),
+    .Y(net2875));
+ BUFx4_ASAP7_75t_R hold3186 (.A(_07106_),
     .Y(net2876));
- BUFx2_ASAP7_75t_R hold3186 (.A(net2876),
-    .Y(reg_rdata[8]));
- BUFx2_ASAP7_75t_R hold3187 (.A(net2877),
+ BUFx4_ASAP7_75t_R hold3187 (.A(net2876),
+    .Y(net2877));
+ BUFx2_ASAP7_75t_R hold3188 (.A(net2877),
     .Y(net2878));
- BUFx2_ASAP7_75t_R hold3188 (.A(net2878),
-    .Y(reg_rdata[5]));
- BUFx2_ASAP7_75t_R hold3189 (.A(net2879),
+ BUFx2_ASAP7_75t_R hold3189 (.A(_06525_),
+    .Y(net2879));
+ BUFx2_ASAP7_75t_R hold3190 (.A(net2879),
     .Y(net2880));
- BUFx2_ASAP7_75t_R hold3190 (.A(net2880),
-    .Y(reg_rdata[4]));
- BUFx4_ASAP7_75t_R hold3191 (.A(_01115_),
+ BUFx2_ASAP7_75t_R hold3191 (.A(net2880),
     .Y(net2881));
- BUFx4_ASAP7_75t_R hold3192 (.A(net2881),
+ BUFx2_ASAP7_75t_R hold3192 (.A(net2881),
     .Y(net2882));
- BUFx2_ASAP7_75t_R hold3193 (.A(net2883),
+ BUFx2_ASAP7_75t_R hold3193 (.A(net2882),
+    .Y(net2883));
+ BUFx2_ASAP7_75t_R hold3194 (.A(_06514_),
     .Y(net2884));
- BUFx2_ASAP7_75t_R hold3194 (.A(net2884),
-    .Y(reg_rdata[7]));
- BUFx2_ASAP7_75t_R hold3195 (.A(net2885),
+ BUFx2_ASAP7_75t_R hold3195 (.A(net2884),
+    .Y(net2885));
+ BUFx2_ASAP7_75t_R hold3196 (.A(net2885),
     .Y(net2886));
- BUFx2_ASAP7_75t_R hold3196 (.A(net2886),
-    .Y(reg_rdata[9]));
- BUFx2_ASAP7_75t_R hold3197 (.A(_07278_),
+ BUFx2_ASAP7_75t_R hold3197 (.A(net2886),
     .Y(net2887));
  BUFx2_ASAP7_75t_R hold3198 (.A(net2887),
     .Y(net2888));
- BUFx2_ASAP7_75t_R hold3199 (.A(net2889),
+ BUFx2_ASAP7_75t_R hold3199 (.A(_06535_),
+    .Y(net2889));
+ BUFx2_ASAP7_75t_R hold3200 (.A(net2889),
     .Y(net2890));
- BUFx2_ASAP7_75t_R hold3200 (.A(net2890),
-    .Y(reg_rdata[26]));
- BUFx4_ASAP7_75t_R hold3201 (.A(_00979_),
+ BUFx2_ASAP7_75t_R hold3201 (.A(net2890),
     .Y(net2891));
- BUFx4_ASAP7_75t_R hold3202 (.A(net2891),
+ BUFx2_ASAP7_75t_R hold3202 (.A(net2891),
     .Y(net2892));
- BUFx2_ASAP7_75t_R hold3203 (.A(_07220_),
+ BUFx2_ASAP7_75t_R hold3203 (.A(net2892),
     .Y(net2893));
- BUFx4_ASAP7_75t_R hold3204 (.A(net2893),
+ BUFx2_ASAP7_75t_R hold3204 (.A(_06524_),
     .Y(net2894));
- BUFx4_ASAP7_75t_R hold3205 (.A(_01117_),
+ BUFx2_ASAP7_75t_R hold3205 (.A(net2894),
     .Y(net2895));
  BUFx2_ASAP7_75t_R hold3206 (.A(net2895),
     .Y(net2896));
- BUFx4_ASAP7_75t_R hold3207 (.A(_01114_),
+ BUFx2_ASAP7_75t_R hold3207 (.A(net2896),
     .Y(net2897));
- BUFx4_ASAP7_75t_R hold3208 (.A(net2897),
+ BUFx2_ASAP7_75t_R hold3208 (.A(net2897),
     .Y(net2898));
- BUFx2_ASAP7_75t_R hold3209 (.A(_07156_),
+ BUFx4_ASAP7_75t_R hold3209 (.A(_00569_),
     .Y(net2899));
- BUFx2_ASAP7_75t_R hold3210 (.A(net2899),
+ BUFx4_ASAP7_75t_R hold3210 (.A(net2899),
     .Y(net2900));
- BUFx4_ASAP7_75t_R hold3211 (.A(_06506_),
+ BUFx2_ASAP7_75t_R hold3211 (.A(net2900),
     .Y(net2901));
- BUFx4_ASAP7_75t_R hold3212 (.A(net2901),
+ BUFx2_ASAP7_75t_R hold3212 (.A(_06495_),
     .Y(net2902));
- BUFx2_ASAP7_75t_R hold3213 (.A(net2903),
+ BUFx2_ASAP7_75t_R hold3213 (.A(net2902),
+    .Y(net2903));
+ BUFx2_ASAP7_75t_R hold3214 (.A(net2903),
     .Y(net2904));
- BUFx2_ASAP7_75t_R hold3214 (.A(net2904),
-    .Y(reg_rdata[22]));
- BUFx2_ASAP7_75t_R hold3215 (.A(net2905),
+ BUFx2_ASAP7_75t_R hold3215 (.A(net2904),
+    .Y(net2905));
+ BUFx2_ASAP7_75t_R hold3216 (.A(net2905),
     .Y(net2906));
- BUFx2_ASAP7_75t_R hold3216 (.A(net2906),
-    .Y(reg_rdata[18]));
- BUFx2_ASAP7_75t_R hold3217 (.A(_00905_),
+ BUFx4_ASAP7_75t_R hold3217 (.A(_00568_),
     .Y(net2907));
  BUFx4_ASAP7_75t_R hold3218 (.A(net2907),
     .Y(net2908));
- BUFx2_ASAP7_75t_R hold3219 (.A(_00906_),
+ BUFx2_ASAP7_75t_R hold3219 (.A(net2908),
     .Y(net2909));
- BUFx4_ASAP7_75t_R hold3220 (.A(net2909),
+ BUFx2_ASAP7_75t_R hold3220 (.A(_00579_),
     .Y(net2910));
- BUFx2_ASAP7_75t_R hold3221 (.A(_06265_),
+ BUFx2_ASAP7_75t_R hold3221 (.A(net2910),
     .Y(net2911));
- BUFx2_ASAP7_75t_R hold3222 (.A(_00248_),
+ BUFx2_ASAP7_75t_R hold3222 (.A(net2911),
     .Y(net2912));
- BUFx4_ASAP7_75t_R hold3223 (.A(net2912),
+ BUFx2_ASAP7_75t_R hold3223 (.A(net2912),
     .Y(net2913));
- BUFx4_ASAP7_75t_R hold3224 (.A(_06499_),
+ BUFx2_ASAP7_75t_R hold3224 (.A(_07415_),
     .Y(net2914));
  BUFx2_ASAP7_75t_R hold3225 (.A(net2914),
     .Y(net2915));
- BUFx2_ASAP7_75t_R hold3226 (.A(_06309_),
+ BUFx2_ASAP7_75t_R hold3226 (.A(net2915),
     .Y(net2916));
- BUFx2_ASAP7_75t_R hold3227 (.A(_06244_),
+ BUFx2_ASAP7_75t_R hold3227 (.A(_07403_),
     .Y(net2917));
- BUFx2_ASAP7_75t_R hold3228 (.A(_06402_),
+ BUFx2_ASAP7_75t_R hold3228 (.A(net2917),
     .Y(net2918));
- BUFx2_ASAP7_75t_R hold3229 (.A(_06228_),
+ BUFx2_ASAP7_75t_R hold3229 (.A(net2918),
     .Y(net2919));
- BUFx2_ASAP7_75t_R hold3230 (.A(_06360_),
+ BUFx2_ASAP7_75t_R hold3230 (.A(_07442_),
     .Y(net2920));
- BUFx2_ASAP7_75t_R hold3231 (.A(_06264_),
+ BUFx2_ASAP7_75t_R hold3231 (.A(net2920),
     .Y(net2921));
- BUFx2_ASAP7_75t_R hold3232 (.A(_28888_),
+ BUFx4_ASAP7_75t_R hold3232 (.A(net2921),
     .Y(net2922));
- BUFx2_ASAP7_75t_R hold3233 (.A(net2922),
+ BUFx2_ASAP7_75t_R hold3233 (.A(_07409_),
     .Y(net2923));
- BUFx2_ASAP7_75t_R hold3234 (.A(_06362_),
+ BUFx2_ASAP7_75t_R hold3234 (.A(net2923),
     .Y(net2924));
- BUFx2_ASAP7_75t_R hold3235 (.A(_00259_),
+ BUFx2_ASAP7_75t_R hold3235 (.A(net2924),
     .Y(net2925));
- BUFx4_ASAP7_75t_R hold3236 (.A(net2925),
+ BUFx2_ASAP7_75t_R hold3236 (.A(_07449_),
     .Y(net2926));
- BUFx2_ASAP7_75t_R hold3237 (.A(_06266_),
+ BUFx2_ASAP7_75t_R hold3237 (.A(net2926),
     .Y(net2927));
- BUFx2_ASAP7_75t_R hold3238 (.A(_00244_),
+ BUFx2_ASAP7_75t_R hold3238 (.A(net2927),
     .Y(net2928));
- BUFx4_ASAP7_75t_R hold3239 (.A(net2928),
+ BUFx4_ASAP7_75t_R hold3239 (.A(_07421_),
     .Y(net2929));
- BUFx2_ASAP7_75t_R hold3240 (.A(_06300_),
+ BUFx2_ASAP7_75t_R hold3240 (.A(net2929),
     .Y(net2930));
- BUFx2_ASAP7_75t_R hold3241 (.A(_06368_),
+ BUFx4_ASAP7_75t_R hold3241 (.A(_06536_),
     .Y(net2931));
- BUFx2_ASAP7_75t_R hold3242 (.A(_06245_),
+ BUFx4_ASAP7_75t_R hold3242 (.A(net2931),
     .Y(net2932));
- BUFx4_ASAP7_75t_R hold3243 (.A(_00257_),
+ BUFx2_ASAP7_75t_R hold3243 (.A(net2932),
     .Y(net2933));
- BUFx2_ASAP7_75t_R hold3244 (.A(net2933),
+ BUFx4_ASAP7_75t_R hold3244 (.A(_07406_),
     .Y(net2934));
- BUFx4_ASAP7_75t_R hold3245 (.A(_01048_),
+ BUFx4_ASAP7_75t_R hold3245 (.A(net2934),
     .Y(net2935));
- BUFx4_ASAP7_75t_R hold3246 (.A(net2935),
+ BUFx4_ASAP7_75t_R hold3246 (.A(_07461_),
     .Y(net2936));
- BUFx2_ASAP7_75t_R hold3247 (.A(net2937),
+ BUFx4_ASAP7_75t_R hold3247 (.A(net2936),
+    .Y(net2937));
+ BUFx4_ASAP7_75t_R hold3248 (.A(_07476_),
     .Y(net2938));
- BUFx2_ASAP7_75t_R hold3248 (.A(net2938),
-    .Y(reg_rdata[20]));
- BUFx2_ASAP7_75t_R hold3249 (.A(net2939),
+ BUFx4_ASAP7_75t_R hold3249 (.A(net2938),
+    .Y(net2939));
+ BUFx4_ASAP7_75t_R hold3250 (.A(_06537_),
     .Y(net2940));
- BUFx2_ASAP7_75t_R hold3250 (.A(net2940),
-    .Y(reg_rdata[23]));
- BUFx2_ASAP7_75t_R hold3251 (.A(_06275_),
+ BUFx4_ASAP7_75t_R hold3251 (.A(net2940),
     .Y(net2941));
- BUFx2_ASAP7_75t_R hold3252 (.A(_06229_),
+ BUFx2_ASAP7_75t_R hold3252 (.A(net2941),
     .Y(net2942));
- BUFx2_ASAP7_75t_R hold3253 (.A(_00841_),
+ BUFx2_ASAP7_75t_R hold3253 (.A(_07210_),
     .Y(net2943));
- BUFx4_ASAP7_75t_R hold3254 (.A(net2943),
+ BUFx2_ASAP7_75t_R hold3254 (.A(net2943),
     .Y(net2944));
- BUFx2_ASAP7_75t_R hold3255 (.A(_06215_),
+ BUFx2_ASAP7_75t_R hold3255 (.A(net2944),
     .Y(net2945));
- BUFx2_ASAP7_75t_R hold3256 (.A(_06237_),
+ BUFx2_ASAP7_75t_R hold3256 (.A(_00567_),
     .Y(net2946));
- BUFx2_ASAP7_75t_R hold3257 (.A(_06339_),
+ BUFx2_ASAP7_75t_R hold3257 (.A(net2946),
     .Y(net2947));
- BUFx2_ASAP7_75t_R hold3258 (.A(_06616_),
+ BUFx4_ASAP7_75t_R hold3258 (.A(net2947),
     .Y(net2948));
- BUFx2_ASAP7_75t_R hold3259 (.A(net2948),
+ BUFx4_ASAP7_75t_R hold3259 (.A(_07446_),
     .Y(net2949));
- BUFx2_ASAP7_75t_R hold3260 (.A(_06327_),
+ BUFx2_ASAP7_75t_R hold3260 (.A(net2949),
     .Y(net2950));
- BUFx4_ASAP7_75t_R hold3261 (.A(_00981_),
+ BUFx2_ASAP7_75t_R hold3261 (.A(_02345_),
     .Y(net2951));
- BUFx4_ASAP7_75t_R hold3262 (.A(net2951),
+ BUFx2_ASAP7_75t_R hold3262 (.A(net2951),
     .Y(net2952));
- BUFx2_ASAP7_75t_R hold3263 (.A(_06238_),
+ BUFx2_ASAP7_75t_R hold3263 (.A(net2952),
     .Y(net2953));
- BUFx2_ASAP7_75t_R hold3264 (.A(_00267_),
+ BUFx4_ASAP7_75t_R hold3264 (.A(_07452_),
     .Y(net2954));
- BUFx4_ASAP7_75t_R hold3265 (.A(net2954),
+ BUFx2_ASAP7_75t_R hold3265 (.A(net2954),
     .Y(net2955));
- BUFx2_ASAP7_75t_R hold3266 (.A(_01047_),
+ BUFx4_ASAP7_75t_R hold3266 (.A(_07470_),
     .Y(net2956));
- BUFx4_ASAP7_75t_R hold3267 (.A(net2956),
+ BUFx2_ASAP7_75t_R hold3267 (.A(net2956),
     .Y(net2957));
- BUFx2_ASAP7_75t_R hold3268 (.A(_06268_),
+ BUFx4_ASAP7_75t_R hold3268 (.A(_07467_),
     .Y(net2958));
- BUFx2_ASAP7_75t_R hold3269 (.A(_06233_),
+ BUFx2_ASAP7_75t_R hold3269 (.A(net2958),
     .Y(net2959));
- BUFx2_ASAP7_75t_R hold3270 (.A(_06393_),
+ BUFx4_ASAP7_75t_R hold3270 (.A(_06534_),
     .Y(net2960));
- BUFx2_ASAP7_75t_R hold3271 (.A(_06404_),
+ BUFx4_ASAP7_75t_R hold3271 (.A(net2960),
     .Y(net2961));
- BUFx2_ASAP7_75t_R hold3272 (.A(_06232_),
+ BUFx2_ASAP7_75t_R hold3272 (.A(net2961),
     .Y(net2962));
- BUFx2_ASAP7_75t_R hold3273 (.A(_06370_),
+ BUFx4_ASAP7_75t_R hold3273 (.A(_07424_),
     .Y(net2963));
- BUFx2_ASAP7_75t_R hold3274 (.A(_06716_),
+ BUFx2_ASAP7_75t_R hold3274 (.A(net2963),
     .Y(net2964));
- BUFx2_ASAP7_75t_R hold3275 (.A(net2964),
+ BUFx4_ASAP7_75t_R hold3275 (.A(_07458_),
     .Y(net2965));
- BUFx2_ASAP7_75t_R hold3276 (.A(_06324_),
+ BUFx2_ASAP7_75t_R hold3276 (.A(net2965),
     .Y(net2966));
- BUFx2_ASAP7_75t_R hold3277 (.A(_06388_),
+ BUFx4_ASAP7_75t_R hold3277 (.A(_07464_),
     .Y(net2967));
- BUFx2_ASAP7_75t_R hold3278 (.A(_06287_),
+ BUFx2_ASAP7_75t_R hold3278 (.A(net2967),
     .Y(net2968));
- BUFx2_ASAP7_75t_R hold3279 (.A(_00268_),
+ BUFx4_ASAP7_75t_R hold3279 (.A(_06489_),
     .Y(net2969));
- BUFx4_ASAP7_75t_R hold3280 (.A(net2969),
+ BUFx2_ASAP7_75t_R hold3280 (.A(net2969),
     .Y(net2970));
- BUFx2_ASAP7_75t_R hold3281 (.A(_06293_),
+ BUFx2_ASAP7_75t_R hold3281 (.A(_07068_),
     .Y(net2971));
- BUFx2_ASAP7_75t_R hold3282 (.A(_06292_),
+ BUFx4_ASAP7_75t_R hold3282 (.A(net2971),
     .Y(net2972));
- BUFx2_ASAP7_75t_R hold3283 (.A(_06366_),
+ BUFx2_ASAP7_75t_R hold3283 (.A(_06301_),
     .Y(net2973));
- BUFx2_ASAP7_75t_R hold3284 (.A(_00247_),
+ BUFx4_ASAP7_75t_R hold3284 (.A(_00979_),
     .Y(net2974));
- BUFx2_ASAP7_75t_R hold3285 (.A(net2974),
+ BUFx4_ASAP7_75t_R hold3285 (.A(net2974),
     .Y(net2975));
- BUFx2_ASAP7_75t_R hold3286 (.A(_06259_),
+ BUFx2_ASAP7_75t_R hold3286 (.A(_07220_),
     .Y(net2976));
- BUFx2_ASAP7_75t_R hold3287 (.A(_06255_),
+ BUFx2_ASAP7_75t_R hold3287 (.A(net2976),
     .Y(net2977));
- BUFx2_ASAP7_75t_R hold3288 (.A(_06195_),
+ BUFx4_ASAP7_75t_R hold3288 (.A(_01114_),
     .Y(net2978));
- BUFx2_ASAP7_75t_R hold3289 (.A(_06389_),
+ BUFx4_ASAP7_75t_R hold3289 (.A(net2978),
     .Y(net2979));
- BUFx2_ASAP7_75t_R hold3290 (.A(_06249_),
+ BUFx2_ASAP7_75t_R hold3290 (.A(_06270_),
     .Y(net2980));
- BUFx2_ASAP7_75t_R hold3291 (.A(_06326_),
+ BUFx2_ASAP7_75t_R hold3291 (.A(_07156_),
     .Y(net2981));
- BUFx2_ASAP7_75t_R hold3292 (.A(_06240_),
+ BUFx2_ASAP7_75t_R hold3292 (.A(net2981),
     .Y(net2982));
- BUFx2_ASAP7_75t_R hold3293 (.A(_06281_),
+ BUFx2_ASAP7_75t_R hold3293 (.A(_30683_),
     .Y(net2983));
- BUFx2_ASAP7_75t_R hold3294 (.A(_07165_),
+ BUFx2_ASAP7_75t_R hold3294 (.A(net2983),
     .Y(net2984));
- BUFx2_ASAP7_75t_R hold3295 (.A(net2984),
+ BUFx2_ASAP7_75t_R hold3295 (.A(_06405_),
     .Y(net2985));
- BUFx2_ASAP7_75t_R hold3296 (.A(_00836_),
+ BUFx2_ASAP7_75t_R hold3296 (.A(_06395_),
     .Y(net2986));
- BUFx4_ASAP7_75t_R hold3297 (.A(net2986),
+ BUFx2_ASAP7_75t_R hold3297 (.A(_06506_),
     .Y(net2987));
- BUFx2_ASAP7_75t_R hold3298 (.A(_00284_),
+ BUFx2_ASAP7_75t_R hold3298 (.A(net2987),
     .Y(net2988));
- BUFx4_ASAP7_75t_R hold3299 (.A(net2988),
+ BUFx2_ASAP7_75t_R hold3299 (.A(_06269_),
     .Y(net2989));
- BUFx2_ASAP7_75t_R hold3300 (.A(_06201_),
+ BUFx2_ASAP7_75t_R hold3300 (.A(_06363_),
     .Y(net2990));
- BUFx2_ASAP7_75t_R hold3301 (.A(_06387_),
+ BUFx2_ASAP7_75t_R hold3301 (.A(_06375_),
     .Y(net2991));
- BUFx2_ASAP7_75t_R hold3302 (.A(_06183_),
+ BUFx2_ASAP7_75t_R hold3302 (.A(_06379_),
     .Y(net2992));
- BUFx2_ASAP7_75t_R hold3303 (.A(_00976_),
+ BUFx2_ASAP7_75t_R hold3303 (.A(_06397_),
     .Y(net2993));
- BUFx2_ASAP7_75t_R hold3304 (.A(net2993),
+ BUFx2_ASAP7_75t_R hold3304 (.A(_06265_),
     .Y(net2994));
- BUFx2_ASAP7_75t_R hold3305 (.A(_06298_),
+ BUFx2_ASAP7_75t_R hold3305 (.A(_00248_),
     .Y(net2995));
- BUFx2_ASAP7_75t_R hold3306 (.A(_06291_),
+ BUFx4_ASAP7_75t_R hold3306 (.A(net2995),
     .Y(net2996));
- BUFx2_ASAP7_75t_R hold3307 (.A(_06227_),
+ BUFx4_ASAP7_75t_R hold3307 (.A(_06499_),
     .Y(net2997));
- BUFx2_ASAP7_75t_R hold3308 (.A(_06396_),
+ BUFx2_ASAP7_75t_R hold3308 (.A(net2997),
     .Y(net2998));
- BUFx2_ASAP7_75t_R hold3309 (.A(_06330_),
+ BUFx2_ASAP7_75t_R hold3309 (.A(_06309_),
     .Y(net2999));
- BUFx2_ASAP7_75t_R hold3310 (.A(_00264_),
+ BUFx2_ASAP7_75t_R hold3310 (.A(_06244_),
     .Y(net3000));
- BUFx2_ASAP7_75t_R hold3311 (.A(net3000),
+ BUFx2_ASAP7_75t_R hold3311 (.A(_06402_),
     .Y(net3001));
- BUFx2_ASAP7_75t_R hold3312 (.A(_06234_),
+ BUFx2_ASAP7_75t_R hold3312 (.A(_06228_),
     .Y(net3002));
- BUFx2_ASAP7_75t_R hold3313 (.A(_06325_),
+ BUFx2_ASAP7_75t_R hold3313 (.A(_06360_),
     .Y(net3003));
- BUFx2_ASAP7_75t_R hold3314 (.A(_06394_),
+ BUFx2_ASAP7_75t_R hold3314 (.A(_06264_),
     .Y(net3004));
- BUFx2_ASAP7_75t_R hold3315 (.A(_06335_),
+ BUFx2_ASAP7_75t_R hold3315 (.A(_06362_),
     .Y(net3005));
- BUFx2_ASAP7_75t_R hold3316 (.A(net3006),
+ BUFx2_ASAP7_75t_R hold3316 (.A(_00259_),
+    .Y(net3006));
+ BUFx2_ASAP7_75t_R hold3317 (.A(net3006),
     .Y(net3007));
- BUFx2_ASAP7_75t_R hold3317 (.A(net3007),
-    .Y(reg_rdata[11]));
- BUFx2_ASAP7_75t_R hold3318 (.A(_06308_),
+ BUFx2_ASAP7_75t_R hold3318 (.A(_06266_),
     .Y(net3008));
- BUFx4_ASAP7_75t_R hold3319 (.A(_07439_),
+ BUFx2_ASAP7_75t_R hold3319 (.A(_00244_),
     .Y(net3009));
- BUFx2_ASAP7_75t_R hold3320 (.A(_06203_),
+ BUFx4_ASAP7_75t_R hold3320 (.A(net3009),
     .Y(net3010));
- BUFx2_ASAP7_75t_R hold3321 (.A(_06213_),
+ BUFx2_ASAP7_75t_R hold3321 (.A(_06883_),
     .Y(net3011));
- BUFx2_ASAP7_75t_R hold3322 (.A(_06211_),
+ BUFx2_ASAP7_75t_R hold3322 (.A(net3011),
     .Y(net3012));
- BUFx2_ASAP7_75t_R hold3323 (.A(_00269_),
+ BUFx2_ASAP7_75t_R hold3323 (.A(_06300_),
     .Y(net3013));
- BUFx2_ASAP7_75t_R hold3324 (.A(net3013),
+ BUFx2_ASAP7_75t_R hold3324 (.A(_06866_),
     .Y(net3014));
- BUFx4_ASAP7_75t_R hold3325 (.A(_07433_),
+ BUFx4_ASAP7_75t_R hold3325 (.A(net3014),
     .Y(net3015));
- BUFx2_ASAP7_75t_R hold3326 (.A(_06277_),
+ BUFx2_ASAP7_75t_R hold3326 (.A(_06368_),
     .Y(net3016));
- BUFx2_ASAP7_75t_R hold3327 (.A(_00282_),
+ BUFx2_ASAP7_75t_R hold3327 (.A(_06245_),
     .Y(net3017));
- BUFx2_ASAP7_75t_R hold3328 (.A(net3017),
+ BUFx4_ASAP7_75t_R hold3328 (.A(_00257_),
     .Y(net3018));
- BUFx2_ASAP7_75t_R hold3329 (.A(_00274_),
+ BUFx2_ASAP7_75t_R hold3329 (.A(net3018),
     .Y(net3019));
- BUFx2_ASAP7_75t_R hold3330 (.A(net3019),
+ BUFx4_ASAP7_75t_R hold3330 (.A(_01048_),
     .Y(net3020));
- BUFx2_ASAP7_75t_R hold3331 (.A(_06766_),
+ BUFx4_ASAP7_75t_R hold3331 (.A(net3020),
     .Y(net3021));
- BUFx2_ASAP7_75t_R hold3332 (.A(net3021),
+ BUFx2_ASAP7_75t_R hold3332 (.A(_06275_),
     .Y(net3022));
- BUFx2_ASAP7_75t_R hold3333 (.A(_06711_),
+ BUFx2_ASAP7_75t_R hold3333 (.A(_06229_),
     .Y(net3023));
- BUFx2_ASAP7_75t_R hold3334 (.A(net3023),
+ BUFx2_ASAP7_75t_R hold3334 (.A(_00841_),
     .Y(net3024));
- BUFx2_ASAP7_75t_R hold3335 (.A(_06666_),
+ BUFx2_ASAP7_75t_R hold3335 (.A(net3024),
     .Y(net3025));
- BUFx2_ASAP7_75t_R hold3336 (.A(net3025),
+ BUFx4_ASAP7_75t_R hold3336 (.A(_06881_),
     .Y(net3026));
- BUFx2_ASAP7_75t_R hold3337 (.A(_00265_),
+ BUFx2_ASAP7_75t_R hold3337 (.A(net3026),
     .Y(net3027));
- BUFx2_ASAP7_75t_R hold3338 (.A(net3027),
+ BUFx2_ASAP7_75t_R hold3338 (.A(_06215_),
     .Y(net3028));
- BUFx2_ASAP7_75t_R hold3339 (.A(_06272_),
+ BUFx2_ASAP7_75t_R hold3339 (.A(_06237_),
     .Y(net3029));
- BUFx2_ASAP7_75t_R hold3340 (.A(_06239_),
+ BUFx2_ASAP7_75t_R hold3340 (.A(_06339_),
     .Y(net3030));
- BUFx2_ASAP7_75t_R hold3341 (.A(_06231_),
+ BUFx2_ASAP7_75t_R hold3341 (.A(_06616_),
     .Y(net3031));
- BUFx2_ASAP7_75t_R hold3342 (.A(_06196_),
+ BUFx2_ASAP7_75t_R hold3342 (.A(net3031),
     .Y(net3032));
- BUFx2_ASAP7_75t_R hold3343 (.A(_00281_),
+ BUFx2_ASAP7_75t_R hold3343 (.A(_06327_),
     .Y(net3033));
- BUFx2_ASAP7_75t_R hold3344 (.A(net3033),
+ BUFx4_ASAP7_75t_R hold3344 (.A(_00981_),
     .Y(net3034));
- BUFx2_ASAP7_75t_R hold3345 (.A(_06207_),
+ BUFx4_ASAP7_75t_R hold3345 (.A(net3034),
     .Y(net3035));
- BUFx2_ASAP7_75t_R hold3346 (.A(_06243_),
+ BUFx2_ASAP7_75t_R hold3346 (.A(_06238_),
     .Y(net3036));
- BUFx2_ASAP7_75t_R hold3347 (.A(_00263_),
+ BUFx2_ASAP7_75t_R hold3347 (.A(_00267_),
     .Y(net3037));
- BUFx2_ASAP7_75t_R hold3348 (.A(net3037),
+ BUFx4_ASAP7_75t_R hold3348 (.A(net3037),
     .Y(net3038));
- BUFx2_ASAP7_75t_R hold3349 (.A(_06261_),
+ BUFx2_ASAP7_75t_R hold3349 (.A(_06872_),
     .Y(net3039));
- BUFx4_ASAP7_75t_R hold3350 (.A(net3040),
-    .Y(reg_rdata[19]));
- BUFx2_ASAP7_75t_R hold3351 (.A(_00266_),
+ BUFx2_ASAP7_75t_R hold3350 (.A(net3039),
+    .Y(net3040));
+ BUFx2_ASAP7_75t_R hold3351 (.A(_06268_),
     .Y(net3041));
- BUFx2_ASAP7_75t_R hold3352 (.A(net3041),
+ BUFx2_ASAP7_75t_R hold3352 (.A(_06233_),
     .Y(net3042));
- BUFx2_ASAP7_75t_R hold3353 (.A(_06403_),
+ BUFx2_ASAP7_75t_R hold3353 (.A(_06393_),
     .Y(net3043));
- BUFx4_ASAP7_75t_R hold3354 (.A(_07436_),
+ BUFx2_ASAP7_75t_R hold3354 (.A(_06404_),
     .Y(net3044));
- BUFx2_ASAP7_75t_R hold3355 (.A(_01116_),
+ BUFx2_ASAP7_75t_R hold3355 (.A(_06232_),
     .Y(net3045));
- BUFx4_ASAP7_75t_R hold3356 (.A(net3045),
+ BUFx2_ASAP7_75t_R hold3356 (.A(_06370_),
     .Y(net3046));
- BUFx4_ASAP7_75t_R hold3357 (.A(_00977_),
+ BUFx2_ASAP7_75t_R hold3357 (.A(_06716_),
     .Y(net3047));
  BUFx2_ASAP7_75t_R hold3358 (.A(net3047),
     .Y(net3048));
- BUFx2_ASAP7_75t_R hold3359 (.A(_00273_),
+ BUFx2_ASAP7_75t_R hold3359 (.A(_06324_),
     .Y(net3049));
- BUFx4_ASAP7_75t_R hold3360 (.A(net3049),
+ BUFx2_ASAP7_75t_R hold3360 (.A(_06388_),
     .Y(net3050));
- BUFx2_ASAP7_75t_R hold3361 (.A(_06356_),
+ BUFx2_ASAP7_75t_R hold3361 (.A(_06287_),
     .Y(net3051));
- BUFx2_ASAP7_75t_R hold3362 (.A(_06256_),
+ BUFx2_ASAP7_75t_R hold3362 (.A(_00268_),
     .Y(net3052));
- BUFx4_ASAP7_75t_R hold3363 (.A(net3053),
-    .Y(reg_rdata[24]));
- BUFx2_ASAP7_75t_R hold3364 (.A(_06329_),
+ BUFx4_ASAP7_75t_R hold3363 (.A(net3052),
+    .Y(net3053));
+ BUFx2_ASAP7_75t_R hold3364 (.A(_06293_),
     .Y(net3054));
- BUFx2_ASAP7_75t_R hold3365 (.A(_06357_),
+ BUFx2_ASAP7_75t_R hold3365 (.A(_06292_),
     .Y(net3055));
- BUFx4_ASAP7_75t_R hold3366 (.A(net3056),
-    .Y(reg_rdata[27]));
- BUFx2_ASAP7_75t_R hold3367 (.A(_06258_),
+ BUFx2_ASAP7_75t_R hold3366 (.A(_06366_),
+    .Y(net3056));
+ BUFx4_ASAP7_75t_R hold3367 (.A(_00247_),
     .Y(net3057));
- BUFx2_ASAP7_75t_R hold3368 (.A(_06297_),
+ BUFx2_ASAP7_75t_R hold3368 (.A(net3057),
     .Y(net3058));
- BUFx2_ASAP7_75t_R hold3369 (.A(_06392_),
+ BUFx2_ASAP7_75t_R hold3369 (.A(_06259_),
     .Y(net3059));
- BUFx2_ASAP7_75t_R hold3370 (.A(_06199_),
+ BUFx2_ASAP7_75t_R hold3370 (.A(_06255_),
     .Y(net3060));
- BUFx2_ASAP7_75t_R hold3371 (.A(_06661_),
+ BUFx2_ASAP7_75t_R hold3371 (.A(_06195_),
     .Y(net3061));
- BUFx2_ASAP7_75t_R hold3372 (.A(net3061),
+ BUFx2_ASAP7_75t_R hold3372 (.A(_06389_),
     .Y(net3062));
- BUFx2_ASAP7_75t_R hold3373 (.A(_06341_),
+ BUFx2_ASAP7_75t_R hold3373 (.A(_06249_),
     .Y(net3063));
- BUFx2_ASAP7_75t_R hold3374 (.A(_06267_),
+ BUFx2_ASAP7_75t_R hold3374 (.A(_06326_),
     .Y(net3064));
- BUFx2_ASAP7_75t_R hold3375 (.A(_06302_),
+ BUFx2_ASAP7_75t_R hold3375 (.A(_06240_),
     .Y(net3065));
- BUFx2_ASAP7_75t_R hold3376 (.A(_06301_),
+ BUFx2_ASAP7_75t_R hold3376 (.A(_06281_),
     .Y(net3066));
- BUFx2_ASAP7_75t_R hold3377 (.A(net3066),
+ BUFx2_ASAP7_75t_R hold3377 (.A(_07165_),
     .Y(net3067));
- BUFx2_ASAP7_75t_R hold3378 (.A(_01120_),
+ BUFx2_ASAP7_75t_R hold3378 (.A(net3067),
     .Y(net3068));
- BUFx2_ASAP7_75t_R hold3379 (.A(net3068),
+ BUFx2_ASAP7_75t_R hold3379 (.A(_00836_),
     .Y(net3069));
- BUFx4_ASAP7_75t_R hold3380 (.A(_06686_),
+ BUFx4_ASAP7_75t_R hold3380 (.A(net3069),
     .Y(net3070));
- BUFx2_ASAP7_75t_R hold3381 (.A(net1440),
+ BUFx2_ASAP7_75t_R hold3381 (.A(_00284_),
     .Y(net3071));
  BUFx2_ASAP7_75t_R hold3382 (.A(net3071),
     .Y(net3072));
- BUFx2_ASAP7_75t_R hold3383 (.A(_06235_),
+ BUFx2_ASAP7_75t_R hold3383 (.A(_06201_),
     .Y(net3073));
- BUFx2_ASAP7_75t_R hold3384 (.A(_06273_),
+ BUFx2_ASAP7_75t_R hold3384 (.A(_06387_),
     .Y(net3074));
- BUFx2_ASAP7_75t_R hold3385 (.A(_06761_),
+ BUFx2_ASAP7_75t_R hold3385 (.A(_06183_),
     .Y(net3075));
- BUFx2_ASAP7_75t_R hold3386 (.A(net3075),
+ BUFx2_ASAP7_75t_R hold3386 (.A(_00976_),
     .Y(net3076));
- BUFx2_ASAP7_75t_R hold3387 (.A(_06379_),
+ BUFx2_ASAP7_75t_R hold3387 (.A(net3076),
     .Y(net3077));
- BUFx2_ASAP7_75t_R hold3388 (.A(net3077),
+ BUFx2_ASAP7_75t_R hold3388 (.A(_06298_),
     .Y(net3078));
- BUFx2_ASAP7_75t_R hold3389 (.A(_06323_),
+ BUFx2_ASAP7_75t_R hold3389 (.A(_06291_),
     .Y(net3079));
- BUFx2_ASAP7_75t_R hold3390 (.A(_06257_),
+ BUFx2_ASAP7_75t_R hold3390 (.A(_06227_),
     .Y(net3080));
- BUFx2_ASAP7_75t_R hold3391 (.A(_06206_),
+ BUFx2_ASAP7_75t_R hold3391 (.A(_06396_),
     .Y(net3081));
- BUFx2_ASAP7_75t_R hold3392 (.A(_00260_),
+ BUFx2_ASAP7_75t_R hold3392 (.A(_06330_),
     .Y(net3082));
- BUFx2_ASAP7_75t_R hold3393 (.A(net3082),
+ BUFx2_ASAP7_75t_R hold3393 (.A(_06311_),
     .Y(net3083));
- BUFx2_ASAP7_75t_R hold3394 (.A(_06253_),
+ BUFx2_ASAP7_75t_R hold3394 (.A(net3083),
     .Y(net3084));
- BUFx2_ASAP7_75t_R hold3395 (.A(_00256_),
+ BUFx2_ASAP7_75t_R hold3395 (.A(_00264_),
     .Y(net3085));
  BUFx2_ASAP7_75t_R hold3396 (.A(net3085),
     .Y(net3086));
- BUFx2_ASAP7_75t_R hold3397 (.A(_06247_),
+ BUFx2_ASAP7_75t_R hold3397 (.A(_06234_),
     .Y(net3087));
- BUFx2_ASAP7_75t_R hold3398 (.A(_00261_),
+ BUFx2_ASAP7_75t_R hold3398 (.A(_06325_),
     .Y(net3088));
- BUFx2_ASAP7_75t_R hold3399 (.A(net3088),
+ BUFx2_ASAP7_75t_R hold3399 (.A(_06394_),
     .Y(net3089));
- BUFx2_ASAP7_75t_R hold3400 (.A(_06197_),
+ BUFx2_ASAP7_75t_R hold3400 (.A(_06335_),
     .Y(net3090));
- BUFx2_ASAP7_75t_R hold3401 (.A(_06254_),
+ BUFx2_ASAP7_75t_R hold3401 (.A(_06308_),
     .Y(net3091));
- BUFx2_ASAP7_75t_R hold3402 (.A(_06371_),
+ BUFx4_ASAP7_75t_R hold3402 (.A(_07439_),
     .Y(net3092));
- BUFx2_ASAP7_75t_R hold3403 (.A(_06372_),
+ BUFx2_ASAP7_75t_R hold3403 (.A(_06203_),
     .Y(net3093));
- BUFx4_ASAP7_75t_R hold3404 (.A(_06269_),
+ BUFx2_ASAP7_75t_R hold3404 (.A(_06213_),
     .Y(net3094));
- BUFx2_ASAP7_75t_R hold3405 (.A(_06202_),
+ BUFx2_ASAP7_75t_R hold3405 (.A(_06211_),
     .Y(net3095));
- BUFx2_ASAP7_75t_R hold3406 (.A(_06242_),
+ BUFx4_ASAP7_75t_R hold3406 (.A(_00269_),
     .Y(net3096));
- BUFx4_ASAP7_75t_R hold3407 (.A(_06270_),
+ BUFx2_ASAP7_75t_R hold3407 (.A(net3096),
     .Y(net3097));
- BUFx4_ASAP7_75t_R hold3408 (.A(_00909_),
+ BUFx2_ASAP7_75t_R hold3408 (.A(_06691_),
     .Y(net3098));
- BUFx2_ASAP7_75t_R hold3409 (.A(_06198_),
+ BUFx2_ASAP7_75t_R hold3409 (.A(net3098),
     .Y(net3099));
- BUFx2_ASAP7_75t_R hold3410 (.A(_06251_),
+ BUFx4_ASAP7_75t_R hold3410 (.A(_07433_),
     .Y(net3100));
- BUFx2_ASAP7_75t_R hold3411 (.A(_06236_),
+ BUFx2_ASAP7_75t_R hold3411 (.A(_06277_),
     .Y(net3101));
- BUFx4_ASAP7_75t_R hold3412 (.A(_06375_),
+ BUFx2_ASAP7_75t_R hold3412 (.A(_00282_),
     .Y(net3102));
- BUFx2_ASAP7_75t_R hold3413 (.A(_06279_),
+ BUFx2_ASAP7_75t_R hold3413 (.A(net3102),
     .Y(net3103));
- BUFx2_ASAP7_75t_R hold3414 (.A(_06641_),
+ BUFx2_ASAP7_75t_R hold3414 (.A(_00274_),
     .Y(net3104));
  BUFx2_ASAP7_75t_R hold3415 (.A(net3104),
     .Y(net3105));
- BUFx4_ASAP7_75t_R hold3416 (.A(_06212_),
+ BUFx2_ASAP7_75t_R hold3416 (.A(_06766_),
     .Y(net3106));
- BUFx2_ASAP7_75t_R hold3417 (.A(_06210_),
+ BUFx2_ASAP7_75t_R hold3417 (.A(net3106),
     .Y(net3107));
- BUFx2_ASAP7_75t_R hold3418 (.A(_06400_),
+ BUFx2_ASAP7_75t_R hold3418 (.A(_06711_),
     .Y(net3108));
- BUFx2_ASAP7_75t_R hold3419 (.A(_06260_),
+ BUFx2_ASAP7_75t_R hold3419 (.A(net3108),
     .Y(net3109));
- BUFx2_ASAP7_75t_R hold3420 (.A(_06252_),
+ BUFx2_ASAP7_75t_R hold3420 (.A(_06666_),
     .Y(net3110));
- BUFx2_ASAP7_75t_R hold3421 (.A(_06741_),
+ BUFx2_ASAP7_75t_R hold3421 (.A(net3110),
     .Y(net3111));
- BUFx2_ASAP7_75t_R hold3422 (.A(net3111),
+ BUFx2_ASAP7_75t_R hold3422 (.A(_00265_),
     .Y(net3112));
- BUFx2_ASAP7_75t_R hold3423 (.A(_00226_),
+ BUFx2_ASAP7_75t_R hold3423 (.A(net3112),
     .Y(net3113));
- BUFx2_ASAP7_75t_R hold3424 (.A(net3113),
+ BUFx2_ASAP7_75t_R hold3424 (.A(_06272_),
     .Y(net3114));
- BUFx2_ASAP7_75t_R hold3425 (.A(_06263_),
+ BUFx2_ASAP7_75t_R hold3425 (.A(_06239_),
     .Y(net3115));
- BUFx2_ASAP7_75t_R hold3426 (.A(_06276_),
+ BUFx2_ASAP7_75t_R hold3426 (.A(_06231_),
     .Y(net3116));
- BUFx4_ASAP7_75t_R hold3427 (.A(_06397_),
+ BUFx2_ASAP7_75t_R hold3427 (.A(_06196_),
     .Y(net3117));
- BUFx2_ASAP7_75t_R hold3428 (.A(_06208_),
+ BUFx4_ASAP7_75t_R hold3428 (.A(_00281_),
     .Y(net3118));
- BUFx4_ASAP7_75t_R hold3429 (.A(_06395_),
+ BUFx2_ASAP7_75t_R hold3429 (.A(net3118),
     .Y(net3119));
- BUFx2_ASAP7_75t_R hold3430 (.A(_06334_),
+ BUFx2_ASAP7_75t_R hold3430 (.A(_06207_),
     .Y(net3120));
- BUFx2_ASAP7_75t_R hold3431 (.A(_06355_),
+ BUFx2_ASAP7_75t_R hold3431 (.A(_06243_),
     .Y(net3121));
- BUFx4_ASAP7_75t_R hold3432 (.A(_00145_),
+ BUFx2_ASAP7_75t_R hold3432 (.A(_00263_),
     .Y(net3122));
- BUFx4_ASAP7_75t_R hold3433 (.A(_07442_),
+ BUFx2_ASAP7_75t_R hold3433 (.A(net3122),
     .Y(net3123));
- BUFx4_ASAP7_75t_R hold3434 (.A(_00910_),
+ BUFx2_ASAP7_75t_R hold3434 (.A(_06261_),
     .Y(net3124));
- BUFx4_ASAP7_75t_R hold3435 (.A(_07146_),
+ BUFx2_ASAP7_75t_R hold3435 (.A(_00266_),
     .Y(net3125));
- BUFx2_ASAP7_75t_R hold3436 (.A(_06776_),
+ BUFx2_ASAP7_75t_R hold3436 (.A(net3125),
     .Y(net3126));
- BUFx2_ASAP7_75t_R hold3437 (.A(net3126),
+ BUFx2_ASAP7_75t_R hold3437 (.A(_06403_),
     .Y(net3127));
- BUFx2_ASAP7_75t_R hold3438 (.A(_00194_),
+ BUFx4_ASAP7_75t_R hold3438 (.A(_07436_),
     .Y(net3128));
- BUFx4_ASAP7_75t_R hold3439 (.A(net3128),
+ BUFx2_ASAP7_75t_R hold3439 (.A(_00977_),
     .Y(net3129));
- BUFx2_ASAP7_75t_R hold3440 (.A(_06304_),
+ BUFx2_ASAP7_75t_R hold3440 (.A(net3129),
     .Y(net3130));
- BUFx4_ASAP7_75t_R hold3441 (.A(_06405_),
+ BUFx2_ASAP7_75t_R hold3441 (.A(_00273_),
     .Y(net3131));
- BUFx4_ASAP7_75t_R hold3442 (.A(_01049_),
+ BUFx2_ASAP7_75t_R hold3442 (.A(net3131),
     .Y(net3132));
- BUFx2_ASAP7_75t_R hold3443 (.A(net1439),
+ BUFx2_ASAP7_75t_R hold3443 (.A(_06356_),
     .Y(net3133));
- BUFx2_ASAP7_75t_R hold3444 (.A(net3133),
+ BUFx2_ASAP7_75t_R hold3444 (.A(_06256_),
     .Y(net3134));
- BUFx2_ASAP7_75t_R hold3445 (.A(_06230_),
+ BUFx2_ASAP7_75t_R hold3445 (.A(_06329_),
     .Y(net3135));
- BUFx2_ASAP7_75t_R hold3446 (.A(_06250_),
+ BUFx2_ASAP7_75t_R hold3446 (.A(_06357_),
     .Y(net3136));
- BUFx4_ASAP7_75t_R hold3447 (.A(_06363_),
+ BUFx2_ASAP7_75t_R hold3447 (.A(_06258_),
     .Y(net3137));
- BUFx4_ASAP7_75t_R hold3448 (.A(_01051_),
+ BUFx2_ASAP7_75t_R hold3448 (.A(_06297_),
     .Y(net3138));
- BUFx2_ASAP7_75t_R hold3449 (.A(_06307_),
+ BUFx2_ASAP7_75t_R hold3449 (.A(_06392_),
     .Y(net3139));
- BUFx4_ASAP7_75t_R hold3450 (.A(_00911_),
+ BUFx2_ASAP7_75t_R hold3450 (.A(_06199_),
     .Y(net3140));
- BUFx2_ASAP7_75t_R hold3451 (.A(_06248_),
+ BUFx2_ASAP7_75t_R hold3451 (.A(_06661_),
     .Y(net3141));
- BUFx4_ASAP7_75t_R hold3452 (.A(_06200_),
+ BUFx2_ASAP7_75t_R hold3452 (.A(net3141),
     .Y(net3142));
- BUFx2_ASAP7_75t_R hold3453 (.A(_06736_),
+ BUFx2_ASAP7_75t_R hold3453 (.A(_06341_),
     .Y(net3143));
- BUFx2_ASAP7_75t_R hold3454 (.A(net3143),
+ BUFx2_ASAP7_75t_R hold3454 (.A(_06267_),
     .Y(net3144));
- BUFx2_ASAP7_75t_R hold3455 (.A(_06731_),
+ BUFx2_ASAP7_75t_R hold3455 (.A(_06302_),
     .Y(net3145));
- BUFx2_ASAP7_75t_R hold3456 (.A(net3145),
+ BUFx4_ASAP7_75t_R hold3456 (.A(_01120_),
     .Y(net3146));
- BUFx4_ASAP7_75t_R hold3457 (.A(_06336_),
+ BUFx4_ASAP7_75t_R hold3457 (.A(_06686_),
     .Y(net3147));
- BUFx4_ASAP7_75t_R hold3458 (.A(_01050_),
+ BUFx2_ASAP7_75t_R hold3458 (.A(net1440),
     .Y(net3148));
- BUFx2_ASAP7_75t_R hold3459 (.A(_07480_),
+ BUFx2_ASAP7_75t_R hold3459 (.A(net3148),
     .Y(net3149));
- BUFx4_ASAP7_75t_R hold3460 (.A(_00310_),
+ BUFx2_ASAP7_75t_R hold3460 (.A(_06235_),
     .Y(net3150));
- BUFx2_ASAP7_75t_R hold3461 (.A(_07486_),
+ BUFx2_ASAP7_75t_R hold3461 (.A(_06273_),
     .Y(net3151));
- BUFx2_ASAP7_75t_R hold3462 (.A(_07483_),
+ BUFx4_ASAP7_75t_R hold3462 (.A(_06230_),
     .Y(net3152));
- BUFx2_ASAP7_75t_R hold3463 (.A(_06182_),
+ BUFx2_ASAP7_75t_R hold3463 (.A(_06761_),
     .Y(net3153));
- BUFx2_ASAP7_75t_R hold3464 (.A(_06189_),
+ BUFx2_ASAP7_75t_R hold3464 (.A(net3153),
     .Y(net3154));
- BUFx4_ASAP7_75t_R hold3465 (.A(_06433_),
+ BUFx2_ASAP7_75t_R hold3465 (.A(_06289_),
     .Y(net3155));
- BUFx4_ASAP7_75t_R hold3466 (.A(_06575_),
+ BUFx2_ASAP7_75t_R hold3466 (.A(net3155),
     .Y(net3156));
- BUFx4_ASAP7_75t_R hold3467 (.A(_06338_),
+ BUFx4_ASAP7_75t_R hold3467 (.A(_06323_),
     .Y(net3157));
- BUFx4_ASAP7_75t_R hold3468 (.A(_00188_),
+ BUFx2_ASAP7_75t_R hold3468 (.A(_06257_),
     .Y(net3158));
- BUFx2_ASAP7_75t_R hold3469 (.A(_06186_),
+ BUFx2_ASAP7_75t_R hold3469 (.A(_06206_),
     .Y(net3159));
- BUFx4_ASAP7_75t_R hold3470 (.A(_00839_),
+ BUFx2_ASAP7_75t_R hold3470 (.A(_00260_),
     .Y(net3160));
- BUFx2_ASAP7_75t_R hold3471 (.A(_07462_),
+ BUFx2_ASAP7_75t_R hold3471 (.A(net3160),
     .Y(net3161));
- BUFx2_ASAP7_75t_R hold3472 (.A(net3162),
-    .Y(reg_ack));
- BUFx2_ASAP7_75t_R hold3473 (.A(_06274_),
+ BUFx2_ASAP7_75t_R hold3472 (.A(_06253_),
+    .Y(net3162));
+ BUFx2_ASAP7_75t_R hold3473 (.A(_00256_),
     .Y(net3163));
- BUFx4_ASAP7_75t_R hold3474 (.A(_00838_),
+ BUFx2_ASAP7_75t_R hold3474 (.A(net3163),
     .Y(net3164));
- BUFx2_ASAP7_75t_R hold3475 (.A(_06209_),
+ BUFx2_ASAP7_75t_R hold3475 (.A(_06247_),
     .Y(net3165));
- BUFx4_ASAP7_75t_R hold3476 (.A(_00312_),
+ BUFx4_ASAP7_75t_R hold3476 (.A(_06681_),
     .Y(net3166));
- BUFx2_ASAP7_75t_R hold3477 (.A(_06771_),
+ BUFx2_ASAP7_75t_R hold3477 (.A(_00261_),
     .Y(net3167));
- BUFx2_ASAP7_75t_R hold3478 (.A(_06296_),
+ BUFx2_ASAP7_75t_R hold3478 (.A(net3167),
     .Y(net3168));
- BUFx2_ASAP7_75t_R hold3479 (.A(_06621_),
+ BUFx4_ASAP7_75t_R hold3479 (.A(_06197_),
     .Y(net3169));
- BUFx2_ASAP7_75t_R hold3480 (.A(_07474_),
+ BUFx2_ASAP7_75t_R hold3480 (.A(_06254_),
     .Y(net3170));
- BUFx2_ASAP7_75t_R hold3481 (.A(_06636_),
+ BUFx2_ASAP7_75t_R hold3481 (.A(_06371_),
     .Y(net3171));
- BUFx4_ASAP7_75t_R hold3482 (.A(_06192_),
+ BUFx2_ASAP7_75t_R hold3482 (.A(_06372_),
     .Y(net3172));
- BUFx2_ASAP7_75t_R hold3483 (.A(_06791_),
+ BUFx2_ASAP7_75t_R hold3483 (.A(_06202_),
     .Y(net3173));
- BUFx2_ASAP7_75t_R hold3484 (.A(_06187_),
+ BUFx2_ASAP7_75t_R hold3484 (.A(_06242_),
     .Y(net3174));
- BUFx4_ASAP7_75t_R hold3485 (.A(_00172_),
+ BUFx4_ASAP7_75t_R hold3485 (.A(_00909_),
     .Y(net3175));
- BUFx4_ASAP7_75t_R hold3486 (.A(_06695_),
+ BUFx4_ASAP7_75t_R hold3486 (.A(_06336_),
     .Y(net3176));
- BUFx2_ASAP7_75t_R hold3487 (.A(_06340_),
+ BUFx2_ASAP7_75t_R hold3487 (.A(_06198_),
     .Y(net3177));
- BUFx4_ASAP7_75t_R hold3488 (.A(_06671_),
+ BUFx2_ASAP7_75t_R hold3488 (.A(_06251_),
     .Y(net3178));
- BUFx2_ASAP7_75t_R hold3489 (.A(_06418_),
+ BUFx2_ASAP7_75t_R hold3489 (.A(_06236_),
     .Y(net3179));
- BUFx2_ASAP7_75t_R hold3490 (.A(_06409_),
+ BUFx2_ASAP7_75t_R hold3490 (.A(_06279_),
     .Y(net3180));
- BUFx4_ASAP7_75t_R hold3491 (.A(_06204_),
+ BUFx2_ASAP7_75t_R hold3491 (.A(_06641_),
     .Y(net3181));
- BUFx2_ASAP7_75t_R hold3492 (.A(_07419_),
+ BUFx2_ASAP7_75t_R hold3492 (.A(net3181),
     .Y(net3182));
- BUFx2_ASAP7_75t_R hold3493 (.A(_06205_),
+ BUFx2_ASAP7_75t_R hold3493 (.A(_06212_),
     .Y(net3183));
- BUFx2_ASAP7_75t_R hold3494 (.A(_06271_),
+ BUFx4_ASAP7_75t_R hold3494 (.A(_06210_),
     .Y(net3184));
- BUFx4_ASAP7_75t_R hold3495 (.A(_00169_),
+ BUFx2_ASAP7_75t_R hold3495 (.A(_06400_),
     .Y(net3185));
- BUFx2_ASAP7_75t_R hold3496 (.A(_06190_),
+ BUFx2_ASAP7_75t_R hold3496 (.A(_06260_),
     .Y(net3186));
- BUFx2_ASAP7_75t_R hold3497 (.A(_06184_),
+ BUFx2_ASAP7_75t_R hold3497 (.A(_06252_),
     .Y(net3187));
- BUFx4_ASAP7_75t_R hold3498 (.A(_06746_),
+ BUFx2_ASAP7_75t_R hold3498 (.A(_06286_),
     .Y(net3188));
- BUFx2_ASAP7_75t_R hold3499 (.A(_06566_),
+ BUFx2_ASAP7_75t_R hold3499 (.A(net3188),
     .Y(net3189));
- BUFx4_ASAP7_75t_R hold3500 (.A(_00291_),
+ BUFx2_ASAP7_75t_R hold3500 (.A(_06741_),
     .Y(net3190));
- BUFx2_ASAP7_75t_R hold3501 (.A(_06294_),
+ BUFx2_ASAP7_75t_R hold3501 (.A(net3190),
     .Y(net3191));
- BUFx4_ASAP7_75t_R hold3502 (.A(_00202_),
+ BUFx2_ASAP7_75t_R hold3502 (.A(_00226_),
     .Y(net3192));
- BUFx4_ASAP7_75t_R hold3503 (.A(_00182_),
+ BUFx2_ASAP7_75t_R hold3503 (.A(net3192),
     .Y(net3193));
- BUFx4_ASAP7_75t_R hold3504 (.A(net1702),
+ BUFx2_ASAP7_75t_R hold3504 (.A(_06263_),
     .Y(net3194));
- BUFx2_ASAP7_75t_R hold3505 (.A(_06241_),
+ BUFx2_ASAP7_75t_R hold3505 (.A(_06276_),
     .Y(net3195));
- BUFx2_ASAP7_75t_R hold3506 (.A(_06413_),
+ BUFx2_ASAP7_75t_R hold3506 (.A(_06208_),
     .Y(net3196));
- BUFx4_ASAP7_75t_R hold3507 (.A(_06721_),
+ BUFx4_ASAP7_75t_R hold3507 (.A(_07412_),
     .Y(net3197));
- BUFx4_ASAP7_75t_R hold3508 (.A(_00220_),
+ BUFx2_ASAP7_75t_R hold3508 (.A(_06274_),
     .Y(net3198));
- BUFx4_ASAP7_75t_R hold3509 (.A(_00167_),
+ BUFx2_ASAP7_75t_R hold3509 (.A(_06334_),
     .Y(net3199));
- BUFx4_ASAP7_75t_R hold3510 (.A(_00168_),
+ BUFx2_ASAP7_75t_R hold3510 (.A(_06355_),
     .Y(net3200));
- BUFx4_ASAP7_75t_R hold3511 (.A(_00173_),
+ BUFx4_ASAP7_75t_R hold3511 (.A(_06646_),
     .Y(net3201));
- BUFx2_ASAP7_75t_R hold3512 (.A(_06631_),
+ BUFx4_ASAP7_75t_R hold3512 (.A(_00145_),
     .Y(net3202));
- BUFx4_ASAP7_75t_R hold3513 (.A(_00068_),
+ BUFx4_ASAP7_75t_R hold3513 (.A(_00910_),
     .Y(net3203));
- BUFx4_ASAP7_75t_R hold3514 (.A(_06651_),
+ BUFx2_ASAP7_75t_R hold3514 (.A(_06776_),
     .Y(net3204));
- BUFx4_ASAP7_75t_R hold3515 (.A(_00171_),
+ BUFx2_ASAP7_75t_R hold3515 (.A(net3204),
     .Y(net3205));
- BUFx4_ASAP7_75t_R hold3516 (.A(_00299_),
+ BUFx4_ASAP7_75t_R hold3516 (.A(_00182_),
     .Y(net3206));
- BUFx4_ASAP7_75t_R hold3517 (.A(_00297_),
+ BUFx2_ASAP7_75t_R hold3517 (.A(_06304_),
     .Y(net3207));
- BUFx2_ASAP7_75t_R hold3518 (.A(_06656_),
+ BUFx4_ASAP7_75t_R hold3518 (.A(_01049_),
     .Y(net3208));
- BUFx2_ASAP7_75t_R hold3519 (.A(_07174_),
+ BUFx4_ASAP7_75t_R hold3519 (.A(net1439),
     .Y(net3209));
- BUFx2_ASAP7_75t_R hold3520 (.A(_06410_),
+ BUFx2_ASAP7_75t_R hold3520 (.A(_06250_),
     .Y(net3210));
- BUFx2_ASAP7_75t_R hold3521 (.A(_06317_),
+ BUFx4_ASAP7_75t_R hold3521 (.A(_06284_),
     .Y(net3211));
- BUFx2_ASAP7_75t_R hold3522 (.A(_06188_),
+ BUFx4_ASAP7_75t_R hold3522 (.A(_06285_),
     .Y(net3212));
- BUFx2_ASAP7_75t_R hold3523 (.A(_07430_),
+ BUFx4_ASAP7_75t_R hold3523 (.A(_06290_),
     .Y(net3213));
- BUFx4_ASAP7_75t_R hold3524 (.A(_06726_),
+ BUFx4_ASAP7_75t_R hold3524 (.A(_01051_),
     .Y(net3214));
- BUFx4_ASAP7_75t_R hold3525 (.A(_00165_),
+ BUFx2_ASAP7_75t_R hold3525 (.A(_06307_),
     .Y(net3215));
- BUFx2_ASAP7_75t_R hold3526 (.A(_07199_),
+ BUFx4_ASAP7_75t_R hold3526 (.A(_00911_),
     .Y(net3216));
- BUFx4_ASAP7_75t_R hold3527 (.A(_06786_),
+ BUFx4_ASAP7_75t_R hold3527 (.A(_06288_),
     .Y(net3217));
- BUFx4_ASAP7_75t_R hold3528 (.A(_00076_),
+ BUFx2_ASAP7_75t_R hold3528 (.A(_06248_),
     .Y(net3218));
- BUFx2_ASAP7_75t_R hold3529 (.A(_06437_),
+ BUFx4_ASAP7_75t_R hold3529 (.A(_06735_),
     .Y(net3219));
- BUFx4_ASAP7_75t_R hold3530 (.A(_00166_),
+ BUFx2_ASAP7_75t_R hold3530 (.A(_06591_),
     .Y(net3220));
- BUFx2_ASAP7_75t_R hold3531 (.A(_06407_),
+ BUFx4_ASAP7_75t_R hold3531 (.A(_06282_),
     .Y(net3221));
- BUFx4_ASAP7_75t_R hold3532 (.A(_00315_),
+ BUFx2_ASAP7_75t_R hold3532 (.A(_06706_),
     .Y(net3222));
- BUFx2_ASAP7_75t_R hold3533 (.A(_06225_),
+ BUFx4_ASAP7_75t_R hold3533 (.A(_06730_),
     .Y(net3223));
- BUFx2_ASAP7_75t_R hold3534 (.A(_06217_),
+ BUFx4_ASAP7_75t_R hold3534 (.A(_06283_),
     .Y(net3224));
- BUFx2_ASAP7_75t_R hold3535 (.A(_06328_),
+ BUFx4_ASAP7_75t_R hold3535 (.A(_02495_),
     .Y(net3225));
- BUFx4_ASAP7_75t_R hold3536 (.A(_00298_),
+ BUFx4_ASAP7_75t_R hold3536 (.A(_01050_),
     .Y(net3226));
- BUFx2_ASAP7_75t_R hold3537 (.A(_06425_),
+ BUFx2_ASAP7_75t_R hold3537 (.A(_07480_),
     .Y(net3227));
- BUFx4_ASAP7_75t_R hold3538 (.A(_00300_),
+ BUFx2_ASAP7_75t_R hold3538 (.A(_06271_),
     .Y(net3228));
- BUFx4_ASAP7_75t_R hold3539 (.A(_00311_),
+ BUFx4_ASAP7_75t_R hold3539 (.A(_00310_),
     .Y(net3229));
- BUFx4_ASAP7_75t_R hold3540 (.A(_06191_),
+ BUFx2_ASAP7_75t_R hold3540 (.A(_07486_),
     .Y(net3230));
- BUFx4_ASAP7_75t_R hold3541 (.A(_00295_),
+ BUFx2_ASAP7_75t_R hold3541 (.A(_07483_),
     .Y(net3231));
- BUFx2_ASAP7_75t_R hold3542 (.A(_06611_),
+ BUFx4_ASAP7_75t_R hold3542 (.A(_06601_),
     .Y(net3232));
- BUFx2_ASAP7_75t_R hold3543 (.A(_06194_),
+ BUFx2_ASAP7_75t_R hold3543 (.A(_06182_),
     .Y(net3233));
- BUFx4_ASAP7_75t_R hold3544 (.A(_00229_),
+ BUFx2_ASAP7_75t_R hold3544 (.A(_06189_),
     .Y(net3234));
- BUFx2_ASAP7_75t_R hold3545 (.A(_06312_),
+ BUFx4_ASAP7_75t_R hold3545 (.A(_06433_),
     .Y(net3235));
- BUFx2_ASAP7_75t_R hold3546 (.A(_06306_),
+ BUFx4_ASAP7_75t_R hold3546 (.A(_06575_),
     .Y(net3236));
- BUFx2_ASAP7_75t_R hold3547 (.A(_06222_),
+ BUFx4_ASAP7_75t_R hold3547 (.A(_00188_),
     .Y(net3237));
- BUFx2_ASAP7_75t_R hold3548 (.A(_00289_),
+ BUFx2_ASAP7_75t_R hold3548 (.A(_06186_),
     .Y(net3238));
- BUFx2_ASAP7_75t_R hold3549 (.A(_06430_),
+ BUFx2_ASAP7_75t_R hold3549 (.A(_06209_),
     .Y(net3239));
- BUFx2_ASAP7_75t_R hold3550 (.A(_06571_),
+ BUFx4_ASAP7_75t_R hold3550 (.A(_00312_),
     .Y(net3240));
- BUFx4_ASAP7_75t_R hold3551 (.A(_00163_),
+ BUFx2_ASAP7_75t_R hold3551 (.A(_06294_),
     .Y(net3241));
- BUFx2_ASAP7_75t_R hold3552 (.A(_06221_),
+ BUFx2_ASAP7_75t_R hold3552 (.A(_06771_),
     .Y(net3242));
- BUFx4_ASAP7_75t_R hold3553 (.A(_00161_),
+ BUFx2_ASAP7_75t_R hold3553 (.A(_06296_),
     .Y(net3243));
- BUFx2_ASAP7_75t_R hold3554 (.A(_06214_),
+ BUFx4_ASAP7_75t_R hold3554 (.A(_06621_),
     .Y(net3244));
- BUFx2_ASAP7_75t_R hold3555 (.A(_06420_),
+ BUFx2_ASAP7_75t_R hold3555 (.A(_07474_),
     .Y(net3245));
- BUFx2_ASAP7_75t_R hold3556 (.A(_06423_),
+ BUFx2_ASAP7_75t_R hold3556 (.A(_06636_),
     .Y(net3246));
- BUFx2_ASAP7_75t_R hold3557 (.A(_06314_),
+ BUFx2_ASAP7_75t_R hold3557 (.A(_06423_),
     .Y(net3247));
- BUFx2_ASAP7_75t_R hold3558 (.A(_06435_),
+ BUFx2_ASAP7_75t_R hold3558 (.A(_06434_),
     .Y(net3248));
- BUFx2_ASAP7_75t_R hold3559 (.A(_06421_),
+ BUFx4_ASAP7_75t_R hold3559 (.A(_06756_),
     .Y(net3249));
- BUFx2_ASAP7_75t_R hold3560 (.A(_06223_),
+ BUFx2_ASAP7_75t_R hold3560 (.A(_06791_),
     .Y(net3250));
- BUFx2_ASAP7_75t_R hold3561 (.A(_06321_),
+ BUFx2_ASAP7_75t_R hold3561 (.A(_06187_),
     .Y(net3251));
- BUFx2_ASAP7_75t_R hold3562 (.A(_06226_),
+ BUFx4_ASAP7_75t_R hold3562 (.A(_06695_),
     .Y(net3252));
- BUFx4_ASAP7_75t_R hold3563 (.A(_00129_),
+ BUFx4_ASAP7_75t_R hold3563 (.A(_00313_),
     .Y(net3253));
- BUFx2_ASAP7_75t_R hold3564 (.A(_06224_),
+ BUFx4_ASAP7_75t_R hold3564 (.A(_06671_),
     .Y(net3254));
- BUFx2_ASAP7_75t_R hold3565 (.A(net4381),
+ BUFx2_ASAP7_75t_R hold3565 (.A(_06596_),
     .Y(net3255));
- BUFx2_ASAP7_75t_R hold3566 (.A(_06315_),
+ BUFx4_ASAP7_75t_R hold3566 (.A(_06418_),
     .Y(net3256));
- BUFx2_ASAP7_75t_R hold3567 (.A(_06369_),
+ BUFx4_ASAP7_75t_R hold3567 (.A(_00314_),
     .Y(net3257));
- BUFx2_ASAP7_75t_R hold3568 (.A(net4378),
+ BUFx2_ASAP7_75t_R hold3568 (.A(_06409_),
     .Y(net3258));
- BUFx2_ASAP7_75t_R hold3569 (.A(_06303_),
+ BUFx4_ASAP7_75t_R hold3569 (.A(_06280_),
     .Y(net3259));
- BUFx2_ASAP7_75t_R hold3570 (.A(_06351_),
+ BUFx2_ASAP7_75t_R hold3570 (.A(_06796_),
     .Y(net3260));
- BUFx2_ASAP7_75t_R hold3571 (.A(_06436_),
+ BUFx4_ASAP7_75t_R hold3571 (.A(_07418_),
     .Y(net3261));
- BUFx2_ASAP7_75t_R hold3572 (.A(_06431_),
+ BUFx4_ASAP7_75t_R hold3572 (.A(_00305_),
     .Y(net3262));
- BUFx2_ASAP7_75t_R hold3573 (.A(_06426_),
+ BUFx4_ASAP7_75t_R hold3573 (.A(net4314),
     .Y(net3263));
- BUFx4_ASAP7_75t_R hold3574 (.A(_00227_),
+ BUFx4_ASAP7_75t_R hold3574 (.A(_06746_),
     .Y(net3264));
- BUFx2_ASAP7_75t_R hold3575 (.A(_07476_),
+ BUFx2_ASAP7_75t_R hold3575 (.A(_06566_),
     .Y(net3265));
- BUFx2_ASAP7_75t_R hold3576 (.A(_06216_),
+ BUFx4_ASAP7_75t_R hold3576 (.A(_00309_),
     .Y(net3266));
- BUFx2_ASAP7_75t_R hold3577 (.A(_06701_),
+ BUFx4_ASAP7_75t_R hold3577 (.A(_00307_),
     .Y(net3267));
- BUFx2_ASAP7_75t_R hold3578 (.A(_06581_),
+ BUFx4_ASAP7_75t_R hold3578 (.A(_00291_),
     .Y(net3268));
- BUFx2_ASAP7_75t_R hold3579 (.A(_06434_),
+ BUFx4_ASAP7_75t_R hold3579 (.A(_00202_),
     .Y(net3269));
- BUFx2_ASAP7_75t_R hold3580 (.A(_06345_),
+ BUFx4_ASAP7_75t_R hold3580 (.A(net1702),
     .Y(net3270));
- BUFx2_ASAP7_75t_R hold3581 (.A(_06781_),
+ BUFx2_ASAP7_75t_R hold3581 (.A(_06806_),
     .Y(net3271));
- BUFx2_ASAP7_75t_R hold3582 (.A(_06349_),
+ BUFx2_ASAP7_75t_R hold3582 (.A(_06413_),
     .Y(net3272));
- BUFx4_ASAP7_75t_R hold3583 (.A(_00294_),
+ BUFx4_ASAP7_75t_R hold3583 (.A(_06586_),
     .Y(net3273));
- BUFx2_ASAP7_75t_R hold3584 (.A(_06220_),
+ BUFx4_ASAP7_75t_R hold3584 (.A(_06721_),
     .Y(net3274));
- BUFx2_ASAP7_75t_R hold3585 (.A(_06424_),
+ BUFx2_ASAP7_75t_R hold3585 (.A(_06337_),
     .Y(net3275));
- BUFx2_ASAP7_75t_R hold3586 (.A(_06422_),
+ BUFx2_ASAP7_75t_R hold3586 (.A(_06631_),
     .Y(net3276));
- BUFx2_ASAP7_75t_R hold3587 (.A(_07488_),
+ BUFx2_ASAP7_75t_R hold3587 (.A(_06561_),
     .Y(net3277));
- BUFx2_ASAP7_75t_R hold3588 (.A(_06419_),
+ BUFx4_ASAP7_75t_R hold3588 (.A(_06651_),
     .Y(net3278));
- BUFx2_ASAP7_75t_R hold3589 (.A(_07427_),
+ BUFx4_ASAP7_75t_R hold3589 (.A(_00299_),
     .Y(net3279));
- BUFx2_ASAP7_75t_R hold3590 (.A(_06820_),
+ BUFx4_ASAP7_75t_R hold3590 (.A(_00297_),
     .Y(net3280));
- BUFx2_ASAP7_75t_R hold3591 (.A(_06358_),
+ BUFx2_ASAP7_75t_R hold3591 (.A(_06656_),
     .Y(net3281));
- BUFx2_ASAP7_75t_R hold3592 (.A(_02490_),
+ BUFx2_ASAP7_75t_R hold3592 (.A(_06410_),
     .Y(net3282));
- BUFx2_ASAP7_75t_R hold3593 (.A(net2701),
+ BUFx2_ASAP7_75t_R hold3593 (.A(_06317_),
     .Y(net3283));
- BUFx2_ASAP7_75t_R hold3594 (.A(net2917),
+ BUFx4_ASAP7_75t_R hold3594 (.A(_06725_),
     .Y(net3284));
- BUFx2_ASAP7_75t_R hold3595 (.A(net2918),
+ BUFx2_ASAP7_75t_R hold3595 (.A(_06751_),
     .Y(net3285));
- BUFx2_ASAP7_75t_R hold3596 (.A(net2919),
+ BUFx2_ASAP7_75t_R hold3596 (.A(_06369_),
     .Y(net3286));
- BUFx2_ASAP7_75t_R hold3597 (.A(net2920),
+ BUFx2_ASAP7_75t_R hold3597 (.A(_06786_),
     .Y(net3287));
- BUFx2_ASAP7_75t_R hold3598 (.A(net2921),
+ BUFx4_ASAP7_75t_R hold3598 (.A(_06437_),
     .Y(net3288));
- BUFx2_ASAP7_75t_R hold3599 (.A(net2941),
+ BUFx2_ASAP7_75t_R hold3599 (.A(_06801_),
     .Y(net3289));
- BUFx2_ASAP7_75t_R hold3600 (.A(net2924),
+ BUFx2_ASAP7_75t_R hold3600 (.A(_06407_),
     .Y(net3290));
- BUFx2_ASAP7_75t_R hold3601 (.A(net2916),
+ BUFx4_ASAP7_75t_R hold3601 (.A(_00315_),
     .Y(net3291));
- BUFx2_ASAP7_75t_R hold3602 (.A(_06294_),
+ BUFx2_ASAP7_75t_R hold3602 (.A(_06344_),
     .Y(net3292));
- BUFx2_ASAP7_75t_R hold3603 (.A(_06230_),
+ BUFx2_ASAP7_75t_R hold3603 (.A(_06606_),
     .Y(net3293));
- BUFx2_ASAP7_75t_R hold3604 (.A(net2931),
+ BUFx4_ASAP7_75t_R hold3604 (.A(_00298_),
     .Y(net3294));
- BUFx2_ASAP7_75t_R hold3605 (.A(_06212_),
+ BUFx2_ASAP7_75t_R hold3605 (.A(_06425_),
     .Y(net3295));
- BUFx2_ASAP7_75t_R hold3606 (.A(net2927),
+ BUFx4_ASAP7_75t_R hold3606 (.A(_00300_),
     .Y(net3296));
- BUFx2_ASAP7_75t_R hold3607 (.A(_06420_),
+ BUFx4_ASAP7_75t_R hold3607 (.A(_00311_),
     .Y(net3297));
- BUFx2_ASAP7_75t_R hold3608 (.A(net2911),
+ BUFx2_ASAP7_75t_R hold3608 (.A(_00295_),
     .Y(net3298));
- BUFx2_ASAP7_75t_R hold3609 (.A(net2942),
+ BUFx2_ASAP7_75t_R hold3609 (.A(_06611_),
     .Y(net3299));
- BUFx2_ASAP7_75t_R hold3610 (.A(net2961),
+ BUFx4_ASAP7_75t_R hold3610 (.A(_00229_),
     .Y(net3300));
- BUFx2_ASAP7_75t_R hold3611 (.A(_06336_),
+ BUFx2_ASAP7_75t_R hold3611 (.A(_00289_),
     .Y(net3301));
- BUFx2_ASAP7_75t_R hold3612 (.A(_06435_),
+ BUFx2_ASAP7_75t_R hold3612 (.A(_06571_),
     .Y(net3302));
- BUFx2_ASAP7_75t_R hold3613 (.A(net2967),
+ BUFx2_ASAP7_75t_R hold3613 (.A(_06420_),
     .Y(net3303));
- BUFx2_ASAP7_75t_R hold3614 (.A(_06192_),
+ BUFx2_ASAP7_75t_R hold3614 (.A(_06435_),
     .Y(net3304));
- BUFx2_ASAP7_75t_R hold3615 (.A(net2972),
+ BUFx2_ASAP7_75t_R hold3615 (.A(_06421_),
     .Y(net3305));
- BUFx2_ASAP7_75t_R hold3616 (.A(_06421_),
+ BUFx2_ASAP7_75t_R hold3616 (.A(net4292),
     .Y(net3306));
- BUFx2_ASAP7_75t_R hold3617 (.A(_06200_),
+ BUFx2_ASAP7_75t_R hold3617 (.A(net4287),
     .Y(net3307));
- BUFx2_ASAP7_75t_R hold3618 (.A(net2930),
+ BUFx2_ASAP7_75t_R hold3618 (.A(_06303_),
     .Y(net3308));
- BUFx2_ASAP7_75t_R hold3619 (.A(_06317_),
+ BUFx2_ASAP7_75t_R hold3619 (.A(_06436_),
     .Y(net3309));
- BUFx2_ASAP7_75t_R hold3620 (.A(net2966),
+ BUFx2_ASAP7_75t_R hold3620 (.A(_06701_),
     .Y(net3310));
- BUFx2_ASAP7_75t_R hold3621 (.A(_06369_),
+ BUFx2_ASAP7_75t_R hold3621 (.A(_06581_),
     .Y(net3311));
- BUFx2_ASAP7_75t_R hold3622 (.A(net2947),
+ BUFx2_ASAP7_75t_R hold3622 (.A(_06781_),
     .Y(net3312));
- BUFx2_ASAP7_75t_R hold3623 (.A(net2971),
+ BUFx2_ASAP7_75t_R hold3623 (.A(_00294_),
     .Y(net3313));
- BUFx2_ASAP7_75t_R hold3624 (.A(_06190_),
+ BUFx2_ASAP7_75t_R hold3624 (.A(_07488_),
     .Y(net3314));
- BUFx2_ASAP7_75t_R hold3625 (.A(net2976),
+ BUFx2_ASAP7_75t_R hold3625 (.A(_06419_),
     .Y(net3315));
- BUFx2_ASAP7_75t_R hold3626 (.A(net2997),
+ BUFx4_ASAP7_75t_R hold3626 (.A(_06820_),
     .Y(net3316));
- BUFx2_ASAP7_75t_R hold3627 (.A(net2978),
+ BUFx2_ASAP7_75t_R hold3627 (.A(net391),
     .Y(net3317));
- BUFx2_ASAP7_75t_R hold3628 (.A(net2962),
+ BUFx2_ASAP7_75t_R hold3628 (.A(_06358_),
     .Y(net3318));
- BUFx2_ASAP7_75t_R hold3629 (.A(net2963),
+ BUFx2_ASAP7_75t_R hold3629 (.A(_02490_),
     .Y(net3319));
- BUFx2_ASAP7_75t_R hold3630 (.A(_06225_),
+ BUFx2_ASAP7_75t_R hold3630 (.A(net2701),
     .Y(net3320));
- BUFx2_ASAP7_75t_R hold3631 (.A(net2932),
+ BUFx2_ASAP7_75t_R hold3631 (.A(net2985),
     .Y(net3321));
- BUFx2_ASAP7_75t_R hold3632 (.A(_06191_),
+ BUFx2_ASAP7_75t_R hold3632 (.A(net3000),
     .Y(net3322));
- BUFx2_ASAP7_75t_R hold3633 (.A(net2958),
+ BUFx2_ASAP7_75t_R hold3633 (.A(net3004),
     .Y(net3323));
- BUFx2_ASAP7_75t_R hold3634 (.A(_06241_),
+ BUFx2_ASAP7_75t_R hold3634 (.A(net2980),
     .Y(net3324));
- BUFx2_ASAP7_75t_R hold3635 (.A(net2979),
+ BUFx2_ASAP7_75t_R hold3635 (.A(net3003),
     .Y(net3325));
- BUFx2_ASAP7_75t_R hold3636 (.A(net2996),
+ BUFx2_ASAP7_75t_R hold3636 (.A(net3002),
     .Y(net3326));
- BUFx2_ASAP7_75t_R hold3637 (.A(_06312_),
+ BUFx2_ASAP7_75t_R hold3637 (.A(net2973),
     .Y(net3327));
- BUFx2_ASAP7_75t_R hold3638 (.A(net2982),
+ BUFx2_ASAP7_75t_R hold3638 (.A(net3001),
     .Y(net3328));
- BUFx2_ASAP7_75t_R hold3639 (.A(net2991),
+ BUFx2_ASAP7_75t_R hold3639 (.A(_06323_),
     .Y(net3329));
- BUFx2_ASAP7_75t_R hold3640 (.A(net3008),
+ BUFx2_ASAP7_75t_R hold3640 (.A(_06210_),
     .Y(net3330));
- BUFx2_ASAP7_75t_R hold3641 (.A(_06436_),
+ BUFx2_ASAP7_75t_R hold3641 (.A(net2999),
     .Y(net3331));
- BUFx2_ASAP7_75t_R hold3642 (.A(net2950),
+ BUFx2_ASAP7_75t_R hold3642 (.A(_06197_),
     .Y(net3332));
- BUFx2_ASAP7_75t_R hold3643 (.A(_06217_),
+ BUFx2_ASAP7_75t_R hold3643 (.A(net3022),
     .Y(net3333));
- BUFx2_ASAP7_75t_R hold3644 (.A(_06338_),
+ BUFx2_ASAP7_75t_R hold3644 (.A(net3005),
     .Y(net3334));
- BUFx2_ASAP7_75t_R hold3645 (.A(net3012),
+ BUFx2_ASAP7_75t_R hold3645 (.A(_06212_),
     .Y(net3335));
- BUFx2_ASAP7_75t_R hold3646 (.A(net2981),
+ BUFx2_ASAP7_75t_R hold3646 (.A(net2986),
     .Y(net3336));
- BUFx2_ASAP7_75t_R hold3647 (.A(_06205_),
+ BUFx2_ASAP7_75t_R hold3647 (.A(net3023),
     .Y(net3337));
- BUFx2_ASAP7_75t_R hold3648 (.A(_06204_),
+ BUFx2_ASAP7_75t_R hold3648 (.A(_06420_),
     .Y(net3338));
- BUFx2_ASAP7_75t_R hold3649 (.A(net2946),
+ BUFx2_ASAP7_75t_R hold3649 (.A(net2994),
     .Y(net3339));
- BUFx2_ASAP7_75t_R hold3650 (.A(net3032),
+ BUFx2_ASAP7_75t_R hold3650 (.A(net3044),
     .Y(net3340));
- BUFx2_ASAP7_75t_R hold3651 (.A(net3051),
+ BUFx2_ASAP7_75t_R hold3651 (.A(net2989),
     .Y(net3341));
- BUFx2_ASAP7_75t_R hold3652 (.A(net2995),
+ BUFx2_ASAP7_75t_R hold3652 (.A(net3016),
     .Y(net3342));
- BUFx2_ASAP7_75t_R hold3653 (.A(net3055),
+ BUFx2_ASAP7_75t_R hold3653 (.A(_06337_),
     .Y(net3343));
- BUFx2_ASAP7_75t_R hold3654 (.A(_06306_),
+ BUFx2_ASAP7_75t_R hold3654 (.A(net3008),
     .Y(net3344));
- BUFx2_ASAP7_75t_R hold3655 (.A(net2953),
+ BUFx2_ASAP7_75t_R hold3655 (.A(net3050),
     .Y(net3345));
- BUFx2_ASAP7_75t_R hold3656 (.A(_06221_),
+ BUFx2_ASAP7_75t_R hold3656 (.A(_06435_),
     .Y(net3346));
- BUFx2_ASAP7_75t_R hold3657 (.A(net3003),
+ BUFx2_ASAP7_75t_R hold3657 (.A(net3055),
     .Y(net3347));
- BUFx2_ASAP7_75t_R hold3658 (.A(net3002),
+ BUFx2_ASAP7_75t_R hold3658 (.A(net2990),
     .Y(net3348));
- BUFx2_ASAP7_75t_R hold3659 (.A(net3030),
+ BUFx2_ASAP7_75t_R hold3659 (.A(_06421_),
     .Y(net3349));
- BUFx2_ASAP7_75t_R hold3660 (.A(_06314_),
+ BUFx2_ASAP7_75t_R hold3660 (.A(net3059),
     .Y(net3350));
- BUFx2_ASAP7_75t_R hold3661 (.A(net3093),
+ BUFx2_ASAP7_75t_R hold3661 (.A(net3013),
     .Y(net3351));
- BUFx2_ASAP7_75t_R hold3662 (.A(net3029),
+ BUFx2_ASAP7_75t_R hold3662 (.A(_06317_),
     .Y(net3352));
- BUFx2_ASAP7_75t_R hold3663 (.A(_06184_),
+ BUFx2_ASAP7_75t_R hold3663 (.A(net3046),
     .Y(net3353));
- BUFx2_ASAP7_75t_R hold3664 (.A(net3016),
+ BUFx2_ASAP7_75t_R hold3664 (.A(net3061),
     .Y(net3354));
- BUFx2_ASAP7_75t_R hold3665 (.A(net2959),
+ BUFx2_ASAP7_75t_R hold3665 (.A(net3080),
     .Y(net3355));
- BUFx2_ASAP7_75t_R hold3666 (.A(net3005),
+ BUFx2_ASAP7_75t_R hold3666 (.A(net3054),
     .Y(net3356));
- BUFx2_ASAP7_75t_R hold3667 (.A(_06223_),
+ BUFx2_ASAP7_75t_R hold3667 (.A(net3045),
     .Y(net3357));
- BUFx2_ASAP7_75t_R hold3668 (.A(net3031),
+ BUFx2_ASAP7_75t_R hold3668 (.A(net3030),
     .Y(net3358));
- BUFx2_ASAP7_75t_R hold3669 (.A(net2846),
+ BUFx2_ASAP7_75t_R hold3669 (.A(net3049),
     .Y(net3359));
- BUFx2_ASAP7_75t_R hold3670 (.A(net3039),
+ BUFx2_ASAP7_75t_R hold3670 (.A(net3088),
     .Y(net3360));
- BUFx2_ASAP7_75t_R hold3671 (.A(net3092),
+ BUFx2_ASAP7_75t_R hold3671 (.A(net3091),
     .Y(net3361));
- BUFx2_ASAP7_75t_R hold3672 (.A(net3090),
+ BUFx2_ASAP7_75t_R hold3672 (.A(net3041),
     .Y(net3362));
- BUFx2_ASAP7_75t_R hold3673 (.A(net2945),
+ BUFx2_ASAP7_75t_R hold3673 (.A(net3079),
     .Y(net3363));
- BUFx2_ASAP7_75t_R hold3674 (.A(net3079),
+ BUFx2_ASAP7_75t_R hold3674 (.A(net3033),
     .Y(net3364));
- BUFx2_ASAP7_75t_R hold3675 (.A(net2990),
+ BUFx2_ASAP7_75t_R hold3675 (.A(net3074),
     .Y(net3365));
- BUFx2_ASAP7_75t_R hold3676 (.A(net3011),
+ BUFx2_ASAP7_75t_R hold3676 (.A(net3064),
     .Y(net3366));
- BUFx2_ASAP7_75t_R hold3677 (.A(net3043),
+ BUFx2_ASAP7_75t_R hold3677 (.A(net3017),
     .Y(net3367));
- BUFx2_ASAP7_75t_R hold3678 (.A(net3004),
+ BUFx2_ASAP7_75t_R hold3678 (.A(net3062),
     .Y(net3368));
- BUFx2_ASAP7_75t_R hold3679 (.A(net3010),
+ BUFx2_ASAP7_75t_R hold3679 (.A(net3095),
     .Y(net3369));
- BUFx2_ASAP7_75t_R hold3680 (.A(net3035),
+ BUFx2_ASAP7_75t_R hold3680 (.A(net2993),
     .Y(net3370));
- BUFx2_ASAP7_75t_R hold3681 (.A(net3036),
+ BUFx2_ASAP7_75t_R hold3681 (.A(_06436_),
     .Y(net3371));
- BUFx2_ASAP7_75t_R hold3682 (.A(net3096),
+ BUFx2_ASAP7_75t_R hold3682 (.A(net3065),
     .Y(net3372));
- BUFx2_ASAP7_75t_R hold3683 (.A(net3121),
+ BUFx2_ASAP7_75t_R hold3683 (.A(net3117),
     .Y(net3373));
- BUFx2_ASAP7_75t_R hold3684 (.A(net2998),
+ BUFx2_ASAP7_75t_R hold3684 (.A(net2991),
     .Y(net3374));
- BUFx2_ASAP7_75t_R hold3685 (.A(net2960),
+ BUFx2_ASAP7_75t_R hold3685 (.A(net3133),
     .Y(net3375));
- BUFx2_ASAP7_75t_R hold3686 (.A(net2973),
+ BUFx2_ASAP7_75t_R hold3686 (.A(net3136),
     .Y(net3376));
- BUFx2_ASAP7_75t_R hold3687 (.A(net3059),
+ BUFx2_ASAP7_75t_R hold3687 (.A(net2992),
     .Y(net3377));
- BUFx2_ASAP7_75t_R hold3688 (.A(net3107),
+ BUFx2_ASAP7_75t_R hold3688 (.A(net3087),
     .Y(net3378));
- BUFx2_ASAP7_75t_R hold3689 (.A(net3099),
+ BUFx2_ASAP7_75t_R hold3689 (.A(net3078),
     .Y(net3379));
- BUFx2_ASAP7_75t_R hold3690 (.A(net2999),
+ BUFx2_ASAP7_75t_R hold3690 (.A(net3090),
     .Y(net3380));
- BUFx2_ASAP7_75t_R hold3691 (.A(net3058),
+ BUFx2_ASAP7_75t_R hold3691 (.A(net3115),
     .Y(net3381));
- BUFx2_ASAP7_75t_R hold3692 (.A(_06188_),
+ BUFx2_ASAP7_75t_R hold3692 (.A(net3093),
     .Y(net3382));
- BUFx2_ASAP7_75t_R hold3693 (.A(net3109),
+ BUFx2_ASAP7_75t_R hold3693 (.A(net3116),
     .Y(net3383));
- BUFx2_ASAP7_75t_R hold3694 (.A(_06194_),
+ BUFx2_ASAP7_75t_R hold3694 (.A(net3172),
     .Y(net3384));
- BUFx2_ASAP7_75t_R hold3695 (.A(net3060),
+ BUFx2_ASAP7_75t_R hold3695 (.A(net3120),
     .Y(net3385));
- BUFx2_ASAP7_75t_R hold3696 (.A(_06262_),
+ BUFx2_ASAP7_75t_R hold3696 (.A(net3042),
     .Y(net3386));
- BUFx2_ASAP7_75t_R hold3697 (.A(net3054),
+ BUFx2_ASAP7_75t_R hold3697 (.A(net3101),
     .Y(net3387));
- BUFx2_ASAP7_75t_R hold3698 (.A(net2992),
+ BUFx2_ASAP7_75t_R hold3698 (.A(net3114),
     .Y(net3388));
- BUFx2_ASAP7_75t_R hold3699 (.A(net3095),
+ BUFx2_ASAP7_75t_R hold3699 (.A(net3171),
     .Y(net3389));
- BUFx2_ASAP7_75t_R hold3700 (.A(net3116),
+ BUFx2_ASAP7_75t_R hold3700 (.A(net3029),
     .Y(net3390));
- BUFx2_ASAP7_75t_R hold3701 (.A(net3063),
+ BUFx2_ASAP7_75t_R hold3701 (.A(net3073),
     .Y(net3391));
- BUFx2_ASAP7_75t_R hold3702 (.A(net3118),
+ BUFx2_ASAP7_75t_R hold3702 (.A(net3124),
     .Y(net3392));
- BUFx2_ASAP7_75t_R hold3703 (.A(net3108),
+ BUFx2_ASAP7_75t_R hold3703 (.A(net3094),
     .Y(net3393));
- BUFx2_ASAP7_75t_R hold3704 (.A(net2968),
+ BUFx2_ASAP7_75t_R hold3704 (.A(net3028),
     .Y(net3394));
- BUFx2_ASAP7_75t_R hold3705 (.A(net3098),
+ BUFx2_ASAP7_75t_R hold3705 (.A(net3036),
     .Y(net3395));
- BUFx2_ASAP7_75t_R hold3706 (.A(net3065),
+ BUFx2_ASAP7_75t_R hold3706 (.A(net3127),
     .Y(net3396));
- BUFx2_ASAP7_75t_R hold3707 (.A(net3073),
+ BUFx2_ASAP7_75t_R hold3707 (.A(net3121),
     .Y(net3397));
- BUFx2_ASAP7_75t_R hold3708 (.A(net3081),
+ BUFx2_ASAP7_75t_R hold3708 (.A(net3089),
     .Y(net3398));
- BUFx2_ASAP7_75t_R hold3709 (.A(net3130),
+ BUFx2_ASAP7_75t_R hold3709 (.A(net3174),
     .Y(net3399));
- BUFx2_ASAP7_75t_R hold3710 (.A(net3120),
+ BUFx2_ASAP7_75t_R hold3710 (.A(net3200),
     .Y(net3400));
- BUFx2_ASAP7_75t_R hold3711 (.A(net2977),
+ BUFx2_ASAP7_75t_R hold3711 (.A(net3082),
     .Y(net3401));
- BUFx2_ASAP7_75t_R hold3712 (.A(net3064),
+ BUFx2_ASAP7_75t_R hold3712 (.A(net3043),
     .Y(net3402));
- BUFx2_ASAP7_75t_R hold3713 (.A(net2983),
+ BUFx2_ASAP7_75t_R hold3713 (.A(net3081),
     .Y(net3403));
- BUFx2_ASAP7_75t_R hold3714 (.A(_07519_),
+ BUFx2_ASAP7_75t_R hold3714 (.A(net3186),
     .Y(net3404));
- BUFx2_ASAP7_75t_R hold3715 (.A(net3057),
+ BUFx2_ASAP7_75t_R hold3715 (.A(net3135),
     .Y(net3405));
- BUFx2_ASAP7_75t_R hold3716 (.A(_07846_),
+ BUFx2_ASAP7_75t_R hold3716 (.A(net3139),
     .Y(net3406));
- BUFx2_ASAP7_75t_R hold3717 (.A(net3406),
+ BUFx2_ASAP7_75t_R hold3717 (.A(net3177),
     .Y(net3407));
- BUFx2_ASAP7_75t_R hold3718 (.A(net3407),
+ BUFx2_ASAP7_75t_R hold3718 (.A(net3138),
     .Y(net3408));
- BUFx2_ASAP7_75t_R hold3719 (.A(net3408),
+ BUFx2_ASAP7_75t_R hold3719 (.A(net3056),
     .Y(net3409));
- BUFx2_ASAP7_75t_R hold3720 (.A(net3409),
+ BUFx2_ASAP7_75t_R hold3720 (.A(_06299_),
     .Y(net3410));
- BUFx4_ASAP7_75t_R hold3721 (.A(_07433_),
+ BUFx2_ASAP7_75t_R hold3721 (.A(net3140),
     .Y(net3411));
- BUFx4_ASAP7_75t_R hold3722 (.A(net3411),
+ BUFx2_ASAP7_75t_R hold3722 (.A(net3146),
     .Y(net3412));
- BUFx4_ASAP7_75t_R hold3723 (.A(net3412),
+ BUFx2_ASAP7_75t_R hold3723 (.A(_06828_),
     .Y(net3413));
- BUFx4_ASAP7_75t_R hold3724 (.A(_07485_),
+ BUFx2_ASAP7_75t_R hold3724 (.A(net3075),
     .Y(net3414));
- BUFx4_ASAP7_75t_R hold3725 (.A(net3414),
+ BUFx2_ASAP7_75t_R hold3725 (.A(net3145),
     .Y(net3415));
- BUFx4_ASAP7_75t_R hold3726 (.A(net3415),
+ BUFx2_ASAP7_75t_R hold3726 (.A(net3173),
     .Y(net3416));
- BUFx2_ASAP7_75t_R hold3727 (.A(_06485_),
+ BUFx2_ASAP7_75t_R hold3727 (.A(_06262_),
     .Y(net3417));
- BUFx2_ASAP7_75t_R hold3728 (.A(net3417),
+ BUFx2_ASAP7_75t_R hold3728 (.A(net3196),
     .Y(net3418));
- BUFx2_ASAP7_75t_R hold3729 (.A(net3418),
+ BUFx2_ASAP7_75t_R hold3729 (.A(net3185),
     .Y(net3419));
- BUFx2_ASAP7_75t_R hold3730 (.A(net3419),
+ BUFx2_ASAP7_75t_R hold3730 (.A(_06431_),
     .Y(net3420));
- BUFx2_ASAP7_75t_R hold3731 (.A(net3420),
+ BUFx2_ASAP7_75t_R hold3731 (.A(_06430_),
     .Y(net3421));
- BUFx4_ASAP7_75t_R hold3732 (.A(_07848_),
+ BUFx2_ASAP7_75t_R hold3732 (.A(net3195),
     .Y(net3422));
- BUFx4_ASAP7_75t_R hold3733 (.A(net3422),
+ BUFx2_ASAP7_75t_R hold3733 (.A(net3051),
     .Y(net3423));
- BUFx2_ASAP7_75t_R hold3734 (.A(net3423),
+ BUFx2_ASAP7_75t_R hold3734 (.A(net3175),
     .Y(net3424));
- BUFx4_ASAP7_75t_R hold3735 (.A(_07850_),
+ BUFx2_ASAP7_75t_R hold3735 (.A(net3150),
     .Y(net3425));
- BUFx4_ASAP7_75t_R hold3736 (.A(net3425),
+ BUFx2_ASAP7_75t_R hold3736 (.A(net3199),
     .Y(net3426));
- BUFx2_ASAP7_75t_R hold3737 (.A(net3426),
+ BUFx2_ASAP7_75t_R hold3737 (.A(net3207),
     .Y(net3427));
- BUFx2_ASAP7_75t_R hold3738 (.A(_06484_),
+ BUFx2_ASAP7_75t_R hold3738 (.A(net3143),
     .Y(net3428));
- BUFx2_ASAP7_75t_R hold3739 (.A(net3428),
+ BUFx2_ASAP7_75t_R hold3739 (.A(_06430_),
     .Y(net3429));
- BUFx2_ASAP7_75t_R hold3740 (.A(net3429),
+ BUFx2_ASAP7_75t_R hold3740 (.A(_07847_),
     .Y(net3430));
  BUFx2_ASAP7_75t_R hold3741 (.A(net3430),
     .Y(net3431));
  BUFx2_ASAP7_75t_R hold3742 (.A(net3431),
     .Y(net3432));
- BUFx4_ASAP7_75t_R hold3743 (.A(_06850_),
+ BUFx2_ASAP7_75t_R hold3743 (.A(net3432),
     .Y(net3433));
- BUFx4_ASAP7_75t_R hold3744 (.A(net3433),
+ BUFx2_ASAP7_75t_R hold3744 (.A(net3433),
     .Y(net3434));
- BUFx2_ASAP7_75t_R hold3745 (.A(net3434),
+ BUFx2_ASAP7_75t_R hold3745 (.A(_07846_),
     .Y(net3435));
- BUFx4_ASAP7_75t_R hold3746 (.A(_28894_),
+ BUFx2_ASAP7_75t_R hold3746 (.A(net3435),
     .Y(net3436));
- BUFx4_ASAP7_75t_R hold3747 (.A(net3436),
+ BUFx2_ASAP7_75t_R hold3747 (.A(net3436),
     .Y(net3437));
  BUFx2_ASAP7_75t_R hold3748 (.A(net3437),
     .Y(net3438));
- BUFx4_ASAP7_75t_R hold3749 (.A(_06505_),
+ BUFx2_ASAP7_75t_R hold3749 (.A(net3438),
     .Y(net3439));
- BUFx4_ASAP7_75t_R hold3750 (.A(net3439),
+ BUFx4_ASAP7_75t_R hold3750 (.A(_07433_),
     .Y(net3440));
- BUFx2_ASAP7_75t_R hold3751 (.A(net3440),
+ BUFx4_ASAP7_75t_R hold3751 (.A(net3440),
     .Y(net3441));
- BUFx4_ASAP7_75t_R hold3752 (.A(_07479_),
+ BUFx4_ASAP7_75t_R hold3752 (.A(net3441),
     .Y(net3442));
- BUFx4_ASAP7_75t_R hold3753 (.A(net3442),
+ BUFx4_ASAP7_75t_R hold3753 (.A(_07849_),
     .Y(net3443));
- BUFx2_ASAP7_75t_R hold3754 (.A(net3443),
+ BUFx4_ASAP7_75t_R hold3754 (.A(net3443),
     .Y(net3444));
- BUFx4_ASAP7_75t_R hold3755 (.A(_07106_),
+ BUFx4_ASAP7_75t_R hold3755 (.A(net3444),
     .Y(net3445));
- BUFx4_ASAP7_75t_R hold3756 (.A(net3445),
+ BUFx2_ASAP7_75t_R hold3756 (.A(_06515_),
     .Y(net3446));
  BUFx2_ASAP7_75t_R hold3757 (.A(net3446),
     .Y(net3447));
- BUFx2_ASAP7_75t_R hold3758 (.A(_28891_),
+ BUFx2_ASAP7_75t_R hold3758 (.A(net3447),
     .Y(net3448));
  BUFx2_ASAP7_75t_R hold3759 (.A(net3448),
     .Y(net3449));
- BUFx4_ASAP7_75t_R hold3760 (.A(net3449),
+ BUFx2_ASAP7_75t_R hold3760 (.A(net3449),
     .Y(net3450));
- BUFx4_ASAP7_75t_R hold3761 (.A(_06857_),
+ BUFx2_ASAP7_75t_R hold3761 (.A(_06485_),
     .Y(net3451));
- BUFx4_ASAP7_75t_R hold3762 (.A(net3451),
+ BUFx2_ASAP7_75t_R hold3762 (.A(net3451),
     .Y(net3452));
  BUFx2_ASAP7_75t_R hold3763 (.A(net3452),
     .Y(net3453));
- BUFx2_ASAP7_75t_R hold3764 (.A(_07755_),
+ BUFx2_ASAP7_75t_R hold3764 (.A(net3453),
     .Y(net3454));
  BUFx2_ASAP7_75t_R hold3765 (.A(net3454),
     .Y(net3455));
- BUFx4_ASAP7_75t_R hold3766 (.A(net3455),
+ BUFx4_ASAP7_75t_R hold3766 (.A(_07848_),
     .Y(net3456));
- BUFx2_ASAP7_75t_R hold3767 (.A(net3457),
+ BUFx4_ASAP7_75t_R hold3767 (.A(net3456),
+    .Y(net3457));
+ BUFx2_ASAP7_75t_R hold3768 (.A(net3457),
     .Y(net3458));
- BUFx2_ASAP7_75t_R hold3768 (.A(net3458),
+ BUFx4_ASAP7_75t_R hold3769 (.A(_06850_),
     .Y(net3459));
- BUFx4_ASAP7_75t_R hold3769 (.A(net3459),
-    .Y(reg_rdata[15]));
- BUFx2_ASAP7_75t_R hold3770 (.A(_06862_),
+ BUFx4_ASAP7_75t_R hold3770 (.A(net3459),
     .Y(net3460));
  BUFx2_ASAP7_75t_R hold3771 (.A(net3460),
     .Y(net3461));
- BUFx2_ASAP7_75t_R hold3772 (.A(net3461),
+ BUFx4_ASAP7_75t_R hold3772 (.A(_06505_),
     .Y(net3462));
- BUFx2_ASAP7_75t_R hold3773 (.A(net3462),
+ BUFx4_ASAP7_75t_R hold3773 (.A(net3462),
     .Y(net3463));
  BUFx2_ASAP7_75t_R hold3774 (.A(net3463),
     .Y(net3464));
- BUFx4_ASAP7_75t_R hold3775 (.A(net678),
+ BUFx4_ASAP7_75t_R hold3775 (.A(_00595_),
     .Y(net3465));
  BUFx4_ASAP7_75t_R hold3776 (.A(net3465),
     .Y(net3466));
  BUFx2_ASAP7_75t_R hold3777 (.A(net3466),
     .Y(net3467));
- BUFx4_ASAP7_75t_R hold3778 (.A(_06855_),
+ BUFx4_ASAP7_75t_R hold3778 (.A(_06847_),
     .Y(net3468));
  BUFx4_ASAP7_75t_R hold3779 (.A(net3468),
     .Y(net3469));
  BUFx2_ASAP7_75t_R hold3780 (.A(net3469),
     .Y(net3470));
- BUFx2_ASAP7_75t_R hold3781 (.A(_06861_),
+ BUFx2_ASAP7_75t_R hold3781 (.A(_07850_),
     .Y(net3471));
  BUFx2_ASAP7_75t_R hold3782 (.A(net3471),
     .Y(net3472));
- BUFx2_ASAP7_75t_R hold3783 (.A(net3472),
+ BUFx4_ASAP7_75t_R hold3783 (.A(net3472),
     .Y(net3473));
- BUFx2_ASAP7_75t_R hold3784 (.A(net3473),
+ BUFx4_ASAP7_75t_R hold3784 (.A(_06857_),
     .Y(net3474));
- BUFx2_ASAP7_75t_R hold3785 (.A(net3474),
+ BUFx4_ASAP7_75t_R hold3785 (.A(net3474),
     .Y(net3475));
- BUFx4_ASAP7_75t_R hold3786 (.A(_06504_),
+ BUFx2_ASAP7_75t_R hold3786 (.A(net3475),
     .Y(net3476));
- BUFx4_ASAP7_75t_R hold3787 (.A(net3476),
+ BUFx2_ASAP7_75t_R hold3787 (.A(_07755_),
     .Y(net3477));
  BUFx2_ASAP7_75t_R hold3788 (.A(net3477),
     .Y(net3478));
- BUFx4_ASAP7_75t_R hold3789 (.A(_06848_),
+ BUFx4_ASAP7_75t_R hold3789 (.A(net3478),
     .Y(net3479));
- BUFx4_ASAP7_75t_R hold3790 (.A(net3479),
+ BUFx4_ASAP7_75t_R hold3790 (.A(_06862_),
     .Y(net3480));
- BUFx2_ASAP7_75t_R hold3791 (.A(net3480),
+ BUFx4_ASAP7_75t_R hold3791 (.A(net3480),
     .Y(net3481));
- BUFx2_ASAP7_75t_R hold3792 (.A(net3482),
+ BUFx2_ASAP7_75t_R hold3792 (.A(net3481),
+    .Y(net3482));
+ BUFx4_ASAP7_75t_R hold3793 (.A(net678),
     .Y(net3483));
- BUFx2_ASAP7_75t_R hold3793 (.A(net3483),
+ BUFx4_ASAP7_75t_R hold3794 (.A(net3483),
     .Y(net3484));
- BUFx2_ASAP7_75t_R hold3794 (.A(net3484),
-    .Y(reg_rdata[14]));
- BUFx4_ASAP7_75t_R hold3795 (.A(_06858_),
+ BUFx2_ASAP7_75t_R hold3795 (.A(net3484),
     .Y(net3485));
- BUFx4_ASAP7_75t_R hold3796 (.A(net3485),
+ BUFx4_ASAP7_75t_R hold3796 (.A(_06855_),
     .Y(net3486));
- BUFx2_ASAP7_75t_R hold3797 (.A(net3486),
+ BUFx4_ASAP7_75t_R hold3797 (.A(net3486),
     .Y(net3487));
- BUFx4_ASAP7_75t_R hold3798 (.A(_06860_),
+ BUFx2_ASAP7_75t_R hold3798 (.A(net3487),
     .Y(net3488));
- BUFx4_ASAP7_75t_R hold3799 (.A(net3488),
+ BUFx4_ASAP7_75t_R hold3799 (.A(_06861_),
     .Y(net3489));
- BUFx2_ASAP7_75t_R hold3800 (.A(net3489),
+ BUFx4_ASAP7_75t_R hold3800 (.A(net3489),
     .Y(net3490));
- BUFx4_ASAP7_75t_R hold3801 (.A(_06851_),
+ BUFx4_ASAP7_75t_R hold3801 (.A(net3490),
     .Y(net3491));
- BUFx4_ASAP7_75t_R hold3802 (.A(net3491),
+ BUFx4_ASAP7_75t_R hold3802 (.A(_06504_),
     .Y(net3492));
- BUFx2_ASAP7_75t_R hold3803 (.A(net3492),
+ BUFx4_ASAP7_75t_R hold3803 (.A(net3492),
     .Y(net3493));
- BUFx2_ASAP7_75t_R hold3804 (.A(_07430_),
+ BUFx2_ASAP7_75t_R hold3804 (.A(net3493),
     .Y(net3494));
- BUFx2_ASAP7_75t_R hold3805 (.A(net3494),
+ BUFx4_ASAP7_75t_R hold3805 (.A(_06848_),
     .Y(net3495));
  BUFx4_ASAP7_75t_R hold3806 (.A(net3495),
     .Y(net3496));
- BUFx2_ASAP7_75t_R hold3807 (.A(net3497),
+ BUFx2_ASAP7_75t_R hold3807 (.A(net3496),
+    .Y(net3497));
+ BUFx4_ASAP7_75t_R hold3808 (.A(_06858_),
     .Y(net3498));
- BUFx2_ASAP7_75t_R hold3808 (.A(net3498),
+ BUFx4_ASAP7_75t_R hold3809 (.A(net3498),
     .Y(net3499));
- BUFx2_ASAP7_75t_R hold3809 (.A(net3499),
-    .Y(reg_rdata[17]));
- BUFx4_ASAP7_75t_R hold3810 (.A(_06859_),
+ BUFx2_ASAP7_75t_R hold3810 (.A(net3499),
     .Y(net3500));
- BUFx4_ASAP7_75t_R hold3811 (.A(net3500),
+ BUFx4_ASAP7_75t_R hold3811 (.A(_06860_),
     .Y(net3501));
- BUFx2_ASAP7_75t_R hold3812 (.A(net3501),
+ BUFx4_ASAP7_75t_R hold3812 (.A(net3501),
     .Y(net3502));
- BUFx2_ASAP7_75t_R hold3813 (.A(net3503),
+ BUFx2_ASAP7_75t_R hold3813 (.A(net3502),
+    .Y(net3503));
+ BUFx2_ASAP7_75t_R hold3814 (.A(_06851_),
     .Y(net3504));
- BUFx2_ASAP7_75t_R hold3814 (.A(net3504),
+ BUFx2_ASAP7_75t_R hold3815 (.A(net3504),
     .Y(net3505));
- BUFx2_ASAP7_75t_R hold3815 (.A(net3505),
-    .Y(reg_rdata[21]));
- BUFx4_ASAP7_75t_R hold3816 (.A(_06510_),
+ BUFx4_ASAP7_75t_R hold3816 (.A(net3505),
     .Y(net3506));
- BUFx4_ASAP7_75t_R hold3817 (.A(net3506),
+ BUFx4_ASAP7_75t_R hold3817 (.A(_06859_),
     .Y(net3507));
- BUFx2_ASAP7_75t_R hold3818 (.A(net3507),
+ BUFx4_ASAP7_75t_R hold3818 (.A(net3507),
     .Y(net3508));
- BUFx4_ASAP7_75t_R hold3819 (.A(_06540_),
+ BUFx2_ASAP7_75t_R hold3819 (.A(net3508),
     .Y(net3509));
- BUFx4_ASAP7_75t_R hold3820 (.A(net3509),
+ BUFx4_ASAP7_75t_R hold3820 (.A(_00978_),
     .Y(net3510));
- BUFx2_ASAP7_75t_R hold3821 (.A(net3510),
+ BUFx4_ASAP7_75t_R hold3821 (.A(net3510),
     .Y(net3511));
- BUFx4_ASAP7_75t_R hold3822 (.A(_01187_),
+ BUFx4_ASAP7_75t_R hold3822 (.A(net3511),
     .Y(net3512));
- BUFx4_ASAP7_75t_R hold3823 (.A(net3512),
+ BUFx4_ASAP7_75t_R hold3823 (.A(_01188_),
     .Y(net3513));
  BUFx4_ASAP7_75t_R hold3824 (.A(net3513),
     .Y(net3514));
- BUFx2_ASAP7_75t_R hold3825 (.A(net3515),
+ BUFx4_ASAP7_75t_R hold3825 (.A(net3514),
+    .Y(net3515));
+ BUFx2_ASAP7_75t_R hold3826 (.A(_06539_),
     .Y(net3516));
- BUFx2_ASAP7_75t_R hold3826 (.A(net3516),
+ BUFx2_ASAP7_75t_R hold3827 (.A(net3516),
     .Y(net3517));
- BUFx2_ASAP7_75t_R hold3827 (.A(net3517),
-    .Y(reg_rdata[28]));
- BUFx4_ASAP7_75t_R hold3828 (.A(_01186_),
+ BUFx4_ASAP7_75t_R hold3828 (.A(net3517),
     .Y(net3518));
- BUFx4_ASAP7_75t_R hold3829 (.A(net3518),
+ BUFx2_ASAP7_75t_R hold3829 (.A(_06538_),
     .Y(net3519));
- BUFx4_ASAP7_75t_R hold3830 (.A(net3519),
+ BUFx2_ASAP7_75t_R hold3830 (.A(net3519),
     .Y(net3520));
- BUFx2_ASAP7_75t_R hold3831 (.A(net3521),
+ BUFx2_ASAP7_75t_R hold3831 (.A(net3520),
+    .Y(net3521));
+ BUFx4_ASAP7_75t_R hold3832 (.A(_07473_),
     .Y(net3522));
- BUFx2_ASAP7_75t_R hold3832 (.A(net3522),
+ BUFx2_ASAP7_75t_R hold3833 (.A(net3522),
     .Y(net3523));
- BUFx2_ASAP7_75t_R hold3833 (.A(net3523),
-    .Y(reg_rdata[29]));
- BUFx2_ASAP7_75t_R hold3834 (.A(net3524),
+ BUFx4_ASAP7_75t_R hold3834 (.A(_06541_),
+    .Y(net3524));
+ BUFx2_ASAP7_75t_R hold3835 (.A(net3524),
     .Y(net3525));
- BUFx2_ASAP7_75t_R hold3835 (.A(net3525),
+ BUFx4_ASAP7_75t_R hold3836 (.A(_06863_),
     .Y(net3526));
- BUFx2_ASAP7_75t_R hold3836 (.A(net3526),
-    .Y(reg_rdata[25]));
- BUFx4_ASAP7_75t_R hold3837 (.A(_07473_),
+ BUFx4_ASAP7_75t_R hold3837 (.A(net3526),
     .Y(net3527));
- BUFx4_ASAP7_75t_R hold3838 (.A(net3527),
+ BUFx2_ASAP7_75t_R hold3838 (.A(net3527),
     .Y(net3528));
- BUFx2_ASAP7_75t_R hold3839 (.A(net3529),
+ BUFx4_ASAP7_75t_R hold3839 (.A(_06852_),
+    .Y(net3529));
+ BUFx2_ASAP7_75t_R hold3840 (.A(net3529),
     .Y(net3530));
- BUFx2_ASAP7_75t_R hold3840 (.A(net3530),
+ BUFx4_ASAP7_75t_R hold3841 (.A(net687),
     .Y(net3531));
- BUFx2_ASAP7_75t_R hold3841 (.A(net3531),
-    .Y(reg_rdata[13]));
- BUFx4_ASAP7_75t_R hold3842 (.A(_07442_),
+ BUFx2_ASAP7_75t_R hold3842 (.A(net3531),
     .Y(net3532));
- BUFx4_ASAP7_75t_R hold3843 (.A(net3532),
+ BUFx4_ASAP7_75t_R hold3843 (.A(_06853_),
     .Y(net3533));
- BUFx2_ASAP7_75t_R hold3844 (.A(net3534),
+ BUFx2_ASAP7_75t_R hold3844 (.A(net3533),
+    .Y(net3534));
+ BUFx4_ASAP7_75t_R hold3845 (.A(_06875_),
     .Y(net3535));
- BUFx2_ASAP7_75t_R hold3845 (.A(net3535),
+ BUFx2_ASAP7_75t_R hold3846 (.A(net3535),
     .Y(net3536));
- BUFx2_ASAP7_75t_R hold3846 (.A(net3536),
-    .Y(reg_rdata[30]));
- BUFx4_ASAP7_75t_R hold3847 (.A(net3537),
+ BUFx4_ASAP7_75t_R hold3847 (.A(_06865_),
+    .Y(net3537));
+ BUFx4_ASAP7_75t_R hold3848 (.A(net3537),
     .Y(net3538));
- BUFx4_ASAP7_75t_R hold3848 (.A(net3538),
-    .Y(reg_rdata[1]));
- BUFx4_ASAP7_75t_R hold3849 (.A(_07461_),
+ BUFx4_ASAP7_75t_R hold3849 (.A(_06884_),
     .Y(net3539));
  BUFx2_ASAP7_75t_R hold3850 (.A(net3539),
     .Y(net3540));
- BUFx4_ASAP7_75t_R hold3851 (.A(_07476_),
+ BUFx2_ASAP7_75t_R hold3851 (.A(_06868_),
     .Y(net3541));
- BUFx2_ASAP7_75t_R hold3852 (.A(net3541),
+ BUFx4_ASAP7_75t_R hold3852 (.A(net3541),
     .Y(net3542));
- BUFx2_ASAP7_75t_R hold3853 (.A(_06541_),
+ BUFx4_ASAP7_75t_R hold3853 (.A(_06873_),
     .Y(net3543));
  BUFx2_ASAP7_75t_R hold3854 (.A(net3543),
     .Y(net3544));
- BUFx2_ASAP7_75t_R hold3855 (.A(net3544),
+ BUFx2_ASAP7_75t_R hold3855 (.A(_06869_),
     .Y(net3545));
- BUFx4_ASAP7_75t_R hold3856 (.A(_06863_),
+ BUFx2_ASAP7_75t_R hold3856 (.A(net3545),
     .Y(net3546));
- BUFx4_ASAP7_75t_R hold3857 (.A(net3546),
+ BUFx4_ASAP7_75t_R hold3857 (.A(_06874_),
     .Y(net3547));
  BUFx2_ASAP7_75t_R hold3858 (.A(net3547),
     .Y(net3548));
- BUFx4_ASAP7_75t_R hold3859 (.A(net3549),
+ BUFx4_ASAP7_75t_R hold3859 (.A(_06882_),
+    .Y(net3549));
+ BUFx2_ASAP7_75t_R hold3860 (.A(net3549),
     .Y(net3550));
- BUFx2_ASAP7_75t_R hold3860 (.A(net3550),
-    .Y(reg_rdata[16]));
- BUFx4_ASAP7_75t_R hold3861 (.A(_06852_),
+ BUFx4_ASAP7_75t_R hold3861 (.A(_06871_),
     .Y(net3551));
  BUFx2_ASAP7_75t_R hold3862 (.A(net3551),
     .Y(net3552));
- BUFx4_ASAP7_75t_R hold3863 (.A(net687),
+ BUFx4_ASAP7_75t_R hold3863 (.A(_06867_),
     .Y(net3553));
  BUFx2_ASAP7_75t_R hold3864 (.A(net3553),
     .Y(net3554));
- BUFx4_ASAP7_75t_R hold3865 (.A(_02345_),
+ BUFx4_ASAP7_75t_R hold3865 (.A(_06876_),
     .Y(net3555));
- BUFx4_ASAP7_75t_R hold3866 (.A(net3555),
+ BUFx4_ASAP7_75t_R hold3866 (.A(_06870_),
     .Y(net3556));
- BUFx2_ASAP7_75t_R hold3867 (.A(net3557),
+ BUFx2_ASAP7_75t_R hold3867 (.A(net3556),
+    .Y(net3557));
+ BUFx4_ASAP7_75t_R hold3868 (.A(_06878_),
     .Y(net3558));
- BUFx2_ASAP7_75t_R hold3868 (.A(net3558),
-    .Y(reg_rdata[12]));
- BUFx4_ASAP7_75t_R hold3869 (.A(_06853_),
+ BUFx4_ASAP7_75t_R hold3869 (.A(_06877_),
     .Y(net3559));
- BUFx4_ASAP7_75t_R hold3870 (.A(net3559),
+ BUFx4_ASAP7_75t_R hold3870 (.A(net1949),
     .Y(net3560));
- BUFx4_ASAP7_75t_R hold3871 (.A(_06489_),
+ BUFx2_ASAP7_75t_R hold3871 (.A(_06418_),
     .Y(net3561));
- BUFx2_ASAP7_75t_R hold3872 (.A(net3561),
+ BUFx2_ASAP7_75t_R hold3872 (.A(_06437_),
     .Y(net3562));
- BUFx4_ASAP7_75t_R hold3873 (.A(_06875_),
+ BUFx2_ASAP7_75t_R hold3873 (.A(_06433_),
     .Y(net3563));
- BUFx2_ASAP7_75t_R hold3874 (.A(net3563),
+ BUFx2_ASAP7_75t_R hold3874 (.A(net1939),
     .Y(net3564));
- BUFx4_ASAP7_75t_R hold3875 (.A(_06865_),
+ BUFx2_ASAP7_75t_R hold3875 (.A(_06425_),
     .Y(net3565));
- BUFx4_ASAP7_75t_R hold3876 (.A(net3565),
+ BUFx2_ASAP7_75t_R hold3876 (.A(_06407_),
     .Y(net3566));
- BUFx2_ASAP7_75t_R hold3877 (.A(_06301_),
+ BUFx2_ASAP7_75t_R hold3877 (.A(_06409_),
     .Y(net3567));
- BUFx2_ASAP7_75t_R hold3878 (.A(net3567),
+ BUFx2_ASAP7_75t_R hold3878 (.A(_06413_),
     .Y(net3568));
- BUFx2_ASAP7_75t_R hold3879 (.A(_06270_),
+ BUFx2_ASAP7_75t_R hold3879 (.A(_06410_),
     .Y(net3569));
- BUFx2_ASAP7_75t_R hold3880 (.A(net3569),
+ BUFx4_ASAP7_75t_R hold3880 (.A(net393),
     .Y(net3570));
- BUFx2_ASAP7_75t_R hold3881 (.A(net3571),
+ BUFx2_ASAP7_75t_R hold3881 (.A(net386),
+    .Y(net3571));
+ BUFx2_ASAP7_75t_R hold3882 (.A(net388),
     .Y(net3572));
- BUFx2_ASAP7_75t_R hold3882 (.A(net3572),
-    .Y(reg_rdata[3]));
- BUFx2_ASAP7_75t_R hold3883 (.A(net3573),
+ BUFx2_ASAP7_75t_R hold3883 (.A(net392),
+    .Y(net3573));
+ BUFx2_ASAP7_75t_R hold3884 (.A(net389),
     .Y(net3574));
- BUFx2_ASAP7_75t_R hold3884 (.A(net3574),
-    .Y(reg_rdata[0]));
- BUFx2_ASAP7_75t_R hold3885 (.A(_06395_),
+ BUFx2_ASAP7_75t_R hold3885 (.A(net385),
     .Y(net3575));
- BUFx2_ASAP7_75t_R hold3886 (.A(net3575),
+ BUFx4_ASAP7_75t_R hold3886 (.A(_06849_),
     .Y(net3576));
- BUFx2_ASAP7_75t_R hold3887 (.A(_06405_),
+ BUFx4_ASAP7_75t_R hold3887 (.A(net3576),
     .Y(net3577));
  BUFx2_ASAP7_75t_R hold3888 (.A(net3577),
     .Y(net3578));
- BUFx2_ASAP7_75t_R hold3889 (.A(_06269_),
+ BUFx4_ASAP7_75t_R hold3889 (.A(_06856_),
     .Y(net3579));
- BUFx2_ASAP7_75t_R hold3890 (.A(net3579),
+ BUFx4_ASAP7_75t_R hold3890 (.A(net3579),
     .Y(net3580));
- BUFx2_ASAP7_75t_R hold3891 (.A(_06363_),
+ BUFx2_ASAP7_75t_R hold3891 (.A(net3580),
     .Y(net3581));
- BUFx2_ASAP7_75t_R hold3892 (.A(net3581),
+ BUFx4_ASAP7_75t_R hold3892 (.A(_28902_),
     .Y(net3582));
- BUFx2_ASAP7_75t_R hold3893 (.A(_06375_),
+ BUFx4_ASAP7_75t_R hold3893 (.A(net3582),
     .Y(net3583));
  BUFx2_ASAP7_75t_R hold3894 (.A(net3583),
     .Y(net3584));
- BUFx2_ASAP7_75t_R hold3895 (.A(_06397_),
+ BUFx4_ASAP7_75t_R hold3895 (.A(_06846_),
     .Y(net3585));
- BUFx2_ASAP7_75t_R hold3896 (.A(net3585),
+ BUFx4_ASAP7_75t_R hold3896 (.A(net3585),
     .Y(net3586));
- BUFx2_ASAP7_75t_R hold3897 (.A(_06379_),
+ BUFx2_ASAP7_75t_R hold3897 (.A(net3586),
     .Y(net3587));
- BUFx2_ASAP7_75t_R hold3898 (.A(net3587),
+ BUFx2_ASAP7_75t_R hold3898 (.A(net1941),
     .Y(net3588));
- BUFx4_ASAP7_75t_R hold3899 (.A(_06884_),
+ BUFx4_ASAP7_75t_R hold3899 (.A(net3588),
     .Y(net3589));
- BUFx4_ASAP7_75t_R hold3900 (.A(net3589),
+ BUFx2_ASAP7_75t_R hold3900 (.A(net1940),
     .Y(net3590));
- BUFx2_ASAP7_75t_R hold3901 (.A(_06868_),
+ BUFx2_ASAP7_75t_R hold3901 (.A(net3590),
     .Y(net3591));
- BUFx4_ASAP7_75t_R hold3902 (.A(net3591),
+ BUFx4_ASAP7_75t_R hold3902 (.A(net1950),
     .Y(net3592));
- BUFx2_ASAP7_75t_R hold3903 (.A(_30683_),
+ BUFx4_ASAP7_75t_R hold3903 (.A(_06474_),
     .Y(net3593));
- BUFx2_ASAP7_75t_R hold3904 (.A(net3593),
+ BUFx4_ASAP7_75t_R hold3904 (.A(_01195_),
     .Y(net3594));
- BUFx4_ASAP7_75t_R hold3905 (.A(_06873_),
+ BUFx2_ASAP7_75t_R hold3905 (.A(_06483_),
     .Y(net3595));
- BUFx2_ASAP7_75t_R hold3906 (.A(net3595),
+ BUFx2_ASAP7_75t_R hold3906 (.A(_06465_),
     .Y(net3596));
- BUFx2_ASAP7_75t_R hold3907 (.A(_06869_),
+ BUFx2_ASAP7_75t_R hold3907 (.A(_06481_),
     .Y(net3597));
- BUFx2_ASAP7_75t_R hold3908 (.A(net3597),
+ BUFx2_ASAP7_75t_R hold3908 (.A(_06472_),
     .Y(net3598));
- BUFx4_ASAP7_75t_R hold3909 (.A(_06874_),
+ BUFx2_ASAP7_75t_R hold3909 (.A(net527),
     .Y(net3599));
- BUFx2_ASAP7_75t_R hold3910 (.A(net3599),
+ BUFx2_ASAP7_75t_R hold3910 (.A(net1943),
     .Y(net3600));
- BUFx4_ASAP7_75t_R hold3911 (.A(_06882_),
+ BUFx4_ASAP7_75t_R hold3911 (.A(net3600),
     .Y(net3601));
  BUFx4_ASAP7_75t_R hold3912 (.A(net3601),
     .Y(net3602));
- BUFx4_ASAP7_75t_R hold3913 (.A(_06871_),
+ BUFx4_ASAP7_75t_R hold3913 (.A(net1942),
     .Y(net3603));
- BUFx2_ASAP7_75t_R hold3914 (.A(net3603),
+ BUFx4_ASAP7_75t_R hold3914 (.A(net3603),
     .Y(net3604));
- BUFx2_ASAP7_75t_R hold3915 (.A(_06867_),
+ BUFx2_ASAP7_75t_R hold3915 (.A(net1951),
     .Y(net3605));
- BUFx2_ASAP7_75t_R hold3916 (.A(net3605),
+ BUFx4_ASAP7_75t_R hold3916 (.A(net3605),
     .Y(net3606));
- BUFx4_ASAP7_75t_R hold3917 (.A(_06876_),
+ BUFx2_ASAP7_75t_R hold3917 (.A(net1952),
     .Y(net3607));
  BUFx2_ASAP7_75t_R hold3918 (.A(net3607),
     .Y(net3608));
- BUFx4_ASAP7_75t_R hold3919 (.A(_06870_),
+ BUFx2_ASAP7_75t_R hold3919 (.A(_02000_),
     .Y(net3609));
  BUFx2_ASAP7_75t_R hold3920 (.A(net3609),
     .Y(net3610));
- BUFx2_ASAP7_75t_R hold3921 (.A(_06878_),
+ BUFx4_ASAP7_75t_R hold3921 (.A(_09930_),
     .Y(net3611));
- BUFx2_ASAP7_75t_R hold3922 (.A(net3611),
+ BUFx4_ASAP7_75t_R hold3922 (.A(_02011_),
     .Y(net3612));
- BUFx2_ASAP7_75t_R hold3923 (.A(_06883_),
+ BUFx4_ASAP7_75t_R hold3923 (.A(_09931_),
     .Y(net3613));
- BUFx2_ASAP7_75t_R hold3924 (.A(net3613),
+ BUFx4_ASAP7_75t_R hold3924 (.A(_09940_),
     .Y(net3614));
- BUFx4_ASAP7_75t_R hold3925 (.A(_06866_),
+ BUFx2_ASAP7_75t_R hold3925 (.A(_01973_),
     .Y(net3615));
- BUFx2_ASAP7_75t_R hold3926 (.A(net3615),
+ BUFx4_ASAP7_75t_R hold3926 (.A(_01953_),
     .Y(net3616));
- BUFx4_ASAP7_75t_R hold3927 (.A(_06877_),
+ BUFx4_ASAP7_75t_R hold3927 (.A(_27362_),
     .Y(net3617));
- BUFx4_ASAP7_75t_R hold3928 (.A(_06881_),
+ BUFx4_ASAP7_75t_R hold3928 (.A(_10026_),
     .Y(net3618));
- BUFx2_ASAP7_75t_R hold3929 (.A(net3618),
+ BUFx4_ASAP7_75t_R hold3929 (.A(_09950_),
     .Y(net3619));
- BUFx2_ASAP7_75t_R hold3930 (.A(_06872_),
+ BUFx4_ASAP7_75t_R hold3930 (.A(_09932_),
     .Y(net3620));
- BUFx2_ASAP7_75t_R hold3931 (.A(net3620),
+ BUFx4_ASAP7_75t_R hold3931 (.A(_04469_),
     .Y(net3621));
- BUFx4_ASAP7_75t_R hold3932 (.A(net1949),
+ BUFx4_ASAP7_75t_R hold3932 (.A(_03540_),
     .Y(net3622));
- BUFx4_ASAP7_75t_R hold3933 (.A(_06690_),
+ BUFx2_ASAP7_75t_R hold3933 (.A(_04682_),
     .Y(net3623));
- BUFx2_ASAP7_75t_R hold3934 (.A(_06418_),
+ BUFx4_ASAP7_75t_R hold3934 (.A(_01945_),
     .Y(net3624));
- BUFx2_ASAP7_75t_R hold3935 (.A(_06437_),
+ BUFx2_ASAP7_75t_R hold3935 (.A(_02002_),
     .Y(net3625));
- BUFx2_ASAP7_75t_R hold3936 (.A(_06433_),
+ BUFx4_ASAP7_75t_R hold3936 (.A(_02632_),
     .Y(net3626));
- BUFx4_ASAP7_75t_R hold3937 (.A(_06681_),
+ BUFx4_ASAP7_75t_R hold3937 (.A(net655),
     .Y(net3627));
- BUFx2_ASAP7_75t_R hold3938 (.A(_06425_),
+ BUFx2_ASAP7_75t_R hold3938 (.A(_01966_),
     .Y(net3628));
- BUFx2_ASAP7_75t_R hold3939 (.A(_06407_),
+ BUFx2_ASAP7_75t_R hold3939 (.A(_03356_),
     .Y(net3629));
- BUFx2_ASAP7_75t_R hold3940 (.A(_06409_),
+ BUFx4_ASAP7_75t_R hold3940 (.A(_01940_),
     .Y(net3630));
- BUFx2_ASAP7_75t_R hold3941 (.A(_06423_),
+ BUFx4_ASAP7_75t_R hold3941 (.A(_03529_),
     .Y(net3631));
- BUFx2_ASAP7_75t_R hold3942 (.A(_06430_),
+ BUFx2_ASAP7_75t_R hold3942 (.A(_03706_),
     .Y(net3632));
- BUFx4_ASAP7_75t_R hold3943 (.A(_06646_),
+ BUFx4_ASAP7_75t_R hold3943 (.A(_02675_),
     .Y(net3633));
- BUFx2_ASAP7_75t_R hold3944 (.A(_06413_),
+ BUFx2_ASAP7_75t_R hold3944 (.A(_02354_),
     .Y(net3634));
- BUFx2_ASAP7_75t_R hold3945 (.A(_06434_),
+ BUFx2_ASAP7_75t_R hold3945 (.A(_02065_),
     .Y(net3635));
- BUFx2_ASAP7_75t_R hold3946 (.A(_06431_),
+ BUFx4_ASAP7_75t_R hold3946 (.A(_30680_),
     .Y(net3636));
- BUFx2_ASAP7_75t_R hold3947 (.A(_06591_),
+ BUFx4_ASAP7_75t_R hold3947 (.A(_00478_),
     .Y(net3637));
- BUFx2_ASAP7_75t_R hold3948 (.A(_06706_),
+ BUFx4_ASAP7_75t_R hold3948 (.A(_02657_),
     .Y(net3638));
- BUFx2_ASAP7_75t_R hold3949 (.A(_06410_),
+ BUFx4_ASAP7_75t_R hold3949 (.A(_00488_),
     .Y(net3639));
- BUFx4_ASAP7_75t_R hold3950 (.A(_02495_),
+ BUFx2_ASAP7_75t_R hold3950 (.A(_00429_),
     .Y(net3640));
- BUFx2_ASAP7_75t_R hold3951 (.A(_06422_),
+ BUFx2_ASAP7_75t_R hold3951 (.A(_03435_),
     .Y(net3641));
- BUFx2_ASAP7_75t_R hold3952 (.A(_06426_),
+ BUFx2_ASAP7_75t_R hold3952 (.A(_03385_),
     .Y(net3642));
- BUFx2_ASAP7_75t_R hold3953 (.A(_06601_),
+ BUFx4_ASAP7_75t_R hold3953 (.A(_09960_),
     .Y(net3643));
- BUFx2_ASAP7_75t_R hold3954 (.A(_06424_),
+ BUFx2_ASAP7_75t_R hold3954 (.A(_02021_),
     .Y(net3644));
- BUFx2_ASAP7_75t_R hold3955 (.A(net393),
+ BUFx4_ASAP7_75t_R hold3955 (.A(_02681_),
     .Y(net3645));
- BUFx2_ASAP7_75t_R hold3956 (.A(net386),
+ BUFx4_ASAP7_75t_R hold3956 (.A(_28398_),
     .Y(net3646));
- BUFx2_ASAP7_75t_R hold3957 (.A(_06756_),
+ BUFx2_ASAP7_75t_R hold3957 (.A(_04884_),
     .Y(net3647));
- BUFx2_ASAP7_75t_R hold3958 (.A(_06596_),
+ BUFx2_ASAP7_75t_R hold3958 (.A(_28406_),
     .Y(net3648));
- BUFx2_ASAP7_75t_R hold3959 (.A(_06796_),
+ BUFx2_ASAP7_75t_R hold3959 (.A(_02600_),
     .Y(net3649));
- BUFx2_ASAP7_75t_R hold3960 (.A(net4399),
+ BUFx2_ASAP7_75t_R hold3960 (.A(_00451_),
     .Y(net3650));
- BUFx2_ASAP7_75t_R hold3961 (.A(_06806_),
+ BUFx4_ASAP7_75t_R hold3961 (.A(_04910_),
     .Y(net3651));
- BUFx4_ASAP7_75t_R hold3962 (.A(_06586_),
+ BUFx2_ASAP7_75t_R hold3962 (.A(_04483_),
     .Y(net3652));
- BUFx2_ASAP7_75t_R hold3963 (.A(net388),
+ BUFx4_ASAP7_75t_R hold3963 (.A(_28401_),
     .Y(net3653));
- BUFx2_ASAP7_75t_R hold3964 (.A(_06561_),
+ BUFx2_ASAP7_75t_R hold3964 (.A(_03919_),
     .Y(net3654));
- BUFx2_ASAP7_75t_R hold3965 (.A(_06751_),
+ BUFx2_ASAP7_75t_R hold3965 (.A(_04694_),
     .Y(net3655));
- BUFx2_ASAP7_75t_R hold3966 (.A(_06801_),
+ BUFx2_ASAP7_75t_R hold3966 (.A(_28404_),
     .Y(net3656));
- BUFx2_ASAP7_75t_R hold3967 (.A(net392),
+ BUFx4_ASAP7_75t_R hold3967 (.A(_28329_),
     .Y(net3657));
- BUFx2_ASAP7_75t_R hold3968 (.A(_06606_),
+ BUFx2_ASAP7_75t_R hold3968 (.A(_02588_),
     .Y(net3658));
- BUFx2_ASAP7_75t_R hold3969 (.A(net389),
+ BUFx2_ASAP7_75t_R hold3969 (.A(_02602_),
     .Y(net3659));
- BUFx2_ASAP7_75t_R hold3970 (.A(net385),
+ BUFx2_ASAP7_75t_R hold3970 (.A(_04889_),
     .Y(net3660));
- BUFx4_ASAP7_75t_R hold3971 (.A(_07847_),
+ BUFx4_ASAP7_75t_R hold3971 (.A(_28399_),
     .Y(net3661));
- BUFx4_ASAP7_75t_R hold3972 (.A(net3661),
+ BUFx2_ASAP7_75t_R hold3972 (.A(_09935_),
     .Y(net3662));
- BUFx4_ASAP7_75t_R hold3973 (.A(net3662),
+ BUFx2_ASAP7_75t_R hold3973 (.A(_00477_),
     .Y(net3663));
- BUFx4_ASAP7_75t_R hold3974 (.A(_06515_),
+ BUFx2_ASAP7_75t_R hold3974 (.A(_28327_),
     .Y(net3664));
- BUFx4_ASAP7_75t_R hold3975 (.A(net3664),
+ BUFx2_ASAP7_75t_R hold3975 (.A(_28403_),
     .Y(net3665));
- BUFx2_ASAP7_75t_R hold3976 (.A(net3665),
+ BUFx2_ASAP7_75t_R hold3976 (.A(_03424_),
     .Y(net3666));
- BUFx4_ASAP7_75t_R hold3977 (.A(_06849_),
+ BUFx2_ASAP7_75t_R hold3977 (.A(_02592_),
     .Y(net3667));
- BUFx4_ASAP7_75t_R hold3978 (.A(net3667),
+ BUFx2_ASAP7_75t_R hold3978 (.A(_00360_),
     .Y(net3668));
- BUFx4_ASAP7_75t_R hold3979 (.A(net3668),
+ BUFx4_ASAP7_75t_R hold3979 (.A(scan_en),
     .Y(net3669));
- BUFx4_ASAP7_75t_R hold3980 (.A(_06856_),
+ BUFx2_ASAP7_75t_R hold3980 (.A(net3669),
     .Y(net3670));
- BUFx4_ASAP7_75t_R hold3981 (.A(net3670),
+ BUFx4_ASAP7_75t_R hold3981 (.A(_13956_),
     .Y(net3671));
- BUFx2_ASAP7_75t_R hold3982 (.A(net3671),
+ BUFx4_ASAP7_75t_R hold3982 (.A(net3671),
     .Y(net3672));
- BUFx4_ASAP7_75t_R hold3983 (.A(_28902_),
+ BUFx2_ASAP7_75t_R hold3983 (.A(_13955_),
     .Y(net3673));
  BUFx4_ASAP7_75t_R hold3984 (.A(net3673),
     .Y(net3674));
- BUFx2_ASAP7_75t_R hold3985 (.A(net3674),
+ BUFx2_ASAP7_75t_R hold3985 (.A(_13954_),
     .Y(net3675));
- BUFx4_ASAP7_75t_R hold3986 (.A(_06846_),
+ BUFx4_ASAP7_75t_R hold3986 (.A(net3675),
     .Y(net3676));
- BUFx4_ASAP7_75t_R hold3987 (.A(net3676),
+ BUFx2_ASAP7_75t_R hold3987 (.A(cap_reflected[2]),
     .Y(net3677));
  BUFx2_ASAP7_75t_R hold3988 (.A(net3677),
     .Y(net3678));
- BUFx4_ASAP7_75t_R hold3989 (.A(_06847_),
+ BUFx2_ASAP7_75t_R hold3989 (.A(cap_reflected[1]),
     .Y(net3679));
- BUFx4_ASAP7_75t_R hold3990 (.A(net3679),
+ BUFx2_ASAP7_75t_R hold3990 (.A(net3679),
     .Y(net3680));
- BUFx2_ASAP7_75t_R hold3991 (.A(net3680),
+ BUFx2_ASAP7_75t_R hold3991 (.A(_13970_),
     .Y(net3681));
- BUFx4_ASAP7_75t_R hold3992 (.A(_07473_),
+ BUFx2_ASAP7_75t_R hold3992 (.A(net3681),
     .Y(net3682));
- BUFx2_ASAP7_75t_R hold3993 (.A(net3682),
+ BUFx2_ASAP7_75t_R hold3993 (.A(_13968_),
     .Y(net3683));
- BUFx2_ASAP7_75t_R hold3994 (.A(net1941),
+ BUFx2_ASAP7_75t_R hold3994 (.A(net3683),
     .Y(net3684));
- BUFx4_ASAP7_75t_R hold3995 (.A(net3684),
+ BUFx2_ASAP7_75t_R hold3995 (.A(_13969_),
     .Y(net3685));
- BUFx2_ASAP7_75t_R hold3996 (.A(net1940),
+ BUFx2_ASAP7_75t_R hold3996 (.A(net3685),
     .Y(net3686));
- BUFx4_ASAP7_75t_R hold3997 (.A(net3686),
+ BUFx2_ASAP7_75t_R hold3997 (.A(_13958_),
     .Y(net3687));
- BUFx4_ASAP7_75t_R hold3998 (.A(net1950),
+ BUFx4_ASAP7_75t_R hold3998 (.A(net3687),
     .Y(net3688));
- BUFx4_ASAP7_75t_R hold3999 (.A(_06474_),
+ BUFx2_ASAP7_75t_R hold3999 (.A(_13957_),
     .Y(net3689));
- BUFx4_ASAP7_75t_R hold4000 (.A(_01195_),
+ BUFx4_ASAP7_75t_R hold4000 (.A(net3689),
     .Y(net3690));
- BUFx2_ASAP7_75t_R hold4001 (.A(_06483_),
+ BUFx2_ASAP7_75t_R hold4001 (.A(_13967_),
     .Y(net3691));
- BUFx2_ASAP7_75t_R hold4002 (.A(_06465_),
+ BUFx2_ASAP7_75t_R hold4002 (.A(net3691),
     .Y(net3692));
- BUFx2_ASAP7_75t_R hold4003 (.A(_06481_),
+ BUFx2_ASAP7_75t_R hold4003 (.A(_13959_),
     .Y(net3693));
- BUFx2_ASAP7_75t_R hold4004 (.A(_06472_),
+ BUFx4_ASAP7_75t_R hold4004 (.A(net3693),
     .Y(net3694));
- BUFx2_ASAP7_75t_R hold4005 (.A(net527),
+ BUFx2_ASAP7_75t_R hold4005 (.A(_09778_),
     .Y(net3695));
- BUFx2_ASAP7_75t_R hold4006 (.A(net1943),
+ BUFx2_ASAP7_75t_R hold4006 (.A(net3695),
     .Y(net3696));
- BUFx4_ASAP7_75t_R hold4007 (.A(net3696),
+ BUFx2_ASAP7_75t_R hold4007 (.A(_09779_),
     .Y(net3697));
- BUFx4_ASAP7_75t_R hold4008 (.A(net3697),
+ BUFx2_ASAP7_75t_R hold4008 (.A(net3697),
     .Y(net3698));
- BUFx4_ASAP7_75t_R hold4009 (.A(net1942),
+ BUFx2_ASAP7_75t_R hold4009 (.A(_09780_),
     .Y(net3699));
- BUFx4_ASAP7_75t_R hold4010 (.A(net3699),
+ BUFx2_ASAP7_75t_R hold4010 (.A(net3699),
     .Y(net3700));
- BUFx2_ASAP7_75t_R hold4011 (.A(net1951),
+ BUFx2_ASAP7_75t_R hold4011 (.A(_13960_),
     .Y(net3701));
- BUFx4_ASAP7_75t_R hold4012 (.A(net3701),
+ BUFx2_ASAP7_75t_R hold4012 (.A(net3701),
     .Y(net3702));
- BUFx2_ASAP7_75t_R hold4013 (.A(net1952),
+ BUFx2_ASAP7_75t_R hold4013 (.A(_09782_),
     .Y(net3703));
  BUFx2_ASAP7_75t_R hold4014 (.A(net3703),
     .Y(net3704));
- BUFx2_ASAP7_75t_R hold4015 (.A(_02000_),
+ BUFx2_ASAP7_75t_R hold4015 (.A(_09777_),
     .Y(net3705));
  BUFx2_ASAP7_75t_R hold4016 (.A(net3705),
     .Y(net3706));
- BUFx4_ASAP7_75t_R hold4017 (.A(_09930_),
+ BUFx2_ASAP7_75t_R hold4017 (.A(_09783_),
     .Y(net3707));
- BUFx4_ASAP7_75t_R hold4018 (.A(_02011_),
+ BUFx2_ASAP7_75t_R hold4018 (.A(net3707),
     .Y(net3708));
- BUFx4_ASAP7_75t_R hold4019 (.A(_09931_),
+ BUFx2_ASAP7_75t_R hold4019 (.A(_13966_),
     .Y(net3709));
- BUFx4_ASAP7_75t_R hold4020 (.A(_09940_),
+ BUFx2_ASAP7_75t_R hold4020 (.A(net3709),
     .Y(net3710));
- BUFx2_ASAP7_75t_R hold4021 (.A(_01973_),
+ BUFx2_ASAP7_75t_R hold4021 (.A(_09781_),
     .Y(net3711));
- BUFx4_ASAP7_75t_R hold4022 (.A(_01953_),
+ BUFx2_ASAP7_75t_R hold4022 (.A(net3711),
     .Y(net3712));
- BUFx4_ASAP7_75t_R hold4023 (.A(_27362_),
+ BUFx2_ASAP7_75t_R hold4023 (.A(_01994_),
     .Y(net3713));
- BUFx4_ASAP7_75t_R hold4024 (.A(_10026_),
+ BUFx4_ASAP7_75t_R hold4024 (.A(net3713),
     .Y(net3714));
- BUFx4_ASAP7_75t_R hold4025 (.A(_09950_),
+ BUFx2_ASAP7_75t_R hold4025 (.A(_13965_),
     .Y(net3715));
- BUFx4_ASAP7_75t_R hold4026 (.A(_09932_),
+ BUFx2_ASAP7_75t_R hold4026 (.A(net3715),
     .Y(net3716));
- BUFx4_ASAP7_75t_R hold4027 (.A(_04469_),
+ BUFx2_ASAP7_75t_R hold4027 (.A(_13964_),
     .Y(net3717));
- BUFx4_ASAP7_75t_R hold4028 (.A(_03540_),
+ BUFx2_ASAP7_75t_R hold4028 (.A(net3717),
     .Y(net3718));
- BUFx2_ASAP7_75t_R hold4029 (.A(_04682_),
+ BUFx2_ASAP7_75t_R hold4029 (.A(_13963_),
     .Y(net3719));
- BUFx4_ASAP7_75t_R hold4030 (.A(_01945_),
+ BUFx2_ASAP7_75t_R hold4030 (.A(net3719),
     .Y(net3720));
- BUFx2_ASAP7_75t_R hold4031 (.A(_02002_),
+ BUFx2_ASAP7_75t_R hold4031 (.A(_13962_),
     .Y(net3721));
- BUFx4_ASAP7_75t_R hold4032 (.A(_02632_),
+ BUFx2_ASAP7_75t_R hold4032 (.A(net3721),
     .Y(net3722));
- BUFx4_ASAP7_75t_R hold4033 (.A(net655),
+ BUFx2_ASAP7_75t_R hold4033 (.A(_09775_),
     .Y(net3723));
- BUFx2_ASAP7_75t_R hold4034 (.A(_01966_),
+ BUFx2_ASAP7_75t_R hold4034 (.A(net3723),
     .Y(net3724));
- BUFx2_ASAP7_75t_R hold4035 (.A(_03356_),
+ BUFx4_ASAP7_75t_R hold4035 (.A(_02009_),
     .Y(net3725));
- BUFx4_ASAP7_75t_R hold4036 (.A(_01940_),
+ BUFx4_ASAP7_75t_R hold4036 (.A(_01999_),
     .Y(net3726));
- BUFx4_ASAP7_75t_R hold4037 (.A(_03529_),
+ BUFx4_ASAP7_75t_R hold4037 (.A(_03406_),
     .Y(net3727));
- BUFx2_ASAP7_75t_R hold4038 (.A(_03706_),
+ BUFx4_ASAP7_75t_R hold4038 (.A(net1944),
     .Y(net3728));
- BUFx4_ASAP7_75t_R hold4039 (.A(_02675_),
+ BUFx4_ASAP7_75t_R hold4039 (.A(_00692_),
     .Y(net3729));
- BUFx2_ASAP7_75t_R hold4040 (.A(_02354_),
+ BUFx4_ASAP7_75t_R hold4040 (.A(_13951_),
     .Y(net3730));
- BUFx2_ASAP7_75t_R hold4041 (.A(_02065_),
+ BUFx4_ASAP7_75t_R hold4041 (.A(_02019_),
     .Y(net3731));
- BUFx4_ASAP7_75t_R hold4042 (.A(_30680_),
+ BUFx4_ASAP7_75t_R hold4042 (.A(_03548_),
     .Y(net3732));
- BUFx4_ASAP7_75t_R hold4043 (.A(_00478_),
+ BUFx4_ASAP7_75t_R hold4043 (.A(_01989_),
     .Y(net3733));
- BUFx4_ASAP7_75t_R hold4044 (.A(_02657_),
+ BUFx4_ASAP7_75t_R hold4044 (.A(_04894_),
     .Y(net3734));
- BUFx4_ASAP7_75t_R hold4045 (.A(_00488_),
+ BUFx4_ASAP7_75t_R hold4045 (.A(_09784_),
     .Y(net3735));
- BUFx2_ASAP7_75t_R hold4046 (.A(_00429_),
+ BUFx4_ASAP7_75t_R hold4046 (.A(_01990_),
     .Y(net3736));
- BUFx2_ASAP7_75t_R hold4047 (.A(_03435_),
+ BUFx4_ASAP7_75t_R hold4047 (.A(_30674_),
     .Y(net3737));
- BUFx2_ASAP7_75t_R hold4048 (.A(_03385_),
+ BUFx4_ASAP7_75t_R hold4048 (.A(_01935_),
     .Y(net3738));
- BUFx4_ASAP7_75t_R hold4049 (.A(_09960_),
+ BUFx4_ASAP7_75t_R hold4049 (.A(_01937_),
     .Y(net3739));
- BUFx2_ASAP7_75t_R hold4050 (.A(_02021_),
+ BUFx4_ASAP7_75t_R hold4050 (.A(_02013_),
     .Y(net3740));
- BUFx4_ASAP7_75t_R hold4051 (.A(_02681_),
+ BUFx2_ASAP7_75t_R hold4051 (.A(_02001_),
     .Y(net3741));
- BUFx4_ASAP7_75t_R hold4052 (.A(_28398_),
+ BUFx4_ASAP7_75t_R hold4052 (.A(_04039_),
     .Y(net3742));
- BUFx2_ASAP7_75t_R hold4053 (.A(_04884_),
+ BUFx4_ASAP7_75t_R hold4053 (.A(_01963_),
     .Y(net3743));
- BUFx2_ASAP7_75t_R hold4054 (.A(_28406_),
+ BUFx4_ASAP7_75t_R hold4054 (.A(_03693_),
     .Y(net3744));
- BUFx2_ASAP7_75t_R hold4055 (.A(_02600_),
+ BUFx4_ASAP7_75t_R hold4055 (.A(_02114_),
     .Y(net3745));
- BUFx2_ASAP7_75t_R hold4056 (.A(_00451_),
+ BUFx4_ASAP7_75t_R hold4056 (.A(_01941_),
     .Y(net3746));
- BUFx4_ASAP7_75t_R hold4057 (.A(_04910_),
+ BUFx4_ASAP7_75t_R hold4057 (.A(_02395_),
     .Y(net3747));
- BUFx4_ASAP7_75t_R hold4058 (.A(_04483_),
+ BUFx2_ASAP7_75t_R hold4058 (.A(net4352),
     .Y(net3748));
- BUFx4_ASAP7_75t_R hold4059 (.A(_28401_),
+ BUFx2_ASAP7_75t_R hold4059 (.A(_13961_),
     .Y(net3749));
- BUFx2_ASAP7_75t_R hold4060 (.A(_03919_),
+ BUFx2_ASAP7_75t_R hold4060 (.A(_07858_),
     .Y(net3750));
- BUFx2_ASAP7_75t_R hold4061 (.A(_04694_),
+ BUFx4_ASAP7_75t_R hold4061 (.A(_03700_),
     .Y(net3751));
- BUFx2_ASAP7_75t_R hold4062 (.A(_28404_),
+ BUFx2_ASAP7_75t_R hold4062 (.A(_07855_),
     .Y(net3752));
- BUFx4_ASAP7_75t_R hold4063 (.A(_28329_),
+ BUFx4_ASAP7_75t_R hold4063 (.A(_04668_),
     .Y(net3753));
- BUFx2_ASAP7_75t_R hold4064 (.A(_02588_),
+ BUFx4_ASAP7_75t_R hold4064 (.A(_00642_),
     .Y(net3754));
- BUFx2_ASAP7_75t_R hold4065 (.A(_02602_),
+ BUFx4_ASAP7_75t_R hold4065 (.A(_04293_),
     .Y(net3755));
- BUFx2_ASAP7_75t_R hold4066 (.A(_04889_),
+ BUFx2_ASAP7_75t_R hold4066 (.A(_07857_),
     .Y(net3756));
- BUFx4_ASAP7_75t_R hold4067 (.A(_28399_),
+ BUFx2_ASAP7_75t_R hold4067 (.A(_07859_),
     .Y(net3757));
- BUFx2_ASAP7_75t_R hold4068 (.A(_09935_),
+ BUFx2_ASAP7_75t_R hold4068 (.A(_00903_),
     .Y(net3758));
- BUFx4_ASAP7_75t_R hold4069 (.A(_00477_),
+ BUFx4_ASAP7_75t_R hold4069 (.A(_00632_),
     .Y(net3759));
- BUFx2_ASAP7_75t_R hold4070 (.A(_28327_),
+ BUFx2_ASAP7_75t_R hold4070 (.A(_02297_),
     .Y(net3760));
- BUFx2_ASAP7_75t_R hold4071 (.A(_28403_),
+ BUFx2_ASAP7_75t_R hold4071 (.A(_07854_),
     .Y(net3761));
- BUFx2_ASAP7_75t_R hold4072 (.A(_03424_),
+ BUFx2_ASAP7_75t_R hold4072 (.A(_07856_),
     .Y(net3762));
- BUFx2_ASAP7_75t_R hold4073 (.A(_02592_),
+ BUFx4_ASAP7_75t_R hold4073 (.A(_02372_),
     .Y(net3763));
- BUFx2_ASAP7_75t_R hold4074 (.A(_00360_),
+ BUFx2_ASAP7_75t_R hold4074 (.A(_00349_),
     .Y(net3764));
- BUFx4_ASAP7_75t_R hold4075 (.A(scan_en),
+ BUFx2_ASAP7_75t_R hold4075 (.A(_00052_),
     .Y(net3765));
- BUFx2_ASAP7_75t_R hold4076 (.A(net3765),
+ BUFx4_ASAP7_75t_R hold4076 (.A(_00746_),
     .Y(net3766));
- BUFx4_ASAP7_75t_R hold4077 (.A(_13956_),
+ BUFx4_ASAP7_75t_R hold4077 (.A(_04033_),
     .Y(net3767));
- BUFx4_ASAP7_75t_R hold4078 (.A(net3767),
+ BUFx2_ASAP7_75t_R hold4078 (.A(_02385_),
     .Y(net3768));
- BUFx2_ASAP7_75t_R hold4079 (.A(_13955_),
+ BUFx4_ASAP7_75t_R hold4079 (.A(_03957_),
     .Y(net3769));
- BUFx4_ASAP7_75t_R hold4080 (.A(net3769),
+ BUFx4_ASAP7_75t_R hold4080 (.A(_04207_),
     .Y(net3770));
- BUFx2_ASAP7_75t_R hold4081 (.A(_13954_),
+ BUFx2_ASAP7_75t_R hold4081 (.A(_01023_),
     .Y(net3771));
- BUFx4_ASAP7_75t_R hold4082 (.A(net3771),
+ BUFx4_ASAP7_75t_R hold4082 (.A(_04127_),
     .Y(net3772));
- BUFx2_ASAP7_75t_R hold4083 (.A(cap_reflected[2]),
+ BUFx4_ASAP7_75t_R hold4083 (.A(_02020_),
     .Y(net3773));
- BUFx2_ASAP7_75t_R hold4084 (.A(net3773),
+ BUFx4_ASAP7_75t_R hold4084 (.A(_04063_),
     .Y(net3774));
- BUFx2_ASAP7_75t_R hold4085 (.A(cap_reflected[1]),
+ BUFx4_ASAP7_75t_R hold4085 (.A(_04045_),
     .Y(net3775));
- BUFx2_ASAP7_75t_R hold4086 (.A(net3775),
+ BUFx2_ASAP7_75t_R hold4086 (.A(_02323_),
     .Y(net3776));
- BUFx2_ASAP7_75t_R hold4087 (.A(_13970_),
+ BUFx2_ASAP7_75t_R hold4087 (.A(_00339_),
     .Y(net3777));
- BUFx2_ASAP7_75t_R hold4088 (.A(net3777),
+ BUFx2_ASAP7_75t_R hold4088 (.A(net4750),
     .Y(net3778));
- BUFx2_ASAP7_75t_R hold4089 (.A(_13968_),
+ BUFx2_ASAP7_75t_R hold4089 (.A(_00514_),
     .Y(net3779));
- BUFx2_ASAP7_75t_R hold4090 (.A(net3779),
+ BUFx4_ASAP7_75t_R hold4090 (.A(_02127_),
     .Y(net3780));
- BUFx2_ASAP7_75t_R hold4091 (.A(_13969_),
+ BUFx4_ASAP7_75t_R hold4091 (.A(_04906_),
     .Y(net3781));
- BUFx2_ASAP7_75t_R hold4092 (.A(net3781),
+ BUFx2_ASAP7_75t_R hold4092 (.A(_00832_),
     .Y(net3782));
- BUFx2_ASAP7_75t_R hold4093 (.A(_13958_),
+ BUFx4_ASAP7_75t_R hold4093 (.A(_03803_),
     .Y(net3783));
- BUFx4_ASAP7_75t_R hold4094 (.A(net3783),
+ BUFx4_ASAP7_75t_R hold4094 (.A(_00922_),
     .Y(net3784));
- BUFx2_ASAP7_75t_R hold4095 (.A(_13957_),
+ BUFx4_ASAP7_75t_R hold4095 (.A(_04206_),
     .Y(net3785));
- BUFx4_ASAP7_75t_R hold4096 (.A(net3785),
+ BUFx4_ASAP7_75t_R hold4096 (.A(_03808_),
     .Y(net3786));
- BUFx2_ASAP7_75t_R hold4097 (.A(_13967_),
+ BUFx2_ASAP7_75t_R hold4097 (.A(_00060_),
     .Y(net3787));
- BUFx2_ASAP7_75t_R hold4098 (.A(net3787),
+ BUFx2_ASAP7_75t_R hold4098 (.A(_02392_),
     .Y(net3788));
- BUFx2_ASAP7_75t_R hold4099 (.A(_13959_),
+ BUFx4_ASAP7_75t_R hold4099 (.A(_00516_),
     .Y(net3789));
- BUFx4_ASAP7_75t_R hold4100 (.A(net3789),
+ BUFx2_ASAP7_75t_R hold4100 (.A(_02347_),
     .Y(net3790));
- BUFx2_ASAP7_75t_R hold4101 (.A(_09778_),
+ BUFx4_ASAP7_75t_R hold4101 (.A(_02391_),
     .Y(net3791));
- BUFx2_ASAP7_75t_R hold4102 (.A(net3791),
+ BUFx4_ASAP7_75t_R hold4102 (.A(_02469_),
     .Y(net3792));
- BUFx2_ASAP7_75t_R hold4103 (.A(_09779_),
+ BUFx4_ASAP7_75t_R hold4103 (.A(_02022_),
     .Y(net3793));
- BUFx2_ASAP7_75t_R hold4104 (.A(net3793),
+ BUFx2_ASAP7_75t_R hold4104 (.A(_02083_),
     .Y(net3794));
- BUFx2_ASAP7_75t_R hold4105 (.A(_09780_),
+ BUFx4_ASAP7_75t_R hold4105 (.A(_00686_),
     .Y(net3795));
- BUFx2_ASAP7_75t_R hold4106 (.A(net3795),
+ BUFx4_ASAP7_75t_R hold4106 (.A(_03806_),
     .Y(net3796));
- BUFx2_ASAP7_75t_R hold4107 (.A(_13960_),
+ BUFx4_ASAP7_75t_R hold4107 (.A(_04514_),
     .Y(net3797));
- BUFx2_ASAP7_75t_R hold4108 (.A(net3797),
+ BUFx2_ASAP7_75t_R hold4108 (.A(_00992_),
     .Y(net3798));
- BUFx2_ASAP7_75t_R hold4109 (.A(_09782_),
+ BUFx2_ASAP7_75t_R hold4109 (.A(_03954_),
     .Y(net3799));
- BUFx2_ASAP7_75t_R hold4110 (.A(net3799),
+ BUFx4_ASAP7_75t_R hold4110 (.A(_04036_),
     .Y(net3800));
- BUFx2_ASAP7_75t_R hold4111 (.A(_09777_),
+ BUFx4_ASAP7_75t_R hold4111 (.A(_02023_),
     .Y(net3801));
- BUFx2_ASAP7_75t_R hold4112 (.A(net3801),
+ BUFx4_ASAP7_75t_R hold4112 (.A(_00520_),
     .Y(net3802));
- BUFx2_ASAP7_75t_R hold4113 (.A(_09783_),
+ BUFx2_ASAP7_75t_R hold4113 (.A(_04085_),
     .Y(net3803));
- BUFx2_ASAP7_75t_R hold4114 (.A(net3803),
+ BUFx2_ASAP7_75t_R hold4114 (.A(_04957_),
     .Y(net3804));
- BUFx2_ASAP7_75t_R hold4115 (.A(_13966_),
+ BUFx4_ASAP7_75t_R hold4115 (.A(_04300_),
     .Y(net3805));
- BUFx2_ASAP7_75t_R hold4116 (.A(net3805),
+ BUFx2_ASAP7_75t_R hold4116 (.A(_01235_),
     .Y(net3806));
- BUFx2_ASAP7_75t_R hold4117 (.A(_09781_),
+ BUFx2_ASAP7_75t_R hold4117 (.A(_00797_),
     .Y(net3807));
- BUFx2_ASAP7_75t_R hold4118 (.A(net3807),
+ BUFx4_ASAP7_75t_R hold4118 (.A(_02565_),
     .Y(net3808));
- BUFx2_ASAP7_75t_R hold4119 (.A(_01994_),
+ BUFx4_ASAP7_75t_R hold4119 (.A(_00430_),
     .Y(net3809));
- BUFx4_ASAP7_75t_R hold4120 (.A(net3809),
+ BUFx2_ASAP7_75t_R hold4120 (.A(_01283_),
     .Y(net3810));
- BUFx2_ASAP7_75t_R hold4121 (.A(_13965_),
+ BUFx4_ASAP7_75t_R hold4121 (.A(_04299_),
     .Y(net3811));
- BUFx2_ASAP7_75t_R hold4122 (.A(net3811),
+ BUFx2_ASAP7_75t_R hold4122 (.A(_05249_),
     .Y(net3812));
- BUFx2_ASAP7_75t_R hold4123 (.A(_13964_),
+ BUFx2_ASAP7_75t_R hold4123 (.A(net4699),
     .Y(net3813));
- BUFx2_ASAP7_75t_R hold4124 (.A(net3813),
+ BUFx2_ASAP7_75t_R hold4124 (.A(_03647_),
     .Y(net3814));
- BUFx2_ASAP7_75t_R hold4125 (.A(_13963_),
+ BUFx4_ASAP7_75t_R hold4125 (.A(_00608_),
     .Y(net3815));
- BUFx2_ASAP7_75t_R hold4126 (.A(net3815),
+ BUFx2_ASAP7_75t_R hold4126 (.A(_03968_),
     .Y(net3816));
- BUFx2_ASAP7_75t_R hold4127 (.A(_13962_),
+ BUFx4_ASAP7_75t_R hold4127 (.A(_04202_),
     .Y(net3817));
- BUFx2_ASAP7_75t_R hold4128 (.A(net3817),
+ BUFx4_ASAP7_75t_R hold4128 (.A(_04701_),
     .Y(net3818));
- BUFx2_ASAP7_75t_R hold4129 (.A(_09775_),
+ BUFx2_ASAP7_75t_R hold4129 (.A(_03863_),
     .Y(net3819));
- BUFx2_ASAP7_75t_R hold4130 (.A(net3819),
+ BUFx4_ASAP7_75t_R hold4130 (.A(_02304_),
     .Y(net3820));
- BUFx4_ASAP7_75t_R hold4131 (.A(_02009_),
+ BUFx2_ASAP7_75t_R hold4131 (.A(_03616_),
     .Y(net3821));
- BUFx4_ASAP7_75t_R hold4132 (.A(_01999_),
+ BUFx2_ASAP7_75t_R hold4132 (.A(_03551_),
     .Y(net3822));
- BUFx4_ASAP7_75t_R hold4133 (.A(_03406_),
+ BUFx4_ASAP7_75t_R hold4133 (.A(_00522_),
     .Y(net3823));
- BUFx4_ASAP7_75t_R hold4134 (.A(net1944),
+ BUFx4_ASAP7_75t_R hold4134 (.A(_04087_),
     .Y(net3824));
- BUFx4_ASAP7_75t_R hold4135 (.A(_00692_),
+ BUFx2_ASAP7_75t_R hold4135 (.A(_01312_),
     .Y(net3825));
- BUFx4_ASAP7_75t_R hold4136 (.A(_13951_),
+ BUFx4_ASAP7_75t_R hold4136 (.A(_00643_),
     .Y(net3826));
- BUFx4_ASAP7_75t_R hold4137 (.A(_02019_),
+ BUFx2_ASAP7_75t_R hold4137 (.A(_02370_),
     .Y(net3827));
- BUFx4_ASAP7_75t_R hold4138 (.A(_03548_),
+ BUFx2_ASAP7_75t_R hold4138 (.A(_00993_),
     .Y(net3828));
- BUFx4_ASAP7_75t_R hold4139 (.A(_01989_),
+ BUFx2_ASAP7_75t_R hold4139 (.A(_02313_),
     .Y(net3829));
- BUFx4_ASAP7_75t_R hold4140 (.A(_04894_),
+ BUFx4_ASAP7_75t_R hold4140 (.A(_04919_),
     .Y(net3830));
- BUFx4_ASAP7_75t_R hold4141 (.A(_09784_),
+ BUFx2_ASAP7_75t_R hold4141 (.A(_00775_),
     .Y(net3831));
- BUFx4_ASAP7_75t_R hold4142 (.A(_01990_),
+ BUFx2_ASAP7_75t_R hold4142 (.A(_02315_),
     .Y(net3832));
- BUFx4_ASAP7_75t_R hold4143 (.A(_30674_),
+ BUFx2_ASAP7_75t_R hold4143 (.A(_03770_),
     .Y(net3833));
- BUFx4_ASAP7_75t_R hold4144 (.A(_01935_),
+ BUFx4_ASAP7_75t_R hold4144 (.A(_04609_),
     .Y(net3834));
- BUFx4_ASAP7_75t_R hold4145 (.A(_01937_),
+ BUFx4_ASAP7_75t_R hold4145 (.A(_03994_),
     .Y(net3835));
- BUFx4_ASAP7_75t_R hold4146 (.A(_02013_),
+ BUFx4_ASAP7_75t_R hold4146 (.A(_01890_),
     .Y(net3836));
- BUFx2_ASAP7_75t_R hold4147 (.A(_02001_),
+ BUFx2_ASAP7_75t_R hold4147 (.A(_04870_),
     .Y(net3837));
- BUFx4_ASAP7_75t_R hold4148 (.A(_04039_),
+ BUFx4_ASAP7_75t_R hold4148 (.A(_02005_),
     .Y(net3838));
- BUFx4_ASAP7_75t_R hold4149 (.A(_01963_),
+ BUFx2_ASAP7_75t_R hold4149 (.A(_00924_),
     .Y(net3839));
- BUFx4_ASAP7_75t_R hold4150 (.A(_03693_),
+ BUFx2_ASAP7_75t_R hold4150 (.A(_04463_),
     .Y(net3840));
- BUFx4_ASAP7_75t_R hold4151 (.A(_02114_),
+ BUFx2_ASAP7_75t_R hold4151 (.A(_03648_),
     .Y(net3841));
- BUFx4_ASAP7_75t_R hold4152 (.A(_01941_),
+ BUFx4_ASAP7_75t_R hold4152 (.A(_02667_),
     .Y(net3842));
- BUFx4_ASAP7_75t_R hold4153 (.A(_02395_),
+ BUFx4_ASAP7_75t_R hold4153 (.A(_01194_),
     .Y(net3843));
- BUFx2_ASAP7_75t_R hold4154 (.A(net4460),
+ BUFx2_ASAP7_75t_R hold4154 (.A(_00902_),
     .Y(net3844));
- BUFx2_ASAP7_75t_R hold4155 (.A(_13961_),
+ BUFx4_ASAP7_75t_R hold4155 (.A(_04041_),
     .Y(net3845));
- BUFx2_ASAP7_75t_R hold4156 (.A(_07858_),
+ BUFx2_ASAP7_75t_R hold4156 (.A(_03766_),
     .Y(net3846));
- BUFx4_ASAP7_75t_R hold4157 (.A(_03700_),
+ BUFx2_ASAP7_75t_R hold4157 (.A(_02398_),
     .Y(net3847));
- BUFx2_ASAP7_75t_R hold4158 (.A(_07855_),
+ BUFx2_ASAP7_75t_R hold4158 (.A(_04205_),
     .Y(net3848));
- BUFx4_ASAP7_75t_R hold4159 (.A(_04668_),
+ BUFx2_ASAP7_75t_R hold4159 (.A(_01055_),
     .Y(net3849));
- BUFx4_ASAP7_75t_R hold4160 (.A(_00642_),
+ BUFx2_ASAP7_75t_R hold4160 (.A(_04199_),
     .Y(net3850));
- BUFx4_ASAP7_75t_R hold4161 (.A(_04293_),
+ BUFx4_ASAP7_75t_R hold4161 (.A(_04601_),
     .Y(net3851));
- BUFx2_ASAP7_75t_R hold4162 (.A(_07857_),
+ BUFx2_ASAP7_75t_R hold4162 (.A(_03965_),
     .Y(net3852));
- BUFx2_ASAP7_75t_R hold4163 (.A(_07859_),
+ BUFx2_ASAP7_75t_R hold4163 (.A(_01215_),
     .Y(net3853));
- BUFx2_ASAP7_75t_R hold4164 (.A(_00903_),
+ BUFx2_ASAP7_75t_R hold4164 (.A(_03835_),
     .Y(net3854));
- BUFx2_ASAP7_75t_R hold4165 (.A(_07854_),
+ BUFx2_ASAP7_75t_R hold4165 (.A(_01202_),
     .Y(net3855));
- BUFx2_ASAP7_75t_R hold4166 (.A(net4754),
+ BUFx2_ASAP7_75t_R hold4166 (.A(_02409_),
     .Y(net3856));
- BUFx2_ASAP7_75t_R hold4167 (.A(_02297_),
+ BUFx2_ASAP7_75t_R hold4167 (.A(_00793_),
     .Y(net3857));
- BUFx2_ASAP7_75t_R hold4168 (.A(_07856_),
+ BUFx2_ASAP7_75t_R hold4168 (.A(_05250_),
     .Y(net3858));
- BUFx4_ASAP7_75t_R hold4169 (.A(_02372_),
+ BUFx2_ASAP7_75t_R hold4169 (.A(_02325_),
     .Y(net3859));
- BUFx2_ASAP7_75t_R hold4170 (.A(_00349_),
+ BUFx2_ASAP7_75t_R hold4170 (.A(_00629_),
     .Y(net3860));
- BUFx2_ASAP7_75t_R hold4171 (.A(_00052_),
+ BUFx4_ASAP7_75t_R hold4171 (.A(_00669_),
     .Y(net3861));
- BUFx2_ASAP7_75t_R hold4172 (.A(_00746_),
+ BUFx2_ASAP7_75t_R hold4172 (.A(_03967_),
     .Y(net3862));
- BUFx4_ASAP7_75t_R hold4173 (.A(_04033_),
+ BUFx4_ASAP7_75t_R hold4173 (.A(_00526_),
     .Y(net3863));
- BUFx2_ASAP7_75t_R hold4174 (.A(_02385_),
+ BUFx2_ASAP7_75t_R hold4174 (.A(_01224_),
     .Y(net3864));
- BUFx4_ASAP7_75t_R hold4175 (.A(_03957_),
+ BUFx2_ASAP7_75t_R hold4175 (.A(_02405_),
     .Y(net3865));
- BUFx4_ASAP7_75t_R hold4176 (.A(_04207_),
+ BUFx2_ASAP7_75t_R hold4176 (.A(_04204_),
     .Y(net3866));
- BUFx2_ASAP7_75t_R hold4177 (.A(_01023_),
+ BUFx2_ASAP7_75t_R hold4177 (.A(_03938_),
     .Y(net3867));
- BUFx2_ASAP7_75t_R hold4178 (.A(_04127_),
+ BUFx2_ASAP7_75t_R hold4178 (.A(_04197_),
     .Y(net3868));
- BUFx4_ASAP7_75t_R hold4179 (.A(_02020_),
+ BUFx2_ASAP7_75t_R hold4179 (.A(_04131_),
     .Y(net3869));
- BUFx4_ASAP7_75t_R hold4180 (.A(_04063_),
+ BUFx2_ASAP7_75t_R hold4180 (.A(_01242_),
     .Y(net3870));
- BUFx4_ASAP7_75t_R hold4181 (.A(_04045_),
+ BUFx2_ASAP7_75t_R hold4181 (.A(_03972_),
     .Y(net3871));
- BUFx2_ASAP7_75t_R hold4182 (.A(_02323_),
+ BUFx2_ASAP7_75t_R hold4182 (.A(_03947_),
     .Y(net3872));
- BUFx2_ASAP7_75t_R hold4183 (.A(_00339_),
+ BUFx4_ASAP7_75t_R hold4183 (.A(_00462_),
     .Y(net3873));
- BUFx2_ASAP7_75t_R hold4184 (.A(net4812),
+ BUFx2_ASAP7_75t_R hold4184 (.A(_03966_),
     .Y(net3874));
- BUFx2_ASAP7_75t_R hold4185 (.A(_00514_),
+ BUFx2_ASAP7_75t_R hold4185 (.A(_02464_),
     .Y(net3875));
- BUFx4_ASAP7_75t_R hold4186 (.A(_02127_),
+ BUFx2_ASAP7_75t_R hold4186 (.A(_03891_),
     .Y(net3876));
- BUFx4_ASAP7_75t_R hold4187 (.A(_04906_),
+ BUFx2_ASAP7_75t_R hold4187 (.A(_04007_),
     .Y(net3877));
- BUFx2_ASAP7_75t_R hold4188 (.A(_00832_),
+ BUFx2_ASAP7_75t_R hold4188 (.A(_03962_),
     .Y(net3878));
- BUFx4_ASAP7_75t_R hold4189 (.A(_03803_),
+ BUFx2_ASAP7_75t_R hold4189 (.A(_01212_),
     .Y(net3879));
- BUFx4_ASAP7_75t_R hold4190 (.A(_00922_),
+ BUFx2_ASAP7_75t_R hold4190 (.A(_03896_),
     .Y(net3880));
- BUFx4_ASAP7_75t_R hold4191 (.A(_04206_),
+ BUFx2_ASAP7_75t_R hold4191 (.A(_03615_),
     .Y(net3881));
- BUFx4_ASAP7_75t_R hold4192 (.A(_03808_),
+ BUFx2_ASAP7_75t_R hold4192 (.A(_01211_),
     .Y(net3882));
- BUFx2_ASAP7_75t_R hold4193 (.A(_00060_),
+ BUFx2_ASAP7_75t_R hold4193 (.A(_01237_),
     .Y(net3883));
- BUFx2_ASAP7_75t_R hold4194 (.A(_02392_),
+ BUFx2_ASAP7_75t_R hold4194 (.A(_04229_),
     .Y(net3884));
- BUFx2_ASAP7_75t_R hold4195 (.A(_00516_),
+ BUFx2_ASAP7_75t_R hold4195 (.A(_01219_),
     .Y(net3885));
- BUFx2_ASAP7_75t_R hold4196 (.A(_02347_),
+ BUFx4_ASAP7_75t_R hold4196 (.A(_02666_),
     .Y(net3886));
- BUFx4_ASAP7_75t_R hold4197 (.A(_02391_),
+ BUFx2_ASAP7_75t_R hold4197 (.A(_01278_),
     .Y(net3887));
- BUFx4_ASAP7_75t_R hold4198 (.A(_02469_),
+ BUFx4_ASAP7_75t_R hold4198 (.A(_05330_),
     .Y(net3888));
- BUFx4_ASAP7_75t_R hold4199 (.A(_02022_),
+ BUFx2_ASAP7_75t_R hold4199 (.A(_04208_),
     .Y(net3889));
- BUFx2_ASAP7_75t_R hold4200 (.A(_02083_),
+ BUFx2_ASAP7_75t_R hold4200 (.A(_00754_),
     .Y(net3890));
- BUFx2_ASAP7_75t_R hold4201 (.A(_00686_),
+ BUFx2_ASAP7_75t_R hold4201 (.A(_03902_),
     .Y(net3891));
- BUFx4_ASAP7_75t_R hold4202 (.A(_03806_),
+ BUFx2_ASAP7_75t_R hold4202 (.A(_00536_),
     .Y(net3892));
- BUFx4_ASAP7_75t_R hold4203 (.A(_04514_),
+ BUFx2_ASAP7_75t_R hold4203 (.A(_01255_),
     .Y(net3893));
- BUFx2_ASAP7_75t_R hold4204 (.A(_00992_),
+ BUFx2_ASAP7_75t_R hold4204 (.A(_05311_),
     .Y(net3894));
- BUFx2_ASAP7_75t_R hold4205 (.A(_03954_),
+ BUFx2_ASAP7_75t_R hold4205 (.A(_01013_),
     .Y(net3895));
- BUFx4_ASAP7_75t_R hold4206 (.A(_04036_),
+ BUFx2_ASAP7_75t_R hold4206 (.A(_01217_),
     .Y(net3896));
- BUFx4_ASAP7_75t_R hold4207 (.A(_02023_),
+ BUFx2_ASAP7_75t_R hold4207 (.A(_05338_),
     .Y(net3897));
- BUFx4_ASAP7_75t_R hold4208 (.A(_00520_),
+ BUFx2_ASAP7_75t_R hold4208 (.A(_02526_),
     .Y(net3898));
- BUFx2_ASAP7_75t_R hold4209 (.A(_04085_),
+ BUFx2_ASAP7_75t_R hold4209 (.A(_01220_),
     .Y(net3899));
- BUFx2_ASAP7_75t_R hold4210 (.A(_04957_),
+ BUFx2_ASAP7_75t_R hold4210 (.A(_00043_),
     .Y(net3900));
- BUFx4_ASAP7_75t_R hold4211 (.A(_04300_),
+ BUFx2_ASAP7_75t_R hold4211 (.A(_03961_),
     .Y(net3901));
- BUFx2_ASAP7_75t_R hold4212 (.A(_01235_),
+ BUFx2_ASAP7_75t_R hold4212 (.A(_04097_),
     .Y(net3902));
- BUFx2_ASAP7_75t_R hold4213 (.A(_00797_),
+ BUFx2_ASAP7_75t_R hold4213 (.A(_04153_),
     .Y(net3903));
- BUFx4_ASAP7_75t_R hold4214 (.A(_02565_),
+ BUFx2_ASAP7_75t_R hold4214 (.A(_03999_),
     .Y(net3904));
- BUFx2_ASAP7_75t_R hold4215 (.A(_00430_),
+ BUFx2_ASAP7_75t_R hold4215 (.A(_02004_),
     .Y(net3905));
- BUFx2_ASAP7_75t_R hold4216 (.A(_01283_),
+ BUFx2_ASAP7_75t_R hold4216 (.A(_03982_),
     .Y(net3906));
- BUFx4_ASAP7_75t_R hold4217 (.A(_04299_),
+ BUFx2_ASAP7_75t_R hold4217 (.A(_05282_),
     .Y(net3907));
- BUFx2_ASAP7_75t_R hold4218 (.A(_05249_),
+ BUFx2_ASAP7_75t_R hold4218 (.A(_04099_),
     .Y(net3908));
- BUFx2_ASAP7_75t_R hold4219 (.A(net4753),
+ BUFx2_ASAP7_75t_R hold4219 (.A(_02069_),
     .Y(net3909));
- BUFx2_ASAP7_75t_R hold4220 (.A(_03647_),
+ BUFx2_ASAP7_75t_R hold4220 (.A(_01214_),
     .Y(net3910));
- BUFx4_ASAP7_75t_R hold4221 (.A(_00608_),
+ BUFx2_ASAP7_75t_R hold4221 (.A(_04224_),
     .Y(net3911));
- BUFx2_ASAP7_75t_R hold4222 (.A(_03968_),
+ BUFx2_ASAP7_75t_R hold4222 (.A(_05344_),
     .Y(net3912));
- BUFx2_ASAP7_75t_R hold4223 (.A(_04202_),
+ BUFx2_ASAP7_75t_R hold4223 (.A(_01245_),
     .Y(net3913));
- BUFx4_ASAP7_75t_R hold4224 (.A(_04701_),
+ BUFx2_ASAP7_75t_R hold4224 (.A(_02330_),
     .Y(net3914));
- BUFx2_ASAP7_75t_R hold4225 (.A(_03863_),
+ BUFx2_ASAP7_75t_R hold4225 (.A(_05260_),
     .Y(net3915));
- BUFx4_ASAP7_75t_R hold4226 (.A(_02304_),
+ BUFx2_ASAP7_75t_R hold4226 (.A(_05341_),
     .Y(net3916));
- BUFx2_ASAP7_75t_R hold4227 (.A(_03616_),
+ BUFx2_ASAP7_75t_R hold4227 (.A(_01256_),
     .Y(net3917));
- BUFx2_ASAP7_75t_R hold4228 (.A(_03551_),
+ BUFx2_ASAP7_75t_R hold4228 (.A(_00639_),
     .Y(net3918));
- BUFx2_ASAP7_75t_R hold4229 (.A(_00522_),
+ BUFx2_ASAP7_75t_R hold4229 (.A(_01241_),
     .Y(net3919));
- BUFx2_ASAP7_75t_R hold4230 (.A(_04087_),
+ BUFx2_ASAP7_75t_R hold4230 (.A(_05309_),
     .Y(net3920));
- BUFx2_ASAP7_75t_R hold4231 (.A(_01312_),
+ BUFx2_ASAP7_75t_R hold4231 (.A(_02570_),
     .Y(net3921));
- BUFx4_ASAP7_75t_R hold4232 (.A(_00643_),
+ BUFx2_ASAP7_75t_R hold4232 (.A(_02336_),
     .Y(net3922));
- BUFx2_ASAP7_75t_R hold4233 (.A(_02370_),
+ BUFx2_ASAP7_75t_R hold4233 (.A(_01265_),
     .Y(net3923));
- BUFx2_ASAP7_75t_R hold4234 (.A(_00993_),
+ BUFx2_ASAP7_75t_R hold4234 (.A(_01173_),
     .Y(net3924));
- BUFx2_ASAP7_75t_R hold4235 (.A(_02313_),
+ BUFx2_ASAP7_75t_R hold4235 (.A(_03793_),
     .Y(net3925));
- BUFx4_ASAP7_75t_R hold4236 (.A(_04919_),
+ BUFx2_ASAP7_75t_R hold4236 (.A(_01307_),
     .Y(net3926));
- BUFx2_ASAP7_75t_R hold4237 (.A(_00775_),
+ BUFx2_ASAP7_75t_R hold4237 (.A(_04070_),
     .Y(net3927));
- BUFx2_ASAP7_75t_R hold4238 (.A(_02315_),
+ BUFx2_ASAP7_75t_R hold4238 (.A(_01608_),
     .Y(net3928));
- BUFx2_ASAP7_75t_R hold4239 (.A(_03770_),
+ BUFx2_ASAP7_75t_R hold4239 (.A(_01251_),
     .Y(net3929));
- BUFx4_ASAP7_75t_R hold4240 (.A(_04609_),
+ BUFx4_ASAP7_75t_R hold4240 (.A(_04497_),
     .Y(net3930));
- BUFx4_ASAP7_75t_R hold4241 (.A(_03994_),
+ BUFx2_ASAP7_75t_R hold4241 (.A(_05290_),
     .Y(net3931));
- BUFx4_ASAP7_75t_R hold4242 (.A(_01890_),
+ BUFx2_ASAP7_75t_R hold4242 (.A(_02690_),
     .Y(net3932));
- BUFx2_ASAP7_75t_R hold4243 (.A(_04870_),
+ BUFx2_ASAP7_75t_R hold4243 (.A(_02576_),
     .Y(net3933));
- BUFx4_ASAP7_75t_R hold4244 (.A(_02005_),
+ BUFx4_ASAP7_75t_R hold4244 (.A(_04056_),
     .Y(net3934));
- BUFx2_ASAP7_75t_R hold4245 (.A(_00924_),
+ BUFx4_ASAP7_75t_R hold4245 (.A(_05320_),
     .Y(net3935));
- BUFx2_ASAP7_75t_R hold4246 (.A(_04463_),
+ BUFx2_ASAP7_75t_R hold4246 (.A(_01258_),
     .Y(net3936));
- BUFx2_ASAP7_75t_R hold4247 (.A(_03648_),
+ BUFx2_ASAP7_75t_R hold4247 (.A(_01281_),
     .Y(net3937));
- BUFx4_ASAP7_75t_R hold4248 (.A(_02667_),
+ BUFx2_ASAP7_75t_R hold4248 (.A(_00509_),
     .Y(net3938));
- BUFx4_ASAP7_75t_R hold4249 (.A(_01194_),
+ BUFx4_ASAP7_75t_R hold4249 (.A(_01968_),
     .Y(net3939));
- BUFx2_ASAP7_75t_R hold4250 (.A(_00902_),
+ BUFx2_ASAP7_75t_R hold4250 (.A(_01203_),
     .Y(net3940));
- BUFx4_ASAP7_75t_R hold4251 (.A(_04041_),
+ BUFx2_ASAP7_75t_R hold4251 (.A(_01296_),
     .Y(net3941));
- BUFx2_ASAP7_75t_R hold4252 (.A(_03766_),
+ BUFx2_ASAP7_75t_R hold4252 (.A(_01262_),
     .Y(net3942));
- BUFx2_ASAP7_75t_R hold4253 (.A(_02398_),
+ BUFx2_ASAP7_75t_R hold4253 (.A(_02459_),
     .Y(net3943));
- BUFx2_ASAP7_75t_R hold4254 (.A(_04205_),
+ BUFx2_ASAP7_75t_R hold4254 (.A(_00743_),
     .Y(net3944));
- BUFx2_ASAP7_75t_R hold4255 (.A(_01055_),
+ BUFx2_ASAP7_75t_R hold4255 (.A(_04010_),
     .Y(net3945));
- BUFx2_ASAP7_75t_R hold4256 (.A(_04199_),
+ BUFx2_ASAP7_75t_R hold4256 (.A(_02396_),
     .Y(net3946));
- BUFx4_ASAP7_75t_R hold4257 (.A(_04601_),
+ BUFx2_ASAP7_75t_R hold4257 (.A(_03795_),
     .Y(net3947));
- BUFx4_ASAP7_75t_R hold4258 (.A(_03965_),
+ BUFx4_ASAP7_75t_R hold4258 (.A(_04328_),
     .Y(net3948));
- BUFx2_ASAP7_75t_R hold4259 (.A(_01215_),
+ BUFx2_ASAP7_75t_R hold4259 (.A(_01164_),
     .Y(net3949));
- BUFx2_ASAP7_75t_R hold4260 (.A(_03835_),
+ BUFx2_ASAP7_75t_R hold4260 (.A(_04100_),
     .Y(net3950));
- BUFx2_ASAP7_75t_R hold4261 (.A(_01202_),
+ BUFx2_ASAP7_75t_R hold4261 (.A(_01264_),
     .Y(net3951));
- BUFx2_ASAP7_75t_R hold4262 (.A(_02409_),
+ BUFx2_ASAP7_75t_R hold4262 (.A(_03679_),
     .Y(net3952));
- BUFx2_ASAP7_75t_R hold4263 (.A(_00793_),
+ BUFx2_ASAP7_75t_R hold4263 (.A(_01248_),
     .Y(net3953));
- BUFx2_ASAP7_75t_R hold4264 (.A(_05250_),
+ BUFx2_ASAP7_75t_R hold4264 (.A(_00792_),
     .Y(net3954));
- BUFx2_ASAP7_75t_R hold4265 (.A(_02325_),
+ BUFx2_ASAP7_75t_R hold4265 (.A(_03796_),
     .Y(net3955));
- BUFx2_ASAP7_75t_R hold4266 (.A(_00629_),
+ BUFx2_ASAP7_75t_R hold4266 (.A(_02508_),
     .Y(net3956));
- BUFx2_ASAP7_75t_R hold4267 (.A(_00669_),
+ BUFx2_ASAP7_75t_R hold4267 (.A(_03787_),
     .Y(net3957));
- BUFx2_ASAP7_75t_R hold4268 (.A(_03967_),
+ BUFx2_ASAP7_75t_R hold4268 (.A(_01240_),
     .Y(net3958));
- BUFx4_ASAP7_75t_R hold4269 (.A(_00526_),
+ BUFx2_ASAP7_75t_R hold4269 (.A(_04648_),
     .Y(net3959));
- BUFx2_ASAP7_75t_R hold4270 (.A(_01224_),
+ BUFx2_ASAP7_75t_R hold4270 (.A(_04912_),
     .Y(net3960));
- BUFx2_ASAP7_75t_R hold4271 (.A(_02405_),
+ BUFx2_ASAP7_75t_R hold4271 (.A(_02512_),
     .Y(net3961));
- BUFx2_ASAP7_75t_R hold4272 (.A(_04204_),
+ BUFx2_ASAP7_75t_R hold4272 (.A(_03739_),
     .Y(net3962));
- BUFx2_ASAP7_75t_R hold4273 (.A(_03938_),
+ BUFx2_ASAP7_75t_R hold4273 (.A(_05331_),
     .Y(net3963));
- BUFx2_ASAP7_75t_R hold4274 (.A(_04197_),
+ BUFx2_ASAP7_75t_R hold4274 (.A(_01001_),
     .Y(net3964));
- BUFx2_ASAP7_75t_R hold4275 (.A(_04131_),
+ BUFx2_ASAP7_75t_R hold4275 (.A(_03956_),
     .Y(net3965));
- BUFx2_ASAP7_75t_R hold4276 (.A(_01242_),
+ BUFx2_ASAP7_75t_R hold4276 (.A(_02366_),
     .Y(net3966));
- BUFx2_ASAP7_75t_R hold4277 (.A(_03972_),
+ BUFx2_ASAP7_75t_R hold4277 (.A(_00603_),
     .Y(net3967));
- BUFx2_ASAP7_75t_R hold4278 (.A(_03947_),
+ BUFx2_ASAP7_75t_R hold4278 (.A(_01268_),
     .Y(net3968));
- BUFx4_ASAP7_75t_R hold4279 (.A(_00462_),
+ BUFx2_ASAP7_75t_R hold4279 (.A(_04198_),
     .Y(net3969));
- BUFx2_ASAP7_75t_R hold4280 (.A(_03966_),
+ BUFx2_ASAP7_75t_R hold4280 (.A(_01225_),
     .Y(net3970));
- BUFx2_ASAP7_75t_R hold4281 (.A(_02464_),
+ BUFx2_ASAP7_75t_R hold4281 (.A(_04162_),
     .Y(net3971));
- BUFx2_ASAP7_75t_R hold4282 (.A(_03891_),
+ BUFx2_ASAP7_75t_R hold4282 (.A(_03584_),
     .Y(net3972));
- BUFx2_ASAP7_75t_R hold4283 (.A(_04007_),
+ BUFx2_ASAP7_75t_R hold4283 (.A(_01471_),
     .Y(net3973));
- BUFx2_ASAP7_75t_R hold4284 (.A(_03962_),
+ BUFx2_ASAP7_75t_R hold4284 (.A(_03678_),
     .Y(net3974));
- BUFx2_ASAP7_75t_R hold4285 (.A(_01212_),
+ BUFx2_ASAP7_75t_R hold4285 (.A(_03743_),
     .Y(net3975));
- BUFx2_ASAP7_75t_R hold4286 (.A(_03896_),
+ BUFx2_ASAP7_75t_R hold4286 (.A(_02550_),
     .Y(net3976));
- BUFx2_ASAP7_75t_R hold4287 (.A(_03615_),
+ BUFx2_ASAP7_75t_R hold4287 (.A(_02113_),
     .Y(net3977));
- BUFx2_ASAP7_75t_R hold4288 (.A(_01211_),
+ BUFx4_ASAP7_75t_R hold4288 (.A(_04990_),
     .Y(net3978));
- BUFx2_ASAP7_75t_R hold4289 (.A(_01237_),
+ BUFx2_ASAP7_75t_R hold4289 (.A(_01933_),
     .Y(net3979));
- BUFx2_ASAP7_75t_R hold4290 (.A(_04229_),
+ BUFx2_ASAP7_75t_R hold4290 (.A(_03798_),
     .Y(net3980));
- BUFx2_ASAP7_75t_R hold4291 (.A(_01219_),
+ BUFx2_ASAP7_75t_R hold4291 (.A(_04877_),
     .Y(net3981));
- BUFx4_ASAP7_75t_R hold4292 (.A(_02666_),
+ BUFx2_ASAP7_75t_R hold4292 (.A(_04949_),
     .Y(net3982));
- BUFx2_ASAP7_75t_R hold4293 (.A(_01278_),
+ BUFx2_ASAP7_75t_R hold4293 (.A(_04052_),
     .Y(net3983));
- BUFx4_ASAP7_75t_R hold4294 (.A(_05330_),
+ BUFx2_ASAP7_75t_R hold4294 (.A(_01438_),
     .Y(net3984));
- BUFx2_ASAP7_75t_R hold4295 (.A(_04208_),
+ BUFx2_ASAP7_75t_R hold4295 (.A(_04105_),
     .Y(net3985));
- BUFx2_ASAP7_75t_R hold4296 (.A(_00754_),
+ BUFx2_ASAP7_75t_R hold4296 (.A(_02111_),
     .Y(net3986));
- BUFx2_ASAP7_75t_R hold4297 (.A(_03902_),
+ BUFx2_ASAP7_75t_R hold4297 (.A(_02346_),
     .Y(net3987));
- BUFx2_ASAP7_75t_R hold4298 (.A(_00536_),
+ BUFx2_ASAP7_75t_R hold4298 (.A(_04107_),
     .Y(net3988));
- BUFx2_ASAP7_75t_R hold4299 (.A(_01255_),
+ BUFx2_ASAP7_75t_R hold4299 (.A(_01250_),
     .Y(net3989));
- BUFx2_ASAP7_75t_R hold4300 (.A(_05311_),
+ BUFx2_ASAP7_75t_R hold4300 (.A(_01206_),
     .Y(net3990));
- BUFx2_ASAP7_75t_R hold4301 (.A(_01013_),
+ BUFx2_ASAP7_75t_R hold4301 (.A(_03731_),
     .Y(net3991));
- BUFx2_ASAP7_75t_R hold4302 (.A(_01217_),
+ BUFx2_ASAP7_75t_R hold4302 (.A(_03794_),
     .Y(net3992));
- BUFx2_ASAP7_75t_R hold4303 (.A(_05338_),
+ BUFx2_ASAP7_75t_R hold4303 (.A(_01792_),
     .Y(net3993));
- BUFx2_ASAP7_75t_R hold4304 (.A(_02526_),
+ BUFx2_ASAP7_75t_R hold4304 (.A(_01404_),
     .Y(net3994));
- BUFx2_ASAP7_75t_R hold4305 (.A(_01220_),
+ BUFx2_ASAP7_75t_R hold4305 (.A(_01301_),
     .Y(net3995));
- BUFx2_ASAP7_75t_R hold4306 (.A(_00043_),
+ BUFx2_ASAP7_75t_R hold4306 (.A(_04135_),
     .Y(net3996));
- BUFx2_ASAP7_75t_R hold4307 (.A(_03961_),
+ BUFx2_ASAP7_75t_R hold4307 (.A(_00059_),
     .Y(net3997));
- BUFx2_ASAP7_75t_R hold4308 (.A(_04097_),
+ BUFx2_ASAP7_75t_R hold4308 (.A(_01985_),
     .Y(net3998));
- BUFx2_ASAP7_75t_R hold4309 (.A(_04153_),
+ BUFx2_ASAP7_75t_R hold4309 (.A(_01227_),
     .Y(net3999));
- BUFx2_ASAP7_75t_R hold4310 (.A(_03999_),
+ BUFx2_ASAP7_75t_R hold4310 (.A(_01983_),
     .Y(net4000));
- BUFx2_ASAP7_75t_R hold4311 (.A(_02004_),
+ BUFx2_ASAP7_75t_R hold4311 (.A(_00982_),
     .Y(net4001));
- BUFx2_ASAP7_75t_R hold4312 (.A(_03982_),
+ BUFx2_ASAP7_75t_R hold4312 (.A(_02704_),
     .Y(net4002));
- BUFx2_ASAP7_75t_R hold4313 (.A(_05282_),
+ BUFx2_ASAP7_75t_R hold4313 (.A(_04899_),
     .Y(net4003));
- BUFx2_ASAP7_75t_R hold4314 (.A(_04099_),
+ BUFx2_ASAP7_75t_R hold4314 (.A(_03953_),
     .Y(net4004));
- BUFx2_ASAP7_75t_R hold4315 (.A(_02069_),
+ BUFx2_ASAP7_75t_R hold4315 (.A(_05312_),
     .Y(net4005));
- BUFx2_ASAP7_75t_R hold4316 (.A(_01214_),
+ BUFx2_ASAP7_75t_R hold4316 (.A(_05304_),
     .Y(net4006));
- BUFx2_ASAP7_75t_R hold4317 (.A(_04224_),
+ BUFx2_ASAP7_75t_R hold4317 (.A(_01416_),
     .Y(net4007));
- BUFx2_ASAP7_75t_R hold4318 (.A(_05344_),
+ BUFx2_ASAP7_75t_R hold4318 (.A(_02290_),
     .Y(net4008));
- BUFx2_ASAP7_75t_R hold4319 (.A(_01245_),
+ BUFx2_ASAP7_75t_R hold4319 (.A(_00892_),
     .Y(net4009));
- BUFx2_ASAP7_75t_R hold4320 (.A(_02330_),
+ BUFx2_ASAP7_75t_R hold4320 (.A(_04061_),
     .Y(net4010));
- BUFx2_ASAP7_75t_R hold4321 (.A(_05260_),
+ BUFx2_ASAP7_75t_R hold4321 (.A(_00673_),
     .Y(net4011));
- BUFx2_ASAP7_75t_R hold4322 (.A(_05341_),
+ BUFx2_ASAP7_75t_R hold4322 (.A(_02056_),
     .Y(net4012));
- BUFx2_ASAP7_75t_R hold4323 (.A(_01256_),
+ BUFx2_ASAP7_75t_R hold4323 (.A(_01816_),
     .Y(net4013));
- BUFx2_ASAP7_75t_R hold4324 (.A(_00639_),
+ BUFx2_ASAP7_75t_R hold4324 (.A(_04174_),
     .Y(net4014));
- BUFx2_ASAP7_75t_R hold4325 (.A(_01241_),
+ BUFx2_ASAP7_75t_R hold4325 (.A(_04114_),
     .Y(net4015));
- BUFx2_ASAP7_75t_R hold4326 (.A(_05309_),
+ BUFx4_ASAP7_75t_R hold4326 (.A(_05074_),
     .Y(net4016));
- BUFx2_ASAP7_75t_R hold4327 (.A(_02570_),
+ BUFx2_ASAP7_75t_R hold4327 (.A(_00645_),
     .Y(net4017));
- BUFx2_ASAP7_75t_R hold4328 (.A(_02336_),
+ BUFx2_ASAP7_75t_R hold4328 (.A(_02477_),
     .Y(net4018));
- BUFx2_ASAP7_75t_R hold4329 (.A(_01265_),
+ BUFx2_ASAP7_75t_R hold4329 (.A(_03730_),
     .Y(net4019));
- BUFx2_ASAP7_75t_R hold4330 (.A(_01173_),
+ BUFx2_ASAP7_75t_R hold4330 (.A(_01387_),
     .Y(net4020));
- BUFx2_ASAP7_75t_R hold4331 (.A(_03793_),
+ BUFx2_ASAP7_75t_R hold4331 (.A(_00845_),
     .Y(net4021));
- BUFx2_ASAP7_75t_R hold4332 (.A(_01307_),
+ BUFx2_ASAP7_75t_R hold4332 (.A(_03832_),
     .Y(net4022));
- BUFx2_ASAP7_75t_R hold4333 (.A(_04070_),
+ BUFx2_ASAP7_75t_R hold4333 (.A(_03630_),
     .Y(net4023));
- BUFx2_ASAP7_75t_R hold4334 (.A(_01608_),
+ BUFx2_ASAP7_75t_R hold4334 (.A(_01066_),
     .Y(net4024));
- BUFx2_ASAP7_75t_R hold4335 (.A(_01251_),
+ BUFx2_ASAP7_75t_R hold4335 (.A(_01484_),
     .Y(net4025));
- BUFx4_ASAP7_75t_R hold4336 (.A(_04497_),
+ BUFx2_ASAP7_75t_R hold4336 (.A(_00829_),
     .Y(net4026));
- BUFx2_ASAP7_75t_R hold4337 (.A(_05290_),
+ BUFx2_ASAP7_75t_R hold4337 (.A(_01991_),
     .Y(net4027));
- BUFx2_ASAP7_75t_R hold4338 (.A(_02690_),
+ BUFx2_ASAP7_75t_R hold4338 (.A(_01216_),
     .Y(net4028));
- BUFx2_ASAP7_75t_R hold4339 (.A(_02576_),
+ BUFx2_ASAP7_75t_R hold4339 (.A(_02010_),
     .Y(net4029));
- BUFx4_ASAP7_75t_R hold4340 (.A(_04056_),
+ BUFx2_ASAP7_75t_R hold4340 (.A(_04916_),
     .Y(net4030));
- BUFx4_ASAP7_75t_R hold4341 (.A(_05320_),
+ BUFx2_ASAP7_75t_R hold4341 (.A(_04948_),
     .Y(net4031));
- BUFx2_ASAP7_75t_R hold4342 (.A(_01258_),
+ BUFx2_ASAP7_75t_R hold4342 (.A(_01275_),
     .Y(net4032));
- BUFx2_ASAP7_75t_R hold4343 (.A(_01281_),
+ BUFx2_ASAP7_75t_R hold4343 (.A(_03934_),
     .Y(net4033));
- BUFx2_ASAP7_75t_R hold4344 (.A(_00509_),
+ BUFx2_ASAP7_75t_R hold4344 (.A(_03897_),
     .Y(net4034));
- BUFx4_ASAP7_75t_R hold4345 (.A(_01968_),
+ BUFx2_ASAP7_75t_R hold4345 (.A(_03220_),
     .Y(net4035));
- BUFx2_ASAP7_75t_R hold4346 (.A(_01203_),
+ BUFx2_ASAP7_75t_R hold4346 (.A(_04934_),
     .Y(net4036));
- BUFx2_ASAP7_75t_R hold4347 (.A(_01296_),
+ BUFx2_ASAP7_75t_R hold4347 (.A(_01497_),
     .Y(net4037));
- BUFx2_ASAP7_75t_R hold4348 (.A(_01262_),
+ BUFx2_ASAP7_75t_R hold4348 (.A(_00257_),
     .Y(net4038));
- BUFx2_ASAP7_75t_R hold4349 (.A(_02459_),
+ BUFx2_ASAP7_75t_R hold4349 (.A(_04001_),
     .Y(net4039));
- BUFx2_ASAP7_75t_R hold4350 (.A(_00743_),
+ BUFx2_ASAP7_75t_R hold4350 (.A(_02312_),
     .Y(net4040));
- BUFx2_ASAP7_75t_R hold4351 (.A(_04010_),
+ BUFx2_ASAP7_75t_R hold4351 (.A(_01305_),
     .Y(net4041));
- BUFx2_ASAP7_75t_R hold4352 (.A(_02396_),
+ BUFx2_ASAP7_75t_R hold4352 (.A(_04014_),
     .Y(net4042));
- BUFx2_ASAP7_75t_R hold4353 (.A(_03795_),
+ BUFx2_ASAP7_75t_R hold4353 (.A(_01429_),
     .Y(net4043));
- BUFx4_ASAP7_75t_R hold4354 (.A(_04328_),
+ BUFx2_ASAP7_75t_R hold4354 (.A(_01479_),
     .Y(net4044));
- BUFx2_ASAP7_75t_R hold4355 (.A(_01164_),
+ BUFx2_ASAP7_75t_R hold4355 (.A(_05335_),
     .Y(net4045));
- BUFx2_ASAP7_75t_R hold4356 (.A(_04100_),
+ BUFx2_ASAP7_75t_R hold4356 (.A(_01236_),
     .Y(net4046));
- BUFx2_ASAP7_75t_R hold4357 (.A(_01264_),
+ BUFx2_ASAP7_75t_R hold4357 (.A(_02509_),
     .Y(net4047));
- BUFx2_ASAP7_75t_R hold4358 (.A(_03679_),
+ BUFx2_ASAP7_75t_R hold4358 (.A(_01176_),
     .Y(net4048));
- BUFx2_ASAP7_75t_R hold4359 (.A(_01248_),
+ BUFx2_ASAP7_75t_R hold4359 (.A(_02518_),
     .Y(net4049));
- BUFx2_ASAP7_75t_R hold4360 (.A(_00792_),
+ BUFx2_ASAP7_75t_R hold4360 (.A(_01192_),
     .Y(net4050));
- BUFx2_ASAP7_75t_R hold4361 (.A(_03796_),
+ BUFx2_ASAP7_75t_R hold4361 (.A(_01487_),
     .Y(net4051));
- BUFx2_ASAP7_75t_R hold4362 (.A(_02508_),
+ BUFx2_ASAP7_75t_R hold4362 (.A(_02281_),
     .Y(net4052));
- BUFx2_ASAP7_75t_R hold4363 (.A(_03787_),
+ BUFx2_ASAP7_75t_R hold4363 (.A(_00337_),
     .Y(net4053));
- BUFx2_ASAP7_75t_R hold4364 (.A(_01240_),
+ BUFx2_ASAP7_75t_R hold4364 (.A(_01355_),
     .Y(net4054));
- BUFx2_ASAP7_75t_R hold4365 (.A(_04648_),
+ BUFx2_ASAP7_75t_R hold4365 (.A(_02095_),
     .Y(net4055));
- BUFx2_ASAP7_75t_R hold4366 (.A(_04912_),
+ BUFx2_ASAP7_75t_R hold4366 (.A(_03480_),
     .Y(net4056));
- BUFx2_ASAP7_75t_R hold4367 (.A(_02512_),
+ BUFx2_ASAP7_75t_R hold4367 (.A(_01320_),
     .Y(net4057));
- BUFx2_ASAP7_75t_R hold4368 (.A(_03739_),
+ BUFx2_ASAP7_75t_R hold4368 (.A(_04223_),
     .Y(net4058));
- BUFx2_ASAP7_75t_R hold4369 (.A(_05331_),
+ BUFx2_ASAP7_75t_R hold4369 (.A(_04194_),
     .Y(net4059));
- BUFx2_ASAP7_75t_R hold4370 (.A(_01001_),
+ BUFx2_ASAP7_75t_R hold4370 (.A(_04933_),
     .Y(net4060));
- BUFx2_ASAP7_75t_R hold4371 (.A(_03956_),
+ BUFx2_ASAP7_75t_R hold4371 (.A(_00267_),
     .Y(net4061));
- BUFx2_ASAP7_75t_R hold4372 (.A(_02366_),
+ BUFx2_ASAP7_75t_R hold4372 (.A(_01475_),
     .Y(net4062));
- BUFx2_ASAP7_75t_R hold4373 (.A(_00603_),
+ BUFx2_ASAP7_75t_R hold4373 (.A(_00883_),
     .Y(net4063));
- BUFx2_ASAP7_75t_R hold4374 (.A(_01268_),
+ BUFx2_ASAP7_75t_R hold4374 (.A(_02501_),
     .Y(net4064));
- BUFx2_ASAP7_75t_R hold4375 (.A(_04198_),
-    .Y(net4065));
- BUFx2_ASAP7_75t_R hold4376 (.A(_01225_),
-    .Y(net4066));
- BUFx2_ASAP7_75t_R hold4377 (.A(_04162_),
-    .Y(net4067));
- BUFx2_ASAP7_75t_R hold4378 (.A(_03584_),
-    .Y(net4068));
- BUFx2_ASAP7_75t_R hold4379 (.A(_01471_),
-    .Y(net4069));
- BUFx2_ASAP7_75t_R hold4380 (.A(_03678_),
-    .Y(net4070));
- BUFx2_ASAP7_75t_R hold4381 (.A(_03743_),
-    .Y(net4071));
- BUFx2_ASAP7_75t_R hold4382 (.A(_02550_),
-    .Y(net4072));
- BUFx2_ASAP7_75t_R hold4383 (.A(_02113_),
-    .Y(net4073));
- BUFx4_ASAP7_75t_R hold4384 (.A(_04990_),
-    .Y(net4074));
- BUFx2_ASAP7_75t_R hold4385 (.A(_01933_),
-    .Y(net4075));
- BUFx2_ASAP7_75t_R hold4386 (.A(_03798_),
-    .Y(net4076));
- BUFx2_ASAP7_75t_R hold4387 (.A(_04877_),
-    .Y(net4077));
- BUFx2_ASAP7_75t_R hold4388 (.A(_04949_),
-    .Y(net4078));
- BUFx2_ASAP7_75t_R hold4389 (.A(_04052_),
-    .Y(net4079));
- BUFx2_ASAP7_75t_R hold4390 (.A(_01438_),
-    .Y(net4080));
- BUFx2_ASAP7_75t_R hold4391 (.A(_04105_),
-    .Y(net4081));
- BUFx2_ASAP7_75t_R hold4392 (.A(_02111_),
-    .Y(net4082));
- BUFx2_ASAP7_75t_R hold4393 (.A(_02346_),
+ BUFx2_ASAP7_75t_R hold4408 (.A(_02403_),
     .Y(net4083));
- BUFx2_ASAP7_75t_R hold4394 (.A(_04107_),
+ BUFx2_ASAP7_75t_R hold4409 (.A(_07871_),
     .Y(net4084));
- BUFx2_ASAP7_75t_R hold4395 (.A(_01250_),
+ BUFx2_ASAP7_75t_R hold4410 (.A(_01631_),
     .Y(net4085));
- BUFx2_ASAP7_75t_R hold4396 (.A(_01206_),
+ BUFx2_ASAP7_75t_R hold4411 (.A(_04069_),
     .Y(net4086));
- BUFx2_ASAP7_75t_R hold4397 (.A(_03731_),
+ BUFx2_ASAP7_75t_R hold4412 (.A(_07861_),
     .Y(net4087));
- BUFx2_ASAP7_75t_R hold4398 (.A(_03794_),
+ BUFx4_ASAP7_75t_R hold4413 (.A(net3558),
     .Y(net4088));
- BUFx2_ASAP7_75t_R hold4399 (.A(_01792_),
+ BUFx4_ASAP7_75t_R hold4414 (.A(net3559),
     .Y(net4089));
- BUFx2_ASAP7_75t_R hold4400 (.A(_01404_),
+ BUFx2_ASAP7_75t_R hold4415 (.A(net2636),
     .Y(net4090));
- BUFx2_ASAP7_75t_R hold4401 (.A(_01301_),
+ BUFx4_ASAP7_75t_R hold4416 (.A(_06825_),
     .Y(net4091));
- BUFx2_ASAP7_75t_R hold4402 (.A(_04135_),
+ BUFx2_ASAP7_75t_R hold4417 (.A(_03945_),
     .Y(net4092));
- BUFx2_ASAP7_75t_R hold4403 (.A(_00059_),
+ BUFx4_ASAP7_75t_R hold4418 (.A(_28397_),
     .Y(net4093));
- BUFx2_ASAP7_75t_R hold4404 (.A(_01985_),
+ BUFx4_ASAP7_75t_R hold4419 (.A(_28402_),
     .Y(net4094));
- BUFx2_ASAP7_75t_R hold4405 (.A(_01227_),
+ BUFx2_ASAP7_75t_R hold4420 (.A(_02426_),
     .Y(net4095));
- BUFx2_ASAP7_75t_R hold4406 (.A(_01983_),
+ BUFx2_ASAP7_75t_R hold4421 (.A(_02227_),
     .Y(net4096));
- BUFx2_ASAP7_75t_R hold4407 (.A(_00982_),
+ BUFx2_ASAP7_75t_R hold4422 (.A(_28400_),
     .Y(net4097));
- BUFx2_ASAP7_75t_R hold4408 (.A(_02704_),
+ BUFx4_ASAP7_75t_R hold4423 (.A(_09962_),
     .Y(net4098));
- BUFx2_ASAP7_75t_R hold4409 (.A(_04899_),
+ BUFx2_ASAP7_75t_R hold4424 (.A(_05061_),
     .Y(net4099));
- BUFx2_ASAP7_75t_R hold4410 (.A(_03953_),
+ BUFx2_ASAP7_75t_R hold4425 (.A(net390),
     .Y(net4100));
- BUFx2_ASAP7_75t_R hold4411 (.A(_05312_),
+ BUFx2_ASAP7_75t_R hold4426 (.A(net3612),
     .Y(net4101));
- BUFx2_ASAP7_75t_R hold4412 (.A(_05304_),
+ BUFx2_ASAP7_75t_R hold4427 (.A(_02656_),
     .Y(net4102));
- BUFx2_ASAP7_75t_R hold4413 (.A(_01416_),
+ BUFx2_ASAP7_75t_R hold4428 (.A(net3727),
     .Y(net4103));
- BUFx2_ASAP7_75t_R hold4414 (.A(_02290_),
+ BUFx2_ASAP7_75t_R hold4429 (.A(_28330_),
     .Y(net4104));
- BUFx2_ASAP7_75t_R hold4415 (.A(_00892_),
+ BUFx2_ASAP7_75t_R hold4430 (.A(_09943_),
     .Y(net4105));
- BUFx2_ASAP7_75t_R hold4416 (.A(_04061_),
+ BUFx2_ASAP7_75t_R hold4431 (.A(_00351_),
     .Y(net4106));
- BUFx2_ASAP7_75t_R hold4417 (.A(_00673_),
+ BUFx2_ASAP7_75t_R hold4432 (.A(_09963_),
     .Y(net4107));
- BUFx2_ASAP7_75t_R hold4418 (.A(_02056_),
+ BUFx2_ASAP7_75t_R hold4433 (.A(_00358_),
     .Y(net4108));
- BUFx2_ASAP7_75t_R hold4419 (.A(_01816_),
+ BUFx2_ASAP7_75t_R hold4434 (.A(_05060_),
     .Y(net4109));
- BUFx2_ASAP7_75t_R hold4420 (.A(_04174_),
+ BUFx2_ASAP7_75t_R hold4435 (.A(_04891_),
     .Y(net4110));
- BUFx2_ASAP7_75t_R hold4421 (.A(_04114_),
+ BUFx2_ASAP7_75t_R hold4436 (.A(_02635_),
     .Y(net4111));
- BUFx4_ASAP7_75t_R hold4422 (.A(_05074_),
+ BUFx2_ASAP7_75t_R hold4437 (.A(net3738),
     .Y(net4112));
- BUFx2_ASAP7_75t_R hold4423 (.A(_00645_),
+ BUFx2_ASAP7_75t_R hold4438 (.A(_28331_),
     .Y(net4113));
- BUFx2_ASAP7_75t_R hold4424 (.A(_02477_),
+ BUFx2_ASAP7_75t_R hold4439 (.A(_04996_),
     .Y(net4114));
- BUFx2_ASAP7_75t_R hold4425 (.A(_03730_),
+ BUFx2_ASAP7_75t_R hold4440 (.A(_28328_),
     .Y(net4115));
- BUFx2_ASAP7_75t_R hold4426 (.A(_01387_),
+ BUFx2_ASAP7_75t_R hold4441 (.A(_04926_),
     .Y(net4116));
- BUFx2_ASAP7_75t_R hold4427 (.A(_00845_),
+ BUFx2_ASAP7_75t_R hold4442 (.A(_00391_),
     .Y(net4117));
- BUFx2_ASAP7_75t_R hold4428 (.A(_03832_),
+ BUFx2_ASAP7_75t_R hold4443 (.A(_05027_),
     .Y(net4118));
- BUFx2_ASAP7_75t_R hold4429 (.A(_03630_),
+ BUFx4_ASAP7_75t_R hold4444 (.A(_00677_),
     .Y(net4119));
- BUFx2_ASAP7_75t_R hold4430 (.A(_01066_),
+ BUFx2_ASAP7_75t_R hold4445 (.A(_05058_),
     .Y(net4120));
- BUFx2_ASAP7_75t_R hold4431 (.A(_01484_),
+ BUFx2_ASAP7_75t_R hold4446 (.A(_05057_),
     .Y(net4121));
- BUFx2_ASAP7_75t_R hold4432 (.A(_00829_),
+ BUFx2_ASAP7_75t_R hold4447 (.A(_05254_),
     .Y(net4122));
- BUFx2_ASAP7_75t_R hold4433 (.A(_01991_),
+ BUFx2_ASAP7_75t_R hold4448 (.A(net3729),
     .Y(net4123));
- BUFx2_ASAP7_75t_R hold4434 (.A(_01216_),
+ BUFx2_ASAP7_75t_R hold4449 (.A(_00049_),
     .Y(net4124));
- BUFx2_ASAP7_75t_R hold4435 (.A(_02010_),
+ BUFx2_ASAP7_75t_R hold4450 (.A(_01950_),
     .Y(net4125));
- BUFx2_ASAP7_75t_R hold4436 (.A(_04916_),
+ BUFx2_ASAP7_75t_R hold4451 (.A(_04494_),
     .Y(net4126));
- BUFx2_ASAP7_75t_R hold4437 (.A(_04948_),
+ BUFx2_ASAP7_75t_R hold4452 (.A(_04628_),
     .Y(net4127));
- BUFx2_ASAP7_75t_R hold4438 (.A(_01275_),
+ BUFx2_ASAP7_75t_R hold4453 (.A(_02087_),
     .Y(net4128));
- BUFx2_ASAP7_75t_R hold4439 (.A(_03934_),
+ BUFx2_ASAP7_75t_R hold4454 (.A(_00046_),
     .Y(net4129));
- BUFx2_ASAP7_75t_R hold4440 (.A(_03897_),
+ BUFx2_ASAP7_75t_R hold4455 (.A(_02664_),
     .Y(net4130));
- BUFx2_ASAP7_75t_R hold4441 (.A(_03220_),
+ BUFx2_ASAP7_75t_R hold4456 (.A(_00672_),
     .Y(net4131));
- BUFx2_ASAP7_75t_R hold4442 (.A(_04934_),
+ BUFx2_ASAP7_75t_R hold4457 (.A(_04195_),
     .Y(net4132));
- BUFx2_ASAP7_75t_R hold4443 (.A(_01497_),
+ BUFx2_ASAP7_75t_R hold4458 (.A(_03614_),
     .Y(net4133));
- BUFx2_ASAP7_75t_R hold4444 (.A(_00257_),
+ BUFx2_ASAP7_75t_R hold4459 (.A(_04993_),
     .Y(net4134));
- BUFx2_ASAP7_75t_R hold4445 (.A(_04001_),
+ BUFx2_ASAP7_75t_R hold4460 (.A(_01824_),
     .Y(net4135));
- BUFx2_ASAP7_75t_R hold4446 (.A(_02312_),
+ BUFx2_ASAP7_75t_R hold4461 (.A(_00061_),
     .Y(net4136));
- BUFx2_ASAP7_75t_R hold4447 (.A(_01305_),
+ BUFx2_ASAP7_75t_R hold4462 (.A(_10075_),
     .Y(net4137));
- BUFx2_ASAP7_75t_R hold4448 (.A(_04014_),
+ BUFx2_ASAP7_75t_R hold4463 (.A(_04355_),
     .Y(net4138));
- BUFx2_ASAP7_75t_R hold4449 (.A(_01429_),
+ BUFx2_ASAP7_75t_R hold4464 (.A(_04606_),
     .Y(net4139));
- BUFx2_ASAP7_75t_R hold4450 (.A(_01479_),
+ BUFx2_ASAP7_75t_R hold4465 (.A(_05099_),
     .Y(net4140));
- BUFx2_ASAP7_75t_R hold4451 (.A(_05335_),
+ BUFx2_ASAP7_75t_R hold4466 (.A(_00610_),
     .Y(net4141));
- BUFx2_ASAP7_75t_R hold4452 (.A(_01236_),
+ BUFx2_ASAP7_75t_R hold4467 (.A(_05009_),
     .Y(net4142));
- BUFx2_ASAP7_75t_R hold4453 (.A(_02509_),
+ BUFx2_ASAP7_75t_R hold4468 (.A(_02668_),
     .Y(net4143));
- BUFx2_ASAP7_75t_R hold4454 (.A(_01176_),
+ BUFx2_ASAP7_75t_R hold4469 (.A(_00949_),
     .Y(net4144));
- BUFx2_ASAP7_75t_R hold4455 (.A(_02518_),
+ BUFx2_ASAP7_75t_R hold4470 (.A(_01905_),
     .Y(net4145));
- BUFx2_ASAP7_75t_R hold4456 (.A(_01192_),
+ BUFx2_ASAP7_75t_R hold4471 (.A(_02646_),
     .Y(net4146));
- BUFx2_ASAP7_75t_R hold4457 (.A(_01487_),
+ BUFx2_ASAP7_75t_R hold4472 (.A(_08643_),
     .Y(net4147));
- BUFx2_ASAP7_75t_R hold4458 (.A(_02281_),
+ BUFx2_ASAP7_75t_R hold4473 (.A(_04253_),
     .Y(net4148));
- BUFx2_ASAP7_75t_R hold4459 (.A(_00337_),
+ BUFx2_ASAP7_75t_R hold4474 (.A(_04563_),
     .Y(net4149));
- BUFx2_ASAP7_75t_R hold4460 (.A(_01355_),
+ BUFx2_ASAP7_75t_R hold4475 (.A(_04428_),
     .Y(net4150));
- BUFx2_ASAP7_75t_R hold4461 (.A(_02095_),
+ BUFx2_ASAP7_75t_R hold4476 (.A(net3725),
     .Y(net4151));
- BUFx2_ASAP7_75t_R hold4462 (.A(_03480_),
+ BUFx2_ASAP7_75t_R hold4477 (.A(_04734_),
     .Y(net4152));
- BUFx2_ASAP7_75t_R hold4463 (.A(_01320_),
+ BUFx2_ASAP7_75t_R hold4478 (.A(_00051_),
     .Y(net4153));
- BUFx2_ASAP7_75t_R hold4464 (.A(_04223_),
+ BUFx2_ASAP7_75t_R hold4479 (.A(net3731),
     .Y(net4154));
- BUFx2_ASAP7_75t_R hold4465 (.A(_04194_),
+ BUFx2_ASAP7_75t_R hold4480 (.A(_02593_),
     .Y(net4155));
- BUFx2_ASAP7_75t_R hold4466 (.A(_04933_),
+ BUFx2_ASAP7_75t_R hold4481 (.A(_02774_),
     .Y(net4156));
- BUFx2_ASAP7_75t_R hold4467 (.A(_00267_),
+ BUFx2_ASAP7_75t_R hold4482 (.A(_00624_),
     .Y(net4157));
- BUFx2_ASAP7_75t_R hold4468 (.A(_01475_),
+ BUFx2_ASAP7_75t_R hold4483 (.A(_01198_),
     .Y(net4158));
- BUFx2_ASAP7_75t_R hold4469 (.A(_00883_),
+ BUFx2_ASAP7_75t_R hold4484 (.A(_05010_),
     .Y(net4159));
- BUFx2_ASAP7_75t_R hold4470 (.A(_02501_),
+ BUFx2_ASAP7_75t_R hold4485 (.A(_02946_),
     .Y(net4160));
- BUFx2_ASAP7_75t_R hold4500 (.A(net1939),
+ BUFx2_ASAP7_75t_R hold4486 (.A(_04774_),
+    .Y(net4161));
+ BUFx2_ASAP7_75t_R hold4487 (.A(_28321_),
+    .Y(net4162));
+ BUFx2_ASAP7_75t_R hold4488 (.A(_00513_),
+    .Y(net4163));
+ BUFx2_ASAP7_75t_R hold4489 (.A(_23623_),
+    .Y(net4164));
+ BUFx2_ASAP7_75t_R hold4490 (.A(_23628_),
+    .Y(net4165));
+ BUFx2_ASAP7_75t_R hold4491 (.A(_00566_),
+    .Y(net4166));
+ BUFx2_ASAP7_75t_R hold4492 (.A(_10078_),
+    .Y(net4167));
+ BUFx2_ASAP7_75t_R hold4493 (.A(_00609_),
+    .Y(net4168));
+ BUFx2_ASAP7_75t_R hold4494 (.A(_00371_),
+    .Y(net4169));
+ BUFx2_ASAP7_75t_R hold4495 (.A(_10077_),
+    .Y(net4170));
+ BUFx2_ASAP7_75t_R hold4496 (.A(_00644_),
+    .Y(net4171));
+ BUFx2_ASAP7_75t_R hold4497 (.A(_23617_),
+    .Y(net4172));
+ BUFx2_ASAP7_75t_R hold4498 (.A(_28332_),
+    .Y(net4173));
+ BUFx2_ASAP7_75t_R hold4499 (.A(_04251_),
+    .Y(net4174));
+ BUFx2_ASAP7_75t_R hold4500 (.A(net643),
     .Y(net4175));
- BUFx2_ASAP7_75t_R hold4501 (.A(_02664_),
+ BUFx2_ASAP7_75t_R hold4501 (.A(_28405_),
     .Y(net4176));
- BUFx2_ASAP7_75t_R hold4502 (.A(_09962_),
+ BUFx2_ASAP7_75t_R hold4502 (.A(_23569_),
     .Y(net4177));
- BUFx2_ASAP7_75t_R hold4503 (.A(_28883_),
+ BUFx2_ASAP7_75t_R hold4503 (.A(_28338_),
     .Y(net4178));
- BUFx2_ASAP7_75t_R hold4504 (.A(_01992_),
+ BUFx2_ASAP7_75t_R hold4504 (.A(net3732),
     .Y(net4179));
- BUFx2_ASAP7_75t_R hold4505 (.A(net677),
+ BUFx2_ASAP7_75t_R hold4505 (.A(_28337_),
     .Y(net4180));
- BUFx2_ASAP7_75t_R hold4506 (.A(_06828_),
+ BUFx2_ASAP7_75t_R hold4506 (.A(_28357_),
     .Y(net4181));
- BUFx2_ASAP7_75t_R hold4507 (.A(net3617),
+ BUFx2_ASAP7_75t_R hold4507 (.A(_05101_),
     .Y(net4182));
- BUFx2_ASAP7_75t_R hold4508 (.A(_06419_),
+ BUFx2_ASAP7_75t_R hold4508 (.A(net2712),
     .Y(net4183));
- BUFx2_ASAP7_75t_R hold4509 (.A(_03945_),
+ BUFx2_ASAP7_75t_R hold4509 (.A(_02564_),
     .Y(net4184));
- BUFx4_ASAP7_75t_R hold4510 (.A(_28397_),
+ BUFx2_ASAP7_75t_R hold4510 (.A(_03781_),
     .Y(net4185));
- BUFx4_ASAP7_75t_R hold4511 (.A(_28402_),
+ BUFx2_ASAP7_75t_R hold4511 (.A(_28361_),
     .Y(net4186));
- BUFx2_ASAP7_75t_R hold4512 (.A(_28400_),
+ BUFx2_ASAP7_75t_R hold4512 (.A(_04028_),
     .Y(net4187));
- BUFx2_ASAP7_75t_R hold4513 (.A(_02426_),
+ BUFx2_ASAP7_75t_R hold4513 (.A(_04034_),
     .Y(net4188));
- BUFx2_ASAP7_75t_R hold4514 (.A(_02227_),
+ BUFx2_ASAP7_75t_R hold4514 (.A(_00517_),
     .Y(net4189));
- BUFx2_ASAP7_75t_R hold4515 (.A(_05061_),
+ BUFx2_ASAP7_75t_R hold4515 (.A(_04165_),
     .Y(net4190));
- BUFx2_ASAP7_75t_R hold4516 (.A(_02403_),
+ BUFx2_ASAP7_75t_R hold4516 (.A(_04128_),
     .Y(net4191));
- BUFx2_ASAP7_75t_R hold4517 (.A(net390),
+ BUFx2_ASAP7_75t_R hold4517 (.A(_04044_),
     .Y(net4192));
- BUFx2_ASAP7_75t_R hold4518 (.A(_02656_),
+ BUFx2_ASAP7_75t_R hold4518 (.A(_04026_),
     .Y(net4193));
- BUFx2_ASAP7_75t_R hold4519 (.A(net3708),
+ BUFx2_ASAP7_75t_R hold4519 (.A(_04055_),
     .Y(net4194));
- BUFx2_ASAP7_75t_R hold4520 (.A(net3823),
+ BUFx2_ASAP7_75t_R hold4520 (.A(_04051_),
     .Y(net4195));
- BUFx2_ASAP7_75t_R hold4521 (.A(_09943_),
+ BUFx2_ASAP7_75t_R hold4521 (.A(_04900_),
     .Y(net4196));
- BUFx2_ASAP7_75t_R hold4522 (.A(_28330_),
+ BUFx2_ASAP7_75t_R hold4522 (.A(_01796_),
     .Y(net4197));
- BUFx2_ASAP7_75t_R hold4523 (.A(_05060_),
+ BUFx2_ASAP7_75t_R hold4523 (.A(_04192_),
     .Y(net4198));
- BUFx2_ASAP7_75t_R hold4524 (.A(_09963_),
+ BUFx2_ASAP7_75t_R hold4524 (.A(_01432_),
     .Y(net4199));
- BUFx2_ASAP7_75t_R hold4525 (.A(_00351_),
+ BUFx2_ASAP7_75t_R hold4525 (.A(_04057_),
     .Y(net4200));
- BUFx2_ASAP7_75t_R hold4526 (.A(_04996_),
+ BUFx2_ASAP7_75t_R hold4526 (.A(_04012_),
     .Y(net4201));
- BUFx2_ASAP7_75t_R hold4527 (.A(net3834),
+ BUFx2_ASAP7_75t_R hold4527 (.A(_04221_),
     .Y(net4202));
- BUFx2_ASAP7_75t_R hold4528 (.A(_04490_),
+ BUFx2_ASAP7_75t_R hold4528 (.A(_04145_),
     .Y(net4203));
- BUFx2_ASAP7_75t_R hold4529 (.A(_05027_),
+ BUFx2_ASAP7_75t_R hold4529 (.A(_04171_),
     .Y(net4204));
- BUFx2_ASAP7_75t_R hold4530 (.A(_02635_),
+ BUFx2_ASAP7_75t_R hold4530 (.A(_01272_),
     .Y(net4205));
- BUFx2_ASAP7_75t_R hold4531 (.A(_01975_),
+ BUFx2_ASAP7_75t_R hold4531 (.A(_03969_),
     .Y(net4206));
- BUFx2_ASAP7_75t_R hold4532 (.A(_28331_),
+ BUFx2_ASAP7_75t_R hold4532 (.A(_04084_),
     .Y(net4207));
- BUFx2_ASAP7_75t_R hold4533 (.A(_04926_),
+ BUFx2_ASAP7_75t_R hold4533 (.A(_04196_),
     .Y(net4208));
- BUFx2_ASAP7_75t_R hold4534 (.A(_28328_),
+ BUFx2_ASAP7_75t_R hold4534 (.A(_04191_),
     .Y(net4209));
- BUFx2_ASAP7_75t_R hold4535 (.A(_00358_),
+ BUFx2_ASAP7_75t_R hold4535 (.A(_01992_),
     .Y(net4210));
- BUFx2_ASAP7_75t_R hold4536 (.A(_00486_),
+ BUFx2_ASAP7_75t_R hold4536 (.A(_04159_),
     .Y(net4211));
- BUFx2_ASAP7_75t_R hold4537 (.A(_02659_),
+ BUFx2_ASAP7_75t_R hold4537 (.A(_04049_),
     .Y(net4212));
- BUFx2_ASAP7_75t_R hold4538 (.A(_00391_),
+ BUFx2_ASAP7_75t_R hold4538 (.A(_01993_),
     .Y(net4213));
- BUFx2_ASAP7_75t_R hold4539 (.A(_00677_),
+ BUFx2_ASAP7_75t_R hold4539 (.A(_04031_),
     .Y(net4214));
- BUFx2_ASAP7_75t_R hold4540 (.A(_05058_),
+ BUFx2_ASAP7_75t_R hold4540 (.A(_00528_),
     .Y(net4215));
- BUFx2_ASAP7_75t_R hold4541 (.A(_05057_),
+ BUFx2_ASAP7_75t_R hold4541 (.A(_01270_),
     .Y(net4216));
- BUFx2_ASAP7_75t_R hold4542 (.A(net2717),
+ BUFx2_ASAP7_75t_R hold4542 (.A(_04068_),
     .Y(net4217));
- BUFx2_ASAP7_75t_R hold4543 (.A(_01950_),
+ BUFx2_ASAP7_75t_R hold4543 (.A(_02054_),
     .Y(net4218));
- BUFx2_ASAP7_75t_R hold4544 (.A(_05254_),
+ BUFx2_ASAP7_75t_R hold4544 (.A(_01400_),
     .Y(net4219));
- BUFx2_ASAP7_75t_R hold4545 (.A(_00049_),
+ BUFx2_ASAP7_75t_R hold4545 (.A(_04219_),
     .Y(net4220));
- BUFx2_ASAP7_75t_R hold4546 (.A(net3825),
+ BUFx2_ASAP7_75t_R hold4546 (.A(_02507_),
     .Y(net4221));
- BUFx2_ASAP7_75t_R hold4547 (.A(_04628_),
+ BUFx2_ASAP7_75t_R hold4547 (.A(_01461_),
     .Y(net4222));
- BUFx2_ASAP7_75t_R hold4548 (.A(_05009_),
+ BUFx2_ASAP7_75t_R hold4548 (.A(_01218_),
     .Y(net4223));
- BUFx2_ASAP7_75t_R hold4549 (.A(_00046_),
+ BUFx2_ASAP7_75t_R hold4549 (.A(_01289_),
     .Y(net4224));
- BUFx2_ASAP7_75t_R hold4550 (.A(_04494_),
+ BUFx2_ASAP7_75t_R hold4550 (.A(_01108_),
     .Y(net4225));
- BUFx2_ASAP7_75t_R hold4551 (.A(_00061_),
+ BUFx2_ASAP7_75t_R hold4551 (.A(_01590_),
     .Y(net4226));
- BUFx2_ASAP7_75t_R hold4552 (.A(_00672_),
+ BUFx2_ASAP7_75t_R hold4552 (.A(_03973_),
     .Y(net4227));
- BUFx2_ASAP7_75t_R hold4553 (.A(_04355_),
+ BUFx2_ASAP7_75t_R hold4553 (.A(_04211_),
     .Y(net4228));
- BUFx2_ASAP7_75t_R hold4554 (.A(_03614_),
+ BUFx2_ASAP7_75t_R hold4554 (.A(_00679_),
     .Y(net4229));
- BUFx2_ASAP7_75t_R hold4555 (.A(_02668_),
+ BUFx2_ASAP7_75t_R hold4555 (.A(_04053_),
     .Y(net4230));
- BUFx2_ASAP7_75t_R hold4556 (.A(_10075_),
+ BUFx2_ASAP7_75t_R hold4556 (.A(_03828_),
     .Y(net4231));
- BUFx2_ASAP7_75t_R hold4557 (.A(_02087_),
+ BUFx2_ASAP7_75t_R hold4557 (.A(_05251_),
     .Y(net4232));
- BUFx2_ASAP7_75t_R hold4558 (.A(_04606_),
+ BUFx2_ASAP7_75t_R hold4558 (.A(_03722_),
     .Y(net4233));
- BUFx2_ASAP7_75t_R hold4559 (.A(_02646_),
+ BUFx2_ASAP7_75t_R hold4559 (.A(_00933_),
     .Y(net4234));
- BUFx2_ASAP7_75t_R hold4560 (.A(_05099_),
+ BUFx2_ASAP7_75t_R hold4560 (.A(_02431_),
     .Y(net4235));
- BUFx2_ASAP7_75t_R hold4561 (.A(_00610_),
+ BUFx2_ASAP7_75t_R hold4561 (.A(_04076_),
     .Y(net4236));
- BUFx2_ASAP7_75t_R hold4562 (.A(_04993_),
+ BUFx2_ASAP7_75t_R hold4562 (.A(_01420_),
     .Y(net4237));
- BUFx2_ASAP7_75t_R hold4563 (.A(_01824_),
+ BUFx2_ASAP7_75t_R hold4563 (.A(_04119_),
     .Y(net4238));
- BUFx2_ASAP7_75t_R hold4564 (.A(net3821),
+ BUFx2_ASAP7_75t_R hold4564 (.A(_03992_),
     .Y(net4239));
- BUFx2_ASAP7_75t_R hold4565 (.A(_01905_),
+ BUFx2_ASAP7_75t_R hold4565 (.A(_01412_),
     .Y(net4240));
- BUFx2_ASAP7_75t_R hold4566 (.A(_00051_),
+ BUFx2_ASAP7_75t_R hold4566 (.A(_01204_),
     .Y(net4241));
- BUFx2_ASAP7_75t_R hold4567 (.A(_04428_),
+ BUFx2_ASAP7_75t_R hold4567 (.A(_00884_),
     .Y(net4242));
- BUFx2_ASAP7_75t_R hold4568 (.A(_02774_),
+ BUFx2_ASAP7_75t_R hold4568 (.A(_01092_),
     .Y(net4243));
- BUFx2_ASAP7_75t_R hold4569 (.A(_00949_),
+ BUFx2_ASAP7_75t_R hold4569 (.A(_01287_),
     .Y(net4244));
- BUFx2_ASAP7_75t_R hold4570 (.A(_04563_),
+ BUFx2_ASAP7_75t_R hold4570 (.A(_01209_),
     .Y(net4245));
- BUFx2_ASAP7_75t_R hold4571 (.A(_04253_),
+ BUFx2_ASAP7_75t_R hold4571 (.A(_04187_),
     .Y(net4246));
- BUFx2_ASAP7_75t_R hold4572 (.A(_00624_),
+ BUFx2_ASAP7_75t_R hold4572 (.A(_03737_),
     .Y(net4247));
- BUFx2_ASAP7_75t_R hold4573 (.A(_04774_),
+ BUFx2_ASAP7_75t_R hold4573 (.A(_01467_),
     .Y(net4248));
- BUFx2_ASAP7_75t_R hold4574 (.A(_04195_),
+ BUFx2_ASAP7_75t_R hold4574 (.A(_01159_),
     .Y(net4249));
- BUFx2_ASAP7_75t_R hold4575 (.A(_08643_),
+ BUFx2_ASAP7_75t_R hold4575 (.A(_01488_),
     .Y(net4250));
- BUFx2_ASAP7_75t_R hold4576 (.A(_04734_),
+ BUFx2_ASAP7_75t_R hold4576 (.A(_01390_),
     .Y(net4251));
- BUFx2_ASAP7_75t_R hold4577 (.A(_02946_),
+ BUFx2_ASAP7_75t_R hold4577 (.A(_01443_),
     .Y(net4252));
- BUFx2_ASAP7_75t_R hold4578 (.A(net3827),
+ BUFx2_ASAP7_75t_R hold4578 (.A(_04220_),
     .Y(net4253));
- BUFx2_ASAP7_75t_R hold4579 (.A(_05010_),
+ BUFx2_ASAP7_75t_R hold4579 (.A(_01385_),
     .Y(net4254));
- BUFx2_ASAP7_75t_R hold4580 (.A(_01198_),
+ BUFx2_ASAP7_75t_R hold4580 (.A(_01468_),
     .Y(net4255));
- BUFx2_ASAP7_75t_R hold4581 (.A(_00544_),
+ BUFx2_ASAP7_75t_R hold4581 (.A(_03826_),
     .Y(net4256));
- BUFx2_ASAP7_75t_R hold4582 (.A(_28321_),
+ BUFx2_ASAP7_75t_R hold4582 (.A(_01316_),
     .Y(net4257));
- BUFx2_ASAP7_75t_R hold4583 (.A(_10078_),
+ BUFx2_ASAP7_75t_R hold4583 (.A(_01313_),
     .Y(net4258));
- BUFx2_ASAP7_75t_R hold4584 (.A(_00644_),
+ BUFx2_ASAP7_75t_R hold4584 (.A(_01494_),
     .Y(net4259));
- BUFx2_ASAP7_75t_R hold4585 (.A(_10077_),
+ BUFx2_ASAP7_75t_R hold4585 (.A(_03872_),
     .Y(net4260));
- BUFx2_ASAP7_75t_R hold4586 (.A(_00513_),
+ BUFx2_ASAP7_75t_R hold4586 (.A(_04969_),
     .Y(net4261));
- BUFx2_ASAP7_75t_R hold4587 (.A(_02593_),
+ BUFx2_ASAP7_75t_R hold4587 (.A(_01446_),
     .Y(net4262));
- BUFx2_ASAP7_75t_R hold4588 (.A(_23628_),
+ BUFx2_ASAP7_75t_R hold4588 (.A(_01405_),
     .Y(net4263));
- BUFx2_ASAP7_75t_R hold4589 (.A(net643),
+ BUFx2_ASAP7_75t_R hold4589 (.A(_03993_),
     .Y(net4264));
- BUFx2_ASAP7_75t_R hold4590 (.A(_00371_),
+ BUFx2_ASAP7_75t_R hold4590 (.A(_03991_),
     .Y(net4265));
- BUFx2_ASAP7_75t_R hold4591 (.A(net3828),
+ BUFx2_ASAP7_75t_R hold4591 (.A(_02359_),
     .Y(net4266));
- BUFx2_ASAP7_75t_R hold4592 (.A(_00566_),
+ BUFx2_ASAP7_75t_R hold4592 (.A(_02055_),
     .Y(net4267));
- BUFx2_ASAP7_75t_R hold4593 (.A(_23623_),
+ BUFx2_ASAP7_75t_R hold4593 (.A(_01456_),
     .Y(net4268));
- BUFx2_ASAP7_75t_R hold4594 (.A(_28338_),
+ BUFx2_ASAP7_75t_R hold4594 (.A(_01452_),
     .Y(net4269));
- BUFx2_ASAP7_75t_R hold4595 (.A(_28337_),
+ BUFx2_ASAP7_75t_R hold4595 (.A(_01489_),
     .Y(net4270));
- BUFx2_ASAP7_75t_R hold4596 (.A(_28405_),
+ BUFx2_ASAP7_75t_R hold4596 (.A(_02506_),
     .Y(net4271));
- BUFx2_ASAP7_75t_R hold4597 (.A(_04654_),
+ BUFx2_ASAP7_75t_R hold4597 (.A(_01595_),
     .Y(net4272));
- BUFx2_ASAP7_75t_R hold4598 (.A(_23617_),
+ BUFx2_ASAP7_75t_R hold4598 (.A(_23677_),
     .Y(net4273));
- BUFx2_ASAP7_75t_R hold4599 (.A(_04251_),
+ BUFx2_ASAP7_75t_R hold4599 (.A(_01486_),
     .Y(net4274));
- BUFx2_ASAP7_75t_R hold4600 (.A(_00609_),
+ BUFx2_ASAP7_75t_R hold4600 (.A(_04170_),
     .Y(net4275));
- BUFx2_ASAP7_75t_R hold4601 (.A(_02564_),
+ BUFx2_ASAP7_75t_R hold4601 (.A(_01318_),
     .Y(net4276));
- BUFx2_ASAP7_75t_R hold4602 (.A(_03712_),
+ BUFx2_ASAP7_75t_R hold4602 (.A(_01477_),
     .Y(net4277));
- BUFx2_ASAP7_75t_R hold4603 (.A(_28357_),
+ BUFx2_ASAP7_75t_R hold4603 (.A(_03827_),
     .Y(net4278));
- BUFx2_ASAP7_75t_R hold4604 (.A(_28332_),
+ BUFx2_ASAP7_75t_R hold4604 (.A(_01483_),
     .Y(net4279));
- BUFx2_ASAP7_75t_R hold4605 (.A(_05056_),
+ BUFx2_ASAP7_75t_R hold4605 (.A(_01495_),
     .Y(net4280));
- BUFx2_ASAP7_75t_R hold4606 (.A(_23569_),
+ BUFx2_ASAP7_75t_R hold4606 (.A(_01455_),
     .Y(net4281));
- BUFx2_ASAP7_75t_R hold4607 (.A(_04938_),
+ BUFx2_ASAP7_75t_R hold4607 (.A(_01223_),
     .Y(net4282));
- BUFx2_ASAP7_75t_R hold4608 (.A(_05271_),
+ BUFx2_ASAP7_75t_R hold4608 (.A(_01480_),
     .Y(net4283));
- BUFx2_ASAP7_75t_R hold4609 (.A(_02324_),
+ BUFx2_ASAP7_75t_R hold4609 (.A(_03738_),
     .Y(net4284));
- BUFx2_ASAP7_75t_R hold4610 (.A(_04028_),
+ BUFx2_ASAP7_75t_R hold4610 (.A(_04213_),
     .Y(net4285));
- BUFx2_ASAP7_75t_R hold4611 (.A(_04034_),
+ BUFx2_ASAP7_75t_R hold4611 (.A(_01612_),
     .Y(net4286));
- BUFx2_ASAP7_75t_R hold4612 (.A(_04145_),
+ BUFx2_ASAP7_75t_R hold4612 (.A(net4496),
     .Y(net4287));
- BUFx2_ASAP7_75t_R hold4613 (.A(_00517_),
+ BUFx2_ASAP7_75t_R hold4613 (.A(_05260_),
     .Y(net4288));
- BUFx2_ASAP7_75t_R hold4614 (.A(_04128_),
+ BUFx4_ASAP7_75t_R hold4614 (.A(net677),
     .Y(net4289));
- BUFx2_ASAP7_75t_R hold4615 (.A(_04165_),
+ BUFx2_ASAP7_75t_R hold4615 (.A(_06303_),
     .Y(net4290));
- BUFx2_ASAP7_75t_R hold4616 (.A(_01796_),
+ BUFx2_ASAP7_75t_R hold4616 (.A(_06419_),
     .Y(net4291));
- BUFx2_ASAP7_75t_R hold4617 (.A(_04900_),
+ BUFx2_ASAP7_75t_R hold4617 (.A(_02497_),
     .Y(net4292));
- BUFx2_ASAP7_75t_R hold4618 (.A(_01432_),
+ BUFx2_ASAP7_75t_R hold4618 (.A(_06321_),
     .Y(net4293));
- BUFx2_ASAP7_75t_R hold4619 (.A(_04044_),
+ BUFx4_ASAP7_75t_R hold4619 (.A(net3208),
     .Y(net4294));
- BUFx2_ASAP7_75t_R hold4620 (.A(_04012_),
+ BUFx2_ASAP7_75t_R hold4620 (.A(_06315_),
     .Y(net4295));
- BUFx2_ASAP7_75t_R hold4621 (.A(_04055_),
+ BUFx2_ASAP7_75t_R hold4621 (.A(net3159),
     .Y(net4296));
- BUFx2_ASAP7_75t_R hold4622 (.A(_01272_),
+ BUFx2_ASAP7_75t_R hold4622 (.A(_02495_),
     .Y(net4297));
- BUFx2_ASAP7_75t_R hold4623 (.A(_04051_),
+ BUFx2_ASAP7_75t_R hold4623 (.A(_06358_),
     .Y(net4298));
- BUFx2_ASAP7_75t_R hold4624 (.A(_04026_),
+ BUFx2_ASAP7_75t_R hold4624 (.A(net3226),
     .Y(net4299));
- BUFx2_ASAP7_75t_R hold4625 (.A(_03969_),
+ BUFx2_ASAP7_75t_R hold4625 (.A(net3214),
     .Y(net4300));
- BUFx2_ASAP7_75t_R hold4626 (.A(_03828_),
+ BUFx4_ASAP7_75t_R hold4626 (.A(_01190_),
     .Y(net4301));
- BUFx2_ASAP7_75t_R hold4627 (.A(_04192_),
+ BUFx2_ASAP7_75t_R hold4627 (.A(_06736_),
     .Y(net4302));
- BUFx2_ASAP7_75t_R hold4628 (.A(_02507_),
+ BUFx2_ASAP7_75t_R hold4628 (.A(net3203),
     .Y(net4303));
- BUFx2_ASAP7_75t_R hold4629 (.A(_00528_),
+ BUFx2_ASAP7_75t_R hold4629 (.A(_06576_),
     .Y(net4304));
- BUFx2_ASAP7_75t_R hold4630 (.A(_01993_),
+ BUFx2_ASAP7_75t_R hold4630 (.A(_06222_),
     .Y(net4305));
- BUFx2_ASAP7_75t_R hold4631 (.A(_04159_),
+ BUFx2_ASAP7_75t_R hold4631 (.A(net2985),
     .Y(net4306));
- BUFx2_ASAP7_75t_R hold4632 (.A(_04057_),
+ BUFx4_ASAP7_75t_R hold4632 (.A(_02491_),
     .Y(net4307));
- BUFx2_ASAP7_75t_R hold4633 (.A(_02528_),
+ BUFx4_ASAP7_75t_R hold4633 (.A(_02493_),
     .Y(net4308));
- BUFx2_ASAP7_75t_R hold4634 (.A(_02054_),
+ BUFx2_ASAP7_75t_R hold4634 (.A(net2692),
     .Y(net4309));
- BUFx2_ASAP7_75t_R hold4635 (.A(_01631_),
+ BUFx4_ASAP7_75t_R hold4635 (.A(_02494_),
     .Y(net4310));
- BUFx2_ASAP7_75t_R hold4636 (.A(_04084_),
+ BUFx2_ASAP7_75t_R hold4636 (.A(net3581),
     .Y(net4311));
- BUFx2_ASAP7_75t_R hold4637 (.A(_01108_),
+ BUFx2_ASAP7_75t_R hold4637 (.A(_06819_),
     .Y(net4312));
- BUFx2_ASAP7_75t_R hold4638 (.A(_02521_),
+ BUFx2_ASAP7_75t_R hold4638 (.A(net3578),
     .Y(net4313));
- BUFx2_ASAP7_75t_R hold4639 (.A(_01590_),
+ BUFx2_ASAP7_75t_R hold4639 (.A(_02492_),
     .Y(net4314));
- BUFx2_ASAP7_75t_R hold4640 (.A(_01400_),
+ BUFx2_ASAP7_75t_R hold4640 (.A(net3225),
     .Y(net4315));
- BUFx2_ASAP7_75t_R hold4641 (.A(_04031_),
+ BUFx2_ASAP7_75t_R hold4641 (.A(net3555),
     .Y(net4316));
- BUFx2_ASAP7_75t_R hold4642 (.A(_01313_),
+ BUFx2_ASAP7_75t_R hold4642 (.A(_00486_),
     .Y(net4317));
- BUFx2_ASAP7_75t_R hold4643 (.A(_04221_),
+ BUFx2_ASAP7_75t_R hold4643 (.A(_02015_),
     .Y(net4318));
- BUFx2_ASAP7_75t_R hold4644 (.A(_03722_),
+ BUFx2_ASAP7_75t_R hold4644 (.A(_02659_),
     .Y(net4319));
- BUFx2_ASAP7_75t_R hold4645 (.A(_01289_),
+ BUFx2_ASAP7_75t_R hold4645 (.A(_02596_),
     .Y(net4320));
- BUFx2_ASAP7_75t_R hold4646 (.A(_04068_),
+ BUFx2_ASAP7_75t_R hold4646 (.A(net3734),
     .Y(net4321));
- BUFx2_ASAP7_75t_R hold4647 (.A(_01218_),
+ BUFx2_ASAP7_75t_R hold4647 (.A(net3611),
     .Y(net4322));
- BUFx2_ASAP7_75t_R hold4648 (.A(_04069_),
+ BUFx2_ASAP7_75t_R hold4648 (.A(_05270_),
     .Y(net4323));
- BUFx2_ASAP7_75t_R hold4649 (.A(_01204_),
+ BUFx2_ASAP7_75t_R hold4649 (.A(_04981_),
     .Y(net4324));
- BUFx2_ASAP7_75t_R hold4650 (.A(_00933_),
+ BUFx2_ASAP7_75t_R hold4650 (.A(_28326_),
     .Y(net4325));
- BUFx2_ASAP7_75t_R hold4651 (.A(_01270_),
+ BUFx2_ASAP7_75t_R hold4651 (.A(_30659_),
     .Y(net4326));
- BUFx2_ASAP7_75t_R hold4652 (.A(_04196_),
+ BUFx2_ASAP7_75t_R hold4652 (.A(_03384_),
     .Y(net4327));
- BUFx2_ASAP7_75t_R hold4653 (.A(_03872_),
+ BUFx2_ASAP7_75t_R hold4653 (.A(_05037_),
     .Y(net4328));
- BUFx2_ASAP7_75t_R hold4654 (.A(_03737_),
+ BUFx2_ASAP7_75t_R hold4654 (.A(_04980_),
     .Y(net4329));
- BUFx2_ASAP7_75t_R hold4655 (.A(_01461_),
+ BUFx2_ASAP7_75t_R hold4655 (.A(net3739),
     .Y(net4330));
- BUFx2_ASAP7_75t_R hold4656 (.A(_04191_),
+ BUFx2_ASAP7_75t_R hold4656 (.A(_00320_),
     .Y(net4331));
- BUFx2_ASAP7_75t_R hold4657 (.A(_02431_),
+ BUFx2_ASAP7_75t_R hold4657 (.A(_30664_),
     .Y(net4332));
- BUFx2_ASAP7_75t_R hold4658 (.A(_00679_),
+ BUFx2_ASAP7_75t_R hold4658 (.A(_09942_),
     .Y(net4333));
- BUFx2_ASAP7_75t_R hold4659 (.A(_01209_),
+ BUFx2_ASAP7_75t_R hold4659 (.A(net2679),
     .Y(net4334));
- BUFx2_ASAP7_75t_R hold4660 (.A(_01092_),
+ BUFx2_ASAP7_75t_R hold4660 (.A(_03777_),
     .Y(net4335));
- BUFx2_ASAP7_75t_R hold4661 (.A(_03826_),
+ BUFx2_ASAP7_75t_R hold4661 (.A(net3769),
     .Y(net4336));
- BUFx2_ASAP7_75t_R hold4662 (.A(_01467_),
+ BUFx2_ASAP7_75t_R hold4662 (.A(net2715),
     .Y(net4337));
- BUFx2_ASAP7_75t_R hold4663 (.A(_01420_),
+ BUFx2_ASAP7_75t_R hold4663 (.A(_02017_),
     .Y(net4338));
- BUFx2_ASAP7_75t_R hold4664 (.A(_03827_),
+ BUFx2_ASAP7_75t_R hold4664 (.A(_01955_),
     .Y(net4339));
- BUFx2_ASAP7_75t_R hold4665 (.A(_03973_),
+ BUFx2_ASAP7_75t_R hold4665 (.A(net3746),
     .Y(net4340));
- BUFx2_ASAP7_75t_R hold4666 (.A(_00884_),
+ BUFx2_ASAP7_75t_R hold4666 (.A(net3614),
     .Y(net4341));
- BUFx2_ASAP7_75t_R hold4667 (.A(_04049_),
+ BUFx2_ASAP7_75t_R hold4667 (.A(_28900_),
     .Y(net4342));
- BUFx2_ASAP7_75t_R hold4668 (.A(_01443_),
+ BUFx2_ASAP7_75t_R hold4668 (.A(net3618),
     .Y(net4343));
- BUFx2_ASAP7_75t_R hold4669 (.A(_04171_),
+ BUFx2_ASAP7_75t_R hold4669 (.A(_05146_),
     .Y(net4344));
- BUFx2_ASAP7_75t_R hold4670 (.A(_05251_),
+ BUFx2_ASAP7_75t_R hold4670 (.A(_01874_),
     .Y(net4345));
- BUFx2_ASAP7_75t_R hold4671 (.A(_01159_),
+ BUFx2_ASAP7_75t_R hold4671 (.A(_01688_),
     .Y(net4346));
- BUFx2_ASAP7_75t_R hold4672 (.A(_01488_),
+ BUFx2_ASAP7_75t_R hold4672 (.A(_28322_),
     .Y(net4347));
- BUFx2_ASAP7_75t_R hold4673 (.A(_01446_),
+ BUFx2_ASAP7_75t_R hold4673 (.A(_02679_),
     .Y(net4348));
- BUFx2_ASAP7_75t_R hold4674 (.A(_01287_),
+ BUFx2_ASAP7_75t_R hold4674 (.A(_00388_),
     .Y(net4349));
- BUFx2_ASAP7_75t_R hold4675 (.A(_01456_),
+ BUFx2_ASAP7_75t_R hold4675 (.A(_10076_),
     .Y(net4350));
- BUFx2_ASAP7_75t_R hold4676 (.A(_03992_),
+ BUFx2_ASAP7_75t_R hold4676 (.A(_02324_),
     .Y(net4351));
- BUFx2_ASAP7_75t_R hold4677 (.A(_02055_),
+ BUFx2_ASAP7_75t_R hold4677 (.A(_04132_),
     .Y(net4352));
- BUFx2_ASAP7_75t_R hold4678 (.A(_04076_),
+ BUFx2_ASAP7_75t_R hold4678 (.A(_05006_),
     .Y(net4353));
- BUFx2_ASAP7_75t_R hold4679 (.A(_03825_),
+ BUFx2_ASAP7_75t_R hold4679 (.A(_05056_),
     .Y(net4354));
- BUFx2_ASAP7_75t_R hold4680 (.A(_01494_),
+ BUFx2_ASAP7_75t_R hold4680 (.A(_23624_),
     .Y(net4355));
- BUFx2_ASAP7_75t_R hold4681 (.A(_01412_),
+ BUFx2_ASAP7_75t_R hold4681 (.A(_03626_),
     .Y(net4356));
- BUFx2_ASAP7_75t_R hold4682 (.A(_02506_),
+ BUFx2_ASAP7_75t_R hold4682 (.A(_28365_),
     .Y(net4357));
- BUFx2_ASAP7_75t_R hold4683 (.A(_01390_),
+ BUFx2_ASAP7_75t_R hold4683 (.A(_03712_),
     .Y(net4358));
- BUFx2_ASAP7_75t_R hold4684 (.A(_04219_),
+ BUFx2_ASAP7_75t_R hold4684 (.A(_04654_),
     .Y(net4359));
- BUFx2_ASAP7_75t_R hold4685 (.A(_01385_),
+ BUFx2_ASAP7_75t_R hold4685 (.A(_28412_),
     .Y(net4360));
- BUFx2_ASAP7_75t_R hold4686 (.A(_04969_),
+ BUFx2_ASAP7_75t_R hold4686 (.A(_23625_),
     .Y(net4361));
- BUFx2_ASAP7_75t_R hold4687 (.A(_04211_),
+ BUFx2_ASAP7_75t_R hold4687 (.A(_05033_),
     .Y(net4362));
- BUFx2_ASAP7_75t_R hold4688 (.A(_01405_),
+ BUFx2_ASAP7_75t_R hold4688 (.A(_28411_),
     .Y(net4363));
- BUFx2_ASAP7_75t_R hold4689 (.A(_01316_),
+ BUFx2_ASAP7_75t_R hold4689 (.A(_02417_),
     .Y(net4364));
- BUFx2_ASAP7_75t_R hold4690 (.A(_03738_),
+ BUFx2_ASAP7_75t_R hold4690 (.A(_28340_),
     .Y(net4365));
- BUFx2_ASAP7_75t_R hold4691 (.A(_01468_),
+ BUFx2_ASAP7_75t_R hold4691 (.A(_28336_),
     .Y(net4366));
- BUFx2_ASAP7_75t_R hold4692 (.A(_04119_),
+ BUFx2_ASAP7_75t_R hold4692 (.A(_04490_),
     .Y(net4367));
- BUFx2_ASAP7_75t_R hold4693 (.A(_02359_),
+ BUFx2_ASAP7_75t_R hold4693 (.A(_04938_),
     .Y(net4368));
- BUFx2_ASAP7_75t_R hold4694 (.A(_01595_),
+ BUFx2_ASAP7_75t_R hold4694 (.A(_28343_),
     .Y(net4369));
- BUFx2_ASAP7_75t_R hold4695 (.A(_01452_),
+ BUFx2_ASAP7_75t_R hold4695 (.A(_23608_),
     .Y(net4370));
- BUFx2_ASAP7_75t_R hold4696 (.A(_03991_),
+ BUFx2_ASAP7_75t_R hold4696 (.A(_23606_),
     .Y(net4371));
- BUFx2_ASAP7_75t_R hold4697 (.A(_04053_),
+ BUFx2_ASAP7_75t_R hold4697 (.A(net2717),
     .Y(net4372));
- BUFx2_ASAP7_75t_R hold4698 (.A(_03993_),
+ BUFx2_ASAP7_75t_R hold4698 (.A(_28408_),
     .Y(net4373));
- BUFx2_ASAP7_75t_R hold4699 (.A(_01477_),
+ BUFx2_ASAP7_75t_R hold4699 (.A(_05271_),
     .Y(net4374));
- BUFx2_ASAP7_75t_R hold4700 (.A(_01318_),
+ BUFx2_ASAP7_75t_R hold4700 (.A(_28342_),
     .Y(net4375));
- BUFx2_ASAP7_75t_R hold4701 (.A(_01223_),
+ BUFx2_ASAP7_75t_R hold4701 (.A(_23620_),
     .Y(net4376));
- BUFx2_ASAP7_75t_R hold4702 (.A(_01486_),
+ BUFx2_ASAP7_75t_R hold4702 (.A(_01975_),
     .Y(net4377));
- BUFx2_ASAP7_75t_R hold4703 (.A(net4579),
+ BUFx2_ASAP7_75t_R hold4703 (.A(_00525_),
     .Y(net4378));
- BUFx4_ASAP7_75t_R hold4704 (.A(_05260_),
+ BUFx2_ASAP7_75t_R hold4704 (.A(_01641_),
     .Y(net4379));
- BUFx2_ASAP7_75t_R hold4705 (.A(_06358_),
+ BUFx2_ASAP7_75t_R hold4705 (.A(_28410_),
     .Y(net4380));
- BUFx2_ASAP7_75t_R hold4706 (.A(_02497_),
+ BUFx2_ASAP7_75t_R hold4706 (.A(_28366_),
     .Y(net4381));
- BUFx2_ASAP7_75t_R hold4707 (.A(_02495_),
+ BUFx2_ASAP7_75t_R hold4707 (.A(_28335_),
     .Y(net4382));
- BUFx2_ASAP7_75t_R hold4708 (.A(_06328_),
+ BUFx2_ASAP7_75t_R hold4708 (.A(_01995_),
     .Y(net4383));
- BUFx2_ASAP7_75t_R hold4709 (.A(_06193_),
+ BUFx2_ASAP7_75t_R hold4709 (.A(_05100_),
     .Y(net4384));
- BUFx2_ASAP7_75t_R hold4710 (.A(_06214_),
+ BUFx2_ASAP7_75t_R hold4710 (.A(_23630_),
     .Y(net4385));
- BUFx2_ASAP7_75t_R hold4711 (.A(_06313_),
+ BUFx2_ASAP7_75t_R hold4711 (.A(_05103_),
     .Y(net4386));
- BUFx2_ASAP7_75t_R hold4712 (.A(_06303_),
+ BUFx2_ASAP7_75t_R hold4712 (.A(_04318_),
     .Y(net4387));
- BUFx2_ASAP7_75t_R hold4713 (.A(_06216_),
+ BUFx2_ASAP7_75t_R hold4713 (.A(_23607_),
     .Y(net4388));
- BUFx2_ASAP7_75t_R hold4714 (.A(_06224_),
+ BUFx2_ASAP7_75t_R hold4714 (.A(net2713),
     .Y(net4389));
- BUFx2_ASAP7_75t_R hold4715 (.A(_06222_),
+ BUFx2_ASAP7_75t_R hold4715 (.A(_23605_),
     .Y(net4390));
- BUFx2_ASAP7_75t_R hold4716 (.A(net3124),
+ BUFx2_ASAP7_75t_R hold4716 (.A(_28333_),
     .Y(net4391));
- BUFx2_ASAP7_75t_R hold4717 (.A(net3148),
+ BUFx2_ASAP7_75t_R hold4717 (.A(_28359_),
     .Y(net4392));
- BUFx2_ASAP7_75t_R hold4718 (.A(net3154),
+ BUFx2_ASAP7_75t_R hold4718 (.A(net3736),
     .Y(net4393));
- BUFx2_ASAP7_75t_R hold4719 (.A(net3138),
+ BUFx2_ASAP7_75t_R hold4719 (.A(_28409_),
     .Y(net4394));
- BUFx2_ASAP7_75t_R hold4720 (.A(net2707),
+ BUFx2_ASAP7_75t_R hold4720 (.A(_01947_),
     .Y(net4395));
- BUFx2_ASAP7_75t_R hold4721 (.A(_06337_),
+ BUFx2_ASAP7_75t_R hold4721 (.A(_28325_),
     .Y(net4396));
- BUFx2_ASAP7_75t_R hold4722 (.A(_06193_),
+ BUFx2_ASAP7_75t_R hold4722 (.A(_04805_),
     .Y(net4397));
- BUFx2_ASAP7_75t_R hold4723 (.A(net4687),
+ BUFx2_ASAP7_75t_R hold4723 (.A(net3755),
     .Y(net4398));
- BUFx2_ASAP7_75t_R hold4724 (.A(net4681),
+ BUFx2_ASAP7_75t_R hold4724 (.A(_05280_),
     .Y(net4399));
- BUFx2_ASAP7_75t_R hold4725 (.A(net2636),
+ BUFx2_ASAP7_75t_R hold4725 (.A(_23621_),
     .Y(net4400));
- BUFx4_ASAP7_75t_R hold4726 (.A(_02493_),
+ BUFx2_ASAP7_75t_R hold4726 (.A(_28334_),
     .Y(net4401));
- BUFx2_ASAP7_75t_R hold4727 (.A(net2692),
+ BUFx2_ASAP7_75t_R hold4727 (.A(_23601_),
     .Y(net4402));
- BUFx2_ASAP7_75t_R hold4728 (.A(_02679_),
+ BUFx2_ASAP7_75t_R hold4728 (.A(_00674_),
     .Y(net4403));
- BUFx4_ASAP7_75t_R hold4729 (.A(_02494_),
+ BUFx2_ASAP7_75t_R hold4729 (.A(_00700_),
     .Y(net4404));
- BUFx2_ASAP7_75t_R hold4730 (.A(net3672),
+ BUFx2_ASAP7_75t_R hold4730 (.A(_02184_),
     .Y(net4405));
- BUFx2_ASAP7_75t_R hold4731 (.A(net3640),
+ BUFx2_ASAP7_75t_R hold4731 (.A(_03726_),
     .Y(net4406));
- BUFx2_ASAP7_75t_R hold4732 (.A(_06819_),
+ BUFx2_ASAP7_75t_R hold4732 (.A(_04997_),
     .Y(net4407));
- BUFx2_ASAP7_75t_R hold4733 (.A(_02015_),
+ BUFx2_ASAP7_75t_R hold4733 (.A(_23604_),
     .Y(net4408));
- BUFx2_ASAP7_75t_R hold4734 (.A(_05270_),
+ BUFx2_ASAP7_75t_R hold4734 (.A(_23603_),
     .Y(net4409));
- BUFx2_ASAP7_75t_R hold4735 (.A(_04981_),
+ BUFx2_ASAP7_75t_R hold4735 (.A(_28362_),
     .Y(net4410));
- BUFx2_ASAP7_75t_R hold4736 (.A(_30659_),
+ BUFx2_ASAP7_75t_R hold4736 (.A(_02269_),
     .Y(net4411));
- BUFx2_ASAP7_75t_R hold4737 (.A(net3830),
+ BUFx2_ASAP7_75t_R hold4737 (.A(_28364_),
     .Y(net4412));
- BUFx2_ASAP7_75t_R hold4738 (.A(_04980_),
+ BUFx2_ASAP7_75t_R hold4738 (.A(_28358_),
     .Y(net4413));
- BUFx2_ASAP7_75t_R hold4739 (.A(_04891_),
+ BUFx2_ASAP7_75t_R hold4739 (.A(_03707_),
     .Y(net4414));
- BUFx2_ASAP7_75t_R hold4740 (.A(net3707),
+ BUFx2_ASAP7_75t_R hold4740 (.A(_02008_),
     .Y(net4415));
- BUFx2_ASAP7_75t_R hold4741 (.A(_02596_),
+ BUFx2_ASAP7_75t_R hold4741 (.A(net3743),
     .Y(net4416));
- BUFx2_ASAP7_75t_R hold4742 (.A(net3835),
+ BUFx2_ASAP7_75t_R hold4742 (.A(net2714),
     .Y(net4417));
  BUFx2_ASAP7_75t_R hold4743 (.A(_05081_),
     .Y(net4418));
- BUFx2_ASAP7_75t_R hold4744 (.A(net391),
+ BUFx2_ASAP7_75t_R hold4744 (.A(_01871_),
     .Y(net4419));
- BUFx2_ASAP7_75t_R hold4745 (.A(_02017_),
+ BUFx2_ASAP7_75t_R hold4745 (.A(_03986_),
     .Y(net4420));
- BUFx2_ASAP7_75t_R hold4746 (.A(_30664_),
+ BUFx2_ASAP7_75t_R hold4746 (.A(_01463_),
     .Y(net4421));
- BUFx2_ASAP7_75t_R hold4747 (.A(_03384_),
+ BUFx2_ASAP7_75t_R hold4747 (.A(_01817_),
     .Y(net4422));
- BUFx2_ASAP7_75t_R hold4748 (.A(_28326_),
+ BUFx2_ASAP7_75t_R hold4748 (.A(_01491_),
     .Y(net4423));
- BUFx2_ASAP7_75t_R hold4749 (.A(_05037_),
+ BUFx2_ASAP7_75t_R hold4749 (.A(_04920_),
     .Y(net4424));
- BUFx2_ASAP7_75t_R hold4750 (.A(net2715),
+ BUFx2_ASAP7_75t_R hold4750 (.A(_01449_),
     .Y(net4425));
- BUFx2_ASAP7_75t_R hold4751 (.A(net3865),
+ BUFx2_ASAP7_75t_R hold4751 (.A(_03825_),
     .Y(net4426));
- BUFx2_ASAP7_75t_R hold4752 (.A(_03777_),
+ BUFx2_ASAP7_75t_R hold4752 (.A(_01454_),
     .Y(net4427));
- BUFx2_ASAP7_75t_R hold4753 (.A(_09942_),
+ BUFx2_ASAP7_75t_R hold4753 (.A(_01501_),
     .Y(net4428));
- BUFx2_ASAP7_75t_R hold4754 (.A(_01955_),
+ BUFx2_ASAP7_75t_R hold4754 (.A(_04095_),
     .Y(net4429));
- BUFx2_ASAP7_75t_R hold4755 (.A(net3842),
+ BUFx2_ASAP7_75t_R hold4755 (.A(_04936_),
     .Y(net4430));
- BUFx2_ASAP7_75t_R hold4756 (.A(_00320_),
+ BUFx2_ASAP7_75t_R hold4756 (.A(_01657_),
     .Y(net4431));
- BUFx2_ASAP7_75t_R hold4757 (.A(net3726),
+ BUFx2_ASAP7_75t_R hold4757 (.A(_04921_),
     .Y(net4432));
- BUFx2_ASAP7_75t_R hold4758 (.A(net3710),
+ BUFx2_ASAP7_75t_R hold4758 (.A(_01421_),
     .Y(net4433));
- BUFx2_ASAP7_75t_R hold4759 (.A(_28900_),
+ BUFx2_ASAP7_75t_R hold4759 (.A(_01462_),
     .Y(net4434));
- BUFx2_ASAP7_75t_R hold4760 (.A(_05008_),
+ BUFx2_ASAP7_75t_R hold4760 (.A(_03831_),
     .Y(net4435));
- BUFx2_ASAP7_75t_R hold4761 (.A(_05032_),
+ BUFx2_ASAP7_75t_R hold4761 (.A(_00943_),
     .Y(net4436));
- BUFx2_ASAP7_75t_R hold4762 (.A(_05265_),
+ BUFx2_ASAP7_75t_R hold4762 (.A(_23676_),
     .Y(net4437));
- BUFx2_ASAP7_75t_R hold4763 (.A(net3714),
+ BUFx2_ASAP7_75t_R hold4763 (.A(_02167_),
     .Y(net4438));
- BUFx2_ASAP7_75t_R hold4764 (.A(_01688_),
+ BUFx2_ASAP7_75t_R hold4764 (.A(_04104_),
     .Y(net4439));
- BUFx2_ASAP7_75t_R hold4765 (.A(_05317_),
+ BUFx2_ASAP7_75t_R hold4765 (.A(_02472_),
     .Y(net4440));
- BUFx2_ASAP7_75t_R hold4766 (.A(_02064_),
+ BUFx2_ASAP7_75t_R hold4766 (.A(_04965_),
     .Y(net4441));
- BUFx2_ASAP7_75t_R hold4767 (.A(_00388_),
+ BUFx2_ASAP7_75t_R hold4767 (.A(_01505_),
     .Y(net4442));
- BUFx2_ASAP7_75t_R hold4768 (.A(_02063_),
+ BUFx2_ASAP7_75t_R hold4768 (.A(_02458_),
     .Y(net4443));
- BUFx2_ASAP7_75t_R hold4769 (.A(_10076_),
+ BUFx2_ASAP7_75t_R hold4769 (.A(_23689_),
     .Y(net4444));
- BUFx2_ASAP7_75t_R hold4770 (.A(_28361_),
+ BUFx2_ASAP7_75t_R hold4770 (.A(_03735_),
     .Y(net4445));
- BUFx2_ASAP7_75t_R hold4771 (.A(_28411_),
+ BUFx2_ASAP7_75t_R hold4771 (.A(_23678_),
     .Y(net4446));
- BUFx2_ASAP7_75t_R hold4772 (.A(_05006_),
+ BUFx2_ASAP7_75t_R hold4772 (.A(_01234_),
     .Y(net4447));
- BUFx2_ASAP7_75t_R hold4773 (.A(net2712),
+ BUFx2_ASAP7_75t_R hold4773 (.A(_01459_),
     .Y(net4448));
- BUFx2_ASAP7_75t_R hold4774 (.A(_28365_),
+ BUFx2_ASAP7_75t_R hold4774 (.A(_01423_),
     .Y(net4449));
- BUFx2_ASAP7_75t_R hold4775 (.A(_03781_),
+ BUFx2_ASAP7_75t_R hold4775 (.A(_01679_),
     .Y(net4450));
- BUFx2_ASAP7_75t_R hold4776 (.A(_05033_),
+ BUFx2_ASAP7_75t_R hold4776 (.A(_01433_),
     .Y(net4451));
- BUFx2_ASAP7_75t_R hold4777 (.A(_28412_),
+ BUFx2_ASAP7_75t_R hold4777 (.A(_01654_),
     .Y(net4452));
- BUFx2_ASAP7_75t_R hold4778 (.A(_05100_),
+ BUFx2_ASAP7_75t_R hold4778 (.A(_03979_),
     .Y(net4453));
- BUFx2_ASAP7_75t_R hold4779 (.A(_28409_),
+ BUFx2_ASAP7_75t_R hold4779 (.A(_05324_),
     .Y(net4454));
- BUFx2_ASAP7_75t_R hold4780 (.A(_28336_),
+ BUFx2_ASAP7_75t_R hold4780 (.A(_04071_),
     .Y(net4455));
- BUFx2_ASAP7_75t_R hold4781 (.A(_28410_),
+ BUFx2_ASAP7_75t_R hold4781 (.A(_04000_),
     .Y(net4456));
- BUFx2_ASAP7_75t_R hold4782 (.A(_28340_),
+ BUFx2_ASAP7_75t_R hold4782 (.A(_00312_),
     .Y(net4457));
- BUFx2_ASAP7_75t_R hold4783 (.A(_05101_),
+ BUFx2_ASAP7_75t_R hold4783 (.A(_01666_),
     .Y(net4458));
- BUFx2_ASAP7_75t_R hold4784 (.A(_28343_),
+ BUFx2_ASAP7_75t_R hold4784 (.A(_04011_),
     .Y(net4459));
- BUFx2_ASAP7_75t_R hold4785 (.A(_04132_),
+ BUFx2_ASAP7_75t_R hold4785 (.A(_28416_),
     .Y(net4460));
- BUFx2_ASAP7_75t_R hold4786 (.A(_23624_),
+ BUFx2_ASAP7_75t_R hold4786 (.A(_02326_),
     .Y(net4461));
- BUFx2_ASAP7_75t_R hold4787 (.A(_03626_),
+ BUFx2_ASAP7_75t_R hold4787 (.A(_23674_),
     .Y(net4462));
- BUFx2_ASAP7_75t_R hold4788 (.A(_28408_),
+ BUFx2_ASAP7_75t_R hold4788 (.A(_04166_),
     .Y(net4463));
- BUFx2_ASAP7_75t_R hold4789 (.A(_28333_),
+ BUFx2_ASAP7_75t_R hold4789 (.A(net2703),
     .Y(net4464));
- BUFx2_ASAP7_75t_R hold4790 (.A(_01995_),
+ BUFx2_ASAP7_75t_R hold4790 (.A(net2761),
     .Y(net4465));
- BUFx2_ASAP7_75t_R hold4791 (.A(_28342_),
+ BUFx2_ASAP7_75t_R hold4791 (.A(_06322_),
     .Y(net4466));
- BUFx2_ASAP7_75t_R hold4792 (.A(_01641_),
+ BUFx2_ASAP7_75t_R hold4792 (.A(net3216),
     .Y(net4467));
- BUFx2_ASAP7_75t_R hold4793 (.A(_01947_),
+ BUFx2_ASAP7_75t_R hold4793 (.A(net3319),
     .Y(net4468));
- BUFx2_ASAP7_75t_R hold4794 (.A(_02417_),
+ BUFx2_ASAP7_75t_R hold4794 (.A(_06328_),
     .Y(net4469));
- BUFx2_ASAP7_75t_R hold4795 (.A(_00700_),
+ BUFx2_ASAP7_75t_R hold4795 (.A(_06731_),
     .Y(net4470));
- BUFx2_ASAP7_75t_R hold4796 (.A(_23625_),
+ BUFx2_ASAP7_75t_R hold4796 (.A(_06696_),
     .Y(net4471));
- BUFx2_ASAP7_75t_R hold4797 (.A(net2713),
+ BUFx2_ASAP7_75t_R hold4797 (.A(net2986),
     .Y(net4472));
- BUFx2_ASAP7_75t_R hold4798 (.A(_05103_),
+ BUFx2_ASAP7_75t_R hold4798 (.A(net3077),
     .Y(net4473));
- BUFx2_ASAP7_75t_R hold4799 (.A(_28335_),
+ BUFx2_ASAP7_75t_R hold4799 (.A(_06408_),
     .Y(net4474));
- BUFx2_ASAP7_75t_R hold4800 (.A(_28366_),
+ BUFx2_ASAP7_75t_R hold4800 (.A(net2771),
     .Y(net4475));
- BUFx2_ASAP7_75t_R hold4801 (.A(_23606_),
+ BUFx2_ASAP7_75t_R hold4801 (.A(_06416_),
     .Y(net4476));
- BUFx2_ASAP7_75t_R hold4802 (.A(net2714),
+ BUFx2_ASAP7_75t_R hold4802 (.A(net3025),
     .Y(net4477));
- BUFx2_ASAP7_75t_R hold4803 (.A(_28325_),
+ BUFx2_ASAP7_75t_R hold4803 (.A(net3003),
     .Y(net4478));
- BUFx2_ASAP7_75t_R hold4804 (.A(_28359_),
+ BUFx2_ASAP7_75t_R hold4804 (.A(net3316),
     .Y(net4479));
- BUFx2_ASAP7_75t_R hold4805 (.A(_04318_),
+ BUFx2_ASAP7_75t_R hold4805 (.A(net2776),
     .Y(net4480));
- BUFx2_ASAP7_75t_R hold4806 (.A(_23620_),
+ BUFx2_ASAP7_75t_R hold4806 (.A(_06429_),
     .Y(net4481));
- BUFx2_ASAP7_75t_R hold4807 (.A(net3851),
+ BUFx2_ASAP7_75t_R hold4807 (.A(net3178),
     .Y(net4482));
- BUFx2_ASAP7_75t_R hold4808 (.A(_23630_),
+ BUFx2_ASAP7_75t_R hold4808 (.A(_06340_),
     .Y(net4483));
- BUFx2_ASAP7_75t_R hold4809 (.A(_04805_),
+ BUFx2_ASAP7_75t_R hold4809 (.A(_06427_),
     .Y(net4484));
- BUFx2_ASAP7_75t_R hold4810 (.A(_28334_),
+ BUFx2_ASAP7_75t_R hold4810 (.A(net3061),
     .Y(net4485));
- BUFx2_ASAP7_75t_R hold4811 (.A(_23607_),
+ BUFx2_ASAP7_75t_R hold4811 (.A(net3130),
     .Y(net4486));
- BUFx2_ASAP7_75t_R hold4812 (.A(net3832),
+ BUFx2_ASAP7_75t_R hold4812 (.A(_06424_),
     .Y(net4487));
- BUFx2_ASAP7_75t_R hold4813 (.A(_04997_),
+ BUFx2_ASAP7_75t_R hold4813 (.A(net1325),
     .Y(net4488));
- BUFx2_ASAP7_75t_R hold4814 (.A(_23605_),
+ BUFx2_ASAP7_75t_R hold4814 (.A(net3269),
     .Y(net4489));
- BUFx2_ASAP7_75t_R hold4815 (.A(_03726_),
+ BUFx2_ASAP7_75t_R hold4815 (.A(net3200),
     .Y(net4490));
- BUFx2_ASAP7_75t_R hold4816 (.A(_02008_),
+ BUFx2_ASAP7_75t_R hold4816 (.A(_06406_),
     .Y(net4491));
- BUFx2_ASAP7_75t_R hold4817 (.A(_03707_),
+ BUFx2_ASAP7_75t_R hold4817 (.A(net2991),
     .Y(net4492));
- BUFx2_ASAP7_75t_R hold4818 (.A(net3839),
+ BUFx2_ASAP7_75t_R hold4818 (.A(net2740),
     .Y(net4493));
- BUFx2_ASAP7_75t_R hold4819 (.A(_02269_),
+ BUFx2_ASAP7_75t_R hold4819 (.A(_06411_),
     .Y(net4494));
- BUFx2_ASAP7_75t_R hold4820 (.A(_00674_),
+ BUFx2_ASAP7_75t_R hold4820 (.A(net3063),
     .Y(net4495));
- BUFx2_ASAP7_75t_R hold4821 (.A(_05280_),
+ BUFx2_ASAP7_75t_R hold4821 (.A(_02496_),
     .Y(net4496));
- BUFx2_ASAP7_75t_R hold4822 (.A(_02184_),
+ BUFx2_ASAP7_75t_R hold4822 (.A(net2988),
     .Y(net4497));
- BUFx2_ASAP7_75t_R hold4823 (.A(_03026_),
+ BUFx2_ASAP7_75t_R hold4823 (.A(_06399_),
     .Y(net4498));
- BUFx2_ASAP7_75t_R hold4824 (.A(_02965_),
+ BUFx2_ASAP7_75t_R hold4824 (.A(net2724),
     .Y(net4499));
- BUFx2_ASAP7_75t_R hold4825 (.A(_28362_),
+ BUFx2_ASAP7_75t_R hold4825 (.A(_06216_),
     .Y(net4500));
- BUFx2_ASAP7_75t_R hold4826 (.A(_28364_),
+ BUFx2_ASAP7_75t_R hold4826 (.A(_06219_),
     .Y(net4501));
- BUFx2_ASAP7_75t_R hold4827 (.A(_00978_),
+ BUFx2_ASAP7_75t_R hold4827 (.A(net3070),
     .Y(net4502));
- BUFx2_ASAP7_75t_R hold4828 (.A(_23621_),
+ BUFx2_ASAP7_75t_R hold4828 (.A(net3177),
     .Y(net4503));
- BUFx2_ASAP7_75t_R hold4829 (.A(_28358_),
+ BUFx2_ASAP7_75t_R hold4829 (.A(_06415_),
     .Y(net4504));
- BUFx2_ASAP7_75t_R hold4830 (.A(_05023_),
+ BUFx2_ASAP7_75t_R hold4830 (.A(_06218_),
     .Y(net4505));
- BUFx2_ASAP7_75t_R hold4831 (.A(_23601_),
+ BUFx2_ASAP7_75t_R hold4831 (.A(net3045),
     .Y(net4506));
- BUFx2_ASAP7_75t_R hold4832 (.A(_02760_),
+ BUFx2_ASAP7_75t_R hold4832 (.A(net3500),
     .Y(net4507));
- BUFx2_ASAP7_75t_R hold4833 (.A(_03625_),
+ BUFx2_ASAP7_75t_R hold4833 (.A(net3171),
     .Y(net4508));
- BUFx2_ASAP7_75t_R hold4834 (.A(_03822_),
+ BUFx2_ASAP7_75t_R hold4834 (.A(net3075),
     .Y(net4509));
- BUFx2_ASAP7_75t_R hold4835 (.A(_23604_),
+ BUFx2_ASAP7_75t_R hold4835 (.A(net2709),
     .Y(net4510));
- BUFx2_ASAP7_75t_R hold4836 (.A(_01612_),
+ BUFx2_ASAP7_75t_R hold4836 (.A(_06347_),
     .Y(net4511));
- BUFx2_ASAP7_75t_R hold4837 (.A(_02167_),
+ BUFx2_ASAP7_75t_R hold4837 (.A(_06295_),
     .Y(net4512));
- BUFx2_ASAP7_75t_R hold4838 (.A(_01480_),
+ BUFx2_ASAP7_75t_R hold4838 (.A(net3000),
     .Y(net4513));
- BUFx2_ASAP7_75t_R hold4839 (.A(_01491_),
+ BUFx2_ASAP7_75t_R hold4839 (.A(net2979),
     .Y(net4514));
- BUFx2_ASAP7_75t_R hold4840 (.A(_04920_),
+ BUFx2_ASAP7_75t_R hold4840 (.A(net3233),
     .Y(net4515));
- BUFx2_ASAP7_75t_R hold4841 (.A(_04220_),
+ BUFx2_ASAP7_75t_R hold4841 (.A(net3509),
     .Y(net4516));
- BUFx2_ASAP7_75t_R hold4842 (.A(_04187_),
+ BUFx2_ASAP7_75t_R hold4842 (.A(net3133),
     .Y(net4517));
- BUFx2_ASAP7_75t_R hold4843 (.A(_01817_),
+ BUFx2_ASAP7_75t_R hold4843 (.A(net3239),
     .Y(net4518));
- BUFx2_ASAP7_75t_R hold4844 (.A(_01501_),
+ BUFx2_ASAP7_75t_R hold4844 (.A(net2613),
     .Y(net4519));
- BUFx2_ASAP7_75t_R hold4845 (.A(_01462_),
+ BUFx2_ASAP7_75t_R hold4845 (.A(net3503),
     .Y(net4520));
- BUFx2_ASAP7_75t_R hold4846 (.A(_01449_),
+ BUFx2_ASAP7_75t_R hold4846 (.A(net3127),
     .Y(net4521));
- BUFx2_ASAP7_75t_R hold4847 (.A(_01657_),
+ BUFx2_ASAP7_75t_R hold4847 (.A(_06220_),
     .Y(net4522));
- BUFx2_ASAP7_75t_R hold4848 (.A(_01454_),
+ BUFx2_ASAP7_75t_R hold4848 (.A(net4288),
     .Y(net4523));
- BUFx2_ASAP7_75t_R hold4849 (.A(_05324_),
+ BUFx2_ASAP7_75t_R hold4849 (.A(net2778),
     .Y(net4524));
- BUFx2_ASAP7_75t_R hold4850 (.A(_04170_),
+ BUFx2_ASAP7_75t_R hold4850 (.A(net3194),
     .Y(net4525));
- BUFx2_ASAP7_75t_R hold4851 (.A(_03831_),
+ BUFx2_ASAP7_75t_R hold4851 (.A(_06214_),
     .Y(net4526));
- BUFx2_ASAP7_75t_R hold4852 (.A(_01495_),
+ BUFx2_ASAP7_75t_R hold4852 (.A(net2785),
     .Y(net4527));
- BUFx2_ASAP7_75t_R hold4853 (.A(_00943_),
+ BUFx2_ASAP7_75t_R hold4853 (.A(_06726_),
     .Y(net4528));
- BUFx2_ASAP7_75t_R hold4854 (.A(_03735_),
+ BUFx2_ASAP7_75t_R hold4854 (.A(net3050),
     .Y(net4529));
- BUFx2_ASAP7_75t_R hold4855 (.A(_01463_),
+ BUFx2_ASAP7_75t_R hold4855 (.A(net3238),
     .Y(net4530));
- BUFx2_ASAP7_75t_R hold4856 (.A(_03986_),
-    .Y(net4531));
- BUFx2_ASAP7_75t_R hold4857 (.A(_23677_),
+ BUFx2_ASAP7_75t_R hold4857 (.A(net2772),
     .Y(net4532));
- BUFx2_ASAP7_75t_R hold4858 (.A(_01505_),
+ BUFx2_ASAP7_75t_R hold4858 (.A(net3046),
     .Y(net4533));
- BUFx2_ASAP7_75t_R hold4859 (.A(_02472_),
+ BUFx2_ASAP7_75t_R hold4859 (.A(net2792),
     .Y(net4534));
- BUFx2_ASAP7_75t_R hold4860 (.A(_04921_),
+ BUFx2_ASAP7_75t_R hold4860 (.A(_06354_),
     .Y(net4535));
- BUFx2_ASAP7_75t_R hold4861 (.A(_02458_),
-    .Y(net4536));
- BUFx2_ASAP7_75t_R hold4862 (.A(_01421_),
+ BUFx2_ASAP7_75t_R hold4862 (.A(net3251),
     .Y(net4537));
- BUFx2_ASAP7_75t_R hold4863 (.A(_01483_),
-    .Y(net4538));
- BUFx2_ASAP7_75t_R hold4864 (.A(_01184_),
+ BUFx2_ASAP7_75t_R hold4864 (.A(net2970),
     .Y(net4539));
- BUFx2_ASAP7_75t_R hold4865 (.A(_04213_),
+ BUFx2_ASAP7_75t_R hold4865 (.A(net3497),
     .Y(net4540));
- BUFx2_ASAP7_75t_R hold4866 (.A(_01679_),
-    .Y(net4541));
- BUFx2_ASAP7_75t_R hold4867 (.A(_01234_),
+ BUFx2_ASAP7_75t_R hold4867 (.A(net2993),
     .Y(net4542));
- BUFx2_ASAP7_75t_R hold4868 (.A(_04095_),
+ BUFx2_ASAP7_75t_R hold4868 (.A(net3183),
     .Y(net4543));
- BUFx2_ASAP7_75t_R hold4869 (.A(_01654_),
+ BUFx2_ASAP7_75t_R hold4869 (.A(net3187),
     .Y(net4544));
- BUFx2_ASAP7_75t_R hold4870 (.A(_04936_),
+ BUFx2_ASAP7_75t_R hold4870 (.A(_06417_),
     .Y(net4545));
- BUFx2_ASAP7_75t_R hold4871 (.A(_01459_),
+ BUFx2_ASAP7_75t_R hold4871 (.A(net3055),
     .Y(net4546));
- BUFx2_ASAP7_75t_R hold4872 (.A(_01433_),
-    .Y(net4547));
- BUFx2_ASAP7_75t_R hold4873 (.A(_00268_),
+ BUFx2_ASAP7_75t_R hold4873 (.A(net3094),
     .Y(net4548));
- BUFx2_ASAP7_75t_R hold4874 (.A(_01423_),
+ BUFx2_ASAP7_75t_R hold4874 (.A(net3195),
     .Y(net4549));
- BUFx2_ASAP7_75t_R hold4875 (.A(_03871_),
-    .Y(net4550));
- BUFx2_ASAP7_75t_R hold4876 (.A(_01666_),
+ BUFx2_ASAP7_75t_R hold4876 (.A(net3172),
     .Y(net4551));
- BUFx2_ASAP7_75t_R hold4877 (.A(_00916_),
-    .Y(net4552));
- BUFx2_ASAP7_75t_R hold4878 (.A(_03556_),
+ BUFx2_ASAP7_75t_R hold4878 (.A(net3136),
     .Y(net4553));
- BUFx2_ASAP7_75t_R hold4879 (.A(net2703),
+ BUFx2_ASAP7_75t_R hold4879 (.A(_06348_),
     .Y(net4554));
- BUFx2_ASAP7_75t_R hold4880 (.A(_06322_),
+ BUFx2_ASAP7_75t_R hold4880 (.A(net2759),
     .Y(net4555));
- BUFx2_ASAP7_75t_R hold4881 (.A(net2908),
+ BUFx2_ASAP7_75t_R hold4881 (.A(_06313_),
     .Y(net4556));
- BUFx2_ASAP7_75t_R hold4882 (.A(_06315_),
+ BUFx2_ASAP7_75t_R hold4882 (.A(net3065),
     .Y(net4557));
- BUFx2_ASAP7_75t_R hold4883 (.A(_06576_),
+ BUFx2_ASAP7_75t_R hold4883 (.A(net2975),
     .Y(net4558));
- BUFx2_ASAP7_75t_R hold4884 (.A(net3140),
+ BUFx2_ASAP7_75t_R hold4884 (.A(net3234),
     .Y(net4559));
- BUFx2_ASAP7_75t_R hold4885 (.A(net3282),
+ BUFx2_ASAP7_75t_R hold4885 (.A(net3180),
     .Y(net4560));
- BUFx2_ASAP7_75t_R hold4886 (.A(net1325),
+ BUFx2_ASAP7_75t_R hold4886 (.A(net3173),
     .Y(net4561));
- BUFx2_ASAP7_75t_R hold4887 (.A(_06427_),
+ BUFx2_ASAP7_75t_R hold4887 (.A(net3079),
     .Y(net4562));
- BUFx2_ASAP7_75t_R hold4888 (.A(net2910),
-    .Y(net4563));
- BUFx2_ASAP7_75t_R hold4889 (.A(net2980),
+ BUFx2_ASAP7_75t_R hold4889 (.A(net3028),
     .Y(net4564));
- BUFx2_ASAP7_75t_R hold4890 (.A(net3160),
+ BUFx2_ASAP7_75t_R hold4890 (.A(_06843_),
     .Y(net4565));
- BUFx2_ASAP7_75t_R hold4891 (.A(net2931),
+ BUFx2_ASAP7_75t_R hold4891 (.A(net3093),
     .Y(net4566));
- BUFx2_ASAP7_75t_R hold4892 (.A(net3164),
+ BUFx2_ASAP7_75t_R hold4892 (.A(net2774),
     .Y(net4567));
- BUFx2_ASAP7_75t_R hold4893 (.A(net2994),
+ BUFx2_ASAP7_75t_R hold4893 (.A(net3151),
     .Y(net4568));
- BUFx2_ASAP7_75t_R hold4894 (.A(net3192),
-    .Y(net4569));
- BUFx2_ASAP7_75t_R hold4895 (.A(net3084),
-    .Y(net4570));
- BUFx2_ASAP7_75t_R hold4896 (.A(_06696_),
-    .Y(net4571));
- BUFx2_ASAP7_75t_R hold4897 (.A(net2919),
+ BUFx2_ASAP7_75t_R hold4897 (.A(net3029),
     .Y(net4572));
- BUFx2_ASAP7_75t_R hold4898 (.A(_06414_),
+ BUFx2_ASAP7_75t_R hold4898 (.A(net3042),
     .Y(net4573));
- BUFx2_ASAP7_75t_R hold4899 (.A(net2957),
+ BUFx2_ASAP7_75t_R hold4899 (.A(net3016),
     .Y(net4574));
- BUFx2_ASAP7_75t_R hold4900 (.A(_06185_),
+ BUFx2_ASAP7_75t_R hold4900 (.A(_06224_),
     .Y(net4575));
- BUFx2_ASAP7_75t_R hold4901 (.A(net3069),
+ BUFx2_ASAP7_75t_R hold4901 (.A(net2730),
     .Y(net4576));
- BUFx2_ASAP7_75t_R hold4902 (.A(net3165),
-    .Y(net4577));
- BUFx2_ASAP7_75t_R hold4903 (.A(_06220_),
-    .Y(net4578));
- BUFx2_ASAP7_75t_R hold4904 (.A(_02496_),
+ BUFx2_ASAP7_75t_R hold4904 (.A(_06412_),
     .Y(net4579));
- BUFx2_ASAP7_75t_R hold4905 (.A(_06310_),
+ BUFx2_ASAP7_75t_R hold4905 (.A(net3002),
     .Y(net4580));
- BUFx2_ASAP7_75t_R hold4906 (.A(net3153),
+ BUFx2_ASAP7_75t_R hold4906 (.A(_06414_),
     .Y(net4581));
- BUFx2_ASAP7_75t_R hold4907 (.A(net3046),
+ BUFx2_ASAP7_75t_R hold4907 (.A(_06332_),
     .Y(net4582));
- BUFx2_ASAP7_75t_R hold4908 (.A(net3043),
+ BUFx2_ASAP7_75t_R hold4908 (.A(net2990),
     .Y(net4583));
- BUFx2_ASAP7_75t_R hold4909 (.A(net2896),
+ BUFx2_ASAP7_75t_R hold4909 (.A(net3005),
     .Y(net4584));
- BUFx2_ASAP7_75t_R hold4910 (.A(net2978),
+ BUFx2_ASAP7_75t_R hold4910 (.A(net3139),
     .Y(net4585));
- BUFx2_ASAP7_75t_R hold4911 (.A(net2882),
+ BUFx2_ASAP7_75t_R hold4911 (.A(net3066),
     .Y(net4586));
- BUFx4_ASAP7_75t_R hold4912 (.A(_00223_),
-    .Y(net4587));
- BUFx2_ASAP7_75t_R hold4913 (.A(net2709),
+ BUFx2_ASAP7_75t_R hold4913 (.A(net2762),
     .Y(net4588));
- BUFx2_ASAP7_75t_R hold4914 (.A(net2918),
+ BUFx2_ASAP7_75t_R hold4914 (.A(net3089),
     .Y(net4589));
- BUFx2_ASAP7_75t_R hold4915 (.A(net3035),
+ BUFx2_ASAP7_75t_R hold4915 (.A(_06428_),
     .Y(net4590));
- BUFx2_ASAP7_75t_R hold4916 (.A(net2987),
-    .Y(net4591));
- BUFx2_ASAP7_75t_R hold4917 (.A(net3052),
+ BUFx2_ASAP7_75t_R hold4917 (.A(net3095),
     .Y(net4592));
- BUFx2_ASAP7_75t_R hold4918 (.A(net2613),
+ BUFx2_ASAP7_75t_R hold4918 (.A(net3022),
     .Y(net4593));
- BUFx2_ASAP7_75t_R hold4919 (.A(_06321_),
+ BUFx2_ASAP7_75t_R hold4919 (.A(net3115),
     .Y(net4594));
- BUFx2_ASAP7_75t_R hold4920 (.A(net3487),
-    .Y(net4595));
- BUFx2_ASAP7_75t_R hold4921 (.A(net3502),
+ BUFx2_ASAP7_75t_R hold4921 (.A(_06320_),
     .Y(net4596));
- BUFx2_ASAP7_75t_R hold4922 (.A(net2898),
-    .Y(net4597));
- BUFx2_ASAP7_75t_R hold4923 (.A(_06416_),
-    .Y(net4598));
- BUFx2_ASAP7_75t_R hold4924 (.A(net3051),
+ BUFx2_ASAP7_75t_R hold4924 (.A(_06376_),
     .Y(net4599));
- BUFx2_ASAP7_75t_R hold4925 (.A(net3115),
+ BUFx2_ASAP7_75t_R hold4925 (.A(net3138),
     .Y(net4600));
- BUFx2_ASAP7_75t_R hold4926 (.A(_06415_),
+ BUFx2_ASAP7_75t_R hold4926 (.A(net3087),
     .Y(net4601));
- BUFx2_ASAP7_75t_R hold4928 (.A(_06318_),
+ BUFx2_ASAP7_75t_R hold4927 (.A(_06359_),
+    .Y(net4602));
+ BUFx2_ASAP7_75t_R hold4928 (.A(net3140),
     .Y(net4603));
- BUFx2_ASAP7_75t_R hold4929 (.A(net2917),
-    .Y(net4604));
- BUFx2_ASAP7_75t_R hold4930 (.A(net3141),
+ BUFx2_ASAP7_75t_R hold4930 (.A(net2728),
     .Y(net4605));
- BUFx2_ASAP7_75t_R hold4932 (.A(net3010),
+ BUFx2_ASAP7_75t_R hold4931 (.A(net3001),
+    .Y(net4606));
+ BUFx2_ASAP7_75t_R hold4932 (.A(net3023),
     .Y(net4607));
- BUFx2_ASAP7_75t_R hold4933 (.A(_06354_),
+ BUFx2_ASAP7_75t_R hold4933 (.A(net2732),
     .Y(net4608));
- BUFx2_ASAP7_75t_R hold4934 (.A(net3490),
+ BUFx2_ASAP7_75t_R hold4934 (.A(_06412_),
     .Y(net4609));
- BUFx2_ASAP7_75t_R hold4935 (.A(net3562),
+ BUFx2_ASAP7_75t_R hold4935 (.A(net3587),
     .Y(net4610));
- BUFx2_ASAP7_75t_R hold4936 (.A(_06412_),
+ BUFx2_ASAP7_75t_R hold4936 (.A(net3542),
     .Y(net4611));
- BUFx2_ASAP7_75t_R hold4937 (.A(net3032),
+ BUFx2_ASAP7_75t_R hold4937 (.A(net3012),
     .Y(net4612));
- BUFx2_ASAP7_75t_R hold4938 (.A(net2971),
+ BUFx2_ASAP7_75t_R hold4938 (.A(net3546),
     .Y(net4613));
- BUFx2_ASAP7_75t_R hold4939 (.A(_06278_),
+ BUFx2_ASAP7_75t_R hold4939 (.A(net3506),
     .Y(net4614));
- BUFx2_ASAP7_75t_R hold4940 (.A(net2746),
+ BUFx2_ASAP7_75t_R hold4940 (.A(net3485),
     .Y(net4615));
- BUFx2_ASAP7_75t_R hold4941 (.A(net2979),
+ BUFx2_ASAP7_75t_R hold4941 (.A(net3488),
     .Y(net4616));
- BUFx2_ASAP7_75t_R hold4942 (.A(_06290_),
+ BUFx2_ASAP7_75t_R hold4942 (.A(net3530),
     .Y(net4617));
- BUFx2_ASAP7_75t_R hold4943 (.A(net3174),
+ BUFx2_ASAP7_75t_R hold4943 (.A(_02492_),
     .Y(net4618));
- BUFx2_ASAP7_75t_R hold4944 (.A(net3108),
+ BUFx2_ASAP7_75t_R hold4944 (.A(_06376_),
     .Y(net4619));
- BUFx2_ASAP7_75t_R hold4946 (.A(net3091),
+ BUFx2_ASAP7_75t_R hold4945 (.A(_02490_),
+    .Y(net4620));
+ BUFx2_ASAP7_75t_R hold4946 (.A(_06431_),
     .Y(net4621));
- BUFx2_ASAP7_75t_R hold4947 (.A(_06295_),
+ BUFx2_ASAP7_75t_R hold4947 (.A(net3570),
     .Y(net4622));
- BUFx2_ASAP7_75t_R hold4948 (.A(net3074),
+ BUFx2_ASAP7_75t_R hold4948 (.A(net3534),
     .Y(net4623));
- BUFx2_ASAP7_75t_R hold4949 (.A(_06348_),
+ BUFx2_ASAP7_75t_R hold4949 (.A(net3461),
     .Y(net4624));
- BUFx2_ASAP7_75t_R hold4950 (.A(_06331_),
+ BUFx2_ASAP7_75t_R hold4950 (.A(net3532),
     .Y(net4625));
- BUFx2_ASAP7_75t_R hold4952 (.A(_06843_),
+ BUFx2_ASAP7_75t_R hold4951 (.A(net3525),
+    .Y(net4626));
+ BUFx2_ASAP7_75t_R hold4952 (.A(net3476),
     .Y(net4627));
- BUFx2_ASAP7_75t_R hold4953 (.A(_06408_),
+ BUFx2_ASAP7_75t_R hold4953 (.A(net3536),
     .Y(net4628));
- BUFx2_ASAP7_75t_R hold4954 (.A(net3087),
+ BUFx2_ASAP7_75t_R hold4954 (.A(_06262_),
     .Y(net4629));
- BUFx2_ASAP7_75t_R hold4956 (.A(_06289_),
+ BUFx2_ASAP7_75t_R hold4955 (.A(net3550),
+    .Y(net4630));
+ BUFx2_ASAP7_75t_R hold4956 (.A(net3470),
     .Y(net4631));
- BUFx2_ASAP7_75t_R hold4957 (.A(net2960),
+ BUFx2_ASAP7_75t_R hold4957 (.A(_06422_),
     .Y(net4632));
- BUFx2_ASAP7_75t_R hold4959 (.A(net2892),
+ BUFx2_ASAP7_75t_R hold4958 (.A(net3482),
+    .Y(net4633));
+ BUFx2_ASAP7_75t_R hold4959 (.A(net3270),
     .Y(net4634));
- BUFx2_ASAP7_75t_R hold4960 (.A(net2992),
+ BUFx2_ASAP7_75t_R hold4960 (.A(_06305_),
     .Y(net4635));
- BUFx2_ASAP7_75t_R hold4961 (.A(_06429_),
+ BUFx2_ASAP7_75t_R hold4961 (.A(net3613),
     .Y(net4636));
- BUFx2_ASAP7_75t_R hold4962 (.A(net3080),
+ BUFx2_ASAP7_75t_R hold4962 (.A(_05265_),
     .Y(net4637));
- BUFx2_ASAP7_75t_R hold4963 (.A(net3012),
+ BUFx2_ASAP7_75t_R hold4963 (.A(_02416_),
     .Y(net4638));
- BUFx2_ASAP7_75t_R hold4964 (.A(net3029),
+ BUFx2_ASAP7_75t_R hold4964 (.A(_05031_),
     .Y(net4639));
- BUFx2_ASAP7_75t_R hold4965 (.A(_06282_),
+ BUFx2_ASAP7_75t_R hold4965 (.A(_05079_),
     .Y(net4640));
- BUFx2_ASAP7_75t_R hold4967 (.A(_06305_),
+ BUFx2_ASAP7_75t_R hold4966 (.A(_06468_),
+    .Y(net4641));
+ BUFx2_ASAP7_75t_R hold4967 (.A(_05317_),
     .Y(net4642));
- BUFx2_ASAP7_75t_R hold4969 (.A(net3121),
+ BUFx2_ASAP7_75t_R hold4968 (.A(_06456_),
+    .Y(net4643));
+ BUFx2_ASAP7_75t_R hold4969 (.A(net3604),
     .Y(net4644));
- BUFx2_ASAP7_75t_R hold4970 (.A(net3090),
+ BUFx2_ASAP7_75t_R hold4970 (.A(_02064_),
     .Y(net4645));
- BUFx2_ASAP7_75t_R hold4971 (.A(_06353_),
+ BUFx2_ASAP7_75t_R hold4971 (.A(net3751),
     .Y(net4646));
- BUFx2_ASAP7_75t_R hold4974 (.A(net3132),
+ BUFx2_ASAP7_75t_R hold4972 (.A(_05008_),
+    .Y(net4647));
+ BUFx2_ASAP7_75t_R hold4973 (.A(_02636_),
+    .Y(net4648));
+ BUFx2_ASAP7_75t_R hold4974 (.A(_03937_),
     .Y(net4649));
- BUFx2_ASAP7_75t_R hold4975 (.A(net3004),
+ BUFx2_ASAP7_75t_R hold4975 (.A(_02063_),
     .Y(net4650));
- BUFx2_ASAP7_75t_R hold4977 (.A(net3103),
+ BUFx2_ASAP7_75t_R hold4976 (.A(_02638_),
+    .Y(net4651));
+ BUFx2_ASAP7_75t_R hold4977 (.A(_28296_),
     .Y(net4652));
- BUFx2_ASAP7_75t_R hold4980 (.A(_06406_),
+ BUFx2_ASAP7_75t_R hold4978 (.A(_04861_),
+    .Y(net4653));
+ BUFx2_ASAP7_75t_R hold4979 (.A(_00315_),
+    .Y(net4654));
+ BUFx2_ASAP7_75t_R hold4980 (.A(_00546_),
     .Y(net4655));
- BUFx2_ASAP7_75t_R hold4981 (.A(_06350_),
+ BUFx2_ASAP7_75t_R hold4981 (.A(_05030_),
     .Y(net4656));
- BUFx2_ASAP7_75t_R hold4982 (.A(net2961),
+ BUFx2_ASAP7_75t_R hold4982 (.A(_02621_),
     .Y(net4657));
- BUFx2_ASAP7_75t_R hold4983 (.A(net3008),
+ BUFx2_ASAP7_75t_R hold4983 (.A(net3797),
     .Y(net4658));
- BUFx2_ASAP7_75t_R hold4984 (.A(net3059),
+ BUFx2_ASAP7_75t_R hold4984 (.A(_04846_),
     .Y(net4659));
- BUFx2_ASAP7_75t_R hold4985 (.A(net3099),
+ BUFx2_ASAP7_75t_R hold4985 (.A(net3786),
     .Y(net4660));
- BUFx2_ASAP7_75t_R hold4986 (.A(net2924),
+ BUFx2_ASAP7_75t_R hold4986 (.A(_00390_),
     .Y(net4661));
- BUFx2_ASAP7_75t_R hold4987 (.A(net3139),
+ BUFx2_ASAP7_75t_R hold4987 (.A(net3818),
     .Y(net4662));
- BUFx2_ASAP7_75t_R hold4988 (.A(net2972),
+ BUFx2_ASAP7_75t_R hold4988 (.A(_00148_),
     .Y(net4663));
- BUFx2_ASAP7_75t_R hold4989 (.A(net2963),
+ BUFx2_ASAP7_75t_R hold4989 (.A(_28363_),
     .Y(net4664));
- BUFx2_ASAP7_75t_R hold4990 (.A(_06316_),
+ BUFx2_ASAP7_75t_R hold4990 (.A(_28895_),
     .Y(net4665));
- BUFx2_ASAP7_75t_R hold4991 (.A(net2991),
+ BUFx2_ASAP7_75t_R hold4991 (.A(net3644),
     .Y(net4666));
- BUFx2_ASAP7_75t_R hold4992 (.A(_06332_),
+ BUFx2_ASAP7_75t_R hold4992 (.A(_28297_),
     .Y(net4667));
- BUFx2_ASAP7_75t_R hold4993 (.A(net3093),
+ BUFx2_ASAP7_75t_R hold4993 (.A(_05319_),
     .Y(net4668));
- BUFx2_ASAP7_75t_R hold4994 (.A(net2983),
+ BUFx2_ASAP7_75t_R hold4994 (.A(_00161_),
     .Y(net4669));
- BUFx2_ASAP7_75t_R hold4996 (.A(net3092),
+ BUFx2_ASAP7_75t_R hold4995 (.A(net3781),
+    .Y(net4670));
+ BUFx2_ASAP7_75t_R hold4996 (.A(net3780),
     .Y(net4671));
- BUFx2_ASAP7_75t_R hold4997 (.A(net3159),
+ BUFx2_ASAP7_75t_R hold4997 (.A(_01896_),
     .Y(net4672));
- BUFx2_ASAP7_75t_R hold4998 (.A(net3055),
+ BUFx2_ASAP7_75t_R hold4998 (.A(_28294_),
     .Y(net4673));
- BUFx2_ASAP7_75t_R hold5000 (.A(net3614),
+ BUFx2_ASAP7_75t_R hold4999 (.A(_00194_),
+    .Y(net4674));
+ BUFx2_ASAP7_75t_R hold5000 (.A(_00558_),
     .Y(net4675));
- BUFx2_ASAP7_75t_R hold5001 (.A(net3598),
+ BUFx2_ASAP7_75t_R hold5001 (.A(net3784),
     .Y(net4676));
- BUFx2_ASAP7_75t_R hold5002 (.A(net3592),
+ BUFx2_ASAP7_75t_R hold5002 (.A(_28293_),
     .Y(net4677));
- BUFx2_ASAP7_75t_R hold5003 (.A(net3612),
+ BUFx2_ASAP7_75t_R hold5003 (.A(_02581_),
     .Y(net4678));
- BUFx2_ASAP7_75t_R hold5004 (.A(net3669),
+ BUFx2_ASAP7_75t_R hold5004 (.A(_03579_),
     .Y(net4679));
- BUFx2_ASAP7_75t_R hold5005 (.A(net3645),
+ BUFx2_ASAP7_75t_R hold5005 (.A(net3621),
     .Y(net4680));
- BUFx2_ASAP7_75t_R hold5006 (.A(_02492_),
+ BUFx2_ASAP7_75t_R hold5006 (.A(_00547_),
     .Y(net4681));
- BUFx2_ASAP7_75t_R hold5007 (.A(net3552),
+ BUFx2_ASAP7_75t_R hold5007 (.A(_28323_),
     .Y(net4682));
- BUFx2_ASAP7_75t_R hold5008 (.A(net3470),
+ BUFx2_ASAP7_75t_R hold5008 (.A(net3619),
     .Y(net4683));
- BUFx2_ASAP7_75t_R hold5009 (.A(net3678),
+ BUFx2_ASAP7_75t_R hold5009 (.A(net2710),
     .Y(net4684));
- BUFx2_ASAP7_75t_R hold5010 (.A(_06289_),
+ BUFx2_ASAP7_75t_R hold5010 (.A(net3593),
     .Y(net4685));
- BUFx2_ASAP7_75t_R hold5011 (.A(_02490_),
+ BUFx2_ASAP7_75t_R hold5011 (.A(_00272_),
     .Y(net4686));
- BUFx2_ASAP7_75t_R hold5012 (.A(_02491_),
+ BUFx2_ASAP7_75t_R hold5012 (.A(_01922_),
     .Y(net4687));
- BUFx2_ASAP7_75t_R hold5013 (.A(_06305_),
+ BUFx2_ASAP7_75t_R hold5013 (.A(net3636),
     .Y(net4688));
- BUFx2_ASAP7_75t_R hold5014 (.A(_06691_),
+ BUFx2_ASAP7_75t_R hold5014 (.A(_00448_),
     .Y(net4689));
- BUFx2_ASAP7_75t_R hold5015 (.A(net3467),
+ BUFx2_ASAP7_75t_R hold5015 (.A(_01915_),
     .Y(net4690));
- BUFx2_ASAP7_75t_R hold5016 (.A(net3681),
+ BUFx2_ASAP7_75t_R hold5016 (.A(_09951_),
     .Y(net4691));
- BUFx2_ASAP7_75t_R hold5017 (.A(net3280),
+ BUFx2_ASAP7_75t_R hold5017 (.A(_09952_),
     .Y(net4692));
- BUFx2_ASAP7_75t_R hold5018 (.A(net3554),
+ BUFx2_ASAP7_75t_R hold5018 (.A(_00421_),
     .Y(net4693));
- BUFx2_ASAP7_75t_R hold5019 (.A(net4180),
+ BUFx2_ASAP7_75t_R hold5019 (.A(net3800),
     .Y(net4694));
- BUFx2_ASAP7_75t_R hold5020 (.A(net3666),
+ BUFx2_ASAP7_75t_R hold5020 (.A(net3616),
     .Y(net4695));
- BUFx2_ASAP7_75t_R hold5021 (.A(net3435),
+ BUFx2_ASAP7_75t_R hold5021 (.A(_28339_),
     .Y(net4696));
- BUFx2_ASAP7_75t_R hold5022 (.A(net3564),
+ BUFx2_ASAP7_75t_R hold5022 (.A(_03625_),
     .Y(net4697));
- BUFx2_ASAP7_75t_R hold5023 (.A(net3453),
+ BUFx2_ASAP7_75t_R hold5023 (.A(_28299_),
     .Y(net4698));
- BUFx2_ASAP7_75t_R hold5024 (.A(net3560),
+ BUFx2_ASAP7_75t_R hold5024 (.A(_03836_),
     .Y(net4699));
- BUFx2_ASAP7_75t_R hold5026 (.A(net3194),
+ BUFx2_ASAP7_75t_R hold5025 (.A(_23627_),
+    .Y(net4700));
+ BUFx2_ASAP7_75t_R hold5026 (.A(_28355_),
     .Y(net4701));
- BUFx2_ASAP7_75t_R hold5027 (.A(net3700),
+ BUFx2_ASAP7_75t_R hold5027 (.A(_03749_),
     .Y(net4702));
- BUFx2_ASAP7_75t_R hold5028 (.A(net3893),
+ BUFx2_ASAP7_75t_R hold5028 (.A(_04790_),
     .Y(net4703));
- BUFx2_ASAP7_75t_R hold5029 (.A(_05079_),
+ BUFx2_ASAP7_75t_R hold5029 (.A(_03822_),
     .Y(net4704));
- BUFx2_ASAP7_75t_R hold5030 (.A(_05031_),
+ BUFx2_ASAP7_75t_R hold5030 (.A(_03026_),
     .Y(net4705));
- BUFx2_ASAP7_75t_R hold5031 (.A(_04861_),
+ BUFx2_ASAP7_75t_R hold5031 (.A(_05089_),
     .Y(net4706));
- BUFx2_ASAP7_75t_R hold5032 (.A(net3847),
+ BUFx2_ASAP7_75t_R hold5032 (.A(_10057_),
     .Y(net4707));
- BUFx2_ASAP7_75t_R hold5033 (.A(_03937_),
+ BUFx2_ASAP7_75t_R hold5033 (.A(_01196_),
     .Y(net4708));
- BUFx2_ASAP7_75t_R hold5034 (.A(_02638_),
+ BUFx2_ASAP7_75t_R hold5034 (.A(_05023_),
     .Y(net4709));
- BUFx2_ASAP7_75t_R hold5035 (.A(net3709),
+ BUFx2_ASAP7_75t_R hold5035 (.A(_05143_),
     .Y(net4710));
- BUFx2_ASAP7_75t_R hold5036 (.A(_05030_),
+ BUFx2_ASAP7_75t_R hold5036 (.A(_02760_),
     .Y(net4711));
- BUFx2_ASAP7_75t_R hold5037 (.A(_01874_),
+ BUFx2_ASAP7_75t_R hold5037 (.A(_05279_),
     .Y(net4712));
- BUFx2_ASAP7_75t_R hold5038 (.A(_02621_),
+ BUFx2_ASAP7_75t_R hold5038 (.A(_28360_),
     .Y(net4713));
- BUFx2_ASAP7_75t_R hold5039 (.A(_06468_),
+ BUFx2_ASAP7_75t_R hold5039 (.A(_01910_),
     .Y(net4714));
- BUFx2_ASAP7_75t_R hold5040 (.A(_06456_),
+ BUFx2_ASAP7_75t_R hold5040 (.A(_01954_),
     .Y(net4715));
- BUFx2_ASAP7_75t_R hold5041 (.A(_28363_),
+ BUFx2_ASAP7_75t_R hold5041 (.A(_04659_),
     .Y(net4716));
- BUFx2_ASAP7_75t_R hold5042 (.A(_02636_),
+ BUFx2_ASAP7_75t_R hold5042 (.A(_00353_),
     .Y(net4717));
- BUFx2_ASAP7_75t_R hold5043 (.A(net3882),
+ BUFx2_ASAP7_75t_R hold5043 (.A(_02410_),
     .Y(net4718));
- BUFx2_ASAP7_75t_R hold5044 (.A(_00390_),
+ BUFx2_ASAP7_75t_R hold5044 (.A(_28354_),
     .Y(net4719));
- BUFx2_ASAP7_75t_R hold5045 (.A(_28895_),
+ BUFx2_ASAP7_75t_R hold5045 (.A(_01894_),
     .Y(net4720));
- BUFx2_ASAP7_75t_R hold5046 (.A(_00148_),
+ BUFx2_ASAP7_75t_R hold5046 (.A(_01341_),
     .Y(net4721));
- BUFx2_ASAP7_75t_R hold5047 (.A(_05319_),
+ BUFx2_ASAP7_75t_R hold5047 (.A(_28350_),
     .Y(net4722));
- BUFx2_ASAP7_75t_R hold5048 (.A(net3914),
+ BUFx2_ASAP7_75t_R hold5048 (.A(_02713_),
     .Y(net4723));
- BUFx2_ASAP7_75t_R hold5049 (.A(_01896_),
+ BUFx2_ASAP7_75t_R hold5049 (.A(_28407_),
     .Y(net4724));
- BUFx2_ASAP7_75t_R hold5050 (.A(_01915_),
+ BUFx2_ASAP7_75t_R hold5050 (.A(_03232_),
     .Y(net4725));
- BUFx2_ASAP7_75t_R hold5051 (.A(_05086_),
+ BUFx2_ASAP7_75t_R hold5051 (.A(net3745),
     .Y(net4726));
- BUFx2_ASAP7_75t_R hold5052 (.A(_00546_),
+ BUFx2_ASAP7_75t_R hold5052 (.A(_28349_),
     .Y(net4727));
- BUFx2_ASAP7_75t_R hold5053 (.A(_28296_),
+ BUFx2_ASAP7_75t_R hold5053 (.A(_05075_),
     .Y(net4728));
- BUFx2_ASAP7_75t_R hold5054 (.A(_04846_),
+ BUFx2_ASAP7_75t_R hold5054 (.A(_28356_),
     .Y(net4729));
- BUFx2_ASAP7_75t_R hold5055 (.A(_00558_),
+ BUFx2_ASAP7_75t_R hold5055 (.A(_02800_),
     .Y(net4730));
- BUFx2_ASAP7_75t_R hold5056 (.A(net3876),
+ BUFx2_ASAP7_75t_R hold5056 (.A(_01684_),
     .Y(net4731));
- BUFx2_ASAP7_75t_R hold5057 (.A(_03579_),
+ BUFx2_ASAP7_75t_R hold5057 (.A(_03708_),
     .Y(net4732));
- BUFx2_ASAP7_75t_R hold5058 (.A(_28323_),
+ BUFx2_ASAP7_75t_R hold5058 (.A(_04626_),
     .Y(net4733));
- BUFx2_ASAP7_75t_R hold5059 (.A(net3717),
+ BUFx2_ASAP7_75t_R hold5059 (.A(_03908_),
     .Y(net4734));
- BUFx2_ASAP7_75t_R hold5060 (.A(net3880),
+ BUFx2_ASAP7_75t_R hold5060 (.A(_10059_),
     .Y(net4735));
- BUFx2_ASAP7_75t_R hold5061 (.A(net2710),
+ BUFx2_ASAP7_75t_R hold5061 (.A(_13869_),
     .Y(net4736));
- BUFx2_ASAP7_75t_R hold5062 (.A(_00315_),
+ BUFx2_ASAP7_75t_R hold5062 (.A(_28319_),
     .Y(net4737));
- BUFx2_ASAP7_75t_R hold5063 (.A(_28294_),
+ BUFx2_ASAP7_75t_R hold5063 (.A(_01009_),
     .Y(net4738));
- BUFx2_ASAP7_75t_R hold5064 (.A(net3732),
+ BUFx2_ASAP7_75t_R hold5064 (.A(_10058_),
     .Y(net4739));
- BUFx2_ASAP7_75t_R hold5065 (.A(_00547_),
+ BUFx2_ASAP7_75t_R hold5065 (.A(_28320_),
     .Y(net4740));
- BUFx2_ASAP7_75t_R hold5066 (.A(net3715),
+ BUFx2_ASAP7_75t_R hold5066 (.A(_28383_),
     .Y(net4741));
- BUFx2_ASAP7_75t_R hold5067 (.A(net3712),
+ BUFx2_ASAP7_75t_R hold5067 (.A(_05102_),
     .Y(net4742));
- BUFx2_ASAP7_75t_R hold5068 (.A(_01922_),
+ BUFx2_ASAP7_75t_R hold5068 (.A(net3740),
     .Y(net4743));
- BUFx2_ASAP7_75t_R hold5069 (.A(_00448_),
+ BUFx2_ASAP7_75t_R hold5069 (.A(net2711),
     .Y(net4744));
- BUFx2_ASAP7_75t_R hold5070 (.A(_02844_),
+ BUFx2_ASAP7_75t_R hold5070 (.A(_02190_),
     .Y(net4745));
- BUFx2_ASAP7_75t_R hold5071 (.A(_02581_),
+ BUFx2_ASAP7_75t_R hold5071 (.A(net3726),
     .Y(net4746));
- BUFx2_ASAP7_75t_R hold5072 (.A(net3896),
+ BUFx2_ASAP7_75t_R hold5072 (.A(_10060_),
     .Y(net4747));
- BUFx2_ASAP7_75t_R hold5073 (.A(_00272_),
+ BUFx2_ASAP7_75t_R hold5073 (.A(_28379_),
     .Y(net4748));
- BUFx2_ASAP7_75t_R hold5074 (.A(_09952_),
+ BUFx2_ASAP7_75t_R hold5074 (.A(_28395_),
     .Y(net4749));
- BUFx2_ASAP7_75t_R hold5075 (.A(_09951_),
+ BUFx2_ASAP7_75t_R hold5075 (.A(_03859_),
     .Y(net4750));
- BUFx2_ASAP7_75t_R hold5076 (.A(_09953_),
+ BUFx2_ASAP7_75t_R hold5076 (.A(_28310_),
     .Y(net4751));
- BUFx2_ASAP7_75t_R hold5077 (.A(_05089_),
+ BUFx2_ASAP7_75t_R hold5077 (.A(_28317_),
     .Y(net4752));
- BUFx2_ASAP7_75t_R hold5078 (.A(_03836_),
+ BUFx2_ASAP7_75t_R hold5078 (.A(_13872_),
     .Y(net4753));
- BUFx2_ASAP7_75t_R hold5079 (.A(_00632_),
+ BUFx2_ASAP7_75t_R hold5079 (.A(_04693_),
     .Y(net4754));
- BUFx2_ASAP7_75t_R hold5080 (.A(_01954_),
+ BUFx2_ASAP7_75t_R hold5080 (.A(_13852_),
     .Y(net4755));
- BUFx2_ASAP7_75t_R hold5081 (.A(_23603_),
+ BUFx2_ASAP7_75t_R hold5081 (.A(_10066_),
     .Y(net4756));
- BUFx2_ASAP7_75t_R hold5082 (.A(_02800_),
+ BUFx2_ASAP7_75t_R hold5082 (.A(net3753),
     .Y(net4757));
- BUFx2_ASAP7_75t_R hold5083 (.A(_04659_),
+ BUFx2_ASAP7_75t_R hold5083 (.A(_05147_),
     .Y(net4758));
- BUFx2_ASAP7_75t_R hold5084 (.A(_28339_),
+ BUFx2_ASAP7_75t_R hold5084 (.A(_13862_),
     .Y(net4759));
- BUFx2_ASAP7_75t_R hold5085 (.A(_01871_),
+ BUFx2_ASAP7_75t_R hold5085 (.A(_28288_),
     .Y(net4760));
- BUFx2_ASAP7_75t_R hold5086 (.A(_28355_),
+ BUFx2_ASAP7_75t_R hold5086 (.A(_13850_),
     .Y(net4761));
- BUFx2_ASAP7_75t_R hold5087 (.A(_04790_),
+ BUFx2_ASAP7_75t_R hold5087 (.A(_02748_),
     .Y(net4762));
- BUFx2_ASAP7_75t_R hold5088 (.A(_01196_),
+ BUFx2_ASAP7_75t_R hold5088 (.A(_04593_),
     .Y(net4763));
- BUFx2_ASAP7_75t_R hold5089 (.A(_00194_),
+ BUFx2_ASAP7_75t_R hold5089 (.A(net2718),
     .Y(net4764));
- BUFx2_ASAP7_75t_R hold5090 (.A(_05075_),
+ BUFx2_ASAP7_75t_R hold5090 (.A(_28306_),
     .Y(net4765));
- BUFx2_ASAP7_75t_R hold5091 (.A(_03749_),
+ BUFx2_ASAP7_75t_R hold5091 (.A(_10052_),
     .Y(net4766));
- BUFx2_ASAP7_75t_R hold5092 (.A(_28360_),
+ BUFx2_ASAP7_75t_R hold5092 (.A(_04625_),
     .Y(net4767));
- BUFx2_ASAP7_75t_R hold5093 (.A(_02713_),
+ BUFx2_ASAP7_75t_R hold5093 (.A(_13867_),
     .Y(net4768));
- BUFx2_ASAP7_75t_R hold5094 (.A(_01910_),
+ BUFx2_ASAP7_75t_R hold5094 (.A(_28324_),
     .Y(net4769));
- BUFx2_ASAP7_75t_R hold5095 (.A(_01894_),
+ BUFx2_ASAP7_75t_R hold5095 (.A(_28285_),
     .Y(net4770));
- BUFx2_ASAP7_75t_R hold5096 (.A(_01341_),
+ BUFx2_ASAP7_75t_R hold5096 (.A(_03811_),
     .Y(net4771));
- BUFx2_ASAP7_75t_R hold5097 (.A(_28407_),
+ BUFx2_ASAP7_75t_R hold5097 (.A(_04999_),
     .Y(net4772));
- BUFx2_ASAP7_75t_R hold5098 (.A(_03708_),
+ BUFx2_ASAP7_75t_R hold5098 (.A(_13858_),
     .Y(net4773));
- BUFx2_ASAP7_75t_R hold5099 (.A(_02416_),
+ BUFx2_ASAP7_75t_R hold5099 (.A(_13864_),
     .Y(net4774));
- BUFx2_ASAP7_75t_R hold5100 (.A(net3841),
+ BUFx2_ASAP7_75t_R hold5100 (.A(_03941_),
     .Y(net4775));
- BUFx2_ASAP7_75t_R hold5101 (.A(_28354_),
+ BUFx2_ASAP7_75t_R hold5101 (.A(net3747),
     .Y(net4776));
- BUFx2_ASAP7_75t_R hold5102 (.A(_02410_),
+ BUFx2_ASAP7_75t_R hold5102 (.A(_05032_),
     .Y(net4777));
- BUFx2_ASAP7_75t_R hold5103 (.A(_28350_),
+ BUFx2_ASAP7_75t_R hold5103 (.A(net3775),
     .Y(net4778));
- BUFx2_ASAP7_75t_R hold5104 (.A(net3836),
+ BUFx2_ASAP7_75t_R hold5104 (.A(_03868_),
     .Y(net4779));
- BUFx2_ASAP7_75t_R hold5105 (.A(_28299_),
+ BUFx2_ASAP7_75t_R hold5105 (.A(_03984_),
     .Y(net4780));
- BUFx2_ASAP7_75t_R hold5106 (.A(_05102_),
+ BUFx2_ASAP7_75t_R hold5106 (.A(_01184_),
     .Y(net4781));
- BUFx2_ASAP7_75t_R hold5107 (.A(_23627_),
+ BUFx2_ASAP7_75t_R hold5107 (.A(_04928_),
     .Y(net4782));
- BUFx2_ASAP7_75t_R hold5108 (.A(_28310_),
+ BUFx2_ASAP7_75t_R hold5108 (.A(_01478_),
     .Y(net4783));
- BUFx2_ASAP7_75t_R hold5109 (.A(_01684_),
+ BUFx2_ASAP7_75t_R hold5109 (.A(_01439_),
     .Y(net4784));
- BUFx2_ASAP7_75t_R hold5110 (.A(_10057_),
+ BUFx2_ASAP7_75t_R hold5110 (.A(_01587_),
     .Y(net4785));
- BUFx2_ASAP7_75t_R hold5111 (.A(_28349_),
+ BUFx2_ASAP7_75t_R hold5111 (.A(_01556_),
     .Y(net4786));
- BUFx2_ASAP7_75t_R hold5112 (.A(_04626_),
+ BUFx2_ASAP7_75t_R hold5112 (.A(_00806_),
     .Y(net4787));
- BUFx2_ASAP7_75t_R hold5113 (.A(_05143_),
+ BUFx2_ASAP7_75t_R hold5113 (.A(_05278_),
     .Y(net4788));
- BUFx2_ASAP7_75t_R hold5114 (.A(_00525_),
+ BUFx2_ASAP7_75t_R hold5114 (.A(_00268_),
     .Y(net4789));
- BUFx2_ASAP7_75t_R hold5115 (.A(_28356_),
+ BUFx2_ASAP7_75t_R hold5115 (.A(_01613_),
     .Y(net4790));
- BUFx2_ASAP7_75t_R hold5116 (.A(_13869_),
+ BUFx2_ASAP7_75t_R hold5116 (.A(_01571_),
     .Y(net4791));
- BUFx2_ASAP7_75t_R hold5117 (.A(_03232_),
+ BUFx2_ASAP7_75t_R hold5117 (.A(_04201_),
     .Y(net4792));
- BUFx2_ASAP7_75t_R hold5118 (.A(_28319_),
+ BUFx2_ASAP7_75t_R hold5118 (.A(_01437_),
     .Y(net4793));
- BUFx2_ASAP7_75t_R hold5119 (.A(_28322_),
+ BUFx2_ASAP7_75t_R hold5119 (.A(_00763_),
     .Y(net4794));
- BUFx2_ASAP7_75t_R hold5120 (.A(_04693_),
+ BUFx2_ASAP7_75t_R hold5120 (.A(_03871_),
     .Y(net4795));
- BUFx2_ASAP7_75t_R hold5121 (.A(_28320_),
+ BUFx2_ASAP7_75t_R hold5121 (.A(_01037_),
     .Y(net4796));
- BUFx2_ASAP7_75t_R hold5122 (.A(_28379_),
+ BUFx2_ASAP7_75t_R hold5122 (.A(_01573_),
     .Y(net4797));
- BUFx2_ASAP7_75t_R hold5123 (.A(net3822),
+ BUFx2_ASAP7_75t_R hold5123 (.A(_02538_),
     .Y(net4798));
- BUFx2_ASAP7_75t_R hold5124 (.A(_00353_),
+ BUFx2_ASAP7_75t_R hold5124 (.A(_00978_),
     .Y(net4799));
- BUFx2_ASAP7_75t_R hold5125 (.A(net3843),
+ BUFx2_ASAP7_75t_R hold5125 (.A(_04164_),
     .Y(net4800));
- BUFx2_ASAP7_75t_R hold5126 (.A(_03908_),
+ BUFx2_ASAP7_75t_R hold5126 (.A(_04955_),
     .Y(net4801));
- BUFx2_ASAP7_75t_R hold5127 (.A(net3849),
+ BUFx2_ASAP7_75t_R hold5127 (.A(_03556_),
     .Y(net4802));
- BUFx2_ASAP7_75t_R hold5128 (.A(_28306_),
+ BUFx2_ASAP7_75t_R hold5128 (.A(_01393_),
     .Y(net4803));
- BUFx2_ASAP7_75t_R hold5129 (.A(_02190_),
+ BUFx2_ASAP7_75t_R hold5129 (.A(_00544_),
     .Y(net4804));
- BUFx2_ASAP7_75t_R hold5130 (.A(_02748_),
+ BUFx2_ASAP7_75t_R hold5130 (.A(_01755_),
     .Y(net4805));
- BUFx2_ASAP7_75t_R hold5131 (.A(_13872_),
+ BUFx2_ASAP7_75t_R hold5131 (.A(_01470_),
     .Y(net4806));
- BUFx2_ASAP7_75t_R hold5132 (.A(_13852_),
+ BUFx2_ASAP7_75t_R hold5132 (.A(_04090_),
     .Y(net4807));
- BUFx2_ASAP7_75t_R hold5133 (.A(_28383_),
+ BUFx2_ASAP7_75t_R hold5133 (.A(_02144_),
     .Y(net4808));
- BUFx2_ASAP7_75t_R hold5134 (.A(_28288_),
+ BUFx2_ASAP7_75t_R hold5134 (.A(_00764_),
     .Y(net4809));
- BUFx2_ASAP7_75t_R hold5135 (.A(_10058_),
+ BUFx2_ASAP7_75t_R hold5135 (.A(_23577_),
     .Y(net4810));
- BUFx2_ASAP7_75t_R hold5136 (.A(_13850_),
+ BUFx2_ASAP7_75t_R hold5136 (.A(_23691_),
     .Y(net4811));
- BUFx2_ASAP7_75t_R hold5137 (.A(_03859_),
+ BUFx2_ASAP7_75t_R hold5137 (.A(_23575_),
     .Y(net4812));
- BUFx2_ASAP7_75t_R hold5138 (.A(_04593_),
+ BUFx2_ASAP7_75t_R hold5138 (.A(_04142_),
     .Y(net4813));
- BUFx2_ASAP7_75t_R hold5139 (.A(_01009_),
+ BUFx2_ASAP7_75t_R hold5139 (.A(_00248_),
     .Y(net4814));
- BUFx2_ASAP7_75t_R hold5140 (.A(_28395_),
+ BUFx2_ASAP7_75t_R hold5140 (.A(_23626_),
     .Y(net4815));
- BUFx2_ASAP7_75t_R hold5141 (.A(_13867_),
+ BUFx2_ASAP7_75t_R hold5141 (.A(_02068_),
     .Y(net4816));
- BUFx2_ASAP7_75t_R hold5142 (.A(_28324_),
+ BUFx2_ASAP7_75t_R hold5142 (.A(_04935_),
     .Y(net4817));
- BUFx2_ASAP7_75t_R hold5143 (.A(_28317_),
+ BUFx2_ASAP7_75t_R hold5143 (.A(_00835_),
     .Y(net4818));
- BUFx2_ASAP7_75t_R hold5144 (.A(_10059_),
+ BUFx2_ASAP7_75t_R hold5144 (.A(_07870_),
     .Y(net4819));
- BUFx2_ASAP7_75t_R hold5145 (.A(net2718),
+ BUFx2_ASAP7_75t_R hold5145 (.A(_07876_),
     .Y(net4820));
- BUFx2_ASAP7_75t_R hold5146 (.A(_13858_),
+ BUFx2_ASAP7_75t_R hold5146 (.A(_07880_),
     .Y(net4821));
- BUFx2_ASAP7_75t_R hold5147 (.A(_03053_),
+ BUFx2_ASAP7_75t_R hold5147 (.A(_07877_),
     .Y(net4822));
- BUFx2_ASAP7_75t_R hold5148 (.A(_04999_),
+ BUFx2_ASAP7_75t_R hold5148 (.A(_03696_),
     .Y(net4823));
- BUFx2_ASAP7_75t_R hold5149 (.A(_05092_),
+ BUFx2_ASAP7_75t_R hold5149 (.A(_07873_),
     .Y(net4824));
- BUFx2_ASAP7_75t_R hold5150 (.A(_03811_),
+ BUFx2_ASAP7_75t_R hold5150 (.A(_07875_),
     .Y(net4825));
- BUFx2_ASAP7_75t_R hold5151 (.A(_03941_),
+ BUFx2_ASAP7_75t_R hold5151 (.A(_07885_),
     .Y(net4826));
- BUFx2_ASAP7_75t_R hold5152 (.A(_28285_),
+ BUFx2_ASAP7_75t_R hold5152 (.A(_03682_),
     .Y(net4827));
- BUFx2_ASAP7_75t_R hold5153 (.A(_13864_),
+ BUFx2_ASAP7_75t_R hold5153 (.A(_28883_),
     .Y(net4828));
- BUFx2_ASAP7_75t_R hold5154 (.A(_05146_),
+ BUFx2_ASAP7_75t_R hold5154 (.A(_00756_),
     .Y(net4829));
- BUFx2_ASAP7_75t_R hold5155 (.A(_05267_),
+ BUFx2_ASAP7_75t_R hold5155 (.A(_00852_),
     .Y(net4830));
- BUFx2_ASAP7_75t_R hold5156 (.A(_04625_),
+ BUFx2_ASAP7_75t_R hold5156 (.A(_07878_),
     .Y(net4831));
- BUFx2_ASAP7_75t_R hold5157 (.A(_10060_),
+ BUFx2_ASAP7_75t_R hold5157 (.A(_07863_),
     .Y(net4832));
- BUFx2_ASAP7_75t_R hold5158 (.A(_28303_),
+ BUFx2_ASAP7_75t_R hold5158 (.A(_07881_),
     .Y(net4833));
- BUFx2_ASAP7_75t_R hold5159 (.A(_05147_),
+ BUFx2_ASAP7_75t_R hold5159 (.A(_07860_),
     .Y(net4834));
- BUFx2_ASAP7_75t_R hold5160 (.A(_10066_),
-    .Y(net4835));
- BUFx2_ASAP7_75t_R hold5161 (.A(_00161_),
-    .Y(net4836));
- BUFx2_ASAP7_75t_R hold5162 (.A(_13861_),
-    .Y(net4837));
- BUFx2_ASAP7_75t_R hold5163 (.A(_13865_),
-    .Y(net4838));
- BUFx2_ASAP7_75t_R hold5164 (.A(_04104_),
-    .Y(net4839));
- BUFx2_ASAP7_75t_R hold5165 (.A(_01478_),
-    .Y(net4840));
- BUFx2_ASAP7_75t_R hold5166 (.A(_02538_),
-    .Y(net4841));
- BUFx2_ASAP7_75t_R hold5167 (.A(_05278_),
-    .Y(net4842));
- BUFx2_ASAP7_75t_R hold5168 (.A(_04965_),
-    .Y(net4843));
- BUFx2_ASAP7_75t_R hold5169 (.A(_03857_),
-    .Y(net4844));
- BUFx2_ASAP7_75t_R hold5170 (.A(_02144_),
-    .Y(net4845));
- BUFx2_ASAP7_75t_R hold5171 (.A(_28416_),
-    .Y(net4846));
- BUFx2_ASAP7_75t_R hold5172 (.A(_01587_),
-    .Y(net4847));
- BUFx2_ASAP7_75t_R hold5173 (.A(_00312_),
-    .Y(net4848));
- BUFx2_ASAP7_75t_R hold5174 (.A(_01556_),
-    .Y(net4849));
- BUFx2_ASAP7_75t_R hold5175 (.A(_00806_),
-    .Y(net4850));
- BUFx2_ASAP7_75t_R hold5176 (.A(_01439_),
-    .Y(net4851));
- BUFx2_ASAP7_75t_R hold5177 (.A(_23676_),
-    .Y(net4852));
- BUFx2_ASAP7_75t_R hold5178 (.A(_04011_),
-    .Y(net4853));
- BUFx2_ASAP7_75t_R hold5179 (.A(_01639_),
-    .Y(net4854));
- BUFx2_ASAP7_75t_R hold5180 (.A(_04928_),
-    .Y(net4855));
- BUFx2_ASAP7_75t_R hold5181 (.A(_01613_),
-    .Y(net4856));
- BUFx2_ASAP7_75t_R hold5182 (.A(_03979_),
-    .Y(net4857));
- BUFx2_ASAP7_75t_R hold5183 (.A(_04071_),
-    .Y(net4858));
- BUFx2_ASAP7_75t_R hold5184 (.A(_01571_),
-    .Y(net4859));
- BUFx2_ASAP7_75t_R hold5185 (.A(_04000_),
-    .Y(net4860));
- BUFx2_ASAP7_75t_R hold5186 (.A(_23678_),
-    .Y(net4861));
- BUFx2_ASAP7_75t_R hold5187 (.A(_01037_),
-    .Y(net4862));
- BUFx2_ASAP7_75t_R hold5188 (.A(_00763_),
-    .Y(net4863));
- BUFx2_ASAP7_75t_R hold5189 (.A(_01573_),
-    .Y(net4864));
- BUFx2_ASAP7_75t_R hold5190 (.A(_02326_),
-    .Y(net4865));
- BUFx2_ASAP7_75t_R hold5191 (.A(_01437_),
-    .Y(net4866));
- BUFx2_ASAP7_75t_R hold5192 (.A(_01375_),
-    .Y(net4867));
- BUFx2_ASAP7_75t_R hold5193 (.A(_23674_),
-    .Y(net4868));
- BUFx2_ASAP7_75t_R hold5194 (.A(_01470_),
-    .Y(net4869));
- BUFx2_ASAP7_75t_R hold5195 (.A(_04955_),
-    .Y(net4870));
- BUFx2_ASAP7_75t_R hold5196 (.A(_03963_),
-    .Y(net4871));
- BUFx2_ASAP7_75t_R hold5197 (.A(_02068_),
-    .Y(net4872));
- BUFx2_ASAP7_75t_R hold5198 (.A(_00764_),
-    .Y(net4873));
- BUFx2_ASAP7_75t_R hold5199 (.A(_23689_),
-    .Y(net4874));
- BUFx2_ASAP7_75t_R hold5200 (.A(_01755_),
-    .Y(net4875));
- BUFx2_ASAP7_75t_R hold5201 (.A(_04164_),
-    .Y(net4876));
- BUFx2_ASAP7_75t_R hold5202 (.A(_01393_),
-    .Y(net4877));
- BUFx2_ASAP7_75t_R hold5203 (.A(_02322_),
-    .Y(net4878));
- BUFx2_ASAP7_75t_R hold5204 (.A(_00248_),
-    .Y(net4879));
- BUFx2_ASAP7_75t_R hold5205 (.A(_01376_),
-    .Y(net4880));
- BUFx2_ASAP7_75t_R hold5206 (.A(_01546_),
-    .Y(net4881));
- BUFx2_ASAP7_75t_R hold5207 (.A(_00835_),
-    .Y(net4882));
- BUFx2_ASAP7_75t_R hold5208 (.A(_04090_),
-    .Y(net4883));
- BUFx2_ASAP7_75t_R hold5209 (.A(_07870_),
-    .Y(net4884));
- BUFx2_ASAP7_75t_R hold5210 (.A(_07876_),
-    .Y(net4885));
- BUFx2_ASAP7_75t_R hold5211 (.A(_07880_),
-    .Y(net4886));
- BUFx2_ASAP7_75t_R hold5212 (.A(_07877_),
-    .Y(net4887));
- BUFx2_ASAP7_75t_R hold5213 (.A(_07873_),
-    .Y(net4888));
- BUFx2_ASAP7_75t_R hold5214 (.A(_07885_),
-    .Y(net4889));
- BUFx2_ASAP7_75t_R hold5215 (.A(_03682_),
-    .Y(net4890));
- BUFx2_ASAP7_75t_R hold5216 (.A(_07875_),
-    .Y(net4891));
- BUFx2_ASAP7_75t_R hold5217 (.A(_03696_),
-    .Y(net4892));
- BUFx2_ASAP7_75t_R hold5218 (.A(_00756_),
-    .Y(net4893));
- BUFx2_ASAP7_75t_R hold5219 (.A(_00852_),
-    .Y(net4894));
- BUFx2_ASAP7_75t_R hold5220 (.A(_07878_),
-    .Y(net4895));
- BUFx2_ASAP7_75t_R hold5221 (.A(_03340_),
-    .Y(net4896));
  BUFx2_ASAP7_75t_R input1848 (.A(cap_eof),
     .Y(net1848));
  BUFx2_ASAP7_75t_R input1849 (.A(cap_reflected[0]),
     .Y(net1849));
- BUFx4_ASAP7_75t_R input1850 (.A(net3776),
+ BUFx4_ASAP7_75t_R input1850 (.A(net3680),
     .Y(net1850));
- BUFx4_ASAP7_75t_R input1851 (.A(net3774),
+ BUFx4_ASAP7_75t_R input1851 (.A(net3678),
     .Y(net1851));
  BUFx2_ASAP7_75t_R input1852 (.A(cap_reflected[3]),
     .Y(net1852));
@@ -124260,7 +124053,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1860));
  BUFx2_ASAP7_75t_R input1861 (.A(cap_transmitted[0]),
     .Y(net1861));
- BUFx2_ASAP7_75t_R input1862 (.A(cap_transmitted[1]),
+ BUFx3_ASAP7_75t_SL input1862 (.A(cap_transmitted[1]),
     .Y(net1862));
  BUFx2_ASAP7_75t_R input1863 (.A(cap_transmitted[2]),
     .Y(net1863));
@@ -124310,7 +124103,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1885));
  BUFx2_ASAP7_75t_R input1886 (.A(reg_addr[0]),
     .Y(net1886));
- BUFx4_ASAP7_75t_R input1887 (.A(reg_addr[10]),
+ BUFx2_ASAP7_75t_R input1887 (.A(reg_addr[10]),
     .Y(net1887));
  BUFx2_ASAP7_75t_R input1888 (.A(reg_addr[11]),
     .Y(net1888));
@@ -124332,7 +124125,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1896));
  BUFx2_ASAP7_75t_R input1897 (.A(reg_addr[5]),
     .Y(net1897));
- BUFx2_ASAP7_75t_R input1898 (.A(reg_addr[6]),
+ BUFx4_ASAP7_75t_R input1898 (.A(reg_addr[6]),
     .Y(net1898));
  BUFx2_ASAP7_75t_R input1899 (.A(reg_addr[7]),
     .Y(net1899));
@@ -124414,7 +124207,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1937));
  BUFx2_ASAP7_75t_R input1938 (.A(scan_in[0]),
     .Y(net1938));
- BUFx4_ASAP7_75t_R input1939 (.A(scan_in[10]),
+ BUFx2_ASAP7_75t_R input1939 (.A(scan_in[10]),
     .Y(net1939));
  BUFx2_ASAP7_75t_R input1940 (.A(scan_in[11]),
     .Y(net1940));
@@ -124424,7 +124217,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1942));
  BUFx4_ASAP7_75t_R input1943 (.A(scan_in[14]),
     .Y(net1943));
- BUFx2_ASAP7_75t_R input1944 (.A(scan_in[15]),
+ BUFx3_ASAP7_75t_SL input1944 (.A(scan_in[15]),
     .Y(net1944));
  BUFx2_ASAP7_75t_R input1945 (.A(scan_in[1]),
     .Y(net1945));
@@ -124438,7 +124231,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1949));
  BUFx2_ASAP7_75t_R input1950 (.A(scan_in[6]),
     .Y(net1950));
- BUFx3_ASAP7_75t_SL input1951 (.A(scan_in[7]),
+ BUFx2_ASAP7_75t_R input1951 (.A(scan_in[7]),
     .Y(net1951));
  BUFx2_ASAP7_75t_R input1952 (.A(scan_in[8]),
     .Y(net1952));
@@ -124465,71 +124258,71 @@ module ddc_slice_7x7 (cap_eof,
  BUFx2_ASAP7_75t_R load_slew2134 (.A(_09219_),
     .Y(net2118));
  BUFx3_ASAP7_75t_SL output1954 (.A(net1954),
-    .Y(net3162));
+    .Y(reg_ack));
  BUFx3_ASAP7_75t_SL output1955 (.A(net1955),
-    .Y(net3573));
- BUFx2_ASAP7_75t_R output1956 (.A(net1956),
-    .Y(net2873));
+    .Y(reg_rdata[0]));
+ BUFx3_ASAP7_75t_SL output1956 (.A(net1956),
+    .Y(reg_rdata[10]));
  BUFx3_ASAP7_75t_SL output1957 (.A(net1957),
-    .Y(net3006));
+    .Y(reg_rdata[11]));
  BUFx3_ASAP7_75t_SL output1958 (.A(net1958),
-    .Y(net3557));
+    .Y(reg_rdata[12]));
  BUFx3_ASAP7_75t_SL output1959 (.A(net1959),
-    .Y(net3529));
- BUFx2_ASAP7_75t_R output1960 (.A(net1960),
-    .Y(net3482));
- BUFx2_ASAP7_75t_R output1961 (.A(net1961),
-    .Y(net3457));
+    .Y(reg_rdata[13]));
+ BUFx3_ASAP7_75t_SL output1960 (.A(net1960),
+    .Y(reg_rdata[14]));
+ BUFx3_ASAP7_75t_SL output1961 (.A(net1961),
+    .Y(reg_rdata[15]));
  BUFx3_ASAP7_75t_SL output1962 (.A(net1962),
-    .Y(net3549));
+    .Y(reg_rdata[16]));
  BUFx3_ASAP7_75t_SL output1963 (.A(net1963),
-    .Y(net3497));
+    .Y(reg_rdata[17]));
  BUFx3_ASAP7_75t_SL output1964 (.A(net1964),
-    .Y(net2905));
- BUFx2_ASAP7_75t_R output1965 (.A(net1965),
-    .Y(net3040));
+    .Y(reg_rdata[18]));
+ BUFx3_ASAP7_75t_SL output1965 (.A(net1965),
+    .Y(reg_rdata[19]));
  BUFx3_ASAP7_75t_SL output1966 (.A(net1966),
-    .Y(net3537));
+    .Y(reg_rdata[1]));
  BUFx3_ASAP7_75t_SL output1967 (.A(net1967),
-    .Y(net2937));
+    .Y(reg_rdata[20]));
  BUFx3_ASAP7_75t_SL output1968 (.A(net1968),
-    .Y(net3503));
+    .Y(reg_rdata[21]));
  BUFx3_ASAP7_75t_SL output1969 (.A(net1969),
-    .Y(net2903));
+    .Y(reg_rdata[22]));
  BUFx3_ASAP7_75t_SL output1970 (.A(net1970),
-    .Y(net2939));
- BUFx2_ASAP7_75t_R output1971 (.A(net1971),
-    .Y(net3053));
+    .Y(reg_rdata[23]));
+ BUFx3_ASAP7_75t_SL output1971 (.A(net1971),
+    .Y(reg_rdata[24]));
  BUFx3_ASAP7_75t_SL output1972 (.A(net1972),
-    .Y(net3524));
+    .Y(reg_rdata[25]));
  BUFx3_ASAP7_75t_SL output1973 (.A(net1973),
-    .Y(net2889));
- BUFx2_ASAP7_75t_R output1974 (.A(net1974),
-    .Y(net3056));
+    .Y(reg_rdata[26]));
+ BUFx3_ASAP7_75t_SL output1974 (.A(net1974),
+    .Y(reg_rdata[27]));
  BUFx3_ASAP7_75t_SL output1975 (.A(net1975),
-    .Y(net3515));
+    .Y(reg_rdata[28]));
  BUFx3_ASAP7_75t_SL output1976 (.A(net1976),
-    .Y(net3521));
+    .Y(reg_rdata[29]));
  BUFx3_ASAP7_75t_SL output1977 (.A(net1977),
-    .Y(net2869));
+    .Y(reg_rdata[2]));
  BUFx3_ASAP7_75t_SL output1978 (.A(net1978),
-    .Y(net3534));
+    .Y(reg_rdata[30]));
  BUFx3_ASAP7_75t_SL output1979 (.A(net1979),
-    .Y(net2863));
+    .Y(reg_rdata[31]));
  BUFx3_ASAP7_75t_SL output1980 (.A(net1980),
-    .Y(net3571));
+    .Y(reg_rdata[3]));
  BUFx3_ASAP7_75t_SL output1981 (.A(net1981),
-    .Y(net2879));
+    .Y(reg_rdata[4]));
  BUFx3_ASAP7_75t_SL output1982 (.A(net1982),
-    .Y(net2877));
+    .Y(reg_rdata[5]));
  BUFx3_ASAP7_75t_SL output1983 (.A(net1983),
-    .Y(net2865));
+    .Y(reg_rdata[6]));
  BUFx3_ASAP7_75t_SL output1984 (.A(net1984),
-    .Y(net2883));
- BUFx2_ASAP7_75t_R output1985 (.A(net1985),
-    .Y(net2875));
+    .Y(reg_rdata[7]));
+ BUFx3_ASAP7_75t_SL output1985 (.A(net1985),
+    .Y(reg_rdata[8]));
  BUFx3_ASAP7_75t_SL output1986 (.A(net1986),
-    .Y(net2885));
+    .Y(reg_rdata[9]));
  BUFx3_ASAP7_75t_SL output1987 (.A(net1987),
     .Y(res_valid));
  BUFx3_ASAP7_75t_SL output1988 (.A(net1988),
@@ -124689,7 +124482,7 @@ module ddc_slice_7x7 (cap_eof,
  BUFx3_ASAP7_75t_SL output2065 (.A(_04822_),
     .Y(scan_out[14]));
  BUFx3_ASAP7_75t_SL output2066 (.A(_00328_),
-    .Y(net2721));
+    .Y(scan_out[15]));
  BUFx3_ASAP7_75t_SL output2067 (.A(net2594),
     .Y(scan_out[1]));
  BUFx3_ASAP7_75t_SL output2068 (.A(net2592),
@@ -124726,7 +124519,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1004));
  INVx1_ASAP7_75t_SL rebuffer1005 (.A(_03938_),
     .Y(net1005));
- INVx1_ASAP7_75t_L rebuffer1006 (.A(_03942_),
+ INVx1_ASAP7_75t_SL rebuffer1006 (.A(_03942_),
     .Y(net1006));
  INVx1_ASAP7_75t_SL rebuffer1008 (.A(_04866_),
     .Y(net1008));
@@ -124742,7 +124535,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1012));
  BUFx3_ASAP7_75t_L rebuffer1014 (.A(_15227_),
     .Y(net1014));
- BUFx5_ASAP7_75t_SL rebuffer1015 (.A(_15355_),
+ BUFx6f_ASAP7_75t_L rebuffer1015 (.A(_15355_),
     .Y(net1015));
  INVx4_ASAP7_75t_R rebuffer102 (.A(net63),
     .Y(net102));
@@ -124764,7 +124557,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1029));
  INVx2_ASAP7_75t_R rebuffer103 (.A(net63),
     .Y(net103));
- INVx4_ASAP7_75t_R rebuffer1031 (.A(net1664),
+ INVx5_ASAP7_75t_L rebuffer1031 (.A(net1664),
     .Y(net1031));
  INVx1_ASAP7_75t_SL rebuffer1032 (.A(net1664),
     .Y(net1032));
@@ -124808,7 +124601,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1060));
  BUFx2_ASAP7_75t_SL rebuffer1061 (.A(_16867_),
     .Y(net1061));
- INVx2_ASAP7_75t_SL rebuffer1062 (.A(_15180_),
+ INVx1_ASAP7_75t_SL rebuffer1062 (.A(_15180_),
     .Y(net1062));
  INVx5_ASAP7_75t_L rebuffer1063 (.A(net1062),
     .Y(net1063));
@@ -124824,7 +124617,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1071));
  BUFx3_ASAP7_75t_L rebuffer1072 (.A(_15696_),
     .Y(net1072));
- INVx2_ASAP7_75t_R rebuffer1075 (.A(_04896_),
+ INVx2_ASAP7_75t_L rebuffer1075 (.A(_04896_),
     .Y(net1075));
  BUFx3_ASAP7_75t_SL rebuffer1079 (.A(_16181_),
     .Y(net1079));
@@ -124838,7 +124631,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1084));
  BUFx3_ASAP7_75t_L rebuffer1085 (.A(_16870_),
     .Y(net1085));
- INVx2_ASAP7_75t_R rebuffer1086 (.A(_04902_),
+ INVx1_ASAP7_75t_L rebuffer1086 (.A(_04902_),
     .Y(net1086));
  BUFx5_ASAP7_75t_L rebuffer1087 (.A(net1086),
     .Y(net1087));
@@ -124852,7 +124645,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1093));
  BUFx3_ASAP7_75t_SL rebuffer1094 (.A(_15691_),
     .Y(net1094));
- BUFx2_ASAP7_75t_L rebuffer1098 (.A(_16007_),
+ BUFx2_ASAP7_75t_R rebuffer1098 (.A(_16007_),
     .Y(net1098));
  BUFx2_ASAP7_75t_SL rebuffer1099 (.A(_16007_),
     .Y(net1099));
@@ -124892,9 +124685,9 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1122));
  BUFx3_ASAP7_75t_SL rebuffer1124 (.A(_15996_),
     .Y(net1124));
- BUFx3_ASAP7_75t_SL rebuffer1125 (.A(_16165_),
+ BUFx3_ASAP7_75t_L rebuffer1125 (.A(_16165_),
     .Y(net1125));
- BUFx4f_ASAP7_75t_SL rebuffer1126 (.A(_16397_),
+ BUFx3_ASAP7_75t_SL rebuffer1126 (.A(_16397_),
     .Y(net1126));
  BUFx2_ASAP7_75t_L rebuffer1127 (.A(_16606_),
     .Y(net1127));
@@ -124946,13 +124739,13 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1157));
  INVx6_ASAP7_75t_L rebuffer1158 (.A(_16881_),
     .Y(net1158));
- BUFx5_ASAP7_75t_SL rebuffer1159 (.A(_16881_),
+ BUFx3_ASAP7_75t_SL rebuffer1159 (.A(_16881_),
     .Y(net1159));
  INVx3_ASAP7_75t_R rebuffer1161 (.A(_04938_),
     .Y(net1161));
- INVx2_ASAP7_75t_SL rebuffer1162 (.A(_15202_),
+ INVx1_ASAP7_75t_SL rebuffer1162 (.A(_15202_),
     .Y(net1162));
- BUFx3_ASAP7_75t_SL rebuffer1163 (.A(_15250_),
+ BUFx3_ASAP7_75t_L rebuffer1163 (.A(_15250_),
     .Y(net1163));
  BUFx2_ASAP7_75t_R rebuffer1164 (.A(_15250_),
     .Y(net1164));
@@ -124976,7 +124769,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1178));
  BUFx2_ASAP7_75t_L rebuffer1179 (.A(_16405_),
     .Y(net1179));
- BUFx6f_ASAP7_75t_L rebuffer1180 (.A(_16617_),
+ BUFx5_ASAP7_75t_L rebuffer1180 (.A(_16617_),
     .Y(net1180));
  BUFx2_ASAP7_75t_L rebuffer1181 (.A(_16878_),
     .Y(net1181));
@@ -124988,7 +124781,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1185));
  INVx1_ASAP7_75t_R rebuffer1187 (.A(_04951_),
     .Y(net1187));
- INVx3_ASAP7_75t_R rebuffer1188 (.A(_04951_),
+ INVx2_ASAP7_75t_SL rebuffer1188 (.A(_04951_),
     .Y(net1188));
  INVx2_ASAP7_75t_R rebuffer119 (.A(net117),
     .Y(net119));
@@ -125000,13 +124793,13 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1192));
  BUFx2_ASAP7_75t_L rebuffer1193 (.A(net1188),
     .Y(net1193));
- BUFx3_ASAP7_75t_L rebuffer1194 (.A(_15261_),
+ BUFx3_ASAP7_75t_SL rebuffer1194 (.A(_15261_),
     .Y(net1194));
  BUFx2_ASAP7_75t_R rebuffer1196 (.A(_15307_),
     .Y(net1196));
  BUFx2_ASAP7_75t_L rebuffer1197 (.A(_15307_),
     .Y(net1197));
- BUFx3_ASAP7_75t_L rebuffer1198 (.A(_15396_),
+ BUFx4_ASAP7_75t_L rebuffer1198 (.A(_15396_),
     .Y(net1198));
  INVx4_ASAP7_75t_R rebuffer12 (.A(net9),
     .Y(net12));
@@ -125044,7 +124837,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1225));
  BUFx2_ASAP7_75t_L rebuffer1226 (.A(_15547_),
     .Y(net1226));
- BUFx3_ASAP7_75t_SL rebuffer1227 (.A(_15674_),
+ BUFx2_ASAP7_75t_L rebuffer1227 (.A(_15674_),
     .Y(net1227));
  BUFx2_ASAP7_75t_SL rebuffer1228 (.A(net1227),
     .Y(net1228));
@@ -125052,9 +124845,9 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1229));
  BUFx3_ASAP7_75t_SL rebuffer1231 (.A(_16159_),
     .Y(net1231));
- BUFx3_ASAP7_75t_SL rebuffer1232 (.A(_16391_),
+ BUFx4f_ASAP7_75t_L rebuffer1232 (.A(_16391_),
     .Y(net1232));
- BUFx5_ASAP7_75t_L rebuffer1233 (.A(_16600_),
+ BUFx4f_ASAP7_75t_L rebuffer1233 (.A(_16600_),
     .Y(net1233));
  INVx2_ASAP7_75t_SL rebuffer1235 (.A(_04975_),
     .Y(net1235));
@@ -125104,7 +124897,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1263));
  BUFx4_ASAP7_75t_L rebuffer1264 (.A(_16419_),
     .Y(net1264));
- BUFx5_ASAP7_75t_R rebuffer1267 (.A(_05256_),
+ BUFx3_ASAP7_75t_SL rebuffer1267 (.A(_05256_),
     .Y(net1267));
  INVx1_ASAP7_75t_R rebuffer1268 (.A(_06550_),
     .Y(net1268));
@@ -125228,9 +125021,9 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1340));
  INVx1_ASAP7_75t_L rebuffer1342 (.A(_07932_),
     .Y(net1342));
- BUFx3_ASAP7_75t_SL rebuffer1344 (.A(_11750_),
+ BUFx2_ASAP7_75t_SL rebuffer1344 (.A(_11750_),
     .Y(net1344));
- BUFx3_ASAP7_75t_SL rebuffer1345 (.A(_11827_),
+ BUFx2_ASAP7_75t_SL rebuffer1345 (.A(_11827_),
     .Y(net1345));
  INVx1_ASAP7_75t_R rebuffer1346 (.A(_15619_),
     .Y(net1346));
@@ -125262,7 +125055,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1369));
  BUFx3_ASAP7_75t_R rebuffer137 (.A(net149),
     .Y(net137));
- INVx2_ASAP7_75t_L rebuffer1371 (.A(_19665_),
+ INVx1_ASAP7_75t_SL rebuffer1371 (.A(_19665_),
     .Y(net1371));
  INVx1_ASAP7_75t_R rebuffer1373 (.A(_19671_),
     .Y(net1373));
@@ -125300,7 +125093,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1391));
  BUFx5_ASAP7_75t_R rebuffer1393 (.A(_09971_),
     .Y(net1393));
- BUFx6f_ASAP7_75t_R rebuffer1394 (.A(_09971_),
+ BUFx5_ASAP7_75t_L rebuffer1394 (.A(_09971_),
     .Y(net1394));
  INVx2_ASAP7_75t_R rebuffer1395 (.A(net1394),
     .Y(net1395));
@@ -125314,7 +125107,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1400));
  INVx3_ASAP7_75t_R rebuffer1401 (.A(_10027_),
     .Y(net1401));
- INVx2_ASAP7_75t_R rebuffer1402 (.A(net1782),
+ INVx2_ASAP7_75t_L rebuffer1402 (.A(net1782),
     .Y(net1402));
  BUFx3_ASAP7_75t_R rebuffer1403 (.A(net1402),
     .Y(net1403));
@@ -125364,7 +125157,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1440));
  BUFx2_ASAP7_75t_L rebuffer1444 (.A(_09978_),
     .Y(net1444));
- BUFx10_ASAP7_75t_L rebuffer1445 (.A(net1444),
+ BUFx12f_ASAP7_75t_L rebuffer1445 (.A(net1444),
     .Y(net1445));
  BUFx2_ASAP7_75t_R rebuffer1446 (.A(_09978_),
     .Y(net1446));
@@ -125378,11 +125171,11 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1452));
  BUFx2_ASAP7_75t_SL rebuffer1453 (.A(net1452),
     .Y(net1453));
- BUFx2_ASAP7_75t_L rebuffer1454 (.A(_10030_),
+ BUFx2_ASAP7_75t_SL rebuffer1454 (.A(_10030_),
     .Y(net1454));
  BUFx3_ASAP7_75t_L rebuffer1455 (.A(_10032_),
     .Y(net1455));
- BUFx3_ASAP7_75t_SL rebuffer1457 (.A(net1455),
+ BUFx4_ASAP7_75t_L rebuffer1457 (.A(net1455),
     .Y(net1457));
  INVx4_ASAP7_75t_R rebuffer146 (.A(net117),
     .Y(net146));
@@ -125430,7 +125223,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1560));
  INVx1_ASAP7_75t_SL rebuffer1561 (.A(_10036_),
     .Y(net1561));
- BUFx3_ASAP7_75t_SL rebuffer1562 (.A(net1558),
+ BUFx3_ASAP7_75t_L rebuffer1562 (.A(net1558),
     .Y(net1562));
  BUFx2_ASAP7_75t_L rebuffer1570 (.A(_10014_),
     .Y(net1570));
@@ -125450,15 +125243,15 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1591));
  INVx3_ASAP7_75t_SL rebuffer1592 (.A(net1591),
     .Y(net1592));
- INVx2_ASAP7_75t_SL rebuffer1599 (.A(net1604),
+ INVx4_ASAP7_75t_R rebuffer1599 (.A(net1604),
     .Y(net1599));
  INVx2_ASAP7_75t_R rebuffer16 (.A(net9),
     .Y(net16));
- BUFx3_ASAP7_75t_SL rebuffer1600 (.A(net1604),
+ BUFx2_ASAP7_75t_L rebuffer1600 (.A(net1604),
     .Y(net1600));
  BUFx2_ASAP7_75t_L rebuffer1601 (.A(net1604),
     .Y(net1601));
- BUFx3_ASAP7_75t_SL rebuffer1602 (.A(net1604),
+ BUFx2_ASAP7_75t_L rebuffer1602 (.A(net1604),
     .Y(net1602));
  INVx4_ASAP7_75t_SL rebuffer1604 (.A(_10000_),
     .Y(net1604));
@@ -125468,11 +125261,11 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1606));
  INVx2_ASAP7_75t_SL rebuffer1607 (.A(net1606),
     .Y(net1607));
- BUFx4f_ASAP7_75t_L rebuffer1608 (.A(_23787_),
+ BUFx16f_ASAP7_75t_SL rebuffer1608 (.A(_23787_),
     .Y(net1608));
  BUFx3_ASAP7_75t_SL rebuffer1609 (.A(_23787_),
     .Y(net1609));
- BUFx2_ASAP7_75t_SL rebuffer1610 (.A(_23804_),
+ BUFx2_ASAP7_75t_L rebuffer1610 (.A(_23804_),
     .Y(net1610));
  INVx1_ASAP7_75t_SL rebuffer1611 (.A(net1701),
     .Y(net1611));
@@ -125482,7 +125275,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1613));
  INVx1_ASAP7_75t_R rebuffer1614 (.A(net2696),
     .Y(net1614));
- BUFx3_ASAP7_75t_SL rebuffer1616 (.A(_10045_),
+ BUFx2_ASAP7_75t_L rebuffer1616 (.A(_10045_),
     .Y(net1616));
  INVx4_ASAP7_75t_SL rebuffer1617 (.A(_10045_),
     .Y(net1617));
@@ -125496,7 +125289,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1621));
  INVx2_ASAP7_75t_SL rebuffer1622 (.A(_22010_),
     .Y(net1622));
- BUFx3_ASAP7_75t_SL rebuffer1623 (.A(_22010_),
+ BUFx3_ASAP7_75t_L rebuffer1623 (.A(_22010_),
     .Y(net1623));
  BUFx6f_ASAP7_75t_SL rebuffer1624 (.A(net1622),
     .Y(net1624));
@@ -125506,17 +125299,17 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1626));
  INVx4_ASAP7_75t_L rebuffer1627 (.A(net1622),
     .Y(net1627));
- BUFx2_ASAP7_75t_R rebuffer1628 (.A(_22028_),
+ BUFx3_ASAP7_75t_R rebuffer1628 (.A(_22028_),
     .Y(net1628));
  INVx1_ASAP7_75t_R rebuffer1629 (.A(_22028_),
     .Y(net1629));
- BUFx10_ASAP7_75t_R rebuffer1630 (.A(net1629),
+ BUFx8_ASAP7_75t_R rebuffer1630 (.A(net1629),
     .Y(net1630));
  BUFx5_ASAP7_75t_R rebuffer1631 (.A(net1629),
     .Y(net1631));
- BUFx8_ASAP7_75t_R rebuffer1632 (.A(net1629),
+ BUFx6f_ASAP7_75t_R rebuffer1632 (.A(net1629),
     .Y(net1632));
- BUFx8_ASAP7_75t_R rebuffer1633 (.A(_22028_),
+ BUFx6f_ASAP7_75t_R rebuffer1633 (.A(_22028_),
     .Y(net1633));
  INVx3_ASAP7_75t_R rebuffer1634 (.A(_22028_),
     .Y(net1634));
@@ -125548,7 +125341,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1646));
  INVx1_ASAP7_75t_L rebuffer1651 (.A(net457),
     .Y(net1651));
- INVx1_ASAP7_75t_SL rebuffer1653 (.A(_00357_),
+ INVx1_ASAP7_75t_R rebuffer1653 (.A(_00357_),
     .Y(net1653));
  INVx1_ASAP7_75t_SL rebuffer1654 (.A(_00516_),
     .Y(net1654));
@@ -125612,13 +125405,13 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1709));
  BUFx2_ASAP7_75t_L rebuffer1710 (.A(_00698_),
     .Y(net1710));
- INVx1_ASAP7_75t_R rebuffer1711 (.A(net4567),
+ INVx1_ASAP7_75t_R rebuffer1711 (.A(net2752),
     .Y(net1711));
  INVx1_ASAP7_75t_R rebuffer1712 (.A(_00906_),
     .Y(net1712));
  INVx1_ASAP7_75t_R rebuffer1713 (.A(_00975_),
     .Y(net1713));
- INVx1_ASAP7_75t_R rebuffer1714 (.A(net4597),
+ INVx1_ASAP7_75t_R rebuffer1714 (.A(net4514),
     .Y(net1714));
  INVx1_ASAP7_75t_R rebuffer1715 (.A(_01115_),
     .Y(net1715));
@@ -125648,7 +125441,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1731));
  BUFx4_ASAP7_75t_L rebuffer1732 (.A(net451),
     .Y(net1732));
- BUFx4f_ASAP7_75t_L rebuffer1733 (.A(net1084),
+ BUFx4_ASAP7_75t_SL rebuffer1733 (.A(net1084),
     .Y(net1733));
  INVx1_ASAP7_75t_R rebuffer1736 (.A(_13669_),
     .Y(net1736));
@@ -125668,7 +125461,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1743));
  BUFx3_ASAP7_75t_SL rebuffer1747 (.A(_15581_),
     .Y(net1747));
- BUFx3_ASAP7_75t_SL rebuffer1748 (.A(net1020),
+ BUFx3_ASAP7_75t_L rebuffer1748 (.A(net1020),
     .Y(net1748));
  BUFx2_ASAP7_75t_L rebuffer1749 (.A(_15323_),
     .Y(net1749));
@@ -125784,7 +125577,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1815));
  BUFx2_ASAP7_75t_L rebuffer1816 (.A(_30396_),
     .Y(net1816));
- BUFx3_ASAP7_75t_L rebuffer1817 (.A(_10034_),
+ BUFx3_ASAP7_75t_R rebuffer1817 (.A(_10034_),
     .Y(net1817));
  INVx1_ASAP7_75t_R rebuffer1818 (.A(_10733_),
     .Y(net1818));
@@ -125806,11 +125599,11 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1829));
  BUFx3_ASAP7_75t_R rebuffer183 (.A(net181),
     .Y(net183));
- BUFx6f_ASAP7_75t_L rebuffer1830 (.A(_10048_),
+ BUFx5_ASAP7_75t_L rebuffer1830 (.A(_10048_),
     .Y(net1830));
  BUFx2_ASAP7_75t_R rebuffer1831 (.A(_10739_),
     .Y(net1831));
- BUFx6f_ASAP7_75t_SL rebuffer1832 (.A(net1589),
+ BUFx3_ASAP7_75t_SL rebuffer1832 (.A(net1589),
     .Y(net1832));
  INVx1_ASAP7_75t_SL rebuffer1833 (.A(_08107_),
     .Y(net1833));
@@ -125818,7 +125611,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1834));
  BUFx3_ASAP7_75t_L rebuffer1835 (.A(_15450_),
     .Y(net1835));
- BUFx4_ASAP7_75t_L rebuffer1836 (.A(_15823_),
+ BUFx5_ASAP7_75t_SL rebuffer1836 (.A(_15823_),
     .Y(net1836));
  INVx1_ASAP7_75t_R rebuffer1837 (.A(_13573_),
     .Y(net1837));
@@ -125832,9 +125625,9 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net1840));
  BUFx3_ASAP7_75t_SL rebuffer1841 (.A(_16413_),
     .Y(net1841));
- BUFx3_ASAP7_75t_L rebuffer1842 (.A(net1122),
+ BUFx3_ASAP7_75t_SL rebuffer1842 (.A(net1122),
     .Y(net1842));
- BUFx3_ASAP7_75t_SL rebuffer1843 (.A(net1149),
+ BUFx5_ASAP7_75t_L rebuffer1843 (.A(net1149),
     .Y(net1843));
  BUFx3_ASAP7_75t_L rebuffer1844 (.A(net1157),
     .Y(net1844));
@@ -126124,7 +125917,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net2569));
  INVx2_ASAP7_75t_L rebuffer2814 (.A(_16688_),
     .Y(net2570));
- INVx3_ASAP7_75t_R rebuffer2815 (.A(net724),
+ INVx1_ASAP7_75t_SL rebuffer2815 (.A(net724),
     .Y(net2571));
  INVx2_ASAP7_75t_L rebuffer2816 (.A(_03354_),
     .Y(net2572));
@@ -126134,11 +125927,11 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net2574));
  INVx1_ASAP7_75t_SL rebuffer2819 (.A(_16288_),
     .Y(net2575));
- INVx2_ASAP7_75t_SL rebuffer2820 (.A(net866),
+ INVx1_ASAP7_75t_SL rebuffer2820 (.A(net866),
     .Y(net2576));
  INVx2_ASAP7_75t_L rebuffer2821 (.A(net875),
     .Y(net2577));
- INVx1_ASAP7_75t_SL rebuffer2822 (.A(_03472_),
+ INVx1_ASAP7_75t_L rebuffer2822 (.A(_03472_),
     .Y(net2578));
  INVx1_ASAP7_75t_R rebuffer2823 (.A(net927),
     .Y(net2579));
@@ -126158,9 +125951,9 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net2586));
  INVx2_ASAP7_75t_SL rebuffer2831 (.A(_08094_),
     .Y(net2587));
- BUFx3_ASAP7_75t_R rebuffer2832 (.A(_00534_),
+ BUFx2_ASAP7_75t_L rebuffer2832 (.A(_00534_),
     .Y(net2588));
- BUFx3_ASAP7_75t_R rebuffer2833 (.A(_00538_),
+ BUFx2_ASAP7_75t_L rebuffer2833 (.A(_00538_),
     .Y(net2589));
  INVx1_ASAP7_75t_SL rebuffer2834 (.A(_00543_),
     .Y(net2590));
@@ -126172,31 +125965,31 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net2593));
  INVx2_ASAP7_75t_R rebuffer2838 (.A(net2593),
     .Y(net2594));
- INVx3_ASAP7_75t_L rebuffer2839 (.A(net1021),
+ INVx2_ASAP7_75t_SL rebuffer2839 (.A(net1021),
     .Y(net2595));
  INVx1_ASAP7_75t_R rebuffer2840 (.A(net1021),
     .Y(net2596));
  INVx1_ASAP7_75t_SL rebuffer2841 (.A(_15421_),
     .Y(net2597));
- INVx3_ASAP7_75t_SL rebuffer2842 (.A(net2597),
+ INVx2_ASAP7_75t_SL rebuffer2842 (.A(net2597),
     .Y(net2598));
- INVx3_ASAP7_75t_L rebuffer2843 (.A(_04903_),
+ INVx2_ASAP7_75t_SL rebuffer2843 (.A(_04903_),
     .Y(net2599));
  INVx4_ASAP7_75t_L rebuffer2844 (.A(_04904_),
     .Y(net2600));
  INVx2_ASAP7_75t_L rebuffer2845 (.A(net1229),
     .Y(net2601));
- INVx1_ASAP7_75t_L rebuffer2846 (.A(net1229),
+ INVx1_ASAP7_75t_SL rebuffer2846 (.A(net1229),
     .Y(net2602));
  INVx2_ASAP7_75t_R rebuffer2847 (.A(net2694),
     .Y(net2603));
  INVx1_ASAP7_75t_R rebuffer2848 (.A(_06496_),
     .Y(net2604));
- INVx1_ASAP7_75t_R rebuffer2849 (.A(net2752),
+ INVx1_ASAP7_75t_R rebuffer2849 (.A(net2814),
     .Y(net2605));
  INVx1_ASAP7_75t_R rebuffer2850 (.A(_06517_),
     .Y(net2606));
- INVx1_ASAP7_75t_R rebuffer2851 (.A(net2739),
+ INVx1_ASAP7_75t_R rebuffer2851 (.A(net4465),
     .Y(net2607));
  INVx1_ASAP7_75t_R rebuffer2852 (.A(_06808_),
     .Y(net2608));
@@ -126210,7 +126003,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net2612));
  INVx1_ASAP7_75t_R rebuffer2857 (.A(_06880_),
     .Y(net2613));
- INVx1_ASAP7_75t_R rebuffer2858 (.A(net4593),
+ INVx1_ASAP7_75t_R rebuffer2858 (.A(net4519),
     .Y(net2614));
  BUFx3_ASAP7_75t_R rebuffer2859 (.A(net1406),
     .Y(net2615));
@@ -126272,7 +126065,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net2640));
  INVx1_ASAP7_75t_R rebuffer2885 (.A(net2640),
     .Y(net2641));
- BUFx3_ASAP7_75t_SL rebuffer2886 (.A(net1527),
+ BUFx2_ASAP7_75t_L rebuffer2886 (.A(net1527),
     .Y(net2642));
  BUFx3_ASAP7_75t_SL rebuffer2887 (.A(net1573),
     .Y(net2643));
@@ -126284,7 +126077,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net289));
  BUFx3_ASAP7_75t_SL rebuffer2890 (.A(net1830),
     .Y(net2646));
- INVx2_ASAP7_75t_SL rebuffer2891 (.A(_10037_),
+ INVx2_ASAP7_75t_L rebuffer2891 (.A(_10037_),
     .Y(net2647));
  INVx1_ASAP7_75t_SL rebuffer2892 (.A(_29312_),
     .Y(net2648));
@@ -126296,7 +126089,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net292));
  INVx2_ASAP7_75t_R rebuffer296 (.A(net307),
     .Y(net296));
- BUFx2_ASAP7_75t_SL rebuffer2982 (.A(_01949_),
+ BUFx3_ASAP7_75t_R rebuffer2982 (.A(_01949_),
     .Y(net2678));
  BUFx3_ASAP7_75t_R rebuffer2983 (.A(_00697_),
     .Y(net2679));
@@ -126314,7 +126107,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net2692));
  INVx1_ASAP7_75t_R rebuffer3003 (.A(_04971_),
     .Y(net2693));
- INVx2_ASAP7_75t_SL rebuffer3004 (.A(net2693),
+ INVx1_ASAP7_75t_SL rebuffer3004 (.A(net2693),
     .Y(net2694));
  BUFx3_ASAP7_75t_SL rebuffer3005 (.A(net1604),
     .Y(net2695));
@@ -126456,9 +126249,9 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net396));
  BUFx2_ASAP7_75t_L rebuffer397 (.A(_11004_),
     .Y(net397));
- INVx4_ASAP7_75t_SL rebuffer398 (.A(_11338_),
+ INVx2_ASAP7_75t_SL rebuffer398 (.A(_11338_),
     .Y(net398));
- INVx4_ASAP7_75t_SL rebuffer399 (.A(_11346_),
+ INVx2_ASAP7_75t_SL rebuffer399 (.A(_11346_),
     .Y(net399));
  INVx1_ASAP7_75t_R rebuffer40 (.A(net38),
     .Y(net40));
@@ -126472,7 +126265,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net405));
  BUFx2_ASAP7_75t_L rebuffer406 (.A(_11386_),
     .Y(net406));
- INVx2_ASAP7_75t_SL rebuffer407 (.A(_11386_),
+ INVx1_ASAP7_75t_SL rebuffer407 (.A(_11386_),
     .Y(net407));
  INVx4_ASAP7_75t_R rebuffer409 (.A(_06817_),
     .Y(net409));
@@ -126504,7 +126297,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net423));
  INVx1_ASAP7_75t_L rebuffer424 (.A(_06927_),
     .Y(net424));
- INVx5_ASAP7_75t_R rebuffer425 (.A(_06927_),
+ INVx4_ASAP7_75t_R rebuffer425 (.A(_06927_),
     .Y(net425));
  BUFx6f_ASAP7_75t_R rebuffer426 (.A(net425),
     .Y(net426));
@@ -126548,7 +126341,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net450));
  BUFx4_ASAP7_75t_L rebuffer451 (.A(_00348_),
     .Y(net451));
- BUFx2_ASAP7_75t_SL rebuffer452 (.A(_00349_),
+ BUFx3_ASAP7_75t_R rebuffer452 (.A(_00349_),
     .Y(net452));
  INVx1_ASAP7_75t_R rebuffer453 (.A(_00350_),
     .Y(net453));
@@ -126564,7 +126357,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net463));
  BUFx8_ASAP7_75t_R rebuffer465 (.A(_00356_),
     .Y(net465));
- INVx3_ASAP7_75t_SL rebuffer467 (.A(_00358_),
+ INVx2_ASAP7_75t_SL rebuffer467 (.A(_00358_),
     .Y(net467));
  BUFx8_ASAP7_75t_SL rebuffer469 (.A(_00360_),
     .Y(net469));
@@ -126602,9 +126395,9 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net492));
  INVx1_ASAP7_75t_R rebuffer497 (.A(net2588),
     .Y(net497));
- BUFx3_ASAP7_75t_R rebuffer498 (.A(_00535_),
+ BUFx2_ASAP7_75t_L rebuffer498 (.A(_00535_),
     .Y(net498));
- BUFx2_ASAP7_75t_R rebuffer499 (.A(_00536_),
+ BUFx2_ASAP7_75t_L rebuffer499 (.A(_00536_),
     .Y(net499));
  BUFx3_ASAP7_75t_R rebuffer500 (.A(_00537_),
     .Y(net500));
@@ -126680,7 +126473,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net550));
  INVx2_ASAP7_75t_R rebuffer551 (.A(_00980_),
     .Y(net551));
- INVx1_ASAP7_75t_R rebuffer552 (.A(net2952),
+ INVx1_ASAP7_75t_R rebuffer552 (.A(net3035),
     .Y(net552));
  INVx1_ASAP7_75t_R rebuffer553 (.A(_01046_),
     .Y(net553));
@@ -126732,7 +126525,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net578));
  BUFx4_ASAP7_75t_SL rebuffer580 (.A(_09909_),
     .Y(net580));
- INVx1_ASAP7_75t_SL rebuffer581 (.A(_01946_),
+ INVx1_ASAP7_75t_R rebuffer581 (.A(_01946_),
     .Y(net581));
  BUFx2_ASAP7_75t_SL rebuffer582 (.A(net581),
     .Y(net582));
@@ -126742,7 +126535,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net584));
  BUFx2_ASAP7_75t_SL rebuffer587 (.A(_09913_),
     .Y(net587));
- BUFx4_ASAP7_75t_SL rebuffer588 (.A(_01951_),
+ BUFx3_ASAP7_75t_SL rebuffer588 (.A(_01951_),
     .Y(net588));
  BUFx5_ASAP7_75t_R rebuffer59 (.A(net57),
     .Y(net59));
@@ -126750,7 +126543,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net590));
  INVx1_ASAP7_75t_L rebuffer591 (.A(_01953_),
     .Y(net591));
- BUFx4_ASAP7_75t_SL rebuffer592 (.A(_01953_),
+ BUFx3_ASAP7_75t_SL rebuffer592 (.A(_01953_),
     .Y(net592));
  BUFx5_ASAP7_75t_L rebuffer594 (.A(_09919_),
     .Y(net594));
@@ -126770,7 +126563,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net602));
  INVx1_ASAP7_75t_L rebuffer604 (.A(_01961_),
     .Y(net604));
- INVx3_ASAP7_75t_SL rebuffer606 (.A(_01962_),
+ INVx4_ASAP7_75t_R rebuffer606 (.A(_01962_),
     .Y(net606));
  BUFx2_ASAP7_75t_SL rebuffer607 (.A(_26286_),
     .Y(net607));
@@ -126792,7 +126585,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net615));
  INVx1_ASAP7_75t_SL rebuffer616 (.A(_01969_),
     .Y(net616));
- BUFx3_ASAP7_75t_SL rebuffer617 (.A(net616),
+ BUFx3_ASAP7_75t_L rebuffer617 (.A(net616),
     .Y(net617));
  INVx1_ASAP7_75t_SL rebuffer619 (.A(_01970_),
     .Y(net619));
@@ -126810,7 +126603,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net628));
  BUFx2_ASAP7_75t_R rebuffer63 (.A(net234),
     .Y(net63));
- INVx4_ASAP7_75t_R rebuffer630 (.A(_01976_),
+ INVx3_ASAP7_75t_L rebuffer630 (.A(_01976_),
     .Y(net630));
  INVx3_ASAP7_75t_L rebuffer632 (.A(_01977_),
     .Y(net632));
@@ -126852,7 +126645,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net665));
  INVx4_ASAP7_75t_R rebuffer67 (.A(net64),
     .Y(net67));
- INVx2_ASAP7_75t_L rebuffer677 (.A(net3556),
+ INVx1_ASAP7_75t_L rebuffer677 (.A(net2953),
     .Y(net677));
  INVx1_ASAP7_75t_SL rebuffer678 (.A(_02381_),
     .Y(net678));
@@ -126862,7 +126655,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net681));
  INVx2_ASAP7_75t_R rebuffer687 (.A(_02390_),
     .Y(net687));
- INVx1_ASAP7_75t_L rebuffer688 (.A(_02416_),
+ INVx2_ASAP7_75t_R rebuffer688 (.A(_02416_),
     .Y(net688));
  INVx2_ASAP7_75t_R rebuffer689 (.A(_02420_),
     .Y(net689));
@@ -126914,7 +126707,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net715));
  INVx1_ASAP7_75t_SL rebuffer716 (.A(net718),
     .Y(net716));
- INVx3_ASAP7_75t_SL rebuffer718 (.A(_03330_),
+ INVx2_ASAP7_75t_L rebuffer718 (.A(_03330_),
     .Y(net718));
  INVx1_ASAP7_75t_L rebuffer719 (.A(_03332_),
     .Y(net719));
@@ -126926,7 +126719,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net721));
  BUFx2_ASAP7_75t_R rebuffer722 (.A(_03334_),
     .Y(net722));
- INVx3_ASAP7_75t_R rebuffer724 (.A(_03336_),
+ INVx2_ASAP7_75t_L rebuffer724 (.A(_03336_),
     .Y(net724));
  INVx2_ASAP7_75t_L rebuffer725 (.A(_15289_),
     .Y(net725));
@@ -126980,13 +126773,13 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net752));
  INVx3_ASAP7_75t_L rebuffer753 (.A(net755),
     .Y(net753));
- INVx3_ASAP7_75t_SL rebuffer755 (.A(_03362_),
+ INVx2_ASAP7_75t_SL rebuffer755 (.A(_03362_),
     .Y(net755));
- INVx3_ASAP7_75t_SL rebuffer757 (.A(_03364_),
+ INVx2_ASAP7_75t_L rebuffer757 (.A(_03364_),
     .Y(net757));
  BUFx2_ASAP7_75t_R rebuffer758 (.A(_15884_),
     .Y(net758));
- INVx2_ASAP7_75t_SL rebuffer759 (.A(_15884_),
+ INVx2_ASAP7_75t_L rebuffer759 (.A(_15884_),
     .Y(net759));
  BUFx5_ASAP7_75t_R rebuffer76 (.A(net81),
     .Y(net76));
@@ -127006,7 +126799,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net769));
  BUFx3_ASAP7_75t_R rebuffer77 (.A(net73),
     .Y(net77));
- INVx2_ASAP7_75t_SL rebuffer770 (.A(_03376_),
+ INVx1_ASAP7_75t_SL rebuffer770 (.A(_03376_),
     .Y(net770));
  INVx1_ASAP7_75t_L rebuffer772 (.A(_03378_),
     .Y(net772));
@@ -127042,7 +126835,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net790));
  INVx2_ASAP7_75t_L rebuffer791 (.A(net790),
     .Y(net791));
- INVx2_ASAP7_75t_L rebuffer792 (.A(_03392_),
+ INVx2_ASAP7_75t_R rebuffer792 (.A(_03392_),
     .Y(net792));
  INVx1_ASAP7_75t_SL rebuffer793 (.A(_03394_),
     .Y(net793));
@@ -127062,7 +126855,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net802));
  INVx1_ASAP7_75t_L rebuffer803 (.A(net802),
     .Y(net803));
- INVx3_ASAP7_75t_SL rebuffer805 (.A(_03404_),
+ INVx2_ASAP7_75t_L rebuffer805 (.A(_03404_),
     .Y(net805));
  INVx2_ASAP7_75t_R rebuffer807 (.A(_16782_),
     .Y(net807));
@@ -127084,7 +126877,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net817));
  BUFx2_ASAP7_75t_L rebuffer818 (.A(net817),
     .Y(net818));
- INVx2_ASAP7_75t_SL rebuffer819 (.A(net817),
+ INVx2_ASAP7_75t_L rebuffer819 (.A(net817),
     .Y(net819));
  INVx1_ASAP7_75t_R rebuffer820 (.A(_03415_),
     .Y(net820));
@@ -127094,7 +126887,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net826));
  INVx2_ASAP7_75t_SL rebuffer828 (.A(_15209_),
     .Y(net828));
- BUFx3_ASAP7_75t_R rebuffer829 (.A(_15209_),
+ BUFx2_ASAP7_75t_L rebuffer829 (.A(_15209_),
     .Y(net829));
  INVx1_ASAP7_75t_R rebuffer830 (.A(_03422_),
     .Y(net830));
@@ -127146,7 +126939,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net856));
  BUFx2_ASAP7_75t_R rebuffer857 (.A(_20063_),
     .Y(net857));
- INVx2_ASAP7_75t_SL rebuffer858 (.A(_18650_),
+ INVx2_ASAP7_75t_L rebuffer858 (.A(_18650_),
     .Y(net858));
  BUFx2_ASAP7_75t_R rebuffer859 (.A(_18650_),
     .Y(net859));
@@ -127162,11 +126955,11 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net867));
  INVx1_ASAP7_75t_L rebuffer868 (.A(_03452_),
     .Y(net868));
- INVx2_ASAP7_75t_SL rebuffer869 (.A(_03454_),
+ INVx1_ASAP7_75t_SL rebuffer869 (.A(_03454_),
     .Y(net869));
  BUFx3_ASAP7_75t_R rebuffer87 (.A(net2494),
     .Y(net87));
- INVx1_ASAP7_75t_SL rebuffer871 (.A(_03456_),
+ INVx1_ASAP7_75t_L rebuffer871 (.A(_03456_),
     .Y(net871));
  BUFx2_ASAP7_75t_SL rebuffer872 (.A(_03456_),
     .Y(net872));
@@ -127180,7 +126973,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net877));
  INVx1_ASAP7_75t_L rebuffer878 (.A(_03462_),
     .Y(net878));
- INVx2_ASAP7_75t_SL rebuffer879 (.A(_19658_),
+ INVx1_ASAP7_75t_L rebuffer879 (.A(_19658_),
     .Y(net879));
  INVx2_ASAP7_75t_R rebuffer88 (.A(net63),
     .Y(net88));
@@ -127188,7 +126981,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net880));
  INVx1_ASAP7_75t_L rebuffer882 (.A(net883),
     .Y(net882));
- INVx2_ASAP7_75t_SL rebuffer883 (.A(_03466_),
+ INVx1_ASAP7_75t_SL rebuffer883 (.A(_03466_),
     .Y(net883));
  INVx2_ASAP7_75t_L rebuffer884 (.A(_18659_),
     .Y(net884));
@@ -127232,7 +127025,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net904));
  INVx2_ASAP7_75t_SL rebuffer906 (.A(net907),
     .Y(net906));
- INVx2_ASAP7_75t_SL rebuffer907 (.A(_03486_),
+ INVx2_ASAP7_75t_L rebuffer907 (.A(_03486_),
     .Y(net907));
  BUFx2_ASAP7_75t_R rebuffer908 (.A(net909),
     .Y(net908));
@@ -127244,13 +127037,13 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net911));
  INVx2_ASAP7_75t_SL rebuffer912 (.A(_03490_),
     .Y(net912));
- INVx2_ASAP7_75t_SL rebuffer913 (.A(_03492_),
+ INVx1_ASAP7_75t_L rebuffer913 (.A(_03492_),
     .Y(net913));
  BUFx2_ASAP7_75t_L rebuffer914 (.A(net913),
     .Y(net914));
  INVx2_ASAP7_75t_L rebuffer916 (.A(_03494_),
     .Y(net916));
- INVx2_ASAP7_75t_SL rebuffer918 (.A(_18930_),
+ INVx2_ASAP7_75t_L rebuffer918 (.A(_18930_),
     .Y(net918));
  BUFx2_ASAP7_75t_R rebuffer919 (.A(_18930_),
     .Y(net919));
@@ -127286,7 +127079,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net936));
  INVx2_ASAP7_75t_L rebuffer937 (.A(net935),
     .Y(net937));
- INVx3_ASAP7_75t_SL rebuffer940 (.A(_03512_),
+ INVx2_ASAP7_75t_L rebuffer940 (.A(_03512_),
     .Y(net940));
  BUFx2_ASAP7_75t_R rebuffer941 (.A(_20148_),
     .Y(net941));
@@ -127338,7 +127131,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net969));
  BUFx3_ASAP7_75t_R rebuffer97 (.A(net110),
     .Y(net97));
- INVx3_ASAP7_75t_L rebuffer970 (.A(_03536_),
+ INVx2_ASAP7_75t_SL rebuffer970 (.A(_03536_),
     .Y(net970));
  BUFx2_ASAP7_75t_R rebuffer972 (.A(_20137_),
     .Y(net972));
@@ -127374,7 +127167,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net99));
  INVx2_ASAP7_75t_R rebuffer991 (.A(_20142_),
     .Y(net991));
- INVx2_ASAP7_75t_R rebuffer992 (.A(_03714_),
+ INVx1_ASAP7_75t_SL rebuffer992 (.A(_03714_),
     .Y(net992));
  INVx1_ASAP7_75t_L rebuffer993 (.A(_03722_),
     .Y(net993));
@@ -127388,7 +127181,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net997));
  INVx2_ASAP7_75t_R rebuffer998 (.A(_03784_),
     .Y(net998));
- INVx2_ASAP7_75t_R rebuffer999 (.A(_03818_),
+ INVx1_ASAP7_75t_SL rebuffer999 (.A(_03818_),
     .Y(net999));
  NOR3x1_ASAP7_75t_R remap2894 (.A(_02633_),
     .B(_02631_),
@@ -127396,7 +127189,7 @@ module ddc_slice_7x7 (cap_eof,
     .Y(net2650));
  INVx1_ASAP7_75t_R remap2895 (.A(net2650),
     .Y(_13707_));
- AO22x2_ASAP7_75t_R remap2896 (.A1(_03536_),
+ AO22x1_ASAP7_75t_SL remap2896 (.A1(_03536_),
     .A2(_20134_),
     .B1(_03537_),
     .B2(net970),
@@ -127406,13 +127199,13 @@ module ddc_slice_7x7 (cap_eof,
     .B1(_00351_),
     .B2(net453),
     .Y(net2651));
- INVx3_ASAP7_75t_SL remap2898 (.A(net2651),
+ INVx2_ASAP7_75t_SL remap2898 (.A(net2651),
     .Y(_11721_));
  OR3x1_ASAP7_75t_R remap2899 (.A(_13707_),
     .B(_02635_),
     .C(_02634_),
     .Y(_13712_));
- AO22x2_ASAP7_75t_L remap2900 (.A1(net966),
+ AO22x1_ASAP7_75t_SL remap2900 (.A1(net966),
     .A2(_03535_),
     .B1(net967),
     .B2(_19649_),
@@ -127660,7 +127453,7 @@ module ddc_slice_7x7 (cap_eof,
     .B(_03676_),
     .C(_03644_),
     .Y(_28514_));
- AND4x1_ASAP7_75t_SL remap2966 (.A(_29847_),
+ AND4x1_ASAP7_75t_L remap2966 (.A(_29847_),
     .B(_29741_),
     .C(_29846_),
     .D(_29738_),
@@ -127697,7 +127490,7 @@ module ddc_slice_7x7 (cap_eof,
  OR2x2_ASAP7_75t_L remap2977 (.A(_30120_),
     .B(_30121_),
     .Y(net2675));
- AND4x1_ASAP7_75t_SL remap2978 (.A(_30199_),
+ AND4x1_ASAP7_75t_L remap2978 (.A(_30199_),
     .B(net2675),
     .C(_30191_),
     .D(_30118_),
@@ -127709,15 +127502,15 @@ module ddc_slice_7x7 (cap_eof,
     .A2(net2685),
     .B(_30260_),
     .Y(_30272_));
- OA21x2_ASAP7_75t_R remap2991 (.A1(_08984_),
+ OA21x2_ASAP7_75t_SL remap2991 (.A1(_08984_),
     .A2(_08953_),
     .B(_08987_),
     .Y(net2686));
- OAI21x1_ASAP7_75t_R remap2992 (.A1(_08957_),
+ OAI21x1_ASAP7_75t_SL remap2992 (.A1(_08957_),
     .A2(net2686),
     .B(_08986_),
     .Y(_08990_));
- OR2x2_ASAP7_75t_L remap2993 (.A(_10677_),
+ OR2x2_ASAP7_75t_SL remap2993 (.A(_10677_),
     .B(_10668_),
     .Y(net2687));
  NOR2x1_ASAP7_75t_SL remap2994 (.A(net2687),
@@ -128339,7 +128132,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02510_),
     .D(_06876_),
     .SE(net2500),
-    .SI(net4042));
+    .SI(net3946));
  SDFHx1_ASAP7_75t_R \u_aligner.above_last[12]$_DFF_P_  (.CLK(clknet_0__06102_),
     .QN(_02511_),
     .D(_06877_),
@@ -128354,7 +128147,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02513_),
     .D(net1702),
     .SE(net91),
-    .SI(net3928));
+    .SI(net3832));
  SDFHx1_ASAP7_75t_R \u_aligner.above_last[15]$_DFF_P_  (.CLK(clknet_0__06102_),
     .QN(_02514_),
     .D(net2614),
@@ -128364,12 +128157,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02515_),
     .D(_06881_),
     .SE(net91),
-    .SI(net4018));
+    .SI(net3922));
  SDFHx1_ASAP7_75t_R \u_aligner.above_last[17]$_DFF_P_  (.CLK(clknet_0__06102_),
     .QN(_02516_),
     .D(_06882_),
     .SE(net2500),
-    .SI(net4136));
+    .SI(net4040));
  SDFHx1_ASAP7_75t_R \u_aligner.above_last[18]$_DFF_P_  (.CLK(clknet_0__06102_),
     .QN(_02517_),
     .D(_06883_),
@@ -128384,7 +128177,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02500_),
     .D(_06866_),
     .SE(net98),
-    .SI(net4368));
+    .SI(net4266));
  SDFHx1_ASAP7_75t_R \u_aligner.above_last[2]$_DFF_P_  (.CLK(clknet_0__06102_),
     .QN(_02501_),
     .D(_06867_),
@@ -128429,7 +128222,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02539_),
     .D(_05988_),
     .SE(net99),
-    .SI(net3884));
+    .SI(net3788));
  SDFHx1_ASAP7_75t_R \u_aligner.above_next[10]$_DFF_P_  (.CLK(clknet_0__06104_),
     .QN(_02549_),
     .D(_05998_),
@@ -128484,12 +128277,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02540_),
     .D(_05989_),
     .SE(net99),
-    .SI(net4313));
+    .SI(_02521_));
  SDFHx1_ASAP7_75t_R \u_aligner.above_next[2]$_DFF_P_  (.CLK(clknet_0__06104_),
     .QN(_02541_),
     .D(_05990_),
     .SE(net99),
-    .SI(net4160));
+    .SI(net4064));
  SDFHx1_ASAP7_75t_R \u_aligner.above_next[3]$_DFF_P_  (.CLK(clknet_0__06104_),
     .QN(_02542_),
     .D(_05991_),
@@ -128519,12 +128312,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02547_),
     .D(_05996_),
     .SE(net99),
-    .SI(net4308));
+    .SI(_02528_));
  SDFHx1_ASAP7_75t_R \u_aligner.above_next[9]$_DFF_P_  (.CLK(clknet_0__06104_),
     .QN(_02548_),
     .D(_05997_),
     .SE(net99),
-    .SI(net4303));
+    .SI(net4221));
  SDFHx1_ASAP7_75t_R \u_aligner.above_next_odd[0]$_DFF_P_  (.CLK(clknet_0__06104_),
     .QN(_02683_),
     .D(_06008_),
@@ -128604,7 +128397,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02688_),
     .D(_06013_),
     .SE(net100),
-    .SI(net4830));
+    .SI(_05267_));
  SDFHx1_ASAP7_75t_R \u_aligner.above_next_odd[6]$_DFF_P_  (.CLK(clknet_0__06104_),
     .QN(_02689_),
     .D(_06014_),
@@ -128644,7 +128437,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02531_),
     .D(_13943_),
     .SE(net91),
-    .SI(net3925));
+    .SI(net3829));
  SDFHx1_ASAP7_75t_R \u_aligner.above_odd[13]$_DFF_P_  (.CLK(clknet_0__06103_),
     .QN(_02532_),
     .D(_13944_),
@@ -128729,17 +128522,17 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01989_),
     .D(_10246_),
     .SE(net346),
-    .SI(net3764));
+    .SI(net3668));
  SDFHx1_ASAP7_75t_SL \u_aligner.aligned_r_s8[1]$_DFF_P_  (.CLK(clknet_0__06093_),
     .QN(_01990_),
     .D(_10267_),
     .SE(net346),
-    .SI(net4123));
+    .SI(net4027));
  SDFHx1_ASAP7_75t_SL \u_aligner.aligned_r_s8[2]$_DFF_P_  (.CLK(clknet_0__06093_),
     .QN(_01991_),
     .D(_10291_),
     .SE(net346),
-    .SI(net4239));
+    .SI(net4151));
  SDFHx1_ASAP7_75t_L \u_aligner.aligned_r_s8[3]$_DFF_P_  (.CLK(clknet_0__06093_),
     .QN(_01992_),
     .D(_10349_),
@@ -128749,7 +128542,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_10361_),
     .QN(_01993_),
     .SE(net351),
-    .SI(net4779));
+    .SI(net4743));
  SDFHx1_ASAP7_75t_L \u_aligner.aligned_r_s8[5]$_DFF_P_  (.CLK(clknet_0__06093_),
     .QN(_01994_),
     .D(_10365_),
@@ -128759,7 +128552,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01995_),
     .D(_10370_),
     .SE(net351),
-    .SI(net3957));
+    .SI(net3861));
  SDFHx2_ASAP7_75t_R \u_aligner.aligned_r_s8[7]$_DFF_P_  (.CLK(clknet_0__06093_),
     .D(_10381_),
     .QN(_01996_),
@@ -128774,32 +128567,32 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01998_),
     .D(_10389_),
     .SE(net352),
-    .SI(net4008));
+    .SI(net3912));
  SDFHx1_ASAP7_75t_SL \u_aligner.aligned_t_s8[0]$_DFF_P_  (.CLK(clknet_0__06093_),
     .QN(_01999_),
     .D(_10556_),
     .SE(net348),
-    .SI(net4240));
+    .SI(net4145));
  SDFHx1_ASAP7_75t_SL \u_aligner.aligned_t_s8[1]$_DFF_P_  (.CLK(clknet_0__06093_),
     .QN(_02000_),
     .D(_10576_),
     .SE(net348),
-    .SI(net4253));
+    .SI(net4154));
  SDFHx1_ASAP7_75t_SL \u_aligner.aligned_t_s8[2]$_DFF_P_  (.CLK(clknet_0__06093_),
     .QN(_02001_),
     .D(_10596_),
     .SE(net348),
-    .SI(net3889));
+    .SI(net3793));
  SDFHx1_ASAP7_75t_L \u_aligner.aligned_t_s8[3]$_DFF_P_  (.CLK(clknet_0__06093_),
     .QN(_02002_),
     .D(_10618_),
     .SE(net348),
-    .SI(net3869));
+    .SI(net3773));
  SDFHx2_ASAP7_75t_L \u_aligner.aligned_t_s8[4]$_DFF_P_  (.CLK(clknet_0__06093_),
     .D(_10640_),
     .QN(_02003_),
     .SE(net348),
-    .SI(net3897));
+    .SI(net3801));
  SDFHx1_ASAP7_75t_R \u_aligner.aligned_t_s8[5]$_DFF_P_  (.CLK(clknet_0__06093_),
     .QN(_02004_),
     .D(_10666_),
@@ -128809,7 +128602,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02005_),
     .D(_10669_),
     .SE(net348),
-    .SI(net4075));
+    .SI(net3979));
  SDFHx1_ASAP7_75t_R \u_aligner.aligned_t_s8[7]$_DFF_P_  (.CLK(clknet_0__06093_),
     .QN(_02006_),
     .D(_10681_),
@@ -128819,7 +128612,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_10688_),
     .QN(_02007_),
     .SE(net348),
-    .SI(net4238));
+    .SI(net4135));
  SDFHx3_ASAP7_75t_R \u_aligner.aligned_t_s8[9]$_DFF_P_  (.CLK(clknet_0__06093_),
     .D(_10689_),
     .QN(_02008_),
@@ -128834,7 +128627,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02337_),
     .D(_06876_),
     .SE(net90),
-    .SI(net4841));
+    .SI(net4798));
  SDFHx1_ASAP7_75t_L \u_aligner.here_r_s6[2]$_DFF_P_  (.CLK(clknet_leaf_2__06099_),
     .QN(_02338_),
     .D(_06877_),
@@ -128879,7 +128672,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02381_),
     .D(_06865_),
     .SE(net2499),
-    .SI(net3923));
+    .SI(net3827));
  SDFHx1_ASAP7_75t_L \u_aligner.here_t_s6[1]$_DFF_P_  (.CLK(clknet_leaf_1__06099_),
     .QN(_02382_),
     .D(_06866_),
@@ -128924,30 +128717,30 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02390_),
     .D(_06874_),
     .SE(net2499),
-    .SI(net4052));
+    .SI(net3956));
  SDFHx1_ASAP7_75t_L \u_aligner.horizontal_r_s7[0]$_DFF_P_  (.CLK(clknet_leaf_1__06096_),
     .QN(_02081_),
     .D(_11150_),
     .SE(net342),
     .SI(_02082_));
- SDFHx1_ASAP7_75t_L \u_aligner.horizontal_r_s7[10]$_DFF_P_  (.CLK(clknet_leaf_1__06096_),
+ SDFHx1_ASAP7_75t_SL \u_aligner.horizontal_r_s7[10]$_DFF_P_  (.CLK(clknet_leaf_1__06096_),
     .QN(_02091_),
     .D(_11306_),
     .SE(net342),
     .SI(_02089_));
- SDFHx1_ASAP7_75t_L \u_aligner.horizontal_r_s7[11]$_DFF_P_  (.CLK(clknet_leaf_1__06096_),
+ SDFHx1_ASAP7_75t_SL \u_aligner.horizontal_r_s7[11]$_DFF_P_  (.CLK(clknet_leaf_1__06096_),
     .QN(_02092_),
     .D(_11319_),
     .SE(net342),
     .SI(_02093_));
- SDFHx1_ASAP7_75t_L \u_aligner.horizontal_r_s7[12]$_DFF_P_  (.CLK(clknet_leaf_1__06096_),
+ SDFHx1_ASAP7_75t_SL \u_aligner.horizontal_r_s7[12]$_DFF_P_  (.CLK(clknet_leaf_1__06096_),
     .QN(_02093_),
     .D(_11327_),
     .SE(net342),
     .SI(_02091_));
- SDFHx2_ASAP7_75t_L \u_aligner.horizontal_r_s7[13]$_DFF_P_  (.CLK(clknet_leaf_1__06096_),
-    .D(_11332_),
+ SDFHx1_ASAP7_75t_SL \u_aligner.horizontal_r_s7[13]$_DFF_P_  (.CLK(clknet_leaf_1__06096_),
     .QN(_02094_),
+    .D(_11332_),
     .SE(net342),
     .SI(_00382_));
  SDFHx1_ASAP7_75t_L \u_aligner.horizontal_r_s7[14]$_DFF_P_  (.CLK(clknet_leaf_1__06096_),
@@ -128969,7 +128762,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02084_),
     .D(_11182_),
     .SE(net342),
-    .SI(net3872));
+    .SI(net3776));
  SDFHx1_ASAP7_75t_L \u_aligner.horizontal_r_s7[4]$_DFF_P_  (.CLK(clknet_leaf_1__06096_),
     .QN(_02085_),
     .D(_11200_),
@@ -129085,7 +128878,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_11139_),
     .SE(net342),
     .SI(_02077_));
- SDFHx1_ASAP7_75t_R \u_aligner.horizontal_up_r_s7[11]$_DFF_P_  (.CLK(clknet_leaf_1__06096_),
+ SDFHx1_ASAP7_75t_L \u_aligner.horizontal_up_r_s7[11]$_DFF_P_  (.CLK(clknet_leaf_1__06096_),
     .QN(_02077_),
     .D(_30743_),
     .SE(net351),
@@ -129095,9 +128888,9 @@ module ddc_slice_7x7 (cap_eof,
     .D(_11142_),
     .SE(net342),
     .SI(_00387_));
- SDFHx2_ASAP7_75t_L \u_aligner.horizontal_up_r_s7[13]$_DFF_P_  (.CLK(clknet_leaf_1__06096_),
-    .D(_11147_),
+ SDFHx1_ASAP7_75t_SL \u_aligner.horizontal_up_r_s7[13]$_DFF_P_  (.CLK(clknet_leaf_1__06096_),
     .QN(_02079_),
+    .D(_11147_),
     .SE(net342),
     .SI(_02075_));
  SDFHx1_ASAP7_75t_L \u_aligner.horizontal_up_r_s7[14]$_DFF_P_  (.CLK(clknet_leaf_1__06096_),
@@ -129114,7 +128907,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02068_),
     .D(_10979_),
     .SE(net346),
-    .SI(net4865));
+    .SI(net4461));
  SDFHx1_ASAP7_75t_R \u_aligner.horizontal_up_r_s7[3]$_DFF_P_  (.CLK(clknet_leaf_1__06096_),
     .QN(_02069_),
     .D(_10996_),
@@ -129164,7 +128957,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02112_),
     .D(_11523_),
     .SE(net2498),
-    .SI(net4875));
+    .SI(net4805));
  SDFHx1_ASAP7_75t_R \u_aligner.horizontal_up_t_s7[12]$_DFF_P_  (.CLK(clknet_leaf_0__06096_),
     .QN(_02113_),
     .D(_11531_),
@@ -129254,7 +129047,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02351_),
     .D(_06860_),
     .SE(net90),
-    .SI(net4151));
+    .SI(net4055));
  SDFHx1_ASAP7_75t_L \u_aligner.left_r_s6[6]$_DFF_P_  (.CLK(clknet_leaf_2__06099_),
     .QN(_02352_),
     .D(_06861_),
@@ -129294,7 +129087,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02394_),
     .D(_06848_),
     .SE(net2500),
-    .SI(net4842));
+    .SI(net4788));
  SDFHx1_ASAP7_75t_L \u_aligner.left_t_s6[4]$_DFF_P_  (.CLK(clknet_leaf_1__06099_),
     .QN(_02395_),
     .D(_06849_),
@@ -129319,17 +129112,17 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02399_),
     .D(_06853_),
     .SE(net2501),
-    .SI(net4143));
+    .SI(net4047));
  SDFHx1_ASAP7_75t_R \u_aligner.left_t_s6[9]$_DFF_P_  (.CLK(clknet_leaf_1__06099_),
     .QN(_02400_),
     .D(net687),
     .SE(net2501),
-    .SI(net4820));
+    .SI(net4764));
  SDFHx1_ASAP7_75t_R \u_aligner.read_pending$_SDFF_PP0_  (.CLK(clknet_leaf_44_clk),
     .QN(_05322_),
     .D(_30708_),
     .SE(net92),
-    .SI(net3886));
+    .SI(net3790));
  ICGx1_ASAP7_75t_R \u_aligner.u_above_last_gate.u_icg  (.ENA(_06980_),
     .GCLK(_06102_),
     .SE(net91),
@@ -129434,46 +129227,46 @@ module ddc_slice_7x7 (cap_eof,
     net2088,
     net2089,
     net2090,
-    net3590,
-    net4675,
-    net3602,
-    net3619,
+    net3540,
+    net4612,
+    net4630,
+    net3027,
     net2614,
-    net4701,
-    net4678,
-    net4182,
-    net3608,
-    net4697,
-    net3600,
-    net3596,
-    net3621,
-    net3604,
-    net3610,
-    net4676,
-    net4677,
-    net3606,
-    net3616,
-    net3566,
-    net4694,
+    net4634,
+    net4088,
+    net4089,
+    net4316,
+    net4628,
     net3548,
-    net3464,
-    net3475,
-    net4609,
-    net4596,
-    net4595,
-    net4698,
-    net4405,
-    net4683,
-    net4693,
-    net4699,
-    net4682,
-    net3493,
-    net4696,
-    net4679,
-    net3481,
-    net4691,
-    net4684,
-    net4690}),
+    net3544,
+    net3040,
+    net3552,
+    net3557,
+    net4613,
+    net4611,
+    net3554,
+    net3015,
+    net3538,
+    net4289,
+    net3528,
+    net4633,
+    net3491,
+    net4520,
+    net4516,
+    net4507,
+    net4627,
+    net4311,
+    net4616,
+    net4625,
+    net4623,
+    net4617,
+    net4614,
+    net4624,
+    net4313,
+    net4540,
+    net4631,
+    net4610,
+    net4615}),
     .addr_in({_06844_,
     _06842_,
     _06840_,
@@ -129482,8 +129275,8 @@ module ddc_slice_7x7 (cap_eof,
     _06829_,
     _06826_,
     _06823_}),
-    .we_in(net4692),
-    .ce_in(net4407),
+    .we_in(net4479),
+    .ce_in(net4312),
     .clk(clknet_0_u_aligner_u_line_buffer_u_macro_clock2479));
  TIELOx1_ASAP7_75t_L \u_aligner.u_line_buffer.u_macro_2083  (.L(net2067));
  TIELOx1_ASAP7_75t_L \u_aligner.u_line_buffer.u_macro_2084  (.L(net2068));
@@ -129531,7 +129324,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02328_),
     .D(_10971_),
     .SE(net90),
-    .SI(net4872));
+    .SI(net4816));
  SDFHx1_ASAP7_75t_L \u_aligner.up_left_r_s6[3]$_DFF_P_  (.CLK(clknet_leaf_3__06099_),
     .QN(_02329_),
     .D(_10988_),
@@ -129546,7 +129339,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02331_),
     .D(_11017_),
     .SE(net90),
-    .SI(net3955));
+    .SI(net3859));
  SDFHx1_ASAP7_75t_L \u_aligner.up_left_r_s6[6]$_DFF_P_  (.CLK(clknet_leaf_3__06099_),
     .QN(_02332_),
     .D(_11036_),
@@ -129561,7 +129354,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02334_),
     .D(_11071_),
     .SE(net342),
-    .SI(net4878));
+    .SI(_02322_));
  SDFHx1_ASAP7_75t_R \u_aligner.up_left_r_s6[9]$_DFF_P_  (.CLK(clknet_leaf_3__06099_),
     .QN(_02335_),
     .D(_11092_),
@@ -129591,7 +129384,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02375_),
     .D(_11381_),
     .SE(net96),
-    .SI(net4082));
+    .SI(net3986));
  SDFHx1_ASAP7_75t_R \u_aligner.up_left_t_s6[5]$_DFF_P_  (.CLK(clknet_leaf_0__06099_),
     .QN(_02376_),
     .D(_11401_),
@@ -129651,12 +129444,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02317_),
     .D(_13521_),
     .SE(net90),
-    .SI(net4145));
+    .SI(net4049));
  SDFHx1_ASAP7_75t_L \u_aligner.up_r_s6[7]$_DFF_P_  (.CLK(clknet_leaf_3__06099_),
     .QN(_02318_),
     .D(_13523_),
     .SE(net2501),
-    .SI(net4057));
+    .SI(net3961));
  SDFHx1_ASAP7_75t_R \u_aligner.up_r_s6[8]$_DFF_P_  (.CLK(clknet_leaf_3__06099_),
     .QN(_02319_),
     .D(_13525_),
@@ -129691,7 +129484,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02360_),
     .D(_13542_),
     .SE(net102),
-    .SI(net4357));
+    .SI(net4271));
  SDFHx1_ASAP7_75t_R \u_aligner.up_t_s6[5]$_DFF_P_  (.CLK(clknet_leaf_0__06099_),
     .QN(_02361_),
     .D(_13544_),
@@ -129721,8 +129514,8 @@ module ddc_slice_7x7 (cap_eof,
     .D(_13528_),
     .QN(_02321_),
     .SE(net196),
-    .SI(net4284));
- SDFHx4_ASAP7_75t_L \u_aligner.weight_x_r[1]$_SDFFE_PP0P_  (.CLK(clknet_leaf_44_clk),
+    .SI(net4351));
+ SDFHx2_ASAP7_75t_SL \u_aligner.weight_x_r[1]$_SDFFE_PP0P_  (.CLK(clknet_leaf_44_clk),
     .D(_13529_),
     .QN(_02322_),
     .SE(net196),
@@ -129731,48 +129524,48 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02323_),
     .D(_13530_),
     .SE(net196),
-    .SI(net3890));
+    .SI(net3794));
  SDFHx2_ASAP7_75t_SL \u_aligner.weight_x_r[3]$_SDFFE_PP0P_  (.CLK(clknet_leaf_40_clk),
     .D(_13531_),
     .QN(_02324_),
     .SE(net196),
-    .SI(net4083));
+    .SI(net3987));
  SDFHx1_ASAP7_75t_L \u_aligner.weight_x_r[4]$_SDFFE_PP1P_  (.CLK(clknet_leaf_39_clk),
     .QN(_02325_),
     .D(_13532_),
     .SE(net196),
-    .SI(net4010));
+    .SI(net3914));
  SDFHx1_ASAP7_75t_SL \u_aligner.weight_x_t[0]$_SDFFE_PP0P_  (.CLK(clknet_leaf_53_clk),
     .QN(_02366_),
     .D(_13553_),
     .SE(net2501),
-    .SI(net3943));
+    .SI(net3847));
  SDFHx1_ASAP7_75t_SL \u_aligner.weight_x_t[1]$_SDFFE_PP0P_  (.CLK(clknet_leaf_52_clk),
     .QN(_02367_),
     .D(_13554_),
     .SE(net2501),
-    .SI(net4062));
- SDFHx1_ASAP7_75t_SL \u_aligner.weight_x_t[2]$_SDFFE_PP0P_  (.CLK(clknet_leaf_54_clk),
+    .SI(net3966));
+ SDFHx1_ASAP7_75t_L \u_aligner.weight_x_t[2]$_SDFFE_PP0P_  (.CLK(clknet_leaf_54_clk),
     .QN(_02368_),
     .D(_13555_),
     .SE(net2500),
-    .SI(net3887));
- SDFHx1_ASAP7_75t_SL \u_aligner.weight_x_t[3]$_SDFFE_PP0P_  (.CLK(clknet_leaf_53_clk),
+    .SI(net3791));
+ SDFHx1_ASAP7_75t_L \u_aligner.weight_x_t[3]$_SDFFE_PP0P_  (.CLK(clknet_leaf_53_clk),
     .QN(_02369_),
     .D(_13556_),
     .SE(net2500),
-    .SI(net4800));
+    .SI(net4776));
  SDFHx1_ASAP7_75t_L \u_aligner.weight_x_t[4]$_SDFFE_PP1P_  (.CLK(clknet_leaf_54_clk),
     .QN(_02370_),
     .D(_13557_),
     .SE(net2499),
-    .SI(net3859));
+    .SI(net3763));
  SDFHx2_ASAP7_75t_SL \u_aligner.weight_y_r[0]$_SDFFE_PP0P_  (.CLK(clknet_leaf_39_clk),
     .D(_10949_),
     .QN(_02061_),
     .SE(net351),
-    .SI(net4005));
- SDFHx4_ASAP7_75t_SL \u_aligner.weight_y_r[1]$_SDFFE_PP0P_  (.CLK(clknet_leaf_52_clk),
+    .SI(net3909));
+ SDFHx2_ASAP7_75t_SL \u_aligner.weight_y_r[1]$_SDFFE_PP0P_  (.CLK(clknet_leaf_52_clk),
     .D(_10950_),
     .QN(_02062_),
     .SE(net351),
@@ -129786,7 +129579,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_10952_),
     .QN(_02064_),
     .SE(net351),
-    .SI(net4495));
+    .SI(net4403));
  SDFHx2_ASAP7_75t_SL \u_aligner.weight_y_r[4]$_SDFFE_PP1P_  (.CLK(clknet_leaf_39_clk),
     .D(_10953_),
     .QN(_02065_),
@@ -129945,7 +129738,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03614_),
     .D(_22649_),
     .SE(net2520),
-    .SI(net4251));
+    .SI(net4152));
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.accumulator_carry[0][3]$_SDFF_PP0_  (.CLK(clknet_leaf_1__06108_),
     .QN(_03586_),
     .D(_22621_),
@@ -130131,12 +129924,12 @@ module ddc_slice_7x7 (cap_eof,
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.accumulator_carry[1][7]$_SDFF_PP0_  (.CLK(clknet_leaf_3__06108_),
     .QN(_04740_),
     .D(_26281_),
-    .SE(net3766),
+    .SE(net3670),
     .SI(_05207_));
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.accumulator_carry[1][8]$_SDFF_PP0_  (.CLK(clknet_leaf_3__06108_),
     .QN(_04741_),
     .D(_26304_),
-    .SE(net3766),
+    .SE(net3670),
     .SI(_04743_));
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.accumulator_carry[1][9]$_SDFF_PP0_  (.CLK(clknet_leaf_3__06108_),
     .QN(_04742_),
@@ -130163,7 +129956,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03659_),
     .D(_23257_),
     .SE(net354),
-    .SI(net4430));
+    .SI(net4340));
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.accumulator_carry[2][13]$_SDFF_PP0_  (.CLK(clknet_leaf_0__06108_),
     .QN(_03660_),
     .D(_23258_),
@@ -130178,7 +129971,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03662_),
     .D(_23260_),
     .SE(net354),
-    .SI(net4707));
+    .SI(net4646));
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.accumulator_carry[2][16]$_SDFF_PP0_  (.CLK(clknet_leaf_0__06108_),
     .QN(_03663_),
     .D(_23261_),
@@ -130284,7 +130077,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03652_),
     .D(_23250_),
     .SE(net337),
-    .SI(net4760));
+    .SI(net4419));
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.accumulator_carry[2][6]$_SDFF_PP0_  (.CLK(clknet_leaf_0__06108_),
     .QN(_03653_),
     .D(_23251_),
@@ -130775,12 +130568,12 @@ module ddc_slice_7x7 (cap_eof,
  SDFHx1_ASAP7_75t_L \u_alignment_tracker.accumulator_sum[1][7]$_SDFF_PP0_  (.CLK(clknet_leaf_3__06108_),
     .QN(_04774_),
     .D(_26735_),
-    .SE(net3766),
+    .SE(net3670),
     .SI(_04740_));
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.accumulator_sum[1][8]$_SDFF_PP0_  (.CLK(clknet_leaf_3__06108_),
     .QN(_04775_),
     .D(_26736_),
-    .SE(net3766),
+    .SE(net3670),
     .SI(_04777_));
  SDFHx1_ASAP7_75t_L \u_alignment_tracker.accumulator_sum[1][9]$_SDFF_PP0_  (.CLK(clknet_leaf_3__06108_),
     .QN(_04776_),
@@ -130811,7 +130604,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03628_),
     .D(_22979_),
     .SE(net354),
-    .SI(net4425));
+    .SI(net4337));
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.accumulator_sum[2][14]$_SDFF_PP0_  (.CLK(clknet_leaf_0__06108_),
     .QN(_03629_),
     .D(_23007_),
@@ -130826,7 +130619,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03631_),
     .D(_23063_),
     .SE(net288),
-    .SI(net3720));
+    .SI(net3624));
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.accumulator_sum[2][17]$_SDFF_PP0_  (.CLK(clknet_leaf_2__06108_),
     .QN(_03632_),
     .D(_23087_),
@@ -130876,7 +130669,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03640_),
     .D(_23203_),
     .SE(net314),
-    .SI(net4228));
+    .SI(net4138));
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.accumulator_sum[2][26]$_SDFF_PP0_  (.CLK(clknet_leaf_2__06108_),
     .QN(_03641_),
     .D(_23212_),
@@ -130891,7 +130684,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03643_),
     .D(_23227_),
     .SE(net292),
-    .SI(net3748));
+    .SI(net3652));
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.accumulator_sum[2][29]$_SDFF_PP0_  (.CLK(clknet_leaf_2__06108_),
     .QN(_03644_),
     .D(_23233_),
@@ -131006,12 +130799,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04832_),
     .D(_27315_),
     .SE(net331),
-    .SI(net3977));
+    .SI(net3881));
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.accumulator_sum[3][20]$_SDFF_PP0_  (.CLK(clknet_leaf_2__06108_),
     .QN(_04851_),
     .D(_27335_),
     .SE(net240),
-    .SI(net4702));
+    .SI(net4644));
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.accumulator_sum[3][21]$_SDFF_PP0_  (.CLK(clknet_leaf_2__06108_),
     .QN(_04852_),
     .D(_27336_),
@@ -131026,7 +130819,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04854_),
     .D(_27338_),
     .SE(net291),
-    .SI(net4203));
+    .SI(net4367));
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.accumulator_sum[3][24]$_SDFF_PP0_  (.CLK(clknet_leaf_2__06108_),
     .QN(_04855_),
     .D(_27340_),
@@ -131056,7 +130849,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04860_),
     .D(_27345_),
     .SE(net241),
-    .SI(net4225));
+    .SI(net4126));
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.accumulator_sum[3][2]$_SDFF_PP0_  (.CLK(clknet_leaf_1__06108_),
     .QN(_04833_),
     .D(_27316_),
@@ -131071,7 +130864,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04862_),
     .D(_27351_),
     .SE(net241),
-    .SI(net4245));
+    .SI(net4149));
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.accumulator_sum[3][3]$_SDFF_PP0_  (.CLK(clknet_leaf_1__06108_),
     .QN(_04834_),
     .D(_27318_),
@@ -131096,7 +130889,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04838_),
     .D(_27322_),
     .SE(net331),
-    .SI(net4288));
+    .SI(net4189));
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.accumulator_sum[3][8]$_SDFF_PP0_  (.CLK(clknet_leaf_1__06108_),
     .QN(_04839_),
     .D(_27323_),
@@ -131151,7 +130944,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_07805_),
     .QN(_00417_),
     .SE(net188),
-    .SI(net4795));
+    .SI(net4754));
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.fraction[1][4]$_SDFFE_PP1P_  (.CLK(clknet_leaf_48_clk),
     .QN(_00418_),
     .D(_07810_),
@@ -131226,7 +131019,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_05147_),
     .D(_28553_),
     .SE(net332),
-    .SI(net4493));
+    .SI(net4416));
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.line_total[0][11]$_DFF_P_  (.CLK(clknet_leaf_4__06112_),
     .QN(_05148_),
     .D(_28560_),
@@ -131261,7 +131054,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_05154_),
     .D(_28578_),
     .SE(net240),
-    .SI(net4429));
+    .SI(net4339));
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.line_total[0][18]$_DFF_P_  (.CLK(clknet_leaf_1__06112_),
     .QN(_05155_),
     .D(_28579_),
@@ -131352,7 +131145,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_28530_),
     .SE(net357),
     .SI(_05205_));
- SDFHx1_ASAP7_75t_R \u_alignment_tracker.line_total[0][5]$_DFF_P_  (.CLK(clknet_leaf_2__06112_),
+ SDFHx1_ASAP7_75t_L \u_alignment_tracker.line_total[0][5]$_DFF_P_  (.CLK(clknet_leaf_2__06112_),
     .QN(_05142_),
     .D(_28533_),
     .SE(net357),
@@ -131371,12 +131164,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_05145_),
     .D(_28547_),
     .SE(net353),
-    .SI(net4553));
+    .SI(net4802));
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.line_total[0][9]$_DFF_P_  (.CLK(clknet_leaf_2__06112_),
     .QN(_05146_),
     .D(_28550_),
     .SE(net332),
-    .SI(net4217));
+    .SI(net4372));
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.line_total[1][0]$_DFF_P_  (.CLK(clknet_leaf_2__06112_),
     .QN(_05201_),
     .D(_28735_),
@@ -131406,7 +131199,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_05215_),
     .D(_28789_),
     .SE(net1),
-    .SI(net3698));
+    .SI(net3602));
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.line_total[1][15]$_DFF_P_  (.CLK(clknet_leaf_4__06112_),
     .QN(_05216_),
     .D(_28793_),
@@ -131426,7 +131219,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_05219_),
     .D(_28803_),
     .SE(net325),
-    .SI(net4762));
+    .SI(net4703));
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.line_total[1][19]$_DFF_P_  (.CLK(clknet_leaf_4__06112_),
     .QN(_05220_),
     .D(_28810_),
@@ -131487,7 +131280,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_30780_),
     .SE(net296),
     .SI(_05231_));
- SDFHx1_ASAP7_75t_L \u_alignment_tracker.line_total[1][2]$_DFF_P_  (.CLK(clknet_leaf_2__06112_),
+ SDFHx1_ASAP7_75t_R \u_alignment_tracker.line_total[1][2]$_DFF_P_  (.CLK(clknet_leaf_2__06112_),
     .QN(_05203_),
     .D(_28741_),
     .SE(net326),
@@ -131526,7 +131319,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_05208_),
     .D(_28759_),
     .SE(net357),
-    .SI(net4248));
+    .SI(net4161));
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.line_total[1][8]$_DFF_P_  (.CLK(clknet_leaf_4__06112_),
     .QN(_05209_),
     .D(_28766_),
@@ -131546,12 +131339,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_05115_),
     .D(_28444_),
     .SE(net354),
-    .SI(net4432));
+    .SI(net3630));
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.line_total[2][11]$_DFF_P_  (.CLK(clknet_leaf_0__06112_),
     .QN(_05116_),
     .D(_28451_),
     .SE(net354),
-    .SI(net4202));
+    .SI(net4112));
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.line_total[2][12]$_DFF_P_  (.CLK(clknet_leaf_0__06112_),
     .QN(_05117_),
     .D(_28457_),
@@ -131571,7 +131364,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_05120_),
     .D(_28467_),
     .SE(net288),
-    .SI(net4119));
+    .SI(net4023));
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.line_total[2][16]$_DFF_P_  (.CLK(clknet_leaf_0__06112_),
     .QN(_05121_),
     .D(_28472_),
@@ -131594,7 +131387,7 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_03665_));
  SDFHx1_ASAP7_75t_L \u_alignment_tracker.line_total[2][1]$_DFF_P_  (.CLK(clknet_leaf_0__06112_),
     .QN(_05106_),
-    .D(net4846),
+    .D(net4460),
     .SE(net331),
     .SI(_05108_));
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.line_total[2][20]$_DFF_P_  (.CLK(clknet_leaf_1__06112_),
@@ -131667,12 +131460,12 @@ module ddc_slice_7x7 (cap_eof,
     .D(_30776_),
     .SE(net331),
     .SI(net1833));
- SDFHx1_ASAP7_75t_R \u_alignment_tracker.line_total[2][4]$_DFF_P_  (.CLK(clknet_leaf_0__06112_),
+ SDFHx1_ASAP7_75t_L \u_alignment_tracker.line_total[2][4]$_DFF_P_  (.CLK(clknet_leaf_0__06112_),
     .QN(_05109_),
     .D(_28423_),
     .SE(net331),
     .SI(_05110_));
- SDFHx1_ASAP7_75t_R \u_alignment_tracker.line_total[2][5]$_DFF_P_  (.CLK(clknet_leaf_0__06112_),
+ SDFHx1_ASAP7_75t_L \u_alignment_tracker.line_total[2][5]$_DFF_P_  (.CLK(clknet_leaf_0__06112_),
     .QN(_05110_),
     .D(_28426_),
     .SE(net331),
@@ -131681,7 +131474,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_05111_),
     .D(_28429_),
     .SE(net331),
-    .SI(net4417));
+    .SI(net4330));
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.line_total[2][7]$_DFF_P_  (.CLK(clknet_leaf_0__06112_),
     .QN(_05112_),
     .D(_28434_),
@@ -131731,7 +131524,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_05184_),
     .D(_28676_),
     .SE(net326),
-    .SI(net4742));
+    .SI(net4695));
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.line_total[3][16]$_DFF_P_  (.CLK(clknet_leaf_1__06112_),
     .QN(_05185_),
     .D(_28681_),
@@ -131811,7 +131604,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_05171_),
     .D(_28627_),
     .SE(net316),
-    .SI(net4484));
+    .SI(net4397));
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.line_total[3][30]$_DFF_P_  (.CLK(clknet_leaf_3__06112_),
     .QN(_05199_),
     .D(_28733_),
@@ -131836,12 +131629,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_05174_),
     .D(_28636_),
     .SE(net316),
-    .SI(net3918));
+    .SI(net3822));
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.line_total[3][6]$_DFF_P_  (.CLK(clknet_leaf_2__06112_),
     .QN(_05175_),
     .D(_28639_),
     .SE(net316),
-    .SI(net4068));
+    .SI(net3972));
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.line_total[3][7]$_DFF_P_  (.CLK(clknet_leaf_2__06112_),
     .QN(_05176_),
     .D(_28645_),
@@ -131861,7 +131654,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00599_),
     .D(_08169_),
     .SE(net338),
-    .SI(net4773));
+    .SI(net4732));
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.pending[0][1]$_SDFFE_PP0P_  (.CLK(clknet_leaf_50_clk),
     .QN(_00600_),
     .D(_08174_),
@@ -131881,15 +131674,15 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00603_),
     .D(_08184_),
     .SE(net338),
-    .SI(net4492));
+    .SI(net4414));
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.pending[1][0]$_SDFFE_PP0P_  (.CLK(clknet_leaf_47_clk),
     .QN(_00604_),
     .D(_08310_),
     .SE(net338),
     .SI(_00606_));
- SDFHx2_ASAP7_75t_R \u_alignment_tracker.pending[1][1]$_SDFFE_PP0P_  (.CLK(clknet_leaf_47_clk),
-    .D(_08318_),
+ SDFHx1_ASAP7_75t_R \u_alignment_tracker.pending[1][1]$_SDFFE_PP0P_  (.CLK(clknet_leaf_47_clk),
     .QN(_00605_),
+    .D(_08318_),
     .SE(net338),
     .SI(_00607_));
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.pending[1][2]$_SDFFE_PP0P_  (.CLK(clknet_leaf_47_clk),
@@ -131897,11 +131690,11 @@ module ddc_slice_7x7 (cap_eof,
     .D(_08321_),
     .SE(net338),
     .SI(_03659_));
- SDFHx2_ASAP7_75t_R \u_alignment_tracker.pending[1][3]$_SDFFE_PP0P_  (.CLK(clknet_leaf_47_clk),
-    .D(_08324_),
+ SDFHx1_ASAP7_75t_R \u_alignment_tracker.pending[1][3]$_SDFFE_PP0P_  (.CLK(clknet_leaf_47_clk),
     .QN(_00607_),
+    .D(_08324_),
     .SE(net338),
-    .SI(net3728));
+    .SI(net3632));
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.pending[1][4]$_SDFFE_PP1P_  (.CLK(clknet_leaf_45_clk),
     .QN(_00608_),
     .D(_08328_),
@@ -131916,7 +131709,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00610_),
     .D(_08460_),
     .SE(net194),
-    .SI(net4758));
+    .SI(net4716));
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.pending[2][2]$_SDFFE_PP0P_  (.CLK(clknet_leaf_38_clk),
     .QN(_00611_),
     .D(_08463_),
@@ -131931,7 +131724,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00613_),
     .D(_08468_),
     .SE(net194),
-    .SI(net3719));
+    .SI(net3623));
  SDFHx1_ASAP7_75t_R \u_alignment_tracker.pending[3][0]$_SDFFE_PP0P_  (.CLK(clknet_leaf_48_clk),
     .QN(_00614_),
     .D(_08592_),
@@ -131979,7 +131772,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01887_),
     .D(net615),
     .SE(net331),
-    .SI(net4035));
+    .SI(net3939));
  SDFHx1_ASAP7_75t_R \u_classifier.context_s10[2]$_DFF_P_  (.CLK(clknet_leaf_3__06090_),
     .QN(_01888_),
     .D(net639),
@@ -131989,7 +131782,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01889_),
     .D(_09924_),
     .SE(net2515),
-    .SI(net4770));
+    .SI(net4720));
  SDFHx1_ASAP7_75t_R \u_classifier.context_s10[4]$_DFF_P_  (.CLK(clknet_leaf_0__06090_),
     .QN(_01890_),
     .D(_09925_),
@@ -132024,7 +131817,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00661_),
     .D(_08654_),
     .SE(net352),
-    .SI(net4265));
+    .SI(net4169));
  SDFHx1_ASAP7_75t_R \u_classifier.context_s4[14]$_DFF_P_  (.CLK(clknet_0__06077_),
     .QN(_00662_),
     .D(_08655_),
@@ -132064,7 +131857,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(net1709),
     .QN(_00668_),
     .SE(net352),
-    .SI(net4744));
+    .SI(net4689));
  SDFHx1_ASAP7_75t_R \u_classifier.context_s4[21]$_DFF_P_  (.CLK(clknet_0__06077_),
     .QN(_00669_),
     .D(_08662_),
@@ -132089,7 +131882,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00673_),
     .D(_08732_),
     .SE(net188),
-    .SI(net4442));
+    .SI(net4349));
  SDFHx1_ASAP7_75t_R \u_classifier.context_s4[26]$_DFF_P_  (.CLK(clknet_0__06077_),
     .QN(_00674_),
     .D(_09035_),
@@ -132104,12 +131897,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00676_),
     .D(_09038_),
     .SE(net188),
-    .SI(net4213));
+    .SI(net4117));
  SDFHx1_ASAP7_75t_R \u_classifier.context_s4[2]$_DFF_P_  (.CLK(clknet_0__06077_),
     .QN(_00650_),
-    .D(net4250),
+    .D(net4147),
     .SE(net352),
-    .SI(net4214));
+    .SI(net4119));
  SDFHx1_ASAP7_75t_R \u_classifier.context_s4[3]$_DFF_P_  (.CLK(clknet_0__06077_),
     .QN(_00651_),
     .D(_08644_),
@@ -132152,9 +131945,9 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_01970_));
  SDFHx1_ASAP7_75t_L \u_classifier.context_s9[10]$_DFF_P_  (.CLK(clknet_leaf_7__06092_),
     .QN(_01967_),
-    .D(net4832),
+    .D(net4747),
     .SE(net333),
-    .SI(net3919));
+    .SI(net3823));
  SDFHx1_ASAP7_75t_L \u_classifier.context_s9[11]$_DFF_P_  (.CLK(clknet_leaf_11__06092_),
     .QN(_01968_),
     .D(_10061_),
@@ -132169,32 +131962,32 @@ module ddc_slice_7x7 (cap_eof,
     .D(_10063_),
     .QN(_01970_),
     .SE(net332),
-    .SI(net4788));
+    .SI(net4710));
  SDFHx1_ASAP7_75t_L \u_classifier.context_s9[14]$_DFF_P_  (.CLK(clknet_leaf_11__06092_),
     .QN(_01971_),
     .D(_10064_),
     .SE(net332),
-    .SI(net4829));
- SDFHx1_ASAP7_75t_L \u_classifier.context_s9[15]$_DFF_P_  (.CLK(clknet_leaf_7__06092_),
+    .SI(net4344));
+ SDFHx1_ASAP7_75t_R \u_classifier.context_s9[15]$_DFF_P_  (.CLK(clknet_leaf_7__06092_),
     .QN(_01972_),
     .D(_10065_),
     .SE(net331),
-    .SI(net3885));
+    .SI(net3789));
  SDFHx1_ASAP7_75t_L \u_classifier.context_s9[16]$_DFF_P_  (.CLK(clknet_leaf_7__06092_),
     .QN(_01973_),
-    .D(net4835),
+    .D(net4756),
     .SE(net333),
     .SI(_01965_));
  SDFHx1_ASAP7_75t_L \u_classifier.context_s9[17]$_DFF_P_  (.CLK(clknet_leaf_11__06092_),
     .QN(_01974_),
     .D(_10067_),
     .SE(net332),
-    .SI(net4834));
+    .SI(net4758));
  SDFHx1_ASAP7_75t_R \u_classifier.context_s9[18]$_DFF_P_  (.CLK(clknet_leaf_7__06092_),
     .QN(_01975_),
     .D(_10068_),
     .SE(net333),
-    .SI(net3959));
+    .SI(net3863));
  SDFHx1_ASAP7_75t_L \u_classifier.context_s9[19]$_DFF_P_  (.CLK(clknet_leaf_7__06092_),
     .QN(_01976_),
     .D(_10069_),
@@ -132220,7 +132013,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_10072_),
     .SE(net331),
     .SI(_22189_));
- SDFHx1_ASAP7_75t_L \u_classifier.context_s9[23]$_DFF_P_  (.CLK(clknet_leaf_11__06092_),
+ SDFHx1_ASAP7_75t_R \u_classifier.context_s9[23]$_DFF_P_  (.CLK(clknet_leaf_11__06092_),
     .QN(_01980_),
     .D(_10073_),
     .SE(net332),
@@ -132232,27 +132025,27 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_01877_));
  SDFHx1_ASAP7_75t_R \u_classifier.context_s9[25]$_DFF_P_  (.CLK(clknet_leaf_4__06092_),
     .QN(_01982_),
-    .D(net4231),
+    .D(net4137),
     .SE(net356),
     .SI(_01984_));
  SDFHx1_ASAP7_75t_R \u_classifier.context_s9[26]$_DFF_P_  (.CLK(clknet_leaf_4__06092_),
     .QN(_01983_),
-    .D(net4444),
+    .D(net4350),
     .SE(net356),
     .SI(_01982_));
  SDFHx1_ASAP7_75t_R \u_classifier.context_s9[27]$_DFF_P_  (.CLK(clknet_leaf_4__06092_),
     .QN(_01984_),
-    .D(net4260),
+    .D(net4170),
     .SE(net356),
-    .SI(net3932));
+    .SI(net3836));
  SDFHx1_ASAP7_75t_R \u_classifier.context_s9[28]$_DFF_P_  (.CLK(clknet_leaf_4__06092_),
     .QN(_01985_),
-    .D(net4258),
+    .D(net4167),
     .SE(net356),
-    .SI(net3888));
+    .SI(net3792));
  SDFHx1_ASAP7_75t_L \u_classifier.context_s9[2]$_DFF_P_  (.CLK(clknet_leaf_7__06092_),
     .QN(_01959_),
-    .D(_10052_),
+    .D(net4766),
     .SE(net333),
     .SI(_01964_));
  SDFHx1_ASAP7_75t_L \u_classifier.context_s9[3]$_DFF_P_  (.CLK(clknet_leaf_11__06092_),
@@ -132277,24 +132070,24 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_01962_));
  SDFHx1_ASAP7_75t_L \u_classifier.context_s9[7]$_DFF_P_  (.CLK(clknet_leaf_7__06092_),
     .QN(_01964_),
-    .D(net4785),
+    .D(net4707),
     .SE(net333),
-    .SI(net4712));
- SDFHx1_ASAP7_75t_R \u_classifier.context_s9[8]$_DFF_P_  (.CLK(clknet_leaf_7__06092_),
+    .SI(net4345));
+ SDFHx1_ASAP7_75t_L \u_classifier.context_s9[8]$_DFF_P_  (.CLK(clknet_leaf_7__06092_),
     .QN(_01965_),
-    .D(net4810),
+    .D(net4739),
     .SE(net333),
-    .SI(net4789));
+    .SI(net4378));
  SDFHx1_ASAP7_75t_L \u_classifier.context_s9[9]$_DFF_P_  (.CLK(clknet_leaf_7__06092_),
     .QN(_01966_),
-    .D(net4819),
+    .D(net4735),
     .SE(net333),
     .SI(_01967_));
  SDFHx2_ASAP7_75t_R \u_classifier.defect_s10$_DFF_P_  (.CLK(clknet_leaf_1__06090_),
     .D(_30658_),
     .QN(_05275_),
     .SE(net2518),
-    .SI(net4490));
+    .SI(net4406));
  ICGx1_ASAP7_75t_R \u_classifier.g_context_line[5].u_gate.u_icg  (.ENA(_06952_),
     .GCLK(_06076_),
     .SE(net338),
@@ -132318,12 +132111,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00630_),
     .D(_08623_),
     .SE(net338),
-    .SI(net4261));
+    .SI(net4163));
  SDFHx1_ASAP7_75t_R \u_classifier.g_context_line[5].word[12]$_DFF_P_  (.CLK(clknet_0__06076_),
     .QN(_00631_),
     .D(_08624_),
     .SE(net345),
-    .SI(net4108));
+    .SI(net4012));
  SDFHx1_ASAP7_75t_R \u_classifier.g_context_line[5].word[13]$_DFF_P_  (.CLK(clknet_0__06076_),
     .QN(_00632_),
     .D(_08625_),
@@ -132338,7 +132131,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00634_),
     .D(_08627_),
     .SE(net345),
-    .SI(net4226));
+    .SI(net4136));
  SDFHx1_ASAP7_75t_R \u_classifier.g_context_line[5].word[16]$_DFF_P_  (.CLK(clknet_0__06076_),
     .QN(_00635_),
     .D(_08628_),
@@ -132383,12 +132176,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00642_),
     .D(_08635_),
     .SE(net338),
-    .SI(net4224));
+    .SI(net4129));
  SDFHx1_ASAP7_75t_R \u_classifier.g_context_line[5].word[24]$_DFF_P_  (.CLK(clknet_0__06076_),
     .QN(_00643_),
     .D(_08636_),
     .SE(net338),
-    .SI(net4001));
+    .SI(net3905));
  SDFHx1_ASAP7_75t_R \u_classifier.g_context_line[5].word[25]$_DFF_P_  (.CLK(clknet_0__06076_),
     .QN(_00644_),
     .D(_08637_),
@@ -132398,12 +132191,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00645_),
     .D(_08638_),
     .SE(net188),
-    .SI(net4267));
+    .SI(net4166));
  SDFHx1_ASAP7_75t_R \u_classifier.g_context_line[5].word[27]$_DFF_P_  (.CLK(clknet_0__06076_),
     .QN(_00646_),
     .D(_08639_),
     .SE(net188),
-    .SI(net3905));
+    .SI(net3809));
  SDFHx1_ASAP7_75t_R \u_classifier.g_context_line[5].word[28]$_DFF_P_  (.CLK(clknet_0__06076_),
     .QN(_00647_),
     .D(_08640_),
@@ -132428,7 +132221,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00624_),
     .D(_08617_),
     .SE(net338),
-    .SI(net3898));
+    .SI(net3802));
  SDFHx1_ASAP7_75t_R \u_classifier.g_context_line[5].word[6]$_DFF_P_  (.CLK(clknet_0__06076_),
     .QN(_00625_),
     .D(_08618_),
@@ -132438,7 +132231,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00626_),
     .D(_08619_),
     .SE(net345),
-    .SI(net3740));
+    .SI(net4666));
  SDFHx1_ASAP7_75t_R \u_classifier.g_context_line[5].word[8]$_DFF_P_  (.CLK(clknet_0__06076_),
     .QN(_00627_),
     .D(_08620_),
@@ -132448,7 +132241,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00628_),
     .D(_08621_),
     .SE(net338),
-    .SI(net3916));
+    .SI(net3820));
  ICGx1_ASAP7_75t_R \u_classifier.g_context_line[6].u_gate.u_icg  (.ENA(_06162_),
     .GCLK(_06101_),
     .SE(net188),
@@ -132460,9 +132253,9 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_00618_));
  SDFHx1_ASAP7_75t_R \u_classifier.g_context_line[6].word[0]$_DFF_P_  (.CLK(clknet_0__06101_),
     .QN(_02457_),
-    .D(net4811),
+    .D(net4761),
     .SE(net345),
-    .SI(net4096));
+    .SI(net4000));
  SDFHx1_ASAP7_75t_R \u_classifier.g_context_line[6].word[10]$_DFF_P_  (.CLK(clknet_0__06101_),
     .QN(_02467_),
     .D(_13860_),
@@ -132475,27 +132268,27 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_00411_));
  SDFHx1_ASAP7_75t_R \u_classifier.g_context_line[6].word[12]$_DFF_P_  (.CLK(clknet_0__06101_),
     .QN(_02469_),
-    .D(net4837),
+    .D(_13861_),
     .SE(net345),
     .SI(_02457_));
  SDFHx1_ASAP7_75t_R \u_classifier.g_context_line[6].word[13]$_DFF_P_  (.CLK(clknet_0__06101_),
     .QN(_02470_),
-    .D(_13862_),
+    .D(net4759),
     .SE(net2514),
-    .SI(net4094));
+    .SI(net3998));
  SDFHx1_ASAP7_75t_R \u_classifier.g_context_line[6].word[14]$_DFF_P_  (.CLK(clknet_0__06101_),
     .QN(_02471_),
     .D(_13863_),
     .SE(net2514),
-    .SI(net4148));
+    .SI(net4052));
  SDFHx1_ASAP7_75t_R \u_classifier.g_context_line[6].word[15]$_DFF_P_  (.CLK(clknet_0__06101_),
     .QN(_02472_),
-    .D(net4828),
+    .D(net4774),
     .SE(net2514),
     .SI(_02480_));
  SDFHx1_ASAP7_75t_R \u_classifier.g_context_line[6].word[16]$_DFF_P_  (.CLK(clknet_0__06101_),
     .QN(_02473_),
-    .D(net4838),
+    .D(_13865_),
     .SE(net2517),
     .SI(_02466_));
  SDFHx1_ASAP7_75t_R \u_classifier.g_context_line[6].word[17]$_DFF_P_  (.CLK(clknet_0__06101_),
@@ -132505,7 +132298,7 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_02479_));
  SDFHx1_ASAP7_75t_R \u_classifier.g_context_line[6].word[18]$_DFF_P_  (.CLK(clknet_0__06101_),
     .QN(_02475_),
-    .D(net4816),
+    .D(net4768),
     .SE(net339),
     .SI(_02465_));
  SDFHx1_ASAP7_75t_R \u_classifier.g_context_line[6].word[19]$_DFF_P_  (.CLK(clknet_0__06101_),
@@ -132520,7 +132313,7 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_02460_));
  SDFHx1_ASAP7_75t_R \u_classifier.g_context_line[6].word[20]$_DFF_P_  (.CLK(clknet_0__06101_),
     .QN(_02477_),
-    .D(net4791),
+    .D(net4736),
     .SE(net2517),
     .SI(_02468_));
  SDFHx1_ASAP7_75t_R \u_classifier.g_context_line[6].word[21]$_DFF_P_  (.CLK(clknet_0__06101_),
@@ -132535,7 +132328,7 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_02462_));
  SDFHx1_ASAP7_75t_R \u_classifier.g_context_line[6].word[23]$_DFF_P_  (.CLK(clknet_0__06101_),
     .QN(_02480_),
-    .D(net4806),
+    .D(net4753),
     .SE(net2514),
     .SI(_02476_));
  SDFHx1_ASAP7_75t_R \u_classifier.g_context_line[6].word[24]$_DFF_P_  (.CLK(clknet_0__06101_),
@@ -132547,7 +132340,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02482_),
     .D(_06164_),
     .SE(net339),
-    .SI(net4409));
+    .SI(net4323));
  SDFHx1_ASAP7_75t_R \u_classifier.g_context_line[6].word[26]$_DFF_P_  (.CLK(clknet_0__06101_),
     .QN(_02483_),
     .D(_06173_),
@@ -132565,9 +132358,9 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_02482_));
  SDFHx1_ASAP7_75t_R \u_classifier.g_context_line[6].word[2]$_DFF_P_  (.CLK(clknet_0__06101_),
     .QN(_02459_),
-    .D(net4807),
+    .D(net4755),
     .SE(net345),
-    .SI(net4309));
+    .SI(net4218));
  SDFHx1_ASAP7_75t_R \u_classifier.g_context_line[6].word[3]$_DFF_P_  (.CLK(clknet_0__06101_),
     .QN(_02460_),
     .D(_13853_),
@@ -132595,7 +132388,7 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_02463_));
  SDFHx1_ASAP7_75t_R \u_classifier.g_context_line[6].word[8]$_DFF_P_  (.CLK(clknet_0__06101_),
     .QN(_02465_),
-    .D(net4821),
+    .D(net4773),
     .SE(net2517),
     .SI(_02467_));
  SDFHx1_ASAP7_75t_R \u_classifier.g_context_line[6].word[9]$_DFF_P_  (.CLK(clknet_0__06101_),
@@ -132611,12 +132404,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_05311_),
     .D(_30697_),
     .SE(net339),
-    .SI(net4114));
+    .SI(net4018));
  SDFHx1_ASAP7_75t_R \u_classifier.g_context_line[7].word[0]$_DFF_P_  (.CLK(clknet_0__06098_),
     .QN(_02279_),
     .D(_13475_),
     .SE(net2514),
-    .SI(net4536));
+    .SI(net4443));
  SDFHx1_ASAP7_75t_R \u_classifier.g_context_line[7].word[10]$_DFF_P_  (.CLK(clknet_0__06098_),
     .QN(_02289_),
     .D(_13485_),
@@ -132706,7 +132499,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02305_),
     .D(_13501_),
     .SE(net339),
-    .SI(net4014));
+    .SI(net3918));
  SDFHx1_ASAP7_75t_R \u_classifier.g_context_line[7].word[27]$_DFF_P_  (.CLK(clknet_0__06098_),
     .QN(_02306_),
     .D(_13502_),
@@ -132860,12 +132653,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02056_),
     .D(_10944_),
     .SE(net345),
-    .SI(net4039));
+    .SI(net3943));
  SDFHx1_ASAP7_75t_R \u_classifier.g_context_line[8].word[28]$_DFF_P_  (.CLK(clknet_0__06095_),
     .QN(_02057_),
     .D(_10945_),
     .SE(net2514),
-    .SI(net4534));
+    .SI(net4440));
  SDFHx1_ASAP7_75t_R \u_classifier.g_context_line[8].word[2]$_DFF_P_  (.CLK(clknet_0__06095_),
     .QN(_02031_),
     .D(_10919_),
@@ -133035,7 +132828,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04291_),
     .D(_24025_),
     .SE(net2518),
-    .SI(net4063));
+    .SI(net3967));
  SDFHx1_ASAP7_75t_R \u_classifier.g_plane[0].u_product_r.u_wallace.reduced_bits[33]$_DFF_P_  (.CLK(clknet_leaf_4__06092_),
     .QN(_04292_),
     .D(_24027_),
@@ -133095,7 +132888,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04679_),
     .D(_25930_),
     .SE(net2513),
-    .SI(net4275));
+    .SI(net4168));
  SDFHx1_ASAP7_75t_L \u_classifier.g_plane[0].u_product_t.u_wallace.reduced_bits[13]$_DFF_P_  (.CLK(clknet_leaf_3__06092_),
     .QN(_04680_),
     .D(_25931_),
@@ -133121,12 +132914,12 @@ module ddc_slice_7x7 (cap_eof,
     .D(_25942_),
     .SE(net2513),
     .SI(_04683_));
- SDFHx1_ASAP7_75t_R \u_classifier.g_plane[0].u_product_t.u_wallace.reduced_bits[18]$_DFF_P_  (.CLK(clknet_leaf_4__06092_),
+ SDFHx1_ASAP7_75t_L \u_classifier.g_plane[0].u_product_t.u_wallace.reduced_bits[18]$_DFF_P_  (.CLK(clknet_leaf_4__06092_),
     .QN(_04685_),
     .D(_25968_),
     .SE(net2513),
     .SI(_04688_));
- SDFHx1_ASAP7_75t_R \u_classifier.g_plane[0].u_product_t.u_wallace.reduced_bits[19]$_DFF_P_  (.CLK(clknet_leaf_4__06092_),
+ SDFHx1_ASAP7_75t_L \u_classifier.g_plane[0].u_product_t.u_wallace.reduced_bits[19]$_DFF_P_  (.CLK(clknet_leaf_4__06092_),
     .QN(_04686_),
     .D(_25954_),
     .SE(net2513),
@@ -133170,7 +132963,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04693_),
     .D(_25986_),
     .SE(net195),
-    .SI(net4220));
+    .SI(net4124));
  SDFHx1_ASAP7_75t_R \u_classifier.g_plane[0].u_product_t.u_wallace.reduced_bits[27]$_DFF_P_  (.CLK(clknet_leaf_4__06092_),
     .QN(_04694_),
     .D(_26000_),
@@ -133185,12 +132978,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04696_),
     .D(_26007_),
     .SE(net195),
-    .SI(net4104));
+    .SI(net4008));
  SDFHx1_ASAP7_75t_L \u_classifier.g_plane[0].u_product_t.u_wallace.reduced_bits[2]$_DFF_P_  (.CLK(clknet_leaf_3__06092_),
     .QN(_04669_),
     .D(_25858_),
     .SE(net200),
-    .SI(net4071));
+    .SI(net3975));
  SDFHx1_ASAP7_75t_R \u_classifier.g_plane[0].u_product_t.u_wallace.reduced_bits[30]$_DFF_P_  (.CLK(clknet_leaf_4__06092_),
     .QN(_04697_),
     .D(_26014_),
@@ -133275,7 +133068,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04511_),
     .D(_25112_),
     .SE(net235),
-    .SI(net4766));
+    .SI(net4702));
  SDFHx1_ASAP7_75t_L \u_classifier.g_plane[1].u_product_r.u_wallace.reduced_bits[15]$_DFF_P_  (.CLK(clknet_leaf_5__06092_),
     .QN(_04512_),
     .D(_25097_),
@@ -133445,7 +133238,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03693_),
     .D(_23367_),
     .SE(net311),
-    .SI(net4892));
+    .SI(net4823));
  SDFHx1_ASAP7_75t_L \u_classifier.g_plane[1].u_product_t.u_wallace.reduced_bits[15]$_DFF_P_  (.CLK(clknet_leaf_8__06092_),
     .QN(_03694_),
     .D(_23353_),
@@ -133475,7 +133268,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03680_),
     .D(net995),
     .SE(net235),
-    .SI(net4890));
+    .SI(net4827));
  SDFHx1_ASAP7_75t_L \u_classifier.g_plane[1].u_product_t.u_wallace.reduced_bits[20]$_DFF_P_  (.CLK(clknet_leaf_7__06092_),
     .QN(_03699_),
     .D(_23398_),
@@ -133485,7 +133278,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03700_),
     .D(_30752_),
     .SE(net354),
-    .SI(net4727));
+    .SI(net4655));
  SDFHx1_ASAP7_75t_L \u_classifier.g_plane[1].u_product_t.u_wallace.reduced_bits[22]$_DFF_P_  (.CLK(clknet_leaf_7__06092_),
     .QN(_03701_),
     .D(_30750_),
@@ -133500,7 +133293,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03703_),
     .D(_23397_),
     .SE(net354),
-    .SI(net3911));
+    .SI(net3815));
  SDFHx1_ASAP7_75t_R \u_classifier.g_plane[1].u_product_t.u_wallace.reduced_bits[25]$_DFF_P_  (.CLK(clknet_leaf_7__06092_),
     .QN(_03704_),
     .D(_23418_),
@@ -133520,12 +133313,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03707_),
     .D(_23425_),
     .SE(net2518),
-    .SI(net3704));
+    .SI(net3608));
  SDFHx1_ASAP7_75t_R \u_classifier.g_plane[1].u_product_t.u_wallace.reduced_bits[29]$_DFF_P_  (.CLK(clknet_leaf_7__06092_),
     .QN(_03708_),
     .D(_23426_),
     .SE(net2518),
-    .SI(net3702));
+    .SI(net3606));
  SDFHx1_ASAP7_75t_L \u_classifier.g_plane[1].u_product_t.u_wallace.reduced_bits[2]$_DFF_P_  (.CLK(clknet_leaf_8__06092_),
     .QN(_03681_),
     .D(_23282_),
@@ -133590,7 +133383,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04599_),
     .D(_25520_),
     .SE(net2510),
-    .SI(net3892));
+    .SI(net3796));
  SDFHx1_ASAP7_75t_L \u_classifier.g_plane[2].u_product_r.u_wallace.reduced_bits[10]$_DFF_P_  (.CLK(clknet_leaf_2__06092_),
     .QN(_04609_),
     .D(_25580_),
@@ -133665,7 +133458,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04622_),
     .D(_25656_),
     .SE(net186),
-    .SI(net3931));
+    .SI(net3835));
  SDFHx1_ASAP7_75t_R \u_classifier.g_plane[2].u_product_r.u_wallace.reduced_bits[24]$_DFF_P_  (.CLK(clknet_leaf_5__06092_),
     .QN(_04623_),
     .D(_25643_),
@@ -133675,7 +133468,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04624_),
     .D(_25665_),
     .SE(net197),
-    .SI(net4058));
+    .SI(net3962));
  SDFHx1_ASAP7_75t_R \u_classifier.g_plane[2].u_product_r.u_wallace.reduced_bits[26]$_DFF_P_  (.CLK(clknet_leaf_5__06092_),
     .QN(_04625_),
     .D(_25652_),
@@ -133710,7 +133503,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04630_),
     .D(_25682_),
     .SE(net200),
-    .SI(net4000));
+    .SI(net3904));
  SDFHx1_ASAP7_75t_R \u_classifier.g_plane[2].u_product_r.u_wallace.reduced_bits[32]$_DFF_P_  (.CLK(clknet_leaf_3__06092_),
     .QN(_04631_),
     .D(_25683_),
@@ -133775,7 +133568,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04645_),
     .D(_25764_),
     .SE(net229),
-    .SI(net4055));
+    .SI(net3959));
  SDFHx1_ASAP7_75t_L \u_classifier.g_plane[2].u_product_t.u_wallace.reduced_bits[13]$_DFF_P_  (.CLK(clknet_leaf_2__06092_),
     .QN(_04646_),
     .D(_25765_),
@@ -133790,7 +133583,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04648_),
     .D(_25763_),
     .SE(net229),
-    .SI(net4450));
+    .SI(net4185));
  SDFHx1_ASAP7_75t_L \u_classifier.g_plane[2].u_product_t.u_wallace.reduced_bits[16]$_DFF_P_  (.CLK(clknet_leaf_3__06092_),
     .QN(_04649_),
     .D(_25789_),
@@ -133810,7 +133603,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04652_),
     .D(_25788_),
     .SE(net229),
-    .SI(net3967));
+    .SI(net3871));
  SDFHx1_ASAP7_75t_L \u_classifier.g_plane[2].u_product_t.u_wallace.reduced_bits[1]$_DFF_P_  (.CLK(clknet_leaf_2__06092_),
     .QN(_04634_),
     .D(_25686_),
@@ -133855,7 +133648,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04660_),
     .D(_25833_),
     .SE(net229),
-    .SI(net4236));
+    .SI(net4141));
  SDFHx1_ASAP7_75t_R \u_classifier.g_plane[2].u_product_t.u_wallace.reduced_bits[28]$_DFF_P_  (.CLK(clknet_leaf_3__06092_),
     .QN(_04661_),
     .D(_25840_),
@@ -134061,7 +133854,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_24359_),
     .SE(net314),
     .SI(_03675_));
- SDFHx1_ASAP7_75t_R \u_classifier.g_plane[3].u_product_r.u_wallace.reduced_bits[3]$_DFF_P_  (.CLK(clknet_leaf_10__06092_),
+ SDFHx1_ASAP7_75t_L \u_classifier.g_plane[3].u_product_r.u_wallace.reduced_bits[3]$_DFF_P_  (.CLK(clknet_leaf_10__06092_),
     .QN(_04330_),
     .D(_24205_),
     .SE(net2522),
@@ -134080,7 +133873,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04333_),
     .D(net1000),
     .SE(net2521),
-    .SI(net3950));
+    .SI(net3854));
  SDFHx1_ASAP7_75t_L \u_classifier.g_plane[3].u_product_r.u_wallace.reduced_bits[7]$_DFF_P_  (.CLK(clknet_leaf_10__06092_),
     .QN(_04334_),
     .D(_24228_),
@@ -134101,7 +133894,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_24858_),
     .SE(net265),
     .SI(_04464_));
- SDFHx1_ASAP7_75t_R \u_classifier.g_plane[3].u_product_t.u_wallace.reduced_bits[10]$_DFF_P_  (.CLK(clknet_leaf_13__06092_),
+ SDFHx1_ASAP7_75t_L \u_classifier.g_plane[3].u_product_t.u_wallace.reduced_bits[10]$_DFF_P_  (.CLK(clknet_leaf_13__06092_),
     .QN(_04473_),
     .D(_24918_),
     .SE(net310),
@@ -134120,7 +133913,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04476_),
     .D(_24934_),
     .SE(net310),
-    .SI(net3936));
+    .SI(net3840));
  SDFHx1_ASAP7_75t_L \u_classifier.g_plane[3].u_product_t.u_wallace.reduced_bits[14]$_DFF_P_  (.CLK(clknet_leaf_13__06092_),
     .QN(_04477_),
     .D(_24946_),
@@ -134190,7 +133983,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04489_),
     .D(_24988_),
     .SE(net291),
-    .SI(net4070));
+    .SI(net3974));
  SDFHx1_ASAP7_75t_R \u_classifier.g_plane[3].u_product_t.u_wallace.reduced_bits[27]$_DFF_P_  (.CLK(clknet_leaf_11__06092_),
     .QN(_04490_),
     .D(_25002_),
@@ -134311,12 +134104,12 @@ module ddc_slice_7x7 (cap_eof,
     .D(_25445_),
     .SE(net2544),
     .SI(_04572_));
- SDFHx1_ASAP7_75t_R \u_classifier.g_plane[4].u_product_r.u_wallace.reduced_bits[18]$_DFF_P_  (.CLK(clknet_leaf_12__06092_),
+ SDFHx1_ASAP7_75t_L \u_classifier.g_plane[4].u_product_r.u_wallace.reduced_bits[18]$_DFF_P_  (.CLK(clknet_leaf_12__06092_),
     .QN(_04583_),
     .D(_30763_),
     .SE(net2543),
     .SI(_04580_));
- SDFHx1_ASAP7_75t_R \u_classifier.g_plane[4].u_product_r.u_wallace.reduced_bits[19]$_DFF_P_  (.CLK(clknet_leaf_12__06092_),
+ SDFHx1_ASAP7_75t_L \u_classifier.g_plane[4].u_product_r.u_wallace.reduced_bits[19]$_DFF_P_  (.CLK(clknet_leaf_12__06092_),
     .QN(_04584_),
     .D(_25457_),
     .SE(net2543),
@@ -134336,7 +134129,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_30764_),
     .SE(net2543),
     .SI(_04589_));
- SDFHx1_ASAP7_75t_R \u_classifier.g_plane[4].u_product_r.u_wallace.reduced_bits[22]$_DFF_P_  (.CLK(clknet_leaf_12__06092_),
+ SDFHx1_ASAP7_75t_L \u_classifier.g_plane[4].u_product_r.u_wallace.reduced_bits[22]$_DFF_P_  (.CLK(clknet_leaf_12__06092_),
     .QN(_04587_),
     .D(_30762_),
     .SE(net2543),
@@ -134456,7 +134249,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_24602_),
     .SE(net2542),
     .SI(_04412_));
- SDFHx1_ASAP7_75t_L \u_classifier.g_plane[4].u_product_t.u_wallace.reduced_bits[13]$_DFF_P_  (.CLK(clknet_leaf_14__06092_),
+ SDFHx1_ASAP7_75t_SL \u_classifier.g_plane[4].u_product_t.u_wallace.reduced_bits[13]$_DFF_P_  (.CLK(clknet_leaf_14__06092_),
     .QN(_04408_),
     .D(_24603_),
     .SE(net2542),
@@ -134576,7 +134369,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_24537_),
     .SE(net2544),
     .SI(_04399_));
- SDFHx1_ASAP7_75t_R \u_classifier.g_plane[4].u_product_t.u_wallace.reduced_bits[4]$_DFF_P_  (.CLK(clknet_leaf_12__06092_),
+ SDFHx1_ASAP7_75t_L \u_classifier.g_plane[4].u_product_t.u_wallace.reduced_bits[4]$_DFF_P_  (.CLK(clknet_leaf_12__06092_),
     .QN(_04399_),
     .D(_24548_),
     .SE(net2545),
@@ -134611,22 +134404,22 @@ module ddc_slice_7x7 (cap_eof,
     .D(_25190_),
     .SE(net2536),
     .SI(_04532_));
- SDFHx1_ASAP7_75t_R \u_classifier.g_plane[5].u_product_r.u_wallace.reduced_bits[10]$_DFF_P_  (.CLK(clknet_leaf_15__06092_),
+ SDFHx1_ASAP7_75t_L \u_classifier.g_plane[5].u_product_r.u_wallace.reduced_bits[10]$_DFF_P_  (.CLK(clknet_leaf_15__06092_),
     .QN(_04541_),
     .D(_25250_),
     .SE(net2519),
     .SI(_04534_));
- SDFHx1_ASAP7_75t_R \u_classifier.g_plane[5].u_product_r.u_wallace.reduced_bits[11]$_DFF_P_  (.CLK(clknet_leaf_15__06092_),
+ SDFHx1_ASAP7_75t_L \u_classifier.g_plane[5].u_product_r.u_wallace.reduced_bits[11]$_DFF_P_  (.CLK(clknet_leaf_15__06092_),
     .QN(_04542_),
     .D(_25251_),
     .SE(net2536),
     .SI(_04537_));
- SDFHx1_ASAP7_75t_R \u_classifier.g_plane[5].u_product_r.u_wallace.reduced_bits[12]$_DFF_P_  (.CLK(clknet_leaf_15__06092_),
+ SDFHx1_ASAP7_75t_L \u_classifier.g_plane[5].u_product_r.u_wallace.reduced_bits[12]$_DFF_P_  (.CLK(clknet_leaf_15__06092_),
     .QN(_04543_),
     .D(_25265_),
     .SE(net2519),
     .SI(_05068_));
- SDFHx1_ASAP7_75t_R \u_classifier.g_plane[5].u_product_r.u_wallace.reduced_bits[13]$_DFF_P_  (.CLK(clknet_leaf_15__06092_),
+ SDFHx1_ASAP7_75t_L \u_classifier.g_plane[5].u_product_r.u_wallace.reduced_bits[13]$_DFF_P_  (.CLK(clknet_leaf_15__06092_),
     .QN(_04544_),
     .D(_25266_),
     .SE(net2519),
@@ -134651,12 +134444,12 @@ module ddc_slice_7x7 (cap_eof,
     .D(_25277_),
     .SE(net2519),
     .SI(_04546_));
- SDFHx1_ASAP7_75t_R \u_classifier.g_plane[5].u_product_r.u_wallace.reduced_bits[18]$_DFF_P_  (.CLK(clknet_leaf_13__06092_),
+ SDFHx1_ASAP7_75t_L \u_classifier.g_plane[5].u_product_r.u_wallace.reduced_bits[18]$_DFF_P_  (.CLK(clknet_leaf_13__06092_),
     .QN(_04549_),
     .D(_25302_),
     .SE(net2519),
     .SI(_04553_));
- SDFHx1_ASAP7_75t_R \u_classifier.g_plane[5].u_product_r.u_wallace.reduced_bits[19]$_DFF_P_  (.CLK(clknet_leaf_15__06092_),
+ SDFHx1_ASAP7_75t_L \u_classifier.g_plane[5].u_product_r.u_wallace.reduced_bits[19]$_DFF_P_  (.CLK(clknet_leaf_15__06092_),
     .QN(_04550_),
     .D(_25289_),
     .SE(net2519),
@@ -134665,7 +134458,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04532_),
     .D(_25188_),
     .SE(net2536),
-    .SI(net4130));
+    .SI(net4034));
  SDFHx1_ASAP7_75t_L \u_classifier.g_plane[5].u_product_r.u_wallace.reduced_bits[20]$_DFF_P_  (.CLK(clknet_leaf_13__06092_),
     .QN(_04551_),
     .D(_25314_),
@@ -134710,12 +134503,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04559_),
     .D(_25342_),
     .SE(net241),
-    .SI(net4706));
+    .SI(net4653));
  SDFHx1_ASAP7_75t_R \u_classifier.g_plane[5].u_product_r.u_wallace.reduced_bits[29]$_DFF_P_  (.CLK(clknet_leaf_13__06092_),
     .QN(_04560_),
     .D(_25343_),
     .SE(net241),
-    .SI(net4229));
+    .SI(net4133));
  SDFHx1_ASAP7_75t_L \u_classifier.g_plane[5].u_product_r.u_wallace.reduced_bits[2]$_DFF_P_  (.CLK(clknet_leaf_15__06092_),
     .QN(_04533_),
     .D(_25193_),
@@ -134826,7 +134619,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_26124_),
     .SE(net263),
     .SI(_04720_));
- SDFHx1_ASAP7_75t_R \u_classifier.g_plane[5].u_product_t.u_wallace.reduced_bits[19]$_DFF_P_  (.CLK(clknet_leaf_15__06092_),
+ SDFHx1_ASAP7_75t_L \u_classifier.g_plane[5].u_product_t.u_wallace.reduced_bits[19]$_DFF_P_  (.CLK(clknet_leaf_15__06092_),
     .QN(_04720_),
     .D(_26110_),
     .SE(net263),
@@ -134895,7 +134688,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04731_),
     .D(_26169_),
     .SE(net2520),
-    .SI(net4732));
+    .SI(net4679));
  SDFHx1_ASAP7_75t_R \u_classifier.g_plane[5].u_product_t.u_wallace.reduced_bits[31]$_DFF_P_  (.CLK(clknet_leaf_13__06092_),
     .QN(_04732_),
     .D(_26170_),
@@ -135006,7 +134799,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_24691_),
     .SE(net259),
     .SI(_05078_));
- SDFHx1_ASAP7_75t_R \u_classifier.g_plane[6].u_product_r.u_wallace.reduced_bits[20]$_DFF_P_  (.CLK(clknet_leaf_8__06092_),
+ SDFHx1_ASAP7_75t_L \u_classifier.g_plane[6].u_product_r.u_wallace.reduced_bits[20]$_DFF_P_  (.CLK(clknet_leaf_8__06092_),
     .QN(_04449_),
     .D(_24814_),
     .SE(net235),
@@ -135395,7 +135188,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04254_),
     .D(_23848_),
     .SE(net222),
-    .SI(net3948));
+    .SI(net3852));
  SDFHx1_ASAP7_75t_L \u_classifier.g_plane[7].u_product_r.u_wallace.reduced_bits[2]$_DFF_P_  (.CLK(clknet_leaf_0__06092_),
     .QN(_04227_),
     .D(_23700_),
@@ -135460,7 +135253,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04293_),
     .D(_24029_),
     .SE(net219),
-    .SI(net3963));
+    .SI(net3867));
  SDFHx1_ASAP7_75t_L \u_classifier.g_plane[7].u_product_t.u_wallace.reduced_bits[10]$_DFF_P_  (.CLK(clknet_leaf_1__06092_),
     .QN(_04303_),
     .D(_24088_),
@@ -135470,7 +135263,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04304_),
     .D(_24089_),
     .SE(net2511),
-    .SI(net4708));
+    .SI(net4649));
  SDFHx1_ASAP7_75t_L \u_classifier.g_plane[7].u_product_t.u_wallace.reduced_bits[12]$_DFF_P_  (.CLK(clknet_leaf_1__06092_),
     .QN(_04305_),
     .D(_24103_),
@@ -135555,7 +135348,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04320_),
     .D(_24172_),
     .SE(net2511),
-    .SI(net3871));
+    .SI(net4778));
  SDFHx1_ASAP7_75t_R \u_classifier.g_plane[7].u_product_t.u_wallace.reduced_bits[28]$_DFF_P_  (.CLK(clknet_leaf_1__06092_),
     .QN(_04321_),
     .D(_24178_),
@@ -135590,7 +135383,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04326_),
     .D(_24191_),
     .SE(net2511),
-    .SI(net4053));
+    .SI(net3957));
  SDFHx1_ASAP7_75t_R \u_classifier.g_plane[7].u_product_t.u_wallace.reduced_bits[3]$_DFF_P_  (.CLK(clknet_leaf_1__06092_),
     .QN(_04296_),
     .D(_24040_),
@@ -135610,7 +135403,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04299_),
     .D(net1006),
     .SE(net219),
-    .SI(net4826));
+    .SI(net4775));
  SDFHx1_ASAP7_75t_L \u_classifier.g_plane[7].u_product_t.u_wallace.reduced_bits[7]$_DFF_P_  (.CLK(clknet_leaf_1__06092_),
     .QN(_04300_),
     .D(_24063_),
@@ -135646,11 +135439,11 @@ module ddc_slice_7x7 (cap_eof,
     .D(net2634),
     .SE(net77),
     .SI(_00690_));
- SDFHx1_ASAP7_75t_R \u_classifier.gradients_s3[13]$_DFF_P_  (.CLK(clknet_0__06078_),
-    .QN(_00690_),
+ SDFHx2_ASAP7_75t_L \u_classifier.gradients_s3[13]$_DFF_P_  (.CLK(clknet_0__06078_),
     .D(_09202_),
+    .QN(_00690_),
     .SE(net77),
-    .SI(net3731));
+    .SI(net3635));
  SDFHx1_ASAP7_75t_L \u_classifier.gradients_s3[14]$_DFF_P_  (.CLK(clknet_0__06078_),
     .QN(_00691_),
     .D(net2118),
@@ -135665,7 +135458,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00693_),
     .D(_09247_),
     .SE(net73),
-    .SI(net2711));
+    .SI(net4744));
  SDFHx1_ASAP7_75t_L \u_classifier.gradients_s3[17]$_DFF_P_  (.CLK(clknet_0__06078_),
     .QN(_00694_),
     .D(_09260_),
@@ -135686,7 +135479,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_09074_),
     .SE(net77),
     .SI(_00691_));
- SDFHx1_ASAP7_75t_R \u_classifier.gradients_s3[20]$_DFF_P_  (.CLK(clknet_0__06078_),
+ SDFHx1_ASAP7_75t_L \u_classifier.gradients_s3[20]$_DFF_P_  (.CLK(clknet_0__06078_),
     .QN(_00697_),
     .D(_30741_),
     .SE(net73),
@@ -135695,18 +135488,18 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00698_),
     .D(_09321_),
     .SE(net73),
-    .SI(net4814));
- SDFHx1_ASAP7_75t_R \u_classifier.gradients_s3[22]$_DFF_P_  (.CLK(clknet_0__06078_),
+    .SI(net4738));
+ SDFHx1_ASAP7_75t_L \u_classifier.gradients_s3[22]$_DFF_P_  (.CLK(clknet_0__06078_),
     .QN(_00699_),
     .D(_30742_),
     .SE(net73),
-    .SI(net4099));
+    .SI(net4003));
  SDFHx2_ASAP7_75t_R \u_classifier.gradients_s3[23]$_DFF_P_  (.CLK(clknet_0__06078_),
     .D(_09325_),
     .QN(_00700_),
     .SE(net73),
     .SI(_00698_));
- SDFHx2_ASAP7_75t_SL \u_classifier.gradients_s3[24]$_DFF_P_  (.CLK(clknet_0__06078_),
+ SDFHx4_ASAP7_75t_SL \u_classifier.gradients_s3[24]$_DFF_P_  (.CLK(clknet_0__06078_),
     .D(_09326_),
     .QN(_00701_),
     .SE(net73),
@@ -135715,7 +135508,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00679_),
     .D(net2641),
     .SE(net77),
-    .SI(net4437));
+    .SI(net4637));
  SDFHx1_ASAP7_75t_L \u_classifier.gradients_s3[3]$_DFF_P_  (.CLK(clknet_0__06078_),
     .QN(_00680_),
     .D(_09101_),
@@ -135746,7 +135539,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_09173_),
     .SE(net73),
     .SI(_00684_));
- SDFHx1_ASAP7_75t_R \u_classifier.gradients_s3[9]$_DFF_P_  (.CLK(clknet_0__06078_),
+ SDFHx1_ASAP7_75t_L \u_classifier.gradients_s3[9]$_DFF_P_  (.CLK(clknet_0__06078_),
     .QN(_00686_),
     .D(_09183_),
     .SE(net73),
@@ -135760,7 +135553,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04069_),
     .D(_05448_),
     .SE(net2526),
-    .SI(net4336));
+    .SI(net4256));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[101]$_DFF_P_  (.CLK(clknet_leaf_7__06110_),
     .QN(_04070_),
     .D(_05449_),
@@ -135800,7 +135593,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04077_),
     .D(_05456_),
     .SE(net2533),
-    .SI(net4129));
+    .SI(net4033));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[109]$_DFF_P_  (.CLK(clknet_leaf_5__06110_),
     .QN(_04078_),
     .D(_05457_),
@@ -135810,7 +135603,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03979_),
     .D(_05358_),
     .SE(net197),
-    .SI(net4329));
+    .SI(net4247));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[110]$_DFF_P_  (.CLK(clknet_leaf_5__06110_),
     .QN(_04079_),
     .D(_05458_),
@@ -135825,7 +135618,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04081_),
     .D(_05460_),
     .SE(net2524),
-    .SI(net4436));
+    .SI(net4777));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[113]$_DFF_P_  (.CLK(clknet_leaf_5__06110_),
     .QN(_04082_),
     .D(_05461_),
@@ -135835,7 +135628,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04083_),
     .D(_05462_),
     .SE(net2525),
-    .SI(net4339));
+    .SI(net4278));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[115]$_DFF_P_  (.CLK(clknet_leaf_6__06110_),
     .QN(_04084_),
     .D(_05463_),
@@ -135850,7 +135643,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04086_),
     .D(_05465_),
     .SE(net2524),
-    .SI(net4118));
+    .SI(net4022));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[118]$_DFF_P_  (.CLK(clknet_leaf_6__06110_),
     .QN(_04087_),
     .D(_05466_),
@@ -135860,7 +135653,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04088_),
     .D(_05467_),
     .SE(net2524),
-    .SI(net4354));
+    .SI(net4426));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[11]$_DFF_P_  (.CLK(clknet_leaf_3__06110_),
     .QN(_03980_),
     .D(_05359_),
@@ -135940,7 +135733,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04102_),
     .D(_05481_),
     .SE(net2524),
-    .SI(net4550));
+    .SI(net4795));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[134]$_DFF_P_  (.CLK(clknet_leaf_6__06110_),
     .QN(_04103_),
     .D(_05482_),
@@ -136010,7 +135803,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04115_),
     .D(_05494_),
     .SE(net2548),
-    .SI(_03868_));
+    .SI(net4779));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[147]$_DFF_P_  (.CLK(clknet_leaf_6__06110_),
     .QN(_04116_),
     .D(_05495_),
@@ -136020,12 +135813,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04117_),
     .D(_05496_),
     .SE(net2523),
-    .SI(net4526));
+    .SI(net4435));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[149]$_DFF_P_  (.CLK(clknet_leaf_6__06110_),
     .QN(_04118_),
     .D(_05497_),
     .SE(net2548),
-    .SI(net4844));
+    .SI(_03857_));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[14]$_DFF_P_  (.CLK(clknet_leaf_3__06110_),
     .QN(_03983_),
     .D(_05362_),
@@ -136035,7 +135828,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04119_),
     .D(_05498_),
     .SE(net2524),
-    .SI(net4328));
+    .SI(net4260));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[151]$_DFF_P_  (.CLK(clknet_leaf_6__06110_),
     .QN(_04120_),
     .D(_05499_),
@@ -136060,7 +135853,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04124_),
     .D(_05503_),
     .SE(net2524),
-    .SI(net4301));
+    .SI(net4231));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[156]$_DFF_P_  (.CLK(clknet_leaf_6__06110_),
     .QN(_04125_),
     .D(_05504_),
@@ -136085,7 +135878,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03984_),
     .D(_05363_),
     .SE(net197),
-    .SI(net4222));
+    .SI(net4127));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[160]$_DFF_P_  (.CLK(clknet_leaf_6__06110_),
     .QN(_04129_),
     .D(_05508_),
@@ -136265,12 +136058,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04161_),
     .D(_05540_),
     .SE(net2533),
-    .SI(net4509));
+    .SI(net4704));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[193]$_DFF_P_  (.CLK(clknet_leaf_5__06110_),
     .QN(_04162_),
     .D(_05541_),
     .SE(net2528),
-    .SI(net4765));
+    .SI(net4728));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[194]$_DFF_P_  (.CLK(clknet_leaf_5__06110_),
     .QN(_04163_),
     .D(_05542_),
@@ -136335,12 +136128,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04173_),
     .D(_05552_),
     .SE(net2529),
-    .SI(net4201));
+    .SI(net4114));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[205]$_DFF_P_  (.CLK(clknet_leaf_4__06110_),
     .QN(_04174_),
     .D(_05553_),
     .SE(net2533),
-    .SI(net4026));
+    .SI(net3930));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[206]$_DFF_P_  (.CLK(clknet_leaf_4__06110_),
     .QN(_04175_),
     .D(_05554_),
@@ -136460,7 +136253,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04196_),
     .D(_05575_),
     .SE(net219),
-    .SI(net4477));
+    .SI(net4417));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[228]$_DFF_P_  (.CLK(clknet_leaf_0__06110_),
     .QN(_04197_),
     .D(_05576_),
@@ -136490,7 +136283,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04201_),
     .D(_05580_),
     .SE(net208),
-    .SI(net4100));
+    .SI(net4004));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[233]$_DFF_P_  (.CLK(clknet_leaf_0__06110_),
     .QN(_04202_),
     .D(_05581_),
@@ -136510,7 +136303,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04205_),
     .D(_05584_),
     .SE(net223),
-    .SI(net4871));
+    .SI(_03963_));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[237]$_DFF_P_  (.CLK(clknet_leaf_0__06110_),
     .QN(_04206_),
     .D(_05585_),
@@ -136540,12 +136333,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04210_),
     .D(_05589_),
     .SE(net208),
-    .SI(net4061));
+    .SI(net3965));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[242]$_DFF_P_  (.CLK(clknet_leaf_0__06110_),
     .QN(_04211_),
     .D(_05590_),
     .SE(net221),
-    .SI(net4824));
+    .SI(_05092_));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[243]$_DFF_P_  (.CLK(clknet_leaf_0__06110_),
     .QN(_04212_),
     .D(_05591_),
@@ -136565,12 +136358,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04215_),
     .D(_05594_),
     .SE(net208),
-    .SI(net3974));
+    .SI(net3878));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[247]$_DFF_P_  (.CLK(clknet_leaf_0__06110_),
     .QN(_04216_),
     .D(_05595_),
     .SE(net208),
-    .SI(net3997));
+    .SI(net3901));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[248]$_DFF_P_  (.CLK(clknet_leaf_0__06110_),
     .QN(_04217_),
     .D(_05596_),
@@ -136585,7 +136378,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03993_),
     .D(_05372_),
     .SE(net197),
-    .SI(net4115));
+    .SI(net4019));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[250]$_DFF_P_  (.CLK(clknet_leaf_0__06110_),
     .QN(_04219_),
     .D(_05598_),
@@ -136610,7 +136403,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04223_),
     .D(_05602_),
     .SE(net225),
-    .SI(net4781));
+    .SI(net4742));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[255]$_DFF_P_  (.CLK(clknet_leaf_0__06110_),
     .QN(_04224_),
     .D(_05603_),
@@ -136625,7 +136418,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03995_),
     .D(_05374_),
     .SE(net186),
-    .SI(net4529));
+    .SI(net4445));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[27]$_DFF_P_  (.CLK(clknet_leaf_3__06110_),
     .QN(_03996_),
     .D(_05375_),
@@ -136640,7 +136433,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03998_),
     .D(_05377_),
     .SE(net197),
-    .SI(net4087));
+    .SI(net3991));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[2]$_DFF_P_  (.CLK(clknet_leaf_3__06110_),
     .QN(_03971_),
     .D(_05350_),
@@ -136650,12 +136443,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03999_),
     .D(_05378_),
     .SE(net200),
-    .SI(net4505));
+    .SI(net4709));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[31]$_DFF_P_  (.CLK(clknet_leaf_3__06110_),
     .QN(_04000_),
     .D(_05379_),
     .SE(net197),
-    .SI(net4365));
+    .SI(net4284));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[32]$_DFF_P_  (.CLK(clknet_leaf_4__06110_),
     .QN(_04001_),
     .D(_05380_),
@@ -136670,17 +136463,17 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04003_),
     .D(_05382_),
     .SE(net189),
-    .SI(net4074));
+    .SI(net3978));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[35]$_DFF_P_  (.CLK(clknet_leaf_3__06110_),
     .QN(_04004_),
     .D(_05383_),
     .SE(net189),
-    .SI(net4703));
+    .SI(net4658));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[36]$_DFF_P_  (.CLK(clknet_leaf_3__06110_),
     .QN(_04005_),
     .D(_05384_),
     .SE(net189),
-    .SI(net4319));
+    .SI(net4233));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[37]$_DFF_P_  (.CLK(clknet_leaf_3__06110_),
     .QN(_04006_),
     .D(_05385_),
@@ -136690,17 +136483,17 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04007_),
     .D(_05386_),
     .SE(net189),
-    .SI(net4413));
+    .SI(net4329));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[39]$_DFF_P_  (.CLK(clknet_leaf_3__06110_),
     .QN(_04008_),
     .D(_05387_),
     .SE(net189),
-    .SI(net4410));
+    .SI(net4324));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[3]$_DFF_P_  (.CLK(clknet_leaf_1__06110_),
     .QN(_03972_),
     .D(_05351_),
     .SE(net181),
-    .SI(net4272));
+    .SI(net4359));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[40]$_DFF_P_  (.CLK(clknet_leaf_4__06110_),
     .QN(_04009_),
     .D(_05388_),
@@ -136860,12 +136653,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04038_),
     .D(_05417_),
     .SE(net181),
-    .SI(net4241));
+    .SI(net4153));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[6]$_DFF_P_  (.CLK(clknet_leaf_3__06110_),
     .QN(_03975_),
     .D(_05354_),
     .SE(net187),
-    .SI(net3930));
+    .SI(net3834));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[70]$_DFF_P_  (.CLK(clknet_leaf_1__06110_),
     .QN(_04039_),
     .D(_05418_),
@@ -136925,7 +136718,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04049_),
     .D(_05428_),
     .SE(net202),
-    .SI(net4088));
+    .SI(net3992));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[81]$_DFF_P_  (.CLK(clknet_leaf_2__06110_),
     .QN(_04050_),
     .D(_05429_),
@@ -136935,7 +136728,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04051_),
     .D(_05430_),
     .SE(net202),
-    .SI(net4021));
+    .SI(net3925));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[83]$_DFF_P_  (.CLK(clknet_leaf_2__06110_),
     .QN(_04052_),
     .D(_05431_),
@@ -136945,17 +136738,17 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04053_),
     .D(_05432_),
     .SE(net2510),
-    .SI(net4043));
+    .SI(net3947));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[85]$_DFF_P_  (.CLK(clknet_leaf_2__06110_),
     .QN(_04054_),
     .D(_05433_),
     .SE(net202),
-    .SI(net4051));
+    .SI(net3955));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[86]$_DFF_P_  (.CLK(clknet_leaf_2__06110_),
     .QN(_04055_),
     .D(_05434_),
     .SE(net202),
-    .SI(net4420));
+    .SI(net4338));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[87]$_DFF_P_  (.CLK(clknet_leaf_2__06110_),
     .QN(_04056_),
     .D(_05435_),
@@ -136965,7 +136758,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04057_),
     .D(_05436_),
     .SE(net202),
-    .SI(net4076));
+    .SI(net3980));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[89]$_DFF_P_  (.CLK(clknet_leaf_1__06110_),
     .QN(_04058_),
     .D(_05437_),
@@ -136995,7 +136788,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04062_),
     .D(_05441_),
     .SE(net181),
-    .SI(net4223));
+    .SI(net4142));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s7[94]$_DFF_P_  (.CLK(clknet_leaf_1__06110_),
     .QN(_04063_),
     .D(_05442_),
@@ -137035,12 +136828,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03713_),
     .D(_23439_),
     .SE(net200),
-    .SI(net4531));
+    .SI(net4420));
  SDFHx2_ASAP7_75t_R \u_classifier.half_planes_s8[100]$_DFF_P_  (.CLK(clknet_leaf_5__06109_),
     .D(_23539_),
     .QN(_03813_),
     .SE(net2522),
-    .SI(net4044));
+    .SI(net3948));
  SDFHx2_ASAP7_75t_R \u_classifier.half_planes_s8[101]$_DFF_P_  (.CLK(clknet_leaf_5__06109_),
     .D(_23540_),
     .QN(_03814_),
@@ -137055,7 +136848,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03816_),
     .D(_23542_),
     .SE(net2540),
-    .SI(net4306));
+    .SI(net4211));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[104]$_DFF_P_  (.CLK(clknet_leaf_5__06109_),
     .QN(_03817_),
     .D(_23543_),
@@ -137065,7 +136858,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03818_),
     .D(_23544_),
     .SE(net2526),
-    .SI(net4543));
+    .SI(net4429));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[106]$_DFF_P_  (.CLK(clknet_leaf_5__06109_),
     .QN(_03819_),
     .D(_23545_),
@@ -137110,27 +136903,27 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03826_),
     .D(_23552_),
     .SE(net2526),
-    .SI(net4883));
+    .SI(net4807));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[114]$_DFF_P_  (.CLK(clknet_leaf_6__06109_),
     .QN(_03827_),
     .D(_23553_),
     .SE(net2539),
-    .SI(net4705));
+    .SI(net4639));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[115]$_DFF_P_  (.CLK(clknet_leaf_6__06109_),
     .QN(_03828_),
     .D(_23554_),
     .SE(net2539),
-    .SI(net4311));
+    .SI(net4207));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[116]$_DFF_P_  (.CLK(clknet_leaf_6__06109_),
     .QN(_03829_),
     .D(_23555_),
     .SE(net2539),
-    .SI(net4711));
+    .SI(net4656));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[117]$_DFF_P_  (.CLK(clknet_leaf_6__06109_),
     .QN(_03830_),
     .D(_23556_),
     .SE(net2548),
-    .SI(net3687));
+    .SI(net3591));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[118]$_DFF_P_  (.CLK(clknet_leaf_6__06109_),
     .QN(_03831_),
     .D(_23557_),
@@ -137140,7 +136933,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03832_),
     .D(_23558_),
     .SE(net2524),
-    .SI(net4289));
+    .SI(net4191));
  SDFHx2_ASAP7_75t_R \u_classifier.half_planes_s8[11]$_DFF_P_  (.CLK(clknet_leaf_3__06109_),
     .D(_23450_),
     .QN(_03724_),
@@ -137150,22 +136943,22 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03833_),
     .D(_23559_),
     .SE(net2525),
-    .SI(net4858));
+    .SI(net4455));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[121]$_DFF_P_  (.CLK(clknet_leaf_5__06109_),
     .QN(_03834_),
     .D(_23560_),
     .SE(net2526),
-    .SI(net4323));
+    .SI(net4086));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[122]$_DFF_P_  (.CLK(clknet_leaf_5__06109_),
     .QN(_03835_),
     .D(_23561_),
     .SE(net2521),
-    .SI(net4321));
+    .SI(net4217));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[123]$_DFF_P_  (.CLK(clknet_leaf_5__06109_),
     .QN(_03836_),
     .D(_23562_),
     .SE(net2525),
-    .SI(net4023));
+    .SI(net3927));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[124]$_DFF_P_  (.CLK(clknet_leaf_5__06109_),
     .QN(_03837_),
     .D(_23563_),
@@ -137175,7 +136968,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03838_),
     .D(_23564_),
     .SE(net2521),
-    .SI(net4424));
+    .SI(net4328));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[126]$_DFF_P_  (.CLK(clknet_leaf_5__06109_),
     .QN(_03839_),
     .D(_23565_),
@@ -137200,12 +136993,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03725_),
     .D(_23451_),
     .SE(net197),
-    .SI(net4316));
+    .SI(net4214));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[130]$_DFF_P_  (.CLK(clknet_leaf_7__06109_),
     .QN(_03843_),
-    .D(net4281),
+    .D(net4177),
     .SE(net2537),
-    .SI(net4198));
+    .SI(net4109));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[131]$_DFF_P_  (.CLK(clknet_leaf_7__06109_),
     .QN(_03844_),
     .D(_23570_),
@@ -137230,10 +137023,10 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03848_),
     .D(_23574_),
     .SE(net2538),
-    .SI(net4216));
+    .SI(net4121));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[136]$_DFF_P_  (.CLK(clknet_leaf_6__06109_),
     .QN(_03849_),
-    .D(_23575_),
+    .D(net4812),
     .SE(net2547),
     .SI(_03853_));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[137]$_DFF_P_  (.CLK(clknet_leaf_6__06109_),
@@ -137243,9 +137036,9 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_03852_));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[138]$_DFF_P_  (.CLK(clknet_leaf_6__06109_),
     .QN(_03851_),
-    .D(_23577_),
+    .D(net4810),
     .SE(net2523),
-    .SI(net4084));
+    .SI(net3988));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[139]$_DFF_P_  (.CLK(clknet_leaf_6__06109_),
     .QN(_03852_),
     .D(_23578_),
@@ -137260,12 +137053,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03853_),
     .D(_23579_),
     .SE(net2523),
-    .SI(net4081));
+    .SI(net3985));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[141]$_DFF_P_  (.CLK(clknet_leaf_6__06109_),
     .QN(_03854_),
     .D(_23580_),
     .SE(net2543),
-    .SI(net4813));
+    .SI(net4763));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[142]$_DFF_P_  (.CLK(clknet_leaf_6__06109_),
     .QN(_03855_),
     .D(_23581_),
@@ -137290,7 +137083,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03859_),
     .D(_23585_),
     .SE(net2546),
-    .SI(net4242));
+    .SI(net4150));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[147]$_DFF_P_  (.CLK(clknet_leaf_6__06109_),
     .QN(_03860_),
     .D(_23586_),
@@ -137310,12 +137103,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03727_),
     .D(_23453_),
     .SE(net197),
-    .SI(net4857));
+    .SI(net4453));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[150]$_DFF_P_  (.CLK(clknet_leaf_6__06109_),
     .QN(_03863_),
     .D(_23589_),
     .SE(net2546),
-    .SI(net4280));
+    .SI(net4354));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[151]$_DFF_P_  (.CLK(clknet_leaf_6__06109_),
     .QN(_03864_),
     .D(_23590_),
@@ -137335,12 +137128,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03867_),
     .D(_23593_),
     .SE(net2548),
-    .SI(net4111));
+    .SI(net4015));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[155]$_DFF_P_  (.CLK(clknet_leaf_6__06109_),
     .QN(_03868_),
     .D(_23594_),
     .SE(net2548),
-    .SI(net4367));
+    .SI(net4238));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[156]$_DFF_P_  (.CLK(clknet_leaf_6__06109_),
     .QN(_03869_),
     .D(_23595_),
@@ -137355,7 +137148,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03871_),
     .D(_23597_),
     .SE(net2548),
-    .SI(net4287));
+    .SI(net4203));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[159]$_DFF_P_  (.CLK(clknet_leaf_6__06109_),
     .QN(_03872_),
     .D(_23598_),
@@ -137375,10 +137168,10 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03874_),
     .D(_23600_),
     .SE(net2537),
-    .SI(net4723));
+    .SI(net4662));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[162]$_DFF_P_  (.CLK(clknet_leaf_7__06109_),
     .QN(_03875_),
-    .D(net4506),
+    .D(net4402),
     .SE(net2535),
     .SI(_03877_));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[163]$_DFF_P_  (.CLK(clknet_leaf_7__06109_),
@@ -137388,44 +137181,44 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_03879_));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[164]$_DFF_P_  (.CLK(clknet_leaf_7__06109_),
     .QN(_03877_),
-    .D(net4756),
+    .D(net4409),
     .SE(net2535),
-    .SI(net4190));
+    .SI(net4099));
  SDFHx2_ASAP7_75t_R \u_classifier.half_planes_s8[165]$_DFF_P_  (.CLK(clknet_leaf_7__06109_),
-    .D(net4510),
+    .D(net4408),
     .QN(_03878_),
     .SE(net2535),
     .SI(_03876_));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[166]$_DFF_P_  (.CLK(clknet_leaf_7__06109_),
     .QN(_03879_),
-    .D(net4489),
+    .D(net4390),
     .SE(net2535),
     .SI(_03875_));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[167]$_DFF_P_  (.CLK(clknet_leaf_7__06109_),
     .QN(_03880_),
-    .D(net4476),
+    .D(net4371),
     .SE(net2537),
-    .SI(net4092));
+    .SI(net3996));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[168]$_DFF_P_  (.CLK(clknet_leaf_7__06109_),
     .QN(_03881_),
-    .D(net4486),
+    .D(net4388),
     .SE(net2540),
     .SI(_03882_));
- SDFHx2_ASAP7_75t_R \u_classifier.half_planes_s8[169]$_DFF_P_  (.CLK(clknet_leaf_7__06109_),
-    .D(_23608_),
+ SDFHx1_ASAP7_75t_L \u_classifier.half_planes_s8[169]$_DFF_P_  (.CLK(clknet_leaf_7__06109_),
     .QN(_03882_),
+    .D(net4370),
     .SE(net2540),
     .SI(_03903_));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[16]$_DFF_P_  (.CLK(clknet_leaf_2__06109_),
     .QN(_03729_),
     .D(_23455_),
     .SE(net2532),
-    .SI(net4371));
+    .SI(net4265));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[170]$_DFF_P_  (.CLK(clknet_leaf_5__06109_),
     .QN(_03883_),
     .D(_23609_),
     .SE(net2540),
-    .SI(_04142_));
+    .SI(net4813));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[171]$_DFF_P_  (.CLK(clknet_leaf_5__06109_),
     .QN(_03884_),
     .D(_23610_),
@@ -137445,7 +137238,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03887_),
     .D(_23613_),
     .SE(net2540),
-    .SI(net4734));
+    .SI(net4680));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[175]$_DFF_P_  (.CLK(clknet_leaf_5__06109_),
     .QN(_03888_),
     .D(_23614_),
@@ -137463,14 +137256,14 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_03889_));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[178]$_DFF_P_  (.CLK(clknet_leaf_7__06109_),
     .QN(_03891_),
-    .D(net4273),
+    .D(net4172),
     .SE(net2539),
-    .SI(net4204));
+    .SI(net4118));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[179]$_DFF_P_  (.CLK(clknet_leaf_7__06109_),
     .QN(_03892_),
     .D(_23618_),
     .SE(net2538),
-    .SI(net4046));
+    .SI(net3950));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[17]$_DFF_P_  (.CLK(clknet_leaf_2__06109_),
     .QN(_03730_),
     .D(_23456_),
@@ -137480,52 +137273,52 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03893_),
     .D(_23619_),
     .SE(net2539),
-    .SI(net4839));
+    .SI(net4439));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[181]$_DFF_P_  (.CLK(clknet_leaf_7__06109_),
     .QN(_03894_),
-    .D(net4481),
+    .D(net4376),
     .SE(net2538),
     .SI(_03899_));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[182]$_DFF_P_  (.CLK(clknet_leaf_7__06109_),
     .QN(_03895_),
-    .D(net4503),
+    .D(net4400),
     .SE(net2538),
     .SI(_03904_));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[183]$_DFF_P_  (.CLK(clknet_leaf_7__06109_),
     .QN(_03896_),
     .D(_23622_),
     .SE(net2538),
-    .SI(net4215));
+    .SI(net4120));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[184]$_DFF_P_  (.CLK(clknet_leaf_7__06109_),
     .QN(_03897_),
-    .D(net4268),
+    .D(net4164),
     .SE(net2536),
     .SI(_03901_));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[185]$_DFF_P_  (.CLK(clknet_leaf_7__06109_),
     .QN(_03898_),
-    .D(net4461),
+    .D(net4355),
     .SE(net2538),
     .SI(_03895_));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[186]$_DFF_P_  (.CLK(clknet_leaf_7__06109_),
     .QN(_03899_),
-    .D(net4471),
+    .D(net4361),
     .SE(net2538),
-    .SI(net4004));
+    .SI(net3908));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[187]$_DFF_P_  (.CLK(clknet_leaf_7__06109_),
     .QN(_03900_),
-    .D(_23626_),
+    .D(net4815),
     .SE(net2541),
-    .SI(net3965));
+    .SI(net3869));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[188]$_DFF_P_  (.CLK(clknet_leaf_7__06109_),
     .QN(_03901_),
-    .D(net4782),
+    .D(net4700),
     .SE(net2537),
     .SI(_03898_));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[189]$_DFF_P_  (.CLK(clknet_leaf_7__06109_),
     .QN(_03902_),
-    .D(net4263),
+    .D(net4165),
     .SE(net2538),
-    .SI(net3998));
+    .SI(net3902));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[18]$_DFF_P_  (.CLK(clknet_leaf_2__06109_),
     .QN(_03731_),
     .D(_23457_),
@@ -137538,9 +137331,9 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_03884_));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[191]$_DFF_P_  (.CLK(clknet_leaf_7__06109_),
     .QN(_03904_),
-    .D(net4483),
+    .D(net4385),
     .SE(net2540),
-    .SI(net3999));
+    .SI(net3903));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[192]$_DFF_P_  (.CLK(clknet_leaf_4__06109_),
     .QN(_03905_),
     .D(_23631_),
@@ -137550,7 +137343,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03906_),
     .D(_23632_),
     .SE(net2521),
-    .SI(net4112));
+    .SI(net4016));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[194]$_DFF_P_  (.CLK(clknet_leaf_4__06109_),
     .QN(_03907_),
     .D(_23633_),
@@ -137570,7 +137363,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_23636_),
     .QN(_03910_),
     .SE(net2528),
-    .SI(net4726));
+    .SI(_05086_));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[198]$_DFF_P_  (.CLK(clknet_leaf_5__06109_),
     .QN(_03911_),
     .D(_23637_),
@@ -137590,7 +137383,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03714_),
     .D(_23440_),
     .SE(net200),
-    .SI(net4340));
+    .SI(net4227));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[200]$_DFF_P_  (.CLK(clknet_leaf_4__06109_),
     .QN(_03913_),
     .D(_23639_),
@@ -137600,7 +137393,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03914_),
     .D(_23640_),
     .SE(net2534),
-    .SI(net4704));
+    .SI(net4640));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[202]$_DFF_P_  (.CLK(clknet_leaf_4__06109_),
     .QN(_03915_),
     .D(_23641_),
@@ -137620,7 +137413,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03918_),
     .D(_23644_),
     .SE(net255),
-    .SI(net4823));
+    .SI(net4772));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[206]$_DFF_P_  (.CLK(clknet_leaf_4__06109_),
     .QN(_03919_),
     .D(_23645_),
@@ -137630,12 +137423,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03920_),
     .D(_23646_),
     .SE(net255),
-    .SI(net4488));
+    .SI(net4407));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[208]$_DFF_P_  (.CLK(clknet_leaf_5__06109_),
     .QN(_03921_),
     .D(_23647_),
     .SE(net2526),
-    .SI(net4290));
+    .SI(net4190));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[209]$_DFF_P_  (.CLK(clknet_leaf_4__06109_),
     .QN(_03922_),
     .D(_23648_),
@@ -137650,12 +137443,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03923_),
     .D(_23649_),
     .SE(net2528),
-    .SI(net4876));
+    .SI(net4800));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[211]$_DFF_P_  (.CLK(clknet_leaf_5__06109_),
     .QN(_03924_),
     .D(_23650_),
     .SE(net2527),
-    .SI(net4353));
+    .SI(net4236));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[212]$_DFF_P_  (.CLK(clknet_leaf_4__06109_),
     .QN(_03925_),
     .D(_23651_),
@@ -137670,7 +137463,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03927_),
     .D(_23653_),
     .SE(net2530),
-    .SI(net4517));
+    .SI(net4246));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[215]$_DFF_P_  (.CLK(clknet_leaf_4__06109_),
     .QN(_03928_),
     .D(_23654_),
@@ -137685,7 +137478,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03930_),
     .D(_23656_),
     .SE(net2534),
-    .SI(_04166_));
+    .SI(net4463));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[218]$_DFF_P_  (.CLK(clknet_leaf_4__06109_),
     .QN(_03931_),
     .D(_23657_),
@@ -137695,7 +137488,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03932_),
     .D(_23658_),
     .SE(net2529),
-    .SI(net4525));
+    .SI(net4275));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[21]$_DFF_P_  (.CLK(clknet_leaf_2__06109_),
     .QN(_03734_),
     .D(_23460_),
@@ -137710,7 +137503,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03934_),
     .D(_23660_),
     .SE(net2533),
-    .SI(net4331));
+    .SI(net4209));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[222]$_DFF_P_  (.CLK(clknet_leaf_4__06109_),
     .QN(_03935_),
     .D(_23661_),
@@ -137720,7 +137513,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03936_),
     .D(_23662_),
     .SE(net2533),
-    .SI(net4344));
+    .SI(net4204));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[224]$_DFF_P_  (.CLK(clknet_leaf_1__06109_),
     .QN(_03937_),
     .D(_23663_),
@@ -137730,32 +137523,32 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03938_),
     .D(_23664_),
     .SE(net219),
-    .SI(net4327));
+    .SI(net4208));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[226]$_DFF_P_  (.CLK(clknet_leaf_1__06109_),
     .QN(_03939_),
     .D(_23665_),
     .SE(net219),
-    .SI(net4482));
+    .SI(net4398));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[227]$_DFF_P_  (.CLK(clknet_leaf_1__06109_),
     .QN(_03940_),
     .D(_23666_),
     .SE(net219),
-    .SI(net4342));
+    .SI(net4212));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[228]$_DFF_P_  (.CLK(clknet_leaf_2__06109_),
     .QN(_03941_),
     .D(_23667_),
     .SE(net2511),
-    .SI(net4480));
+    .SI(net4387));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[229]$_DFF_P_  (.CLK(clknet_leaf_2__06109_),
     .QN(_03942_),
     .D(_23668_),
     .SE(net2511),
-    .SI(net4065));
+    .SI(net3969));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[22]$_DFF_P_  (.CLK(clknet_leaf_2__06109_),
     .QN(_03735_),
     .D(_23461_),
     .SE(net2532),
-    .SI(net4373));
+    .SI(net4264));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[230]$_DFF_P_  (.CLK(clknet_leaf_2__06109_),
     .QN(_03943_),
     .D(_23669_),
@@ -137771,9 +137564,9 @@ module ddc_slice_7x7 (cap_eof,
     .D(_23671_),
     .SE(net208),
     .SI(_05094_));
- SDFHx2_ASAP7_75t_R \u_classifier.half_planes_s8[233]$_DFF_P_  (.CLK(clknet_leaf_0__06109_),
-    .D(_23672_),
+ SDFHx1_ASAP7_75t_L \u_classifier.half_planes_s8[233]$_DFF_P_  (.CLK(clknet_leaf_0__06109_),
     .QN(_03946_),
+    .D(_23672_),
     .SE(net223),
     .SI(_03949_));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[234]$_DFF_P_  (.CLK(clknet_leaf_0__06109_),
@@ -137783,34 +137576,34 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_05098_));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[235]$_DFF_P_  (.CLK(clknet_leaf_2__06109_),
     .QN(_03948_),
-    .D(net4868),
+    .D(net4462),
     .SE(net223),
-    .SI(net3944));
+    .SI(net3848));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[236]$_DFF_P_  (.CLK(clknet_leaf_0__06109_),
     .QN(_03949_),
     .D(_23675_),
     .SE(net223),
     .SI(_03950_));
  SDFHx2_ASAP7_75t_R \u_classifier.half_planes_s8[237]$_DFF_P_  (.CLK(clknet_leaf_2__06109_),
-    .D(net4852),
+    .D(net4437),
     .QN(_03950_),
     .SE(net223),
     .SI(_03951_));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[238]$_DFF_P_  (.CLK(clknet_leaf_2__06109_),
     .QN(_03951_),
-    .D(net4532),
+    .D(net4273),
     .SE(net223),
-    .SI(net4235));
+    .SI(net4140));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[239]$_DFF_P_  (.CLK(clknet_leaf_2__06109_),
     .QN(_03952_),
-    .D(net4861),
+    .D(net4446),
     .SE(net228),
-    .SI(net4274));
+    .SI(net4174));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[23]$_DFF_P_  (.CLK(clknet_leaf_2__06109_),
     .QN(_03736_),
     .D(_23462_),
     .SE(net200),
-    .SI(net4831));
+    .SI(net4767));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[240]$_DFF_P_  (.CLK(clknet_leaf_0__06109_),
     .QN(_03953_),
     .D(_23679_),
@@ -137825,7 +137618,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03955_),
     .D(_23681_),
     .SE(net221),
-    .SI(net4752));
+    .SI(net4706));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[243]$_DFF_P_  (.CLK(clknet_leaf_0__06109_),
     .QN(_03956_),
     .D(_23682_),
@@ -137835,12 +137628,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03957_),
     .D(_23683_),
     .SE(net208),
-    .SI(_04201_));
+    .SI(net4792));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[245]$_DFF_P_  (.CLK(clknet_leaf_0__06109_),
     .QN(_03958_),
     .D(_23684_),
     .SE(net221),
-    .SI(net4362));
+    .SI(net4228));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[246]$_DFF_P_  (.CLK(clknet_leaf_0__06109_),
     .QN(_03959_),
     .D(_23685_),
@@ -137850,7 +137643,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03960_),
     .D(_23686_),
     .SE(net208),
-    .SI(net4540));
+    .SI(net4285));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[248]$_DFF_P_  (.CLK(clknet_leaf_0__06109_),
     .QN(_03961_),
     .D(_23687_),
@@ -137868,44 +137661,44 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_03741_));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[250]$_DFF_P_  (.CLK(clknet_leaf_2__06109_),
     .QN(_03963_),
-    .D(net4874),
+    .D(net4444),
     .SE(net208),
-    .SI(net3962));
+    .SI(net3866));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[251]$_DFF_P_  (.CLK(clknet_leaf_0__06109_),
     .QN(_03964_),
     .D(_23690_),
     .SE(net208),
-    .SI(net4516));
+    .SI(net4253));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[252]$_DFF_P_  (.CLK(clknet_leaf_2__06109_),
     .QN(_03965_),
-    .D(_23691_),
+    .D(net4811),
     .SE(net222),
-    .SI(net4246));
+    .SI(net4148));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[253]$_DFF_P_  (.CLK(clknet_leaf_2__06109_),
     .QN(_03966_),
     .D(_23692_),
     .SE(net225),
-    .SI(net4458));
+    .SI(net4182));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[254]$_DFF_P_  (.CLK(clknet_leaf_2__06109_),
     .QN(_03967_),
     .D(_23693_),
     .SE(net225),
-    .SI(net4007));
+    .SI(net3911));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[255]$_DFF_P_  (.CLK(clknet_leaf_1__06109_),
     .QN(_03968_),
     .D(_23694_),
     .SE(net225),
-    .SI(net4473));
+    .SI(net4386));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[25]$_DFF_P_  (.CLK(clknet_leaf_2__06109_),
     .QN(_03738_),
     .D(_23464_),
     .SE(net200),
-    .SI(net4787));
+    .SI(net4733));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[26]$_DFF_P_  (.CLK(clknet_leaf_3__06109_),
     .QN(_03739_),
     .D(_23465_),
     .SE(net200),
-    .SI(net4860));
+    .SI(net4456));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[27]$_DFF_P_  (.CLK(clknet_leaf_3__06109_),
     .QN(_03740_),
     .D(_23466_),
@@ -137920,7 +137713,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03742_),
     .D(_23468_),
     .SE(net2532),
-    .SI(net4853));
+    .SI(net4459));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[2]$_DFF_P_  (.CLK(clknet_leaf_3__06109_),
     .QN(_03715_),
     .D(_23441_),
@@ -137935,12 +137728,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03744_),
     .D(_23470_),
     .SE(net197),
-    .SI(_03984_));
+    .SI(net4780));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[32]$_DFF_P_  (.CLK(clknet_leaf_4__06109_),
     .QN(_03745_),
     .D(_23471_),
     .SE(net2533),
-    .SI(net4110));
+    .SI(net4014));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[33]$_DFF_P_  (.CLK(clknet_leaf_4__06109_),
     .QN(_03746_),
     .D(_23472_),
@@ -137955,17 +137748,17 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03748_),
     .D(_23474_),
     .SE(net315),
-    .SI(net4435));
+    .SI(net4647));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[36]$_DFF_P_  (.CLK(clknet_leaf_3__06109_),
     .QN(_03749_),
     .D(_23475_),
     .SE(net313),
-    .SI(net4736));
+    .SI(net4684));
  SDFHx2_ASAP7_75t_R \u_classifier.half_planes_s8[37]$_DFF_P_  (.CLK(clknet_leaf_3__06109_),
     .D(_23476_),
     .QN(_03750_),
     .SE(net311),
-    .SI(net4277));
+    .SI(net4358));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[38]$_DFF_P_  (.CLK(clknet_leaf_3__06109_),
     .QN(_03751_),
     .D(_23477_),
@@ -137990,12 +137783,12 @@ module ddc_slice_7x7 (cap_eof,
     .D(_23480_),
     .QN(_03754_),
     .SE(net2531),
-    .SI(net4299));
+    .SI(net4193));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[42]$_DFF_P_  (.CLK(clknet_leaf_3__06109_),
     .QN(_03755_),
     .D(_23481_),
     .SE(net2531),
-    .SI(net4138));
+    .SI(net4042));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[43]$_DFF_P_  (.CLK(clknet_leaf_3__06109_),
     .QN(_03756_),
     .D(_23482_),
@@ -138025,7 +137818,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03761_),
     .D(_23487_),
     .SE(net2531),
-    .SI(net4041));
+    .SI(net3945));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[49]$_DFF_P_  (.CLK(clknet_leaf_4__06109_),
     .QN(_03762_),
     .D(_23488_),
@@ -138050,7 +137843,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03765_),
     .D(_23491_),
     .SE(net2533),
-    .SI(net4237));
+    .SI(net4134));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[53]$_DFF_P_  (.CLK(clknet_leaf_4__06109_),
     .QN(_03766_),
     .D(_23492_),
@@ -138070,7 +137863,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03769_),
     .D(_23495_),
     .SE(net2530),
-    .SI(net4302));
+    .SI(net4198));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[57]$_DFF_P_  (.CLK(clknet_leaf_4__06109_),
     .QN(_03770_),
     .D(_23496_),
@@ -138080,7 +137873,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03771_),
     .D(_23497_),
     .SE(net2530),
-    .SI(net4135));
+    .SI(net4039));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[59]$_DFF_P_  (.CLK(clknet_leaf_4__06109_),
     .QN(_03772_),
     .D(_23498_),
@@ -138100,12 +137893,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03774_),
     .D(_23500_),
     .SE(net2532),
-    .SI(net4295));
+    .SI(net4201));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[62]$_DFF_P_  (.CLK(clknet_leaf_3__06109_),
     .QN(_03775_),
     .D(_23501_),
     .SE(net197),
-    .SI(net4447));
+    .SI(net4353));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[63]$_DFF_P_  (.CLK(clknet_leaf_3__06109_),
     .QN(_03776_),
     .D(_23502_),
@@ -138120,7 +137913,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03778_),
     .D(_23504_),
     .SE(net181),
-    .SI(net4286));
+    .SI(net4188));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[66]$_DFF_P_  (.CLK(clknet_leaf_1__06109_),
     .QN(_03779_),
     .D(_23505_),
@@ -138140,12 +137933,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03782_),
     .D(_23508_),
     .SE(net2512),
-    .SI(net4730));
+    .SI(net4675));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[6]$_DFF_P_  (.CLK(clknet_leaf_3__06109_),
     .QN(_03719_),
     .D(_23445_),
     .SE(net200),
-    .SI(net4802));
+    .SI(net4757));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[70]$_DFF_P_  (.CLK(clknet_leaf_1__06109_),
     .QN(_03783_),
     .D(_23509_),
@@ -138160,7 +137953,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03785_),
     .D(_23511_),
     .SE(net181),
-    .SI(net3947));
+    .SI(net3851));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[73]$_DFF_P_  (.CLK(clknet_leaf_1__06109_),
     .QN(_03786_),
     .D(_23512_),
@@ -138180,17 +137973,17 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03789_),
     .D(_23515_),
     .SE(net183),
-    .SI(net4294));
+    .SI(net4192));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[77]$_DFF_P_  (.CLK(clknet_leaf_2__06109_),
     .QN(_03790_),
     .D(_23516_),
     .SE(net183),
-    .SI(net4300));
+    .SI(net4206));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[78]$_DFF_P_  (.CLK(clknet_leaf_2__06109_),
     .QN(_03791_),
     .D(_23517_),
     .SE(net183),
-    .SI(net4351));
+    .SI(net4239));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[79]$_DFF_P_  (.CLK(clknet_leaf_2__06109_),
     .QN(_03792_),
     .D(_23518_),
@@ -138210,17 +138003,17 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03794_),
     .D(_23520_),
     .SE(net207),
-    .SI(net4298));
+    .SI(net4195));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[82]$_DFF_P_  (.CLK(clknet_leaf_1__06109_),
     .QN(_03795_),
     .D(_23521_),
     .SE(net2510),
-    .SI(net4106));
+    .SI(net4010));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[83]$_DFF_P_  (.CLK(clknet_leaf_1__06109_),
     .QN(_03796_),
     .D(_23522_),
     .SE(net202),
-    .SI(net4296));
+    .SI(net4194));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[84]$_DFF_P_  (.CLK(clknet_leaf_1__06109_),
     .QN(_03797_),
     .D(_23523_),
@@ -138235,17 +138028,17 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03799_),
     .D(_23525_),
     .SE(net202),
-    .SI(net4307));
+    .SI(net4200));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[87]$_DFF_P_  (.CLK(clknet_leaf_1__06109_),
     .QN(_03800_),
     .D(_23526_),
     .SE(net202),
-    .SI(net4408));
+    .SI(net4318));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[88]$_DFF_P_  (.CLK(clknet_leaf_1__06109_),
     .QN(_03801_),
     .D(_23527_),
     .SE(net2510),
-    .SI(net4372));
+    .SI(net4230));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[89]$_DFF_P_  (.CLK(clknet_leaf_1__06109_),
     .QN(_03802_),
     .D(_23528_),
@@ -138255,7 +138048,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03721_),
     .D(_23447_),
     .SE(net253),
-    .SI(net4285));
+    .SI(net4187));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[90]$_DFF_P_  (.CLK(clknet_leaf_1__06109_),
     .QN(_03803_),
     .D(_23529_),
@@ -138265,7 +138058,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03804_),
     .D(_23530_),
     .SE(net207),
-    .SI(net4254));
+    .SI(net4159));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[92]$_DFF_P_  (.CLK(clknet_leaf_1__06109_),
     .QN(_03805_),
     .D(_23531_),
@@ -138280,7 +138073,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03807_),
     .D(_23533_),
     .SE(net2510),
-    .SI(net4233));
+    .SI(net4139));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[95]$_DFF_P_  (.CLK(clknet_leaf_3__06109_),
     .QN(_03808_),
     .D(_23534_),
@@ -138305,7 +138098,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03812_),
     .D(_23538_),
     .SE(net2522),
-    .SI(net4451));
+    .SI(net4362));
  SDFHx1_ASAP7_75t_R \u_classifier.half_planes_s8[9]$_DFF_P_  (.CLK(clknet_leaf_3__06109_),
     .QN(_03722_),
     .D(_23448_),
@@ -138313,9 +138106,9 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_03723_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[0]$_DFF_P_  (.CLK(clknet_leaf_5__06092_),
     .QN(_04977_),
-    .D(net4827),
+    .D(net4770),
     .SE(net189),
-    .SI(net4002));
+    .SI(net3906));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[100]$_DFF_P_  (.CLK(clknet_leaf_9__06092_),
     .QN(_05077_),
     .D(_28385_),
@@ -138373,7 +138166,7 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_04676_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[110]$_DFF_P_  (.CLK(clknet_leaf_9__06092_),
     .QN(_05087_),
-    .D(net4815),
+    .D(net4749),
     .SE(net2534),
     .SI(_03920_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[111]$_DFF_P_  (.CLK(clknet_leaf_9__06092_),
@@ -138383,92 +138176,92 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_04507_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[112]$_DFF_P_  (.CLK(clknet_leaf_0__06092_),
     .QN(_05089_),
-    .D(net4185),
+    .D(net4093),
     .SE(net221),
     .SI(_05091_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[113]$_DFF_P_  (.CLK(clknet_leaf_0__06092_),
     .QN(_05090_),
-    .D(net3742),
+    .D(net3646),
     .SE(net221),
-    .SI(net4189));
+    .SI(net4096));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[114]$_DFF_P_  (.CLK(clknet_leaf_0__06092_),
     .QN(_05091_),
-    .D(net3757),
+    .D(net3661),
     .SE(net221),
     .SI(_04231_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[115]$_DFF_P_  (.CLK(clknet_leaf_0__06092_),
     .QN(_05092_),
-    .D(net4187),
+    .D(net4097),
     .SE(net221),
-    .SI(net4426));
+    .SI(net4336));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[116]$_DFF_P_  (.CLK(clknet_leaf_0__06092_),
     .QN(_05093_),
-    .D(net3749),
+    .D(net3653),
     .SE(net208),
-    .SI(net4184));
+    .SI(net4092));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[117]$_DFF_P_  (.CLK(clknet_leaf_0__06092_),
     .QN(_05094_),
-    .D(net4186),
+    .D(net4094),
     .SE(net208),
     .SI(_05096_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[118]$_DFF_P_  (.CLK(clknet_leaf_0__06092_),
     .QN(_05095_),
-    .D(net3761),
+    .D(net3665),
     .SE(net223),
     .SI(_05097_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[119]$_DFF_P_  (.CLK(clknet_leaf_0__06092_),
     .QN(_05096_),
-    .D(net3752),
+    .D(net3656),
     .SE(net208),
     .SI(_05095_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[11]$_DFF_P_  (.CLK(clknet_leaf_6__06092_),
     .QN(_04988_),
-    .D(net4728),
+    .D(net4652),
     .SE(net2513),
     .SI(_04989_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[120]$_DFF_P_  (.CLK(clknet_leaf_0__06092_),
     .QN(_05097_),
-    .D(net4271),
+    .D(net4176),
     .SE(net223),
-    .SI(net3968));
+    .SI(net3872));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[121]$_DFF_P_  (.CLK(clknet_leaf_0__06092_),
     .QN(_05098_),
-    .D(net3744),
+    .D(net3648),
     .SE(net208),
-    .SI(net3913));
+    .SI(net3817));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[122]$_DFF_P_  (.CLK(clknet_leaf_0__06092_),
     .QN(_05099_),
-    .D(net4772),
+    .D(net4724),
     .SE(net223),
-    .SI(net3866));
+    .SI(net3770));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[123]$_DFF_P_  (.CLK(clknet_leaf_0__06092_),
     .QN(_05100_),
-    .D(net4463),
+    .D(net4373),
     .SE(net223),
-    .SI(net3881));
+    .SI(net3785));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[124]$_DFF_P_  (.CLK(clknet_leaf_1__06092_),
     .QN(_05101_),
-    .D(net4454),
+    .D(net4394),
     .SE(net225),
     .SI(_05104_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[125]$_DFF_P_  (.CLK(clknet_leaf_1__06092_),
     .QN(_05102_),
-    .D(net4456),
+    .D(net4380),
     .SE(net225),
-    .SI(net3970));
+    .SI(net3874));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[126]$_DFF_P_  (.CLK(clknet_leaf_1__06092_),
     .QN(_05103_),
-    .D(net4446),
+    .D(net4363),
     .SE(net225),
-    .SI(net3958));
+    .SI(net3862));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[127]$_DFF_P_  (.CLK(clknet_leaf_1__06092_),
     .QN(_05104_),
-    .D(net4452),
+    .D(net4360),
     .SE(net225),
-    .SI(net3912));
+    .SI(net3816));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[12]$_DFF_P_  (.CLK(clknet_leaf_6__06092_),
     .QN(_04989_),
-    .D(_28297_),
+    .D(net4667),
     .SE(net315),
     .SI(_04265_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[13]$_DFF_P_  (.CLK(clknet_leaf_5__06092_),
@@ -138478,7 +138271,7 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_03728_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[14]$_DFF_P_  (.CLK(clknet_leaf_6__06092_),
     .QN(_04991_),
-    .D(net4780),
+    .D(net4698),
     .SE(net315),
     .SI(_04268_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[15]$_DFF_P_  (.CLK(clknet_leaf_4__06092_),
@@ -138495,12 +138288,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04994_),
     .D(_28302_),
     .SE(net253),
-    .SI(net3929));
+    .SI(net3833));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[18]$_DFF_P_  (.CLK(clknet_leaf_5__06092_),
     .QN(_04995_),
-    .D(net4833),
+    .D(_28303_),
     .SE(net2533),
-    .SI(net3942));
+    .SI(net3846));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[19]$_DFF_P_  (.CLK(clknet_leaf_5__06092_),
     .QN(_04996_),
     .D(_28304_),
@@ -138518,7 +138311,7 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_03918_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[21]$_DFF_P_  (.CLK(clknet_leaf_5__06092_),
     .QN(_04998_),
-    .D(net4803),
+    .D(net4765),
     .SE(net255),
     .SI(_04505_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[22]$_DFF_P_  (.CLK(clknet_leaf_5__06092_),
@@ -138535,17 +138328,17 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_05001_),
     .D(_28309_),
     .SE(net255),
-    .SI(net3750));
+    .SI(net3654));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[25]$_DFF_P_  (.CLK(clknet_leaf_5__06092_),
     .QN(_05002_),
-    .D(net4783),
+    .D(net4751),
     .SE(net255),
     .SI(_04998_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[26]$_DFF_P_  (.CLK(clknet_leaf_6__06092_),
     .QN(_05003_),
     .D(_28311_),
     .SE(net235),
-    .SI(net4048));
+    .SI(net3952));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[27]$_DFF_P_  (.CLK(clknet_leaf_6__06092_),
     .QN(_05004_),
     .D(_28312_),
@@ -138578,9 +138371,9 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_04530_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[32]$_DFF_P_  (.CLK(clknet_leaf_2__06092_),
     .QN(_05009_),
-    .D(net4818),
+    .D(net4752),
     .SE(net2510),
-    .SI(net3941));
+    .SI(net3845));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[33]$_DFF_P_  (.CLK(clknet_leaf_2__06092_),
     .QN(_05010_),
     .D(_28318_),
@@ -138588,124 +138381,124 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_05013_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[34]$_DFF_P_  (.CLK(clknet_leaf_2__06092_),
     .QN(_05011_),
-    .D(net4793),
+    .D(net4737),
     .SE(net2510),
-    .SI(net3870));
+    .SI(net3774));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[35]$_DFF_P_  (.CLK(clknet_leaf_2__06092_),
     .QN(_05012_),
-    .D(net4796),
+    .D(net4740),
     .SE(net207),
-    .SI(net3863));
+    .SI(net3767));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[36]$_DFF_P_  (.CLK(clknet_leaf_2__06092_),
     .QN(_05013_),
-    .D(net4257),
+    .D(net4162),
     .SE(net185),
-    .SI(net3879));
+    .SI(net3783));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[37]$_DFF_P_  (.CLK(clknet_leaf_2__06092_),
     .QN(_05014_),
-    .D(net4794),
+    .D(net4347),
     .SE(net207),
-    .SI(net4427));
+    .SI(net4335));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[38]$_DFF_P_  (.CLK(clknet_leaf_2__06092_),
     .QN(_05015_),
-    .D(net4733),
+    .D(net4682),
     .SE(net185),
     .SI(_05017_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[39]$_DFF_P_  (.CLK(clknet_leaf_2__06092_),
     .QN(_05016_),
-    .D(net4817),
+    .D(net4769),
     .SE(net181),
     .SI(_03778_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[3]$_DFF_P_  (.CLK(clknet_leaf_5__06092_),
     .QN(_04980_),
-    .D(net4809),
+    .D(net4760),
     .SE(net189),
     .SI(_04977_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[40]$_DFF_P_  (.CLK(clknet_leaf_2__06092_),
     .QN(_05017_),
-    .D(net4478),
+    .D(net4396),
     .SE(net185),
     .SI(_05014_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[41]$_DFF_P_  (.CLK(clknet_leaf_2__06092_),
     .QN(_05018_),
-    .D(net4423),
+    .D(net4325),
     .SE(net185),
     .SI(_05020_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[42]$_DFF_P_  (.CLK(clknet_leaf_2__06092_),
     .QN(_05019_),
-    .D(net3760),
+    .D(net3664),
     .SE(net185),
     .SI(_05021_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[43]$_DFF_P_  (.CLK(clknet_leaf_2__06092_),
     .QN(_05020_),
-    .D(net4209),
+    .D(net4115),
     .SE(net185),
     .SI(_05019_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[44]$_DFF_P_  (.CLK(clknet_leaf_2__06092_),
     .QN(_05021_),
-    .D(net3753),
+    .D(net3657),
     .SE(net181),
     .SI(_04635_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[45]$_DFF_P_  (.CLK(clknet_leaf_2__06092_),
     .QN(_05022_),
-    .D(net4197),
+    .D(net4104),
     .SE(net181),
-    .SI(net4718));
+    .SI(net4660));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[46]$_DFF_P_  (.CLK(clknet_leaf_2__06092_),
     .QN(_05023_),
-    .D(net4207),
+    .D(net4113),
     .SE(net181),
     .SI(_05022_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[47]$_DFF_P_  (.CLK(clknet_leaf_3__06092_),
     .QN(_05024_),
-    .D(net4279),
+    .D(net4173),
     .SE(net185),
     .SI(_04978_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[48]$_DFF_P_  (.CLK(clknet_leaf_10__06092_),
     .QN(_05025_),
-    .D(net4464),
+    .D(net4391),
     .SE(net2539),
     .SI(_05028_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[49]$_DFF_P_  (.CLK(clknet_leaf_10__06092_),
     .QN(_05026_),
-    .D(net4485),
+    .D(net4401),
     .SE(net2522),
     .SI(_05036_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[4]$_DFF_P_  (.CLK(clknet_leaf_5__06092_),
     .QN(_04981_),
     .D(_28289_),
     .SE(net189),
-    .SI(net3973));
+    .SI(net3877));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[50]$_DFF_P_  (.CLK(clknet_leaf_10__06092_),
     .QN(_05027_),
-    .D(net4474),
+    .D(net4382),
     .SE(net2541),
     .SI(_05025_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[51]$_DFF_P_  (.CLK(clknet_leaf_10__06092_),
     .QN(_05028_),
-    .D(net4455),
+    .D(net4366),
     .SE(net2539),
-    .SI(net3868));
+    .SI(net3772));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[52]$_DFF_P_  (.CLK(clknet_leaf_10__06092_),
     .QN(_05029_),
-    .D(net4270),
+    .D(net4180),
     .SE(net2539),
-    .SI(net3972));
+    .SI(net3876));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[53]$_DFF_P_  (.CLK(clknet_leaf_10__06092_),
     .QN(_05030_),
-    .D(net4269),
+    .D(net4178),
     .SE(net2539),
-    .SI(net3899));
+    .SI(net3803));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[54]$_DFF_P_  (.CLK(clknet_leaf_10__06092_),
     .QN(_05031_),
-    .D(net4759),
+    .D(net4696),
     .SE(net2525),
-    .SI(net3909));
+    .SI(net3813));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[55]$_DFF_P_  (.CLK(clknet_leaf_10__06092_),
     .QN(_05032_),
-    .D(net4457),
+    .D(net4365),
     .SE(net2524),
-    .SI(net3920));
+    .SI(net3824));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[56]$_DFF_P_  (.CLK(clknet_leaf_10__06092_),
     .QN(_05033_),
     .D(_28341_),
@@ -138713,14 +138506,14 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_04466_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[57]$_DFF_P_  (.CLK(clknet_leaf_10__06092_),
     .QN(_05034_),
-    .D(net4466),
+    .D(net4375),
     .SE(net2522),
-    .SI(net3685));
+    .SI(net3589));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[58]$_DFF_P_  (.CLK(clknet_leaf_10__06092_),
     .QN(_05035_),
-    .D(net4459),
+    .D(net4369),
     .SE(net2522),
-    .SI(net4825));
+    .SI(net4771));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[59]$_DFF_P_  (.CLK(clknet_leaf_10__06092_),
     .QN(_05036_),
     .D(_28344_),
@@ -138753,12 +138546,12 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_04369_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[64]$_DFF_P_  (.CLK(clknet_leaf_14__06092_),
     .QN(_05041_),
-    .D(net4786),
+    .D(net4727),
     .SE(net2547),
     .SI(_05054_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[65]$_DFF_P_  (.CLK(clknet_leaf_14__06092_),
     .QN(_05042_),
-    .D(net4778),
+    .D(net4722),
     .SE(net2545),
     .SI(_04566_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[66]$_DFF_P_  (.CLK(clknet_leaf_12__06092_),
@@ -138778,7 +138571,7 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_05044_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[69]$_DFF_P_  (.CLK(clknet_leaf_14__06092_),
     .QN(_05046_),
-    .D(net4776),
+    .D(net4719),
     .SE(net2545),
     .SI(_05042_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[6]$_DFF_P_  (.CLK(clknet_leaf_5__06092_),
@@ -138788,54 +138581,54 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_04982_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[70]$_DFF_P_  (.CLK(clknet_leaf_14__06092_),
     .QN(_05047_),
-    .D(net4761),
+    .D(net4701),
     .SE(net2545),
     .SI(_05046_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[71]$_DFF_P_  (.CLK(clknet_leaf_14__06092_),
     .QN(_05048_),
-    .D(net4790),
+    .D(net4729),
     .SE(net2545),
     .SI(_05047_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[72]$_DFF_P_  (.CLK(clknet_leaf_14__06092_),
     .QN(_05049_),
-    .D(net4278),
+    .D(net4181),
     .SE(net2547),
     .SI(_05055_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[73]$_DFF_P_  (.CLK(clknet_leaf_14__06092_),
     .QN(_05050_),
-    .D(net4504),
+    .D(net4413),
     .SE(net2545),
     .SI(_05049_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[74]$_DFF_P_  (.CLK(clknet_leaf_14__06092_),
     .QN(_05051_),
-    .D(net4479),
+    .D(net4392),
     .SE(net2546),
     .SI(_05050_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[75]$_DFF_P_  (.CLK(clknet_leaf_14__06092_),
     .QN(_05052_),
-    .D(net4767),
+    .D(net4713),
     .SE(net2546),
     .SI(_05051_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[76]$_DFF_P_  (.CLK(clknet_leaf_14__06092_),
     .QN(_05053_),
-    .D(net4445),
+    .D(net4186),
     .SE(net2546),
     .SI(_05052_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[77]$_DFF_P_  (.CLK(clknet_leaf_14__06092_),
     .QN(_05054_),
-    .D(net4500),
+    .D(net4410),
     .SE(net2547),
     .SI(_05053_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[78]$_DFF_P_  (.CLK(clknet_leaf_14__06092_),
     .QN(_05055_),
-    .D(net4716),
+    .D(net4664),
     .SE(net2546),
-    .SI(net3915));
+    .SI(net3819));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[79]$_DFF_P_  (.CLK(clknet_leaf_14__06092_),
     .QN(_05056_),
-    .D(net4501),
+    .D(net4412),
     .SE(net2546),
-    .SI(net3874));
+    .SI(net3778));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[7]$_DFF_P_  (.CLK(clknet_leaf_3__06092_),
     .QN(_04984_),
     .D(_28292_),
@@ -138843,19 +138636,19 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_04986_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[80]$_DFF_P_  (.CLK(clknet_leaf_14__06092_),
     .QN(_05057_),
-    .D(net4449),
+    .D(net4357),
     .SE(net2538),
-    .SI(net3976));
+    .SI(net3880));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[81]$_DFF_P_  (.CLK(clknet_leaf_14__06092_),
     .QN(_05058_),
-    .D(net4475),
+    .D(net4381),
     .SE(net2537),
-    .SI(net3987));
+    .SI(net3891));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[82]$_DFF_P_  (.CLK(clknet_leaf_10__06092_),
     .QN(_05059_),
     .D(_28367_),
     .SE(net2536),
-    .SI(net3844));
+    .SI(net3748));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[83]$_DFF_P_  (.CLK(clknet_leaf_15__06092_),
     .QN(_05060_),
     .D(_28368_),
@@ -138893,7 +138686,7 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_05064_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[8]$_DFF_P_  (.CLK(clknet_leaf_3__06092_),
     .QN(_04985_),
-    .D(_28293_),
+    .D(net4677),
     .SE(net2513),
     .SI(_04984_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[90]$_DFF_P_  (.CLK(clknet_leaf_15__06092_),
@@ -138918,7 +138711,7 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_04540_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[94]$_DFF_P_  (.CLK(clknet_leaf_15__06092_),
     .QN(_05071_),
-    .D(net4797),
+    .D(net4748),
     .SE(net2536),
     .SI(_04541_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[95]$_DFF_P_  (.CLK(clknet_leaf_13__06092_),
@@ -138930,7 +138723,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_05073_),
     .D(_28381_),
     .SE(net2527),
-    .SI(net4067));
+    .SI(net3971));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[97]$_DFF_P_  (.CLK(clknet_leaf_9__06092_),
     .QN(_05074_),
     .D(_28382_),
@@ -138938,9 +138731,9 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_05076_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[98]$_DFF_P_  (.CLK(clknet_leaf_9__06092_),
     .QN(_05075_),
-    .D(net4808),
+    .D(net4741),
     .SE(net2527),
-    .SI(net4801));
+    .SI(net4734));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[99]$_DFF_P_  (.CLK(clknet_leaf_9__06092_),
     .QN(_05076_),
     .D(_28384_),
@@ -138948,14 +138741,14 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_04431_));
  SDFHx1_ASAP7_75t_R \u_classifier.plane_offset_s9[9]$_DFF_P_  (.CLK(clknet_leaf_3__06092_),
     .QN(_04986_),
-    .D(net4738),
+    .D(net4673),
     .SE(net2513),
     .SI(_04988_));
  SDFHx1_ASAP7_75t_R \u_classifier.residual_r_s10[0]$_DFF_P_  (.CLK(clknet_leaf_2__06090_),
     .QN(_01864_),
     .D(net566),
     .SE(net333),
-    .SI(net3937));
+    .SI(net3841));
  SDFHx1_ASAP7_75t_R \u_classifier.residual_r_s10[10]$_DFF_P_  (.CLK(clknet_leaf_3__06090_),
     .QN(_01874_),
     .D(net580),
@@ -138965,7 +138758,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01865_),
     .D(net568),
     .SE(net331),
-    .SI(net3910));
+    .SI(net3814));
  SDFHx1_ASAP7_75t_R \u_classifier.residual_r_s10[2]$_DFF_P_  (.CLK(clknet_leaf_3__06090_),
     .QN(_01866_),
     .D(_09901_),
@@ -138975,7 +138768,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01867_),
     .D(_09902_),
     .SE(net331),
-    .SI(net3917));
+    .SI(net3821));
  SDFHx1_ASAP7_75t_R \u_classifier.residual_r_s10[4]$_DFF_P_  (.CLK(clknet_leaf_1__06090_),
     .QN(_01868_),
     .D(_09903_),
@@ -139036,7 +138829,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_10006_),
     .SE(net333),
     .SI(_03624_));
- SDFHx4_ASAP7_75t_L \u_classifier.residual_r_s9[5]$_DFF_P_  (.CLK(clknet_leaf_7__06092_),
+ SDFHx2_ASAP7_75t_SL \u_classifier.residual_r_s9[5]$_DFF_P_  (.CLK(clknet_leaf_7__06092_),
     .D(net1693),
     .QN(_01940_),
     .SE(net354),
@@ -139045,7 +138838,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01941_),
     .D(net1573),
     .SE(net354),
-    .SI(net4462));
+    .SI(net4356));
  SDFHx1_ASAP7_75t_SL \u_classifier.residual_r_s9[7]$_DFF_P_  (.CLK(clknet_leaf_7__06092_),
     .QN(_01942_),
     .D(net1574),
@@ -139065,7 +138858,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01875_),
     .D(net582),
     .SE(net356),
-    .SI(net4027));
+    .SI(net3931));
  SDFHx1_ASAP7_75t_R \u_classifier.residual_t_s10[10]$_DFF_P_  (.CLK(clknet_leaf_0__06090_),
     .QN(_01885_),
     .D(net596),
@@ -139080,7 +138873,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_09912_),
     .QN(_01877_),
     .SE(net332),
-    .SI(net4468));
+    .SI(net4395));
  SDFHx1_ASAP7_75t_R \u_classifier.residual_t_s10[3]$_DFF_P_  (.CLK(clknet_leaf_2__06090_),
     .QN(_01878_),
     .D(net587),
@@ -139100,7 +138893,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_09916_),
     .QN(_01881_),
     .SE(net332),
-    .SI(net4218));
+    .SI(net4125));
  SDFHx1_ASAP7_75t_R \u_classifier.residual_t_s10[7]$_DFF_P_  (.CLK(clknet_leaf_2__06090_),
     .QN(_01882_),
     .D(_09917_),
@@ -139110,7 +138903,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_09918_),
     .QN(_01883_),
     .SE(net332),
-    .SI(net4755));
+    .SI(net4715));
  SDFHx1_ASAP7_75t_R \u_classifier.residual_t_s10[9]$_DFF_P_  (.CLK(clknet_leaf_0__06090_),
     .QN(_01884_),
     .D(net594),
@@ -139155,7 +138948,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01952_),
     .D(net1562),
     .SE(net332),
-    .SI(net4729));
+    .SI(net4659));
  SDFHx1_ASAP7_75t_SL \u_classifier.residual_t_s9[7]$_DFF_P_  (.CLK(clknet_leaf_11__06092_),
     .QN(_01953_),
     .D(net2646),
@@ -139427,57 +139220,57 @@ module ddc_slice_7x7 (cap_eof,
     _05350_,
     _05349_,
     _05348_}),
-    .wd_in({net3625,
-    net3261,
+    .wd_in({net3562,
+    net3309,
+    net3304,
     net3248,
-    net3635,
-    net3626,
+    net3563,
     _06432_,
-    net3636,
-    net3632,
+    net3420,
+    net3421,
     _06429_,
     _06428_,
     _06427_,
-    net3642,
-    net3628,
-    net3644,
-    net3631,
-    net3641,
-    net3249,
-    net3245,
-    net3278,
-    net3624,
+    _06426_,
+    net3565,
+    _06424_,
+    net3247,
+    _06422_,
+    net3305,
+    net3303,
+    net3315,
+    net3561,
     _06417_,
     _06416_,
     _06415_,
     _06414_,
-    net3634,
-    _06412_,
+    net3568,
+    net4609,
     _06411_,
-    net3639,
-    net3630,
+    net3569,
+    net3567,
     _06408_,
-    net3629,
+    net3566,
     _06406_,
-    net3578,
-    net3300,
-    net3367,
-    net3285,
+    net3321,
+    net3340,
+    net3396,
+    net3328,
     _06401_,
-    net3393,
-    _06399_,
+    net3419,
+    net4498,
     _06398_,
-    net3586,
-    net3374,
-    net3576,
-    net3368,
-    net3375,
-    net3377,
+    net3370,
+    net3403,
+    net3336,
+    net3398,
+    net3402,
+    net3406,
     _06391_,
     _06390_,
-    net3325,
-    net3303,
-    net3329,
+    net3368,
+    net3345,
+    net3365,
     _06386_,
     _06385_,
     _06384_,
@@ -139485,205 +139278,205 @@ module ddc_slice_7x7 (cap_eof,
     _06382_,
     _06381_,
     _06380_,
-    net3588,
+    net3377,
     _06378_,
     _06377_,
-    _06376_,
-    net3584,
+    net4619,
+    net3374,
     _06374_,
     _06373_,
-    net3351,
-    net3361,
-    net3319,
-    net3257,
-    net3294,
-    net2776,
-    net3376,
+    net3384,
+    net3389,
+    net3353,
+    net3286,
+    net3342,
+    _06367_,
+    net3409,
     _06365_,
     _06364_,
-    net3582,
-    net3290,
-    _06361_,
-    net3287,
-    _06359_,
-    net3281,
-    net3343,
-    net3341,
-    net3373,
-    net2762,
-    net2766,
-    _06352_,
-    net3260,
-    net2768,
-    net3272,
-    net2770,
-    net2763,
-    _06346_,
-    net3270,
-    _06344_,
-    _06343_,
-    _06342_,
-    net3391,
-    net3177,
-    net3312,
-    net3157,
-    net4396,
-    net3147,
-    net3356,
-    net3400,
-    net2765,
-    net2761,
-    net2759,
-    net3380,
-    net3387,
-    net3225,
-    net3332,
-    net3336,
-    net3347,
-    net3310,
-    net3364,
-    net2749,
-    net3251,
-    net2775,
-    _06319_,
-    net2760,
-    net3211,
-    net2767,
-    net3256,
-    net3247,
-    net2757,
-    net3235,
-    _06311_,
-    net2751,
-    net3291,
-    net3330,
-    net4662,
-    net3236,
-    net4688,
-    net3399,
-    net3259,
-    net3396,
-    net3568,
-    net3308,
-    _06299_,
-    net3342,
-    net3381,
-    net3168,
-    net2753,
-    net3191,
-    net3313,
-    net3305,
-    net3326,
-    net4617,
-    net4685,
-    _06288_,
-    net3394,
-    _06286_,
-    _06285_,
-    _06284_,
-    _06283_,
-    _06282_,
-    net3403,
-    _06280_,
-    net4652,
-    net4614,
-    net3354,
-    net3390,
-    net3289,
-    net3163,
-    net4623,
-    net3352,
-    net3184,
-    net3570,
-    net3580,
-    net3323,
-    net3402,
-    net3296,
-    net3298,
-    net3288,
-    net4600,
-    net3386,
-    net3360,
-    net3383,
-    net3315,
-    net3405,
-    net4637,
-    net4592,
-    net3401,
-    net4621,
-    net4570,
-    net3110,
-    net3100,
-    net3136,
-    net4564,
-    net4605,
-    net4629,
-    _06246_,
-    net3321,
-    net3284,
-    net3371,
-    net3372,
-    net3195,
-    net3328,
-    net3349,
-    net3345,
-    net3339,
-    net3101,
-    net3397,
     net3348,
-    net3355,
+    net3334,
+    _06361_,
+    net3325,
+    net4602,
     net3318,
-    net3358,
-    net3135,
-    net3299,
-    net3286,
-    net3316,
-    net3252,
-    net3223,
-    net3254,
-    net3250,
-    net3237,
-    net3242,
-    net3274,
-    net2755,
+    net3376,
+    net3375,
+    net3400,
+    net2839,
+    net2842,
+    _06352_,
+    net2815,
+    net2844,
+    net2822,
+    net2845,
+    net2840,
+    _06346_,
+    net2820,
+    net3292,
+    _06343_,
+    net2824,
+    net3428,
     net2754,
-    net3224,
-    net3266,
-    net3363,
-    net3244,
+    net3358,
+    net2853,
+    net3275,
+    net3176,
+    net3380,
+    net3426,
+    net2841,
+    net2835,
+    net2829,
+    net3401,
+    net3405,
+    net2773,
+    net3364,
     net3366,
-    net3106,
-    net3335,
-    net3378,
-    net4577,
-    net3392,
-    net3370,
-    net3398,
-    net3183,
-    net3181,
-    net3369,
-    net3389,
-    net3365,
-    net3142,
-    net3385,
+    net3360,
+    net3359,
+    net3157,
+    net2801,
+    net2787,
+    net4596,
+    _06319_,
+    net2831,
+    net3283,
+    net2843,
+    net2791,
+    net2784,
+    net2826,
+    net2777,
+    net3084,
+    net2813,
+    net3331,
+    net3361,
+    net3215,
+    net2779,
+    net4635,
+    net3427,
+    net3308,
+    net3415,
+    net3327,
+    net3351,
+    net3410,
     net3379,
-    net3362,
-    net3340,
-    net3317,
-    net3233,
-    net4384,
-    net3172,
-    net3230,
-    net3186,
-    net4393,
+    net3408,
+    net3243,
+    net2817,
+    net3241,
+    net3356,
+    net3347,
+    net3363,
+    net3213,
+    net3156,
+    net3217,
+    net3423,
+    net3189,
     net3212,
-    net4618,
-    net4672,
-    net4575,
-    net3187,
+    net3211,
+    net3224,
+    net3221,
+    net4586,
+    net3259,
+    net4560,
+    _06278_,
+    net3387,
+    net3422,
+    net3333,
+    net3198,
+    net4568,
     net3388,
-    net4581}),
-    .addr_in({net4561,
+    net3228,
+    net3324,
+    net3341,
+    net3362,
+    net3144,
+    net3344,
+    net3339,
+    net3323,
+    net4525,
+    net3417,
+    net3392,
+    net3404,
+    net3350,
+    net3137,
+    net3158,
+    net3134,
+    net3060,
+    net3170,
+    net3162,
+    net4544,
+    net4482,
+    net3210,
+    net4495,
+    net3218,
+    net3165,
+    _06246_,
+    net3367,
+    net3322,
+    net3397,
+    net3399,
+    net4588,
+    net3372,
+    net3381,
+    net3395,
+    net3390,
+    net3179,
+    net3425,
+    net3378,
+    net3386,
+    net3357,
+    net3383,
+    net3152,
+    net3337,
+    net3326,
+    net3355,
+    net2788,
+    net4475,
+    net2790,
+    net4527,
+    net2780,
+    net2781,
+    net2800,
+    net2823,
+    net2819,
+    net4532,
+    net2797,
+    net3394,
+    net2783,
+    net3393,
+    net4543,
+    net3369,
+    net3184,
+    net4518,
+    net3418,
+    net3385,
+    net4296,
+    net2857,
+    net2856,
+    net3382,
+    net3416,
+    net3391,
+    net2852,
+    net3411,
+    net3407,
+    net3169,
+    net3373,
+    net3354,
+    net2775,
+    net2769,
+    net2855,
+    net4567,
+    net2859,
+    net4559,
+    net2767,
+    net4537,
+    net4530,
+    net2763,
+    net2854,
+    net3414,
+    net4515}),
+    .addr_in({net4488,
     net1323,
     net1321,
     net1319,
@@ -139720,7 +139513,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_05303_),
     .D(_30690_),
     .SE(net2500),
-    .SI(net4448));
+    .SI(net4183));
  SDFHx1_ASAP7_75t_R \u_classifier.valid_s4$_SDFF_PP0_  (.CLK(clknet_leaf_57_clk),
     .QN(_05301_),
     .D(_30688_),
@@ -139747,7 +139540,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01573_),
     .D(_09726_),
     .SE(net48),
-    .SI(net4877));
+    .SI(net4803));
  SDFHx1_ASAP7_75t_R \u_coverage_window.current_odd[12]$_DFF_P_  (.CLK(clknet_leaf_1__06086_),
     .QN(_01574_),
     .D(_09727_),
@@ -139757,7 +139550,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01575_),
     .D(_09728_),
     .SE(net33),
-    .SI(net4866));
+    .SI(net4793));
  SDFHx1_ASAP7_75t_R \u_coverage_window.current_odd[14]$_DFF_P_  (.CLK(clknet_leaf_1__06086_),
     .QN(_01576_),
     .D(_09729_),
@@ -139827,7 +139620,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01588_),
     .D(_09741_),
     .SE(net17),
-    .SI(net3940));
+    .SI(net3844));
  SDFHx1_ASAP7_75t_R \u_coverage_window.current_odd[27]$_DFF_P_  (.CLK(clknet_leaf_0__06086_),
     .QN(_01589_),
     .D(_09742_),
@@ -139922,7 +139715,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01605_),
     .D(_09758_),
     .SE(net15),
-    .SI(net4547));
+    .SI(net4451));
  SDFHx1_ASAP7_75t_R \u_coverage_window.current_odd[44]$_DFF_P_  (.CLK(clknet_leaf_3__06086_),
     .QN(_01606_),
     .D(_09759_),
@@ -140182,7 +139975,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01238_),
     .D(_06741_),
     .SE(net28),
-    .SI(net4763));
+    .SI(net4708));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[0].stored[37]$_DFF_P_  (.CLK(clknet_leaf_3__06080_),
     .QN(_01239_),
     .D(_06746_),
@@ -140197,12 +139990,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01241_),
     .D(_06756_),
     .SE(net61),
-    .SI(net4869));
+    .SI(net4806));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[0].stored[3]$_DFF_P_  (.CLK(clknet_leaf_1__06080_),
     .QN(_01205_),
     .D(_06576_),
     .SE(net61),
-    .SI(net4880));
+    .SI(_01376_));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[0].stored[40]$_DFF_P_  (.CLK(clknet_leaf_0__06080_),
     .QN(_01242_),
     .D(_06761_),
@@ -140227,7 +140020,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01246_),
     .D(_06781_),
     .SE(net2489),
-    .SI(net4024));
+    .SI(net3928));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[0].stored[45]$_DFF_P_  (.CLK(clknet_leaf_3__06080_),
     .QN(_01247_),
     .D(_06786_),
@@ -140237,7 +140030,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01248_),
     .D(_06791_),
     .SE(net173),
-    .SI(net4347));
+    .SI(net4250));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[0].stored[47]$_DFF_P_  (.CLK(clknet_leaf_3__06080_),
     .QN(_01249_),
     .D(_06796_),
@@ -140317,7 +140110,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01208_),
     .D(_06591_),
     .SE(net54),
-    .SI(net4337));
+    .SI(net4248));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[0].stored[7]$_DFF_P_  (.CLK(clknet_leaf_2__06080_),
     .QN(_01209_),
     .D(_06596_),
@@ -140327,7 +140120,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01210_),
     .D(_06601_),
     .SE(net2492),
-    .SI(net4546));
+    .SI(net4448));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[0].stored[9]$_DFF_P_  (.CLK(clknet_leaf_2__06080_),
     .QN(_01211_),
     .D(_06606_),
@@ -140346,7 +140139,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01272_),
     .D(_06611_),
     .SE(net51),
-    .SI(net4520));
+    .SI(net4434));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[1].stored[11]$_DFF_P_  (.CLK(clknet_leaf_3__06081_),
     .QN(_01273_),
     .D(_06616_),
@@ -140381,7 +140174,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01279_),
     .D(_06646_),
     .SE(net2492),
-    .SI(net4343));
+    .SI(net4252));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[1].stored[18]$_DFF_P_  (.CLK(clknet_leaf_1__06081_),
     .QN(_01280_),
     .D(_06651_),
@@ -140391,7 +140184,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01281_),
     .D(_06656_),
     .SE(net56),
-    .SI(net4350));
+    .SI(net4268));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[1].stored[1]$_DFF_P_  (.CLK(clknet_leaf_3__06081_),
     .QN(_01263_),
     .D(_06566_),
@@ -140451,7 +140244,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01264_),
     .D(_06571_),
     .SE(net2492),
-    .SI(net4324));
+    .SI(net4241));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[1].stored[30]$_DFF_P_  (.CLK(clknet_leaf_0__06081_),
     .QN(_01292_),
     .D(_06711_),
@@ -140471,7 +140264,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01295_),
     .D(_06726_),
     .SE(net28),
-    .SI(net4255));
+    .SI(net4158));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[1].stored[34]$_DFF_P_  (.CLK(clknet_leaf_2__06081_),
     .QN(_01296_),
     .D(_06731_),
@@ -140481,7 +140274,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01297_),
     .D(_06736_),
     .SE(net2488),
-    .SI(net4881));
+    .SI(_01546_));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[1].stored[36]$_DFF_P_  (.CLK(clknet_leaf_0__06081_),
     .QN(_01298_),
     .D(_06741_),
@@ -140531,12 +140324,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01306_),
     .D(_06781_),
     .SE(net2489),
-    .SI(net4147));
+    .SI(net4051));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[1].stored[45]$_DFF_P_  (.CLK(clknet_leaf_2__06081_),
     .QN(_01307_),
     .D(_06786_),
     .SE(net2488),
-    .SI(net4377));
+    .SI(net4274));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[1].stored[46]$_DFF_P_  (.CLK(clknet_leaf_0__06081_),
     .QN(_01308_),
     .D(_06791_),
@@ -140556,12 +140349,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01311_),
     .D(_06806_),
     .SE(net61),
-    .SI(net4514));
+    .SI(net4423));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[1].stored[4]$_DFF_P_  (.CLK(clknet_leaf_3__06081_),
     .QN(_01266_),
     .D(_06581_),
     .SE(net2492),
-    .SI(net4348));
+    .SI(net4262));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[1].stored[50]$_DFF_P_  (.CLK(clknet_leaf_0__06081_),
     .QN(_01312_),
     .D(net385),
@@ -140571,17 +140364,17 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01313_),
     .D(_06808_),
     .SE(net12),
-    .SI(net4538));
+    .SI(net4279));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[1].stored[52]$_DFF_P_  (.CLK(clknet_leaf_2__06081_),
     .QN(_01314_),
     .D(net386),
     .SE(net34),
-    .SI(net4355));
+    .SI(net4259));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[1].stored[53]$_DFF_P_  (.CLK(clknet_leaf_0__06081_),
     .QN(_01315_),
     .D(net1723),
     .SE(net15),
-    .SI(net4527));
+    .SI(net4280));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[1].stored[54]$_DFF_P_  (.CLK(clknet_leaf_2__06081_),
     .QN(_01316_),
     .D(net388),
@@ -140626,7 +140419,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01269_),
     .D(_06596_),
     .SE(net2492),
-    .SI(net4334));
+    .SI(net4245));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[1].stored[8]$_DFF_P_  (.CLK(clknet_leaf_3__06081_),
     .QN(_01270_),
     .D(_06601_),
@@ -140645,12 +140438,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01322_),
     .D(_06561_),
     .SE(net2492),
-    .SI(net3951));
+    .SI(net3855));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[2].stored[10]$_DFF_P_  (.CLK(clknet_leaf_1__06082_),
     .QN(_01332_),
     .D(_06611_),
     .SE(net51),
-    .SI(net4370));
+    .SI(net4269));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[2].stored[11]$_DFF_P_  (.CLK(clknet_leaf_1__06082_),
     .QN(_01333_),
     .D(_06616_),
@@ -140660,7 +140453,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01334_),
     .D(_06621_),
     .SE(net2492),
-    .SI(net4038));
+    .SI(net3942));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[2].stored[13]$_DFF_P_  (.CLK(clknet_leaf_2__06082_),
     .QN(_01335_),
     .D(net1439),
@@ -140680,12 +140473,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01338_),
     .D(_06641_),
     .SE(net61),
-    .SI(net3983));
+    .SI(net3887));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[2].stored[17]$_DFF_P_  (.CLK(clknet_leaf_1__06082_),
     .QN(_01339_),
     .D(_06646_),
     .SE(net54),
-    .SI(net3981));
+    .SI(net3885));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[2].stored[18]$_DFF_P_  (.CLK(clknet_leaf_2__06082_),
     .QN(_01340_),
     .D(_06651_),
@@ -140695,27 +140488,27 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01341_),
     .D(_06656_),
     .SE(net51),
-    .SI(net4330));
+    .SI(net4222));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[2].stored[1]$_DFF_P_  (.CLK(clknet_leaf_1__06082_),
     .QN(_01323_),
     .D(_06566_),
     .SE(net2492),
-    .SI(net4006));
+    .SI(net3910));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[2].stored[20]$_DFF_P_  (.CLK(clknet_leaf_1__06082_),
     .QN(_01342_),
     .D(_06661_),
     .SE(net51),
-    .SI(net4310));
+    .SI(net4085));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[2].stored[21]$_DFF_P_  (.CLK(clknet_leaf_0__06082_),
     .QN(_01343_),
     .D(_06666_),
     .SE(net12),
-    .SI(net4356));
+    .SI(net4240));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[2].stored[22]$_DFF_P_  (.CLK(clknet_leaf_2__06082_),
     .QN(_01344_),
     .D(_06671_),
     .SE(net2488),
-    .SI(net3949));
+    .SI(net3853));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[2].stored[23]$_DFF_P_  (.CLK(clknet_leaf_0__06082_),
     .QN(_01345_),
     .D(net1440),
@@ -140750,7 +140543,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01351_),
     .D(_06706_),
     .SE(net47),
-    .SI(net3992));
+    .SI(net3896));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[2].stored[2]$_DFF_P_  (.CLK(clknet_leaf_1__06082_),
     .QN(_01324_),
     .D(_06571_),
@@ -140770,12 +140563,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01354_),
     .D(_06721_),
     .SE(net173),
-    .SI(net4037));
+    .SI(net3941));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[2].stored[33]$_DFF_P_  (.CLK(clknet_leaf_0__06082_),
     .QN(_01355_),
     .D(_06726_),
     .SE(net28),
-    .SI(net4366));
+    .SI(net4255));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[2].stored[34]$_DFF_P_  (.CLK(clknet_leaf_0__06082_),
     .QN(_01356_),
     .D(_06731_),
@@ -140785,17 +140578,17 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01357_),
     .D(_06736_),
     .SE(net2488),
-    .SI(net3979));
+    .SI(net3883));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[2].stored[36]$_DFF_P_  (.CLK(clknet_leaf_0__06082_),
     .QN(_01358_),
     .D(_06741_),
     .SE(net173),
-    .SI(net3939));
+    .SI(net3843));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[2].stored[37]$_DFF_P_  (.CLK(clknet_leaf_2__06082_),
     .QN(_01359_),
     .D(_06746_),
     .SE(net2490),
-    .SI(net3960));
+    .SI(net3864));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[2].stored[38]$_DFF_P_  (.CLK(clknet_leaf_2__06082_),
     .QN(_01360_),
     .D(_06751_),
@@ -140810,7 +140603,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01325_),
     .D(_06576_),
     .SE(net61),
-    .SI(net4019));
+    .SI(net3923));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[2].stored[40]$_DFF_P_  (.CLK(clknet_leaf_0__06082_),
     .QN(_01362_),
     .D(_06761_),
@@ -140835,17 +140628,17 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01366_),
     .D(_06781_),
     .SE(net2487),
-    .SI(net4103));
+    .SI(net4007));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[2].stored[45]$_DFF_P_  (.CLK(clknet_leaf_0__06082_),
     .QN(_01367_),
     .D(_06786_),
     .SE(net2487),
-    .SI(net4022));
+    .SI(net3926));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[2].stored[46]$_DFF_P_  (.CLK(clknet_leaf_0__06082_),
     .QN(_01368_),
     .D(_06791_),
     .SE(net173),
-    .SI(net4049));
+    .SI(net3953));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[2].stored[47]$_DFF_P_  (.CLK(clknet_leaf_2__06082_),
     .QN(_01369_),
     .D(_06796_),
@@ -140870,7 +140663,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01372_),
     .D(net385),
     .SE(net12),
-    .SI(net4009));
+    .SI(net3913));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[2].stored[51]$_DFF_P_  (.CLK(clknet_leaf_0__06082_),
     .QN(_01373_),
     .D(_06808_),
@@ -140890,12 +140683,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01376_),
     .D(net388),
     .SE(net61),
-    .SI(net4013));
+    .SI(net3917));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[2].stored[55]$_DFF_P_  (.CLK(clknet_leaf_2__06082_),
     .QN(_01377_),
     .D(net389),
     .SE(net2487),
-    .SI(net4080));
+    .SI(net3984));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[2].stored[56]$_DFF_P_  (.CLK(clknet_leaf_2__06082_),
     .QN(_01378_),
     .D(net390),
@@ -140930,7 +140723,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01329_),
     .D(_06596_),
     .SE(net2492),
-    .SI(net4047));
+    .SI(net3951));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[2].stored[8]$_DFF_P_  (.CLK(clknet_leaf_1__06082_),
     .QN(_01330_),
     .D(_06601_),
@@ -140940,7 +140733,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01331_),
     .D(_06606_),
     .SE(net56),
-    .SI(net3978));
+    .SI(net3882));
  ICGx1_ASAP7_75t_R \u_coverage_window.g_edge[2].u_edge_gate.u_icg  (.ENA(_06960_),
     .GCLK(_06082_),
     .SE(net28),
@@ -140959,7 +140752,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01393_),
     .D(_06616_),
     .SE(net48),
-    .SI(net4859));
+    .SI(net4791));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[3].stored[12]$_DFF_P_  (.CLK(clknet_leaf_2__06083_),
     .QN(_01394_),
     .D(_06621_),
@@ -141034,7 +140827,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01407_),
     .D(_06686_),
     .SE(net46),
-    .SI(net4847));
+    .SI(net4785));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[3].stored[26]$_DFF_P_  (.CLK(clknet_leaf_0__06083_),
     .QN(_01408_),
     .D(_06691_),
@@ -141084,7 +140877,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01416_),
     .D(_06731_),
     .SE(net2489),
-    .SI(net4544));
+    .SI(net4452));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[3].stored[35]$_DFF_P_  (.CLK(clknet_leaf_3__06083_),
     .QN(_01417_),
     .D(_06736_),
@@ -141134,17 +140927,17 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01425_),
     .D(_06776_),
     .SE(net18),
-    .SI(net4530));
+    .SI(net4421));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[3].stored[44]$_DFF_P_  (.CLK(clknet_leaf_3__06083_),
     .QN(_01426_),
     .D(_06781_),
     .SE(net2487),
-    .SI(net4551));
+    .SI(net4458));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[3].stored[45]$_DFF_P_  (.CLK(clknet_leaf_3__06083_),
     .QN(_01427_),
     .D(_06786_),
     .SE(net2487),
-    .SI(net4522));
+    .SI(net4431));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[3].stored[46]$_DFF_P_  (.CLK(clknet_leaf_0__06083_),
     .QN(_01428_),
     .D(_06791_),
@@ -141164,12 +140957,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01431_),
     .D(_06806_),
     .SE(net59),
-    .SI(net4541));
+    .SI(net4450));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[3].stored[4]$_DFF_P_  (.CLK(clknet_leaf_2__06083_),
     .QN(_01386_),
     .D(_06581_),
     .SE(net48),
-    .SI(net4864));
+    .SI(net4797));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[3].stored[50]$_DFF_P_  (.CLK(clknet_leaf_0__06083_),
     .QN(_01432_),
     .D(net385),
@@ -141179,7 +140972,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01433_),
     .D(_06808_),
     .SE(net15),
-    .SI(net4856));
+    .SI(net4790));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[3].stored[52]$_DFF_P_  (.CLK(clknet_leaf_3__06083_),
     .QN(_01434_),
     .D(net386),
@@ -141234,7 +141027,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01389_),
     .D(_06596_),
     .SE(net48),
-    .SI(net4854));
+    .SI(_01639_));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[3].stored[8]$_DFF_P_  (.CLK(clknet_leaf_2__06083_),
     .QN(_01390_),
     .D(_06601_),
@@ -141253,17 +141046,17 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01442_),
     .D(_06561_),
     .SE(net56),
-    .SI(net4086));
+    .SI(net3990));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[4].stored[10]$_DFF_P_  (.CLK(clknet_leaf_1__06084_),
     .QN(_01452_),
     .D(_06611_),
     .SE(net51),
-    .SI(net4297));
+    .SI(net4205));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[4].stored[11]$_DFF_P_  (.CLK(clknet_leaf_1__06084_),
     .QN(_01453_),
     .D(_06616_),
     .SE(net56),
-    .SI(net4124));
+    .SI(net4028));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[4].stored[12]$_DFF_P_  (.CLK(clknet_leaf_1__06084_),
     .QN(_01454_),
     .D(_06621_),
@@ -141283,7 +141076,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01457_),
     .D(_06636_),
     .SE(net60),
-    .SI(net4873));
+    .SI(net4809));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[4].stored[16]$_DFF_P_  (.CLK(clknet_leaf_2__06084_),
     .QN(_01458_),
     .D(_06641_),
@@ -141343,12 +141136,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01468_),
     .D(_06691_),
     .SE(net28),
-    .SI(net4137));
+    .SI(net4041));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[4].stored[27]$_DFF_P_  (.CLK(clknet_leaf_3__06084_),
     .QN(_01469_),
     .D(_06696_),
     .SE(net11),
-    .SI(net4375));
+    .SI(net4276));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[4].stored[28]$_DFF_P_  (.CLK(clknet_leaf_2__06084_),
     .QN(_01470_),
     .D(_06701_),
@@ -141368,12 +141161,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01472_),
     .D(_06711_),
     .SE(net12),
-    .SI(net4317));
+    .SI(net4258));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[4].stored[31]$_DFF_P_  (.CLK(clknet_leaf_0__06084_),
     .QN(_01473_),
     .D(_06716_),
     .SE(net12),
-    .SI(net4539));
+    .SI(net4781));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[4].stored[32]$_DFF_P_  (.CLK(clknet_leaf_3__06084_),
     .QN(_01474_),
     .D(_06721_),
@@ -141388,7 +141181,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01476_),
     .D(_06731_),
     .SE(net173),
-    .SI(net4142));
+    .SI(net4046));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[4].stored[35]$_DFF_P_  (.CLK(clknet_leaf_3__06084_),
     .QN(_01477_),
     .D(_06736_),
@@ -141418,7 +141211,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01445_),
     .D(_06576_),
     .SE(net62),
-    .SI(net4882));
+    .SI(net4818));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[4].stored[40]$_DFF_P_  (.CLK(clknet_leaf_0__06084_),
     .QN(_01482_),
     .D(_06761_),
@@ -141443,7 +141236,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01486_),
     .D(_06781_),
     .SE(net2488),
-    .SI(net4128));
+    .SI(net4032));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[4].stored[45]$_DFF_P_  (.CLK(clknet_leaf_3__06084_),
     .QN(_01487_),
     .D(_06786_),
@@ -141458,7 +141251,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01489_),
     .D(_06796_),
     .SE(net2490),
-    .SI(net4320));
+    .SI(net4224));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[4].stored[48]$_DFF_P_  (.CLK(clknet_leaf_2__06084_),
     .QN(_01490_),
     .D(_06801_),
@@ -141597,37 +141390,37 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01519_),
     .D(_06646_),
     .SE(net54),
-    .SI(net4326));
+    .SI(net4216));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[5].stored[18]$_DFF_P_  (.CLK(clknet_leaf_2__06085_),
     .QN(_01520_),
     .D(_06651_),
     .SE(net53),
-    .SI(net3995));
+    .SI(net3899));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[5].stored[19]$_DFF_P_  (.CLK(clknet_leaf_1__06085_),
     .QN(_01521_),
     .D(_06656_),
     .SE(net51),
-    .SI(net4033));
+    .SI(net3937));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[5].stored[1]$_DFF_P_  (.CLK(clknet_leaf_1__06085_),
     .QN(_01503_),
     .D(_06566_),
     .SE(net48),
-    .SI(net4036));
+    .SI(net3940));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[5].stored[20]$_DFF_P_  (.CLK(clknet_leaf_1__06085_),
     .QN(_01522_),
     .D(_06661_),
     .SE(net51),
-    .SI(net3975));
+    .SI(net3879));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[5].stored[21]$_DFF_P_  (.CLK(clknet_leaf_0__06085_),
     .QN(_01523_),
     .D(_06666_),
     .SE(net12),
-    .SI(net4376));
+    .SI(net4282));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[5].stored[22]$_DFF_P_  (.CLK(clknet_leaf_2__06085_),
     .QN(_01524_),
     .D(_06671_),
     .SE(net2490),
-    .SI(_01455_));
+    .SI(net4281));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[5].stored[23]$_DFF_P_  (.CLK(clknet_leaf_0__06085_),
     .QN(_01525_),
     .D(net1440),
@@ -141652,7 +141445,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01529_),
     .D(_06696_),
     .SE(net2490),
-    .SI(_01489_));
+    .SI(net4270));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[5].stored[28]$_DFF_P_  (.CLK(clknet_leaf_2__06085_),
     .QN(_01530_),
     .D(_06701_),
@@ -141687,7 +141480,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01535_),
     .D(_06726_),
     .SE(net28),
-    .SI(net4146));
+    .SI(net4050));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[5].stored[34]$_DFF_P_  (.CLK(clknet_leaf_0__06085_),
     .QN(_01536_),
     .D(_06731_),
@@ -141742,7 +141535,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01545_),
     .D(_06776_),
     .SE(net28),
-    .SI(net4158));
+    .SI(net4062));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[5].stored[44]$_DFF_P_  (.CLK(clknet_leaf_0__06085_),
     .QN(_01546_),
     .D(_06781_),
@@ -141767,7 +141560,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01550_),
     .D(_06801_),
     .SE(net59),
-    .SI(net4085));
+    .SI(net3989));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[5].stored[49]$_DFF_P_  (.CLK(clknet_leaf_2__06085_),
     .QN(_01551_),
     .D(_06806_),
@@ -141782,7 +141575,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01552_),
     .D(net385),
     .SE(net12),
-    .SI(net3989));
+    .SI(net3893));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[5].stored[51]$_DFF_P_  (.CLK(clknet_leaf_0__06085_),
     .QN(_01553_),
     .D(_06808_),
@@ -141792,7 +141585,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01554_),
     .D(net386),
     .SE(net61),
-    .SI(net3854));
+    .SI(net3758));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[5].stored[53]$_DFF_P_  (.CLK(clknet_leaf_0__06085_),
     .QN(_01555_),
     .D(net1723),
@@ -141802,7 +141595,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01556_),
     .D(net388),
     .SE(net61),
-    .SI(net4032));
+    .SI(net3936));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[5].stored[55]$_DFF_P_  (.CLK(clknet_leaf_2__06085_),
     .QN(_01557_),
     .D(net389),
@@ -141817,7 +141610,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01559_),
     .D(net391),
     .SE(net62),
-    .SI(net4863));
+    .SI(net4794));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[5].stored[58]$_DFF_P_  (.CLK(clknet_leaf_2__06085_),
     .QN(_01560_),
     .D(net392),
@@ -141837,7 +141630,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01508_),
     .D(_06591_),
     .SE(net60),
-    .SI(net4064));
+    .SI(net3968));
  SDFHx1_ASAP7_75t_R \u_coverage_window.g_edge[5].stored[7]$_DFF_P_  (.CLK(clknet_leaf_1__06085_),
     .QN(_01509_),
     .D(_06596_),
@@ -141881,12 +141674,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01635_),
     .D(_05873_),
     .SE(net54),
-    .SI(net4095));
+    .SI(net3999));
  SDFHx1_ASAP7_75t_R \u_coverage_window.next_pair_even[14]$_DFF_P_  (.CLK(clknet_leaf_4__06087_),
     .QN(_01636_),
     .D(_05874_),
     .SE(net51),
-    .SI(net4784));
+    .SI(net4731));
  SDFHx1_ASAP7_75t_R \u_coverage_window.next_pair_even[15]$_DFF_P_  (.CLK(clknet_leaf_0__06087_),
     .QN(_01637_),
     .D(_05875_),
@@ -141896,12 +141689,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01638_),
     .D(_05876_),
     .SE(net39),
-    .SI(net4315));
+    .SI(net4219));
  SDFHx1_ASAP7_75t_R \u_coverage_window.next_pair_even[17]$_DFF_P_  (.CLK(clknet_leaf_0__06087_),
     .QN(_01639_),
     .D(_05877_),
     .SE(net48),
-    .SI(net4358));
+    .SI(net4251));
  SDFHx1_ASAP7_75t_R \u_coverage_window.next_pair_even[18]$_DFF_P_  (.CLK(clknet_leaf_0__06087_),
     .QN(_01640_),
     .D(_05878_),
@@ -141936,7 +141729,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01645_),
     .D(_05883_),
     .SE(net52),
-    .SI(net4116));
+    .SI(net4020));
  SDFHx1_ASAP7_75t_R \u_coverage_window.next_pair_even[24]$_DFF_P_  (.CLK(clknet_leaf_0__06087_),
     .QN(_01646_),
     .D(_05884_),
@@ -141951,7 +141744,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01648_),
     .D(_05886_),
     .SE(net59),
-    .SI(net4537));
+    .SI(net4433));
  SDFHx1_ASAP7_75t_R \u_coverage_window.next_pair_even[27]$_DFF_P_  (.CLK(clknet_leaf_3__06087_),
     .QN(_01649_),
     .D(_05887_),
@@ -141996,7 +141789,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01656_),
     .D(_05894_),
     .SE(net57),
-    .SI(net4363));
+    .SI(net4263));
  SDFHx1_ASAP7_75t_R \u_coverage_window.next_pair_even[35]$_DFF_P_  (.CLK(clknet_leaf_1__06087_),
     .QN(_01657_),
     .D(_05895_),
@@ -142016,7 +141809,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01660_),
     .D(_05898_),
     .SE(net39),
-    .SI(net4338));
+    .SI(net4237));
  SDFHx1_ASAP7_75t_R \u_coverage_window.next_pair_even[39]$_DFF_P_  (.CLK(clknet_leaf_3__06087_),
     .QN(_01661_),
     .D(_05899_),
@@ -142041,7 +141834,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01664_),
     .D(_05902_),
     .SE(net57),
-    .SI(net4066));
+    .SI(net3970));
  SDFHx1_ASAP7_75t_R \u_coverage_window.next_pair_even[43]$_DFF_P_  (.CLK(clknet_leaf_2__06087_),
     .QN(_01665_),
     .D(_05903_),
@@ -142056,7 +141849,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01667_),
     .D(_05905_),
     .SE(net57),
-    .SI(net4139));
+    .SI(net4043));
  SDFHx1_ASAP7_75t_R \u_coverage_window.next_pair_even[46]$_DFF_P_  (.CLK(clknet_leaf_2__06087_),
     .QN(_01668_),
     .D(_05906_),
@@ -142071,7 +141864,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01670_),
     .D(_05908_),
     .SE(net59),
-    .SI(net4360));
+    .SI(net4254));
  SDFHx1_ASAP7_75t_R \u_coverage_window.next_pair_even[49]$_DFF_P_  (.CLK(clknet_leaf_3__06087_),
     .QN(_01671_),
     .D(_05909_),
@@ -142101,7 +141894,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01675_),
     .D(_05913_),
     .SE(net18),
-    .SI(net4369));
+    .SI(net4272));
  SDFHx1_ASAP7_75t_R \u_coverage_window.next_pair_even[54]$_DFF_P_  (.CLK(clknet_leaf_3__06087_),
     .QN(_01676_),
     .D(_05914_),
@@ -142116,7 +141909,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01678_),
     .D(_05916_),
     .SE(net57),
-    .SI(net4090));
+    .SI(net3994));
  SDFHx1_ASAP7_75t_R \u_coverage_window.next_pair_even[57]$_DFF_P_  (.CLK(clknet_leaf_3__06087_),
     .QN(_01679_),
     .D(_05917_),
@@ -142126,7 +141919,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01680_),
     .D(_05918_),
     .SE(net39),
-    .SI(net4314));
+    .SI(net4226));
  SDFHx1_ASAP7_75t_R \u_coverage_window.next_pair_even[59]$_DFF_P_  (.CLK(clknet_leaf_3__06087_),
     .QN(_01681_),
     .D(_05919_),
@@ -142146,7 +141939,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01629_),
     .D(_05867_),
     .SE(net51),
-    .SI(net4439));
+    .SI(net4346));
  SDFHx1_ASAP7_75t_R \u_coverage_window.next_pair_even[8]$_DFF_P_  (.CLK(clknet_leaf_4__06087_),
     .QN(_01630_),
     .D(_05868_),
@@ -142346,7 +142139,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01735_),
     .D(_05963_),
     .SE(net18),
-    .SI(net4293));
+    .SI(net4199));
  SDFHx1_ASAP7_75t_R \u_coverage_window.next_pair_odd[44]$_DFF_P_  (.CLK(clknet_leaf_1__06087_),
     .QN(_01736_),
     .D(_05964_),
@@ -142361,7 +142154,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01738_),
     .D(_05966_),
     .SE(net17),
-    .SI(net3878));
+    .SI(net3782));
  SDFHx1_ASAP7_75t_R \u_coverage_window.next_pair_odd[47]$_DFF_P_  (.CLK(clknet_leaf_1__06087_),
     .QN(_01739_),
     .D(_05967_),
@@ -142461,7 +142254,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_05305_),
     .D(_30693_),
     .SE(net15),
-    .SI(net3906));
+    .SI(net3810));
  SDFHx1_ASAP7_75t_R \u_coverage_window.tap[0]$_DFF_P_  (.CLK(clknet_leaf_5__06079_),
     .QN(_00702_),
     .D(_09327_),
@@ -142471,7 +142264,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00802_),
     .D(_09467_),
     .SE(net154),
-    .SI(net4050));
+    .SI(net3954));
  SDFHx1_ASAP7_75t_R \u_coverage_window.tap[101]$_DFF_P_  (.CLK(clknet_leaf_8__06079_),
     .QN(_00803_),
     .D(_09468_),
@@ -142546,7 +142339,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00816_),
     .D(_09481_),
     .SE(net22),
-    .SI(net4361));
+    .SI(net4261));
  SDFHx1_ASAP7_75t_R \u_coverage_window.tap[115]$_DFF_P_  (.CLK(clknet_leaf_6__06079_),
     .QN(_00817_),
     .D(_09482_),
@@ -142592,7 +142385,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_06486_),
     .SE(net173),
     .SI(_01044_));
- SDFHx1_ASAP7_75t_R \u_coverage_window.tap[123]$_DFF_P_  (.CLK(clknet_leaf_1__06079_),
+ SDFHx1_ASAP7_75t_L \u_coverage_window.tap[123]$_DFF_P_  (.CLK(clknet_leaf_1__06079_),
     .QN(_00825_),
     .D(_06487_),
     .SE(net11),
@@ -142606,7 +142399,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00827_),
     .D(_06489_),
     .SE(net24),
-    .SI(net4893));
+    .SI(net4829));
  SDFHx1_ASAP7_75t_R \u_coverage_window.tap[126]$_DFF_P_  (.CLK(clknet_leaf_2__06079_),
     .QN(_00828_),
     .D(_06490_),
@@ -142626,7 +142419,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00831_),
     .D(net543),
     .SE(net2491),
-    .SI(net4077));
+    .SI(net3981));
  SDFHx1_ASAP7_75t_L \u_coverage_window.tap[12]$_DFF_P_  (.CLK(clknet_leaf_3__06079_),
     .QN(_00714_),
     .D(_09339_),
@@ -142646,7 +142439,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00834_),
     .D(_06571_),
     .SE(net173),
-    .SI(net4140));
+    .SI(net4044));
  SDFHx1_ASAP7_75t_L \u_coverage_window.tap[133]$_DFF_P_  (.CLK(clknet_leaf_1__06079_),
     .QN(_00835_),
     .D(_06576_),
@@ -142656,7 +142449,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00836_),
     .D(_06581_),
     .SE(net11),
-    .SI(net4533));
+    .SI(net4442));
  SDFHx1_ASAP7_75t_R \u_coverage_window.tap[135]$_DFF_P_  (.CLK(clknet_leaf_1__06079_),
     .QN(_00837_),
     .D(_06586_),
@@ -142666,7 +142459,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00838_),
     .D(_06591_),
     .SE(net34),
-    .SI(net4025));
+    .SI(net3929));
  SDFHx1_ASAP7_75t_R \u_coverage_window.tap[137]$_DFF_P_  (.CLK(clknet_leaf_1__06079_),
     .QN(_00839_),
     .D(_06596_),
@@ -142676,12 +142469,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00840_),
     .D(_06601_),
     .SE(net53),
-    .SI(net4069));
+    .SI(net3973));
  SDFHx2_ASAP7_75t_R \u_coverage_window.tap[139]$_DFF_P_  (.CLK(clknet_leaf_1__06079_),
     .D(_06606_),
     .QN(_00841_),
     .SE(net40),
-    .SI(net4322));
+    .SI(net4223));
  SDFHx1_ASAP7_75t_L \u_coverage_window.tap[13]$_DFF_P_  (.CLK(clknet_leaf_3__06079_),
     .QN(_00715_),
     .D(_09340_),
@@ -142691,7 +142484,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00842_),
     .D(_09487_),
     .SE(net154),
-    .SI(net4894));
+    .SI(net4830));
  SDFHx1_ASAP7_75t_L \u_coverage_window.tap[141]$_DFF_P_  (.CLK(clknet_leaf_8__06079_),
     .QN(_00843_),
     .D(_09488_),
@@ -142806,7 +142599,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00863_),
     .D(_09499_),
     .SE(net79),
-    .SI(net3743));
+    .SI(net3647));
  SDFHx1_ASAP7_75t_SL \u_coverage_window.tap[162]$_DFF_P_  (.CLK(clknet_leaf_9__06079_),
     .QN(_00864_),
     .D(_09075_),
@@ -142896,12 +142689,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00880_),
     .D(_09150_),
     .SE(net75),
-    .SI(net4059));
+    .SI(net3963));
  SDFHx1_ASAP7_75t_R \u_coverage_window.tap[179]$_DFF_P_  (.CLK(clknet_leaf_10__06079_),
     .QN(_00881_),
     .D(_09155_),
     .SE(net73),
-    .SI(net4292));
+    .SI(net4196));
  SDFHx1_ASAP7_75t_R \u_coverage_window.tap[17]$_DFF_P_  (.CLK(clknet_leaf_4__06079_),
     .QN(_00719_),
     .D(_09344_),
@@ -142921,8 +142714,8 @@ module ddc_slice_7x7 (cap_eof,
     .D(_09506_),
     .QN(_00884_),
     .SE(net71),
-    .SI(net4515));
- SDFHx1_ASAP7_75t_R \u_coverage_window.tap[183]$_DFF_P_  (.CLK(clknet_leaf_7__06079_),
+    .SI(net4424));
+ SDFHx1_ASAP7_75t_L \u_coverage_window.tap[183]$_DFF_P_  (.CLK(clknet_leaf_7__06079_),
     .QN(_00885_),
     .D(_09507_),
     .SE(net155),
@@ -142956,7 +142749,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00891_),
     .D(_09513_),
     .SE(net76),
-    .SI(net4012));
+    .SI(net3916));
  SDFHx1_ASAP7_75t_R \u_coverage_window.tap[18]$_DFF_P_  (.CLK(clknet_leaf_4__06079_),
     .QN(_00720_),
     .D(_09345_),
@@ -143026,12 +142819,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00902_),
     .D(_06611_),
     .SE(net17),
-    .SI(net4511));
+    .SI(net4286));
  SDFHx1_ASAP7_75t_L \u_coverage_window.tap[201]$_DFF_P_  (.CLK(clknet_leaf_0__06079_),
     .QN(_00903_),
     .D(_06616_),
     .SE(net34),
-    .SI(net4133));
+    .SI(net4037));
  SDFHx1_ASAP7_75t_L \u_coverage_window.tap[202]$_DFF_P_  (.CLK(clknet_leaf_1__06079_),
     .QN(_00904_),
     .D(_06621_),
@@ -143046,7 +142839,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00906_),
     .D(_06631_),
     .SE(net34),
-    .SI(net4364));
+    .SI(net4257));
  SDFHx1_ASAP7_75t_R \u_coverage_window.tap[205]$_DFF_P_  (.CLK(clknet_leaf_1__06079_),
     .QN(_00907_),
     .D(_06636_),
@@ -143061,7 +142854,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_06646_),
     .QN(_00909_),
     .SE(net53),
-    .SI(net4153));
+    .SI(net4057));
  SDFHx2_ASAP7_75t_R \u_coverage_window.tap[208]$_DFF_P_  (.CLK(clknet_leaf_1__06079_),
     .D(_06651_),
     .QN(_00910_),
@@ -143071,7 +142864,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_06656_),
     .QN(_00911_),
     .SE(net47),
-    .SI(net4349));
+    .SI(net4244));
  SDFHx1_ASAP7_75t_L \u_coverage_window.tap[20]$_DFF_P_  (.CLK(clknet_leaf_5__06079_),
     .QN(_00722_),
     .D(_09347_),
@@ -143081,7 +142874,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00912_),
     .D(_09514_),
     .SE(net167),
-    .SI(net4105));
+    .SI(net4009));
  SDFHx1_ASAP7_75t_R \u_coverage_window.tap[211]$_DFF_P_  (.CLK(clknet_leaf_8__06079_),
     .QN(_00913_),
     .D(_09515_),
@@ -143096,12 +142889,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00915_),
     .D(_09517_),
     .SE(net22),
-    .SI(net4870));
+    .SI(net4801));
  SDFHx1_ASAP7_75t_R \u_coverage_window.tap[214]$_DFF_P_  (.CLK(clknet_leaf_6__06079_),
     .QN(_00916_),
     .D(_09518_),
     .SE(net23),
-    .SI(net4535));
+    .SI(net4432));
  SDFHx1_ASAP7_75t_R \u_coverage_window.tap[215]$_DFF_P_  (.CLK(clknet_leaf_6__06079_),
     .QN(_00917_),
     .D(_09519_),
@@ -143127,7 +142920,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_09523_),
     .SE(net68),
     .SI(_00995_));
- SDFHx1_ASAP7_75t_L \u_coverage_window.tap[21]$_DFF_P_  (.CLK(clknet_leaf_5__06079_),
+ SDFHx1_ASAP7_75t_SL \u_coverage_window.tap[21]$_DFF_P_  (.CLK(clknet_leaf_5__06079_),
     .QN(_00723_),
     .D(_09348_),
     .SE(net25),
@@ -143141,7 +142934,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00923_),
     .D(_09206_),
     .SE(net2483),
-    .SI(net4127));
+    .SI(net4031));
  SDFHx1_ASAP7_75t_L \u_coverage_window.tap[222]$_DFF_P_  (.CLK(clknet_leaf_7__06079_),
     .QN(_00924_),
     .D(_09525_),
@@ -143191,12 +142984,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00932_),
     .D(_09532_),
     .SE(net2483),
-    .SI(net4507));
+    .SI(net4711));
  SDFHx1_ASAP7_75t_L \u_coverage_window.tap[231]$_DFF_P_  (.CLK(clknet_leaf_7__06079_),
     .QN(_00933_),
     .D(_09533_),
     .SE(net2493),
-    .SI(net3908));
+    .SI(net3812));
  SDFHx1_ASAP7_75t_L \u_coverage_window.tap[232]$_DFF_P_  (.CLK(clknet_leaf_9__06079_),
     .QN(_00934_),
     .D(_09534_),
@@ -143231,7 +143024,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00940_),
     .D(_09540_),
     .SE(net78),
-    .SI(net4031));
+    .SI(net3935));
  SDFHx1_ASAP7_75t_R \u_coverage_window.tap[239]$_DFF_P_  (.CLK(clknet_leaf_10__06079_),
     .QN(_00941_),
     .D(_09541_),
@@ -143251,7 +143044,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00943_),
     .D(_09205_),
     .SE(net2493),
-    .SI(net4056));
+    .SI(net3960));
  SDFHx1_ASAP7_75t_R \u_coverage_window.tap[242]$_DFF_P_  (.CLK(clknet_leaf_9__06079_),
     .QN(_00944_),
     .D(_09222_),
@@ -143281,7 +143074,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00949_),
     .D(_09288_),
     .SE(net75),
-    .SI(net3993));
+    .SI(net3897));
  SDFHx1_ASAP7_75t_R \u_coverage_window.tap[248]$_DFF_P_  (.CLK(clknet_leaf_10__06079_),
     .QN(_00950_),
     .D(_09299_),
@@ -143302,9 +143095,9 @@ module ddc_slice_7x7 (cap_eof,
     .D(_09543_),
     .SE(net2483),
     .SI(_01003_));
- SDFHx1_ASAP7_75t_L \u_coverage_window.tap[251]$_DFF_P_  (.CLK(clknet_leaf_8__06079_),
-    .QN(_00953_),
+ SDFHx2_ASAP7_75t_L \u_coverage_window.tap[251]$_DFF_P_  (.CLK(clknet_leaf_8__06079_),
     .D(_09544_),
+    .QN(_00953_),
     .SE(net167),
     .SI(_00983_));
  SDFHx1_ASAP7_75t_L \u_coverage_window.tap[252]$_DFF_P_  (.CLK(clknet_leaf_7__06079_),
@@ -143431,7 +143224,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_06681_),
     .QN(_00976_),
     .SE(net34),
-    .SI(net4851));
+    .SI(net4784));
  SDFHx2_ASAP7_75t_R \u_coverage_window.tap[275]$_DFF_P_  (.CLK(clknet_leaf_1__06079_),
     .D(_06686_),
     .QN(_00977_),
@@ -143441,7 +143234,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00978_),
     .D(_06691_),
     .SE(net28),
-    .SI(net4867));
+    .SI(_01375_));
  SDFHx1_ASAP7_75t_R \u_coverage_window.tap[277]$_DFF_P_  (.CLK(clknet_leaf_1__06079_),
     .QN(_00979_),
     .D(_06696_),
@@ -143451,7 +143244,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00980_),
     .D(_06701_),
     .SE(net59),
-    .SI(net4015));
+    .SI(net3919));
  SDFHx1_ASAP7_75t_R \u_coverage_window.tap[279]$_DFF_P_  (.CLK(clknet_leaf_2__06079_),
     .QN(_00981_),
     .D(_06706_),
@@ -143487,11 +143280,11 @@ module ddc_slice_7x7 (cap_eof,
     .D(_09557_),
     .SE(net23),
     .SI(_01097_));
- SDFHx1_ASAP7_75t_R \u_coverage_window.tap[285]$_DFF_P_  (.CLK(clknet_leaf_6__06079_),
+ SDFHx1_ASAP7_75t_L \u_coverage_window.tap[285]$_DFF_P_  (.CLK(clknet_leaf_6__06079_),
     .QN(_00987_),
     .D(_09558_),
     .SE(net168),
-    .SI(net4545));
+    .SI(net4430));
  SDFHx1_ASAP7_75t_R \u_coverage_window.tap[286]$_DFF_P_  (.CLK(clknet_leaf_6__06079_),
     .QN(_00988_),
     .D(_09559_),
@@ -143521,12 +143314,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00992_),
     .D(_09042_),
     .SE(net2483),
-    .SI(net3933));
+    .SI(net3837));
  SDFHx1_ASAP7_75t_L \u_coverage_window.tap[291]$_DFF_P_  (.CLK(clknet_leaf_6__06079_),
     .QN(_00993_),
     .D(_09041_),
     .SE(net2483),
-    .SI(net4078));
+    .SI(net3982));
  SDFHx1_ASAP7_75t_L \u_coverage_window.tap[292]$_DFF_P_  (.CLK(clknet_leaf_8__06079_),
     .QN(_00994_),
     .D(_09563_),
@@ -143561,7 +143354,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01000_),
     .D(_09293_),
     .SE(net76),
-    .SI(net4102));
+    .SI(net4006));
  SDFHx1_ASAP7_75t_R \u_coverage_window.tap[299]$_DFF_P_  (.CLK(clknet_leaf_10__06079_),
     .QN(_01001_),
     .D(_09165_),
@@ -143592,12 +143385,12 @@ module ddc_slice_7x7 (cap_eof,
     .D(_09566_),
     .SE(net79),
     .SI(_01014_));
- SDFHx1_ASAP7_75t_R \u_coverage_window.tap[303]$_DFF_P_  (.CLK(clknet_leaf_9__06079_),
+ SDFHx1_ASAP7_75t_L \u_coverage_window.tap[303]$_DFF_P_  (.CLK(clknet_leaf_9__06079_),
     .QN(_01005_),
     .D(_09092_),
     .SE(net69),
     .SI(_00876_));
- SDFHx1_ASAP7_75t_R \u_coverage_window.tap[304]$_DFF_P_  (.CLK(clknet_leaf_9__06079_),
+ SDFHx1_ASAP7_75t_L \u_coverage_window.tap[304]$_DFF_P_  (.CLK(clknet_leaf_9__06079_),
     .QN(_01006_),
     .D(_09567_),
     .SE(net68),
@@ -143636,12 +143429,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01012_),
     .D(_09043_),
     .SE(net79),
-    .SI(net4345));
+    .SI(net4232));
  SDFHx1_ASAP7_75t_SL \u_coverage_window.tap[311]$_DFF_P_  (.CLK(clknet_leaf_7__06079_),
     .QN(_01013_),
     .D(_09040_),
     .SE(net79),
-    .SI(net3954));
+    .SI(net3858));
  SDFHx1_ASAP7_75t_L \u_coverage_window.tap[312]$_DFF_P_  (.CLK(clknet_leaf_9__06079_),
     .QN(_01014_),
     .D(_09204_),
@@ -143666,7 +143459,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01018_),
     .D(_09266_),
     .SE(net81),
-    .SI(net3891));
+    .SI(net3795));
  SDFHx1_ASAP7_75t_R \u_coverage_window.tap[317]$_DFF_P_  (.CLK(clknet_leaf_10__06079_),
     .QN(_01019_),
     .D(_09132_),
@@ -143676,7 +143469,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01020_),
     .D(_09570_),
     .SE(net75),
-    .SI(net3984));
+    .SI(net3888));
  SDFHx1_ASAP7_75t_R \u_coverage_window.tap[319]$_DFF_P_  (.CLK(clknet_leaf_10__06079_),
     .QN(_01021_),
     .D(_09164_),
@@ -143692,22 +143485,22 @@ module ddc_slice_7x7 (cap_eof,
     .D(_09571_),
     .SE(net2483),
     .SI(_00944_));
- SDFHx1_ASAP7_75t_L \u_coverage_window.tap[321]$_DFF_P_  (.CLK(clknet_leaf_7__06079_),
+ SDFHx1_ASAP7_75t_SL \u_coverage_window.tap[321]$_DFF_P_  (.CLK(clknet_leaf_7__06079_),
     .QN(_01023_),
     .D(_09572_),
     .SE(net155),
-    .SI(net4159));
+    .SI(net4063));
  SDFHx2_ASAP7_75t_L \u_coverage_window.tap[322]$_DFF_P_  (.CLK(clknet_leaf_8__06079_),
     .D(_09573_),
     .QN(_01024_),
     .SE(net71),
     .SI(_01076_));
- SDFHx1_ASAP7_75t_R \u_coverage_window.tap[323]$_DFF_P_  (.CLK(clknet_leaf_7__06079_),
+ SDFHx1_ASAP7_75t_L \u_coverage_window.tap[323]$_DFF_P_  (.CLK(clknet_leaf_7__06079_),
     .QN(_01025_),
     .D(_09574_),
     .SE(net155),
     .SI(_01081_));
- SDFHx1_ASAP7_75t_R \u_coverage_window.tap[324]$_DFF_P_  (.CLK(clknet_leaf_9__06079_),
+ SDFHx1_ASAP7_75t_L \u_coverage_window.tap[324]$_DFF_P_  (.CLK(clknet_leaf_9__06079_),
     .QN(_01026_),
     .D(_09575_),
     .SE(net155),
@@ -143821,32 +143614,32 @@ module ddc_slice_7x7 (cap_eof,
     .D(_06731_),
     .QN(_01046_),
     .SE(net2489),
-    .SI(net4542));
+    .SI(net4447));
  SDFHx1_ASAP7_75t_L \u_coverage_window.tap[345]$_DFF_P_  (.CLK(clknet_leaf_0__06079_),
     .QN(_01047_),
     .D(_06736_),
     .SE(net2489),
-    .SI(net4374));
+    .SI(net4277));
  SDFHx2_ASAP7_75t_R \u_coverage_window.tap[346]$_DFF_P_  (.CLK(clknet_leaf_0__06079_),
     .D(_06741_),
     .QN(_01048_),
     .SE(net18),
     .SI(_01201_));
- SDFHx1_ASAP7_75t_R \u_coverage_window.tap[347]$_DFF_P_  (.CLK(clknet_leaf_1__06079_),
-    .QN(_01049_),
+ SDFHx2_ASAP7_75t_R \u_coverage_window.tap[347]$_DFF_P_  (.CLK(clknet_leaf_1__06079_),
     .D(_06746_),
+    .QN(_01049_),
     .SE(net62),
     .SI(_00834_));
  SDFHx2_ASAP7_75t_R \u_coverage_window.tap[348]$_DFF_P_  (.CLK(clknet_leaf_1__06079_),
     .D(_06751_),
     .QN(_01050_),
     .SE(net53),
-    .SI(net4513));
+    .SI(net4283));
  SDFHx2_ASAP7_75t_R \u_coverage_window.tap[349]$_DFF_P_  (.CLK(clknet_leaf_1__06079_),
     .D(_06756_),
     .QN(_01051_),
     .SE(net59),
-    .SI(net4091));
+    .SI(net3995));
  SDFHx1_ASAP7_75t_R \u_coverage_window.tap[34]$_DFF_P_  (.CLK(clknet_leaf_3__06079_),
     .QN(_00736_),
     .D(_09361_),
@@ -143867,7 +143660,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_09583_),
     .SE(net27),
     .SI(_00774_));
- SDFHx1_ASAP7_75t_R \u_coverage_window.tap[353]$_DFF_P_  (.CLK(clknet_leaf_3__06079_),
+ SDFHx1_ASAP7_75t_L \u_coverage_window.tap[353]$_DFF_P_  (.CLK(clknet_leaf_3__06079_),
     .QN(_01055_),
     .D(_09584_),
     .SE(net10),
@@ -143911,7 +143704,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01062_),
     .D(_09591_),
     .SE(net154),
-    .SI(net4855));
+    .SI(net4782));
  SDFHx1_ASAP7_75t_R \u_coverage_window.tap[361]$_DFF_P_  (.CLK(clknet_leaf_5__06079_),
     .QN(_01063_),
     .D(_09592_),
@@ -143921,7 +143714,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01064_),
     .D(_09593_),
     .SE(net36),
-    .SI(net4040));
+    .SI(net3944));
  SDFHx1_ASAP7_75t_L \u_coverage_window.tap[363]$_DFF_P_  (.CLK(clknet_leaf_3__06079_),
     .QN(_01065_),
     .D(_09594_),
@@ -143986,12 +143779,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01076_),
     .D(_09605_),
     .SE(net22),
-    .SI(net3900));
+    .SI(net3804));
  SDFHx1_ASAP7_75t_R \u_coverage_window.tap[375]$_DFF_P_  (.CLK(clknet_leaf_6__06079_),
     .QN(_01077_),
     .D(_09606_),
     .SE(net23),
-    .SI(net4132));
+    .SI(net4036));
  SDFHx1_ASAP7_75t_R \u_coverage_window.tap[376]$_DFF_P_  (.CLK(clknet_leaf_6__06079_),
     .QN(_01078_),
     .D(_09607_),
@@ -144046,7 +143839,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01087_),
     .D(_09616_),
     .SE(net23),
-    .SI(net4156));
+    .SI(net4060));
  SDFHx1_ASAP7_75t_R \u_coverage_window.tap[386]$_DFF_P_  (.CLK(clknet_leaf_6__06079_),
     .QN(_01088_),
     .D(_09617_),
@@ -144196,7 +143989,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01113_),
     .D(_06766_),
     .SE(net21),
-    .SI(net4549));
+    .SI(net4449));
  SDFHx1_ASAP7_75t_L \u_coverage_window.tap[412]$_DFF_P_  (.CLK(clknet_leaf_0__06079_),
     .QN(_01114_),
     .D(_06771_),
@@ -144226,7 +144019,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01119_),
     .D(_06796_),
     .SE(net61),
-    .SI(net4849));
+    .SI(net4786));
  SDFHx2_ASAP7_75t_R \u_coverage_window.tap[418]$_DFF_P_  (.CLK(clknet_leaf_1__06079_),
     .D(_06801_),
     .QN(_01120_),
@@ -144236,12 +144029,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01121_),
     .D(_06806_),
     .SE(net53),
-    .SI(net4054));
- SDFHx1_ASAP7_75t_L \u_coverage_window.tap[41]$_DFF_P_  (.CLK(clknet_leaf_5__06079_),
+    .SI(net3958));
+ SDFHx1_ASAP7_75t_SL \u_coverage_window.tap[41]$_DFF_P_  (.CLK(clknet_leaf_5__06079_),
     .QN(_00743_),
     .D(_09368_),
     .SE(net27),
-    .SI(net4045));
+    .SI(net3949));
  SDFHx1_ASAP7_75t_R \u_coverage_window.tap[420]$_DFF_P_  (.CLK(clknet_leaf_5__06079_),
     .QN(_01122_),
     .D(_09631_),
@@ -144251,12 +144044,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01123_),
     .D(_09632_),
     .SE(net27),
-    .SI(net4020));
+    .SI(net3924));
  SDFHx1_ASAP7_75t_R \u_coverage_window.tap[422]$_DFF_P_  (.CLK(clknet_leaf_1__06079_),
     .QN(_01124_),
     .D(_09633_),
     .SE(net11),
-    .SI(net3986));
+    .SI(net3890));
  SDFHx1_ASAP7_75t_R \u_coverage_window.tap[423]$_DFF_P_  (.CLK(clknet_leaf_1__06079_),
     .QN(_01125_),
     .D(_09634_),
@@ -144402,7 +144195,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_09660_),
     .SE(net79),
     .SI(_00711_));
- SDFHx1_ASAP7_75t_R \u_coverage_window.tap[44]$_DFF_P_  (.CLK(clknet_leaf_3__06079_),
+ SDFHx1_ASAP7_75t_L \u_coverage_window.tap[44]$_DFF_P_  (.CLK(clknet_leaf_3__06079_),
     .QN(_00746_),
     .D(_09371_),
     .SE(net10),
@@ -144467,11 +144260,11 @@ module ddc_slice_7x7 (cap_eof,
     .D(_09671_),
     .SE(net27),
     .SI(_00742_));
- SDFHx1_ASAP7_75t_L \u_coverage_window.tap[461]$_DFF_P_  (.CLK(clknet_leaf_3__06079_),
+ SDFHx1_ASAP7_75t_SL \u_coverage_window.tap[461]$_DFF_P_  (.CLK(clknet_leaf_3__06079_),
     .QN(_01163_),
     .D(_09672_),
     .SE(net27),
-    .SI(net4843));
+    .SI(net4441));
  SDFHx1_ASAP7_75t_L \u_coverage_window.tap[462]$_DFF_P_  (.CLK(clknet_leaf_3__06079_),
     .QN(_01164_),
     .D(_09673_),
@@ -144537,7 +144330,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_06537_),
     .SE(net11),
     .SI(_00904_));
- SDFHx1_ASAP7_75t_R \u_coverage_window.tap[474]$_DFF_P_  (.CLK(clknet_leaf_3__06079_),
+ SDFHx1_ASAP7_75t_L \u_coverage_window.tap[474]$_DFF_P_  (.CLK(clknet_leaf_3__06079_),
     .QN(_01176_),
     .D(_06538_),
     .SE(net24),
@@ -144591,7 +144384,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01185_),
     .D(net2621),
     .SE(net13),
-    .SI(net3921));
+    .SI(net3825));
  SDFHx1_ASAP7_75t_R \u_coverage_window.tap[484]$_DFF_P_  (.CLK(clknet_leaf_0__06079_),
     .QN(_01186_),
     .D(net388),
@@ -144606,7 +144399,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01188_),
     .D(net390),
     .SE(net13),
-    .SI(net3966));
+    .SI(net3870));
  SDFHx1_ASAP7_75t_R \u_coverage_window.tap[487]$_DFF_P_  (.CLK(clknet_leaf_1__06079_),
     .QN(_01189_),
     .D(net391),
@@ -144621,7 +144414,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01191_),
     .D(net393),
     .SE(net53),
-    .SI(net4519));
+    .SI(net4428));
  SDFHx1_ASAP7_75t_R \u_coverage_window.tap[48]$_DFF_P_  (.CLK(clknet_leaf_4__06079_),
     .QN(_00750_),
     .D(_09375_),
@@ -144656,7 +144449,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00755_),
     .D(_09380_),
     .SE(net24),
-    .SI(net4144));
+    .SI(net4048));
  SDFHx1_ASAP7_75t_L \u_coverage_window.tap[54]$_DFF_P_  (.CLK(clknet_leaf_1__06079_),
     .QN(_00756_),
     .D(_09381_),
@@ -144736,12 +144529,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00770_),
     .D(_09431_),
     .SE(net41),
-    .SI(net4521));
+    .SI(net4425));
  SDFHx1_ASAP7_75t_R \u_coverage_window.tap[69]$_DFF_P_  (.CLK(clknet_leaf_2__06079_),
     .QN(_00771_),
     .D(_09436_),
     .SE(net41),
-    .SI(net4523));
+    .SI(net4427));
  SDFHx1_ASAP7_75t_R \u_coverage_window.tap[6]$_DFF_P_  (.CLK(clknet_leaf_2__06079_),
     .QN(_00708_),
     .D(_09333_),
@@ -144866,7 +144659,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00793_),
     .D(_09458_),
     .SE(net177),
-    .SI(net4126));
+    .SI(net4030));
  SDFHx1_ASAP7_75t_L \u_coverage_window.tap[92]$_DFF_P_  (.CLK(clknet_leaf_8__06079_),
     .QN(_00794_),
     .D(_09459_),
@@ -144886,7 +144679,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00797_),
     .D(_09462_),
     .SE(net23),
-    .SI(_04935_));
+    .SI(net4817));
  SDFHx1_ASAP7_75t_R \u_coverage_window.tap[96]$_DFF_P_  (.CLK(clknet_leaf_6__06079_),
     .QN(_00798_),
     .D(_09463_),
@@ -145052,76 +144845,76 @@ module ddc_slice_7x7 (cap_eof,
     net2061,
     net2060,
     _30791_,
-    net4680,
-    net3657,
-    net4419,
-    net4192,
-    net3659,
-    net3653,
+    net4622,
+    net3573,
+    net3317,
+    net4100,
+    net3574,
+    net3572,
     net2621,
-    net3646,
+    net3571,
     net2609,
-    net3660,
-    net3651,
-    net3656,
-    net3649,
-    net3173,
-    net3217,
+    net3575,
     net3271,
-    net3127,
-    net3167,
-    net3022,
-    net3076,
-    net3647,
-    net3655,
-    net3188,
-    net3112,
-    net3144,
-    net3146,
-    net3214,
-    net3197,
-    net2965,
-    net3024,
-    net3638,
-    net3267,
-    net4571,
-    net4689,
-    net3070,
-    net3627,
-    net3072,
-    net3178,
-    net3026,
-    net3062,
-    net3208,
-    net3204,
-    net3633,
-    net3105,
-    net3171,
-    net3202,
-    net3134,
-    net3169,
-    net2949,
+    net3289,
+    net3260,
+    net3250,
+    net3287,
+    net3312,
+    net3205,
+    net3242,
+    net3107,
+    net3154,
+    net3249,
+    net3285,
+    net3264,
+    net3191,
+    net4302,
+    net4470,
+    net4528,
+    net3274,
+    net3048,
+    net3109,
+    net3222,
+    net3310,
+    net4471,
+    net3099,
+    net3147,
+    net3166,
+    net3149,
+    net3254,
+    net3111,
+    net3142,
+    net3281,
+    net3278,
+    net3201,
+    net3182,
+    net3246,
+    net3276,
+    net3209,
+    net3244,
+    net3032,
+    net3299,
+    net3293,
     net3232,
-    net3658,
-    net3643,
-    net3648,
-    net3637,
-    net3652,
-    net3268,
-    net4558,
-    net3240,
-    net3189,
-    net3654,
+    net3255,
+    net3220,
+    net3273,
+    net3311,
+    net4304,
+    net3302,
+    net3265,
+    net3277,
     net2705,
     _06542_,
-    net3545,
-    net3511,
-    _06539_,
-    _06538_,
-    net2840,
-    net2834,
-    net2803,
-    net2858,
+    net4626,
+    _06540_,
+    net3518,
+    net3521,
+    net2942,
+    net2933,
+    net2893,
+    net2962,
     _06533_,
     _06532_,
     _06531_,
@@ -145130,8 +144923,8 @@ module ddc_slice_7x7 (cap_eof,
     _06528_,
     _06527_,
     net1714,
-    net2793,
-    net2808,
+    net2883,
+    net2898,
     _06523_,
     _06522_,
     _06521_,
@@ -145139,48 +144932,48 @@ module ddc_slice_7x7 (cap_eof,
     _06519_,
     _06518_,
     net2607,
-    net4588,
-    net4695,
-    net2798,
+    net4510,
+    net3450,
+    net2888,
     net552,
     net2699,
     _06511_,
-    net3508,
+    _06510_,
     _06509_,
     _06508_,
     _06507_,
-    net2902,
-    net3441,
-    net3478,
+    net4497,
+    net3464,
+    net3494,
     _06503_,
     _06502_,
     _06501_,
     _06500_,
-    net2915,
+    net2998,
     _06498_,
     _06497_,
     net2605,
-    net2813,
-    net2788,
+    net2906,
+    net2875,
     _06493_,
     _06492_,
     _06491_,
     net1711,
-    net4610,
+    net4539,
     _06488_,
     _06487_,
     _06486_,
-    net3421,
-    net3432}),
-    .addr_in({net3691,
-    net3693,
+    net3455,
+    net2870}),
+    .addr_in({net3595,
+    net3597,
     _06479_,
-    net3689,
-    net3694,
-    net4714,
-    net3692,
+    net4685,
+    net3598,
+    net4641,
+    net3596,
     _06460_}),
-    .we_in(net4715),
+    .we_in(net4643),
     .ce_in(net1775),
     .clk(clknet_0_u_coverage_window_u_line_buffer_u_macro_clock2481));
  TIELOx1_ASAP7_75t_L \u_coverage_window.u_line_buffer.u_macro_2076  (.L(net2060));
@@ -145249,7 +145042,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_05712_),
     .QN(_03419_),
     .SE(net26),
-    .SI(net4282));
+    .SI(net4368));
  SDFHx1_ASAP7_75t_L \u_kernel_bank.coefficients[109]$_DFF_P_  (.CLK(clknet_leaf_0__06107_),
     .QN(_03420_),
     .D(_05713_),
@@ -145279,7 +145072,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03424_),
     .D(_05717_),
     .SE(net175),
-    .SI(net4745));
+    .SI(_02844_));
  SDFHx1_ASAP7_75t_R \u_kernel_bank.coefficients[114]$_DFF_P_  (.CLK(clknet_leaf_1__06107_),
     .QN(_03425_),
     .D(_05718_),
@@ -145290,7 +145083,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_05719_),
     .SE(net2486),
     .SI(_03427_));
- SDFHx1_ASAP7_75t_R \u_kernel_bank.coefficients[116]$_DFF_P_  (.CLK(clknet_leaf_2__06107_),
+ SDFHx1_ASAP7_75t_L \u_kernel_bank.coefficients[116]$_DFF_P_  (.CLK(clknet_leaf_2__06107_),
     .QN(_03427_),
     .D(_05720_),
     .SE(net2486),
@@ -145380,7 +145173,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_05735_),
     .SE(net7),
     .SI(_03465_));
- SDFHx2_ASAP7_75t_L \u_kernel_bank.coefficients[132]$_DFF_P_  (.CLK(clknet_leaf_5__06107_),
+ SDFHx2_ASAP7_75t_R \u_kernel_bank.coefficients[132]$_DFF_P_  (.CLK(clknet_leaf_5__06107_),
     .D(_05736_),
     .QN(_03443_),
     .SE(net2506),
@@ -145395,9 +145188,9 @@ module ddc_slice_7x7 (cap_eof,
     .D(_05738_),
     .SE(net2506),
     .SI(_02492_));
- SDFHx3_ASAP7_75t_L \u_kernel_bank.coefficients[135]$_DFF_P_  (.CLK(clknet_leaf_5__06107_),
-    .D(_05739_),
+ SDFHx1_ASAP7_75t_R \u_kernel_bank.coefficients[135]$_DFF_P_  (.CLK(clknet_leaf_5__06107_),
     .QN(_03446_),
+    .D(_05739_),
     .SE(net2504),
     .SI(_02616_));
  SDFHx1_ASAP7_75t_R \u_kernel_bank.coefficients[136]$_DFF_P_  (.CLK(clknet_leaf_5__06107_),
@@ -145415,7 +145208,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_05742_),
     .SE(net7),
     .SI(_03485_));
- SDFHx1_ASAP7_75t_SL \u_kernel_bank.coefficients[139]$_DFF_P_  (.CLK(clknet_leaf_4__06107_),
+ SDFHx1_ASAP7_75t_L \u_kernel_bank.coefficients[139]$_DFF_P_  (.CLK(clknet_leaf_4__06107_),
     .QN(_03450_),
     .D(_05743_),
     .SE(net7),
@@ -145460,7 +145253,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_05750_),
     .SE(net148),
     .SI(_03481_));
- SDFHx1_ASAP7_75t_L \u_kernel_bank.coefficients[147]$_DFF_P_  (.CLK(clknet_leaf_4__06107_),
+ SDFHx1_ASAP7_75t_R \u_kernel_bank.coefficients[147]$_DFF_P_  (.CLK(clknet_leaf_4__06107_),
     .QN(_03458_),
     .D(_05751_),
     .SE(net148),
@@ -145550,7 +145343,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_05766_),
     .SE(net7),
     .SI(_03439_));
- SDFHx1_ASAP7_75t_SL \u_kernel_bank.coefficients[163]$_DFF_P_  (.CLK(clknet_leaf_4__06107_),
+ SDFHx1_ASAP7_75t_L \u_kernel_bank.coefficients[163]$_DFF_P_  (.CLK(clknet_leaf_4__06107_),
     .QN(_03474_),
     .D(_05767_),
     .SE(net7),
@@ -145560,7 +145353,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_05768_),
     .SE(net7),
     .SI(_03440_));
- SDFHx1_ASAP7_75t_SL \u_kernel_bank.coefficients[165]$_DFF_P_  (.CLK(clknet_leaf_4__06107_),
+ SDFHx1_ASAP7_75t_L \u_kernel_bank.coefficients[165]$_DFF_P_  (.CLK(clknet_leaf_4__06107_),
     .QN(_03476_),
     .D(_05769_),
     .SE(net7),
@@ -145635,9 +145428,9 @@ module ddc_slice_7x7 (cap_eof,
     .D(_05782_),
     .SE(net7),
     .SI(_03486_));
- SDFHx2_ASAP7_75t_R \u_kernel_bank.coefficients[179]$_DFF_P_  (.CLK(clknet_leaf_3__06107_),
-    .D(_05783_),
+ SDFHx1_ASAP7_75t_R \u_kernel_bank.coefficients[179]$_DFF_P_  (.CLK(clknet_leaf_3__06107_),
     .QN(_03490_),
+    .D(_05783_),
     .SE(net150),
     .SI(_03488_));
  SDFHx1_ASAP7_75t_L \u_kernel_bank.coefficients[17]$_DFF_P_  (.CLK(clknet_leaf_2__06107_),
@@ -145669,7 +145462,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03495_),
     .D(_05788_),
     .SE(net148),
-    .SI(net4152));
+    .SI(net4056));
  SDFHx1_ASAP7_75t_L \u_kernel_bank.coefficients[185]$_DFF_P_  (.CLK(clknet_leaf_4__06107_),
     .QN(_03496_),
     .D(_05789_),
@@ -145830,7 +145623,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_05816_),
     .SE(net178),
     .SI(_03332_));
- SDFHx1_ASAP7_75t_SL \u_kernel_bank.coefficients[213]$_DFF_P_  (.CLK(clknet_leaf_3__06107_),
+ SDFHx1_ASAP7_75t_L \u_kernel_bank.coefficients[213]$_DFF_P_  (.CLK(clknet_leaf_3__06107_),
     .QN(_03524_),
     .D(_05817_),
     .SE(net2486),
@@ -145845,7 +145638,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_05819_),
     .SE(net178),
     .SI(_03537_));
- SDFHx3_ASAP7_75t_R \u_kernel_bank.coefficients[216]$_DFF_P_  (.CLK(clknet_leaf_5__06107_),
+ SDFHx2_ASAP7_75t_L \u_kernel_bank.coefficients[216]$_DFF_P_  (.CLK(clknet_leaf_5__06107_),
     .D(_05820_),
     .QN(_03527_),
     .SE(net2504),
@@ -145895,9 +145688,9 @@ module ddc_slice_7x7 (cap_eof,
     .D(_05828_),
     .SE(net178),
     .SI(_03464_));
- SDFHx2_ASAP7_75t_L \u_kernel_bank.coefficients[225]$_DFF_P_  (.CLK(clknet_leaf_3__06107_),
-    .D(_05829_),
+ SDFHx1_ASAP7_75t_L \u_kernel_bank.coefficients[225]$_DFF_P_  (.CLK(clknet_leaf_3__06107_),
     .QN(_03536_),
+    .D(_05829_),
     .SE(net178),
     .SI(_03512_));
  SDFHx1_ASAP7_75t_R \u_kernel_bank.coefficients[226]$_DFF_P_  (.CLK(clknet_leaf_3__06107_),
@@ -145930,7 +145723,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_05834_),
     .SE(net2504),
     .SI(_03504_));
- SDFHx1_ASAP7_75t_L \u_kernel_bank.coefficients[231]$_DFF_P_  (.CLK(clknet_leaf_4__06107_),
+ SDFHx1_ASAP7_75t_R \u_kernel_bank.coefficients[231]$_DFF_P_  (.CLK(clknet_leaf_4__06107_),
     .QN(_03542_),
     .D(_05835_),
     .SE(net148),
@@ -145985,7 +145778,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03335_),
     .SE(net2485),
     .SI(_03375_));
- SDFHx1_ASAP7_75t_R \u_kernel_bank.coefficients[25]$_DFF_P_  (.CLK(clknet_leaf_0__06107_),
+ SDFHx1_ASAP7_75t_L \u_kernel_bank.coefficients[25]$_DFF_P_  (.CLK(clknet_leaf_0__06107_),
     .QN(_03336_),
     .D(_05629_),
     .SE(net2485),
@@ -146020,7 +145813,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_05634_),
     .SE(net175),
     .SI(_03352_));
- SDFHx1_ASAP7_75t_SL \u_kernel_bank.coefficients[31]$_DFF_P_  (.CLK(clknet_leaf_1__06107_),
+ SDFHx1_ASAP7_75t_L \u_kernel_bank.coefficients[31]$_DFF_P_  (.CLK(clknet_leaf_1__06107_),
     .QN(_03342_),
     .D(_05635_),
     .SE(net2485),
@@ -146130,7 +145923,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_05654_),
     .SE(net2485),
     .SI(_03327_));
- SDFHx1_ASAP7_75t_SL \u_kernel_bank.coefficients[51]$_DFF_P_  (.CLK(clknet_leaf_1__06107_),
+ SDFHx1_ASAP7_75t_L \u_kernel_bank.coefficients[51]$_DFF_P_  (.CLK(clknet_leaf_1__06107_),
     .QN(_03362_),
     .D(_05655_),
     .SE(net175),
@@ -146140,12 +145933,12 @@ module ddc_slice_7x7 (cap_eof,
     .D(_05656_),
     .SE(net175),
     .SI(net753));
- SDFHx2_ASAP7_75t_L \u_kernel_bank.coefficients[53]$_DFF_P_  (.CLK(clknet_leaf_0__06107_),
-    .D(_05657_),
+ SDFHx1_ASAP7_75t_L \u_kernel_bank.coefficients[53]$_DFF_P_  (.CLK(clknet_leaf_0__06107_),
     .QN(_03364_),
+    .D(_05657_),
     .SE(net175),
     .SI(_03400_));
- SDFHx1_ASAP7_75t_R \u_kernel_bank.coefficients[54]$_DFF_P_  (.CLK(clknet_leaf_1__06107_),
+ SDFHx1_ASAP7_75t_L \u_kernel_bank.coefficients[54]$_DFF_P_  (.CLK(clknet_leaf_1__06107_),
     .QN(_03365_),
     .D(_05658_),
     .SE(net2485),
@@ -146205,7 +145998,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_05668_),
     .SE(net2485),
     .SI(_03374_));
- SDFHx1_ASAP7_75t_SL \u_kernel_bank.coefficients[65]$_DFF_P_  (.CLK(clknet_leaf_1__06107_),
+ SDFHx1_ASAP7_75t_L \u_kernel_bank.coefficients[65]$_DFF_P_  (.CLK(clknet_leaf_1__06107_),
     .QN(_03376_),
     .D(_05669_),
     .SE(net175),
@@ -146245,9 +146038,9 @@ module ddc_slice_7x7 (cap_eof,
     .D(_05675_),
     .SE(net2486),
     .SI(_03415_));
- SDFHx2_ASAP7_75t_R \u_kernel_bank.coefficients[72]$_DFF_P_  (.CLK(clknet_leaf_0__06107_),
-    .D(_05676_),
+ SDFHx1_ASAP7_75t_L \u_kernel_bank.coefficients[72]$_DFF_P_  (.CLK(clknet_leaf_0__06107_),
     .QN(_03383_),
+    .D(_05676_),
     .SE(net7),
     .SI(_03338_));
  SDFHx2_ASAP7_75t_R \u_kernel_bank.coefficients[73]$_DFF_P_  (.CLK(clknet_leaf_0__06107_),
@@ -146325,7 +146118,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_05690_),
     .SE(net175),
     .SI(_03363_));
- SDFHx1_ASAP7_75t_SL \u_kernel_bank.coefficients[87]$_DFF_P_  (.CLK(clknet_leaf_0__06107_),
+ SDFHx1_ASAP7_75t_L \u_kernel_bank.coefficients[87]$_DFF_P_  (.CLK(clknet_leaf_0__06107_),
     .QN(_03398_),
     .D(_05691_),
     .SE(net175),
@@ -146335,11 +146128,11 @@ module ddc_slice_7x7 (cap_eof,
     .D(_05692_),
     .SE(net177),
     .SI(_03387_));
- SDFHx2_ASAP7_75t_SL \u_kernel_bank.coefficients[89]$_DFF_P_  (.CLK(clknet_leaf_1__06107_),
-    .D(_05693_),
+ SDFHx1_ASAP7_75t_L \u_kernel_bank.coefficients[89]$_DFF_P_  (.CLK(clknet_leaf_1__06107_),
     .QN(_03400_),
+    .D(_05693_),
     .SE(net175),
-    .SI(net4896));
+    .SI(_03340_));
  SDFHx1_ASAP7_75t_R \u_kernel_bank.coefficients[8]$_DFF_P_  (.CLK(clknet_leaf_2__06107_),
     .QN(_03319_),
     .D(_05612_),
@@ -146375,7 +146168,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_05699_),
     .SE(net158),
     .SI(_03466_));
- SDFHx2_ASAP7_75t_L \u_kernel_bank.coefficients[96]$_DFF_P_  (.CLK(clknet_leaf_0__06107_),
+ SDFHx2_ASAP7_75t_R \u_kernel_bank.coefficients[96]$_DFF_P_  (.CLK(clknet_leaf_0__06107_),
     .D(_05700_),
     .QN(_03407_),
     .SE(net177),
@@ -146675,57 +146468,57 @@ module ddc_slice_7x7 (cap_eof,
     _05606_,
     _05605_,
     _05604_}),
-    .wd_in({net3219,
-    net3331,
-    net3302,
-    net3269,
-    net3155,
+    .wd_in({net3288,
+    net3371,
+    net3346,
+    net3248,
+    net3235,
     _06432_,
-    net3262,
-    net3239,
-    net4636,
-    _06428_,
-    net4562,
-    net3263,
-    net3227,
-    net3275,
-    net3246,
-    net3276,
-    net3306,
-    net3297,
-    net4183,
-    net3179,
-    _06417_,
-    net4598,
-    net4601,
-    net4573,
-    net3196,
-    net4611,
-    _06411_,
-    net3210,
-    net3180,
-    net4628,
-    net3221,
-    net4655,
-    net3131,
-    net4657,
-    net4583,
-    net4589,
+    net4621,
+    net3429,
+    net4481,
+    net4590,
+    net4484,
+    _06426_,
+    net3295,
+    net4487,
+    net3247,
+    net4632,
+    net3349,
+    net3338,
+    net4291,
+    net3256,
+    net4545,
+    net4476,
+    net4504,
+    net4581,
+    net3272,
+    net4579,
+    net4494,
+    net3282,
+    net3258,
+    net4474,
+    net3290,
+    net4491,
+    net4306,
+    net3044,
+    net4521,
+    net4606,
     _06401_,
-    net4619,
+    net3185,
     _06399_,
     _06398_,
-    net3117,
-    net2998,
-    net3119,
-    net4650,
-    net4632,
-    net4659,
+    net4542,
+    net3081,
+    net4472,
+    net4589,
+    net3043,
+    net4585,
     _06391_,
     _06390_,
-    net4616,
-    net2967,
-    net4666,
+    net3062,
+    net4529,
+    net3074,
     _06386_,
     _06385_,
     _06384_,
@@ -146733,204 +146526,204 @@ module ddc_slice_7x7 (cap_eof,
     _06382_,
     _06381_,
     _06380_,
-    net3078,
+    net2992,
     _06378_,
     _06377_,
-    _06376_,
-    net3102,
+    net4599,
+    net4492,
     _06374_,
     _06373_,
-    net4668,
-    net4671,
-    net4664,
-    net3311,
-    net4566,
+    net4551,
+    net4508,
+    net4533,
+    net2834,
+    net4574,
     _06367_,
-    net2973,
+    net3056,
     _06365_,
     _06364_,
-    net3137,
-    net4661,
+    net4583,
+    net4584,
     _06361_,
-    net2920,
+    net4478,
     _06359_,
-    net4380,
-    net4673,
-    net4599,
-    net4644,
-    net4608,
-    net4646,
+    net4298,
+    net4553,
+    net4517,
+    net4490,
+    net4535,
+    _06353_,
     _06352_,
-    net2771,
-    net4656,
-    net2772,
-    net4624,
-    _06347_,
+    net2846,
+    _06350_,
+    net2847,
+    net4554,
+    net4511,
     _06346_,
-    net2774,
-    _06344_,
+    net2849,
+    net2830,
     _06343_,
-    _06342_,
-    net3063,
-    _06340_,
-    net2947,
-    net3334,
-    _06337_,
-    net3301,
-    net3005,
-    net3120,
+    net2851,
+    net3143,
+    net4483,
+    net3030,
+    net2748,
+    net3343,
+    net2837,
+    net3090,
+    net3199,
     _06333_,
-    net4667,
-    net4625,
-    net2999,
-    net3054,
-    net4383,
-    net2950,
-    net2981,
-    net3003,
-    net2966,
-    net3079,
-    net4555,
-    net4594,
+    net4582,
+    _06331_,
+    net3082,
+    net3135,
+    net4469,
+    net3033,
+    net3064,
+    net3088,
+    net3049,
+    net3329,
+    net4466,
+    net4293,
     _06320_,
     _06319_,
-    net4603,
-    net3309,
-    net4665,
-    net4557,
-    net3350,
-    net4386,
-    net3327,
-    _06311_,
-    net4580,
-    net2916,
-    net4658,
-    net3139,
-    net3344,
-    net4642,
-    net3130,
-    net4387,
-    net3065,
-    net3067,
-    net2930,
-    _06299_,
-    net2995,
-    net3058,
-    net3168,
-    net4622,
-    net3292,
-    net4613,
-    net4663,
-    net2996,
-    _06290_,
-    net4631,
-    _06288_,
-    net2968,
-    _06286_,
-    _06285_,
-    _06284_,
-    _06283_,
-    net4640,
-    net4669,
-    _06280_,
-    net3103,
-    _06278_,
-    net3016,
-    net3116,
-    net2941,
-    net3163,
-    net3074,
-    net4639,
-    net3184,
-    net3097,
-    net3094,
-    net2958,
-    net3064,
-    net2927,
-    net2911,
-    net2921,
-    net3115,
-    _06262_,
-    net3039,
-    net3109,
-    net2976,
-    net3057,
-    net3080,
-    net3052,
-    net2977,
+    _06318_,
+    net3352,
+    _06316_,
+    net4295,
+    net2784,
+    net4556,
+    net2777,
+    net2810,
+    _06310_,
+    net2999,
     net3091,
-    net3084,
-    net3110,
-    net3100,
-    net3136,
-    net2980,
-    net3141,
-    net3087,
-    _06246_,
-    net2932,
-    net4604,
-    net3036,
-    net3096,
-    net3324,
-    net2982,
-    net3030,
-    net2953,
-    net2946,
+    net3215,
+    net2779,
+    _06305_,
+    net3207,
+    net4290,
+    net3145,
+    net2973,
+    net3013,
+    net2812,
+    net3078,
+    net4600,
+    net3243,
+    net4512,
+    net2836,
+    net3054,
+    net4546,
+    net4562,
+    net2809,
+    net2786,
+    net2808,
+    net3051,
+    net2802,
+    net2804,
+    net2811,
+    net2805,
+    net2806,
+    net3066,
+    net2816,
+    net3180,
+    _06278_,
     net3101,
-    net3073,
-    net3002,
-    net2959,
-    net2962,
-    net3031,
-    net3293,
-    net2942,
-    net4572,
-    net2997,
-    _06226_,
-    net3320,
-    net4389,
-    net3357,
-    net4390,
-    net3346,
-    net4578,
-    _06219_,
-    _06218_,
-    net3333,
-    net4388,
-    net2945,
-    net4385,
-    net3011,
-    net3295,
-    net4638,
-    net3107,
-    net3165,
-    net3118,
-    net4590,
-    net3081,
-    net3337,
-    net3338,
-    net4607,
-    net3095,
-    net2990,
-    net3307,
+    net4549,
+    net4593,
+    net2818,
+    net3151,
+    net3114,
+    net2821,
+    net2980,
+    net2989,
+    net3041,
+    net3144,
+    net3008,
+    net2994,
+    net3004,
+    net3194,
+    net4629,
+    net3124,
+    net3186,
+    net3059,
+    net3137,
+    net3158,
+    net3134,
     net3060,
-    net4660,
-    net4645,
-    net4612,
-    net4585,
-    net3384,
-    net4397,
-    net3304,
-    net3322,
-    net3314,
-    net3154,
-    net3382,
+    net3170,
+    net3162,
+    net3187,
+    net3178,
+    net3210,
+    net3063,
+    net3218,
+    net3165,
+    _06246_,
+    net3017,
+    net4513,
+    net3121,
     net3174,
+    net2762,
+    net4557,
+    net4594,
+    net3036,
+    net4572,
+    net3179,
+    net3150,
+    net4601,
+    net4573,
+    net4506,
+    net3116,
+    net2833,
+    net4607,
+    net4580,
+    net3080,
+    _06226_,
+    net2771,
+    net4575,
+    net2785,
+    net4305,
+    net2781,
+    net4522,
+    net4501,
+    net4505,
+    net2772,
+    net4500,
+    net4564,
+    net4526,
+    net4548,
+    net3335,
+    net4592,
+    net3330,
+    net3239,
+    net3196,
+    net3120,
     net3159,
-    _06185_,
-    net3353,
-    net4635,
-    net3153}),
+    net2757,
+    net2756,
+    net4566,
+    net4561,
+    net3073,
+    net2747,
+    net4603,
+    net4503,
+    net3332,
+    net3117,
+    net4485,
+    net2850,
+    net2769,
+    net2753,
+    net2774,
+    net2758,
+    net3234,
+    net2848,
+    net3251,
+    net3238,
+    net2763,
+    net4555,
+    net4509,
+    net3233}),
     .addr_in({net1331,
     net1330,
     net1329,
@@ -146938,7 +146731,7 @@ module ddc_slice_7x7 (cap_eof,
     net1327,
     net1326}),
     .we_in(_06438_),
-    .ce_in(net4400),
+    .ce_in(net4090),
     .clk(clknet_0_u_kernel_bank_u_sram_u_macro_clock2482));
  ICGx1_ASAP7_75t_R \u_kernel_bank.u_sram_gate.u_icg  (.ENA(net2636),
     .GCLK(_06075_),
@@ -146946,7 +146739,7 @@ module ddc_slice_7x7 (cap_eof,
     .CLK(clknet_leaf_11_clk));
  BUFx4_ASAP7_75t_L u_kernel_bank_u_sram_u_macro_clock2726 (.A(_06075_),
     .Y(u_kernel_bank_u_sram_u_macro_clock2482));
- SDFHx4_ASAP7_75t_R \u_reference_renderer.g_group[0].sum_s3[0]$_DFF_P_  (.CLK(clknet_leaf_1__06111_),
+ SDFHx2_ASAP7_75t_L \u_reference_renderer.g_group[0].sum_s3[0]$_DFF_P_  (.CLK(clknet_leaf_1__06111_),
     .D(_09532_),
     .QN(_05247_),
     .SE(net2483),
@@ -146955,7 +146748,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_05248_),
     .D(_09533_),
     .SE(net2493),
-    .SI(net4528));
+    .SI(net4436));
  SDFHx1_ASAP7_75t_L \u_reference_renderer.g_group[0].sum_s3[2]$_DFF_P_  (.CLK(clknet_leaf_1__06111_),
     .QN(_05249_),
     .D(_09534_),
@@ -146965,7 +146758,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_05250_),
     .D(_09535_),
     .SE(net79),
-    .SI(net3867));
+    .SI(net3771));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_group[0].sum_s3[4]$_DFF_P_  (.CLK(clknet_leaf_3__06111_),
     .QN(_05251_),
     .D(_09536_),
@@ -146990,7 +146783,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_05255_),
     .D(_09540_),
     .SE(net78),
-    .SI(net4440));
+    .SI(net4642));
  SDFHx1_ASAP7_75t_L \u_reference_renderer.g_group[0].sum_s3[9]$_DFF_P_  (.CLK(clknet_leaf_3__06111_),
     .QN(_05256_),
     .D(_09541_),
@@ -147005,7 +146798,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04888_),
     .D(_27508_),
     .SE(net78),
-    .SI(net4722));
+    .SI(net4668));
  SDFHx1_ASAP7_75t_L \u_reference_renderer.g_group[1].sum_s3[11]$_DFF_P_  (.CLK(clknet_leaf_3__06111_),
     .QN(_04889_),
     .D(_27507_),
@@ -147025,7 +146818,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04881_),
     .D(_27460_),
     .SE(net79),
-    .SI(net3991));
+    .SI(net3895));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_group[1].sum_s3[4]$_DFF_P_  (.CLK(clknet_leaf_3__06111_),
     .QN(_04882_),
     .D(_27467_),
@@ -147070,7 +146863,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04901_),
     .D(_27536_),
     .SE(net72),
-    .SI(net4470));
+    .SI(net4404));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_group[2].sum_s3[1]$_DFF_P_  (.CLK(clknet_leaf_3__06111_),
     .QN(_04891_),
     .D(_27512_),
@@ -147115,7 +146908,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04899_),
     .D(_27535_),
     .SE(net72),
-    .SI(net4098));
+    .SI(net4002));
  SDFHx1_ASAP7_75t_L \u_reference_renderer.g_group[3].sum_s3[0]$_DFF_P_  (.CLK(clknet_leaf_2__06111_),
     .QN(_04902_),
     .D(_27541_),
@@ -147125,20 +146918,20 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04912_),
     .D(_27612_),
     .SE(net2493),
-    .SI(net4325));
+    .SI(net4234));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_group[3].sum_s3[11]$_DFF_P_  (.CLK(clknet_leaf_1__06111_),
     .QN(_04913_),
     .D(_27611_),
     .SE(net2493),
-    .SI(net3935));
+    .SI(net3839));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_group[3].sum_s3[1]$_DFF_P_  (.CLK(clknet_leaf_2__06111_),
     .QN(_04903_),
     .D(_27549_),
     .SE(net177),
     .SI(_04929_));
- SDFHx2_ASAP7_75t_R \u_reference_renderer.g_group[3].sum_s3[2]$_DFF_P_  (.CLK(clknet_leaf_2__06111_),
-    .D(_27556_),
+ SDFHx1_ASAP7_75t_R \u_reference_renderer.g_group[3].sum_s3[2]$_DFF_P_  (.CLK(clknet_leaf_2__06111_),
     .QN(_04904_),
+    .D(_27556_),
     .SE(net177),
     .SI(_04903_));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_group[3].sum_s3[3]$_DFF_P_  (.CLK(clknet_leaf_2__06111_),
@@ -147180,7 +146973,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04938_),
     .D(_27777_),
     .SE(net177),
-    .SI(net3738));
+    .SI(net3642));
  SDFHx1_ASAP7_75t_L \u_reference_renderer.g_group[4].sum_s3[10]$_DFF_P_  (.CLK(clknet_leaf_1__06111_),
     .QN(_04948_),
     .D(_30775_),
@@ -147225,15 +147018,15 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04944_),
     .D(_27870_),
     .SE(net164),
-    .SI(net3894));
+    .SI(net3798));
  SDFHx1_ASAP7_75t_L \u_reference_renderer.g_group[4].sum_s3[7]$_DFF_P_  (.CLK(clknet_leaf_1__06111_),
     .QN(_04945_),
     .D(_27887_),
     .SE(net2483),
     .SI(_04947_));
- SDFHx2_ASAP7_75t_R \u_reference_renderer.g_group[4].sum_s3[8]$_DFF_P_  (.CLK(clknet_leaf_1__06111_),
-    .D(_27917_),
+ SDFHx1_ASAP7_75t_R \u_reference_renderer.g_group[4].sum_s3[8]$_DFF_P_  (.CLK(clknet_leaf_1__06111_),
     .QN(_04946_),
+    .D(_27917_),
     .SE(net164),
     .SI(_04907_));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_group[4].sum_s3[9]$_DFF_P_  (.CLK(clknet_leaf_1__06111_),
@@ -147260,7 +147053,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04927_),
     .D(_27705_),
     .SE(net154),
-    .SI(net4335));
+    .SI(net4243));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_group[5].sum_s3[2]$_DFF_P_  (.CLK(clknet_leaf_0__06111_),
     .QN(_04928_),
     .D(_27712_),
@@ -147285,17 +147078,17 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04932_),
     .D(_27743_),
     .SE(net164),
-    .SI(net4117));
+    .SI(net4021));
  SDFHx1_ASAP7_75t_L \u_reference_renderer.g_group[5].sum_s3[7]$_DFF_P_  (.CLK(clknet_leaf_0__06111_),
     .QN(_04933_),
     .D(_27751_),
     .SE(net168),
-    .SI(net4862));
+    .SI(net4796));
  SDFHx1_ASAP7_75t_L \u_reference_renderer.g_group[5].sum_s3[8]$_DFF_P_  (.CLK(clknet_leaf_1__06111_),
     .QN(_04934_),
     .D(_30772_),
     .SE(net168),
-    .SI(net4552));
+    .SI(_00916_));
  SDFHx1_ASAP7_75t_L \u_reference_renderer.g_group[5].sum_s3[9]$_DFF_P_  (.CLK(clknet_leaf_1__06111_),
     .QN(_04935_),
     .D(_27765_),
@@ -147335,12 +147128,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04918_),
     .D(_27648_),
     .SE(net2483),
-    .SI(net4341));
+    .SI(net4242));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_group[6].sum_s3[5]$_DFF_P_  (.CLK(clknet_leaf_2__06111_),
     .QN(_04919_),
     .D(_27656_),
     .SE(net175),
-    .SI(net3762));
+    .SI(net3666));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_group[6].sum_s3[6]$_DFF_P_  (.CLK(clknet_leaf_2__06111_),
     .QN(_04920_),
     .D(_27665_),
@@ -147355,7 +147148,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04922_),
     .D(_30771_),
     .SE(net155),
-    .SI(net3924));
+    .SI(net3828));
  SDFHx1_ASAP7_75t_L \u_reference_renderer.g_group[6].sum_s3[9]$_DFF_P_  (.CLK(clknet_leaf_1__06111_),
     .QN(_04923_),
     .D(_27690_),
@@ -147370,22 +147163,22 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04961_),
     .D(_28102_),
     .SE(net168),
-    .SI(net4850));
+    .SI(net4787));
  SDFHx2_ASAP7_75t_SL \u_reference_renderer.g_group[7].sum_s3[11]$_DFF_P_  (.CLK(clknet_leaf_0__06111_),
     .D(_28105_),
     .QN(_04962_),
     .SE(net164),
     .SI(_04963_));
- SDFHx1_ASAP7_75t_R \u_reference_renderer.g_group[7].sum_s3[12]$_DFF_P_  (.CLK(clknet_leaf_0__06111_),
-    .QN(_04963_),
+ SDFHx2_ASAP7_75t_L \u_reference_renderer.g_group[7].sum_s3[12]$_DFF_P_  (.CLK(clknet_leaf_0__06111_),
     .D(_28104_),
+    .QN(_04963_),
     .SE(net164),
     .SI(_04958_));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_group[7].sum_s3[1]$_DFF_P_  (.CLK(clknet_leaf_0__06111_),
     .QN(_04952_),
     .D(_27949_),
     .SE(net154),
-    .SI(net4097));
+    .SI(net4001));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_group[7].sum_s3[2]$_DFF_P_  (.CLK(clknet_leaf_0__06111_),
     .QN(_04953_),
     .D(_27966_),
@@ -147435,8 +147228,8 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04974_),
     .D(_28281_),
     .SE(net164),
-    .SI(net4312));
- SDFHx2_ASAP7_75t_L \u_reference_renderer.g_group[8].sum_s3[11]$_DFF_P_  (.CLK(clknet_leaf_0__06111_),
+    .SI(net4225));
+ SDFHx2_ASAP7_75t_SL \u_reference_renderer.g_group[8].sum_s3[11]$_DFF_P_  (.CLK(clknet_leaf_0__06111_),
     .D(_28284_),
     .QN(_04975_),
     .SE(net164),
@@ -147455,12 +147248,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04966_),
     .D(_28146_),
     .SE(net154),
-    .SI(net3945));
+    .SI(net3849));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_group[8].sum_s3[3]$_DFF_P_  (.CLK(clknet_leaf_0__06111_),
     .QN(_04967_),
     .D(_28179_),
     .SE(net164),
-    .SI(net3927));
+    .SI(net3831));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_group[8].sum_s3[4]$_DFF_P_  (.CLK(clknet_leaf_0__06111_),
     .QN(_04968_),
     .D(_28182_),
@@ -147470,7 +147263,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04969_),
     .D(_28201_),
     .SE(net164),
-    .SI(net4120));
+    .SI(net4024));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_group[8].sum_s3[6]$_DFF_P_  (.CLK(clknet_leaf_0__06111_),
     .QN(_04970_),
     .D(_28220_),
@@ -147485,7 +147278,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04972_),
     .D(_28256_),
     .SE(net164),
-    .SI(net3862));
+    .SI(net3766));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_group[8].sum_s3[9]$_DFF_P_  (.CLK(clknet_leaf_0__06111_),
     .QN(_04973_),
     .D(_28273_),
@@ -147495,12 +147288,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04866_),
     .D(_27369_),
     .SE(net154),
-    .SI(net3953));
+    .SI(net3857));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_group[9].sum_s3[10]$_DFF_P_  (.CLK(clknet_leaf_1__06111_),
     .QN(_04876_),
     .D(_30768_),
     .SE(net155),
-    .SI(net4346));
+    .SI(net4249));
  SDFHx1_ASAP7_75t_L \u_reference_renderer.g_group[9].sum_s3[11]$_DFF_P_  (.CLK(clknet_leaf_1__06111_),
     .QN(_04877_),
     .D(_30767_),
@@ -147521,7 +147314,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_27388_),
     .SE(net164),
     .SI(_04940_));
- SDFHx1_ASAP7_75t_R \u_reference_renderer.g_group[9].sum_s3[4]$_DFF_P_  (.CLK(clknet_leaf_0__06111_),
+ SDFHx1_ASAP7_75t_L \u_reference_renderer.g_group[9].sum_s3[4]$_DFF_P_  (.CLK(clknet_leaf_0__06111_),
     .QN(_04870_),
     .D(_27395_),
     .SE(net164),
@@ -147530,12 +147323,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_04871_),
     .D(_27402_),
     .SE(net168),
-    .SI(net3903));
+    .SI(net3807));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_group[9].sum_s3[6]$_DFF_P_  (.CLK(clknet_leaf_0__06111_),
     .QN(_04872_),
     .D(_27409_),
     .SE(net155),
-    .SI(net4122));
+    .SI(net4026));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_group[9].sum_s3[7]$_DFF_P_  (.CLK(clknet_leaf_1__06111_),
     .QN(_04873_),
     .D(_27416_),
@@ -147585,7 +147378,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02808_),
     .D(_16567_),
     .SE(net69),
-    .SI(net3695));
+    .SI(net3599));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[0].u_kernel_sum.u_wallace.g_level[3].g_cut.stored_bits[106]$_DFF_P_  (.CLK(clknet_leaf_0__06106_),
     .QN(_02809_),
     .D(_16917_),
@@ -147740,7 +147533,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02836_),
     .D(_17282_),
     .SE(net2494),
-    .SI(net3745));
+    .SI(net3649));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[0].u_kernel_sum.u_wallace.g_level[3].g_cut.stored_bits[134]$_DFF_P_  (.CLK(clknet_leaf_0__06106_),
     .QN(_02837_),
     .D(_16916_),
@@ -147855,7 +147648,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02857_),
     .D(_17253_),
     .SE(net112),
-    .SI(net3755));
+    .SI(net3659));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[0].u_kernel_sum.u_wallace.g_level[3].g_cut.stored_bits[155]$_DFF_P_  (.CLK(clknet_leaf_0__06106_),
     .QN(_02858_),
     .D(_17489_),
@@ -147980,7 +147773,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02880_),
     .D(_17482_),
     .SE(net112),
-    .SI(net4416));
+    .SI(net4320));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[0].u_kernel_sum.u_wallace.g_level[3].g_cut.stored_bits[178]$_DFF_P_  (.CLK(clknet_leaf_1__06106_),
     .QN(_02881_),
     .D(_17689_),
@@ -148110,7 +147903,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02704_),
     .D(net829),
     .SE(net112),
-    .SI(net3763));
+    .SI(net3667));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[0].u_kernel_sum.u_wallace.g_level[3].g_cut.stored_bits[200]$_DFF_P_  (.CLK(clknet_leaf_2__06106_),
     .QN(_02903_),
     .D(_18004_),
@@ -148135,7 +147928,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02907_),
     .D(_18021_),
     .SE(net65),
-    .SI(net4188));
+    .SI(net4095));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[0].u_kernel_sum.u_wallace.g_level[3].g_cut.stored_bits[205]$_DFF_P_  (.CLK(clknet_leaf_2__06106_),
     .QN(_02908_),
     .D(_18024_),
@@ -148440,7 +148233,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02728_),
     .D(_15485_),
     .SE(net71),
-    .SI(net4208));
+    .SI(net4116));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[0].u_kernel_sum.u_wallace.g_level[3].g_cut.stored_bits[260]$_DFF_P_  (.CLK(clknet_leaf_6__06106_),
     .QN(_02963_),
     .D(_18473_),
@@ -148470,7 +148263,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02968_),
     .D(_18374_),
     .SE(net85),
-    .SI(net4713));
+    .SI(net4657));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[0].u_kernel_sum.u_wallace.g_level[3].g_cut.stored_bits[266]$_DFF_P_  (.CLK(clknet_leaf_5__06106_),
     .QN(_02969_),
     .D(_18481_),
@@ -148595,7 +148388,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02991_),
     .D(_18624_),
     .SE(net158),
-    .SI(net4195));
+    .SI(net4103));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[0].u_kernel_sum.u_wallace.g_level[3].g_cut.stored_bits[289]$_DFF_P_  (.CLK(clknet_leaf_6__06106_),
     .QN(_02992_),
     .D(_18628_),
@@ -148655,7 +148448,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03002_),
     .D(_18646_),
     .SE(net97),
-    .SI(net3725));
+    .SI(net3629));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[0].u_kernel_sum.u_wallace.g_level[3].g_cut.stored_bits[29]$_DFF_P_  (.CLK(clknet_leaf_4__06106_),
     .QN(_02732_),
     .D(_15770_),
@@ -148710,7 +148503,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02737_),
     .D(_15638_),
     .SE(net71),
-    .SI(net3877));
+    .SI(net4670));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[0].u_kernel_sum.u_wallace.g_level[3].g_cut.stored_bits[35]$_DFF_P_  (.CLK(clknet_leaf_3__06106_),
     .QN(_02738_),
     .D(_15864_),
@@ -148740,7 +148533,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02706_),
     .D(_15273_),
     .SE(net2496),
-    .SI(net4735));
+    .SI(net4676));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[0].u_kernel_sum.u_wallace.g_level[3].g_cut.stored_bits[40]$_DFF_P_  (.CLK(clknet_leaf_4__06106_),
     .QN(_02743_),
     .D(_15743_),
@@ -148815,7 +148608,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02756_),
     .D(_15946_),
     .SE(net79),
-    .SI(net4746));
+    .SI(net4678));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[0].u_kernel_sum.u_wallace.g_level[3].g_cut.stored_bits[54]$_DFF_P_  (.CLK(clknet_leaf_3__06106_),
     .QN(_02757_),
     .D(_15863_),
@@ -148840,7 +148633,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02761_),
     .D(_15960_),
     .SE(net2493),
-    .SI(net3754));
+    .SI(net3658));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[0].u_kernel_sum.u_wallace.g_level[3].g_cut.stored_bits[59]$_DFF_P_  (.CLK(clknet_leaf_0__06106_),
     .QN(_02762_),
     .D(_16222_),
@@ -148870,7 +148663,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02766_),
     .D(_16355_),
     .SE(net97),
-    .SI(net4412));
+    .SI(net4321));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[0].u_kernel_sum.u_wallace.g_level[3].g_cut.stored_bits[64]$_DFF_P_  (.CLK(clknet_leaf_3__06106_),
     .QN(_02767_),
     .D(_16358_),
@@ -148965,7 +148758,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02783_),
     .D(_16348_),
     .SE(net2494),
-    .SI(net4262));
+    .SI(net4155));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[0].u_kernel_sum.u_wallace.g_level[3].g_cut.stored_bits[81]$_DFF_P_  (.CLK(clknet_leaf_0__06106_),
     .QN(_02784_),
     .D(_16221_),
@@ -148990,7 +148783,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02788_),
     .D(_16570_),
     .SE(net112),
-    .SI(net4221));
+    .SI(net4123));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[0].u_kernel_sum.u_wallace.g_level[3].g_cut.stored_bits[86]$_DFF_P_  (.CLK(clknet_leaf_3__06106_),
     .QN(_02789_),
     .D(_16357_),
@@ -149020,7 +148813,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02793_),
     .D(_16803_),
     .SE(net2495),
-    .SI(net3926));
+    .SI(net3830));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[0].u_kernel_sum.u_wallace.g_level[3].g_cut.stored_bits[91]$_DFF_P_  (.CLK(clknet_leaf_3__06106_),
     .QN(_02794_),
     .D(_16812_),
@@ -149030,7 +148823,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02795_),
     .D(_16817_),
     .SE(net2495),
-    .SI(net4422));
+    .SI(net4327));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[0].u_kernel_sum.u_wallace.g_level[3].g_cut.stored_bits[93]$_DFF_P_  (.CLK(clknet_leaf_3__06106_),
     .QN(_02796_),
     .D(_16820_),
@@ -149055,7 +148848,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02800_),
     .D(_16549_),
     .SE(net2494),
-    .SI(net4191));
+    .SI(net4083));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[0].u_kernel_sum.u_wallace.g_level[3].g_cut.stored_bits[98]$_DFF_P_  (.CLK(clknet_leaf_3__06106_),
     .QN(_02801_),
     .D(_16454_),
@@ -149080,12 +148873,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02589_),
     .D(_14041_),
     .SE(net110),
-    .SI(net3747));
+    .SI(net3651));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[0].u_kernel_sum.u_wallace.reduced_bits[11]$_DFF_P_  (.CLK(clknet_leaf_1__06105_),
     .QN(_02590_),
     .D(_14087_),
     .SE(net112),
-    .SI(net2679));
+    .SI(net4334));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[0].u_kernel_sum.u_wallace.reduced_bits[12]$_DFF_P_  (.CLK(clknet_leaf_0__06105_),
     .QN(_02591_),
     .D(_14063_),
@@ -149110,7 +148903,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02595_),
     .D(_14114_),
     .SE(net112),
-    .SI(net4219));
+    .SI(net4122));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[0].u_kernel_sum.u_wallace.reduced_bits[17]$_DFF_P_  (.CLK(clknet_leaf_2__06105_),
     .QN(_02596_),
     .D(_14179_),
@@ -149130,12 +148923,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02580_),
     .D(_13972_),
     .SE(net113),
-    .SI(net3756));
+    .SI(net3660));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[0].u_kernel_sum.u_wallace.reduced_bits[20]$_DFF_P_  (.CLK(clknet_leaf_2__06105_),
     .QN(_02599_),
     .D(_14178_),
     .SE(net113),
-    .SI(net4757));
+    .SI(net4730));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[0].u_kernel_sum.u_wallace.reduced_bits[21]$_DFF_P_  (.CLK(clknet_leaf_2__06105_),
     .QN(_02600_),
     .D(_14250_),
@@ -149165,7 +148958,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02605_),
     .D(_14281_),
     .SE(net114),
-    .SI(net4777));
+    .SI(net4718));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[0].u_kernel_sum.u_wallace.reduced_bits[27]$_DFF_P_  (.CLK(clknet_leaf_2__06105_),
     .QN(_02606_),
     .D(_14284_),
@@ -149175,7 +148968,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02607_),
     .D(_14355_),
     .SE(net109),
-    .SI(net4283));
+    .SI(net4374));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[0].u_kernel_sum.u_wallace.reduced_bits[29]$_DFF_P_  (.CLK(clknet_leaf_4__06105_),
     .QN(_02608_),
     .D(_14319_),
@@ -149185,7 +148978,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02581_),
     .D(_13974_),
     .SE(net97),
-    .SI(net4414));
+    .SI(net4110));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[0].u_kernel_sum.u_wallace.reduced_bits[30]$_DFF_P_  (.CLK(clknet_leaf_4__06105_),
     .QN(_02609_),
     .D(_14393_),
@@ -149220,7 +149013,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02615_),
     .D(_14425_),
     .SE(net114),
-    .SI(net4252));
+    .SI(net4160));
  SDFHx2_ASAP7_75t_R \u_reference_renderer.g_kernel[0].u_kernel_sum.u_wallace.reduced_bits[37]$_DFF_P_  (.CLK(clknet_leaf_5__06105_),
     .D(_14477_),
     .QN(_02616_),
@@ -149265,7 +149058,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02623_),
     .D(_14520_),
     .SE(net85),
-    .SI(net4499));
+    .SI(_02965_));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[0].u_kernel_sum.u_wallace.reduced_bits[45]$_DFF_P_  (.CLK(clknet_leaf_5__06105_),
     .QN(_02624_),
     .D(_14524_),
@@ -149295,7 +149088,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02583_),
     .D(_13990_),
     .SE(net110),
-    .SI(net4768));
+    .SI(net4723));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[0].u_kernel_sum.u_wallace.reduced_bits[50]$_DFF_P_  (.CLK(clknet_leaf_5__06105_),
     .QN(_02629_),
     .D(_14562_),
@@ -149310,7 +149103,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02584_),
     .D(_14004_),
     .SE(net110),
-    .SI(net4805));
+    .SI(net4762));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[0].u_kernel_sum.u_wallace.reduced_bits[6]$_DFF_P_  (.CLK(clknet_leaf_0__06105_),
     .QN(_02585_),
     .D(_14020_),
@@ -149325,7 +149118,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02587_),
     .D(_14064_),
     .SE(net97),
-    .SI(net4243));
+    .SI(net4156));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[0].u_kernel_sum.u_wallace.reduced_bits[9]$_DFF_P_  (.CLK(clknet_leaf_0__06105_),
     .QN(_02588_),
     .D(_14037_),
@@ -149335,7 +149128,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03007_),
     .D(_18695_),
     .SE(net2506),
-    .SI(net3718));
+    .SI(net3622));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[1].u_kernel_sum.u_wallace.g_level[3].g_cut.stored_bits[100]$_DFF_P_  (.CLK(clknet_leaf_7__06106_),
     .QN(_03107_),
     .D(_19928_),
@@ -149720,12 +149513,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03023_),
     .D(_18843_),
     .SE(net203),
-    .SI(net3737));
+    .SI(net3641));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[1].u_kernel_sum.u_wallace.g_level[3].g_cut.stored_bits[170]$_DFF_P_  (.CLK(clknet_leaf_10__06106_),
     .QN(_03177_),
     .D(_20712_),
     .SE(net2507),
-    .SI(net3734));
+    .SI(net3638));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[1].u_kernel_sum.u_wallace.g_level[3].g_cut.stored_bits[171]$_DFF_P_  (.CLK(clknet_leaf_8__06106_),
     .QN(_03178_),
     .D(_21047_),
@@ -149795,7 +149588,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03190_),
     .D(_21208_),
     .SE(net2503),
-    .SI(net4212));
+    .SI(net4319));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[1].u_kernel_sum.u_wallace.g_level[3].g_cut.stored_bits[184]$_DFF_P_  (.CLK(clknet_leaf_10__06106_),
     .QN(_03191_),
     .D(_21211_),
@@ -149855,7 +149648,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03201_),
     .D(_21222_),
     .SE(net2503),
-    .SI(net4193));
+    .SI(net4102));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[1].u_kernel_sum.u_wallace.g_level[3].g_cut.stored_bits[195]$_DFF_P_  (.CLK(clknet_leaf_10__06106_),
     .QN(_03202_),
     .D(_21223_),
@@ -149925,7 +149718,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03213_),
     .D(_21386_),
     .SE(net2503),
-    .SI(net4176));
+    .SI(net4130));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[1].u_kernel_sum.u_wallace.g_level[3].g_cut.stored_bits[207]$_DFF_P_  (.CLK(clknet_leaf_10__06106_),
     .QN(_03214_),
     .D(_21387_),
@@ -150020,7 +149813,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03230_),
     .D(_21523_),
     .SE(net137),
-    .SI(net3982));
+    .SI(net3886));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[1].u_kernel_sum.u_wallace.g_level[3].g_cut.stored_bits[224]$_DFF_P_  (.CLK(clknet_leaf_9__06106_),
     .QN(_03231_),
     .D(_21524_),
@@ -150085,7 +149878,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03242_),
     .D(_21644_),
     .SE(net149),
-    .SI(net4230));
+    .SI(net4143));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[1].u_kernel_sum.u_wallace.g_level[3].g_cut.stored_bits[236]$_DFF_P_  (.CLK(clknet_leaf_9__06106_),
     .QN(_03243_),
     .D(_21647_),
@@ -150135,7 +149928,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03251_),
     .D(_21651_),
     .SE(net137),
-    .SI(net3938));
+    .SI(net3842));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[1].u_kernel_sum.u_wallace.g_level[3].g_cut.stored_bits[245]$_DFF_P_  (.CLK(clknet_leaf_11__06106_),
     .QN(_03252_),
     .D(_21714_),
@@ -150165,7 +149958,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03031_),
     .D(_18924_),
     .SE(net2506),
-    .SI(net4205));
+    .SI(net4111));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[1].u_kernel_sum.u_wallace.g_level[3].g_cut.stored_bits[250]$_DFF_P_  (.CLK(clknet_leaf_9__06106_),
     .QN(_03257_),
     .D(_21633_),
@@ -150315,12 +150108,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03284_),
     .D(_21836_),
     .SE(net2502),
-    .SI(net4403));
+    .SI(net4348));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[1].u_kernel_sum.u_wallace.g_level[3].g_cut.stored_bits[278]$_DFF_P_  (.CLK(clknet_leaf_9__06106_),
     .QN(_03285_),
     .D(_21908_),
     .SE(net149),
-    .SI(net3729));
+    .SI(net3633));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[1].u_kernel_sum.u_wallace.g_level[3].g_cut.stored_bits[279]$_DFF_P_  (.CLK(clknet_leaf_11__06106_),
     .QN(_03286_),
     .D(_21950_),
@@ -150390,7 +150183,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03297_),
     .D(_21951_),
     .SE(net142),
-    .SI(net4266));
+    .SI(net4179));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[1].u_kernel_sum.u_wallace.g_level[3].g_cut.stored_bits[291]$_DFF_P_  (.CLK(clknet_leaf_11__06106_),
     .QN(_03298_),
     .D(_21949_),
@@ -150420,7 +150213,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03303_),
     .D(_21980_),
     .SE(net2502),
-    .SI(net3741));
+    .SI(net3645));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[1].u_kernel_sum.u_wallace.g_level[3].g_cut.stored_bits[297]$_DFF_P_  (.CLK(clknet_leaf_11__06106_),
     .QN(_03304_),
     .D(_21982_),
@@ -150480,12 +150273,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03039_),
     .D(_19067_),
     .SE(net2506),
-    .SI(net4709));
+    .SI(net4651));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[1].u_kernel_sum.u_wallace.g_level[3].g_cut.stored_bits[33]$_DFF_P_  (.CLK(clknet_leaf_13__06106_),
     .QN(_03040_),
     .D(_19069_),
     .SE(net2506),
-    .SI(net4717));
+    .SI(net4648));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[1].u_kernel_sum.u_wallace.g_level[3].g_cut.stored_bits[34]$_DFF_P_  (.CLK(clknet_leaf_13__06106_),
     .QN(_03041_),
     .D(_19072_),
@@ -150510,7 +150303,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03045_),
     .D(_19372_),
     .SE(net2508),
-    .SI(net3722));
+    .SI(net3626));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[1].u_kernel_sum.u_wallace.g_level[3].g_cut.stored_bits[39]$_DFF_P_  (.CLK(clknet_leaf_13__06106_),
     .QN(_03046_),
     .D(_19375_),
@@ -150675,7 +150468,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03075_),
     .D(_19755_),
     .SE(net2504),
-    .SI(net3727));
+    .SI(net3631));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[1].u_kernel_sum.u_wallace.g_level[3].g_cut.stored_bits[69]$_DFF_P_  (.CLK(clknet_leaf_13__06106_),
     .QN(_03076_),
     .D(_19527_),
@@ -150750,7 +150543,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_03088_),
     .D(_19615_),
     .SE(net2507),
-    .SI(net4234));
+    .SI(net4146));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[1].u_kernel_sum.u_wallace.g_level[3].g_cut.stored_bits[82]$_DFF_P_  (.CLK(clknet_leaf_12__06106_),
     .QN(_03089_),
     .D(_19952_),
@@ -150855,7 +150648,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02631_),
     .D(_14568_),
     .SE(net2508),
-    .SI(net4822));
+    .SI(_03053_));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[1].u_kernel_sum.u_wallace.reduced_bits[10]$_DFF_P_  (.CLK(clknet_leaf_9__06105_),
     .QN(_02641_),
     .D(_14638_),
@@ -150900,7 +150693,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02649_),
     .D(_14743_),
     .SE(net2507),
-    .SI(net4845));
+    .SI(net4808));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[1].u_kernel_sum.u_wallace.reduced_bits[19]$_DFF_P_  (.CLK(clknet_leaf_7__06105_),
     .QN(_02650_),
     .D(_14811_),
@@ -150980,7 +150773,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02663_),
     .D(_15023_),
     .SE(net137),
-    .SI(net4792));
+    .SI(net4725));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[1].u_kernel_sum.u_wallace.reduced_bits[33]$_DFF_P_  (.CLK(clknet_leaf_6__06105_),
     .QN(_02664_),
     .D(_15024_),
@@ -150990,7 +150783,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02665_),
     .D(_14989_),
     .SE(net2503),
-    .SI(net4131));
+    .SI(net4035));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[1].u_kernel_sum.u_wallace.reduced_bits[35]$_DFF_P_  (.CLK(clknet_leaf_6__06105_),
     .QN(_02666_),
     .D(_15051_),
@@ -151090,12 +150883,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02636_),
     .D(_14601_),
     .SE(net145),
-    .SI(net4512));
+    .SI(net4438));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[1].u_kernel_sum.u_wallace.reduced_bits[6]$_DFF_P_  (.CLK(clknet_leaf_9__06105_),
     .QN(_02637_),
     .D(_14617_),
     .SE(net145),
-    .SI(net4498));
+    .SI(net4705));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.g_kernel[1].u_kernel_sum.u_wallace.reduced_bits[7]$_DFF_P_  (.CLK(clknet_leaf_9__06105_),
     .QN(_02638_),
     .D(_14639_),
@@ -151155,7 +150948,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02418_),
     .D(_13649_),
     .SE(net84),
-    .SI(net4524));
+    .SI(net4454));
  SDFHx1_ASAP7_75t_L \u_reference_renderer.kernel_sum_s6[18]$_DFF_P_  (.CLK(clknet_leaf_1__06100_),
     .QN(_02419_),
     .D(_13655_),
@@ -151425,7 +151218,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02183_),
     .D(_12946_),
     .SE(net101),
-    .SI(net4017));
+    .SI(net3921));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.product_carry_s7[16]$_DFF_P_  (.CLK(clknet_leaf_0__06097_),
     .QN(_02184_),
     .D(_12972_),
@@ -151435,7 +151228,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02185_),
     .D(_12998_),
     .SE(net101),
-    .SI(net4029));
+    .SI(net3933));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.product_carry_s7[18]$_DFF_P_  (.CLK(clknet_leaf_1__06097_),
     .QN(_02186_),
     .D(_13025_),
@@ -151450,7 +151243,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02169_),
     .D(_12621_),
     .SE(net113),
-    .SI(net3961));
+    .SI(net3865));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.product_carry_s7[20]$_DFF_P_  (.CLK(clknet_leaf_1__06097_),
     .QN(_02188_),
     .D(_13083_),
@@ -151665,7 +151458,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02227_),
     .D(_12272_),
     .SE(net221),
-    .SI(net3895));
+    .SI(net3799));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.product_carry_s7[5]$_DFF_P_  (.CLK(clknet_leaf_0__06097_),
     .QN(_02173_),
     .D(_12688_),
@@ -151685,7 +151478,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02230_),
     .D(_12359_),
     .SE(net221),
-    .SI(net4210));
+    .SI(net4108));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.product_carry_s7[63]$_DFF_P_  (.CLK(clknet_leaf_5__06097_),
     .QN(_02231_),
     .D(_12387_),
@@ -151810,12 +151603,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02260_),
     .D(_13055_),
     .SE(net102),
-    .SI(net3622));
+    .SI(net3560));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.product_sum_s7[1]$_DFF_P_  (.CLK(clknet_leaf_0__06097_),
     .QN(_02242_),
     .D(_13460_),
     .SE(net113),
-    .SI(net3952));
+    .SI(net3856));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.product_sum_s7[20]$_DFF_P_  (.CLK(clknet_leaf_1__06097_),
     .QN(_02261_),
     .D(_13084_),
@@ -151885,7 +151678,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02273_),
     .D(_13392_),
     .SE(net102),
-    .SI(net4276));
+    .SI(net4184));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.product_sum_s7[33]$_DFF_P_  (.CLK(clknet_leaf_1__06097_),
     .QN(_02274_),
     .D(_13409_),
@@ -151895,7 +151688,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02275_),
     .D(_13428_),
     .SE(net96),
-    .SI(net3904));
+    .SI(net3808));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.product_sum_s7[35]$_DFF_P_  (.CLK(clknet_leaf_1__06097_),
     .QN(_02276_),
     .D(_13440_),
@@ -152000,7 +151793,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02146_),
     .D(_12104_),
     .SE(net211),
-    .SI(net4332));
+    .SI(net4235));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.product_sum_s7[55]$_DFF_P_  (.CLK(clknet_leaf_5__06097_),
     .QN(_02147_),
     .D(_12130_),
@@ -152025,7 +151818,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02151_),
     .D(_12244_),
     .SE(net221),
-    .SI(net3980));
+    .SI(net3884));
  SDFHx1_ASAP7_75t_R \u_reference_renderer.product_sum_s7[5]$_DFF_P_  (.CLK(clknet_leaf_0__06097_),
     .QN(_02246_),
     .D(_13466_),
@@ -152135,7 +151928,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02009_),
     .D(_10785_),
     .SE(net192),
-    .SI(net3829));
+    .SI(net3733));
  SDFHx1_ASAP7_75t_SL \u_reference_renderer.reference_r[1]$_DFF_P_  (.CLK(clknet_0__06094_),
     .QN(_02010_),
     .D(_10788_),
@@ -152155,7 +151948,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02013_),
     .D(_10799_),
     .SE(net199),
-    .SI(net4093));
+    .SI(net3997));
  SDFHx2_ASAP7_75t_R \u_reference_renderer.reference_r[5]$_DFF_P_  (.CLK(clknet_0__06094_),
     .D(_10800_),
     .QN(_02014_),
@@ -152185,22 +151978,22 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02019_),
     .D(_10898_),
     .SE(net2501),
-    .SI(net4798));
+    .SI(net4746));
  SDFHx1_ASAP7_75t_SL \u_reference_renderer.reference_t[1]$_DFF_P_  (.CLK(clknet_0__06094_),
     .QN(_02020_),
     .D(_10902_),
     .SE(net100),
-    .SI(net3706));
- SDFHx2_ASAP7_75t_L \u_reference_renderer.reference_t[2]$_DFF_P_  (.CLK(clknet_0__06094_),
-    .D(_10907_),
+    .SI(net3610));
+ SDFHx1_ASAP7_75t_SL \u_reference_renderer.reference_t[2]$_DFF_P_  (.CLK(clknet_0__06094_),
     .QN(_02021_),
+    .D(_10907_),
     .SE(net100),
-    .SI(net3837));
+    .SI(net3741));
  SDFHx1_ASAP7_75t_L \u_reference_renderer.reference_t[3]$_DFF_P_  (.CLK(clknet_0__06094_),
     .QN(_02022_),
     .D(_10910_),
     .SE(net348),
-    .SI(net3721));
+    .SI(net3625));
  SDFHx1_ASAP7_75t_L \u_reference_renderer.reference_t[4]$_DFF_P_  (.CLK(clknet_0__06094_),
     .QN(_02023_),
     .D(_10911_),
@@ -152210,15 +152003,15 @@ module ddc_slice_7x7 (cap_eof,
     .D(_10912_),
     .QN(_02024_),
     .SE(net100),
-    .SI(net4769));
+    .SI(net4714));
  SDFHx1_ASAP7_75t_L \u_reference_renderer.reference_t[6]$_DFF_P_  (.CLK(clknet_0__06094_),
     .QN(_02025_),
     .D(_10913_),
     .SE(net104),
     .SI(_02028_));
- SDFHx2_ASAP7_75t_R \u_reference_renderer.reference_t[7]$_DFF_P_  (.CLK(clknet_0__06094_),
-    .D(_10914_),
+ SDFHx1_ASAP7_75t_L \u_reference_renderer.reference_t[7]$_DFF_P_  (.CLK(clknet_0__06094_),
     .QN(_02026_),
+    .D(_10914_),
     .SE(net104),
     .SI(_05310_));
  SDFHx2_ASAP7_75t_R \u_reference_renderer.reference_t[8]$_DFF_P_  (.CLK(clknet_0__06094_),
@@ -152298,34 +152091,34 @@ module ddc_slice_7x7 (cap_eof,
     .SETN(_30792_));
  SDFHx1_ASAP7_75t_R \u_register_file.access_done$_SDFFE_PP0P_  (.CLK(clknet_leaf_52_clk),
     .QN(_05296_),
-    .D(net3594),
+    .D(net2984),
     .SE(net356),
     .SI(_05269_));
  SDFHx1_ASAP7_75t_R \u_register_file.access_read_data[0]$_DFF_P_  (.CLK(clknet_0__06054_),
     .QN(_00033_),
-    .D(net2737),
+    .D(net2760),
     .SE(net339),
-    .SI(net4724));
+    .SI(net4672));
  SDFHx1_ASAP7_75t_R \u_register_file.access_read_data[10]$_DFF_P_  (.CLK(clknet_0__06054_),
     .QN(_00043_),
-    .D(_07210_),
+    .D(net2945),
     .SE(net345),
     .SI(_00053_));
  SDFHx1_ASAP7_75t_R \u_register_file.access_read_data[11]$_DFF_P_  (.CLK(clknet_0__06054_),
     .QN(_00044_),
-    .D(net2894),
+    .D(net2977),
     .SE(net356),
     .SI(_00040_));
  SDFHx1_ASAP7_75t_R \u_register_file.access_read_data[12]$_DFF_P_  (.CLK(clknet_0__06054_),
     .QN(_00045_),
-    .D(net2748),
+    .D(net2796),
     .SE(net339),
-    .SI(net4743));
+    .SI(net4687));
  SDFHx1_ASAP7_75t_R \u_register_file.access_read_data[13]$_DFF_P_  (.CLK(clknet_0__06054_),
     .QN(_00046_),
     .D(_07251_),
     .SE(net345),
-    .SI(net3856));
+    .SI(net3759));
  SDFHx1_ASAP7_75t_R \u_register_file.access_read_data[14]$_DFF_P_  (.CLK(clknet_0__06054_),
     .QN(_00047_),
     .D(_07256_),
@@ -152335,7 +152128,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00048_),
     .D(_07261_),
     .SE(net339),
-    .SI(net3971));
+    .SI(net3875));
  SDFHx1_ASAP7_75t_R \u_register_file.access_read_data[16]$_DFF_P_  (.CLK(clknet_0__06054_),
     .QN(_00049_),
     .D(_07270_),
@@ -152343,7 +152136,7 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_00058_));
  SDFHx1_ASAP7_75t_R \u_register_file.access_read_data[17]$_DFF_P_  (.CLK(clknet_0__06054_),
     .QN(_00050_),
-    .D(net2888),
+    .D(net2726),
     .SE(net339),
     .SI(_00054_));
  SDFHx1_ASAP7_75t_R \u_register_file.access_read_data[18]$_DFF_P_  (.CLK(clknet_0__06054_),
@@ -152358,54 +152151,54 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_00056_));
  SDFHx1_ASAP7_75t_R \u_register_file.access_read_data[1]$_DFF_P_  (.CLK(clknet_0__06054_),
     .QN(_00034_),
-    .D(net3447),
+    .D(net2878),
     .SE(net356),
-    .SI(net3922));
+    .SI(net3826));
  SDFHx1_ASAP7_75t_R \u_register_file.access_read_data[20]$_DFF_P_  (.CLK(clknet_0__06054_),
     .QN(_00053_),
-    .D(net2769),
+    .D(_07305_),
     .SE(net345),
     .SI(_00033_));
  SDFHx1_ASAP7_75t_R \u_register_file.access_read_data[21]$_DFF_P_  (.CLK(clknet_0__06054_),
     .QN(_00054_),
     .D(_07312_),
     .SE(net339),
-    .SI(net3857));
+    .SI(net3760));
  SDFHx1_ASAP7_75t_R \u_register_file.access_read_data[22]$_DFF_P_  (.CLK(clknet_0__06054_),
     .QN(_00055_),
     .D(_07321_),
     .SE(net339),
-    .SI(net4747));
+    .SI(net4694));
  SDFHx1_ASAP7_75t_R \u_register_file.access_read_data[23]$_DFF_P_  (.CLK(clknet_0__06054_),
     .QN(_00056_),
     .D(_07330_),
     .SE(net339),
-    .SI(net4305));
+    .SI(net4213));
  SDFHx1_ASAP7_75t_R \u_register_file.access_read_data[24]$_DFF_P_  (.CLK(clknet_0__06054_),
     .QN(_00057_),
     .D(_07339_),
     .SE(net345),
-    .SI(net4030));
+    .SI(net3934));
  SDFHx1_ASAP7_75t_R \u_register_file.access_read_data[25]$_DFF_P_  (.CLK(clknet_0__06054_),
     .QN(_00058_),
     .D(_07351_),
     .SE(net339),
-    .SI(net3751));
+    .SI(net3655));
  SDFHx1_ASAP7_75t_R \u_register_file.access_read_data[26]$_DFF_P_  (.CLK(clknet_0__06054_),
     .QN(_00059_),
-    .D(net2764),
+    .D(_07360_),
     .SE(net345),
-    .SI(net4194));
+    .SI(net4101));
  SDFHx1_ASAP7_75t_R \u_register_file.access_read_data[27]$_DFF_P_  (.CLK(clknet_0__06054_),
     .QN(_00060_),
-    .D(net2733),
+    .D(net2744),
     .SE(net339),
-    .SI(net4179));
+    .SI(net4210));
  SDFHx1_ASAP7_75t_R \u_register_file.access_read_data[28]$_DFF_P_  (.CLK(clknet_0__06054_),
     .QN(_00061_),
     .D(_07376_),
     .SE(net345),
-    .SI(net3850));
+    .SI(net3754));
  SDFHx1_ASAP7_75t_R \u_register_file.access_read_data[29]$_DFF_P_  (.CLK(clknet_0__06054_),
     .QN(_00062_),
     .D(_07381_),
@@ -152413,14 +152206,14 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_00063_));
  SDFHx1_ASAP7_75t_R \u_register_file.access_read_data[2]$_DFF_P_  (.CLK(clknet_0__06054_),
     .QN(_00035_),
-    .D(net2747),
+    .D(net2795),
     .SE(net339),
-    .SI(net3735));
+    .SI(net3639));
  SDFHx1_ASAP7_75t_R \u_register_file.access_read_data[30]$_DFF_P_  (.CLK(clknet_0__06054_),
     .QN(_00063_),
     .D(_07386_),
     .SE(net339),
-    .SI(net3990));
+    .SI(net3894));
  SDFHx1_ASAP7_75t_R \u_register_file.access_read_data[31]$_DFF_P_  (.CLK(clknet_0__06054_),
     .QN(_00064_),
     .D(net1795),
@@ -152428,39 +152221,39 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_00048_));
  SDFHx1_ASAP7_75t_R \u_register_file.access_read_data[3]$_DFF_P_  (.CLK(clknet_0__06054_),
     .QN(_00036_),
-    .D(net2740),
+    .D(net2764),
     .SE(net339),
     .SI(_00042_));
  SDFHx1_ASAP7_75t_R \u_register_file.access_read_data[4]$_DFF_P_  (.CLK(clknet_0__06054_),
     .QN(_00037_),
-    .D(net3125),
+    .D(net2746),
     .SE(net356),
-    .SI(net3733));
+    .SI(net3637));
  SDFHx1_ASAP7_75t_R \u_register_file.access_read_data[5]$_DFF_P_  (.CLK(clknet_0__06054_),
     .QN(_00038_),
-    .D(net2900),
+    .D(net2982),
     .SE(net356),
-    .SI(net3759));
+    .SI(net3663));
  SDFHx1_ASAP7_75t_R \u_register_file.access_read_data[6]$_DFF_P_  (.CLK(clknet_0__06054_),
     .QN(_00039_),
-    .D(net2985),
+    .D(net3068),
     .SE(net356),
-    .SI(net3969));
+    .SI(net3873));
  SDFHx1_ASAP7_75t_R \u_register_file.access_read_data[7]$_DFF_P_  (.CLK(clknet_0__06054_),
     .QN(_00040_),
-    .D(net3209),
+    .D(net2766),
     .SE(net356),
     .SI(_00038_));
  SDFHx1_ASAP7_75t_R \u_register_file.access_read_data[8]$_DFF_P_  (.CLK(clknet_0__06054_),
     .QN(_00041_),
-    .D(net2735),
+    .D(net2755),
     .SE(net345),
     .SI(net500));
  SDFHx1_ASAP7_75t_R \u_register_file.access_read_data[9]$_DFF_P_  (.CLK(clknet_0__06054_),
     .QN(_00042_),
-    .D(net3216),
+    .D(net2768),
     .SE(net345),
-    .SI(net4725));
+    .SI(net4690));
  SDFHx1_ASAP7_75t_R \u_register_file.focus[0]$_SDFF_PP0_  (.CLK(clknet_leaf_0__06072_),
     .QN(_00510_),
     .D(_07745_),
@@ -152535,12 +152328,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00550_),
     .D(_07748_),
     .SE(net338),
-    .SI(net4352));
+    .SI(net4267));
  SDFHx1_ASAP7_75t_R \u_register_file.fraction_init_x_t[4]$_SDFF_PP1_  (.CLK(clknet_0__06074_),
     .QN(_00551_),
-    .D(net3427),
+    .D(net3473),
     .SE(net344),
-    .SI(net4247));
+    .SI(net4157));
  SDFHx1_ASAP7_75t_R \u_register_file.fraction_init_y_r[0]$_SDFF_PP0_  (.CLK(clknet_0__06074_),
     .QN(_00562_),
     .D(_07765_),
@@ -152625,7 +152418,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00080_),
     .D(_07441_),
     .SE(net219),
-    .SI(net3907));
+    .SI(net3811));
  SDFHx1_ASAP7_75t_R \u_register_file.g_staging[0].staging[16]$_DFF_P_  (.CLK(clknet_0__06055_),
     .QN(_00081_),
     .D(_07445_),
@@ -152665,7 +152458,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00087_),
     .D(_07463_),
     .SE(net219),
-    .SI(net4079));
+    .SI(net3983));
  SDFHx1_ASAP7_75t_R \u_register_file.g_staging[0].staging[23]$_DFF_P_  (.CLK(clknet_0__06055_),
     .QN(_00088_),
     .D(_07466_),
@@ -152695,7 +152488,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00093_),
     .D(_07481_),
     .SE(net207),
-    .SI(net3901));
+    .SI(net3805));
  SDFHx1_ASAP7_75t_R \u_register_file.g_staging[0].staging[29]$_DFF_P_  (.CLK(clknet_0__06055_),
     .QN(_00094_),
     .D(_07484_),
@@ -152710,7 +152503,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00095_),
     .D(_07487_),
     .SE(net219),
-    .SI(net3964));
+    .SI(net3868));
  SDFHx1_ASAP7_75t_R \u_register_file.g_staging[0].staging[31]$_DFF_P_  (.CLK(clknet_0__06055_),
     .QN(_00096_),
     .D(_07490_),
@@ -152735,7 +152528,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00071_),
     .D(_07414_),
     .SE(net219),
-    .SI(net4249));
+    .SI(net4132));
  SDFHx1_ASAP7_75t_R \u_register_file.g_staging[0].staging[7]$_DFF_P_  (.CLK(clknet_0__06055_),
     .QN(_00072_),
     .D(_07417_),
@@ -152834,7 +152627,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00120_),
     .D(_07514_),
     .SE(net184),
-    .SI(net4721));
+    .SI(net4663));
  SDFHx1_ASAP7_75t_R \u_register_file.g_staging[1].staging[24]$_DFF_P_  (.CLK(clknet_0__06056_),
     .QN(_00121_),
     .D(_07515_),
@@ -152854,10 +152647,10 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00124_),
     .D(_07518_),
     .SE(net230),
-    .SI(net4799));
+    .SI(net4717));
  SDFHx1_ASAP7_75t_R \u_register_file.g_staging[1].staging[28]$_DFF_P_  (.CLK(clknet_0__06056_),
     .QN(_00125_),
-    .D(net3404),
+    .D(_07519_),
     .SE(net207),
     .SI(_00179_));
  SDFHx1_ASAP7_75t_R \u_register_file.g_staging[1].staging[29]$_DFF_P_  (.CLK(clknet_0__06056_),
@@ -152914,7 +152707,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00106_),
     .D(_07500_),
     .SE(net2505),
-    .SI(net4836));
+    .SI(net4669));
  ICGx1_ASAP7_75t_R \u_register_file.g_staging[1].u_staging_gate.u_icg  (.ENA(_06904_),
     .GCLK(_06056_),
     .SE(net207),
@@ -152948,7 +152741,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00143_),
     .D(_07537_),
     .SE(net225),
-    .SI(net4154));
+    .SI(net4058));
  SDFHx1_ASAP7_75t_R \u_register_file.g_staging[2].staging[15]$_DFF_P_  (.CLK(clknet_0__06057_),
     .QN(_00144_),
     .D(_07538_),
@@ -152973,7 +152766,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00148_),
     .D(_07542_),
     .SE(net184),
-    .SI(net4200));
+    .SI(net4106));
  SDFHx1_ASAP7_75t_R \u_register_file.g_staging[2].staging[1]$_DFF_P_  (.CLK(clknet_0__06057_),
     .QN(_00130_),
     .D(_07524_),
@@ -153180,7 +152973,7 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_00157_));
  SDFHx1_ASAP7_75t_R \u_register_file.g_staging[3].staging[27]$_DFF_P_  (.CLK(clknet_0__06058_),
     .QN(_00188_),
-    .D(_07582_),
+    .D(net2827),
     .SE(net119),
     .SI(_00132_));
  SDFHx1_ASAP7_75t_R \u_register_file.g_staging[3].staging[28]$_DFF_P_  (.CLK(clknet_0__06058_),
@@ -153210,7 +153003,7 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_00279_));
  SDFHx1_ASAP7_75t_R \u_register_file.g_staging[3].staging[3]$_DFF_P_  (.CLK(clknet_0__06058_),
     .QN(_00164_),
-    .D(_07558_),
+    .D(net2825),
     .SE(net2505),
     .SI(_00138_));
  SDFHx1_ASAP7_75t_R \u_register_file.g_staging[3].staging[4]$_DFF_P_  (.CLK(clknet_0__06058_),
@@ -153281,7 +153074,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00208_),
     .D(_07602_),
     .SE(net228),
-    .SI(net4748));
+    .SI(net4686));
  SDFHx1_ASAP7_75t_R \u_register_file.g_staging[4].staging[16]$_DFF_P_  (.CLK(clknet_0__06059_),
     .QN(_00209_),
     .D(_07603_),
@@ -153336,7 +153129,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00218_),
     .D(_07612_),
     .SE(net228),
-    .SI(net4737));
+    .SI(net4654));
  SDFHx1_ASAP7_75t_R \u_register_file.g_staging[4].staging[26]$_DFF_P_  (.CLK(clknet_0__06059_),
     .QN(_00219_),
     .D(_07613_),
@@ -153366,12 +153159,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00223_),
     .D(_07617_),
     .SE(net225),
-    .SI(net3946));
+    .SI(net3850));
  SDFHx1_ASAP7_75t_R \u_register_file.g_staging[4].staging[31]$_DFF_P_  (.CLK(clknet_0__06059_),
     .QN(_00224_),
     .D(_07618_),
     .SE(net203),
-    .SI(net4431));
+    .SI(net4331));
  SDFHx1_ASAP7_75t_R \u_register_file.g_staging[4].staging[3]$_DFF_P_  (.CLK(clknet_0__06059_),
     .QN(_00196_),
     .D(_07590_),
@@ -153384,7 +153177,7 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_00074_));
  SDFHx1_ASAP7_75t_R \u_register_file.g_staging[4].staging[5]$_DFF_P_  (.CLK(clknet_0__06059_),
     .QN(_00198_),
-    .D(_07592_),
+    .D(net2793),
     .SE(net230),
     .SI(_00104_));
  SDFHx1_ASAP7_75t_R \u_register_file.g_staging[4].staging[6]$_DFF_P_  (.CLK(clknet_0__06059_),
@@ -153430,7 +153223,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00237_),
     .D(_07631_),
     .SE(net184),
-    .SI(net4764));
+    .SI(net4674));
  SDFHx1_ASAP7_75t_R \u_register_file.g_staging[5].staging[13]$_DFF_P_  (.CLK(clknet_0__06060_),
     .QN(_00238_),
     .D(_07632_),
@@ -153440,7 +153233,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00239_),
     .D(_07633_),
     .SE(net181),
-    .SI(net4318));
+    .SI(net4202));
  SDFHx1_ASAP7_75t_R \u_register_file.g_staging[5].staging[15]$_DFF_P_  (.CLK(clknet_0__06060_),
     .QN(_00240_),
     .D(_07634_),
@@ -153450,7 +153243,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00241_),
     .D(_07635_),
     .SE(net207),
-    .SI(net4155));
+    .SI(net4059));
  SDFHx1_ASAP7_75t_R \u_register_file.g_staging[5].staging[17]$_DFF_P_  (.CLK(clknet_0__06060_),
     .QN(_00242_),
     .D(_07636_),
@@ -153490,7 +153283,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00248_),
     .D(_07642_),
     .SE(net210),
-    .SI(net4848));
+    .SI(net4457));
  SDFHx1_ASAP7_75t_R \u_register_file.g_staging[5].staging[24]$_DFF_P_  (.CLK(clknet_0__06060_),
     .QN(_00249_),
     .D(_07643_),
@@ -153614,7 +153407,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00273_),
     .D(_07667_),
     .SE(net208),
-    .SI(net4359));
+    .SI(net4220));
  SDFHx1_ASAP7_75t_R \u_register_file.g_staging[6].staging[17]$_DFF_P_  (.CLK(clknet_0__06061_),
     .QN(_00274_),
     .D(_07668_),
@@ -153699,7 +153492,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00288_),
     .D(_07682_),
     .SE(net210),
-    .SI(net4402));
+    .SI(net4309));
  SDFHx1_ASAP7_75t_R \u_register_file.g_staging[6].staging[3]$_DFF_P_  (.CLK(clknet_0__06061_),
     .QN(_00260_),
     .D(_07654_),
@@ -153743,17 +153536,17 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00289_),
     .D(_07683_),
     .SE(net210),
-    .SI(net4134));
+    .SI(net4038));
  SDFHx1_ASAP7_75t_R \u_register_file.g_staging[7].staging[10]$_DFF_P_  (.CLK(clknet_0__06062_),
     .QN(_00299_),
     .D(_07693_),
     .SE(net210),
-    .SI(net4157));
+    .SI(net4061));
  SDFHx1_ASAP7_75t_R \u_register_file.g_staging[7].staging[11]$_DFF_P_  (.CLK(clknet_0__06062_),
     .QN(_00300_),
     .D(_07694_),
     .SE(net145),
-    .SI(net4548));
+    .SI(net4789));
  SDFHx1_ASAP7_75t_R \u_register_file.g_staging[7].staging[12]$_DFF_P_  (.CLK(clknet_0__06062_),
     .QN(_00301_),
     .D(_07695_),
@@ -153763,7 +153556,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00302_),
     .D(_07696_),
     .SE(net228),
-    .SI(net3985));
+    .SI(net3889));
  SDFHx1_ASAP7_75t_R \u_register_file.g_staging[7].staging[14]$_DFF_P_  (.CLK(clknet_0__06062_),
     .QN(_00303_),
     .D(_07697_),
@@ -153773,7 +153566,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00304_),
     .D(_07698_),
     .SE(net223),
-    .SI(net4453));
+    .SI(net4384));
  SDFHx1_ASAP7_75t_R \u_register_file.g_staging[7].staging[16]$_DFF_P_  (.CLK(clknet_0__06062_),
     .QN(_00305_),
     .D(_07699_),
@@ -153808,7 +153601,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00310_),
     .D(_07704_),
     .SE(net210),
-    .SI(net4879));
+    .SI(net4814));
  SDFHx1_ASAP7_75t_R \u_register_file.g_staging[7].staging[22]$_DFF_P_  (.CLK(clknet_0__06062_),
     .QN(_00311_),
     .D(_07705_),
@@ -153908,17 +153701,17 @@ module ddc_slice_7x7 (cap_eof,
     .D(_07757_),
     .SE(net202),
     .SI(_00372_));
- SDFHx2_ASAP7_75t_L \u_register_file.gain_r[10]$_SDFF_PP1_  (.CLK(clknet_leaf_1__06063_),
-    .D(_07767_),
+ SDFHx1_ASAP7_75t_L \u_register_file.gain_r[10]$_SDFF_PP1_  (.CLK(clknet_leaf_1__06063_),
     .QN(_00359_),
+    .D(_07767_),
     .SE(net202),
     .SI(_00398_));
- SDFHx2_ASAP7_75t_SL \u_register_file.gain_r[11]$_SDFF_PP0_  (.CLK(clknet_leaf_1__06063_),
+ SDFHx2_ASAP7_75t_L \u_register_file.gain_r[11]$_SDFF_PP0_  (.CLK(clknet_leaf_1__06063_),
     .D(_07768_),
     .QN(_00360_),
     .SE(net191),
     .SI(_00458_));
- SDFHx2_ASAP7_75t_SL \u_register_file.gain_r[1]$_SDFF_PP0_  (.CLK(clknet_leaf_2__06063_),
+ SDFHx2_ASAP7_75t_L \u_register_file.gain_r[1]$_SDFF_PP0_  (.CLK(clknet_leaf_2__06063_),
     .D(_07758_),
     .QN(_00350_),
     .SE(net208),
@@ -153943,9 +153736,9 @@ module ddc_slice_7x7 (cap_eof,
     .D(_07762_),
     .SE(net208),
     .SI(_00350_));
- SDFHx2_ASAP7_75t_L \u_register_file.gain_r[6]$_SDFF_PP0_  (.CLK(clknet_leaf_1__06063_),
-    .D(_07763_),
+ SDFHx1_ASAP7_75t_L \u_register_file.gain_r[6]$_SDFF_PP0_  (.CLK(clknet_leaf_1__06063_),
     .QN(_00355_),
+    .D(_07763_),
     .SE(net202),
     .SI(_00381_));
  SDFHx1_ASAP7_75t_L \u_register_file.gain_r[7]$_SDFF_PP0_  (.CLK(clknet_leaf_2__06063_),
@@ -153967,9 +153760,9 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00337_),
     .D(_07745_),
     .SE(net343),
-    .SI(net4333));
+    .SI(net4229));
  SDFHx2_ASAP7_75t_R \u_register_file.gain_t[10]$_SDFF_PP1_  (.CLK(clknet_leaf_1__06063_),
-    .D(net3456),
+    .D(net3479),
     .QN(_00347_),
     .SE(net343),
     .SI(_00506_));
@@ -153977,18 +153770,18 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00348_),
     .D(_07756_),
     .SE(net338),
-    .SI(net4494));
- SDFHx2_ASAP7_75t_L \u_register_file.gain_t[1]$_SDFF_PP0_  (.CLK(clknet_leaf_0__06063_),
+    .SI(net4411));
+ SDFHx2_ASAP7_75t_R \u_register_file.gain_t[1]$_SDFF_PP0_  (.CLK(clknet_leaf_0__06063_),
     .D(_07746_),
     .QN(_00338_),
     .SE(net343),
     .SI(_00342_));
- SDFHx1_ASAP7_75t_L \u_register_file.gain_t[2]$_SDFF_PP0_  (.CLK(clknet_leaf_0__06063_),
+ SDFHx1_ASAP7_75t_SL \u_register_file.gain_t[2]$_SDFF_PP0_  (.CLK(clknet_leaf_0__06063_),
     .QN(_00339_),
     .D(_07747_),
     .SE(net343),
-    .SI(_05279_));
- SDFHx2_ASAP7_75t_SL \u_register_file.gain_t[3]$_SDFF_PP0_  (.CLK(clknet_leaf_0__06063_),
+    .SI(net4712));
+ SDFHx2_ASAP7_75t_L \u_register_file.gain_t[3]$_SDFF_PP0_  (.CLK(clknet_leaf_0__06063_),
     .D(_07748_),
     .QN(_00340_),
     .SE(net341),
@@ -153998,7 +153791,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00341_),
     .SE(net341),
     .SI(_00361_));
- SDFHx2_ASAP7_75t_SL \u_register_file.gain_t[5]$_SDFF_PP0_  (.CLK(clknet_leaf_0__06063_),
+ SDFHx2_ASAP7_75t_L \u_register_file.gain_t[5]$_SDFF_PP0_  (.CLK(clknet_leaf_0__06063_),
     .D(_07750_),
     .QN(_00342_),
     .SE(net341),
@@ -154025,7 +153818,7 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_00364_));
  SDFHx1_ASAP7_75t_R \u_register_file.line_error$_SDFF_PP0_  (.CLK(clknet_leaf_58_clk),
     .QN(_05263_),
-    .D(net3438),
+    .D(_28894_),
     .SE(net343),
     .SI(_00626_));
  SDFHx1_ASAP7_75t_R \u_register_file.mag_threshold_01[0]$_SDFF_PP0_  (.CLK(clknet_0__06068_),
@@ -154082,7 +153875,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00456_),
     .D(_07763_),
     .SE(net2512),
-    .SI(net4232));
+    .SI(net4128));
  SDFHx1_ASAP7_75t_R \u_register_file.mag_threshold_01[1]$_SDFF_PP0_  (.CLK(clknet_0__06068_),
     .QN(_00438_),
     .D(_07746_),
@@ -154107,7 +153900,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00460_),
     .D(_07770_),
     .SE(net196),
-    .SI(net4487));
+    .SI(net4393));
  SDFHx1_ASAP7_75t_R \u_register_file.mag_threshold_01[24]$_SDFF_PP0_  (.CLK(clknet_0__06068_),
     .QN(_00461_),
     .D(_07768_),
@@ -154117,7 +153910,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00462_),
     .D(_07772_),
     .SE(net192),
-    .SI(net4259));
+    .SI(net4171));
  SDFHx1_ASAP7_75t_R \u_register_file.mag_threshold_01[2]$_SDFF_PP0_  (.CLK(clknet_0__06068_),
     .QN(_00439_),
     .D(_07747_),
@@ -154132,12 +153925,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00441_),
     .D(_07749_),
     .SE(net196),
-    .SI(net4175));
+    .SI(net3564));
  SDFHx1_ASAP7_75t_R \u_register_file.mag_threshold_01[5]$_SDFF_PP0_  (.CLK(clknet_0__06068_),
     .QN(_00442_),
     .D(_07750_),
     .SE(net194),
-    .SI(net4011));
+    .SI(net3915));
  SDFHx1_ASAP7_75t_R \u_register_file.mag_threshold_01[6]$_SDFF_PP0_  (.CLK(clknet_0__06068_),
     .QN(_00443_),
     .D(_07751_),
@@ -154172,7 +153965,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00394_),
     .D(_07756_),
     .SE(net193),
-    .SI(net4113));
+    .SI(net4017));
  SDFHx1_ASAP7_75t_R \u_register_file.mag_threshold_23[12]$_SDFF_PP0_  (.CLK(clknet_0__06066_),
     .QN(_00395_),
     .D(_07771_),
@@ -154217,7 +154010,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00384_),
     .D(_07746_),
     .SE(net193),
-    .SI(net3736));
+    .SI(net3640));
  SDFHx1_ASAP7_75t_R \u_register_file.mag_threshold_23[20]$_SDFF_PP0_  (.CLK(clknet_0__06066_),
     .QN(_00403_),
     .D(_07764_),
@@ -154232,7 +154025,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00405_),
     .D(_07766_),
     .SE(net2512),
-    .SI(net4125));
+    .SI(net4029));
  SDFHx1_ASAP7_75t_R \u_register_file.mag_threshold_23[23]$_SDFF_PP0_  (.CLK(clknet_0__06066_),
     .QN(_00406_),
     .D(_07770_),
@@ -154247,12 +154040,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00408_),
     .D(_07772_),
     .SE(net192),
-    .SI(net4256));
+    .SI(net4804));
  SDFHx1_ASAP7_75t_R \u_register_file.mag_threshold_23[2]$_SDFF_PP0_  (.CLK(clknet_0__06066_),
     .QN(_00385_),
     .D(_07747_),
     .SE(net340),
-    .SI(net4227));
+    .SI(net4131));
  SDFHx1_ASAP7_75t_R \u_register_file.mag_threshold_23[3]$_SDFF_PP0_  (.CLK(clknet_0__06066_),
     .QN(_00386_),
     .D(_07748_),
@@ -154287,7 +154080,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00392_),
     .D(_07754_),
     .SE(net194),
-    .SI(net4107));
+    .SI(net4011));
  SDFHx1_ASAP7_75t_R \u_register_file.mag_threshold_45[0]$_SDFF_PP0_  (.CLK(clknet_0__06069_),
     .QN(_00463_),
     .D(_07745_),
@@ -154307,7 +154100,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00475_),
     .D(_07771_),
     .SE(net340),
-    .SI(net4034));
+    .SI(net3938));
  SDFHx1_ASAP7_75t_R \u_register_file.mag_threshold_45[13]$_SDFF_PP0_  (.CLK(clknet_0__06069_),
     .QN(_00476_),
     .D(_07757_),
@@ -154347,7 +154140,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00464_),
     .D(_07746_),
     .SE(net343),
-    .SI(net3875));
+    .SI(net3779));
  SDFHx1_ASAP7_75t_R \u_register_file.mag_threshold_45[20]$_SDFF_PP0_  (.CLK(clknet_0__06069_),
     .QN(_00483_),
     .D(_07764_),
@@ -154457,12 +154250,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00501_),
     .D(_07749_),
     .SE(net340),
-    .SI(net4441));
+    .SI(net4645));
  SDFHx1_ASAP7_75t_R \u_register_file.mag_threshold_6[5]$_SDFF_PP0_  (.CLK(clknet_0__06071_),
     .QN(_00502_),
     .D(_07750_),
     .SE(net340),
-    .SI(net4443));
+    .SI(net4650));
  SDFHx1_ASAP7_75t_R \u_register_file.mag_threshold_6[6]$_SDFF_PP0_  (.CLK(clknet_0__06071_),
     .QN(_00503_),
     .D(_07751_),
@@ -154493,9 +154286,9 @@ module ddc_slice_7x7 (cap_eof,
     .D(_07770_),
     .SE(net196),
     .SI(_00402_));
- SDFHx2_ASAP7_75t_R \u_register_file.offset_r[1]$_SDFF_PP0_  (.CLK(clknet_0__06065_),
-    .D(_07758_),
+ SDFHx1_ASAP7_75t_R \u_register_file.offset_r[1]$_SDFF_PP0_  (.CLK(clknet_0__06065_),
     .QN(_00373_),
+    .D(_07758_),
     .SE(net202),
     .SI(_00355_));
  SDFHx2_ASAP7_75t_R \u_register_file.offset_r[2]$_SDFF_PP0_  (.CLK(clknet_0__06065_),
@@ -154507,7 +154300,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_07760_),
     .QN(_00375_),
     .SE(net202),
-    .SI(net3860));
+    .SI(net3764));
  SDFHx2_ASAP7_75t_R \u_register_file.offset_r[4]$_SDFF_PP0_  (.CLK(clknet_0__06065_),
     .D(_07761_),
     .QN(_00376_),
@@ -154542,12 +154335,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00361_),
     .D(_07745_),
     .SE(net343),
-    .SI(net4149));
+    .SI(net4053));
  SDFHx1_ASAP7_75t_R \u_register_file.offset_t[10]$_SDFF_PP0_  (.CLK(clknet_0__06065_),
     .QN(_00371_),
     .D(_07769_),
     .SE(net343),
-    .SI(net4016));
+    .SI(net3920));
  SDFHx2_ASAP7_75t_R \u_register_file.offset_t[1]$_SDFF_PP0_  (.CLK(clknet_0__06065_),
     .D(_07746_),
     .QN(_00362_),
@@ -154572,7 +154365,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00366_),
     .D(_07750_),
     .SE(net341),
-    .SI(net3873));
+    .SI(net3777));
  SDFHx1_ASAP7_75t_R \u_register_file.offset_t[6]$_SDFF_PP0_  (.CLK(clknet_0__06065_),
     .QN(_00367_),
     .D(_07751_),
@@ -154592,7 +154385,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00370_),
     .D(_07754_),
     .SE(net341),
-    .SI(net4003));
+    .SI(net3907));
  SDFHx1_ASAP7_75t_R \u_register_file.pair_error$_SDFF_PP0_  (.CLK(clknet_leaf_57_clk),
     .QN(_05261_),
     .D(_28890_),
@@ -154600,14 +154393,14 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_05301_));
  SDFHx1_ASAP7_75t_R \u_register_file.table_armed$_SDFF_PP0_  (.CLK(clknet_leaf_57_clk),
     .QN(_05269_),
-    .D(net3675),
+    .D(net3584),
     .SE(net345),
     .SI(_00507_));
  SDFHx1_ASAP7_75t_R \u_register_file.table_finish$_SDFF_PP0_  (.CLK(clknet_leaf_57_clk),
     .QN(_05266_),
     .D(_28898_),
     .SE(net188),
-    .SI(net3688));
+    .SI(net3592));
  SDFHx1_ASAP7_75t_R \u_register_file.table_refused$_SDFF_PP0_  (.CLK(clknet_leaf_52_clk),
     .QN(_05262_),
     .D(_28892_),
@@ -154672,7 +154465,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00495_),
     .D(_07769_),
     .SE(net193),
-    .SI(net4304));
+    .SI(net4215));
  SDFHx1_ASAP7_75t_R \u_register_file.track_step_r[3]$_SDFF_PP0_  (.CLK(clknet_0__06070_),
     .QN(_00496_),
     .D(_07756_),
@@ -154707,7 +154500,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00526_),
     .D(_07769_),
     .SE(net344),
-    .SI(net4508));
+    .SI(net4697));
  SDFHx1_ASAP7_75t_L \u_register_file.track_threshold[11]$_SDFF_PP0_  (.CLK(clknet_0__06073_),
     .QN(_00527_),
     .D(_07756_),
@@ -154725,14 +154518,14 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_01870_));
  SDFHx1_ASAP7_75t_R \u_register_file.track_threshold[14]$_SDFF_PP0_  (.CLK(clknet_0__06073_),
     .QN(_00530_),
-    .D(net3410),
+    .D(net3439),
     .SE(net338),
     .SI(_00605_));
  SDFHx1_ASAP7_75t_L \u_register_file.track_threshold[15]$_SDFF_PP0_  (.CLK(clknet_0__06073_),
     .QN(_00531_),
-    .D(net3663),
+    .D(net3434),
     .SE(net338),
-    .SI(net3724));
+    .SI(net3628));
  SDFHx1_ASAP7_75t_L \u_register_file.track_threshold[16]$_SDFF_PP0_  (.CLK(clknet_0__06073_),
     .QN(_00532_),
     .D(_07757_),
@@ -154752,7 +154545,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00535_),
     .D(_07760_),
     .SE(net192),
-    .SI(net4211));
+    .SI(net4317));
  SDFHx1_ASAP7_75t_L \u_register_file.track_threshold[1]$_SDFF_PP0_  (.CLK(clknet_0__06073_),
     .QN(_00517_),
     .D(_07746_),
@@ -154767,12 +154560,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00537_),
     .D(_07762_),
     .SE(net2512),
-    .SI(net3996));
+    .SI(net3900));
  SDFHx1_ASAP7_75t_R \u_register_file.track_threshold[22]$_SDFF_PP0_  (.CLK(clknet_0__06073_),
     .QN(_00538_),
     .D(_07763_),
     .SE(net187),
-    .SI(net3838));
+    .SI(net3742));
  SDFHx1_ASAP7_75t_R \u_register_file.track_threshold[23]$_SDFF_PP0_  (.CLK(clknet_0__06073_),
     .QN(_00539_),
     .D(_07764_),
@@ -154797,7 +154590,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00543_),
     .D(_07768_),
     .SE(net194),
-    .SI(_00421_));
+    .SI(net4693));
  SDFHx1_ASAP7_75t_R \u_register_file.track_threshold[28]$_SDFF_PP0_  (.CLK(clknet_0__06073_),
     .QN(_00544_),
     .D(_07772_),
@@ -154805,7 +154598,7 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_00565_));
  SDFHx1_ASAP7_75t_L \u_register_file.track_threshold[29]$_SDFF_PP0_  (.CLK(clknet_0__06073_),
     .QN(_00545_),
-    .D(net3424),
+    .D(net3458),
     .SE(net194),
     .SI(_00614_));
  SDFHx1_ASAP7_75t_L \u_register_file.track_threshold[2]$_SDFF_PP0_  (.CLK(clknet_0__06073_),
@@ -154815,9 +154608,9 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_05107_));
  SDFHx1_ASAP7_75t_R \u_register_file.track_threshold[30]$_SDFF_PP0_  (.CLK(clknet_0__06073_),
     .QN(_00546_),
-    .D(_07849_),
+    .D(net3445),
     .SE(net2513),
-    .SI(net3840));
+    .SI(net3744));
  SDFHx1_ASAP7_75t_L \u_register_file.track_threshold[3]$_SDFF_PP0_  (.CLK(clknet_0__06073_),
     .QN(_00519_),
     .D(_07748_),
@@ -154827,12 +154620,12 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00520_),
     .D(_07749_),
     .SE(net338),
-    .SI(net3956));
+    .SI(net3860));
  SDFHx1_ASAP7_75t_L \u_register_file.track_threshold[5]$_SDFF_PP0_  (.CLK(clknet_0__06073_),
     .QN(_00521_),
     .D(_07750_),
     .SE(net343),
-    .SI(net3711));
+    .SI(net3615));
  SDFHx1_ASAP7_75t_L \u_register_file.track_threshold[6]$_SDFF_PP0_  (.CLK(clknet_0__06073_),
     .QN(_00522_),
     .D(_07751_),
@@ -154852,7 +154645,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_00525_),
     .D(_07754_),
     .SE(net344),
-    .SI(net4206));
+    .SI(net4377));
  ICGx1_ASAP7_75t_R \u_register_file.u_focus_gate.u_icg  (.ENA(_06947_),
     .GCLK(_06072_),
     .SE(net343),
@@ -154891,7 +154684,7 @@ module ddc_slice_7x7 (cap_eof,
     .CLK(clknet_leaf_21_clk));
  SDFHx1_ASAP7_75t_R \u_register_file.u_request_synchronizer.first_stage$_SDFF_PP0_  (.CLK(clknet_leaf_55_clk),
     .QN(_05328_),
-    .D(net2783),
+    .D(net2865),
     .SE(net356),
     .SI(_00640_));
  SDFHx1_ASAP7_75t_R \u_register_file.u_request_synchronizer.q$_SDFF_PP0_  (.CLK(clknet_leaf_55_clk),
@@ -155003,7 +154796,7 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_00567_));
  SDFHx1_ASAP7_75t_R \u_register_port.access_write_data[0]$_DFFE_PP_  (.CLK(clknet_leaf_2_reg_clk),
     .QN(_00567_),
-    .D(net3855),
+    .D(net3761),
     .SE(net2516),
     .SI(_00568_));
  SDFHx1_ASAP7_75t_R \u_register_port.access_write_data[10]$_DFFE_PP_  (.CLK(clknet_leaf_3_reg_clk),
@@ -155038,12 +154831,12 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_00577_));
  SDFHx1_ASAP7_75t_R \u_register_port.access_write_data[16]$_DFFE_PP_  (.CLK(clknet_leaf_3_reg_clk),
     .QN(_00583_),
-    .D(net4884),
+    .D(net4819),
     .SE(net337),
     .SI(_00596_));
  SDFHx1_ASAP7_75t_R \u_register_port.access_write_data[17]$_DFFE_PP_  (.CLK(clknet_leaf_3_reg_clk),
     .QN(_00584_),
-    .D(_07871_),
+    .D(net4084),
     .SE(net337),
     .SI(_00578_));
  SDFHx1_ASAP7_75t_R \u_register_port.access_write_data[18]$_DFFE_PP_  (.CLK(clknet_leaf_3_reg_clk),
@@ -155053,12 +154846,12 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_00580_));
  SDFHx1_ASAP7_75t_R \u_register_port.access_write_data[19]$_DFFE_PP_  (.CLK(clknet_leaf_3_reg_clk),
     .QN(_00586_),
-    .D(net4888),
+    .D(net4824),
     .SE(net337),
     .SI(_00589_));
  SDFHx1_ASAP7_75t_R \u_register_port.access_write_data[1]$_DFFE_PP_  (.CLK(clknet_leaf_2_reg_clk),
     .QN(_00568_),
-    .D(net3848),
+    .D(net3752),
     .SE(net2516),
     .SI(_00573_));
  SDFHx1_ASAP7_75t_R \u_register_port.access_write_data[20]$_DFFE_PP_  (.CLK(clknet_leaf_3_reg_clk),
@@ -155068,22 +154861,22 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_00591_));
  SDFHx1_ASAP7_75t_R \u_register_port.access_write_data[21]$_DFFE_PP_  (.CLK(clknet_leaf_3_reg_clk),
     .QN(_00588_),
-    .D(net4891),
+    .D(net4825),
     .SE(net337),
     .SI(_00598_));
  SDFHx1_ASAP7_75t_R \u_register_port.access_write_data[22]$_DFFE_PP_  (.CLK(clknet_leaf_3_reg_clk),
     .QN(_00589_),
-    .D(net4885),
+    .D(net4820),
     .SE(net337),
     .SI(_00588_));
  SDFHx1_ASAP7_75t_R \u_register_port.access_write_data[23]$_DFFE_PP_  (.CLK(clknet_leaf_3_reg_clk),
     .QN(_00590_),
-    .D(net4887),
+    .D(net4822),
     .SE(net337),
     .SI(_00593_));
  SDFHx1_ASAP7_75t_R \u_register_port.access_write_data[24]$_DFFE_PP_  (.CLK(clknet_leaf_3_reg_clk),
     .QN(_00591_),
-    .D(net4895),
+    .D(net4831),
     .SE(net337),
     .SI(_00592_));
  SDFHx1_ASAP7_75t_R \u_register_port.access_write_data[25]$_DFFE_PP_  (.CLK(clknet_leaf_3_reg_clk),
@@ -155093,12 +154886,12 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_00597_));
  SDFHx1_ASAP7_75t_R \u_register_port.access_write_data[26]$_DFFE_PP_  (.CLK(clknet_leaf_3_reg_clk),
     .QN(_00593_),
-    .D(net4886),
+    .D(net4821),
     .SE(net337),
-    .SI(net3824));
+    .SI(net3728));
  SDFHx1_ASAP7_75t_R \u_register_port.access_write_data[27]$_DFFE_PP_  (.CLK(clknet_leaf_3_reg_clk),
     .QN(_00594_),
-    .D(_07881_),
+    .D(net4833),
     .SE(net337),
     .SI(_00586_));
  SDFHx1_ASAP7_75t_R \u_register_port.access_write_data[28]$_DFFE_PP_  (.CLK(clknet_leaf_3_reg_clk),
@@ -155113,7 +154906,7 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_00594_));
  SDFHx1_ASAP7_75t_R \u_register_port.access_write_data[2]$_DFFE_PP_  (.CLK(clknet_leaf_2_reg_clk),
     .QN(_00569_),
-    .D(net3858),
+    .D(net3762),
     .SE(net2516),
     .SI(_00032_));
  SDFHx1_ASAP7_75t_R \u_register_port.access_write_data[30]$_DFFE_PP_  (.CLK(clknet_leaf_3_reg_clk),
@@ -155123,32 +154916,32 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_00595_));
  SDFHx1_ASAP7_75t_R \u_register_port.access_write_data[31]$_DFFE_PP_  (.CLK(clknet_leaf_3_reg_clk),
     .QN(_00598_),
-    .D(net4889),
+    .D(net4826),
     .SE(net337),
     .SI(_00590_));
  SDFHx1_ASAP7_75t_R \u_register_port.access_write_data[3]$_DFFE_PP_  (.CLK(clknet_leaf_2_reg_clk),
     .QN(_00570_),
-    .D(net3852),
+    .D(net3756),
     .SE(net2516),
     .SI(_00569_));
  SDFHx1_ASAP7_75t_R \u_register_port.access_write_data[4]$_DFFE_PP_  (.CLK(clknet_leaf_2_reg_clk),
     .QN(_00571_),
-    .D(net3846),
+    .D(net3750),
     .SE(net2516),
     .SI(_00574_));
  SDFHx1_ASAP7_75t_R \u_register_port.access_write_data[5]$_DFFE_PP_  (.CLK(clknet_leaf_2_reg_clk),
     .QN(_00572_),
-    .D(net3853),
+    .D(net3757),
     .SE(net2516),
     .SI(_00571_));
  SDFHx1_ASAP7_75t_R \u_register_port.access_write_data[6]$_DFFE_PP_  (.CLK(clknet_leaf_3_reg_clk),
     .QN(_00573_),
-    .D(_07860_),
+    .D(net4834),
     .SE(net2516),
     .SI(_00572_));
  SDFHx1_ASAP7_75t_R \u_register_port.access_write_data[7]$_DFFE_PP_  (.CLK(clknet_leaf_3_reg_clk),
     .QN(_00574_),
-    .D(_07861_),
+    .D(net4087),
     .SE(net2516),
     .SI(_00570_));
  SDFHx1_ASAP7_75t_R \u_register_port.access_write_data[8]$_DFFE_PP_  (.CLK(clknet_leaf_3_reg_clk),
@@ -155158,12 +154951,12 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_00576_));
  SDFHx1_ASAP7_75t_R \u_register_port.access_write_data[9]$_DFFE_PP_  (.CLK(clknet_leaf_3_reg_clk),
     .QN(_00576_),
-    .D(_07863_),
+    .D(net4832),
     .SE(net2516),
     .SI(_00579_));
  SDFHx1_ASAP7_75t_R \u_register_port.acknowledged$_SDFFE_PP0P_  (.CLK(clknet_leaf_2_reg_clk),
     .QN(_05257_),
-    .D(net4178),
+    .D(net4828),
     .SE(net2515),
     .SI(_00014_));
  SDFHx1_ASAP7_75t_R \u_register_port.read_hold[0]$_DFFE_PP_  (.CLK(clknet_leaf_0_reg_clk),
@@ -155367,7 +155160,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01824_),
     .D(_09859_),
     .SE(net350),
-    .SI(net4491));
+    .SI(net4415));
  SDFHx1_ASAP7_75t_R \u_result_packer.pixels_s10[10]$_DFF_P_  (.CLK(clknet_0__06089_),
     .QN(_01834_),
     .D(_09869_),
@@ -155437,7 +155230,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01846_),
     .D(_09881_),
     .SE(net347),
-    .SI(net4089));
+    .SI(net3993));
  SDFHx1_ASAP7_75t_R \u_result_packer.pixels_s10[23]$_DFF_P_  (.CLK(clknet_0__06089_),
     .QN(_01847_),
     .D(_09882_),
@@ -155522,7 +155315,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01862_),
     .D(_09897_),
     .SE(net347),
-    .SI(net4291));
+    .SI(net4197));
  SDFHx1_ASAP7_75t_R \u_result_packer.pixels_s10[39]$_DFF_P_  (.CLK(clknet_0__06089_),
     .QN(_01863_),
     .D(_09898_),
@@ -155565,12 +155358,12 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_01863_));
  SDFHx1_ASAP7_75t_R \u_result_packer.pixels_s9[0]$_DFF_P_  (.CLK(clknet_0__06091_),
     .QN(_01895_),
-    .D(net4415),
+    .D(net4322),
     .SE(net351),
     .SI(_01897_));
  SDFHx1_ASAP7_75t_R \u_result_packer.pixels_s9[10]$_DFF_P_  (.CLK(clknet_0__06091_),
     .QN(_01905_),
-    .D(net4433),
+    .D(net4341),
     .SE(net348),
     .SI(_01906_));
  SDFHx1_ASAP7_75t_R \u_result_packer.pixels_s9[11]$_DFF_P_  (.CLK(clknet_0__06091_),
@@ -155580,24 +155373,24 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_01907_));
  SDFHx1_ASAP7_75t_R \u_result_packer.pixels_s9[12]$_DFF_P_  (.CLK(clknet_0__06091_),
     .QN(_01907_),
-    .D(net4428),
+    .D(net4333),
     .SE(net348),
     .SI(_01909_));
  SDFHx1_ASAP7_75t_R \u_result_packer.pixels_s9[13]$_DFF_P_  (.CLK(clknet_0__06091_),
     .QN(_01908_),
-    .D(net4196),
+    .D(net4105),
     .SE(net350),
     .SI(_01932_));
  SDFHx1_ASAP7_75t_R \u_result_packer.pixels_s9[14]$_DFF_P_  (.CLK(clknet_0__06091_),
     .QN(_01909_),
-    .D(net4264),
+    .D(net4175),
     .SE(net348),
     .SI(_01929_));
  SDFHx1_ASAP7_75t_R \u_result_packer.pixels_s9[15]$_DFF_P_  (.CLK(clknet_0__06091_),
     .QN(_01910_),
     .D(_09945_),
     .SE(net348),
-    .SI(net4740));
+    .SI(net4681));
  SDFHx1_ASAP7_75t_R \u_result_packer.pixels_s9[16]$_DFF_P_  (.CLK(clknet_0__06091_),
     .QN(_01911_),
     .D(net644),
@@ -155620,32 +155413,32 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_01917_));
  SDFHx1_ASAP7_75t_R \u_result_packer.pixels_s9[1]$_DFF_P_  (.CLK(clknet_0__06091_),
     .QN(_01896_),
-    .D(net4710),
+    .D(net4636),
     .SE(net351),
-    .SI(net3883));
+    .SI(net3787));
  SDFHx1_ASAP7_75t_R \u_result_packer.pixels_s9[20]$_DFF_P_  (.CLK(clknet_0__06091_),
     .QN(_01915_),
-    .D(net4741),
+    .D(net4683),
     .SE(net351),
-    .SI(net3746));
+    .SI(net3650));
  SDFHx1_ASAP7_75t_R \u_result_packer.pixels_s9[21]$_DFF_P_  (.CLK(clknet_0__06091_),
     .QN(_01916_),
-    .D(net4750),
+    .D(net4691),
     .SE(net348),
-    .SI(net4141));
+    .SI(net4045));
  SDFHx1_ASAP7_75t_R \u_result_packer.pixels_s9[22]$_DFF_P_  (.CLK(clknet_0__06091_),
     .QN(_01917_),
-    .D(net4749),
+    .D(net4692),
     .SE(net348),
     .SI(_01916_));
  SDFHx1_ASAP7_75t_R \u_result_packer.pixels_s9[23]$_DFF_P_  (.CLK(clknet_0__06091_),
     .QN(_01918_),
-    .D(net4751),
+    .D(_09953_),
     .SE(net346),
-    .SI(net4719));
+    .SI(net4661));
  SDFHx1_ASAP7_75t_R \u_result_packer.pixels_s9[24]$_DFF_P_  (.CLK(clknet_0__06091_),
     .QN(_01919_),
-    .D(net3723),
+    .D(net3627),
     .SE(net355),
     .SI(_01900_));
  SDFHx1_ASAP7_75t_R \u_result_packer.pixels_s9[25]$_DFF_P_  (.CLK(clknet_0__06091_),
@@ -155662,7 +155455,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01922_),
     .D(net659),
     .SE(net355),
-    .SI(net3988));
+    .SI(net3892));
  SDFHx1_ASAP7_75t_R \u_result_packer.pixels_s9[28]$_DFF_P_  (.CLK(clknet_0__06091_),
     .QN(_01923_),
     .D(net660),
@@ -155675,32 +155468,32 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_01832_));
  SDFHx1_ASAP7_75t_R \u_result_packer.pixels_s9[2]$_DFF_P_  (.CLK(clknet_0__06091_),
     .QN(_01897_),
-    .D(net3716),
+    .D(net3620),
     .SE(net351),
-    .SI(net3861));
+    .SI(net3765));
  SDFHx1_ASAP7_75t_R \u_result_packer.pixels_s9[30]$_DFF_P_  (.CLK(clknet_0__06091_),
     .QN(_01925_),
-    .D(net4438),
+    .D(net4343),
     .SE(net348),
     .SI(_01901_));
  SDFHx1_ASAP7_75t_R \u_result_packer.pixels_s9[31]$_DFF_P_  (.CLK(clknet_0__06091_),
     .QN(_01926_),
-    .D(net3739),
+    .D(net3643),
     .SE(net348),
     .SI(_01927_));
  SDFHx1_ASAP7_75t_R \u_result_packer.pixels_s9[32]$_DFF_P_  (.CLK(clknet_0__06091_),
     .QN(_01927_),
     .D(_09961_),
     .SE(net348),
-    .SI(net3934));
+    .SI(net3838));
  SDFHx1_ASAP7_75t_R \u_result_packer.pixels_s9[33]$_DFF_P_  (.CLK(clknet_0__06091_),
     .QN(_01928_),
-    .D(net4177),
+    .D(net4098),
     .SE(net350),
     .SI(_01859_));
  SDFHx1_ASAP7_75t_R \u_result_packer.pixels_s9[34]$_DFF_P_  (.CLK(clknet_0__06091_),
     .QN(_01929_),
-    .D(net4199),
+    .D(net4107),
     .SE(net348),
     .SI(_00636_));
  SDFHx1_ASAP7_75t_R \u_result_packer.pixels_s9[35]$_DFF_P_  (.CLK(clknet_0__06091_),
@@ -155740,9 +155533,9 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_05308_));
  SDFHx1_ASAP7_75t_R \u_result_packer.pixels_s9[5]$_DFF_P_  (.CLK(clknet_0__06091_),
     .QN(_01900_),
-    .D(net3758),
+    .D(net3662),
     .SE(net351),
-    .SI(net3810));
+    .SI(net3714));
  SDFHx1_ASAP7_75t_R \u_result_packer.pixels_s9[6]$_DFF_P_  (.CLK(clknet_0__06091_),
     .QN(_01901_),
     .D(_09936_),
@@ -155782,7 +155575,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01763_),
     .D(_09798_),
     .SE(net2498),
-    .SI(net4472));
+    .SI(net4389));
  SDFHx1_ASAP7_75t_R \u_result_packer.res_word[12]$_SDFF_PP0_  (.CLK(clknet_leaf_0__06088_),
     .QN(_01764_),
     .D(_09799_),
@@ -155827,7 +155620,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01753_),
     .D(_09788_),
     .SE(net2498),
-    .SI(net4775));
+    .SI(net4726));
  SDFHx1_ASAP7_75t_R \u_result_packer.res_word[20]$_SDFF_PP0_  (.CLK(clknet_leaf_1__06088_),
     .QN(_01772_),
     .D(_09807_),
@@ -156047,7 +155840,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01757_),
     .D(_09792_),
     .SE(net347),
-    .SI(net4073));
+    .SI(net3977));
  SDFHx1_ASAP7_75t_R \u_result_packer.res_word[60]$_SDFF_PP0_  (.CLK(clknet_leaf_3__06088_),
     .QN(_01812_),
     .D(_09847_),
@@ -156144,15 +155937,15 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_05265_),
     .D(_28897_),
     .SE(net346),
-    .SI(net4101));
+    .SI(net4005));
  SDFHx1_ASAP7_75t_R \u_stream_control.capture_apron_row_s5$_SDFFE_PP0P_  (.CLK(clknet_leaf_54_clk),
     .QN(_05277_),
     .D(_30661_),
     .SE(net104),
-    .SI(net4496));
+    .SI(net4399));
  SDFHx1_ASAP7_75t_R \u_stream_control.capture_eof_s5$_SDFF_PP0_  (.CLK(clknet_leaf_43_clk),
     .QN(_05276_),
-    .D(net4411),
+    .D(net4326),
     .SE(net103),
     .SI(_00368_));
  SDFHx1_ASAP7_75t_R \u_stream_control.capture_first_row_s5$_SDFFE_PP0P_  (.CLK(clknet_leaf_43_clk),
@@ -156169,7 +155962,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02490_),
     .D(_13912_),
     .SE(net92),
-    .SI(net3730));
+    .SI(net3634));
  SDFHx1_ASAP7_75t_R \u_stream_control.capture_index_s5[2]$_SDFFE_PP0P_  (.CLK(clknet_leaf_29_clk),
     .QN(_02491_),
     .D(_13915_),
@@ -156199,7 +155992,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02496_),
     .D(_13927_),
     .SE(net92),
-    .SI(net3864));
+    .SI(net3768));
  SDFHx1_ASAP7_75t_R \u_stream_control.capture_index_s5[8]$_SDFFE_PP0P_  (.CLK(clknet_leaf_44_clk),
     .QN(_02497_),
     .D(_13929_),
@@ -156212,7 +156005,7 @@ module ddc_slice_7x7 (cap_eof,
     .SI(net2720));
  SDFHx1_ASAP7_75t_R \u_stream_control.capture_reflected_s5[0]$_DFFE_PP_  (.CLK(clknet_leaf_43_clk),
     .QN(_02559_),
-    .D(net3826),
+    .D(net3730),
     .SE(net104),
     .SI(_02027_));
  SDFHx1_ASAP7_75t_R \u_stream_control.capture_reflected_s5[1]$_DFFE_PP_  (.CLK(clknet_leaf_41_clk),
@@ -156227,97 +156020,97 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_02577_));
  SDFHx1_ASAP7_75t_R \u_stream_control.capture_reflected_s5[3]$_DFFE_PP_  (.CLK(clknet_leaf_41_clk),
     .QN(_02562_),
-    .D(net3772),
+    .D(net3676),
     .SE(net101),
     .SI(_02578_));
  SDFHx1_ASAP7_75t_R \u_stream_control.capture_reflected_s5[4]$_DFFE_PP_  (.CLK(clknet_leaf_41_clk),
     .QN(_02563_),
-    .D(net3770),
+    .D(net3674),
     .SE(net96),
     .SI(_02562_));
  SDFHx1_ASAP7_75t_R \u_stream_control.capture_reflected_s5[5]$_DFFE_PP_  (.CLK(clknet_leaf_41_clk),
     .QN(_02564_),
-    .D(net3768),
+    .D(net3672),
     .SE(net96),
     .SI(_02569_));
  SDFHx1_ASAP7_75t_R \u_stream_control.capture_reflected_s5[6]$_DFFE_PP_  (.CLK(clknet_leaf_43_clk),
     .QN(_02565_),
-    .D(net3786),
+    .D(net3690),
     .SE(net96),
     .SI(_02566_));
  SDFHx1_ASAP7_75t_R \u_stream_control.capture_reflected_s5[7]$_DFFE_PP_  (.CLK(clknet_leaf_43_clk),
     .QN(_02566_),
-    .D(net3784),
+    .D(net3688),
     .SE(net96),
     .SI(_02567_));
  SDFHx1_ASAP7_75t_R \u_stream_control.capture_reflected_s5[8]$_DFFE_PP_  (.CLK(clknet_leaf_43_clk),
     .QN(_02567_),
-    .D(net3790),
+    .D(net3694),
     .SE(net96),
     .SI(_02568_));
  SDFHx1_ASAP7_75t_R \u_stream_control.capture_reflected_s5[9]$_DFFE_PP_  (.CLK(clknet_leaf_43_clk),
     .QN(_02568_),
-    .D(net3798),
+    .D(net3702),
     .SE(net102),
     .SI(_02505_));
  SDFHx1_ASAP7_75t_R \u_stream_control.capture_sof_s5$_SDFF_PP0_  (.CLK(clknet_leaf_54_clk),
     .QN(_05267_),
-    .D(net4434),
+    .D(net4342),
     .SE(net98),
     .SI(_05277_));
  SDFHx1_ASAP7_75t_R \u_stream_control.capture_sol_s5$_SDFF_PP0_  (.CLK(clknet_leaf_43_clk),
     .QN(_05280_),
-    .D(net4421),
+    .D(net4332),
     .SE(net104),
     .SI(_05343_));
  SDFHx1_ASAP7_75t_R \u_stream_control.capture_transmitted_s5[0]$_DFFE_PP_  (.CLK(clknet_leaf_43_clk),
     .QN(_02569_),
-    .D(net3845),
+    .D(net3749),
     .SE(net96),
     .SI(_02204_));
  SDFHx1_ASAP7_75t_R \u_stream_control.capture_transmitted_s5[1]$_DFFE_PP_  (.CLK(clknet_leaf_41_clk),
     .QN(_02570_),
-    .D(net3818),
+    .D(net3722),
     .SE(net101),
-    .SI(net4497));
+    .SI(net4405));
  SDFHx1_ASAP7_75t_R \u_stream_control.capture_transmitted_s5[2]$_DFFE_PP_  (.CLK(clknet_leaf_41_clk),
     .QN(_02571_),
-    .D(net3816),
+    .D(net3720),
     .SE(net101),
     .SI(_02575_));
  SDFHx1_ASAP7_75t_R \u_stream_control.capture_transmitted_s5[3]$_DFFE_PP_  (.CLK(clknet_leaf_41_clk),
     .QN(_02572_),
-    .D(net3814),
+    .D(net3718),
     .SE(net101),
     .SI(_02561_));
  SDFHx1_ASAP7_75t_R \u_stream_control.capture_transmitted_s5[4]$_DFFE_PP_  (.CLK(clknet_leaf_41_clk),
     .QN(_02573_),
-    .D(net3812),
+    .D(net3716),
     .SE(net101),
-    .SI(net4804));
+    .SI(net4745));
  SDFHx1_ASAP7_75t_R \u_stream_control.capture_transmitted_s5[5]$_DFFE_PP_  (.CLK(clknet_leaf_41_clk),
     .QN(_02574_),
-    .D(net3806),
+    .D(net3710),
     .SE(net101),
     .SI(_02560_));
  SDFHx1_ASAP7_75t_R \u_stream_control.capture_transmitted_s5[6]$_DFFE_PP_  (.CLK(clknet_leaf_41_clk),
     .QN(_02575_),
-    .D(net3788),
+    .D(net3692),
     .SE(net101),
     .SI(_02574_));
  SDFHx1_ASAP7_75t_R \u_stream_control.capture_transmitted_s5[7]$_DFFE_PP_  (.CLK(clknet_leaf_41_clk),
     .QN(_02576_),
-    .D(net3780),
+    .D(net3684),
     .SE(net101),
     .SI(_02571_));
  SDFHx1_ASAP7_75t_R \u_stream_control.capture_transmitted_s5[8]$_DFFE_PP_  (.CLK(clknet_leaf_41_clk),
     .QN(_02577_),
-    .D(net3782),
+    .D(net3686),
     .SE(net101),
     .SI(_02573_));
  SDFHx1_ASAP7_75t_R \u_stream_control.capture_transmitted_s5[9]$_DFFE_PP_  (.CLK(clknet_leaf_41_clk),
     .QN(_02578_),
-    .D(net3778),
+    .D(net3682),
     .SE(net101),
     .SI(_02572_));
  SDFHx1_ASAP7_75t_R \u_stream_control.capture_valid_s5$_SDFF_PP0_  (.CLK(clknet_leaf_43_clk),
@@ -156349,7 +156142,7 @@ module ddc_slice_7x7 (cap_eof,
     .D(_09692_),
     .QN(_01192_),
     .SE(net21),
-    .SI(net4840));
+    .SI(net4783));
  SDFHx1_ASAP7_75t_R \u_stream_control.coverage_column_s1[1]$_SDFFE_PP0P_  (.CLK(clknet_leaf_28_clk),
     .QN(_01193_),
     .D(_09694_),
@@ -156359,12 +156152,12 @@ module ddc_slice_7x7 (cap_eof,
     .D(_09696_),
     .QN(_01194_),
     .SE(net21),
-    .SI(net4502));
+    .SI(net4799));
  SDFHx1_ASAP7_75t_R \u_stream_control.coverage_column_s1[3]$_SDFFE_PP0P_  (.CLK(clknet_leaf_28_clk),
     .QN(_01195_),
     .D(_09699_),
     .SE(net21),
-    .SI(net4150));
+    .SI(net4054));
  SDFHx1_ASAP7_75t_R \u_stream_control.coverage_column_s1[4]$_SDFFE_PP0P_  (.CLK(clknet_leaf_28_clk),
     .QN(_01196_),
     .D(_09701_),
@@ -156374,7 +156167,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01197_),
     .D(_09704_),
     .SE(net21),
-    .SI(net3902));
+    .SI(net3806));
  SDFHx1_ASAP7_75t_R \u_stream_control.coverage_column_s1[6]$_SDFFE_PP0P_  (.CLK(clknet_leaf_28_clk),
     .QN(_01198_),
     .D(_09706_),
@@ -156394,10 +156187,10 @@ module ddc_slice_7x7 (cap_eof,
     .D(_09714_),
     .QN(_01201_),
     .SE(net18),
-    .SI(net4121));
+    .SI(net4025));
  SDFHx1_ASAP7_75t_R \u_stream_control.coverage_eof_s1$_SDFF_PP0_  (.CLK(clknet_leaf_25_clk),
     .QN(_05291_),
-    .D(net3833),
+    .D(net3737),
     .SE(net41),
     .SI(_01624_));
  SDFHx1_ASAP7_75t_R \u_stream_control.coverage_line_s1[0]$_SDFFE_PP0P_  (.CLK(clknet_leaf_27_clk),
@@ -156417,62 +156210,62 @@ module ddc_slice_7x7 (cap_eof,
     .SI(_04864_));
  SDFHx1_ASAP7_75t_R \u_stream_control.coverage_pixel_s1[0]$_DFFE_PP_  (.CLK(clknet_leaf_26_clk),
     .QN(_01682_),
-    .D(net3820),
+    .D(net3724),
     .SE(net51),
     .SI(_01686_));
  SDFHx1_ASAP7_75t_R \u_stream_control.coverage_pixel_s1[1]$_DFFE_PP_  (.CLK(clknet_leaf_26_clk),
     .QN(_01683_),
     .D(net2719),
     .SE(net56),
-    .SI(net4467));
+    .SI(net4379));
  SDFHx1_ASAP7_75t_R \u_stream_control.coverage_pixel_s1[2]$_DFFE_PP_  (.CLK(clknet_leaf_26_clk),
     .QN(_01684_),
-    .D(net3802),
+    .D(net3706),
     .SE(net51),
     .SI(_01682_));
  SDFHx1_ASAP7_75t_R \u_stream_control.coverage_pixel_s1[3]$_DFFE_PP_  (.CLK(clknet_leaf_26_clk),
     .QN(_01685_),
-    .D(net3792),
+    .D(net3696),
     .SE(net51),
     .SI(_01687_));
  SDFHx1_ASAP7_75t_R \u_stream_control.coverage_pixel_s1[4]$_DFFE_PP_  (.CLK(clknet_leaf_26_clk),
     .QN(_01686_),
-    .D(net3794),
+    .D(net3698),
     .SE(net51),
     .SI(_01685_));
  SDFHx1_ASAP7_75t_R \u_stream_control.coverage_pixel_s1[5]$_DFFE_PP_  (.CLK(clknet_leaf_26_clk),
     .QN(_01687_),
-    .D(net3796),
+    .D(net3700),
     .SE(net51),
     .SI(_05239_));
  SDFHx1_ASAP7_75t_R \u_stream_control.coverage_pixel_s1[6]$_DFFE_PP_  (.CLK(clknet_leaf_26_clk),
     .QN(_01688_),
-    .D(net3808),
+    .D(net3712),
     .SE(net51),
-    .SI(net4771));
+    .SI(net4721));
  SDFHx1_ASAP7_75t_R \u_stream_control.coverage_pixel_s1[7]$_DFFE_PP_  (.CLK(clknet_leaf_26_clk),
     .QN(_01689_),
-    .D(net3800),
+    .D(net3704),
     .SE(net56),
     .SI(_01690_));
  SDFHx1_ASAP7_75t_R \u_stream_control.coverage_pixel_s1[8]$_DFFE_PP_  (.CLK(clknet_leaf_26_clk),
     .QN(_01690_),
-    .D(net3804),
+    .D(net3708),
     .SE(net56),
     .SI(_01691_));
  SDFHx1_ASAP7_75t_R \u_stream_control.coverage_pixel_s1[9]$_DFFE_PP_  (.CLK(clknet_leaf_27_clk),
     .QN(_01691_),
-    .D(net3831),
+    .D(net3735),
     .SE(net56),
     .SI(_05273_));
  SDFHx2_ASAP7_75t_R \u_stream_control.coverage_sof_s1$_SDFF_PP0_  (.CLK(clknet_leaf_25_clk),
-    .D(net4739),
+    .D(net4688),
     .QN(_05293_),
     .SE(net41),
     .SI(_05294_));
  SDFHx1_ASAP7_75t_R \u_stream_control.coverage_sol_s1$_SDFF_PP0_  (.CLK(clknet_leaf_25_clk),
     .QN(_05294_),
-    .D(net3713),
+    .D(net3617),
     .SE(net41),
     .SI(_05292_));
  SDFHx1_ASAP7_75t_R \u_stream_control.coverage_valid_s1$_SDFF_PP0_  (.CLK(clknet_leaf_25_clk),
@@ -156519,7 +156312,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_05284_),
     .D(_30667_),
     .SE(net108),
-    .SI(net4774));
+    .SI(net4638));
  SDFHx1_ASAP7_75t_R \u_stream_control.expect_sol_s2$_SDFF_PP0_  (.CLK(clknet_leaf_32_clk),
     .QN(_05339_),
     .D(_30734_),
@@ -156559,17 +156352,17 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_05279_),
     .D(_30663_),
     .SE(net98),
-    .SI(net4028));
+    .SI(net3932));
  SDFHx1_ASAP7_75t_R \u_stream_control.expect_valid_s2$_SDFF_PP0_  (.CLK(clknet_leaf_32_clk),
     .QN(_05341_),
     .D(_30732_),
     .SE(net76),
-    .SI(net4060));
+    .SI(net3964));
  SDFHx1_ASAP7_75t_R \u_stream_control.expect_valid_s3$_SDFF_PP0_  (.CLK(clknet_leaf_32_clk),
     .QN(_05333_),
     .D(_30718_),
     .SE(net73),
-    .SI(net4244));
+    .SI(net4144));
  SDFHx1_ASAP7_75t_R \u_stream_control.expect_valid_s4$_SDFF_PP0_  (.CLK(clknet_leaf_32_clk),
     .QN(_05320_),
     .D(_30706_),
@@ -156599,7 +156392,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_05344_),
     .D(_30737_),
     .SE(net346),
-    .SI(net4465));
+    .SI(net4383));
  SDFHx1_ASAP7_75t_R \u_stream_control.line_end_s8$_SDFF_PP0_  (.CLK(clknet_leaf_56_clk),
     .QN(_05336_),
     .D(_30721_),
@@ -156634,7 +156427,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_05286_),
     .D(_30669_),
     .SE(net108),
-    .SI(net4469));
+    .SI(net4364));
  SDFHx1_ASAP7_75t_R \u_stream_control.line_running_s1$_SDFF_PP0_  (.CLK(clknet_leaf_27_clk),
     .QN(_05346_),
     .D(_30738_),
@@ -156644,7 +156437,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_05343_),
     .D(_30736_),
     .SE(net100),
-    .SI(net3994));
+    .SI(net3898));
  SDFHx1_ASAP7_75t_R \u_stream_control.line_start_s7$_SDFF_PP0_  (.CLK(clknet_leaf_51_clk),
     .QN(_05335_),
     .D(_30720_),
@@ -156674,7 +156467,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_01893_),
     .D(_09928_),
     .SE(net355),
-    .SI(net4109));
+    .SI(net4013));
  SDFHx1_ASAP7_75t_R \u_stream_control.result_markers_s10[2]$_SDFF_PP0_  (.CLK(clknet_leaf_55_clk),
     .QN(_01894_),
     .D(_09929_),
@@ -156694,7 +156487,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_02488_),
     .D(_13892_),
     .SE(net2501),
-    .SI(net4731));
+    .SI(net4671));
  SDFHx1_ASAP7_75t_R \u_stream_control.result_markers_s7[0]$_SDFF_PP0_  (.CLK(clknet_leaf_58_clk),
     .QN(_02308_),
     .D(_13504_),
@@ -156744,7 +156537,7 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_05274_),
     .D(net1630),
     .SE(net355),
-    .SI(net4518));
+    .SI(net4422));
  SDFHx1_ASAP7_75t_R \u_stream_control.result_valid_s6$_SDFF_PP0_  (.CLK(clknet_leaf_39_clk),
     .QN(_05312_),
     .D(_30698_),
@@ -156819,9 +156612,9 @@ module ddc_slice_7x7 (cap_eof,
     .QN(_05278_),
     .D(_30662_),
     .SE(net2500),
-    .SI(net4072));
+    .SI(net3976));
  SDFHx2_ASAP7_75t_R \u_stream_control.tables_busy$_SDFF_PP0_  (.CLK(clknet_leaf_31_clk),
-    .D(net4720),
+    .D(net4665),
     .QN(_05264_),
     .SE(net68),
     .SI(_00860_));
