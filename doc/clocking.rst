@@ -78,9 +78,9 @@ report counts that as skew, so we read skew from our own measurement, which
 leaves gates out.
 
 ``scan_en`` drives the test enable of every gate. The function mode holds it
-at 0. The shift mode leaves it free and times both domains on one test
-clock, so the gated registers are timed in both modes, and the clock tree
-stage repairs hold in both at once.
+at 0. The shift mode leaves it free and times both domains on related
+10 ns test clocks, so the gated registers are timed in both modes, and the
+clock tree stage repairs hold in both at once.
 
 Non-default rules
 -----------------

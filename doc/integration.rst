@@ -5,37 +5,40 @@ Integration notes
 909 ps at SS (0.63 V, 100 C) with hold at FF. The image ASIC places eight of
 them in a row, one per 512-column sensor tap, abutted on their west, east and
 north edges, with the image bus along their south edges. Every figure is from
-run R61, the record run of release 1.5 (sign-off on the layout of commit
-d6d6574), unless another run is named.
+run R69, the record run of release 1.5.1 (sign-off on the layout of commit
+ea6c6dd), unless another run is named.
 
 ===================================  ===========================================
-Figure (R61)                         Value
+Figure (R69)                         Value
 ===================================  ===========================================
-Setup, worst slack at SS             +27.1 ps (function), +868 ps (shift)
-Hold, worst slack at FF              +9.7 ps (function and shift)
+Setup, worst slack at SS             +24.9 ps (function), +870 ps (shift)
+Hold, worst slack at FF              +9.5 ps (function and shift)
 Throughput                           1 result word a cycle
 Latency, coverage / captured         11 / 7 cycles, every pixel
-Placed cells, utilization            37,357 cells (364 spares), 53.9%
+Placed cells, utilization            37,267 cells (364 spares), 53.9%
 Power on a busy swath                38.43 mW: logic 13.67, SRAM 24.76
                                      (estimate; see Power)
-Static IR drop                       VDD 1.95% (13.7 mV), VSS 1.72% (12.1 mV)
+Static IR drop                       VDD 1.96% (13.7 mV), VSS 1.73% (12.1 mV)
                                      (estimate)
-Port skew at SS on ``clk``           9.5 ps (limit 45.5 ps)
+Port skew at SS on ``clk``           9.3 ps (limit 45.5 ps)
 ===================================  ===========================================
 
-Release 1.5 on a chip that holds 1.1
-------------------------------------
+Release 1.5.1 on a chip that holds 1.1 or 1.5
+---------------------------------------------
 
-Release 1.5 raises no ``reg_ack`` while the compute logic is in reset, and
-times ``scan_en`` in the shift mode. Its register port needs a pair of flops
-with an asynchronous set and clear in the ``reg_clk`` domain, which no spare
-cell provides, so the slice is laid out again on all layers. For the chip it
-is a drop-in for releases 1.0.1 and 1.1:
+Releases 1.5 and 1.5.1 raise no ``reg_ack`` while the compute logic is in
+reset, and time ``scan_en`` in the shift mode, where release 1.5.1 times the
+``reg_clk`` domain with its own uncertainty. The register port needs a pair
+of flops with an asynchronous set and clear in the ``reg_clk`` domain, which
+no spare cell provides, so the slice is laid out again on all layers. For
+the chip release 1.5.1 is a drop-in for releases 1.0.1, 1.1 and 1.5:
 
 * The outline, the pins, the pin order, the abstract (LEF) and the register
-  map, ID 0x0DDC0103 included, are those of release 1.1.
-* Every mask changes. The netlist, both timing models, both constraint
-  files, the scan chains and the spare list are renewed in ``handoff/``. The
+  map, ID 0x0DDC0103 included, are those of releases 1.1 and 1.5.
+* Every mask up to M7 changes, against releases 1.1 and 1.5 alike; M8,
+  M9, V7 and V8 are those of release 1.5. The netlist, both timing models,
+  both constraint files, the scan chains and the spare list are renewed in
+  ``handoff/``. The
   spares stand at release 1.1's places in the same kinds, and all are free.
 * Scan shift and capture need one 10 ns test clock on both clock pins
   (section Scan).
@@ -48,8 +51,8 @@ is a drop-in for releases 1.0.1 and 1.1:
 
 Firmware needs no change. An access that a compute reset interrupts is
 acknowledged only after it has been performed again once the reset ends
-(section Resets), so every acknowledged write is in effect. Releases 1.1
-and 1.5 read the same ID, 0x0DDC0103, and report an early coverage line
+(section Resets), so every acknowledged write is in effect. Releases 1.1,
+1.5 and 1.5.1 read the same ID, 0x0DDC0103, and report an early coverage line
 start as a line error. Releases 1.0 and 1.0.1 read 0x0DDC0003 and let an
 early line start pass, so firmware for them must keep the rasterizer's line
 spacing checked by other means.
@@ -144,7 +147,7 @@ D          L_cov - L_cap                                       4
 =========  ==================================================  ========  =========
 
 Both latencies are the same for every pixel and are fixed at RTL freeze. The
-bench measured them on every pixel in run R61. Note that the last two words of
+bench measured them on every pixel in run R69. Note that the last two words of
 a frame, (R-1, 510) and (R-1, 511), leave after the next frame's ``cov_sof``
 when frames are back to back.
 
@@ -220,17 +223,17 @@ scan                 20% of period   20% of period
 
 Every input was driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with
 5 fF. The arrivals at the register clock pins, from the clock pin of the
-block, were measured by the final stage of the layout of run R61 on its own
+block, were measured by the final stage of the layout of run R68 on its own
 extraction (clocking notes, section Measurement):
 
 ===========  ======  ==========  =========  ==========  ====================
 Clock        Corner  Early (ps)  Mean (ps)  Late (ps)   SRAM clock pins from
                                                         the mean (ps)
 ===========  ======  ==========  =========  ==========  ====================
-``clk``      SS      191.4       218.3      251.1       -2.0 to 1.6
-``clk``      FF      107.9       124.0      141.5       0.9 to 4.0
-``reg_clk``  SS      63.5        70.7       77.8
-``reg_clk``  FF      36.7        40.6       44.5
+``clk``      SS      191.4       218.1      251.0       -2.1 to 1.9
+``clk``      FF      107.7       123.9      141.8       0.8 to 4.4
+``reg_clk``  SS      63.8        71.1       78.1
+``reg_clk``  FF      36.8        40.7       44.6
 ===========  ======  ==========  =========  ==========  ====================
 
 The timing models carry the insertion delays as clock tree path arcs on
@@ -408,14 +411,14 @@ on the strap from y - 8 um to y + 8 um.
 The specification takes power over a busy swath: two frames of 256 rows,
 averaged over the frames alone (section Power of the 1.2 GHz grade). Over
 that window, busy on 94% of its cycles, the slice spends 38.43 mW at TT in
-run R61 (clock network 3.58, flops 6.80, logic 3.29, SRAMs 24.76), and with
-these feed points the static drop is 1.95% (13.7 mV) on VDD and 1.72%
+run R69 (clock network 3.58, flops 6.80, logic 3.29, SRAMs 24.76), and with
+these feed points the static drop is 1.96% (13.7 mV) on VDD and 1.73%
 (12.1 mV) on VSS. The worst drop on both rails is at a clock buffer of the
 ``clk`` tree at (170.2, 45.1) um, east of the middle. The 3% limit on each
 rail is divided between the levels, because their drops add. The block was
-given about 1.8% of it, and its VDD figure is 0.15 points over that share,
+given about 1.8% of it, and its VDD figure is 0.16 points over that share,
 so a chip built with this slice must keep its own drop from the supply to
-the feed points within 1.05% on VDD and 1.28% on VSS. Bumps placed elsewhere
+the feed points within 1.04% on VDD and 1.27% on VSS. Bumps placed elsewhere
 change the block's figure, which must then be computed again with the
 chip's feed points.
 
@@ -499,14 +502,14 @@ from the constraints of the project in three ways:
 
 A fresh session without the sign-off installation reads each written file back
 and must find the same slacks at SS and FF as the project's constraints gave.
-It did, on 2,585 endpoint slacks in function mode and 1,675 in shift (run
-R61).
+It did, on 2,582 endpoint slacks in function mode and 2,533 in shift (run
+R68).
 
 The view check (``make view-check``, one of the project's own checks) reads
 the hand-off set and fails unless every port appears exactly once in the LEF,
 both Liberty models, the netlist's port list and ``pin_order.txt``, with one
 direction, all on the south edge and in the same west-to-east order. It
-passes with 231 ports (run R61). On a copy of ``pin_order.txt`` with ``cov_valid`` and
+passes with 231 ports (run R70). On a copy of ``pin_order.txt`` with ``cov_valid`` and
 ``cov_sof`` swapped it fails on the west-to-east order.
 
 Timing models against flat timing
@@ -538,29 +541,29 @@ pin's own capacitance, as the chip's timing reads them.
 ``make port-timing-check``, one of the project's own checks, repeats the
 comparison on the hand-off models and fails on any arc that is optimistic at
 any port, edge and corner, on an arc that only one side has, and on a file it
-cannot read. On the writer's own models of the same layout it fails with 1,401
-optimistic arcs. The figures below are from run R61, in ps. Model and flat
+cannot read. On the writer's own models of the same layout it fails with 1,402
+optimistic arcs. The figures below are from run R68, in ps. Model and flat
 are the worst over the interface's ports, and the margin is the least over its
 ports and edges:
 
 =====================================  ========  ========  ========  ========  ========  ========
 Interface, arc                         SS model  SS flat   SS marg.  FF model  FF flat   FF marg.
 =====================================  ========  ========  ========  ========  ========  ========
-coverage in, setup                     200.2     199.2     1.0       122.7     121.7     1.0
-coverage in, hold                      134.7     133.7     1.0       83.1      82.1      1.0
-captured in, setup                     103.6     102.6     1.0       57.2      56.2      1.0
-captured in, hold                      144.1     143.1     1.0       91.1      90.1      1.0
-result out, clock to output, max       479.0     478.0     1.0       245.0     244.0     1.0
-result out, clock to output, min       315.0     316.0     1.0       170.5     171.5     1.0
-register in, setup                     313.2     312.2     1.0       141.7     140.7     1.0
-register in, hold                      16.4      15.4      1.0       15.9      14.9      1.0
-register out, clock to output, max     596.8     595.8     1.0       291.6     290.6     1.0
-register out, clock to output, min     318.1     319.1     1.0       161.0     162.0     1.0
-scan in and scan_en, setup             1260.4    1259.4    1.0       622.2     621.2     1.0
-scan in and scan_en, hold              136.7     135.7     1.0       90.4      89.4      1.0
-scan out, clock to output, max         614.5     613.5     1.0       318.3     317.3     1.0
-scan out, clock to output, min         233.5     234.5     1.0       130.7     131.7     1.0
-resets, recovery                       -10.0     -11.0     1.0       -10.7     -11.7     1.0
+coverage in, setup                     191.7     190.7     1.0       117.6     116.6     1.0
+coverage in, hold                      147.2     146.2     1.0       86.0      85.0      1.0
+captured in, setup                     121.1     120.1     1.0       62.4      61.4      1.0
+captured in, hold                      140.9     139.9     1.0       92.3      91.3      1.0
+result out, clock to output, max       476.0     475.0     1.0       243.9     242.9     1.0
+result out, clock to output, min       315.1     316.1     1.0       170.6     171.6     1.0
+register in, setup                     312.6     311.6     1.0       139.4     138.4     1.0
+register in, hold                      15.8      14.8      1.0       16.0      15.0      1.0
+register out, clock to output, max     492.4     491.4     1.0       241.7     240.7     1.0
+register out, clock to output, min     230.3     231.3     1.0       116.1     117.1     1.0
+scan in and scan_en, setup             1256.0    1255.0    1.0       621.0     620.0     1.0
+scan in and scan_en, hold              144.5     143.5     1.0       91.7      90.7      1.0
+scan out, clock to output, max         627.0     626.0     1.0       324.9     323.9     1.0
+scan out, clock to output, min         226.5     227.5     1.0       122.8     123.8     1.0
+resets, recovery                       -12.4     -13.4     1.0       -11.7     -12.8     1.0
 =====================================  ========  ========  ========  ========  ========  ========
 
 ``scan_en``'s setup arc at SS is longer than the function clock's period.
@@ -587,22 +590,22 @@ order, the scan ports and the latencies in cycles (coverage 11, captured 7)
 are the same. Its LEF equals the 1.1 GHz slice's byte for byte, so the chip
 floorplan does not change. Its hand-off set is kept in
 ``handoff/ddc_slice_1200/`` under the same file names, built into
-``build/ddc_slice_1200/layout/handoff/``. Figures are from run R61, the
-record run of release 1.5's layout of the grade, unless another run is
+``build/ddc_slice_1200/layout/handoff/``. Figures are from run R69, the
+record run of release 1.5.1's layout of the grade, unless another run is
 named.
 
 ===================================  ===========================================
-Figure (R61)                         Value
+Figure (R69)                         Value
 ===================================  ===========================================
 Clock                                833 ps (function), 10 ns (shift)
-Setup, worst slack at SS             +29.9 ps (function), +800 ps (shift)
-Hold, worst slack at FF              +7.0 ps (function and shift)
+Setup, worst slack at SS             +24.7 ps (function), +772 ps (shift)
+Hold, worst slack at FF              +9.1 ps (function), +8.9 ps (shift)
 Latency, coverage / captured         11 / 7 cycles, every pixel (9.16 / 5.83 ns)
-Placed cells, utilization            40,113 cells (364 spares), 55.2%
-SLVT share                           8.0% (3,220 of 40,113 cells)
-Power on a busy swath                38.73 mW: logic 12.84, SRAM 25.89
+Placed cells, utilization            40,035 cells (364 spares), 55.1%
+SLVT share                           7.5% (3,017 of 40,035 cells)
+Power on a busy swath                38.66 mW: logic 12.77, SRAM 25.89
                                      (estimate)
-Static IR drop                       VDD 1.31% (9.2 mV), VSS 1.29% (9.1 mV)
+Static IR drop                       VDD 1.31% (9.1 mV), VSS 1.29% (9.1 mV)
                                      (estimate)
 ===================================  ===========================================
 
@@ -617,49 +620,49 @@ What differs from the 1.1 GHz slice:
   ===========================  ========  ========  ========  ========
   Interface, arc               SS model  SS flat   FF model  FF flat
   ===========================  ========  ========  ========  ========
-  coverage in, setup           195.9     194.9     122.5     121.5
-  coverage in, hold            125.7     124.7     84.9      83.9
-  captured in, setup           111.9     110.9     58.9      57.9
-  captured in, hold            138.0     137.0     88.4      87.3
-  result out, max              474.8     473.8     244.1     243.1
-  result out, min              315.5     316.5     168.6     169.6
-  register in, setup           457.4     456.4     218.7     217.7
-  register in, hold            12.3      11.3      15.0      14.0
-  register out, max            593.0     592.0     286.9     285.9
-  register out, min            313.3     314.3     155.9     156.9
+  coverage in, setup           188.3     187.2     117.9     116.9
+  coverage in, hold            127.1     126.1     84.9      83.9
+  captured in, setup           116.3     115.3     62.8      61.8
+  captured in, hold            143.3     142.3     86.3      85.3
+  result out, max              464.7     463.7     239.2     238.2
+  result out, min              314.6     315.6     168.4     169.4
+  register in, setup           451.0     450.0     215.3     214.3
+  register in, hold            12.4      11.4      15.2      14.2
+  register out, max            494.2     493.1     241.6     240.6
+  register out, min            225.3     226.3     113.1     114.1
   ===========================  ========  ========  ========  ========
 
 * Clock insertion. The final stage measures the mean arrival at the
-  registers of ``clk`` at 204.3 ps at SS (174.2 to 237.0) and 117.6 ps at
-  FF, and that of ``reg_clk`` at 67.6 ps at SS. The tree's leaves aim at a
+  registers of ``clk`` at 204.1 ps at SS (174.0 to 237.4) and 117.4 ps at
+  FF, and that of ``reg_clk`` at 67.7 ps at SS. The tree's leaves aim at a
   slower slew than the 1.1 GHz slice's, and the timing models carry the
-  insertion. The SRAM clock pins lie 8.1 ps before to 11.1 ps after the mean
+  insertion. The SRAM clock pins lie 7.8 ps before to 11.3 ps after the mean
   at SS.
 * Power and drop. On a busy swath (two frames of 256 rows, 94% of the
-  cycles busy) the grade spends 38.73 mW at TT, against 38.88 mW for
+  cycles busy) the grade spends 38.66 mW at TT, against 38.88 mW for
   release 1.3's layout, 40.93 mW for release 1.2's and 38.43 mW for the
   1.1 GHz slice:
 
   ================================  ==========  ==========  ==========
-  Component (mW)                    R61         R38         R28
+  Component (mW)                    R69         R38         R28
   ================================  ==========  ==========  ==========
   clock network                     3.11        3.33        3.88
-  flops                             5.89        5.82        7.51
+  flops                             5.83        5.82        7.51
   logic                             3.83        3.83        3.69
   SRAM, kit's views                 13.89       13.90       13.85
   SRAM, assumed (2 mW a macro)      12.00       12.00       12.00
-  total                             38.73       38.88       40.93
+  total                             38.66       38.88       40.93
   ================================  ==========  ==========  ==========
 
   The logic saving comes from registers that are clocked only when they
   change and from a tree with fewer buffers (specification, section Power
   of the 1.2 GHz grade). With the M8 straps at 10.8 um instead of 21.6 um
-  and the same bumps as in section Power, the static drop is 1.31% (9.2 mV)
+  and the same bumps as in section Power, the static drop is 1.31% (9.1 mV)
   on VDD, at the aligner, and 1.29% (9.1 mV) on VSS, at the north end of the
   western coverage macro. The grade is within the block's share of about
   1.8% of the 3%.
   Without the denser M8 the grade read 1.91% (run R27, whole-run window).
-* Threshold voltage. 8.0% of the cells are SLVT (6.7% in the 1.1 GHz
+* Threshold voltage. 7.5% of the cells are SLVT (6.3% in the 1.1 GHz
   slice), which raises leakage at SS.
 * Scan. The 16 chains keep their ports, their clocks and their lengths:
   chains 0 to 3 hold 427 flops, chains 4 to 14 hold 426 and chain 15 holds
@@ -685,25 +688,25 @@ a three-pixel apron. The ports, their names, widths and west-to-east order,
 the clocks, the port budgets, the register port protocol and the scan ports
 are those of the 1.1 GHz slice. Its hand-off set is in
 ``handoff/ddc_slice_7x7/`` under the module's name, built into
-``build/ddc_slice_7x7/layout/handoff/``. Figures are from run R61, the
-record run of release 1.5's layout of the derivative, unless another run is
+``build/ddc_slice_7x7/layout/handoff/``. Figures are from run R69, the
+record run of release 1.5.1's layout of the derivative, unless another run is
 named.
 
 ===================================  ===========================================
-Figure (R61)                         Value
+Figure (R69)                         Value
 ===================================  ===========================================
 Die                                  197.10 x 98.55 um (19,424 um2), pins south
-Setup, worst slack at SS             +31.6 ps (function), +892 ps (shift)
-Hold, worst slack at FF              +8.8 ps (function), +7.4 ps (shift)
+Setup, worst slack at SS             +31.2 ps (function), +893 ps (shift)
+Hold, worst slack at FF              +9.3 ps (function and shift)
 Throughput                           1 result word a cycle
 Latency, coverage / captured         11 / 7 cycles, every pixel; D = 4
-Placed cells, utilization            30,499 cells (308 spares), 54.1%
-SLVT share                           4.9% (1,489 of 30,499 cells)
-Power on a busy swath                29.04 mW: logic 11.53, SRAM 17.51
+Placed cells, utilization            30,430 cells (308 spares), 54.1%
+SLVT share                           4.6% (1,401 of 30,430 cells)
+Power on a busy swath                29.04 mW: logic 11.53, SRAM 17.50
                                      (estimate)
 Static IR drop                       VDD 0.89% (6.2 mV), VSS 0.97% (6.8 mV)
                                      (estimate)
-Port skew at SS on ``clk``           10.7 ps
+Port skew at SS on ``clk``           10.9 ps
 ===================================  ===========================================
 
 Streams. A coverage line has 518 pixels (columns -3 to 514) and a coverage
@@ -733,32 +736,32 @@ flat timing:
 ===========================  ========  ========  ========  ========
 Interface, arc               SS model  SS flat   FF model  FF flat
 ===========================  ========  ========  ========  ========
-coverage in, setup           185.1     184.1     108.4     107.4
-coverage in, hold            118.0     117.0     76.3      75.3
-captured in, setup           133.5     132.5     63.2      62.2
-captured in, hold            115.7     114.7     78.5      77.5
-result out, max              372.7     371.7     200.3     199.3
-result out, min              282.9     283.9     153.9     154.9
-register in, setup           377.8     376.8     184.3     183.3
-register in, hold            6.0       5.0       14.8      13.8
-register out, max            563.6     562.6     276.5     275.5
-register out, min            291.8     292.8     146.8     147.8
+coverage in, setup           184.0     183.0     117.1     116.1
+coverage in, hold            118.0     117.0     76.4      75.4
+captured in, setup           137.1     136.1     65.1      64.1
+captured in, hold            112.6     111.6     77.6      76.6
+result out, max              370.2     369.2     199.1     198.1
+result out, min              283.0     284.0     153.9     154.9
+register in, setup           377.6     376.6     184.2     183.2
+register in, hold            5.0       4.0       14.0      13.0
+register out, max            457.4     456.4     229.7     228.7
+register out, min            221.4     222.4     115.2     116.2
 ===========================  ========  ========  ========  ========
 
 Clock. ``clk`` enters at the middle of the south edge. The final stage
-measures its arrival at the registers from 176.0 to 228.7 ps at SS, with a
-mean of 202.0 ps, and that of ``reg_clk`` at 63.6 ps.
+measures its arrival at the registers from 176.5 to 230.0 ps at SS, with a
+mean of 202.7 ps, and that of ``reg_clk`` at 63.6 ps.
 
 Power and drop. On the busy swath of the specification (two frames of 256
 rows, over the frames alone) the derivative spends 29.04 mW at TT:
 
 ================================  ==========
-Component (mW)                    R61
+Component (mW)                    R69
 ================================  ==========
 clock network                     2.96
 flops                             5.80
 logic                             2.77
-SRAM, kit's views                 9.51
+SRAM, kit's views                 9.50
 SRAM, assumed (2 mW a macro)      8.00
 total                             29.04
 ================================  ==========
