@@ -105,6 +105,23 @@ R65    7x7, make signoff     +31.6      0          +7.4      0          0       
 R66    --release (PASS)      +27.1      0          +9.7      0          0         31,720  5,984       ``r60_release_1_5``
 R66    grade, --release      +29.9      0          +7.0      0          0         34,002  6,304       ``r60_release_1_5``
 R66    7x7, --release        +31.6      0          +7.4      0          0         26,171  4,878       ``r60_release_1_5``
+R67    1.5, new lock (FAIL)  +27.1      0          +9.7      0          n/a       31,720  5,984       ``r67_release_1_5_1``
+R67    grade, new lock       +29.9      0          +7.0      0          n/a       34,002  6,304       ``r67_release_1_5_1``
+R67    7x7, new lock         +31.6      0          +7.4      0          n/a       26,171  4,878       ``r67_release_1_5_1``
+R68    global route, trials  n/a        n/a        n/a       2, 1, 2    n/a       31,720  n/a         ``r67_release_1_5_1``
+R68    final (routed)        +19.8      0          +9.8      0          0         31,720  n/a         ``r67_release_1_5_1``
+R68    grade, final          +19.4      0          +9.5      0          0         34,002  n/a         ``r67_release_1_5_1``
+R68    7x7, final            +21.3      0          +9.0      0          0         26,171  n/a         ``r67_release_1_5_1``
+R69    --record              +24.9      0          +9.5      0          0         31,720  5,973       ``r67_release_1_5_1``
+R69    grade, --record       +24.7      0          +8.9      0          0         34,002  6,295       ``r67_release_1_5_1``
+R69    7x7, --record         +31.2      0          +9.3      0          0         26,171  4,872       ``r67_release_1_5_1``
+R70    make signoff (PASS)   +24.9      0          +9.5      0          0         31,720  5,973       ``r67_release_1_5_1``
+R70    grade, make signoff   +24.7      0          +8.9      0          0         34,002  6,295       ``r67_release_1_5_1``
+R70    7x7, make signoff     +31.2      0          +9.3      0          0         26,171  4,872       ``r67_release_1_5_1``
+R71    --release (PASS)      +24.9      0          +9.5      0          0         31,720  5,973       ``r67_release_1_5_1``
+R71    grade, --release      +24.7      0          +8.9      0          0         34,002  6,295       ``r67_release_1_5_1``
+R71    7x7, --release        +31.2      0          +9.3      0          0         26,171  4,872       ``r67_release_1_5_1``
+R72    CI, three levels      n/a        n/a        n/a       n/a        n/a       n/a     n/a         ``r67_release_1_5_1``
 =====  ====================  =========  =========  ========  =========  ========  ======  ==========  ====================
 
 R4 and R5 are sign-off runs; their slack, area and cell figures are the
@@ -217,3 +234,14 @@ signoff`` on a clean clone of b512b2b and R63 ``signoff run --release`` at
 each level on that checkout. R64 is CI on a clean clone of e3dbe82, which
 mends a unit bench case that CI found failing, and R65 and R66 repeat R62
 and R63 on e3dbe82, release 1.5.
+
+R67 to R72 are release 1.5.1, in ``r67_release_1_5_1``. R67 rebuilt
+release 1.5's layouts byte for byte and ran sign-off's ``sdc`` check on them
+beside the new locked limits, which failed at every level on ``reg_clk``'s
+setup uncertainty in shift (its figures are R61's). R68 laid the three
+levels out again with the new shift constraints; its trial row gives the
+1.1 GHz slice's overflow with three routing reserves before the one kept.
+R69 signed each level off with ``--record``, which renewed
+``signoff.csv``. R70 is ``make signoff`` on a clean clone of b3274a4, R71
+``signoff run --release`` at each level on that checkout, and R72 CI on a
+clean clone of the same commit, release 1.5.1.

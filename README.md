@@ -14,12 +14,14 @@ A derivative with a 7x7 kernel, `ddc_slice_7x7`, is a hard macro of its own
 with four SRAM macros on a die of 197.10 x 98.55 um, closed at 909 ps
 (release 1.4). In release 1.5 the register port raises no acknowledge while
 the compute logic is in reset, and the shift mode times `scan_en`, at all
-three levels, each laid out again.
+three levels, each laid out again. Release 1.5.1 times the `reg_clk` domain
+in the shift mode with the specification's 300 ps of setup uncertainty, and
+lays the three levels out again.
 
 ![Routed layout of ddc_slice, cells by unit](doc/layout.png)
 
-The routed layout of the 1.1 GHz slice in release 1.5 (233.28 x 116.64 um),
-drawn by `scripts/layout_picture.py` from the final DEF of run R61: the two
+The routed layout of the 1.1 GHz slice in release 1.5.1 (233.28 x 116.64 um),
+drawn by `scripts/layout_picture.py` from the final DEF of run R68: the two
 coverage line buffer macros at the west end, the two kernel macros over the
 renderer, the boundary table over the classifier, the captured line buffer
 beside the aligner, the 26 spare cell clusters in black (all free, at
@@ -27,16 +29,102 @@ release 1.1's places), and every pin on the south edge.
 
 ![Routed layout of ddc_slice_1200, cells by unit](doc/layout_1200.png)
 
-The routed layout of the 1.2 GHz grade in release 1.5, drawn the same way
-from the final DEF of run R61: the same macros, pins and spare places, the
+The routed layout of the 1.2 GHz grade in release 1.5.1, drawn the same way
+from the final DEF of run R68: the same macros, pins and spare places, the
 logic placed again at 833 ps.
 
 ![Routed layout of ddc_slice_7x7, cells by unit](doc/layout_7x7.png)
 
-The routed layout of the 7x7 derivative in release 1.5, drawn the same way
-from the final DEF of run R61: the coverage line buffer at the west end, the
+The routed layout of the 7x7 derivative in release 1.5.1, drawn the same way
+from the final DEF of run R68: the coverage line buffer at the west end, the
 kernel bank over the renderer, the boundary table over the classifier, the
 captured line buffer beside the aligner, and 22 spare cell clusters.
+
+## Release 1.5.1: reg_clk's uncertainty in the shift mode
+
+Release 1.5's shift constraints timed both clock pins as one clock named
+`clk`, with `clk`'s 27 ps of setup uncertainty, so the register port's
+front end, chain 15 and the ports timed against them were judged with
+273 ps less setup margin than the specification's clock table gives
+`reg_clk` in every mode. Each clock pin now has a 10 ns clock of the same
+waveform with its own uncertainty (setup 27 ps on `clk` and 300 ps on
+`reg_clk`, hold 8 ps on both), and the two are related, so the paths between
+the domains are still timed in one period. The register port's and chain
+15's ports count from `reg_clk`'s mean clock arrival, as in the function
+mode, and `scan_en` stays timed from `clk` into both domains with its arcs
+in the timing models. The locked limits now list `reg_clk`'s entry first,
+so that it binds wherever the `reg_clk` pin is clocked; with release 1.5's
+constraints sign-off's `sdc` check fails in shift at every level (run R67).
+
+The clock tree stage repairs hold in the shift mode, so every level is laid
+out again (run R68). The 1.1 GHz slice now keeps the grade's routing
+reserve on M2 and M4: with release 1.1's, global routing overflowed by one
+or two tracks below the reflected kernel macro's south-west corner. The
+LEFs, pins, pin orders, scan chains and spare places are those of release
+1.5, and so are the supply nets' shapes, so M8, M9, V7 and V8 stay; the
+layers up to M7, the netlists, the timing models and both constraint files
+change. The integration notes (`doc/integration.rst`, section Release 1.5.1
+on a chip that holds 1.1 or 1.5) say what a chip must change. The runs are
+in runs/r67_release_1_5_1.rst (runs R67 to R72).
+
+| Target | Specification | 1.1 GHz slice (R69) | 1.2 GHz grade (R69) | 7x7 derivative (R69) | Status |
+|---|---|---|---|---|---|
+| Setup at SS, function | 909 / 833 / 909 ps clock | +24.9 ps | +24.7 ps | +31.2 ps | met |
+| Setup at SS, shift | 10 ns; uncertainty 27 ps on `clk`, 300 ps on `reg_clk` | +870 ps | +772 ps | +893 ps | met |
+| Hold at FF, both modes | 8 ps uncertainty | +9.5 ps | +8.9 ps (shift), +9.1 ps (function) | +9.3 ps | met |
+| `reg_ack` in a compute reset | never; the access performed after it | bench run `reset_access` passes (R69) | passes (R69) | passes (R69) | met |
+| Latency, coverage / captured | at most 15 / 13 (exactly 11 / 7 at the grade) | 11 / 7, every pixel | 11 / 7 | 11 / 7 | met |
+| Placed cells, utilization | 54% (grade at most 58%) | 37,267, 53.9% | 40,035, 55.1% | 30,430, 54.1% | met |
+| SLVT cells | at most 35% | 6.3% | 7.5% | 4.6% | met |
+| Power, busy swath | grade's logic at most 13.57 mW | 38.43 mW (logic 13.67) | 38.66 mW (logic 12.77) | 29.04 mW (logic 11.53) | met (estimate) |
+| Static IR drop | within 3% on each rail | VDD 1.96%, VSS 1.73% | VDD 1.31%, VSS 1.29% | VDD 0.89%, VSS 0.97% | met (estimate) |
+| DRC | no violation | clean on sign-off's draw, 58 of 288 windows | clean, 58 of 288 | clean, 40 of 200 | met on the draw (see below) |
+| Timing models | no arc optimistic against flat timing | 1,830 arcs, least margin 1.00 ps | 1,830 arcs, 1.00 ps | 1,830 arcs, 1.00 ps | met |
+| Drop-in | ports, pins, pin order, outline of the 1.1 GHz slice (the derivative: of release 1.4) | frozen check against the base layers passed; LEF unchanged | frozen check passed; LEF unchanged | LEF unchanged | met |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 32 checks (lock, frozen, equiv, rtl, goals, rebuilt, faults, record) in `make signoff` (R70) | SIGNOFF PASS, 32 checks (R70) | SIGNOFF PASS, 31 checks; frozen, antenna and levels not applicable (R70) | met |
+| Release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 32 checks, nothing pending (R71) | SIGNOFF PASS, 32 checks (R71) | SIGNOFF PASS, 31 checks (R71) | met |
+
+Release 1.5.1 is commit b3274a4, the last commit that changes a design,
+flow, test or build file; the commits after it change documents and run
+records only. Run R70, `make signoff` on a clean clone of b3274a4 with an
+empty HOME and the locked limits beside it from the start, exited 0 in 47
+minutes with SIGNOFF PASS at all three levels: `ddc_slice` with 32 checks
+(lock, frozen, equiv, rtl, goals, rebuilt, faults and record among them),
+`ddc_slice_1200` with 32 and `ddc_slice_7x7` with 31 (frozen, antenna and
+levels not applicable). It rebuilt the base layers of release 1.0.1 to
+R20's final DEF byte for byte, and the three new final DEFs equal those of
+R68 (sha256 `82995f1c...`, `8c43e284...` and `8ee7401a...`). Every own check
+passed at each level and failed on its bad input. Run R71, `signoff run
+--release` at each level on R70's checkout, gave SIGNOFF PASS with 32, 32
+and 31 checks in 38, 42 and 31 minutes, each report marked release and
+nothing pending. Run R72, `.ci/run` on a clean clone of b3274a4 with an
+empty HOME, passed at all three levels in 396 s.
+
+Sampled, estimated or not run in release 1.5.1:
+
+- DRC ran on sign-off's own draw of windows, the same draw each time: 58 of
+  the 288 windows at the 9x9 levels and 40 of the 200 at the derivative,
+  all clean. No further seed was run on the new layouts, which change every
+  layer up to M7, so the derivative's own target of at least half of the windows
+  (section Release 1.4) is not met for this layout.
+- Power and drop rest on the kit's typical-only SRAM views and are
+  estimates. The 1.1 GHz slice's VDD drop (1.96%) is 0.16 points over the
+  block's share of about 1.8% that the integration notes give the chip.
+- The shift mode's setup is timed by the sign-off command alone. The flow
+  repairs hold in both modes but setup in the function mode only.
+- The shift mode assumes both clock pins in phase. Skew between them on the
+  tester or the chip eats the hold margin between the domains.
+- The front end takes `rst_n`'s assertion without a synchronizer, so a fall
+  within the setup time of a `reg_clk` edge can leave its request and
+  acknowledge flops metastable for that cycle. Either outcome is legal
+  there; no test exercises it.
+- The metal-only patch flow of release 1.1 (`make LAYOUT_FLOW=patch`,
+  `flow/patch.tcl` and its scripts) stays in the tree for that release and
+  runs at its commit, 654fecd; no level of release 1.5.1 uses it, and
+  neither `make signoff` nor CI runs it.
+- Releases 1.0 to 1.5 were not rebuilt from their commits in this round,
+  but for release 1.5's layouts, which R67 rebuilt byte for byte from its
+  commit.
 
 ## Release 1.5: compute reset and scan enable
 
@@ -469,10 +557,15 @@ repeated this on the day of release 1.1, with the same result.
 
 ## Status
 
+Release 1.5.1 is signed off at commit b3274a4 (runs R69 to R72, section
+Release 1.5.1 above). Each level is laid out again and passes every check
+of the sign-off command, beside the locked limits that now bind `reg_clk`'s
+entry in both modes, and every own check.
+
 Release 1.5 is signed off at commit e3dbe82 (runs R62 to R66, section
-Release 1.5 above). Each level is laid out again, the 1.1 GHz slice on all
-layers for the first time since release 1.0.1, and passes every check of
-the sign-off command and every own check.
+Release 1.5 below). Its shift constraints give `reg_clk` 27 ps of setup
+uncertainty, and with today's locked limits its sign-off fails the `sdc`
+check at every level (run R67); release 1.5.1 replaces it.
 
 Release 1.4, the 7x7 derivative, is signed off at commit 939f721 (runs R57
 and R58, above). At that commit the two 9x9 levels rebuild release 1.3's
@@ -549,20 +642,20 @@ about 37,000 placed cells, with the count of each unit (specification, section
 Size; run record R12: renderer 13,992, classifier 6,738, tracker 3,660,
 coverage window 3,111, register file 2,043, aligner 1,532, kernel bank 745,
 the rest 1,110). Release 1.1 places the 37,029 cells of 1.0.1, 36,665 of them
-logic and 364 spares, and release 1.5 places 37,357, 364 of them spares
-(run R61). We neither pad the design nor cut its function, and
+logic and 364 spares, and release 1.5.1 places 37,267, 364 of them spares
+(run R69). We neither pad the design nor cut its function, and
 nothing is pending.
 
 Still open:
 
-- What release 1.5 sampled, estimated or did not run is listed in its
+- What release 1.5.1 sampled, estimated or did not run is listed in its
   section above, and the derivative's earlier figures in section Release
   1.4.
 - Every figure that passes through an SRAM rests on the kit's typical-only
   SRAM timing and power models and is an estimate.
 - The timing ECO stage (`flow/eco.tcl`) found the routed slack above its
-  margins at every level of release 1.5 and repaired only slew and load (4
-  cells at the 1.1 GHz slice, 1 at the grade, none at the derivative). Its
+  margins at every level of release 1.5.1 and repaired only slew and load
+  (4 cells at the 1.1 GHz slice, 1 at the grade, none at the derivative). Its
   setup and hold repair was run once, on an earlier 7x7 routed database with
   a raised hold margin.
 
@@ -599,10 +692,10 @@ Known weaknesses, found by probes and tests and not yet changed:
   but times setup in the function mode only. The shift mode's setup, with
   most of its 10 ns period to spare (over 0.8 ns at every level, the reset
   bound being the tightest), is timed by the sign-off command alone.
-- The shift mode times both clock pins as one test clock, in phase at the
-  pins. Skew between the two pins on the tester or the chip comes out of the
-  hold margin of the paths between the domains, which the block does not
-  know.
+- The shift mode times the two clock pins as related clocks of one 10 ns
+  waveform, in phase at the pins. Skew between the two pins on the tester or
+  the chip comes out of the hold margin of the paths between the domains,
+  which the block does not know.
 - The register port's front end takes the assertion of `rst_n` without a
   synchronizer. A fall of `rst_n` within the setup time of a `reg_clk` edge
   can leave its request and acknowledge flops metastable for that cycle, and
@@ -653,10 +746,10 @@ design, the reach of the reset assertion and the equivalence of the placed
 netlist with the RTL. For the 1.2 GHz grade it runs the same steps from
 synthesis on. For the 7x7 derivative it runs the function checks on the
 derivative's own bench, then the grade's steps. It
-took 19 minutes (1,112 s) in run R64, on a clean clone of commit e3dbe82
-with an empty HOME, while two sign-off runs of all three levels loaded the
-machine. Run R59, on release 1.4's records with nothing else running, took
-881 s.
+took 7 minutes (396 s) in run R72, on a clean clone of commit b3274a4
+with an empty HOME, while `make signoff` of the same commit (R70) loaded the
+machine. Run R64, on release 1.5 with two sign-off runs beside it, took
+1,112 s.
 
 Every make target takes `LEVEL=ddc_slice` (the default, the 1.1 GHz slice,
 built in `build/`), `LEVEL=ddc_slice_1200` (the 1.2 GHz grade, built in
@@ -666,7 +759,7 @@ the checkout to GDS and the hand-off views, runs the sign-off command in
 full on each, and then each level's own checks, each also on a bad input.
 The levels run side by side, four jobs each, once the 1.1 GHz slice's final
 layout is built, with each level's output in `build/signoff_levels/`.
-It took 70 minutes for the three levels in run R62. `make base` builds the base layers of release 1.0.1 alone,
+It took 47 minutes for the three levels in run R70. `make base` builds the base layers of release 1.0.1 alone,
 which the 1.1 GHz slice's sign-off compares its pins and outline with.
 `make views` (part of `make signoff`) writes the hand-off
 set into `build/layout/handoff/`: GDS, LEF, Liberty at SS and FF with the
