@@ -74,7 +74,7 @@
       "+test=collisions",
       "+test=table_busy",
       "+test=reset_compute,reset_register",
-      "+test=reset_access +reg_clk_cycles=11",
+      "+test=reset_access,reset_pairing +reg_clk_cycles=11",
       "+test=model_case",
       "+test=seam,apron",
       "+test=lines,spoiled_end,line_starts"

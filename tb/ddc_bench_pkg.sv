@@ -13,6 +13,8 @@ package ddc_bench_pkg;
   localparam int     MARGIN       = 8;    // clk cycles around a crossing
   localparam int     FRACTION_LAG = 24;   // clk cycles
   localparam int     INTERRUPT_CYCLES = 32;  // rst_n offsets swept over a table write
+  localparam int     RESET_PAIRING_AFTER = 10;  // last rst_n offset after a marked coverage pixel
+  localparam int     RESET_PAIRING_CYCLES = 8;  // rst_n low in each pairing reset
   localparam real    REGISTER_PERIOD = 10.0;  // ns
   localparam longint REGISTER_PERIOD_PS = 10_000;
   localparam longint PHASE_MARGIN_PS = 50;  // a reg_clk edge closer to a clk edge is not used for a timed access
@@ -1733,6 +1735,62 @@ package ddc_bench_pkg;
                cut_rows);
     endtask
 
+    // RUN: RESET_PAIRING
+    // rst_n falls in each cycle of a window around each of four coverage
+    // pixels whose mark travels from the coverage input to the pairing check:
+    // the first paired pixel of the frame (the expectation of cap_sof), the
+    // first paired pixel of the next line (cap_sol), the frame's last pixel
+    // (cap_eof), and a pixel missing in the middle of that line (a line
+    // error). The window runs from two cycles before the pixel to
+    // RESET_PAIRING_AFTER cycles after it, so that some cycle of it finds each
+    // mark in each stage on its way, and cap_eof's pixel is taken or lost.
+    // The frame's pins end where the reset ends, so no pixel comes after the
+    // release. A compute reset clears every mark in flight and the STATUS
+    // bits, so after the release STATUS must show neither PAIR_ERROR,
+    // LINE_ERROR nor BLOCKED, in the model and in the slice. A frame after
+    // the sweep must pair.
+    task run_reset_pairing();
+      string        name[4] = '{"cap_sof", "cap_sol", "cap_eof", "a line error"};
+      ddc_frame     frame;
+      int           pixel;
+      longint       start, fall;
+      logic [31:0]  status;
+
+      write_kernel(0, smooth_kernel());
+      load_boundary_rows(0, 63);
+      set_gain_offset(1024, 1024, 4, 1020);
+      set_tracker(fractions(16, 16, 16, 16), 1, -1, 300_000);
+
+      foreach (name[m])
+        for (int offset = -2; offset <= RESET_PAIRING_AFTER; offset++) begin
+          frame = mask_frame(1);
+          case (m)
+            0: pixel = frame.coverage_offset(PAIRED_FROM, PAIRED_FROM);
+            1: pixel = frame.coverage_offset(PAIRED_FROM + 1, PAIRED_FROM);
+            2: pixel = frame.coverage_offset(frame.rows + APRON_LINES - 1, COVERAGE_WIDTH - 1);
+            default: begin
+              pixel = frame.coverage_offset(PAIRED_FROM + 1, COVERAGE_WIDTH / 2);
+              frame.lose_coverage(PAIRED_FROM + 1, COVERAGE_WIDTH / 2);
+            end
+          endcase
+          while (frame.block.size() > pixel + offset + RESET_PAIRING_CYCLES) void'(frame.block.pop_back());
+          start = schedule_frame(frame);
+          fall = start + pixel + offset;
+          schedule_compute_reset(fall, fall + RESET_PAIRING_CYCLES);
+          wait_idle();
+          wait_cycle(cycle + 2 * LATENCY_COVERAGE);
+          read_register(ADDRESS_STATUS, status);
+          if (status[STATUS_PAIR_ERROR] !== 1'b0 || status[STATUS_LINE_ERROR] !== 1'b0
+              || status[STATUS_BLOCKED] !== 1'b0)
+            report_error($sformatf("run %s: rst_n from %0d cycles after the coverage pixel of %s: STATUS %h after the release, PAIR_ERROR, LINE_ERROR and BLOCKED must be clear",
+                                   test_name, offset, name[m], status));
+          if (status[STATUS_PAIR_ERROR] === 1'b1 || status[STATUS_LINE_ERROR] === 1'b1)
+            write_register(ADDRESS_STATUS, 32'h0000_0005);
+        end
+
+      clean_frame(1);
+    endtask
+
     // RUN: RESET_REGISTER
     task run_reset_register();
       ddc_frame    frame;
@@ -3371,6 +3429,7 @@ package ddc_bench_pkg;
           "line_starts":    run_line_starts();
           "reset_compute":  run_reset_compute();
           "reset_register": run_reset_register();
+          "reset_pairing":  run_reset_pairing();
           "reset_access":   run_reset_access();
           "model_case":     run_model_case();
           default:          report_error($sformatf("bench: unknown run %s", test_name));
