@@ -433,15 +433,18 @@ ci-ddc_slice_1200: ci-grade
 
 ci-ddc_slice_7x7: ci-derivative
 
-# The 1.2 GHz grade is placed and checked as far as CI goes: the floorplan
-# and scan targets, the early sign-off run, and the equivalence proof.
-ci-grade: floorplan-check early-check
+# The 1.2 GHz grade runs the sign-off command's function checks on its own
+# RTL, since its coverage window and classifier are copies of their own, and
+# the equivalence proof compares its netlist only with that RTL. It is then
+# placed and checked as far as CI goes: the floorplan and scan targets, the
+# early sign-off run, and the equivalence proof.
+ci-grade: function-check floorplan-check early-check
 	$(MAKE) reset-fanout-check CHECK_NETLIST=$(LAYOUT_DIR)/place.v
 	$(MAKE) equiv EQ_NETLIST=$(LAYOUT_DIR)/place.v
 
-# The 7x7 derivative has a bench configuration of its own, so its function
-# checks run too, then the same placement checks as the grade's.
-ci-derivative: function-check ci-grade
+# The 7x7 derivative takes the same steps as the grade, on its own RTL and
+# bench configuration.
+ci-derivative: ci-grade
 
 # OWN SIGN-OFF CHECKS
 # What the sign-off command does not measure: the SLVT share, utilization of
