@@ -77,8 +77,11 @@ and the RTL, with the latencies unchanged.
        markers every cycle. A mismatch sets PAIR_ERROR and blocks results
        until a correctly paired frame.
      - Run ``protocol`` (a gap in each stream, a frame a line late,
-       ``cap_sof`` without a coverage frame) and ``reset_compute``
-       (``cov_sof`` in the first cycle after reset).
+       ``cap_sof`` without a coverage frame), ``reset_compute``
+       (``cov_sof`` in the first cycle after reset) and ``reset_pairing``
+       (``rst_n`` in each cycle around the marks of ``cap_sof``,
+       ``cap_sol``, ``cap_eof`` and a line error on their way to the
+       pairing check, with STATUS clear after the release).
    * - 7
      - A compute reset just after a table commit clears the staging register
        and the acknowledge; the front end repeats the access and writes the

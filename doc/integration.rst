@@ -6,7 +6,9 @@ Integration notes
 them in a row, one per 512-column sensor tap, abutted on their west, east and
 north edges, with the image bus along their south edges. Every figure is from
 run R69, the record run of release 1.5.1 (sign-off on the layout of commit
-ea6c6dd), unless another run is named.
+ea6c6dd), unless another run is named. Release 1.5.2 adds tests only: its
+layouts and hand-off set are those of release 1.5.1, file for file, so a
+chip that holds 1.5.1 needs no change.
 
 ===================================  ===========================================
 Figure (R69)                         Value

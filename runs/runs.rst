@@ -122,6 +122,14 @@ R71    --release (PASS)      +24.9      0          +9.5      0          0       
 R71    grade, --release      +24.7      0          +8.9      0          0         34,002  6,295       ``r67_release_1_5_1``
 R71    7x7, --release        +31.2      0          +9.3      0          0         26,171  4,872       ``r67_release_1_5_1``
 R72    CI, three levels      n/a        n/a        n/a       n/a        n/a       n/a     n/a         ``r67_release_1_5_1``
+R73    probes, two faults    n/a        n/a        n/a       n/a        n/a       n/a     n/a         ``r73_release_1_5_2``
+R74    make signoff (PASS)   +24.9      0          +9.5      0          0         31,720  5,973       ``r73_release_1_5_2``
+R74    grade, make signoff   +24.7      0          +8.9      0          0         34,002  6,295       ``r73_release_1_5_2``
+R74    7x7, make signoff     +31.2      0          +9.3      0          0         26,171  4,872       ``r73_release_1_5_2``
+R75    --release (PASS)      +24.9      0          +9.5      0          0         31,720  5,973       ``r73_release_1_5_2``
+R75    grade, --release      +24.7      0          +8.9      0          0         34,002  6,295       ``r73_release_1_5_2``
+R75    7x7, --release        +31.2      0          +9.3      0          0         26,171  4,872       ``r73_release_1_5_2``
+R76    CI, three levels      n/a        n/a        n/a       n/a        n/a       n/a     n/a         ``r73_release_1_5_2``
 =====  ====================  =========  =========  ========  =========  ========  ======  ==========  ====================
 
 R4 and R5 are sign-off runs; their slack, area and cell figures are the
@@ -245,3 +253,12 @@ R69 signed each level off with ``--record``, which renewed
 ``signoff.csv``. R70 is ``make signoff`` on a clean clone of b3274a4, R71
 ``signoff run --release`` at each level on that checkout, and R72 CI on a
 clean clone of the same commit, release 1.5.1.
+
+R73 to R76 are release 1.5.2, in ``r73_release_1_5_2``. R73 ran two
+one-line faults of the RTL, which CI had passed, against the benches and
+CI's function checks before and after the new bench run ``reset_pairing``
+and the grade's function checks in CI, and removed each reset assignment
+of the derivative's expectation pipeline in turn. R74 is ``make signoff``
+on a clean clone of 20cd967, which rebuilt every final DEF byte for byte,
+R75 ``signoff run --release`` at each level on that checkout, and R76 CI on
+a clean clone of the same commit, release 1.5.2.

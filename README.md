@@ -16,7 +16,9 @@ with four SRAM macros on a die of 197.10 x 98.55 um, closed at 909 ps
 the compute logic is in reset, and the shift mode times `scan_en`, at all
 three levels, each laid out again. Release 1.5.1 times the `reg_clk` domain
 in the shift mode with the specification's 300 ps of setup uncertainty, and
-lays the three levels out again.
+lays the three levels out again. Release 1.5.2 adds tests only: a bench run
+with compute resets across the stream control's pairing marks, and the
+grade's function checks in CI; its layouts are those of release 1.5.1.
 
 ![Routed layout of ddc_slice, cells by unit](doc/layout.png)
 
@@ -39,6 +41,64 @@ The routed layout of the 7x7 derivative in release 1.5.1, drawn the same way
 from the final DEF of run R68: the coverage line buffer at the west end, the
 kernel bank over the renderer, the boundary table over the classifier, the
 captured line buffer beside the aligner, and 22 spare cell clusters.
+
+## Release 1.5.2: tests of the compute reset in the pairing pipeline, and of the grade's RTL in CI
+
+Two one-line faults of the RTL passed every test that CI ran on release
+1.5.1 (run R73):
+
+- **A pairing mark kept through a compute reset.** With the reset of one
+  stage of the stream control's expectation pipeline removed, an
+  expectation of `cap_eof` that is in that stage when the compute reset
+  takes effect outlives it. After the release it meets an empty cycle at
+  the pairing check and sets PAIR_ERROR and BLOCKED. No result word
+  changes, so only STATUS shows it, and no bench run had a reset at that
+  cycle. The new bench run `reset_pairing` lets `rst_n` fall in each of 13
+  cycles around each of the four coverage pixels whose mark travels to the
+  pairing check (the expectations of `cap_sof`, `cap_sol` and `cap_eof`,
+  and a line error), and requires PAIR_ERROR, LINE_ERROR and BLOCKED clear
+  after each release. It fails on that fault at the derivative and at the
+  9x9 levels, and on 20 of the pipeline's 24 reset assignments removed one
+  at a time; the four it passes cannot be seen at any output (see Known
+  weaknesses). It shares the run of `reset_access`, since the sign-off
+  command allows twelve bench runs.
+- **The grade's own RTL untested in CI.** The grade's classifier and
+  coverage window are copies of their own, and CI checked them only by the
+  equivalence proof, which compares the grade's netlist with that same
+  RTL. A classifier that adds where it should subtract fails every run of
+  the grade's bench, which CI did not run. CI now runs the sign-off
+  command's function checks (lock, design, bench, coverage, mutants) at
+  the grade, as it did at the other two levels.
+
+No RTL, constraint, flow or layout file changes, so the hand-off views and
+every figure of release 1.5.1 below stand. The runs are in
+runs/r73_release_1_5_2.rst (runs R73 to R76).
+
+| Target | Specification | 1.1 GHz slice | 1.2 GHz grade | 7x7 derivative | Status |
+|---|---|---|---|---|---|
+| Pairing marks in a compute reset | none left after the release | bench run `reset_pairing` passes (R74) | passes (R74) | passes (R74) | met |
+| The two faults | each found by CI | the 9x9 stream control's fault fails `reset_pairing` (R73) | the classifier's fault fails all 12 bench runs of CI's function checks (R73) | the stream control's fault fails CI's function checks (R73) | met |
+| Layout | release 1.5.1's | final DEF rebuilt byte for byte (R74) | the same | the same | met |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 32 checks in `make signoff` (R74) | SIGNOFF PASS, 32 checks (R74) | SIGNOFF PASS, 31 checks; frozen, antenna and levels not applicable (R74) | met |
+| Release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 32 checks, nothing pending (R75) | SIGNOFF PASS, 32 checks (R75) | SIGNOFF PASS, 31 checks (R75) | met |
+
+Release 1.5.2 is commit 20cd967, the last commit that changes a design,
+flow, test or build file; the commits after it change documents and run
+records only. Run R74, `make signoff` on a clean clone of 20cd967 with an
+empty HOME and the locked limits beside it from the start, exited 0 in 64
+minutes with SIGNOFF PASS at all three levels (32, 32 and 31 checks). It
+rebuilt the base layers of release 1.0.1 and the three final DEFs of R68
+byte for byte (`82995f1c...`, `8c43e284...` and `8ee7401a...`), the record
+check found every main figure within 2% of R69's, and every own check
+passed at each level and failed on its bad input; the whole testbench on
+each final netlist, the new run included, is one of them. Run R75,
+`signoff run --release` at each level on R74's checkout, gave SIGNOFF PASS
+with 32, 32 and 31 checks in 45, 49 and 33 minutes, each report marked
+release and nothing pending. Run R76, `.ci/run` on a clean clone of
+20cd967 with an empty HOME, passed at all three levels in 885 s.
+
+What release 1.5.1 left sampled, estimated or not run (the list at the end
+of the next section) holds for release 1.5.2 unchanged.
 
 ## Release 1.5.1: reg_clk's uncertainty in the shift mode
 
@@ -557,6 +617,12 @@ repeated this on the day of release 1.1, with the same result.
 
 ## Status
 
+Release 1.5.2 is signed off at commit 20cd967 (runs R74 to R76, section
+Release 1.5.2 above). It adds the bench run `reset_pairing` and the grade's
+function checks in CI to release 1.5.1, whose layouts it rebuilds byte for
+byte, and passes every check of the sign-off command and every own check
+at each level.
+
 Release 1.5.1 is signed off at commit b3274a4 (runs R69 to R72, section
 Release 1.5.1 above). Each level is laid out again and passes every check
 of the sign-off command, beside the locked limits that now bind `reg_clk`'s
@@ -676,10 +742,19 @@ Known weaknesses, found by probes and tests and not yet changed:
 - An early `cov_sof` of eight cycles or less changes no result word, only
   LINE_ERROR and BLOCKED, so a bench that compared results alone would miss
   it; the cases compare STATUS as well.
-- The bench run `model_case` now takes about 299,500 cycles and
-  `lines,spoiled_end,line_starts` about 290,000, against the bench's
-  watchdog of 400,000. The sign-off command allows twelve bench runs, so
-  `line_starts` shares a run with `lines` and `spoiled_end`.
+- The bench run `model_case` now takes about 299,500 cycles,
+  `lines,spoiled_end,line_starts` about 290,000 and
+  `reset_access,reset_pairing` up to 310,700 (at the grade), against the
+  bench's watchdog of 400,000. The sign-off command allows twelve bench
+  runs, so `line_starts` shares a run with `lines` and `spoiled_end`, and
+  `reset_pairing` one with `reset_access`.
+- Four mutants of the stream control survive the whole bench at the
+  derivative (R73): the reset of the spoiled flag removed from any one of
+  the expectation pipeline's stages 2 to 5. By reasoning no output can
+  show them: the flag is read only where a `cap_sof` is paired, and after
+  a compute reset an expectation of `cap_sof` needs a `cov_sof` and five
+  line starts after it, while a stale flag leaves stage 5 within four cycles of
+  the release. No proof of this was run.
 - The metal-only patch flow (`make LAYOUT_FLOW=patch`) places on the spares
   by an estimate of wire length, not delay, and its timing is known only once
   it is routed. No level of release 1.5 uses it.
@@ -743,13 +818,12 @@ the sign-off command's function checks (lock, design, bench, coverage,
 mutants), synthesis and placement, the project's floorplan and scan check
 (and its bad input), the sign-off command's early check on the placed
 design, the reach of the reset assertion and the equivalence of the placed
-netlist with the RTL. For the 1.2 GHz grade it runs the same steps from
-synthesis on. For the 7x7 derivative it runs the function checks on the
-derivative's own bench, then the grade's steps. It
-took 7 minutes (396 s) in run R72, on a clean clone of commit b3274a4
-with an empty HOME, while `make signoff` of the same commit (R70) loaded the
-machine. Run R64, on release 1.5 with two sign-off runs beside it, took
-1,112 s.
+netlist with the RTL. For the 1.2 GHz grade and the 7x7 derivative it runs
+the function checks on the level's own RTL and bench configuration, then
+the same steps from synthesis on. It took 15 minutes (885 s) in run R76,
+on a clean clone of commit 20cd967 with an empty HOME, while three
+sign-off runs of R75 loaded the machine. Run R72, on release 1.5.1,
+before the grade's function checks were added, took 396 s.
 
 Every make target takes `LEVEL=ddc_slice` (the default, the 1.1 GHz slice,
 built in `build/`), `LEVEL=ddc_slice_1200` (the 1.2 GHz grade, built in
