@@ -57,9 +57,10 @@ Two one-line faults of the RTL passed every test that CI ran on release
   cycles around each of the four coverage pixels whose mark travels to the
   pairing check (the expectations of `cap_sof`, `cap_sol` and `cap_eof`,
   and a line error), and requires PAIR_ERROR, LINE_ERROR and BLOCKED clear
-  after each release. It fails on that fault at the derivative and at the
-  9x9 levels, and on 20 of the pipeline's 24 reset assignments removed one
-  at a time; the four it passes cannot be seen at any output (see Known
+  after each release. It fails on that fault at the derivative, on the same
+  line removed from the 9x9 stream control at the 1.1 GHz slice, and on 20
+  of the derivative pipeline's 24 reset assignments removed one at a time;
+  by reasoning, no output can show the four it passes (see Known
   weaknesses). It shares the run of `reset_access`, since the sign-off
   command allows twelve bench runs.
 - **The grade's own RTL untested in CI.** The grade's classifier and
